@@ -1,0 +1,44 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------------
+# run.sh : build and run the unit testbenches
+# ----------------------------------------------------------------------------
+set -u
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+build=${UNIT_BUILD:-$root/build/unit}
+jobs=${UNIT_JOBS:-4}
+failures=0
+
+# Build one testbench in Verilator and run it. It passes only on exit status
+# 0 and its own PASS line.
+run_bench() {
+  local name=$1
+  shift
+  local folder=$build/$name
+  mkdir -p "$folder"
+  if ! verilator --binary --timing -j "$jobs" -Wno-fatal --timescale 1ns/1ps \
+       -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+       --top-module "$name" -Mdir "$folder" -o "$name" "$@" > "$folder/build.log" 2>&1; then
+    echo "FAIL $name (build, see $folder/build.log)"
+    failures=$((failures + 1))
+    return
+  fi
+  if "$folder/$name" > "$folder/run.log" 2>&1 && grep -q "^PASS $name" "$folder/run.log"; then
+    echo "PASS $name"
+  else
+    echo "FAIL $name (see $folder/run.log)"
+    failures=$((failures + 1))
+  fi
+}
+
+cd "$root"
+
+# ============================================================================
+# Deskew
+# ============================================================================
+run_bench deskew_tb \
+  rtl/lttpr_pkg.sv rtl/clock_gate.sv tests/unit/models/ICGx2_ASAP7_75t_R.sv \
+  tb/models/fakeram_32x46.sv rtl/sram_32x46.sv \
+  rtl/lane_deskew.sv rtl/deskew_control.sv tests/unit/deskew_tb.sv
+
+exit $((failures > 0))
