@@ -41,4 +41,35 @@ run_bench deskew_tb \
   tb/models/fakeram_32x46.sv rtl/sram_32x46.sv \
   rtl/lane_deskew.sv rtl/deskew_control.sv tests/unit/deskew_tb.sv
 
+# ============================================================================
+# Clocks, resets and TX start
+# ============================================================================
+run_bench clock_reset_tb \
+  rtl/lttpr_pkg.sv rtl/sync_bit.sv rtl/reset_sync.sv rtl/clock_gate.sv \
+  rtl/clock_mux.sv rtl/clock_buf.sv rtl/output_gate.sv \
+  tests/unit/models/ICGx2_ASAP7_75t_R.sv tests/unit/models/AO22x2_ASAP7_75t_R.sv \
+  tests/unit/models/INVx2_ASAP7_75t_R.sv tests/unit/models/BUFx4_ASAP7_75t_R.sv \
+  rtl/clock_reset.sv rtl/tx_start_control.sv rtl/band_ports.sv rtl/event_hold.sv \
+  tests/unit/clock_reset_tb.sv
+
+# ============================================================================
+# Register file
+# ============================================================================
+run_bench axi_regs_tb \
+  rtl/lttpr_pkg.sv rtl/sync_bit.sv rtl/reset_sync.sv rtl/clock_gate.sv \
+  rtl/clock_mux.sv rtl/clock_buf.sv rtl/output_gate.sv \
+  tests/unit/models/ICGx2_ASAP7_75t_R.sv tests/unit/models/AO22x2_ASAP7_75t_R.sv \
+  tests/unit/models/INVx2_ASAP7_75t_R.sv tests/unit/models/BUFx4_ASAP7_75t_R.sv \
+  rtl/clock_reset.sv rtl/axi_regs.sv rtl/aux_receiver.sv rtl/aux_request.sv \
+  rtl/aux_transmitter.sv rtl/link_training.sv tests/unit/axi_regs_tb.sv
+
+# ============================================================================
+# Link training
+# ============================================================================
+run_bench link_training_tb \
+  rtl/lttpr_pkg.sv rtl/sync_bit.sv rtl/clock_gate.sv rtl/output_gate.sv \
+  tests/unit/models/ICGx2_ASAP7_75t_R.sv \
+  rtl/aux_receiver.sv rtl/aux_request.sv rtl/aux_transmitter.sv rtl/link_training.sv \
+  tests/unit/link_training_tb.sv
+
 exit $((failures > 0))

@@ -1,0 +1,11 @@
+// ----------------------------------------------------------------------------
+// INVx2_ASAP7_75t_R.sv : behavioural inverter for unit benches
+// ----------------------------------------------------------------------------
+module INVx2_ASAP7_75t_R (
+  input  logic A,
+  output logic Y
+);
+
+  assign Y = ~A;
+
+endmodule
