@@ -72,4 +72,31 @@ run_bench link_training_tb \
   rtl/aux_receiver.sv rtl/aux_request.sv rtl/aux_transmitter.sv rtl/link_training.sv \
   tests/unit/link_training_tb.sv
 
+# ============================================================================
+# Lane core-clock units
+# ============================================================================
+run_bench encoder_tb \
+  rtl/encode_8b10b.sv tests/unit/encoder_tb.sv
+
+run_bench scrambler_tb \
+  rtl/lttpr_pkg.sv rtl/scrambler_lfsr.sv rtl/tx_scrambler.sv rtl/rx_descrambler.sv \
+  tests/unit/scrambler_tb.sv
+
+run_bench fec_tracker_tb \
+  rtl/lttpr_pkg.sv rtl/clock_gate.sv tests/unit/models/ICGx2_ASAP7_75t_R.sv \
+  rtl/gf_multiply_constant.sv rtl/saturating_counter.sv rtl/fec_tracker.sv \
+  tests/unit/rs_tb_pkg.sv tests/unit/fec_tracker_tb.sv
+
+run_bench parity_update_tb \
+  rtl/lttpr_pkg.sv rtl/clock_gate.sv tests/unit/models/ICGx2_ASAP7_75t_R.sv \
+  rtl/gf_multiply_constant.sv rtl/scrambler_lfsr.sv rtl/prbs7_byte.sv rtl/encode_8b10b.sv \
+  rtl/tx_pattern_gen.sv rtl/tx_scrambler.sv rtl/tx_encoder.sv rtl/fec_parity_update.sv \
+  tests/unit/rs_tb_pkg.sv tests/unit/parity_update_tb.sv
+
+run_bench pattern_tb \
+  rtl/lttpr_pkg.sv rtl/clock_gate.sv tests/unit/models/ICGx2_ASAP7_75t_R.sv \
+  rtl/scrambler_lfsr.sv rtl/prbs7_byte.sv rtl/saturating_counter.sv \
+  rtl/tx_pattern_gen.sv rtl/tx_scrambler.sv rtl/rx_descrambler.sv rtl/pattern_checker.sv \
+  tests/unit/pattern_tb.sv
+
 exit $((failures > 0))
