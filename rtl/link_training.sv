@@ -98,13 +98,14 @@ module link_training
   // Half-bit timer
   // ==========================================================================
   // Restarted at the end of an answered request, so that the reply gap
-  // counts whole half bits from there.
+  // counts whole half bits from there. The tick compares by magnitude, so
+  // that a shorter period written while counting ends the half bit at once.
   logic [9:0] half_count_q;
   logic       half_tick;
   logic       reply_start;
 
   assign reply_start = expect_request & request_done & request_answer;
-  assign half_tick   = half_count_q == half_bit - 1'b1;
+  assign half_tick   = half_count_q >= half_bit - 1'b1;
 
   always_ff @(posedge clk_cfg) begin
     if (rst | reply_start | half_tick) begin
