@@ -1,0 +1,796 @@
+.. ---------------------------------------------------------------------------
+.. specification.rst : plan of the four-lane retimer core
+.. ---------------------------------------------------------------------------
+
+=================================
+Manakin-LTTPR Specification
+=================================
+
+1. Design
+=========
+
+Manakin-LTTPR is the link-layer core of a four-lane DisplayPort HBR3 8b/10b
+retimer with FEC pass-through, built in ASAP7 with clk_core at 1.0625 GHz
+(941 ps). Each lane runs in a hardened partition (``lttpr_lane``, instances
+``u_lane0`` to ``u_lane3``). A lane takes 20-bit, two-symbol words from its RX
+PHY on its recovered clock, locks to symbol boundaries on K28.5, decodes 8b/10b
+with disparity checks and crosses into clk_core through an elastic buffer.
+There it descrambles, checks training and compliance patterns, tracks the two
+interleaved RS(254,250) codewords of every FEC block and sends each symbol to
+the top (``lttpr``). The top aligns the four lanes in one single-port 32 x 46
+SRAM per lane and returns the symbols in lockstep. On the way out each lane
+regenerates training patterns, scrambles, re-encodes, adds the encoded
+difference of every changed group to the FEC parity, and passes 20-bit words
+to its TX PHY through a FIFO. The top also holds the AXI4-Lite register file
+and the link-training controller, which snoops AUX and answers this hop's own
+DPCD range. Throughput is one symbol per lane per core cycle, of which HBR3
+uses 76%.
+
+The DisplayPort standard is not among the project's documents. The pattern
+sequences, the FEC framing and the AUX framing in this specification are
+therefore this design's own definitions. The reference model (``model/``)
+implements them and is the reference for bit order.
+
+The levels of the design are listed below.
+
+=========  ==============  ====================  =============
+Level      Module          Instances             Planned cells
+=========  ==============  ====================  =============
+top        ``lttpr``       1                     15,000
+partition  ``lttpr_lane``  ``u_lane0`` to ``3``  19,000 each
+=========  ==============  ====================  =============
+
+The sizing parameter is ``FIFO_DEPTH`` in package ``lttpr_pkg``, the depth in
+words of the elastic buffer and of the TX FIFO. It is 16 and may be any even
+value from 8 to 32. Any other value fails elaboration. It is a package
+constant, because a hardened partition is instantiated without parameter
+overrides. ``TX_START_LEVEL`` is ``FIFO_DEPTH / 2`` words.
+
+2. Clocks, Modes and Resets
+===========================
+
+2.1 Clocks
+----------
+
+The clocks are listed below.
+
+=========  =========================================  =========  =================================================
+Clock      Source                                     Period     Contents
+=========  =========================================  =========  =================================================
+clk_core   port ``clk_core``, north                   0.941 ns   datapath after the elastic buffer, deskew, band ports
+clk_cfg    divide-by-2 register in the band           1.882 ns   AXI slave, registers, training controller, AUX
+clk_rx<i>  ports ``clk_rx0`` to ``clk_rx3``, west     2.469 ns   capture, aligner, decoder, elastic-buffer write side
+clk_tx     port ``clk_tx``, east                      2.469 ns   TX FIFO read side, TX port registers, TX start
+clk_test   port ``clk_test``, north                   5.0 ns     every register, scan shift only
+=========  =========================================  =========  =================================================
+
+clk_rx<i> and clk_tx are asynchronous to clk_core and to each other. clk_cfg is
+synchronous to clk_core at 2:1, and transfers between the two are timed as
+ordinary paths. The AXI master runs on clk_core qualified by ``cfg_phase``,
+which is high in the core cycle that ends with a clk_cfg rising edge.
+
+2.2 Modes
+---------
+
+The modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` and
+``scan_en`` are 1, the seven root clock muxes (clk_core, clk_cfg after the
+divider, clk_rx0 to clk_rx3, clk_tx) select clk_test, and the reset
+synchronizers pass the reset ports through. Because the muxes are placed at
+the roots in the top, a lane partition has only functional clock ports. Each
+scan chain stays inside one clock domain of one level, holds at most 600 flops
+and does not end on a synchronizer's first stage.
+
+2.3 Resets
+----------
+
+Every reset port is asserted asynchronously and released through a
+``reset_sync`` wrapper in each domain that uses it. The wrapper has two
+outputs. ``rst_async_n`` asserts without a clock and releases after two edges.
+It is used only to force output ports and outgoing handshakes inactive.
+``rst_sync_n`` asserts and releases synchronously, two edges after
+``rst_async_n``, and drives the domain's synchronous resets. Because assertion
+is also synchronized, a reset of one domain alone never changes a register or
+handshake that running clk_core logic samples between clock edges. Output
+gating opens only when both outputs have released. In ``test_mode`` both
+outputs follow the port.
+
+The effect of each reset port alone is listed below.
+
+================  =======================================  ==============================================================
+Port              Domains reset                            Effect of this reset alone
+================  =======================================  ==============================================================
+``rst_n``         every domain                             whole block, with clk_cfg stopped until release
+``cfg_rst_n``     clk_cfg                                  AXI slave, register file and training controller reset
+``rx<i>_rst_n``   lane i clk_rx and lane i EB read side    aligner, decoder and whole elastic buffer reset, lane i down
+``tx_rst_n``      clk_tx and the four TX FIFO write sides  TX FIFOs, TX port registers and TX start reset, restart on refill
+================  =======================================  ==============================================================
+
+After ``rst_n`` the clk_core logic leaves reset at the fifth clk_core edge
+after the release, and the first clk_cfg rising edge follows one core edge
+later. clk_cfg does not run while ``rst_n`` holds the divider, and its
+outputs are forced low by the gating, not by a clocked reset. The lane
+controls in force are held at their reset values until the clk_cfg reset has
+been seen to assert and release, because the clk_cfg registers are not yet
+reset when clk_core starts.
+
+During ``cfg_rst_n`` alone, traffic continues. The lane controls return to
+their reset values (all lanes enabled, scrambling on, FEC off, patterns off,
+substitution off, custom pattern 0) from the first core cycle in which the
+clk_cfg reset is seen, and the snooped training state is lost.
+
+During ``rx<i>_rst_n`` alone, lane i drops ``dsk_wr_up``. Any change in the set
+of up lanes returns deskew to its search and stops the output of every lane
+until the lanes have realigned. The other lanes' TX FIFOs then drain, an
+underflow stops all four readers, and TX start re-arms once all four FIFOs
+have refilled.
+
+During ``tx_rst_n`` alone, every TX port register is forced to 0 without a
+clock. The top synchronizes ``tx_rst_n`` into clk_core once and sends it to all
+four lanes' TX FIFO writers in the same core cycle. The writers leave reset
+together on ``ctl_tx_release``, and TX start sets again when all four FIFOs
+hold ``TX_START_LEVEL`` words.
+
+No port accepts a transfer while the logic behind it is in reset. The first
+transfer accepted after each reset is given in the Interface Specification,
+section 6.
+
+2.4 FIFO Reset Protocol and Pointers
+------------------------------------
+
+A FIFO never resets one side alone. The elastic buffer (writer clk_rx, reader
+clk_core) and the TX FIFO (writer clk_core, reader clk_tx) share the writer
+state machine below. Its reset state is FREEZE.
+
+==========  ========  =====================================================  ===========================================
+State       Request   Action                                                 Leaves when
+==========  ========  =====================================================  ===========================================
+RUN         0         writes allowed                                         local reset, or release is 0 (to FREEZE)
+FREEZE      1         no writes, pointer held                                reader ready (synchronized) is 0
+CLEAR       1         write pointer and its copy of the read pointer clear   after one cycle
+WAIT_LOW    1         none                                                   release is 0 and no local reset
+WAIT_REL    0         none                                                   release is 1 (to RUN), local reset (FREEZE)
+==========  ========  =====================================================  ===========================================
+
+The reader is in reset while its local reset or the synchronized request is
+asserted, and for three further reader cycles (the settle hold). After a local
+reset alone the hold also lasts until the writer has answered with its
+request, or until the synchronized write pointer reads its cleared value.
+While the reader is in reset its pointer and its copy of the write pointer are
+cleared, nothing is read, and ``ready`` is 0. ``ready`` is the registered
+inverse of that state.
+
+The two FIFOs connect the protocol as listed below.
+
+===================  ======================  =====================  ==========================================================
+FIFO                 Writer local reset      Reader local reset     Writer release
+===================  ======================  =====================  ==========================================================
+``elastic_buffer``   lane clk_rx reset       ``ctl_rst``            the reader's ``ready``, synchronized into clk_rx
+``tx_fifo``          ``ctl_tx_rst``          lane clk_tx reset      ``ctl_tx_release``: all four readers ready, synchronized once
+===================  ======================  =====================  ==========================================================
+
+Pointers are Gray coded over ``2 x FIFO_DEPTH`` codes of width
+``PTR_W = clog2(2 x FIFO_DEPTH)``. The binary count runs over the middle values
+``OFF`` to ``OFF + 2 x FIFO_DEPTH - 1``, with
+``OFF = (2^PTR_W - 2 x FIFO_DEPTH) / 2``. The wrap then changes one Gray bit
+(at a depth of 24, 55 to 8 changes only bit 5). The FIFO is empty when the
+pointers are equal and full when they differ by ``FIFO_DEPTH``. Storage words
+have no reset, because the pointers guard every read.
+
+3. Symbol and Word Formats
+==========================
+
+Bit 0 of a 10-bit code group is ``a``, the first bit on the wire, so
+``group[5:0]`` is abcdei and ``group[9:6]`` is fghj. In a 20-bit PHY word, bits
+[9:0] are the earlier group. A decoded byte HGFEDCBA has bit 0 = A. A running
+disparity (RD) bit is 0 for RD- and 1 for RD+.
+
+The special symbols are listed below.
+
+=======  ======  =====  ==========================================================
+Name     Code    Byte   Use
+=======  ======  =====  ==========================================================
+BS       K28.5   0xBC   comma for symbol lock, and the fill symbol of a down lane
+SR       K28.0   0x1C   scrambler reset, deskew marker with FEC off
+PM       K28.6   0xDC   FEC parity marker
+=======  ======  =====  ==========================================================
+
+The 11-bit slot carries one symbol between a lane and deskew, and is the unit
+stored in the SRAM. Its two forms are listed below.
+
+==========  =========  =====================================================
+slot[10]    Bits       Contents
+==========  =========  =====================================================
+0           [9]        RD before the symbol, as received
+0           [8]        K flag
+0           [7:0]      byte
+1           [9:0]      raw code group as received (FEC parity or code violation)
+==========  =========  =====================================================
+
+The fill symbol of a down or disabled lane is the decoded slot 0x1BC (RD 0,
+K 1, byte 0xBC).
+
+The 46-bit SRAM word holds four slots and two word bits, as listed below.
+
+=========  ==========================================
+Bits       Contents
+=========  ==========================================
+[10:0]     slot 0, the earliest
+[21:11]    slot 1
+[32:22]    slot 2
+[43:33]    slot 3
+[44]       an SR is in this word
+[45]       an FEC-block start is in this word
+=========  ==========================================
+
+An elastic-buffer word holds two 25-bit symbols, the earlier in bits [24:0].
+The fields of a symbol, from bit 0 up, are listed below.
+
+=========  ====================================================================
+Bits       Field
+=========  ====================================================================
+[9:0]      code group as received
+[17:10]    decoded byte
+[18]       K flag
+[19]       RD before the symbol
+[20]       code violation (never set on a parity group)
+[21]       disparity error (never set on a parity group)
+[22]       SR: K28.0, legal at the current disparity
+[23]       PM: K28.6, legal at the current disparity
+[24]       parity: one of the eight groups after a PM
+=========  ====================================================================
+
+4. Lane Partition
+=================
+
+4.1 Receive Path
+----------------
+
+``rx_aligner`` registers the PHY word at the pin and forms a 40-bit window of
+the current and previous words. It searches both forms of K28.5 at all 20
+offsets. A word with exactly one comma at the candidate offset adds one hit,
+a word with exactly one comma elsewhere makes that offset the candidate with
+one hit, and a word with more than one comma clears the hits. Three hits lock
+the offset, and aligned words flow from the next word on. Lock is held on
+K28.5 alone, because K28.0 is not a comma and its pattern occurs across symbol
+boundaries in ordinary data. Once locked, the offset is held whatever commas
+arrive. Each code violation reported by the decoder adds to a count, 256
+symbols in a row without a violation clear it, and a count of 4 drops lock.
+
+``rx_decoder`` decodes the two groups of a word with two 8b/10b decoders
+chained by running disparity. A table lookup stage comes first and the
+disparity chain follows in a second stage. Until a group after lock has set
+the disparity, each group is taken at the disparity for which it is legal, so
+a fresh lock counts no disparity error. A group that is legal at neither
+disparity is a code violation. A group legal only at the other disparity is a
+disparity error. SR and PM are recognized only as K28.0 and K28.6 legal at the
+current disparity, at the locked offset. The eight groups after every PM are
+parity. They are raw, never a code violation or a disparity error, and leave
+the running disparity unchanged. The PM itself is an ordinary K symbol.
+
+``elastic_buffer`` stores one word of two symbols each clk_rx cycle while the
+aligner is locked, and the reader delivers one symbol each clk_core cycle. The
+read side has a read data register and an unpack register, which takes a new
+word while the previous one gives up its second symbol. A write that finds the
+FIFO full is dropped and sets the overflow flag. Because clk_core is faster
+than the symbol rate, the buffer runs nearly empty in normal operation.
+
+``rx_descrambler`` runs the LFSR of section 7 on the received slots. With
+``ctl_scramble_en`` set it forwards data bytes descrambled, and otherwise it
+forwards them unchanged. It also passes the received byte and the descrambled
+byte to the pattern checker. A decoded K28.0 reloads the seed, but the SR flag
+passed on comes from the decoder, which has checked its disparity.
+
+4.2 Checks
+----------
+
+``pattern_checker`` compares the received stream with the pattern selected by
+``ctl_check_pattern``. The patterns are listed below. Pattern bytes are
+D10.2 = 0x4A, D11.6 = 0xCB and D0.0 = 0x00. Every pattern except TPS4 is sent
+unscrambled and checked as received. TPS4 is checked after descrambling,
+whatever ``ctl_scramble_en`` says.
+
+====  =========  ========================================================================  =====================================
+Code  Pattern    Sequence, repeated                                                        Checker phase lock
+====  =========  ========================================================================  =====================================
+0     off        forward (no check)
+1     TPS1       D10.2                                                                     10 matching symbols in a row
+2     TPS2       K28.5, D11.6, K28.5, D11.6, D10.2 six times (10 symbols)                  K28.5 followed by D11.6
+3     TPS3       K28.5, D11.6, K28.5, D11.6, D10.2, D10.2, D11.6, D11.6, D10.2, D10.2       K28.5 followed by D11.6
+4     TPS4       SR, then 511 data bytes 0x00 (512 symbols), scrambled                     SR
+5     PRBS7      x^7 + x^6 + 1, eight bits a symbol, first bit into byte bit 7, K = 0       seeds from the first data byte
+6     CUSTOM80   ``ctl_custom[79:0]`` as 10 data bytes, byte 0 = bits [7:0] first           10 matching symbols in a row
+7     reserved   off
+====  =========  ========================================================================  =====================================
+
+For TPS2 and TPS3, the symbol before the K28.5 tells which of the two pairs was
+seen. For TPS1 and CUSTOM80 a mismatch before lock slips the phase by one.
+PRBS7 seeds its seven history bits from bits [6:0] of the first decoded data
+byte and checks from the next symbol on. Once locked, the checker counts every
+symbol that differs from the expected one in a 16-bit saturating counter. Raw
+slots always count as errors. The lock holds until the mode changes or the
+lane is reset. A mode change restarts the lock and leaves the count alone.
+
+``fec_tracker`` frames on PM when ``ctl_fec_en`` is set. Framing is acquired at
+the first PM. After the eight parity groups it expects 500 data groups and then
+a PM. A PM among the data restarts the framing, and that block is not checked.
+A missing PM after the 500th data group returns the tracker to the hunt for a
+PM. Two syndrome units, one per interleave, compute S0 to S3 by Horner's rule
+over each codeword (section 6). Every codeword of a complete block with a
+nonzero syndrome adds one to a 16-bit saturating counter, which a block
+raises by at most two. The first data group after the eighth parity group is the FEC-block
+start, signalled on ``dsk_wr_fec_start`` in step with the descrambler output.
+The tracker works on the raw code groups from the elastic buffer.
+
+4.3 Transmit Path
+-----------------
+
+``tx_pattern_gen`` replaces every slot that deskew delivers with the next
+symbol of the pattern selected by ``ctl_tx_pattern`` (codes as in section 4.2),
+starting from the first symbol of the pattern when the mode changes. PRBS7
+starts from the history 0x7F. With code 0 or 7 the slot is forwarded. A
+forwarded decoded slot whose {K, byte} equals ``ctl_sub_match`` is replaced by
+``ctl_sub_value`` while ``ctl_sub_en`` is set, keeping its received RD. Raw
+slots are never substituted. Because the generator replaces delivered slots
+one for one, a lane sends its pattern only while deskew is aligned.
+
+``tx_scrambler`` runs the LFSR of section 7 on the slots sent. It scrambles
+forwarded data bytes while ``ctl_scramble_en`` is set, TPS4 data bytes always,
+and other pattern bytes never. An SR sent reloads the seed. It also scrambles
+the received byte again with the same mask, so that the received group can be
+rebuilt for the parity update.
+
+``tx_encoder`` encodes decoded slots with the TX running disparity and passes
+raw slots unchanged without changing that disparity. A second encoder rebuilds
+the received group from the received byte, K flag and the RD stored in the
+slot.
+
+``fec_parity_update`` is active while ``ctl_fec_en`` is set and no TX pattern
+is in force. It adds the encoded difference between the group sent and the
+received group to the received parity (section 6). The feedback loop of each
+interleave closes in one core cycle: a 10-bit XOR, a constant GF(2^10)
+multiply and an XOR, held by a clock gate.
+
+``tx_fifo`` holds ``FIFO_DEPTH`` words of 20 bits. Each valid group is written
+alone, alternately into the even bank (bits [9:0]) and the odd bank (bits
+[19:10]) of the current word, and no symbol waits for a partner. A word
+becomes readable after its odd group. The bank select toggles on each valid
+group, whether stored or not, and a pair that meets a full FIFO is dropped
+whole. All four lanes therefore pair the same groups into words. The reader registers ``tx_start`` at the pin. While it is 1 and
+the FIFO is not empty, one word a clk_tx cycle goes into the TX port register.
+While it is 0 the port register holds 0 and nothing is read. If it is 1 and the
+FIFO is empty, the port register takes 0 and ``sts_tx_underflow`` pulses for
+one cycle at the start of the empty run. ``sts_tx_fill`` is 1 while the reader
+sees at least ``TX_START_LEVEL`` words.
+
+4.4 Control and Status
+----------------------
+
+Every band-side and PHY-side port of the partition is registered at the pin,
+with no logic between the register and the pin. The four error counters are
+16 bits, saturate at 0xFFFF and clear on ``ctl_count_clear``, which wins over
+an increment in the same cycle. ``sts_lock`` and ``sts_eb_overflow`` are
+synchronized from clk_rx into clk_core. ``dsk_wr_up`` is 1 while the aligner is
+locked, ``ctl_lane_en`` is set and the elastic-buffer reader is running.
+
+5. Top Level
+============
+
+5.1 Deskew
+----------
+
+Each of the four ``lane_deskew`` units registers its lane's ``dsk_wr_`` port,
+packs four slots into a word and writes it to its SRAM through the
+``sram_32x46`` wrapper. The write pointer counts 128 slots (32 words) with one
+extra bit to tell full from empty. Slots 0 to 2 wait in the pack register, and
+slot 3 goes with them straight into the SRAM write data register, which also
+serves as the bypass for the last completed word. Two read words hold the word
+being read and the next one. The read register takes its slot from the SRAM
+words, from the write data register or from the pack register. The latest
+lane therefore does not wait for its word to fill. The band output port register drives
+``dsk_rd_``.
+
+The SRAM is single-port and a lane needs one write and one read every four
+cycles. Writes have priority. A fetch that loses the port to a write is issued
+one cycle later and still lands before it is needed. Read data is sampled only
+in the cycle after an enabled read, and the design never reads in a write
+cycle.
+
+``deskew_control`` aligns the lanes on a marker, which is SR with FEC off and
+the FEC-block start with FEC on. While it searches, each up lane starts a new
+word at its marker and discards the slots before it, so that every lane's
+words hold the same symbols. The first marker opens a window. When every up
+lane has a marker no more than 64 of the first lane's symbols after the first
+marker, every read pointer is loaded with its marker word, and output begins
+five cycles later. A lane whose marker is 65 or more symbols late raises the
+deskew error and restarts the search. A window that runs out without a late
+marker being seen restarts the first time silently, because the search can
+start between two lanes' markers, and raises the error the second time.
+
+While aligned, in every cycle in which every up lane has a symbol available,
+every lane outputs one symbol, down or disabled lanes outputting the fill
+symbol. Otherwise no lane outputs. A change in the set of up lanes returns to
+the search without an error and stops output in the cycle it is seen. A lane
+overflow (128 unread symbols and another arriving) or a mismatch of the word
+bits between up lanes raises the deskew error and restarts the search. A
+change of ``ctl_fec_en`` while aligned does not restart it. Markers are not
+checked once aligned.
+
+5.2 Register File
+-----------------
+
+``axi_regs`` is an AXI4-Lite slave on clk_cfg with 32-bit data and a 12-bit
+byte address. It holds the registers of section 9 and drives the lane controls
+in force, which the top registers in clk_core before the lane ports. Events
+from clk_core are held by the top until a clk_cfg edge has taken them, and a
+counter clear written in one clk_cfg cycle reaches each lane as exactly one
+core-cycle pulse.
+
+5.3 Link Training
+-----------------
+
+``link_training`` receives AUX requests, answers those to this hop's own DPCD
+range, snoops native writes to the training registers and derives the training
+patterns in force (section 8). It runs on clk_cfg with a half-bit period of
+``AUX_HALF_BIT`` cycles.
+
+5.4 Clocks and Resets
+---------------------
+
+The top holds the seven root clock muxes (``clock_mux``), the clk_cfg divider
+and the reset synchronizers. The divider is a clk_core register toggling behind
+an enable register, so that the first clk_cfg rising edge comes two core edges
+after the clk_core reset ends. clk_cfg is defined at the output of a
+``clock_buf`` wrapper and then passes its own root mux. The ``cfg_phase``
+register is in the north strip, shares the divider's reset and is 0 in reset.
+``ctl_rst`` is ``rst_n`` synchronized into clk_core. ``ctl_tx_rst`` is
+``rst_n`` AND ``tx_rst_n`` synchronized into clk_core, assertion included, and
+is sent to all four lanes in the same core cycle. Both are registered once more
+at the band ports. ``ctl_tx_release`` is the AND of the four readers'
+``sts_tx_ready``, registered in clk_tx and synchronized once into clk_core.
+
+5.5 TX Start
+------------
+
+The TX start register (clk_tx) is set when all four ``sts_tx_fill`` are 1. Any
+``sts_tx_underflow`` clears it, and it sets again once all four FIFOs have
+refilled, so that the four lanes always restart in the same cycle. The top's
+clk_tx reset clears it.
+
+6. FEC Framing and Parity Update
+================================
+
+The code is RS(254,250) over GF(2^10) with primitive polynomial
+x^10 + x^3 + 1 and alpha = 2. The generator is
+g(x) = (x - a^0)(x - a^1)(x - a^2)(x - a^3). The RS symbol of a code group is
+its 10-bit value with bit 0 (``a``) as the least significant bit. Parity
+travels uncoded.
+
+On each lane an FEC block is 500 data groups, alternating between interleave 0
+and interleave 1 starting with interleave 0, then PM, then eight raw parity
+groups. PM belongs to neither codeword. The parity groups are sent in the order
+below, where pI[j] is the coefficient of x^j of interleave I's parity. The next
+block starts with the group after the last parity group.
+
+========  ======  ======  ======  ======  ======  ======  ======  ======
+Position  1       2       3       4       5       6       7       8
+========  ======  ======  ======  ======  ======  ======  ======  ======
+Group     p0[3]   p1[3]   p0[2]   p1[2]   p0[1]   p1[1]   p0[0]   p1[0]
+========  ======  ======  ======  ======  ======  ======  ======  ======
+
+The codeword of interleave I, highest degree first, is its 250 data groups in
+order followed by pI[3] to pI[0]. The parity is D(x) x^4 mod g(x). The
+syndromes are S_j = R(a^j) for j = 0 to 3, and a codeword is in error if any
+S_j is nonzero.
+
+The parity update works per interleave. For each data group it takes
+d = (group sent) XOR (received group rebuilt from the byte as scrambled, the K
+flag and the received RD), and runs d through the systematic encoder LFSR of
+four 10-bit stages. At each parity group it sends the received parity XOR the
+LFSR's coefficient of that interleave and degree. The LFSRs clear after the
+eighth parity group. Framing is acquired at the first PM of the forwarded
+stream with FEC enabled. The block that ends at that PM passes uncorrected.
+This corrects substitutions, an upstream bit error that changes the
+disparity, and a TX disparity that differs from the source's, while upstream
+errors stay visible to the sink.
+
+7. Scrambler
+============
+
+The scrambler and descrambler use G(x) = x^16 + x^5 + x^4 + x^3 + 1 with the
+seed 0xFFFF. The LFSR advances eight steps for every slot, whether data, K
+symbol or raw group. Decoded data bytes (K = 0) are XORed with the eight output
+bits. K symbols and raw groups are not changed. An SR reloads the seed and does
+not advance the LFSR. The slot after SR therefore takes mask 0xFF. Scrambling is
+enabled by ``ctl_scramble_en``. When it is off, data bytes pass unchanged.
+
+The bit order is defined by the reference model's scrambler module
+(``lttpr_model.scrambler``). One step outputs L[15] and then sets
+L = (L << 1) XOR (0x0039 if the output was 1). The output of step n scrambles
+byte bit n, and bit 0 (A, first on the wire) takes the first output. From the
+seed, bytes of 0x00 scramble to FF 17 C0 14 B2 E7 02 82.
+
+8. AUX and DPCD
+===============
+
+``aux_rx`` passes a two-flop synchronizer, and the line is ignored from the
+end of an answered request until the end of its reply. The line code is
+Manchester-II with a half-bit period H of ``AUX_HALF_BIT`` clk_cfg cycles
+(266, or 1 Mbit/s at 531.25 MHz). A 1 is high then low and a 0 is low then
+high. The idle line is 0. The receiver accepts an edge within a quarter of H
+of its nominal time.
+
+A frame is SYNC (16 zeros), SYNC_END (high for two bit periods, then low for
+two), the payload MSB first, and STOP (high for two bit periods, then low for
+two). A request payload is COMM[3:0], ADDR[19:0], LEN[7:0] (bytes minus one,
+at most 15) and, for writes, LEN + 1 data bytes. COMM 1000 is a native write and
+1001 a native read. Other commands (I2C-over-AUX) are neither answered nor
+snooped, and a frame whose length does not match its header is ignored.
+
+Native requests to this hop's own range, F0000h to F02FFh, are answered with
+ACK. The reply payload is COMM 0000 and four zero bits, followed for reads by
+LEN + 1 data bytes. ``aux_tx_en`` is high from the first SYNC half bit to the
+end of STOP, and the reply starts 64 half-bit periods after the request's STOP
+ends. The values read are listed below. Writes store only F0003h.
+
+===================  ===================================
+Address              Value read
+===================  ===================================
+F0000h               0x14
+F0001h               0x1E
+F0002h               0x80
+F0003h               PHY_REPEATER_MODE (RW, reset 0x55)
+F0004h               0x04
+F0005h to F02FFh     0x00
+===================  ===================================
+
+Requests to other addresses are not answered. Native writes to 00100h
+(LINK_BW_SET), 00101h (LANE_COUNT_SET, bits [4:0]) and 00102h
+(TRAINING_PATTERN_SET) are snooped at the end of a good frame, also within a
+burst that covers them. The frame after a request that is not answered is the
+sink's reply and is ignored. A reply missing for 1024 half-bit periods returns
+the receiver to expecting a request. A request during training is handled as
+at any other time. A write to TRAINING_PATTERN_SET changes the patterns in
+force at the end of the request frame and sets IRQ_STATUS bit 5.
+
+While CONTROL.override is 0, the controls in force are derived as listed below.
+While it is 1, every control comes from CONTROL.
+
+=================  ========================================================================================
+Control            Source with override 0
+=================  ========================================================================================
+lane enables       LANE_COUNT_SET 1 gives lane 0, 2 gives lanes 0 and 1, other values all (CONTROL until written)
+patterns           TRAINING_PATTERN_SET[3:0] 1, 2, 3 and 7 give TPS1, TPS2, TPS3 and TPS4, other values off
+scrambling         CONTROL.scramble_enable AND NOT TRAINING_PATTERN_SET[5]
+FEC                CONTROL.fec_enable
+=================  ========================================================================================
+
+9. Register Map
+===============
+
+The registers are summarized below. Fields, reset values and access rules are
+given in the Interface Specification, section 4.
+
+=================  ==========================  ======  ============================================
+Address            Name                        Access  Contents
+=================  ==========================  ======  ============================================
+0x000              ID                          RO      0x4C540100
+0x004              CONTROL                     RW      lane enables, scrambling, FEC, override, patterns
+0x008              STATUS                      RO      lock, up, deskew, TX start, checker lock, controls in force
+0x00C              IRQ_STATUS                  W1C     six event bits
+0x010              IRQ_ENABLE                  RW      six enable bits
+0x014              AUX_HALF_BIT                RW      AUX half-bit period
+0x018              COUNTER_CLEAR               WO      one clear bit per lane
+0x01C              SUBSTITUTE                  RW      match, value, enable
+0x020 to 0x028     CUSTOM0 to CUSTOM2          RW      80-bit custom pattern
+0x030              TRAINING                    RO      snooped DPCD registers, PHY_REPEATER_MODE
+0x040 + 0x10 i     LANEi counters (four)       RO      symbol, code, disparity and FEC errors
+=================  ==========================  ======  ============================================
+
+10. Pipeline and Latency
+========================
+
+The architecture allows at most 18 core cycles from elastic-buffer read to TX
+FIFO write, plus the earliest lane's deskew wait. The register stages of the
+latest lane are counted below.
+
+=========  ======================================================================  ======
+Place      Registers                                                               Cycles
+=========  ======================================================================  ======
+lane       EB read data, unpack, descrambler, ``dsk_wr_`` port                     4
+band       band input, pack register, read register (SRAM or bypass), ``dsk_rd_``  4
+lane       ``dsk_rd_`` port, pattern mux, scrambler, encoder, parity update, FIFO  6
+total                                                                              14 of 18
+=========  ======================================================================  ======
+
+The band's four cycles were measured on the deskew unit bench for the latest
+lane, from ``dsk_wr_`` at cycle t to ``dsk_rd_`` at cycle t + 4, over 17,476
+symbols. Other lanes add their skew.
+
+The testbench checks the latency of every symbol from the RX port of the
+latest lane to the TX ports. It is measured from the clk_rx edge that captures
+the word holding the symbol to the clk_tx edge that launches the TX word
+holding it, and must not exceed
+
+``L_max = 6 T_rx + (4 + 18) T_core + (TX_START_LEVEL + 6) T_tx``
+
+The terms are listed below.
+
+====================  ===================================================================================
+Term                  Stages
+====================  ===================================================================================
+6 T_rx                capture to EB write: window, aligned word, decoder lookup, decoder symbol, EB word
+4 T_core              EB write pointer synchronizer (two stages), pointer copy, EB read
+18 T_core             EB read to TX FIFO write, as budgeted above
+TX_START_LEVEL T_tx   the words ahead in the TX FIFO at the start level
+6 T_tx                pointer synchronizer, pointer copy, fill status, TX start, start port, TX port
+====================  ===================================================================================
+
+With T_rx = T_tx = 2.469 ns, T_core = 0.941 ns and ``TX_START_LEVEL`` = 8,
+L_max is 14.81 + 20.70 + 34.57 = 70.08 ns.
+
+11. Floorplan
+=============
+
+The die is a rectangle built from north to south as listed below. Lanes 2 and
+3 are the same macro as lanes 0 and 1, mirrored about the x axis (MX), so that
+every partition's band-side pins face the band.
+
+============  =========  ======================================================================================
+Region        Height     Contents
+============  =========  ======================================================================================
+north strip   5 um       north port buffers, clk_core and clk_test entry, clk_core mux, ``cfg_phase`` register
+lane 0        30.24 um   partition, R0
+channel       6 um       repeaters for lane 0's band signals, clk_core trunk buffers
+lane 1        30.24 um   partition, R0
+band          26 um      four SRAMs, deskew, registers, training controller, divider
+lane 2        30.24 um   partition, MX
+channel       6 um       repeaters for lane 3's band signals
+lane 3        30.24 um   partition, MX
+south margin  2 um       none
+============  =========  ======================================================================================
+
+West and east strips of 5 um run the full height. They hold the RX and TX
+port buffers, the RX data delay cells, the clk_rx muxes, the clk_tx mux and
+trunk, and the test-clock delay cells. The die is therefore
+5 + 120 + 5 = 130 um wide and 165.96 um (about 166 um) high. Channels stay at
+most 12 um wide.
+
+A partition's outline is its placed cell area over 0.58, at about 4:1 width to
+height, in whole rows of 0.27 um. A partition has its RX pins on the west
+edge, its TX pins and ``clk_tx`` on the east edge, and every band-side pin on
+the south edge, grouped at the middle.
+
+Each SRAM macro is 6.08 x 11.2 um with its pins on the left edge on M4. SRAMs
+0 and 1 stack in the north half of the band and SRAMs 2 and 3 in the south
+half. Two macro heights take 22.4 of the band's 26 um. SRAMs 0 and 2 lie
+west of the deskew logic, mirrored (MY), and SRAMs 1 and 3 lie east of it,
+unmirrored, so that every SRAM's pins face the deskew logic. The deskew logic
+sits at the middle of the band, under the lanes' band-side pins, and the AXI
+registers and training controller fill the band's west and east ends.
+North-edge signals, the clk_core trunk and lane 0's band signals cross lanes 0
+and 1 on M7, which runs north to south. Lane 3's signals cross lane 2 the same
+way.
+
+Partitions route on M1 to M6 and have their supply pins on M6. The top routes
+signals on M1 to M7, using M7 only over partitions. M8 and M9 carry power
+alone. The static IR-drop budget of 2% a rail is split into 0.5% inside a
+partition and 1.5% from the bumps to the partition pins and the band's cells,
+because the drops of the two levels add. Each SRAM is taken at 1.2 mW.
+
+12. Clocking
+============
+
+Clock insertion is budgeted below. Partition figures count from the
+partition's clock pin and hierarchy figures from the top's port.
+
+==========  ==========================  =================  ==================================
+Clock       Top, port to partition pin  Inside partition   Through the hierarchy
+==========  ==========================  =================  ==================================
+clk_core    at most 250 ps              at most 350 ps     at most 600 ps
+clk_tx      at most 250 ps              at most 350 ps     at most 600 ps
+clk_rx<i>   at most 100 ps              at most 350 ps     not budgeted
+clk_cfg     not applicable              not applicable     at most 420 ps from the divider
+==========  ==========================  =================  ==================================
+
+The skew rules below hold at SS and at FF, with SRAM clock pins counted as
+sinks.
+
+1. Inside a partition every register, whatever its clock, is balanced to one
+   insertion target of about 300 ps from its clock pin, within a window of at
+   most 80 ps. The clk_rx and clk_tx trees are built as deep as the clk_core
+   tree.
+2. The top's clk_core and clk_tx trunks reach the four partition pins within
+   20 ps of each other. The band's clk_core registers, SRAM clock pins and
+   clk_tx registers (TX start) are balanced to the trunk delay plus the
+   partition target.
+3. The divider is clocked from an early tap of the clk_core trunk, so that
+   clk_cfg reaches its registers inside the band's clk_core window.
+4. Each SRAM clock pin leads its own input registers by 30 to 60 ps, inside
+   the band's window, which covers the SRAM's 50 ps hold without buffers.
+5. In ``shift`` the clk_test input of each root mux is delayed so that
+   clk_test reaches every partition clock pin within 20 ps, and the band's
+   registers as in rule 2. The delay cells are placed after the functional
+   trees are built, from the insertion measured below each mux.
+
+The cross-level rule follows from rules 1 and 2. Each level spreads at most
+80 ps, which places a register within 40 ps of its level's mean arrival, and
+the mean arrivals of the levels agree within 20 ps. Any two clk_core
+registers, or any two clk_tx registers including all four lanes' TX port
+registers, therefore lie within 40 + 20 + 40 = 100 ps.
+
+13. Sizes and Margins
+=====================
+
+13.1 Cells, Outline and Utilization
+-----------------------------------
+
+The planned cell counts per level are listed below. They are estimates from
+the unit tables of the architecture and will be replaced by the counts of the
+first synthesis.
+
+==========================  ===========  ========================================
+Level                       Cells        Largest units
+==========================  ===========  ========================================
+partition ``lttpr_lane``    19,000       elastic buffer 2,600, pattern checker 2,200
+top ``lttpr``               15,000       lane deskew 4,800, AXI registers 4,000
+whole design                91,000       four partitions and the top
+==========================  ===========  ========================================
+
+At 0.11 um2 a cell, a partition places 19,000 x 0.11 = 2,090 um2 of cells,
+which needs 2,090 / 0.58 = 3,603 um2. At 4:1 the height is
+sqrt(3,603 / 4) = 30.0 um, or 111.2 rows, which rounds up to 112 rows of
+0.27 um = 30.24 um. The width is then 3,603 / 30.24 = 119.1 um, taken as
+120 um. The outline of
+120 x 30.24 um gives 2,090 / 3,629 = 57.6% utilization. The flow derives the
+outline in the same way from the synthesized netlist, with every flop counted
+as its scan twin.
+
+The first synthesis of the four lanes' deskew logic with its control (SS, RVT,
+typical SRAM view) gave 3,447 cells, of which 1,073 are registers, against
+5,600 planned for ``lane_deskew`` and ``deskew_control``, and met 941 ps with
+about 337 ps to spare. These figures are estimates, because the SRAM has a
+typical view only.
+
+13.2 Timing Budgets
+-------------------
+
+The SRAM read path runs from the macro's output straight into the read word
+registers, through the reset gate only. The clock to output is 218 ps in the
+typical view, taken with a 10% late derate as 240 ps. The path then keeps
+941 - 30 (uncertainty) - 240 = 671 ps for the wire, the reset gate and setup,
+which leaves over 500 ps of slack. The 30 to 60 ps by which the SRAM clock
+leads the band's registers adds to it. This is an estimate, because the SRAM
+has a typical view only.
+
+The band-side ports of a partition are registered at both ends. The top keeps
+70% of the period (659 ps on clk_core) for about 130 ps of wire with two
+repeaters at SS, 55 ps of band input buffer and setup, 60 ps of register offset
+between levels and 30 ps of uncertainty, which leaves about 380 ps for hold
+buffers. The partition keeps 30% (282 ps) for its clock to output or setup and
+its own 40 ps register offset. The minimum input delay is 40 ps of offset, 8 ps
+of uncertainty and 12 ps of hold, or 60 ps. The clk_tx band ports
+(``tx_start``, ``sts_tx_``) take the same 70% share of 2,469 ps.
+
+``cfg_phase`` is a clk_core output with an output delay budget of 740 ps from
+the mean clk_core arrival. It is the period less 30 ps of uncertainty, 117 ps
+for the north-strip register's clock to output and port buffer at SS with a 5%
+late derate, 50 ps for the register's offset from the mean arrival (half the
+100 ps window) and 4 ps of port wire: 941 - 201 = 740 ps. The AXI ports keep
+940 ps in and out on clk_cfg from the mean arrival at the port registers.
+
+The RX inputs are budgeted from clk_rx at the pin, 80 ps minimum and 900 ps
+maximum, while the capture registers sit behind up to 100 ps of top insertion
+and about 300 ps inside the partition. Each RX data bit therefore passes an input buffer and ten
+HB4xp67 delay cells in the west strip. The partition's minimum input delay is
+80 + 361 (chain at FF, 5% early) + 14 (buffer at FF) - 105 (clk_rx from the
+top pin to the partition pin, at most 100 ps, 5% late) = 350 ps, which holds
+against a capture insertion of up to about 320 ps at FF. The maximum is
+900 + 1,119 (chain at SS, 5% late) + 30 (buffer) + 10 (wire) = 2,060 ps with
+no clock credit. The TX outputs keep the PHY's 900 ps and 100 ps hold at the
+top pin. At the partition pin the maximum output delay is
+900 + 250 (top clk_tx insertion ahead of the pin) + 50 (east-strip buffer and
+wire at SS) = 1,200 ps, and the minimum stays at -100 ps.
+
+Hold buffers must stay under 8% of standard-cell area at each level. The
+registered partition boundary leaves the band-to-partition routes with about
+380 ps of setup margin for them.
