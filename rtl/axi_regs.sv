@@ -98,6 +98,10 @@ module axi_regs (
   // ==========================================================================
   // Write channel
   // ==========================================================================
+  // The handshakes use the registers ahead of the output gates, so that the
+  // reset's clock-free assertion reaches only the gates. Whatever the slave
+  // takes while the gates are shut is cleared by the synchronous reset
+  // before they open.
   logic        awready_q;
   logic        wready_q;
   logic        bvalid_q;
@@ -115,12 +119,12 @@ module axi_regs (
   logic        aw_clk;
   logic        w_clk;
 
-  assign aw_take      = s_axi_awvalid & s_axi_awready;
-  assign w_take       = s_axi_wvalid & s_axi_wready;
+  assign aw_take      = s_axi_awvalid & awready_q;
+  assign w_take       = s_axi_wvalid & wready_q;
   assign write_fire   = aw_held_q & w_held_q;
   assign aw_held_next = aw_take | (aw_held_q & ~write_fire);
   assign w_held_next  = w_take | (w_held_q & ~write_fire);
-  assign bvalid_next  = write_fire | (s_axi_bvalid & ~s_axi_bready);
+  assign bvalid_next  = write_fire | (bvalid_q & ~s_axi_bready);
 
   always_ff @(posedge clk_cfg) begin
     if (rst) begin
@@ -185,9 +189,9 @@ module axi_regs (
   logic        ar_clk;
   logic        rdata_clk;
 
-  assign ar_take      = s_axi_arvalid & s_axi_arready;
+  assign ar_take      = s_axi_arvalid & arready_q;
   assign ar_held_next = ar_take;
-  assign rvalid_next  = ar_held_q | (s_axi_rvalid & ~s_axi_rready);
+  assign rvalid_next  = ar_held_q | (rvalid_q & ~s_axi_rready);
 
   always_ff @(posedge clk_cfg) begin
     if (rst) begin
