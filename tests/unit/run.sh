@@ -99,4 +99,11 @@ run_bench pattern_tb \
   rtl/tx_pattern_gen.sv rtl/tx_scrambler.sv rtl/rx_descrambler.sv rtl/pattern_checker.sv \
   tests/unit/pattern_tb.sv
 
+# ============================================================================
+# Receive path and FIFOs, with depth and clock sweeps of their own
+# ============================================================================
+if ! "$root/tests/unit/run_receive_fifo.sh"; then
+  failures=$((failures + 1))
+fi
+
 exit $((failures > 0))
