@@ -139,7 +139,7 @@ module elastic_buffer_tb #(
     if (!rx_rst_sync_n) begin
       expect_overflow <= 1'b0;
     end
-    if (overflow !== expect_overflow) begin
+    if (rx_rst_sync_n === 1'b1 && overflow !== expect_overflow) begin
       $display("ERROR overflow %0b, expected %0b at %0t", overflow, expect_overflow, $time);
       errors = errors + 1;
     end

@@ -365,17 +365,15 @@ module rx_tb;
         0: send_symbol(8'hBC, 1'b1);
         1: send_symbol(8'h1C, 1'b1);
         2: send_fec_marker();
-        3: begin
-          if (block % 10 == 3) begin
-            send_wrong_disparity();
-          end
-        end
         default: begin
           for (int pair = 0; pair < 6; pair++) begin
             send_false_sr_pair();
           end
         end
       endcase
+      if (block % 20 == 10) begin
+        send_wrong_disparity();
+      end
     end
     send_data(20);
     wait_sent();

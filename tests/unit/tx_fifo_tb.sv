@@ -157,8 +157,9 @@ module tx_fifo_tb #(
     bit offer;
     bit odd_after;
 
+    // Nonblocking, as the word number feeds the group the DUT takes now
     if (dut.store_odd) begin
-      pairs_stored = pairs_stored + 1;
+      pairs_stored <= pairs_stored + 1;
     end
     if (write_valid && !dut.odd_group_q && dut.running && !dut.writable) begin
       drops = drops + 1;
