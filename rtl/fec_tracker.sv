@@ -16,24 +16,24 @@ module fec_tracker (
 
   import lttpr_pkg::*;
 
-  logic       framed_q;
-  logic       parity_q;
-  logic [2:0] parity_count_q;
+  typedef enum logic [1:0] {
+    HUNT   = 2'd0,
+    DATA   = 2'd1,
+    MARKER = 2'd2,
+    PARITY = 2'd3
+  } state_t;
+
+  state_t     state_q;
   logic [8:0] data_count_q;
   logic       data_last_q;
-  logic       data_exact_q;
-  logic       data_over_q;
-  logic       checking_q;
-  logic       start_pending_q;
+  logic [2:0] parity_count_q;
+  logic       complete_q;
   logic [1:0] first_q;
   logic [1:0] check_q;
-  logic       short_q;
-  logic       short_second_q;
   logic       error_q;
 
-  logic       marker;
-  logic       parity_symbol;
   logic       data_symbol;
+  logic       parity_symbol;
   logic       interleave;
   logic [1:0] update;
   logic [1:0] nonzero;
@@ -41,52 +41,64 @@ module fec_tracker (
   logic [9:0] product [2][4];
 
   // Symbol role
-  assign marker        = in_valid && fec_en && !parity_q && in_pm;
-  assign parity_symbol = in_valid && fec_en && parity_q;
-  assign data_symbol   = in_valid && fec_en && framed_q && !parity_q && !in_pm;
-  assign interleave    = parity_q ? parity_count_q[0] : data_count_q[0];
+  assign data_symbol   = in_valid && fec_en && (state_q == DATA);
+  assign parity_symbol = in_valid && fec_en && (state_q == PARITY);
+  assign interleave    = (state_q == PARITY) ? parity_count_q[0] : data_count_q[0];
   assign update[0]     = (data_symbol || parity_symbol) && !interleave;
   assign update[1]     = (data_symbol || parity_symbol) && interleave;
 
-  // Framing: every PM opens eight parity groups, and the symbol after them
-  // starts a block. Only a block of exactly 500 data groups is checked.
+  // Framing: PM, eight parity groups, 500 data groups, PM again
   always_ff @(posedge clk) begin
     if (rst || !fec_en) begin
-      framed_q        <= 1'b0;
-      parity_q        <= 1'b0;
-      parity_count_q  <= '0;
-      data_count_q    <= '0;
-      data_last_q     <= 1'b0;
-      data_exact_q    <= 1'b0;
-      data_over_q     <= 1'b0;
-      checking_q      <= 1'b0;
-      start_pending_q <= 1'b0;
-      first_q         <= '0;
+      state_q        <= HUNT;
+      data_count_q   <= '0;
+      data_last_q    <= 1'b0;
+      parity_count_q <= '0;
+      complete_q     <= 1'b0;
+      first_q        <= '0;
     end else if (in_valid) begin
-      start_pending_q <= 1'b0;
-      if (marker) begin
-        framed_q       <= 1'b1;
-        parity_q       <= 1'b1;
-        parity_count_q <= '0;
-        checking_q     <= framed_q && data_exact_q;
-      end else if (parity_q) begin
-        parity_count_q <= parity_count_q + 3'd1;
-        if (parity_count_q == 3'd7) begin
-          parity_q        <= 1'b0;
-          data_count_q    <= '0;
-          data_last_q     <= 1'b0;
-          data_exact_q    <= 1'b0;
-          data_over_q     <= 1'b0;
-          start_pending_q <= 1'b1;
-          first_q         <= 2'b11;
+      case (state_q)
+        HUNT: begin
+          if (in_pm) begin
+            state_q        <= PARITY;
+            parity_count_q <= '0;
+            complete_q     <= 1'b0;
+          end
         end
-      end else if (framed_q) begin
-        data_count_q             <= data_count_q + 9'd1;
-        data_last_q              <= (data_count_q == 9'(FEC_DATA_GROUPS - 2));
-        data_exact_q             <= data_last_q && !data_over_q;
-        data_over_q              <= data_over_q || data_exact_q;
-        first_q[data_count_q[0]] <= 1'b0;
-      end
+        DATA: begin
+          if (in_pm) begin
+            // A marker among the data restarts the framing, and this block goes unchecked.
+            state_q        <= PARITY;
+            parity_count_q <= '0;
+            complete_q     <= 1'b0;
+          end else begin
+            data_count_q             <= data_count_q + 9'd1;
+            data_last_q              <= (data_count_q == 9'(FEC_DATA_GROUPS - 2));
+            first_q[data_count_q[0]] <= 1'b0;
+            if (data_last_q) begin
+              state_q <= MARKER;
+            end
+          end
+        end
+        MARKER: begin
+          if (in_pm) begin
+            state_q        <= PARITY;
+            parity_count_q <= '0;
+          end else begin
+            state_q <= HUNT;
+          end
+        end
+        default: begin
+          parity_count_q <= parity_count_q + 3'd1;
+          if (parity_count_q == 3'd7) begin
+            state_q      <= DATA;
+            data_count_q <= '0;
+            data_last_q  <= 1'b0;
+            complete_q   <= 1'b1;
+            first_q      <= 2'b11;
+          end
+        end
+      endcase
     end
   end
 
@@ -95,7 +107,7 @@ module fec_tracker (
     if (rst) begin
       out_fec_start <= 1'b0;
     end else begin
-      out_fec_start <= in_valid && fec_en && start_pending_q;
+      out_fec_start <= data_symbol && !in_pm && first_q[0];
     end
   end
 
@@ -136,21 +148,15 @@ module fec_tracker (
                         || (syndrome[unit][2] != '0) || (syndrome[unit][3] != '0);
   end
 
-  // Interleave 0 ends at the seventh parity group, interleave 1 at the
-  // eighth. A PM after any other data count fails both codewords, counted
-  // in two cycles.
+  // Interleave 0 ends at the seventh parity group, interleave 1 at the eighth
   always_ff @(posedge clk) begin
     if (rst) begin
-      check_q        <= '0;
-      short_q        <= 1'b0;
-      short_second_q <= 1'b0;
-      error_q        <= 1'b0;
+      check_q <= '0;
+      error_q <= 1'b0;
     end else begin
-      check_q[0]     <= parity_symbol && checking_q && (parity_count_q == 3'd6);
-      check_q[1]     <= parity_symbol && checking_q && (parity_count_q == 3'd7);
-      short_q        <= marker && framed_q && !data_exact_q;
-      short_second_q <= short_q;
-      error_q        <= (check_q[0] && nonzero[0]) || (check_q[1] && nonzero[1]) || short_q || short_second_q;
+      check_q[0] <= parity_symbol && complete_q && (parity_count_q == 3'd6);
+      check_q[1] <= parity_symbol && complete_q && (parity_count_q == 3'd7);
+      error_q    <= (check_q[0] && nonzero[0]) || (check_q[1] && nonzero[1]);
     end
   end
 

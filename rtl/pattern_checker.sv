@@ -24,10 +24,16 @@ module pattern_checker (
   localparam logic [7:0] BYTE_D0_0  = 8'h00;
   localparam logic [9:0] PHASE_0    = 10'b00_0000_0001;
   localparam logic [9:0] PHASE_2    = 10'b00_0000_0100;
+  localparam logic [9:0] PHASE_4    = 10'b00_0001_0000;
 
   logic [2:0] mode_q;
   logic       restart;
-  logic       checking;
+  logic       checking_q;
+  logic       tps2_q;
+  logic       tps3_q;
+  logic       tps4_q;
+  logic       prbs7_q;
+  logic       custom_q;
   logic       locked_q;
   logic [9:0] phase_q;
   logic [3:0] run_q;
@@ -52,8 +58,28 @@ module pattern_checker (
   logic       match;
 
   // Mode in force
-  assign restart  = (mode != mode_q);
-  assign checking = (mode_q != PATTERN_OFF) && (mode_q != 3'd7);
+  assign restart = (mode != mode_q);
+
+  // One flag a mode, set at the restart, to keep the decode off the check path
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mode_q     <= PATTERN_OFF;
+      checking_q <= 1'b0;
+      tps2_q     <= 1'b0;
+      tps3_q     <= 1'b0;
+      tps4_q     <= 1'b0;
+      prbs7_q    <= 1'b0;
+      custom_q   <= 1'b0;
+    end else if (restart) begin
+      mode_q     <= mode;
+      checking_q <= (mode != PATTERN_OFF) && (mode != 3'd7);
+      tps2_q     <= (mode == PATTERN_TPS2);
+      tps3_q     <= (mode == PATTERN_TPS3);
+      tps4_q     <= (mode == PATTERN_TPS4);
+      prbs7_q    <= (mode == PATTERN_PRBS7);
+      custom_q   <= (mode == PATTERN_CUSTOM);
+    end
+  end
 
   // Received symbol class, before descrambling
   assign decoded  = !in_raw;
@@ -80,39 +106,27 @@ module pattern_checker (
   always_comb begin
     expected_control = 1'b0;
     expected_byte    = BYTE_D10_2;
-    case (mode_q)
-      PATTERN_TPS2: begin
-        if (phase_q[0] || phase_q[2]) begin
-          expected_control = 1'b1;
-          expected_byte    = BYTE_BS;
-        end else if (phase_q[1] || phase_q[3]) begin
-          expected_byte = BYTE_D11_6;
-        end
-      end
-      PATTERN_TPS3: begin
-        if (phase_q[0] || phase_q[2]) begin
-          expected_control = 1'b1;
-          expected_byte    = BYTE_BS;
-        end else if (phase_q[1] || phase_q[3] || phase_q[6] || phase_q[7]) begin
-          expected_byte = BYTE_D11_6;
-        end
-      end
-      PATTERN_TPS4: begin
-        if (frame_q == 9'd0) begin
-          expected_control = 1'b1;
-          expected_byte    = BYTE_SR;
-        end else begin
-          expected_byte = BYTE_D0_0;
-        end
-      end
-      PATTERN_PRBS7: expected_byte = prbs_byte;
-      PATTERN_CUSTOM: expected_byte = custom_byte;
-      default: expected_byte = BYTE_D10_2;
-    endcase
+    if ((tps2_q || tps3_q) && (phase_q[0] || phase_q[2])) begin
+      expected_control = 1'b1;
+      expected_byte    = BYTE_BS;
+    end else if ((tps2_q || tps3_q) && (phase_q[1] || phase_q[3])) begin
+      expected_byte = BYTE_D11_6;
+    end else if (tps3_q && (phase_q[6] || phase_q[7])) begin
+      expected_byte = BYTE_D11_6;
+    end else if (tps4_q && frame_q == 9'd0) begin
+      expected_control = 1'b1;
+      expected_byte    = BYTE_SR;
+    end else if (tps4_q) begin
+      expected_byte = BYTE_D0_0;
+    end else if (prbs7_q) begin
+      expected_byte = prbs_byte;
+    end else if (custom_q) begin
+      expected_byte = custom_byte;
+    end
   end
 
   // TPS4 is the one scrambled pattern
-  assign compare_byte = (mode_q == PATTERN_TPS4) ? in_clear_byte : in_received_byte;
+  assign compare_byte = tps4_q ? in_clear_byte : in_received_byte;
   assign match        = decoded && (control == expected_control) && (compare_byte == expected_byte);
 
   // Previous two symbols, for the TPS2 and TPS3 lock
@@ -131,56 +145,48 @@ module pattern_checker (
   // Phase lock and check
   always_ff @(posedge clk) begin
     if (rst || restart) begin
-      mode_q    <= rst ? PATTERN_OFF : mode;
       locked_q  <= 1'b0;
       phase_q   <= PHASE_0;
       run_q     <= '0;
       frame_q   <= '0;
       history_q <= '0;
       error_q   <= 1'b0;
-    end else if (in_valid && checking && locked_q) begin
+    end else if (in_valid && checking_q && locked_q) begin
       phase_q   <= {phase_q[8:0], phase_q[9]};
       frame_q   <= frame_q + 9'd1;
       history_q <= prbs_history;
       error_q   <= !match;
-    end else if (in_valid && checking) begin
+    end else if (in_valid && checking_q) begin
       error_q <= 1'b0;
-      case (mode_q)
-        PATTERN_TPS2, PATTERN_TPS3: begin
-          // Lock on the first of the two K28.5 D11.6 pairs, the one whose
-          // K28.5 follows no D11.6.
-          if (is_d11_6 && last_bs_q && !before_last_d11_6_q) begin
-            locked_q <= 1'b1;
-            phase_q  <= PHASE_2;
-          end
+      if (tps2_q || tps3_q) begin
+        // K28.5 D11.6 is either pair of the pattern; the symbol before
+        // the K28.5 tells which.
+        if (is_d11_6 && last_bs_q) begin
+          locked_q <= 1'b1;
+          phase_q  <= before_last_d11_6_q ? PHASE_4 : PHASE_2;
         end
-        PATTERN_TPS4: begin
-          if (is_sr) begin
-            locked_q <= 1'b1;
-            frame_q  <= 9'd1;
-          end
+      end else if (tps4_q) begin
+        if (is_sr) begin
+          locked_q <= 1'b1;
+          frame_q  <= 9'd1;
         end
-        PATTERN_PRBS7: begin
-          // Seven zero bits never occur in PRBS7 and would seed the stuck
-          // all-zero state, so such a byte seeds nothing.
-          if (decoded && !control && (in_received_byte[6:0] != 7'd0)) begin
-            locked_q  <= 1'b1;
-            history_q <= in_received_byte[6:0];
-          end
+      end else if (prbs7_q) begin
+        if (decoded && !control) begin
+          locked_q  <= 1'b1;
+          history_q <= in_received_byte[6:0];
         end
-        default: begin
-          // TPS1 locks on its first match. CUSTOM80 locks after ten matches
-          // in a row, and a miss slips the phase by one, so that a pattern
-          // that repeats part of itself cannot hold a false phase.
-          if (match) begin
-            locked_q <= (mode_q == PATTERN_TPS1) || (run_q == 4'd9);
-            phase_q  <= {phase_q[8:0], phase_q[9]};
-            run_q    <= run_q + 4'd1;
-          end else begin
-            run_q <= '0;
-          end
+      end else begin
+        // Ten matches in a row lock TPS1 and CUSTOM80, and a miss slips the
+        // phase by one, so that a pattern that repeats part of itself
+        // cannot hold a false phase.
+        if (match) begin
+          locked_q <= (run_q == 4'd9);
+          phase_q  <= {phase_q[8:0], phase_q[9]};
+          run_q    <= run_q + 4'd1;
+        end else begin
+          run_q <= '0;
         end
-      endcase
+      end
     end else begin
       error_q <= 1'b0;
     end

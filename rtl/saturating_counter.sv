@@ -12,6 +12,8 @@ module saturating_counter (
 
   logic gated_clk;
   logic load;
+  logic low_full_q;
+  logic saturated_q;
 
   // Clock only on an event, a clear or reset
   assign load = rst | clear | increment;
@@ -23,12 +25,19 @@ module saturating_counter (
     .gated_clk   (gated_clk)
   );
 
-  // Clear wins over a same-cycle increment
+  // The carry into the high byte and the saturation are registered a count
+  // ahead, so no add runs longer than eight bits. Clear wins over a
+  // same-cycle increment.
   always_ff @(posedge gated_clk) begin
     if (rst || clear) begin
-      count <= '0;
-    end else if (count != 16'hFFFF) begin
-      count <= count + 16'd1;
+      count       <= '0;
+      low_full_q  <= 1'b0;
+      saturated_q <= 1'b0;
+    end else if (!saturated_q) begin
+      count[7:0]  <= count[7:0] + 8'd1;
+      count[15:8] <= count[15:8] + {7'd0, low_full_q};
+      low_full_q  <= (count[7:0] == 8'hFE);
+      saturated_q <= (count == 16'hFFFE);
     end
   end
 

@@ -173,8 +173,7 @@ module fec_tracker_tb;
     count_clear = 1'b0;
     expect_errors(0, "clear with an error in the same cycle");
 
-    // No marker after 500 groups: the next marker ends a long block, which
-    // fails both codewords, and the block after it is checked again.
+    // No marker after 500 groups: framing is lost until the next marker
     corrupt[2] = 10'h000;
     send_block(corrupt, 1'b0, 1'b1);
     for (int index = 0; index < 20; index++) begin
@@ -184,11 +183,12 @@ module fec_tracker_tb;
     for (int index = 0; index < 8; index++) begin
       send(10'($urandom), 1'b0, 1'b0);
     end
-    expect_errors(2, "long block");
+    corrupt[5] = 10'h100;
     send_block(corrupt, 1'b1, 1'b1);
-    expect_errors(2, "block after a long one");
+    expect_errors(1, "framing regained");
 
-    // A marker after 100 data groups ends a short block
+    // A marker after 100 data groups restarts the framing, and that block
+    // goes unchecked.
     for (int index = 0; index < 100; index++) begin
       send(10'($urandom), 1'b0, index == 0);
     end
@@ -196,9 +196,10 @@ module fec_tracker_tb;
     for (int index = 0; index < 8; index++) begin
       send(10'($urandom), 1'b0, 1'b0);
     end
-    expect_errors(4, "short block");
+    expect_errors(1, "short block");
+    corrupt[5] = 10'h000;
     send_block(corrupt, 1'b1, 1'b1);
-    expect_errors(4, "block after a short one");
+    expect_errors(1, "block after a short one");
 
     // FEC off: no block start and no count
     repeat (2) @(posedge clk);
@@ -207,7 +208,7 @@ module fec_tracker_tb;
     corrupt[7] = 10'h001;
     send_block(corrupt, 1'b1, 1'b0);
     send_block(corrupt, 1'b1, 1'b0);
-    expect_errors(4, "FEC off");
+    expect_errors(1, "FEC off");
 
     if (starts_seen != starts_sent || starts_sent != 9) begin
       $display("FAIL %0d block starts flagged, %0d sent", starts_seen, starts_sent);

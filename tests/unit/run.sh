@@ -99,6 +99,20 @@ run_bench pattern_tb \
   rtl/tx_pattern_gen.sv rtl/tx_scrambler.sv rtl/rx_descrambler.sv rtl/pattern_checker.sv \
   tests/unit/pattern_tb.sv
 
+run_bench counter_tb \
+  rtl/lttpr_pkg.sv rtl/clock_gate.sv tests/unit/models/ICGx2_ASAP7_75t_R.sv \
+  rtl/saturating_counter.sv tests/unit/counter_tb.sv
+
+run_bench lane_tb \
+  rtl/lttpr_pkg.sv rtl/clock_gate.sv tests/unit/models/ICGx2_ASAP7_75t_R.sv \
+  rtl/sync_bit.sv rtl/reset_sync.sv rtl/output_gate.sv \
+  rtl/decode_8b10b.sv rtl/gray_counter.sv rtl/fifo_write_control.sv rtl/fifo_read_control.sv \
+  rtl/rx_aligner.sv rtl/rx_decoder.sv rtl/elastic_buffer.sv rtl/tx_fifo.sv \
+  rtl/scrambler_lfsr.sv rtl/gf_multiply_constant.sv rtl/prbs7_byte.sv rtl/encode_8b10b.sv \
+  rtl/saturating_counter.sv rtl/rx_descrambler.sv rtl/fec_tracker.sv rtl/pattern_checker.sv \
+  rtl/tx_pattern_gen.sv rtl/tx_scrambler.sv rtl/tx_encoder.sv rtl/fec_parity_update.sv \
+  rtl/lane_control.sv rtl/lttpr_lane.sv tests/unit/lane_tb.sv
+
 # ============================================================================
 # Receive path and FIFOs, with depth and clock sweeps of their own
 # ============================================================================
