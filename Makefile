@@ -1,0 +1,295 @@
+# ----------------------------------------------------------------------------
+# Makefile : synthesis, floorplan and placement of lane and top
+# ----------------------------------------------------------------------------
+SHELL       := /usr/bin/env bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+NUM_CORES ?= 8
+BUILD     ?= build
+FLOW_HOME ?= /opt/orfs/flow
+
+include tools/tools.mk
+
+# ============================================================================
+# Sources
+# ============================================================================
+# Every RTL file, the package first: each level takes what its top uses.
+RTL := rtl/lttpr_pkg.sv $(filter-out rtl/lttpr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+LANE_DESIGN := designs/lttpr_lane.json
+TOP_DESIGN  := design.json
+
+LANE_SDC    := constraints/lttpr_lane.func.sdc
+TOP_SDC     := constraints/lttpr.func.sdc
+SDC_HELPERS := /opt/signoff
+
+# ============================================================================
+# Kit
+# ============================================================================
+KIT_DIR  := $(FLOW_HOME)/platforms/asap7
+KIT_LIB  := $(KIT_DIR)/lib/NLDM
+VT_TAGS  := R L SL
+kit_libs  = $(foreach vt,$(VT_TAGS),$(sort $(wildcard $(KIT_LIB)/asap7sc7p5t_*_$(vt)VT_$(1)_nldm_2*.lib*)))
+SS_LIBS  := $(call kit_libs,SS)
+TT_LIBS  := $(call kit_libs,TT)
+FF_LIBS  := $(filter-out %_250407.lib.gz,$(call kit_libs,FF))
+SRAM_LIB := $(KIT_LIB)/fakeram_32x46.lib
+KIT_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+            $(foreach vt,$(VT_TAGS),$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SRAM_LEF := $(KIT_DIR)/lef/fakeram_32x46.lef
+
+# DFFHQx4 has no scan twin, so no flop may map to it.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# ============================================================================
+# Stage keys
+# ============================================================================
+# A key holds the hashes of a stage's inputs and its settings, and is
+# rewritten only when they change, so make redoes a stage on a change of
+# content. Each key takes in the key of the stage before it.
+stage_key = flow/stage_key.sh $@ $(1)
+
+.PHONY: FORCE
+FORCE:
+
+# ============================================================================
+# Flow calls
+# ============================================================================
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1).mk \
+  WORK_HOME=$(abspath $(2)) \
+  PROJECT_DIR=$(CURDIR) \
+  NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS="$(DONT_USE)" \
+  $(PNR_FLOW_VARS) $(3)
+
+results = $(1)/results/asap7/$(2)/base
+reports = $(1)/reports/asap7/$(2)/base
+logs    = $(1)/logs/asap7/$(2)/base
+
+FLOORPLAN_STEPS := do-yosys-canonicalize do-yosys do-1_synth do-floorplan
+GP_STEPS        := do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+# An SDC line that matches nothing is only a warning where the SDC is read.
+check_sdc_log = ! grep -E '$(SDC_UNMATCHED)' $(1)
+
+picture = QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(KIT_LEFS) $(2)" PICTURE_DEF=$(1) \
+  PICTURE_PNG=$(1:.def=.png) PICTURE_RESOLUTION=$(3) openroad -no_init -no_splash -exit flow/picture.tcl
+
+.PHONY: all lane top
+all: lane top
+lane: lane-place lane-views lane-picture
+top: top-place top-picture
+
+# ============================================================================
+# Lane: synthesis
+# ============================================================================
+LANE      := $(BUILD)/lttpr_lane
+LANE_ORFS := $(LANE)/orfs
+LANE_RES  := $(call results,$(LANE_ORFS),lttpr_lane)
+LANE_REP  := $(call reports,$(LANE_ORFS),lttpr_lane)
+LANE_LOG  := $(call logs,$(LANE_ORFS),lttpr_lane)
+
+$(LANE)/keys/synth.key: FORCE
+	@$(call stage_key,$(RTL) $(LANE_SDC) tools/synth.tcl "$(SS_LIBS)" "$(DONT_USE)")
+
+$(LANE)/1_synth.v: $(LANE)/keys/synth.key
+	@echo "synthesis: lttpr_lane, log $(LANE)/synth.log"
+	@rm -rf $(LANE)/synth
+	@SYNTH_TOP=lttpr_lane SYNTH_RTL="$(RTL)" SYNTH_SDC=$(LANE_SDC) SYNTH_SDC_DIR="$(SDC_HELPERS)" \
+	SYNTH_OUT=$(LANE)/synth SYNTH_LIBS="$(SS_LIBS)" SYNTH_MACRO_LIBS= SYNTH_DONT_USE="$(DONT_USE)" \
+	NUM_CORES=$(NUM_CORES) $(SYNTHESIZE) > $(LANE)/synth.log 2>&1
+	python3 flow/cell_counts.py $(LANE)/synth/lttpr_lane.v > $(LANE)/synth/unit_counts.txt
+	cp $(LANE)/synth/lttpr_lane.v $@
+
+.PHONY: lane-synth
+lane-synth: $(LANE)/1_synth.v
+
+# ============================================================================
+# Lane: floorplan and placement
+# ============================================================================
+LANE_FLOW = $(call orfs,lttpr_lane,$(1),FLOW_SDC=$(abspath $(LANE_SDC)) \
+  SYNTH_NETLIST_FILES=$(abspath $(LANE)/1_synth.v) $(2))
+
+$(LANE)/keys/floorplan.key: $(LANE)/keys/synth.key FORCE
+	@$(call stage_key,$< flow/lttpr_lane.mk flow/common.mk flow/lane_outline.tcl \
+	  flow/scan_swap.tcl flow/lane_pdn.tcl tools/tools.mk)
+
+$(LANE)/floorplan.done: $(LANE)/keys/floorplan.key | $(LANE)/1_synth.v
+	rm -rf $(LANE_ORFS)
+	$(call LANE_FLOW,$(LANE_ORFS),$(FLOORPLAN_STEPS))
+	$(call check_sdc_log,$(LANE_LOG)/1_synth.log)
+	touch $@
+
+$(LANE)/keys/place.key: $(LANE)/keys/floorplan.key FORCE
+	@$(call stage_key,$< flow/scan_stitch.tcl flow/lane_pins.tcl flow/place_gate.tcl \
+	  flow/place_report.tcl)
+
+$(LANE)/3_place.def: $(LANE)/keys/place.key | $(LANE)/floorplan.done
+	$(call LANE_FLOW,$(LANE_ORFS),do-place)
+	cp $(LANE_RES)/3_place.v $(LANE)/3_place.v
+	cp $(LANE_REP)/3_place_summary.txt $(LANE_REP)/3_place_timing.rpt $(LANE_REP)/scan_chains.tsv \
+	  $(LANE_REP)/3_3_place_gate.rpt $(LANE)/
+	cat $(LANE)/3_3_place_gate.rpt $(LANE)/3_place_summary.txt
+	cp $(LANE_RES)/3_place.def $@
+
+.PHONY: lane-floorplan lane-place lane-picture
+lane-floorplan: $(LANE)/floorplan.done
+lane-place: $(LANE)/3_place.def
+lane-picture: $(LANE)/3_place.def
+	$(call picture,$<,,0.04)
+
+# ============================================================================
+# Lane: views for the top
+# ============================================================================
+# One corner a session, from the SDC without driving cells.
+LANE_VIEWS := $(LANE)/lttpr_lane.lef $(foreach corner,SS TT FF,$(LANE)/lttpr_lane_$(corner).lib)
+
+write_view = echo "views: lttpr_lane $(1)" && VIEW_CORNER=$(1) VIEW_LIBS="$(2)" VIEW_DB=$(LANE_RES)/3_place.odb \
+  VIEW_SDC=$(LANE_SDC) VIEW_DIR=$(LANE) VIEW_LEF=$(3) LTTPR_VIEWS=1 FLOW_HOME=$(FLOW_HOME) \
+  $(PNR_RUN) flow/write_views.tcl > $(LANE)/views_$(1).log 2>&1
+
+$(LANE)/keys/views.key: $(LANE)/keys/place.key FORCE
+	@$(call stage_key,$< flow/write_views.tcl "$(SS_LIBS) $(TT_LIBS) $(FF_LIBS)")
+
+$(LANE_VIEWS) &: $(LANE)/keys/views.key | $(LANE)/3_place.def
+	@$(call write_view,SS,$(SS_LIBS),$(LANE)/lttpr_lane.lef)
+	@$(call write_view,TT,$(TT_LIBS),)
+	@$(call write_view,FF,$(FF_LIBS),)
+
+.PHONY: lane-views
+lane-views: $(LANE_VIEWS)
+
+# ============================================================================
+# Lane: checks
+# ============================================================================
+LANE_EQUIV = $(EQUIV_RUN) --top lttpr_lane --design $(LANE_DESIGN) --stages $(LANE)/synth/stages \
+  $(foreach lib,$(SS_LIBS),--lib $(lib)) --clock clk_core --clock clk_rx --clock clk_tx \
+  --remove-port scan_out --constant scan_en=0 --ignore-cell TAPCELL --threads $(NUM_CORES)
+
+.PHONY: lane-eqcheck lane-early lane-check
+lane-eqcheck: $(LANE)/3_place.def
+	$(LANE_EQUIV) --netlist $(LANE)/3_place.v --work $(LANE)/eqcheck
+
+lane-early: $(LANE)/3_place.def
+	signoff run signoff/lttpr_lane.toml --early $< --out $(LANE)/early
+
+lane-check: $(LANE)/3_place.def
+	python3 flow/check_floorplan.py lane --def $< --settings flow/lttpr_lane.mk \
+	  --chains $(LANE)/scan_chains.tsv $(foreach lef,$(KIT_LEFS),--lef $(lef))
+
+# ============================================================================
+# Lane: CI through global placement
+# ============================================================================
+CI      := $(BUILD)/ci/lttpr_lane
+CI_RES  := $(call results,$(CI)/orfs,lttpr_lane)
+CI_REP  := $(call reports,$(CI)/orfs,lttpr_lane)
+CI_LOG  := $(call logs,$(CI)/orfs,lttpr_lane)
+
+$(CI)/keys/place.key: $(LANE)/keys/synth.key FORCE
+	@$(call stage_key,$< flow/lttpr_lane.mk flow/common.mk flow/lane_outline.tcl \
+	  flow/scan_swap.tcl flow/lane_pdn.tcl flow/scan_stitch.tcl flow/lane_pins.tcl \
+	  flow/place_gate.tcl tools/tools.mk)
+
+$(CI)/3_3_place_gp.def: $(CI)/keys/place.key | $(LANE)/1_synth.v
+	rm -rf $(CI)/orfs
+	$(call LANE_FLOW,$(CI)/orfs,PLACE_GATE=stop $(FLOORPLAN_STEPS) $(GP_STEPS))
+	$(call check_sdc_log,$(CI_LOG)/1_synth.log)
+	cp $(CI_RES)/3_3_place_gp.v $(CI_REP)/scan_chains.tsv $(CI)/
+	cp $(CI_RES)/3_3_place_gp.def $@
+
+.PHONY: ci ci-lane-place ci-lane-eqcheck ci-lane-early ci-lane-check
+ci: ci-lane-place ci-lane-check ci-lane-eqcheck ci-lane-early test-checker
+
+ci-lane-place: $(CI)/3_3_place_gp.def
+
+ci-lane-eqcheck: $(CI)/3_3_place_gp.def
+	$(LANE_EQUIV) --netlist $(CI)/3_3_place_gp.v --work $(CI)/eqcheck
+
+ci-lane-early: $(CI)/3_3_place_gp.def
+	signoff run signoff/lttpr_lane.toml --early $< --out $(CI)/early
+
+ci-lane-check: $(CI)/3_3_place_gp.def
+	python3 flow/check_floorplan.py lane --def $< --settings flow/lttpr_lane.mk \
+	  --chains $(CI)/scan_chains.tsv $(foreach lef,$(KIT_LEFS),--lef $(lef))
+
+# ============================================================================
+# Checker test
+# ============================================================================
+# The checker must reject the placed lane of tests/cases, whose south pins
+# stray to the east edge.
+.PHONY: test-checker
+test-checker:
+	! python3 flow/check_floorplan.py lane --def tests/cases/lane_pins_astray.def \
+	  --settings flow/lttpr_lane.mk --chains tests/cases/lane_pins_astray.tsv \
+	  $(foreach lef,$(KIT_LEFS),--lef $(lef)) > $(BUILD)/test_checker.log
+	grep -q 'pin side' $(BUILD)/test_checker.log
+	@echo "test-checker: the checker rejects tests/cases/lane_pins_astray.def"
+
+# ============================================================================
+# Top: synthesis with the lanes as macros
+# ============================================================================
+TOP      := $(BUILD)/lttpr
+TOP_ORFS := $(TOP)/orfs
+TOP_RES  := $(call results,$(TOP_ORFS),lttpr)
+TOP_REP  := $(call reports,$(TOP_ORFS),lttpr)
+TOP_LOG  := $(call logs,$(TOP_ORFS),lttpr)
+
+$(TOP)/keys/synth.key: $(LANE)/keys/views.key FORCE
+	@$(call stage_key,$< $(RTL) $(TOP_SDC) tools/synth.tcl "$(SS_LIBS)" "$(DONT_USE)")
+
+$(TOP)/1_synth.v: $(TOP)/keys/synth.key | $(LANE_VIEWS)
+	@echo "synthesis: lttpr, log $(TOP)/synth.log"
+	@rm -rf $(TOP)/synth
+	@SYNTH_TOP=lttpr SYNTH_RTL="$(RTL)" SYNTH_SDC=$(TOP_SDC) SYNTH_SDC_DIR="$(SDC_HELPERS)" \
+	SYNTH_OUT=$(TOP)/synth SYNTH_LIBS="$(SS_LIBS)" SYNTH_MACRO_LIBS="$(SRAM_LIB) $(LANE)/lttpr_lane_SS.lib" \
+	SYNTH_DONT_USE="$(DONT_USE)" NUM_CORES=$(NUM_CORES) $(SYNTHESIZE) > $(TOP)/synth.log 2>&1
+	python3 flow/cell_counts.py $(TOP)/synth/lttpr.v > $(TOP)/synth/unit_counts.txt
+	cp $(TOP)/synth/lttpr.v $@
+
+.PHONY: top-synth
+top-synth: $(TOP)/1_synth.v
+
+# ============================================================================
+# Top: floorplan and placement
+# ============================================================================
+TOP_FLOW = $(call orfs,lttpr,$(1),FLOW_SDC=$(abspath $(TOP_SDC)) \
+  SYNTH_NETLIST_FILES=$(abspath $(TOP)/1_synth.v) LANE_VIEW_DIR=$(abspath $(LANE)) $(2))
+
+$(TOP)/keys/floorplan.key: $(TOP)/keys/synth.key FORCE
+	@$(call stage_key,$< flow/lttpr.mk flow/common.mk flow/top_outline.tcl flow/top_macros.tcl \
+	  flow/scan_swap.tcl flow/top_pdn.tcl tools/tools.mk)
+
+$(TOP)/floorplan.done: $(TOP)/keys/floorplan.key | $(TOP)/1_synth.v
+	rm -rf $(TOP_ORFS)
+	$(call TOP_FLOW,$(TOP_ORFS),$(FLOORPLAN_STEPS))
+	$(call check_sdc_log,$(TOP_LOG)/1_synth.log)
+	touch $@
+
+$(TOP)/keys/place.key: $(TOP)/keys/floorplan.key FORCE
+	@$(call stage_key,$< flow/scan_stitch.tcl flow/top_pins.tcl flow/place_gate.tcl \
+	  flow/place_report.tcl)
+
+$(TOP)/3_place.def: $(TOP)/keys/place.key | $(TOP)/floorplan.done
+	$(call TOP_FLOW,$(TOP_ORFS),do-place)
+	cp $(TOP_RES)/3_place.v $(TOP)/3_place.v
+	cp $(TOP_REP)/3_place_summary.txt $(TOP_REP)/3_place_timing.rpt $(TOP_REP)/scan_chains.tsv \
+	  $(TOP_REP)/3_3_place_gate.rpt $(TOP)/
+	cat $(TOP)/3_3_place_gate.rpt $(TOP)/3_place_summary.txt
+	cp $(TOP_RES)/3_place.def $@
+
+.PHONY: top-floorplan top-place top-picture top-early top-check
+top-floorplan: $(TOP)/floorplan.done
+top-place: $(TOP)/3_place.def
+top-picture: $(TOP)/3_place.def
+	$(call picture,$<,$(SRAM_LEF) $(LANE)/lttpr_lane.lef,0.1)
+
+top-early: $(TOP)/3_place.def
+	signoff run signoff/lttpr.toml --early $< --out $(TOP)/early
+
+top-check: $(TOP)/3_place.def
+	python3 flow/check_floorplan.py top --def $< --settings flow/lttpr.mk \
+	  --chains $(TOP)/scan_chains.tsv --lane-lef $(LANE)/lttpr_lane.lef \
+	  $(foreach lef,$(KIT_LEFS) $(SRAM_LEF),--lef $(lef))

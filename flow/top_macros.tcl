@@ -1,0 +1,92 @@
+# ----------------------------------------------------------------------------
+# top_macros.tcl : lanes and deskew SRAMs
+# ----------------------------------------------------------------------------
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set die_width  [expr {double([$die dx]) / $dbu}]
+set die_height [expr {double([$die dy]) / $dbu}]
+
+proc rows_up {length} {
+  expr {ceil($length / 0.27 - 1e-6) * 0.27}
+}
+proc sites_near {length} {
+  expr {round($length / 0.054) * 0.054}
+}
+
+proc macro_size {inst dbu} {
+  set master [$inst getMaster]
+  list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]
+}
+
+# ============================================================================
+# Lanes
+# ============================================================================
+# Lanes 2 and 3 are mirrored about the x axis, so that every lane's south
+# edge, which carries its band-side pins, faces the band.
+set north   [rows_up $::env(TOP_NORTH_STRIP)]
+set channel [rows_up $::env(TOP_CHANNEL)]
+set band    [rows_up $::env(TOP_BAND)]
+set side    [expr {ceil($::env(TOP_SIDE_STRIP) / 0.054 - 1e-6) * 0.054}]
+
+set lanes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "lttpr_lane" && [regexp {^u_lane([0-3])$} [$inst getName] -> index]} {
+    dict set lanes $index $inst
+  }
+}
+if {[dict size $lanes] != 4} {
+  error "top_macros: found lanes [lsort [dict keys $lanes]]"
+}
+lassign [macro_size [dict get $lanes 0] $dbu] lane_width lane_height
+
+set top_edge $die_height
+foreach index {0 1 2 3} gap [list $north $channel $band $channel] {
+  set top_edge [expr {$top_edge - $gap}]
+  set y [expr {$top_edge - $lane_height}]
+  set orientation [expr {$index < 2 ? "R0" : "MX"}]
+  place_macro -macro_name [[dict get $lanes $index] getName] \
+    -location [list $side $y] -orientation $orientation -exact
+  dict set lane_bottom $index $y
+  set top_edge $y
+}
+set band_low  [expr {[dict get $lane_bottom 2] + $lane_height}]
+set band_high [dict get $lane_bottom 1]
+
+# ============================================================================
+# Deskew SRAMs
+# ============================================================================
+# SRAMs 0 and 1 sit in the north half of the band, 2 and 3 in the south
+# half. The even ones lie west of the deskew logic mirrored about the y
+# axis, the odd ones east of it, so that every SRAM's pin edge faces it.
+set srams {}
+foreach inst [$block getInsts] {
+  if {[string match fakeram* [[$inst getMaster] getName]] && [regexp {g_deskew\\?\[([0-3])} [$inst getName] -> index]} {
+    dict set srams $index $inst
+  }
+}
+if {[dict size $srams] != 4} {
+  error "top_macros: found SRAMs [lsort [dict keys $srams]]"
+}
+
+set middle [expr {$die_width / 2.0}]
+set halo   $::env(SRAM_HALO)
+set logic  [expr {$::env(TOP_DESKEW_WIDTH) / 2.0}]
+dict for {index inst} $srams {
+  lassign [macro_size $inst $dbu] width height
+  if {$index % 2 == 0} {
+    set x [sites_near [expr {$middle - $logic - $width}]]
+    set orientation MY
+  } else {
+    set x [sites_near [expr {$middle + $logic}]]
+    set orientation R0
+  }
+  if {$index < 2} {
+    set y [expr {floor(($band_high - $halo - $height) / 0.27 + 1e-6) * 0.27}]
+  } else {
+    set y [expr {ceil(($band_low + $halo) / 0.27 - 1e-6) * 0.27}]
+  }
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+}
+
+puts [format "top_macros: band %.2f to %.2f um, lanes at %s" $band_low $band_high $lane_bottom]
