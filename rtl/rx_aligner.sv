@@ -64,13 +64,20 @@ module rx_aligner (
     end
   end
 
-  // Single hit and its offset
+  // Single group alignment and its offset
+  // Offsets o and o + 10 give the same group boundaries and differ only in
+  // the pairing of groups into words, so hits are compared modulo 10. The
+  // pairing of the first hit is kept.
   logic       comma_seen;
   logic       comma_single;
   logic [4:0] comma_offset;
+  logic [9:0] comma_boundary;
+  logic [3:0] comma_phase;
+  logic [3:0] candidate_phase;
 
-  assign comma_seen   = |comma_q;
-  assign comma_single = comma_seen && ((comma_q & (comma_q - 20'd1)) == 20'd0);
+  assign comma_boundary = comma_q[9:0] | comma_q[19:10];
+  assign comma_seen     = |comma_q;
+  assign comma_single   = comma_seen && ((comma_boundary & (comma_boundary - 10'd1)) == 10'd0);
 
   always_comb begin
     comma_offset = 5'd0;
@@ -88,6 +95,9 @@ module rx_aligner (
   logic       locked_q;
   logic [4:0] offset_q;
   logic [4:0] candidate_q;
+
+  assign comma_phase     = (comma_offset >= 5'd10) ? 4'(comma_offset - 5'd10) : comma_offset[3:0];
+  assign candidate_phase = (candidate_q >= 5'd10) ? 4'(candidate_q - 5'd10) : candidate_q[3:0];
   logic [1:0] hits_q;
   logic [2:0] errors_q;
   logic [8:0] clean_q;
@@ -123,7 +133,7 @@ module rx_aligner (
       clean_q  <= 9'd0;
       if (comma_seen && !comma_single) begin
         hits_q <= 2'd0;
-      end else if (comma_single && hits_q != 2'd0 && comma_offset == candidate_q) begin
+      end else if (comma_single && hits_q != 2'd0 && comma_phase == candidate_phase) begin
         hits_q <= hits_q + 2'd1;
         if (hits_q == 2'(ACQUIRE_COUNT - 1)) begin
           locked_q <= 1'b1;
