@@ -1,0 +1,7 @@
+# ----------------------------------------------------------------------------
+# conftest.py : import path of the model package
+# ----------------------------------------------------------------------------
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
