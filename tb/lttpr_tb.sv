@@ -1,0 +1,1503 @@
+// ----------------------------------------------------------------------------
+// lttpr_tb.sv : self-checking testbench of the retimer core
+// ----------------------------------------------------------------------------
+`timescale 1ns / 1ps
+
+module lttpr_tb;
+  import lttpr_tb_pkg::*;
+
+  // ==========================================================================
+  // Registers
+  // ==========================================================================
+  localparam logic [11:0] REG_ID            = 12'h000;
+  localparam logic [11:0] REG_CONTROL       = 12'h004;
+  localparam logic [11:0] REG_STATUS        = 12'h008;
+  localparam logic [11:0] REG_IRQ_STATUS    = 12'h00C;
+  localparam logic [11:0] REG_IRQ_ENABLE    = 12'h010;
+  localparam logic [11:0] REG_AUX_HALF_BIT  = 12'h014;
+  localparam logic [11:0] REG_COUNTER_CLEAR = 12'h018;
+  localparam logic [11:0] REG_SUBSTITUTE    = 12'h01C;
+  localparam logic [11:0] REG_CUSTOM0       = 12'h020;
+  localparam logic [11:0] REG_CUSTOM1       = 12'h024;
+  localparam logic [11:0] REG_CUSTOM2       = 12'h028;
+  localparam logic [11:0] REG_TRAINING      = 12'h030;
+  localparam logic [11:0] REG_LANE          = 12'h040;
+
+  localparam logic [31:0] ID_VALUE          = 32'h4C54_0100;
+  localparam logic [31:0] CONTROL_RESET     = 32'h0000_001F;
+  localparam logic [31:0] CONTROL_FEC       = 32'h0000_0020;
+  localparam logic [31:0] CONTROL_OVERRIDE  = 32'h0000_0100;
+
+  localparam int IRQ_DESKEW    = 0;
+  localparam int IRQ_UNDERFLOW = 1;
+  localparam int IRQ_LOCK      = 2;
+  localparam int IRQ_OVERFLOW  = 3;
+  localparam int IRQ_AUX       = 4;
+  localparam int IRQ_TRAINING  = 5;
+
+  localparam logic [3:0] AUX_WRITE = 4'b1000;
+  localparam logic [3:0] AUX_READ  = 4'b1001;
+
+  // ==========================================================================
+  // Latency bound, RX port to TX port of the latest lane
+  // ==========================================================================
+  // RX side: capture, two aligner stages, decoder, elastic-buffer write.
+  // Crossing: write pointer synchronizer and the read. Core: the 18 cycles
+  // from elastic-buffer read to TX FIFO write. TX side: the start level, then
+  // pointer synchronizer, fill status, start register and port register.
+  localparam int LATENCY_RX_CYCLES       = 6;
+  localparam int LATENCY_CROSSING_CYCLES = 4;
+  localparam int LATENCY_CORE_CYCLES     = 18;
+  localparam int LATENCY_TX_CYCLES       = lttpr_pkg::TX_START_LEVEL + 6;
+
+  localparam int SCAN_CHAINS = lttpr_pkg::SCAN_CHAINS;
+
+  // ==========================================================================
+  // Clocks, resets and ports
+  // ==========================================================================
+  int         core_period_ps = 941;
+  int         tx_period_ps   = 2469;
+  int         tx_phase_ps    = 800;
+  logic       clocks_on      = 1'b0;
+  logic       core_pause     = 1'b0;
+  logic       tx_pause       = 1'b0;
+
+  logic       clk_core  = 1'b0;
+  logic       clk_tx    = 1'b0;
+  logic       clk_test  = 1'b0;
+  logic       rst_n     = 1'b0;
+  logic       cfg_rst_n = 1'b0;
+  logic       tx_rst_n  = 1'b0;
+  logic [3:0] rx_rst_n  = 4'h0;
+  logic       test_mode = 1'b0;
+  logic       scan_en   = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  wire  [SCAN_CHAINS-1:0] scan_out;
+
+  wire        s_axi_awvalid;
+  wire        s_axi_awready;
+  wire [11:0] s_axi_awaddr;
+  wire [2:0]  s_axi_awprot;
+  wire        s_axi_wvalid;
+  wire        s_axi_wready;
+  wire [31:0] s_axi_wdata;
+  wire [3:0]  s_axi_wstrb;
+  wire        s_axi_bvalid;
+  wire        s_axi_bready;
+  wire [1:0]  s_axi_bresp;
+  wire        s_axi_arvalid;
+  wire        s_axi_arready;
+  wire [11:0] s_axi_araddr;
+  wire [2:0]  s_axi_arprot;
+  wire        s_axi_rvalid;
+  wire        s_axi_rready;
+  wire [31:0] s_axi_rdata;
+  wire [1:0]  s_axi_rresp;
+  wire        irq;
+  wire        cfg_phase;
+  wire        aux_rx;
+  wire        aux_tx;
+  wire        aux_tx_en;
+
+  wire        clk_rx0;
+  wire        clk_rx1;
+  wire        clk_rx2;
+  wire        clk_rx3;
+  wire [19:0] rx0_data;
+  wire [19:0] rx1_data;
+  wire [19:0] rx2_data;
+  wire [19:0] rx3_data;
+  wire [19:0] tx0_data;
+  wire [19:0] tx1_data;
+  wire [19:0] tx2_data;
+  wire [19:0] tx3_data;
+
+  initial begin
+    #0.001;
+    wait (clocks_on);
+    forever begin
+      clk_core = 1'b1;
+      #(real'(core_period_ps / 2) / 1000.0);
+      clk_core = 1'b0;
+      #(real'(core_period_ps - core_period_ps / 2) / 1000.0);
+      while (core_pause) #1.0;
+    end
+  end
+
+  initial begin
+    #0.001;
+    wait (clocks_on);
+    #(real'(tx_phase_ps) / 1000.0);
+    forever begin
+      clk_tx = 1'b1;
+      #(real'(tx_period_ps / 2) / 1000.0);
+      clk_tx = 1'b0;
+      #(real'(tx_period_ps - tx_period_ps / 2) / 1000.0);
+      while (tx_pause) #(real'(tx_period_ps) / 1000.0);
+    end
+  end
+
+  always #2.5 clk_test = ~clk_test;
+
+  // ==========================================================================
+  // Design and models
+  // ==========================================================================
+  lttpr dut (
+    .clk_core      (clk_core),
+    .rst_n         (rst_n),
+    .clk_test      (clk_test),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .cfg_rst_n     (cfg_rst_n),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_awprot  (s_axi_awprot),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_arprot  (s_axi_arprot),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp),
+    .irq           (irq),
+    .cfg_phase     (cfg_phase),
+    .aux_rx        (aux_rx),
+    .aux_tx        (aux_tx),
+    .aux_tx_en     (aux_tx_en),
+    .clk_rx0       (clk_rx0),
+    .clk_rx1       (clk_rx1),
+    .clk_rx2       (clk_rx2),
+    .clk_rx3       (clk_rx3),
+    .rx0_rst_n     (rx_rst_n[0]),
+    .rx1_rst_n     (rx_rst_n[1]),
+    .rx2_rst_n     (rx_rst_n[2]),
+    .rx3_rst_n     (rx_rst_n[3]),
+    .rx0_data      (rx0_data),
+    .rx1_data      (rx1_data),
+    .rx2_data      (rx2_data),
+    .rx3_data      (rx3_data),
+    .clk_tx        (clk_tx),
+    .tx_rst_n      (tx_rst_n),
+    .tx0_data      (tx0_data),
+    .tx1_data      (tx1_data),
+    .tx2_data      (tx2_data),
+    .tx3_data      (tx3_data)
+  );
+
+  lane_source #(.LANE(0)) u_source0 (.clk_rx(clk_rx0), .rx_data(rx0_data));
+  lane_source #(.LANE(1)) u_source1 (.clk_rx(clk_rx1), .rx_data(rx1_data));
+  lane_source #(.LANE(2)) u_source2 (.clk_rx(clk_rx2), .rx_data(rx2_data));
+  lane_source #(.LANE(3)) u_source3 (.clk_rx(clk_rx3), .rx_data(rx3_data));
+
+  lane_monitor #(.LANE(0)) u_monitor0 (.clk_tx(clk_tx), .tx_data(tx0_data));
+  lane_monitor #(.LANE(1)) u_monitor1 (.clk_tx(clk_tx), .tx_data(tx1_data));
+  lane_monitor #(.LANE(2)) u_monitor2 (.clk_tx(clk_tx), .tx_data(tx2_data));
+  lane_monitor #(.LANE(3)) u_monitor3 (.clk_tx(clk_tx), .tx_data(tx3_data));
+
+  axi_master u_axi (
+    .clk_core  (clk_core),
+    .cfg_phase (cfg_phase),
+    .rst_n     (rst_n),
+    .cfg_rst_n (cfg_rst_n),
+    .awvalid   (s_axi_awvalid),
+    .awready   (s_axi_awready),
+    .awaddr    (s_axi_awaddr),
+    .awprot    (s_axi_awprot),
+    .wvalid    (s_axi_wvalid),
+    .wready    (s_axi_wready),
+    .wdata     (s_axi_wdata),
+    .wstrb     (s_axi_wstrb),
+    .bvalid    (s_axi_bvalid),
+    .bready    (s_axi_bready),
+    .bresp     (s_axi_bresp),
+    .arvalid   (s_axi_arvalid),
+    .arready   (s_axi_arready),
+    .araddr    (s_axi_araddr),
+    .arprot    (s_axi_arprot),
+    .rvalid    (s_axi_rvalid),
+    .rready    (s_axi_rready),
+    .rdata     (s_axi_rdata),
+    .rresp     (s_axi_rresp)
+  );
+
+  aux_device u_aux (
+    .clk_core  (clk_core),
+    .cfg_phase (cfg_phase),
+    .rst_n     (rst_n),
+    .aux_rx    (aux_rx),
+    .aux_tx    (aux_tx),
+    .aux_tx_en (aux_tx_en)
+  );
+
+  // ==========================================================================
+  // Always-on checks
+  // ==========================================================================
+  longint core_cycles        = 0;
+  real    rst_n_fall_ns      = 0.0;
+  real    cfg_rst_n_fall_ns  = 0.0;
+  real    tx_rst_n_fall_ns   = 0.0;
+  logic   released_once      = 1'b0;
+  int     cycles_since_release = 0;
+  logic   phase_running      = 1'b0;
+  logic   phase_last         = 1'b0;
+  real    last_rise_ns       = 0.0;
+  logic   last_rise_phase    = 1'b0;
+  logic   phase_at_negedge   = 1'b0;
+  logic   output_changed     = 1'b0;
+  real    output_change_ns   = 0.0;
+  int     phase_starts       = 0;
+
+  always @(posedge clk_core) core_cycles++;
+
+  always @(negedge rst_n)     rst_n_fall_ns     = $realtime;
+  always @(negedge cfg_rst_n) cfg_rst_n_fall_ns = $realtime;
+  always @(negedge tx_rst_n)  tx_rst_n_fall_ns  = $realtime;
+
+  // cfg_phase: low in reset, high in the core cycle that ends with a clk_cfg
+  // rising edge, so exactly every other cycle once the divider runs
+  always @(negedge clk_core) begin
+    phase_at_negedge = cfg_phase;
+    if (!rst_n) begin
+      cycles_since_release = 0;
+      phase_running = 1'b0;
+      if (released_once && $realtime - rst_n_fall_ns > real'(core_period_ps) / 1000.0 && cfg_phase !== 1'b0) begin
+        fail("cfg_phase is high while rst_n is asserted");
+      end
+    end else if (released_once) begin
+      cycles_since_release++;
+      if (!phase_running) begin
+        if (cfg_phase === 1'b1) begin
+          phase_running = 1'b1;
+          phase_starts++;
+        end else if (cfg_phase !== 1'b0) begin
+          fail("cfg_phase is unknown after reset");
+        end else if (cycles_since_release > 8) begin
+          fail($sformatf("cfg_phase has not started %0d core cycles after rst_n release", cycles_since_release));
+          phase_running = 1'b1;
+        end
+      end else if (cfg_phase === phase_last) begin
+        fail("cfg_phase does not alternate");
+      end
+    end
+    phase_last = cfg_phase;
+  end
+
+  always @(posedge clk_core) begin
+    last_rise_ns = $realtime;
+    last_rise_phase = phase_at_negedge;
+  end
+
+  // clk_cfg outputs change only on clk_cfg edges, except when a reset forces
+  // them low
+  always @(s_axi_awready or s_axi_wready or s_axi_bvalid or s_axi_bresp or s_axi_arready or
+           s_axi_rvalid or s_axi_rdata or s_axi_rresp or irq or aux_tx or aux_tx_en) begin
+    if (released_once && rst_n && cfg_rst_n) begin
+      output_changed = 1'b1;
+      output_change_ns = $realtime;
+    end
+  end
+
+  always @(negedge clk_core) begin
+    if (output_changed) begin
+      output_changed = 1'b0;
+      if (!(output_change_ns == last_rise_ns && last_rise_phase)) begin
+        fail($sformatf("a clk_cfg output changed at %0.3f ns, not on a core edge that ends a cfg_phase cycle", output_change_ns));
+      end
+    end
+  end
+
+  // Outputs forced low within one core period of a reset, and kept low
+  always @(negedge clk_core or posedge clk_test) begin
+    real core_ns;
+    core_ns = real'(core_period_ps) / 1000.0;
+    if (released_once || $realtime > 2.0 * core_ns) begin
+      if ((!rst_n && $realtime - rst_n_fall_ns >= core_ns) || (!cfg_rst_n && $realtime - cfg_rst_n_fall_ns >= core_ns)) begin
+        if ({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid, irq, aux_tx_en, aux_tx} !== 8'h00) begin
+          fail($sformatf("in reset: awready %b wready %b bvalid %b arready %b rvalid %b irq %b aux_tx_en %b aux_tx %b",
+                         s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid, irq, aux_tx_en, aux_tx));
+        end
+      end
+      if ((!rst_n && $realtime - rst_n_fall_ns >= core_ns) || (!tx_rst_n && $realtime - tx_rst_n_fall_ns >= core_ns)) begin
+        if ({tx0_data, tx1_data, tx2_data, tx3_data} !== 80'h0) fail("TX data is not forced to 0 in reset");
+      end
+    end
+  end
+
+  // Scan outputs are tied off in functional operation
+  always @(negedge clk_test) begin
+    if (released_once && scan_out !== '0) fail("scan_out is not 0 in functional mode");
+  end
+
+  // ==========================================================================
+  // Lane alignment and latency at the TX ports
+  // ==========================================================================
+  logic   check_alignment = 1'b0;
+  logic   check_latency   = 1'b0;
+  longint latency_max_ps  = 0;
+  longint latency_samples = 0;
+  longint aligned_words   = 0;
+
+  function automatic longint latency_bound_ps();
+    return longint'(LATENCY_RX_CYCLES) * source_rx_period_ps[0] +
+           longint'(LATENCY_CROSSING_CYCLES + LATENCY_CORE_CYCLES) * core_period_ps +
+           longint'(LATENCY_TX_CYCLES) * tx_period_ps;
+  endfunction
+
+  always @(posedge clk_tx) begin
+    longint reference;
+    longint arrival;
+    longint latency;
+    logic   all_synced;
+    logic   disrupted;
+    logic   misaligned;
+    if (check_alignment) begin
+      reference = -1;
+      all_synced = 1'b1;
+      disrupted = 1'b0;
+      misaligned = 1'b0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (monitor_mode[lane] != 0) continue;
+        if (monitor_disrupt[lane]) disrupted = 1'b1;
+        if (!monitor_synced[lane]) begin
+          all_synced = 1'b0;
+          continue;
+        end
+        if (reference < 0) reference = monitor_index[lane];
+        else if (monitor_index[lane] != reference) misaligned = 1'b1;
+      end
+      if (misaligned && !disrupted) begin
+        fail($sformatf("TX lanes out of step: indices %0d %0d %0d %0d", monitor_index[0], monitor_index[1],
+                       monitor_index[2], monitor_index[3]));
+      end
+      if (all_synced && !misaligned && reference >= 2) begin
+        aligned_words++;
+        if (check_latency && !disrupted) begin
+          for (longint index = reference - 2; index < reference; index++) begin
+            arrival = 0;
+            for (int lane = 0; lane < LANES; lane++) begin
+              if (monitor_mode[lane] != 0) continue;
+              if (history_time[lane][index % HISTORY_DEPTH] > arrival) arrival = history_time[lane][index % HISTORY_DEPTH];
+            end
+            latency = monitor_launch_ps[0] - arrival;
+            for (int lane = 0; lane < LANES; lane++) if (monitor_mode[lane] == 0) latency = monitor_launch_ps[lane] - arrival;
+            latency_samples++;
+            if (latency > latency_max_ps) latency_max_ps = latency;
+            if (latency > latency_bound_ps()) begin
+              fail($sformatf("symbol %0d took %0d ps from the latest RX port to TX, bound %0d ps", index, latency, latency_bound_ps()));
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Sequence helpers
+  // ==========================================================================
+  task automatic core_wait(input int cycles);
+    repeat (cycles) @(posedge clk_core);
+  endtask
+
+  task automatic ns_wait(input real ns);
+    #(ns);
+  endtask
+
+  function automatic logic all_started(input logic [3:0] lanes);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!lanes[lane]) continue;
+      if (monitor_mode[lane] == 0 && !monitor_synced[lane]) return 1'b0;
+      if (monitor_mode[lane] != 0 && !monitor_locked[lane]) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic logic indices_equal();
+    longint reference;
+    reference = -1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (monitor_mode[lane] != 0) continue;
+      if (reference < 0) reference = monitor_index[lane];
+      else if (monitor_index[lane] != reference) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Waits for every lane to be in step at the TX ports, then makes every
+  // later jump or gap an error
+  // After a disruption every forward lane must find its stream again
+  function automatic logic resynced();
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (monitor_mode[lane] == 0 && monitor_resyncs[lane] == monitor_resync_mark[lane]) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic wait_running(input real timeout_ns, input string what);
+    real limit;
+    limit = $realtime + timeout_ns;
+    repeat (3) @(posedge clk_tx);
+    while (!(resynced() && all_started(4'hF) && indices_equal())) begin
+      if ($realtime > limit) begin
+        fail($sformatf("%s: TX lanes not running in step after %0.0f ns (synced %b%b%b%b, indices %0d %0d %0d %0d)",
+                       what, timeout_ns, monitor_synced[3], monitor_synced[2], monitor_synced[1], monitor_synced[0],
+                       monitor_index[0], monitor_index[1], monitor_index[2], monitor_index[3]));
+        return;
+      end
+      @(posedge clk_tx);
+    end
+    repeat (4) @(posedge clk_tx);
+    for (int lane = 0; lane < LANES; lane++) monitor_disrupt[lane] = 1'b0;
+  endtask
+
+  // Jumps and gaps are allowed until the lanes run in step again
+  task automatic disrupt_all();
+    for (int lane = 0; lane < LANES; lane++) begin
+      monitor_disrupt[lane] = 1'b1;
+      monitor_resync_mark[lane] = monitor_resyncs[lane];
+    end
+  endtask
+
+  task automatic resync_all();
+    for (int lane = 0; lane < LANES; lane++) monitor_force_hunt[lane] = 1'b1;
+  endtask
+
+  function automatic void hunt_from_heads();
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (history_head[lane] > monitor_hunt_min[lane]) monitor_hunt_min[lane] = history_head[lane];
+    end
+  endfunction
+
+  task automatic start_sources();
+    u_source0.started = 1'b1;
+    u_source1.started = 1'b1;
+    u_source2.started = 1'b1;
+    u_source3.started = 1'b1;
+  endtask
+
+  // Every reset asserted, then released together once the clocks run
+  task automatic power_up();
+    for (int lane = 0; lane < LANES; lane++) history_head[lane] = longint'(8192 - source_skew[lane]);
+    clocks_on = 1'b1;
+    start_sources();
+    #40.0;
+    @(negedge clk_core);
+    rx_rst_n = 4'hF;
+    tx_rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    rst_n = 1'b1;
+    released_once = 1'b1;
+  endtask
+
+  task automatic read_lane(input int lane, output logic [15:0] symbol_errors, output logic [15:0] code_errors,
+                           output logic [15:0] disparity_errors, output logic [15:0] fec_errors);
+    logic [31:0] value;
+    u_axi.read(REG_LANE + 12'(16 * lane), value);
+    symbol_errors = value[15:0];
+    u_axi.read(REG_LANE + 12'(16 * lane + 4), value);
+    code_errors = value[15:0];
+    u_axi.read(REG_LANE + 12'(16 * lane + 8), value);
+    disparity_errors = value[15:0];
+    u_axi.read(REG_LANE + 12'(16 * lane + 12), value);
+    fec_errors = value[15:0];
+  endtask
+
+  task automatic expect_counters(input int lane, input int symbol_errors, input int code_errors,
+                                 input int disparity_errors, input int fec_errors);
+    logic [15:0] counts [4];
+    read_lane(lane, counts[0], counts[1], counts[2], counts[3]);
+    if ((symbol_errors >= 0 && counts[0] != 16'(symbol_errors)) || (code_errors >= 0 && counts[1] != 16'(code_errors)) ||
+        (disparity_errors >= 0 && counts[2] != 16'(disparity_errors)) || (fec_errors >= 0 && counts[3] != 16'(fec_errors))) begin
+      fail($sformatf("lane %0d counters symbol %0d code %0d disparity %0d fec %0d, expected %0d %0d %0d %0d (-1 any)", lane,
+                     counts[0], counts[1], counts[2], counts[3], symbol_errors, code_errors, disparity_errors, fec_errors));
+    end
+  endtask
+
+  task automatic wait_status(input logic [31:0] mask, input logic [31:0] want, input real timeout_ns, input string what);
+    logic [31:0] value;
+    real         limit;
+    limit = $realtime + timeout_ns;
+    forever begin
+      u_axi.read(REG_STATUS, value);
+      if ((value & mask) == (want & mask)) return;
+      if ($realtime > limit) begin
+        fail($sformatf("%s: STATUS %08h, expected %08h under mask %08h", what, value, want, mask));
+        return;
+      end
+      core_wait(64);
+    end
+  endtask
+
+  task automatic clear_irq();
+    u_axi.write(REG_IRQ_STATUS, 32'h0000_003F);
+  endtask
+
+  task automatic expect_irq_bit(input int position, input logic want, input string what);
+    logic [31:0] value;
+    u_axi.read(REG_IRQ_STATUS, value);
+    if (value[position] !== want) fail($sformatf("%s: IRQ_STATUS %08h, bit %0d should be %b", what, value, position, want));
+  endtask
+
+  function automatic void report_lanes(input string what);
+    $display("%s: symbols %0d %0d %0d %0d, resyncs %0d %0d %0d %0d, FEC blocks %0d (bad %0d, with injected errors %0d)", what,
+             monitor_symbols[0], monitor_symbols[1], monitor_symbols[2], monitor_symbols[3],
+             monitor_resyncs[0], monitor_resyncs[1], monitor_resyncs[2], monitor_resyncs[3],
+             monitor_blocks[0] + monitor_blocks[1] + monitor_blocks[2] + monitor_blocks[3],
+             monitor_bad_blocks[0] + monitor_bad_blocks[1] + monitor_bad_blocks[2] + monitor_bad_blocks[3],
+             monitor_error_blocks[0] + monitor_error_blocks[1] + monitor_error_blocks[2] + monitor_error_blocks[3]);
+  endfunction
+
+  // The first symbol after a restart is the deskew marker
+  task automatic expect_start_at_marker(input string what);
+    int period;
+    period = source_fec ? FEC_BLOCK : FRAME;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (monitor_mode[lane] != 0) continue;
+      if (monitor_started_index[lane] % period != 0) begin
+        fail($sformatf("%s: lane %0d TX restarted at index %0d, position %0d of the marker period", what, lane,
+                       monitor_started_index[lane], monitor_started_index[lane] % period));
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+  // --------------------------------------------------------------------------
+  // Workload: four lanes at HBR3 with FEC, the throughput figure
+  // --------------------------------------------------------------------------
+  localparam int WORKLOAD_CYCLES = 20000;
+
+  task automatic run_workload();
+    logic [31:0] value;
+    longint      symbols_start;
+    longint      cycles_start;
+    longint      symbols;
+    longint      cycles;
+    longint      start_ps;
+    source_fec = 1'b1;
+    source_rx_phase_ps = '{0, 370, 1100, 1900};
+    source_skew = '{0, 5, 17, 9};
+    monitor_fec = 1'b1;
+    check_alignment = 1'b1;
+    power_up();
+    u_axi.write(REG_CONTROL, CONTROL_RESET | CONTROL_FEC);
+    u_axi.write(REG_IRQ_ENABLE, 32'h0000_000F);
+    wait_running(20000.0, "workload start");
+    expect_start_at_marker("workload start");
+    u_axi.write(REG_COUNTER_CLEAR, 32'h0000_000F);
+    u_axi.read(REG_IRQ_STATUS, value);
+    $display("IRQ_STATUS after start %08h", value);
+    clear_irq();
+
+    check_latency = 1'b1;
+    symbols_start = monitor_symbols[0];
+    cycles_start = core_cycles;
+    start_ps = now_ps();
+    core_wait(WORKLOAD_CYCLES);
+    symbols = monitor_symbols[0] - symbols_start;
+    cycles = core_cycles - cycles_start;
+    $display("FIGURE symbols_per_kcycle %0d", (symbols * 1000 + cycles / 2) / cycles);
+    $display("FIGURE window_start_ns %0d", start_ps / 1000);
+    $display("FIGURE window_end_ns %0d", now_ps() / 1000);
+    $display("latency max %0d ps over %0d symbols, bound %0d ps", latency_max_ps, latency_samples, latency_bound_ps());
+    check_latency = 1'b0;
+
+    u_axi.expect_read(REG_STATUS, 32'h0010_03FF, 32'h0010_03FF);
+    for (int lane = 0; lane < LANES; lane++) expect_counters(lane, -1, 0, 0, 0);
+    u_axi.expect_read(REG_IRQ_STATUS, 32'h0, 32'h3F);
+    if (irq !== 1'b0) fail("irq is set in error-free traffic");
+    if (monitor_blocks[0] < 10) fail($sformatf("only %0d FEC blocks checked on lane 0", monitor_blocks[0]));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Full occupancy: a symbol every core cycle, no skew
+  // --------------------------------------------------------------------------
+  task automatic run_full();
+    longint symbols_start;
+    longint cycles_start;
+    longint rate;
+    source_rx_period_ps = '{2 * core_period_ps, 2 * core_period_ps, 2 * core_period_ps, 2 * core_period_ps};
+    source_rx_phase_ps = '{0, 500, 900, 1400};
+    tx_period_ps = 2 * core_period_ps;
+    tx_phase_ps = 300;
+    check_alignment = 1'b1;
+    power_up();
+    u_axi.write(REG_IRQ_ENABLE, 32'h0000_000F);
+    wait_running(20000.0, "full occupancy start");
+    expect_start_at_marker("full occupancy start");
+    u_axi.write(REG_COUNTER_CLEAR, 32'h0000_000F);
+    clear_irq();
+
+    check_latency = 1'b1;
+    symbols_start = monitor_symbols[0];
+    cycles_start = core_cycles;
+    core_wait(10000);
+    rate = ((monitor_symbols[0] - symbols_start) * 1000 + 500) / (core_cycles - cycles_start);
+    $display("FIGURE full_symbols_per_kcycle %0d", rate);
+    $display("latency max %0d ps over %0d symbols, bound %0d ps", latency_max_ps, latency_samples, latency_bound_ps());
+    check_latency = 1'b0;
+    if (rate < 995) fail($sformatf("full occupancy delivers %0d symbols per 1000 core cycles", rate));
+
+    u_axi.expect_read(REG_STATUS, 32'h0010_03FF, 32'h0010_03FF);
+    for (int lane = 0; lane < LANES; lane++) expect_counters(lane, -1, 0, 0, 0);
+    u_axi.expect_read(REG_IRQ_STATUS, 32'h0, 32'h3F);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Skew: 65 symbols raise the deskew error, 64 align
+  // --------------------------------------------------------------------------
+  task automatic run_skew();
+    logic [31:0] value;
+    real         limit;
+    source_rx_phase_ps = '{0, 0, 0, 0};
+    source_initial_slip = '{5, 5, 5, 5};
+    source_skew = '{0, 22, 43, 65};
+    check_alignment = 1'b1;
+    power_up();
+    u_axi.write(REG_IRQ_ENABLE, 32'h0000_0001);
+
+    limit = $realtime + 8000.0;
+    do begin
+      core_wait(200);
+      u_axi.read(REG_IRQ_STATUS, value);
+    end while (!value[IRQ_DESKEW] && $realtime < limit);
+    if (!value[IRQ_DESKEW]) fail("skew of 65 symbols raised no deskew error");
+    core_wait(8);
+    if (irq !== 1'b1) fail("deskew error does not raise irq");
+    u_axi.expect_read(REG_STATUS, 32'h0000_00F0, 32'h0000_03F0);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (monitor_symbols[lane] != 0) fail($sformatf("lane %0d transmits while the lanes are 65 symbols apart", lane));
+    end
+
+    clear_irq();
+    source_skip[3] = 1;
+    wait_running(10000.0, "skew of 64 symbols");
+    expect_start_at_marker("skew of 64 symbols");
+    clear_irq();
+    core_wait(4000);
+    u_axi.expect_read(REG_STATUS, 32'h0000_03FF, 32'h0000_03FF);
+    u_axi.expect_read(REG_IRQ_STATUS, 32'h0, 32'h1);
+    if (irq !== 1'b0) fail("irq stays set once the lanes align");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // rst_n and cfg_rst_n alone, in traffic
+  // --------------------------------------------------------------------------
+  task automatic run_reset_top();
+    logic [7:0]  none [$];
+    logic [7:0]  reply [$];
+    logic [31:0] value;
+    int          waited;
+    source_rx_phase_ps = '{0, 600, 1300, 2000};
+    source_skew = '{0, 3, 7, 2};
+    check_alignment = 1'b1;
+    power_up();
+    wait_running(20000.0, "start");
+    u_axi.write(REG_AUX_HALF_BIT, 32'd4);
+    u_aux.half_bit = 4;
+    u_axi.write(REG_IRQ_ENABLE, 32'h1 << IRQ_AUX);
+    u_aux.transact(AUX_READ, 20'hF0000, 1, none, reply);
+    if (reply.size() != 1 || reply[0] != 8'h14) fail("AUX read of F0000h before the reset");
+    core_wait(8);
+    if (irq !== 1'b1) fail("an answered AUX request does not raise irq");
+
+    // rst_n during an AUX reply, with an address waiting and awready high
+    u_aux.expect_reply = 1'b1;
+    u_aux.request(AUX_READ, 20'hF0000, 5, none);
+    waited = 0;
+    while (aux_tx_en !== 1'b1 && waited < 4000) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (aux_tx_en !== 1'b1) fail("no AUX reply to interrupt");
+    repeat (40) @(negedge clk_core);
+    fork
+      u_axi.write(REG_IRQ_ENABLE, 32'h0000_003F, 4'hF, 12);
+    join_none
+    waited = 0;
+    do begin
+      @(negedge clk_core);
+      waited++;
+    end while (!(s_axi_awvalid === 1'b1 && s_axi_awready === 1'b1) && waited < 200);
+    if (s_axi_awready !== 1'b1) fail("awready never rose for the waiting address");
+    #0.1;
+    disrupt_all();
+    rst_n = 1'b0;
+    u_aux.abort();
+    #(real'(core_period_ps) / 1000.0);
+    if ({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid, irq, aux_tx_en} !== 7'h00) begin
+      fail("AXI, irq or AUX outputs still high one core period into rst_n");
+    end
+    #200.0;
+
+    // Release; the waiting write meets the first cfg_phase cycle
+    @(negedge clk_core);
+    rst_n = 1'b1;
+    hunt_from_heads();
+    waited = 0;
+    while (u_axi.write_open && waited < 3000) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (u_axi.write_open) fail("the write waiting through rst_n never completed");
+    u_axi.expect_read(REG_IRQ_ENABLE, 32'h0000_003F, 32'h3F);
+    u_axi.expect_read(REG_CONTROL, CONTROL_RESET, 32'h0007_713F);
+    u_axi.expect_read(REG_AUX_HALF_BIT, 32'd266, 32'h3FF);
+    u_axi.expect_read(REG_TRAINING, 32'h5500_0000);
+    wait_running(20000.0, "after rst_n");
+    expect_start_at_marker("after rst_n");
+    core_wait(2000);
+
+    // cfg_rst_n alone leaves the traffic alone
+    u_axi.write(REG_AUX_HALF_BIT, 32'd4);
+    u_axi.write(REG_IRQ_ENABLE, 32'h0000_0010);
+    u_axi.write(REG_CUSTOM0, 32'h1234_5678);
+    @(negedge clk_core);
+    while (cfg_phase !== 1'b0) @(negedge clk_core);
+    cfg_rst_n = 1'b0;
+    #60.0;
+    @(negedge clk_core);
+    cfg_rst_n = 1'b1;
+    u_axi.expect_read(REG_ID, ID_VALUE);
+    u_axi.expect_read(REG_AUX_HALF_BIT, 32'd266, 32'h3FF);
+    u_axi.expect_read(REG_IRQ_ENABLE, 32'h0, 32'h3F);
+    u_axi.expect_read(REG_CUSTOM0, 32'h0);
+    u_axi.expect_read(REG_CONTROL, CONTROL_RESET, 32'h0007_713F);
+    core_wait(3000);
+
+    // A short rst_n, then an access in the first cfg_phase cycle
+    disrupt_all();
+    @(negedge clk_core);
+    rst_n = 1'b0;
+    core_wait(2);
+    @(negedge clk_core);
+    rst_n = 1'b1;
+    hunt_from_heads();
+    u_axi.expect_read(REG_ID, ID_VALUE);
+    wait_running(20000.0, "after a short rst_n");
+    expect_start_at_marker("after a short rst_n");
+    core_wait(2000);
+    if (phase_starts != 3) fail($sformatf("cfg_phase started %0d times for three releases of rst_n", phase_starts));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Each lane reset alone, then tx_rst_n
+  // --------------------------------------------------------------------------
+  task automatic rx_clock_edges(input int lane, input int count);
+    repeat (count) begin
+      case (lane)
+        0: @(posedge clk_rx0);
+        1: @(posedge clk_rx1);
+        2: @(posedge clk_rx2);
+        default: @(posedge clk_rx3);
+      endcase
+    end
+  endtask
+
+  task automatic pulse_tx_reset(input int cycles, input string what);
+    longint resume;
+    disrupt_all();
+    resume = monitor_index[0] + 2 * (lttpr_pkg::TX_START_LEVEL - 2);
+    @(negedge clk_tx);
+    tx_rst_n = 1'b0;
+    repeat (cycles) @(posedge clk_tx);
+    #0.3;
+    tx_rst_n = 1'b1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (monitor_hunt_min[lane] < resume) monitor_hunt_min[lane] = resume;
+    end
+    u_axi.expect_read(REG_ID, ID_VALUE);
+    wait_running(8000.0, what);
+    for (int lane = 1; lane < LANES; lane++) begin
+      if (monitor_mode[lane] == 0 && monitor_started_index[lane] != monitor_started_index[0]) begin
+        fail($sformatf("%s: lane %0d starts at index %0d, lane 0 at %0d", what, lane,
+                       monitor_started_index[lane], monitor_started_index[0]));
+      end
+    end
+  endtask
+
+  task automatic run_reset_lane();
+    int cycles;
+    source_rx_phase_ps = '{0, 800, 1600, 400};
+    source_skew = '{0, 6, 11, 3};
+    check_alignment = 1'b1;
+    power_up();
+    wait_running(20000.0, "start");
+    core_wait(500);
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      cycles = (lane % 2 == 0) ? 2 : 200;
+      core_wait(37 + 53 * lane);
+      disrupt_all();
+      rx_clock_edges(lane, 1);
+      #0.5;
+      rx_rst_n[lane] = 1'b0;
+      rx_clock_edges(lane, cycles);
+      #0.5;
+      rx_rst_n[lane] = 1'b1;
+      if (history_head[lane] > monitor_hunt_min[lane]) monitor_hunt_min[lane] = history_head[lane];
+      u_axi.expect_read(REG_ID, ID_VALUE);
+      wait_running(20000.0, $sformatf("after rx%0d_rst_n", lane));
+      expect_start_at_marker($sformatf("after rx%0d_rst_n", lane));
+      core_wait(1500);
+    end
+
+    pulse_tx_reset(2, "after a short tx_rst_n");
+    core_wait(1500);
+    pulse_tx_reset(200, "after a long tx_rst_n");
+    core_wait(1500);
+    u_axi.expect_read(REG_STATUS, 32'h0000_03FF, 32'h0000_03FF);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // A lane down and back with the others running
+  // --------------------------------------------------------------------------
+  task automatic run_lane_down();
+    source_rx_phase_ps = '{0, 1000, 500, 1700};
+    source_skew = '{0, 2, 9, 4};
+    check_alignment = 1'b1;
+    power_up();
+    wait_running(20000.0, "start");
+    core_wait(500);
+    clear_irq();
+
+    disrupt_all();
+    @(negedge clk_rx2);
+    rx_rst_n[2] = 1'b0;
+    monitor_mode[2] = 2;
+    wait_running(20000.0, "lane 2 down");
+    expect_irq_bit(IRQ_UNDERFLOW, 1'b1, "lane 2 down");
+    u_axi.expect_read(REG_STATUS, 32'h0000_01B0, 32'h0000_01F0);
+    core_wait(2000);
+
+    pulse_tx_reset(3, "tx_rst_n with lane 2 down");
+    core_wait(2000);
+
+    disrupt_all();
+    @(negedge clk_rx2);
+    rx_rst_n[2] = 1'b1;
+    monitor_mode[2] = 0;
+    monitor_hunt_min[2] = history_head[2];
+    wait_running(20000.0, "lane 2 back");
+    expect_start_at_marker("lane 2 back");
+    core_wait(2500);
+    u_axi.expect_read(REG_STATUS, 32'h0000_03FF, 32'h0000_03FF);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Register access, collisions, override patterns
+  // --------------------------------------------------------------------------
+  longint irq_rise_edge = 0;
+  logic   irq_rose      = 1'b0;
+
+  always @(posedge irq) begin
+    irq_rise_edge = u_axi.edges;
+    irq_rose = 1'b1;
+  end
+
+  task automatic run_axi();
+    logic [7:0]  none [$];
+    logic [7:0]  reply [$];
+    logic [31:0] value;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    longint      commit;
+    longint      start_edge;
+    longint      write_latency;
+    longint      event_delay;
+    longint      target;
+    int          same_cycle;
+    logic [15:0] counts [4];
+    logic [15:0] other [4];
+    logic [15:0] first;
+
+    source_rx_period_ps = '{2 * core_period_ps, 2 * core_period_ps, 2 * core_period_ps, 2 * core_period_ps};
+    source_rx_phase_ps = '{0, 300, 700, 1100};
+    tx_period_ps = 2 * core_period_ps;
+    tx_phase_ps = 500;
+    check_alignment = 1'b1;
+    power_up();
+    wait_running(20000.0, "start");
+
+    // Reset values, access kinds, strobes
+    u_axi.expect_read(REG_ID, ID_VALUE);
+    u_axi.expect_read(REG_CONTROL, CONTROL_RESET, 32'h0007_713F);
+    u_axi.expect_read(REG_IRQ_ENABLE, 32'h0, 32'h3F);
+    u_axi.expect_read(REG_AUX_HALF_BIT, 32'd266, 32'h3FF);
+    u_axi.expect_read(REG_COUNTER_CLEAR, 32'h0);
+    u_axi.expect_read(REG_SUBSTITUTE, 32'h0, 32'h81FF_01FF);
+    u_axi.expect_read(REG_CUSTOM0, 32'h0);
+    u_axi.expect_read(REG_CUSTOM1, 32'h0);
+    u_axi.expect_read(REG_CUSTOM2, 32'h0, 32'h0000_FFFF);
+    u_axi.expect_read(REG_TRAINING, 32'h5500_0000);
+    u_axi.expect_read(12'h100, 32'h0);
+    u_axi.write(12'h100, 32'hFFFF_FFFF);
+    u_axi.write(12'hFFC, 32'hFFFF_FFFF);
+    u_axi.expect_read(12'h100, 32'h0);
+    u_axi.expect_read(12'hFFC, 32'h0);
+    u_axi.write(REG_ID, 32'h0);
+    u_axi.expect_read(REG_ID, ID_VALUE);
+    u_axi.write(REG_CUSTOM0, 32'h1122_3344);
+    u_axi.write(REG_CUSTOM0, 32'hAABB_CCDD, 4'b0101);
+    u_axi.expect_read(REG_CUSTOM0, 32'h11BB_33DD);
+    u_axi.write(REG_CUSTOM2, 32'hFFFF_CAFE);
+    u_axi.expect_read(REG_CUSTOM2, 32'h0000_CAFE, 32'h0000_FFFF);
+    u_axi.write(REG_IRQ_ENABLE, 32'h0000_003F);
+    u_axi.expect_read(REG_IRQ_ENABLE, 32'h3F, 32'h3F);
+    u_axi.write(REG_IRQ_ENABLE, 32'h0);
+    u_axi.write(REG_COUNTER_CLEAR, 32'h0000_000F);
+    u_axi.expect_read(REG_COUNTER_CLEAR, 32'h0);
+
+    // Read and write of one register in one cycle: the read sees the old value
+    same_cycle = 0;
+    for (int offset = -2; offset <= 2; offset++) begin
+      old_value = 32'h0101_0101 * (offset + 5);
+      new_value = ~old_value;
+      u_axi.write(REG_CUSTOM1, old_value);
+      fork
+        begin
+          if (offset > 0) repeat (offset) u_axi.sample_point();
+          u_axi.read(REG_CUSTOM1, value);
+        end
+        begin
+          if (offset < 0) repeat (-offset) u_axi.sample_point();
+          u_axi.write(REG_CUSTOM1, new_value);
+        end
+      join
+      commit = (u_axi.aw_edge > u_axi.w_edge) ? u_axi.aw_edge : u_axi.w_edge;
+      if (u_axi.ar_edge == commit) same_cycle++;
+      if (u_axi.ar_edge <= commit && value !== old_value) begin
+        fail($sformatf("read accepted at edge %0d with the write at %0d returns %08h, not the old %08h", u_axi.ar_edge, commit, value, old_value));
+      end
+      if (u_axi.ar_edge > u_axi.b_edge && value !== new_value) begin
+        fail($sformatf("read accepted after the write response returns %08h, not %08h", value, new_value));
+      end
+    end
+    $display("read and write of CUSTOM1 accepted in the same clk_cfg cycle in %0d of 5 trials", same_cycle);
+
+    // W1C against a same-cycle event: AUX request answered
+    u_axi.write(REG_AUX_HALF_BIT, 32'd4);
+    u_aux.half_bit = 4;
+    u_axi.write(REG_IRQ_ENABLE, 32'h1 << IRQ_AUX);
+    clear_irq();
+    start_edge = u_axi.edges;
+    u_axi.write(REG_CUSTOM2, 32'h0);
+    write_latency = ((u_axi.aw_edge > u_axi.w_edge) ? u_axi.aw_edge : u_axi.w_edge) - start_edge;
+    irq_rose = 1'b0;
+    u_aux.transact(AUX_READ, 20'hF0000, 1, none, reply);
+    core_wait(20);
+    if (!irq_rose) fail("AUX request answered without raising irq");
+    event_delay = irq_rise_edge - u_aux.stop_end_edge;
+    $display("W1C sweep: irq rises %0d clk_cfg edges after the request, a write lands %0d edges after it starts", event_delay, write_latency);
+    for (int offset = -4; offset <= 2; offset++) begin
+      clear_irq();
+      core_wait(8);
+      u_axi.expect_read(REG_IRQ_STATUS, 32'h0, 32'h1 << IRQ_AUX);
+      irq_rose = 1'b0;
+      fork
+        u_aux.transact(AUX_READ, 20'hF0000, 1, none, reply);
+        begin
+          wait (u_aux.sending === 1'b1);
+          wait (u_aux.sending === 1'b0);
+          target = u_aux.stop_end_edge + event_delay + offset - write_latency;
+          while (u_axi.edges < target) @(negedge clk_core);
+          u_axi.write(REG_IRQ_STATUS, 32'h1 << IRQ_AUX);
+        end
+      join
+      core_wait(8);
+      u_axi.read(REG_IRQ_STATUS, value);
+      if (!value[IRQ_AUX] && !irq_rose) fail($sformatf("W1C at offset %0d lost the AUX answered event", offset));
+      if (value[IRQ_AUX] && irq !== 1'b1) fail("IRQ_STATUS bit set and enabled, irq low");
+    end
+
+    // Counter clear against increments in every cycle
+    disrupt_all();
+    for (int lane = 0; lane < LANES; lane++) begin
+      monitor_mode[lane] = 3;
+      source_mode[lane] = 1;
+      source_pattern[lane] = MODE_TPS1;
+    end
+    u_axi.write(REG_CONTROL, CONTROL_OVERRIDE | 32'h0000_000F | (32'(MODE_TPS1) << 16));
+    wait_status(32'h0000_3C00, 32'h0000_3C00, 5000.0, "checker lock on TPS1");
+    custom_pattern = {10{8'hB5}};
+    for (int lane = 0; lane < LANES; lane++) source_pattern[lane] = MODE_CUSTOM;
+    core_wait(2000);
+    for (int trial = 0; trial < 4; trial++) begin
+      read_lane(1, other[0], other[1], other[2], other[3]);
+      read_lane(0, counts[0], counts[1], counts[2], counts[3]);
+      first = counts[0];
+      if (first < 500) fail($sformatf("lane 0 counts only %0d symbol errors before the clear", first));
+      repeat (trial) u_axi.sample_point();
+      u_axi.write(REG_COUNTER_CLEAR, 32'h1);
+      u_axi.read(REG_LANE, value);
+      if (value[15:0] >= first || value[15:0] > 16'd400) begin
+        fail($sformatf("lane 0 symbol errors %0d after a clear, %0d old_value", value[15:0], first));
+      end
+      u_axi.read(REG_LANE + 12'h010, value);
+      if (value[15:0] <= other[0]) fail("clearing lane 0 cleared lane 1");
+      core_wait(600);
+    end
+
+    // PRBS7 and CUSTOM80 by override, checker and generator
+    for (int mode = MODE_PRBS7; mode <= MODE_CUSTOM; mode++) begin
+      disrupt_all();
+      custom_pattern = 80'h0123_4567_89AB_CDEF_F00D;
+      u_axi.write(REG_CUSTOM0, custom_pattern[31:0]);
+      u_axi.write(REG_CUSTOM1, custom_pattern[63:32]);
+      u_axi.write(REG_CUSTOM2, 32'(custom_pattern[79:64]));
+      for (int lane = 0; lane < LANES; lane++) begin
+        source_pattern[lane] = mode;
+        monitor_mode[lane] = 1;
+        monitor_pattern[lane] = mode;
+      end
+      u_axi.write(REG_CONTROL, CONTROL_OVERRIDE | 32'h0000_000F | (32'(mode) << 12) | (32'(mode) << 16));
+      wait_running(5000.0, $sformatf("pattern %0d by override", mode));
+      wait_status(32'h0000_3C00, 32'h0000_3C00, 5000.0, $sformatf("checker lock on pattern %0d", mode));
+      u_axi.write(REG_COUNTER_CLEAR, 32'h0000_000F);
+      core_wait(1000);
+      source_pattern_err[mode - 4] = 1;
+      core_wait(1000);
+      for (int lane = 0; lane < LANES; lane++) expect_counters(lane, (lane == mode - 4) ? 1 : 0, 0, 0, -1);
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Training over AUX
+  // --------------------------------------------------------------------------
+  task automatic snoop_write(input logic [19:0] address, input logic [7:0] data [$], input int pattern,
+                             input logic [3:0] pattern_lanes);
+    logic [7:0] none [$];
+    u_aux.expect_reply = 1'b0;
+    disrupt_all();
+    u_aux.request(AUX_WRITE, address, data.size(), data);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!pattern_lanes[lane]) continue;
+      if (pattern == MODE_OFF) begin
+        source_mode[lane] = 0;
+        monitor_mode[lane] = 0;
+      end else begin
+        source_mode[lane] = 1;
+        source_pattern[lane] = pattern;
+        monitor_mode[lane] = 1;
+        monitor_pattern[lane] = pattern;
+      end
+    end
+    repeat ((64 + 8) * u_aux.half_bit) u_aux.sample_point();
+    u_aux.sink_reply(0);
+  endtask
+
+  task automatic run_training();
+    logic [7:0]  none [$];
+    logic [7:0]  reply [$];
+    logic [7:0]  data [$];
+    logic [31:0] value;
+    int          answered;
+    source_rx_phase_ps = '{0, 400, 800, 1200};
+    check_alignment = 1'b1;
+    power_up();
+    wait_running(20000.0, "start");
+    u_axi.write(REG_AUX_HALF_BIT, 32'd4);
+    u_aux.half_bit = 4;
+    u_axi.expect_read(REG_AUX_HALF_BIT, 32'd4, 32'h3FF);
+    u_axi.write(REG_IRQ_ENABLE, 32'h0000_0030);
+
+    // This hop's own range
+    u_aux.transact(AUX_READ, 20'hF0000, 5, none, reply);
+    if (reply.size() != 5 || reply[0] != 8'h14 || reply[1] != 8'h1E || reply[2] != 8'h80 || reply[3] != 8'h55 || reply[4] != 8'h04) begin
+      fail($sformatf("AUX read F0000h..F0004h returned %p", reply));
+    end
+    expect_irq_bit(IRQ_AUX, 1'b1, "AUX request answered");
+    u_aux.transact(AUX_READ, 20'hF0005, 3, none, reply);
+    if (reply.size() != 3 || reply[0] != 0 || reply[1] != 0 || reply[2] != 0) fail($sformatf("AUX read F0005h returned %p", reply));
+    u_aux.transact(AUX_READ, 20'hF0100, 2, none, reply);
+    if (reply.size() != 2 || reply[0] != 0 || reply[1] != 0) fail($sformatf("AUX read F0100h returned %p", reply));
+    data = '{8'hAA};
+    u_aux.transact(AUX_WRITE, 20'hF0003, 1, data, reply);
+    if (reply.size() != 0) fail("AUX write reply carries data");
+    u_axi.expect_read(REG_TRAINING, 32'hAA00_0000, 32'hFF00_0000);
+    data = '{8'h77};
+    u_aux.transact(AUX_WRITE, 20'hF0001, 1, data, reply);
+    u_aux.transact(AUX_READ, 20'hF0001, 3, none, reply);
+    if (reply.size() != 3 || reply[0] != 8'h1E || reply[1] != 8'h80 || reply[2] != 8'hAA) fail($sformatf("AUX read F0001h returned %p", reply));
+
+    // Requests that are not answered, then the sink's reply
+    u_aux.silent(AUX_READ, 20'h00200, 1, none);
+    u_aux.sink_reply(1);
+    data = '{8'h5A};
+    u_aux.silent(4'b0100, 20'h00050, 1, data);
+    u_aux.sink_reply(0);
+    data = '{8'h03};
+    u_aux.silent(4'b0000, 20'h00102, 1, data);
+    u_aux.sink_reply(0);
+    u_axi.expect_read(REG_TRAINING, 32'hAA00_0000);
+
+    // A missing sink reply times out after 1024 half bits
+    u_aux.silent(AUX_READ, 20'h00300, 1, none);
+    repeat (1024 * 4 + 64) u_aux.sample_point();
+    u_aux.transact(AUX_READ, 20'hF0002, 1, none, reply);
+    if (reply.size() != 1 || reply[0] != 8'h80) fail("AUX read after a reply timeout");
+
+    // TPS1 with scrambling off, snooped from a burst that starts below 00100h
+    clear_irq();
+    data = '{8'h11, 8'h1E, 8'h84, 8'h21};
+    snoop_write(20'h000FF, data, MODE_TPS1, 4'hF);
+    u_axi.expect_read(REG_TRAINING, 32'hAA21_041E);
+    expect_irq_bit(IRQ_TRAINING, 1'b1, "TPS1 set");
+    wait_running(5000.0, "TPS1");
+    u_axi.expect_read(REG_STATUS, 32'h0001_3C00, 32'h001F_3C00);
+    u_axi.write(REG_COUNTER_CLEAR, 32'h0000_000F);
+    core_wait(1000);
+    source_pattern_err[3] = 1;
+    core_wait(1000);
+    for (int lane = 0; lane < LANES; lane++) expect_counters(lane, lane == 3 ? 1 : 0, 0, 0, -1);
+
+    // A request during training is handled as at any other time
+    u_aux.transact(AUX_READ, 20'hF0001, 1, none, reply);
+    if (reply.size() != 1 || reply[0] != 8'h1E) fail("AUX read during training");
+
+    // TPS2, TPS3 and TPS4
+    data = '{8'h22};
+    snoop_write(20'h00102, data, MODE_TPS2, 4'hF);
+    wait_running(5000.0, "TPS2");
+    wait_status(32'h0001_3C00, 32'h0000_3C00, 3000.0, "TPS2");
+    u_axi.expect_read(REG_STATUS, 32'h0002_3C00, 32'h001F_3C00);
+    data = '{8'h23};
+    snoop_write(20'h00102, data, MODE_TPS3, 4'hF);
+    wait_running(5000.0, "TPS3");
+    wait_status(32'h0000_3C00, 32'h0000_3C00, 3000.0, "TPS3");
+    u_axi.expect_read(REG_STATUS, 32'h0003_3C00, 32'h001F_3C00);
+    u_axi.write(REG_COUNTER_CLEAR, 32'h0000_000F);
+    core_wait(1000);
+    for (int lane = 0; lane < LANES; lane++) expect_counters(lane, 0, 0, 0, -1);
+    data = '{8'h07};
+    snoop_write(20'h00102, data, MODE_TPS4, 4'hF);
+    wait_running(5000.0, "TPS4");
+    wait_status(32'h0000_3C00, 32'h0000_3C00, 3000.0, "TPS4");
+    u_axi.read(REG_STATUS, value);
+    if (!value[20] || (value[19:16] != 4'd4 && value[19:16] != 4'd7)) fail($sformatf("STATUS %08h during TPS4", value));
+    u_axi.write(REG_COUNTER_CLEAR, 32'h0000_000F);
+    core_wait(1500);
+    for (int lane = 0; lane < LANES; lane++) expect_counters(lane, 0, 0, 0, -1);
+
+    // Training off, then two lanes
+    data = '{8'h00};
+    snoop_write(20'h00102, data, MODE_OFF, 4'hF);
+    wait_running(10000.0, "training off");
+    u_axi.expect_read(REG_STATUS, 32'h0010_03FF, 32'h001F_03FF);
+    core_wait(1000);
+    data = '{8'h02};
+    snoop_write(20'h00101, data, MODE_OFF, 4'h0);
+    monitor_mode[2] = 2;
+    monitor_mode[3] = 2;
+    wait_running(10000.0, "two lanes");
+    u_axi.expect_read(REG_STATUS, 32'h0000_0130, 32'h0000_01F0);
+    core_wait(1500);
+    data = '{8'h04};
+    snoop_write(20'h00101, data, MODE_OFF, 4'hF);
+    wait_running(10000.0, "four lanes again");
+    expect_start_at_marker("four lanes again");
+    core_wait(1500);
+    u_axi.expect_read(REG_TRAINING, 32'hAA00_041E);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // FEC pass-through with injected errors and a rewrite
+  // --------------------------------------------------------------------------
+  localparam int FEC_CLEAN_BLOCKS = 40;
+
+  task automatic run_fec();
+    logic [15:0] counts [4];
+    longint      blocks;
+    source_fec = 1'b1;
+    source_d102_weight = 3;
+    source_rx_phase_ps = '{0, 900, 300, 1500};
+    source_skew = '{0, 4, 9, 2};
+    u_source1.rd = 1'b1;
+    u_source3.rd = 1'b1;
+    monitor_fec = 1'b1;
+    check_alignment = 1'b1;
+    power_up();
+    u_axi.write(REG_CONTROL, CONTROL_RESET | CONTROL_FEC);
+    wait_running(20000.0, "FEC start");
+    expect_start_at_marker("FEC start");
+    blocks = monitor_blocks[0];
+    while (monitor_blocks[0] < blocks + 2) core_wait(100);
+    u_axi.write(REG_COUNTER_CLEAR, 32'h0000_000F);
+    blocks = monitor_blocks[0];
+    while (monitor_blocks[0] < blocks + 3) core_wait(100);
+    for (int lane = 0; lane < LANES; lane++) expect_counters(lane, -1, 0, 0, 0);
+
+    // D3.0 flipped to D3.1 on lane 0, a code violation on lane 2
+    source_flip[0] = 1;
+    source_violations[2] = 1;
+    blocks = monitor_blocks[0];
+    while (monitor_blocks[0] < blocks + 3) core_wait(100);
+    if (monitor_error_blocks[0] != 1 || monitor_error_blocks[2] != 1) begin
+      fail($sformatf("injected errors seen in %0d and %0d blocks at TX", monitor_error_blocks[0], monitor_error_blocks[2]));
+    end
+    read_lane(0, counts[0], counts[1], counts[2], counts[3]);
+    if (counts[1] != 0 || counts[2] == 0 || counts[3] != 1) fail($sformatf("lane 0 after D3.0 to D3.1: code %0d disparity %0d fec %0d", counts[1], counts[2], counts[3]));
+    expect_counters(1, -1, 0, 0, 0);
+    expect_counters(2, -1, 1, -1, 1);
+    expect_counters(3, -1, 0, 0, 0);
+
+    // D10.2 rewritten as D3.0 inside the blocks
+    disrupt_all();
+    u_axi.write(REG_SUBSTITUTE, 32'h8000_0000 | (32'h003 << 16) | 32'h04A);
+    expect_sub_en = 1'b1;
+    expect_sub_match = SYM_D102;
+    expect_sub_value = SYM_D30;
+    resync_all();
+    wait_running(10000.0, "substitution on");
+    blocks = monitor_blocks[0];
+    while (monitor_blocks[0] < blocks + FEC_CLEAN_BLOCKS) core_wait(500);
+    read_lane(0, counts[0], counts[1], counts[2], counts[3]);
+    if (counts[3] != 1) fail($sformatf("lane 0 FEC errors %0d after the rewrite, expected the one injected", counts[3]));
+    expect_counters(1, -1, 0, 0, 0);
+    expect_counters(3, -1, 0, 0, 0);
+    $display("FEC: %0d clean blocks checked per lane with the rewrite", monitor_blocks[0] - blocks);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // False SR patterns and loss of lock
+  // --------------------------------------------------------------------------
+  localparam string CASE_FALSE_SR    = "tests/cases/false_sr_rx.hex";
+  localparam string CASE_FALSE_SR_TX = "tests/cases/false_sr_tx.hex";
+  localparam int    CASE_LEAD_BITS   = 7;
+
+  logic [20:0] case_tx [8192];
+  int          case_tx_length = 0;
+  int          case_tx_position [LANES];
+  logic        case_tx_compare = 1'b0;
+
+  always @(negedge clk_tx) begin
+    logic [19:0] words [LANES];
+    if (case_tx_compare) begin
+      words = '{tx0_data, tx1_data, tx2_data, tx3_data};
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (case_tx_position[lane] == 0 && words[lane] == 20'h0) continue;
+        if (case_tx_position[lane] >= case_tx_length) continue;
+        if (words[lane] !== case_tx[case_tx_position[lane]][19:0]) begin
+          fail($sformatf("lane %0d TX word %0d is %05h, the model gives %05h", lane, case_tx_position[lane],
+                         words[lane], case_tx[case_tx_position[lane]][19:0]));
+          case_tx_position[lane] = case_tx_length;
+        end else begin
+          case_tx_position[lane]++;
+        end
+      end
+    end
+  end
+
+  task automatic run_false_sr();
+    int          length;
+    logic [31:0] value;
+    real         limit;
+    source_rx_phase_ps = '{0, 0, 0, 0};
+    for (int lane = 0; lane < LANES; lane++) source_mode[lane] = 3;
+    for (int i = 0; i < 8192; i++) case_tx[i] = 21'h100000;
+    $readmemh(CASE_FALSE_SR_TX, case_tx);
+    while (case_tx_length < 8192 && !case_tx[case_tx_length][20]) case_tx_length++;
+    length = u_source0.load_case(CASE_FALSE_SR, CASE_LEAD_BITS);
+    void'(u_source1.load_case(CASE_FALSE_SR, CASE_LEAD_BITS));
+    void'(u_source2.load_case(CASE_FALSE_SR, CASE_LEAD_BITS));
+    void'(u_source3.load_case(CASE_FALSE_SR, CASE_LEAD_BITS));
+    if (length < 1000 || case_tx_length < 1000) fail("false SR case files missing or short");
+    check_alignment = 1'b1;
+    power_up();
+    u_axi.write(REG_IRQ_ENABLE, 32'h0000_0004);
+    core_wait(500);
+
+    // The case stream on all lanes from a clk_rx edge, and the model's TX words
+    for (int lane = 0; lane < LANES; lane++) case_tx_position[lane] = 0;
+    case_tx_compare = 1'b1;
+    @(posedge clk_rx0);
+    for (int lane = 0; lane < LANES; lane++) source_mode[lane] = 2;
+    wait_running(8000.0, "false SR case");
+    expect_start_at_marker("false SR case");
+    limit = $realtime + real'(length) * real'(source_rx_period_ps[0]) / 1000.0 + 200.0;
+    while (u_source0.file_position < length && $realtime < limit) core_wait(100);
+    u_axi.expect_read(REG_STATUS, 32'h0000_03FF, 32'h0000_03FF);
+    u_axi.expect_read(REG_IRQ_STATUS, 32'h0, 32'h4);
+    for (int lane = 0; lane < LANES; lane++) expect_counters(lane, -1, 0, 0, -1);
+    disrupt_all();
+    case_tx_compare = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (case_tx_position[lane] < case_tx_length - 64) begin
+        fail($sformatf("lane %0d matched %0d of the model's %0d TX words", lane, case_tx_position[lane], case_tx_length));
+      end
+    end
+
+    // Own traffic with false pairs at a place of its own in each lane
+    rx_rst_n = 4'h0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      source_mode[lane] = 0;
+      source_false_sr[lane] = 1'b1;
+    end
+    core_wait(10);
+    rx_rst_n = 4'hF;
+    hunt_from_heads();
+    wait_running(20000.0, "false pairs in traffic");
+    core_wait(3000);
+    disrupt_all();
+    @(negedge clk_core);
+    rst_n = 1'b0;
+    core_wait(3);
+    rst_n = 1'b1;
+    hunt_from_heads();
+    wait_running(20000.0, "alignment among false pairs");
+    expect_start_at_marker("alignment among false pairs");
+    core_wait(3000);
+    u_axi.write(REG_IRQ_ENABLE, 32'h0000_0004);
+    u_axi.write(REG_COUNTER_CLEAR, 32'h0000_000F);
+    clear_irq();
+
+    // One code violation: counted, forwarded raw, lock held
+    source_violations[1] = 1;
+    core_wait(2000);
+    expect_counters(1, -1, 1, -1, -1);
+    expect_counters(0, -1, 0, 0, -1);
+    u_axi.expect_read(REG_STATUS, 32'h0000_03FF, 32'h0000_03FF);
+    u_axi.expect_read(REG_IRQ_STATUS, 32'h0, 32'h4);
+
+    // A burst of violations and a bit slip lose lock, then the lane returns
+    disrupt_all();
+    source_garbage[2] = 64;
+    u_source2.slip(7);
+    limit = $realtime + 5000.0;
+    do begin
+      core_wait(100);
+      u_axi.read(REG_IRQ_STATUS, value);
+    end while (!value[IRQ_LOCK] && $realtime < limit);
+    if (!value[IRQ_LOCK]) fail("a burst of code violations did not lose lock");
+    if (irq !== 1'b1) fail("lock lost does not raise irq");
+    monitor_hunt_min[2] = history_head[2];
+    wait_running(20000.0, "relock after the burst");
+    expect_start_at_marker("relock after the burst");
+    core_wait(2000);
+    u_axi.expect_read(REG_STATUS, 32'h0000_03FF, 32'h0000_03FF);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // clk_tx and clk_core pauses: a full FIFO is not an empty one
+  // --------------------------------------------------------------------------
+  task automatic run_tx_pause();
+    longint      symbols;
+    longint      resume [LANES];
+    longint      resyncs [LANES];
+    logic [31:0] value;
+    source_rx_phase_ps = '{0, 700, 1400, 2100};
+    source_skew = '{0, 3, 1, 5};
+    check_alignment = 1'b1;
+    power_up();
+    u_axi.write(REG_IRQ_ENABLE, 32'h0000_000F);
+    wait_running(20000.0, "start");
+    core_wait(1000);
+    clear_irq();
+
+    // clk_tx stops for 20 cycles with no reset: the TX FIFOs fill up and
+    // must then deliver every word they hold
+    @(negedge clk_tx);
+    tx_pause = 1'b1;
+    #(20.0 * real'(tx_period_ps) / 1000.0);
+    tx_pause = 1'b0;
+    symbols = monitor_symbols[0];
+    while (monitor_symbols[0] < symbols + 2 * lttpr_pkg::FIFO_DEPTH) @(negedge clk_tx);
+    @(posedge clk_tx);
+    disrupt_all();
+    core_wait(500);
+    pulse_tx_reset(4, "tx_rst_n after the clk_tx pause");
+    core_wait(1500);
+
+    // clk_core stops: the elastic buffers fill up, the TX FIFOs drain
+    clear_irq();
+    disrupt_all();
+    for (int lane = 0; lane < LANES; lane++) resyncs[lane] = monitor_resyncs[lane];
+    @(negedge clk_core);
+    core_pause = 1'b1;
+    #80.0;
+    core_pause = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) resume[lane] = monitor_hunt_min[lane];
+    wait_running(5000.0, "clk_core pause");
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (monitor_started_index[lane] != resume[lane]) begin
+        fail($sformatf("lane %0d resumes at index %0d after the clk_core pause, %0d was next", lane,
+                       monitor_started_index[lane], resume[lane]));
+      end
+    end
+    disrupt_all();
+    for (int lane = 0; lane < LANES; lane++) begin
+      while (monitor_index[lane] < resume[lane] + 2 * lttpr_pkg::FIFO_DEPTH && monitor_resyncs[lane] == resyncs[lane] + 1) @(negedge clk_tx);
+      if (monitor_resyncs[lane] != resyncs[lane] + 1) begin
+        fail($sformatf("lane %0d lost symbols within the elastic buffer's %0d words after the clk_core pause", lane, lttpr_pkg::FIFO_DEPTH));
+      end
+    end
+    u_axi.read(REG_IRQ_STATUS, value);
+    if (!value[IRQ_OVERFLOW]) fail("elastic buffers overflowed without IRQ_STATUS[3]");
+    if (!value[IRQ_UNDERFLOW]) fail("TX FIFOs ran empty without IRQ_STATUS[1]");
+
+    // Recover with rst_n
+    @(negedge clk_core);
+    rst_n = 1'b0;
+    core_wait(4);
+    rst_n = 1'b1;
+    hunt_from_heads();
+    wait_running(20000.0, "rst_n after the pauses");
+    core_wait(1500);
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+  initial begin
+    string test;
+    real   period_ns;
+    real   limit_ns;
+    init_8b10b();
+    init_gf();
+    init_state();
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    if ($value$plusargs("period_ns=%f", period_ns)) core_period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    limit_ns = 400000.0;
+    $display("run %s, clk_core %0d ps", test, core_period_ps);
+
+    fork
+      begin
+        #(limit_ns);
+        fail($sformatf("watchdog: run %s still going after %0.0f ns", test, limit_ns));
+        $finish;
+      end
+    join_none
+
+    case (test)
+      "workload":   run_workload();
+      "full":       run_full();
+      "skew":       run_skew();
+      "reset_top":  run_reset_top();
+      "reset_lane": run_reset_lane();
+      "lane_down":  run_lane_down();
+      "axi":        run_axi();
+      "training":   run_training();
+      "fec":        run_fec();
+      "false_sr":   run_false_sr();
+      "tx_pause":   run_tx_pause();
+      default:      fail($sformatf("unknown run %s", test));
+    endcase
+
+    report_lanes(test);
+    if (failures == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d checks failed", failures);
+    $finish;
+  end
+
+endmodule
