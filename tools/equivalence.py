@@ -3,7 +3,6 @@
 # equivalence.py : eqcheck of a placed netlist against the RTL
 # ----------------------------------------------------------------------------
 import argparse
-import json
 import os
 import re
 import shutil
@@ -40,7 +39,7 @@ def strip_netlist(source, target, drop_ports, drop_cells):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", required=True)
-    parser.add_argument("--design", required=True, help="design JSON with the RTL list")
+    parser.add_argument("--rtl", nargs="+", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--stages", required=True)
     parser.add_argument("--work", required=True)
@@ -59,7 +58,7 @@ def main():
     shutil.rmtree(work, ignore_errors=True)
     os.makedirs(inputs)
 
-    rtl = json.load(open(args.design))["files"]
+    rtl = args.rtl
     reference = [SYNTH_EXE, "ref", "--top", args.top, "-o", f"{inputs}/ref.v",
                  "--findings", f"{inputs}/ref.found"]
     for lib in args.lib:
