@@ -18,8 +18,6 @@ include tools/tools.mk
 # Every RTL file, the package first: each level takes what its top uses.
 RTL := rtl/lttpr_pkg.sv $(filter-out rtl/lttpr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
-LANE_DESIGN := designs/lttpr_lane.json
-TOP_DESIGN  := design.json
 
 LANE_SDC    := constraints/lttpr_lane.func.sdc
 TOP_SDC     := constraints/lttpr.func.sdc
@@ -98,7 +96,9 @@ $(LANE)/keys/synth.key: FORCE
 $(LANE)/1_synth.v: $(LANE)/keys/synth.key
 	@echo "synthesis: lttpr_lane, log $(LANE)/synth.log"
 	@rm -rf $(LANE)/synth
-	@SYNTH_TOP=lttpr_lane SYNTH_RTL="$(RTL)" SYNTH_SDC=$(LANE_SDC) SYNTH_SDC_DIR="$(SDC_HELPERS)" \
+	@mkdir -p $(LANE)/synth/rtl
+	@cp $(RTL) $(LANE)/synth/rtl/
+	@SYNTH_TOP=lttpr_lane SYNTH_RTL="$(addprefix $(LANE)/synth/,$(RTL))" SYNTH_SDC=$(LANE_SDC) SYNTH_SDC_DIR="$(SDC_HELPERS)" \
 	SYNTH_OUT=$(LANE)/synth SYNTH_LIBS="$(SS_LIBS)" SYNTH_MACRO_LIBS= SYNTH_DONT_USE="$(DONT_USE)" \
 	NUM_CORES=$(NUM_CORES) $(SYNTHESIZE) > $(LANE)/synth.log 2>&1
 	python3 flow/cell_counts.py $(LANE)/synth/lttpr_lane.v > $(LANE)/synth/unit_counts.txt
@@ -165,7 +165,8 @@ lane-views: $(LANE_VIEWS)
 # ============================================================================
 # Lane: checks
 # ============================================================================
-LANE_EQUIV = $(EQUIV_RUN) --top lttpr_lane --design $(LANE_DESIGN) --stages $(LANE)/synth/stages \
+# The proof reads the copy of the RTL that synthesis read.
+LANE_EQUIV = $(EQUIV_RUN) --top lttpr_lane --rtl $(addprefix $(LANE)/synth/,$(RTL)) --stages $(LANE)/synth/stages \
   $(foreach lib,$(SS_LIBS),--lib $(lib)) --clock clk_core --clock clk_rx --clock clk_tx \
   --remove-port scan_out --constant scan_en=0 --ignore-cell TAPCELL --threads $(NUM_CORES)
 
@@ -243,7 +244,9 @@ $(TOP)/keys/synth.key: $(LANE)/keys/views.key FORCE
 $(TOP)/1_synth.v: $(TOP)/keys/synth.key | $(LANE_VIEWS)
 	@echo "synthesis: lttpr, log $(TOP)/synth.log"
 	@rm -rf $(TOP)/synth
-	@SYNTH_TOP=lttpr SYNTH_RTL="$(RTL)" SYNTH_SDC=$(TOP_SDC) SYNTH_SDC_DIR="$(SDC_HELPERS)" \
+	@mkdir -p $(TOP)/synth/rtl
+	@cp $(RTL) $(TOP)/synth/rtl/
+	@SYNTH_TOP=lttpr SYNTH_RTL="$(addprefix $(TOP)/synth/,$(RTL))" SYNTH_SDC=$(TOP_SDC) SYNTH_SDC_DIR="$(SDC_HELPERS)" \
 	SYNTH_OUT=$(TOP)/synth SYNTH_LIBS="$(SS_LIBS)" SYNTH_MACRO_LIBS="$(SRAM_LIB) $(LANE)/lttpr_lane_SS.lib" \
 	SYNTH_DONT_USE="$(DONT_USE)" NUM_CORES=$(NUM_CORES) $(SYNTHESIZE) > $(TOP)/synth.log 2>&1
 	python3 flow/cell_counts.py $(TOP)/synth/lttpr.v > $(TOP)/synth/unit_counts.txt

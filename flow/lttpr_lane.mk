@@ -19,7 +19,7 @@ export PDN_TCL            = $(PROJECT_DIR)/flow/lane_pdn.tcl
 # from the scan netlist to placement.
 export OUTLINE_UTILIZATION = 0.58
 export OUTLINE_ASPECT      = 4.0
-export OUTLINE_GROWTH      = 0.05
+export OUTLINE_GROWTH      = 0.03
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
