@@ -73,6 +73,15 @@ run_bench link_training_tb \
   tests/unit/link_training_tb.sv
 
 # ============================================================================
+# Top-level wiring
+# ============================================================================
+run_bench lttpr_top_tb \
+  rtl/lttpr_pkg.sv $(ls rtl/*.sv | grep -v lttpr_pkg) \
+  tests/unit/models/ICGx2_ASAP7_75t_R.sv tests/unit/models/AO22x2_ASAP7_75t_R.sv \
+  tests/unit/models/INVx2_ASAP7_75t_R.sv tests/unit/models/BUFx4_ASAP7_75t_R.sv \
+  tb/models/fakeram_32x46.sv tests/unit/lttpr_top_tb.sv
+
+# ============================================================================
 # Lane core-clock units
 # ============================================================================
 run_bench encoder_tb \
