@@ -116,6 +116,9 @@ module pattern_checker (
     end else if (tps4_q && frame_q == 9'd0) begin
       expected_control = 1'b1;
       expected_byte    = BYTE_SR;
+    end else if (tps4_q && frame_q == 9'd1) begin
+      expected_control = 1'b1;
+      expected_byte    = BYTE_BS;
     end else if (tps4_q) begin
       expected_byte = BYTE_D0_0;
     end else if (prbs7_q) begin

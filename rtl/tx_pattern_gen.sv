@@ -98,6 +98,9 @@ module tx_pattern_gen (
         if (frame_q == 9'd0) begin
           pattern_control = 1'b1;
           pattern_byte    = BYTE_SR;
+        end else if (frame_q == 9'd1) begin
+          pattern_control = 1'b1;
+          pattern_byte    = BYTE_BS;
         end else begin
           pattern_byte = 8'h00;
         end
