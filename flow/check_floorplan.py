@@ -282,6 +282,7 @@ class Checker:
         """Follow a scan net through buffers and inverters to the next SI pin or scan output."""
         seen = set()
         pending = [net]
+        partition = None
         while pending:
             net = pending.pop()
             if net in seen:
@@ -294,12 +295,12 @@ class Checker:
                     continue
                 master = self.design["components"][owner]["master"]
                 if self.is_macro(owner):
-                    return ("partition", owner)
-                if pin == "SI" and master.startswith("SDFH"):
+                    partition = partition or owner
+                elif pin == "SI" and master.startswith("SDFH"):
                     return ("flop", owner)
-                if re.match(r"(BUF|HB|INV)", master) and pin == "A":
+                elif re.match(r"(BUF|HB|INV)", master) and pin == "A":
                     pending.append(self.pin_net.get((owner, "Y")))
-        return None
+        return ("partition", partition) if partition else None
 
     def chains(self, reported):
         scan_inputs = sorted((name for name in self.design["pins"] if name.startswith("scan_in[")),

@@ -13,10 +13,10 @@ for item in "$@"; do
   else
     printf '%s\n' "$item"
   fi
-done > "$key.new"
+done > "$key.new.$$"
 
-if cmp -s "$key.new" "$key"; then
-  rm -f "$key.new"
+if cmp -s "$key.new.$$" "$key"; then
+  rm -f "$key.new.$$"
 else
-  mv "$key.new" "$key"
+  mv "$key.new.$$" "$key"
 fi
