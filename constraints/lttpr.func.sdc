@@ -17,9 +17,14 @@ create_clock -name clk_rx3  -period $rx_period   [get_ports clk_rx3]
 create_clock -name clk_tx   -period $tx_period   [get_ports clk_tx]
 
 # clk_cfg is defined on the kit buffer after the divider register, because
-# the tree builder fails on a clock defined at the register's own output.
-# Layout is read flat, so this is the leaf pin.
-set cfg_clock_pin [get_pins u_clock_reset.u_cfg_buf.u_buf/Y]
+# the tree builder fails on a clock defined at the register's own output. The
+# layout is read flat, with the levels joined by dots. Synthesis keeps the
+# wrapper's hierarchy, where the same leaf pin is named with slashes.
+if {[llength [get_cells -quiet u_clock_reset.u_cfg_buf.u_buf]]} {
+  set cfg_clock_pin [get_pins u_clock_reset.u_cfg_buf.u_buf/Y]
+} else {
+  set cfg_clock_pin [get_pins u_clock_reset/u_cfg_buf/u_buf/Y]
+}
 create_generated_clock -name clk_cfg -source [get_ports clk_core] -divide_by 2 $cfg_clock_pin
 
 set_clock_uncertainty -setup 30 [get_clocks clk_core]
@@ -43,18 +48,25 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The deskew SRAM has only a typical view, so it takes 10% both ways.
+# The deskew SRAM has only a typical view, so it takes 10% on delays both
+# ways and 10% more on its setup and hold checks.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_32x46]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_32x46]
-set_timing_derate -early 0.90 -cell_check [get_lib_cells */fakeram_32x46]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram_32x46]
 set_timing_derate -late  1.10 -cell_check [get_lib_cells */fakeram_32x46]
 
 # ============================================================================
 # Drivers and loads
 # ============================================================================
+set axi_inputs  [get_ports {s_axi_awvalid s_axi_awaddr* s_axi_awprot* s_axi_wvalid s_axi_wdata* s_axi_wstrb*
+                            s_axi_bready s_axi_arvalid s_axi_araddr* s_axi_arprot* s_axi_rready}]
+set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp* s_axi_arready
+                            s_axi_rvalid s_axi_rdata* s_axi_rresp* irq}]
+
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk_core clk_rx* clk_tx clk_test}]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {rx*_data* s_axi_* aux_rx scan_in*}]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {rst_n cfg_rst_n rx*_rst_n tx_rst_n}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {rx*_data* aux_rx scan_in*}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $axi_inputs
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {rst_n cfg_rst_n rx*_rst_n tx_rst_n test_mode scan_en}]
 
 set_load 5 [all_outputs]
 
@@ -75,70 +87,100 @@ for {set lane 0} {$lane < 4} {incr lane} {
 # ============================================================================
 # Counted from clk_tx at the pin, where the PHY samples and needs 100 ps of
 # hold.
-set_output_delay -clock clk_tx -max 900  [get_ports tx*_data*]
-set_output_delay -clock clk_tx -min -100 [get_ports tx*_data*]
+set tx_output_max 900
+
+set_output_delay -clock clk_tx -max $tx_output_max [get_ports tx*_data*]
+set_output_delay -clock clk_tx -min -100           [get_ports tx*_data*]
 
 # ============================================================================
 # clk_cfg: AXI4-Lite and AUX
 # ============================================================================
-set axi_inputs [get_ports {s_axi_awvalid s_axi_awaddr* s_axi_awprot* s_axi_wvalid s_axi_wdata* s_axi_wstrb*
-                           s_axi_bready s_axi_arvalid s_axi_araddr* s_axi_arprot* s_axi_rready}]
-set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp* s_axi_arready
-                            s_axi_rvalid s_axi_rdata* s_axi_rresp* irq}]
+set axi_budget 940
 
 set cfg_reference [at_mean_arrival clk_cfg]
-set_input_delay  {*}$cfg_reference -max 940 $axi_inputs
-set_input_delay  {*}$cfg_reference -min 0   $axi_inputs
-set_output_delay {*}$cfg_reference -max 940 $axi_outputs
-set_output_delay {*}$cfg_reference -min 0   $axi_outputs
+set_input_delay  {*}$cfg_reference -max $axi_budget $axi_inputs
+set_input_delay  {*}$cfg_reference -min 0           $axi_inputs
+set_output_delay {*}$cfg_reference -max $axi_budget $axi_outputs
+set_output_delay {*}$cfg_reference -min 0           $axi_outputs
 
 # The AUX PHY samples aux_tx and aux_tx_en without a clock. They keep the AXI
 # budget, so that both change together within one clk_cfg window.
-set_output_delay {*}$cfg_reference -max 940 [get_ports {aux_tx aux_tx_en}]
-set_output_delay {*}$cfg_reference -min 0   [get_ports {aux_tx aux_tx_en}]
+set_output_delay {*}$cfg_reference -max $axi_budget [get_ports {aux_tx aux_tx_en}]
+set_output_delay {*}$cfg_reference -min 0           [get_ports {aux_tx aux_tx_en}]
 
 # ============================================================================
 # clk_core: clock phase
 # ============================================================================
 # The AXI master samples cfg_phase on clk_core. Its budget is the period less
-# 30 ps of uncertainty, 117 ps for the north-strip register's clock-to-output
-# and port buffer at SS with 5% late derate, 50 ps for that register's offset
-# from the mean arrival (half the 100 ps clk_core window) and 4 ps of port
-# wire: 941 - 201 = 740 ps.
+# 30 ps of uncertainty, 50 ps for the north-strip register's offset from the
+# mean arrival (half the 100 ps clk_core window), 180 ps for clock-to-output
+# through the reset output gate and the port buffer at SS with 5% late
+# derate, and 4 ps of port wire: 941 - 264 = 677 ps, rounded down to 670 ps.
+set phase_budget 670
+
 set core_reference [at_mean_arrival clk_core]
-set_output_delay {*}$core_reference -max 740 [get_ports cfg_phase]
-set_output_delay {*}$core_reference -min 0   [get_ports cfg_phase]
+set_output_delay {*}$core_reference -max $phase_budget [get_ports cfg_phase]
+set_output_delay {*}$core_reference -min 0             [get_ports cfg_phase]
 
 # ============================================================================
 # Scan
 # ============================================================================
-# scan_out is sampled by the tester only in shift, where it is timed on
-# clk_test. In this mode it carries the last register of a chain and nothing
-# reads it.
-set_false_path -to [get_ports scan_out*]
+# Scan ports carry nothing in this mode. They are timed on clk_core with a
+# nominal 10% of the period outside, so that every port is constrained. Chains of the other
+# domains reach scan_out through the crossing bounds below.
+set scan_share 0.10
+
+set_input_delay  {*}$core_reference -max [expr {$scan_share * $core_period}] [get_ports scan_in*]
+set_input_delay  {*}$core_reference -min 0                                   [get_ports scan_in*]
+set_output_delay {*}$core_reference -max [expr {$scan_share * $core_period}] [get_ports scan_out*]
+set_output_delay {*}$core_reference -min 0                                   [get_ports scan_out*]
 
 # ============================================================================
 # Clock-domain crossings
 # ============================================================================
 # clk_core and clk_cfg are synchronous 2:1 and timed together. TX start
-# (clk_tx) reaches clk_core only through two-flop synchronizers. Bound: one
-# clk_core period, the faster clock, so the bit settles before the next
-# sampling edge.
-set crossing_bound $core_period
+# (clk_tx) reaches clk_core and clk_cfg only through two-flop synchronizers,
+# and the lanes' clk_rx and clk_tx scan chains reach scan_out, which is timed
+# on clk_core. Bound: one period of the faster clock of each pair (941 ps
+# into clk_core, 1882 ps into clk_cfg), so each bit settles before the next
+# sampling edge. The two bits into clk_cfg are a level and a toggle, each
+# read alone.
+# TX ready and scan_out into clk_core, within one clk_core period
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_tx] -to [get_clocks clk_core]
+# No hold check between asynchronous clocks
+set_false_path -hold -from [get_clocks clk_tx] -to [get_clocks clk_core]
 
-# Bounded above; hold is not checked because the clocks are asynchronous.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_tx] -to [get_clocks clk_core]
-set_false_path -hold                                -from [get_clocks clk_tx] -to [get_clocks clk_core]
+# Lane clk_rx scan chains into scan_out, within one clk_core period
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_rx*] -to [get_clocks clk_core]
+# No hold check between asynchronous clocks
+set_false_path -hold -from [get_clocks clk_rx*] -to [get_clocks clk_core]
+
+# TX start and underflow toggle into clk_cfg, within one clk_cfg period
+set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -from [get_clocks clk_tx] -to [get_clocks clk_cfg]
+# No hold check between asynchronous clocks
+set_false_path -hold -from [get_clocks clk_tx] -to [get_clocks clk_cfg]
 
 # ============================================================================
 # Asynchronous inputs
 # ============================================================================
 # Resets have no clock. Their release reaches only reset synchronizers, and
-# their assertion forces the output gates without a clock. aux_rx enters a
-# two-flop synchronizer in clk_cfg. Bound: one clk_core period, so that the
-# gated outputs fall within a core cycle and every synchronizer sees the
-# change well inside one cycle of its clock. Hold and removal are not
-# checked, since the release is resynchronized.
+# aux_rx enters a two-flop synchronizer in clk_cfg. Bound: one clk_core
+# period, so that every synchronizer sees the change well inside one cycle of
+# its clock.
 set asynchronous_inputs [get_ports {rst_n cfg_rst_n rx*_rst_n tx_rst_n aux_rx}]
 set_max_delay $core_period -ignore_clock_latency -from $asynchronous_inputs
+# No hold or removal check on an asynchronous input
 set_false_path -hold -from $asynchronous_inputs
+
+# Reset assertion forces the output gates without a clock. Into an output the
+# bound counts to the receiving register, so the port's own budget is added:
+# each gate still acts within one core period at the pin.
+set_max_delay [expr {$core_period + $axi_budget}] -ignore_clock_latency \
+  -from [get_ports {rst_n cfg_rst_n}] -to [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_arready s_axi_rvalid irq aux_tx aux_tx_en}]
+# As above, for cfg_phase, which only rst_n gates.
+set_max_delay [expr {$core_period + $phase_budget}] -ignore_clock_latency \
+  -from [get_ports rst_n] -to [get_ports cfg_phase]
+# As above, for the TX port registers, which rst_n and tx_rst_n clear in the
+# lanes.
+set_max_delay [expr {$core_period + $tx_output_max}] -ignore_clock_latency \
+  -from [get_ports {rst_n tx_rst_n}] -to [get_ports tx*_data*]

@@ -43,7 +43,7 @@ set_timing_derate -late  1.05 -net_delay
 if {![info exists ::env(LTTPR_VIEWS)]} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk_core clk_rx clk_tx}]
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {rx_data* ctl_* dsk_rd_* tx_start}]
-  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {rx_rst_n tx_rst_n}]
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {rx_rst_n tx_rst_n test_mode scan_en scan_in*}]
 }
 
 # Band side: up to 45 um of top wiring before the first repeater
@@ -73,8 +73,10 @@ set_input_delay -clock clk_rx -max 2060 [get_ports rx_data*]
 # plus up to 250 ps of top clk_tx insertion ahead of the partition pin, plus
 # 50 ps for the east-strip buffer and wire at SS = 1200 ps. Minimum: the PHY's
 # 100 ps hold, taken at the partition pin, where the top only adds delay.
-set_output_delay -clock clk_tx -max 1200 [get_ports tx_data*]
-set_output_delay -clock clk_tx -min -100 [get_ports tx_data*]
+set tx_output_max 1200
+
+set_output_delay -clock clk_tx -max $tx_output_max [get_ports tx_data*]
+set_output_delay -clock clk_tx -min -100           [get_ports tx_data*]
 
 # ============================================================================
 # clk_core: band side
@@ -110,10 +112,15 @@ set_output_delay {*}$tx_reference -min 0                                 $tx_ban
 # ============================================================================
 # Scan
 # ============================================================================
-# scan_out is sampled by the tester only in shift, where it is timed on
-# clk_test. In this mode it carries the last register of a chain and nothing
-# reads it.
-set_false_path -to [get_ports scan_out*]
+# Scan ports carry nothing in this mode. They are timed on clk_core with a
+# nominal 10% of the period outside, so that every port is constrained. Chains of clk_rx and
+# clk_tx reach scan_out through the crossing bounds below.
+set scan_share 0.10
+
+set_input_delay  {*}$core_reference -max [expr {$scan_share * $core_period}] [get_ports scan_in*]
+set_input_delay  {*}$core_reference -min 0                                   [get_ports scan_in*]
+set_output_delay {*}$core_reference -max [expr {$scan_share * $core_period}] [get_ports scan_out*]
+set_output_delay {*}$core_reference -min 0                                   [get_ports scan_out*]
 
 # ============================================================================
 # Clock-domain crossings
@@ -127,28 +134,44 @@ set_false_path -to [get_ports scan_out*]
 # clk_core cycle before the two synchronizer stages pass its pointer.
 set crossing_bound $core_period
 
-# Bounded above; hold is not checked because the clocks are asynchronous.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_rx]   -to [get_clocks clk_core]
-set_false_path -hold                                -from [get_clocks clk_rx]   -to [get_clocks clk_core]
-# Read pointer and ready back into clk_rx, bounded as above.
+# Write pointer, request, status and scan_out into clk_core
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_rx] -to [get_clocks clk_core]
+# No hold check between asynchronous clocks
+set_false_path -hold -from [get_clocks clk_rx] -to [get_clocks clk_core]
+
+# Read pointer and ready back into clk_rx
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_rx]
-set_false_path -hold                                -from [get_clocks clk_core] -to [get_clocks clk_rx]
-# TX FIFO write side into clk_tx, bounded as above.
+# No hold check between asynchronous clocks
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_rx]
+
+# TX FIFO words, write pointer and request into clk_tx
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_tx]
-set_false_path -hold                                -from [get_clocks clk_core] -to [get_clocks clk_tx]
-# TX FIFO read pointer and ready back into clk_core, bounded as above.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_tx]   -to [get_clocks clk_core]
-set_false_path -hold                                -from [get_clocks clk_tx]   -to [get_clocks clk_core]
+# No hold check between asynchronous clocks
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_tx]
+
+# TX FIFO read pointer, ready and scan_out back into clk_core
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_tx] -to [get_clocks clk_core]
+# No hold check between asynchronous clocks
+set_false_path -hold -from [get_clocks clk_tx] -to [get_clocks clk_core]
 
 # ============================================================================
 # Asynchronous resets
 # ============================================================================
 # rx_rst_n and tx_rst_n have no clock. Their release reaches only reset
 # synchronizers, and their assertion clears the TX port register without a
-# clock. Bound: one clk_core period, so that tx_data is forced low within a
-# core cycle and the release reaches every synchronizer well inside one cycle
-# of its clock. Hold and removal are not checked, since the release is
-# resynchronized.
+# clock. Bound: one clk_core period, so that the release reaches every
+# synchronizer well inside one cycle of its clock.
 set reset_ports [get_ports {rx_rst_n tx_rst_n}]
 set_max_delay $core_period -ignore_clock_latency -from $reset_ports
+# No hold or removal check on an asynchronous input
 set_false_path -hold -from $reset_ports
+
+# The tx_rst_n assertion gates tx_data and the TX status outputs without a
+# clock. Into an output the bound counts to the receiving register, so the
+# port's own budget is added: the gate still acts within one core period at
+# the pin.
+set_max_delay [expr {$core_period + $tx_output_max}] -ignore_clock_latency \
+  -from [get_ports tx_rst_n] -to [get_ports tx_data*]
+# As above, for the TX status outputs to the band.
+set_max_delay [expr {$core_period + $band_share * $tx_period}] -ignore_clock_latency \
+  -from [get_ports tx_rst_n] -to $tx_band_outputs

@@ -38,7 +38,7 @@ set_timing_derate -late  1.05 -net_delay
 if {![info exists ::env(LTTPR_VIEWS)]} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk_core clk_rx clk_tx}]
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {rx_data* ctl_* dsk_rd_* tx_start scan_in*}]
-  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {rx_rst_n tx_rst_n}]
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {rx_rst_n tx_rst_n test_mode scan_en}]
 }
 
 set_load 10 [get_ports {dsk_wr_* sts_* scan_out*}]
@@ -67,26 +67,36 @@ set_output_delay {*}$test_reference -min 0                                   [ge
 # clk_test period. The PHY ports are timed against the pin as in func.
 set band_share 0.70
 
-set_input_delay  -clock clk_test -min 350  [get_ports rx_data*]
-set_input_delay  -clock clk_test -max 2060 [get_ports rx_data*]
-set_output_delay -clock clk_test -max 1200 [get_ports tx_data*]
-set_output_delay -clock clk_test -min -100 [get_ports tx_data*]
+set tx_output_max 1200
+
+set_input_delay  -clock clk_test -min 350            [get_ports rx_data*]
+set_input_delay  -clock clk_test -max 2060           [get_ports rx_data*]
+set_output_delay -clock clk_test -max $tx_output_max [get_ports tx_data*]
+set_output_delay -clock clk_test -min -100           [get_ports tx_data*]
 
 set band_inputs  [get_ports {ctl_* dsk_rd_* tx_start}]
 set band_outputs [get_ports {dsk_wr_* sts_*}]
+set band_output_max [expr {$band_share * $test_period}]
 
 set_input_delay  {*}$test_reference -max [expr {$band_share * $test_period}] $band_inputs
 set_input_delay  {*}$test_reference -min 60                                  $band_inputs
-set_output_delay {*}$test_reference -max [expr {$band_share * $test_period}] $band_outputs
+set_output_delay {*}$test_reference -max $band_output_max                      $band_outputs
 set_output_delay {*}$test_reference -min 0                                   $band_outputs
 
 # ============================================================================
 # Asynchronous resets
 # ============================================================================
 # In test mode rx_rst_n and tx_rst_n reach the registers straight from the
-# pins, with no clock. Bound: one clk_core period, as in func, so that the
-# reset reaches every register within a core cycle. Hold and removal are not
-# checked, since the tester holds the reset still while it shifts.
+# pins, with no clock. Bound: one clk_core period, as in func.
 set reset_ports [get_ports {rx_rst_n tx_rst_n}]
 set_max_delay 941 -ignore_clock_latency -from $reset_ports
+# No hold or removal check, since the tester holds the resets still in shift
 set_false_path -hold -from $reset_ports
+
+# The tx_rst_n output gates act without a clock. Into an output the bound
+# counts to the receiving register, so the port's own budget is added.
+set_max_delay [expr {941 + $tx_output_max}] -ignore_clock_latency \
+  -from [get_ports tx_rst_n] -to [get_ports tx_data*]
+# As above, for the TX status outputs to the band.
+set_max_delay [expr {941 + $band_output_max}] -ignore_clock_latency \
+  -from [get_ports tx_rst_n] -to [get_ports sts_tx_*]

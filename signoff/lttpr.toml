@@ -41,21 +41,131 @@ sdc  = ["constraints/lttpr.shift.sdc"]
 # ============================================================================
 # Port budgets
 # ============================================================================
+# The specification's budgets bind in func. Drivers and loads stand for the
+# PHYs and the system's own buffers.
+[[timing.port]]
+name   = "clk_*"
+modes  = ["func", "shift"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name   = "rx*_data"
+modes  = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name    = "tx*_data"
+modes   = ["func"]
+load_ff = 5
+
+[[timing.port]]
+name    = "s_axi_*"
+modes   = ["func"]
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
 # cfg_phase changes every core cycle, so it has its own clk_core budget.
 [[timing.port]]
 name      = "cfg_phase"
 modes     = ["func"]
-output_ns = [0.000, 0.740]
+output_ns = [0.000, 0.670]
+load_ff   = 5
 
 [[timing.port]]
-name     = "scan_in*"
+name      = "irq"
+modes     = ["func"]
+output_ns = [0.000, 0.940]
+load_ff   = 5
+
+[[timing.port]]
+name      = "aux_tx*"
+modes     = ["func"]
+output_ns = [0.000, 0.940]
+load_ff   = 5
+
+[[timing.port]]
+name      = "scan_out"
+modes     = ["func"]
+output_ns = [0.000, 0.094]
+load_ff   = 5
+
+[[timing.port]]
+name     = "scan_in"
+modes    = ["func"]
+input_ns = [0.000, 0.094]
+driver   = "BUFx2_ASAP7_75t_R"
+
+# In shift every port is timed on clk_test, with its functional budget.
+[[timing.port]]
+name     = "rx*_data"
+modes    = ["shift"]
+input_ns = [0.080, 0.900]
+driver   = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "tx*_data"
+modes     = ["shift"]
+output_ns = [-0.100, 0.900]
+load_ff   = 5
+
+[[timing.port]]
+name      = "s_axi_*"
+modes     = ["shift"]
+input_ns  = [0.000, 0.940]
+output_ns = [0.000, 0.940]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "cfg_phase"
+modes     = ["shift"]
+output_ns = [0.000, 0.940]
+load_ff   = 5
+
+[[timing.port]]
+name      = "irq"
+modes     = ["shift"]
+output_ns = [0.000, 0.940]
+load_ff   = 5
+
+[[timing.port]]
+name      = "aux_tx*"
+modes     = ["shift"]
+output_ns = [0.000, 0.940]
+load_ff   = 5
+
+[[timing.port]]
+name     = "scan_in"
 modes    = ["shift"]
 input_ns = [0.000, 2.500]
+driver   = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
-name      = "scan_out*"
+name      = "scan_out"
 modes     = ["shift"]
 output_ns = [0.000, 2.500]
+load_ff   = 5
+
+# Static controls and asynchronous inputs
+[[timing.port]]
+name   = "test_mode"
+modes  = ["func", "shift"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name   = "scan_en"
+modes  = ["func", "shift"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name   = "*rst_n"
+modes  = ["func", "shift"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name   = "aux_rx"
+modes  = ["func", "shift"]
+driver = "BUFx2_ASAP7_75t_R"
 
 # ============================================================================
 # Scan

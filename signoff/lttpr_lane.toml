@@ -30,60 +30,134 @@ sdc  = ["constraints/lttpr_lane.shift.sdc"]
 # ============================================================================
 # Partition port budgets
 # ============================================================================
-# RX and TX count from the clock at the partition pin. The band side counts
-# from the mean clock arrival and keeps 30% of the period inside the
-# partition.
+# RX and TX count from the clock at the partition pin, the band side from the
+# mean clock arrival. The band side leaves 30% of the period to the
+# partition. Drivers stand for the top's buffers.
 [[timing.port]]
-name     = "rx_data*"
-modes    = ["func"]
-input_ns = [0.350, 2.060]
-against  = "pin"
+name   = "clk_*"
+modes  = ["func", "shift"]
+driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
-name      = "tx_data*"
-modes     = ["func"]
+name     = "rx_data"
+modes    = ["func", "shift"]
+input_ns = [0.350, 2.060]
+against  = "pin"
+driver   = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "tx_data"
+modes     = ["func", "shift"]
 output_ns = [-0.100, 1.200]
 against   = "pin"
+load_ff   = 4
 
 [[timing.port]]
 name     = "ctl_*"
 modes    = ["func"]
 input_ns = [0.060, 0.658]
+driver   = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name     = "dsk_rd_*"
 modes    = ["func"]
 input_ns = [0.060, 0.658]
-
-[[timing.port]]
-name      = "dsk_wr_*"
-modes     = ["func"]
-output_ns = [0.000, 0.658]
+driver   = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name     = "tx_start"
 modes    = ["func"]
 input_ns = [0.060, 1.728]
+driver   = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "dsk_wr_*"
+modes     = ["func"]
+output_ns = [0.000, 0.658]
+load_ff   = 10
 
 [[timing.port]]
 name      = "sts_tx_*"
 modes     = ["func"]
 output_ns = [0.000, 1.728]
+load_ff   = 10
 
 [[timing.port]]
 name      = "sts_*"
 modes     = ["func"]
 output_ns = [0.000, 0.658]
+load_ff   = 10
+
+# In shift the band side keeps the same share of the clk_test period.
+[[timing.port]]
+name     = "ctl_*"
+modes    = ["shift"]
+input_ns = [0.060, 3.500]
+driver   = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
-name     = "scan_in*"
+name     = "dsk_rd_*"
+modes    = ["shift"]
+input_ns = [0.060, 3.500]
+driver   = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name     = "tx_start"
+modes    = ["shift"]
+input_ns = [0.060, 3.500]
+driver   = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "dsk_wr_*"
+modes     = ["shift"]
+output_ns = [0.000, 3.500]
+load_ff   = 10
+
+[[timing.port]]
+name      = "sts_*"
+modes     = ["shift"]
+output_ns = [0.000, 3.500]
+load_ff   = 10
+
+[[timing.port]]
+name     = "scan_in"
 modes    = ["shift"]
 input_ns = [0.000, 3.000]
+driver   = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
-name      = "scan_out*"
+name      = "scan_out"
 modes     = ["shift"]
 output_ns = [0.000, 3.000]
+load_ff   = 10
+
+# Functional scan ports, static controls and asynchronous resets
+[[timing.port]]
+name     = "scan_in"
+modes    = ["func"]
+input_ns = [0.000, 0.094]
+driver   = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "scan_out"
+modes     = ["func"]
+output_ns = [0.000, 0.094]
+load_ff   = 10
+
+[[timing.port]]
+name   = "test_mode"
+modes  = ["func", "shift"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name   = "scan_en"
+modes  = ["func", "shift"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name   = "*_rst_n"
+modes  = ["func", "shift"]
+driver = "BUFx2_ASAP7_75t_R"
 
 # ============================================================================
 # Scan
