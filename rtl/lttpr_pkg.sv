@@ -4,11 +4,11 @@
 package lttpr_pkg;
 
   // Sizing
-  localparam int FIFO_DEPTH     = 16;
+  localparam int FIFO_DEPTH     = 32;
   localparam int TX_START_LEVEL = FIFO_DEPTH / 2;
 
   // Scan chains
-  localparam int LANE_SCAN_CHAINS = 6;
+  localparam int LANE_SCAN_CHAINS = 8;
   localparam int TOP_SCAN_CHAINS  = 7;
   localparam int SCAN_CHAINS      = 4 * LANE_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
