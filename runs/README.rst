@@ -1,0 +1,38 @@
+.. ----------------------------------------------------------------------------
+.. README.rst : implementation runs and their figures
+.. ----------------------------------------------------------------------------
+
+Runs
+====
+
+1 Runs
+------
+
+Each run below was made by ``make`` from a clean export of the named commit,
+with 8 threads. The lane run ``lane_place_01a`` used the RTL of its commit
+and the constraints of the working tree at that time. WNS is the clk_core
+setup slack at SS with 5% OCV and the uncertainties of the SDC, TNS sums every
+path group at SS, and hold is the worst hold slack at FF before any hold
+repair. Times are in ps and areas in um2 of standard cells. Routing has not
+been run, so overflow and DRC are not measured.
+
+==============  =======  =====  =========  ======  =========  =====  ========  =======  =========
+Run             Commit   Level  Stage      WNS     TNS        Hold   Overflow  DRC      Cell area
+==============  =======  =====  =========  ======  =========  =====  ========  =======  =========
+lane_place_01a  ca4a5bf  lane   placement  +112.2  0.0        -48.5  not run   not run  1,362.8
+lane_place_01b  7d6f1ca  lane   placement  +146.5  -7,885.3   -54.4  not run   not run  1,354.1
+top_place_01    7d6f1ca  top    placement  -54.3   -30,400.0  -46.4  not run   not run  1,679.7
+==============  =======  =====  =========  ======  =========  =====  ========  =======  =========
+
+2 Records
+---------
+
+``synthesis.rst``
+  Cells and flops per unit of the first full lane synthesis.
+
+``lane_place_01.rst``
+  First lane placements: outline growth, timing, scan, equivalence and the
+  constraint faults found.
+
+``top_place_01.rst``
+  First top placement on the designed floorplan, with the paths that miss.
