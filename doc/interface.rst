@@ -21,7 +21,7 @@ defined in the Specification. Section numbers below refer to it.
 ============
 
 The ports of ``lttpr`` are listed below. ``SCAN_CHAINS`` is
-``4 x LANE_SCAN_CHAINS + TOP_SCAN_CHAINS`` = 4 x 6 + 7 = 31.
+``4 x LANE_SCAN_CHAINS + TOP_SCAN_CHAINS`` = 4 x 8 + 7 = 39.
 
 ===================  ===  ===========  =========  =========================================================================
 Port                 Dir  Width        Clock      Description
@@ -31,7 +31,7 @@ Port                 Dir  Width        Clock      Description
 ``clk_test``         in   1                       test clock, 5.0 ns, replaces every root in ``shift``
 ``test_mode``        in   1            static     1: root muxes select clk_test, reset synchronizers bypassed
 ``scan_en``          in   1            static     1: scan shift, clock-gate test enable
-``scan_in``          in   SCAN_CHAINS  clk_test   lane i uses bits [6i+5:6i], the top bits [30:24]
+``scan_in``          in   SCAN_CHAINS  clk_test   lane i uses bits [8i+7:8i], the top bits [38:32]
 ``scan_out``         out  SCAN_CHAINS  clk_test   bit layout as ``scan_in``, tied to 0 in the RTL and driven by the chains after stitching
 ``cfg_rst_n``        in   1            async      reset of the clk_cfg domain alone
 ``s_axi_awvalid``    in   1            clk_cfg    write address valid
@@ -54,7 +54,7 @@ Port                 Dir  Width        Clock      Description
 ``s_axi_rdata``      out  32           clk_cfg    read data, meaningful with ``s_axi_rvalid``
 ``s_axi_rresp``      out  2            clk_cfg    always 00 (OKAY)
 ``irq``              out  1            clk_cfg    OR of IRQ_STATUS AND IRQ_ENABLE, registered, 0 in reset
-``cfg_phase``        out  1            clk_core   1 in the core cycle that ends with a clk_cfg rising edge, 0 in reset
+``cfg_phase``        out  1            clk_core   1 in the core cycle that ends with a clk_cfg rising edge, 0 from the assertion of ``rst_n``
 ``aux_rx``           in   1            async      AUX line from the PHY, through a synchronizer
 ``aux_tx``           out  1            clk_cfg    AUX line to the PHY, 0 in reset
 ``aux_tx_en``        out  1            clk_cfg    AUX driver enable, 0 in reset
@@ -69,14 +69,17 @@ Port                 Dir  Width        Clock      Description
 The AXI ports keep 940 ps in and out on clk_cfg. ``cfg_phase`` has its own
 budget on clk_core (Specification, section 13.2). The AXI master runs on
 clk_core and treats the core edge at the end of a ``cfg_phase`` cycle as the
-clk_cfg edge.
+clk_cfg edge. After ``rst_n`` is asserted, clk_cfg can make one more rising
+edge before the divider stops, so ``cfg_phase`` marks every clk_cfg edge from
+the release of ``rst_n`` on, but not the last one during its assertion.
 
 3. Lane Partition Ports
 =======================
 
 The ports of ``lttpr_lane`` are listed below. Every band-side and PHY-side
-port is registered at the pin, with no logic between the register and the pin.
-``LANE_SCAN_CHAINS`` is 6.
+port is registered at the pin, with no logic between the register and the pin
+other than the reset gate of the clk_tx outputs.
+``LANE_SCAN_CHAINS`` is 8.
 
 ========================  ===  ================  ========  ======================================================================
 Port                      Dir  Width             Clock     Description
@@ -118,10 +121,10 @@ Port                      Dir  Width             Clock     Description
 ``sts_code_errors``       out  16                clk_core  code violations (parity excluded), saturating
 ``sts_disparity_errors``  out  16                clk_core  disparity errors, saturating
 ``sts_fec_errors``        out  16                clk_core  codewords with a nonzero syndrome, saturating
-``sts_eb_overflow``       out  1                 clk_core  the elastic buffer dropped a word, held until ``ctl_count_clear``
-``sts_tx_ready``          out  1                 clk_tx    TX FIFO reader out of reset
-``sts_tx_fill``           out  1                 clk_tx    TX FIFO holds at least ``TX_START_LEVEL`` words
-``sts_tx_underflow``      out  1                 clk_tx    one-cycle pulse: started, and the FIFO was found empty
+``sts_eb_overflow``       out  1                 clk_core  the elastic buffer dropped a word, held until ``ctl_count_clear`` (Specification, 4.4)
+``sts_tx_ready``          out  1                 clk_tx    TX FIFO reader out of reset, 0 without a clock in the lane's clk_tx reset
+``sts_tx_fill``           out  1                 clk_tx    TX FIFO holds at least ``TX_START_LEVEL`` words, 0 in that reset
+``sts_tx_underflow``      out  1                 clk_tx    one-cycle pulse at the start of an empty run while started, 0 in that reset
 ``tx_start``              in   1                 clk_tx    readers take one word a clk_tx cycle while 1
 ========================  ===  ================  ========  ======================================================================
 
@@ -278,6 +281,7 @@ AXI read and write of one register, same edge      the read returns the value fr
 AXI read and write of different registers          independent, the order is free
 W1C write and an event of that bit, same cycle     the bit stays set
 Counter clear and increment, same core cycle       the clear wins and the counter reads 0, later events count from 0
+Counter clear and EB overflow rise, same cycle     ``sts_eb_overflow`` stays set
 Counter at 0xFFFF and an increment                 the counter stays at 0xFFFF
 SRAM write and read, same cycle                    cannot happen: the single port gives writes priority and no read is issued in a write cycle
 AXI write of CONTROL and a snooped AUX write       both take effect, the controls in force follow both from the next cycle, the order is free

@@ -41,10 +41,11 @@ partition  ``lttpr_lane``  ``u_lane0`` to ``3``  19,000 each
 =========  ==============  ====================  =============
 
 The sizing parameter is ``FIFO_DEPTH`` in package ``lttpr_pkg``, the depth in
-words of the elastic buffer and of the TX FIFO. It is 16 and may be any even
-value from 8 to 32. Any other value fails elaboration. It is a package
-constant, because a hardened partition is instantiated without parameter
-overrides. ``TX_START_LEVEL`` is ``FIFO_DEPTH / 2`` words.
+words of the elastic buffer and of the TX FIFO. It was planned at 16 and is set
+to 32 after the first synthesis. It may be any even value from 8 to 32, and any
+other value fails elaboration. It is a package constant, because a hardened
+partition is instantiated without parameter overrides. ``TX_START_LEVEL`` is
+``FIFO_DEPTH / 2`` words, 16 at the set depth.
 
 2. Clocks, Modes and Resets
 ===========================
@@ -152,9 +153,12 @@ WAIT_REL    0         none                                                   rel
 ==========  ========  =====================================================  ===========================================
 
 The reader is in reset while its local reset or the synchronized request is
-asserted, and for three further reader cycles (the settle hold). After a local
-reset alone the hold also lasts until the writer has answered with its
-request, or until the synchronized write pointer reads its cleared value.
+asserted, and then holds until the writer has answered with its request and
+three further reader cycles have passed, so that a late pointer bit has
+settled. A reader reset shorter than a writer clock period can pass unseen by
+the writer. If no answer comes within 63 reader cycles, the hold therefore
+also ends once the synchronized write pointer reads its cleared value, which
+covers a writer that has already cleared and waits for the release.
 While the reader is in reset its pointer and its copy of the write pointer are
 cleared, nothing is read, and ``ready`` is 0. ``ready`` is the registered
 inverse of that state.
@@ -172,7 +176,8 @@ Pointers are Gray coded over ``2 x FIFO_DEPTH`` codes of width
 ``PTR_W = clog2(2 x FIFO_DEPTH)``. The binary count runs over the middle values
 ``OFF`` to ``OFF + 2 x FIFO_DEPTH - 1``, with
 ``OFF = (2^PTR_W - 2 x FIFO_DEPTH) / 2``. The wrap then changes one Gray bit
-(at a depth of 24, 55 to 8 changes only bit 5). The FIFO is empty when the
+(at a depth of 24, 55 to 8 changes only bit 5). At a depth of 32, ``PTR_W`` is
+6 and ``OFF`` is 0. The FIFO is empty when the
 pointers are equal and full when they differ by ``FIFO_DEPTH``. Storage words
 have no reset, because the pointers guard every read.
 
@@ -287,7 +292,9 @@ passed on comes from the decoder, which has checked its disparity.
 ``ctl_check_pattern``. The patterns are listed below. Pattern bytes are
 D10.2 = 0x4A, D11.6 = 0xCB and D0.0 = 0x00. Every pattern except TPS4 is sent
 unscrambled and checked as received. TPS4 is checked after descrambling,
-whatever ``ctl_scramble_en`` says.
+whatever ``ctl_scramble_en`` says. The K28.5 after the SR of every TPS4 frame
+lets a lane acquire symbol lock on TPS4, because the aligner locks on K28.5
+alone.
 
 ====  =========  ========================================================================  =====================================
 Code  Pattern    Sequence, repeated                                                        Checker phase lock
@@ -296,7 +303,7 @@ Code  Pattern    Sequence, repeated                                             
 1     TPS1       D10.2                                                                     10 matching symbols in a row
 2     TPS2       K28.5, D11.6, K28.5, D11.6, D10.2 six times (10 symbols)                  K28.5 followed by D11.6
 3     TPS3       K28.5, D11.6, K28.5, D11.6, D10.2, D10.2, D11.6, D11.6, D10.2, D10.2       K28.5 followed by D11.6
-4     TPS4       SR, then 511 data bytes 0x00 (512 symbols), scrambled                     SR
+4     TPS4       SR, K28.5, then 510 data bytes 0x00 (512 symbols), data scrambled         SR
 5     PRBS7      x^7 + x^6 + 1, eight bits a symbol, first bit into byte bit 7, K = 0       seeds from the first data byte
 6     CUSTOM80   ``ctl_custom[79:0]`` as 10 data bytes, byte 0 = bits [7:0] first           10 matching symbols in a row
 7     reserved   off
@@ -316,10 +323,10 @@ a PM. A PM among the data restarts the framing, and that block is not checked.
 A missing PM after the 500th data group returns the tracker to the hunt for a
 PM. Two syndrome units, one per interleave, compute S0 to S3 by Horner's rule
 over each codeword (section 6). Every codeword of a complete block with a
-nonzero syndrome adds one to a 16-bit saturating counter, which a block
-raises by at most two. The first data group after the eighth parity group is the FEC-block
-start, signalled on ``dsk_wr_fec_start`` in step with the descrambler output.
-The tracker works on the raw code groups from the elastic buffer.
+nonzero syndrome adds one to a 16-bit saturating counter, which a block raises
+by at most two. The first data group after the eighth parity group is the
+FEC-block start, signalled on ``dsk_wr_fec_start`` in step with the descrambler
+output. The tracker works on the raw code groups from the elastic buffer.
 
 4.3 Transmit Path
 -----------------
@@ -331,7 +338,9 @@ starts from the history 0x7F. With code 0 or 7 the slot is forwarded. A
 forwarded decoded slot whose {K, byte} equals ``ctl_sub_match`` is replaced by
 ``ctl_sub_value`` while ``ctl_sub_en`` is set, keeping its received RD. Raw
 slots are never substituted. Because the generator replaces delivered slots
-one for one, a lane sends its pattern only while deskew is aligned.
+one for one, a lane sends its pattern only while deskew is aligned. Note that a
+substitution to or from K28.0 moves the TX scrambler's reset, and the parity
+update then rebuilds received groups with the wrong mask until the next SR.
 
 ``tx_scrambler`` runs the LFSR of section 7 on the slots sent. It scrambles
 forwarded data bytes while ``ctl_scramble_en`` is set, TPS4 data bytes always,
@@ -352,15 +361,16 @@ multiply and an XOR, held by a clock gate.
 
 ``tx_fifo`` holds ``FIFO_DEPTH`` words of 20 bits. Each valid group is written
 alone, alternately into the even bank (bits [9:0]) and the odd bank (bits
-[19:10]) of the current word, and no symbol waits for a partner. A word
-becomes readable after its odd group. The bank select toggles on each valid
-group, whether stored or not, and a pair that meets a full FIFO is dropped
-whole. All four lanes therefore pair the same groups into words. The reader registers ``tx_start`` at the pin. While it is 1 and
-the FIFO is not empty, one word a clk_tx cycle goes into the TX port register.
-While it is 0 the port register holds 0 and nothing is read. If it is 1 and the
-FIFO is empty, the port register takes 0 and ``sts_tx_underflow`` pulses for
-one cycle at the start of the empty run. ``sts_tx_fill`` is 1 while the reader
-sees at least ``TX_START_LEVEL`` words.
+[19:10]) of the current word, and no symbol waits for a partner. A word becomes
+readable after its odd group. The bank select toggles on each valid group,
+whether stored or not, and a pair that meets a full FIFO is dropped whole. All
+four lanes therefore pair the same groups into words. The reader registers
+``tx_start`` at the pin. While it is 1 and the FIFO is not empty, one word a
+clk_tx cycle goes into the TX port register. While it is 0 the port register
+holds 0 and nothing is read. If it is 1 and the FIFO is empty, the port
+register takes 0 and ``sts_tx_underflow`` pulses for one cycle at the start of
+the empty run. ``sts_tx_fill`` is 1 while the reader sees at least
+``TX_START_LEVEL`` words.
 
 4.4 Control and Status
 ----------------------
@@ -368,9 +378,14 @@ sees at least ``TX_START_LEVEL`` words.
 Every band-side and PHY-side port of the partition is registered at the pin,
 with no logic between the register and the pin. The four error counters are
 16 bits, saturate at 0xFFFF and clear on ``ctl_count_clear``, which wins over
-an increment in the same cycle. ``sts_lock`` and ``sts_eb_overflow`` are
-synchronized from clk_rx into clk_core. ``dsk_wr_up`` is 1 while the aligner is
-locked, ``ctl_lane_en`` is set and the elastic-buffer reader is running.
+an increment in the same cycle. ``sts_lock`` and the elastic buffer's overflow
+flag are synchronized from clk_rx into clk_core. The overflow flag stays set
+in clk_rx until the lane's clk_rx reset, so ``sts_eb_overflow`` is set by its
+rise and cleared by ``ctl_count_clear``, and a rise in the cycle of a clear
+wins. After a clear, further drops set it again only after a clk_rx reset.
+The input port registers (``ctl_``, ``dsk_rd_``) have no reset. ``dsk_wr_up``
+is 1 while the aligner is locked, ``ctl_lane_en`` is set and the
+elastic-buffer reader is running.
 
 5. Top Level
 ============
@@ -385,9 +400,9 @@ extra bit to tell full from empty. Slots 0 to 2 wait in the pack register, and
 slot 3 goes with them straight into the SRAM write data register, which also
 serves as the bypass for the last completed word. Two read words hold the word
 being read and the next one. The read register takes its slot from the SRAM
-words, from the write data register or from the pack register. The latest
-lane therefore does not wait for its word to fill. The band output port register drives
-``dsk_rd_``.
+words, from the write data register or from the pack register. The latest lane
+therefore does not wait for its word to fill. The band output port register
+drives ``dsk_rd_``.
 
 The SRAM is single-port and a lane needs one write and one read every four
 cycles. Writes have priority. A fetch that loses the port to a write is issued
@@ -507,7 +522,9 @@ The bit order is defined by the reference model's scrambler module
 (``lttpr_model.scrambler``). One step outputs L[15] and then sets
 L = (L << 1) XOR (0x0039 if the output was 1). The output of step n scrambles
 byte bit n, and bit 0 (A, first on the wire) takes the first output. From the
-seed, bytes of 0x00 scramble to FF 17 C0 14 B2 E7 02 82.
+seed, bytes of 0x00 scramble to FF 17 C0 14 B2 E7 02 82. The TX scrambler
+resets on the SRs it sends. When deskew aligns on an FEC-block start, it is in
+step with the stream from the first SR after alignment.
 
 8. AUX and DPCD
 ===============
@@ -516,19 +533,21 @@ seed, bytes of 0x00 scramble to FF 17 C0 14 B2 E7 02 82.
 end of an answered request until the end of its reply. The line code is
 Manchester-II with a half-bit period H of ``AUX_HALF_BIT`` clk_cfg cycles
 (266, or 1 Mbit/s at 531.25 MHz). A 1 is high then low and a 0 is low then
-high. The idle line is 0. The receiver accepts an edge within a quarter of H
-of its nominal time.
+high. The idle line is 0. The receiver accepts an edge within H/2 of its
+nominal time and does not count the SYNC zeros. A new ``AUX_HALF_BIT`` takes
+effect one clk_cfg cycle after the write.
 
 A frame is SYNC (16 zeros), SYNC_END (high for two bit periods, then low for
 two), the payload MSB first, and STOP (high for two bit periods, then low for
 two). A request payload is COMM[3:0], ADDR[19:0], LEN[7:0] (bytes minus one,
 at most 15) and, for writes, LEN + 1 data bytes. COMM 1000 is a native write and
-1001 a native read. Other commands (I2C-over-AUX) are neither answered nor
-snooped, and a frame whose length does not match its header is ignored.
+1001 a native read. An I2C-over-AUX request, a malformed frame and a LEN above
+15 are treated as requests that are not answered, and are not snooped.
 
 Native requests to this hop's own range, F0000h to F02FFh, are answered with
-ACK. The reply payload is COMM 0000 and four zero bits, followed for reads by
-LEN + 1 data bytes. ``aux_tx_en`` is high from the first SYNC half bit to the
+ACK, also when a burst that starts in the range runs past its end. The reply
+payload is COMM 0000 and four zero bits, followed for reads by LEN + 1 data
+bytes. ``aux_tx_en`` is high from the first SYNC half bit to the
 end of STOP, and the reply starts 64 half-bit periods after the request's STOP
 ends. The values read are listed below. Writes store only F0003h.
 
@@ -589,7 +608,7 @@ Address            Name                        Access  Contents
 10. Pipeline and Latency
 ========================
 
-The architecture allows at most 18 core cycles from elastic-buffer read to TX
+The requirements allow at most 18 core cycles from elastic-buffer read to TX
 FIFO write, plus the earliest lane's deskew wait. The register stages of the
 latest lane are counted below.
 
@@ -611,22 +630,25 @@ latest lane to the TX ports. It is measured from the clk_rx edge that captures
 the word holding the symbol to the clk_tx edge that launches the TX word
 holding it, and must not exceed
 
-``L_max = 6 T_rx + (4 + 18) T_core + (TX_START_LEVEL + 6) T_tx``
+``L_max = 6 T_rx + (4 + 18) T_core + (TX_START_LEVEL + 8) T_tx``
 
-The terms are listed below.
+The terms are derived from the stage counts of the units, as listed below.
 
-====================  ===================================================================================
-Term                  Stages
-====================  ===================================================================================
-6 T_rx                capture to EB write: window, aligned word, decoder lookup, decoder symbol, EB word
-4 T_core              EB write pointer synchronizer (two stages), pointer copy, EB read
-18 T_core             EB read to TX FIFO write, as budgeted above
-TX_START_LEVEL T_tx   the words ahead in the TX FIFO at the start level
-6 T_tx                pointer synchronizer, pointer copy, fill status, TX start, start port, TX port
-====================  ===================================================================================
+==========================  ========================================================================================
+Term                        Stages
+==========================  ========================================================================================
+6 T_rx                      window, aligned word, decoder lookup, decoder symbol and EB store after the capture,
+                            and one more word for a symbol in the later part of the window
+4 T_core                    EB write pointer synchronizer (two stages), pointer copy, one period of clock phase
+18 T_core                   EB read to TX FIFO write, as budgeted above
+(TX_START_LEVEL - 1) T_tx   words ahead of the symbol's word in the TX FIFO, which runs at the level it started at
+8 T_tx                      fill status after 4 edges (synchronizer, copy, fill register), band input, TX start,
+                            start port register, TX port register
+1 T_tx                      clock phase between the FIFO write and the first clk_tx edge
+==========================  ========================================================================================
 
-With T_rx = T_tx = 2.469 ns, T_core = 0.941 ns and ``TX_START_LEVEL`` = 8,
-L_max is 14.81 + 20.70 + 34.57 = 70.08 ns.
+With T_rx = T_tx = 2.469 ns, T_core = 0.941 ns and ``TX_START_LEVEL`` = 16,
+L_max is 14.81 + 20.70 + 59.26 = 94.77 ns.
 
 11. Floorplan
 =============
@@ -653,7 +675,10 @@ West and east strips of 5 um run the full height. They hold the RX and TX
 port buffers, the RX data delay cells, the clk_rx muxes, the clk_tx mux and
 trunk, and the test-clock delay cells. The die is therefore
 5 + 120 + 5 = 130 um wide and 165.96 um (about 166 um) high. Channels stay at
-most 12 um wide.
+most 12 um wide. The first top placement (run top_place_01, lanes at
+``FIFO_DEPTH`` 16) rounded the regions up to whole rows: a north strip of
+5.13 um, channels of 6.21 um, a band of 26.19 um, a south margin of 2.16 um
+and west and east strips of 5.02 um, on a die of 106.920 x 143.100 um.
 
 A partition's outline is its placed cell area over 0.58, at about 4:1 width to
 height, in whole rows of 0.27 um. A partition has its RX pins on the west
@@ -724,9 +749,8 @@ registers, therefore lie within 40 + 20 + 40 = 100 ps.
 13.1 Cells, Outline and Utilization
 -----------------------------------
 
-The planned cell counts per level are listed below. They are estimates from
-the unit tables of the architecture and will be replaced by the counts of the
-first synthesis.
+The planned cell counts per level are listed below. They are estimates, to be
+replaced by the counts of the first synthesis of each level.
 
 ==========================  ===========  ========================================
 Level                       Cells        Largest units
@@ -736,6 +760,16 @@ top ``lttpr``               15,000       lane deskew 4,800, AXI registers 4,000
 whole design                91,000       four partitions and the top
 ==========================  ===========  ========================================
 
+The first syntheses fall well below the plan, and no logic is added to reach
+a size. The first lane synthesis (commit 7d6f1ca, ``FIFO_DEPTH`` 16) gave
+6,851 cells, 36% of the plan, with 2,330 flops and 1,140.2 um2 of cell area.
+The largest units were the elastic buffer (1,761 cells), the TX FIFO (947) and
+the lane control (592). At ``FIFO_DEPTH`` 32 the two FIFOs grow by about
+1,100 flops with their multiplexers, which brings the lane to about 8,300
+cells. The first top placement (run top_place_01) held 13,177 cells of
+1,679.7 um2 besides the four SRAMs. Trial syntheses of ``axi_regs`` and
+``link_training`` gave 1,077 and 1,127 cells.
+
 At 0.11 um2 a cell, a partition places 19,000 x 0.11 = 2,090 um2 of cells,
 which needs 2,090 / 0.58 = 3,603 um2. At 4:1 the height is
 sqrt(3,603 / 4) = 30.0 um, or 111.2 rows, which rounds up to 112 rows of
@@ -743,16 +777,25 @@ sqrt(3,603 / 4) = 30.0 um, or 111.2 rows, which rounds up to 112 rows of
 120 um. The outline of
 120 x 30.24 um gives 2,090 / 3,629 = 57.6% utilization. The flow derives the
 outline in the same way from the synthesized netlist, with every flop counted
-as its scan twin.
+as its scan twin and 3% added for placement. In run lane_place_01b
+(``FIFO_DEPTH`` 16) this gave 96.876 x 24.300 um in 90 rows, an aspect of
+3.99 and 57.5% utilization with 1,354.1 um2 of placed cells. The outline
+grows with the depth of 32.
 
-The first synthesis of the four lanes' deskew logic with its control (SS, RVT,
-typical SRAM view) gave 3,447 cells, of which 1,073 are registers, against
-5,600 planned for ``lane_deskew`` and ``deskew_control``, and met 941 ps with
-about 337 ps to spare. These figures are estimates, because the SRAM has a
-typical view only.
+The unit synthesis of the deskew logic of four lanes with its control (SS,
+RVT, typical SRAM view) gave 3,447 cells, of which 1,073 are registers,
+against 5,600 planned, and met 941 ps with about 337 ps to spare. It is an
+estimate, because the SRAM has a typical view only.
 
 13.2 Timing Budgets
 -------------------
+
+The unit synthesis of the lane's clk_core units (SS, RVT, ideal clocks) gave a
+worst path of 12 logic levels with 200 ps of slack, and 237 ps of slack on the
+parity-update loop (8 levels). In the receive unit synthesis the elastic
+buffer's read multiplexer was the longest path, at 850 of 941 ps for
+``FIFO_DEPTH`` 16, so the depth of 32 may need a one-hot read address. These
+are estimates before placement.
 
 The SRAM read path runs from the macro's output straight into the read word
 registers, through the reset gate only. The clock to output is 218 ps in the
@@ -771,11 +814,12 @@ its own 40 ps register offset. The minimum input delay is 40 ps of offset, 8 ps
 of uncertainty and 12 ps of hold, or 60 ps. The clk_tx band ports
 (``tx_start``, ``sts_tx_``) take the same 70% share of 2,469 ps.
 
-``cfg_phase`` is a clk_core output with an output delay budget of 740 ps from
-the mean clk_core arrival. It is the period less 30 ps of uncertainty, 117 ps
-for the north-strip register's clock to output and port buffer at SS with a 5%
-late derate, 50 ps for the register's offset from the mean arrival (half the
-100 ps window) and 4 ps of port wire: 941 - 201 = 740 ps. The AXI ports keep
+``cfg_phase`` is a clk_core output with an output delay budget of 670 ps from
+the mean clk_core arrival. It is the period less 30 ps of uncertainty, 50 ps
+for the north-strip register's offset from the mean arrival (half the 100 ps
+window), 180 ps for the clock to output through the reset output gate and the
+port buffer at SS with a 5% late derate, and 4 ps of port wire:
+941 - 264 = 677 ps, rounded down to 670 ps. The AXI ports keep
 940 ps in and out on clk_cfg from the mean arrival at the port registers.
 
 The RX inputs are budgeted from clk_rx at the pin, 80 ps minimum and 900 ps
@@ -790,6 +834,19 @@ no clock credit. The TX outputs keep the PHY's 900 ps and 100 ps hold at the
 top pin. At the partition pin the maximum output delay is
 900 + 250 (top clk_tx insertion ahead of the pin) + 50 (east-strip buffer and
 wire at SS) = 1,200 ps, and the minimum stays at -100 ps.
+
+13.3 TX FIFO Headroom
+---------------------
+
+The first word leaves a FIFO eight clk_tx edges after the write that brings
+it to ``TX_START_LEVEL`` words (section 10), and about one word arrives in
+every clk_tx cycle. A FIFO therefore holds about ``TX_START_LEVEL + 7``
+words when its first word is read and runs at that level afterwards. The
+headroom is ``FIFO_DEPTH / 2 - 7`` words, nine at the set depth of 32 and one
+at 16. A group pair that meets a full FIFO is dropped (section 4.3).
+
+13.4 Hold Buffers
+-----------------
 
 Hold buffers must stay under 8% of standard-cell area at each level. The
 registered partition boundary leaves the band-to-partition routes with about
