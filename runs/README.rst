@@ -22,6 +22,8 @@ Run             Commit   Level  Stage      WNS     TNS        Hold   Overflow  D
 lane_place_01a  ca4a5bf  lane   placement  +112.2  0.0        -48.5  not run   not run  1,362.8
 lane_place_01b  7d6f1ca  lane   placement  +146.5  -7,885.3   -54.4  not run   not run  1,354.1
 top_place_01    7d6f1ca  top    placement  -54.3   -30,400.0  -46.4  not run   not run  1,679.7
+lane_place_02   5b446ab  lane   placement  +114.8  0.0        -47.2  not run   not run  1,905.1
+top_place_02    5b446ab  top    placement  +48.0   -6,647.2   -37.4  not run   not run  1,670.4
 ==============  =======  =====  =========  ======  =========  =====  ========  =======  =========
 
 2 Records
@@ -36,3 +38,6 @@ top_place_01    7d6f1ca  top    placement  -54.3   -30,400.0  -46.4  not run   n
 
 ``top_place_01.rst``
   First top placement on the designed floorplan, with the paths that miss.
+
+``lane_place_02.rst``, ``top_place_02.rst``
+  Both levels at FIFO_DEPTH = 32 with eight lane chains, and the CI targets.

@@ -64,8 +64,26 @@ TX FIFO (20 bits a word): at 32 words these two would grow by about 800 and
 still far from 19,000. The choice of FIFO_DEPTH rests with the integrator,
 and no logic was added to reach a size.
 
-4 Not checked
+4 FIFO_DEPTH = 32
+-----------------
+
+FIFO_DEPTH was then set to 32 (commit ac20ab3), and ``make lane-synth`` at
+commit 5b446ab gave the counts below. Only the two FIFOs changed. The lane
+holds 8,658 cells and 1,574.9 um2, 46% of the plan, with 1.4% SLVT, and the
+estimate met 941 ps with 2 ps to spare.
+
+====================  ===========  ===========  ===========
+Instance              Cells at 16  Cells at 32  Flops at 32
+====================  ===========  ===========  ===========
+u_eb                  1,761        2,975        1,778
+u_tx_fifo             947          1,544        765
+other units and glue  4,143        4,139        935
+total                 6,851        8,658        3,478
+====================  ===========  ===========  ===========
+
+5 Not checked
 -------------
 
 The counts rest on the synthesized netlist. Scan flops, taps and placement
-buffers add 729 cells (section 1 of ``lane_place_01.rst``).
+buffers add 729 cells at depth 16 and 1,110 at depth 32
+(``lane_place_01.rst``, ``lane_place_02.rst``).
