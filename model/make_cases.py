@@ -108,18 +108,22 @@ def fec_case(prefix, scramble):
     assert receive.fec_errors == 1 and receive.code_errors == 0
     assert not sent.code_violations and not sent.disparity_errors
 
+    if scramble:
+        alignment = ["Deskew aligns at the only SR, data group 100 of P1, and the TX side frames at",
+                     "the PM of P1, so the rest of P1 is sent without correction."]
+    else:
+        alignment = ["Deskew aligns at the only SR, the first group of P1, and the TX side frames at",
+                     "the PM of P1, so P1 is sent without correction."]
     summary = [
         "FEC blocks P0, P1, A, B, A', B', C with correct parity. A' and B' repeat the symbols",
         "of A and B, and one D3.0 sent at RD- in A' arrives as D3.1 (bit h cleared).",
-        "The source starts P1 at RD+, the TX side at RD-. Deskew aligns at the start of P1,",
-        "and the TX side frames at the PM of P1, so P1 is sent without correction.",
+        "The source starts P1 at RD+, the TX side at RD-.",
+    ] + alignment + [
         "Configuration: " + config_line(config) + ", same stream on every lane.",
         "Expected counters: sts_fec_errors=%d sts_code_errors=%d sts_disparity_errors=%d."
         % (receive.fec_errors, receive.code_errors, receive.disparity_errors),
         block_line(sent) + ". TX code and disparity errors: 0.",
     ]
-    if scramble:
-        summary.insert(4, "An SR at data group 100 of P1 brings the TX scrambler into step.")
     return [
         CaseFile(prefix + "_rx", summary + [RX_FORMAT], stream.words, 5),
         CaseFile(prefix + "_lane", summary + [LANE_FORMAT], lane_values(receive), 4),

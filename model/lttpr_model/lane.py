@@ -119,14 +119,13 @@ def run_link(rx_words, configs):
     sends the fill symbol.
     """
     received = [receive(words, config) for words, config in zip(rx_words, configs)]
-    use_fec = configs[0].fec_en
     streams = [result.output if result.output else None for result in received]
-    aligned = deskew(streams, use_fec)
+    aligned = deskew(streams)
     sent = [transmit(slots, config) for slots, config in zip(aligned.lanes, configs)] if aligned.aligned \
         else [None] * len(configs)
     return LinkResult(received, aligned, sent)
 
 
 def run_lane(words, config):
-    """One lane alone, with the deskew aligning on its own first marker."""
+    """One lane alone, with the deskew aligning on its own first SR."""
     return run_link([words], [config])

@@ -14,6 +14,7 @@ CUSTOM80 = 6
 TPS4_FRAME = 512
 COUNTER_MAX = 0xFFFF
 PRBS7_SEED = 0x7F
+LOCK_MATCHES = 10
 
 # Fixed sequences as (k, byte)
 BS = (1, K28_5)
@@ -59,7 +60,7 @@ def _sequence(mode, custom):
     if mode == TPS3:
         return TPS3_SEQUENCE
     if mode == TPS4:
-        return [SR] + [(0, 0x00)] * (TPS4_FRAME - 1)
+        return [SR, BS] + [(0, 0x00)] * (TPS4_FRAME - 2)
     if mode == CUSTOM80:
         return [(0, value) for value in custom_bytes(custom)]
     return None
@@ -92,7 +93,21 @@ class PatternChecker:
     """Phase lock and symbol-error count on the descrambler output.
 
     Symbols are (raw, k, byte) with the byte as received for unscrambled
-    patterns and descrambled for TPS4.
+    patterns and descrambled for TPS4.  Lock rules:
+
+    * TPS1 and CUSTOM80: ten matches in a row.  A match advances the phase
+      and a miss keeps it, so the expected phase slips by one symbol against
+      the stream.  A false phase of a pattern that repeats part of itself
+      cannot reach ten matches.
+    * TPS2 and TPS3: K28.5 followed by D11.6.  That is either pair of the
+      pattern; a D11.6 before the K28.5 marks the second pair.
+    * TPS4: SR, at frame position 0.
+    * PRBS7: the first data byte seeds the history with its bits [6:0].  A
+      byte with bits [6:0] = 0 seeds the all-zero state, which the
+      polynomial never leaves.
+
+    The symbol that completes the lock is not checked.  Once locked, every
+    symbol that differs from the expected one counts, a raw slot included.
     """
 
     def __init__(self, mode, custom=0):
@@ -100,6 +115,7 @@ class PatternChecker:
         self.sequence = _sequence(mode, custom)
         self.locked = False
         self.phase = 0
+        self.run = 0
         self.history = 0
         self.errors = 0
         self.recent = [None, None]
@@ -115,30 +131,43 @@ class PatternChecker:
             self._acquire(symbol, older, previous)
             return
 
-        if self.mode == PRBS7:
-            expected, self.history = prbs7_byte(self.history)
-            expected = (0, expected)
-        else:
-            expected = self.sequence[self.phase]
-            self.phase = (self.phase + 1) % len(self.sequence)
-        if symbol != expected:
+        if symbol != self._expected():
             self.errors = min(COUNTER_MAX, self.errors + 1)
+        self._advance()
+
+    def _expected(self):
+        if self.mode == PRBS7:
+            return 0, prbs7_byte(self.history)[0]
+        return self.sequence[self.phase]
+
+    def _advance(self):
+        if self.mode == PRBS7:
+            self.history = prbs7_byte(self.history)[1]
+        else:
+            self.phase = (self.phase + 1) % len(self.sequence)
 
     def _acquire(self, symbol, older, previous):
-        if symbol is None:
-            return
-        if self.mode == PRBS7:
-            # Seed from the byte's last seven bits, which no PRBS7 gives as zero
-            if symbol[0] == 0 and symbol[1] & 0x7F:
-                self.history = symbol[1] & 0x7F
-                self.locked = True
-            return
         if self.mode in (TPS2, TPS3):
-            # The first of the two BS, D11.6 pairs: the BS follows no D11.6
-            if previous == BS and symbol == (0, D11_6) and older != (0, D11_6):
+            if previous == BS and symbol == (0, D11_6):
                 self.locked = True
-                self.phase = 2
+                self.phase = 4 if older == (0, D11_6) else 2
             return
-        if symbol == self.sequence[0]:
-            self.locked = True
-            self.phase = 1 % len(self.sequence)
+
+        if self.mode == TPS4:
+            if symbol == SR:
+                self.locked = True
+                self.phase = 1
+            return
+
+        if self.mode == PRBS7:
+            if symbol is not None and symbol[0] == 0:
+                self.locked = True
+                self.history = symbol[1] & 0x7F
+            return
+
+        if symbol == self.sequence[self.phase]:
+            self._advance()
+            self.run += 1
+            self.locked = self.run == LOCK_MATCHES
+        else:
+            self.run = 0

@@ -88,31 +88,34 @@ def false_sr_stream(seed=3, periods=16, period=512, spacing=16, bs_spacing=64, s
 # ----------------------------------------------------------------------------
 # FEC pass-through
 # ----------------------------------------------------------------------------
-def fec_stream(seed=5, scramble=False, rd=1, sr_in_second_block=None, flip=True,
-               first_rd=1, skip_bits=3):
+def fec_stream(seed=5, scramble=False, rd=1, sr_in_second_block=0, flip=True,
+               first_rd=1, skip_bits=3, sr_ahead=False):
     """Blocks P0, P1, A, B, A', B', C with correct parity, one group flipped in A'.
 
-    P0 gives the receiver its framing, deskew aligns at the start of P1 and
-    the transmit side frames at the end of P1.  A' and B' repeat the symbols
-    of A and B.  Every block carries D3.0 on the wire at eight places, and the
-    first of them sent at RD- in A' is turned into D3.1 (bit h cleared).
+    The SR sits at data group sr_in_second_block of P1, unless None, and
+    with sr_ahead also before the data that leads up to P0.  P0 gives the
+    receiver its framing, and deskew aligns at the first SR.  With the SR in
+    P1 the transmit side frames at the end of P1.  A' and B' repeat the
+    symbols of A and B.  Every block carries D3.0 on the wire at eight
+    places, and the first of them sent at RD- in A' is turned into D3.1 (bit
+    h cleared).
     first_rd, unless None, sets the source's RD at the start of P1, the
     first deskewed symbol.  RD+ is the opposite of the transmit side's RD
     after reset.
     """
     for extra in range(8):
-        stream = _fec_stream(seed, scramble, rd, sr_in_second_block, flip, skip_bits, extra)
+        stream = _fec_stream(seed, scramble, rd, sr_in_second_block, flip, skip_bits, sr_ahead, extra)
         start, _ = stream.notes["blocks"]["P1"]
         if first_rd is None or stream.source.log[start].rd == first_rd:
             return stream
     raise RuntimeError("no stream with the requested RD at the first deskewed symbol")
 
 
-def _fec_stream(seed, scramble, rd, sr_in_second_block, flip, skip_bits, extra):
+def _fec_stream(seed, scramble, rd, sr_in_second_block, flip, skip_bits, sr_ahead, extra):
     generator = random.Random(seed)
     source = SourceEncoder(rd=rd, scramble=scramble)
     source.idle(24)
-    if scramble:
+    if sr_ahead:
         source.send(1, K28_0)
     source.send_many(random_data(generator, 40 + extra))
     source.start_fec()
@@ -208,6 +211,8 @@ def _plain_blocks(seed, last_byte):
         symbols = random_data(generator, 500)
         for index in range(3):
             symbols[2 + index] = (1, K28_5)
+        if block == 1:
+            symbols[0] = (1, K28_0)
         if block == 3:
             symbols[499] = (0, last_byte)
         starts.append(len(source.log))
@@ -219,11 +224,12 @@ def _plain_blocks(seed, last_byte):
 def zero_parity_stream(seed=21, attempts=32):
     """Blocks P0, P1, B2, B3, B4 where the update turns a parity group of B3 into 0.
 
-    The source starts at RD+, so the transmit side re-encodes most groups
-    and the update changes every parity group.  The last data byte of B3
-    (interleave 1) is chosen so that one of p1[3..0] as sent is 0000000000
-    while the received group is not.  Returns the stream with notes holding
-    the source index of that parity group.
+    Deskew aligns at the SR that starts P1.  The source starts at RD+, so
+    the transmit side re-encodes most groups and the update changes every
+    parity group.  The last data byte of B3 (interleave 1) is chosen so that
+    one of p1[3..0] as sent is 0000000000 while the received group is not.
+    Returns the stream with notes holding the source index of that parity
+    group.
     """
     from . import rs
     from .fec import parity_position

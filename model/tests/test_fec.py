@@ -1,8 +1,6 @@
 # ----------------------------------------------------------------------------
 # test_fec.py : FEC framing, parity update and pass-through cases
 # ----------------------------------------------------------------------------
-import pytest
-
 from lttpr_model.code8b10b import D3_0, D10_2, decode
 from lttpr_model.lane import LaneConfig, run_lane, transmit
 from lttpr_model.reference import check_stream
@@ -88,23 +86,41 @@ def test_zero_parity_group_is_legal():
     assert hop.fec_errors == 0 and len(hop.fec_blocks) == 3
 
 
-def test_scrambled_pass_through_after_sr():
+def test_scrambled_pass_through_without_sr_after_alignment():
+    # The only SR comes before P0, so TX framing starts at the PM of P0
+    stream = fec_stream(scramble=True, rd=0, flip=False, sr_in_second_block=None, sr_ahead=True,
+                        first_rd=None)
+    result = run_lane(stream.words, LaneConfig(scramble_en=True, fec_en=True))
+    sent = check_stream(result.transmit[0].groups)
+    assert failures(sent) == [None] + [[False, False]] * 6
+
+
+def test_first_block_after_alignment_goes_uncorrected():
+    # TX framing starts at the first PM, so P1 keeps its received parity
+    stream = fec_stream(scramble=True, rd=0, flip=False, first_rd=1)
+    result = run_lane(stream.words, LaneConfig(scramble_en=True, fec_en=True))
+    assert result.receive[0].fec_blocks[0] == [False, False]
+
+    sent_groups = result.transmit[0].groups
+    start = stream.notes["blocks"]["P1"][0]
+    received_groups = stream.source.groups[start:start + len(sent_groups)]
+    assert sent_groups[501:509] == received_groups[501:509]
+    assert sent_groups[:500] != received_groups[:500]
+    assert sent_groups[509 + 501:509 + 509] != received_groups[509 + 501:509 + 509]
+
+    sent = check_stream(sent_groups)
+    assert failures(sent) == [[True, True]] + [[False, False]] * 5
+
+
+def test_scrambled_alignment_in_mid_block():
+    # Deskew aligns at an SR 100 groups into P1, which goes out unchecked
     stream = fec_stream(scramble=True, rd=0, sr_in_second_block=100)
     config = LaneConfig(scramble_en=True, fec_en=True)
     result = run_lane(stream.words, config)
     assert result.receive[0].fec_errors == 1
     sent = check_stream(result.transmit[0].groups)
-    assert failures(sent)[1:] == [[False, False], [False, False], [True, False],
-                                  [False, False], [False, False]]
-
-
-@pytest.mark.xfail(strict=True, reason="with FEC and scrambling on, the TX scrambler is out of "
-                   "step with the received stream until an SR passes after deskew alignment")
-def test_scrambled_pass_through_without_sr():
-    stream = fec_stream(scramble=True, rd=0, flip=False)
-    result = run_lane(stream.words, LaneConfig(scramble_en=True, fec_en=True))
-    sent = check_stream(result.transmit[0].groups)
-    assert failures(sent)[1:] == [[False, False]] * 5
+    assert failures(sent) == [None, [False, False], [False, False], [True, False],
+                              [False, False], [False, False]]
 
 
 def test_tracker_counts_short_block():

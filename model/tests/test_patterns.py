@@ -71,26 +71,156 @@ def test_generator_output(mode):
     assert checker.locked and checker.errors == 0
 
 
-def test_tps2_locks_on_first_pair_only():
-    checker = patterns.PatternChecker(patterns.TPS2)
-    sequence = patterns.TPS2_SEQUENCE
-    # Entered at D11.6 of the first pair, so the second pair comes first
-    for symbol in sequence[1:] + sequence * 3:
+def lock_index(checker, symbols):
+    """Number of symbols pushed when the checker locks, or None."""
+    for index, symbol in enumerate(symbols):
         checker.push(False, *symbol)
-    assert checker.locked and checker.errors == 0
+        if checker.locked:
+            return index + 1
+    return None
 
 
+# ----------------------------------------------------------------------------
+# Lock rules
+# ----------------------------------------------------------------------------
+@pytest.mark.parametrize("mode, sequence", [(patterns.TPS2, patterns.TPS2_SEQUENCE),
+                                            (patterns.TPS3, patterns.TPS3_SEQUENCE)])
+@pytest.mark.parametrize("entry, symbols", [(1, 3), (3, 9), (5, 7)])
+def test_tps2_tps3_lock_on_either_pair(mode, sequence, entry, symbols):
+    # Entered at D11.6 of the first pair, the second pair locks; entered later, the first
+    checker = patterns.PatternChecker(mode)
+    stream = sequence[entry:] + sequence * 40
+    assert lock_index(checker, stream) == symbols
+    for symbol in stream[symbols:]:
+        checker.push(False, *symbol)
+    assert checker.errors == 0
+
+
+@pytest.mark.parametrize("mode, custom", [(patterns.TPS1, 0), (patterns.CUSTOM80, CUSTOM)])
+def test_ten_matches_in_a_row_lock(mode, custom):
+    expected = patterns.PatternGenerator(mode, custom)
+    checker = patterns.PatternChecker(mode, custom)
+    # Nine matches, a stray symbol, then the pattern one symbol late
+    symbols = [expected.next() for _ in range(9)] + [(0, 0x00)] + [expected.next() for _ in range(10)]
+    assert lock_index(checker, symbols) == 20
+
+
+def test_custom_miss_slips_phase_by_one():
+    # Entered at byte 3, the checker misses bytes 3 to 9 and then matches ten
+    generator = patterns.PatternGenerator(patterns.CUSTOM80, CUSTOM)
+    stream = [generator.next() for _ in range(500)][3:]
+    checker = patterns.PatternChecker(patterns.CUSTOM80, CUSTOM)
+    assert lock_index(checker, stream) == 17
+    for symbol in stream[17:]:
+        checker.push(False, *symbol)
+    assert checker.errors == 0
+
+
+@pytest.mark.parametrize("entry", range(10))
+def test_custom_repeating_part_holds_no_false_phase(entry):
+    custom = sum(value << (8 * index) for index, value in enumerate([0x4A] * 5 + [0x55] + [0x4A] * 3 + [0x55]))
+    generator = patterns.PatternGenerator(patterns.CUSTOM80, custom)
+    stream = [generator.next() for _ in range(400)][entry:]
+    checker = patterns.PatternChecker(patterns.CUSTOM80, custom)
+    locked_at = lock_index(checker, stream)
+    assert locked_at is not None
+    for symbol in stream[locked_at:]:
+        checker.push(False, *symbol)
+    assert checker.errors == 0
+
+
+def test_tps4_frame():
+    generator = patterns.PatternGenerator(patterns.TPS4)
+    frame = [generator.next() for _ in range(patterns.TPS4_FRAME)]
+    assert frame[:2] == [patterns.SR, patterns.BS]
+    assert frame[2:] == [(0, 0x00)] * 510
+    assert generator.next() == patterns.SR
+
+    # The BS is sent as is but advances the scrambler, so data starts at 0x17
+    lane = transmit([0x1BC] * 12, LaneConfig(tx_pattern=patterns.TPS4, scramble_en=False))
+    decoder = GroupDecoder(0)
+    sent = [decoder.decode(group) for group in lane.groups]
+    assert [(symbol.k, symbol.byte) for symbol in sent[:2]] == [patterns.SR, patterns.BS]
+    assert [symbol.byte for symbol in sent[2:9]] == [0x17, 0xC0, 0x14, 0xB2, 0xE7, 0x02, 0x82]
+
+
+def test_tps4_alone_brings_lock():
+    # No idle ahead of the pattern: the BS of each frame is the only comma
+    source = SourceEncoder(scramble=True)
+    generator = patterns.PatternGenerator(patterns.TPS4)
+    for _ in range(5 * patterns.TPS4_FRAME):
+        source.send(*generator.next())
+    config = LaneConfig(check_pattern=patterns.TPS4, scramble_en=True)
+    result = receive(pack_words(source.groups, 7, filler=0x2B), config)
+    assert [event[1] for event in result.events] == ["lock"]
+    assert result.check_lock and result.symbol_errors == 0
+
+
+def test_tps4_checker_expects_bs_after_sr():
+    frame = [patterns.SR, patterns.BS] + [(0, 0x00)] * 510
+    checker = patterns.PatternChecker(patterns.TPS4)
+    for symbol in frame + [patterns.SR, (0, 0x00)] + frame[2:] + frame:
+        checker.push(False, *symbol)
+    assert checker.locked and checker.errors == 1
+
+
+# ----------------------------------------------------------------------------
+# PRBS7 seed
+# ----------------------------------------------------------------------------
+def prbs7_symbols(count):
+    generator = patterns.PatternGenerator(patterns.PRBS7)
+    return [generator.next() for _ in range(count)]
+
+
+def test_prbs7_never_gives_seven_zero_bits():
+    assert all(byte & 0x7F and byte & 0xFE for _, byte in prbs7_symbols(127))
+
+
+def test_prbs7_seeds_from_first_data_byte():
+    checker = patterns.PatternChecker(patterns.PRBS7)
+    checker.push(False, 1, patterns.BS[1])
+    assert not checker.locked
+    checker.push(False, 0, 0x80)
+    assert checker.locked and checker.history == 0
+
+
+@pytest.mark.xfail(strict=True, reason="design weakness: the checker seeds from the first data byte "
+                   "even when its bits [6:0] are zero, and the all-zero PRBS7 state never leaves zero, "
+                   "so every later pattern byte counts as an error until the mode changes")
+@pytest.mark.parametrize("stray", [0x00, 0x80])
+def test_prbs7_stray_zero_byte_before_pattern(stray):
+    checker = patterns.PatternChecker(patterns.PRBS7)
+    for symbol in [(0, stray)] + prbs7_symbols(300):
+        checker.push(False, *symbol)
+    assert checker.errors == 0
+
+
+@pytest.mark.xfail(strict=True, reason="design weakness: the checker seeds once from the first data "
+                   "byte and never seeds again, so any data byte ahead of the pattern leaves it out of "
+                   "step with the pattern until the mode changes")
+def test_prbs7_stray_byte_before_pattern():
+    checker = patterns.PatternChecker(patterns.PRBS7)
+    for symbol in [(0, 0x35)] + prbs7_symbols(300):
+        checker.push(False, *symbol)
+    assert checker.errors == 0
+
+
+# ----------------------------------------------------------------------------
+# Counter
+# ----------------------------------------------------------------------------
 def test_raw_slot_counts_while_checking():
     checker = patterns.PatternChecker(patterns.TPS1)
-    for _ in range(5):
+    for _ in range(patterns.LOCK_MATCHES):
         checker.push(False, 0, 0x4A)
+    assert checker.locked
     checker.push(True, 0, 0x155)
     assert checker.errors == 1
 
 
 def test_counter_saturates():
     checker = patterns.PatternChecker(patterns.TPS1)
-    checker.push(False, 0, 0x4A)
+    for _ in range(patterns.LOCK_MATCHES):
+        checker.push(False, 0, 0x4A)
     for _ in range(0x10005):
         checker.push(False, 0, 0x00)
     assert checker.errors == 0xFFFF
