@@ -202,7 +202,7 @@ $(CI)/3_3_place_gp.def: $(CI)/keys/place.key | $(LANE)/1_synth.v
 	cp $(CI_RES)/3_3_place_gp.def $@
 
 .PHONY: ci ci-lane-place ci-lane-eqcheck ci-lane-early ci-lane-check
-ci: ci-lane-place ci-lane-check ci-lane-eqcheck ci-lane-early test-checker
+ci: ci-lane-place ci-lane-check ci-lane-eqcheck test-checker ci-lane-early
 
 ci-lane-place: $(CI)/3_3_place_gp.def
 
@@ -215,6 +215,20 @@ ci-lane-early: $(CI)/3_3_place_gp.def
 ci-lane-check: $(CI)/3_3_place_gp.def
 	python3 flow/check_floorplan.py lane --def $< --settings flow/lttpr_lane.mk \
 	  --chains $(CI)/scan_chains.tsv $(foreach lef,$(KIT_LEFS),--lef $(lef))
+
+# ============================================================================
+# Test command
+# ============================================================================
+# Sign-off groups that need no layout, the lane through global placement
+# with its checks, and the early sign-off of the top on its placed design.
+SIGNOFF_CI_ONLY ?= lock,design,bench
+
+.PHONY: test signoff-ci
+test: signoff-ci ci top-check top-early
+
+signoff-ci:
+	signoff run signoff/lttpr.toml --only $(SIGNOFF_CI_ONLY) --out $(BUILD)/signoff/lttpr.ci
+	signoff run signoff/lttpr_lane.toml --only $(SIGNOFF_CI_ONLY) --out $(BUILD)/signoff/lttpr_lane.ci
 
 # ============================================================================
 # Checker test
