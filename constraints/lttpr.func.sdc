@@ -66,7 +66,7 @@ set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp*
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk_core clk_rx* clk_tx clk_test}]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {rx*_data* aux_rx scan_in*}]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $axi_inputs
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {rst_n cfg_rst_n rx*_rst_n tx_rst_n test_mode scan_en}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {*rst_n test_mode scan_en}]
 
 set_load 5 [all_outputs]
 
@@ -126,8 +126,9 @@ set_output_delay {*}$core_reference -min 0             [get_ports cfg_phase]
 # Scan
 # ============================================================================
 # Scan ports carry nothing in this mode. They are timed on clk_core with a
-# nominal 10% of the period outside, so that every port is constrained. Chains of the other
-# domains reach scan_out through the crossing bounds below.
+# nominal 10% of the period outside, so that every port is constrained.
+# Chains of the other domains reach scan_out through the crossing bounds
+# below.
 set scan_share 0.10
 
 set_input_delay  {*}$core_reference -max [expr {$scan_share * $core_period}] [get_ports scan_in*]
@@ -156,7 +157,8 @@ set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_rx*] -to 
 set_false_path -hold -from [get_clocks clk_rx*] -to [get_clocks clk_core]
 
 # TX start and underflow toggle into clk_cfg, within one clk_cfg period
-set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -from [get_clocks clk_tx] -to [get_clocks clk_cfg]
+set_max_delay [expr {2 * $core_period}] -ignore_clock_latency \
+  -from [get_clocks clk_tx] -to [get_clocks clk_cfg]
 # No hold check between asynchronous clocks
 set_false_path -hold -from [get_clocks clk_tx] -to [get_clocks clk_cfg]
 
@@ -172,11 +174,14 @@ set_max_delay $core_period -ignore_clock_latency -from $asynchronous_inputs
 # No hold or removal check on an asynchronous input
 set_false_path -hold -from $asynchronous_inputs
 
+set gated_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_arready s_axi_rvalid
+                              irq aux_tx aux_tx_en}]
+
 # Reset assertion forces the output gates without a clock. Into an output the
 # bound counts to the receiving register, so the port's own budget is added:
 # each gate still acts within one core period at the pin.
 set_max_delay [expr {$core_period + $axi_budget}] -ignore_clock_latency \
-  -from [get_ports {rst_n cfg_rst_n}] -to [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_arready s_axi_rvalid irq aux_tx aux_tx_en}]
+  -from [get_ports {rst_n cfg_rst_n}] -to $gated_outputs
 # As above, for cfg_phase, which only rst_n gates.
 set_max_delay [expr {$core_period + $phase_budget}] -ignore_clock_latency \
   -from [get_ports rst_n] -to [get_ports cfg_phase]

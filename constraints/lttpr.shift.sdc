@@ -46,7 +46,7 @@ set north_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bres
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk_core clk_rx* clk_tx clk_test}]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {rx*_data* aux_rx scan_in*}]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $north_inputs
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {rst_n cfg_rst_n rx*_rst_n tx_rst_n test_mode scan_en}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {*rst_n test_mode scan_en}]
 
 set_load 5 [all_outputs]
 
@@ -90,15 +90,17 @@ set_output_delay {*}$test_reference -min 0             $north_outputs
 # period, as in func.
 set asynchronous_inputs [get_ports {rst_n cfg_rst_n rx*_rst_n tx_rst_n aux_rx}]
 set_max_delay 941 -ignore_clock_latency -from $asynchronous_inputs
-# No hold or removal check, since the tester holds the resets still in shift
+# No hold or removal check, since the tester holds these inputs still in shift
 set_false_path -hold -from $asynchronous_inputs
+
+set gated_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_arready s_axi_rvalid
+                              irq aux_tx aux_tx_en cfg_phase}]
 
 # In test mode the resets reach the output gates straight from the ports.
 # Into an output the bound counts to the receiving register, so the port's
 # own budget is added.
 set_max_delay [expr {941 + $north_budget}] -ignore_clock_latency \
-  -from [get_ports {rst_n cfg_rst_n}] \
-  -to [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_arready s_axi_rvalid irq aux_tx aux_tx_en cfg_phase}]
+  -from [get_ports {rst_n cfg_rst_n}] -to $gated_outputs
 # As above, for the TX port registers, which rst_n and tx_rst_n clear in the
 # lanes.
 set_max_delay [expr {941 + $tx_output_max}] -ignore_clock_latency \

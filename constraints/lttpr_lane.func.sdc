@@ -43,7 +43,7 @@ set_timing_derate -late  1.05 -net_delay
 if {![info exists ::env(LTTPR_VIEWS)]} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk_core clk_rx clk_tx}]
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {rx_data* ctl_* dsk_rd_* tx_start}]
-  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {rx_rst_n tx_rst_n test_mode scan_en scan_in*}]
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {*_rst_n test_mode scan_en scan_in*}]
 }
 
 # Band side: up to 45 um of top wiring before the first repeater
@@ -81,12 +81,13 @@ set_output_delay -clock clk_tx -min -100           [get_ports tx_data*]
 # ============================================================================
 # clk_core: band side
 # ============================================================================
-# Registered at both ends. The top keeps 70% of the period: about 130 ps for
-# 90 um of wire with two repeaters at SS, 55 ps for the band input buffer and
-# setup, 60 ps of register offset between levels and 30 ps of uncertainty,
-# which leaves about 380 ps for hold buffers. The partition keeps 30% (282
-# ps) for clock-to-output or setup and its own 40 ps register offset.
-# Minimum input: 40 ps offset + 8 ps uncertainty + 12 ps hold = 60 ps.
+# Registered at both ends. The top keeps 70% of the period (659 ps): about
+# 130 ps for 90 um of wire with two repeaters at SS, 55 ps for the band input
+# buffer and setup, and 60 ps of register offset between levels, which
+# leaves about 410 ps for hold buffers. The partition keeps 30% (282 ps),
+# less 30 ps of uncertainty, for clock-to-output or setup (about 120 ps at
+# SS) and its own 40 ps register offset. Minimum input: 40 ps offset + 8 ps
+# uncertainty + 12 ps hold = 60 ps.
 set band_share 0.70
 set core_band_inputs  [get_ports {ctl_* dsk_rd_*}]
 set core_band_outputs [get_ports {dsk_wr_* sts_lock sts_check_lock sts_*_errors sts_eb_overflow}]
@@ -113,8 +114,9 @@ set_output_delay {*}$tx_reference -min 0                                 $tx_ban
 # Scan
 # ============================================================================
 # Scan ports carry nothing in this mode. They are timed on clk_core with a
-# nominal 10% of the period outside, so that every port is constrained. Chains of clk_rx and
-# clk_tx reach scan_out through the crossing bounds below.
+# nominal 10% of the period outside, so that every port is constrained.
+# Chains of clk_rx and clk_tx reach scan_out through the crossing bounds
+# below.
 set scan_share 0.10
 
 set_input_delay  {*}$core_reference -max [expr {$scan_share * $core_period}] [get_ports scan_in*]

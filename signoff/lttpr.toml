@@ -168,6 +168,45 @@ modes  = ["func", "shift"]
 driver = "BUFx2_ASAP7_75t_R"
 
 # ============================================================================
+# Clock-domain crossings
+# ============================================================================
+[[crossing]]
+scheme = "synchroniser"
+from   = ["aux_rx"]
+reason = "AUX line from the PHY, asynchronous, into a two-flop synchronizer in clk_cfg"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_tx_start.ready_all_q", "u_tx_start.tx_start_q", "u_tx_start.underflow_toggle_q"]
+reason = "TX start levels and the underflow toggle, from clk_tx into clk_core and clk_cfg"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "rx*_rst_n", "tx_rst_n"]
+to     = ["u_lane*.rx_rst_n", "u_lane*.tx_rst_n"]
+modes  = ["func"]
+reason = "raw lane resets pass to the partitions, which release them through their own reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "cfg_rst_n", "tx_rst_n"]
+modes  = ["func"]
+reason = "raw resets, asserted without a clock and released through reset_sync in each domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "cfg_rst_n", "rx*_rst_n", "tx_rst_n"]
+modes  = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, and the tester holds the resets still during shift"
+
+[[crossing]]
+scheme = "other"
+from   = ["*"]
+to     = ["scan_out"]
+modes  = ["func"]
+reason = "chain ends of every domain reach scan_out, which the tester reads only in shift"
+
+# ============================================================================
 # Scan
 # ============================================================================
 [[inserted]]

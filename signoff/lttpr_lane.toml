@@ -160,6 +160,50 @@ modes  = ["func", "shift"]
 driver = "BUFx2_ASAP7_75t_R"
 
 # ============================================================================
+# Clock-domain crossings
+# ============================================================================
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_eb.u_write_control.u_write_pointer.gray_q", "u_eb.u_read_control.u_read_pointer.gray_q",
+          "u_tx_fifo.u_write_control.u_write_pointer.gray_q", "u_tx_fifo.u_read_control.u_read_pointer.gray_q"]
+reason = "FIFO pointers, Gray coded over 2 x FIFO_DEPTH codes so that every step and the wrap change one bit"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_eb.u_write_control.request_q", "u_eb.u_read_control.ready_q",
+          "u_tx_fifo.u_write_control.request_q", "u_tx_fifo.u_read_control.ready_q"]
+reason = "FIFO reset handshake: levels held until the other side answers"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_aligner.locked_q", "u_eb.overflow_q"]
+reason = "status levels read in clk_core as sts_lock and sts_eb_overflow"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_eb.g_word[*].word_q", "u_tx_fifo.g_word[*].even_q", "u_tx_fifo.g_word[*].odd_q"]
+reason = "FIFO words, read only at addresses that the synchronized write pointer has passed"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rx_rst_n", "tx_rst_n"]
+modes  = ["func"]
+reason = "raw lane resets, asserted without a clock and released through reset_sync"
+
+[[crossing]]
+scheme = "other"
+from   = ["rx_rst_n", "tx_rst_n"]
+modes  = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, and the tester holds the resets still during shift"
+
+[[crossing]]
+scheme = "other"
+from   = ["*"]
+to     = ["scan_out"]
+modes  = ["func"]
+reason = "chain ends of every domain reach scan_out, which the tester reads only in shift"
+
+# ============================================================================
 # Scan
 # ============================================================================
 [[inserted]]
