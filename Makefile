@@ -223,11 +223,18 @@ ci-lane-check: $(CI)/3_3_place_gp.def
 # with its checks, and the early sign-off of the top on its placed design.
 SIGNOFF_CI_ONLY ?= lock,design,bench
 
-.PHONY: test signoff-ci
-test: signoff-ci ci top-check top-early
+TEST_PARTS := signoff-top signoff-lane ci top-check top-early
 
-signoff-ci:
+# Every part runs, and the command fails if any part failed.
+.PHONY: test signoff-top signoff-lane
+test:
+	@failed=""; for part in $(TEST_PARTS); do $(MAKE) --no-print-directory $$part || failed="$$failed $$part"; done; \
+	if [ -n "$$failed" ]; then echo "test: failed:$$failed"; exit 1; fi; echo "test: all parts passed"
+
+signoff-top:
 	signoff run signoff/lttpr.toml --only $(SIGNOFF_CI_ONLY) --out $(BUILD)/signoff/lttpr.ci
+
+signoff-lane:
 	signoff run signoff/lttpr_lane.toml --only $(SIGNOFF_CI_ONLY) --out $(BUILD)/signoff/lttpr_lane.ci
 
 # ============================================================================
