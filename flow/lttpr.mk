@@ -55,3 +55,8 @@ export POST_DETAIL_PLACE_TCL         = $(PROJECT_DIR)/flow/place_report.tcl
 export IO_PLACER_H   = M4
 export IO_PLACER_V   = M5
 export PLACE_DENSITY = 0.60
+
+# ============================================================================
+# Final report
+# ============================================================================
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/top_layer_rc.tcl
