@@ -223,13 +223,19 @@ ci-lane-check: $(CI)/3_3_place_gp.def
 # with its checks, and the early sign-off of the top on its placed design.
 SIGNOFF_CI_ONLY ?= lock,design,bench
 
-TEST_PARTS := signoff-top signoff-lane ci top-check top-early
+TEST_PARTS := model-test unit-test signoff-top signoff-lane ci top-check top-early
 
 # Every part runs, and the command fails if any part failed.
-.PHONY: test signoff-top signoff-lane
+.PHONY: test model-test unit-test signoff-top signoff-lane
 test:
 	@failed=""; for part in $(TEST_PARTS); do $(MAKE) --no-print-directory $$part || failed="$$failed $$part"; done; \
 	if [ -n "$$failed" ]; then echo "test: failed:$$failed"; exit 1; fi; echo "test: all parts passed"
+
+model-test:
+	bash model/run_tests.sh
+
+unit-test:
+	UNIT_BUILD=$(CURDIR)/$(BUILD)/unit UNIT_JOBS=4 bash tests/unit/run.sh
 
 signoff-top:
 	signoff run signoff/lttpr.toml --only $(SIGNOFF_CI_ONLY) --out $(BUILD)/signoff/lttpr.ci
