@@ -140,12 +140,13 @@ set_output_delay {*}$core_reference -min 0                                   [ge
 # Clock-domain crossings
 # ============================================================================
 # clk_core and clk_cfg are synchronous 2:1 and timed together. TX start
-# (clk_tx) reaches clk_core and clk_cfg only through two-flop synchronizers,
-# and the lanes' clk_rx and clk_tx scan chains reach scan_out, which is timed
-# on clk_core. Bound: one period of the faster clock of each pair (941 ps
-# into clk_core, 1882 ps into clk_cfg), so each bit settles before the next
-# sampling edge. The two bits into clk_cfg are a level and a toggle, each
-# read alone.
+# (clk_tx) reaches clk_core and clk_cfg only through two-flop synchronizers.
+# The lanes' clk_rx and clk_tx scan chains start at scan_in and end at
+# scan_out, which are timed on clk_core here. Bound: one period of the faster
+# clock of each pair (941 ps into clk_core, 1882 ps into clk_cfg), so each
+# bit settles before the next sampling edge. The two bits into clk_cfg are a
+# level and a toggle, each read alone.
+
 # TX ready and scan_out into clk_core, within one clk_core period
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_tx] -to [get_clocks clk_core]
 # No hold check between asynchronous clocks
@@ -155,6 +156,12 @@ set_false_path -hold -from [get_clocks clk_tx] -to [get_clocks clk_core]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_rx*] -to [get_clocks clk_core]
 # No hold check between asynchronous clocks
 set_false_path -hold -from [get_clocks clk_rx*] -to [get_clocks clk_core]
+
+# scan_in reaches the lanes' first scan flops of clk_rx and clk_tx, within
+# one clk_core period
+set_max_delay $core_period -ignore_clock_latency -from [get_ports scan_in*] -to [get_clocks {clk_rx* clk_tx}]
+# No hold check between asynchronous clocks
+set_false_path -hold -from [get_ports scan_in*] -to [get_clocks {clk_rx* clk_tx}]
 
 # TX start and underflow toggle into clk_cfg, within one clk_cfg period
 set_max_delay [expr {2 * $core_period}] -ignore_clock_latency \

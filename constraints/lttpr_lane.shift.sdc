@@ -93,10 +93,8 @@ set_max_delay 941 -ignore_clock_latency -from $reset_ports
 # No hold or removal check, since the tester holds the resets still in shift
 set_false_path -hold -from $reset_ports
 
-# The tx_rst_n output gates act without a clock. Into an output the bound
-# counts to the receiving register, so the port's own budget is added.
+# The tx_rst_n output gate on tx_data acts without a clock. Into an output
+# the bound counts to the receiving register, so the port's own budget is
+# added.
 set_max_delay [expr {941 + $tx_output_max}] -ignore_clock_latency \
   -from [get_ports tx_rst_n] -to [get_ports tx_data*]
-# As above, for the TX status outputs to the band.
-set_max_delay [expr {941 + $band_output_max}] -ignore_clock_latency \
-  -from [get_ports tx_rst_n] -to [get_ports sts_tx_*]

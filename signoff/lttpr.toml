@@ -171,6 +171,20 @@ driver = "BUFx2_ASAP7_75t_R"
 # Clock-domain crossings
 # ============================================================================
 [[crossing]]
+scheme = "other"
+from   = ["*"]
+to     = ["scan_out"]
+modes  = ["func"]
+reason = "chain ends of every domain reach scan_out, which the tester reads only in shift"
+
+[[crossing]]
+scheme = "other"
+from   = ["scan_in"]
+to     = ["u_lane*.scan_in"]
+modes  = ["func"]
+reason = "scan_in reaches the lanes' first scan flops of every domain, which take it only in shift"
+
+[[crossing]]
 scheme = "synchroniser"
 from   = ["aux_rx"]
 reason = "AUX line from the PHY, asynchronous, into a two-flop synchronizer in clk_cfg"
@@ -198,13 +212,6 @@ scheme = "other"
 from   = ["rst_n", "cfg_rst_n", "rx*_rst_n", "tx_rst_n"]
 modes  = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, and the tester holds the resets still during shift"
-
-[[crossing]]
-scheme = "other"
-from   = ["*"]
-to     = ["scan_out"]
-modes  = ["func"]
-reason = "chain ends of every domain reach scan_out, which the tester reads only in shift"
 
 # ============================================================================
 # Scan

@@ -163,6 +163,13 @@ driver = "BUFx2_ASAP7_75t_R"
 # Clock-domain crossings
 # ============================================================================
 [[crossing]]
+scheme = "other"
+from   = ["*"]
+to     = ["scan_out"]
+modes  = ["func"]
+reason = "chain ends of every domain reach scan_out, which the tester reads only in shift"
+
+[[crossing]]
 scheme = "synchroniser"
 from   = ["u_eb.u_write_control.u_write_pointer.gray_q", "u_eb.u_read_control.u_read_pointer.gray_q",
           "u_tx_fifo.u_write_control.u_write_pointer.gray_q", "u_tx_fifo.u_read_control.u_read_pointer.gray_q"]
@@ -195,13 +202,6 @@ scheme = "other"
 from   = ["rx_rst_n", "tx_rst_n"]
 modes  = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, and the tester holds the resets still during shift"
-
-[[crossing]]
-scheme = "other"
-from   = ["*"]
-to     = ["scan_out"]
-modes  = ["func"]
-reason = "chain ends of every domain reach scan_out, which the tester reads only in shift"
 
 # ============================================================================
 # Scan
