@@ -1,3 +1,6 @@
+# ----------------------------------------------------------------------------
+# lttpr.toml : sign-off configuration of the top level
+# ----------------------------------------------------------------------------
 include = "signoff/lttpr.limits.toml"
 design  = "design.json"
 

@@ -1,3 +1,6 @@
+# ----------------------------------------------------------------------------
+# lttpr_lane.toml : sign-off configuration of the lane partition
+# ----------------------------------------------------------------------------
 include = "signoff/lttpr_lane.limits.toml"
 design  = "designs/lttpr_lane.json"
 
