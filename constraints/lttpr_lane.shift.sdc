@@ -65,8 +65,7 @@ set_output_delay {*}$test_reference -min 0                                   [ge
 # ============================================================================
 # Functional ports keep the shares of the functional mode, now of the
 # clk_test period. The PHY ports are timed against the pin as in func.
-set band_share 0.70
-
+set band_share    0.70
 set tx_output_max 1200
 
 set_input_delay  -clock clk_test -min 350            [get_ports rx_data*]
@@ -76,11 +75,10 @@ set_output_delay -clock clk_test -min -100           [get_ports tx_data*]
 
 set band_inputs  [get_ports {ctl_* dsk_rd_* tx_start}]
 set band_outputs [get_ports {dsk_wr_* sts_*}]
-set band_output_max [expr {$band_share * $test_period}]
 
 set_input_delay  {*}$test_reference -max [expr {$band_share * $test_period}] $band_inputs
 set_input_delay  {*}$test_reference -min 60                                  $band_inputs
-set_output_delay {*}$test_reference -max $band_output_max                      $band_outputs
+set_output_delay {*}$test_reference -max [expr {$band_share * $test_period}] $band_outputs
 set_output_delay {*}$test_reference -min 0                                   $band_outputs
 
 # ============================================================================
