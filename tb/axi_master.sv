@@ -166,12 +166,36 @@ module axi_master (
     end
   endtask
 
+  // A write started from here runs on while the caller goes on
+  logic        posted         = 1'b0;
+  logic [11:0] posted_address = '0;
+  logic [31:0] posted_data    = '0;
+  logic [3:0]  posted_strobe  = '0;
+  int          posted_delay   = 0;
+
+  function automatic void post_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                                     input int data_delay);
+    posted_address = address;
+    posted_data    = data;
+    posted_strobe  = strobe;
+    posted_delay   = data_delay;
+    posted         = 1'b1;
+  endfunction
+
+  initial begin
+    forever begin
+      wait (posted);
+      write(posted_address, posted_data, posted_strobe, posted_delay);
+      posted = 1'b0;
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Responses nobody asked for
   // --------------------------------------------------------------------------
   always @(negedge clk_core) begin
     if (rst_n && cfg_rst_n && cfg_phase) begin
-      if (bvalid === 1'b1 && !write_open) fail("AXI BVALID without an open write");
+      if (bvalid === 1'b1 && !write_open && !posted) fail("AXI BVALID without an open write");
       if (rvalid === 1'b1 && !read_open) fail("AXI RVALID without an open read");
     end
   end

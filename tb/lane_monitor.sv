@@ -21,16 +21,18 @@ module lane_monitor #(
   // Running disparity at the port
   logic       rd       = 1'b0;
   logic       rd_known = 1'b0;
+  logic       disparity_seen = 1'b0;
 
   // Forward scoreboard
   logic [9:0] hunt_groups [$];
   longint     expected   = 0;
+  logic       continuation = 1'b0;
 
   // FEC blocks
   logic       in_block     = 1'b0;
   logic       block_error  = 1'b0;
   longint     block_index  = 0;
-  logic [9:0] syndrome [2][4];
+  logic [3:0][9:0] syndrome [2];
 
   // Patterns
   int         phase        = 0;
@@ -42,7 +44,7 @@ module lane_monitor #(
   logic [7:0] custom_window [10];
 
   initial begin
-    for (int i = 0; i < 2; i++) for (int j = 0; j < 4; j++) syndrome[i][j] = '0;
+    for (int i = 0; i < 2; i++) syndrome[i] = '0;
     for (int i = 0; i < 3; i++) recent[i] = '0;
     for (int i = 0; i < 10; i++) custom_window[i] = '0;
   end
@@ -53,9 +55,10 @@ module lane_monitor #(
   // Returns {code_violation, k, byte}. Before the disparity is known it is
   // taken from the first group that has only one legal form.
   function automatic logic [9:0] decode_port(input logic [9:0] group, input logic strict);
-    logic [10:0] result;
+    logic [11:0] result;
     int          required;
     required = required_rd(group);
+    disparity_seen = 1'b0;
     if (required == 3) return {1'b1, 9'h000};
     if (!rd_known) begin
       if (required != 2) begin
@@ -66,6 +69,8 @@ module lane_monitor #(
       end
     end
     result = decode(group, rd);
+    rd = result[11];
+    disparity_seen = result[9];
     if (result[9] && strict) begin
       fail($sformatf("lane %0d TX disparity error, group %03h at RD%s", LANE, group, rd ? "-" : "+"));
     end
@@ -75,10 +80,17 @@ module lane_monitor #(
   // --------------------------------------------------------------------------
   // Forward scoreboard
   // --------------------------------------------------------------------------
+  // Parity groups change where the sent groups differ from the received
+  // ones, so the block's syndromes judge them, not a comparison
+  function automatic logic parity_slot(input history_t entry);
+    return monitor_fec && entry.raw && int'(entry.position) > FEC_DATA;
+  endfunction
+
   function automatic logic fits(input history_t entry, input logic [9:0] group);
     logic [10:0] want;
     logic [9:0]  seen;
     if (!entry.used) return 1'b0;
+    if (parity_slot(entry)) return 1'b1;
     want = expected_symbol(entry);
     if (want[10]) return group == want[9:0];
     seen = decode_any(group);
@@ -87,6 +99,7 @@ module lane_monitor #(
 
   function automatic void lose_sync();
     if (monitor_synced[LANE] && expected > monitor_hunt_min[LANE]) monitor_hunt_min[LANE] = expected;
+    continuation = monitor_synced[LANE] || continuation;
     monitor_synced[LANE] = 1'b0;
     hunt_groups.delete();
     in_block = 1'b0;
@@ -99,11 +112,17 @@ module lane_monitor #(
     history_t entry;
     logic [9:0] decoded;
 
-    // Anchor the window on a K symbol, where streams restart
+    // Anchor the window on a K symbol, where streams restart, or on the
+    // first group after a gap if it continues the stream
     if (hunt_groups.size() == 0) begin
       decoded = decode_any(group);
-      if (!(decoded[9] && decoded[8])) return;
+      if (!(decoded[9] && decoded[8]) &&
+          !(continuation && fits(history[LANE][monitor_hunt_min[LANE] % HISTORY_DEPTH], group))) begin
+        continuation = 1'b0;
+        return;
+      end
     end
+    continuation = 1'b0;
     hunt_groups.push_back(group);
     if (hunt_groups.size() < WINDOW) return;
 
@@ -160,18 +179,18 @@ module lane_monitor #(
       in_block = 1'b1;
       block_error = 1'b0;
       block_index = expected;
-      for (int i = 0; i < 2; i++) for (int j = 0; j < 4; j++) syndrome[i][j] = '0;
+      for (int i = 0; i < 2; i++) syndrome[i] = '0;
     end
     if (!in_block) return;
     if (entry.error) block_error = 1'b1;
-    if (position < FEC_DATA) syndrome_step(syndrome[position % 2], group);
+    if (position < FEC_DATA) syndrome[position % 2] = syndrome_step(syndrome[position % 2], group);
     if (position > FEC_DATA) begin
       order = position - FEC_DATA - 1;
-      syndrome_step(syndrome[order % 2], group);
+      syndrome[order % 2] = syndrome_step(syndrome[order % 2], group);
     end
     if (position == FEC_BLOCK - 1) begin
       nonzero = 1'b0;
-      for (int i = 0; i < 2; i++) for (int j = 0; j < 4; j++) if (syndrome[i][j] != 0) nonzero = 1'b1;
+      for (int i = 0; i < 2; i++) if (syndrome[i] != '0) nonzero = 1'b1;
       monitor_blocks[LANE]++;
       if (nonzero) monitor_bad_blocks[LANE]++;
       if (block_error) begin
@@ -213,11 +232,13 @@ module lane_monitor #(
     seen = 10'h000;
     if (!entry.used) begin
       good = 1'b0;
+    end else if (parity_slot(entry)) begin
+      good = 1'b1;
     end else if (want[10]) begin
       good = (group == want[9:0]);
     end else begin
-      seen = decode_port(group, 1'b1);
-      good = !seen[9] && seen[8:0] == want[8:0];
+      seen = decode_port(group, !monitor_disrupt[LANE]);
+      good = !seen[9] && !disparity_seen && seen[8:0] == want[8:0];
     end
     if (!good) begin
       if (!monitor_disrupt[LANE]) begin
@@ -249,10 +270,11 @@ module lane_monitor #(
     logic [9:0] seen;
     logic [8:0] symbol;
     logic [7:0] plain;
+    logic [7:0] key;
     logic       bit_value;
     logic       match;
     int         rotation;
-    seen = decode_port(group, monitor_locked[LANE]);
+    seen = decode_port(group, monitor_locked[LANE] && !monitor_disrupt[LANE]);
     if (seen[9]) begin
       pattern_mismatch($sformatf("code violation %03h", group));
       return;
@@ -283,8 +305,10 @@ module lane_monitor #(
           lfsr = 16'hFFFF;
           phase = 1;
         end else if (monitor_locked[LANE]) begin
-          plain = symbol[7:0] ^ scramble_key(lfsr);
-          if (symbol[8] || plain != 8'h00) pattern_mismatch($sformatf("symbol %03h descrambles to %02h", symbol, plain));
+          key = scramble_key(lfsr);
+          lfsr = scramble_next(lfsr);
+          plain = symbol[7:0] ^ key;
+          if (symbol[8] || plain != 8'h00) pattern_mismatch($sformatf("symbol %03h descrambles to %02h at position %0d", symbol, plain, phase));
           phase++;
           if (phase > FRAME) pattern_mismatch("no SR after 512 symbols");
         end
@@ -331,7 +355,7 @@ module lane_monitor #(
 
   function automatic void fill(input logic [9:0] group);
     logic [9:0] seen;
-    seen = decode_port(group, monitor_locked[LANE]);
+    seen = decode_port(group, monitor_locked[LANE] && !monitor_disrupt[LANE]);
     if (seen[9] || seen[8:0] != SYM_BS) begin
       if (monitor_locked[LANE] && !monitor_disrupt[LANE]) fail($sformatf("lane %0d TX sends %03h where the fill symbol is due", LANE, group));
       monitor_locked[LANE] = 1'b0;

@@ -22,7 +22,7 @@ module lane_source #(
   logic        rd               = 1'b0;
   logic [15:0] lfsr             = 16'hFFFF;
   logic [6:0]  prbs             = 7'h7F;
-  logic [9:0]  parity [2][4];
+  logic [3:0][9:0] parity [2];
   logic [39:0] bit_queue        = '0;
   int          bits_queued      = 0;
   longint      bits_pushed      = 0;
@@ -42,7 +42,7 @@ module lane_source #(
   initial begin
     clk_rx  = 1'b0;
     rx_data = '0;
-    for (int i = 0; i < 2; i++) for (int j = 0; j < 4; j++) parity[i][j] = '0;
+    for (int i = 0; i < 2; i++) parity[i] = '0;
     for (int i = 0; i < 8192; i++) case_words[i] = 21'h100000;
   end
 
@@ -66,7 +66,7 @@ module lane_source #(
     longint      index;
     history_t    entry;
     logic [9:0]  group;
-    logic [10:0] decoded;
+    logic [11:0] decoded;
     logic        case_rd;
     for (int i = 0; i < 20; i++) begin
       if (lead_left > 0) begin
@@ -85,15 +85,19 @@ module lane_source #(
       case_rd = rd;
       if (required_rd(group) < 2) case_rd = 1'(required_rd(group));
       decoded = decode(group, case_rd);
-      rd = case_rd;
+      rd = decoded[11];
       if (decoded[10]) begin
         entry.raw = 1'b1;
       end else begin
         entry.k = decoded[8];
         entry.value = decoded[7:0];
       end
-      if (!decoded[10] && decoded[8:0] == SYM_SR) lfsr = 16'hFFFF;
-      else entry.key = scramble_key(lfsr);
+      if (!decoded[10] && decoded[8:0] == SYM_SR) begin
+        lfsr = 16'hFFFF;
+      end else begin
+        entry.key = scramble_key(lfsr);
+        lfsr = scramble_next(lfsr);
+      end
       entry.scrambled = source_scramble;
       record(index, entry);
       history_time[LANE][index % HISTORY_DEPTH] = capture_time_ps;
@@ -200,6 +204,7 @@ module lane_source #(
       lfsr = 16'hFFFF;
     end else begin
       key = scramble_key(lfsr);
+      lfsr = scramble_next(lfsr);
     end
     if (!parity_slot && !symbol[8]) begin
       if (source_mode[LANE] == 0 && source_scramble) symbol[7:0] ^= key;
@@ -239,7 +244,7 @@ module lane_source #(
       symbol = {1'b0, 8'h03};
       source_flip[LANE]--;
       coded = encode(symbol[7:0], 1'b0, rd);
-      if (source_fec && position < FEC_DATA) rs_encode_step(parity[position % 2], coded[9:0]);
+      if (source_fec && position < FEC_DATA) parity[position % 2] = rs_encode_step(parity[position % 2], coded[9:0]);
       rd = coded[10];
       group = coded[9:0] ^ 10'h100;
       entry.value = 8'h23;
@@ -254,9 +259,9 @@ module lane_source #(
     coded = encode(symbol[7:0], symbol[8], rd);
     group = coded[9:0];
     if (source_fec && source_mode[LANE] == 0 && position == 0) begin
-      for (int i = 0; i < 2; i++) for (int j = 0; j < 4; j++) parity[i][j] = '0;
+      for (int i = 0; i < 2; i++) parity[i] = '0;
     end
-    if (source_fec && source_mode[LANE] == 0 && position < FEC_DATA) rs_encode_step(parity[position % 2], group);
+    if (source_fec && source_mode[LANE] == 0 && position < FEC_DATA) parity[position % 2] = rs_encode_step(parity[position % 2], group);
     entry.k = symbol[8];
     entry.value = symbol[7:0];
     entry.group = group;
@@ -290,7 +295,7 @@ module lane_source #(
     entry.raw = 1'b1;
     entry.group = GROUP_INVALID;
     entry.error = 1'b1;
-    void'(scramble_key(lfsr));
+    lfsr = scramble_next(lfsr);
     record(index, entry);
     push_group(index, GROUP_INVALID);
     history_head[LANE] = index + 1;

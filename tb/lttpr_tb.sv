@@ -266,8 +266,11 @@ module lttpr_tb;
 
   // cfg_phase: low in reset, high in the core cycle that ends with a clk_cfg
   // rising edge, so exactly every other cycle once the divider runs
+  // The checks below look 10 ps after the edge, so that a reset asserted on
+  // the edge has its fall time recorded first
   always @(negedge clk_core) begin
     phase_at_negedge = cfg_phase;
+    #0.01;
     if (!rst_n) begin
       cycles_since_release = 0;
       phase_running = 1'b0;
@@ -320,6 +323,7 @@ module lttpr_tb;
   // Outputs forced low within one core period of a reset, and kept low
   always @(negedge clk_core or posedge clk_test) begin
     real core_ns;
+    #0.01;
     core_ns = real'(core_period_ps) / 1000.0;
     if (released_once || $realtime > 2.0 * core_ns) begin
       if ((!rst_n && $realtime - rst_n_fall_ns >= core_ns) || (!cfg_rst_n && $realtime - cfg_rst_n_fall_ns >= core_ns)) begin
@@ -346,6 +350,18 @@ module lttpr_tb;
   logic   check_latency   = 1'b0;
   longint latency_max_ps  = 0;
   longint latency_samples = 0;
+  longint latency_max_index = 0;
+
+  // The bound is judged once the run's other checks are done
+  task automatic judge_latency();
+    $display("latency max %0d ps (symbol %0d) over %0d symbols, bound %0d ps", latency_max_ps, latency_max_index,
+             latency_samples, latency_bound_ps());
+    if (latency_samples == 0) fail("no symbol latency measured");
+    if (latency_max_ps > latency_bound_ps()) begin
+      fail($sformatf("symbol %0d took %0d ps from the latest RX port to TX, bound %0d ps", latency_max_index,
+                     latency_max_ps, latency_bound_ps()));
+    end
+  endtask
   longint aligned_words   = 0;
 
   function automatic longint latency_bound_ps();
@@ -392,9 +408,9 @@ module lttpr_tb;
             latency = monitor_launch_ps[0] - arrival;
             for (int lane = 0; lane < LANES; lane++) if (monitor_mode[lane] == 0) latency = monitor_launch_ps[lane] - arrival;
             latency_samples++;
-            if (latency > latency_max_ps) latency_max_ps = latency;
-            if (latency > latency_bound_ps()) begin
-              fail($sformatf("symbol %0d took %0d ps from the latest RX port to TX, bound %0d ps", index, latency, latency_bound_ps()));
+            if (latency > latency_max_ps) begin
+              latency_max_ps = latency;
+              latency_max_index = index;
             end
           end
         end
@@ -557,15 +573,16 @@ module lttpr_tb;
              monitor_error_blocks[0] + monitor_error_blocks[1] + monitor_error_blocks[2] + monitor_error_blocks[3]);
   endfunction
 
-  // The first symbol after a restart is the deskew marker
+  // The first symbol after a restart is the deskew marker: the SR, or with
+  // FEC the block start
   task automatic expect_start_at_marker(input string what);
-    int period;
-    period = source_fec ? FEC_BLOCK : FRAME;
+    history_t entry;
     for (int lane = 0; lane < LANES; lane++) begin
       if (monitor_mode[lane] != 0) continue;
-      if (monitor_started_index[lane] % period != 0) begin
-        fail($sformatf("%s: lane %0d TX restarted at index %0d, position %0d of the marker period", what, lane,
-                       monitor_started_index[lane], monitor_started_index[lane] % period));
+      entry = history[lane][monitor_started_index[lane] % HISTORY_DEPTH];
+      if (source_fec ? entry.position != 0 : !(entry.k && entry.value == SYM_SR[7:0])) begin
+        fail($sformatf("%s: lane %0d TX restarted at index %0d, not at a deskew marker", what, lane,
+                       monitor_started_index[lane]));
       end
     end
   endtask
@@ -610,7 +627,6 @@ module lttpr_tb;
     $display("FIGURE symbols_per_kcycle %0d", (symbols * 1000 + cycles / 2) / cycles);
     $display("FIGURE window_start_ns %0d", start_ps / 1000);
     $display("FIGURE window_end_ns %0d", now_ps() / 1000);
-    $display("latency max %0d ps over %0d symbols, bound %0d ps", latency_max_ps, latency_samples, latency_bound_ps());
     check_latency = 1'b0;
 
     u_axi.expect_read(REG_STATUS, 32'h0010_03FF, 32'h0010_03FF);
@@ -618,6 +634,7 @@ module lttpr_tb;
     u_axi.expect_read(REG_IRQ_STATUS, 32'h0, 32'h3F);
     if (irq !== 1'b0) fail("irq is set in error-free traffic");
     if (monitor_blocks[0] < 10) fail($sformatf("only %0d FEC blocks checked on lane 0", monitor_blocks[0]));
+    judge_latency();
   endtask
 
   // --------------------------------------------------------------------------
@@ -645,13 +662,13 @@ module lttpr_tb;
     core_wait(10000);
     rate = ((monitor_symbols[0] - symbols_start) * 1000 + 500) / (core_cycles - cycles_start);
     $display("FIGURE full_symbols_per_kcycle %0d", rate);
-    $display("latency max %0d ps over %0d symbols, bound %0d ps", latency_max_ps, latency_samples, latency_bound_ps());
     check_latency = 1'b0;
     if (rate < 995) fail($sformatf("full occupancy delivers %0d symbols per 1000 core cycles", rate));
 
     u_axi.expect_read(REG_STATUS, 32'h0010_03FF, 32'h0010_03FF);
     for (int lane = 0; lane < LANES; lane++) expect_counters(lane, -1, 0, 0, 0);
     u_axi.expect_read(REG_IRQ_STATUS, 32'h0, 32'h3F);
+    judge_latency();
   endtask
 
   // --------------------------------------------------------------------------
@@ -722,15 +739,17 @@ module lttpr_tb;
     end
     if (aux_tx_en !== 1'b1) fail("no AUX reply to interrupt");
     repeat (40) @(negedge clk_core);
-    fork
-      u_axi.write(REG_IRQ_ENABLE, 32'h0000_003F, 4'hF, 12);
-    join_none
+    u_axi.post_write(REG_IRQ_ENABLE, 32'h0000_003F, 4'hF, 12);
+    wait (s_axi_awvalid === 1'b1);
     waited = 0;
-    do begin
-      @(negedge clk_core);
+    while (s_axi_awready !== 1'b1 && waited < 100) begin
+      u_axi.sample_point();
       waited++;
-    end while (!(s_axi_awvalid === 1'b1 && s_axi_awready === 1'b1) && waited < 200);
+    end
     if (s_axi_awready !== 1'b1) fail("awready never rose for the waiting address");
+
+    // Reset between the sample point and the clk_cfg edge that would take
+    // the address
     #0.1;
     disrupt_all();
     rst_n = 1'b0;
@@ -1326,10 +1345,11 @@ module lttpr_tb;
     wait_running(8000.0, "false SR case");
     expect_start_at_marker("false SR case");
     limit = $realtime + real'(length) * real'(source_rx_period_ps[0]) / 1000.0 + 200.0;
-    while (u_source0.file_position < length && $realtime < limit) core_wait(100);
+    while (u_source0.file_position < length - 150 && $realtime < limit) core_wait(50);
     u_axi.expect_read(REG_STATUS, 32'h0000_03FF, 32'h0000_03FF);
     u_axi.expect_read(REG_IRQ_STATUS, 32'h0, 32'h4);
     for (int lane = 0; lane < LANES; lane++) expect_counters(lane, -1, 0, 0, -1);
+    while (u_source0.file_position < length && $realtime < limit) core_wait(50);
     disrupt_all();
     case_tx_compare = 1'b0;
     for (int lane = 0; lane < LANES; lane++) begin

@@ -151,23 +151,17 @@ package lttpr_tb_pkg;
     end
   endfunction
 
-  // Decodes one group against the running disparity. Returns
-  // {code_violation, disparity_error, k, byte}; rd is updated, and kept on a
-  // code violation, as the transmitter keeps it over raw groups.
-  function automatic logic [10:0] decode(input logic [9:0] group, inout logic rd);
+  // Decodes one group against the running disparity rd. Returns {rd after
+  // the group, code_violation, disparity_error, k, byte}; a code violation
+  // keeps rd, as the transmitter keeps it over raw groups.
+  function automatic logic [11:0] decode(input logic [9:0] group, input logic rd);
     logic [10:0] entry;
     logic [10:0] other;
     entry = decode_table[rd][group];
     other = decode_table[!rd][group];
-    if (entry[10]) begin
-      rd = entry[0];
-      return {1'b0, 1'b0, entry[9:1]};
-    end
-    if (other[10]) begin
-      rd = other[0];
-      return {1'b0, 1'b1, other[9:1]};
-    end
-    return {1'b1, 1'b0, 9'h000};
+    if (entry[10]) return {entry[0], 1'b0, 1'b0, entry[9:1]};
+    if (other[10]) return {other[0], 1'b0, 1'b1, other[9:1]};
+    return {rd, 1'b1, 1'b0, 9'h000};
   endfunction
 
   // Decodes one group in whichever running disparity fits. Returns
@@ -195,15 +189,22 @@ package lttpr_tb_pkg;
   // Data bit 0 is scrambled first, with the LFSR's bit 15; the register
   // shifts left with feedback into bits 0, 3, 4 and 5. The first key byte
   // after the 0xFFFF seed is 0xFF.
-  function automatic logic [7:0] scramble_key(inout logic [15:0] lfsr);
+  function automatic logic [7:0] scramble_key(input logic [15:0] lfsr);
     logic [7:0] key;
-    logic       out;
-    for (int i = 0; i < 8; i++) begin
-      out = lfsr[15];
-      key[i] = out;
-      lfsr = {lfsr[14:0], 1'b0} ^ (out ? 16'h0039 : 16'h0000);
-    end
+    for (int i = 0; i < 8; i++) key[i] = lfsr[15 - i];
     return key;
+  endfunction
+
+  // State after one symbol slot, eight steps
+  function automatic logic [15:0] scramble_next(input logic [15:0] lfsr);
+    logic [15:0] state;
+    logic        out;
+    state = lfsr;
+    for (int i = 0; i < 8; i++) begin
+      out = state[15];
+      state = {state[14:0], 1'b0} ^ (out ? 16'h0039 : 16'h0000);
+    end
+    return state;
   endfunction
 
   // ==========================================================================
@@ -245,17 +246,21 @@ package lttpr_tb_pkg;
     for (int i = 0; i < 4; i++) rs_generator[i] = poly[i];
   endfunction
 
-  // Systematic encoder step: parity[3] is the coefficient of x^3
-  function automatic void rs_encode_step(inout logic [9:0] parity [4], input logic [9:0] data);
-    logic [9:0] feedback;
+  // Systematic encoder step; coefficient i of x^i is parity[i]
+  function automatic logic [3:0][9:0] rs_encode_step(input logic [3:0][9:0] parity, input logic [9:0] data);
+    logic [3:0][9:0] next;
+    logic [9:0]      feedback;
     feedback = data ^ parity[3];
-    for (int i = 3; i > 0; i--) parity[i] = parity[i - 1] ^ gf_multiply(feedback, rs_generator[i]);
-    parity[0] = gf_multiply(feedback, rs_generator[0]);
+    for (int i = 3; i > 0; i--) next[i] = parity[i - 1] ^ gf_multiply(feedback, rs_generator[i]);
+    next[0] = gf_multiply(feedback, rs_generator[0]);
+    return next;
   endfunction
 
   // Syndrome step for a coefficient taken highest degree first
-  function automatic void syndrome_step(inout logic [9:0] syndrome [4], input logic [9:0] coefficient);
-    for (int j = 0; j < 4; j++) syndrome[j] = gf_multiply(syndrome[j], alpha_power[j]) ^ coefficient;
+  function automatic logic [3:0][9:0] syndrome_step(input logic [3:0][9:0] syndrome, input logic [9:0] coefficient);
+    logic [3:0][9:0] next;
+    for (int j = 0; j < 4; j++) next[j] = gf_multiply(syndrome[j], alpha_power[j]) ^ coefficient;
+    return next;
   endfunction
 
   // ==========================================================================
