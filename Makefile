@@ -323,3 +323,28 @@ top-check: $(TOP)/3_place.def
 	python3 flow/check_floorplan.py top --def $< --settings flow/lttpr.mk \
 	  --chains $(TOP)/scan_chains.tsv --lane-lef $(LANE)/lttpr_lane.lef \
 	  $(foreach lef,$(KIT_LEFS) $(SRAM_LEF),--lef $(lef))
+
+# ============================================================================
+# Scan shift and reset simulations
+# ============================================================================
+# SCAN_STAGE names the netlist, 3_place or 6_final once a level is routed.
+# The broken runs cut a chain, or drop an output gate, in a copy, and pass
+# only when the check fails on it.
+SCAN_STAGE ?= 3_place
+
+.PHONY: scan-shift-lane scan-shift-top scan-shift-broken reset-x-check reset-x-ungated
+scan-shift-lane: $(LANE)/$(SCAN_STAGE).def
+	BUILD=$(BUILD) tests/scan/run_scan_shift.sh lane --stage $(SCAN_STAGE)
+
+scan-shift-top: $(LANE)/$(SCAN_STAGE).def $(TOP)/$(SCAN_STAGE).def
+	BUILD=$(BUILD) tests/scan/run_scan_shift.sh top --stage $(SCAN_STAGE)
+
+scan-shift-broken: $(LANE)/$(SCAN_STAGE).def $(TOP)/$(SCAN_STAGE).def
+	BUILD=$(BUILD) tests/scan/run_scan_shift.sh lane --stage $(SCAN_STAGE) --break 3
+	BUILD=$(BUILD) tests/scan/run_scan_shift.sh top --stage $(SCAN_STAGE) --break 34
+
+reset-x-check:
+	BUILD=$(BUILD) tests/reset/run_reset_x.sh
+
+reset-x-ungated:
+	BUILD=$(BUILD) tests/reset/run_reset_x.sh --ungated

@@ -1,0 +1,83 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------------
+# run_reset_x.sh : four-state reset simulation of the RTL top
+# ----------------------------------------------------------------------------
+set -uo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+build=$(cd "$root" && realpath -m "${BUILD:-build}")/resetx
+
+variant=rtl
+case ${1:-} in
+  "") ;;
+  --ungated) variant=ungated ;;
+  *) echo "usage: run_reset_x.sh [--ungated]" >&2; exit 2 ;;
+esac
+
+work=$build/$variant
+rm -rf "$work"
+mkdir -p "$work"
+start=$SECONDS
+
+fail() {
+  echo "reset X check: FAIL, $*"
+  exit 1
+}
+
+# ============================================================================
+# Sources
+# ============================================================================
+cd "$root"
+python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > "$work/rtl.f" \
+  || fail "no file list in design.json"
+
+# The ungated copy drops the reset gate of the AXI handshake outputs.
+if [[ $variant == ungated ]]; then
+  mkdir -p "$work/rtl"
+  while read -r file; do
+    cp "$file" "$work/rtl/"
+  done < "$work/rtl.f"
+  gate=$work/rtl/axi_regs.sv
+  [[ $(grep -c '\.rst_async_n (port_enable)' "$gate") == 1 ]] || fail "no single output gate in axi_regs.sv"
+  sed -i "s/\.rst_async_n (port_enable)/.rst_async_n (1'b1)/" "$gate"
+  sed -i "s|^rtl/|$work/rtl/|" "$work/rtl.f"
+fi
+
+{
+  echo "$root/tb/models/fakeram_32x46.sv"
+  for cell in AO22x2 BUFx4 ICGx2 INVx2; do
+    echo "$root/tests/unit/models/${cell}_ASAP7_75t_R.sv"
+  done
+  sed "s|^rtl/|$root/rtl/|" "$work/rtl.f"
+  echo "$root/tests/reset/reset_x_tb.sv"
+} > "$work/files.f"
+
+while read -r file; do
+  [[ -s $file ]] || fail "missing $file"
+done < "$work/files.f"
+
+# ============================================================================
+# Simulation
+# ============================================================================
+"$root/tools/simulate.sh" "$work/files.f" reset_x_tb "$work/sim.log"
+status=$?
+grep '^reset X check:' "$work/sim.log"
+echo "reset X check: $variant, $((SECONDS - start)) s, log $work/sim.log"
+
+passed=0
+if ((status == 0)) && grep -q '^reset X check: PASS' "$work/sim.log"; then
+  passed=1
+fi
+
+# The ungated copy passes only if the check ran to its end and failed on the
+# outputs whose gate was removed.
+if [[ $variant == ungated ]]; then
+  if ((passed == 0)) && grep -q '^reset X check: FAIL' "$work/sim.log" \
+     && grep -qE '^reset X check: s_axi_(awready|wready|bvalid|arready|rvalid) = ' "$work/sim.log"; then
+    echo "reset X check: the ungated copy failed, as it must"
+    exit 0
+  fi
+  echo "reset X check: FAIL, the ungated copy was not caught"
+  exit 1
+fi
+((passed)) || fail "see $work/sim.log"
