@@ -7,7 +7,6 @@ module lane_deskew
   input  logic              clk_core,
   input  logic              core_rst,
   input  logic              scan_en,
-  input  logic              fec_enable,
 
   // Lane side
   input  logic              dsk_wr_valid,
@@ -76,7 +75,6 @@ module lane_deskew
   logic [WORD_INDEX_W-1:0] write_word;
   logic [1:0]              write_slot;
   logic                    marker_found_q;
-  logic                    marker;
   logic                    marker_capture;
   logic                    word_complete;
 
@@ -85,9 +83,9 @@ module lane_deskew
 
   // While its marker is searched for, a lane restarts the word at the marker,
   // so that every lane's words hold the same symbols once aligned. The
-  // discarded slots come before the marker and are never read.
-  assign marker         = fec_enable ? in_fec_start_q : in_sr_q;
-  assign marker_capture = in_valid_q & in_up_q & marker & ~marker_found_q & ~marker_clear;
+  // discarded slots come before the marker and are never read. The marker is
+  // SR with FEC on as well, because only an SR reseeds the TX scrambler.
+  assign marker_capture = in_valid_q & in_up_q & in_sr_q & ~marker_found_q & ~marker_clear;
   assign word_complete  = in_valid_q & (write_slot == 2'd3) & ~marker_capture;
 
   always_ff @(posedge clk_core) begin

@@ -536,7 +536,6 @@ module lttpr
       .clk_core          (clk_core_root),
       .core_rst          (core_rst),
       .scan_en           (scan_en),
-      .fec_enable        (ctl_fec_en[lane]),
       .dsk_wr_valid      (dsk_wr_valid[lane]),
       .dsk_wr_slot       (dsk_wr_slot[lane]),
       .dsk_wr_sr         (dsk_wr_sr[lane]),

@@ -21,7 +21,6 @@ module deskew_tb;
   // ==========================================================================
   logic clk_core = 1'b0;
   logic core_rst = 1'b1;
-  logic fec_enable = 1'b0;
 
   always #0.4705 clk_core = ~clk_core;
 
@@ -60,7 +59,6 @@ module deskew_tb;
       .clk_core          (clk_core),
       .core_rst          (core_rst),
       .scan_en           (1'b0),
-      .fec_enable        (fec_enable),
       .dsk_wr_valid      (wr_valid[lane]),
       .dsk_wr_slot       (wr_slot[lane]),
       .dsk_wr_sr         (wr_sr[lane]),
@@ -220,12 +218,10 @@ module deskew_tb;
   endtask
 
   function automatic int first_index();
-    // The latest marker that every up lane has delivered starts the epoch
+    // The latest SR that every up lane has delivered starts the epoch
     for (int index = source_index; index >= 0; index--) begin
-      bit marker;
       bit all_delivered;
-      marker = fec_mode ? is_fec_start(index) : is_sr(index);
-      if (!marker) begin
+      if (!is_sr(index)) begin
         continue;
       end
       all_delivered = 1'b1;
@@ -347,18 +343,17 @@ module deskew_tb;
   task automatic start(string name, int skew0, int skew1, int skew2, int skew3,
                        bit independent, bit fec, int percent);
     string gaps;
-    string markers;
+    string fec_text;
     gaps    = independent ? "independent" : "common";
-    markers = fec ? "FEC-block start" : "SR";
-    $display("-- %s: skews %0d %0d %0d %0d, %s gaps, %s markers, %0d%% load", name,
-             skew0, skew1, skew2, skew3, gaps, markers, percent);
+    fec_text = fec ? "FEC-block start word bits" : "no FEC";
+    $display("-- %s: skews %0d %0d %0d %0d, %s gaps, SR markers, %s, %0d%% load", name,
+             skew0, skew1, skew2, skew3, gaps, fec_text, percent);
     skew[0] = skew0;
     skew[1] = skew1;
     skew[2] = skew2;
     skew[3] = skew3;
     independent_gaps = independent;
     fec_mode         = fec;
-    fec_enable       = fec;
     source_percent   = percent;
     lane_percent     = 90;
     source_index     = 0;
@@ -472,8 +467,8 @@ module deskew_tb;
     expect_count("epochs", epochs, 2, 2);
     expect_count("deskew errors", error_pulses, 1, 1);
 
-    // FEC-block start as the marker
-    start("FEC-block markers", 56, 0, 17, 40, 1'b1, 1'b1, 70);
+    // FEC-block starts ride in the word bits, and SR stays the marker
+    start("FEC-block starts", 56, 0, 17, 40, 1'b1, 1'b1, 70);
     run_cycles(3000);
     expect_count("epochs", epochs, 1, 1);
     expect_count("deskew errors", error_pulses, 0, 0);
