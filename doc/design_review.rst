@@ -155,3 +155,22 @@ The findings, their fixes and their coverage are listed below.
        empty.
      - Bench run ``test=tx_pause`` (clk_tx paused without reset). FIFO unit
        benches.
+   * - DR-17
+     - serious
+     - A TX training pattern replaces only symbols that deskew delivers.
+       TPS1 has no comma and TPS2 and TPS3 hold no SR, so during clock
+       recovery nothing reaches the next hop until deskew has aligned.
+     - Open. Planned fix: while a TX pattern is in force, the top paces fill
+       symbols to all four lanes in the same cycles, gated by every TX FIFO
+       writer's room flag, and the pattern generator replaces them. This
+       keeps the four FIFOs at equal levels when forwarding resumes.
+     - Not covered yet. Listed as an open item until the fix lands.
+   * - DR-18
+     - moderate
+     - The TX FIFO reader starts eight clk_tx edges after the FIFO reaches
+       TX_START_LEVEL, so a FIFO runs at about TX_START_LEVEL + 7 words. At
+       FIFO_DEPTH = 16 that left one word of headroom, and a TX FIFO
+       overflowed at TX start in a probe of the workload run.
+     - FIFO_DEPTH is 32 after the first synthesis, which leaves nine words.
+       The headroom rule FIFO_DEPTH / 2 - 7 is stated in the specification.
+     - Bench runs ``test=workload`` and ``test=full`` (no dropped group).
