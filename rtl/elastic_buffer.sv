@@ -8,7 +8,7 @@ module elastic_buffer #(
   input  logic        write_rst_n,
   input  logic        write_valid,
   input  logic [49:0] write_data,
-  output logic        overflow,
+  output logic        drop_toggle,
   input  logic        clk_core,
   input  logic        read_rst,
   output logic        read_valid,
@@ -64,16 +64,19 @@ module elastic_buffer #(
 
   assign store = write_valid && writable;
 
-  // Overflow
+  // Overflow toggle
+  // It changes once for each dropped word. It clears only after the reader
+  // has answered the reset request, so that the clear reaches clk_core while
+  // the reader is still in reset and is not taken for a drop.
   always_ff @(posedge clk_rx) begin
-    if (write_local_rst) begin
+    if (request && !writer_ready_sync) begin
       overflow_q <= 1'b0;
     end else if (write_valid && running && !writable) begin
-      overflow_q <= 1'b1;
+      overflow_q <= !overflow_q;
     end
   end
 
-  assign overflow = overflow_q;
+  assign drop_toggle = overflow_q;
 
   // ==========================================================================
   // Storage words

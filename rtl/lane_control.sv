@@ -53,7 +53,7 @@ module lane_control (
 
   // Status sources
   input  logic        rx_lock,
-  input  logic        rx_eb_overflow,
+  input  logic        rx_eb_drop_toggle,
   input  logic        eb_read_ready,
   input  logic        symbol_valid,
   input  logic        code_violation,
@@ -178,19 +178,24 @@ module lane_control (
     .WIDTH (2)
   ) u_rx_status_sync (
     .clk (clk_core),
-    .d   ({rx_eb_overflow, rx_lock}),
+    .d   ({rx_eb_drop_toggle, rx_lock}),
     .q   ({overflow_sync, lock_sync})
   );
 
-  // The buffer's flag is sticky in clk_rx, so its rise is the event. A new
+  // Each change of the buffer's toggle is a dropped word. A change while
+  // the reader is in reset is the toggle's own clear and is ignored. A new
   // event wins over a clear in the same cycle.
+  logic overflow_event;
+
+  assign overflow_event = (overflow_sync != overflow_seen_q) && eb_read_ready;
+
   always_ff @(posedge clk_core) begin
     if (core_rst) begin
       overflow_seen_q <= 1'b0;
       sts_eb_overflow <= 1'b0;
     end else begin
       overflow_seen_q <= overflow_sync;
-      sts_eb_overflow <= (overflow_sync && !overflow_seen_q) || (sts_eb_overflow && !count_clear);
+      sts_eb_overflow <= overflow_event || (sts_eb_overflow && !count_clear);
     end
   end
 

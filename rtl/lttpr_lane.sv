@@ -99,7 +99,7 @@ module lttpr_lane (
   logic        count_clear;
 
   logic        rx_lock;
-  logic        eb_overflow;
+  logic        eb_drop_toggle;
   logic        eb_read_ready;
   logic        eb_valid;
   logic [24:0] eb_symbol;
@@ -157,7 +157,7 @@ module lttpr_lane (
     .tx_valid             (tx_valid),
     .tx_slot              (tx_slot),
     .rx_lock              (rx_lock),
-    .rx_eb_overflow       (eb_overflow),
+    .rx_eb_drop_toggle    (eb_drop_toggle),
     .eb_read_ready        (eb_read_ready),
     .symbol_valid         (eb_valid),
     .code_violation       (eb_symbol[20]),
@@ -209,7 +209,7 @@ module lttpr_lane (
     .write_rst_n (rx_rst_sync_n),
     .write_valid (symbol_valid),
     .write_data  (symbol_pair),
-    .overflow    (eb_overflow),
+    .drop_toggle (eb_drop_toggle),
     .clk_core    (clk_core),
     .read_rst    (unit_rst[0]),
     .read_valid  (eb_valid),

@@ -79,7 +79,7 @@ module elastic_buffer_tb #(
 
   logic        write_valid;
   logic [49:0] write_data;
-  logic        overflow;
+  logic        drop_toggle;
   logic        read_valid;
   logic [24:0] read_symbol;
   logic        read_ready;
@@ -91,7 +91,7 @@ module elastic_buffer_tb #(
     .write_rst_n (rx_rst_sync_n),
     .write_valid (write_valid),
     .write_data  (write_data),
-    .overflow    (overflow),
+    .drop_toggle (drop_toggle),
     .clk_core    (clk_core),
     .read_rst    (ctl_rst),
     .read_valid  (read_valid),
@@ -109,7 +109,7 @@ module elastic_buffer_tb #(
   int  stored_count;
   int  gap_percent;
   bit  traffic_on;
-  bit  expect_overflow;
+  bit  expect_toggle;
   int  drops;
 
   function automatic logic [49:0] word_of(int number);
@@ -122,7 +122,7 @@ module elastic_buffer_tb #(
     stored_count    = 0;
     gap_percent     = 0;
     traffic_on      = 1'b0;
-    expect_overflow = 1'b0;
+    expect_toggle   = 1'b0;
     drops           = 0;
     write_valid     = 1'b0;
     write_data      = word_of(0);
@@ -132,15 +132,17 @@ module elastic_buffer_tb #(
     if (dut.store) begin
       stored_count = stored_count + 1;
     end
+    // The toggle changes once a dropped word, and clears once the reader
+    // has answered the writer's reset request
     if (write_valid && dut.running && !dut.writable) begin
       drops = drops + 1;
-      expect_overflow <= 1'b1;
+      expect_toggle <= !expect_toggle;
     end
-    if (!rx_rst_sync_n) begin
-      expect_overflow <= 1'b0;
+    if (dut.request && !dut.writer_ready_sync) begin
+      expect_toggle <= 1'b0;
     end
-    if (rx_rst_sync_n === 1'b1 && overflow !== expect_overflow) begin
-      $display("ERROR overflow %0b, expected %0b at %0t", overflow, expect_overflow, $time);
+    if (rx_rst_sync_n === 1'b1 && drop_toggle !== expect_toggle) begin
+      $display("ERROR drop toggle %0b, expected %0b at %0t", drop_toggle, expect_toggle, $time);
       errors = errors + 1;
     end
     write_valid <= traffic_on && (($urandom % 100) >= gap_percent);
@@ -164,6 +166,7 @@ module elastic_buffer_tb #(
   int  run_length;
   int  longest_run;
   int  stall_symbols;
+  int  stall_drops;
 
   initial begin
     expected_number = 0;
@@ -418,10 +421,11 @@ module elastic_buffer_tb #(
     // empty view and every word read afterwards was written in the stall.
     read_clock_on = 1'b0;
     #(2 * read_ps);
+    stall_drops = drops;
     traffic_on = 1'b1;
     write_cycles(3 * FIFO_DEPTH);
-    if (dut.writable || !overflow) begin
-      $display("ERROR stalled reader: writable %0b overflow %0b after %0d write cycles", dut.writable, overflow, 3 * FIFO_DEPTH);
+    if (dut.writable || drops == stall_drops) begin
+      $display("ERROR stalled reader: writable %0b, %0d drops after %0d write cycles", dut.writable, drops - stall_drops, 3 * FIFO_DEPTH);
       errors = errors + 1;
     end
     traffic_on = 1'b0;

@@ -5,7 +5,8 @@ module lane_tb;
 
   import lttpr_pkg::*;
 
-  localparam int SYMBOLS = 6000;
+  localparam int SYMBOLS = 7000;
+  localparam int CHECKED = 6000;
   localparam int SHIFT   = 7;
 
   logic        clk_core;
@@ -46,8 +47,13 @@ module lane_tb;
   logic [9:0]  source_form [SYMBOLS][2];
   logic [9:0]  sent_group [$];
 
+  logic core_pause = 1'b0;
+
   initial clk_core = 1'b0;
-  always #0.4705 clk_core = !clk_core;
+  always begin
+    #0.4705 clk_core = !clk_core;
+    wait (!core_pause || clk_core);
+  end
   initial clk_rx = 1'b0;
   always #1.2345 clk_rx = !clk_rx;
   initial begin
@@ -203,6 +209,29 @@ module lane_tb;
     end
   end
 
+  task automatic pause_core(input real duration);
+    @(negedge clk_core);
+    core_pause = 1'b1;
+    #(duration);
+    core_pause = 1'b0;
+    #100;
+  endtask
+
+  task automatic clear_counters();
+    @(posedge clk_core);
+    ctl_count_clear <= 1'b1;
+    @(posedge clk_core);
+    ctl_count_clear <= 1'b0;
+    repeat (4) @(posedge clk_core);
+  endtask
+
+  task automatic check_overflow(input logic expected, input string what);
+    if (sts_eb_overflow !== expected) begin
+      $display("FAIL elastic-buffer overflow %b %s, expected %b", sts_eb_overflow, what, expected);
+      failures++;
+    end
+  endtask
+
   function automatic logic either_form(input int index, input logic [9:0] group);
     return (source_form[index][0] == group) || (source_form[index][1] == group);
   endfunction
@@ -226,7 +255,7 @@ module lane_tb;
     ctl_rst    <= 1'b0;
     ctl_tx_rst <= 1'b0;
 
-    #(SYMBOLS * 1.2345 - 200);
+    #(CHECKED * 1.2345 - 200);
 
     if (!sts_lock || !dsk_wr_up || !sts_tx_ready || sts_code_errors != 0 || sts_disparity_errors != 0) begin
       $display("FAIL status: lock %0d up %0d tx ready %0d, %0d code and %0d disparity errors",
@@ -281,6 +310,32 @@ module lane_tb;
         break;
       end
     end
+
+    // Elastic-buffer drops: seen again after a counter clear, and a lane
+    // reset is not taken for one
+    check_overflow(1'b0, "in traffic");
+    pause_core(100.0);
+    check_overflow(1'b1, "after a core clock pause");
+    clear_counters();
+    check_overflow(1'b0, "after the clear");
+    pause_core(100.0);
+    check_overflow(1'b1, "after a second pause");
+
+    // The reset clears a toggle left at 1, which must not count as a drop
+    for (int attempt = 0; attempt < 8 && dut.u_eb.overflow_q !== 1'b1; attempt++) begin
+      pause_core(60.0 + 3.0 * attempt);
+    end
+    clear_counters();
+    if (dut.u_eb.overflow_q !== 1'b1) begin
+      $display("FAIL the drop toggle could not be left at 1 before the lane reset");
+      failures++;
+    end
+    @(negedge clk_rx);
+    rx_rst_n = 1'b0;
+    repeat (4) @(posedge clk_rx);
+    rx_rst_n = 1'b1;
+    #200;
+    check_overflow(1'b0, "after a lane reset");
 
     if (failures != 0) begin
       $fatal(1, "lane_tb: %0d failures", failures);
