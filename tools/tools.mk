@@ -10,8 +10,9 @@ PNR_EXE   := $(shell command -v laypnr)
 # SYNTH_SDC_DIR SYNTH_OUT SYNTH_LIBS SYNTH_MACRO_LIBS SYNTH_DONT_USE NUM_CORES
 SYNTHESIZE = $(SYNTH_EXE) tools/synth.tcl
 
-# Layout: the flow's OpenROAD steps, and sessions of our own
-PNR_FLOW_VARS = OPENROAD_EXE=$(PNR_EXE) PNR_TOOL=laypnr
+# Layout: the flow's OpenROAD steps, and sessions of our own. The tree
+# builder takes the design's skew bound as an option of its own.
+PNR_FLOW_VARS = OPENROAD_EXE=$(PNR_EXE) PNR_TOOL=laypnr CTS_TOOL_ARGS='-max_skew $$(CTS_MAX_SKEW)'
 PNR_RUN       = $(PNR_EXE) -no_init -no_splash -threads $(NUM_CORES) -exit
 
 # Equivalence of a netlist with the RTL
