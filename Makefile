@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# Makefile : synthesis, floorplan and placement of lane and top
+# Makefile : synthesis, layout and checks of lane and top
 # ----------------------------------------------------------------------------
 SHELL       := /usr/bin/env bash
 .SHELLFLAGS := -o pipefail -ec
@@ -325,6 +325,91 @@ top-check: $(TOP)/3_place.def
 	  $(foreach lef,$(KIT_LEFS) $(SRAM_LEF),--lef $(lef))
 
 # ============================================================================
+# Lane: clock tree
+# ============================================================================
+# Hold is repaired in shift too, in a session with the shift constraints
+# between the tree step and its copy to the global route.
+LANE_SHIFT_SDC := constraints/lttpr_lane.shift.sdc
+
+$(LANE)/keys/cts.key: $(LANE)/keys/place.key FORCE
+	@$(call stage_key,$< $(LANE_SHIFT_SDC) flow/lane_cts_wires.tcl flow/lane_cts.tcl \
+	  flow/lane_shift_hold.tcl flow/stage_report.tcl)
+
+$(LANE)/4_cts_summary.txt: $(LANE)/keys/cts.key | $(LANE)/3_place.def
+	$(call LANE_FLOW,$(LANE_ORFS),do-4_1_cts)
+	rm -f $(LANE_REP)/4_shift_summary.txt
+	$(call LANE_FLOW,$(LANE_ORFS),run RUN_SCRIPT=$(CURDIR)/flow/lane_shift_hold.tcl \
+	  RUN_LOG_NAME_STEM=4_2_shift_hold SHIFT_SDC=$(abspath $(LANE_SHIFT_SDC))) > /dev/null
+	$(call LANE_FLOW,$(LANE_ORFS),do-4_cts)
+	cp $(LANE_REP)/4_cts_balance.rpt $(LANE_REP)/4_cts_timing.rpt $(LANE_REP)/4_shift_timing.rpt $(LANE)/
+	cat $(LANE_REP)/4_cts_balance.rpt $(LANE_REP)/4_cts_summary.txt $(LANE_REP)/4_shift_summary.txt
+	cp $(LANE_REP)/4_shift_summary.txt $(LANE)/
+	cp $(LANE_REP)/4_cts_summary.txt $@
+
+.PHONY: lane-cts
+lane-cts: $(LANE)/4_cts_summary.txt
+
+# ============================================================================
+# Lane: routing, GDS and the DEF for sign-off
+# ============================================================================
+# The global route is judged first, since detailed routing takes most of the
+# run. The layout tool's databases are not readable by OpenROAD, so the
+# routed lane leaves as DEF.
+$(LANE)/keys/grt.key: $(LANE)/keys/cts.key FORCE
+	@$(call stage_key,$< flow/lane_grt_gate.tcl)
+
+$(LANE)/5_1_grt_summary.txt: $(LANE)/keys/grt.key | $(LANE)/4_cts_summary.txt
+	$(call LANE_FLOW,$(LANE_ORFS),do-5_1_grt)
+	cp $(LANE_REP)/5_1_grt_timing.rpt $(LANE_REP)/5_1_grt_gate.rpt $(LANE)/
+	cat $(LANE_REP)/5_1_grt_summary.txt
+	cp $(LANE_REP)/5_1_grt_summary.txt $@
+
+$(LANE)/keys/route.key: $(LANE)/keys/grt.key FORCE
+	@$(call stage_key,$< flow/lane_final_report.tcl flow/stage_report.tcl)
+
+$(LANE)/6_final.def: $(LANE)/keys/route.key | $(LANE)/5_1_grt_summary.txt
+	$(call LANE_FLOW,$(LANE_ORFS),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish)
+	cp $(LANE_RES)/6_final.v $(LANE_RES)/6_final.spef $(LANE_REP)/6_final_timing.rpt $(LANE)/
+	cp $(LANE_REP)/5_route_drc.rpt $(LANE)/5_route_drc.rpt
+	cat $(LANE_REP)/6_final_summary.txt
+	cp $(LANE_REP)/6_final_summary.txt $(LANE)/
+	cp $(LANE_RES)/6_final.def $@
+
+$(LANE)/6_final.gds: $(LANE)/6_final.def
+	$(call LANE_FLOW,$(LANE_ORFS),do-gds)
+	cp $(LANE_RES)/6_final.gds $@
+
+.PHONY: lane-grt lane-route lane-gds lane-route-picture
+lane-grt: $(LANE)/5_1_grt_summary.txt
+lane-route: $(LANE)/6_final.def
+lane-gds: $(LANE)/6_final.gds
+lane-route-picture: $(LANE)/6_final.def
+	$(call picture,$<,,0.04)
+
+# ============================================================================
+# Lane: clock balance of the routed lane
+# ============================================================================
+# Skew of each clock and of all registers together, and insertion from the
+# lane's clock pins, at SS and FF from the extracted wires. The window over
+# all registers is what clk_test sees in shift.
+LANE_CLOCK_LIMITS := --max-skew 80 --max-insertion 350
+
+.PHONY: lane-clock-balance test-clock-balance
+lane-clock-balance: $(LANE)/6_final.def
+	python3 flow/clock_balance.py --def $< --spef $(LANE)/6_final.spef --sdc $(LANE_SDC) \
+	  $(foreach lef,$(KIT_LEFS),--lef $(lef)) --corner "SS=$(SS_LIBS)" --corner "FF=$(FF_LIBS)" \
+	  --out $(LANE)/clock_latency.tsv --table $(LANE)/clock_balance.rst $(LANE_CLOCK_LIMITS)
+
+# The judge must reject tests/cases/clock_latency_skewed.tsv, whose clk_rx
+# registers spread over 95 ps at SS.
+test-clock-balance:
+	@mkdir -p $(BUILD)
+	! python3 flow/clock_balance.py --latencies tests/cases/clock_latency_skewed.tsv \
+	  --corner SS --corner FF $(LANE_CLOCK_LIMITS) > $(BUILD)/test_clock_balance.log 2>&1
+	grep -q 'SS clk_rx: skew 95.0 ps over 80 ps' $(BUILD)/test_clock_balance.log
+	@echo "test-clock-balance: the judge rejects tests/cases/clock_latency_skewed.tsv"
+
+# ============================================================================
 # Scan shift and reset simulations
 # ============================================================================
 # SCAN_STAGE names the netlist, 3_place or 6_final once a level is routed.
@@ -348,3 +433,27 @@ reset-x-check:
 
 reset-x-ungated:
 	BUILD=$(BUILD) tests/reset/run_reset_x.sh --ungated
+
+# ============================================================================
+# Lane: views of the routed lane
+# ============================================================================
+# As for the placed lane, one corner a session. The top takes the placed
+# views until it is pointed at this folder.
+LANE_ROUTED_VIEWS := $(LANE)/routed/lttpr_lane.lef $(foreach corner,SS TT FF,$(LANE)/routed/lttpr_lane_$(corner).lib)
+
+write_routed_view = echo "views: routed lttpr_lane $(1)" && VIEW_CORNER=$(1) VIEW_LIBS="$(2)" \
+  VIEW_DB=$(LANE_RES)/6_final.odb VIEW_SPEF=$(LANE_RES)/6_final.spef VIEW_SDC=$(LANE_SDC) \
+  VIEW_DIR=$(LANE)/routed VIEW_LEF=$(3) LTTPR_VIEWS=1 FLOW_HOME=$(FLOW_HOME) \
+  $(PNR_RUN) flow/write_views.tcl > $(LANE)/routed/views_$(1).log 2>&1
+
+$(LANE)/keys/routed_views.key: $(LANE)/keys/route.key FORCE
+	@$(call stage_key,$< flow/write_views.tcl "$(SS_LIBS) $(TT_LIBS) $(FF_LIBS)")
+
+$(LANE_ROUTED_VIEWS) &: $(LANE)/keys/routed_views.key | $(LANE)/6_final.def
+	@mkdir -p $(LANE)/routed
+	@$(call write_routed_view,SS,$(SS_LIBS),$(LANE)/routed/lttpr_lane.lef)
+	@$(call write_routed_view,TT,$(TT_LIBS),)
+	@$(call write_routed_view,FF,$(FF_LIBS),)
+
+.PHONY: lane-views-routed
+lane-views-routed: $(LANE_ROUTED_VIEWS)

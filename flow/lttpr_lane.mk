@@ -38,3 +38,35 @@ export PLACE_DENSITY = 0.65
 
 # South pins: one every four M5 tracks
 export SOUTH_PIN_PITCH = 0.192
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+# Every register, whatever its clock, is balanced to one insertion target
+# (ps at SS) within the skew bound, and timing is repaired behind the tree
+# against the SDC read again there.
+export PRE_CTS_TCL  = $(PROJECT_DIR)/flow/lane_cts_wires.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/lane_cts.tcl
+export CTS_ARGS     = -sink_clustering_enable -repair_clock_nets $(CTS_TOOL_ARGS)
+
+export CTS_MAX_SKEW         = 40
+export CTS_INSERTION_TARGET = 300
+export CTS_PAD_BUFFER       = BUFx4_ASAP7_75t_R
+
+export SKIP_CTS_REPAIR_TIMING = 1
+export SETUP_SLACK_MARGIN     = 0
+export HOLD_SLACK_MARGIN      = 15
+
+# ============================================================================
+# Routing
+# ============================================================================
+# M1 to M6, with the supply pins on M6. The global route is judged before
+# detailed routing: setup at SS and hold at FF within these margins (ps).
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/lane_grt_gate.tcl
+export ROUTE_GATE_SETUP      = -20
+export ROUTE_GATE_HOLD       = -5
+
+# ============================================================================
+# Final
+# ============================================================================
+export POST_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/lane_final_report.tcl

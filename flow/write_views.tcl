@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# write_views.tcl : abstract and timing view of a placed block
+# write_views.tcl : abstract and timing view of a block
 # ----------------------------------------------------------------------------
 # One corner a session: with several corners loaded, every view takes the
 # slow corner's clock-to-output. The SDC is read with LTTPR_VIEWS set, so
@@ -8,9 +8,19 @@ foreach lib $::env(VIEW_LIBS) {
   read_liberty $lib
 }
 read_db $::env(VIEW_DB)
-read_sdc $::env(VIEW_SDC)
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
+
+# A routed block is timed on its tree and its extracted wires, a placed one
+# on estimates with ideal clocks.
+if {[info exists ::env(VIEW_SPEF)]} {
+  read_spef $::env(VIEW_SPEF)
+  set ::clock_tree_built 1
+  read_sdc $::env(VIEW_SDC)
+  set_propagated_clock [all_clocks]
+} else {
+  read_sdc $::env(VIEW_SDC)
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  estimate_parasitics -placement
+}
 
 # The parent's tree gives the source latency.
 set_clock_latency -source 0 [all_clocks]

@@ -1,0 +1,11 @@
+# ----------------------------------------------------------------------------
+# lane_final_report.tcl : timing of the routed lane at each corner
+# ----------------------------------------------------------------------------
+# The stock report reads the extracted parasitics once for all corners,
+# which leaves hold at FF a few ps off. Each corner reads them again here.
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+
+set report_stage 6_final
+source [file join [file dirname [info script]] stage_report.tcl]
