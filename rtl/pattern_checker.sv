@@ -174,7 +174,8 @@ module pattern_checker (
           frame_q  <= 9'd1;
         end
       end else if (prbs7_q) begin
-        if (decoded && !control) begin
+        // A zero history would only ever predict zeros.
+        if (decoded && !control && (in_received_byte[6:0] != 7'd0)) begin
           locked_q  <= 1'b1;
           history_q <= in_received_byte[6:0];
         end

@@ -190,6 +190,17 @@ module pattern_tb;
     run(200);
     check("TPS2 checker on TPS1", 1'b0, 0);
 
+    // PRBS7 checker started while zero bytes are still arriving
+    custom        = '0;
+    generate_mode = 3'd6;
+    check_mode    = 3'd0;
+    run(40);
+    check_mode = 3'd5;
+    run(20);
+    generate_mode = 3'd5;
+    run(200);
+    check("PRBS7 after zero bytes", 1'b1, 0);
+
     if (failures != 0) begin
       $fatal(1, "pattern_tb: %0d failures", failures);
     end
