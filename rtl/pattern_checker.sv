@@ -39,6 +39,7 @@ module pattern_checker (
   logic [3:0] run_q;
   logic [8:0] frame_q;
   logic [6:0] history_q;
+  logic       seeded_q;
   logic       last_bs_q;
   logic       last_d11_6_q;
   logic       before_last_d11_6_q;
@@ -153,6 +154,7 @@ module pattern_checker (
       run_q     <= '0;
       frame_q   <= '0;
       history_q <= '0;
+      seeded_q  <= 1'b0;
       error_q   <= 1'b0;
     end else if (in_valid && checking_q && locked_q) begin
       phase_q   <= {phase_q[8:0], phase_q[9]};
@@ -174,10 +176,17 @@ module pattern_checker (
           frame_q  <= 9'd1;
         end
       end else if (prbs7_q) begin
-        // A zero history would only ever predict zeros.
-        if (decoded && !control && (in_received_byte[6:0] != 7'd0)) begin
-          locked_q  <= 1'b1;
+        // Three bytes must follow the seed before lock, because the bytes
+        // first seen after a mode change can still be the old pattern's. A
+        // miss seeds again, and a zero history would only ever predict zeros.
+        if (seeded_q && match) begin
+          locked_q  <= (run_q == 4'd2);
+          history_q <= prbs_history;
+          run_q     <= run_q + 4'd1;
+        end else begin
+          seeded_q  <= decoded && !control && (in_received_byte[6:0] != 7'd0);
           history_q <= in_received_byte[6:0];
+          run_q     <= '0;
         end
       end else begin
         // Ten matches in a row lock TPS1 and CUSTOM80, and a miss slips the

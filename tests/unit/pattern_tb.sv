@@ -201,6 +201,17 @@ module pattern_tb;
     run(200);
     check("PRBS7 after zero bytes", 1'b1, 0);
 
+    // PRBS7 checker started while another pattern is still arriving
+    custom        = {8'h44, 8'h43, 8'h42, 8'h41, 8'h59, 8'h41, 8'h44, 8'h43, 8'h42, 8'h41};
+    generate_mode = 3'd6;
+    check_mode    = 3'd0;
+    run(40);
+    check_mode = 3'd5;
+    run(20);
+    generate_mode = 3'd5;
+    run(200);
+    check("PRBS7 after another pattern", 1'b1, 0);
+
     if (failures != 0) begin
       $fatal(1, "pattern_tb: %0d failures", failures);
     end
