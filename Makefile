@@ -432,7 +432,8 @@ reset-x-check:
 	BUILD=$(BUILD) tests/reset/run_reset_x.sh
 
 reset-x-ungated:
-	BUILD=$(BUILD) tests/reset/run_reset_x.sh --ungated
+	BUILD=$(BUILD) tests/reset/run_reset_x.sh --ungated axi
+	BUILD=$(BUILD) tests/reset/run_reset_x.sh --ungated tx
 
 # ============================================================================
 # Lane: views of the routed lane

@@ -117,14 +117,37 @@ module reset_x_tb;
   always #(TX_PERIOD / 2) clk_tx = ~clk_tx;
   always #2.5 clk_test = ~clk_test;
 
+  // Every lane receives frames of a BS, an SR and D10.2 fill, so that the
+  // lanes lock and deskew and the TX ports carry data before the second
+  // reset. Only the BS changes the running disparity.
+  localparam int FRAME = 64;
+
+  function automatic logic [9:0] code_group(int position, logic disparity);
+    case (position)
+      0:       return disparity ? 10'h283 : 10'h17C;
+      1:       return disparity ? 10'h343 : 10'h0BC;
+      default: return 10'h2AA;
+    endcase
+  endfunction
+
   for (genvar lane = 0; lane < 4; lane++) begin : g_rx
     initial begin
       #(0.31 * (lane + 1));
       forever #(RX_PERIOD / 2) clk_rx[lane] = ~clk_rx[lane];
     end
 
+    int   position = 0;
+    logic disparity = 1'b0;
+
     always @(posedge clk_rx[lane]) begin
-      rx_data[lane] <= 20'($urandom);
+      logic [19:0] word;
+
+      for (int half = 0; half < 2; half++) begin
+        word[10 * half +: 10] = code_group(position, disparity);
+        disparity ^= position == 0;
+        position = (position + 1) % FRAME;
+      end
+      rx_data[lane] <= word;
     end
   end
 
@@ -136,6 +159,7 @@ module reset_x_tb;
   int   failures = 0;
   int   phase_pulses = 0;
   int   active_at_fall = 0;
+  int   tx_words = 0;
 
   task automatic check_output(string name, logic [19:0] value);
     string problem;
@@ -189,6 +213,12 @@ module reset_x_tb;
     end
   end
 
+  always @(tx_data) begin
+    if (tx_data != '0) begin
+      tx_words++;
+    end
+  end
+
   // Power-up reset, then a second one on the running block. The first
   // assignment is nonblocking so that every process waits on its event
   // control before rst_n steps from X to 0, which is then a falling edge to
@@ -213,16 +243,17 @@ module reset_x_tb;
     check_all();
     checking = 1'b0;
 
-    // A block held in reset would pass the rest, so cfg_phase must run.
-    if (phase_pulses < 100) begin
+    // A block held in reset, or lanes that never send, would pass the rest.
+    if (phase_pulses < 100 || tx_words == 0) begin
       failures++;
-      $display("reset X check: cfg_phase rose %0d times after release", phase_pulses);
+      $display("reset X check: the block did not run, cfg_phase rose %0d times, TX words changed %0d times",
+               phase_pulses, tx_words);
     end
     if (failures == 0) begin
       $display("reset X check: PASS, 13 outputs known from %0.3f ns, low in both resets from one core period on, known for %0.0f ns after each release",
                CORE_PERIOD, RUN_AFTER);
-      $display("reset X check: %0d outputs active when the second reset fell, cfg_phase rose %0d times",
-               active_at_fall, phase_pulses);
+      $display("reset X check: %0d outputs active when the second reset fell, cfg_phase rose %0d times, TX words changed %0d times",
+               active_at_fall, phase_pulses, tx_words);
       $finish;
     end
     $display("reset X check: FAIL, %0d faults", failures);

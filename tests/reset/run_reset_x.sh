@@ -7,11 +7,22 @@ set -uo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=$(cd "$root" && realpath -m "${BUILD:-build}")/resetx
 
+# An ungated copy drops the reset gate of the AXI handshake outputs or of
+# the TX ports.
 variant=rtl
-case ${1:-} in
-  "") ;;
-  --ungated) variant=ungated ;;
-  *) echo "usage: run_reset_x.sh [--ungated]" >&2; exit 2 ;;
+case "${1:-} ${2:-axi}" in
+  " axi") ;;
+  "--ungated axi")
+    variant=ungated-axi
+    gate_file=axi_regs.sv
+    gate_enable=port_enable
+    gated_outputs='s_axi_(awready|wready|bvalid|arready|rvalid)' ;;
+  "--ungated tx")
+    variant=ungated-tx
+    gate_file=tx_fifo.sv
+    gate_enable=read_rst_async_n
+    gated_outputs='tx[0-3]_data' ;;
+  *) echo "usage: run_reset_x.sh [--ungated axi|tx]" >&2; exit 2 ;;
 esac
 
 work=$build/$variant
@@ -31,15 +42,14 @@ cd "$root"
 python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > "$work/rtl.f" \
   || fail "no file list in design.json"
 
-# The ungated copy drops the reset gate of the AXI handshake outputs.
-if [[ $variant == ungated ]]; then
+if [[ $variant != rtl ]]; then
   mkdir -p "$work/rtl"
   while read -r file; do
     cp "$file" "$work/rtl/"
   done < "$work/rtl.f"
-  gate=$work/rtl/axi_regs.sv
-  [[ $(grep -c '\.rst_async_n (port_enable)' "$gate") == 1 ]] || fail "no single output gate in axi_regs.sv"
-  sed -i "s/\.rst_async_n (port_enable)/.rst_async_n (1'b1)/" "$gate"
+  gate=$work/rtl/$gate_file
+  [[ $(grep -c "\.rst_async_n ($gate_enable)" "$gate") == 1 ]] || fail "no single output gate in $gate_file"
+  sed -i "s/\.rst_async_n ($gate_enable)/.rst_async_n (1'b1)/" "$gate"
   sed -i "s|^rtl/|$work/rtl/|" "$work/rtl.f"
 fi
 
@@ -69,15 +79,15 @@ if ((status == 0)) && grep -q '^reset X check: PASS' "$work/sim.log"; then
   passed=1
 fi
 
-# The ungated copy passes only if the check ran to its end and failed on the
+# An ungated copy passes only if the check ran to its end and failed on the
 # outputs whose gate was removed.
-if [[ $variant == ungated ]]; then
+if [[ $variant != rtl ]]; then
   if ((passed == 0)) && grep -q '^reset X check: FAIL' "$work/sim.log" \
-     && grep -qE '^reset X check: s_axi_(awready|wready|bvalid|arready|rvalid) = ' "$work/sim.log"; then
-    echo "reset X check: the ungated copy failed, as it must"
+     && grep -qE "^reset X check: $gated_outputs = " "$work/sim.log"; then
+    echo "reset X check: the $variant copy failed, as it must"
     exit 0
   fi
-  echo "reset X check: FAIL, the ungated copy was not caught"
+  echo "reset X check: FAIL, the $variant copy was not caught"
   exit 1
 fi
 ((passed)) || fail "see $work/sim.log"
