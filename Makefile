@@ -223,7 +223,8 @@ ci-lane-check: $(CI)/3_3_place_gp.def
 # with its checks, and the early sign-off of the top on its placed design.
 SIGNOFF_CI_ONLY ?= lock,design,bench
 
-TEST_PARTS := model-test unit-test signoff-top signoff-lane ci top-check top-early
+TEST_PARTS := model-test unit-test signoff-top signoff-lane ci top-check top-early \
+  scan-shift-top scan-shift-broken reset-x-check reset-x-ungated
 
 # Every part runs, and the command fails if any part failed.
 .PHONY: test model-test unit-test signoff-top signoff-lane
