@@ -27,6 +27,7 @@ module lane_monitor #(
   logic [9:0] hunt_groups [$];
   longint     expected   = 0;
   logic       continuation = 1'b0;
+  longint     discarded  = 0;
 
   // FEC blocks
   logic       in_block     = 1'b0;
@@ -100,6 +101,7 @@ module lane_monitor #(
   function automatic void lose_sync();
     if (monitor_synced[LANE] && expected > monitor_hunt_min[LANE]) monitor_hunt_min[LANE] = expected;
     continuation = monitor_synced[LANE] || continuation;
+    if (monitor_synced[LANE]) discarded = 0;
     monitor_synced[LANE] = 1'b0;
     hunt_groups.delete();
     in_block = 1'b0;
@@ -119,6 +121,7 @@ module lane_monitor #(
       if (!(decoded[9] && decoded[8]) &&
           !(continuation && fits(history[LANE][monitor_hunt_min[LANE] % HISTORY_DEPTH], group))) begin
         continuation = 1'b0;
+        discarded++;
         return;
       end
     end
@@ -144,13 +147,16 @@ module lane_monitor #(
 
     if (!found) begin
       void'(hunt_groups.pop_front());
+      discarded++;
       while (hunt_groups.size() > 0) begin
         decoded = decode_any(hunt_groups[0]);
         if (decoded[9] && decoded[8]) break;
         void'(hunt_groups.pop_front());
+        discarded++;
       end
       return;
     end
+    monitor_discarded[LANE] = discarded;
 
     if (monitor_started_index[LANE] < monitor_hunt_min[LANE]) begin
       fail($sformatf("lane %0d TX sends symbols from index %0d again, nothing before %0d may follow", LANE,
@@ -241,7 +247,7 @@ module lane_monitor #(
       good = !seen[9] && !disparity_seen && seen[8:0] == want[8:0];
     end
     if (!good) begin
-      if (!monitor_disrupt[LANE]) begin
+      if (!monitor_disrupt[LANE] && expected < monitor_jump_from[LANE]) begin
         show_history();
         fail($sformatf("lane %0d TX index %0d: group %03h (%s %02h), expected %s %03h", LANE, expected, group,
                        seen[8] ? "K" : "D", seen[7:0], want[10] ? "raw" : (want[8] ? "K" : "D"),
@@ -308,7 +314,8 @@ module lane_monitor #(
           key = scramble_key(lfsr);
           lfsr = scramble_next(lfsr);
           plain = symbol[7:0] ^ key;
-          if (symbol[8] || plain != 8'h00) pattern_mismatch($sformatf("symbol %03h descrambles to %02h at position %0d", symbol, plain, phase));
+          if (phase == 1 && symbol != SYM_BS) pattern_mismatch($sformatf("symbol %03h after SR, not K28.5", symbol));
+          if (phase > 1 && (symbol[8] || plain != 8'h00)) pattern_mismatch($sformatf("symbol %03h descrambles to %02h at position %0d", symbol, plain, phase));
           phase++;
           if (phase > FRAME) pattern_mismatch("no SR after 512 symbols");
         end
@@ -392,6 +399,7 @@ module lane_monitor #(
         fail($sformatf("lane %0d TX sends an idle word in running traffic", LANE));
       end
       lose_sync();
+      discarded = 0;
       monitor_locked[LANE] = 1'b0;
       rd_known = 1'b0;
     end else begin

@@ -163,8 +163,8 @@ module lane_source #(
       case (source_pattern[LANE])
         MODE_TPS4: begin
           position = int'(index % FRAME);
-          symbol = (position == 0) ? SYM_SR : 9'h000;
-          data_slot = (position != 0);
+          symbol = (position == 0) ? SYM_SR : (position == 1) ? SYM_BS : 9'h000;
+          data_slot = (position > 1);
         end
         MODE_PRBS7: begin
           logic [7:0] value;

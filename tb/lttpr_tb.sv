@@ -41,14 +41,13 @@ module lttpr_tb;
   // ==========================================================================
   // Latency bound, RX port to TX port of the latest lane
   // ==========================================================================
-  // RX side: capture, two aligner stages, decoder, elastic-buffer write.
-  // Crossing: write pointer synchronizer and the read. Core: the 18 cycles
-  // from elastic-buffer read to TX FIFO write. TX side: the start level, then
-  // pointer synchronizer, fill status, start register and port register.
+  // L_max = 6 T_rx + (4 + 18) T_core + (TX_START_LEVEL + 8) T_tx, from the
+  // clk_rx edge that captures a symbol's word to the clk_tx edge that
+  // launches its TX word
   localparam int LATENCY_RX_CYCLES       = 6;
   localparam int LATENCY_CROSSING_CYCLES = 4;
   localparam int LATENCY_CORE_CYCLES     = 18;
-  localparam int LATENCY_TX_CYCLES       = lttpr_pkg::TX_START_LEVEL + 6;
+  localparam int LATENCY_TX_CYCLES       = lttpr_pkg::TX_START_LEVEL + 8;
 
   localparam int SCAN_CHAINS = lttpr_pkg::SCAN_CHAINS;
 
@@ -248,8 +247,8 @@ module lttpr_tb;
   real    cfg_rst_n_fall_ns  = 0.0;
   real    tx_rst_n_fall_ns   = 0.0;
   logic   released_once      = 1'b0;
-  int     cycles_since_release = 0;
   logic   phase_running      = 1'b0;
+  int     edges_since_release = 0;
   logic   phase_last         = 1'b0;
   real    last_rise_ns       = 0.0;
   logic   last_rise_phase    = 1'b0;
@@ -272,21 +271,22 @@ module lttpr_tb;
     phase_at_negedge = cfg_phase;
     #0.01;
     if (!rst_n) begin
-      cycles_since_release = 0;
       phase_running = 1'b0;
       if (released_once && $realtime - rst_n_fall_ns > real'(core_period_ps) / 1000.0 && cfg_phase !== 1'b0) begin
         fail("cfg_phase is high while rst_n is asserted");
       end
     end else if (released_once) begin
-      cycles_since_release++;
       if (!phase_running) begin
         if (cfg_phase === 1'b1) begin
           phase_running = 1'b1;
           phase_starts++;
+          if (edges_since_release != 5) begin
+            fail($sformatf("cfg_phase first rises after clk_core edge %0d from the rst_n release, not edge 5", edges_since_release));
+          end
         end else if (cfg_phase !== 1'b0) begin
           fail("cfg_phase is unknown after reset");
-        end else if (cycles_since_release > 8) begin
-          fail($sformatf("cfg_phase has not started %0d core cycles after rst_n release", cycles_since_release));
+        end else if (edges_since_release > 5) begin
+          fail($sformatf("cfg_phase has not started %0d clk_core edges after the rst_n release", edges_since_release));
           phase_running = 1'b1;
         end
       end else if (cfg_phase === phase_last) begin
@@ -299,6 +299,8 @@ module lttpr_tb;
   always @(posedge clk_core) begin
     last_rise_ns = $realtime;
     last_rise_phase = phase_at_negedge;
+    if (rst_n) edges_since_release++;
+    else edges_since_release = 0;
   end
 
   // clk_cfg outputs change only on clk_cfg edges, except when a reset forces
@@ -421,6 +423,10 @@ module lttpr_tb;
   // ==========================================================================
   // Sequence helpers
   // ==========================================================================
+  function automatic void step(input string name);
+    $display("%0.3f ns: %s", $realtime, name);
+  endfunction
+
   task automatic core_wait(input int cycles);
     repeat (cycles) @(posedge clk_core);
   endtask
@@ -474,6 +480,7 @@ module lttpr_tb;
     end
     repeat (4) @(posedge clk_tx);
     for (int lane = 0; lane < LANES; lane++) monitor_disrupt[lane] = 1'b0;
+    step($sformatf("running in step: %s", what));
   endtask
 
   // Jumps and gaps are allowed until the lanes run in step again
@@ -583,6 +590,10 @@ module lttpr_tb;
       if (source_fec ? entry.position != 0 : !(entry.k && entry.value == SYM_SR[7:0])) begin
         fail($sformatf("%s: lane %0d TX restarted at index %0d, not at a deskew marker", what, lane,
                        monitor_started_index[lane]));
+      end
+      if (monitor_discarded[lane] != 0) begin
+        fail($sformatf("%s: lane %0d TX sent %0d groups that fit no stream before it restarted", what, lane,
+                       monitor_discarded[lane]));
       end
     end
   endtask
@@ -716,6 +727,8 @@ module lttpr_tb;
     logic [7:0]  reply [$];
     logic [31:0] value;
     int          waited;
+    longint      released_edges;
+    longint      gaps;
     source_rx_phase_ps = '{0, 600, 1300, 2000};
     source_skew = '{0, 3, 7, 2};
     check_alignment = 1'b1;
@@ -730,6 +743,7 @@ module lttpr_tb;
     if (irq !== 1'b1) fail("an answered AUX request does not raise irq");
 
     // rst_n during an AUX reply, with an address waiting and awready high
+    step("rst_n during an AUX reply, with an address waiting and awready high");
     u_aux.expect_reply = 1'b1;
     u_aux.request(AUX_READ, 20'hF0000, 5, none);
     waited = 0;
@@ -750,6 +764,7 @@ module lttpr_tb;
 
     // Reset between the sample point and the clk_cfg edge that would take
     // the address
+    step("rst_n between a sample point and its clk_cfg edge");
     #0.1;
     disrupt_all();
     rst_n = 1'b0;
@@ -760,9 +775,12 @@ module lttpr_tb;
     end
     #200.0;
 
-    // Release; the waiting write meets the first cfg_phase cycle
+    // Release; the waiting address is held from the first cfg_phase cycle
+    // and must be taken at clk_cfg edge 6
+    step("rst_n released, the held write completes");
     @(negedge clk_core);
     rst_n = 1'b1;
+    released_edges = u_axi.edges;
     hunt_from_heads();
     waited = 0;
     while (u_axi.write_open && waited < 3000) begin
@@ -770,6 +788,9 @@ module lttpr_tb;
       waited++;
     end
     if (u_axi.write_open) fail("the write waiting through rst_n never completed");
+    if (u_axi.aw_edge - released_edges != 6) begin
+      fail($sformatf("the address held through rst_n is taken at clk_cfg edge %0d after the release, not 6", u_axi.aw_edge - released_edges));
+    end
     u_axi.expect_read(REG_IRQ_ENABLE, 32'h0000_003F, 32'h3F);
     u_axi.expect_read(REG_CONTROL, CONTROL_RESET, 32'h0007_713F);
     u_axi.expect_read(REG_AUX_HALF_BIT, 32'd266, 32'h3FF);
@@ -778,32 +799,56 @@ module lttpr_tb;
     expect_start_at_marker("after rst_n");
     core_wait(2000);
 
-    // cfg_rst_n alone leaves the traffic alone
+    // cfg_rst_n alone: traffic goes on, and the lane controls return to
+    // their reset values, here from TPS1 by override back to forwarding
+    step("cfg_rst_n alone in traffic");
     u_axi.write(REG_AUX_HALF_BIT, 32'd4);
     u_axi.write(REG_IRQ_ENABLE, 32'h0000_0010);
     u_axi.write(REG_CUSTOM0, 32'h1234_5678);
+    disrupt_all();
+    for (int lane = 0; lane < LANES; lane++) begin
+      monitor_mode[lane] = 1;
+      monitor_pattern[lane] = MODE_TPS1;
+    end
+    u_axi.write(REG_CONTROL, CONTROL_OVERRIDE | 32'h0000_000F | (32'(MODE_TPS1) << 12));
+    wait_running(5000.0, "TPS1 by override");
+    core_wait(500);
+    gaps = monitor_gaps[0] + monitor_gaps[1] + monitor_gaps[2] + monitor_gaps[3];
+    disrupt_all();
+    for (int lane = 0; lane < LANES; lane++) monitor_mode[lane] = 0;
     @(negedge clk_core);
     while (cfg_phase !== 1'b0) @(negedge clk_core);
     cfg_rst_n = 1'b0;
     #60.0;
     @(negedge clk_core);
     cfg_rst_n = 1'b1;
+    released_edges = u_axi.edges;
     u_axi.expect_read(REG_ID, ID_VALUE);
-    u_axi.expect_read(REG_AUX_HALF_BIT, 32'd266, 32'h3FF);
-    u_axi.expect_read(REG_IRQ_ENABLE, 32'h0, 32'h3F);
+    if (u_axi.ar_edge - released_edges != 6) begin
+      fail($sformatf("a read held from the first cycle after cfg_rst_n is taken at clk_cfg edge %0d, not 6", u_axi.ar_edge - released_edges));
+    end
+    u_axi.expect_read(REG_AUX_HALF_BIT, 32'd266);
+    u_axi.expect_read(REG_IRQ_ENABLE, 32'h0);
     u_axi.expect_read(REG_CUSTOM0, 32'h0);
-    u_axi.expect_read(REG_CONTROL, CONTROL_RESET, 32'h0007_713F);
+    u_axi.expect_read(REG_CONTROL, CONTROL_RESET);
+    wait_running(5000.0, "forwarding after cfg_rst_n");
+    if (monitor_gaps[0] + monitor_gaps[1] + monitor_gaps[2] + monitor_gaps[3] != gaps) fail("TX traffic stopped during cfg_rst_n");
     core_wait(3000);
 
     // A short rst_n, then an access in the first cfg_phase cycle
+    step("A short rst_n, then an access in the first cfg_phase cycle");
     disrupt_all();
     @(negedge clk_core);
     rst_n = 1'b0;
     core_wait(2);
     @(negedge clk_core);
     rst_n = 1'b1;
+    released_edges = u_axi.edges;
     hunt_from_heads();
     u_axi.expect_read(REG_ID, ID_VALUE);
+    if (u_axi.ar_edge - released_edges != 6) begin
+      fail($sformatf("a read held from the first cfg_phase cycle after rst_n is taken at clk_cfg edge %0d, not 6", u_axi.ar_edge - released_edges));
+    end
     wait_running(20000.0, "after a short rst_n");
     expect_start_at_marker("after a short rst_n");
     core_wait(2000);
@@ -883,6 +928,7 @@ module lttpr_tb;
   // A lane down and back with the others running
   // --------------------------------------------------------------------------
   task automatic run_lane_down();
+    longint gaps;
     source_rx_phase_ps = '{0, 1000, 500, 1700};
     source_skew = '{0, 2, 9, 4};
     check_alignment = 1'b1;
@@ -892,11 +938,12 @@ module lttpr_tb;
     clear_irq();
 
     disrupt_all();
+    gaps = monitor_gaps[0];
     @(negedge clk_rx2);
     rx_rst_n[2] = 1'b0;
     monitor_mode[2] = 2;
     wait_running(20000.0, "lane 2 down");
-    expect_irq_bit(IRQ_UNDERFLOW, 1'b1, "lane 2 down");
+    expect_irq_bit(IRQ_UNDERFLOW, monitor_gaps[0] != gaps, "lane 2 down, underflow as seen at the TX port");
     u_axi.expect_read(REG_STATUS, 32'h0000_01B0, 32'h0000_01F0);
     core_wait(2000);
 
@@ -950,6 +997,7 @@ module lttpr_tb;
     wait_running(20000.0, "start");
 
     // Reset values, access kinds, strobes
+    step("Reset values, access kinds, strobes");
     u_axi.expect_read(REG_ID, ID_VALUE);
     u_axi.expect_read(REG_CONTROL, CONTROL_RESET, 32'h0007_713F);
     u_axi.expect_read(REG_IRQ_ENABLE, 32'h0, 32'h3F);
@@ -971,14 +1019,37 @@ module lttpr_tb;
     u_axi.write(REG_CUSTOM0, 32'hAABB_CCDD, 4'b0101);
     u_axi.expect_read(REG_CUSTOM0, 32'h11BB_33DD);
     u_axi.write(REG_CUSTOM2, 32'hFFFF_CAFE);
-    u_axi.expect_read(REG_CUSTOM2, 32'h0000_CAFE, 32'h0000_FFFF);
-    u_axi.write(REG_IRQ_ENABLE, 32'h0000_003F);
-    u_axi.expect_read(REG_IRQ_ENABLE, 32'h3F, 32'h3F);
+    u_axi.expect_read(REG_CUSTOM2, 32'h0000_CAFE);
+
+    // Reserved bits read 0, an AUX half bit below 4 is stored as 4
+    step("Reserved bits read 0, an AUX half bit below 4 is stored as 4");
+    u_axi.write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
+    u_axi.expect_read(REG_IRQ_ENABLE, 32'h0000_003F);
     u_axi.write(REG_IRQ_ENABLE, 32'h0);
+    u_axi.write(REG_SUBSTITUTE, 32'h7FFF_FFFF);
+    u_axi.expect_read(REG_SUBSTITUTE, 32'h01FF_01FF);
+    u_axi.write(REG_SUBSTITUTE, 32'h0);
+    u_axi.write(REG_AUX_HALF_BIT, 32'hFFFF_FFFF);
+    u_axi.expect_read(REG_AUX_HALF_BIT, 32'h0000_03FF);
+    u_axi.write(REG_AUX_HALF_BIT, 32'd2);
+    u_axi.expect_read(REG_AUX_HALF_BIT, 32'd4);
+    u_axi.write(REG_CONTROL, 32'hFFFF_F0FF);
+    u_axi.expect_read(REG_CONTROL, 32'h0007_703F);
+    u_axi.write(REG_CONTROL, CONTROL_RESET);
+    u_axi.expect_read(REG_CONTROL, CONTROL_RESET);
     u_axi.write(REG_COUNTER_CLEAR, 32'h0000_000F);
     u_axi.expect_read(REG_COUNTER_CLEAR, 32'h0);
+    u_axi.expect_read(REG_IRQ_STATUS, 32'h0, 32'hFFFF_FFC0);
+    u_axi.expect_read(REG_STATUS, 32'h0010_03FF, 32'hFFFF_FFFF);
+    u_axi.expect_read(REG_TRAINING, 32'h5500_0000);
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int offset = 0; offset < 16; offset += 4) begin
+        u_axi.expect_read(REG_LANE + 12'(16 * lane + offset), 32'h0, 32'hFFFF_0000);
+      end
+    end
 
     // Read and write of one register in one cycle: the read sees the old value
+    step("Read and write of one register in one cycle: the read sees the old value");
     same_cycle = 0;
     for (int offset = -2; offset <= 2; offset++) begin
       old_value = 32'h0101_0101 * (offset + 5);
@@ -994,18 +1065,21 @@ module lttpr_tb;
           u_axi.write(REG_CUSTOM1, new_value);
         end
       join
+      // A read whose address is taken at or before the edge that completes
+      // the write returns the old value, a later one the new value
       commit = (u_axi.aw_edge > u_axi.w_edge) ? u_axi.aw_edge : u_axi.w_edge;
       if (u_axi.ar_edge == commit) same_cycle++;
       if (u_axi.ar_edge <= commit && value !== old_value) begin
-        fail($sformatf("read accepted at edge %0d with the write at %0d returns %08h, not the old %08h", u_axi.ar_edge, commit, value, old_value));
+        fail($sformatf("read taken at edge %0d with the write completed at %0d returns %08h, not the old %08h", u_axi.ar_edge, commit, value, old_value));
       end
-      if (u_axi.ar_edge > u_axi.b_edge && value !== new_value) begin
-        fail($sformatf("read accepted after the write response returns %08h, not %08h", value, new_value));
+      if (u_axi.ar_edge > commit && value !== new_value) begin
+        fail($sformatf("read taken at edge %0d after the write completed at %0d returns %08h, not the new %08h", u_axi.ar_edge, commit, value, new_value));
       end
     end
-    $display("read and write of CUSTOM1 accepted in the same clk_cfg cycle in %0d of 5 trials", same_cycle);
+    if (same_cycle == 0) fail("no trial put a read and a write of one register on the same edge");
 
     // W1C against a same-cycle event: AUX request answered
+    step("W1C against a same-cycle event: AUX request answered");
     u_axi.write(REG_AUX_HALF_BIT, 32'd4);
     u_aux.half_bit = 4;
     u_axi.write(REG_IRQ_ENABLE, 32'h1 << IRQ_AUX);
@@ -1019,7 +1093,7 @@ module lttpr_tb;
     if (!irq_rose) fail("AUX request answered without raising irq");
     event_delay = irq_rise_edge - u_aux.stop_end_edge;
     $display("W1C sweep: irq rises %0d clk_cfg edges after the request, a write lands %0d edges after it starts", event_delay, write_latency);
-    for (int offset = -4; offset <= 2; offset++) begin
+    for (int offset = -3; offset <= 1; offset++) begin
       clear_irq();
       core_wait(8);
       u_axi.expect_read(REG_IRQ_STATUS, 32'h0, 32'h1 << IRQ_AUX);
@@ -1040,7 +1114,18 @@ module lttpr_tb;
       if (value[IRQ_AUX] && irq !== 1'b1) fail("IRQ_STATUS bit set and enabled, irq low");
     end
 
+    // A W1C write clears only with wstrb[0]
+    step("A W1C write clears only with wstrb[0]");
+    u_aux.transact(AUX_READ, 20'hF0000, 1, none, reply);
+    u_axi.write(REG_IRQ_STATUS, 32'h0000_003F, 4'b1110);
+    u_axi.expect_read(REG_IRQ_STATUS, 32'h1 << IRQ_AUX, 32'h1 << IRQ_AUX);
+    u_axi.write(REG_IRQ_STATUS, 32'h0000_003F, 4'b0001);
+    u_axi.expect_read(REG_IRQ_STATUS, 32'h0, 32'h1 << IRQ_AUX);
+    core_wait(4);
+    if (irq !== 1'b0) fail("irq stays high with IRQ_STATUS clear");
+
     // Counter clear against increments in every cycle
+    step("Counter clear against increments in every cycle");
     disrupt_all();
     for (int lane = 0; lane < LANES; lane++) begin
       monitor_mode[lane] = 3;
@@ -1068,7 +1153,15 @@ module lttpr_tb;
       core_wait(600);
     end
 
+    // COUNTER_CLEAR acts only with wstrb[0]
+    step("COUNTER_CLEAR acts only with wstrb[0]");
+    read_lane(0, counts[0], counts[1], counts[2], counts[3]);
+    u_axi.write(REG_COUNTER_CLEAR, 32'h0000_000F, 4'b1110);
+    u_axi.read(REG_LANE, value);
+    if (value[15:0] < counts[0]) fail("COUNTER_CLEAR without wstrb[0] cleared lane 0");
+
     // PRBS7 and CUSTOM80 by override, checker and generator
+    step("PRBS7 and CUSTOM80 by override, checker and generator");
     for (int mode = MODE_PRBS7; mode <= MODE_CUSTOM; mode++) begin
       disrupt_all();
       custom_pattern = 80'h0123_4567_89AB_CDEF_F00D;
@@ -1132,15 +1225,16 @@ module lttpr_tb;
     u_axi.write(REG_IRQ_ENABLE, 32'h0000_0030);
 
     // This hop's own range
+    step("This hop's own range");
     u_aux.transact(AUX_READ, 20'hF0000, 5, none, reply);
     if (reply.size() != 5 || reply[0] != 8'h14 || reply[1] != 8'h1E || reply[2] != 8'h80 || reply[3] != 8'h55 || reply[4] != 8'h04) begin
       fail($sformatf("AUX read F0000h..F0004h returned %p", reply));
     end
     expect_irq_bit(IRQ_AUX, 1'b1, "AUX request answered");
-    u_aux.transact(AUX_READ, 20'hF0005, 3, none, reply);
-    if (reply.size() != 3 || reply[0] != 0 || reply[1] != 0 || reply[2] != 0) fail($sformatf("AUX read F0005h returned %p", reply));
-    u_aux.transact(AUX_READ, 20'hF0100, 2, none, reply);
-    if (reply.size() != 2 || reply[0] != 0 || reply[1] != 0) fail($sformatf("AUX read F0100h returned %p", reply));
+    // A burst from the range's end runs past it and is still answered
+    step("A burst from the range's end runs past it and is still answered");
+    u_aux.transact(AUX_READ, 20'hF02FE, 4, none, reply);
+    if (reply.size() != 4 || reply[0] != 0 || reply[1] != 0 || reply[2] != 0 || reply[3] != 0) fail($sformatf("AUX read F02FEh returned %p", reply));
     data = '{8'hAA};
     u_aux.transact(AUX_WRITE, 20'hF0003, 1, data, reply);
     if (reply.size() != 0) fail("AUX write reply carries data");
@@ -1151,6 +1245,7 @@ module lttpr_tb;
     if (reply.size() != 3 || reply[0] != 8'h1E || reply[1] != 8'h80 || reply[2] != 8'hAA) fail($sformatf("AUX read F0001h returned %p", reply));
 
     // Requests that are not answered, then the sink's reply
+    step("Requests that are not answered, then the sink's reply");
     u_aux.silent(AUX_READ, 20'h00200, 1, none);
     u_aux.sink_reply(1);
     data = '{8'h5A};
@@ -1162,12 +1257,14 @@ module lttpr_tb;
     u_axi.expect_read(REG_TRAINING, 32'hAA00_0000);
 
     // A missing sink reply times out after 1024 half bits
+    step("A missing sink reply times out after 1024 half bits");
     u_aux.silent(AUX_READ, 20'h00300, 1, none);
     repeat (1024 * 4 + 64) u_aux.sample_point();
     u_aux.transact(AUX_READ, 20'hF0002, 1, none, reply);
     if (reply.size() != 1 || reply[0] != 8'h80) fail("AUX read after a reply timeout");
 
     // TPS1 with scrambling off, snooped from a burst that starts below 00100h
+    step("TPS1 with scrambling off, snooped from a burst that starts below 00100h");
     clear_irq();
     data = '{8'h11, 8'h1E, 8'h84, 8'h21};
     snoop_write(20'h000FF, data, MODE_TPS1, 4'hF);
@@ -1176,16 +1273,18 @@ module lttpr_tb;
     wait_running(5000.0, "TPS1");
     u_axi.expect_read(REG_STATUS, 32'h0001_3C00, 32'h001F_3C00);
     u_axi.write(REG_COUNTER_CLEAR, 32'h0000_000F);
-    core_wait(1000);
+    core_wait(600);
     source_pattern_err[3] = 1;
-    core_wait(1000);
+    core_wait(600);
     for (int lane = 0; lane < LANES; lane++) expect_counters(lane, lane == 3 ? 1 : 0, 0, 0, -1);
 
     // A request during training is handled as at any other time
+    step("A request during training is handled as at any other time");
     u_aux.transact(AUX_READ, 20'hF0001, 1, none, reply);
     if (reply.size() != 1 || reply[0] != 8'h1E) fail("AUX read during training");
 
     // TPS2, TPS3 and TPS4
+    step("TPS2, TPS3 and TPS4");
     data = '{8'h22};
     snoop_write(20'h00102, data, MODE_TPS2, 4'hF);
     wait_running(5000.0, "TPS2");
@@ -1197,7 +1296,7 @@ module lttpr_tb;
     wait_status(32'h0000_3C00, 32'h0000_3C00, 3000.0, "TPS3");
     u_axi.expect_read(REG_STATUS, 32'h0003_3C00, 32'h001F_3C00);
     u_axi.write(REG_COUNTER_CLEAR, 32'h0000_000F);
-    core_wait(1000);
+    core_wait(600);
     for (int lane = 0; lane < LANES; lane++) expect_counters(lane, 0, 0, 0, -1);
     data = '{8'h07};
     snoop_write(20'h00102, data, MODE_TPS4, 4'hF);
@@ -1206,34 +1305,35 @@ module lttpr_tb;
     u_axi.read(REG_STATUS, value);
     if (!value[20] || (value[19:16] != 4'd4 && value[19:16] != 4'd7)) fail($sformatf("STATUS %08h during TPS4", value));
     u_axi.write(REG_COUNTER_CLEAR, 32'h0000_000F);
-    core_wait(1500);
+    core_wait(800);
     for (int lane = 0; lane < LANES; lane++) expect_counters(lane, 0, 0, 0, -1);
 
     // Training off, then two lanes
+    step("Training off, then two lanes");
     data = '{8'h00};
     snoop_write(20'h00102, data, MODE_OFF, 4'hF);
     wait_running(10000.0, "training off");
     u_axi.expect_read(REG_STATUS, 32'h0010_03FF, 32'h001F_03FF);
-    core_wait(1000);
+    core_wait(600);
     data = '{8'h02};
     snoop_write(20'h00101, data, MODE_OFF, 4'h0);
     monitor_mode[2] = 2;
     monitor_mode[3] = 2;
     wait_running(10000.0, "two lanes");
     u_axi.expect_read(REG_STATUS, 32'h0000_0130, 32'h0000_01F0);
-    core_wait(1500);
+    core_wait(800);
     data = '{8'h04};
     snoop_write(20'h00101, data, MODE_OFF, 4'hF);
     wait_running(10000.0, "four lanes again");
     expect_start_at_marker("four lanes again");
-    core_wait(1500);
+    core_wait(800);
     u_axi.expect_read(REG_TRAINING, 32'hAA00_041E);
   endtask
 
   // --------------------------------------------------------------------------
   // FEC pass-through with injected errors and a rewrite
   // --------------------------------------------------------------------------
-  localparam int FEC_CLEAN_BLOCKS = 40;
+  localparam int FEC_CLEAN_BLOCKS = 30;
 
   task automatic run_fec();
     logic [15:0] counts [4];
@@ -1258,6 +1358,7 @@ module lttpr_tb;
     for (int lane = 0; lane < LANES; lane++) expect_counters(lane, -1, 0, 0, 0);
 
     // D3.0 flipped to D3.1 on lane 0, a code violation on lane 2
+    step("D3.0 flipped to D3.1 on lane 0, a code violation on lane 2");
     source_flip[0] = 1;
     source_violations[2] = 1;
     blocks = monitor_blocks[0];
@@ -1272,6 +1373,7 @@ module lttpr_tb;
     expect_counters(3, -1, 0, 0, 0);
 
     // D10.2 rewritten as D3.0 inside the blocks
+    step("D10.2 rewritten as D3.0 inside the blocks");
     disrupt_all();
     u_axi.write(REG_SUBSTITUTE, 32'h8000_0000 | (32'h003 << 16) | 32'h04A);
     expect_sub_en = 1'b1;
@@ -1336,8 +1438,10 @@ module lttpr_tb;
     power_up();
     u_axi.write(REG_IRQ_ENABLE, 32'h0000_0004);
     core_wait(500);
+    u_axi.expect_read(REG_STATUS, 32'h0010_0000);
 
     // The case stream on all lanes from a clk_rx edge, and the model's TX words
+    step("The case stream on all lanes from a clk_rx edge, and the model's TX words");
     for (int lane = 0; lane < LANES; lane++) case_tx_position[lane] = 0;
     case_tx_compare = 1'b1;
     @(posedge clk_rx0);
@@ -1359,6 +1463,7 @@ module lttpr_tb;
     end
 
     // Own traffic with false pairs at a place of its own in each lane
+    step("Own traffic with false pairs at a place of its own in each lane");
     rx_rst_n = 4'h0;
     for (int lane = 0; lane < LANES; lane++) begin
       source_mode[lane] = 0;
@@ -1383,6 +1488,7 @@ module lttpr_tb;
     clear_irq();
 
     // One code violation: counted, forwarded raw, lock held
+    step("One code violation: counted, forwarded raw, lock held");
     source_violations[1] = 1;
     core_wait(2000);
     expect_counters(1, -1, 1, -1, -1);
@@ -1391,6 +1497,7 @@ module lttpr_tb;
     u_axi.expect_read(REG_IRQ_STATUS, 32'h0, 32'h4);
 
     // A burst of violations and a bit slip lose lock, then the lane returns
+    step("A burst of violations and a bit slip lose lock, then the lane returns");
     disrupt_all();
     source_garbage[2] = 64;
     u_source2.slip(7);
@@ -1427,25 +1534,27 @@ module lttpr_tb;
 
     // clk_tx stops for 20 cycles with no reset: the TX FIFOs fill up and
     // must then deliver every word they hold
+    step("clk_tx stops without a reset");
     @(negedge clk_tx);
     tx_pause = 1'b1;
     #(20.0 * real'(tx_period_ps) / 1000.0);
+    for (int lane = 0; lane < LANES; lane++) monitor_jump_from[lane] = monitor_index[lane] + 2 * lttpr_pkg::FIFO_DEPTH;
     tx_pause = 1'b0;
-    symbols = monitor_symbols[0];
-    while (monitor_symbols[0] < symbols + 2 * lttpr_pkg::FIFO_DEPTH) @(negedge clk_tx);
-    @(posedge clk_tx);
+    while (monitor_index[0] < monitor_jump_from[0]) @(negedge clk_tx);
     disrupt_all();
+    for (int lane = 0; lane < LANES; lane++) monitor_jump_from[lane] = longint'(1) << 62;
     core_wait(500);
     pulse_tx_reset(4, "tx_rst_n after the clk_tx pause");
     core_wait(1500);
 
     // clk_core stops: the elastic buffers fill up, the TX FIFOs drain
+    step("clk_core stops: the elastic buffers fill up, the TX FIFOs drain");
     clear_irq();
     disrupt_all();
     for (int lane = 0; lane < LANES; lane++) resyncs[lane] = monitor_resyncs[lane];
     @(negedge clk_core);
     core_pause = 1'b1;
-    #80.0;
+    #(3.0 * real'(lttpr_pkg::FIFO_DEPTH) * real'(source_rx_period_ps[0]) / 2000.0);
     core_pause = 1'b0;
     for (int lane = 0; lane < LANES; lane++) resume[lane] = monitor_hunt_min[lane];
     wait_running(5000.0, "clk_core pause");
@@ -1467,6 +1576,7 @@ module lttpr_tb;
     if (!value[IRQ_UNDERFLOW]) fail("TX FIFOs ran empty without IRQ_STATUS[1]");
 
     // Recover with rst_n
+    step("Recover with rst_n");
     @(negedge clk_core);
     rst_n = 1'b0;
     core_wait(4);

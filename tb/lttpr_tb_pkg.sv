@@ -333,6 +333,8 @@ package lttpr_tb_pkg;
   longint   monitor_launch_ps [LANES];
   logic     monitor_force_hunt [LANES];
   longint   monitor_resync_mark [LANES];
+  longint   monitor_discarded [LANES];
+  longint   monitor_jump_from [LANES];     // the stream may jump from this index on
   logic [79:0] custom_pattern;
 
   // Settings in force in the lanes, as the scoreboard sees them
@@ -375,6 +377,8 @@ package lttpr_tb_pkg;
       monitor_launch_ps[lane]   = 0;
       monitor_force_hunt[lane]  = 1'b0;
       monitor_resync_mark[lane] = 0;
+      monitor_discarded[lane]   = 0;
+      monitor_jump_from[lane]   = longint'(1) << 62;
     end
     source_d102_weight = 0;
     source_fec         = 1'b0;
