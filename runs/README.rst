@@ -13,8 +13,11 @@ with 8 threads. The lane run ``lane_place_01a`` used the RTL of its commit
 and the constraints of the working tree at that time. WNS is the clk_core
 setup slack at SS with 5% OCV and the uncertainties of the SDC, TNS sums every
 path group at SS, and hold is the worst hold slack at FF before any hold
-repair. Times are in ps and areas in um2 of standard cells. Routing has not
-been run, so overflow and DRC are not measured.
+repair. Times are in ps and areas in um2 of standard cells. Placement runs
+do not route, so overflow and DRC are not measured there. Routed runs give
+sign-off's figures from extracted parasitics: WNS and TNS are the worst over
+both modes at SS, hold the worst after repair, and DRC the markers beyond
+those that stock blocks break too.
 
 ==============  =======  =====  =========  ======  =========  =====  ========  =======  =========
 Run             Commit   Level  Stage      WNS     TNS        Hold   Overflow  DRC      Cell area
@@ -24,6 +27,7 @@ lane_place_01b  7d6f1ca  lane   placement  +146.5  -7,885.3   -54.4  not run   n
 top_place_01    7d6f1ca  top    placement  -54.3   -30,400.0  -46.4  not run   not run  1,679.7
 lane_place_02   5b446ab  lane   placement  +114.8  0.0        -47.2  not run   not run  1,905.1
 top_place_02    5b446ab  top    placement  +48.0   -6,647.2   -37.4  not run   not run  1,670.4
+lane_route_01   cab060b  lane   GDS        -58.0   -583.2     +13.3  0         0        2,051.7
 ==============  =======  =====  =========  ======  =========  =====  ========  =======  =========
 
 2 Records
@@ -41,3 +45,7 @@ top_place_02    5b446ab  top    placement  +48.0   -6,647.2   -37.4  not run   n
 
 ``lane_place_02.rst``, ``top_place_02.rst``
   Both levels at FIFO_DEPTH = 32 with eight lane chains, and the CI targets.
+
+``lane_route_01.rst``
+  The lane through clock tree, routing and GDS, its clock balance, and its
+  first sign-off.
