@@ -23,8 +23,7 @@ module pattern_checker (
   localparam logic [7:0] BYTE_D11_6 = 8'hCB;
   localparam logic [7:0] BYTE_D0_0  = 8'h00;
   localparam logic [9:0] PHASE_0    = 10'b00_0000_0001;
-  localparam logic [9:0] PHASE_2    = 10'b00_0000_0100;
-  localparam logic [9:0] PHASE_4    = 10'b00_0001_0000;
+  localparam logic [9:0] PHASE_3    = 10'b00_0000_1000;
 
   logic [2:0] mode_q;
   logic       restart;
@@ -42,7 +41,7 @@ module pattern_checker (
   logic       seeded_q;
   logic       last_bs_q;
   logic       last_d11_6_q;
-  logic       before_last_d11_6_q;
+  logic       before_last_bs_q;
   logic       error_q;
 
   logic       decoded;
@@ -136,13 +135,13 @@ module pattern_checker (
   // Previous two symbols, for the TPS2 and TPS3 lock
   always_ff @(posedge clk) begin
     if (rst || restart) begin
-      last_bs_q           <= 1'b0;
-      last_d11_6_q        <= 1'b0;
-      before_last_d11_6_q <= 1'b0;
+      last_bs_q        <= 1'b0;
+      last_d11_6_q     <= 1'b0;
+      before_last_bs_q <= 1'b0;
     end else if (in_valid) begin
-      last_bs_q           <= is_bs;
-      last_d11_6_q        <= is_d11_6;
-      before_last_d11_6_q <= last_d11_6_q;
+      last_bs_q        <= is_bs;
+      last_d11_6_q     <= is_d11_6;
+      before_last_bs_q <= last_bs_q;
     end
   end
 
@@ -164,11 +163,12 @@ module pattern_checker (
     end else if (in_valid && checking_q) begin
       error_q <= 1'b0;
       if (tps2_q || tps3_q) begin
-        // K28.5 D11.6 is either pair of the pattern; the symbol before
-        // the K28.5 tells which.
-        if (is_d11_6 && last_bs_q) begin
+        // K28.5 D11.6 K28.5 occurs only at the start of the pattern. A
+        // single K28.5 D11.6 pair can be either of the two, and the symbol
+        // before it may have gone with the restart or be the old pattern's.
+        if (is_bs && last_d11_6_q && before_last_bs_q) begin
           locked_q <= 1'b1;
-          phase_q  <= before_last_d11_6_q ? PHASE_4 : PHASE_2;
+          phase_q  <= PHASE_3;
         end
       end else if (tps4_q) begin
         if (is_sr) begin

@@ -190,6 +190,22 @@ module pattern_tb;
     run(200);
     check("TPS2 checker on TPS1", 1'b0, 0);
 
+    // TPS2 and TPS3 checkers started at every phase of the pattern
+    for (int mode = 2; mode <= 3; mode++) begin
+      for (int start = 0; start < 24; start++) begin
+        generate_mode = 3'd0;
+        check_mode    = 3'd0;
+        run(2);
+        generate_mode = 3'(mode);
+        run(start + 1);
+        check_mode = 3'(mode);
+        run(100);
+        clear_count();
+        run(100);
+        check($sformatf("%s started after %0d cycles", names[mode], start + 1), 1'b1, 0);
+      end
+    end
+
     // PRBS7 checker started while zero bytes are still arriving
     custom        = '0;
     generate_mode = 3'd6;
