@@ -328,19 +328,19 @@ top-check: $(TOP)/3_place.def
 # ============================================================================
 # Lane: clock tree
 # ============================================================================
-# Hold is repaired in shift too, in a session with the shift constraints
+# Timing is repaired in shift too, in a session with the shift constraints
 # between the tree step and its copy to the global route.
 LANE_SHIFT_SDC := constraints/lttpr_lane.shift.sdc
 
 $(LANE)/keys/cts.key: $(LANE)/keys/place.key FORCE
 	@$(call stage_key,$< $(LANE_SHIFT_SDC) flow/lane_cts_wires.tcl flow/lane_cts.tcl \
-	  flow/lane_shift_hold.tcl flow/stage_report.tcl)
+	  flow/lane_shift_repair.tcl flow/stage_report.tcl)
 
 $(LANE)/4_cts_summary.txt: $(LANE)/keys/cts.key | $(LANE)/3_place.def
 	$(call LANE_FLOW,$(LANE_ORFS),do-4_1_cts)
 	rm -f $(LANE_REP)/4_shift_summary.txt
-	$(call LANE_FLOW,$(LANE_ORFS),run RUN_SCRIPT=$(CURDIR)/flow/lane_shift_hold.tcl \
-	  RUN_LOG_NAME_STEM=4_2_shift_hold SHIFT_SDC=$(abspath $(LANE_SHIFT_SDC))) > /dev/null
+	$(call LANE_FLOW,$(LANE_ORFS),run RUN_SCRIPT=$(CURDIR)/flow/lane_shift_repair.tcl \
+	  RUN_LOG_NAME_STEM=4_2_shift_repair SHIFT_SDC=$(abspath $(LANE_SHIFT_SDC))) > /dev/null
 	$(call LANE_FLOW,$(LANE_ORFS),do-4_cts)
 	cp $(LANE_REP)/4_cts_balance.rpt $(LANE_REP)/4_cts_timing.rpt $(LANE_REP)/4_shift_timing.rpt $(LANE)/
 	cat $(LANE_REP)/4_cts_balance.rpt $(LANE_REP)/4_cts_summary.txt $(LANE_REP)/4_shift_summary.txt
