@@ -431,10 +431,6 @@ module lttpr_tb;
     repeat (cycles) @(posedge clk_core);
   endtask
 
-  task automatic ns_wait(input real ns);
-    #(ns);
-  endtask
-
   function automatic logic all_started(input logic [3:0] lanes);
     for (int lane = 0; lane < LANES; lane++) begin
       if (!lanes[lane]) continue;
@@ -581,19 +577,35 @@ module lttpr_tb;
   endfunction
 
   // The first symbol after a restart is the deskew marker: the SR, or with
-  // FEC the block start
+  // FEC the block start. A run that measures first keeps the start and
+  // judges it at its end.
+  longint kept_start [LANES];
+  longint kept_discarded [LANES];
+
+  function automatic void keep_start();
+    for (int lane = 0; lane < LANES; lane++) begin
+      kept_start[lane] = monitor_started_index[lane];
+      kept_discarded[lane] = monitor_discarded[lane];
+    end
+  endfunction
+
   task automatic expect_start_at_marker(input string what);
+    keep_start();
+    expect_kept_start(what);
+  endtask
+
+  task automatic expect_kept_start(input string what);
     history_t entry;
     for (int lane = 0; lane < LANES; lane++) begin
       if (monitor_mode[lane] != 0) continue;
-      entry = history[lane][monitor_started_index[lane] % HISTORY_DEPTH];
+      entry = history[lane][kept_start[lane] % HISTORY_DEPTH];
       if (source_fec ? entry.position != 0 : !(entry.k && entry.value == SYM_SR[7:0])) begin
         fail($sformatf("%s: lane %0d TX restarted at index %0d, not at a deskew marker", what, lane,
-                       monitor_started_index[lane]));
+                       kept_start[lane]));
       end
-      if (monitor_discarded[lane] != 0) begin
+      if (kept_discarded[lane] != 0) begin
         fail($sformatf("%s: lane %0d TX sent %0d groups that fit no stream before it restarted", what, lane,
-                       monitor_discarded[lane]));
+                       kept_discarded[lane]));
       end
     end
   endtask
@@ -622,7 +634,7 @@ module lttpr_tb;
     u_axi.write(REG_CONTROL, CONTROL_RESET | CONTROL_FEC);
     u_axi.write(REG_IRQ_ENABLE, 32'h0000_000F);
     wait_running(20000.0, "workload start");
-    expect_start_at_marker("workload start");
+    keep_start();
     u_axi.write(REG_COUNTER_CLEAR, 32'h0000_000F);
     u_axi.read(REG_IRQ_STATUS, value);
     $display("IRQ_STATUS after start %08h", value);
@@ -646,6 +658,7 @@ module lttpr_tb;
     if (irq !== 1'b0) fail("irq is set in error-free traffic");
     if (monitor_blocks[0] < 10) fail($sformatf("only %0d FEC blocks checked on lane 0", monitor_blocks[0]));
     judge_latency();
+    expect_kept_start("workload start");
   endtask
 
   // --------------------------------------------------------------------------
@@ -1214,7 +1227,6 @@ module lttpr_tb;
     logic [7:0]  reply [$];
     logic [7:0]  data [$];
     logic [31:0] value;
-    int          answered;
     source_rx_phase_ps = '{0, 400, 800, 1200};
     check_alignment = 1'b1;
     power_up();
@@ -1349,7 +1361,7 @@ module lttpr_tb;
     power_up();
     u_axi.write(REG_CONTROL, CONTROL_RESET | CONTROL_FEC);
     wait_running(20000.0, "FEC start");
-    expect_start_at_marker("FEC start");
+    keep_start();
     blocks = monitor_blocks[0];
     while (monitor_blocks[0] < blocks + 2) core_wait(100);
     u_axi.write(REG_COUNTER_CLEAR, 32'h0000_000F);
@@ -1388,6 +1400,7 @@ module lttpr_tb;
     expect_counters(1, -1, 0, 0, 0);
     expect_counters(3, -1, 0, 0, 0);
     $display("FEC: %0d clean blocks checked per lane with the rewrite", monitor_blocks[0] - blocks);
+    expect_kept_start("FEC start");
   endtask
 
   // --------------------------------------------------------------------------
@@ -1421,6 +1434,7 @@ module lttpr_tb;
   end
 
   task automatic run_false_sr();
+    logic [15:0] counts [4];
     int          length;
     logic [31:0] value;
     real         limit;
@@ -1487,12 +1501,16 @@ module lttpr_tb;
     u_axi.write(REG_COUNTER_CLEAR, 32'h0000_000F);
     clear_irq();
 
-    // One code violation: counted, forwarded raw, lock held
-    step("One code violation: counted, forwarded raw, lock held");
+    // One code violation: counted, forwarded raw, lock held. One group in
+    // the other disparity's form: counted, forwarded as its symbol.
+    step("One code violation and one disparity error");
     source_violations[1] = 1;
+    source_disparity[3] = 1;
     core_wait(2000);
     expect_counters(1, -1, 1, -1, -1);
     expect_counters(0, -1, 0, 0, -1);
+    read_lane(3, counts[0], counts[1], counts[2], counts[3]);
+    if (counts[1] != 0 || counts[2] == 0) fail($sformatf("lane 3 after a disparity error: code %0d disparity %0d", counts[1], counts[2]));
     u_axi.expect_read(REG_STATUS, 32'h0000_03FF, 32'h0000_03FF);
     u_axi.expect_read(REG_IRQ_STATUS, 32'h0, 32'h4);
 

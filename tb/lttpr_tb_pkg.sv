@@ -297,7 +297,6 @@ package lttpr_tb_pkg;
   // Sources
   int       source_mode        [LANES];   // 0 traffic, 1 pattern, 2 case file, 3 silence
   int       source_pattern     [LANES];
-  logic     source_rd_start    [LANES];
   int       source_skip        [LANES];
   int       source_violations  [LANES];
   int       source_disparity   [LANES];
@@ -347,7 +346,6 @@ package lttpr_tb_pkg;
       history_head[lane]        = 0;
       source_mode[lane]         = 0;
       source_pattern[lane]      = 0;
-      source_rd_start[lane]     = 1'b0;
       source_skip[lane]         = 0;
       source_violations[lane]   = 0;
       source_disparity[lane]    = 0;
