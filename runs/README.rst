@@ -17,7 +17,8 @@ repair. Times are in ps and areas in um2 of standard cells. Placement runs
 do not route, so overflow and DRC are not measured there. Routed runs give
 sign-off's figures from extracted parasitics: WNS and TNS are the worst over
 both modes at SS, hold the worst after repair, and DRC the markers beyond
-those that stock blocks break too.
+those that stock blocks break too (router violations where sign-off's DRC
+was not run).
 
 ==============  =======  =====  =========  ======  =========  =====  ========  =======  =========
 Run             Commit   Level  Stage      WNS     TNS        Hold   Overflow  DRC      Cell area
@@ -28,6 +29,7 @@ top_place_01    7d6f1ca  top    placement  -54.3   -30,400.0  -46.4  not run   n
 lane_place_02   5b446ab  lane   placement  +114.8  0.0        -47.2  not run   not run  1,905.1
 top_place_02    5b446ab  top    placement  +48.0   -6,647.2   -37.4  not run   not run  1,670.4
 lane_route_01   cab060b  lane   GDS        -58.0   -583.2     +13.3  0         0        2,051.7
+lane_route_02   726a418  lane   GDS        +105.3  0.0        +12.3  0         0        2,064.3
 ==============  =======  =====  =========  ======  =========  =====  ========  =======  =========
 
 2 Records
@@ -49,3 +51,6 @@ lane_route_01   cab060b  lane   GDS        -58.0   -583.2     +13.3  0         0
 ``lane_route_01.rst``
   The lane through clock tree, routing and GDS, its clock balance, and its
   first sign-off.
+
+``lane_route_02.rst``
+  Timing repair in shift, which closes the shift reset bound.
