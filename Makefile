@@ -380,6 +380,19 @@ $(LANE)/6_final.gds: $(LANE)/6_final.def
 	$(call LANE_FLOW,$(LANE_ORFS),do-gds)
 	cp $(LANE_RES)/6_final.gds $@
 
+# The gate must stop a global route that misses its setup margin: here a
+# copy of the tree step's database is routed against a margin of +1 ns.
+GATE_TEST_RES := $(LANE_ORFS)/results/asap7/lttpr_lane/gate_test
+
+.PHONY: test-grt-gate
+test-grt-gate: $(LANE)/4_cts_summary.txt
+	rm -rf $(GATE_TEST_RES) && mkdir -p $(GATE_TEST_RES)
+	cp $(LANE_RES)/4_cts.odb $(LANE_RES)/4_cts.sdc $(GATE_TEST_RES)/
+	! $(call LANE_FLOW,$(LANE_ORFS),FLOW_VARIANT=gate_test ROUTE_GATE_SETUP=1000 do-5_1_grt) \
+	  > $(LANE)/test_grt_gate.log 2>&1
+	grep -q 'grt_gate: setup WNS .* under 1000 ps' $(LANE)/test_grt_gate.log
+	@echo "test-grt-gate: the gate stops a global route under its setup margin"
+
 .PHONY: lane-grt lane-route lane-gds lane-route-picture
 lane-grt: $(LANE)/5_1_grt_summary.txt
 lane-route: $(LANE)/6_final.def

@@ -75,7 +75,15 @@ FF      all       3,479      141.9       149.4      160.2      18.3
 
 SLVT cells are 0.2% of the cells and LVT 1.5%.
 
-4 Not run
+4 Checks of the flow
+--------------------
+
+``make test-grt-gate`` routes a copy of the tree step's database against a
+setup margin of +1 ns, and sees the global-route gate stop it before
+detailed routing. ``make test-clock-balance`` sees the clock check reject
+a table whose clk_rx registers spread over 95 ps.
+
+5 Not run
 ---------
 
 The whole sign-off was not run again. Bench, gate simulation, power and IR
