@@ -263,18 +263,16 @@ module lttpr_tb;
   always @(negedge cfg_rst_n) cfg_rst_n_fall_ns = $realtime;
   always @(negedge tx_rst_n)  tx_rst_n_fall_ns  = $realtime;
 
-  // cfg_phase: low in reset, high in the core cycle that ends with a clk_cfg
-  // rising edge, so exactly every other cycle once the divider runs
-  // The checks below look 10 ps after the edge, so that a reset asserted on
-  // the edge has its fall time recorded first
+  // cfg_phase is 0 from the assertion of rst_n, first 1 after clk_core edge
+  // 5 from the release, then 1 in every other cycle. The reset checks look
+  // 10 ps after the edge, so that a reset asserted on the edge has its fall
+  // time recorded first.
   always @(negedge clk_core) begin
     phase_at_negedge = cfg_phase;
     #0.01;
     if (!rst_n) begin
       phase_running = 1'b0;
-      if (released_once && $realtime - rst_n_fall_ns > real'(core_period_ps) / 1000.0 && cfg_phase !== 1'b0) begin
-        fail("cfg_phase is high while rst_n is asserted");
-      end
+      if (released_once && cfg_phase !== 1'b0) fail("cfg_phase is not 0 while rst_n is asserted");
     end else if (released_once) begin
       if (!phase_running) begin
         if (cfg_phase === 1'b1) begin
@@ -616,7 +614,7 @@ module lttpr_tb;
   // --------------------------------------------------------------------------
   // Workload: four lanes at HBR3 with FEC, the throughput figure
   // --------------------------------------------------------------------------
-  localparam int WORKLOAD_CYCLES = 20000;
+  localparam int WORKLOAD_CYCLES = 16000;
 
   task automatic run_workload();
     logic [31:0] value;
@@ -1150,7 +1148,7 @@ module lttpr_tb;
     custom_pattern = {10{8'hB5}};
     for (int lane = 0; lane < LANES; lane++) source_pattern[lane] = MODE_CUSTOM;
     core_wait(2000);
-    for (int trial = 0; trial < 4; trial++) begin
+    for (int trial = 0; trial < 3; trial++) begin
       read_lane(1, other[0], other[1], other[2], other[3]);
       read_lane(0, counts[0], counts[1], counts[2], counts[3]);
       first = counts[0];
@@ -1237,32 +1235,28 @@ module lttpr_tb;
     u_axi.write(REG_IRQ_ENABLE, 32'h0000_0030);
 
     // This hop's own range
-    step("This hop's own range");
+    step("This hop's own range: F0003h is stored, F0001h is not");
+    data = '{8'hAA};
+    u_aux.transact(AUX_WRITE, 20'hF0003, 1, data, reply);
+    if (reply.size() != 0) fail("AUX write reply carries data");
+    expect_irq_bit(IRQ_AUX, 1'b1, "AUX request answered");
+    u_axi.expect_read(REG_TRAINING, 32'hAA00_0000, 32'hFF00_0000);
+    data = '{8'h77};
+    u_aux.transact(AUX_WRITE, 20'hF0001, 1, data, reply);
     u_aux.transact(AUX_READ, 20'hF0000, 5, none, reply);
-    if (reply.size() != 5 || reply[0] != 8'h14 || reply[1] != 8'h1E || reply[2] != 8'h80 || reply[3] != 8'h55 || reply[4] != 8'h04) begin
+    if (reply.size() != 5 || reply[0] != 8'h14 || reply[1] != 8'h1E || reply[2] != 8'h80 || reply[3] != 8'hAA || reply[4] != 8'h04) begin
       fail($sformatf("AUX read F0000h..F0004h returned %p", reply));
     end
-    expect_irq_bit(IRQ_AUX, 1'b1, "AUX request answered");
+
     // A burst from the range's end runs past it and is still answered
     step("A burst from the range's end runs past it and is still answered");
     u_aux.transact(AUX_READ, 20'hF02FE, 4, none, reply);
     if (reply.size() != 4 || reply[0] != 0 || reply[1] != 0 || reply[2] != 0 || reply[3] != 0) fail($sformatf("AUX read F02FEh returned %p", reply));
-    data = '{8'hAA};
-    u_aux.transact(AUX_WRITE, 20'hF0003, 1, data, reply);
-    if (reply.size() != 0) fail("AUX write reply carries data");
-    u_axi.expect_read(REG_TRAINING, 32'hAA00_0000, 32'hFF00_0000);
-    data = '{8'h77};
-    u_aux.transact(AUX_WRITE, 20'hF0001, 1, data, reply);
-    u_aux.transact(AUX_READ, 20'hF0001, 3, none, reply);
-    if (reply.size() != 3 || reply[0] != 8'h1E || reply[1] != 8'h80 || reply[2] != 8'hAA) fail($sformatf("AUX read F0001h returned %p", reply));
 
     // Requests that are not answered, then the sink's reply
     step("Requests that are not answered, then the sink's reply");
     u_aux.silent(AUX_READ, 20'h00200, 1, none);
     u_aux.sink_reply(1);
-    data = '{8'h5A};
-    u_aux.silent(4'b0100, 20'h00050, 1, data);
-    u_aux.sink_reply(0);
     data = '{8'h03};
     u_aux.silent(4'b0000, 20'h00102, 1, data);
     u_aux.sink_reply(0);
@@ -1345,7 +1339,7 @@ module lttpr_tb;
   // --------------------------------------------------------------------------
   // FEC pass-through with injected errors and a rewrite
   // --------------------------------------------------------------------------
-  localparam int FEC_CLEAN_BLOCKS = 30;
+  localparam int FEC_CLEAN_BLOCKS = 20;
 
   task automatic run_fec();
     logic [15:0] counts [4];

@@ -343,6 +343,10 @@ package lttpr_tb_pkg;
 
   function automatic void init_state();
     for (int lane = 0; lane < LANES; lane++) begin
+      for (int index = 0; index < HISTORY_DEPTH; index++) begin
+        history[lane][index] = '0;
+        history_time[lane][index] = 0;
+      end
       history_head[lane]        = 0;
       source_mode[lane]         = 0;
       source_pattern[lane]      = 0;
