@@ -19,7 +19,7 @@ estimate_parasitics -placement
 # shallower. A chain of buffers at each clock pin brings the mean insertion
 # of every tree at SS to one target, so that the registers of all three
 # clocks share one window, also where one test clock drives all three pins.
-# mean_clock_arrival comes with the helper that the SDC sources.
+# mean_clock_arrival is defined by the file that the SDC sources.
 proc mean_insertion {clock} {
   return [mean_clock_arrival $clock slow]
 }
