@@ -156,7 +156,12 @@
     "lttpr_lane"
   ],
   "platform": "asap7",
-  "flow": null,
+  "flow": {
+    "config": "flow/lttpr.mk",
+    "sdc": [
+      "constraints/lttpr.func.sdc"
+    ]
+  },
   "goal": {
     "figure": "bench_symbols_per_kcycle",
     "claimed": null

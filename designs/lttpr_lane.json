@@ -109,7 +109,12 @@
   "model": "model/",
   "macros": [],
   "platform": "asap7",
-  "flow": null,
+  "flow": {
+    "config": "flow/lttpr_lane.mk",
+    "sdc": [
+      "constraints/lttpr_lane.func.sdc"
+    ]
+  },
   "goal": {
     "figure": "bench_symbols_per_kcycle",
     "claimed": null
