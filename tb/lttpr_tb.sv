@@ -863,7 +863,37 @@ module lttpr_tb;
     wait_running(20000.0, "after a short rst_n");
     expect_start_at_marker("after a short rst_n");
     core_wait(2000);
-    if (phase_starts != 3) fail($sformatf("cfg_phase started %0d times for three releases of rst_n", phase_starts));
+
+    // Test mode with every reset asserted: the synchronizers pass the ports
+    // through and the roots take clk_test, so the outputs stay forced low
+    step("test mode with every reset asserted");
+    disrupt_all();
+    @(negedge clk_core);
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    tx_rst_n = 1'b0;
+    rx_rst_n = 4'h0;
+    core_wait(4);
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    repeat (20) @(posedge clk_test);
+    if ({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid, irq, aux_tx_en, aux_tx, cfg_phase} !== 9'h000 ||
+        {tx0_data, tx1_data, tx2_data, tx3_data} !== 80'h0) begin
+      fail("outputs not held low in test mode with the resets asserted");
+    end
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    core_wait(4);
+    @(negedge clk_core);
+    rx_rst_n = 4'hF;
+    tx_rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    rst_n = 1'b1;
+    hunt_from_heads();
+    u_axi.expect_read(REG_ID, ID_VALUE);
+    wait_running(20000.0, "after test mode");
+    expect_start_at_marker("after test mode");
+    if (phase_starts != 4) fail($sformatf("cfg_phase started %0d times for four releases of rst_n", phase_starts));
   endtask
 
   // --------------------------------------------------------------------------
