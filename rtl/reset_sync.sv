@@ -13,6 +13,7 @@ module reset_sync (
   logic release2_q;
   logic hold1_q;
   logic hold2_q;
+  logic functional_mode;
 
   // Asynchronous assertion, synchronous release
   always_ff @(posedge clk or negedge rst_in_n) begin
@@ -25,8 +26,6 @@ module reset_sync (
     end
   end
 
-  assign rst_async_n = test_mode ? rst_in_n : release2_q;
-
   // Assertion resynchronized for the domain's synchronous resets, so that
   // running registers in this and related domains never see it change
   // between clock edges.
@@ -35,6 +34,28 @@ module reset_sync (
     hold2_q <= hold1_q;
   end
 
-  assign rst_sync_n = test_mode ? rst_in_n : hold2_q;
+  // Test-mode bypass
+  // Kit cells keep the raw reset apart from the synchronized one, because
+  // synthesis once merged a behavioural mux into the logic behind it.
+  INVx2_ASAP7_75t_R u_mode_inv (
+    .A (test_mode),
+    .Y (functional_mode)
+  );
+
+  AO22x2_ASAP7_75t_R u_async_mux (
+    .A1 (rst_in_n),
+    .A2 (test_mode),
+    .B1 (release2_q),
+    .B2 (functional_mode),
+    .Y  (rst_async_n)
+  );
+
+  AO22x2_ASAP7_75t_R u_sync_mux (
+    .A1 (rst_in_n),
+    .A2 (test_mode),
+    .B1 (hold2_q),
+    .B2 (functional_mode),
+    .Y  (rst_sync_n)
+  );
 
 endmodule

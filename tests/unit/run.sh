@@ -115,6 +115,7 @@ run_bench counter_tb \
 run_bench lane_tb \
   rtl/lttpr_pkg.sv rtl/clock_gate.sv tests/unit/models/ICGx2_ASAP7_75t_R.sv \
   rtl/sync_bit.sv rtl/reset_sync.sv rtl/output_gate.sv \
+  tests/unit/models/AO22x2_ASAP7_75t_R.sv tests/unit/models/INVx2_ASAP7_75t_R.sv \
   rtl/decode_8b10b.sv rtl/gray_counter.sv rtl/fifo_write_control.sv rtl/fifo_read_control.sv \
   rtl/rx_aligner.sv rtl/rx_decoder.sv rtl/elastic_buffer.sv rtl/tx_fifo.sv \
   rtl/scrambler_lfsr.sv rtl/gf_multiply_constant.sv rtl/prbs7_byte.sv rtl/encode_8b10b.sv \
