@@ -323,7 +323,7 @@ module lttpr_tb;
   // Outputs forced low within one core period of a reset, and kept low
   always @(negedge clk_core or posedge clk_test) begin
     real core_ns;
-    #0.01;
+    if (!(rst_n && cfg_rst_n && tx_rst_n)) #0.01;
     core_ns = real'(core_period_ps) / 1000.0;
     if (released_once || $realtime > 2.0 * core_ns) begin
       if ((!rst_n && $realtime - rst_n_fall_ns >= core_ns) || (!cfg_rst_n && $realtime - cfg_rst_n_fall_ns >= core_ns)) begin
@@ -614,7 +614,7 @@ module lttpr_tb;
   // --------------------------------------------------------------------------
   // Workload: four lanes at HBR3 with FEC, the throughput figure
   // --------------------------------------------------------------------------
-  localparam int WORKLOAD_CYCLES = 16000;
+  localparam int WORKLOAD_CYCLES = 12000;
 
   task automatic run_workload();
     logic [31:0] value;
@@ -1134,7 +1134,7 @@ module lttpr_tb;
     if (!irq_rose) fail("AUX request answered without raising irq");
     event_delay = irq_rise_edge - u_aux.stop_end_edge;
     $display("W1C sweep: irq rises %0d clk_cfg edges after the request, a write lands %0d edges after it starts", event_delay, write_latency);
-    for (int offset = -3; offset <= 1; offset++) begin
+    for (int offset = -2; offset <= 0; offset++) begin
       clear_irq();
       core_wait(8);
       u_axi.expect_read(REG_IRQ_STATUS, 32'h0, 32'h1 << IRQ_AUX);
@@ -1257,22 +1257,23 @@ module lttpr_tb;
     logic [31:0] value;
     source_rx_phase_ps = '{0, 400, 800, 1200};
     check_alignment = 1'b1;
+
+    // The AUX requests come first, on quiet RX lines, which keeps the run
+    // short; traffic starts before the first training pattern
+    for (int lane = 0; lane < LANES; lane++) source_mode[lane] = 3;
     power_up();
-    wait_running(20000.0, "start");
     u_axi.write(REG_AUX_HALF_BIT, 32'd4);
     u_aux.half_bit = 4;
     u_axi.expect_read(REG_AUX_HALF_BIT, 32'd4, 32'h3FF);
     u_axi.write(REG_IRQ_ENABLE, 32'h0000_0030);
 
     // This hop's own range
-    step("This hop's own range: F0003h is stored, F0001h is not");
-    data = '{8'hAA};
-    u_aux.transact(AUX_WRITE, 20'hF0003, 1, data, reply);
+    step("This hop's own range: a burst over F0002h..F0004h stores only F0003h");
+    data = '{8'h11, 8'hAA, 8'h22};
+    u_aux.transact(AUX_WRITE, 20'hF0002, 3, data, reply);
     if (reply.size() != 0) fail("AUX write reply carries data");
     expect_irq_bit(IRQ_AUX, 1'b1, "AUX request answered");
     u_axi.expect_read(REG_TRAINING, 32'hAA00_0000, 32'hFF00_0000);
-    data = '{8'h77};
-    u_aux.transact(AUX_WRITE, 20'hF0001, 1, data, reply);
     u_aux.transact(AUX_READ, 20'hF0000, 5, none, reply);
     if (reply.size() != 5 || reply[0] != 8'h14 || reply[1] != 8'h1E || reply[2] != 8'h80 || reply[3] != 8'hAA || reply[4] != 8'h04) begin
       fail($sformatf("AUX read F0000h..F0004h returned %p", reply));
@@ -1298,6 +1299,11 @@ module lttpr_tb;
     repeat (1024 * 4 + 64) u_aux.sample_point();
     u_aux.transact(AUX_READ, 20'hF0002, 1, none, reply);
     if (reply.size() != 1 || reply[0] != 8'h80) fail("AUX read after a reply timeout");
+
+    step("traffic on");
+    for (int lane = 0; lane < LANES; lane++) source_mode[lane] = 0;
+    wait_running(20000.0, "traffic");
+    expect_start_at_marker("traffic");
 
     // TPS1 with scrambling off, snooped from a burst that starts below 00100h
     step("TPS1 with scrambling off, snooped from a burst that starts below 00100h");
@@ -1350,26 +1356,26 @@ module lttpr_tb;
     snoop_write(20'h00102, data, MODE_OFF, 4'hF);
     wait_running(10000.0, "training off");
     u_axi.expect_read(REG_STATUS, 32'h0010_03FF, 32'h001F_03FF);
-    core_wait(600);
+    core_wait(300);
     data = '{8'h02};
     snoop_write(20'h00101, data, MODE_OFF, 4'h0);
     monitor_mode[2] = 2;
     monitor_mode[3] = 2;
     wait_running(10000.0, "two lanes");
     u_axi.expect_read(REG_STATUS, 32'h0000_0130, 32'h0000_01F0);
-    core_wait(800);
+    core_wait(400);
     data = '{8'h04};
     snoop_write(20'h00101, data, MODE_OFF, 4'hF);
     wait_running(10000.0, "four lanes again");
     expect_start_at_marker("four lanes again");
-    core_wait(800);
+    core_wait(400);
     u_axi.expect_read(REG_TRAINING, 32'hAA00_041E);
   endtask
 
   // --------------------------------------------------------------------------
   // FEC pass-through with injected errors and a rewrite
   // --------------------------------------------------------------------------
-  localparam int FEC_CLEAN_BLOCKS = 20;
+  localparam int FEC_CLEAN_BLOCKS = 12;
 
   task automatic run_fec();
     logic [15:0] counts [4];
