@@ -366,7 +366,6 @@ module lane_source #(
         end
       end
       #(real'(low_ps) / 1000.0);
-      while (source_pause[LANE]) #(real'(low_ps) / 1000.0);
     end
   end
 

@@ -14,7 +14,6 @@ package lttpr_tb_pkg;
   localparam logic [8:0] SYM_D102 = {1'b0, 8'h4A};
   localparam logic [8:0] SYM_D116 = {1'b0, 8'hCB};
   localparam logic [8:0] SYM_D30  = {1'b0, 8'h03};
-  localparam logic [8:0] SYM_D31  = {1'b0, 8'h23};
 
   localparam int LANES         = 4;
   localparam int FEC_BLOCK     = 509;
@@ -309,7 +308,6 @@ package lttpr_tb_pkg;
   int       source_rx_period_ps [LANES];
   int       source_rx_phase_ps  [LANES];
   int       source_skew         [LANES];
-  logic     source_pause        [LANES];
   int       source_initial_slip [LANES];
   logic     source_false_sr     [LANES];
 
@@ -359,7 +357,6 @@ package lttpr_tb_pkg;
       source_rx_period_ps[lane] = 2469;
       source_rx_phase_ps[lane]  = 0;
       source_skew[lane]         = 0;
-      source_pause[lane]        = 1'b0;
       source_initial_slip[lane] = 3 * lane + 1;
       source_false_sr[lane]     = 1'b0;
       monitor_mode[lane]        = 0;
