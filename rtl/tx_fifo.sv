@@ -24,6 +24,7 @@ module tx_fifo #(
   localparam int POINTER_WIDTH = $clog2(2 * FIFO_DEPTH);
   localparam int ADDRESS_WIDTH = $clog2(FIFO_DEPTH);
   localparam int LEVEL_WIDTH   = $clog2(FIFO_DEPTH + 1);
+  localparam int PARTNER_WAIT  = 32;
 
   // ==========================================================================
   // Write side (clk_core)
@@ -66,19 +67,35 @@ module tx_fifo #(
 
   // Bank select: the bank follows every group, so all lanes pair the same
   // groups into words even when one of them drops a pair on full.
-  logic odd_group_q;
-  logic pair_open_q;
+  logic                            odd_group_q;
+  logic                            pair_open_q;
+  logic [$clog2(PARTNER_WAIT)-1:0] wait_count_q;
+  logic                            partner_late;
 
   assign store_even = write_valid && !odd_group_q && writable;
   assign store_odd  = write_valid && odd_group_q && pair_open_q && writable;
 
+  // An even group left PARTNER_WAIT cycles without its odd partner is
+  // dropped, so that a stream restarted after a stop begins a new word.
+  // Paired traffic waits at most about 13 cycles, at the lowest link rate.
+  assign partner_late = odd_group_q && !write_valid && wait_count_q == $bits(wait_count_q)'(PARTNER_WAIT - 1);
+
   always_ff @(posedge clk_core) begin
-    if (!running) begin
+    if (!running || partner_late) begin
       odd_group_q <= 1'b0;
       pair_open_q <= 1'b0;
     end else if (write_valid) begin
       odd_group_q <= !odd_group_q;
       pair_open_q <= store_even;
+    end
+  end
+
+  // Partner wait
+  always_ff @(posedge clk_core) begin
+    if (!running || !odd_group_q || write_valid || partner_late) begin
+      wait_count_q <= '0;
+    end else begin
+      wait_count_q <= wait_count_q + 1'b1;
     end
   end
 

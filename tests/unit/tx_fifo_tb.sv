@@ -140,6 +140,12 @@ module tx_fifo_tb #(
   int  drops;
   int  direct_groups;
 
+  // Listed groups go out in order whatever bank they meet; an entry of -1
+  // is a cycle without a group.
+  int  listed_groups[$];
+  bit  listed_valid;
+  int  listed_group;
+
   initial begin
     pairs_stored = 0;
     traffic_on   = 1'b0;
@@ -148,14 +154,18 @@ module tx_fifo_tb #(
     credit       = 0;
     drops        = 0;
     direct_groups = 0;
+    listed_valid = 1'b0;
+    listed_group = 0;
     write_valid  = 1'b0;
   end
 
-  assign write_group = dut.odd_group_q ? 10'((pairs_stored + 1) >> 10) : 10'(pairs_stored + 1);
+  assign write_group = listed_valid ? 10'(listed_group) :
+                       dut.odd_group_q ? 10'((pairs_stored + 1) >> 10) : 10'(pairs_stored + 1);
 
   always @(posedge clk_core) begin
     bit offer;
     bit odd_after;
+    int entry;
 
     // Nonblocking, as the word number feeds the group the DUT takes now
     if (dut.store_odd) begin
@@ -178,11 +188,18 @@ module tx_fifo_tb #(
       credit = 0;
     end
     odd_after = (write_valid && dut.running) ? !dut.odd_group_q : dut.odd_group_q;
-    if (direct_groups > 0) begin
+    if (listed_groups.size() > 0) begin
+      entry = listed_groups.pop_front();
+      listed_group <= entry;
+      listed_valid <= entry >= 0;
+      write_valid  <= entry >= 0;
+    end else if (direct_groups > 0) begin
       direct_groups = direct_groups - 1;
-      write_valid <= 1'b1;
+      listed_valid <= 1'b0;
+      write_valid  <= 1'b1;
     end else begin
-      write_valid <= traffic_on && offer && !(stopping && !odd_after);
+      listed_valid <= 1'b0;
+      write_valid  <= traffic_on && offer && !(stopping && !odd_after);
     end
   end
 
@@ -203,6 +220,8 @@ module tx_fifo_tb #(
   int  stall_words;
   int  underflows;
   bit  read_before;
+  bit  recording;
+  int  recorded_words[$];
 
   initial begin
     expected_number = 1;
@@ -217,6 +236,7 @@ module tx_fifo_tb #(
     longest_run     = 0;
     underflows      = 0;
     read_before     = 1'b0;
+    recording       = 1'b0;
   end
 
   always @(posedge clk_tx) begin
@@ -239,6 +259,9 @@ module tx_fifo_tb #(
 
       number     = int'(tx_data);
       words_read = words_read + 1;
+      if (recording) begin
+        recorded_words.push_back(number);
+      end
       run_length = run_length + 1;
       if (run_length > longest_run) begin
         longest_run = run_length;
@@ -347,6 +370,7 @@ module tx_fifo_tb #(
   endtask
 
   int reset_addresses[int];
+  int stop_lengths[6] = '{1, 13, 31, 32, 33, 200};
 
   task automatic reset_writer(int cycles);
     reset_addresses[int'(dut.write_address)] = 1;
@@ -383,6 +407,51 @@ module tx_fifo_tb #(
   task automatic write_pairs(int count);
     direct_groups = 2 * count;
     core_cycles(2 * count + 1);
+  endtask
+
+  function automatic int low_group(int number);
+    return number & 'h3FF;
+  endfunction
+
+  function automatic int high_group(int number);
+    return (number >> 10) & 'h3FF;
+  endfunction
+
+  // Three words in groups, with a stop after an odd number of groups. A stop
+  // of 32 cycles or more discards the group before it, here a stray group,
+  // and the restart begins a new word; a shorter stop pairs across it.
+  task automatic pair_wait(int stop_cycles);
+    int  first;
+    bit  discard;
+    int  stray;
+
+    first   = pairs_stored + 1;
+    discard = stop_cycles >= 32;
+    stray   = ~(first + 1) & 'h3FF;
+    recorded_words.delete();
+    recording    = 1'b1;
+    start_forced = 1'b1;
+    listed_groups.push_back(low_group(first));
+    listed_groups.push_back(high_group(first));
+    listed_groups.push_back(discard ? stray : low_group(first + 1));
+    repeat (stop_cycles) listed_groups.push_back(-1);
+    if (discard) begin
+      listed_groups.push_back(low_group(first + 1));
+    end
+    listed_groups.push_back(high_group(first + 1));
+    listed_groups.push_back(low_group(first + 2));
+    listed_groups.push_back(high_group(first + 2));
+    while (listed_groups.size() > 0) begin
+      @(posedge clk_core);
+    end
+    core_cycles(2);
+    tx_cycles(FIFO_DEPTH + 10);
+    start_forced = 1'b0;
+    recording    = 1'b0;
+    if (recorded_words.size() != 3 || recorded_words[0] != first || recorded_words[1] != first + 1 || recorded_words[2] != first + 2) begin
+      $display("ERROR stop of %0d cycles: words %p sent, expected %0d to %0d", stop_cycles, recorded_words, first, first + 2);
+      errors = errors + 1;
+    end
   endtask
 
   task automatic drain_check(string name);
@@ -496,6 +565,12 @@ module tx_fifo_tb #(
       errors = errors + 1;
     end
     drain_check("stall");
+
+    // Stop after an odd number of groups
+    foreach (stop_lengths[index]) begin
+      pair_wait(stop_lengths[index]);
+    end
+    drain_check("pair wait");
 
     $display("depth %0d core %0d ps tx %0d ps phase %0d ps: %0d words stored, %0d sent, %0d pairs dropped, %0d underflows, %0d Gray steps, %0d reset addresses, longest run %0d",
              FIFO_DEPTH, core_ps, tx_ps, phase_ps, pairs_stored, words_read, drops, underflows, gray_steps, reset_addresses.size(), longest_run);
