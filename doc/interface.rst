@@ -32,7 +32,7 @@ Port                 Dir  Width        Clock      Description
 ``test_mode``        in   1            static     1: root muxes select clk_test, reset synchronizers bypassed
 ``scan_en``          in   1            static     1: scan shift, clock-gate test enable
 ``scan_in``          in   SCAN_CHAINS  clk_test   lane i uses bits [8i+7:8i], the top bits [38:32]
-``scan_out``         out  SCAN_CHAINS  clk_test   bit layout as ``scan_in``, tied to 0 in the RTL and driven by the chains after stitching
+``scan_out``         out  SCAN_CHAINS  clk_test   bit layout as ``scan_in``, not specified in ``func`` (0 in the RTL, driven by the chains in the netlists)
 ``cfg_rst_n``        in   1            async      reset of the clk_cfg domain alone
 ``s_axi_awvalid``    in   1            clk_cfg    write address valid
 ``s_axi_awready``    out  1            clk_cfg    write address ready, 0 while clk_cfg is in reset
@@ -92,7 +92,7 @@ Port                      Dir  Width             Clock     Description
 ``test_mode``             in   1                 static    bypasses the reset synchronizers
 ``scan_en``               in   1                 static    scan shift, clock-gate test enable
 ``scan_in``               in   LANE_SCAN_CHAINS  clk_test  unread in the RTL, stitched after synthesis
-``scan_out``              out  LANE_SCAN_CHAINS  clk_test  0 in the RTL, stitched after synthesis
+``scan_out``              out  LANE_SCAN_CHAINS  clk_test  not specified in ``func`` (0 in the RTL, driven by the chains in the netlists)
 ``rx_data``               in   20                clk_rx    PHY word
 ``tx_data``               out  20                clk_tx    PHY word, forced to 0 without a clock by the lane's clk_tx reset
 ``ctl_rst``               in   1                 clk_core  reset of the lane's clk_core domain (``rst_n`` synchronized)
@@ -141,11 +141,12 @@ Reserved bits read 0 and ignore writes. Every response is OKAY.
 The slave takes one write and one read at a time, and the two channels are
 independent. AW and W are accepted in either order. ``s_axi_awready`` and
 ``s_axi_wready`` are 1 while the slave is idle and each falls after its
-handshake. The write takes effect at the first clk_cfg edge at which both have
-been taken, and ``s_axi_bvalid`` rises at the same edge. Both readies return
-after B has been accepted. After an AR handshake the register is sampled at
-the next clk_cfg edge, where ``s_axi_rdata`` is loaded and ``s_axi_rvalid``
-rises. ``s_axi_arready`` returns after R has been accepted.
+handshake. The edge of the later of the two handshakes completes the write.
+The register takes the new value at the next clk_cfg edge, and
+``s_axi_bvalid`` rises at that edge. Both readies return after B has been
+accepted. At the clk_cfg edge after an AR handshake, ``s_axi_rdata`` is loaded
+with the value that the register holds before that edge, and
+``s_axi_rvalid`` rises. ``s_axi_arready`` returns after R has been accepted.
 
 4.2 Register Map
 ----------------
@@ -186,7 +187,7 @@ Bits     Field            Reset  Function
 =======  ===============  =====  =====================================================================
 [3:0]    lane_enable      0xF    lane enables, used with override 1, or with override 0 until snooped
 [4]      scramble_enable  1      scrambling, ANDed with NOT TRAINING_PATTERN_SET[5] while override is 0
-[5]      fec_enable       0      FEC tracking, parity update, and deskew on FEC-block starts
+[5]      fec_enable       0      FEC tracking and parity update
 [8]      override         0      1: every lane control from this register, 0: from the training state
 [14:12]  tx_pattern       0      TX pattern code, used with override 1
 [18:16]  check_pattern    0      checker pattern code, used with override 1
@@ -277,11 +278,11 @@ listed below.
 =================================================  ==========================================================================================
 Requests                                           Outcome
 =================================================  ==========================================================================================
-AXI read and write of one register, same edge      the read returns the value from before the write
+AXI read and write of one register                 old value if AR is accepted at or before the edge that completes the write, new value if later
 AXI read and write of different registers          independent, the order is free
 W1C write and an event of that bit, same cycle     the bit stays set
 Counter clear and increment, same core cycle       the clear wins and the counter reads 0, later events count from 0
-Counter clear and EB overflow rise, same cycle     ``sts_eb_overflow`` stays set
+Counter clear and a dropped word seen, same cycle  ``sts_eb_overflow`` is set
 Counter at 0xFFFF and an increment                 the counter stays at 0xFFFF
 SRAM write and read, same cycle                    cannot happen: the single port gives writes priority and no read is issued in a write cycle
 AXI write of CONTROL and a snooped AUX write       both take effect, the controls in force follow both from the next cycle, the order is free

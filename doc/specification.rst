@@ -93,7 +93,10 @@ It is used only to force output ports and outgoing handshakes inactive.
 is also synchronized, a reset of one domain alone never changes a register or
 handshake that running clk_core logic samples between clock edges. Output
 gating opens only when both outputs have released. In ``test_mode`` both
-outputs follow the port.
+outputs follow the port. This test-mode selection is built from instantiated
+cells of the ASAP7 library (an inverter and two AO22 gates), so that synthesis
+cannot merge it into the logic behind it and let the port reach the domain's
+registers in ``func``.
 
 The effect of each reset port alone is listed below.
 
@@ -195,7 +198,7 @@ The special symbols are listed below.
 Name     Code    Byte   Use
 =======  ======  =====  ==========================================================
 BS       K28.5   0xBC   comma for symbol lock, and the fill symbol of a down lane
-SR       K28.0   0x1C   scrambler reset, deskew marker with FEC off
+SR       K28.0   0x1C   scrambler reset and deskew marker
 PM       K28.6   0xDC   FEC parity marker
 =======  ======  =====  ==========================================================
 
@@ -276,8 +279,9 @@ the running disparity unchanged. The PM itself is an ordinary K symbol.
 aligner is locked, and the reader delivers one symbol each clk_core cycle. The
 read side has a read data register and an unpack register, which takes a new
 word while the previous one gives up its second symbol. A write that finds the
-FIFO full is dropped and sets the overflow flag. Because clk_core is faster
-than the symbol rate, the buffer runs nearly empty in normal operation.
+FIFO full is dropped and toggles the overflow bit (section 4.4). Because
+clk_core is faster than the symbol rate, the buffer runs nearly empty in
+normal operation.
 
 ``rx_descrambler`` runs the LFSR of section 7 on the received slots. With
 ``ctl_scramble_en`` set it forwards data bytes descrambled, and otherwise it
@@ -301,21 +305,29 @@ Code  Pattern    Sequence, repeated                                             
 ====  =========  ========================================================================  =====================================
 0     off        forward (no check)
 1     TPS1       D10.2                                                                     10 matching symbols in a row
-2     TPS2       K28.5, D11.6, K28.5, D11.6, D10.2 six times (10 symbols)                  K28.5 followed by D11.6
-3     TPS3       K28.5, D11.6, K28.5, D11.6, D10.2, D10.2, D11.6, D11.6, D10.2, D10.2       K28.5 followed by D11.6
+2     TPS2       K28.5, D11.6, K28.5, D11.6, D10.2 six times (10 symbols)                  K28.5, D11.6, K28.5
+3     TPS3       K28.5, D11.6, K28.5, D11.6, D10.2, D10.2, D11.6, D11.6, D10.2, D10.2       K28.5, D11.6, K28.5
 4     TPS4       SR, K28.5, then 510 data bytes 0x00 (512 symbols), data scrambled         SR
-5     PRBS7      x^7 + x^6 + 1, eight bits a symbol, first bit into byte bit 7, K = 0       seeds from the first data byte
+5     PRBS7      x^7 + x^6 + 1, eight bits a symbol, first bit into byte bit 7, K = 0       a seed and three matching bytes
 6     CUSTOM80   ``ctl_custom[79:0]`` as 10 data bytes, byte 0 = bits [7:0] first           10 matching symbols in a row
 7     reserved   off
 ====  =========  ========================================================================  =====================================
 
-For TPS2 and TPS3, the symbol before the K28.5 tells which of the two pairs was
-seen. For TPS1 and CUSTOM80 a mismatch before lock slips the phase by one.
-PRBS7 seeds its seven history bits from bits [6:0] of the first decoded data
-byte and checks from the next symbol on. Once locked, the checker counts every
-symbol that differs from the expected one in a 16-bit saturating counter. Raw
-slots always count as errors. The lock holds until the mode changes or the
-lane is reset. A mode change restarts the lock and leaves the count alone.
+For TPS2 and TPS3, the sequence K28.5, D11.6, K28.5 occurs only at the start
+of the pattern, and the checker locks on its second K28.5. A single K28.5,
+D11.6 pair is not enough, because it can be either pair of the pattern. For
+TPS1 and CUSTOM80 a mismatch before lock slips the phase by one. PRBS7 seeds
+its seven history bits from bits [6:0] of a decoded data byte whose bits [6:0]
+are not all 0, because a zero history predicts only zeros. It locks when the
+three symbols after the seed match the sequence predicted from it. A symbol
+that does not match is taken as the next seed if it qualifies, and otherwise
+the checker waits for a byte that does. The confirmation covers the bytes
+first seen after a mode change, which can still belong to the old pattern.
+Every mode checks from the symbol after the one that completes the lock. Once
+locked, the checker counts every symbol that differs from the expected one in
+a 16-bit saturating counter. Raw slots always count as errors. The lock holds
+until the mode changes or the lane is reset. A mode change restarts the lock
+and leaves the count alone.
 
 ``fec_tracker`` frames on PM when ``ctl_fec_en`` is set. Framing is acquired at
 the first PM. After the eight parity groups it expects 500 data groups and then
@@ -326,7 +338,9 @@ over each codeword (section 6). Every codeword of a complete block with a
 nonzero syndrome adds one to a 16-bit saturating counter, which a block raises
 by at most two. The first data group after the eighth parity group is the
 FEC-block start, signalled on ``dsk_wr_fec_start`` in step with the descrambler
-output. The tracker works on the raw code groups from the elastic buffer.
+output. Deskew carries it as a word bit and compares it across the lanes
+(section 5.1). The tracker works on the raw code groups from the elastic
+buffer.
 
 4.3 Transmit Path
 -----------------
@@ -361,16 +375,21 @@ multiply and an XOR, held by a clock gate.
 
 ``tx_fifo`` holds ``FIFO_DEPTH`` words of 20 bits. Each valid group is written
 alone, alternately into the even bank (bits [9:0]) and the odd bank (bits
-[19:10]) of the current word, and no symbol waits for a partner. A word becomes
-readable after its odd group. The bank select toggles on each valid group,
-whether stored or not, and a pair that meets a full FIFO is dropped whole. All
-four lanes therefore pair the same groups into words. The reader registers
-``tx_start`` at the pin. While it is 1 and the FIFO is not empty, one word a
-clk_tx cycle goes into the TX port register. While it is 0 the port register
-holds 0 and nothing is read. If it is 1 and the FIFO is empty, the port
-register takes 0 and ``sts_tx_underflow`` pulses for one cycle at the start of
-the empty run. ``sts_tx_fill`` is 1 while the reader sees at least
-``TX_START_LEVEL`` words.
+[19:10]) of the current word, and no group is held back for its partner. A word
+becomes readable after its odd group. The bank select toggles on each valid
+group, whether stored or not, and a pair that meets a full FIFO is dropped
+whole. All four lanes therefore pair the same groups into words. An even group
+whose odd partner has not come in the 32 core cycles after it is discarded, and
+the next group starts a new word. A stream restarted after a stop (a deskew
+restart) thus begins a new word instead of pairing its first group with the
+last group of the old stream. In traffic the partner comes within about 13 core
+cycles, even at the lowest link rate, and no group of a running stream is
+discarded. The reader registers ``tx_start`` at the pin. While it is 1 and the
+FIFO is not empty, one word a clk_tx cycle goes into the TX port register.
+While it is 0 the port register holds 0 and nothing is read. If it is 1 and the
+FIFO is empty, the port register takes 0 and ``sts_tx_underflow`` pulses for
+one cycle at the start of the empty run. ``sts_tx_fill`` is 1 while the reader
+sees at least ``TX_START_LEVEL`` words.
 
 4.4 Control and Status
 ----------------------
@@ -378,11 +397,19 @@ the empty run. ``sts_tx_fill`` is 1 while the reader sees at least
 Every band-side and PHY-side port of the partition is registered at the pin,
 with no logic between the register and the pin. The four error counters are
 16 bits, saturate at 0xFFFF and clear on ``ctl_count_clear``, which wins over
-an increment in the same cycle. ``sts_lock`` and the elastic buffer's overflow
-flag are synchronized from clk_rx into clk_core. The overflow flag stays set
-in clk_rx until the lane's clk_rx reset, so ``sts_eb_overflow`` is set by its
-rise and cleared by ``ctl_count_clear``, and a rise in the cycle of a clear
-wins. After a clear, further drops set it again only after a clk_rx reset.
+an increment in the same cycle.
+
+The elastic buffer's overflow bit changes in clk_rx once for every word
+dropped. It returns to 0 only in the FIFO reset protocol (section 2.4), when
+the writer requests a reset and sees the reader's ``ready`` at 0. The lane
+synchronizes the bit and the aligner's lock (``sts_lock``) into clk_core.
+Every change of the bit seen while the elastic-buffer reader runs is a dropped
+word and sets ``sts_eb_overflow``. A change seen while the reader is in
+reset is the bit's own clear and is ignored. ``sts_eb_overflow`` is cleared by
+``ctl_count_clear`` and by the lane's clk_core reset, and a dropped word seen
+in the cycle of a clear wins. A drop after a clear therefore sets it again,
+with or without a clk_rx reset in between.
+
 The input port registers (``ctl_``, ``dsk_rd_``) have no reset. ``dsk_wr_up``
 is 1 while the aligner is locked, ``ctl_lane_en`` is set and the
 elastic-buffer reader is running.
@@ -410,32 +437,47 @@ one cycle later and still lands before it is needed. Read data is sampled only
 in the cycle after an enabled read, and the design never reads in a write
 cycle.
 
-``deskew_control`` aligns the lanes on a marker, which is SR with FEC off and
-the FEC-block start with FEC on. While it searches, each up lane starts a new
-word at its marker and discards the slots before it, so that every lane's
-words hold the same symbols. The first marker opens a window. When every up
-lane has a marker no more than 64 of the first lane's symbols after the first
-marker, every read pointer is loaded with its marker word, and output begins
-five cycles later. A lane whose marker is 65 or more symbols late raises the
-deskew error and restarts the search. A window that runs out without a late
-marker being seen restarts the first time silently, because the search can
-start between two lanes' markers, and raises the error the second time.
+``deskew_control`` aligns the lanes on SR as the marker, with FEC on or off.
+While it searches, each up lane starts a new word at its marker and discards
+the slots before it, so that every lane's words hold the same symbols and the
+first symbol delivered after alignment is the SR. The first marker opens a
+window of 64 symbols, counted at the deskew input in the stream of the lane
+whose marker came first. When the marker of every up lane has arrived within
+the window, every read pointer is loaded with its marker word, and output
+begins five cycles later. A lane whose marker is 65 or more symbols late
+raises the deskew error and restarts the search. A window that runs out
+without a late marker being seen restarts the first time silently, because
+the search can start between two lanes' markers, and raises the error the
+second time.
+
+Symbols cross the elastic buffer in pairs, so the skew counted at the deskew
+input can differ by one symbol from the skew at the RX pins. A skew of up to
+64 symbols between the lanes' RX pins always aligns, and a skew of 66 or more
+raises the deskew error (IRQ_STATUS bit 0). A skew of 65 symbols aligns or
+raises the error, depending on where the markers fall in the lanes' 20-bit
+words. In either case no misaligned data is sent, because no lane outputs
+before alignment.
 
 While aligned, in every cycle in which every up lane has a symbol available,
 every lane outputs one symbol, down or disabled lanes outputting the fill
 symbol. Otherwise no lane outputs. A change in the set of up lanes returns to
 the search without an error and stops output in the cycle it is seen. A lane
-overflow (128 unread symbols and another arriving) or a mismatch of the word
-bits between up lanes raises the deskew error and restarts the search. A
-change of ``ctl_fec_en`` while aligned does not restart it. Markers are not
-checked once aligned.
+overflow (128 unread symbols and another arriving) raises the deskew error
+and restarts the search. So does a mismatch between up lanes of the two word
+bits (SR and FEC-block start, section 3), which are compared as each word is
+read out. A change of ``ctl_fec_en`` while aligned does not restart the
+search. Markers are not checked once aligned.
 
 5.2 Register File
 -----------------
 
 ``axi_regs`` is an AXI4-Lite slave on clk_cfg with 32-bit data and a 12-bit
 byte address. It holds the registers of section 9 and drives the lane controls
-in force, which the top registers in clk_core before the lane ports. Events
+in force, which the top registers in clk_core before the lane ports. A write
+is completed by the later of its AW and W handshakes, and the register takes
+the new value at the next clk_cfg edge. A read whose AR handshake completes at
+or before the edge that completes a write of the same register returns the
+old value, and a read accepted at a later edge returns the new value. Events
 from clk_core are held by the top until a clk_cfg edge has taken them, and a
 counter clear written in one clk_cfg cycle reaches each lane as exactly one
 core-cycle pulse.
@@ -502,11 +544,14 @@ d = (group sent) XOR (received group rebuilt from the byte as scrambled, the K
 flag and the received RD), and runs d through the systematic encoder LFSR of
 four 10-bit stages. At each parity group it sends the received parity XOR the
 LFSR's coefficient of that interleave and degree. The LFSRs clear after the
-eighth parity group. Framing is acquired at the first PM of the forwarded
-stream with FEC enabled. The block that ends at that PM passes uncorrected.
-This corrects substitutions, an upstream bit error that changes the
-disparity, and a TX disparity that differs from the source's, while upstream
-errors stay visible to the sink.
+eighth parity group. This corrects substitutions, an upstream bit error that
+changes the disparity, and a TX disparity that differs from the source's,
+while upstream errors stay visible to the sink.
+
+The TX framing starts at the first PM that the parity update forwards with
+FEC enabled. After each alignment the TX stream begins at the SR (section
+5.1), and the first FEC block after each alignment, which ends at that PM,
+goes out uncorrected.
 
 7. Scrambler
 ============
@@ -523,8 +568,9 @@ The bit order is defined by the reference model's scrambler module
 L = (L << 1) XOR (0x0039 if the output was 1). The output of step n scrambles
 byte bit n, and bit 0 (A, first on the wire) takes the first output. From the
 seed, bytes of 0x00 scramble to FF 17 C0 14 B2 E7 02 82. The TX scrambler
-resets on the SRs it sends. When deskew aligns on an FEC-block start, it is in
-step with the stream from the first SR after alignment.
+resets on the SRs it sends. Because the first symbol delivered after each
+alignment is an SR, the TX scrambler is in step with the stream from that
+symbol on, with FEC on or off.
 
 8. AUX and DPCD
 ===============
@@ -655,30 +701,29 @@ L_max is 14.81 + 20.70 + 59.26 = 94.77 ns.
 
 The die is a rectangle built from north to south as listed below. Lanes 2 and
 3 are the same macro as lanes 0 and 1, mirrored about the x axis (MX), so that
-every partition's band-side pins face the band.
+every partition's band-side pins face the band. The heights are those of run
+top_place_02, in which the north strip, channels, band and south margin,
+planned at 5, 6, 26 and 2 um, are rounded up to whole rows of 0.27 um.
 
 ============  =========  ======================================================================================
 Region        Height     Contents
 ============  =========  ======================================================================================
-north strip   5 um       north port buffers, clk_core and clk_test entry, clk_core mux, ``cfg_phase`` register
-lane 0        30.24 um   partition, R0
-channel       6 um       repeaters for lane 0's band signals, clk_core trunk buffers
-lane 1        30.24 um   partition, R0
-band          26 um      four SRAMs, deskew, registers, training controller, divider
-lane 2        30.24 um   partition, MX
-channel       6 um       repeaters for lane 3's band signals
-lane 3        30.24 um   partition, MX
-south margin  2 um       none
+north strip   5.13 um    north port buffers, clk_core and clk_test entry, clk_core mux, ``cfg_phase`` register
+lane 0        28.62 um   partition, R0
+channel       6.21 um    repeaters for lane 0's band signals, clk_core trunk buffers
+lane 1        28.62 um   partition, R0
+band          26.19 um   four SRAMs, deskew, registers, training controller, divider
+lane 2        28.62 um   partition, MX
+channel       6.21 um    repeaters for lane 3's band signals
+lane 3        28.62 um   partition, MX
+south margin  2.16 um    none
 ============  =========  ======================================================================================
 
-West and east strips of 5 um run the full height. They hold the RX and TX
+West and east strips of 5.02 um run the full height. They hold the RX and TX
 port buffers, the RX data delay cells, the clk_rx muxes, the clk_tx mux and
-trunk, and the test-clock delay cells. The die is therefore
-5 + 120 + 5 = 130 um wide and 165.96 um (about 166 um) high. Channels stay at
-most 12 um wide. The first top placement (run top_place_01, lanes at
-``FIFO_DEPTH`` 16) rounded the regions up to whole rows: a north strip of
-5.13 um, channels of 6.21 um, a band of 26.19 um, a south margin of 2.16 um
-and west and east strips of 5.02 um, on a die of 106.920 x 143.100 um.
+trunk, and the test-clock delay cells. With partitions of 114.750 um width,
+the die of run top_place_02 is 124.794 x 160.380 um. Channels stay at most
+12 um wide.
 
 A partition's outline is its placed cell area over 0.58, at about 4:1 width to
 height, in whole rows of 0.27 um. A partition has its RX pins on the west
@@ -687,7 +732,7 @@ the south edge, grouped at the middle.
 
 Each SRAM macro is 6.08 x 11.2 um with its pins on the left edge on M4. SRAMs
 0 and 1 stack in the north half of the band and SRAMs 2 and 3 in the south
-half. Two macro heights take 22.4 of the band's 26 um. SRAMs 0 and 2 lie
+half. Two macro heights take 22.4 of the band's 26.19 um. SRAMs 0 and 2 lie
 west of the deskew logic, mirrored (MY), and SRAMs 1 and 3 lie east of it,
 unmirrored, so that every SRAM's pins face the deskew logic. The deskew logic
 sits at the middle of the band, under the lanes' band-side pins, and the AXI
@@ -743,59 +788,118 @@ the mean arrivals of the levels agree within 20 ps. Any two clk_core
 registers, or any two clk_tx registers including all four lanes' TX port
 registers, therefore lie within 40 + 20 + 40 = 100 ps.
 
+The insertion of the routed lane of run lane_route_02, measured from
+extracted parasitics from the partition's clock pin to each register's clock
+pin, is listed below. The window is the spread from the least to the most
+insertion, and the row for all clocks is the window that clk_test sees in
+``shift``. Every register lies within the 350 ps budget and the 80 ps window
+of rule 1.
+
+======  ==========  =========  =========  =========  ===========
+Corner  Clock       Registers  Mean (ps)  Most (ps)  Window (ps)
+======  ==========  =========  =========  =========  ===========
+SS      clk_core    1,518      291.6      300.8      23.2
+SS      clk_rx      1,887      283.9      288.8      8.8
+SS      clk_tx      74         305.5      306.8      2.6
+SS      all         3,479      287.7      306.8      29.2
+FF      clk_core    1,518      152.5      159.2      15.1
+FF      clk_rx      1,887      146.6      150.2      8.3
+FF      clk_tx      74         159.2      160.2      1.9
+FF      all         3,479      149.4      160.2      18.3
+======  ==========  =========  =========  =========  ===========
+
+Sign-off of the same run gave 30.3 ps of clock skew and 21.1 ps of skew
+between the port registers. The top's trunks and the band's trees have not
+been built, so rules 2 to 5 are not yet checked.
+
 13. Sizes and Margins
 =====================
 
 13.1 Cells, Outline and Utilization
 -----------------------------------
 
-The planned cell counts per level are listed below. They are estimates, to be
-replaced by the counts of the first synthesis of each level.
+The planned and measured cell counts per level are listed below. The plan was
+made before synthesis, and no logic is added to reach a planned size.
 
-==========================  ===========  ========================================
-Level                       Cells        Largest units
-==========================  ===========  ========================================
-partition ``lttpr_lane``    19,000       elastic buffer 2,600, pattern checker 2,200
-top ``lttpr``               15,000       lane deskew 4,800, AXI registers 4,000
-whole design                91,000       four partitions and the top
-==========================  ===========  ========================================
+=================  =======  ======  ===================================================
+Level and stage    Planned  Cells   Run
+=================  =======  ======  ===================================================
+lane, synthesized  19,000   8,658   lane_place_02
+lane, placed                9,768   lane_place_02, with scan, taps and placement buffers
+lane, routed                11,088  lane_route_01, with 1,433 hold buffers
+top, placed        15,000   13,239  top_place_02, beside the lanes and the SRAMs
+whole, placed      91,000   52,311  four lanes of lane_place_02 and the top of top_place_02
+=================  =======  ======  ===================================================
 
-The first syntheses fall well below the plan, and no logic is added to reach
-a size. The first lane synthesis (commit 7d6f1ca, ``FIFO_DEPTH`` 16) gave
-6,851 cells, 36% of the plan, with 2,330 flops and 1,140.2 um2 of cell area.
-The largest units were the elastic buffer (1,761 cells), the TX FIFO (947) and
-the lane control (592). At ``FIFO_DEPTH`` 32 the two FIFOs grow by about
-1,100 flops with their multiplexers, which brings the lane to about 8,300
-cells. The first top placement (run top_place_01) held 13,177 cells of
-1,679.7 um2 besides the four SRAMs. Trial syntheses of ``axi_regs`` and
-``link_training`` gave 1,077 and 1,127 cells.
+The cells and flops of the lane's units in the lane synthesis of commit
+7d6f1ca (``FIFO_DEPTH`` 16) are listed below against the plan. Logic was
+optimized across unit borders, and each cell is counted in the unit that
+holds it.
 
-At 0.11 um2 a cell, a partition places 19,000 x 0.11 = 2,090 um2 of cells,
-which needs 2,090 / 0.58 = 3,603 um2. At 4:1 the height is
-sqrt(3,603 / 4) = 30.0 um, or 111.2 rows, which rounds up to 112 rows of
-0.27 um = 30.24 um. The width is then 3,603 / 30.24 = 119.1 um, taken as
-120 um. The outline of
-120 x 30.24 um gives 2,090 / 3,629 = 57.6% utilization. The flow derives the
-outline in the same way from the synthesized netlist, with every flop counted
-as its scan twin and 3% added for placement. In run lane_place_01b
-(``FIFO_DEPTH`` 16) this gave 96.876 x 24.300 um in 90 rows, an aspect of
-3.99 and 57.5% utilization with 1,354.1 um2 of placed cells. The outline
-grows with the depth of 32.
+=====================  =======  =====  =====
+Unit                   Planned  Cells  Flops
+=====================  =======  =====  =====
+``rx_aligner``         1,800    583    125
+``rx_decoder``         600      532    104
+``elastic_buffer``     2,600    1,761  964
+``rx_descrambler``     300      163    45
+``pattern_checker``    2,200    404    62
+``fec_tracker``        2,000    561    120
+``tx_pattern_gen``     1,200    272    55
+``tx_scrambler``       300      171    40
+``tx_encoder``         800      218    24
+``fec_parity_update``  1,200    459    97
+``tx_fifo``            1,300    947    431
+``lane_control``       1,900    592    255
+``reset_sync`` (two)            15     8
+port glue                       173    0
+buffers and inverters  2,800
+total                  19,000   6,851  2,330
+=====================  =======  =====  =====
 
-The unit synthesis of the deskew logic of four lanes with its control (SS,
-RVT, typical SRAM view) gave 3,447 cells, of which 1,073 are registers,
-against 5,600 planned, and met 941 ps with about 337 ps to spare. It is an
-estimate, because the SRAM has a typical view only.
+At ``FIFO_DEPTH`` 32 (lane synthesis of commit 5b446ab, the netlist of run
+lane_place_02) only the two FIFOs changed. The elastic buffer has 2,975 cells
+and 1,778 flops, the TX FIFO 1,544 cells and 765 flops, and the other units
+together 4,139 cells, for 8,658 cells, 3,478 flops and 1,574.9 um2 in all.
+At the top, a unit synthesis of the deskew logic of four lanes with its
+control (SS, RVT) gave 3,447 cells, of which 1,073 are registers, against
+5,600 planned, and trial syntheses of ``axi_regs`` and ``link_training`` gave
+1,077 and 1,127 cells. These unit syntheses are not recorded as runs.
+
+The flow derives a partition's outline from the synthesized netlist, with
+every flop counted as its scan twin and 3% added for placement. In run
+lane_place_02 this gave 114.750 x 28.620 um in 106 rows, an aspect of 4.01,
+and placement ended at 58.0% utilization with 1,905.1 um2 of cells. The
+routed lane of run lane_route_02 holds 2,064.3 um2 of cells in the same
+outline, 62.9% of its area. The top of run top_place_02 holds 1,670.4 um2 of
+cells beside 13,409.0 um2 of macros.
 
 13.2 Timing Budgets
 -------------------
 
-The unit synthesis of the lane's clk_core units (SS, RVT, ideal clocks) gave a
-worst path of 12 logic levels with 200 ps of slack, and 237 ps of slack on the
-parity-update loop (8 levels). In the receive unit synthesis the elastic
-buffer's read multiplexer was the longest path, at 850 of 941 ps for
-``FIFO_DEPTH`` 16, so the depth of 32 may need a one-hot read address. These
-are estimates before placement.
+The timing of the runs at ``FIFO_DEPTH`` 32 is listed below. WNS is the
+clk_core setup slack at SS with 5% OCV for a placement and the worst setup
+slack over both modes at SS for the routed lane. TNS sums every path group at
+SS. Hold is the worst hold slack at FF, before repair for a placement and
+after it for the routed lane, whose figures are sign-off's from extracted
+parasitics.
+
+=============  =========  ========  ========  =========
+Run            Stage      WNS (ps)  TNS (ps)  Hold (ps)
+=============  =========  ========  ========  =========
+lane_place_02  placement  +114.8    0.0       -47.2
+lane_route_02  routed     +105.3    0.0       +12.3
+top_place_02   placement  +48.0     -6,647.2  -37.4
+=============  =========  ========  ========  =========
+
+In run lane_place_02 clk_rx and clk_tx met setup with +283.0 and +483.1 ps.
+In run lane_route_02 setup in ``shift`` met with +413.6 ps, and hold at SS
+was +26.4 ps in ``func`` and +21.5 ps in ``shift``. In run top_place_02
+clk_cfg met setup with +356.0 ps. Its negative TNS lies on clk_rx and clk_tx,
+whose worst paths (-487.5 and -429.3 ps) start at the lane scan inputs, which
+the top's functional constraints then timed on clk_core. Those inputs have
+since been bounded in the constraints, and the top has not been placed again.
+The top's figures rest on the SRAM's typical-only view and are estimates.
 
 The SRAM read path runs from the macro's output straight into the read word
 registers, through the reset gate only. The clock to output is 218 ps in the
@@ -849,5 +953,7 @@ at 16. A group pair that meets a full FIFO is dropped (section 4.3).
 -----------------
 
 Hold buffers must stay under 8% of standard-cell area at each level. The
-registered partition boundary leaves the band-to-partition routes with about
-380 ps of setup margin for them.
+routed lane of run lane_route_02 holds 1,520 hold buffers, 5.5% of its cell
+area, against 1,433 and 5.2% in run lane_route_01. The top has not been
+routed, and its share is not known. The registered partition boundary leaves
+the band-to-partition routes with about 380 ps of setup margin for them.
