@@ -25,9 +25,12 @@ module lane_monitor #(
 
   // Forward scoreboard
   logic [9:0] hunt_groups [$];
+  longint     hunt_times  [$];
   longint     expected   = 0;
   logic       continuation = 1'b0;
   longint     discarded  = 0;
+  longint     discard_ps = 0;
+  logic [9:0] discard_group = '0;
 
   // FEC blocks
   logic       in_block     = 1'b0;
@@ -98,12 +101,21 @@ module lane_monitor #(
     return seen[9] && seen[8:0] == want[8:0];
   endfunction
 
+  function automatic void discard(input logic [9:0] group, input longint launched_ps);
+    if (discarded == 0) begin
+      discard_ps = launched_ps;
+      discard_group = group;
+    end
+    discarded++;
+  endfunction
+
   function automatic void lose_sync();
     if (monitor_synced[LANE] && expected > monitor_hunt_min[LANE]) monitor_hunt_min[LANE] = expected;
     continuation = monitor_synced[LANE] || continuation;
     if (monitor_synced[LANE]) discarded = 0;
     monitor_synced[LANE] = 1'b0;
     hunt_groups.delete();
+    hunt_times.delete();
     in_block = 1'b0;
   endfunction
 
@@ -121,12 +133,13 @@ module lane_monitor #(
       if (!(decoded[9] && decoded[8]) &&
           !(continuation && fits(history[LANE][monitor_hunt_min[LANE] % HISTORY_DEPTH], group))) begin
         continuation = 1'b0;
-        discarded++;
+        discard(group, launch_time_ps);
         return;
       end
     end
     continuation = 1'b0;
     hunt_groups.push_back(group);
+    hunt_times.push_back(launch_time_ps);
     if (hunt_groups.size() < WINDOW) return;
 
     last = history_head[LANE] - WINDOW;
@@ -146,17 +159,17 @@ module lane_monitor #(
     end
 
     if (!found) begin
-      void'(hunt_groups.pop_front());
-      discarded++;
+      discard(hunt_groups.pop_front(), hunt_times.pop_front());
       while (hunt_groups.size() > 0) begin
         decoded = decode_any(hunt_groups[0]);
         if (decoded[9] && decoded[8]) break;
-        void'(hunt_groups.pop_front());
-        discarded++;
+        discard(hunt_groups.pop_front(), hunt_times.pop_front());
       end
       return;
     end
     monitor_discarded[LANE] = discarded;
+    monitor_discard_ps[LANE] = discard_ps;
+    monitor_discard_group[LANE] = discard_group;
 
     if (monitor_started_index[LANE] < monitor_hunt_min[LANE]) begin
       fail($sformatf("lane %0d TX sends symbols from index %0d again, nothing before %0d may follow", LANE,
@@ -170,9 +183,14 @@ module lane_monitor #(
       if (!entry.raw) void'(decode_port(hunt_groups[i], 1'b1));
     end
     hunt_groups.delete();
+    hunt_times.delete();
     monitor_synced[LANE] = 1'b1;
     monitor_index[LANE] = expected;
     monitor_resyncs[LANE]++;
+
+    // A restart begins at the SR inside a block, and the TX takes its FEC
+    // framing from that block's PM, so the block under way goes out
+    // uncorrected and only the next full one is judged.
     in_block = 1'b0;
   endfunction
 

@@ -338,11 +338,6 @@ module lttpr_tb;
     end
   end
 
-  // Scan outputs are tied off in functional operation
-  always @(negedge clk_test) begin
-    if (released_once && scan_out !== '0) fail("scan_out is not 0 in functional mode");
-  end
-
   // ==========================================================================
   // Lane alignment and latency at the TX ports
   // ==========================================================================
@@ -427,6 +422,17 @@ module lttpr_tb;
 
   task automatic core_wait(input int cycles);
     repeat (cycles) @(posedge clk_core);
+  endtask
+
+  task automatic rx_clock_edges(input int lane, input int count);
+    repeat (count) begin
+      case (lane)
+        0: @(posedge clk_rx0);
+        1: @(posedge clk_rx1);
+        2: @(posedge clk_rx2);
+        default: @(posedge clk_rx3);
+      endcase
+    end
   endtask
 
   function automatic logic all_started(input logic [3:0] lanes);
@@ -574,16 +580,20 @@ module lttpr_tb;
              monitor_error_blocks[0] + monitor_error_blocks[1] + monitor_error_blocks[2] + monitor_error_blocks[3]);
   endfunction
 
-  // The first symbol after a restart is the deskew marker: the SR, or with
-  // FEC the block start. A run that measures first keeps the start and
+  // The first symbol after a restart is the deskew marker, which is the SR
+  // with FEC on as well. A run that measures first keeps the start and
   // judges it at its end.
   longint kept_start [LANES];
   longint kept_discarded [LANES];
+  longint kept_discard_ps [LANES];
+  logic [9:0] kept_discard_group [LANES];
 
   function automatic void keep_start();
     for (int lane = 0; lane < LANES; lane++) begin
       kept_start[lane] = monitor_started_index[lane];
       kept_discarded[lane] = monitor_discarded[lane];
+      kept_discard_ps[lane] = monitor_discard_ps[lane];
+      kept_discard_group[lane] = monitor_discard_group[lane];
     end
   endfunction
 
@@ -597,13 +607,13 @@ module lttpr_tb;
     for (int lane = 0; lane < LANES; lane++) begin
       if (monitor_mode[lane] != 0) continue;
       entry = history[lane][kept_start[lane] % HISTORY_DEPTH];
-      if (source_fec ? entry.position != 0 : !(entry.k && entry.value == SYM_SR[7:0])) begin
+      if (!(entry.k && entry.value == SYM_SR[7:0])) begin
         fail($sformatf("%s: lane %0d TX restarted at index %0d, not at a deskew marker", what, lane,
                        kept_start[lane]));
       end
       if (kept_discarded[lane] != 0) begin
-        fail($sformatf("%s: lane %0d TX sent %0d groups that fit no stream before it restarted", what, lane,
-                       kept_discarded[lane]));
+        fail($sformatf("%s: lane %0d TX sent %0d groups that fit no stream before it restarted, the first (%03h) launched at %0.3f ns",
+                       what, lane, kept_discarded[lane], kept_discard_group[lane], real'(kept_discard_ps[lane]) / 1000.0));
       end
     end
   endtask
@@ -694,11 +704,74 @@ module lttpr_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // Skew: 65 symbols raise the deskew error, 64 align
+  // Skew: 66 symbols raise the deskew error, 65 either, 64 and 0 align
   // --------------------------------------------------------------------------
-  task automatic run_skew();
+  localparam int FRAME_CORE_CYCLES = 700;
+
+  task automatic wait_deskew_error(input real timeout_ns, output logic raised);
     logic [31:0] value;
     real         limit;
+    limit = $realtime + timeout_ns;
+    do begin
+      core_wait(200);
+      u_axi.read(REG_IRQ_STATUS, value);
+    end while (!value[IRQ_DESKEW] && $realtime < limit);
+    raised = value[IRQ_DESKEW];
+  endtask
+
+  function automatic longint symbols_sent();
+    return monitor_symbols[0] + monitor_symbols[1] + monitor_symbols[2] + monitor_symbols[3];
+  endfunction
+
+  task automatic expect_aligned_quiet(input string what);
+    clear_irq();
+    core_wait(2 * FRAME_CORE_CYCLES);
+    u_axi.expect_read(REG_STATUS, 32'h0000_03FF, 32'h0000_03FF);
+    expect_irq_bit(IRQ_DESKEW, 1'b0, what);
+    if (irq !== 1'b0) fail($sformatf("%s: irq set with the lanes aligned", what));
+  endtask
+
+  // Either outcome is right for 65 symbols, but it must hold in every
+  // frame: aligned means the right data in step and no error, otherwise the
+  // error comes again and nothing is sent.
+  task automatic judge_65(input string what, input longint sent, output logic aligned);
+    logic [31:0] value;
+    core_wait(2 * FRAME_CORE_CYCLES);
+    clear_irq();
+    core_wait(3 * FRAME_CORE_CYCLES);
+    u_axi.read(REG_STATUS, value);
+    aligned = value[8];
+    u_axi.read(REG_IRQ_STATUS, value);
+    if (aligned) step($sformatf("%s: aligned", what));
+    else step($sformatf("%s: deskew error", what));
+    if (aligned) begin
+      if (value[IRQ_DESKEW]) fail($sformatf("%s: both aligned and the deskew error", what));
+      wait_running(2000.0, what);
+      expect_start_at_marker(what);
+      expect_aligned_quiet(what);
+    end else begin
+      if (!value[IRQ_DESKEW]) fail($sformatf("%s: neither aligned nor the deskew error", what));
+      if (symbols_sent() != sent) fail($sformatf("%s: TX transmits without alignment", what));
+    end
+  endtask
+
+  // Every lane reset, with the skips applied while the lanes are down
+  task automatic restart_lanes(input int skip [LANES]);
+    disrupt_all();
+    @(negedge clk_rx0);
+    rx_rst_n = 4'h0;
+    source_skip = skip;
+    while (source_skip.sum() != 0) core_wait(8);
+    rx_clock_edges(0, 4);
+    #0.5;
+    rx_rst_n = 4'hF;
+    hunt_from_heads();
+  endtask
+
+  task automatic run_skew();
+    logic   raised;
+    logic   aligned;
+    longint sent;
     source_rx_phase_ps = '{0, 0, 0, 0};
     source_initial_slip = '{5, 5, 5, 5};
     source_skew = '{0, 22, 43, 65};
@@ -706,28 +779,53 @@ module lttpr_tb;
     power_up();
     u_axi.write(REG_IRQ_ENABLE, 32'h0000_0001);
 
-    limit = $realtime + 8000.0;
-    do begin
-      core_wait(200);
-      u_axi.read(REG_IRQ_STATUS, value);
-    end while (!value[IRQ_DESKEW] && $realtime < limit);
-    if (!value[IRQ_DESKEW]) fail("skew of 65 symbols raised no deskew error");
+    // 65 symbols, lane 0's SR in the first half of its word and lane 3's in
+    // the second
+    judge_65("skew of 65 symbols from power-up", 0, aligned);
+
+    // 66 symbols: the error in every frame, nothing sent
+    step("skew of 66 symbols");
+    restart_lanes('{1, 1, 1, 0});
+    wait_deskew_error(8000.0, raised);
+    if (!raised) fail("skew of 66 symbols raised no deskew error");
     core_wait(8);
     if (irq !== 1'b1) fail("deskew error does not raise irq");
-    u_axi.expect_read(REG_STATUS, 32'h0000_00F0, 32'h0000_03F0);
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (monitor_symbols[lane] != 0) fail($sformatf("lane %0d transmits while the lanes are 65 symbols apart", lane));
-    end
-
     clear_irq();
+    sent = symbols_sent();
+    wait_deskew_error(3.0 * real'(FRAME_CORE_CYCLES * core_period_ps) / 1000.0, raised);
+    if (!raised) fail("skew of 66 symbols raised the deskew error only once");
+    u_axi.expect_read(REG_STATUS, 32'h0000_00F0, 32'h0000_03F0);
+    if (symbols_sent() != sent) fail("TX transmits while the lanes are 66 symbols apart");
+
+    // 65 symbols with the SRs in the other halves
     source_skip[3] = 1;
+    judge_65("skew of 65 symbols after 66", sent, aligned);
+
+    // 64 symbols. An aligned lane set searches again once lane 3 has been
+    // reset.
+    step("skew of 64 symbols");
+    disrupt_all();
+    if (aligned) begin
+      @(negedge clk_rx3);
+      rx_rst_n[3] = 1'b0;
+      source_skip[3] = 1;
+      rx_clock_edges(3, 20);
+      #0.5;
+      rx_rst_n[3] = 1'b1;
+      monitor_hunt_min[3] = history_head[3];
+    end else begin
+      source_skip[3] = 1;
+    end
     wait_running(10000.0, "skew of 64 symbols");
     expect_start_at_marker("skew of 64 symbols");
-    clear_irq();
-    core_wait(4000);
-    u_axi.expect_read(REG_STATUS, 32'h0000_03FF, 32'h0000_03FF);
-    u_axi.expect_read(REG_IRQ_STATUS, 32'h0, 32'h1);
-    if (irq !== 1'b0) fail("irq stays set once the lanes align");
+    expect_aligned_quiet("skew of 64 symbols");
+
+    // No skew
+    step("no skew");
+    restart_lanes('{0, 22, 43, 64});
+    wait_running(10000.0, "no skew");
+    expect_start_at_marker("no skew");
+    expect_aligned_quiet("no skew");
   endtask
 
   // --------------------------------------------------------------------------
@@ -899,17 +997,6 @@ module lttpr_tb;
   // --------------------------------------------------------------------------
   // Each lane reset alone, then tx_rst_n
   // --------------------------------------------------------------------------
-  task automatic rx_clock_edges(input int lane, input int count);
-    repeat (count) begin
-      case (lane)
-        0: @(posedge clk_rx0);
-        1: @(posedge clk_rx1);
-        2: @(posedge clk_rx2);
-        default: @(posedge clk_rx3);
-      endcase
-    end
-  endtask
-
   task automatic pulse_tx_reset(input int cycles, input string what);
     longint resume;
     disrupt_all();

@@ -331,6 +331,8 @@ package lttpr_tb_pkg;
   logic     monitor_force_hunt [LANES];
   longint   monitor_resync_mark [LANES];
   longint   monitor_discarded [LANES];
+  longint   monitor_discard_ps [LANES];       // first group that fit no stream
+  logic [9:0] monitor_discard_group [LANES];
   longint   monitor_jump_from [LANES];     // the stream may jump from this index on
   logic [79:0] custom_pattern;
 
@@ -377,6 +379,8 @@ package lttpr_tb_pkg;
       monitor_force_hunt[lane]  = 1'b0;
       monitor_resync_mark[lane] = 0;
       monitor_discarded[lane]   = 0;
+      monitor_discard_ps[lane]  = 0;
+      monitor_discard_group[lane] = '0;
       monitor_jump_from[lane]   = longint'(1) << 62;
     end
     source_d102_weight = 0;
