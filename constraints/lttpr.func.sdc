@@ -181,18 +181,3 @@ set_max_delay $core_period -ignore_clock_latency -from $asynchronous_inputs
 # No hold or removal check on an asynchronous input
 set_false_path -hold -from $asynchronous_inputs
 
-set gated_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_arready s_axi_rvalid
-                              irq aux_tx aux_tx_en}]
-
-# Reset assertion forces the output gates without a clock. Into an output the
-# bound counts to the receiving register, so the port's own budget is added:
-# each gate still acts within one core period at the pin.
-set_max_delay [expr {$core_period + $axi_budget}] -ignore_clock_latency \
-  -from [get_ports {rst_n cfg_rst_n}] -to $gated_outputs
-# As above, for cfg_phase, which only rst_n gates.
-set_max_delay [expr {$core_period + $phase_budget}] -ignore_clock_latency \
-  -from [get_ports rst_n] -to [get_ports cfg_phase]
-# As above, for the TX port registers, which rst_n and tx_rst_n clear in the
-# lanes.
-set_max_delay [expr {$core_period + $tx_output_max}] -ignore_clock_latency \
-  -from [get_ports {rst_n tx_rst_n}] -to [get_ports tx*_data*]

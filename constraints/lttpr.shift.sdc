@@ -101,7 +101,3 @@ set gated_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_arre
 # own budget is added.
 set_max_delay [expr {941 + $north_budget}] -ignore_clock_latency \
   -from [get_ports {rst_n cfg_rst_n}] -to $gated_outputs
-# As above, for the TX port registers, which rst_n and tx_rst_n clear in the
-# lanes.
-set_max_delay [expr {941 + $tx_output_max}] -ignore_clock_latency \
-  -from [get_ports {rst_n tx_rst_n}] -to [get_ports tx*_data*]

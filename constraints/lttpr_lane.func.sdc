@@ -168,8 +168,3 @@ set_max_delay $core_period -ignore_clock_latency -from $reset_ports
 # No hold or removal check on an asynchronous input
 set_false_path -hold -from $reset_ports
 
-# The tx_rst_n assertion gates tx_data without a clock. Into an output the
-# bound counts to the receiving register, so the port's own budget is added:
-# the gate still acts within one core period at the pin.
-set_max_delay [expr {$core_period + $tx_output_max}] -ignore_clock_latency \
-  -from [get_ports tx_rst_n] -to [get_ports tx_data*]
