@@ -40,13 +40,16 @@ if {[dict size $lanes] != 4} {
 }
 lassign [macro_size [dict get $lanes 0] $dbu] lane_width lane_height
 
+# Without -exact each macro moves by less than a track pitch, so that its
+# pins sit on the top's routing tracks. At the exact row positions the
+# router found no access point to any lane or SRAM pin.
 set top_edge $die_height
 foreach index {0 1 2 3} gap [list $north $channel $band $channel] {
   set top_edge [expr {$top_edge - $gap}]
   set y [expr {$top_edge - $lane_height}]
   set orientation [expr {$index < 2 ? "R0" : "MX"}]
   place_macro -macro_name [[dict get $lanes $index] getName] \
-    -location [list $side $y] -orientation $orientation -exact
+    -location [list $side $y] -orientation $orientation
   dict set lane_bottom $index $y
   set top_edge $y
 }
@@ -86,7 +89,7 @@ dict for {index inst} $srams {
   } else {
     set y [expr {ceil(($band_low + $halo) / 0.27 - 1e-6) * 0.27}]
   }
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
 }
 
 puts [format "top_macros: band %.2f to %.2f um, lanes at %s" $band_low $band_high $lane_bottom]
