@@ -286,14 +286,16 @@ top-synth: $(TOP)/1_synth.v
 # ============================================================================
 # Top: floorplan and placement
 # ============================================================================
+# The top reads the lane's abstract with its obstructions cut to the
+# outline (see the lane views folders below).
 TOP_FLOW = $(call orfs,lttpr,$(1),FLOW_SDC=$(abspath $(TOP_SDC)) \
-  SYNTH_NETLIST_FILES=$(abspath $(TOP)/1_synth.v) LANE_VIEW_DIR=$(abspath $(LANE)) $(2))
+  SYNTH_NETLIST_FILES=$(abspath $(TOP)/1_synth.v) LANE_VIEW_DIR=$(abspath $(TOP)/lane_placed) $(2))
 
 $(TOP)/keys/floorplan.key: $(TOP)/keys/synth.key FORCE
 	@$(call stage_key,$< flow/lttpr.mk flow/common.mk flow/top_outline.tcl flow/top_macros.tcl \
-	  flow/scan_swap.tcl flow/top_pdn.tcl tools/tools.mk)
+	  flow/scan_swap.tcl flow/top_pdn.tcl flow/clip_abstract.py tools/tools.mk)
 
-$(TOP)/floorplan.done: $(TOP)/keys/floorplan.key | $(TOP)/1_synth.v
+$(TOP)/floorplan.done: $(TOP)/keys/floorplan.key | $(TOP)/1_synth.v $(TOP)/lane_placed/lttpr_lane.lef
 	rm -rf $(TOP_ORFS)
 	$(call TOP_FLOW,$(TOP_ORFS),$(FLOORPLAN_STEPS))
 	$(call check_sdc_log,$(TOP_LOG)/1_synth.log)
@@ -472,3 +474,94 @@ $(LANE_ROUTED_VIEWS) &: $(LANE)/keys/routed_views.key | $(LANE)/6_final.def
 
 .PHONY: lane-views-routed
 lane-views-routed: $(LANE_ROUTED_VIEWS)
+
+# ============================================================================
+# Top: clock tree
+# ============================================================================
+# From the tree on the top reads the routed lane's views and GDS. Its
+# placement holds the placed lane's abstract, which must equal the routed
+# one but for the threshold implant layers. The test-clock delays and the
+# repair in shift run in a session with the shift constraints, between the
+# tree step and its copy to the global route.
+TOP_SHIFT_SDC := constraints/lttpr.shift.sdc
+
+TOP_ROUTE_FLOW = $(call orfs,lttpr,$(1),FLOW_SDC=$(abspath $(TOP_SDC)) \
+  SYNTH_NETLIST_FILES=$(abspath $(TOP)/1_synth.v) LANE_VIEW_DIR=$(abspath $(TOP)/lane_routed) \
+  LANE_GDS=$(abspath $(LANE)/6_final.gds) $(2))
+
+# The lane's abstract blocks every layer over the die and 23 nm beyond its
+# south and north edges, which covers the band-side pins on M5, so that the
+# router finds no access to them. The top takes a copy with the
+# obstructions cut to the outline, beside the lane's Liberty views and GDS.
+# Sign-off reads the routed folder.
+lane_views_folder = mkdir -p $(1) && python3 flow/clip_abstract.py $(2)/lttpr_lane.lef $(1)/lttpr_lane.lef && \
+  ln -sf $(foreach corner,SS TT FF,$(abspath $(2))/lttpr_lane_$(corner).lib) $(abspath $(LANE)/6_final.gds) $(1)/
+
+$(TOP)/lane_placed/lttpr_lane.lef: $(LANE)/lttpr_lane.lef flow/clip_abstract.py | $(LANE_VIEWS)
+	$(call lane_views_folder,$(@D),$(LANE))
+
+$(TOP)/lane_routed/lttpr_lane.lef: $(LANE)/routed/lttpr_lane.lef flow/clip_abstract.py | $(LANE_ROUTED_VIEWS) \
+  $(LANE)/6_final.gds
+	$(call lane_views_folder,$(@D),$(LANE)/routed)
+
+$(TOP)/keys/cts.key: $(TOP)/keys/place.key $(LANE)/keys/routed_views.key FORCE
+	@$(call stage_key,$< $(LANE)/keys/routed_views.key $(TOP_SHIFT_SDC) flow/top_clock_levels.tcl \
+	  flow/top_cts_prepare.tcl flow/top_cts.tcl flow/top_rx_delay.tcl flow/top_test_clock.tcl \
+	  flow/stage_report.tcl)
+
+$(TOP)/4_cts_summary.txt: $(TOP)/keys/cts.key | $(TOP)/3_place.def $(TOP)/lane_routed/lttpr_lane.lef
+	cmp <(sed '/LAYER [A-Z]*VT[NP] ;/,+1d' $(TOP)/lane_placed/lttpr_lane.lef) \
+	  <(sed '/LAYER [A-Z]*VT[NP] ;/,+1d' $(TOP)/lane_routed/lttpr_lane.lef)
+	$(call TOP_ROUTE_FLOW,$(TOP_ORFS),do-4_1_cts)
+	$(call TOP_ROUTE_FLOW,$(TOP_ORFS),run RUN_SCRIPT=$(CURDIR)/flow/top_test_clock.tcl \
+	  RUN_LOG_NAME_STEM=4_2_test_clock SHIFT_SDC=$(abspath $(TOP_SHIFT_SDC))) > /dev/null
+	$(call TOP_ROUTE_FLOW,$(TOP_ORFS),do-4_cts)
+	cp $(addprefix $(TOP_REP)/,4_cts_levels_tree.rpt 4_cts_levels.rpt 4_rx_delay.rpt 4_cts_timing.rpt \
+	  4_test_clock.rpt 4_test_clock_levels.rpt 4_shift_timing.rpt 4_shift_summary.txt) $(TOP)/
+	cat $(TOP)/4_rx_delay.rpt $(TOP_REP)/4_cts_summary.txt $(TOP)/4_cts_levels.rpt $(TOP)/4_test_clock.rpt \
+	  $(TOP)/4_test_clock_levels.rpt $(TOP)/4_shift_summary.txt
+	cp $(TOP_REP)/4_cts_summary.txt $@
+
+.PHONY: top-cts
+top-cts: $(TOP)/4_cts_summary.txt
+
+# ============================================================================
+# Top: routing, GDS and the DEF for sign-off
+# ============================================================================
+# The global route is judged first, as for the lane. A run may raise
+# ROUTE_GATE_OVERFLOW, the tracks allowed over the router's reserve, on the
+# command line to be judged after detailed routing instead; its record
+# says so.
+$(TOP)/keys/grt.key: $(TOP)/keys/cts.key FORCE
+	@$(call stage_key,$< flow/top_fastroute.tcl flow/top_route_layers.tcl flow/top_grt_gate.tcl \
+	  "$(ROUTE_GATE_OVERFLOW)")
+
+$(TOP)/5_1_grt_summary.txt: $(TOP)/keys/grt.key | $(TOP)/4_cts_summary.txt
+	$(call TOP_ROUTE_FLOW,$(TOP_ORFS),do-5_1_grt)
+	cp $(TOP_REP)/5_1_grt_timing.rpt $(TOP_REP)/5_1_grt_gate.rpt $(TOP)/
+	cat $(TOP_REP)/5_1_grt_summary.txt
+	cp $(TOP_REP)/5_1_grt_summary.txt $@
+
+$(TOP)/keys/route.key: $(TOP)/keys/grt.key FORCE
+	@$(call stage_key,$< flow/top_final_report.tcl flow/top_layer_rc.tcl flow/top_clock_levels.tcl \
+	  flow/stage_report.tcl)
+
+$(TOP)/6_final.def: $(TOP)/keys/route.key | $(TOP)/5_1_grt_summary.txt
+	$(call TOP_ROUTE_FLOW,$(TOP_ORFS),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish)
+	cp $(TOP_RES)/6_final.v $(TOP_RES)/6_final.spef $(TOP_REP)/6_final_timing.rpt $(TOP_REP)/6_final_levels.rpt \
+	  $(TOP_REP)/5_route_drc.rpt $(TOP)/
+	cat $(TOP_REP)/6_final_summary.txt $(TOP)/6_final_levels.rpt
+	cp $(TOP_REP)/6_final_summary.txt $(TOP)/
+	cp $(TOP_RES)/6_final.def $@
+
+$(TOP)/6_final.gds: $(TOP)/6_final.def
+	$(call TOP_ROUTE_FLOW,$(TOP_ORFS),do-gds)
+	cp $(TOP_RES)/6_final.gds $@
+
+.PHONY: top-grt top-route top-gds top-route-picture
+top-grt: $(TOP)/5_1_grt_summary.txt
+top-route: $(TOP)/6_final.def
+top-gds: $(TOP)/6_final.gds
+top-route-picture: $(TOP)/6_final.def
+	$(call picture,$<,$(SRAM_LEF) $(LANE)/lttpr_lane.lef,0.1)
+

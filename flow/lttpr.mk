@@ -57,6 +57,60 @@ export IO_PLACER_V   = M5
 export PLACE_DENSITY = 0.60
 
 # ============================================================================
-# Final report
+# Clock tree
 # ============================================================================
-export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/top_layer_rc.tcl
+# From the tree on, the lane views are the routed lane's. The root muxes
+# stay at their ports, the SRAM clock pins and the divider come off the
+# tree and are hung on it afterwards, and timing is repaired behind the
+# tree against the SDC read again there.
+export PRE_CTS_TCL  = $(PROJECT_DIR)/flow/top_cts_prepare.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/top_cts.tcl
+export CTS_ARGS     = -sink_clustering_enable -repair_clock_nets $(CTS_TOOL_ARGS)
+
+export CTS_MAX_SKEW    = 40
+export CTS_PAD_BUFFER  = BUFx4_ASAP7_75t_R
+
+export SKIP_CTS_REPAIR_TIMING = 1
+export SETUP_SLACK_MARGIN     = 0
+export HOLD_SLACK_MARGIN      = 15
+
+# RX data delay cells: the lane's minimum and maximum rx_data budgets (ps)
+export TOP_RX_DELAY_CELL = HB4xp67_ASAP7_75t_R
+export TOP_RX_MIN_PS     = 350
+export TOP_RX_MAX_PS     = 2060
+
+# Divider and SRAM taps: reach of a tap (um), the most sinks below an SRAM
+# tap, the stronger divider cells and the delay cells that may stand before
+# an SRAM clock pin
+export TOP_TAP_REACH        = 60
+export TOP_TAP_SINKS        = 200
+export TOP_DIVIDER_CELL     = SDFHx4_ASAP7_75t_R
+export TOP_DIVIDER_INVERTER = INVx4_ASAP7_75t_R
+export TOP_SRAM_PAD_CELLS   = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R \
+                              HB4xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R
+
+# Test clock: the buffer at the clk_test port that drives one buffer beside
+# each root mux
+export TOP_TEST_ROOT_BUFFER = BUFx16f_ASAP7_75t_R
+
+# ============================================================================
+# Routing
+# ============================================================================
+# Top signals route on M2 to M7, and on M7 only over the lanes. The
+# floorplan already reads the global router's layer reserves. The global
+# route is judged before detailed routing: tracks over the router's
+# reserve, setup at SS and hold at FF (ps).
+export FASTROUTE_TCL         = $(PROJECT_DIR)/flow/top_fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_DIR)/flow/top_route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/top_grt_gate.tcl
+export ROUTE_GATE_OVERFLOW  ?= 0
+export ROUTE_GATE_SETUP      = -20
+export ROUTE_GATE_HOLD       = -5
+
+# ============================================================================
+# Final report and GDS
+# ============================================================================
+# LANE_GDS names the routed lane's GDS, which the merge takes in.
+export PRE_FINAL_REPORT_TCL  = $(PROJECT_DIR)/flow/top_layer_rc.tcl
+export POST_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/top_final_report.tcl
+export ADDITIONAL_GDS        = $(LANE_GDS)

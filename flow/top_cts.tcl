@@ -1,0 +1,270 @@
+# ----------------------------------------------------------------------------
+# top_cts.tcl : divider and SRAM taps, delay cells and repair
+# ----------------------------------------------------------------------------
+source [file join [file dirname [info script]] top_clock_levels.tcl]
+
+# ============================================================================
+# Constraints with the tree
+# ============================================================================
+# Port budgets count from the mean clock arrival once the tree stands, so
+# the SDC is read again. SDC_FILE is unset in this stage.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+clock_levels_report $::env(REPORTS_DIR)/4_cts_levels_tree.rpt {slow fast}
+
+proc sink_term {sink} {
+  [[ord::get_db_block] findInst [file dirname $sink]] findITerm [file tail $sink]
+}
+
+proc move_sink {sink net} {
+  set term [sink_term $sink]
+  if {[$term getNet] ne "NULL"} {
+    $term disconnect
+  }
+  $term connect $net
+  estimate_parasitics -placement
+}
+
+proc net_arrival {net corner} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return [clock_arrival [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]] $corner]
+    }
+  }
+  return ""
+}
+
+proc mean_arrival {pins corner} {
+  lindex [arrival_stats [lmap pin $pins {clock_arrival [get_pins $pin] $corner}]] 2
+}
+
+proc pad_sink {sink count name} {
+  for {set i 0} {$i < $count} {incr i} {
+    set buffer [insert_buffer -load_pins [get_pins $sink] -buffer_cell $::env(CTS_PAD_BUFFER) \
+      -buffer_name ${name}_pad -net_name ${name}_pad]
+    set_dont_touch [get_full_name $buffer]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# A sink on a trunk net comes behind a buffer of its own beside the sink,
+# so that the trunk's strong driver takes the long wire and the sink gets
+# a sharp edge.
+proc tap_buffer {sink net name} {
+  move_sink $sink $net
+  set buffer [insert_buffer -load_pins [get_pins $sink] -buffer_cell $::env(CTS_PAD_BUFFER) \
+    -buffer_name ${name}_tap -net_name ${name}_tap]
+  detailed_placement
+  estimate_parasitics -placement
+  return $buffer
+}
+
+# Nets with a pin within reach of the sink, earliest first
+proc nets_near {sink nets reach} {
+  set dbu  [[ord::get_db_block] getDbUnitsPerMicron]
+  set box  [[sink_term $sink] getBBox]
+  set near {}
+  foreach net $nets {
+    set distance 1e9
+    foreach term [$net getITerms] {
+      set other [[$term getInst] getBBox]
+      set distance [expr {min($distance, double(abs([$other xMin] - [$box xMin]) + abs([$other yMin] - [$box yMin])) / $dbu)}]
+    }
+    if {$distance < $reach} {
+      lappend near $net
+    }
+  }
+  return $near
+}
+
+# ============================================================================
+# Lane clock pins
+# ============================================================================
+# The tree builder balances the band's registers against the lanes' own
+# insertion by its own measure. Where the band's mean stays later than the
+# lanes' registers by the view, buffers at every lane clock pin of that
+# root close the gap, which keeps the trunk's pins together.
+foreach root {clk_core clk_tx} {
+  set kinds [sink_kinds [dict get [tree_of [dict get $::top_root_muxes $root]] sinks]]
+  set pins [dict get $kinds lanes]
+  set views [view_insertions $pins slow]
+  set inside [expr {[tcl::mathop::+ {*}[lmap pin $pins {dict get $views $pin slow}]] / [llength $pins]}]
+  set gap [expr {[mean_arrival [dict get $kinds registers] slow] - [mean_arrival $pins slow] - $inside}]
+  set count 0
+  if {$gap > 15.0} {
+    set before [mean_arrival $pins slow]
+    foreach pin $pins {
+      pad_sink $pin 1 [regsub -all {[^A-Za-z0-9]+} $pin _]
+    }
+    set step [expr {[mean_arrival $pins slow] - $before}]
+    set count [expr {max(1, round($gap / $step))}]
+    foreach pin $pins {
+      pad_sink $pin [expr {$count - 1}] [regsub -all {[^A-Za-z0-9]+} $pin _]
+    }
+  }
+  puts [format "top_cts: %s band %.1f ps behind the lanes' registers, %d buffers at each lane pin" $root $gap $count]
+}
+
+set core_tree [tree_of [dict get $::top_root_muxes clk_core]]
+set core_band [dict get [sink_kinds [dict get $core_tree sinks]] registers]
+
+# ============================================================================
+# Divider
+# ============================================================================
+# clk_cfg must reach its registers in the window of the band's clk_core
+# registers, which leaves its path from the divider's clock pin little
+# time. The divider and the cells to clk_cfg's buffer are made stronger,
+# the divider takes the earliest clk_core net within reach behind a buffer
+# of its own, and a chain of buffers makes up what is left.
+set cfg_registers [dict get [sink_kinds [dict get [tree_of [dict get $::top_root_muxes clk_cfg]] sinks]] registers]
+set divider [lindex [dict keys [dict get $::top_detached divider]] 0]
+set ::top_cfg_registers $cfg_registers
+set ::top_core_band $core_band
+
+# Repair would size the cells after the divider back, since the path is
+# data as well. The divider stays free, so that hold repair can buffer the
+# scan path from its output.
+replace_cell [file dirname $divider] $::env(TOP_DIVIDER_CELL)
+set net [[[dict get $::top_root_muxes clk_cfg] findITerm B1] getNet]
+while {1} {
+  set driver ""
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver [$term getInst]
+    }
+  }
+  if {$driver eq "" || [[$driver getMaster] isSequential]} {
+    break
+  }
+  if {[string match INV* [[$driver getMaster] getName]]} {
+    replace_cell [$driver getName] $::env(TOP_DIVIDER_INVERTER)
+  }
+  set_dont_touch [$driver getName]
+  foreach term [$driver getITerms] {
+    if {[$term isInputSignal]} {
+      set net [$term getNet]
+    }
+  }
+}
+estimate_parasitics -placement
+
+set tap ""
+foreach net [nets_near $divider [dict get $core_tree free_nets] $::env(TOP_TAP_REACH)] {
+  set arrival [net_arrival $net slow]
+  if {$tap eq "" || $arrival < $tap_arrival} {
+    set tap $net
+    set tap_arrival $arrival
+  }
+}
+if {$tap eq ""} {
+  error "top_cts: no clk_core net within reach of $divider"
+}
+set buffer [tap_buffer $divider $tap divider]
+set_dont_touch [get_full_name $buffer]
+set early [expr {[mean_arrival $core_band slow] - [mean_arrival $cfg_registers slow]}]
+if {$early > 15.0} {
+  pad_sink $divider 1 divider
+  set step [expr {$early + [mean_arrival $cfg_registers slow] - [mean_arrival $core_band slow]}]
+  pad_sink $divider [expr {max(0, round($early / $step) - 1)}] divider
+}
+puts [format "top_cts: divider behind a buffer on %s, clk_cfg band %.1f ps, clk_core band %.1f ps" \
+  [$tap getName] [mean_arrival $cfg_registers slow] [mean_arrival $core_band slow]]
+
+# ============================================================================
+# SRAM clock pins
+# ============================================================================
+# Each SRAM pin must lead its own input registers by 30 to 60 ps at SS and
+# at FF. A lead of buffer stages alone is about 2.2 times longer at SS than
+# at FF, which leaves almost no room, so beside the bare nets each pin may
+# also take a delay cell, whose delay grows more at SS. Only nets that
+# clock a few hundred sinks at most are tried, so that a tap changes no
+# other level, and every choice is timed at both corners.
+proc lead_miss {slow fast} {
+  expr {($slow < 30.0 ? 30.0 - $slow : max(0.0, $slow - 60.0)) + ($fast < 30.0 ? 30.0 - $fast : max(0.0, $fast - 60.0))}
+}
+
+proc sram_leads {pin registers} {
+  lmap corner {slow fast} {
+    expr {[mean_arrival $registers $corner] - [clock_arrival [get_pins $pin] $corner]}
+  }
+}
+
+set local_nets {}
+foreach net [dict get $core_tree free_nets] {
+  if {[dict get $core_tree reach [$net getName]] <= $::env(TOP_TAP_SINKS)} {
+    lappend local_nets $net
+  }
+}
+
+dict for {sram old_net} [dict get $::top_detached srams] {
+  set pin "$sram/clk"
+  set name [regsub -all {[^A-Za-z0-9]+} $sram _]_clock_delay
+  set registers [input_registers [$block findInst $sram] clk]
+
+  set best ""
+  foreach net [nets_near $pin $local_nets $::env(TOP_TAP_REACH)] {
+    move_sink $pin $net
+    lassign [sram_leads $pin $registers] slow fast
+    if {$slow < 20.0 || $slow > 150.0} {
+      continue
+    }
+    foreach cell [concat none $::env(TOP_SRAM_PAD_CELLS)] {
+      set buffer ""
+      if {$cell ne "none"} {
+        set buffer [insert_buffer -load_pins [get_pins $pin] -buffer_cell $cell -buffer_name $name -net_name $name]
+        estimate_parasitics -placement
+      }
+      lassign [sram_leads $pin $registers] slow fast
+      set miss [lead_miss $slow $fast]
+      set off  [expr {abs($slow - 45.0) + abs($fast - 45.0)}]
+      if {$best eq "" || $miss < [lindex $best 0] || ($miss == [lindex $best 0] && $off < [lindex $best 1])} {
+        set best [list $miss $off $net $cell]
+      }
+      if {$buffer ne ""} {
+        remove_buffers [get_full_name $buffer]
+        estimate_parasitics -placement
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "top_cts: no clock net near $pin leads its input registers"
+  }
+  lassign $best miss off net cell
+  move_sink $pin $net
+  if {$cell ne "none"} {
+    set buffer [insert_buffer -load_pins [get_pins $pin] -buffer_cell $cell -buffer_name $name -net_name $name]
+    set_dont_touch [get_full_name $buffer]
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  puts [format "top_cts: %s on %s with %s, leads %.1f ps at SS and %.1f ps at FF" $pin [$net getName] $cell \
+    {*}[sram_leads $pin $registers]]
+}
+
+# ============================================================================
+# RX data delay cells
+# ============================================================================
+source [file join [file dirname [info script]] top_rx_delay.tcl]
+
+# ============================================================================
+# Timing repair
+# ============================================================================
+# The SDC holds scan_en at 0, which hides every scan path. It is freed here
+# so that hold repair sees the shift paths of each chain.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+set report_stage 4_cts
+source [file join [file dirname [info script]] stage_report.tcl]
+clock_levels_report $::env(REPORTS_DIR)/4_cts_levels.rpt {slow fast} [sram_registers]

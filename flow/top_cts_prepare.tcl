@@ -1,0 +1,61 @@
+# ----------------------------------------------------------------------------
+# top_cts_prepare.tcl : root muxes, wire values and sinks off the tree
+# ----------------------------------------------------------------------------
+source [file join [file dirname [info script]] top_clock_levels.tcl]
+
+# The trees run on M5 to M7, so they are built with M5's values, not the
+# platform's estimate near M2.
+set_wire_rc -clock -layer M5
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+
+# ============================================================================
+# Root muxes beside their ports
+# ============================================================================
+# Each functional clock's mux stands at its port, and clk_cfg's beside the
+# divider's buffer. They stay where they are, so that the tree builder
+# neither moves nor copies the root.
+set ::top_root_muxes [root_muxes]
+dict for {name mux} $::top_root_muxes {
+  if {$name eq "clk_cfg"} {
+    continue
+  }
+  set box [[$block findBTerm $name] getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$die xMin] + 2 * $dbu), [$die xMax] - 3 * $dbu)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$die yMin] + $dbu), [$die yMax] - 2 * $dbu)}]
+  $mux setLocation $x $y
+}
+detailed_placement
+dict for {name mux} $::top_root_muxes {
+  $mux setPlacementStatus FIRM
+  set_dont_touch [$mux getName]
+  puts [format "top_cts_prepare: %s mux at %.2f %.2f" $name \
+    [expr {double([[$mux getBBox] xMin]) / $dbu}] [expr {double([[$mux getBBox] yMin]) / $dbu}]]
+}
+
+# ============================================================================
+# Sinks off the tree
+# ============================================================================
+# SRAM clock pins and the clk_cfg divider come off before the tree, which
+# would otherwise put them on a macro tree or balance them with the band.
+# They are hung on the tree afterwards.
+set ::top_detached {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && [$master getName] ne "lttpr_lane"} {
+    set term [$inst findITerm clk]
+    dict set ::top_detached srams [$inst getName] [[$term getNet] getName]
+    $term disconnect
+  }
+}
+
+set divider [lindex [input_registers [dict get $::top_root_muxes clk_cfg] ""] 0]
+if {$divider eq ""} {
+  error "top_cts_prepare: no register drives the clk_cfg mux"
+}
+set term [[$block findInst [file dirname $divider]] findITerm [file tail $divider]]
+dict set ::top_detached divider $divider [[$term getNet] getName]
+$term disconnect
+puts "top_cts_prepare: off the tree [dict size [dict get $::top_detached srams]] SRAM pins and $divider"

@@ -1,0 +1,33 @@
+# ----------------------------------------------------------------------------
+# top_route_layers.tcl : M7 for top signals beside the lanes kept out
+# ----------------------------------------------------------------------------
+# The lanes fill M1 to M6 with their own routing, so top signals cross
+# them on M7. Such a run must land on M6 beyond the lane's edge, so M7 stays
+# open over the north strip, the channels, the band and the margin. Only
+# the side strips, which no run across a lane needs, get routing
+# obstructions on M7. The final report takes them out again before it
+# writes the DEF.
+set block [ord::get_db_block]
+set layer [[ord::get_db_tech] findLayer M7]
+set die   [$block getDieArea]
+
+set lanes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "lttpr_lane"} {
+    lappend lanes [$inst getBBox]
+  }
+}
+if {![llength $lanes]} {
+  error "top_route_layers: no lane placed"
+}
+set left  [[lindex $lanes 0] xMin]
+set right [[lindex $lanes 0] xMax]
+foreach box $lanes {
+  if {[$box xMin] != $left || [$box xMax] != $right} {
+    error "top_route_layers: the lanes do not share one column"
+  }
+}
+
+odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] $left [$die yMax]
+odb::dbObstruction_create $block $layer $right [$die yMin] [$die xMax] [$die yMax]
+puts "top_route_layers: M7 kept out of both side strips beside [llength $lanes] lanes"
