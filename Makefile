@@ -565,3 +565,27 @@ top-gds: $(TOP)/6_final.gds
 top-route-picture: $(TOP)/6_final.def
 	$(call picture,$<,$(SRAM_LEF) $(LANE)/lttpr_lane.lef,0.1)
 
+# ============================================================================
+# Top: flat timing across the hierarchy
+# ============================================================================
+# Both modes at SS, TT and FF, one sta session each, from the routed
+# netlists and their extracted parasitics. The SRAM has a typical view
+# only, so its figures are estimates at every corner.
+FLAT_CORNERS := --corner "SS=$(SS_LIBS) $(SRAM_LIB)" --corner "TT=$(TT_LIBS) $(SRAM_LIB)" \
+  --corner "FF=$(FF_LIBS) $(SRAM_LIB)"
+
+.PHONY: flat-timing test-flat-timing
+flat-timing: $(TOP)/6_final.def $(LANE)/6_final.def
+	python3 flow/flat_timing.py --top-netlist $(TOP)/6_final.v --top-spef $(TOP)/6_final.spef \
+	  --lane-netlist $(LANE)/6_final.v --lane-spef $(LANE)/6_final.spef \
+	  --sdc func=$(TOP_SDC) --sdc shift=$(TOP_SHIFT_SDC) $(FLAT_CORNERS) \
+	  --out $(TOP)/flat --table $(TOP)/flat/hold_table.rst
+
+# The judge must reject tests/cases/flat_hold_negative.tsv, whose SRAM pins
+# miss hold by 12 ps at SS in shift.
+test-flat-timing:
+	@mkdir -p $(BUILD)
+	! python3 flow/flat_timing.py --corner SS --results tests/cases/flat_hold_negative.tsv \
+	  > $(BUILD)/test_flat_timing.log 2>&1
+	grep -q 'SS shift sram_pin: hold -12.0 ps' $(BUILD)/test_flat_timing.log
+	@echo "test-flat-timing: the judge rejects tests/cases/flat_hold_negative.tsv"
