@@ -119,9 +119,10 @@ set core_band [dict get [sink_kinds [dict get $core_tree sinks]] registers]
 # ============================================================================
 # clk_cfg must reach its registers in the window of the band's clk_core
 # registers, which leaves its path from the divider's clock pin little
-# time. The divider and the cells to clk_cfg's buffer are made stronger,
-# the divider takes the earliest clk_core net within reach behind a buffer
-# of its own, and a chain of buffers makes up what is left.
+# time. The divider and the cells to clk_cfg's buffer are made stronger.
+# Of the earliest clk_core nets, wherever they run, the divider takes the
+# one that brings clk_cfg closest at both corners, behind a buffer of its
+# own, and a chain of buffers makes up what is left.
 set cfg_registers [dict get [sink_kinds [dict get [tree_of [dict get $::top_root_muxes clk_cfg]] sinks]] registers]
 set divider [lindex [dict keys [dict get $::top_detached divider]] 0]
 set ::top_cfg_registers $cfg_registers
@@ -154,17 +155,25 @@ while {1} {
 }
 estimate_parasitics -placement
 
-set tap ""
-foreach net [nets_near $divider [dict get $core_tree free_nets] $::env(TOP_TAP_REACH)] {
-  set arrival [net_arrival $net slow]
-  if {$tap eq "" || $arrival < $tap_arrival} {
-    set tap $net
-    set tap_arrival $arrival
+set ranked {}
+foreach net [dict get $core_tree free_nets] {
+  lappend ranked [list [net_arrival $net slow] $net]
+}
+set best ""
+foreach candidate [lrange [lsort -real -index 0 $ranked] 0 [expr {$::env(TOP_DIVIDER_TAPS) - 1}]] {
+  set net [lindex $candidate 1]
+  set buffer [tap_buffer $divider $net divider]
+  set gaps [lmap corner {slow fast} {
+    expr {[mean_arrival $cfg_registers $corner] - [mean_arrival $core_band $corner]}
+  }]
+  set miss [tcl::mathfunc::max {*}[lmap gap $gaps {expr {abs($gap)}}]]
+  if {$best eq "" || $miss < [lindex $best 0]} {
+    set best [list $miss $net]
   }
+  remove_buffers [get_full_name $buffer]
+  estimate_parasitics -placement
 }
-if {$tap eq ""} {
-  error "top_cts: no clk_core net within reach of $divider"
-}
+set tap [lindex $best 1]
 set buffer [tap_buffer $divider $tap divider]
 set_dont_touch [get_full_name $buffer]
 set early [expr {[mean_arrival $core_band slow] - [mean_arrival $cfg_registers slow]}]
