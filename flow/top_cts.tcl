@@ -53,12 +53,18 @@ proc pad_sink {sink count name} {
   estimate_parasitics -placement
 }
 
-# A sink on a trunk net comes behind a buffer of its own beside the sink,
-# so that the trunk's strong driver takes the long wire and the sink gets
-# a sharp edge.
+# A sink on a trunk net comes behind a strong buffer of its own beside the
+# net's driver, so that the long wire to the sink does not load the trunk.
 proc tap_buffer {sink net name} {
   move_sink $sink $net
-  set buffer [insert_buffer -load_pins [get_pins $sink] -buffer_cell $::env(CTS_PAD_BUFFER) \
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set box [[$term getInst] getBBox]
+    }
+  }
+  set buffer [insert_buffer -load_pins [get_pins $sink] -buffer_cell $::env(TOP_TAP_BUFFER) \
+    -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
     -buffer_name ${name}_tap -net_name ${name}_tap]
   detailed_placement
   estimate_parasitics -placement
@@ -159,14 +165,18 @@ set ranked {}
 foreach net [dict get $core_tree free_nets] {
   lappend ranked [list [net_arrival $net slow] $net]
 }
+# A tap must not move the band itself, so both are held to the band's mean
+# before it.
+set targets [lmap corner {slow fast} {mean_arrival $core_band $corner}]
 set best ""
 foreach candidate [lrange [lsort -real -index 0 $ranked] 0 [expr {$::env(TOP_DIVIDER_TAPS) - 1}]] {
   set net [lindex $candidate 1]
   set buffer [tap_buffer $divider $net divider]
-  set gaps [lmap corner {slow fast} {
-    expr {[mean_arrival $cfg_registers $corner] - [mean_arrival $core_band $corner]}
-  }]
-  set miss [tcl::mathfunc::max {*}[lmap gap $gaps {expr {abs($gap)}}]]
+  set miss 0.0
+  foreach corner {slow fast} target $targets {
+    set miss [expr {max($miss, abs([mean_arrival $cfg_registers $corner] - $target))
+                    + abs([mean_arrival $core_band $corner] - $target)}]
+  }
   if {$best eq "" || $miss < [lindex $best 0]} {
     set best [list $miss $net]
   }
