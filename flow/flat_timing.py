@@ -17,7 +17,7 @@ def measure(args, corner, libs, mode, sdc, out):
     env = dict(os.environ,
                FLAT_LIBS=" ".join(libs), FLAT_TOP_NETLIST=args.top_netlist, FLAT_TOP_SPEF=args.top_spef,
                FLAT_LANE_NETLIST=args.lane_netlist, FLAT_LANE_SPEF=args.lane_spef, FLAT_SDC=sdc,
-               FLAT_CORNER=corner, FLAT_MODE=mode, FLAT_OUT=out,
+               FLAT_CORNER=corner, FLAT_MODE=mode, FLAT_OUT=out, FLAT_CROSSING_LIMIT=str(args.crossing_limit),
                FLAT_DOMAINS=os.path.join(os.path.dirname(out), f"domains_{corner}.tsv"))
     command = ["sta", "-no_init", "-no_splash", "-exit", os.path.join(HERE, "flat_timing.tcl")]
     with open(out + ".log", "w") as log:
@@ -75,10 +75,11 @@ def judge(rows, corners):
     return misses
 
 
-def table(rows, corners):
+def table(rows, corners, args_limit):
     lines = ["Flat hold", "=========", "",
              "Worst hold slack (ps) by corner, mode and path class, from the routed top",
-             "and lane netlists with their extracted parasitics.", ""]
+             "and lane netlists with their extracted parasitics. Crossings are swept",
+             f"up to {args_limit:g} ps of slack.", ""]
     width = [6, 5] + [15] * len(CLASSES)
     rule = "  ".join("=" * w for w in width)
     lines += [rule, "  ".join(name.ljust(w) for name, w in zip(["Corner", "Mode"] + CLASSES, width)).rstrip(), rule]
@@ -89,7 +90,8 @@ def table(rows, corners):
             for name in CLASSES:
                 row = hold.get((corner, mode, name))
                 value = "missing" if row is None else (row["value"] if row["value"] == "none" else f"{row['value']:.1f}")
-                cells.append("no path" if value == "none" else value)
+                cells.append(f"over {args_limit:g}" if value == "none" and name == "domain_crossing"
+                             else ("no path" if value == "none" else value))
             lines.append("  ".join(cell.ljust(w) for cell, w in zip(cells, width)).rstrip())
     lines += [rule, ""]
 
@@ -129,6 +131,8 @@ def main():
     parser.add_argument("--out", help="folder for each session's table and log")
     parser.add_argument("--table", help="reStructuredText hold table")
     parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--crossing-limit", type=float, default=200.0,
+                        help="ps; crossings with more hold slack show as no path")
     args = parser.parse_args()
 
     corners = [item.split("=", 1)[0] for item in args.corner]
@@ -153,7 +157,7 @@ def main():
                 paths.append(out)
 
     rows = [row for path in paths for row in read_results(path)]
-    text = table(rows, corners)
+    text = table(rows, corners, args.crossing_limit)
     if args.table:
         with open(args.table, "w") as out:
             out.write(text + "\n")

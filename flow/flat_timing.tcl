@@ -83,6 +83,7 @@ proc worst_hold {out corner mode class args} {
   set path [lindex $paths 0]
   puts $out [format "hold\t%s\t%s\t%s\t%.1f\t%s\t%s" $corner $mode $class [get_property $path slack] \
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  flush $out
 }
 
 set sram_pins {}
@@ -104,22 +105,27 @@ foreach lane $lanes {
 }
 worst_hold $out $corner $mode partition_port -through $boundary
 
-set groups {}
+# The crossing class comes from a sweep of the worst hold paths to every
+# endpoint under TOP_CROSSING_LIMIT ps, since sta failed on sets of
+# register pins as -from and -to. A class without such a path shows as none.
+set instance_domains {}
 dict for {name clock} $domains {
-  if {[dict exists $register_pins $name]} {
-    dict lappend groups $clock [get_cells -of_objects [dict get $register_pins $name]]
-  }
+  dict set instance_domains [file dirname $name] $clock
 }
 set worst ""
-dict for {from from_pins} $groups {
-  dict for {to to_pins} $groups {
-    if {$from eq $to} {
-      continue
-    }
-    set paths [find_timing_paths -path_delay min -from $from_pins -to $to_pins -group_path_count 1 -sort_by_slack]
-    if {[llength $paths] && ($worst eq "" || [get_property [lindex $paths 0] slack] < [get_property $worst slack])} {
-      set worst [lindex $paths 0]
-    }
+set sweep [find_timing_paths -path_delay min -slack_max $::env(FLAT_CROSSING_LIMIT) \
+  -group_path_count 1000000 -endpoint_path_count 4]
+foreach path $sweep {
+  set from [file dirname [get_full_name [get_property $path startpoint]]]
+  set to   [file dirname [get_full_name [get_property $path endpoint]]]
+  if {![dict exists $instance_domains $from] || ![dict exists $instance_domains $to]} {
+    continue
+  }
+  if {[dict get $instance_domains $from] eq [dict get $instance_domains $to]} {
+    continue
+  }
+  if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+    set worst $path
   }
 }
 if {$worst eq ""} {
