@@ -30,6 +30,7 @@ lane_place_02   5b446ab  lane   placement  +114.8  0.0        -47.2  not run   n
 top_place_02    5b446ab  top    placement  +48.0   -6,647.2   -37.4  not run   not run  1,670.4
 lane_route_01   cab060b  lane   GDS        -58.0   -583.2     +13.3  0         0        2,051.7
 lane_route_02   726a418  lane   GDS        +105.3  0.0        +12.3  0         0        2,064.3
+top_route_01    f55c97e  top    GDS        +60.2   0.0        -7.6   897       0        1,970.7
 ==============  =======  =====  =========  ======  =========  =====  ========  =======  =========
 
 2 Records
@@ -54,3 +55,7 @@ lane_route_02   726a418  lane   GDS        +105.3  0.0        +12.3  0         0
 
 ``lane_route_02.rst``
   Timing repair in shift, which closes the shift reset bound.
+
+``top_route_01.rst``
+  The top through clock tree, routing and GDS with four routed lanes, its
+  clock levels, the flat hold table and its first sign-off.
