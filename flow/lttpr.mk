@@ -93,11 +93,8 @@ export TOP_SRAM_PAD_CELLS   = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_AS
                               HB4xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R
 
 # Test clock: the buffer at the clk_test port that drives one buffer beside
-# each root mux, the delay cell before each mux, and the hold margin of the
-# repair in shift (ps)
-export TOP_TEST_ROOT_BUFFER  = BUFx16f_ASAP7_75t_R
-export TOP_TEST_DELAY_CELL   = BUFx2_ASAP7_75t_R
-export TOP_SHIFT_HOLD_MARGIN = 30
+# each root mux
+export TOP_TEST_ROOT_BUFFER = BUFx16f_ASAP7_75t_R
 
 # ============================================================================
 # Routing
