@@ -81,16 +81,13 @@ export TOP_RX_MAX_PS     = 2060
 
 # Divider and SRAM taps: the earliest nets tried for the divider and the
 # buffer it stands behind, reach of an SRAM tap (um), the most sinks below
-# it, the stronger divider cells and the delay cells that may stand before
-# an SRAM clock pin
+# it, and the stronger divider cells
 export TOP_DIVIDER_TAPS     = 6
 export TOP_TAP_BUFFER       = BUFx12f_ASAP7_75t_R
 export TOP_TAP_REACH        = 60
 export TOP_TAP_SINKS        = 200
 export TOP_DIVIDER_CELL     = SDFHx4_ASAP7_75t_R
 export TOP_DIVIDER_INVERTER = INVx4_ASAP7_75t_R
-export TOP_SRAM_PAD_CELLS   = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R \
-                              HB4xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R
 
 # Test clock: the buffer at the clk_test port that drives one buffer beside
 # each root mux

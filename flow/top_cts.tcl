@@ -53,17 +53,22 @@ proc pad_sink {sink count name} {
   estimate_parasitics -placement
 }
 
-# A sink on a trunk net comes behind a strong buffer of its own beside the
-# net's driver, so that the long wire to the sink does not load the trunk.
-proc tap_buffer {sink net name} {
+# A sink on a trunk net comes behind a buffer of its own, so that its
+# wire and pin do not load the trunk: beside the net's driver for a far
+# sink, or beside the sink.
+proc tap_buffer {sink net name cell beside} {
   move_sink $sink $net
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal]} {
-      set box [[$term getInst] getBBox]
+  if {$beside eq "sink"} {
+    set box [[sink_term $sink] getBBox]
+  } else {
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set box [[$term getInst] getBBox]
+      }
     }
   }
-  set buffer [insert_buffer -load_pins [get_pins $sink] -buffer_cell $::env(TOP_TAP_BUFFER) \
+  set buffer [insert_buffer -load_pins [get_pins $sink] -buffer_cell $cell \
     -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
     -buffer_name ${name}_tap -net_name ${name}_tap]
   detailed_placement
@@ -171,7 +176,7 @@ set targets [lmap corner {slow fast} {mean_arrival $core_band $corner}]
 set best ""
 foreach candidate [lrange [lsort -real -index 0 $ranked] 0 [expr {$::env(TOP_DIVIDER_TAPS) - 1}]] {
   set net [lindex $candidate 1]
-  set buffer [tap_buffer $divider $net divider]
+  set buffer [tap_buffer $divider $net divider $::env(TOP_TAP_BUFFER) driver]
   set miss 0.0
   foreach corner {slow fast} target $targets {
     set miss [expr {max($miss, abs([mean_arrival $cfg_registers $corner] - $target))
@@ -184,7 +189,7 @@ foreach candidate [lrange [lsort -real -index 0 $ranked] 0 [expr {$::env(TOP_DIV
   estimate_parasitics -placement
 }
 set tap [lindex $best 1]
-set buffer [tap_buffer $divider $tap divider]
+set buffer [tap_buffer $divider $tap divider $::env(TOP_TAP_BUFFER) driver]
 set_dont_touch [get_full_name $buffer]
 set early [expr {[mean_arrival $core_band slow] - [mean_arrival $cfg_registers slow]}]
 if {$early > 15.0} {
@@ -199,11 +204,13 @@ puts [format "top_cts: divider behind a buffer on %s, clk_cfg band %.1f ps, clk_
 # SRAM clock pins
 # ============================================================================
 # Each SRAM pin must lead its own input registers by 30 to 60 ps at SS and
-# at FF. A lead of buffer stages alone is about 2.2 times longer at SS than
-# at FF, which leaves almost no room, so beside the bare nets each pin may
-# also take a delay cell, whose delay grows more at SS. Only nets that
-# clock a few hundred sinks at most are tried, so that a tap changes no
-# other level, and every choice is timed at both corners.
+# at FF. Its 25 fF pin on a register net delayed that net's registers by up
+# to 85 ps, so the pin takes a buffer of its own beside it. Every net near
+# the pin ahead of any clock gate that clocks a few hundred sinks at most
+# is tried at both corners, and the one that leaves the input registers
+# where they were and the lead nearest the window keeps it. A lead of
+# buffer stages grows about 2.2 times from FF to SS, which leaves almost no
+# choice that keeps both corners inside.
 proc lead_miss {slow fast} {
   expr {($slow < 30.0 ? 30.0 - $slow : max(0.0, $slow - 60.0)) + ($fast < 30.0 ? 30.0 - $fast : max(0.0, $fast - 60.0))}
 }
@@ -222,47 +229,32 @@ foreach net [dict get $core_tree free_nets] {
 }
 
 dict for {sram old_net} [dict get $::top_detached srams] {
-  set pin "$sram/clk"
-  set name [regsub -all {[^A-Za-z0-9]+} $sram _]_clock_delay
+  set pin  "$sram/clk"
+  set name [regsub -all {[^A-Za-z0-9]+} $sram _]
   set registers [input_registers [$block findInst $sram] clk]
+  set before [lmap corner {slow fast} {mean_arrival $registers $corner}]
 
   set best ""
   foreach net [nets_near $pin $local_nets $::env(TOP_TAP_REACH)] {
-    move_sink $pin $net
+    set buffer [tap_buffer $pin $net $name $::env(CTS_PAD_BUFFER) sink]
     lassign [sram_leads $pin $registers] slow fast
-    if {$slow < 20.0 || $slow > 150.0} {
-      continue
+    set moved [tcl::mathfunc::max {*}[lmap corner {slow fast} old $before {
+      expr {abs([mean_arrival $registers $corner] - $old)}
+    }]]
+    set miss [expr {[lead_miss $slow $fast] + $moved}]
+    set off  [expr {abs($slow - 45.0) + abs($fast - 45.0)}]
+    if {$best eq "" || $miss < [lindex $best 0] || ($miss == [lindex $best 0] && $off < [lindex $best 1])} {
+      set best [list $miss $off $net]
     }
-    foreach cell [concat none $::env(TOP_SRAM_PAD_CELLS)] {
-      set buffer ""
-      if {$cell ne "none"} {
-        set buffer [insert_buffer -load_pins [get_pins $pin] -buffer_cell $cell -buffer_name $name -net_name $name]
-        estimate_parasitics -placement
-      }
-      lassign [sram_leads $pin $registers] slow fast
-      set miss [lead_miss $slow $fast]
-      set off  [expr {abs($slow - 45.0) + abs($fast - 45.0)}]
-      if {$best eq "" || $miss < [lindex $best 0] || ($miss == [lindex $best 0] && $off < [lindex $best 1])} {
-        set best [list $miss $off $net $cell]
-      }
-      if {$buffer ne ""} {
-        remove_buffers [get_full_name $buffer]
-        estimate_parasitics -placement
-      }
-    }
-  }
-  if {$best eq ""} {
-    error "top_cts: no clock net near $pin leads its input registers"
-  }
-  lassign $best miss off net cell
-  move_sink $pin $net
-  if {$cell ne "none"} {
-    set buffer [insert_buffer -load_pins [get_pins $pin] -buffer_cell $cell -buffer_name $name -net_name $name]
-    set_dont_touch [get_full_name $buffer]
-    detailed_placement
+    remove_buffers [get_full_name $buffer]
     estimate_parasitics -placement
   }
-  puts [format "top_cts: %s on %s with %s, leads %.1f ps at SS and %.1f ps at FF" $pin [$net getName] $cell \
+  if {$best eq ""} {
+    error "top_cts: no clock net near $pin"
+  }
+  set net [lindex $best 2]
+  set_dont_touch [get_full_name [tap_buffer $pin $net $name $::env(CTS_PAD_BUFFER) sink]]
+  puts [format "top_cts: %s behind a buffer on %s, leads %.1f ps at SS and %.1f ps at FF" $pin [$net getName] \
     {*}[sram_leads $pin $registers]]
 }
 
