@@ -80,12 +80,11 @@ export TOP_RX_MIN_PS     = 350
 export TOP_RX_MAX_PS     = 2060
 
 # Divider and SRAM taps: the earliest nets tried for the divider and the
-# buffer it stands behind, reach of an SRAM tap (um), the most sinks below
-# it, and the stronger divider cells
+# buffer it stands behind, reach of an SRAM tap (um), and the stronger
+# divider cells
 export TOP_DIVIDER_TAPS     = 6
 export TOP_TAP_BUFFER       = BUFx12f_ASAP7_75t_R
 export TOP_TAP_REACH        = 60
-export TOP_TAP_SINKS        = 200
 export TOP_DIVIDER_CELL     = SDFHx4_ASAP7_75t_R
 export TOP_DIVIDER_INVERTER = INVx4_ASAP7_75t_R
 

@@ -206,9 +206,9 @@ puts [format "top_cts: divider behind a buffer on %s, clk_cfg band %.1f ps, clk_
 # Each SRAM pin must lead its own input registers by 30 to 60 ps at SS and
 # at FF. Its 25 fF pin on a register net delayed that net's registers by up
 # to 85 ps, so the pin takes a buffer of its own beside it. Every net near
-# the pin ahead of any clock gate that clocks a few hundred sinks at most
-# is tried at both corners, and the one that leaves the input registers
-# where they were and the lead nearest the window keeps it. A lead of
+# the pin ahead of any clock gate is tried at both corners, and the one
+# that leaves the input registers where they were and the lead nearest the
+# window keeps it. A lead of
 # buffer stages grows about 2.2 times from FF to SS, which leaves almost no
 # choice that keeps both corners inside.
 proc lead_miss {slow fast} {
@@ -221,13 +221,6 @@ proc sram_leads {pin registers} {
   }
 }
 
-set local_nets {}
-foreach net [dict get $core_tree free_nets] {
-  if {[dict get $core_tree reach [$net getName]] <= $::env(TOP_TAP_SINKS)} {
-    lappend local_nets $net
-  }
-}
-
 dict for {sram old_net} [dict get $::top_detached srams] {
   set pin  "$sram/clk"
   set name [regsub -all {[^A-Za-z0-9]+} $sram _]
@@ -235,7 +228,7 @@ dict for {sram old_net} [dict get $::top_detached srams] {
   set before [lmap corner {slow fast} {mean_arrival $registers $corner}]
 
   set best ""
-  foreach net [nets_near $pin $local_nets $::env(TOP_TAP_REACH)] {
+  foreach net [nets_near $pin [dict get $core_tree free_nets] $::env(TOP_TAP_REACH)] {
     set buffer [tap_buffer $pin $net $name $::env(CTS_PAD_BUFFER) sink]
     lassign [sram_leads $pin $registers] slow fast
     set moved [tcl::mathfunc::max {*}[lmap corner {slow fast} old $before {
