@@ -119,6 +119,41 @@ module lane_monitor #(
     in_block = 1'b0;
   endfunction
 
+  // A restart cut short by another before the window filled, as when a lane
+  // comes up just after the others have aligned: an SR and the symbols that
+  // follow it in the stream, or the fill symbols of a lane that was down,
+  // up to the SR of the next restart. Returns the number of groups.
+  function automatic int aborted_run(input longint first, input longint last);
+    int         next;
+    logic       fill_only;
+    logic       match;
+    logic [9:0] decoded;
+    history_t   entry;
+    next = 0;
+    for (int i = 1; i < hunt_groups.size() && next == 0; i++) begin
+      decoded = decode_any(hunt_groups[i]);
+      if (decoded == {1'b1, SYM_SR}) next = i;
+    end
+    if (next == 0) return 0;
+
+    fill_only = 1'b1;
+    for (int i = 0; i < next; i++) if (decode_any(hunt_groups[i]) != {1'b1, SYM_BS}) fill_only = 1'b0;
+    if (fill_only && next % 2 == 0) return next;
+
+    if (decode_any(hunt_groups[0]) != {1'b1, SYM_SR}) return 0;
+    if (first < monitor_hunt_min[LANE]) first = monitor_hunt_min[LANE];
+    for (longint index = first; index <= last; index++) begin
+      entry = history[LANE][index % HISTORY_DEPTH];
+      if (!(entry.used && !entry.raw && entry.k && entry.value == SYM_SR[7:0])) continue;
+      match = 1'b1;
+      for (int i = 0; i < next && match; i++) begin
+        if (!fits(history[LANE][(index + i) % HISTORY_DEPTH], hunt_groups[i])) match = 1'b0;
+      end
+      if (match) return next;
+    end
+    return 0;
+  endfunction
+
   function automatic void hunt(input logic [9:0] group);
     longint   first;
     longint   last;
@@ -159,6 +194,11 @@ module lane_monitor #(
     end
 
     if (!found) begin
+      for (int i = aborted_run(first, last); i > 0; i--) begin
+        void'(hunt_groups.pop_front());
+        void'(hunt_times.pop_front());
+      end
+      if (hunt_groups.size() < WINDOW) return;
       discard(hunt_groups.pop_front(), hunt_times.pop_front());
       while (hunt_groups.size() > 0) begin
         decoded = decode_any(hunt_groups[0]);

@@ -11,8 +11,6 @@ module lane_source #(
 );
   import lttpr_tb_pkg::*;
 
-  localparam logic [9:0] GROUP_INVALID = 10'h2EB;
-
   // D.x whose 6b block is balanced, and whose RD- block raises the disparity
   localparam logic [4:0] NEUTRAL_SIX [18] = '{5'd3, 5'd5, 5'd6, 5'd9, 5'd10, 5'd11, 5'd12, 5'd13, 5'd14,
                                               5'd17, 5'd18, 5'd19, 5'd20, 5'd21, 5'd22, 5'd25, 5'd26, 5'd28};
@@ -177,7 +175,7 @@ module lane_source #(
         MODE_CUSTOM: symbol = {1'b0, custom_pattern[int'(index % 10) * 8 +: 8]};
         default: symbol = tps_symbol(source_pattern[LANE], int'(index % 10));
       endcase
-      if (source_pattern_err[LANE] > 0 && !symbol[8] && source_pattern[LANE] != MODE_TPS4) begin
+      if (source_pattern_err[LANE] > 0 && !symbol[8]) begin
         symbol = {1'b0, symbol[7:0] ^ 8'h10};
         source_pattern_err[LANE]--;
       end
@@ -267,7 +265,17 @@ module lane_source #(
     entry.group = group;
 
     // Injected errors
-    if (data_slot && source_violations[LANE] > 0) begin
+    while (source_illegal_index[LANE].size() > 0 && source_illegal_index[LANE][0] < index) begin
+      void'(source_illegal_index[LANE].pop_front());
+      void'(source_illegal_group[LANE].pop_front());
+    end
+    if (data_slot && source_illegal_index[LANE].size() > 0 && source_illegal_index[LANE][0] == index) begin
+      void'(source_illegal_index[LANE].pop_front());
+      group = source_illegal_group[LANE].pop_front();
+      entry.raw = 1'b1;
+      entry.group = group;
+      entry.error = 1'b1;
+    end else if (data_slot && source_violations[LANE] > 0) begin
       source_violations[LANE]--;
       group = GROUP_INVALID;
       entry.raw = 1'b1;
@@ -293,11 +301,11 @@ module lane_source #(
     entry = '0;
     entry.used = 1'b1;
     entry.raw = 1'b1;
-    entry.group = GROUP_INVALID;
+    entry.group = source_garbage_group[LANE];
     entry.error = 1'b1;
     lfsr = scramble_next(lfsr);
     record(index, entry);
-    push_group(index, GROUP_INVALID);
+    push_group(index, source_garbage_group[LANE]);
     history_head[LANE] = index + 1;
     source_garbage[LANE]--;
   endfunction

@@ -670,7 +670,7 @@ module lttpr_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // Full occupancy: a symbol every core cycle, no skew
+  // Full occupancy: a symbol every core cycle, no skew, then saturation
   // --------------------------------------------------------------------------
   task automatic run_full();
     longint symbols_start;
@@ -701,6 +701,42 @@ module lttpr_tb;
     for (int lane = 0; lane < LANES; lane++) expect_counters(lane, -1, 0, 0, 0);
     u_axi.expect_read(REG_IRQ_STATUS, 32'h0, 32'h3F);
     judge_latency();
+    run_saturation();
+  endtask
+
+  // Every lane receives D0.1 in its RD+ form, once the checker has locked
+  // on TPS1. At RD- the form is a disparity error that leaves RD-, so each
+  // symbol counts once as a disparity error and once as a pattern error,
+  // and the counters stop at FFFFh.
+  localparam int SATURATION_SYMBOLS = 65536 + 1000;
+
+  task automatic run_saturation();
+    logic [15:0] counts [4];
+    step("Counters saturate and clear from FFFFh");
+    disrupt_all();
+    for (int lane = 0; lane < LANES; lane++) begin
+      monitor_mode[lane] = 3;
+      source_mode[lane] = 1;
+      source_pattern[lane] = MODE_TPS1;
+    end
+    u_axi.write(REG_CONTROL, CONTROL_OVERRIDE | 32'h0000_000F | (32'(MODE_TPS1) << 16));
+    wait_status(32'h0000_3C00, 32'h0000_3C00, 5000.0, "checker lock on TPS1");
+    for (int lane = 0; lane < LANES; lane++) begin
+      source_garbage_group[lane] = code_group(6'b011000, 4'b1001);
+      source_garbage[lane] = SATURATION_SYMBOLS + 2000;
+    end
+    core_wait(100);
+    u_axi.write(REG_COUNTER_CLEAR, 32'h0000_000F);
+    core_wait(SATURATION_SYMBOLS);
+    for (int lane = 0; lane < LANES; lane++) expect_counters(lane, 16'hFFFF, 0, 16'hFFFF, -1);
+    u_axi.expect_read(REG_STATUS, 32'h0000_3C0F, 32'h0000_3C0F);
+    u_axi.write(REG_COUNTER_CLEAR, 32'h0000_000F);
+    for (int lane = 0; lane < LANES; lane++) begin
+      read_lane(lane, counts[0], counts[1], counts[2], counts[3]);
+      if (counts[0] > 16'd200 || counts[2] > 16'd200) begin
+        fail($sformatf("lane %0d counts symbol %0d disparity %0d after a clear from saturation", lane, counts[0], counts[2]));
+      end
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -997,9 +1033,29 @@ module lttpr_tb;
   // --------------------------------------------------------------------------
   // Each lane reset alone, then tx_rst_n
   // --------------------------------------------------------------------------
+  // TX words that follow an idle word on each lane: a restart after tx_rst_n
+  // must be the only one, with no word let out before it
+  longint     tx_starts [LANES];
+  logic [3:0] tx_idle = 4'hF;
+
+  always @(negedge clk_tx) begin
+    logic [19:0] words [LANES];
+    words = '{tx0_data, tx1_data, tx2_data, tx3_data};
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (words[lane] == 20'h00000) begin
+        tx_idle[lane] = 1'b1;
+      end else if (tx_idle[lane]) begin
+        tx_idle[lane] = 1'b0;
+        tx_starts[lane]++;
+      end
+    end
+  end
+
   task automatic pulse_tx_reset(input int cycles, input string what);
     longint resume;
+    longint starts [LANES];
     disrupt_all();
+    starts = tx_starts;
     resume = monitor_index[0] + 2 * (lttpr_pkg::TX_START_LEVEL - 2);
     @(negedge clk_tx);
     tx_rst_n = 1'b0;
@@ -1011,6 +1067,11 @@ module lttpr_tb;
     end
     u_axi.expect_read(REG_ID, ID_VALUE);
     wait_running(8000.0, what);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (tx_starts[lane] != starts[lane] + 1) begin
+        fail($sformatf("%s: lane %0d TX started %0d times", what, lane, tx_starts[lane] - starts[lane]));
+      end
+    end
     for (int lane = 1; lane < LANES; lane++) begin
       if (monitor_mode[lane] == 0 && monitor_started_index[lane] != monitor_started_index[0]) begin
         fail($sformatf("%s: lane %0d starts at index %0d, lane 0 at %0d", what, lane,
@@ -1288,28 +1349,42 @@ module lttpr_tb;
     u_axi.read(REG_LANE, value);
     if (value[15:0] < counts[0]) fail("COUNTER_CLEAR without wstrb[0] cleared lane 0");
 
-    // PRBS7 and CUSTOM80 by override, checker and generator
-    step("PRBS7 and CUSTOM80 by override, checker and generator");
+    // PRBS7 and CUSTOM80 by override. The source sends the other pattern,
+    // so that the generator cannot pass by forwarding it.
+    step("PRBS7 and CUSTOM80 by override, the checker on the other pattern");
     for (int mode = MODE_PRBS7; mode <= MODE_CUSTOM; mode++) begin
+      int received;
+      received = MODE_PRBS7 + MODE_CUSTOM - mode;
       disrupt_all();
       custom_pattern = 80'h0123_4567_89AB_CDEF_F00D;
       u_axi.write(REG_CUSTOM0, custom_pattern[31:0]);
       u_axi.write(REG_CUSTOM1, custom_pattern[63:32]);
       u_axi.write(REG_CUSTOM2, 32'(custom_pattern[79:64]));
       for (int lane = 0; lane < LANES; lane++) begin
-        source_pattern[lane] = mode;
+        source_pattern[lane] = received;
         monitor_mode[lane] = 1;
         monitor_pattern[lane] = mode;
       end
-      u_axi.write(REG_CONTROL, CONTROL_OVERRIDE | 32'h0000_000F | (32'(mode) << 12) | (32'(mode) << 16));
+      u_axi.write(REG_CONTROL, CONTROL_OVERRIDE | 32'h0000_000F | (32'(mode) << 12) | (32'(received) << 16));
       wait_running(5000.0, $sformatf("pattern %0d by override", mode));
-      wait_status(32'h0000_3C00, 32'h0000_3C00, 5000.0, $sformatf("checker lock on pattern %0d", mode));
+      wait_status(32'h0000_3C00, 32'h0000_3C00, 5000.0, $sformatf("checker lock on pattern %0d", received));
       u_axi.write(REG_COUNTER_CLEAR, 32'h0000_000F);
       core_wait(1000);
-      source_pattern_err[mode - 4] = 1;
+      source_pattern_err[received - 4] = 1;
       core_wait(1000);
-      for (int lane = 0; lane < LANES; lane++) expect_counters(lane, (lane == mode - 4) ? 1 : 0, 0, 0, -1);
+      for (int lane = 0; lane < LANES; lane++) expect_counters(lane, (lane == received - 4) ? 1 : 0, 0, 0, -1);
     end
+
+    // The reserved TX pattern forwards
+    step("The reserved TX pattern 7 forwards");
+    disrupt_all();
+    for (int lane = 0; lane < LANES; lane++) begin
+      source_mode[lane] = 0;
+      monitor_mode[lane] = 0;
+    end
+    u_axi.write(REG_CONTROL, CONTROL_OVERRIDE | CONTROL_RESET | (32'd7 << 12));
+    wait_running(5000.0, "TX pattern 7");
+    core_wait(600);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1335,6 +1410,18 @@ module lttpr_tb;
     end
     repeat ((64 + 8) * u_aux.half_bit) u_aux.sample_point();
     u_aux.sink_reply(0);
+  endtask
+
+  // One wrong symbol from every source: each checker counts it, and the
+  // regenerated pattern at TX stays clean
+  task automatic one_error_each(input string what);
+    logic [15:0] counts [4];
+    for (int lane = 0; lane < LANES; lane++) source_pattern_err[lane] = 1;
+    core_wait(600);
+    for (int lane = 0; lane < LANES; lane++) begin
+      read_lane(lane, counts[0], counts[1], counts[2], counts[3]);
+      if (counts[0] != 16'd1) fail($sformatf("%s: lane %0d counts %0d symbol errors for one wrong symbol", what, lane, counts[0]));
+    end
   endtask
 
   task automatic run_training();
@@ -1419,6 +1506,9 @@ module lttpr_tb;
     wait_running(5000.0, "TPS2");
     wait_status(32'h0001_3C00, 32'h0000_3C00, 3000.0, "TPS2");
     u_axi.expect_read(REG_STATUS, 32'h0002_3C00, 32'h001F_3C00);
+    u_axi.write(REG_COUNTER_CLEAR, 32'h0000_000F);
+    core_wait(300);
+    one_error_each("TPS2");
     data = '{8'h23};
     snoop_write(20'h00102, data, MODE_TPS3, 4'hF);
     wait_running(5000.0, "TPS3");
@@ -1427,6 +1517,7 @@ module lttpr_tb;
     u_axi.write(REG_COUNTER_CLEAR, 32'h0000_000F);
     core_wait(600);
     for (int lane = 0; lane < LANES; lane++) expect_counters(lane, 0, 0, 0, -1);
+    one_error_each("TPS3");
     data = '{8'h07};
     snoop_write(20'h00102, data, MODE_TPS4, 4'hF);
     wait_running(5000.0, "TPS4");
@@ -1436,6 +1527,7 @@ module lttpr_tb;
     u_axi.write(REG_COUNTER_CLEAR, 32'h0000_000F);
     core_wait(800);
     for (int lane = 0; lane < LANES; lane++) expect_counters(lane, 0, 0, 0, -1);
+    one_error_each("TPS4");
 
     // Training off, then two lanes
     step("Training off, then two lanes");
@@ -1550,8 +1642,37 @@ module lttpr_tb;
     end
   end
 
+  localparam int ILLEGAL_FORMS = 6;
+
+  // D11.P7 and D14.P7 where RD+ wants A7, D17.P7 and D20.P7 where RD- wants
+  // A7, K28 with P7, and A7 after D1
+  function automatic logic [9:0] illegal_form(input int k);
+    case (k)
+      0:       return code_group(6'b110100, 4'b0001);
+      1:       return code_group(6'b100011, 4'b1110);
+      2:       return code_group(6'b001111, 4'b0001);
+      3:       return code_group(6'b011101, 4'b1000);
+      4:       return code_group(6'b011100, 4'b0001);
+      default: return code_group(6'b001011, 4'b1110);
+    endcase
+  endfunction
+
+  // First index from here on with count data slots in a row
+  function automatic longint data_slot_at(input longint index, input int count);
+    logic clear;
+    forever begin
+      clear = 1'b1;
+      for (int i = 0; i < count; i++) if ((index + i) % BS_SPACING == 0) clear = 1'b0;
+      if (clear) return index;
+      index++;
+    end
+  endfunction
+
   task automatic run_false_sr();
     logic [15:0] counts [4];
+    longint      index;
+    int          clean;
+    logic [3:0]  lost;
     int          length;
     logic [31:0] value;
     real         limit;
@@ -1631,6 +1752,62 @@ module lttpr_tb;
     u_axi.expect_read(REG_STATUS, 32'h0000_03FF, 32'h0000_03FF);
     u_axi.expect_read(REG_IRQ_STATUS, 32'h0, 32'h4);
 
+    // Groups that break the D.x.7 and K28.7 rules, each twice in a row so
+    // that it meets both decoders of a word. Pairs lie more than 256
+    // symbols apart, below the lock threshold.
+    step("Illegal D.x.7 and K28.7 forms: counted, forwarded raw, lock held");
+    u_axi.write(REG_COUNTER_CLEAR, 32'h0000_000F);
+    for (int lane = 0; lane < LANES; lane++) begin
+      index = history_head[lane] + 100;
+      for (int k = 0; k < ILLEGAL_FORMS; k++) begin
+        index = data_slot_at(index + 290, 2);
+        for (int i = 0; i < 2; i++) begin
+          source_illegal_index[lane].push_back(index + i);
+          source_illegal_group[lane].push_back(illegal_form(k));
+        end
+      end
+    end
+    while (source_illegal_index[0].size() > 0 || source_illegal_index[3].size() > 0) core_wait(100);
+    core_wait(100);
+    for (int lane = 0; lane < LANES; lane++) expect_counters(lane, -1, 2 * ILLEGAL_FORMS, -1, -1);
+    u_axi.expect_read(REG_STATUS, 32'h0000_03FF, 32'h0000_03FF);
+    u_axi.expect_read(REG_IRQ_STATUS, 32'h0, 32'h4);
+
+    // Lock threshold on every lane: three violations in a row, then a
+    // fourth after 255 clean symbols drops lock, once for each word half of
+    // the third. A fourth after 258 clean symbols keeps it.
+    step("Lock threshold: a fourth violation after 255 clean symbols");
+    for (int trial = 0; trial < 3; trial++) begin
+      clean = (trial < 2) ? 255 : 258;
+      clear_irq();
+      if (trial < 2) disrupt_all();
+      for (int lane = 0; lane < LANES; lane++) begin
+        index = data_slot_at(history_head[lane] + 200, 3);
+        while (index % 2 != trial % 2 || data_slot_at(index + 3 + clean, 1) != index + 3 + clean) begin
+          index = data_slot_at(index + 1, 3);
+        end
+        for (int i = 0; i < 3; i++) source_illegal_index[lane].push_back(index + i);
+        source_illegal_index[lane].push_back(index + 3 + clean);
+        for (int i = 0; i < 4; i++) source_illegal_group[lane].push_back(GROUP_INVALID);
+      end
+      while (source_illegal_index[0].size() + source_illegal_index[1].size() +
+             source_illegal_index[2].size() + source_illegal_index[3].size() > 0) core_wait(20);
+      lost = '0;
+      repeat (24) begin
+        u_axi.read(REG_STATUS, value);
+        lost |= ~value[3:0];
+      end
+      u_axi.read(REG_IRQ_STATUS, value);
+      if (trial < 2 && lost != 4'hF) fail($sformatf("four violations with %0d clean symbols before the fourth: lock lost on lanes %b only", clean, lost));
+      if (trial == 2 && (lost != 4'h0 || value[IRQ_LOCK])) fail($sformatf("four violations with %0d clean symbols before the fourth: lock lost on lanes %b", clean, lost));
+      if (trial < 2) begin
+        hunt_from_heads();
+        wait_running(20000.0, "relock after four violations");
+        expect_start_at_marker("relock after four violations");
+      end
+    end
+    u_axi.expect_read(REG_STATUS, 32'h0000_03FF, 32'h0000_03FF);
+
     // A burst of violations and a bit slip lose lock, then the lane returns
     step("A burst of violations and a bit slip lose lock, then the lane returns");
     disrupt_all();
@@ -1651,9 +1828,12 @@ module lttpr_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // clk_tx and clk_core pauses: a full FIFO is not an empty one
+  // clk_tx and clk_core pauses: a full FIFO is not an empty one. Overruns
   // --------------------------------------------------------------------------
+  localparam int OVERRUN_PERIOD_PS = 1500;
+
   task automatic run_tx_pause();
+    longint      lead [LANES];
     longint      symbols;
     longint      resume [LANES];
     longint      resyncs [LANES];
@@ -1710,8 +1890,32 @@ module lttpr_tb;
     if (!value[IRQ_OVERFLOW]) fail("elastic buffers overflowed without IRQ_STATUS[3]");
     if (!value[IRQ_UNDERFLOW]) fail("TX FIFOs ran empty without IRQ_STATUS[1]");
 
+    // One lane at a time overruns its elastic buffer from a fast clk_rx, in
+    // bursts of different lengths with a counter clear between them, so
+    // that each new event can only come from this lane and no drop meets
+    // the clear. The lanes then skip what the others ran ahead, which
+    // restores the skew.
+    step("Elastic buffer overruns on one lane at a time, a counter clear between them");
+    disrupt_all();
+    for (int lane = 0; lane < LANES; lane++) lead[lane] = history_head[lane];
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int burst = 0; burst < 4; burst++) begin
+        source_rx_period_ps[lane] = OVERRUN_PERIOD_PS;
+        core_wait(280 + 17 * burst);
+        source_rx_period_ps[lane] = source_rx_period_ps[(lane + 1) % LANES];
+        core_wait(100);
+        if (burst > 0) expect_irq_bit(IRQ_OVERFLOW, 1'b1, $sformatf("lane %0d overrun %0d after a counter clear", lane, burst));
+        clear_irq();
+        u_axi.write(REG_COUNTER_CLEAR, 32'h1 << lane);
+      end
+    end
+    for (int lane = 0; lane < LANES; lane++) lead[lane] = history_head[lane] - lead[lane];
+    for (int lane = 0; lane < LANES; lane++) source_skip[lane] = int'(lead.max()[0] - lead[lane]);
+    wait_running(20000.0, "after the overruns");
+
     // Recover with rst_n
     step("Recover with rst_n");
+    disrupt_all();
     @(negedge clk_core);
     rst_n = 1'b0;
     core_wait(4);

@@ -14,6 +14,7 @@ package lttpr_tb_pkg;
   localparam logic [8:0] SYM_D102 = {1'b0, 8'h4A};
   localparam logic [8:0] SYM_D116 = {1'b0, 8'hCB};
   localparam logic [8:0] SYM_D30  = {1'b0, 8'h03};
+  localparam logic [9:0] GROUP_INVALID = 10'h2EB;
 
   localparam int LANES         = 4;
   localparam int FEC_BLOCK     = 509;
@@ -170,6 +171,11 @@ package lttpr_tb_pkg;
     return decode_table[1][group][10:1];
   endfunction
 
+  // Group from its sub-blocks in table order, first bit on the left
+  function automatic logic [9:0] code_group(input logic [5:0] abcdei, input logic [3:0] fghj);
+    return {reverse4(fghj), reverse6(abcdei)};
+  endfunction
+
   // Disparity a group requires: 0 for RD-, 1 for RD+, 2 for either, 3 for none
   function automatic int required_rd(input logic [9:0] group);
     logic minus_ok;
@@ -298,10 +304,13 @@ package lttpr_tb_pkg;
   int       source_pattern     [LANES];
   int       source_skip        [LANES];
   int       source_violations  [LANES];
+  longint   source_illegal_index [LANES][$];   // the group at this index is replaced
+  logic [9:0] source_illegal_group [LANES][$];
   int       source_disparity   [LANES];
   int       source_flip        [LANES];
   int       source_pattern_err [LANES];
   int       source_garbage     [LANES];
+  logic [9:0] source_garbage_group [LANES];
   int       source_d102_weight;
   logic     source_fec;
   logic     source_scramble;
@@ -356,6 +365,7 @@ package lttpr_tb_pkg;
       source_flip[lane]         = 0;
       source_pattern_err[lane]  = 0;
       source_garbage[lane]      = 0;
+      source_garbage_group[lane] = GROUP_INVALID;
       source_rx_period_ps[lane] = 2469;
       source_rx_phase_ps[lane]  = 0;
       source_skew[lane]         = 0;
