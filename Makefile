@@ -221,7 +221,7 @@ ci-lane-check: $(CI)/3_3_place_gp.def
 # ============================================================================
 # Sign-off groups that need no layout, the lane through global placement
 # with its checks, and the early sign-off of the top on its placed design.
-SIGNOFF_CI_ONLY ?= lock,design,bench
+SIGNOFF_CI_ONLY ?= lock,design,bench,mutants
 
 TEST_PARTS := model-test unit-test signoff-top signoff-lane ci top-check top-early \
   scan-shift-top scan-shift-broken reset-x-check reset-x-ungated
