@@ -89,9 +89,8 @@ export TOP_DIVIDER_CELL     = SDFHx4_ASAP7_75t_R
 export TOP_DIVIDER_INVERTER = INVx4_ASAP7_75t_R
 
 # Test clock: the buffer at the clk_test port that drives one buffer beside
-# each root mux, and the finer delay cell that trims each mux's delay
+# each root mux
 export TOP_TEST_ROOT_BUFFER = BUFx16f_ASAP7_75t_R
-export TOP_TEST_TRIM_CELL   = BUFx2_ASAP7_75t_R
 
 # ============================================================================
 # Routing

@@ -76,84 +76,54 @@ clock_levels_report $::env(REPORTS_DIR)/4_test_clock_star.rpt {slow fast} {} 1
 # ============================================================================
 # Delay at the root muxes
 # ============================================================================
-# Each root's level is the mean arrival of its partition pins, or of its
-# registers for clk_cfg, which has no partition pin. Whole BUFx4 steps of
-# 31 ps left clk_rx2 17 ps early, which failed the lane's elastic-buffer
-# crossing by 32 ps in shift, so each root takes the mix of the two delay
-# cells that comes nearest the latest root at SS and at FF together.
+# Each root's level is the mean arrival at SS of its partition pins, or of
+# its registers for clk_cfg, which has no partition pin.
 proc root_level {roots name} {
   set kinds [sink_kinds [dict get [tree_of [dict get $roots $name]] sinks]]
   set pins [expr {$name eq "clk_cfg" ? [dict get $kinds registers] : [dict get $kinds lanes]}]
-  lmap corner {slow fast} {
-    lindex [arrival_stats [lmap pin $pins {clock_arrival [get_pins $pin] $corner}]] 2
-  }
+  lindex [arrival_stats [lmap pin $pins {clock_arrival [get_pins $pin] slow}]] 2
 }
 
-proc pad_test_input {mux count cell} {
+proc pad_test_input {mux count} {
   set name [regsub -all {[^A-Za-z0-9]+} [$mux getName] _]
-  set added {}
   unset_dont_touch [$mux getName]
   for {set i 0} {$i < $count} {incr i} {
-    lappend added [get_full_name [insert_buffer -load_pins [get_pins [$mux getName]/A1] -buffer_cell $cell \
-      -buffer_name ${name}_test_delay -net_name ${name}_test_delay]]
+    set buffer [insert_buffer -load_pins [get_pins [$mux getName]/A1] -buffer_cell $::env(CTS_PAD_BUFFER) \
+      -buffer_name ${name}_test_delay -net_name ${name}_test_delay]
+    set_dont_touch [get_full_name $buffer]
   }
   set_dont_touch [$mux getName]
   detailed_placement
   estimate_parasitics -placement
-  return $added
-}
-
-proc steps {roots name cell} {
-  set before [root_level $roots $name]
-  set probe  [pad_test_input [dict get $roots $name] 1 $cell]
-  set step   [lmap now [root_level $roots $name] old $before {expr {$now - $old}}]
-  remove_buffers {*}$probe
-  estimate_parasitics -placement
-  if {[lindex $step 1] < 3.0} {
-    error "top_test_clock: one $cell adds only [lindex $step 1] ps at FF before $name's mux"
-  }
-  return $step
 }
 
 set core_kinds [sink_kinds [dict get [tree_of [dict get $roots clk_core]] sinks]]
-set latest {0.0 0.0}
-dict for {name mux} $roots {
-  if {$name ne "clk_cfg"} {
-    set latest [lmap level [root_level $roots $name] most $latest {expr {max($level, $most)}}]
-  }
-}
+set latest [tcl::mathfunc::max {*}[lmap name [dict keys $roots] {
+  expr {$name eq "clk_cfg" ? 0.0 : [root_level $roots $name]}
+}]]
 
 set delays [open $::env(REPORTS_DIR)/4_test_clock.rpt w]
-puts $delays [format "%-8s %16s %16s %8s %8s %16s" root before_ps target_ps coarse fine after_ps]
+puts $delays [format "%-8s %10s %10s %8s %6s %10s" root before_ps target_ps step_ps cells after_ps]
 foreach name [concat [lsearch -all -inline -not [dict keys $roots] clk_cfg] clk_cfg] {
   set mux    [dict get $roots $name]
   set target $latest
   if {$name eq "clk_cfg"} {
-    set target [lmap corner {slow fast} {
-      lindex [arrival_stats [lmap pin [dict get $core_kinds registers] {clock_arrival [get_pins $pin] $corner}]] 2
-    }]
+    set target [lindex [arrival_stats [lmap pin [dict get $core_kinds registers] {clock_arrival [get_pins $pin] slow}]] 2]
   }
   set before [root_level $roots $name]
-  set best   {0 0 0.0}
-  if {[lindex $target 0] - [lindex $before 0] > 5.0} {
-    set coarse [steps $roots $name $::env(CTS_PAD_BUFFER)]
-    set fine   [steps $roots $name $::env(TOP_TEST_TRIM_CELL)]
-    set best ""
-    for {set n 0} {$n <= 40} {incr n} {
-      for {set m 0} {$m <= 3} {incr m} {
-        set off [tcl::mathfunc::max {*}[lmap aim $target old $before big $coarse small $fine {
-          expr {abs($aim - $old - $n * $big - $m * $small)}
-        }]]
-        if {$best eq "" || $off < [lindex $best 2]} {
-          set best [list $n $m $off]
-        }
-      }
+  set early  [expr {$target - $before}]
+  set step   0.0
+  set count  0
+  if {$early > 10.0} {
+    pad_test_input $mux 1
+    set step [expr {[root_level $roots $name] - $before}]
+    if {$step < 5.0} {
+      error "top_test_clock: one $::env(CTS_PAD_BUFFER) adds only $step ps before $name's mux"
     }
-    pad_test_input $mux [lindex $best 0] $::env(CTS_PAD_BUFFER)
-    pad_test_input $mux [lindex $best 1] $::env(TOP_TEST_TRIM_CELL)
+    set count [expr {max(1, round($early / $step))}]
+    pad_test_input $mux [expr {$count - 1}]
   }
-  puts $delays [format "%-8s %7.1f %8.1f %7.1f %8.1f %8d %8d %7.1f %8.1f" $name {*}$before {*}$target \
-    [lindex $best 0] [lindex $best 1] {*}[root_level $roots $name]]
+  puts $delays [format "%-8s %10.1f %10.1f %8.1f %6d %10.1f" $name $before $target $step $count [root_level $roots $name]]
 }
 close $delays
 
