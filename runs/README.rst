@@ -31,6 +31,7 @@ top_place_02    5b446ab  top    placement  +48.0   -6,647.2   -37.4  not run   n
 lane_route_01   cab060b  lane   GDS        -58.0   -583.2     +13.3  0         0        2,051.7
 lane_route_02   726a418  lane   GDS        +105.3  0.0        +12.3  0         0        2,064.3
 top_route_01    f55c97e  top    GDS        +60.2   0.0        -7.6   897       0        1,970.7
+top_route_04    e25ea8c  top    GDS        +105.4  0.0        +4.3   831       0        1,955.6
 ==============  =======  =====  =========  ======  =========  =====  ========  =======  =========
 
 2 Records
@@ -59,3 +60,8 @@ top_route_01    f55c97e  top    GDS        +60.2   0.0        -7.6   897       0
 ``top_route_01.rst``
   The top through clock tree, routing and GDS with four routed lanes, its
   clock levels, the flat hold table and its first sign-off.
+
+``top_route_02.rst``
+  Top routes 02 to 05: the SRAM clock pins behind buffers of their own,
+  the shift hold margin and the test-clock delays, the sign-off and the flat
+  hold table of ``top_route_04``.
