@@ -95,8 +95,9 @@ export TOP_TEST_ROOT_BUFFER = BUFx16f_ASAP7_75t_R
 # ============================================================================
 # Routing
 # ============================================================================
-# Top signals route on M2 to M7, and on M7 only over the lanes. The
-# floorplan already reads the global router's layer reserves. The global
+# Top signals route on M2 to M7. M7 crosses the lanes and lands beside
+# them, and stays out of the side strips. The floorplan already reads the
+# global router's layer reserves. The global
 # route is judged before detailed routing: tracks over the router's
 # reserve, setup at SS and hold at FF (ps).
 export FASTROUTE_TCL         = $(PROJECT_DIR)/flow/top_fastroute.tcl
