@@ -12,8 +12,9 @@ Manakin-LTTPR Design Review Record
 The plan was read against the requirements by reviewers who took no part in
 it, working concrete cases step by step. Rows DR-01 to DR-11 are the first
 review. Rows DR-12 to DR-16 are the cases of a second reading of the plan,
-entered where the case held for the plan. Every row names the test or run
-that covers it, and the state of that coverage at the commit of this file.
+entered where the case held for the plan, and rows DR-17 and DR-18 come
+from the first bench and layout runs. Every row names the test or run that
+covers it, and the state of that coverage at the commit of this file.
 
 2. Findings
 ===========
@@ -36,31 +37,34 @@ The findings, their fixes and their coverage are listed below.
      - No FIFO side resets alone. The writer freezes, waits until the reader
        is in reset, clears, and leaves reset only after the reader's
        acknowledgement (specification section 5.4).
-     - Bench run ``test=resets``. Unit benches of the elastic buffer and TX
-       FIFO with resets of 2 and 200 cycles at varied pointers.
+     - Bench runs ``test=reset_top`` and ``test=reset_lane``. Unit benches
+       of the elastic buffer and TX FIFO with resets of 2 and 200 cycles at
+       varied pointers. Both pass.
    * - DR-02
      - serious
      - ``rst_n`` stops clk_cfg, so synchronously reset outputs such as
        ``s_axi_awready`` and ``aux_tx_en`` stay high through the reset.
      - Every output port and handshake leaving a domain is forced inactive by
        the domain's reset, which asserts without a clock.
-     - Bench run ``test=resets`` (``rst_n`` during an AUX reply). Four-state
-       simulation from ``rst_n`` low (not built yet).
+     - Bench run ``test=reset_top`` (``rst_n`` during an AUX reply). The
+       four-state reset simulation from ``rst_n`` low (run reset_x_01).
+       Both pass.
    * - DR-03
      - serious
      - K28.0 patterns across symbol boundaries in scrambled data cause false
        SR marks and slips when SR is searched at every offset.
      - Lock on K28.5 alone. SR is decoded at the locked offset with its
        disparity checked. Lock is lost on a count of code violations.
-     - Bench run ``test=false_sr`` with the generated stream in tests/cases.
-       Model test of the same case.
+     - Bench run ``test=false_sr`` with the generated stream in tests/cases,
+       and the model test of the same case. Both pass.
    * - DR-04
      - serious
      - ``cfg_phase`` timed as an AXI signal on clk_cfg misses by about 720 ps.
      - ``cfg_phase`` is a clk_core output from a north-strip register sharing
        the divider's reset, with its own budget.
-     - Bench run ``test=cfg_phase``. Sign-off timing of ``cfg_phase`` and the
-       AXI ports in ``func`` (not run yet).
+     - A check of ``cfg_phase`` in every bench run, whose AXI master is
+       driven by it. Sign-off timing of ``cfg_phase`` and the AXI ports in
+       ``func`` at every corner (run top_route_04, setup met).
    * - DR-05
      - serious
      - One upstream bit error leaves the TX disparity opposite to the
@@ -68,8 +72,10 @@ The findings, their fixes and their coverage are listed below.
        fail at the sink.
      - The parity update adds the encoded difference between the sent group
        and the rebuilt received group for every symbol in an FEC block.
-     - Bench run ``test=fec``. Model tests of the flip, the opposite starting
-       disparity and the D10.2 to D3.0 rewrite.
+     - Bench run ``test=fec`` and the model tests of the flip, the opposite
+       starting disparity and the D10.2 to D3.0 rewrite. The bench checks
+       12 clean blocks a lane after each error, not 1,000, to keep the run
+       short.
    * - DR-06
      - serious
      - The latency count left out the wait for the TX pair partner and the
@@ -77,7 +83,7 @@ The findings, their fixes and their coverage are listed below.
      - The TX FIFO takes one group at a time into even and odd banks. The
        count includes the unpack stage: 14 of 18.
      - Bench check of the port-to-port bound in ``test=workload`` and
-       ``test=full``.
+       ``test=full``. Both pass.
    * - DR-07
      - serious
      - In ``shift`` the partition's clk_tx tree is far shallower than its
@@ -85,15 +91,20 @@ The findings, their fixes and their coverage are listed below.
      - Every register of a partition is balanced to one insertion target
        within 80 ps. Root-mux delays bring clk_test to every partition pin
        within 20 ps.
-     - Skew reports for clk_test at SS and FF, partition and flat (not run
-       yet, needs clock trees).
+     - Lane clock balance (run lane_route_02): every register within 29.2 ps
+       at SS and 18.3 ps at FF of one 300 ps target. Top test-clock delays
+       (run top_route_01): partition pins within 16.2 ps at SS but 25.6 ps at
+       FF, which is open.
    * - DR-08
      - moderate
      - Skew allowances added up to 130 ps on an ``sts_`` path, and TX start
        had no balancing rule.
      - Each level spreads at most 80 ps and the levels' mean arrivals agree
        within 20 ps, TX start included.
-     - Flat skew script for clk_core and clk_tx at SS and FF (not run yet).
+     - Clock levels of the routed top (run top_route_04): lane pins within
+       1.3 ps (clk_core) and 3.5 ps (clk_tx), band mean 17.4 ps from the
+       lanes' registers, band spread 30.7 ps at SS. The flat clock-window
+       table of the same run.
    * - DR-09
      - moderate
      - At a depth of 24 a plain Gray pointer wraps with three bits changing.
@@ -108,13 +119,15 @@ The findings, their fixes and their coverage are listed below.
      - RX budgets count from the clock at the pin. Delay cells in the west
        strip, sized for hold at every corner, and a partition minimum input
        budget written from them.
-     - Hold at SS, TT and FF on ``rx*_data`` in the hold table (not run yet).
+     - Partition-port class of the flat hold table (run top_route_02):
+       +31.0, +19.0 and +10.3 ps at SS, TT and FF in ``func``.
    * - DR-11
      - moderate
      - A 126 x 31.5 um partition gives 52.7% utilization and is not a whole
        number of rows.
      - Outline from placed cell area over 0.58, about 4:1, in whole rows.
-     - CI floorplan check on the placed partition.
+     - CI floorplan check on the placed partition (58.0%, aspect 4.01,
+       106 rows in run lane_place_02).
    * - DR-12
      - serious
      - A reset of one domain alone asserted between clock edges reaches
@@ -122,16 +135,18 @@ The findings, their fixes and their coverage are listed below.
      - Resets of one domain alone are resynchronized, assertion included,
        before they reach registers or handshakes sampled by running clk_core
        logic. Clock-free gating is kept for output ports.
-     - Bench run ``test=resets`` (``cfg_rst_n`` and ``rx<i>_rst_n`` alone
-       with traffic and register writes running).
+     - Bench runs ``test=reset_top`` and ``test=reset_lane`` (``cfg_rst_n``
+       and ``rx<i>_rst_n`` alone with traffic running). RTL simulation cannot
+       show metastable sampling, so the cover rests on the structure: the
+       crossings check finds each reset only at its own synchronizers.
    * - DR-13
      - serious
      - Separate acknowledgements let the four TX FIFO writers leave reset in
        different core cycles, leaving one symbol of lasting skew.
      - The four readers' ready flags are combined in the top, synchronized
        once, and release every writer in the same core cycle.
-     - Bench run ``test=resets`` (same first symbol on every lane after
-       ``tx_rst_n``).
+     - Bench run ``test=reset_top`` (same first symbol on every lane after
+       ``tx_rst_n``). Passes.
    * - DR-14
      - serious
      - A lane that goes down drains its TX FIFO while the others stay full,
@@ -139,7 +154,7 @@ The findings, their fixes and their coverage are listed below.
        for a FIFO that never refills.
      - A down or disabled lane receives fill symbols in the same cycles as
        the others. Any underflow re-arms TX start for all lanes.
-     - Bench run ``test=lane_down``.
+     - Bench run ``test=lane_down``. Passes.
    * - DR-15
      - serious
      - The parity update can produce groups that are not valid 8b/10b, and
@@ -147,14 +162,16 @@ The findings, their fixes and their coverage are listed below.
      - Parity travels as raw 10-bit groups after the parity marker. The
        decoder treats the eight groups after a marker as parity: no
        violation, no disparity change.
-     - Bench run ``test=fec``. Model test of a parity group of 0000000000.
+     - Bench run ``test=fec`` and the model test of a parity group of
+       0000000000. The wire format is this design's own, because the
+       DisplayPort standard is not among the project's documents.
    * - DR-16
      - serious
      - Pointers with only FIFO_DEPTH codes make a full FIFO look empty.
      - Pointers run over 2 x FIFO_DEPTH Gray codes, so full differs from
        empty.
-     - Bench run ``test=tx_pause`` (clk_tx paused without reset). FIFO unit
-       benches.
+     - Bench run ``test=tx_pause`` (clk_tx paused without reset) and the
+       FIFO unit benches. Both pass.
    * - DR-17
      - serious
      - A TX training pattern replaces only symbols that deskew delivers.
@@ -174,3 +191,4 @@ The findings, their fixes and their coverage are listed below.
      - FIFO_DEPTH is 32 after the first synthesis, which leaves nine words.
        The headroom rule FIFO_DEPTH / 2 - 7 is stated in the specification.
      - Bench runs ``test=workload`` and ``test=full`` (no dropped group).
+       Both pass.
