@@ -102,7 +102,17 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=full",
+      "+test=skew",
+      "+test=reset_top",
+      "+test=reset_lane",
+      "+test=lane_down",
+      "+test=axi",
+      "+test=training",
+      "+test=fec",
+      "+test=false_sr",
+      "+test=tx_pause"
     ]
   },
   "spec": "doc/specification.rst",
