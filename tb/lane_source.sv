@@ -180,9 +180,9 @@ module lane_source #(
         source_pattern_err[LANE]--;
       end
     end else if (source_fec) begin
-      position = int'(index % FEC_BLOCK);
+      position = int'((index + source_fec_shift[LANE]) % FEC_BLOCK);
       if (position == 0) symbol = SYM_BS;
-      else if (position == 1) symbol = SYM_SR;
+      else if (position == 1 + source_fec_shift[LANE]) symbol = SYM_SR;
       else if (position == FEC_DATA) symbol = SYM_PM;
       else if (position > FEC_DATA) parity_slot = 1'b1;
       else if (position % BS_SPACING == 0) symbol = SYM_BS;

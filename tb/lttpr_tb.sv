@@ -467,9 +467,15 @@ module lttpr_tb;
 
   task automatic wait_running(input real timeout_ns, input string what);
     real limit;
+    int  stable;
     limit = $realtime + timeout_ns;
     repeat (3) @(posedge clk_tx);
-    while (!(resynced() && all_started(4'hF) && indices_equal())) begin
+
+    // The state must hold for 8 words, longer than a TPS2 or TPS3 period,
+    // because old TPS2 symbols still in flight can lock a TPS3 check for a
+    // few symbols, and the other way round.
+    stable = 0;
+    while (stable < 8) begin
       if ($realtime > limit) begin
         fail($sformatf("%s: TX lanes not running in step after %0.0f ns (synced %b%b%b%b, indices %0d %0d %0d %0d)",
                        what, timeout_ns, monitor_synced[3], monitor_synced[2], monitor_synced[1], monitor_synced[0],
@@ -477,8 +483,9 @@ module lttpr_tb;
         return;
       end
       @(posedge clk_tx);
+      if (resynced() && all_started(4'hF) && indices_equal()) stable++;
+      else stable = 0;
     end
-    repeat (4) @(posedge clk_tx);
     for (int lane = 0; lane < LANES; lane++) monitor_disrupt[lane] = 1'b0;
     step($sformatf("running in step: %s", what));
   endtask
@@ -1349,12 +1356,15 @@ module lttpr_tb;
     u_axi.read(REG_LANE, value);
     if (value[15:0] < counts[0]) fail("COUNTER_CLEAR without wstrb[0] cleared lane 0");
 
-    // PRBS7 and CUSTOM80 by override. The source sends the other pattern,
-    // so that the generator cannot pass by forwarding it.
-    step("PRBS7 and CUSTOM80 by override, the checker on the other pattern");
-    for (int mode = MODE_PRBS7; mode <= MODE_CUSTOM; mode++) begin
+    // TPS2, TPS3, PRBS7 and CUSTOM80 by override, at a symbol in every core
+    // cycle. The source sends another pattern than the generator, so that
+    // the generator cannot pass by forwarding it.
+    step("TPS2, TPS3, PRBS7 and CUSTOM80 by override, the checker on another pattern");
+    for (int pair = 0; pair < 4; pair++) begin
+      int sent;
       int received;
-      received = MODE_PRBS7 + MODE_CUSTOM - mode;
+      sent = (pair < 2) ? MODE_TPS2 + pair : MODE_PRBS7 + pair - 2;
+      received = (pair < 2) ? MODE_TPS3 - pair : MODE_CUSTOM - pair + 2;
       disrupt_all();
       custom_pattern = 80'h0123_4567_89AB_CDEF_F00D;
       u_axi.write(REG_CUSTOM0, custom_pattern[31:0]);
@@ -1363,16 +1373,16 @@ module lttpr_tb;
       for (int lane = 0; lane < LANES; lane++) begin
         source_pattern[lane] = received;
         monitor_mode[lane] = 1;
-        monitor_pattern[lane] = mode;
+        monitor_pattern[lane] = sent;
       end
-      u_axi.write(REG_CONTROL, CONTROL_OVERRIDE | 32'h0000_000F | (32'(mode) << 12) | (32'(received) << 16));
-      wait_running(5000.0, $sformatf("pattern %0d by override", mode));
+      u_axi.write(REG_CONTROL, CONTROL_OVERRIDE | 32'h0000_000F | (32'(sent) << 12) | (32'(received) << 16));
+      wait_running(5000.0, $sformatf("pattern %0d by override", sent));
       wait_status(32'h0000_3C00, 32'h0000_3C00, 5000.0, $sformatf("checker lock on pattern %0d", received));
       u_axi.write(REG_COUNTER_CLEAR, 32'h0000_000F);
       core_wait(1000);
-      source_pattern_err[received - 4] = 1;
+      source_pattern_err[pair] = 1;
       core_wait(1000);
-      for (int lane = 0; lane < LANES; lane++) expect_counters(lane, (lane == received - 4) ? 1 : 0, 0, 0, -1);
+      for (int lane = 0; lane < LANES; lane++) expect_counters(lane, (lane == pair) ? 1 : 0, 0, 0, -1);
     end
 
     // The reserved TX pattern forwards
@@ -1557,6 +1567,7 @@ module lttpr_tb;
   localparam int FEC_CLEAN_BLOCKS = 12;
 
   task automatic run_fec();
+    logic        raised;
     logic [15:0] counts [4];
     longint      blocks;
     source_fec = 1'b1;
@@ -1610,6 +1621,21 @@ module lttpr_tb;
     expect_counters(3, -1, 0, 0, 0);
     $display("FEC: %0d clean blocks checked per lane with the rewrite", monitor_blocks[0] - blocks);
     expect_kept_start("FEC start");
+
+    // Lane 3's blocks start eight symbols early while its SRs stay in step:
+    // the block-start word bits differ and raise the deskew error
+    step("FEC block starts out of step on lane 3");
+    disrupt_all();
+    clear_irq();
+    source_fec_shift[3] = 8;
+    wait_deskew_error(4.0 * real'(FEC_BLOCK * source_rx_period_ps[0]) / 2000.0, raised);
+    if (!raised) fail("FEC block starts eight symbols apart raised no deskew error");
+    source_fec_shift[3] = 0;
+    wait_running(20000.0, "FEC block starts in step again");
+    clear_irq();
+    blocks = monitor_blocks[0];
+    while (monitor_blocks[0] < blocks + 2) core_wait(100);
+    expect_irq_bit(IRQ_DESKEW, 1'b0, "FEC block starts in step again");
   endtask
 
   // --------------------------------------------------------------------------
@@ -1772,6 +1798,29 @@ module lttpr_tb;
     for (int lane = 0; lane < LANES; lane++) expect_counters(lane, -1, 2 * ILLEGAL_FORMS, -1, -1);
     u_axi.expect_read(REG_STATUS, 32'h0000_03FF, 32'h0000_03FF);
     u_axi.expect_read(REG_IRQ_STATUS, 32'h0, 32'h4);
+
+    // D31.A7, a violation whose low nine bits read as D10.2, passes raw
+    // while D10.2 is substituted
+    step("Substitution leaves a raw group alone");
+    disrupt_all();
+    u_axi.write(REG_SUBSTITUTE, 32'h8000_0000 | (32'h003 << 16) | 32'h04A);
+    expect_sub_en = 1'b1;
+    expect_sub_match = SYM_D102;
+    expect_sub_value = SYM_D30;
+    resync_all();
+    wait_running(10000.0, "substitution on");
+    for (int lane = 0; lane < LANES; lane++) begin
+      source_illegal_index[lane].push_back(data_slot_at(history_head[lane] + 100, 1));
+      source_illegal_group[lane].push_back(code_group(6'b010100, 4'b1000));
+    end
+    while (source_illegal_index[0].size() + source_illegal_index[1].size() +
+           source_illegal_index[2].size() + source_illegal_index[3].size() > 0) core_wait(20);
+    core_wait(200);
+    disrupt_all();
+    u_axi.write(REG_SUBSTITUTE, 32'h0);
+    expect_sub_en = 1'b0;
+    resync_all();
+    wait_running(10000.0, "substitution off");
 
     // Lock threshold on every lane: three violations in a row, then a
     // fourth after 255 clean symbols drops lock, once for each word half of

@@ -313,6 +313,7 @@ package lttpr_tb_pkg;
   logic [9:0] source_garbage_group [LANES];
   int       source_d102_weight;
   logic     source_fec;
+  int       source_fec_shift    [LANES];   // block starts this many symbols before the SR's block
   logic     source_scramble;
   int       source_rx_period_ps [LANES];
   int       source_rx_phase_ps  [LANES];
@@ -369,6 +370,7 @@ package lttpr_tb_pkg;
       source_rx_period_ps[lane] = 2469;
       source_rx_phase_ps[lane]  = 0;
       source_skew[lane]         = 0;
+      source_fec_shift[lane]    = 0;
       source_initial_slip[lane] = 3 * lane + 1;
       source_false_sr[lane]     = 1'b0;
       monitor_mode[lane]        = 0;
