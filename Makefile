@@ -589,3 +589,12 @@ test-flat-timing:
 	  > $(BUILD)/test_flat_timing.log 2>&1
 	grep -q 'SS shift sram_pin: hold -12.0 ps' $(BUILD)/test_flat_timing.log
 	@echo "test-flat-timing: the judge rejects tests/cases/flat_hold_negative.tsv"
+
+# ============================================================================
+# README picture
+# ============================================================================
+# doc/images/lttpr.png is generated here from the routed top.
+.PHONY: readme-picture
+readme-picture: $(TOP)/6_final.def
+	$(call picture,$<,$(SRAM_LEF) $(LANE)/lttpr_lane.lef,0.25)
+	cp $(<:.def=.png) doc/images/lttpr.png
