@@ -281,7 +281,7 @@ module lane_source #(
       entry.raw = 1'b1;
       entry.group = group;
       entry.error = 1'b1;
-    end else if (data_slot && source_disparity[LANE] > 0 && required_rd(group) != 2) begin
+    end else if ((data_slot || source_mode[LANE] == 1) && source_disparity[LANE] > 0 && required_rd(group) != 2) begin
       source_disparity[LANE]--;
       coded = encode(symbol[7:0], symbol[8], !rd);
       group = coded[9:0];

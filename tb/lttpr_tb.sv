@@ -287,7 +287,7 @@ module lttpr_tb;
           fail($sformatf("cfg_phase has not started %0d clk_core edges after the rst_n release", edges_since_release));
           phase_running = 1'b1;
         end
-      end else if (cfg_phase === phase_last) begin
+      end else if (cfg_phase === phase_last && !test_mode) begin
         fail("cfg_phase does not alternate");
       end
     end
@@ -1005,6 +1005,27 @@ module lttpr_tb;
     expect_start_at_marker("after a short rst_n");
     core_wait(2000);
 
+    // In test mode the synchronizers pass tx_rst_n through, so a pulse over
+    // one clk_test edge must clear the TX port registers at that edge.
+    // cfg_rst_n is held, which keeps the clk_cfg outputs still.
+    step("test mode: tx_rst_n over one clk_test edge clears the TX ports");
+    disrupt_all();
+    @(negedge clk_core);
+    cfg_rst_n = 1'b0;
+    test_mode = 1'b1;
+    repeat (3) @(posedge clk_test);
+    #1.0;
+    if ({tx0_data, tx1_data, tx2_data, tx3_data} == 80'h0) fail("test mode: no TX data to clear");
+    tx_rst_n = 1'b0;
+    @(posedge clk_test);
+    #1.0;
+    tx_rst_n = 1'b1;
+    #1.0;
+    if ({tx0_data, tx1_data, tx2_data, tx3_data} != 80'h0) begin
+      fail($sformatf("test mode: TX sends %05h %05h %05h %05h after tx_rst_n over a clk_test edge", tx0_data, tx1_data,
+                     tx2_data, tx3_data));
+    end
+
     // Test mode with every reset asserted: the synchronizers pass the ports
     // through and the roots take clk_test, so the outputs stay forced low
     step("test mode with every reset asserted");
@@ -1519,6 +1540,27 @@ module lttpr_tb;
     u_axi.write(REG_COUNTER_CLEAR, 32'h0000_000F);
     core_wait(300);
     one_error_each("TPS2");
+
+    // After a fresh lock on TPS2 the only unbalanced symbol is K28.5, which
+    // the aligner always puts first in a word. One K28.5 in the wrong form
+    // must count as a disparity error. TPS2 has no SR, so traffic is sent
+    // for a while afterwards to let deskew align again.
+    step("A K28.5 in the wrong form after a fresh lock on TPS2");
+    disrupt_all();
+    @(negedge clk_rx0);
+    rx_rst_n = 4'h0;
+    core_wait(10);
+    rx_rst_n = 4'hF;
+    wait_status(32'h0000_000F, 32'h0000_000F, 3000.0, "lock on TPS2 after the lane resets");
+    u_axi.write(REG_COUNTER_CLEAR, 32'h0000_000F);
+    core_wait(100);
+    for (int lane = 0; lane < LANES; lane++) source_disparity[lane] = 1;
+    core_wait(300);
+    for (int lane = 0; lane < LANES; lane++) expect_counters(lane, -1, 0, 1, -1);
+    for (int lane = 0; lane < LANES; lane++) source_mode[lane] = 0;
+    wait_status(32'h0000_0100, 32'h0000_0100, 5000.0, "deskew aligned on traffic");
+    for (int lane = 0; lane < LANES; lane++) source_mode[lane] = 1;
+    wait_running(5000.0, "TPS2 after the lane resets");
     data = '{8'h23};
     snoop_write(20'h00102, data, MODE_TPS3, 4'hF);
     wait_running(5000.0, "TPS3");
