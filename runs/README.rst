@@ -32,6 +32,8 @@ lane_route_01   cab060b  lane   GDS        -58.0   -583.2     +13.3  0         0
 lane_route_02   726a418  lane   GDS        +105.3  0.0        +12.3  0         0        2,064.3
 top_route_01    f55c97e  top    GDS        +60.2   0.0        -7.6   897       0        1,970.7
 top_route_04    e25ea8c  top    GDS        +105.4  0.0        +4.3   831       0        1,955.6
+lane_route_03   1d5b977  lane   GDS        +106.3  0.0        +10.2  0         0        2,098.6
+top_route_06    1d5b977  top    GDS        +78.0   0.0        +10.3  831       0        1,955.0
 ==============  =======  =====  =========  ======  =========  =====  ========  =======  =========
 
 2 Records
@@ -65,3 +67,7 @@ top_route_04    e25ea8c  top    GDS        +105.4  0.0        +4.3   831       0
   Top routes 02 to 05: the SRAM clock pins behind buffers of their own,
   the shift hold margin and the test-clock delays, the sign-off and the flat
   hold table of ``top_route_04``.
+
+``route_03.rst``
+  Both levels routed from commit 1d5b977, the figures of the README, and the
+  lane's full sign-off of that layout.
