@@ -119,10 +119,9 @@ module lane_monitor #(
     in_block = 1'b0;
   endfunction
 
-  // A restart cut short by another before the window filled, as when a lane
-  // comes up just after the others have aligned: an SR and the symbols that
-  // follow it in the stream, or the fill symbols of a lane that was down,
-  // up to the SR of the next restart. Returns the number of groups.
+  // Restart cut short by the next one, as when a lane comes up just after
+  // the others have aligned: an SR and the stream after it, or a down lane's
+  // fill, up to the next SR
   function automatic int aborted_run(input longint first, input longint last);
     int         next;
     logic       fill_only;
@@ -228,9 +227,9 @@ module lane_monitor #(
     monitor_index[LANE] = expected;
     monitor_resyncs[LANE]++;
 
-    // A restart begins at the SR inside a block, and the TX takes its FEC
-    // framing from that block's PM, so the block under way goes out
-    // uncorrected and only the next full one is judged.
+    // A restart begins at an SR inside a block, and the TX takes its framing
+    // from that block's PM. The block under way goes out uncorrected and is
+    // not judged.
     in_block = 1'b0;
   endfunction
 

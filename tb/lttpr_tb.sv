@@ -471,9 +471,8 @@ module lttpr_tb;
     limit = $realtime + timeout_ns;
     repeat (3) @(posedge clk_tx);
 
-    // The state must hold for 8 words, longer than a TPS2 or TPS3 period,
-    // because old TPS2 symbols still in flight can lock a TPS3 check for a
-    // few symbols, and the other way round.
+    // Old TPS2 symbols in flight can hold a TPS3 check locked for a few
+    // symbols, so the state must last 8 words, longer than either pattern.
     stable = 0;
     while (stable < 8) begin
       if ($realtime > limit) begin
@@ -711,10 +710,8 @@ module lttpr_tb;
     run_saturation();
   endtask
 
-  // Every lane receives D0.1 in its RD+ form, once the checker has locked
-  // on TPS1. At RD- the form is a disparity error that leaves RD-, so each
-  // symbol counts once as a disparity error and once as a pattern error,
-  // and the counters stop at FFFFh.
+  // D0.1 in its RD+ form, sent at RD-, is a disparity error that leaves
+  // RD-, so every symbol counts as a disparity error and a pattern error.
   localparam int SATURATION_SYMBOLS = 65536 + 1000;
 
   task automatic run_saturation();
@@ -774,9 +771,7 @@ module lttpr_tb;
     if (irq !== 1'b0) fail($sformatf("%s: irq set with the lanes aligned", what));
   endtask
 
-  // Either outcome is right for 65 symbols, but it must hold in every
-  // frame: aligned means the right data in step and no error, otherwise the
-  // error comes again and nothing is sent.
+  // 65 symbols align or raise the error, the same way in every frame
   task automatic judge_65(input string what, input longint sent, output logic aligned);
     logic [31:0] value;
     core_wait(2 * FRAME_CORE_CYCLES);
@@ -844,8 +839,7 @@ module lttpr_tb;
     source_skip[3] = 1;
     judge_65("skew of 65 symbols after 66", sent, aligned);
 
-    // 64 symbols. An aligned lane set searches again once lane 3 has been
-    // reset.
+    // 64 symbols, after a lane 3 reset if 65 aligned
     step("skew of 64 symbols");
     disrupt_all();
     if (aligned) begin
@@ -1006,8 +1000,8 @@ module lttpr_tb;
     core_wait(2000);
 
     // In test mode the synchronizers pass tx_rst_n through, so a pulse over
-    // one clk_test edge must clear the TX port registers at that edge.
-    // cfg_rst_n is held, which keeps the clk_cfg outputs still.
+    // one clk_test edge must clear the TX ports there. cfg_rst_n is held to
+    // keep the clk_cfg outputs still.
     step("test mode: tx_rst_n over one clk_test edge clears the TX ports");
     disrupt_all();
     @(negedge clk_core);
@@ -1061,8 +1055,7 @@ module lttpr_tb;
   // --------------------------------------------------------------------------
   // Each lane reset alone, then tx_rst_n
   // --------------------------------------------------------------------------
-  // TX words that follow an idle word on each lane: a restart after tx_rst_n
-  // must be the only one, with no word let out before it
+  // TX starts per lane, counted at each word after an idle one
   longint     tx_starts [LANES];
   logic [3:0] tx_idle = 4'hF;
 
@@ -1377,9 +1370,7 @@ module lttpr_tb;
     u_axi.read(REG_LANE, value);
     if (value[15:0] < counts[0]) fail("COUNTER_CLEAR without wstrb[0] cleared lane 0");
 
-    // TPS2, TPS3, PRBS7 and CUSTOM80 by override, at a symbol in every core
-    // cycle. The source sends another pattern than the generator, so that
-    // the generator cannot pass by forwarding it.
+    // Four patterns by override, each received as another one
     step("TPS2, TPS3, PRBS7 and CUSTOM80 by override, the checker on another pattern");
     for (int pair = 0; pair < 4; pair++) begin
       int sent;
@@ -1541,10 +1532,9 @@ module lttpr_tb;
     core_wait(300);
     one_error_each("TPS2");
 
-    // After a fresh lock on TPS2 the only unbalanced symbol is K28.5, which
-    // the aligner always puts first in a word. One K28.5 in the wrong form
-    // must count as a disparity error. TPS2 has no SR, so traffic is sent
-    // for a while afterwards to let deskew align again.
+    // After a fresh lock on TPS2 only K28.5 sets the disparity, and always
+    // from the first group of a word. TPS2 has no SR, so deskew realigns on a
+    // spell of traffic.
     step("A K28.5 in the wrong form after a fresh lock on TPS2");
     disrupt_all();
     @(negedge clk_rx0);
@@ -1712,8 +1702,7 @@ module lttpr_tb;
 
   localparam int ILLEGAL_FORMS = 6;
 
-  // D11.P7 and D14.P7 where RD+ wants A7, D17.P7 and D20.P7 where RD- wants
-  // A7, K28 with P7, and A7 after D1
+  // Illegal D.x.7 and K28.7 forms
   function automatic logic [9:0] illegal_form(input int k);
     case (k)
       0:       return code_group(6'b110100, 4'b0001);
@@ -1820,9 +1809,7 @@ module lttpr_tb;
     u_axi.expect_read(REG_STATUS, 32'h0000_03FF, 32'h0000_03FF);
     u_axi.expect_read(REG_IRQ_STATUS, 32'h0, 32'h4);
 
-    // Groups that break the D.x.7 and K28.7 rules, each twice in a row so
-    // that it meets both decoders of a word. Pairs lie more than 256
-    // symbols apart, below the lock threshold.
+    // Each illegal form twice, to meet both decoders of a word
     step("Illegal D.x.7 and K28.7 forms: counted, forwarded raw, lock held");
     u_axi.write(REG_COUNTER_CLEAR, 32'h0000_000F);
     for (int lane = 0; lane < LANES; lane++) begin
@@ -1864,9 +1851,7 @@ module lttpr_tb;
     resync_all();
     wait_running(10000.0, "substitution off");
 
-    // Lock threshold on every lane: three violations in a row, then a
-    // fourth after 255 clean symbols drops lock, once for each word half of
-    // the third. A fourth after 258 clean symbols keeps it.
+    // Lock threshold: 255 and 258 clean symbols before a fourth violation
     step("Lock threshold: a fourth violation after 255 clean symbols");
     for (int trial = 0; trial < 3; trial++) begin
       clean = (trial < 2) ? 255 : 258;
@@ -1919,7 +1904,7 @@ module lttpr_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // clk_tx and clk_core pauses: a full FIFO is not an empty one. Overruns
+  // clk_tx and clk_core pauses, elastic buffer overruns
   // --------------------------------------------------------------------------
   localparam int OVERRUN_PERIOD_PS = 1500;
 
@@ -1981,11 +1966,9 @@ module lttpr_tb;
     if (!value[IRQ_OVERFLOW]) fail("elastic buffers overflowed without IRQ_STATUS[3]");
     if (!value[IRQ_UNDERFLOW]) fail("TX FIFOs ran empty without IRQ_STATUS[1]");
 
-    // One lane at a time overruns its elastic buffer from a fast clk_rx, in
-    // bursts of different lengths with a counter clear between them, so
-    // that each new event can only come from this lane and no drop meets
-    // the clear. The lanes then skip what the others ran ahead, which
-    // restores the skew.
+    // One lane at a time overruns its elastic buffer in bursts, with a
+    // counter clear between them while no word drops. The lanes then skip
+    // what the others ran ahead, which restores the skew.
     step("Elastic buffer overruns on one lane at a time, a counter clear between them");
     disrupt_all();
     for (int lane = 0; lane < LANES; lane++) lead[lane] = history_head[lane];
