@@ -170,9 +170,9 @@ LANE_EQUIV = $(EQUIV_RUN) --top lttpr_lane --rtl $(addprefix $(LANE)/synth/,$(RT
   $(foreach lib,$(SS_LIBS),--lib $(lib)) --clock clk_core --clock clk_rx --clock clk_tx \
   --remove-port scan_out --constant scan_en=0 --ignore-cell TAPCELL --threads $(NUM_CORES)
 
-.PHONY: lane-eqcheck lane-early lane-check
-lane-eqcheck: $(LANE)/3_place.def
-	$(LANE_EQUIV) --netlist $(LANE)/3_place.v --work $(LANE)/eqcheck
+.PHONY: lane-equivalence lane-early lane-check
+lane-equivalence: $(LANE)/3_place.def
+	$(LANE_EQUIV) --netlist $(LANE)/3_place.v --work $(LANE)/equivalence
 
 lane-early: $(LANE)/3_place.def
 	signoff run signoff/lttpr_lane.toml --early $< --out $(LANE)/early
@@ -201,13 +201,13 @@ $(CI)/3_3_place_gp.def: $(CI)/keys/place.key | $(LANE)/1_synth.v
 	cp $(CI_RES)/3_3_place_gp.v $(CI_REP)/scan_chains.tsv $(CI)/
 	cp $(CI_RES)/3_3_place_gp.def $@
 
-.PHONY: ci ci-lane-place ci-lane-eqcheck ci-lane-early ci-lane-check
-ci: ci-lane-place ci-lane-check ci-lane-eqcheck test-checker ci-lane-early
+.PHONY: ci ci-lane-place ci-lane-equivalence ci-lane-early ci-lane-check
+ci: ci-lane-place ci-lane-check ci-lane-equivalence test-checker ci-lane-early
 
 ci-lane-place: $(CI)/3_3_place_gp.def
 
-ci-lane-eqcheck: $(CI)/3_3_place_gp.def
-	$(LANE_EQUIV) --netlist $(CI)/3_3_place_gp.v --work $(CI)/eqcheck
+ci-lane-equivalence: $(CI)/3_3_place_gp.def
+	$(LANE_EQUIV) --netlist $(CI)/3_3_place_gp.v --work $(CI)/equivalence
 
 ci-lane-early: $(CI)/3_3_place_gp.def
 	signoff run signoff/lttpr_lane.toml --early $< --out $(CI)/early

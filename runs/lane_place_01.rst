@@ -82,7 +82,7 @@ Chain  Clock     Flops
 5 Checks
 --------
 
-``make lane-eqcheck`` proved the placed netlist of run 01b equal to the RTL
+``make lane-equivalence`` proved the placed netlist of run 01b equal to the RTL
 (EQUIVALENT, exit 0, with ``scan_en`` held at 0). ``make lane-check`` passed
 (outline, rows, aspect, utilization, pin sides, layers and chains).
 

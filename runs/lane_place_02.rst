@@ -50,13 +50,13 @@ Chain   Clock     Flops
 
 ``make ci`` ran the lane through global placement: the gate found no
 unconstrained endpoint, illegal macro or open supply, ``check_floorplan.py``
-passed, and eqcheck proved the netlist equal to the RTL (exit 0). ``make
+passed, and the equivalence check proved the netlist equal to the RTL (exit 0). ``make
 test-checker`` saw the checker reject ``tests/cases/lane_pins_astray.def``.
 ``signoff run --early`` passed ``placement``, ``constrained`` and ``sdc``
 and failed ``exceptions``: the ``set_max_delay`` at line 176 of the
 functional SDC and at line 101 of the shift SDC match no path. So ``make ci``
 still stops at that step. The full placement passed ``make lane-check`` and
-``make lane-eqcheck`` as well.
+``make lane-equivalence`` as well.
 
 4 Not run
 ---------
