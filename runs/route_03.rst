@@ -58,9 +58,17 @@ gatesim::
 From the second random start every run hangs before the lanes come up, on
 the synthesized and on the routed netlist, while the RTL runs and the other
 starts pass. The latency of ``test=full`` on the routed netlist exceeds its
-bound from two starts. Both stand in signoff/pending until their cause is
-found. The record check is open because runs/signoff.csv does not exist
-yet.
+bound from two starts. A later probe of the repeated runs found both causes. The
+testbench holds ``rst_n`` and ``cfg_rst_n`` low from time 0 without a
+falling edge, so the clear of the clk_cfg reset synchronizer never acts in
+simulation, its flops keep their random start, and an AXI write issued
+while the clk_cfg reset releases and asserts again is lost. On the routed
+netlist, lane 1's elastic-buffer writer started in WAIT_LOW and reached RUN
+without passing CLEAR, so its write pointer kept its random value and the
+lane ran 26 words behind the others. The writer's state machine must start
+in FREEZE on a local reset, as the specification says. Both stand in
+signoff/pending. The record check is open because runs/signoff.csv does not
+exist yet.
 
 4 Not run
 ---------
