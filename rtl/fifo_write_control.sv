@@ -39,8 +39,9 @@ module fifo_write_control #(
   logic   request_q;
 
   // The local reset acts through the transitions, since it must not hold
-  // the machine in FREEZE. In WAIT_REL it also returns to FREEZE, so that a
-  // start from any state passes CLEAR before the first write.
+  // the machine in FREEZE. In WAIT_LOW and WAIT_REL it also returns to
+  // FREEZE, so that a start from any state passes CLEAR before the first
+  // write.
   always_comb begin
     state_next = state_q;
     case (state_q)
@@ -58,7 +59,9 @@ module fifo_write_control #(
         state_next = WAIT_LOW;
       end
       WAIT_LOW: begin
-        if (!writer_release && !local_rst) begin
+        if (local_rst) begin
+          state_next = FREEZE;
+        end else if (!writer_release) begin
           state_next = WAIT_REL;
         end
       end
