@@ -143,7 +143,9 @@ section 6.
 
 A FIFO never resets one side alone. The elastic buffer (writer clk_rx, reader
 clk_core) and the TX FIFO (writer clk_core, reader clk_tx) share the writer
-state machine below. Its reset state is FREEZE.
+state machine below. A local reset returns it to FREEZE from RUN, WAIT_LOW
+and WAIT_REL, so that a start from any state clears the pointers before the
+first write.
 
 ==========  ========  =====================================================  ===========================================
 State       Request   Action                                                 Leaves when
@@ -151,7 +153,7 @@ State       Request   Action                                                 Lea
 RUN         0         writes allowed                                         local reset, or release is 0 (to FREEZE)
 FREEZE      1         no writes, pointer held                                reader ready (synchronized) is 0
 CLEAR       1         write pointer and its copy of the read pointer clear   after one cycle
-WAIT_LOW    1         none                                                   release is 0 and no local reset
+WAIT_LOW    1         none                                                   release is 0 (to WAIT_REL), local reset (FREEZE)
 WAIT_REL    0         none                                                   release is 1 (to RUN), local reset (FREEZE)
 ==========  ========  =====================================================  ===========================================
 
