@@ -106,14 +106,26 @@ module rx_aligner (
   logic [2:0] errors_sum;
   logic       errors_full;
   logic [8:0] clean_next;
+  logic       first_clears;
 
-  assign errors_sum  = errors_q + 3'(violation[0]) + 3'(violation[1]);
+  // The older symbol can complete the clean run by itself. The count is then
+  // cleared between the two symbols, and the newer symbol starts it again.
+  assign first_clears = !violation[0] && clean_q == 9'(CLEAN_SYMBOLS - 1);
+
+  always_comb begin
+    if (first_clears) begin
+      errors_sum = 3'(violation[1]);
+    end else begin
+      errors_sum = errors_q + 3'(violation[0]) + 3'(violation[1]);
+    end
+  end
+
   assign errors_full = errors_sum >= 3'(ERROR_LIMIT);
 
   always_comb begin
     if (violation[1]) begin
       clean_next = 9'd0;
-    end else if (violation[0]) begin
+    end else if (violation[0] || first_clears) begin
       clean_next = 9'd1;
     end else begin
       clean_next = clean_q + 9'd2;

@@ -41,7 +41,7 @@ from .fec import PARITY_GROUPS
 
 ACQUIRE_COUNT = 3
 LOSS_COUNT = 4
-CLEAR_WORDS = 128
+CLEAR_SYMBOLS = 256
 
 COMMA_GROUPS = frozenset(encode(K28_5, 1, rd)[0] for rd in (0, 1))
 
@@ -101,7 +101,7 @@ class RxAligner:
         self.offset = 0
         self.count = 0
         self.violations = 0
-        self.clean_words = 0
+        self.clean_symbols = 0
         self.decoder = GroupDecoder()
         self.words = 0
         self.events = []
@@ -125,21 +125,22 @@ class RxAligner:
 
     # Locked: count violations
     def _check(self, symbols):
-        violations = sum(symbol.cv for symbol in symbols)
-        if violations:
-            self.violations += violations
-            self.clean_words = 0
-        else:
-            self.clean_words += 1
-            if self.clean_words == CLEAR_WORDS:
+        for symbol in symbols:
+            if symbol.cv:
+                self.violations += 1
+                self.clean_symbols = 0
+            else:
+                self.clean_symbols += 1
+                if self.clean_symbols == CLEAR_SYMBOLS:
+                    self.violations = 0
+                    self.clean_symbols = 0
+            if self.violations >= LOSS_COUNT:
+                self.locked = False
+                self.count = 0
                 self.violations = 0
-                self.clean_words = 0
-        if self.violations >= LOSS_COUNT:
-            self.locked = False
-            self.count = 0
-            self.violations = 0
-            self.clean_words = 0
-            self.events.append((self.words - 1, "loss", self.offset))
+                self.clean_symbols = 0
+                self.events.append((self.words - 1, "loss", self.offset))
+                return
 
     # Searching: count commas per offset
     def _search(self, window):
@@ -153,5 +154,5 @@ class RxAligner:
         if self.count >= ACQUIRE_COUNT:
             self.locked = True
             self.violations = 0
-            self.clean_words = 0
+            self.clean_symbols = 0
             self.events.append((self.words - 1, "lock", self.offset))

@@ -3,6 +3,8 @@
 # ----------------------------------------------------------------------------
 import random
 
+import pytest
+
 from lttpr_model.code8b10b import K28_0, K28_5, encode
 from lttpr_model.lane import LaneConfig, receive, run_lane
 from lttpr_model.rx import RxAligner
@@ -114,6 +116,25 @@ def test_clean_run_clears_violations():
     aligner, _ = run_aligner(violation_stream(6, 260))
     assert [event[1] for event in aligner.events] == ["lock"]
     aligner, _ = run_aligner(violation_stream(6, 240))
+    assert [event[1] for event in aligner.events] == ["lock", "loss"]
+
+
+def clean_edge_stream(clean, shift):
+    source = SourceEncoder(scramble=False)
+    source.idle(8)
+    source.send_many([(0, 0x4A)] * (20 + shift))
+    data = encode(0x4A, 0, 0)[0]
+    groups = list(source.groups)
+    groups += ([0x000] + [data] * 10) * 2 + [0x000] + [data] * clean
+    return groups + [0x000] + [data] * 20
+
+
+@pytest.mark.parametrize("shift", [0, 1])
+def test_clean_run_counts_exact_symbols(shift):
+    # The run may end on either symbol of a word
+    aligner, _ = run_aligner(clean_edge_stream(256, shift))
+    assert [event[1] for event in aligner.events] == ["lock"]
+    aligner, _ = run_aligner(clean_edge_stream(255, shift))
     assert [event[1] for event in aligner.events] == ["lock", "loss"]
 
 

@@ -443,6 +443,33 @@ module rx_tb;
       errors = errors + 1;
     end
 
+    // Exactly 256 clean symbols clear the count, on either symbol of a word.
+    // Both shifts run before the first relock, which can move the word phase.
+    for (int clean = 256; clean >= 255; clean--) begin
+      for (int shift = 0; shift < 2; shift++) begin
+        send_data(300 + shift);
+        for (int index = 0; index < 3; index++) begin
+          send_violation();
+          send_data(10);
+        end
+        send_data(clean - 10);
+        send_violation();
+        send_data(10);
+        wait_sent();
+        if (clean == 256) begin
+          expect_lock(1'b1, $sformatf("violation after 256 clean symbols, shift %0d", shift));
+        end else begin
+          expect_lock(1'b0, $sformatf("violation after 255 clean symbols, shift %0d", shift));
+          for (int index = 0; index < 3; index++) begin
+            send_symbol(8'hBC, 1'b1);
+            send_data(11);
+          end
+          wait_sent();
+          expect_lock(1'b1, "relock after 255 clean symbols");
+        end
+      end
+    end
+
     // The false SR pairs must really hold K28.0 off the group boundary
     begin
       logic [9:0] window;
