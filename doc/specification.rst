@@ -353,8 +353,10 @@ starting from the first symbol of the pattern when the mode changes. PRBS7
 starts from the history 0x7F. With code 0 or 7 the slot is forwarded. A
 forwarded decoded slot whose {K, byte} equals ``ctl_sub_match`` is replaced by
 ``ctl_sub_value`` while ``ctl_sub_en`` is set, keeping its received RD. Raw
-slots are never substituted. Because the generator replaces delivered slots
-one for one, a lane sends its pattern only while deskew is aligned. Note that a
+slots are never substituted. The generator replaces delivered slots one for
+one. Before deskew has aligned, the top delivers fill symbols for it to
+replace (section 5.1), so a pattern reaches the next hop during clock recovery
+too. Note that a
 substitution to or from K28.0 moves the TX scrambler's reset, and the parity
 update then rebuilds received groups with the wrong mask until the next SR.
 
@@ -457,8 +459,8 @@ input can differ by one symbol from the skew at the RX pins. A skew of up to
 64 symbols between the lanes' RX pins always aligns, and a skew of 66 or more
 raises the deskew error (IRQ_STATUS bit 0). A skew of 65 symbols aligns or
 raises the error, depending on where the markers fall in the lanes' 20-bit
-words. In either case no misaligned data is sent, because no lane outputs
-before alignment.
+words. In either case no misaligned data is sent, because no lane forwards
+received symbols before alignment.
 
 While aligned, in every cycle in which every up lane has a symbol available,
 every lane outputs one symbol, down or disabled lanes outputting the fill
@@ -469,6 +471,15 @@ and restarts the search. So does a mismatch between up lanes of the two word
 bits (SR and FEC-block start, section 3), which are compared as each word is
 read out. A change of ``ctl_fec_en`` while aligned does not restart the
 search. Markers are not checked once aligned.
+
+While deskew is not aligned and a TX pattern is in force, every lane outputs
+the fill symbol in each core cycle in which no TX FIFO has reached
+``TX_START_LEVEL`` words. ``tx_start_control`` registers that condition in
+clk_tx and the top synchronizes it into clk_core, so all four lanes receive
+the same cycles and their TX FIFOs stay at equal levels. The lanes' pattern
+generators replace these symbols, so a training pattern is sent during clock
+recovery, before any lane is up. Once aligned, output follows the received
+symbols as above.
 
 5.2 Register File
 -----------------

@@ -19,6 +19,11 @@ module deskew_control #(
   output logic                  read_load,
   output logic                  read_advance,
 
+  // Fill pacing
+  input  logic                  pattern_active,
+  input  logic                  fill_room,
+  output logic                  fill_advance,
+
   // Status
   output logic                  deskew_error,
   output logic                  aligned
@@ -163,6 +168,10 @@ module deskew_control #(
   assign marker_clear = state_q == CLEAR;
   assign read_load    = state_q == LOAD;
   assign read_advance = (state_q == ALIGNED) & ~up_change & all_available;
+
+  // Until the lanes are aligned, a TX pattern is sent on fill symbols paced
+  // by the TX FIFOs' start level, in the same cycles on every lane.
+  assign fill_advance = (state_q != ALIGNED) & pattern_active & fill_room;
   assign deskew_error = deskew_error_q;
   assign aligned      = state_q == ALIGNED;
 

@@ -28,6 +28,7 @@ module lane_deskew
   input  logic              marker_clear,
   input  logic              read_load,
   input  logic              read_advance,
+  input  logic              fill_advance,
 
   // SRAM
   output logic              sram_enable,
@@ -371,7 +372,7 @@ module lane_deskew
   assign stored_word = complete_hit ? complete_word_q : read_word_q[read_word[0]];
 
   always_comb begin
-    if (~in_up_q) begin
+    if (~in_up_q | fill_advance) begin
       next_symbol = SLOT_FILL;
     end else if (pack_hit) begin
       next_symbol = pack_symbol;
@@ -390,7 +391,7 @@ module lane_deskew
       word_end_q    <= 1'b0;
     end else begin
       read_symbol_q <= next_symbol;
-      read_valid_q  <= read_advance;
+      read_valid_q  <= read_advance | fill_advance;
       word_bits_q   <= stored_word[WORD_W-1 -: 2];
       word_end_q    <= read_cross;
     end

@@ -501,6 +501,9 @@ module lttpr
   // ==========================================================================
   // TX start
   // ==========================================================================
+  logic tx_fill_room;
+  logic fill_room;
+
   tx_start_control u_tx_start (
     .clk_tx           (clk_tx_root),
     .tx_rst           (tx_rst),
@@ -509,7 +512,14 @@ module lttpr
     .sts_tx_underflow (sts_tx_underflow),
     .tx_start         (tx_start),
     .ready_all        (tx_ready_all),
-    .underflow_toggle (tx_underflow_toggle)
+    .underflow_toggle (tx_underflow_toggle),
+    .fill_room        (tx_fill_room)
+  );
+
+  sync_bit u_fill_room_sync (
+    .clk (clk_core_root),
+    .d   (tx_fill_room),
+    .q   (fill_room)
   );
 
   // ==========================================================================
@@ -524,6 +534,11 @@ module lttpr
   logic                  marker_clear;
   logic                  read_load;
   logic                  read_advance;
+  logic                  fill_advance;
+  logic                  pattern_active;
+
+  // The band registers hold one TX pattern for every lane
+  assign pattern_active = ctl_tx_pattern[0] != PATTERN_OFF;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_deskew
     logic              sram_enable;
@@ -553,6 +568,7 @@ module lttpr
       .marker_clear      (marker_clear),
       .read_load         (read_load),
       .read_advance      (read_advance),
+      .fill_advance      (fill_advance),
       .sram_enable       (sram_enable),
       .sram_write_enable (sram_write_enable),
       .sram_address      (sram_address),
@@ -585,6 +601,9 @@ module lttpr
     .marker_clear   (marker_clear),
     .read_load      (read_load),
     .read_advance   (read_advance),
+    .pattern_active (pattern_active),
+    .fill_room      (fill_room),
+    .fill_advance   (fill_advance),
     .deskew_error   (deskew_error),
     .aligned        (deskew_aligned)
   );

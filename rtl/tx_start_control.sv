@@ -13,7 +13,8 @@ module tx_start_control (
 
   // To clk_core and clk_cfg through synchronizers
   output logic       ready_all,
-  output logic       underflow_toggle
+  output logic       underflow_toggle,
+  output logic       fill_room
 );
 
   // ==========================================================================
@@ -59,8 +60,20 @@ module tx_start_control (
     end
   end
 
+  // Room for fill symbols while no FIFO has reached its start level
+  logic fill_room_q;
+
+  always_ff @(posedge clk_tx) begin
+    if (tx_rst) begin
+      fill_room_q <= 1'b0;
+    end else begin
+      fill_room_q <= ~|fill_q;
+    end
+  end
+
   assign ready_all        = ready_all_q;
   assign tx_start         = tx_start_q;
   assign underflow_toggle = underflow_toggle_q;
+  assign fill_room        = fill_room_q;
 
 endmodule
