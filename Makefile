@@ -591,6 +591,46 @@ test-flat-timing:
 	@echo "test-flat-timing: the judge rejects tests/cases/flat_hold_negative.tsv"
 
 # ============================================================================
+# Targets of the routed levels
+# ============================================================================
+# Lane utilization and aspect, channels, thresholds, routing layers,
+# hold-buffer share and static IR drop by level, from the routed results as
+# they stand: nothing is rebuilt here. The IR figures come from full sign-off
+# runs of both levels, of the same DEFs.
+TARGETS_SIGNOFF_LANE ?= $(BUILD)/signoff/lttpr_lane
+TARGETS_SIGNOFF_TOP  ?= $(BUILD)/signoff/lttpr
+TARGETS_LEFS         := $(foreach lef,$(KIT_LEFS) $(SRAM_LEF),--lef $(lef))
+
+.PHONY: targets test-targets
+targets:
+	@mkdir -p $(BUILD)/targets
+	python3 flow/check_targets.py --lane-def $(LANE)/6_final.def --lane-placed $(LANE)/3_place.def \
+	  --top-def $(TOP)/6_final.def --lane-lef $(TOP)/lane_routed/lttpr_lane.lef $(TARGETS_LEFS) \
+	  --settings flow/lttpr_lane.mk --lane-summary $(LANE)/6_final_summary.txt \
+	  --top-summary $(TOP)/6_final_summary.txt --lane-signoff $(TARGETS_SIGNOFF_LANE) \
+	  --top-signoff $(TARGETS_SIGNOFF_TOP) --table $(BUILD)/targets/targets.rst
+
+# The check must reject the lane and top of tests/cases, whose lane routes a
+# signal on M7, whose lanes 0 and 1 stand 15 um apart, whose top summary
+# gives a 9% hold share, and which have no sign-off run, and pass the rest.
+TARGETS_TEST_LOG := $(BUILD)/targets/test_targets.log
+
+test-targets:
+	@mkdir -p $(BUILD)/targets
+	! python3 flow/check_targets.py --lane-def tests/cases/targets_lane.def \
+	  --lane-placed tests/cases/targets_lane.def --top-def tests/cases/targets_top.def \
+	  --lane-lef tests/cases/targets_lane.lef $(TARGETS_LEFS) --settings flow/lttpr_lane.mk \
+	  --lane-summary tests/cases/targets_lane_summary.txt --top-summary tests/cases/targets_top_summary.txt \
+	  --lane-signoff tests/cases/no_signoff_run --top-signoff tests/cases/no_signoff_run \
+	  > $(TARGETS_TEST_LOG) 2>&1
+	grep -q 'FAIL lane signal layers: 1 nets above M6' $(TARGETS_TEST_LOG)
+	grep -q 'FAIL top channel, u_lane0 to u_lane1: 15.00 um over 12 um' $(TARGETS_TEST_LOG)
+	grep -q 'FAIL top hold-buffer share of cell area: 9.00% not under 8%' $(TARGETS_TEST_LOG)
+	grep -q 'FAIL lane static IR drop: no sign-off run in tests/cases/no_signoff_run' $(TARGETS_TEST_LOG)
+	grep -q 'FAIL, 5 targets missed or not measured' $(TARGETS_TEST_LOG)
+	@echo "test-targets: the check rejects the lane and top of tests/cases"
+
+# ============================================================================
 # README picture
 # ============================================================================
 # doc/images/lttpr.png is generated here from the routed top.
