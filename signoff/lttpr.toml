@@ -26,9 +26,9 @@ model = ["tb/models/fakeram_32x46.sv"]
 
 [[macro]]
 name = "lttpr_lane"
-lef  = "$lane/lttpr_lane.lef"
+lef  = "$lane/routed/lttpr_lane.lef"
 gds  = "$lane/6_final.gds"
-lib  = { slow = "$lane/lttpr_lane_SS.lib", typical = "$lane/lttpr_lane_TT.lib", fast = "$lane/lttpr_lane_FF.lib" }
+lib  = { slow = "$lane/routed/lttpr_lane_SS.lib", typical = "$lane/routed/lttpr_lane_TT.lib", fast = "$lane/routed/lttpr_lane_FF.lib" }
 
 # ============================================================================
 # Modes
@@ -194,8 +194,9 @@ reason = "AUX line from the PHY, asynchronous, into a two-flop synchronizer in c
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_tx_start.ready_all_q", "u_tx_start.tx_start_q", "u_tx_start.underflow_toggle_q"]
-reason = "TX start levels and the underflow toggle, from clk_tx into clk_core and clk_cfg"
+from   = ["u_tx_start.ready_all_q", "u_tx_start.tx_start_q", "u_tx_start.underflow_toggle_q",
+          "u_tx_start.fill_room_q"]
+reason = "TX start levels, the fill room flag and the underflow toggle, from clk_tx into clk_core and clk_cfg"
 
 [[crossing]]
 scheme = "other"
@@ -224,3 +225,16 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# ============================================================================
+# Structure
+# ============================================================================
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp", "s_axi_rresp"]
+reason = "every access completes with OKAY, unmapped addresses included (Interface Specification, sections 2 and 4.1)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awprot", "s_axi_arprot"]
+reason = "registers are word-aligned and the protection attributes are ignored (Interface Specification, section 2)"
