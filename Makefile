@@ -506,7 +506,7 @@ $(TOP)/lane_routed/lttpr_lane.lef: $(LANE)/routed/lttpr_lane.lef flow/clip_abstr
 
 $(TOP)/keys/cts.key: $(TOP)/keys/place.key $(LANE)/keys/routed_views.key FORCE
 	@$(call stage_key,$< $(LANE)/keys/routed_views.key $(TOP_SHIFT_SDC) flow/top_clock_levels.tcl \
-	  flow/top_cts_prepare.tcl flow/top_cts.tcl flow/top_rx_delay.tcl flow/top_test_clock.tcl \
+	  flow/top_cts_prepare.tcl flow/top_cts.tcl flow/top_hold_cells.tcl flow/top_rx_delay.tcl flow/top_test_clock.tcl \
 	  flow/stage_report.tcl)
 
 $(TOP)/4_cts_summary.txt: $(TOP)/keys/cts.key | $(TOP)/3_place.def $(TOP)/lane_routed/lttpr_lane.lef
@@ -533,7 +533,7 @@ top-cts: $(TOP)/4_cts_summary.txt
 # command line to be judged after detailed routing instead; its record
 # says so.
 $(TOP)/keys/grt.key: $(TOP)/keys/cts.key FORCE
-	@$(call stage_key,$< flow/top_fastroute.tcl flow/top_route_layers.tcl flow/top_grt_gate.tcl \
+	@$(call stage_key,$< flow/top_fastroute.tcl flow/top_route_layers.tcl flow/top_hold_cells.tcl flow/top_grt_gate.tcl \
 	  "$(ROUTE_GATE_OVERFLOW)")
 
 $(TOP)/5_1_grt_summary.txt: $(TOP)/keys/grt.key | $(TOP)/4_cts_summary.txt
@@ -638,3 +638,64 @@ test-targets:
 readme-picture: $(TOP)/6_final.def
 	$(call picture,$<,$(SRAM_LEF) $(LANE)/lttpr_lane.lef,0.25)
 	cp $(<:.def=.png) doc/images/lttpr.png
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+# GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and both modes' SDC of
+# each level. The top's timing views are written one corner a session, as
+# the lane's, with the lane's and the SRAM's views of that corner loaded.
+HANDOFF := $(BUILD)/handoff
+
+TOP_VIEWS := $(TOP)/routed/lttpr.lef $(foreach corner,SS TT FF,$(TOP)/routed/lttpr_$(corner).lib)
+
+write_top_view = echo "views: routed lttpr $(1)" && VIEW_CORNER=$(1) \
+  VIEW_LIBS="$(2) $(SRAM_LIB) $(LANE)/routed/lttpr_lane_$(1).lib" \
+  VIEW_DB=$(TOP_RES)/6_final.odb VIEW_SPEF=$(TOP_RES)/6_final.spef VIEW_SDC=$(TOP_SDC) \
+  VIEW_DIR=$(TOP)/routed VIEW_LEF=$(3) LTTPR_VIEWS=1 FLOW_HOME=$(FLOW_HOME) \
+  $(PNR_RUN) flow/write_views.tcl > $(TOP)/routed/views_$(1).log 2>&1
+
+$(TOP_VIEWS) &: $(TOP)/6_final.def $(LANE_ROUTED_VIEWS) flow/write_views.tcl
+	@mkdir -p $(TOP)/routed
+	@$(call write_top_view,SS,$(SS_LIBS),$(TOP)/routed/lttpr.lef)
+	@$(call write_top_view,TT,$(TT_LIBS),)
+	@$(call write_top_view,FF,$(FF_LIBS),)
+
+.PHONY: handoff
+handoff: $(LANE)/6_final.gds $(LANE_ROUTED_VIEWS) $(TOP)/6_final.gds $(TOP_VIEWS)
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/lttpr_lane $(HANDOFF)/lttpr
+	cp $(LANE)/6_final.gds $(HANDOFF)/lttpr_lane/lttpr_lane.gds
+	cp $(LANE)/6_final.v $(HANDOFF)/lttpr_lane/lttpr_lane.v
+	cp $(LANE)/6_final.spef $(HANDOFF)/lttpr_lane/lttpr_lane.spef
+	cp $(LANE_ROUTED_VIEWS) $(HANDOFF)/lttpr_lane/
+	cp constraints/lttpr_lane.func.sdc constraints/lttpr_lane.shift.sdc $(HANDOFF)/lttpr_lane/
+	cp $(TOP)/6_final.gds $(HANDOFF)/lttpr/lttpr.gds
+	cp $(TOP)/6_final.v $(HANDOFF)/lttpr/lttpr.v
+	cp $(TOP)/6_final.spef $(HANDOFF)/lttpr/lttpr.spef
+	cp $(TOP_VIEWS) $(HANDOFF)/lttpr/
+	cp constraints/lttpr.func.sdc constraints/lttpr.shift.sdc $(HANDOFF)/lttpr/
+	ls -l $(HANDOFF)/lttpr_lane $(HANDOFF)/lttpr
+
+# ============================================================================
+# Full sign-off
+# ============================================================================
+# Every level from a clean build to GDS, the sign-off command on the lane and
+# then on the top, and the project's own checks on the routed results. Every
+# part runs, and the target fails if any part failed.
+SIGNOFF_PARTS := signoff-lane-full signoff-top-full scan-shift-routed reset-x-check lane-clock-balance \
+  flat-timing targets handoff
+
+.PHONY: signoff signoff-lane-full signoff-top-full scan-shift-routed
+signoff: $(LANE)/6_final.gds $(TOP)/6_final.gds
+	@failed=""; for part in $(SIGNOFF_PARTS); do $(MAKE) --no-print-directory $$part || failed="$$failed $$part"; done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: all parts passed"
+
+signoff-lane-full: $(LANE)/6_final.gds $(LANE_ROUTED_VIEWS)
+	signoff run signoff/lttpr_lane.toml --out $(BUILD)/signoff/lttpr_lane
+
+signoff-top-full: $(TOP)/6_final.gds
+	signoff run signoff/lttpr.toml --out $(BUILD)/signoff/lttpr
+
+scan-shift-routed: $(LANE)/6_final.def $(TOP)/6_final.def
+	$(MAKE) --no-print-directory scan-shift-lane scan-shift-top SCAN_STAGE=6_final

@@ -70,9 +70,13 @@ export CTS_ARGS     = -sink_clustering_enable -repair_clock_nets $(CTS_TOOL_ARGS
 export CTS_MAX_SKEW    = 40
 export CTS_PAD_BUFFER  = BUFx4_ASAP7_75t_R
 
+# Most of the top's hold repair is on scan segments in the band, where
+# routing changes little, so the top keeps a smaller margin than the lane.
+# At 15 ps the hold buffers took 8.7 to 13.2% of the cell area.
 export SKIP_CTS_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN     = 0
-export HOLD_SLACK_MARGIN      = 15
+export HOLD_SLACK_MARGIN      = 8
+export TOP_SHIFT_HOLD_MARGIN  = 15
 
 # RX data delay cells: the lane's minimum and maximum rx_data budgets (ps)
 export TOP_RX_DELAY_CELL = HB4xp67_ASAP7_75t_R
@@ -103,7 +107,10 @@ export TOP_TEST_ROOT_BUFFER = BUFx16f_ASAP7_75t_R
 export FASTROUTE_TCL         = $(PROJECT_DIR)/flow/top_fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_DIR)/flow/top_route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/top_grt_gate.tcl
-export ROUTE_GATE_OVERFLOW  ?= 0
+# The band's edges beside SRAMs 1 and 3 exceed the reserve by about 800
+# tracks, all within their free tracks, and detailed routing closes them
+# without a violation, so the gate allows that much.
+export ROUTE_GATE_OVERFLOW  ?= 1000
 export ROUTE_GATE_SETUP      = -20
 export ROUTE_GATE_HOLD       = -5
 

@@ -264,6 +264,7 @@ source [file join [file dirname [info script]] top_rx_delay.tcl]
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
+source [file join [file dirname [info script]] top_hold_cells.tcl]
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -31,3 +31,6 @@ foreach box $lanes {
 odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] $left [$die yMax]
 odb::dbObstruction_create $block $layer $right [$die yMin] [$die xMax] [$die yMax]
 puts "top_route_layers: M7 kept out of both side strips beside [llength $lanes] lanes"
+
+# Hold repair after the global route
+source [file join [file dirname [info script]] top_hold_cells.tcl]

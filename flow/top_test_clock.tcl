@@ -153,6 +153,10 @@ while {[llength $pending]} {
 set report_stage 4_shift_before
 source [file join [file dirname [info script]] stage_report.tcl]
 
+# Only the func repair follows the global route, so shift keeps a wider
+# hold margin here than the flow's.
+source [file join [file dirname [info script]] top_hold_cells.tcl]
+set ::env(HOLD_SLACK_MARGIN) $::env(TOP_SHIFT_HOLD_MARGIN)
 repair_timing_helper
 detailed_placement
 check_placement -verbose
