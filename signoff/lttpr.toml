@@ -24,9 +24,13 @@ gds   = "$build/6_final.gds"
 name  = "fakeram_32x46"
 model = ["tb/models/fakeram_32x46.sv"]
 
+# The routed lane's views. The abstract is the copy that the top was routed
+# against, whose obstructions end at the outline: the written abstract
+# reaches 23 nm beyond it over the band-side pins, where the top's wires
+# must land. The merged GDS is checked with the lane's real shapes.
 [[macro]]
 name = "lttpr_lane"
-lef  = "$lane/routed/lttpr_lane.lef"
+lef  = "$build/lane_routed/lttpr_lane.lef"
 gds  = "$lane/6_final.gds"
 lib  = { slow = "$lane/routed/lttpr_lane_SS.lib", typical = "$lane/routed/lttpr_lane_TT.lib", fast = "$lane/routed/lttpr_lane_FF.lib" }
 
