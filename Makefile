@@ -221,10 +221,11 @@ ci-lane-check: $(CI)/3_3_place_gp.def
 # ============================================================================
 # Sign-off groups that need no layout, the lane through global placement
 # with its checks, and the early sign-off of the top on its placed design.
-SIGNOFF_CI_ONLY ?= lock,design,bench,mutants
+SIGNOFF_CI_ONLY ?= lock,design,bench,coverage,mutants
 
 TEST_PARTS := model-test unit-test signoff-top signoff-lane ci top-check top-early \
-  scan-shift-top scan-shift-broken reset-x-check reset-x-ungated
+  scan-shift-top scan-shift-broken reset-x-check reset-x-ungated test-targets test-clock-balance \
+  test-flat-timing
 
 # Every part runs, and the command fails if any part failed.
 .PHONY: test model-test unit-test signoff-top signoff-lane
