@@ -64,10 +64,10 @@ module lttpr_tb;
   logic       clk_core  = 1'b0;
   logic       clk_tx    = 1'b0;
   logic       clk_test  = 1'b0;
-  logic       rst_n     = 1'b0;
-  logic       cfg_rst_n = 1'b0;
-  logic       tx_rst_n  = 1'b0;
-  logic [3:0] rx_rst_n  = 4'h0;
+  logic       rst_n     = 1'b1;
+  logic       cfg_rst_n = 1'b1;
+  logic       tx_rst_n  = 1'b1;
+  logic [3:0] rx_rst_n  = 4'hF;
   logic       test_mode = 1'b0;
   logic       scan_en   = 1'b0;
   logic [SCAN_CHAINS-1:0] scan_in = '0;
@@ -514,9 +514,18 @@ module lttpr_tb;
     u_source3.started = 1'b1;
   endtask
 
-  // Every reset asserted, then released together once the clocks run
+  // Every reset asserted, then released together once the clocks run. The
+  // resets start high and fall before any clock runs, because the
+  // synchronizers clear only on a falling edge and a netlist starts from a
+  // random state.
   task automatic power_up();
     for (int lane = 0; lane < LANES; lane++) history_head[lane] = longint'(8192 - source_skew[lane]);
+    #0.5;
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    tx_rst_n = 1'b0;
+    rx_rst_n = 4'h0;
+    #0.5;
     clocks_on = 1'b1;
     start_sources();
     #40.0;
