@@ -112,7 +112,8 @@
       "+test=training",
       "+test=fec",
       "+test=false_sr",
-      "+test=tx_pause"
+      "+test=tx_pause",
+      "+test=cold_start"
     ]
   },
   "spec": "doc/specification.rst",

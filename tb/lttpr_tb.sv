@@ -2008,6 +2008,349 @@ module lttpr_tb;
     core_wait(1500);
   endtask
 
+  // --------------------------------------------------------------------------
+  // Cold start: training patterns sent before any lane is up
+  // --------------------------------------------------------------------------
+  // First TX word after a pattern is snooped on idle lanes, from the end of
+  // the AUX request: controls in force (2 T_cfg) and their band and port
+  // registers, the deskew read and dsk_rd_ registers, six lane stages to the
+  // TX FIFO, TX_START_LEVEL words of fill at one symbol a core cycle, then
+  // the fill status, TX start and port registers and one phase (9 T_tx)
+  localparam int COLD_CORE_CYCLES = 4 + 2 + 2 + 6 + 2 * lttpr_pkg::TX_START_LEVEL;
+  localparam int COLD_TX_CYCLES   = 9;
+  localparam int COLD_SWITCH_NS   = 3000;
+
+  typedef struct {
+    int          stage;
+    int          phase;
+    longint      start;
+    logic [15:0] lfsr;
+  } cold_state_t;
+
+  logic        cold_check        = 1'b0;
+  logic        cold_armed        = 1'b0;
+  logic        cold_stream       = 1'b0;
+  logic        cold_failed       = 1'b0;
+  logic        cold_lockstep     = 1'b0;
+  logic        cold_sending      = 1'b0;
+  real         cold_first_ns     = 0.0;
+  longint      cold_words        = 0;
+  longint      cold_symbols      = 0;
+  longint      cold_step_errors  = 0;
+  longint      cold_idle_words   = 0;
+  int          cold_sequence [$];
+  longint      cold_stage_start [$];
+  int          cold_stage        = 0;
+  cold_state_t cold_states [$];
+  logic        cold_rd           = 1'b0;
+  logic        cold_rd_known     = 1'b0;
+
+  // Symbol of a generated pattern at a phase. TPS4 data bytes are zeros
+  // scrambled with the key of the LFSR state.
+  function automatic logic [8:0] cold_symbol(input cold_state_t state, input logic [8:0] seen);
+    int pattern;
+    pattern = cold_sequence[state.stage];
+    if (pattern == MODE_OFF) return seen;
+    if (pattern != MODE_TPS4) return tps_symbol(pattern, state.phase);
+    if (state.phase == 0) return SYM_SR;
+    if (state.phase == 1) return SYM_BS;
+    return {1'b0, scramble_key(state.lfsr)};
+  endfunction
+
+  function automatic cold_state_t cold_advance(input cold_state_t state);
+    cold_state_t next;
+    next = state;
+    if (cold_sequence[state.stage] == MODE_TPS4) begin
+      next.lfsr = (state.phase == 0) ? 16'hFFFF : scramble_next(state.lfsr);
+      next.phase = (state.phase + 1) % FRAME;
+    end else begin
+      next.phase = (state.phase + 1) % 10;
+    end
+    return next;
+  endfunction
+
+  // Returns {error, k, byte} at the running disparity of the ports
+  function automatic logic [9:0] cold_decode(input logic [9:0] group);
+    logic [11:0] result;
+    logic [9:0]  any;
+    int          required;
+    required = required_rd(group);
+    if (required == 3) return {1'b1, 9'h000};
+    if (!cold_rd_known) begin
+      if (required == 2) begin
+        any = decode_any(group);
+        return {1'b0, any[8:0]};
+      end
+      cold_rd = 1'(required);
+      cold_rd_known = 1'b1;
+    end
+    result = decode(group, cold_rd);
+    cold_rd = result[11];
+    return {result[10] | result[9], result[8:0]};
+  endfunction
+
+  // Every requested pattern starts at its first symbol, at any group after
+  // the request, and the one before it runs on unbroken until then
+  function automatic void cold_group(input logic [9:0] group);
+    logic [9:0]  seen;
+    cold_state_t next [$];
+    cold_state_t spawn;
+    logic        spawned;
+    int          lowest;
+    int          highest;
+    longint      first;
+    seen = cold_decode(group);
+    if (seen[9]) begin
+      fail($sformatf("cold start: TX group %03h at symbol %0d is a code or disparity error", group, cold_symbols));
+      cold_stream = 1'b0;
+      cold_failed = 1'b1;
+      return;
+    end
+    spawned = 1'b0;
+    foreach (cold_states[i]) begin
+      if (cold_symbol(cold_states[i], seen[8:0]) == seen[8:0]) next.push_back(cold_advance(cold_states[i]));
+      if (!spawned && cold_states[i].stage == cold_stage && cold_stage + 1 < cold_sequence.size()) begin
+        spawned = 1'b1;
+        spawn = '{stage: cold_stage + 1, phase: 0, start: cold_symbols, lfsr: 16'hFFFF};
+        if (cold_symbol(spawn, seen[8:0]) == seen[8:0]) next.push_back(cold_advance(spawn));
+      end
+    end
+    if (next.size() == 0) begin
+      fail($sformatf("cold start: TX symbol %0d is %03h, which continues pattern %0d and starts none requested",
+                     cold_symbols, seen[8:0], cold_sequence[cold_stage]));
+      cold_stream = 1'b0;
+      cold_failed = 1'b1;
+      return;
+    end
+    cold_states = next;
+    lowest = cold_states[0].stage;
+    highest = lowest;
+    first = cold_states[0].start;
+    foreach (cold_states[i]) begin
+      if (cold_states[i].stage < lowest) lowest = cold_states[i].stage;
+      if (cold_states[i].stage > highest) highest = cold_states[i].stage;
+      if (cold_states[i].start < first) first = cold_states[i].start;
+    end
+    if (lowest == highest && lowest > cold_stage) begin
+      cold_stage = lowest;
+      cold_stage_start.push_back(first);
+      if (cold_sequence[cold_stage] == MODE_OFF) cold_stream = 1'b0;
+    end
+  endfunction
+
+  // After a TX restart the pattern goes on from wherever the generators are
+  function automatic void cold_restart();
+    cold_sending = 1'b0;
+    cold_rd_known = 1'b0;
+    cold_states.delete();
+    for (int phase = 0; phase < 10; phase++) cold_states.push_back('{stage: cold_stage, phase: phase, start: 0, lfsr: 16'hFFFF});
+  endfunction
+
+  always @(negedge clk_tx) begin
+    logic [19:0] words [LANES];
+    if (cold_check) begin
+      words = '{tx0_data, tx1_data, tx2_data, tx3_data};
+      if (cold_lockstep && (words[1] !== words[0] || words[2] !== words[0] || words[3] !== words[0])) begin
+        cold_step_errors++;
+        if (cold_step_errors == 1) begin
+          fail($sformatf("cold start: TX words %05h %05h %05h %05h differ in one clk_tx cycle", words[0], words[1],
+                         words[2], words[3]));
+        end
+      end
+      if (!cold_sending && words[0] != 20'h0) begin
+        if (!cold_armed) fail($sformatf("cold start: TX sends %05h before a pattern is set", words[0]));
+        cold_sending = 1'b1;
+        cold_first_ns = $realtime;
+      end
+      if (cold_sending) begin
+        if (words[0] == 20'h0 || words[1] == 20'h0 || words[2] == 20'h0 || words[3] == 20'h0) begin
+          cold_idle_words++;
+          if (cold_idle_words == 1) fail("cold start: a TX port sends an idle word after TX start");
+        end
+        cold_words++;
+        for (int half = 0; half < 2; half++) begin
+          if (cold_stream) cold_group(words[0][half * 10 +: 10]);
+          cold_symbols++;
+        end
+      end
+    end
+  end
+
+  // The next pattern is requested, and the stream must take it up
+  function automatic void cold_request(input int pattern);
+    cold_sequence.push_back(pattern);
+  endfunction
+
+  task automatic cold_wait_switch(input string what);
+    real limit;
+    limit = $realtime + real'(COLD_SWITCH_NS);
+    while (!cold_failed && cold_stage + 1 < cold_sequence.size() && $realtime < limit) @(negedge clk_tx);
+    if (cold_failed) return;
+    if (cold_stage + 1 < cold_sequence.size()) begin
+      fail($sformatf("cold start: TX does not take up %s within %0d ns", what, COLD_SWITCH_NS));
+      cold_stream = 1'b0;
+      cold_failed = 1'b1;
+      return;
+    end
+    step($sformatf("TX sends %s from symbol %0d", what, cold_stage_start[cold_stage]));
+  endtask
+
+  // Sink writes TRAINING_PATTERN_SET; the request ends when the pattern is
+  // in force, and the sink's reply follows
+  logic cold_replying = 1'b0;
+
+  task automatic cold_snoop(input logic [7:0] value, output real in_force_ns);
+    logic [7:0] data [$];
+    while (cold_replying) core_wait(8);
+    data = '{value};
+    u_aux.expect_reply = 1'b0;
+    u_aux.request(AUX_WRITE, 20'h00102, 1, data);
+    in_force_ns = $realtime;
+    cold_replying = 1'b1;
+    fork
+      begin
+        repeat ((64 + 8) * u_aux.half_bit) u_aux.sample_point();
+        u_aux.sink_reply(0);
+        cold_replying = 1'b0;
+      end
+    join_none
+  endtask
+
+  task automatic cold_sources(input int pattern);
+    for (int lane = 0; lane < LANES; lane++) begin
+      source_mode[lane] = 1;
+      source_pattern[lane] = pattern;
+    end
+  endtask
+
+  task automatic run_cold_start();
+    real         in_force_ns;
+    real         bound_ns;
+    real         stamp_ns;
+    longint      stamp_words;
+    longint      peak_words;
+    logic [31:0] value;
+    source_rx_phase_ps = '{0, 500, 1100, 1700};
+    source_skew = '{0, 3, 6, 2};
+    cold_sources(MODE_TPS1);
+    for (int lane = 0; lane < LANES; lane++) monitor_mode[lane] = 3;
+    cold_check = 1'b1;
+    cold_lockstep = 1'b1;
+    power_up();
+    u_axi.write(REG_AUX_HALF_BIT, 32'd4);
+    u_aux.half_bit = 4;
+    u_axi.write(REG_IRQ_ENABLE, 32'h0000_0003);
+    core_wait(200);
+    u_axi.expect_read(REG_STATUS, 32'h0010_0000, 32'h0017_03FF);
+
+    // Clock recovery: TPS1 in, no comma, no lane locks
+    step("TPS1 snooped with TPS1 on every RX lane");
+    cold_request(MODE_TPS1);
+    cold_stage_start.push_back(0);
+    cold_states.push_back('{stage: 0, phase: 0, start: 0, lfsr: 16'hFFFF});
+    cold_stream = 1'b1;
+    cold_armed = 1'b1;
+    cold_snoop(8'h21, in_force_ns);
+    bound_ns = real'(COLD_CORE_CYCLES * core_period_ps + COLD_TX_CYCLES * tx_period_ps) / 1000.0;
+    while (!cold_sending && $realtime < in_force_ns + 4.0 * bound_ns) @(negedge clk_tx);
+    if (!cold_sending) begin
+      fail($sformatf("cold start: no TX word %0.0f ns after TPS1 is set", 4.0 * bound_ns));
+      return;
+    end
+
+    // The TX FIFO level has no port. A CONTROL write on the first TX word
+    // restarts the generators on TPS2, so the TPS1 groups sent before TPS2
+    // are all that was written until then, which bounds the first fill.
+    cold_request(MODE_TPS2);
+    u_axi.write(REG_CONTROL, CONTROL_OVERRIDE | 32'h0000_000F | (32'(MODE_TPS2) << 12));
+    stamp_ns = $realtime;
+    stamp_words = cold_words;
+    $display("cold start: first TX word %0.3f ns after TPS1 is in force, bound %0.3f ns", cold_first_ns - in_force_ns,
+             bound_ns);
+    if (cold_first_ns - in_force_ns > bound_ns) fail("cold start: TPS1 reaches the TX ports late");
+    cold_wait_switch("TPS2 by CONTROL");
+    cold_request(MODE_TPS1);
+    u_axi.write(REG_CONTROL, CONTROL_RESET);
+    cold_wait_switch("TPS1 again");
+    peak_words = (cold_stage_start[1] + 1) / 2;
+    $display("FIGURE cold_fifo_peak_words %0d", peak_words);
+    $display("cold start: TX FIFO peak at most %0d words, %0d groups written before the write at %0.3f ns, %0d words read by then",
+             peak_words, cold_stage_start[1], stamp_ns, stamp_words);
+    if (peak_words >= lttpr_pkg::FIFO_DEPTH) fail($sformatf("cold start: the TX FIFO may have reached %0d words", peak_words));
+    core_wait(600);
+    u_axi.expect_read(REG_STATUS, 32'h0001_0200, 32'h0007_03FF);
+
+    // Equalization: TPS2 and then TPS3 in and out, the lanes lock but find
+    // no marker
+    step("TPS2 snooped, TPS2 on every RX lane");
+    cold_request(MODE_TPS2);
+    cold_snoop(8'h22, in_force_ns);
+    cold_sources(MODE_TPS2);
+    cold_wait_switch("TPS2");
+    wait_status(32'h0000_00FF, 32'h0000_00FF, 3000.0, "lock and up on TPS2");
+    core_wait(600);
+    u_axi.expect_read(REG_STATUS, 32'h0002_02FF, 32'h0007_03FF);
+
+    step("TPS3 snooped, TPS3 on every RX lane");
+    cold_request(MODE_TPS3);
+    cold_snoop(8'h23, in_force_ns);
+    cold_sources(MODE_TPS3);
+    cold_wait_switch("TPS3");
+    core_wait(600);
+    u_axi.expect_read(REG_STATUS, 32'h0003_02FF, 32'h0007_03FF);
+
+    // A group lost in a TX FIFO cannot show in TPS1, only as a slip or a
+    // disparity error in TPS2 or TPS3, so the FIFOs are refilled under TPS3
+    step("tx_rst_n under TPS3, before alignment");
+    @(negedge clk_tx);
+    cold_check = 1'b0;
+    tx_rst_n = 1'b0;
+    repeat (3) @(posedge clk_tx);
+    #0.3;
+    tx_rst_n = 1'b1;
+    cold_restart();
+    cold_check = 1'b1;
+    in_force_ns = $realtime;
+    while (!cold_sending && $realtime < in_force_ns + 2000.0) @(negedge clk_tx);
+    if (!cold_sending) fail("cold start: TX does not restart within 2000 ns of tx_rst_n");
+    $display("cold start: TPS3 again %0.3f ns after tx_rst_n", cold_first_ns - in_force_ns);
+    core_wait(600);
+
+    // TPS4 in brings the SR: deskew aligns under TPS3 out
+    step("TPS4 on every RX lane, deskew aligns with TPS3 sent");
+    cold_sources(MODE_TPS4);
+    wait_status(32'h0000_0100, 32'h0000_0100, 5000.0, "deskew aligned on TPS4");
+    core_wait(600);
+    u_axi.expect_read(REG_STATUS, 32'h0003_03FF, 32'h0007_03FF);
+
+    step("TPS4 snooped");
+    cold_request(MODE_TPS4);
+    cold_snoop(8'h07, in_force_ns);
+    cold_wait_switch("TPS4");
+    for (int lane = 0; lane < LANES; lane++) source_mode[lane] = 0;
+    core_wait(600);
+    u_axi.expect_read(REG_STATUS, 32'h0004_03FF, 32'h0007_03FF);
+    u_axi.read(REG_IRQ_STATUS, value);
+    if (value[IRQ_UNDERFLOW] || value[IRQ_DESKEW]) fail($sformatf("cold start: IRQ_STATUS %08h", value));
+    if (cold_idle_words > 1 || cold_step_errors > 1) begin
+      $display("cold start: %0d idle words, %0d words out of step", cold_idle_words, cold_step_errors);
+    end
+
+    // Training off: the lanes forward in step once the TPS4 words have left
+    step("training off with traffic on every RX lane");
+    cold_lockstep = 1'b0;
+    cold_request(MODE_OFF);
+    cold_snoop(8'h00, in_force_ns);
+    cold_wait_switch("forwarded symbols");
+    check_alignment = 1'b1;
+    disrupt_all();
+    for (int lane = 0; lane < LANES; lane++) monitor_mode[lane] = 0;
+    wait_running(10000.0, "forwarding after training");
+    while (cold_replying) core_wait(8);
+    u_axi.expect_read(REG_STATUS, 32'h0010_03FF, 32'h0017_03FF);
+    core_wait(500);
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -2043,6 +2386,7 @@ module lttpr_tb;
       "fec":        run_fec();
       "false_sr":   run_false_sr();
       "tx_pause":   run_tx_pause();
+      "cold_start": run_cold_start();
       default:      fail($sformatf("unknown run %s", test));
     endcase
 
