@@ -177,11 +177,15 @@ The findings, their fixes and their coverage are listed below.
      - A TX training pattern replaces only symbols that deskew delivers.
        TPS1 has no comma and TPS2 and TPS3 hold no SR, so during clock
        recovery nothing reaches the next hop until deskew has aligned.
-     - Open. Planned fix: while a TX pattern is in force, the top paces fill
-       symbols to all four lanes in the same cycles, gated by every TX FIFO
-       writer's room flag, and the pattern generator replaces them. This
-       keeps the four FIFOs at equal levels when forwarding resumes.
-     - Not covered yet. Listed as an open item until the fix lands.
+     - While a TX pattern is in force and deskew is not aligned, the top
+       delivers fill symbols to all four lanes in the same core cycles,
+       paced by one synchronized flag that is set while no TX FIFO holds
+       ``TX_START_LEVEL`` words, and the pattern generators replace them.
+       The four FIFOs stay at equal levels when forwarding resumes.
+     - Bench run ``test=cold_start`` at both levels: TPS1, TPS2 and TPS3
+       with no lane locked, every TX port in the same clk_tx cycles, then
+       alignment on TPS4. The first fill peaks at 27 of 32 words. The run
+       fails on the RTL before the fix (commit e49488d) and passes since.
    * - DR-18
      - moderate
      - The TX FIFO reader starts eight clk_tx edges after the FIFO reaches
