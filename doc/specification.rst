@@ -760,6 +760,16 @@ alone. The static IR-drop budget of 2% a rail is split into 0.5% inside a
 partition and 1.5% from the bumps to the partition pins and the band's cells,
 because the drops of the two levels add. Each SRAM is taken at 1.2 mW.
 
+The package feeds the die through 16 um bumps in a checkerboard of VDD and
+VSS sites, 43.2 um apart in x and 40 um in y, which is twice the M9 strap pair
+pitch in x and the closest pitch that keeps 24 um between pads. The die holds
+three columns and four rows, so each rail has six bumps, and each bump lands on
+the two or three M9 straps of its rail beneath its pad. The M8 and M9 straps
+are 1.8 um wide at a 6 um pitch for each rail, because those layers are thin in
+this kit. With straps at a 21.6 um pitch the drop from the bumps reached 3.6%
+of the supply at the SRAMs. The drop analysis feeds each rail at three points
+along every strap under each of its pads.
+
 12. Clocking
 ============
 

@@ -12,15 +12,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ============================================================================
 # Rails on M1 and M2 and the M5 and M6 straps serve the strips, channels and
 # band, and stop at the macros' halos. The M8 and M9 mesh spans the die and
-# carries the supply pins at the bump layer.
+# carries the supply pins at the bump layer. It is dense because the
+# kit's M8 and M9 are thin: at a 21.6 um pitch the drop from the bumps
+# reached 3.6% of the supply at the SRAMs.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.120 -spacing 0.072 -pitch 5.400 -offset 0.300
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.400 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.320 -pitch 5.400 -offset 1.000
-add_pdn_stripe -grid top -layer M8 -width 1.600 -spacing 1.600 -pitch 21.600 -offset 2.000
-add_pdn_stripe -grid top -layer M9 -width 1.600 -spacing 1.600 -pitch 21.600 -offset 2.000
+add_pdn_stripe -grid top -layer M8 -width 1.800 -spacing 1.200 -pitch 6.000 -offset 1.000
+add_pdn_stripe -grid top -layer M9 -width 1.800 -spacing 1.200 -pitch 6.000 -offset 1.000
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}

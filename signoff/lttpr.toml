@@ -4,6 +4,27 @@
 include = "signoff/lttpr.limits.toml"
 design  = "design.json"
 
+# Bump sites as in the specification, section 11: a checkerboard of VDD and
+# VSS bumps, 43.2 um apart in x and 40 um in y. Each 16 um pad lands on the
+# M9 straps of its rail beneath it, and each is fed at three points along
+# every such strap.
+power.sources.VDD = [
+  ["M9", 16.0, 14.73], ["M9", 16.0, 20.73], ["M9", 16.0, 26.73], ["M9", 22.0, 14.73], ["M9", 22.0, 20.73], ["M9", 22.0, 26.73],  # bump at 19.1, 20.7
+  ["M9", 100.0, 14.73], ["M9", 100.0, 20.73], ["M9", 100.0, 26.73], ["M9", 106.0, 14.73], ["M9", 106.0, 20.73], ["M9", 106.0, 26.73], ["M9", 112.0, 14.73], ["M9", 112.0, 20.73], ["M9", 112.0, 26.73],  # bump at 105.5, 20.7
+  ["M9", 58.0, 54.73], ["M9", 58.0, 60.73], ["M9", 58.0, 66.73], ["M9", 64.0, 54.73], ["M9", 64.0, 60.73], ["M9", 64.0, 66.73],  # bump at 62.3, 60.7
+  ["M9", 16.0, 94.73], ["M9", 16.0, 100.73], ["M9", 16.0, 106.73], ["M9", 22.0, 94.73], ["M9", 22.0, 100.73], ["M9", 22.0, 106.73],  # bump at 19.1, 100.7
+  ["M9", 100.0, 94.73], ["M9", 100.0, 100.73], ["M9", 100.0, 106.73], ["M9", 106.0, 94.73], ["M9", 106.0, 100.73], ["M9", 106.0, 106.73], ["M9", 112.0, 94.73], ["M9", 112.0, 100.73], ["M9", 112.0, 106.73],  # bump at 105.5, 100.7
+  ["M9", 58.0, 134.73], ["M9", 58.0, 140.73], ["M9", 58.0, 146.73], ["M9", 64.0, 134.73], ["M9", 64.0, 140.73], ["M9", 64.0, 146.73],  # bump at 62.3, 140.7
+]
+power.sources.VSS = [
+  ["M9", 61.0, 14.73], ["M9", 61.0, 20.73], ["M9", 61.0, 26.73], ["M9", 67.0, 14.73], ["M9", 67.0, 20.73], ["M9", 67.0, 26.73],  # bump at 62.3, 20.7
+  ["M9", 13.0, 54.73], ["M9", 13.0, 60.73], ["M9", 13.0, 66.73], ["M9", 19.0, 54.73], ["M9", 19.0, 60.73], ["M9", 19.0, 66.73], ["M9", 25.0, 54.73], ["M9", 25.0, 60.73], ["M9", 25.0, 66.73],  # bump at 19.1, 60.7
+  ["M9", 103.0, 54.73], ["M9", 103.0, 60.73], ["M9", 103.0, 66.73], ["M9", 109.0, 54.73], ["M9", 109.0, 60.73], ["M9", 109.0, 66.73],  # bump at 105.5, 60.7
+  ["M9", 61.0, 94.73], ["M9", 61.0, 100.73], ["M9", 61.0, 106.73], ["M9", 67.0, 94.73], ["M9", 67.0, 100.73], ["M9", 67.0, 106.73],  # bump at 62.3, 100.7
+  ["M9", 13.0, 134.73], ["M9", 13.0, 140.73], ["M9", 13.0, 146.73], ["M9", 19.0, 134.73], ["M9", 19.0, 140.73], ["M9", 19.0, 146.73], ["M9", 25.0, 134.73], ["M9", 25.0, 140.73], ["M9", 25.0, 146.73],  # bump at 19.1, 140.7
+  ["M9", 103.0, 134.73], ["M9", 103.0, 140.73], ["M9", 103.0, 146.73], ["M9", 109.0, 134.73], ["M9", 109.0, 140.73], ["M9", 109.0, 146.73],  # bump at 105.5, 140.7
+]
+
 # clk_cfg is divided from clk_core by two and reaches its registers in the
 # clk_core window, so transfers between them are ordinary synchronous paths.
 related_clocks = [["clk_core", "clk_cfg"]]
