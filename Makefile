@@ -545,19 +545,36 @@ $(TOP)/5_1_grt_summary.txt: $(TOP)/keys/grt.key | $(TOP)/4_cts_summary.txt
 
 $(TOP)/keys/route.key: $(TOP)/keys/grt.key FORCE
 	@$(call stage_key,$< flow/top_final_report.tcl flow/top_layer_rc.tcl flow/top_clock_levels.tcl \
-	  flow/stage_report.tcl)
+	  flow/stage_report.tcl flow/top_eco.tcl flow/top_hold_cells.tcl)
+
+# The routed top goes through the ECO of flow/top_eco.tcl, whose result is
+# finished as the flow variant eco. Its final report, DEF, netlist, SPEF
+# and GDS are the top's; the routed database before the ECO is kept as
+# 6_route.
+TOP_ECO_RES := $(TOP_ORFS)/results/asap7/lttpr/eco
+TOP_ECO_REP := $(TOP_ORFS)/reports/asap7/lttpr/eco
 
 $(TOP)/6_final.def: $(TOP)/keys/route.key | $(TOP)/5_1_grt_summary.txt
 	$(call TOP_ROUTE_FLOW,$(TOP_ORFS),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish)
-	cp $(TOP_RES)/6_final.v $(TOP_RES)/6_final.spef $(TOP_REP)/6_final_timing.rpt $(TOP_REP)/6_final_levels.rpt \
-	  $(TOP_REP)/5_route_drc.rpt $(TOP)/
-	cat $(TOP_REP)/6_final_summary.txt $(TOP)/6_final_levels.rpt
-	cp $(TOP_REP)/6_final_summary.txt $(TOP)/
-	cp $(TOP_RES)/6_final.def $@
+	cp $(TOP_RES)/6_final.v $(TOP)/6_route.v
+	cp $(TOP_REP)/6_final_summary.txt $(TOP)/6_route_summary.txt
+	cp $(TOP_REP)/6_final_levels.rpt $(TOP)/6_route_levels.rpt
+	cp $(TOP_REP)/5_route_drc.rpt $(TOP)/
+	rm -rf $(TOP_ECO_RES) $(TOP_ECO_REP) $(TOP_ORFS)/logs/asap7/lttpr/eco
+	mkdir -p $(TOP_ECO_RES)
+	cp $(TOP_RES)/5_route.sdc $(TOP_RES)/6_1_fill.sdc $(TOP_ECO_RES)/
+	$(call TOP_ROUTE_FLOW,$(TOP_ORFS),FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/top_eco.tcl \
+	  RUN_LOG_NAME_STEM=6_eco ECO_BASE=$(abspath $(TOP_RES)) SHIFT_SDC=$(abspath $(TOP_SHIFT_SDC))) > /dev/null
+	$(call TOP_ROUTE_FLOW,$(TOP_ORFS),FLOW_VARIANT=eco do-6_final.sdc do-6_report)
+	cp $(TOP_ECO_RES)/6_final.v $(TOP_ECO_RES)/6_final.spef $(TOP_ECO_REP)/6_final_timing.rpt \
+	  $(TOP_ECO_REP)/6_final_levels.rpt $(addprefix $(TOP_ECO_REP)/6_eco_,trim.rpt before.rpt after.rpt drc.rpt) $(TOP)/
+	cat $(TOP_ECO_REP)/6_final_summary.txt $(TOP)/6_eco_trim.rpt $(TOP)/6_final_levels.rpt
+	cp $(TOP_ECO_REP)/6_final_summary.txt $(TOP)/
+	cp $(TOP_ECO_RES)/6_final.def $@
 
 $(TOP)/6_final.gds: $(TOP)/6_final.def
-	$(call TOP_ROUTE_FLOW,$(TOP_ORFS),do-gds)
-	cp $(TOP_RES)/6_final.gds $@
+	$(call TOP_ROUTE_FLOW,$(TOP_ORFS),FLOW_VARIANT=eco do-gds)
+	cp $(TOP_ECO_RES)/6_final.gds $@
 
 .PHONY: top-grt top-route top-gds top-route-picture
 top-grt: $(TOP)/5_1_grt_summary.txt
@@ -652,7 +669,7 @@ TOP_VIEWS := $(TOP)/routed/lttpr.lef $(foreach corner,SS TT FF,$(TOP)/routed/ltt
 
 write_top_view = echo "views: routed lttpr $(1)" && VIEW_CORNER=$(1) \
   VIEW_LIBS="$(2) $(SRAM_LIB) $(LANE)/routed/lttpr_lane_$(1).lib" \
-  VIEW_DB=$(TOP_RES)/6_final.odb VIEW_SPEF=$(TOP_RES)/6_final.spef VIEW_SDC=$(TOP_SDC) \
+  VIEW_DB=$(TOP_ECO_RES)/6_final.odb VIEW_SPEF=$(TOP_ECO_RES)/6_final.spef VIEW_SDC=$(TOP_SDC) \
   VIEW_DIR=$(TOP)/routed VIEW_LEF=$(3) LTTPR_VIEWS=1 FLOW_HOME=$(FLOW_HOME) \
   $(PNR_RUN) flow/write_views.tcl > $(TOP)/routed/views_$(1).log 2>&1
 

@@ -76,7 +76,13 @@ export CTS_PAD_BUFFER  = BUFx4_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN     = 0
 export HOLD_SLACK_MARGIN      = 8
+
+# Shift is repaired at the tree step on estimates, where it keeps wider
+# margins than the flow's, and its last hold misses by the ECO on the
+# routed top. A reset input's bound in shift missed setup by 0.6 ps with
+# no setup margin.
 export TOP_SHIFT_HOLD_MARGIN  = 15
+export TOP_SHIFT_SETUP_MARGIN = 20
 
 # RX data delay cells: the lane's minimum and maximum rx_data budgets (ps)
 export TOP_RX_DELAY_CELL = HB4xp67_ASAP7_75t_R
@@ -121,3 +127,11 @@ export ROUTE_GATE_HOLD       = -5
 export PRE_FINAL_REPORT_TCL  = $(PROJECT_DIR)/flow/top_layer_rc.tcl
 export POST_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/top_final_report.tcl
 export ADDITIONAL_GDS        = $(LANE_GDS)
+
+# ============================================================================
+# ECO on the routed top
+# ============================================================================
+# Test-clock trim: the cells tried at each root mux. Hold margin of the
+# shift repair (ps).
+export ECO_TRIM_CELL_LIST = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R
+export ECO_HOLD_MARGIN    = 5

@@ -11,3 +11,10 @@ if {![llength $delay_cells]} {
 }
 unset_dont_use $delay_cells
 puts "top_hold_cells: [llength $delay_cells] delay cells free for hold repair"
+
+# Hold repair pads ends that already meet the margin, by hundreds of
+# buffers at the top. Ends that meet it keep what they have.
+proc ::repair_timing_helper {args} {
+  repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
+    -hold_missed_only {*}$args -verbose
+}

@@ -153,10 +153,11 @@ while {[llength $pending]} {
 set report_stage 4_shift_before
 source [file join [file dirname [info script]] stage_report.tcl]
 
-# Only the func repair follows the global route, so shift keeps a wider
-# hold margin here than the flow's.
+# Only the func repair follows the global route, so shift keeps wider
+# margins here than the flow's.
 source [file join [file dirname [info script]] top_hold_cells.tcl]
 set ::env(HOLD_SLACK_MARGIN) $::env(TOP_SHIFT_HOLD_MARGIN)
+set ::env(SETUP_SLACK_MARGIN) $::env(TOP_SHIFT_SETUP_MARGIN)
 repair_timing_helper
 detailed_placement
 check_placement -verbose
