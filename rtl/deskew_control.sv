@@ -170,8 +170,20 @@ module deskew_control #(
   assign read_advance = (state_q == ALIGNED) & ~up_change & all_available;
 
   // Until the lanes are aligned, a TX pattern is sent on fill symbols paced
-  // by the TX FIFOs' start level, in the same cycles on every lane.
-  assign fill_advance = (state_q != ALIGNED) & pattern_active & fill_room;
+  // by the TX FIFOs' start level, in the same cycles on every lane. They go
+  // out in pairs, because a TX FIFO drops an even group whose partner waits
+  // 32 cycles, and the room flag can stay low that long.
+  logic fill_second_q;
+
+  always_ff @(posedge clk_core) begin
+    if (core_rst) begin
+      fill_second_q <= 1'b0;
+    end else begin
+      fill_second_q <= fill_advance & ~fill_second_q;
+    end
+  end
+
+  assign fill_advance = (state_q != ALIGNED) & pattern_active & (fill_room | fill_second_q);
   assign deskew_error = deskew_error_q;
   assign aligned      = state_q == ALIGNED;
 

@@ -537,8 +537,9 @@ module lttpr
   logic                  fill_advance;
   logic                  pattern_active;
 
-  // The band registers hold one TX pattern for every lane
-  assign pattern_active = ctl_tx_pattern[0] != PATTERN_OFF;
+  // The band registers hold one TX pattern for every lane. Code 7 is
+  // reserved and forwards, as code 0 does.
+  assign pattern_active = (ctl_tx_pattern[0] != PATTERN_OFF) & (ctl_tx_pattern[0] != 3'd7);
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_deskew
     logic              sram_enable;
