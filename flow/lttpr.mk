@@ -112,6 +112,10 @@ export TOP_TEST_ROOT_BUFFER = BUFx16f_ASAP7_75t_R
 # reserve, setup at SS and hold at FF (ps).
 export FASTROUTE_TCL         = $(PROJECT_DIR)/flow/top_fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_DIR)/flow/top_route_layers.tcl
+
+# M7 stays open this far (um) inside the band's edges, where runs across
+# the lanes land.
+export TOP_M7_LANDING        = 2.0
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/top_grt_gate.tcl
 # The band's edges beside SRAMs 1 and 3 exceed the reserve by about 800
 # tracks, all within their free tracks, and detailed routing closes them
