@@ -586,16 +586,21 @@ top-route-picture: $(TOP)/6_final.def
 # ============================================================================
 # Top: flat timing across the hierarchy
 # ============================================================================
-# Both modes at SS, TT and FF, one sta session each, from the routed
-# netlists and their extracted parasitics. The SRAM has a typical view
-# only, so its figures are estimates at every corner.
+# Both modes at SS, TT and FF, one sta session each, from the netlists and
+# the parasitics of each corner that the sign-off runs of both levels
+# extracted, so run after them. The SRAM has a typical view only, so its
+# figures are estimates at every corner.
+SIGNOFF_TOP  := $(BUILD)/signoff/lttpr
+SIGNOFF_LANE := $(BUILD)/signoff/lttpr_lane
+
 FLAT_CORNERS := --corner "SS=$(SS_LIBS) $(SRAM_LIB)" --corner "TT=$(TT_LIBS) $(SRAM_LIB)" \
   --corner "FF=$(FF_LIBS) $(SRAM_LIB)"
 
 .PHONY: flat-timing test-flat-timing
-flat-timing: $(TOP)/6_final.def $(LANE)/6_final.def
-	python3 flow/flat_timing.py --top-netlist $(TOP)/6_final.v --top-spef $(TOP)/6_final.spef \
-	  --lane-netlist $(LANE)/6_final.v --lane-spef $(LANE)/6_final.spef \
+flat-timing:
+	python3 flow/flat_timing.py --top-netlist $(SIGNOFF_TOP)/layout/final.v \
+	  --top-spef '$(SIGNOFF_TOP)/parasitics/{corner}.spef' \
+	  --lane-netlist $(SIGNOFF_LANE)/layout/final.v --lane-spef '$(SIGNOFF_LANE)/parasitics/{corner}.spef' \
 	  --sdc func=$(TOP_SDC) --sdc shift=$(TOP_SHIFT_SDC) $(FLAT_CORNERS) \
 	  --out $(TOP)/flat --table $(TOP)/flat/hold_table.rst
 

@@ -757,7 +757,8 @@ and 1 on M7, which runs north to south. Lane 3's signals cross lane 2 the same
 way.
 
 Partitions route on M1 to M6 and have their supply pins on M6. The top routes
-signals on M1 to M7, using M7 only over partitions. M8 and M9 carry power
+signals on M1 to M7, using M7 only over the partitions and within 2 um of the
+band's edges, where runs across the lanes land. M8 and M9 carry power
 alone. The static IR-drop budget of 2% a rail is split into 0.5% inside a
 partition and 1.5% from the bumps to the partition pins and the band's cells,
 because the drops of the two levels add. Each SRAM is taken at 1.2 mW.
@@ -805,7 +806,10 @@ sinks.
 5. In ``shift`` the clk_test input of each root mux is delayed so that
    clk_test reaches every partition clock pin within 20 ps, and the band's
    registers as in rule 2. The delay cells are placed after the functional
-   trees are built, from the insertion measured below each mux.
+   trees are built, from the insertion measured below each mux, and one
+   more cell a mux is chosen on the routed top from its extracted wires.
+   The partition's own shift constraints allow the 20 ps between its three
+   clock pins.
 
 The cross-level rule follows from rules 1 and 2. Each level spreads at most
 80 ps, which places a register within 40 ps of its level's mean arrival, and

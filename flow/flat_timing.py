@@ -14,9 +14,15 @@ COLUMNS = ["kind", "corner", "mode", "name", "value", "start", "end"]
 
 
 def measure(args, corner, libs, mode, sdc, out):
+    # A SPEF path may name the corner, as sign-off extracts one a corner
+    top_spef = args.top_spef.replace("{corner}", corner)
+    lane_spef = args.lane_spef.replace("{corner}", corner)
+    for path in (top_spef, lane_spef):
+        if not os.path.isfile(path):
+            sys.exit(f"flat_timing: no file {path}")
     env = dict(os.environ,
-               FLAT_LIBS=" ".join(libs), FLAT_TOP_NETLIST=args.top_netlist, FLAT_TOP_SPEF=args.top_spef,
-               FLAT_LANE_NETLIST=args.lane_netlist, FLAT_LANE_SPEF=args.lane_spef, FLAT_SDC=sdc,
+               FLAT_LIBS=" ".join(libs), FLAT_TOP_NETLIST=args.top_netlist, FLAT_TOP_SPEF=top_spef,
+               FLAT_LANE_NETLIST=args.lane_netlist, FLAT_LANE_SPEF=lane_spef, FLAT_SDC=sdc,
                FLAT_CORNER=corner, FLAT_MODE=mode, FLAT_OUT=out, FLAT_CROSSING_LIMIT=str(args.crossing_limit),
                FLAT_DOMAINS=os.path.join(os.path.dirname(out), f"domains_{corner}.tsv"))
     command = ["sta", "-no_init", "-no_splash", "-exit", os.path.join(HERE, "flat_timing.tcl")]
@@ -142,7 +148,7 @@ def main():
         if sorted(sdcs) != sorted(MODES) or not all([args.top_netlist, args.top_spef, args.lane_netlist,
                                                       args.lane_spef, args.out]):
             sys.exit("flat_timing: give both netlists and SPEFs, --out and --sdc for func and shift")
-        for path in [args.top_netlist, args.top_spef, args.lane_netlist, args.lane_spef, *sdcs.values()]:
+        for path in [args.top_netlist, args.lane_netlist, *sdcs.values()]:
             if not os.path.isfile(path):
                 sys.exit(f"flat_timing: no file {path}")
         os.makedirs(args.out, exist_ok=True)
