@@ -136,6 +136,7 @@ export ADDITIONAL_GDS        = $(LANE_GDS)
 # ECO on the routed top
 # ============================================================================
 # Test-clock trim: the cells tried at each root mux. Hold margin of the
-# shift repair (ps).
+# shift repair (ps), which sign-off's own extraction read up to 6 ps
+# lower than the flow's.
 export ECO_TRIM_CELL_LIST = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R
-export ECO_HOLD_MARGIN    = 5
+export ECO_HOLD_MARGIN    = 10
