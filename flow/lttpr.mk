@@ -67,7 +67,10 @@ export PRE_CTS_TCL  = $(PROJECT_DIR)/flow/top_cts_prepare.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/top_cts.tcl
 export CTS_ARGS     = -sink_clustering_enable -repair_clock_nets $(CTS_TOOL_ARGS)
 
-export CTS_MAX_SKEW    = 40
+# At 40 ps the tree builder left the band's clk_core registers 49 ps ahead
+# of the lanes' registers at SS in one run; at 20 ps they stayed within the
+# plan's 20 ps.
+export CTS_MAX_SKEW    = 20
 export CTS_PAD_BUFFER  = BUFx4_ASAP7_75t_R
 
 # Most of the top's hold repair is on scan segments in the band, where
