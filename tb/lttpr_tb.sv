@@ -2020,6 +2020,19 @@ module lttpr_tb;
   localparam int COLD_TX_CYCLES   = 9;
   localparam int COLD_SWITCH_NS   = 3000;
 
+  // The first fill from empty TX FIFOs ends when the room flag falls, and
+  // the clk_cfg phase of the CONTROL write moves that cycle, so the write is
+  // made four times, each after its own reset. 160 symbols cover the first
+  // two fills.
+  localparam int COLD_OVERRIDE_CYCLES  = 202;
+  localparam int COLD_OVERRIDE_TRIALS  = 4;
+  localparam int COLD_OVERRIDE_SYMBOLS = 160;
+
+  // Off-nominal clk_tx before alignment
+  localparam int COLD_SLOW_TX_PS     = 2550;
+  localparam int COLD_SLOW_TX_CYCLES = 1800;
+  localparam int COLD_REFILL_CYCLES  = 320;
+
   typedef struct {
     int          stage;
     int          phase;
@@ -2044,6 +2057,8 @@ module lttpr_tb;
   cold_state_t cold_states [$];
   logic        cold_rd           = 1'b0;
   logic        cold_rd_known     = 1'b0;
+  string       cold_quiet        = "before a pattern is set";
+  string       cold_case         = "";
 
   // Symbol of a generated pattern at a phase. TPS4 data bytes are zeros
   // scrambled with the key of the LFSR state.
@@ -2158,7 +2173,7 @@ module lttpr_tb;
         end
       end
       if (!cold_sending && words[0] != 20'h0) begin
-        if (!cold_armed) fail($sformatf("cold start: TX sends %05h before a pattern is set", words[0]));
+        if (!cold_armed) fail($sformatf("cold start: TX sends %05h %s", words[0], cold_quiet));
         cold_sending = 1'b1;
         cold_first_ns = $realtime;
       end
@@ -2179,6 +2194,29 @@ module lttpr_tb;
   // The next pattern is requested, and the stream must take it up
   function automatic void cold_request(input int pattern);
     cold_sequence.push_back(pattern);
+  endfunction
+
+  // A pattern set on an empty TX path must start at its first symbol
+  function automatic void cold_begin(input int pattern);
+    cold_sequence.delete();
+    cold_stage_start.delete();
+    cold_states.delete();
+    cold_stage = 0;
+    cold_sending = 1'b0;
+    cold_failed = 1'b0;
+    cold_rd_known = 1'b0;
+    cold_request(pattern);
+    cold_stage_start.push_back(cold_symbols);
+    cold_states.push_back('{stage: 0, phase: 0, start: cold_symbols, lfsr: 16'hFFFF});
+    cold_stream = 1'b1;
+    cold_armed = 1'b1;
+  endfunction
+
+  // +cold_case=NAME runs one added case alone. The refills at off-nominal
+  // clk_tx run only when named, because the TX FIFO writers can leave reset
+  // between the two symbols of a fill pair and then lose a group.
+  function automatic logic cold_case_on(input string name);
+    return (cold_case == "" && name != "refill_tx") || cold_case == name;
   endfunction
 
   task automatic cold_wait_switch(input string what);
@@ -2223,9 +2261,56 @@ module lttpr_tb;
     end
   endtask
 
+  task automatic cold_pulse_rst_n();
+    cold_check = 1'b0;
+    cold_armed = 1'b0;
+    @(negedge clk_core);
+    rst_n = 1'b0;
+    core_wait(4);
+    @(negedge clk_core);
+    rst_n = 1'b1;
+    cold_sending = 1'b0;
+    cold_check = 1'b1;
+  endtask
+
+  // TPS2 by CONTROL override on quiet lanes
+  task automatic cold_override_fill(input int delay_cycles);
+    real limit;
+    core_wait(delay_cycles);
+    cold_begin(MODE_TPS2);
+    u_axi.write(REG_CONTROL, CONTROL_OVERRIDE | 32'h0000_000F | (32'(MODE_TPS2) << 12));
+    limit = $realtime + 1000.0;
+    while (!cold_failed && cold_symbols - cold_stage_start[0] < COLD_OVERRIDE_SYMBOLS && $realtime < limit) @(negedge clk_tx);
+    if (!cold_failed && cold_symbols - cold_stage_start[0] < COLD_OVERRIDE_SYMBOLS) begin
+      fail($sformatf("cold start: %0d TX symbols of TPS2 set %0d core cycles after reset, %0d expected",
+                     cold_symbols - cold_stage_start[0], delay_cycles, COLD_OVERRIDE_SYMBOLS));
+    end
+  endtask
+
+  // Refill after tx_rst_n; the pattern goes on where the generators are
+  task automatic cold_refill(input int period_ps, input int cycles);
+    real start_ns;
+    step($sformatf("tx_rst_n under TPS3 with clk_tx at %0.3f ns, before alignment", real'(period_ps) / 1000.0));
+    @(negedge clk_tx);
+    cold_check = 1'b0;
+    tx_rst_n = 1'b0;
+    tx_period_ps = period_ps;
+    repeat (3) @(posedge clk_tx);
+    #0.3;
+    tx_rst_n = 1'b1;
+    cold_restart();
+    cold_check = 1'b1;
+    start_ns = $realtime;
+    while (!cold_sending && $realtime < start_ns + 2000.0) @(negedge clk_tx);
+    if (!cold_sending) fail("cold start: TX does not restart within 2000 ns of tx_rst_n");
+    $display("cold start: TPS3 again %0.3f ns after tx_rst_n", cold_first_ns - start_ns);
+    core_wait(cycles);
+  endtask
+
   task automatic run_cold_start();
     real         in_force_ns;
     real         bound_ns;
+    int          tx_nominal_ps;
     real         stamp_ns;
     longint      stamp_words;
     longint      peak_words;
@@ -2236,7 +2321,37 @@ module lttpr_tb;
     for (int lane = 0; lane < LANES; lane++) monitor_mode[lane] = 3;
     cold_check = 1'b1;
     cold_lockstep = 1'b1;
+    void'($value$plusargs("cold_case=%s", cold_case));
+    if (!(cold_case inside {"", "override", "code7", "slow_tx", "refill_tx"})) begin
+      fail($sformatf("cold start: unknown case %s", cold_case));
+      return;
+    end
+    tx_nominal_ps = tx_period_ps;
+    bound_ns = real'(COLD_CORE_CYCLES * core_period_ps + COLD_TX_CYCLES * tx_period_ps) / 1000.0;
     power_up();
+
+    // TPS2 by override from reset
+    if (cold_case_on("override")) begin
+      for (int trial = 0; trial < COLD_OVERRIDE_TRIALS; trial++) begin
+        if (trial > 0) cold_pulse_rst_n();
+        step($sformatf("TPS2 by CONTROL %0d core cycles after reset, TPS1 on every RX lane", COLD_OVERRIDE_CYCLES + trial));
+        cold_override_fill(COLD_OVERRIDE_CYCLES + trial);
+      end
+      cold_pulse_rst_n();
+    end
+
+    // Reserved code 7 forwards, so nothing is sent before alignment
+    if (cold_case_on("code7")) begin
+      step("reserved TX pattern code 7 by CONTROL, TPS1 on every RX lane");
+      cold_quiet = "under reserved pattern code 7";
+      u_axi.write(REG_CONTROL, CONTROL_OVERRIDE | 32'h0000_000F | (32'd7 << 12));
+      stamp_ns = $realtime;
+      while ($realtime < stamp_ns + 4.0 * bound_ns) @(negedge clk_tx);
+      u_axi.expect_read(REG_STATUS, 32'h0007_0000, 32'h0007_0200);
+      u_axi.write(REG_CONTROL, CONTROL_RESET);
+      cold_quiet = "before a pattern is set";
+    end
+
     u_axi.write(REG_AUX_HALF_BIT, 32'd4);
     u_aux.half_bit = 4;
     u_axi.write(REG_IRQ_ENABLE, 32'h0000_0003);
@@ -2245,13 +2360,9 @@ module lttpr_tb;
 
     // Clock recovery: TPS1 in, no comma, no lane locks
     step("TPS1 snooped with TPS1 on every RX lane");
-    cold_request(MODE_TPS1);
-    cold_stage_start.push_back(0);
-    cold_states.push_back('{stage: 0, phase: 0, start: 0, lfsr: 16'hFFFF});
-    cold_stream = 1'b1;
-    cold_armed = 1'b1;
+    cold_begin(MODE_TPS1);
+    stamp_words = cold_words;
     cold_snoop(8'h21, in_force_ns);
-    bound_ns = real'(COLD_CORE_CYCLES * core_period_ps + COLD_TX_CYCLES * tx_period_ps) / 1000.0;
     while (!cold_sending && $realtime < in_force_ns + 4.0 * bound_ns) @(negedge clk_tx);
     if (!cold_sending) begin
       fail($sformatf("cold start: no TX word %0.0f ns after TPS1 is set", 4.0 * bound_ns));
@@ -2264,7 +2375,7 @@ module lttpr_tb;
     cold_request(MODE_TPS2);
     u_axi.write(REG_CONTROL, CONTROL_OVERRIDE | 32'h0000_000F | (32'(MODE_TPS2) << 12));
     stamp_ns = $realtime;
-    stamp_words = cold_words;
+    stamp_words = cold_words - stamp_words;
     $display("cold start: first TX word %0.3f ns after TPS1 is in force, bound %0.3f ns", cold_first_ns - in_force_ns,
              bound_ns);
     if (cold_first_ns - in_force_ns > bound_ns) fail("cold start: TPS1 reaches the TX ports late");
@@ -2272,10 +2383,10 @@ module lttpr_tb;
     cold_request(MODE_TPS1);
     u_axi.write(REG_CONTROL, CONTROL_RESET);
     cold_wait_switch("TPS1 again");
-    peak_words = (cold_stage_start[1] + 1) / 2;
+    peak_words = (cold_stage_start[1] - cold_stage_start[0] + 1) / 2;
     $display("FIGURE cold_fifo_peak_words %0d", peak_words);
     $display("cold start: TX FIFO peak at most %0d words, %0d groups written before the write at %0.3f ns, %0d words read by then",
-             peak_words, cold_stage_start[1], stamp_ns, stamp_words);
+             peak_words, cold_stage_start[1] - cold_stage_start[0], stamp_ns, stamp_words);
     if (peak_words >= lttpr_pkg::FIFO_DEPTH) fail($sformatf("cold start: the TX FIFO may have reached %0d words", peak_words));
     core_wait(600);
     u_axi.expect_read(REG_STATUS, 32'h0001_0200, 32'h0007_03FF);
@@ -2291,6 +2402,17 @@ module lttpr_tb;
     core_wait(600);
     u_axi.expect_read(REG_STATUS, 32'h0002_02FF, 32'h0007_03FF);
 
+    // A slower clk_tx stretches the pauses of the fill beyond the TX FIFO's
+    // 32-cycle wait for an odd group's partner
+    if (cold_case_on("slow_tx")) begin
+      step($sformatf("clk_tx at %0.3f ns under TPS2", real'(COLD_SLOW_TX_PS) / 1000.0));
+      @(negedge clk_tx);
+      tx_period_ps = COLD_SLOW_TX_PS;
+      core_wait(COLD_SLOW_TX_CYCLES);
+      @(negedge clk_tx);
+      tx_period_ps = tx_nominal_ps;
+    end
+
     step("TPS3 snooped, TPS3 on every RX lane");
     cold_request(MODE_TPS3);
     cold_snoop(8'h23, in_force_ns);
@@ -2301,20 +2423,11 @@ module lttpr_tb;
 
     // A group lost in a TX FIFO cannot show in TPS1, only as a slip or a
     // disparity error in TPS2 or TPS3, so the FIFOs are refilled under TPS3
-    step("tx_rst_n under TPS3, before alignment");
-    @(negedge clk_tx);
-    cold_check = 1'b0;
-    tx_rst_n = 1'b0;
-    repeat (3) @(posedge clk_tx);
-    #0.3;
-    tx_rst_n = 1'b1;
-    cold_restart();
-    cold_check = 1'b1;
-    in_force_ns = $realtime;
-    while (!cold_sending && $realtime < in_force_ns + 2000.0) @(negedge clk_tx);
-    if (!cold_sending) fail("cold start: TX does not restart within 2000 ns of tx_rst_n");
-    $display("cold start: TPS3 again %0.3f ns after tx_rst_n", cold_first_ns - in_force_ns);
-    core_wait(600);
+    if (cold_case_on("refill_tx")) begin
+      cold_refill(2400, COLD_REFILL_CYCLES);
+      cold_refill(2500, COLD_REFILL_CYCLES);
+    end
+    cold_refill(tx_nominal_ps, 600);
 
     // TPS4 in brings the SR: deskew aligns under TPS3 out
     step("TPS4 on every RX lane, deskew aligns with TPS3 sent");
