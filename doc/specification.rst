@@ -474,8 +474,9 @@ search. Markers are not checked once aligned.
 
 While deskew is not aligned and a TX pattern (code 1 to 6) is in force, every
 lane outputs the fill symbol in each core cycle in which no TX FIFO has
-reached ``TX_START_LEVEL`` words, and always in pairs of consecutive cycles,
-so that no TX FIFO waits on an odd group across a pause.
+reached ``TX_START_LEVEL`` words and the TX FIFO writers are released, and
+always in pairs of consecutive cycles, so that no TX FIFO waits on an odd
+group across a pause.
 ``tx_start_control`` registers that condition in clk_tx and the top
 synchronizes it into clk_core, so all four lanes receive the same cycles and
 their TX FIFOs stay at equal levels. The lanes' pattern

@@ -22,6 +22,7 @@ module deskew_control #(
   // Fill pacing
   input  logic                  pattern_active,
   input  logic                  fill_room,
+  input  logic                  tx_release,
   output logic                  fill_advance,
 
   // Status
@@ -172,7 +173,9 @@ module deskew_control #(
   // Until the lanes are aligned, a TX pattern is sent on fill symbols paced
   // by the TX FIFOs' start level, in the same cycles on every lane. They go
   // out in pairs, because a TX FIFO drops an even group whose partner waits
-  // 32 cycles, and the room flag can stay low that long.
+  // 32 cycles, and the room flag can stay low that long. A pair starts only
+  // while the TX FIFO writers are released, because a writer in reset
+  // drops what it gets, and an odd count dropped would split later pairs.
   logic fill_second_q;
 
   always_ff @(posedge clk_core) begin
@@ -183,7 +186,7 @@ module deskew_control #(
     end
   end
 
-  assign fill_advance = (state_q != ALIGNED) & pattern_active & (fill_room | fill_second_q);
+  assign fill_advance = (state_q != ALIGNED) & pattern_active & ((fill_room & tx_release) | fill_second_q);
   assign deskew_error = deskew_error_q;
   assign aligned      = state_q == ALIGNED;
 

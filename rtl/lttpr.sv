@@ -604,6 +604,7 @@ module lttpr
     .read_advance   (read_advance),
     .pattern_active (pattern_active),
     .fill_room      (fill_room),
+    .tx_release     (tx_release),
     .fill_advance   (fill_advance),
     .deskew_error   (deskew_error),
     .aligned        (deskew_aligned)
