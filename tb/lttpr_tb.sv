@@ -2212,11 +2212,9 @@ module lttpr_tb;
     cold_armed = 1'b1;
   endfunction
 
-  // +cold_case=NAME runs one added case alone. The refills at off-nominal
-  // clk_tx run only when named, because the TX FIFO writers can leave reset
-  // between the two symbols of a fill pair and then lose a group.
+  // +cold_case=NAME runs one added case alone
   function automatic logic cold_case_on(input string name);
-    return (cold_case == "" && name != "refill_tx") || cold_case == name;
+    return cold_case == "" || cold_case == name;
   endfunction
 
   task automatic cold_wait_switch(input string what);
