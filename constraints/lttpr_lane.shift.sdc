@@ -14,13 +14,6 @@ create_clock -name clk_test -period $test_period [get_ports {clk_core clk_rx clk
 set_clock_uncertainty -setup 60 [get_clocks clk_test]
 set_clock_uncertainty -hold  8  [get_clocks clk_test]
 
-# The top brings clk_test to the three pins within 20 ps of each other, so
-# clk_rx and clk_tx may come up to 20 ps before or after clk_core. Paths
-# inside one domain share their pin, and the common-path credit takes the
-# spread off them again.
-set_clock_latency -source -early -20 [get_ports {clk_rx clk_tx}]
-set_clock_latency -source -late   20 [get_ports {clk_rx clk_tx}]
-
 # ============================================================================
 # Mode
 # ============================================================================

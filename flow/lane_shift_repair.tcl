@@ -16,6 +16,14 @@ set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
 read_sdc $::env(SHIFT_SDC)
 set_propagated_clock [all_clocks]
+
+# The top brings clk_test to the three pins within 20 ps of each other, so
+# the repair takes clk_rx and clk_tx up to 20 ps before or after clk_core.
+# Paths inside one domain share their pin, and the common-path credit takes
+# the spread off them again. Sign-off takes source latency only on a clock,
+# so the shift constraints themselves keep the pins at one time.
+set_clock_latency -source -early -20 [get_ports {clk_rx clk_tx}]
+set_clock_latency -source -late   20 [get_ports {clk_rx clk_tx}]
 estimate_parasitics -placement
 
 set report_stage 4_shift_before
