@@ -1,19 +1,19 @@
 name,figure,value
-lttpr_lane,bench_cold_fifo_peak_words,27
+lttpr_lane,bench_cold_fifo_peak_words,28
 lttpr_lane,bench_full_symbols_per_kcycle,1000
 lttpr_lane,bench_symbols_per_kcycle,762
 lttpr_lane,bench_window_end_ns,12040
 lttpr_lane,bench_window_start_ns,748
-lttpr_lane,cell_area_um2,2097.96
+lttpr_lane,cell_area_um2,2113.68
 lttpr_lane,core_area_um2,3312.01
 lttpr_lane,die_area_um2,3312.01
 lttpr_lane,excepted_endpoints,844
 lttpr_lane,exceptions,17
-lttpr_lane,hold_slack_ns,0.009432
+lttpr_lane,hold_slack_ns,0.013577
 lttpr_lane,max_delays_ns,3.082
 lttpr_lane,period_ns,0.941
-lttpr_lane,power_mw,3.00279
-lttpr_lane,setup_slack_ns,0.086999
+lttpr_lane,power_mw,3.01457
+lttpr_lane,setup_slack_ns,0.076451
 lttpr_lane,synth_cells,8633
 lttpr_lane,timed_endpoints,14384
-lttpr_lane,wire_length_um,49946.8
+lttpr_lane,wire_length_um,50135.8
