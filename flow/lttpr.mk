@@ -37,9 +37,9 @@ export TOP_DESKEW_WIDTH = 36.0
 export SRAM_HALO        = 1.0
 
 # Rows stop this far from every macro, and the placer keeps the same halo
-export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_X = 2.0
 export MACRO_ROWS_HALO_Y = 0.54
-export MACRO_PLACE_HALO  = 1.0 0.54
+export MACRO_PLACE_HALO  = 2.0 0.54
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
