@@ -107,6 +107,25 @@ dict for {name cell} $chosen {
 }
 
 # ============================================================================
+# Divider clock
+# ============================================================================
+# The divider hangs on an early clk_core net behind a buffer beside that
+# net's driver, so its clock pin can end a long wire, whose slew reached
+# 82 ps at TT against 60. A buffer beside the pin keeps the slew in, and
+# its delay moves clk_cfg toward the band's window, which it reached early.
+set divider [lindex [input_registers [dict get $roots clk_cfg] ""] 0]
+set divider_box [[$block findInst [file dirname $divider]] getBBox]
+set divider_net [[[$block findInst [file dirname $divider]] findITerm [file tail $divider]] getNet]
+unset_dont_touch [get_nets [$divider_net getName]]
+set buffer [insert_buffer -load_pins [get_pins $divider] -buffer_cell $::env(CTS_PAD_BUFFER) \
+  -location [list [expr {double([$divider_box xMin]) / [$block getDbUnitsPerMicron]}] \
+    [expr {double([$divider_box yMin]) / [$block getDbUnitsPerMicron]}]] \
+  -buffer_name divider_pin -net_name divider_pin]
+set_dont_touch [get_full_name $buffer]
+set_dont_touch [get_nets [$divider_net getName]]
+puts "top_eco: $divider behind [get_full_name $buffer]"
+
+# ============================================================================
 # Hold in shift
 # ============================================================================
 source [file join [file dirname [info script]] top_hold_cells.tcl]
