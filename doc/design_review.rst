@@ -64,7 +64,7 @@ The findings, their fixes and their coverage are listed below.
        the divider's reset, with its own budget.
      - A check of ``cfg_phase`` in every bench run, whose AXI master is
        driven by it. Sign-off timing of ``cfg_phase`` and the AXI ports in
-       ``func`` at every corner (run top_route_04, setup met).
+       ``func`` at every corner (run top_route_16, setup met).
    * - DR-05
      - serious
      - One upstream bit error leaves the TX disparity opposite to the
@@ -91,20 +91,20 @@ The findings, their fixes and their coverage are listed below.
      - Every register of a partition is balanced to one insertion target
        within 80 ps. Root-mux delays bring clk_test to every partition pin
        within 20 ps.
-     - Lane clock balance (run lane_route_02): every register within 29.2 ps
-       at SS and 18.3 ps at FF of one 300 ps target. Top test-clock delays
-       (run top_route_01): partition pins within 16.2 ps at SS but 25.6 ps at
-       FF, which is open.
+     - Lane clock balance (run lane_route_05): every register within 26.3 ps
+       at SS and 16.8 ps at FF of one 300 ps target. Top test-clock delays
+       after the ECO on the routed top (run top_route_16): partition pins
+       within 21.3 ps at SS, which is open, and 15.6 ps at FF.
    * - DR-08
      - moderate
      - Skew allowances added up to 130 ps on an ``sts_`` path, and TX start
        had no balancing rule.
      - Each level spreads at most 80 ps and the levels' mean arrivals agree
        within 20 ps, TX start included.
-     - Clock levels of the routed top (run top_route_04): lane pins within
-       1.3 ps (clk_core) and 3.5 ps (clk_tx), band mean 17.4 ps from the
-       lanes' registers, band spread 30.7 ps at SS. The flat clock-window
-       table of the same run.
+     - Clock levels of the routed top (run top_route_16): lane pins within
+       1.7 ps (clk_core) and 5.5 ps (clk_tx), band means 9.2 ps (clk_core)
+       and 15.7 ps (clk_tx) ahead of the lanes' registers, band spread
+       26.3 ps at SS. The flat clock-window table of the same run.
    * - DR-09
      - moderate
      - At a depth of 24 a plain Gray pointer wraps with three bits changing.
@@ -119,15 +119,15 @@ The findings, their fixes and their coverage are listed below.
      - RX budgets count from the clock at the pin. Delay cells in the west
        strip, sized for hold at every corner, and a partition minimum input
        budget written from them.
-     - Partition-port class of the flat hold table (run top_route_02):
-       +31.0, +19.0 and +10.3 ps at SS, TT and FF in ``func``.
+     - Partition-port class of the flat hold table (run top_route_17):
+       +59.8, +30.1 and +18.0 ps at SS, TT and FF in ``func``.
    * - DR-11
      - moderate
      - A 126 x 31.5 um partition gives 52.7% utilization and is not a whole
        number of rows.
      - Outline from placed cell area over 0.58, about 4:1, in whole rows.
-     - CI floorplan check on the placed partition (58.0%, aspect 4.01,
-       106 rows in run lane_place_02).
+     - CI floorplan check on the placed partition, and the targets check on
+       the routed lane (57.9%, aspect 3.97, in run lane_route_05).
    * - DR-12
      - serious
      - A reset of one domain alone asserted between clock edges reaches

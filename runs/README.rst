@@ -18,7 +18,14 @@ do not route, so overflow and DRC are not measured there. Routed runs give
 sign-off's figures from extracted parasitics: WNS and TNS are the worst over
 both modes at SS, hold the worst after repair, and DRC the markers beyond
 those that stock blocks break too (router violations where sign-off's DRC
-was not run).
+was not run). Rows top_route_07 and top_route_11 give the flow's own
+figures, as sign-off did not run on them. Rows top_route_12 to 14 give
+sign-off's slack and routing checks alone, and row top_route_08 counts the
+routing check's 1,188 markers against the lane's abstract (section 4 of
+route_04.rst). Row top_route_15 stopped at the final report with 36 router
+violations, and the sign-off of top_route_16 failed its clock slew check and
+was stopped before its mutants. Cell areas of the routed top from top_route_07 on are the
+flow's.
 
 ==============  =======  =====  =========  ======  =========  =====  ========  =======  =========
 Run             Commit   Level  Stage      WNS     TNS        Hold   Overflow  DRC      Cell area
@@ -34,6 +41,18 @@ top_route_01    f55c97e  top    GDS        +60.2   0.0        -7.6   897       0
 top_route_04    e25ea8c  top    GDS        +105.4  0.0        +4.3   831       0        1,955.6
 lane_route_03   1d5b977  lane   GDS        +106.3  0.0        +10.2  0         0        2,098.6
 top_route_06    1d5b977  top    GDS        +78.0   0.0        +10.3  831       0        1,955.0
+lane_route_04   e49488d  lane   GDS        +87.0   0.0        +9.4   0         0        2,098.0
+top_route_07    3b74ecc  top    GDS        +47.1   0.0        +13.4  806       0        2,037.8
+top_route_08    8496bd6  top    GDS        +99.8   0.0        -2.5   811       1,188    1,917.9
+top_route_10    f2697e5  top    GDS        +51.5   0.0        +7.5   851       0        1,984.5
+top_route_11    d20c487  top    GDS        +66.5   0.0        +8.8   800       0        1,871.2
+top_route_12    d4c7213  top    GDS        +82.4   0.0        -0.9   943       0        1,858.4
+top_route_13    0b28121  top    GDS        +82.4   0.0        +3.1   943       0        1,858.4
+top_route_14    ce0ebe2  top    GDS        +69.9   0.0        +1.1   833       0        1,860.3
+lane_route_05   0289b4c  lane   GDS        +76.5   0.0        +13.6  0         0        2,113.7
+top_route_15    0289b4c  top    GDS        not run not run    not run  436     36       not run
+top_route_16    2af44b0  top    GDS        +56.9   0.0        +5.7   448       0        1,858.6
+top_route_17    572372d  top    GDS        @SETUP@ @TNS@      @HOLD@ 448       0        1,858.7
 ==============  =======  =====  =========  ======  =========  =====  ========  =======  =========
 
 2 Records
@@ -71,3 +90,20 @@ top_route_06    1d5b977  top    GDS        +78.0   0.0        +10.3  831       0
 ``route_03.rst``
   Both levels routed from commit 1d5b977, the figures of the README, and the
   lane's full sign-off of that layout.
+
+``route_04.rst``
+  Top routes 07 to 17 and lane routes 04 and 05: the top's hold buffers,
+  the bump sites and power grid, the ECO on the routed top, the lane's
+  pin-skew budget in shift, and the sign-off of both levels.
+
+3 RTL Freeze
+------------
+
+RTL freeze is declared at commit b5e307e, the last change to rtl/, and
+recorded here with the README at the commit that states it. The RTL
+changes of this series before the freeze were the aligner's exact clean
+count (e49488d), the paced pattern fill of design review DR-17 (3b74ecc),
+and its pairing and release fixes (ae900f3, b5e307e), each found by a
+test or probe named in its commit message. After the freeze an RTL change
+needs a reason from a report, a review or a failing test, written in its
+commit message.
