@@ -2,7 +2,7 @@
 kind = "block"
 kit  = "asap7"
 
-# planned 19,000 cells; ceiling twice the estimate
+# estimated at 19,000 cells; ceiling twice the estimate
 cells = 38000
 
 [limits]
@@ -38,3 +38,8 @@ name           = "clk_test"
 modes          = ["shift"]
 period_ns      = 5.0
 uncertainty_ns = [0.008, 0.060]
+
+# outline at RTL freeze: placed cell area at 58% utilization, in whole rows
+[[goal]]
+figure = "die_area_um2"
+max    = 3345
