@@ -758,11 +758,15 @@ and 1 on M7, which runs north to south. Lane 3's signals cross lane 2 the same
 way.
 
 Partitions route on M1 to M6 and have their supply pins on M6. The top routes
-signals on M1 to M7, using M7 only over the partitions and within 2 um of the
-band's edges, where runs across the lanes land. M8 and M9 carry power
-alone. The static IR-drop budget of 2% a rail is split into 0.5% inside a
-partition and 1.5% from the bumps to the partition pins and the band's cells,
-because the drops of the two levels add. Each SRAM is taken at 1.2 mW.
+signals on M1 to M7, and M8 and M9 carry power alone. Over a partition the top
+routes on M7 only, so no top signal wire or via below M7 lies inside a
+partition's outline. The one exception is a wire that meets a partition pin,
+which stays within the pin's shape on the pin's layer. A run across a lane
+therefore drops to M6 beyond the lane's edge. Outside the partitions, in the
+strips, the channels and the band, the top may use any of M1 to M7. The static
+IR-drop budget of 2% a rail is split into 0.5% inside a partition and 1.5% from
+the bumps to the partition pins and the band's cells, because the drops of the
+two levels add. Each SRAM is taken at 1.2 mW.
 
 The package feeds the die through 16 um bumps in a checkerboard of VDD and
 VSS sites, 43.2 um apart in x and 40 um in y, which is twice the M9 strap pair
