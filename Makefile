@@ -634,8 +634,11 @@ targets:
 	  --top-signoff $(TARGETS_SIGNOFF_TOP) --table $(BUILD)/targets/targets.rst
 
 # The check must reject the lane and top of tests/cases, whose lane routes a
-# signal on M7, whose lanes 0 and 1 stand 15 um apart, whose top summary
-# gives a 9% hold share, and which have no sign-off run, and pass the rest.
+# signal on M7, whose lanes 0 and 1 stand 15 um apart, whose top routes a
+# signal on M8 and has signal wires and a via below M7 over lanes 0 and 2,
+# whose top summary gives a 9% hold share, and which have no sign-off run.
+# It must pass the rest, the top's M7 outside the lanes and its two wires
+# into lane pins included.
 TARGETS_TEST_LOG := $(BUILD)/targets/test_targets.log
 
 test-targets:
@@ -648,9 +651,17 @@ test-targets:
 	  > $(TARGETS_TEST_LOG) 2>&1
 	grep -q 'FAIL lane signal layers: 1 nets above M6' $(TARGETS_TEST_LOG)
 	grep -q 'FAIL top channel, u_lane0 to u_lane1: 15.00 um over 12 um' $(TARGETS_TEST_LOG)
+	grep -q "FAIL top signal layers: 1 nets above M7 or off the metal stack, such as \['north_out'\]" $(TARGETS_TEST_LOG)
+	grep -q "FAIL top M8 and M9 use: signal nets on M8 or M9: \['north_out'\]" $(TARGETS_TEST_LOG)
+	grep -q 'FAIL top signal below M7 over a lane: 4 signal shapes below M7 lie over a lane' $(TARGETS_TEST_LOG)
+	grep -q 'band_across M5 wire (5.988 7.988) (6.012 12.012) over u_lane2' $(TARGETS_TEST_LOG)
+	grep -q 'lane2_out M5 wire (7.728 11.028) (7.752 11.612) over u_lane2' $(TARGETS_TEST_LOG)
+	grep -q 'ctl_drop M6 via VIA67 (8.973 41.484) (9.027 41.516) over u_lane0' $(TARGETS_TEST_LOG)
+	grep -q 'ctl_drop V6 via VIA67 (8.984 41.484) (9.016 41.516) over u_lane0' $(TARGETS_TEST_LOG)
+	grep -q "below M7 inside a lane's outline on its own pin: 2$$" $(TARGETS_TEST_LOG)
 	grep -q 'FAIL top hold-buffer share of cell area: 9.00% not under 8%' $(TARGETS_TEST_LOG)
 	grep -q 'FAIL lane static IR drop: no sign-off run in tests/cases/no_signoff_run' $(TARGETS_TEST_LOG)
-	grep -q 'FAIL, 5 targets missed or not measured' $(TARGETS_TEST_LOG)
+	grep -q 'FAIL, 8 targets missed or not measured' $(TARGETS_TEST_LOG)
 	@echo "test-targets: the check rejects the lane and top of tests/cases"
 
 # ============================================================================

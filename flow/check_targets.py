@@ -40,24 +40,38 @@ def need(path):
 def read_lef(paths):
     macros = {}
     vias = {}
+    widths = {}
     for path in paths:
-        macro = via = pin = None
+        macro = via = pin = layer = cut = pin_layer = None
         for line in open(need(path)):
             words = line.split()
             if not words:
                 continue
             if words[0] == "MACRO":
                 macro = words[1]
-                macros[macro] = {"class": "", "size": None}
+                macros[macro] = {"class": "", "size": None, "pins": []}
+            elif words[0] == "LAYER" and len(words) == 2 and macro is None and via is None:
+                layer = words[1]
+            elif layer and words[0] == "WIDTH" and words[2:3] == [";"]:
+                widths.setdefault(layer, float(words[1]))
+            elif layer and words[0] == "END" and words[1:2] == [layer]:
+                layer = None
             elif words[0] == "VIA" and len(words) > 1 and macro is None:
                 via = words[1]
-                vias[via] = set()
+                vias[via] = {}
             elif via and words[0] == "LAYER":
-                vias[via].add(words[1])
+                cut = words[1]
+                vias[via][cut] = []
+            elif via and words[0] == "RECT":
+                vias[via][cut].append(tuple(float(value) for value in words[1:5]))
             elif via and words[0] == "END" and words[1:2] == [via]:
                 via = None
             elif macro and words[0] == "PIN":
                 pin = words[1]
+            elif macro and pin and words[0] == "LAYER":
+                pin_layer = words[1]
+            elif macro and pin and words[0] == "RECT":
+                macros[macro]["pins"].append((pin, pin_layer, *(float(value) for value in words[1:5])))
             elif macro and pin and words[0] == "END" and words[1:2] == [pin]:
                 pin = None
             elif macro and pin is None and words[0] == "CLASS":
@@ -66,7 +80,7 @@ def read_lef(paths):
                 macros[macro]["size"] = (float(words[1]), float(words[3]))
             elif macro and words[0] == "END" and words[1:2] == [macro]:
                 macro = None
-    return macros, vias
+    return macros, vias, widths
 
 
 def section(text, name, path):
@@ -76,8 +90,8 @@ def section(text, name, path):
     return [statement.strip() for statement in match.group(1).split(";") if statement.strip()]
 
 
-def routing(statement, dbu, vias, path):
-    """Wires of one net: every layer it touches, and its segments and patches by layer."""
+def routing(statement, dbu, vias, widths, path):
+    """Wires of one net: every layer it touches, and its wires, patches and via layers as rectangles."""
     layers = set()
     shapes = []
     start = re.search(r"\+ (ROUTED|FIXED|COVER|NOSHIELD)\b", statement)
@@ -87,6 +101,12 @@ def routing(statement, dbu, vias, path):
         tokens = re.findall(r"RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)|\( (\S+) (\S+)(?: -?\d+)? \)|(\S+)", piece)
         layer = tokens[0][6]
         layers.add(layer)
+        if len(tokens) > 1 and re.fullmatch(r"\d+", tokens[1][6]):
+            half = int(tokens[1][6]) / dbu / 2
+        elif layer in widths:
+            half = widths[layer] / 2
+        else:
+            raise Unreadable(f"{path}: no width for layer {layer}")
         point = None
         previous_was_point = False
         skip = 0
@@ -98,16 +118,19 @@ def routing(statement, dbu, vias, path):
                 new = (point[0] if x == "*" else int(x) / dbu, point[1] if y == "*" else int(y) / dbu) \
                     if point else (int(x) / dbu, int(y) / dbu)
                 if previous_was_point:
-                    shapes.append((layer, min(point[0], new[0]), min(point[1], new[1]),
-                                   max(point[0], new[0]), max(point[1], new[1])))
+                    shapes.append((layer, min(point[0], new[0]) - half, min(point[1], new[1]) - half,
+                                   max(point[0], new[0]) + half, max(point[1], new[1]) + half, "wire"))
                 point, previous_was_point = new, True
                 continue
             previous_was_point = False
             if rect1:
                 shapes.append((layer, point[0] + int(rect1) / dbu, point[1] + int(rect2) / dbu,
-                               point[0] + int(rect3) / dbu, point[1] + int(rect4) / dbu))
+                               point[0] + int(rect3) / dbu, point[1] + int(rect4) / dbu, "patch"))
             elif word in vias:
-                layers |= vias[word]
+                layers |= set(vias[word])
+                for cut, rects in vias[word].items():
+                    shapes += [(cut, point[0] + x1, point[1] + y1, point[0] + x2, point[1] + y2, word)
+                               for x1, y1, x2, y2 in rects]
             elif word in ("TAPERRULE", "STYLE", "MASK", "SHAPE"):
                 skip = 1
             elif word not in ("TAPER", "VIRTUAL", "+") and not re.fullmatch(r"-?\d+", word):
@@ -115,7 +138,38 @@ def routing(statement, dbu, vias, path):
     return {name for name in layers if not re.fullmatch(r"V\d+", name)}, shapes
 
 
-def read_def(path, vias, wires=True):
+def via_rects(statement, dbu):
+    """Rectangles by layer of one via of a DEF's VIAS section, in um about its origin."""
+    rects = {}
+    for layer, points in re.findall(r"\+ (?:RECT|POLYGON) (\S+)((?: \( -?\d+ -?\d+ \))+)", statement):
+        values = [int(value) / dbu for value in re.findall(r"-?\d+", points)]
+        rects.setdefault(layer, []).append((min(values[0::2]), min(values[1::2]), max(values[0::2]), max(values[1::2])))
+    if rects:
+        return rects
+
+    # A generated via is an array of cuts with its enclosures on either metal
+    fields = {key: [int(value) if re.fullmatch(r"-?\d+", value) else value for value in values.split()]
+              for key, values in re.findall(r"\+ ([A-Z]+) ([^+;]*)", statement)}
+    try:
+        bottom, cut, top = fields["LAYERS"]
+        cut_x, cut_y = fields["CUTSIZE"]
+        space_x, space_y = fields["CUTSPACING"]
+        bottom_x, bottom_y, top_x, top_y = fields["ENCLOSURE"]
+        rows, columns = fields.get("ROWCOL", [1, 1])
+    except (KeyError, ValueError) as error:
+        raise Unreadable(f"via {statement.split()[1]} has no rectangles and no full rule: {error}")
+    origin_x, origin_y = fields.get("ORIGIN", [0, 0])
+    offsets = fields.get("OFFSET", [0, 0, 0, 0])
+    width = columns * cut_x + (columns - 1) * space_x
+    height = rows * cut_y + (rows - 1) * space_y
+    box = lambda grow_x, grow_y, shift_x, shift_y: tuple(value / dbu for value in (
+        origin_x + shift_x - width / 2 - grow_x, origin_y + shift_y - height / 2 - grow_y,
+        origin_x + shift_x + width / 2 + grow_x, origin_y + shift_y + height / 2 + grow_y))
+    return {bottom: [box(bottom_x, bottom_y, offsets[0], offsets[1])], cut: [box(0, 0, 0, 0)],
+            top: [box(top_x, top_y, offsets[2], offsets[3])]}
+
+
+def read_def(path, vias, widths, wires=True):
     text = open(need(path)).read()
     try:
         dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
@@ -144,15 +198,15 @@ def read_def(path, vias, wires=True):
         return design
 
     for statement in section(text, "VIAS", path) if re.search(r"^VIAS ", text, re.M) else []:
-        words = statement.split()
-        vias[words[1]] = set(re.findall(r"\+ LAYERS (\S+) \S+ (\S+)", statement)[0]
-                             if "+ LAYERS" in statement else re.findall(r"\+ (?:RECT|POLYGON) (\S+)", statement))
+        vias[statement.split()[1]] = via_rects(statement, dbu)
     for kind, name in (("nets", "NETS"), ("special", "SPECIALNETS")):
         for statement in section(text, name, path):
             use = re.search(r"\+ USE (\S+)", statement)
-            layers, shapes = routing(statement, dbu, vias, path)
+            layers, shapes = routing(statement, dbu, vias, widths, path)
+            pins = re.findall(r"\( (\S+) (\S+) \)", statement.split(" + ")[0])
             design[kind].append({"name": statement.split()[1], "use": use.group(1) if use else "SIGNAL",
-                                 "layers": layers, "shapes": shapes})
+                                 "layers": layers, "shapes": shapes,
+                                 "pins": {(instance.replace("\\", ""), pin.replace("\\", "")) for instance, pin in pins}})
     return design
 
 
@@ -309,7 +363,7 @@ def thresholds(targets, level, design, lefs):
             targets.add(level, f"{VT[vt]} share", f"{100 * share:.1f}%", "none")
 
 
-def layers(targets, level, design, boxes=None):
+def layers(targets, level, design):
     highest = SIGNAL_LAYERS[level]
     allowed = {f"M{number}" for number in range(1, highest + 1)}
     used = set().union(*(net["layers"] for net in design["nets"] if net["use"] not in ("POWER", "GROUND")))
@@ -326,33 +380,89 @@ def layers(targets, level, design, boxes=None):
     targets.add(level, "M8 and M9 use",
                 f"power on {' '.join(power) or 'neither'}, {len(signal + special)} signal nets", "power only",
                 not signal and not special, f"signal nets on M8 or M9: {(signal + special)[:3]}")
-    if boxes is None:
-        return
 
-    # A run across a lane lands on M6 beyond its edge, so an M7 segment counts
-    # as over a partition if it overlaps one, and only one that misses every
-    # lane breaks the rule.
-    def overlap(shape, box):
-        width = min(shape[3], box[2]) - max(shape[1], box[0])
-        height = min(shape[4], box[3]) - max(shape[2], box[1])
-        return (width, height) if width >= 0 and height >= 0 and (width > 0 or height > 0) else None
 
-    total = beyond = astray_length = 0.0
-    astray = []
-    for net in design["nets"]:
+def lane_pins(top, lefs, boxes):
+    """Pin rectangles of each placed lane, by lane, as (pin, layer, box)."""
+    width, height = lefs["lttpr_lane"]["size"]
+    placed = {}
+    for name, (x, y, _, _) in boxes.items():
+        orient = top["components"][name]["orient"]
+        if orient not in ("N", "S", "FN", "FS"):
+            raise Unreadable(f"{name} is placed {orient}, and rotated lanes are not handled")
+        mirror_x = orient in ("S", "FN")
+        mirror_y = orient in ("S", "FS")
+        placed[name] = []
+        for pin, layer, x1, y1, x2, y2 in lefs["lttpr_lane"]["pins"]:
+            left, right = (width - x2, width - x1) if mirror_x else (x1, x2)
+            bottom, upper = (height - y2, height - y1) if mirror_y else (y1, y2)
+            placed[name].append((pin, layer, (x + left, y + bottom, x + right, y + upper)))
+    return placed
+
+
+def layer_number(layer):
+    match = re.fullmatch(r"[MV](\d+)", layer)
+    return int(match.group(1)) if match else None
+
+
+def over_lanes(targets, top, boxes, pins):
+    """Top signal wires, patches and vias below M7 inside a lane's outline."""
+    slack = 1e-4
+
+    def clip(shape, box):
+        x1, y1 = max(shape[1], box[0]), max(shape[2], box[1])
+        x2, y2 = min(shape[3], box[2]), min(shape[4], box[3])
+        return (x1, y1, x2, y2) if x2 - x1 > slack and y2 - y1 > slack else None
+
+    def within(inner, outer):
+        return all(inner[index] >= outer[index] - slack for index in (0, 1)) and \
+            all(inner[index] <= outer[index] + slack for index in (2, 3))
+
+    # A top wire reaches a lane's pin on the pin's own metal, so metal inside
+    # the outline passes where it lies within a pin of its own net. A cut
+    # below V7 never passes.
+    faults = []
+    reached = 0
+    for net in top["nets"]:
+        if net["use"] in ("POWER", "GROUND"):
+            continue
         for shape in net["shapes"]:
-            if shape[0] != "M7":
+            number = layer_number(shape[0])
+            if number is None or number >= SIGNAL_LAYERS["top"]:
                 continue
-            length = max(shape[3] - shape[1], shape[4] - shape[2])
-            inside = [overlap(shape, box) for box in boxes.values()]
+            for lane, box in boxes.items():
+                inside = clip(shape, box)
+                if not inside:
+                    continue
+                if any((lane, pin) in net["pins"] and layer == shape[0] and within(inside, rect)
+                       for pin, layer, rect in pins[lane]):
+                    reached += 1
+                    continue
+                kind = "wire" if shape[5] in ("wire", "patch") else f"via {shape[5]}"
+                faults.append(f"{net['name']} {shape[0]} {kind} ({shape[1]:.3f} {shape[2]:.3f}) "
+                              f"({shape[3]:.3f} {shape[4]:.3f}) over {lane}")
+
+    # M7 center lines over the lanes and outside them
+    total = outside = 0.0
+    for net in top["nets"]:
+        for layer, left, bottom, right, upper, kind in net["shapes"]:
+            if layer != "M7" or kind != "wire":
+                continue
+            half = min(right - left, upper - bottom) / 2
+            left, bottom, right, upper = left + half, bottom + half, right - half, upper - half
+            length = max(right - left, upper - bottom)
+            covered = 0.0
+            for box in boxes.values():
+                x1, y1 = max(left, box[0]), max(bottom, box[1])
+                x2, y2 = min(right, box[2]), min(upper, box[3])
+                if x2 >= x1 and y2 >= y1:
+                    covered += max(x2 - x1, y2 - y1)
             total += length
-            beyond += length - sum(max(part) for part in inside if part)
-            if not any(inside):
-                astray_length += length
-                astray.append(f"{net['name']} ({shape[1]:.3f} {shape[2]:.3f}) ({shape[3]:.3f} {shape[4]:.3f})")
-    targets.note(f"{level} M7 signal wire {total:.0f} um, of which {beyond:.0f} um lies outside the lane outlines")
-    targets.add(level, "M7 segments touching no lane", f"{len(astray)}, {astray_length:.0f} um", "0",
-                not astray, f"{len(astray)} M7 segments touch no lane, such as {'; '.join(astray[:3])}")
+            outside += length - covered
+    targets.note(f"top M7 signal wire {total:.0f} um, {outside:.0f} um of it outside the lane outlines")
+    targets.note(f"top signal shapes below M7 inside a lane's outline on its own pin: {reached}")
+    targets.add("top", "signal below M7 over a lane", f"{len(faults)} shapes", "pin access only", not faults,
+                f"{len(faults)} signal shapes below M7 lie over a lane, such as {'; '.join(faults[:5])}")
 
 
 # ============================================================================
@@ -375,12 +485,13 @@ def main():
     targets = Targets()
 
     try:
-        lefs, vias = read_lef(args.lef + [args.lane_lef])
+        lefs, vias, widths = read_lef(args.lef + [args.lane_lef])
         settings = dict(re.findall(r"^export\s+([A-Z_]+)\s*=\s*(\S+)", open(need(args.settings)).read(), re.M))
-        lane = read_def(args.lane_def, vias)
-        top = read_def(args.top_def, vias)
-        placed = read_def(args.lane_placed, vias, wires=False)
+        lane = read_def(args.lane_def, vias, widths)
+        top = read_def(args.top_def, vias, widths)
+        placed = read_def(args.lane_placed, vias, widths, wires=False)
         boxes = lane_boxes(top, lefs, lane)
+        pins = lane_pins(top, lefs, boxes)
     except (Unreadable, OSError, ValueError, KeyError, IndexError) as error:
         sys.exit(f"check_targets: FAIL inputs: {error}")
 
@@ -390,7 +501,8 @@ def main():
         ("lane", "thresholds", "SLVT 32%", lambda: thresholds(targets, "lane", lane, lefs)),
         ("top", "thresholds", "SLVT 32%", lambda: thresholds(targets, "top", top, lefs)),
         ("lane", "layers", "M1 to M6", lambda: layers(targets, "lane", lane)),
-        ("top", "layers", "M1 to M7", lambda: layers(targets, "top", top, boxes)),
+        ("top", "layers", "M1 to M7", lambda: layers(targets, "top", top)),
+        ("top", "signal below M7 over a lane", "pin access only", lambda: over_lanes(targets, top, boxes, pins)),
     ]
     for level, summary in (("lane", args.lane_summary), ("top", args.top_summary)):
         def hold(level=level, summary=summary):

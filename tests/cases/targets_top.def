@@ -1,9 +1,14 @@
 # ----------------------------------------------------------------------------
-# targets_top.def : routed top with lanes 0 and 1 15 um apart
+# targets_top.def : routed top breaking the channel and layer rules
 # ----------------------------------------------------------------------------
-# The other channel is 6.21 um, the band holds an SRAM, one cell in four is
-# SLVT, and the only M7 run crosses lanes 0 and 1, so that of the layout
-# targets the top misses only the channel between lanes 0 and 1.
+# The other channel is 6.21 um, the band holds an SRAM and one cell in four
+# is SLVT. The top misses the channel between lanes 0 and 1 and the layer
+# rule four ways: band_across crosses lane 2 on M5, ctl_drop drops from M7
+# to M6 inside lane 0, lane2_out reaches into the pin band_in of lane 2,
+# which it does not connect to, and north_out runs on M8. The M7 run of
+# ctl_north crosses lanes 0 and 1, lane1_in and lane3_in reach their own
+# pins on M5 in an unmirrored and a mirrored lane, and north_out's M7 lies
+# outside every lane, which all pass.
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
@@ -30,12 +35,27 @@ SPECIALNETS 2 ;
       + ROUTED M9 800 + SHAPE STRIPE ( 0 20000 ) ( 15480 20000 )
       NEW M8 800 + SHAPE STRIPE ( 12000 0 ) ( 12000 47400 ) ;
 END SPECIALNETS
-NETS 2 ;
+NETS 8 ;
     - ctl_north ( PIN ctl_north ) ( u_buffer0 A ) + USE SIGNAL
       + ROUTED M6 ( 8000 44000 ) VIA67
       NEW M7 ( 8000 44000 ) ( * 22000 )
       NEW M6 ( 8000 22000 ) VIA67 ;
     - band_link ( u_buffer0 Y ) ( u_buffer1 A ) + USE SIGNAL
       + ROUTED M2 ( 5200 12015 ) ( 5600 * ) ;
+    - band_across ( u_buffer1 Y ) ( u_buffer2 A ) + USE SIGNAL
+      + ROUTED M5 ( 6000 8000 ) ( * 12000 ) ;
+    - lane1_in ( u_buffer2 Y ) ( u_lane1 band_in ) + USE SIGNAL
+      + ROUTED M5 ( 7740 23800 ) ( * 24600 ) ;
+    - lane3_in ( PIN lane3_in ) ( u_lane3 band_in ) + USE SIGNAL
+      + ROUTED M5 ( 7740 4000 ) ( * 3480 ) ;
+    - lane2_out ( u_lane2 band_out ) ( PIN lane2_out ) + USE SIGNAL
+      + ROUTED M5 ( 7740 11600 ) ( * 11040 ) ;
+    - ctl_drop ( PIN ctl_drop ) ( u_buffer3 A ) + USE SIGNAL
+      + ROUTED M7 ( 9000 46000 ) ( * 41500 )
+      NEW M6 ( 9000 41500 ) VIA67 ;
+    - north_out ( u_buffer3 Y ) ( PIN north_out ) + USE SIGNAL
+      + ROUTED M7 ( 14000 46000 ) ( * 43000 )
+      NEW M7 ( 14000 43000 ) VIA78
+      NEW M8 ( 14000 43000 ) ( * 30000 ) ;
 END NETS
 END DESIGN
