@@ -52,7 +52,7 @@ top_route_14    ce0ebe2  top    GDS        +69.9   0.0        +1.1   833       0
 lane_route_05   0289b4c  lane   GDS        +76.5   0.0        +13.6  0         0        2,113.7
 top_route_15    0289b4c  top    GDS        not run not run    not run  436     36       not run
 top_route_16    2af44b0  top    GDS        +56.9   0.0        +5.7   448       0        1,858.6
-top_route_17    572372d  top    GDS        @SETUP@ @TNS@      @HOLD@ 448       0        1,858.7
+top_route_17    572372d  top    GDS        +56.8   0.0        +5.7   448       0        1,858.7
 ==============  =======  =====  =========  ======  =========  =====  ========  =======  =========
 
 2 Records
