@@ -25,6 +25,11 @@ power.sources.VSS = [
   ["M9", 103.0, 134.73], ["M9", 103.0, 140.73], ["M9", 103.0, 146.73], ["M9", 109.0, 134.73], ["M9", 109.0, 140.73], ["M9", 109.0, 146.73],  # bump at 105.5, 140.7
 ]
 
+# Power is averaged over the sustained workload's measuring window, which
+# the bench prints, and not over its reset and alignment.
+power.from_ns = "window_start_ns"
+power.to_ns   = "window_end_ns"
+
 # clk_cfg is divided from clk_core by two and reaches its registers in the
 # clk_core window, so transfers between them are ordinary synchronous paths.
 related_clocks = [["clk_core", "clk_cfg"]]

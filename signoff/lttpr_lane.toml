@@ -4,6 +4,11 @@
 include = "signoff/lttpr_lane.limits.toml"
 design  = "designs/lttpr_lane.json"
 
+# Power is averaged over the sustained workload's measuring window, which
+# the top's bench prints, and not over its reset and alignment.
+power.from_ns = "window_start_ns"
+power.to_ns   = "window_end_ns"
+
 [vars]
 build = "build/lttpr_lane"
 
