@@ -225,7 +225,7 @@ SIGNOFF_CI_ONLY ?= lock,design,bench,coverage,mutants
 
 TEST_PARTS := model-test unit-test signoff-top signoff-lane ci top-check top-early \
   scan-shift-top scan-shift-broken reset-x-check reset-x-ungated test-targets test-clock-balance \
-  test-flat-timing
+  test-flat-timing test-clock-targets
 
 # Every part runs, and the command fails if any part failed.
 .PHONY: test model-test unit-test signoff-top signoff-lane
@@ -614,6 +614,40 @@ test-flat-timing:
 	@echo "test-flat-timing: the judge rejects tests/cases/flat_hold_negative.tsv"
 
 # ============================================================================
+# Clock targets across the hierarchy
+# ============================================================================
+# Skew of each clock in each level and of clk_core and clk_tx over all
+# levels, and insertion inside the partitions, of clk_cfg from its divider,
+# of clk_core and clk_tx from the ports, and of the top's share up to the
+# partition pins, at SS and FF on the same flat design as the hold table.
+CLOCK_TARGETS_OUT ?= $(TOP)/clocks
+CLOCK_LIMITS := --level-skew 80 --spanning-skew 100 --partition-insertion 350 --generated-insertion 420 \
+  --spanning-insertion 600 --pin-insertion clk_core=250 --pin-insertion clk_tx=250 --pin-insertion clk_rx=100
+
+.PHONY: clock-targets test-clock-targets
+clock-targets:
+	python3 flow/clock_targets.py --top-netlist $(SIGNOFF_TOP)/layout/final.v \
+	  --top-spef '$(SIGNOFF_TOP)/parasitics/{corner}.spef' \
+	  --lane-netlist $(SIGNOFF_LANE)/layout/final.v --lane-spef '$(SIGNOFF_LANE)/parasitics/{corner}.spef' \
+	  --sdc $(TOP_SDC) --corner "SS=$(SS_LIBS) $(SRAM_LIB)" --corner "FF=$(FF_LIBS) $(SRAM_LIB)" \
+	  $(CLOCK_LIMITS) --out $(CLOCK_TARGETS_OUT) --table $(CLOCK_TARGETS_OUT)/clock_targets.rst
+
+# The judge must reject tests/cases/clock_arrivals_skewed.tsv, whose top
+# clk_cfg registers spread over 95 ps, whose lane 3 has no clk_rx3
+# register and whose lane 2 has no TX port register, and pass the rest.
+CLOCK_TARGETS_TEST_LOG := $(BUILD)/test_clock_targets.log
+
+test-clock-targets:
+	@mkdir -p $(BUILD)
+	! python3 flow/clock_targets.py --arrivals tests/cases/clock_arrivals_skewed.tsv --corner SS \
+	  $(CLOCK_LIMITS) > $(CLOCK_TARGETS_TEST_LOG) 2>&1
+	grep -q 'FAIL SS skew in top, clk_cfg: 95.0 ps over 80 ps' $(CLOCK_TARGETS_TEST_LOG)
+	grep -q 'FAIL SS skew in u_lane3, clk_rx3: no register' $(CLOCK_TARGETS_TEST_LOG)
+	grep -q 'FAIL SS skew across levels, clk_tx: no register in u_lane2 TX port' $(CLOCK_TARGETS_TEST_LOG)
+	grep -q 'clock_targets: FAIL, 4 targets missed or not measured' $(CLOCK_TARGETS_TEST_LOG)
+	@echo "test-clock-targets: the judge rejects tests/cases/clock_arrivals_skewed.tsv"
+
+# ============================================================================
 # Targets of the routed levels
 # ============================================================================
 # Lane utilization and aspect, channels, thresholds, routing layers,
@@ -707,7 +741,7 @@ handoff: $(LANE)/6_final.gds $(LANE_ROUTED_VIEWS) $(TOP)/6_final.gds $(TOP_VIEWS
 # then on the top, and the project's own checks on the routed results. Every
 # part runs, and the target fails if any part failed.
 SIGNOFF_PARTS := signoff-lane-full signoff-top-full scan-shift-routed reset-x-check lane-clock-balance \
-  flat-timing targets handoff
+  flat-timing clock-targets targets handoff
 
 .PHONY: signoff signoff-lane-full signoff-top-full scan-shift-routed
 signoff: $(LANE)/6_final.gds $(TOP)/6_final.gds

@@ -13,27 +13,28 @@ CLASSES = ["domain_crossing", "sram_pin", "scan_segment", "partition_port", "all
 COLUMNS = ["kind", "corner", "mode", "name", "value", "start", "end"]
 
 
-def measure(args, corner, libs, mode, sdc, out):
+def measure(args, corner, libs, sdc, out, script, settings, tool="flat_timing"):
+    """One sta session of script on the flat design, with settings added to its environment."""
     # A SPEF path may name the corner, as sign-off extracts one a corner
     top_spef = args.top_spef.replace("{corner}", corner)
     lane_spef = args.lane_spef.replace("{corner}", corner)
     for path in (top_spef, lane_spef):
         if not os.path.isfile(path):
-            sys.exit(f"flat_timing: no file {path}")
+            sys.exit(f"{tool}: no file {path}")
     env = dict(os.environ,
                FLAT_LIBS=" ".join(libs), FLAT_TOP_NETLIST=args.top_netlist, FLAT_TOP_SPEF=top_spef,
                FLAT_LANE_NETLIST=args.lane_netlist, FLAT_LANE_SPEF=lane_spef, FLAT_SDC=sdc,
-               FLAT_CORNER=corner, FLAT_MODE=mode, FLAT_OUT=out, FLAT_CROSSING_LIMIT=str(args.crossing_limit),
-               FLAT_DOMAINS=os.path.join(os.path.dirname(out), f"domains_{corner}.tsv"))
-    command = ["sta", "-no_init", "-no_splash", "-exit", os.path.join(HERE, "flat_timing.tcl")]
+               FLAT_CORNER=corner, FLAT_OUT=out, **settings)
+    command = ["sta", "-no_init", "-no_splash", "-exit", os.path.join(HERE, script)]
+    session = " ".join([corner, settings.get("FLAT_MODE", "")]).strip()
     with open(out + ".log", "w") as log:
         try:
             result = subprocess.run(command, env=env, stdout=log, stderr=subprocess.STDOUT,
                                     timeout=args.timeout)
         except subprocess.TimeoutExpired:
-            sys.exit(f"flat_timing: sta timed out at {corner} {mode}, see {out}.log")
+            sys.exit(f"{tool}: sta timed out at {session}, see {out}.log")
     if result.returncode != 0:
-        sys.exit(f"flat_timing: sta failed at {corner} {mode}, see {out}.log")
+        sys.exit(f"{tool}: sta failed at {session}, see {out}.log")
 
 
 def read_results(path):
@@ -159,7 +160,9 @@ def main():
                 sys.exit(f"flat_timing: corner {corner} has no libraries")
             for mode in MODES:
                 out = os.path.join(args.out, f"flat_{corner}_{mode}.tsv")
-                measure(args, corner, libs.split(), mode, sdcs[mode], out)
+                measure(args, corner, libs.split(), sdcs[mode], out, "flat_timing.tcl",
+                        {"FLAT_MODE": mode, "FLAT_CROSSING_LIMIT": str(args.crossing_limit),
+                         "FLAT_DOMAINS": os.path.join(args.out, f"domains_{corner}.tsv")})
                 paths.append(out)
 
     rows = [row for path in paths for row in read_results(path)]

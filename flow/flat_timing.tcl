@@ -1,30 +1,10 @@
 # ----------------------------------------------------------------------------
 # flat_timing.tcl : hold by path class across the hierarchy
 # ----------------------------------------------------------------------------
-# One session a corner and mode, in sta. The top and the lane netlists are
-# linked flat, each lane copy takes the lane's extracted parasitics under
-# its instance, and the mode's SDC is read with the tree built. In func the
-# session writes each register's clock, which the shift session of the
-# same corner reads, since clk_test alone clocks every register there.
-foreach lib $::env(FLAT_LIBS) {
-  read_liberty $lib
-}
-read_verilog $::env(FLAT_LANE_NETLIST)
-read_verilog $::env(FLAT_TOP_NETLIST)
-link_design lttpr
-
-read_spef $::env(FLAT_TOP_SPEF)
-set lanes {}
-foreach cell [get_cells -filter "ref_name == lttpr_lane" *] {
-  lappend lanes [get_full_name $cell]
-}
-foreach lane $lanes {
-  read_spef -path $lane $::env(FLAT_LANE_SPEF)
-}
-
-set ::clock_tree_built 1
-read_sdc $::env(FLAT_SDC)
-set_propagated_clock [all_clocks]
+# One session a corner and mode, in sta. In func the session writes each
+# register's clock, which the shift session of the same corner reads, since
+# clk_test alone clocks every register there.
+source [file join [file dirname [info script]] flat_session.tcl]
 
 set corner $::env(FLAT_CORNER)
 set mode   $::env(FLAT_MODE)

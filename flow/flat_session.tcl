@@ -1,0 +1,24 @@
+# ----------------------------------------------------------------------------
+# flat_session.tcl : top and lanes linked flat with parasitics
+# ----------------------------------------------------------------------------
+# Each lane copy takes the lane's extracted parasitics under its instance,
+# and the SDC is read with the tree built.
+foreach lib $::env(FLAT_LIBS) {
+  read_liberty $lib
+}
+read_verilog $::env(FLAT_LANE_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design lttpr
+
+read_spef $::env(FLAT_TOP_SPEF)
+set lanes {}
+foreach cell [get_cells -filter "ref_name == lttpr_lane" *] {
+  lappend lanes [get_full_name $cell]
+}
+foreach lane $lanes {
+  read_spef -path $lane $::env(FLAT_LANE_SPEF)
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
+set_propagated_clock [all_clocks]
