@@ -225,7 +225,7 @@ SIGNOFF_CI_ONLY ?= lock,design,bench,coverage,mutants
 
 TEST_PARTS := model-test unit-test signoff-top signoff-lane ci top-check top-early \
   scan-shift-top scan-shift-broken reset-x-check reset-x-ungated test-targets test-clock-balance \
-  test-flat-timing
+  test-flat-timing test-handoff-readback
 
 # Every part runs, and the command fails if any part failed.
 .PHONY: test model-test unit-test signoff-top signoff-lane
@@ -665,10 +665,14 @@ readme-picture: $(TOP)/6_final.def
 # ============================================================================
 # Hand-off views
 # ============================================================================
-# GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and both modes' SDC of
-# each level. The top's timing views are written one corner a session, as
-# the lane's, with the lane's and the SRAM's views of that corner loaded.
-HANDOFF := $(BUILD)/handoff
+# GDS, LEF, Liberty at SS, TT and FF, routed database, netlist, SPEF of each
+# corner and both modes' SDC of each level, with reports and a manifest. The
+# netlists and SPEFs are sign-off's, which flat timing and the read-back
+# read, so the sign-off runs of both levels, flat timing and the read-back
+# must come first. The top's timing views are written one corner a session,
+# as the lane's, with the lane's and the SRAM's views of that corner loaded.
+HANDOFF  := $(BUILD)/handoff
+RUN_NAME ?= $(shell git rev-parse --short HEAD)
 
 TOP_VIEWS := $(TOP)/routed/lttpr.lef $(foreach corner,SS TT FF,$(TOP)/routed/lttpr_$(corner).lib)
 
@@ -684,21 +688,61 @@ $(TOP_VIEWS) &: $(TOP)/6_final.def $(LANE_ROUTED_VIEWS) flow/write_views.tcl
 	@$(call write_top_view,TT,$(TT_LIBS),)
 	@$(call write_top_view,FF,$(FF_LIBS),)
 
+# One level's files: its name, its flow folder, its routed database and
+# its views folder
+handoff_level = mkdir -p $(HANDOFF)/$(1) && \
+  cp $(2)/6_final.gds $(HANDOFF)/$(1)/$(1).gds && \
+  cp $(3)/6_final.odb $(HANDOFF)/$(1)/$(1).odb && \
+  cp $(BUILD)/signoff/$(1)/layout/final.v $(HANDOFF)/$(1)/$(1).v && \
+  $(foreach corner,SS TT FF,cp $(BUILD)/signoff/$(1)/parasitics/$(corner).spef $(HANDOFF)/$(1)/$(1)_$(corner).spef &&) \
+  cp $(4)/$(1).lef $(foreach corner,SS TT FF,$(4)/$(1)_$(corner).lib) $(HANDOFF)/$(1)/ && \
+  cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(HANDOFF)/$(1)/
+
 .PHONY: handoff
 handoff: $(LANE)/6_final.gds $(LANE_ROUTED_VIEWS) $(TOP)/6_final.gds $(TOP_VIEWS)
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/lttpr_lane $(HANDOFF)/lttpr
-	cp $(LANE)/6_final.gds $(HANDOFF)/lttpr_lane/lttpr_lane.gds
-	cp $(LANE)/6_final.v $(HANDOFF)/lttpr_lane/lttpr_lane.v
-	cp $(LANE)/6_final.spef $(HANDOFF)/lttpr_lane/lttpr_lane.spef
-	cp $(LANE_ROUTED_VIEWS) $(HANDOFF)/lttpr_lane/
-	cp constraints/lttpr_lane.func.sdc constraints/lttpr_lane.shift.sdc $(HANDOFF)/lttpr_lane/
-	cp $(TOP)/6_final.gds $(HANDOFF)/lttpr/lttpr.gds
-	cp $(TOP)/6_final.v $(HANDOFF)/lttpr/lttpr.v
-	cp $(TOP)/6_final.spef $(HANDOFF)/lttpr/lttpr.spef
-	cp $(TOP_VIEWS) $(HANDOFF)/lttpr/
-	cp constraints/lttpr.func.sdc constraints/lttpr.shift.sdc $(HANDOFF)/lttpr/
-	ls -l $(HANDOFF)/lttpr_lane $(HANDOFF)/lttpr
+	$(call handoff_level,lttpr_lane,$(LANE),$(LANE_RES),$(LANE)/routed)
+	$(call handoff_level,lttpr,$(TOP),$(TOP_ECO_RES),$(TOP)/routed)
+	python3 flow/handoff.py --run $(RUN_NAME) reports --out $(HANDOFF)/reports \
+	  --lane-summary $(LANE)/6_final_summary.txt --top-summary $(TOP)/6_final_summary.txt \
+	  --flat-results $(foreach corner,SS TT FF,$(foreach mode,func shift,$(TOP)/flat/flat_$(corner)_$(mode).tsv)) \
+	  --lane-signoff $(SIGNOFF_LANE) --top-signoff $(SIGNOFF_TOP) --lane-def $(LANE)/6_final.def \
+	  --lane-gds $(LANE)/6_final.gds --top-def $(TOP)/6_final.def --top-gds $(TOP)/6_final.gds
+	cp $(READBACK)/readback.rst $(HANDOFF)/reports/
+	python3 flow/handoff.py --run $(RUN_NAME) manifest --folder $(HANDOFF) --out $(HANDOFF)/manifest.tsv
+	ls -lR $(HANDOFF)
+
+# ============================================================================
+# Read-back of the hand-off views
+# ============================================================================
+# The top is timed as integration will time it, on its own netlist and SPEF
+# with the lane's Liberty views, and again flat, at each corner in both
+# modes. Worst setup and hold slack by capture clock must agree within
+# READBACK_MARGIN ps, unless the table explains the difference. The lane's
+# views are characterized on the flow's parasitics and sign-off's flat
+# timing reads sign-off's own, which differ by a few ps on a boundary path.
+READBACK        := $(TOP)/readback
+READBACK_MARGIN := 10
+LANE_INSERTION  := 350
+READBACK_JOBS   ?= 4
+
+.PHONY: handoff-readback test-handoff-readback
+handoff-readback: $(LANE_ROUTED_VIEWS)
+	python3 flow/readback.py --top-netlist $(SIGNOFF_TOP)/layout/final.v \
+	  --top-spef '$(SIGNOFF_TOP)/parasitics/{corner}.spef' \
+	  --lane-netlist $(SIGNOFF_LANE)/layout/final.v --lane-spef '$(SIGNOFF_LANE)/parasitics/{corner}.spef' \
+	  --lane-lib '$(LANE)/routed/lttpr_lane_{corner}.lib' --sdc func=$(TOP_SDC) --sdc shift=$(TOP_SHIFT_SDC) \
+	  $(FLAT_CORNERS) --margin $(READBACK_MARGIN) --max-insertion $(LANE_INSERTION) --jobs $(READBACK_JOBS) \
+	  --run $(RUN_NAME) --out $(READBACK) --table $(READBACK)/readback.rst
+
+# The comparison must reject tests/cases/readback_skewed.tsv, whose lane
+# hold figure at FF in func is 14 ps better in the hierarchical view.
+test-handoff-readback:
+	@mkdir -p $(BUILD)
+	! python3 flow/readback.py --corner FF --margin $(READBACK_MARGIN) --max-insertion $(LANE_INSERTION) \
+	  --results tests/cases/readback_skewed.tsv > $(BUILD)/test_handoff_readback.log 2>&1
+	grep -q 'FF func hold lane register clk_core: +14.0 ps, over 10 ps' $(BUILD)/test_handoff_readback.log
+	@echo "test-handoff-readback: the comparison rejects tests/cases/readback_skewed.tsv"
 
 # ============================================================================
 # Full sign-off
@@ -707,7 +751,7 @@ handoff: $(LANE)/6_final.gds $(LANE_ROUTED_VIEWS) $(TOP)/6_final.gds $(TOP_VIEWS
 # then on the top, and the project's own checks on the routed results. Every
 # part runs, and the target fails if any part failed.
 SIGNOFF_PARTS := signoff-lane-full signoff-top-full scan-shift-routed reset-x-check lane-clock-balance \
-  flat-timing targets handoff
+  flat-timing targets handoff-readback handoff
 
 .PHONY: signoff signoff-lane-full signoff-top-full scan-shift-routed
 signoff: $(LANE)/6_final.gds $(TOP)/6_final.gds

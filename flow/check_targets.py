@@ -156,12 +156,17 @@ def read_def(path, vias, wires=True):
     return design
 
 
-def read_summary(path):
+def read_hold_line(path):
+    """Hold buffers of a final summary: cells, area in um2 and share of standard-cell area."""
     for line in open(need(path)):
         match = re.match(r"hold\s+cells\s+(\d+)\s+area_um2\s+([\d.]+)\s+share\s+([\d.]+)\s*$", line)
         if match:
-            return float(match.group(3))
+            return int(match.group(1)), float(match.group(2)), float(match.group(3))
     raise Unreadable(f"{path} has no hold line")
+
+
+def read_summary(path):
+    return read_hold_line(path)[2]
 
 
 def read_ir(folder, def_path):

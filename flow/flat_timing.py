@@ -101,6 +101,19 @@ def table(rows, corners, args_limit):
             lines.append("  ".join(cell.ljust(w) for cell, w in zip(cells, width)).rstrip())
     lines += [rule, ""]
 
+    ends = [hold[key] for key in ((corner, mode, name) for corner in corners for mode in MODES for name in CLASSES)
+            if key in hold and hold[key]["value"] != "none" and key[2] != "all"]
+    if ends:
+        lines += ["Start and end point of each figure above.", ""]
+        cells = [(row["corner"], row["mode"], row["name"], f"{row['value']:.1f}", row["start"], row["end"])
+                 for row in ends]
+        header = ("Corner", "Mode", "Class", "Slack", "Start", "End")
+        width = [max(len(cell[column]) for cell in cells + [header]) for column in range(len(header))]
+        rule = "  ".join("=" * w for w in width)
+        lines += [rule, "  ".join(name.ljust(w) for name, w in zip(header, width)).rstrip(), rule]
+        lines += ["  ".join(cell.ljust(w) for cell, w in zip(row, width)).rstrip() for row in cells]
+        lines += [rule, ""]
+
     areas = [row for row in rows if row["kind"] == "area"]
     if areas:
         lines += ["Hold buffers in standard-cell area, at the first corner's session.", ""]
