@@ -225,7 +225,7 @@ SIGNOFF_CI_ONLY ?= lock,design,bench,coverage,mutants
 
 TEST_PARTS := model-test unit-test signoff-top signoff-lane ci top-check top-early \
   scan-shift-top scan-shift-broken reset-x-check reset-x-ungated test-targets test-clock-balance \
-  test-flat-timing test-clock-targets test-handoff-readback
+  test-flat-timing test-clock-targets test-handoff-readback test-clock-plan
 
 # Every part runs, and the command fails if any part failed.
 .PHONY: test model-test unit-test signoff-top signoff-lane
@@ -534,7 +534,7 @@ top-cts: $(TOP)/4_cts_summary.txt
 # command line to be judged after detailed routing instead; its record
 # says so.
 $(TOP)/keys/grt.key: $(TOP)/keys/cts.key FORCE
-	@$(call stage_key,$< flow/top_fastroute.tcl flow/top_route_layers.tcl flow/top_hold_cells.tcl flow/top_grt_gate.tcl \
+	@$(call stage_key,$< flow/top_fastroute.tcl flow/top_hold_cells.tcl flow/top_grt_gate.tcl \
 	  "$(ROUTE_GATE_OVERFLOW)")
 
 $(TOP)/5_1_grt_summary.txt: $(TOP)/keys/grt.key | $(TOP)/4_cts_summary.txt
@@ -567,14 +567,29 @@ $(TOP)/6_final.def: $(TOP)/keys/route.key | $(TOP)/5_1_grt_summary.txt
 	  RUN_LOG_NAME_STEM=6_eco ECO_BASE=$(abspath $(TOP_RES)) SHIFT_SDC=$(abspath $(TOP_SHIFT_SDC))) > /dev/null
 	$(call TOP_ROUTE_FLOW,$(TOP_ORFS),FLOW_VARIANT=eco do-6_final.sdc do-6_report)
 	cp $(TOP_ECO_RES)/6_final.v $(TOP_ECO_RES)/6_final.spef $(TOP_ECO_REP)/6_final_timing.rpt \
-	  $(TOP_ECO_REP)/6_final_levels.rpt $(addprefix $(TOP_ECO_REP)/6_eco_,trim.rpt before.rpt after.rpt drc.rpt) $(TOP)/
-	cat $(TOP_ECO_REP)/6_final_summary.txt $(TOP)/6_eco_trim.rpt $(TOP)/6_final_levels.rpt
+	  $(TOP_ECO_REP)/6_final_levels.rpt $(addprefix $(TOP_ECO_REP)/6_eco_,trim.rpt sram.rpt before.rpt after.rpt drc.rpt) $(TOP)/
+	cat $(TOP_ECO_REP)/6_final_summary.txt $(TOP)/6_eco_trim.rpt $(TOP)/6_eco_sram.rpt $(TOP)/6_final_levels.rpt
 	cp $(TOP_ECO_REP)/6_final_summary.txt $(TOP)/
 	cp $(TOP_ECO_RES)/6_final.def $@
 
 $(TOP)/6_final.gds: $(TOP)/6_final.def
 	$(call TOP_ROUTE_FLOW,$(TOP_ORFS),FLOW_VARIANT=eco do-gds)
 	cp $(TOP_ECO_RES)/6_final.gds $@
+
+# The rules of the clock plan on the routed top: partition pins, levels,
+# clk_cfg's window and SRAM leads in func, and every partition pin in
+# shift, as the final report and the ECO's last report give them.
+.PHONY: top-clock-plan test-clock-plan
+top-clock-plan: $(TOP)/6_final.def
+	python3 flow/clock_plan.py $(TOP)/6_final_levels.rpt $(TOP)/6_eco_after.rpt
+
+# The judge must reject tests/cases/clock_plan_missed.rpt, whose SRAMs 1
+# and 2 lead by 60.7 ps at SS and 27.7 ps at FF.
+test-clock-plan:
+	@mkdir -p $(BUILD)
+	! python3 flow/clock_plan.py tests/cases/clock_plan_missed.rpt > $(BUILD)/test_clock_plan.log 2>&1
+	grep -q 'FAIL .*fast g_deskew.*2.*leads its input registers by 27.7 ps' $(BUILD)/test_clock_plan.log
+	@echo "test-clock-plan: the judge rejects tests/cases/clock_plan_missed.rpt"
 
 .PHONY: top-grt top-route top-gds top-route-picture
 top-grt: $(TOP)/5_1_grt_summary.txt
@@ -796,7 +811,7 @@ test-handoff-readback:
 # then on the top, and the project's own checks on the routed results. Every
 # part runs, and the target fails if any part failed.
 SIGNOFF_PARTS := signoff-lane-full signoff-top-full scan-shift-routed reset-x-check lane-clock-balance \
-  flat-timing clock-targets targets handoff-readback handoff
+  top-clock-plan flat-timing clock-targets targets handoff-readback handoff
 
 .PHONY: signoff signoff-lane-full signoff-top-full scan-shift-routed
 signoff: $(LANE)/6_final.gds $(TOP)/6_final.gds

@@ -25,15 +25,22 @@ export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/top_macros.tcl
 export PDN_TCL             = $(PROJECT_DIR)/flow/top_pdn.tcl
 
 # Regions from north to south and the side strips, in um before rounding
-# up to whole rows and sites
+# up to whole rows and sites. Each column of two SRAMs leaves three gaps in
+# the band, through which the band's wiring between the deskew logic and
+# its east end passes. At a band of 26 um the gaps were about 1.3 um and
+# the global route ran 448 tracks over its reserve there, at 30 um 39, and
+# at 33 and 35 um one or two, always in the gap between SRAM 1 and lane
+# 1's band-side pins. The SRAMs of a column therefore stand closer
+# together than the gaps beside the lanes.
 export TOP_NORTH_STRIP  = 5.0
-export TOP_CHANNEL      = 6.0
-export TOP_BAND         = 26.0
+export TOP_CHANNEL      = 7.0
+export TOP_BAND         = 35.0
 export TOP_SOUTH_MARGIN = 2.0
 export TOP_SIDE_STRIP   = 5.0
 
 # Band: deskew logic in the middle between the SRAM columns
 export TOP_DESKEW_WIDTH = 36.0
+export TOP_SRAM_GAP     = 2.7
 export SRAM_HALO        = 1.0
 
 # Rows stop this far from every macro, and the placer keeps the same halo
@@ -108,22 +115,15 @@ export TOP_TEST_ROOT_BUFFER = BUFx16f_ASAP7_75t_R
 # ============================================================================
 # Routing
 # ============================================================================
-# Top signals route on M2 to M7. M7 crosses the lanes and lands beside
-# them, and stays out of the side strips. The floorplan already reads the
-# global router's layer reserves. The global
-# route is judged before detailed routing: tracks over the router's
-# reserve, setup at SS and hold at FF (ps).
+# Top signals route on M2 to M7, and on M7 alone over the lanes, whose
+# abstracts block M1 to M6. The floorplan already reads the global
+# router's layer reserves. The global route is judged before detailed
+# routing: tracks over the router's reserve, setup at SS and hold at FF
+# (ps).
 export FASTROUTE_TCL         = $(PROJECT_DIR)/flow/top_fastroute.tcl
-export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_DIR)/flow/top_route_layers.tcl
-
-# M7 stays open this far (um) inside the band's edges, where runs across
-# the lanes land.
-export TOP_M7_LANDING        = 2.0
+export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_DIR)/flow/top_hold_cells.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/top_grt_gate.tcl
-# The band's edges beside SRAMs 1 and 3 exceed the reserve by about 800
-# tracks, all within their free tracks, and detailed routing closes them
-# without a violation, so the gate allows that much.
-export ROUTE_GATE_OVERFLOW  ?= 1000
+export ROUTE_GATE_OVERFLOW  ?= 0
 export ROUTE_GATE_SETUP      = -20
 export ROUTE_GATE_HOLD       = -5
 
@@ -138,8 +138,17 @@ export ADDITIONAL_GDS        = $(LANE_GDS)
 # ============================================================================
 # ECO on the routed top
 # ============================================================================
-# Test-clock trim: the cells tried at each root mux. Hold margin of the
-# shift repair (ps), which sign-off's own extraction read up to 6 ps
-# lower than the flow's.
-export ECO_TRIM_CELL_LIST = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R
+# Cells tried at each root mux's clk_test input and for each SRAM's clock
+# buffer. Hold margin of the shift repair (ps), which sign-off's own
+# extraction read up to 6 ps lower than the flow's.
+export ECO_TRIM_CELL_LIST = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R \
+                            BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R
+export ECO_SRAM_CELL_LIST = BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_R \
+                            BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L \
+                            BUFx4f_ASAP7_75t_R BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_R BUFx5_ASAP7_75t_L \
+                            BUFx6f_ASAP7_75t_R BUFx6f_ASAP7_75t_L
 export ECO_HOLD_MARGIN    = 10
+
+# A root's lane clock pins that arrive this much (ps) before the latest
+# root's at SS take whole pads ahead of the trim.
+export ECO_TRIM_SS_PS     = 18

@@ -225,6 +225,75 @@ proc sink_kinds {sinks} {
 }
 
 # ============================================================================
+# Tree edits
+# ============================================================================
+proc sink_term {sink} {
+  [[ord::get_db_block] findInst [file dirname $sink]] findITerm [file tail $sink]
+}
+
+proc move_sink {sink net} {
+  set term [sink_term $sink]
+  if {[$term getNet] ne "NULL"} {
+    $term disconnect
+  }
+  $term connect $net
+  estimate_parasitics -placement
+}
+
+proc net_arrival {net corner} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return [clock_arrival [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]] $corner]
+    }
+  }
+  return ""
+}
+
+# A sink on a trunk net comes behind a buffer of its own, so that its
+# wire and pin do not load the trunk: beside the sink, beside the net's
+# driver, or beside the net's pin nearest the sink.
+proc tap_buffer {sink net name cell beside} {
+  set dbu  [[ord::get_db_block] getDbUnitsPerMicron]
+  set near [[sink_term $sink] getBBox]
+  set box  $near
+  set distance 1e12
+  foreach term [$net getITerms] {
+    set other [[$term getInst] getBBox]
+    set apart [expr {abs([$other xMin] - [$near xMin]) + abs([$other yMin] - [$near yMin])}]
+    if {($beside eq "driver" && [$term isOutputSignal]) || ($beside eq "nearest" && $apart < $distance)} {
+      set box $other
+      set distance $apart
+    }
+  }
+  move_sink $sink $net
+  set buffer [insert_buffer -load_pins [get_pins $sink] -buffer_cell $cell \
+    -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
+    -buffer_name ${name}_tap -net_name ${name}_tap]
+  detailed_placement
+  estimate_parasitics -placement
+  return $buffer
+}
+
+# Nets with a pin within reach of the sink, earliest first
+
+proc nets_near {sink nets reach} {
+  set dbu  [[ord::get_db_block] getDbUnitsPerMicron]
+  set box  [[sink_term $sink] getBBox]
+  set near {}
+  foreach net $nets {
+    set distance 1e9
+    foreach term [$net getITerms] {
+      set other [[$term getInst] getBBox]
+      set distance [expr {min($distance, double(abs([$other xMin] - [$box xMin]) + abs([$other yMin] - [$box yMin])) / $dbu)}]
+    }
+    if {$distance < $reach} {
+      lappend near $net
+    }
+  }
+  return $near
+}
+
+# ============================================================================
 # Level report
 # ============================================================================
 # One line a root, level and corner, and the misses of the clock plan:

@@ -17,28 +17,6 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 clock_levels_report $::env(REPORTS_DIR)/4_cts_levels_tree.rpt {slow fast}
 
-proc sink_term {sink} {
-  [[ord::get_db_block] findInst [file dirname $sink]] findITerm [file tail $sink]
-}
-
-proc move_sink {sink net} {
-  set term [sink_term $sink]
-  if {[$term getNet] ne "NULL"} {
-    $term disconnect
-  }
-  $term connect $net
-  estimate_parasitics -placement
-}
-
-proc net_arrival {net corner} {
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal]} {
-      return [clock_arrival [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]] $corner]
-    }
-  }
-  return ""
-}
-
 proc mean_arrival {pins corner} {
   lindex [arrival_stats [lmap pin $pins {clock_arrival [get_pins $pin] $corner}]] 2
 }
@@ -51,47 +29,6 @@ proc pad_sink {sink count name} {
   }
   detailed_placement
   estimate_parasitics -placement
-}
-
-# A sink on a trunk net comes behind a buffer of its own, so that its
-# wire and pin do not load the trunk: beside the net's driver for a far
-# sink, or beside the sink.
-proc tap_buffer {sink net name cell beside} {
-  move_sink $sink $net
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  if {$beside eq "sink"} {
-    set box [[sink_term $sink] getBBox]
-  } else {
-    foreach term [$net getITerms] {
-      if {[$term isOutputSignal]} {
-        set box [[$term getInst] getBBox]
-      }
-    }
-  }
-  set buffer [insert_buffer -load_pins [get_pins $sink] -buffer_cell $cell \
-    -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
-    -buffer_name ${name}_tap -net_name ${name}_tap]
-  detailed_placement
-  estimate_parasitics -placement
-  return $buffer
-}
-
-# Nets with a pin within reach of the sink, earliest first
-proc nets_near {sink nets reach} {
-  set dbu  [[ord::get_db_block] getDbUnitsPerMicron]
-  set box  [[sink_term $sink] getBBox]
-  set near {}
-  foreach net $nets {
-    set distance 1e9
-    foreach term [$net getITerms] {
-      set other [[$term getInst] getBBox]
-      set distance [expr {min($distance, double(abs([$other xMin] - [$box xMin]) + abs([$other yMin] - [$box yMin])) / $dbu)}]
-    }
-    if {$distance < $reach} {
-      lappend near $net
-    }
-  }
-  return $near
 }
 
 # ============================================================================
@@ -173,24 +110,44 @@ foreach net [dict get $core_tree free_nets] {
 # A tap must not move the band itself, so both are held to the band's mean
 # before it.
 set targets [lmap corner {slow fast} {mean_arrival $core_band $corner}]
+
+# The tap's buffer drives a long wire to the divider, whose clock pin then
+# takes a buffer of its own against the slow edge at its end. The tap
+# buffer stands beside the net's driver or beside the net's pin nearest
+# the divider, and both are tried with the pin's buffer in place.
+proc divider_tap {divider net beside} {
+  set tap [tap_buffer $divider $net divider $::env(TOP_TAP_BUFFER) $beside]
+  set box [[sink_term $divider] getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set pin [insert_buffer -load_pins [get_pins $divider] -buffer_cell $::env(CTS_PAD_BUFFER) \
+    -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
+    -buffer_name divider_pin -net_name divider_pin]
+  detailed_placement
+  estimate_parasitics -placement
+  list $tap $pin
+}
+
 set best ""
 foreach candidate [lrange [lsort -real -index 0 $ranked] 0 [expr {$::env(TOP_DIVIDER_TAPS) - 1}]] {
   set net [lindex $candidate 1]
-  set buffer [tap_buffer $divider $net divider $::env(TOP_TAP_BUFFER) driver]
-  set miss 0.0
-  foreach corner {slow fast} target $targets {
-    set miss [expr {max($miss, abs([mean_arrival $cfg_registers $corner] - $target))
-                    + abs([mean_arrival $core_band $corner] - $target)}]
+  foreach beside {driver nearest} {
+    set buffers [divider_tap $divider $net $beside]
+    set miss 0.0
+    foreach corner {slow fast} target $targets {
+      set miss [expr {max($miss, abs([mean_arrival $cfg_registers $corner] - $target))
+                      + abs([mean_arrival $core_band $corner] - $target)}]
+    }
+    if {$best eq "" || $miss < [lindex $best 0]} {
+      set best [list $miss $net $beside]
+    }
+    remove_buffers {*}[lmap buffer $buffers {get_full_name $buffer}]
+    estimate_parasitics -placement
   }
-  if {$best eq "" || $miss < [lindex $best 0]} {
-    set best [list $miss $net]
-  }
-  remove_buffers [get_full_name $buffer]
-  estimate_parasitics -placement
 }
-set tap [lindex $best 1]
-set buffer [tap_buffer $divider $tap divider $::env(TOP_TAP_BUFFER) driver]
-set_dont_touch [get_full_name $buffer]
+lassign $best - tap beside
+foreach buffer [divider_tap $divider $tap $beside] {
+  set_dont_touch [get_full_name $buffer]
+}
 set early [expr {[mean_arrival $core_band slow] - [mean_arrival $cfg_registers slow]}]
 if {$early > 15.0} {
   pad_sink $divider 1 divider

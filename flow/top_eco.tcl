@@ -1,14 +1,14 @@
 # ----------------------------------------------------------------------------
 # top_eco.tcl : test-clock trim and shift hold on the routed top
 # ----------------------------------------------------------------------------
-# The test-clock delays and the shift repair are set at the tree step on
-# estimated wires, and routing moved the partition pins of clk_rx2 and
-# clk_rx3 up to 38 ps away from clk_core in shift. On the routed database,
-# with its extracted wires, small delay cells at the root muxes' clk_test
-# inputs bring each lane's clk_rx and clk_tx pins onto its clk_core pin,
-# hold in shift is repaired where it misses, and only the touched nets are
-# routed again. The result is the input of the final report of its own
-# flow variant.
+# The test-clock delays, the SRAM clock buffers and the shift repair are
+# set at the tree step on estimated wires, and routing moves their
+# arrivals by up to some tens of ps. On the routed database, with its
+# extracted wires, delay cells at the root muxes' clk_test inputs bring
+# the lane clock pins together in shift, the SRAM clock buffers are sized
+# for their lead, hold in shift is repaired where it misses, and only the
+# touched nets are routed again. The result is the input of the final
+# report of its own flow variant.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_BASE)/6_final.odb
@@ -29,30 +29,26 @@ set insts_before [lmap inst [$block getInsts] {$inst getName}]
 # ============================================================================
 # Test-clock trim
 # ============================================================================
-# Each lane's clk_rx and clk_tx pins are compared with its own clk_core
-# pin at SS and FF. A root takes the one delay cell that most reduces the
-# wider of its two offsets, if any does.
-proc lane_pin {lane port} {
-  return "u_lane$lane/$port"
-}
-
-proc root_offset {name corner} {
-  set offsets {}
-  foreach lane {0 1 2 3} {
-    set port [expr {$name eq "clk_tx" ? "clk_tx" : "clk_rx"}]
-    if {$name ne "clk_tx" && $name ne "clk_rx$lane"} {
-      continue
-    }
-    set core [clock_arrival [get_pins [lane_pin $lane clk_core]] $corner]
-    set own  [clock_arrival [get_pins [lane_pin $lane $port]] $corner]
-    lappend offsets [expr {$core - $own}]
+# In shift the twelve lane clock pins must arrive within 20 ps at SS and at
+# FF. A delay cell ahead of a root mux's clk_test input moves that root's
+# pins by its own delay, which grows from FF to SS by about 1.9 times,
+# while a root's wires grow less, so no choice suits both corners exactly.
+# Each cell of the list is tried at each root on the extracted wires, and
+# the choices that leave the wider of the two spreads narrowest are kept.
+proc lane_pins_of {name} {
+  if {$name eq "clk_tx"} {
+    return [lmap lane {0 1 2 3} {string cat u_lane $lane /clk_tx}]
   }
-  expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}
+  if {$name eq "clk_core"} {
+    return [lmap lane {0 1 2 3} {string cat u_lane $lane /clk_core}]
+  }
+  return [list "u_lane[string index $name end]/clk_rx"]
 }
 
-# The wider offset of SS and FF, which a cell moves unequally
-proc root_miss {name} {
-  expr {max(abs([root_offset $name slow]), abs([root_offset $name fast]))}
+proc pin_arrivals {name} {
+  lmap pin [lane_pins_of $name] {
+    list [clock_arrival [get_pins $pin] slow] [clock_arrival [get_pins $pin] fast]
+  }
 }
 
 # The mux and its test-clock net are held since the tree step, and are
@@ -70,60 +66,272 @@ proc drop_delay {buffer} {
   remove_buffers [get_full_name $buffer]
 }
 
-# Cells are chosen by trial on the extracted wires, then put in once the
-# incremental global route has started, so that it sees them as changes.
-set trims [open $::env(REPORTS_DIR)/6_eco_trim.rpt w]
-puts $trims [format "%-8s %8s %8s %8s  %s" root ss_ps ff_ps miss_ps cell]
-set chosen {}
-foreach name {clk_tx clk_rx0 clk_rx1 clk_rx2 clk_rx3} {
-  set mux  [dict get $roots $name]
-  set best [list [root_miss $name] none]
+set trimmed {clk_tx clk_rx0 clk_rx1 clk_rx2 clk_rx3}
+
+# The tree step pads each mux input on estimated wires, which put the
+# long test-clock branches to the east up to 150 ps late at SS. Whole
+# pads first bring each root's pins to the latest root's at SS, on the
+# extracted wires.
+proc pin_level {name corner} {
+  set values [lmap pin [lane_pins_of $name] {clock_arrival [get_pins $pin] $corner}]
+  expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+}
+
+set latest [tcl::mathfunc::max {*}[lmap name [concat clk_core $trimmed] {pin_level $name slow}]]
+set pads {}
+set steps {}
+set pad_buffers {}
+foreach name $trimmed {
+  set mux   [dict get $roots $name]
+  set early [expr {$latest - [pin_level $name slow]}]
+  set before [lmap corner {slow fast} {pin_level $name $corner}]
+  set buffer [add_delay $mux $::env(CTS_PAD_BUFFER)]
+  set step [lmap corner {slow fast} old $before {expr {[pin_level $name $corner] - $old}}]
+  drop_delay $buffer
+  dict set steps $name $step
+  set count 0
+  if {$early > $::env(ECO_TRIM_SS_PS)} {
+    set count [expr {int(floor($early / [lindex $step 0]))}]
+  }
+  dict set pads $name $count
+  for {set index 0} {$index < $count} {incr index} {
+    lappend pad_buffers [add_delay $mux $::env(CTS_PAD_BUFFER)]
+  }
+}
+
+set trials [dict create clk_core [dict create none [pin_arrivals clk_core]]]
+foreach name $trimmed {
+  set mux [dict get $roots $name]
+  dict set trials $name none [pin_arrivals $name]
   foreach cell $::env(ECO_TRIM_CELL_LIST) {
     set buffer [add_delay $mux $cell]
-    set left [root_miss $name]
+    dict set trials $name $cell [pin_arrivals $name]
     drop_delay $buffer
-    if {$left < [lindex $best 0] - 2.0} {
-      set best [list $left $cell]
+  }
+}
+
+# A root may also take one pad more or less than at SS, which the pad's
+# own step at each corner stands for. Each root in turn takes the choice
+# that narrows the wider of the SS and FF spreads most, until none
+# changes.
+proc shifted {trials steps name choice} {
+  lassign $choice extra cell
+  lmap pin [dict get $trials $name $cell] {
+    lmap value $pin step [dict get $steps $name] {expr {$value + $extra * $step}}
+  }
+}
+
+proc choice_spreads {choices trials steps} {
+  set result {}
+  foreach corner {0 1} {
+    set values [lmap pin [dict get $trials clk_core none] {lindex $pin $corner}]
+    dict for {name choice} $choices {
+      foreach pin [shifted $trials $steps $name $choice] {
+        lappend values [lindex $pin $corner]
+      }
+    }
+    set sorted [lsort -real $values]
+    lappend result [expr {[lindex $sorted end] - [lindex $sorted 0]}]
+  }
+  return $result
+}
+
+proc choice_score {spreads} {
+  list [tcl::mathfunc::max {*}$spreads] [tcl::mathop::+ {*}$spreads]
+}
+
+set choices [dict create]
+foreach name $trimmed {
+  dict set choices $name [list 0 none]
+}
+for {set pass 0} {$pass < 6} {incr pass} {
+  set changed 0
+  foreach name $trimmed {
+    set best [list [choice_score [choice_spreads $choices $trials $steps]] [dict get $choices $name]]
+    foreach extra {-1 0 1} {
+      if {[dict get $pads $name] + $extra < 0} {
+        continue
+      }
+      foreach cell [dict keys [dict get $trials $name]] {
+        set trial [dict replace $choices $name [list $extra $cell]]
+        set score [choice_score [choice_spreads $trial $trials $steps]]
+        if {[lindex $score 0] < [lindex $best 0 0] - 0.05 ||
+            ([lindex $score 0] < [lindex $best 0 0] + 0.05 && [lindex $score 1] < [lindex $best 0 1] - 0.05)} {
+          set best [list $score [list $extra $cell]]
+        }
+      }
+    }
+    if {[lindex $best 1] ne [dict get $choices $name]} {
+      dict set choices $name [lindex $best 1]
+      set changed 1
     }
   }
-  if {[lindex $best 1] ne "none"} {
-    dict set chosen $name [lindex $best 1]
+  if {!$changed} {
+    break
   }
-  puts $trims [format "%-8s %8.1f %8.1f %8.1f  %s" $name [root_offset $name slow] [root_offset $name fast] {*}$best]
 }
+set chosen {}
+dict for {name choice} $choices {
+  dict set pads $name [expr {[dict get $pads $name] + [lindex $choice 0]}]
+  dict set chosen $name [lindex $choice 1]
+}
+
+# clk_cfg has no lane pin. Its registers' mean is brought to the mean of
+# the band's clk_core registers in the same way, whole pads at SS first.
+set core_band [dict get [sink_kinds [dict get [tree_of [dict get $roots clk_core]] sinks]] registers]
+set divider [lindex [input_registers [dict get $roots clk_cfg] ""] 0]
+set core_band [lsearch -all -inline -not -exact $core_band $divider]
+set cfg_band [dict get [sink_kinds [dict get [tree_of [dict get $roots clk_cfg]] sinks]] registers]
+
+proc band_offsets {cfg_band core_band} {
+  lmap corner {slow fast} {
+    set cfg  [lmap pin $cfg_band {clock_arrival [get_pins $pin] $corner}]
+    set core [lmap pin $core_band {clock_arrival [get_pins $pin] $corner}]
+    expr {[tcl::mathop::+ {*}$cfg] / [llength $cfg] - [tcl::mathop::+ {*}$core] / [llength $core]}
+  }
+}
+
+proc offset_score {offsets} {
+  tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset)}}]
+}
+
+set cfg_mux [dict get $roots clk_cfg]
+set before [band_offsets $cfg_band $core_band]
+set buffer [add_delay $cfg_mux $::env(CTS_PAD_BUFFER)]
+set cfg_step [lmap value [band_offsets $cfg_band $core_band] old $before {expr {$value - $old}}]
+drop_delay $buffer
+set cfg_pads [expr {max(0, int(floor(-[lindex $before 0] / [lindex $cfg_step 0])))}]
+set cfg_buffers {}
+for {set index 0} {$index < $cfg_pads} {incr index} {
+  lappend cfg_buffers [add_delay $cfg_mux $::env(CTS_PAD_BUFFER)]
+}
+set base [band_offsets $cfg_band $core_band]
+set cfg_best ""
+foreach cell [concat none $::env(ECO_TRIM_CELL_LIST)] {
+  if {$cell ne "none"} {
+    set buffer [add_delay $cfg_mux $cell]
+  }
+  set offsets [band_offsets $cfg_band $core_band]
+  if {$cell ne "none"} {
+    drop_delay $buffer
+  }
+  foreach extra {-1 0 1} {
+    if {$cfg_pads + $extra < 0} {
+      continue
+    }
+    set shifted [lmap offset $offsets step $cfg_step {expr {$offset + $extra * $step}}]
+    if {$cfg_best eq "" || [offset_score $shifted] < [lindex $cfg_best 0] - 0.05} {
+      set cfg_best [list [offset_score $shifted] $extra $cell $shifted]
+    }
+  }
+}
+foreach buffer [lreverse $cfg_buffers] {
+  drop_delay $buffer
+}
+dict set pads clk_cfg [expr {$cfg_pads + [lindex $cfg_best 1]}]
+dict set chosen clk_cfg [lindex $cfg_best 2]
+
+
+set trims [open $::env(REPORTS_DIR)/6_eco_trim.rpt w]
+puts $trims [format "%-8s %4s %-22s %10s %10s" root pads cell ss_ps ff_ps]
+foreach name $trimmed {
+  foreach pin [lane_pins_of $name] arrival [shifted $trials $steps $name [dict get $choices $name]] {
+    puts $trims [format "%-8s %4d %-22s %10.1f %10.1f  %s" $name [dict get $pads $name] [dict get $chosen $name] {*}$arrival $pin]
+  }
+}
+foreach pin [lane_pins_of clk_core] arrival [dict get $trials clk_core none] {
+  puts $trims [format "%-8s %4d %-22s %10.1f %10.1f  %s" clk_core 0 none {*}$arrival $pin]
+}
+puts $trims [format "%-8s %4d %-22s %10.1f %10.1f  clk_cfg band mean from clk_core band mean, before %.1f and %.1f" \
+  clk_cfg [dict get $pads clk_cfg] [dict get $chosen clk_cfg] {*}[lindex $cfg_best 3] {*}$before]
+puts $trims [format "spread with whole pads at SS %.1f ps at SS, %.1f ps at FF; after the trim %.1f ps at SS, %.1f ps at FF" \
+  {*}[choice_spreads [dict map {name choice} $choices {list 0 none}] $trials $steps] \
+  {*}[choice_spreads $choices $trials $steps]]
 close $trims
 
-remove_fillers
-global_route -start_incremental
-dict for {name cell} $chosen {
-  set buffer [add_delay [dict get $roots $name] $cell]
-  set_dont_touch [get_full_name $buffer]
-  set_dont_touch [[dict get $roots $name] getName]
-  foreach term [[$block findInst [get_full_name $buffer]] getITerms] {
-    if {[$term getNet] ne "NULL" && ![[$term getNet] isSpecial]} {
-      set_dont_touch [get_nets [[$term getNet] getName]]
-    }
+# ============================================================================
+# SRAM clock lead
+# ============================================================================
+# Each SRAM's clock pin must lead the mean of its input registers by 30 to
+# 60 ps at SS and at FF, and routing moved the leads by up to 10 ps from
+# the tree step's estimates. The buffer that drives the pin is sized on
+# the extracted wires to the cell whose leads keep the widest margin to
+# both ends of the window.
+proc sram_leads {pin registers} {
+  lmap corner {slow fast} {
+    set arrivals [lmap register $registers {clock_arrival [get_pins $register] $corner}]
+    expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - [clock_arrival [get_pins $pin] $corner]}
   }
 }
 
-# ============================================================================
-# Divider clock
-# ============================================================================
-# The divider hangs on an early clk_core net behind a buffer beside that
-# net's driver, so its clock pin can end a long wire, whose slew reached
-# 82 ps at TT against 60. A buffer beside the pin keeps the slew in, and
-# its delay moves clk_cfg toward the band's window, which it reached early.
-set divider [lindex [input_registers [dict get $roots clk_cfg] ""] 0]
-set divider_box [[$block findInst [file dirname $divider]] getBBox]
-set divider_net [[[$block findInst [file dirname $divider]] findITerm [file tail $divider]] getNet]
-unset_dont_touch [get_nets [$divider_net getName]]
-set buffer [insert_buffer -load_pins [get_pins $divider] -buffer_cell $::env(CTS_PAD_BUFFER) \
-  -location [list [expr {double([$divider_box xMin]) / [$block getDbUnitsPerMicron]}] \
-    [expr {double([$divider_box yMin]) / [$block getDbUnitsPerMicron]}]] \
-  -buffer_name divider_pin -net_name divider_pin]
-set_dont_touch [get_full_name $buffer]
-set_dont_touch [get_nets [$divider_net getName]]
-puts "top_eco: $divider behind [get_full_name $buffer]"
+proc lead_margin {leads} {
+  tcl::mathfunc::min {*}[lmap lead $leads {expr {min($lead - 30.0, 60.0 - $lead)}}]
+}
+
+set resized {}
+set leads [open $::env(REPORTS_DIR)/6_eco_sram.rpt w]
+puts $leads [format "%-40s %-22s %8s %8s  %-22s %8s %8s" pin before ss_ps ff_ps after ss_ps ff_ps]
+dict for {pin registers} [sram_registers] {
+  set net [[sink_term $pin] getNet]
+  set driver ""
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver [$term getInst]
+    }
+  }
+  if {$driver eq "" || [llength [$net getITerms]] != 2} {
+    error "top_eco: $pin has no buffer of its own"
+  }
+  set original [[$driver getMaster] getName]
+  set before [sram_leads $pin $registers]
+  set best [list [lead_margin $before] $original $before]
+  unset_dont_touch [$driver getName]
+  foreach cell $::env(ECO_SRAM_CELL_LIST) {
+    if {$cell eq $original} {
+      continue
+    }
+    replace_cell [$driver getName] $cell
+    set trial [sram_leads $pin $registers]
+    puts [format "top_eco: %s behind %s leads %.1f ps at SS and %.1f ps at FF" $pin $cell {*}$trial]
+    if {[lead_margin $trial] > [lindex $best 0] + 0.5} {
+      set best [list [lead_margin $trial] $cell $trial]
+    }
+  }
+  replace_cell [$driver getName] $original
+  if {[lindex $best 1] ne $original} {
+    dict set resized [$driver getName] [lindex $best 1]
+  }
+  puts $leads [format "%-40s %-22s %8.1f %8.1f  %-22s %8.1f %8.1f" $pin $original {*}$before [lindex $best 1] {*}[lindex $best 2]]
+}
+close $leads
+
+# Cells are chosen by trial on the extracted wires, then put in once the
+# incremental global route has started, so that it sees them as changes.
+foreach buffer [lreverse $pad_buffers] {
+  drop_delay $buffer
+}
+remove_fillers
+global_route -start_incremental
+dict for {name cell} $resized {
+  replace_cell $name $cell
+  set_dont_touch $name
+}
+foreach name [concat $trimmed clk_cfg] {
+  set cells [lrepeat [dict get $pads $name] $::env(CTS_PAD_BUFFER)]
+  if {[dict get $chosen $name] ne "none"} {
+    lappend cells [dict get $chosen $name]
+  }
+  foreach cell $cells {
+    set buffer [add_delay [dict get $roots $name] $cell]
+    set_dont_touch [get_full_name $buffer]
+    foreach term [[$block findInst [get_full_name $buffer]] getITerms] {
+      if {[$term getNet] ne "NULL" && ![[$term getNet] isSpecial]} {
+        set_dont_touch [get_nets [[$term getNet] getName]]
+      }
+    }
+  }
+  set_dont_touch [[dict get $roots $name] getName]
+}
 
 # ============================================================================
 # Hold in shift
@@ -137,7 +345,7 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only -verb
 detailed_placement
 set touched {}
 foreach inst [$block getInsts] {
-  if {[$inst getName] in $insts_before} {
+  if {[$inst getName] in $insts_before && ![dict exists $resized [$inst getName]]} {
     continue
   }
   foreach term [$inst getITerms] {

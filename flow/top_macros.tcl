@@ -73,8 +73,20 @@ if {[dict size $srams] != 4} {
 }
 
 set middle [expr {$die_width / 2.0}]
-set halo   $::env(SRAM_HALO)
 set logic  [expr {$::env(TOP_DESKEW_WIDTH) / 2.0}]
+
+# The two SRAMs of a column stand TOP_SRAM_GAP apart at the middle of the
+# band, and the band's wiring between the deskew logic and its east end
+# passes the column above, between and below them. The gaps next to the
+# lanes also carry the wiring of the lanes' band-side pins, so they take
+# the rest of the band's height.
+set column_height 0.0
+dict for {index inst} $srams {
+  if {$index < 2} {
+    set column_height [expr {$column_height + [lindex [macro_size $inst $dbu] 1]}]
+  }
+}
+set sram_gap [expr {($band_high - $band_low - $column_height - $::env(TOP_SRAM_GAP)) / 2.0}]
 dict for {index inst} $srams {
   lassign [macro_size $inst $dbu] width height
   if {$index % 2 == 0} {
@@ -85,9 +97,9 @@ dict for {index inst} $srams {
     set orientation R0
   }
   if {$index < 2} {
-    set y [expr {floor(($band_high - $halo - $height) / 0.27 + 1e-6) * 0.27}]
+    set y [expr {floor(($band_high - $sram_gap - $height) / 0.27 + 1e-6) * 0.27}]
   } else {
-    set y [expr {ceil(($band_low + $halo) / 0.27 - 1e-6) * 0.27}]
+    set y [expr {ceil(($band_low + $sram_gap) / 0.27 - 1e-6) * 0.27}]
   }
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
 }

@@ -46,8 +46,10 @@ add_pdn_connect -grid lanes -layers {M7 M8}
 # Deskew SRAMs
 # ============================================================================
 # The SRAM rails run on M4 across the macro. Upright M5 straps pick them up
-# and join the band's M6 straps.
-define_pdn_grid -name srams -macro -cells fakeram_32x46 -voltage_domains CORE -halo $::env(SRAM_HALO)
+# and join the band's M6 straps. The halo ends at the rows in the gaps
+# above and below each SRAM, whose rails must reach them.
+define_pdn_grid -name srams -macro -cells fakeram_32x46 -voltage_domains CORE \
+  -halo [list $::env(SRAM_HALO) $::env(MACRO_ROWS_HALO_Y)]
 add_pdn_stripe -grid srams -layer M5 -width 0.120 -spacing 0.072 -pitch 1.080 -offset 0.300
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}

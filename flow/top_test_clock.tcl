@@ -45,9 +45,53 @@ while {[llength $pending]} {
     }
   }
 }
+# The resizer keeps some of them as constrained, so those are taken out
+# by hand: their loads move to their input net.
+foreach name $chain {
+  unset_dont_touch $name
+}
+dict for {name mux} $roots {
+  unset_dont_touch [$mux getName]
+}
 if {[llength $chain]} {
   remove_buffers {*}$chain
 }
+foreach name $chain {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  if {![string match BUF* [[$inst getMaster] getName]] && ![string match HB* [[$inst getMaster] getName]]} {
+    error "top_test_clock: $name on the clk_test net is no buffer"
+  }
+  set input_net  ""
+  set output_net [output_net $inst]
+  foreach term [$inst getITerms] {
+    if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+      set input_net [$term getNet]
+    }
+  }
+  if {$input_net eq "" || $output_net eq "NULL"} {
+    error "top_test_clock: $name on the clk_test net has no input or no output"
+  }
+  foreach term [$output_net getITerms] {
+    if {[$term getInst] ne $inst} {
+      $term disconnect
+      $term connect $input_net
+    }
+  }
+  foreach term [$inst getITerms] {
+    if {[$term getNet] ne "NULL" && ![[$term getNet] isSpecial]} {
+      $term disconnect
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+}
+dict for {name mux} $roots {
+  set_dont_touch [$mux getName]
+}
+puts "top_test_clock: [llength $chain] buffers taken off the clk_test net"
 
 set port_net [[$block findBTerm clk_test] getNet]
 set box [[$block findBTerm clk_test] getBBox]
