@@ -748,7 +748,13 @@ the south edge, grouped at the middle.
 
 Each SRAM macro is 6.08 x 11.2 um with its pins on the left edge on M4. SRAMs
 0 and 1 stack in the north half of the band and SRAMs 2 and 3 in the south
-half. Two macro heights take 22.4 of the band's 26.19 um. SRAMs 0 and 2 lie
+half. Two macro heights take 22.4 um of the band's height, and each column
+leaves three equal gaps above, between and below its SRAMs. The band's
+wiring between the deskew logic and the band's east and west ends passes the
+SRAM columns through these gaps and over the macros on M6. With the band
+planned at 26 um the gaps were about 1.3 um, and the global route beside
+SRAMs 1 and 3 ran 448 tracks over its reserve, so the band is planned at
+33 um. SRAMs 0 and 2 lie
 west of the deskew logic, mirrored (MY), and SRAMs 1 and 3 lie east of it,
 unmirrored, so that every SRAM's pins face the deskew logic. The deskew logic
 sits at the middle of the band, under the lanes' band-side pins, and the AXI
@@ -805,16 +811,29 @@ sinks.
    clk_tx registers (TX start) are balanced to the trunk delay plus the
    partition target.
 3. The divider is clocked from an early tap of the clk_core trunk, so that
-   clk_cfg reaches its registers inside the band's clk_core window.
+   clk_cfg reaches its registers inside the band's clk_core window. The
+   divider stands beside its tap buffer, so that no long wire slows the
+   edge at its clock pin.
 4. Each SRAM clock pin leads its own input registers by 30 to 60 ps, inside
    the band's window, which covers the SRAM's 50 ps hold without buffers.
+   The pin has a buffer of its own on a nearby clk_core net, chosen at the
+   tree step, and the buffer's size is chosen again on the routed top from
+   its extracted wires.
 5. In ``shift`` the clk_test input of each root mux is delayed so that
    clk_test reaches every partition clock pin within 20 ps, and the band's
    registers as in rule 2. The delay cells are placed after the functional
-   trees are built, from the insertion measured below each mux, and one
-   more cell a mux is chosen on the routed top from its extracted wires.
-   The partition's own shift constraints allow the 20 ps between its three
-   clock pins.
+   trees are built, from the insertion measured below each mux, and the
+   delays are set again on the routed top from its extracted wires, since
+   the estimates of the tree step put the long branches to the east up to
+   150 ps late. Whole buffers first bring each mux's partition pins, and
+   clk_cfg's registers, to the latest at SS, and then one buffer more or
+   less and one small cell a mux are chosen so that the wider of the SS
+   and FF spreads is least. A cell's delay grows about 1.9 times from FF to
+   SS and a wire's less, so the two corners cannot both be closed exactly.
+   The partition's own shift repair allows 20 ps between its three clock
+   pins. The 5% derating of the separate test-clock branches at the top,
+   which begin at the clk_test port, costs a partition's paths between its
+   clocks some 20 ps more of hold at FF, which only flat timing shows.
 
 The cross-level rule follows from rules 1 and 2. Each level spreads at most
 80 ps, which places a register within 40 ps of its level's mean arrival, and
