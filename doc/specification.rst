@@ -812,8 +812,9 @@ sinks.
    partition target.
 3. The divider is clocked from an early tap of the clk_core trunk, so that
    clk_cfg reaches its registers inside the band's clk_core window. The
-   divider stands beside its tap buffer, so that no long wire slows the
-   edge at its clock pin.
+   tap's buffer stands beside the tapped net's driver or its pin nearest
+   the divider, and the divider's clock pin has a buffer of its own against
+   the slow edge at the end of the wire.
 4. Each SRAM clock pin leads its own input registers by 30 to 60 ps, inside
    the band's window, which covers the SRAM's 50 ps hold without buffers.
    The pin has a buffer of its own on a nearby clk_core net, chosen at the
