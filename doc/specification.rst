@@ -829,12 +829,16 @@ sinks.
    150 ps late. Whole buffers first bring each mux's partition pins, and
    clk_cfg's registers, to the latest at SS, and then one buffer more or
    less and one small cell a mux are chosen so that the wider of the SS
-   and FF spreads is least. A cell's delay grows about 1.9 times from FF to
-   SS and a wire's less, so the two corners cannot both be closed exactly.
+   and FF spreads is least. A cell's delay grows about 1.9
+   times from FF to SS and a wire's less, so the two corners cannot both
+   be closed exactly.
    The partition's own shift repair allows 20 ps between its three clock
    pins. The 5% derating of the separate test-clock branches at the top,
    which begin at the clk_test port, costs a partition's paths between its
-   clocks some 20 ps more of hold at FF, which only flat timing shows.
+   clocks some 30 ps more of hold at FF, which only flat timing shows. In
+   shift such paths end at SI, since every register is a scan flop whose
+   SE is held at 1, and the checks at D, which the kit's Liberty gives no
+   condition, are left out of flat timing there.
 
 The cross-level rule follows from rules 1 and 2. Each level spreads at most
 80 ps, which places a register within 40 ps of its level's mean arrival, and

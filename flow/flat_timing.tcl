@@ -66,6 +66,28 @@ proc worst_hold {out corner mode class args} {
   flush $out
 }
 
+# ============================================================================
+# Scan flops in shift
+# ============================================================================
+# In shift scan_en holds each scan flop's SE at 1, so the flop takes SI and
+# never captures D, but the kit's Liberty gives the checks at D no
+# condition. Hold at D is left out flop by flop where case analysis holds SE
+# at 1. A flop whose SE is not held keeps its checks.
+if {$mode eq "shift"} {
+  set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDF*"]
+  if {![llength $scan_flops]} {
+    error "flat_timing: no scan flop found"
+  }
+  set uncaptured {}
+  foreach enable [get_pins -of_objects $scan_flops -filter "name == SE"] {
+    if {[sta::pin_sim_logic_value $enable] eq "1"} {
+      lappend uncaptured [get_pins [get_full_name [get_cells -of_objects $enable]]/D]
+    }
+  }
+  puts "flat_timing: hold at D left out on [llength $uncaptured] of [llength $scan_flops] scan flops"
+  set_false_path -hold -to $uncaptured
+}
+
 set sram_pins {}
 foreach sram [get_cells -hierarchical -filter "ref_name == fakeram_32x46"] {
   lappend sram_pins {*}[get_pins -of_objects $sram -filter "direction == input"]
