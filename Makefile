@@ -786,12 +786,16 @@ READBACK_MARGIN := 10
 LANE_INSERTION  := 350
 READBACK_JOBS   ?= 4
 
+# The lane's views are written from its functional constraints, and a view
+# of shift timed the same way ties every arc to clk_core and loses the
+# common-path credit of the clk_test branches, so that it read up to 125 ps
+# worse than flat timing at SS. Only func is compared; shift is timed flat.
 .PHONY: handoff-readback test-handoff-readback
 handoff-readback: $(LANE_ROUTED_VIEWS)
 	python3 flow/readback.py --top-netlist $(SIGNOFF_TOP)/layout/final.v \
 	  --top-spef '$(SIGNOFF_TOP)/parasitics/{corner}.spef' \
 	  --lane-netlist $(SIGNOFF_LANE)/layout/final.v --lane-spef '$(SIGNOFF_LANE)/parasitics/{corner}.spef' \
-	  --lane-lib '$(LANE)/routed/lttpr_lane_{corner}.lib' --sdc func=$(TOP_SDC) --sdc shift=$(TOP_SHIFT_SDC) \
+	  --lane-lib '$(LANE)/routed/lttpr_lane_{corner}.lib' --modes func --sdc func=$(TOP_SDC) \
 	  $(FLAT_CORNERS) --margin $(READBACK_MARGIN) --max-insertion $(LANE_INSERTION) --jobs $(READBACK_JOBS) \
 	  --run $(RUN_NAME) --out $(READBACK) --table $(READBACK)/readback.rst
 

@@ -215,7 +215,9 @@ def main():
     parser.add_argument("--max-insertion", type=float, required=True, help="ps, the lane's clock insertion limit")
     parser.add_argument("--jobs", type=int, default=1, help="sta sessions at once")
     parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("--modes", default=" ".join(MODES), help="modes to compare")
     args = parser.parse_args()
+    MODES[:] = args.modes.split()
 
     corners = [item.split("=", 1)[0] for item in args.corner]
     sdcs = dict(item.split("=", 1) for item in args.sdc)
@@ -226,7 +228,7 @@ def main():
     if paths is None:
         if sorted(sdcs) != sorted(MODES) or not all([args.top_netlist, args.top_spef, args.lane_netlist,
                                                       args.lane_spef, args.lane_lib, args.out]):
-            sys.exit("readback: give both netlists and SPEFs, the lane's views, --out and --sdc for func and shift")
+            sys.exit("readback: give both netlists and SPEFs, the lane's views, --out and --sdc for each mode")
         for path in [args.top_netlist, args.lane_netlist, *sdcs.values()]:
             if not os.path.isfile(path):
                 sys.exit(f"readback: no file {path}")
