@@ -35,6 +35,9 @@ set insts_before [lmap inst [$block getInsts] {$inst getName}]
 # while a root's wires grow less, so no choice suits both corners exactly.
 # Each cell of the list is tried at each root on the extracted wires, and
 # the choices that leave the wider of the two spreads narrowest are kept.
+# Keeping SS within 18 ps and narrowing FF alone left FF at 21.7 ps, and
+# the shift hold repair that followed put 170 ps of delay on a scan input
+# whose functional bound it then missed.
 proc lane_pins_of {name} {
   if {$name eq "clk_tx"} {
     return [lmap lane {0 1 2 3} {string cat u_lane $lane /clk_tx}]
@@ -111,9 +114,8 @@ foreach name $trimmed {
 }
 
 # A root may also take one pad more or less than at SS, which the pad's
-# own step at each corner stands for. Each root in turn takes the choice
-# that narrows the wider of the SS and FF spreads most, until none
-# changes.
+# own step at each corner stands for. Each root in turn takes its best
+# choice, until none changes.
 proc shifted {trials steps name choice} {
   lassign $choice extra cell
   lmap pin [dict get $trials $name $cell] {
