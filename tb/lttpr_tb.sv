@@ -877,6 +877,145 @@ module lttpr_tb;
   // --------------------------------------------------------------------------
   // rst_n and cfg_rst_n alone, in traffic
   // --------------------------------------------------------------------------
+  // A short rst_n while CONTROL holds a TX pattern and no enabled lane.
+  // clk_cfg stops with its registers and its reset synchronizer as they
+  // were, and the lanes must still start from their reset state: nothing
+  // leaves a TX port before the SR that opens the realigned stream, and
+  // that SR is encoded as after power-up. Each rst_n falls while the TX
+  // FIFOs refill after a tx_rst_n, with TX start clear and the writers
+  // released, at a time taken from the refill before it.
+  localparam int STALE_TRIALS = 6;
+
+  string      reset_case = "";
+
+  logic       first_word_armed = 1'b0;
+  logic       first_word_seen  = 1'b0;
+  real        first_word_ns    = 0.0;
+  logic [9:0] first_group      = '0;
+  logic       first_sr_seen    = 1'b0;
+  logic [9:0] first_sr         = '0;
+
+  always @(negedge clk_tx) begin
+    logic [9:0] group;
+    if (first_word_armed && tx0_data != 20'h0) begin
+      if (!first_word_seen) begin
+        first_word_seen = 1'b1;
+        first_word_ns = $realtime;
+        first_group = tx0_data[9:0];
+      end
+      for (int half = 0; half < 2; half++) begin
+        group = tx0_data[half * 10 +: 10];
+        if (!first_sr_seen && decode_any(group) == {1'b1, SYM_SR}) begin
+          first_sr_seen = 1'b1;
+          first_sr = group;
+        end
+      end
+      if (first_sr_seen) first_word_armed = 1'b0;
+    end
+  end
+
+  function automatic void arm_first_word();
+    first_word_seen = 1'b0;
+    first_sr_seen = 1'b0;
+    first_word_armed = 1'b1;
+  endfunction
+
+  task automatic pulse_tx_rst_n();
+    @(negedge clk_tx);
+    tx_rst_n = 1'b0;
+    repeat (3) @(posedge clk_tx);
+    #0.3;
+    tx_rst_n = 1'b1;
+  endtask
+
+  task automatic stale_restart(input string what, input logic [9:0] reference);
+    arm_first_word();
+    hunt_from_heads();
+    for (int lane = 0; lane < LANES; lane++) monitor_mode[lane] = 0;
+    wait_running(20000.0, what);
+    expect_start_at_marker(what);
+    if (!first_sr_seen) begin
+      fail($sformatf("%s: no SR on lane 0", what));
+    end else if (first_group !== first_sr) begin
+      fail($sformatf("%s: lane 0 sends group %03h at %0.3f ns before its opening SR", what, first_group, first_word_ns));
+    end else if (first_sr !== reference) begin
+      fail($sformatf("%s: lane 0 opens with SR group %03h, after power-up with %03h", what, first_sr, reference));
+    end
+  endtask
+
+  // +reset_case=running_tx: the same rst_n while the TX ports send the
+  // pattern. It fails on the current RTL, because the lanes' TX port gate
+  // opens on the clock-free reset output alone, and a port register loaded
+  // after a reset that spans fewer than two clk_tx edges shows its old word.
+  task automatic stale_controls_running(input logic [9:0] reference);
+    string what;
+    for (int trial = 0; trial < STALE_TRIALS; trial++) begin
+      what = $sformatf("rst_n of %0.1f ns over stale controls with TX running, trial %0d", 0.6 + 0.1 * real'(trial), trial);
+      disrupt_all();
+      for (int lane = 0; lane < LANES; lane++) monitor_mode[lane] = 3;
+      u_axi.write(REG_CONTROL, CONTROL_OVERRIDE | (32'(MODE_TPS1) << 12));
+      core_wait(300 + 41 * trial);
+      @(negedge clk_core);
+      while (cfg_phase !== 1'(trial % 2)) @(negedge clk_core);
+      rst_n = 1'b0;
+      #(0.6 + 0.1 * real'(trial));
+      rst_n = 1'b1;
+      stale_restart(what, reference);
+    end
+  endtask
+
+  task automatic stale_controls_reset();
+    logic [9:0] reference;
+    real        start_ns;
+    real        refill_ns;
+    real        limit;
+    string      what;
+    reference = first_sr;
+    disrupt_all();
+    for (int lane = 0; lane < LANES; lane++) monitor_mode[lane] = 3;
+    u_axi.write(REG_CONTROL, CONTROL_OVERRIDE | (32'(MODE_TPS1) << 12));
+    core_wait(300);
+    for (int trial = 0; trial < STALE_TRIALS; trial++) begin
+      what = $sformatf("rst_n over stale controls, trial %0d", trial);
+
+      // Time of the refill, from the tx_rst_n release to the first TX word
+      pulse_tx_rst_n();
+      start_ns = $realtime;
+      arm_first_word();
+      limit = start_ns + 2000.0;
+      while (!first_word_seen && $realtime < limit) @(negedge clk_tx);
+      if (!first_word_seen) begin
+        fail($sformatf("%s: no TX word within 2000 ns of tx_rst_n", what));
+        return;
+      end
+      first_word_armed = 1'b0;
+      refill_ns = first_word_ns - start_ns;
+      core_wait(200);
+
+      // The same refill again, with rst_n from a falling clk_core edge in
+      // either cfg_phase, over one rising edge
+      pulse_tx_rst_n();
+      start_ns = $realtime;
+      while ($realtime < start_ns + refill_ns - 30.0 - 4.0 * real'(trial)) @(negedge clk_core);
+      while (cfg_phase !== 1'(trial % 2)) @(negedge clk_core);
+      rst_n = 1'b0;
+      #(0.6 + 0.1 * real'(trial));
+      rst_n = 1'b1;
+      stale_restart(what, reference);
+
+      // TX pattern and no enabled lane again
+      disrupt_all();
+      for (int lane = 0; lane < LANES; lane++) monitor_mode[lane] = 3;
+      u_axi.write(REG_CONTROL, CONTROL_OVERRIDE | (32'(MODE_TPS1) << 12));
+      core_wait(300);
+    end
+    disrupt_all();
+    u_axi.write(REG_CONTROL, CONTROL_RESET);
+    for (int lane = 0; lane < LANES; lane++) monitor_mode[lane] = 0;
+    wait_running(20000.0, "forwarding after the stale controls");
+    if (reset_case == "running_tx") stale_controls_running(reference);
+  endtask
+
   task automatic run_reset_top();
     logic [7:0]  none [$];
     logic [7:0]  reply [$];
@@ -884,11 +1023,20 @@ module lttpr_tb;
     int          waited;
     longint      released_edges;
     longint      gaps;
+    int          releases;
+    void'($value$plusargs("reset_case=%s", reset_case));
+    if (!(reset_case inside {"", "running_tx"})) begin
+      fail($sformatf("reset_top: unknown case %s", reset_case));
+      return;
+    end
+    releases = (reset_case == "running_tx") ? 4 + 2 * STALE_TRIALS : 4 + STALE_TRIALS;
     source_rx_phase_ps = '{0, 600, 1300, 2000};
     source_skew = '{0, 3, 7, 2};
     check_alignment = 1'b1;
     power_up();
+    arm_first_word();
     wait_running(20000.0, "start");
+    if (!first_sr_seen || first_group !== first_sr) fail("lane 0 does not open with an SR after power-up");
     u_axi.write(REG_AUX_HALF_BIT, 32'd4);
     u_aux.half_bit = 4;
     u_axi.write(REG_IRQ_ENABLE, 32'h1 << IRQ_AUX);
@@ -1008,6 +1156,10 @@ module lttpr_tb;
     expect_start_at_marker("after a short rst_n");
     core_wait(2000);
 
+    step("short rst_n with a TX pattern and no lane enabled by CONTROL");
+    stale_controls_reset();
+    core_wait(500);
+
     // In test mode the synchronizers pass tx_rst_n through, so a pulse over
     // one clk_test edge must clear the TX ports there. cfg_rst_n is held to
     // keep the clk_cfg outputs still.
@@ -1058,7 +1210,7 @@ module lttpr_tb;
     u_axi.expect_read(REG_ID, ID_VALUE);
     wait_running(20000.0, "after test mode");
     expect_start_at_marker("after test mode");
-    if (phase_starts != 4) fail($sformatf("cfg_phase started %0d times for four releases of rst_n", phase_starts));
+    if (phase_starts != releases) fail($sformatf("cfg_phase started %0d times for %0d releases of rst_n", phase_starts, releases));
   endtask
 
   // --------------------------------------------------------------------------
