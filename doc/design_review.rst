@@ -12,8 +12,9 @@ Manakin-LTTPR Design Review Record
 The plan was read against the requirements by reviewers who took no part in
 it, working concrete cases step by step. Rows DR-01 to DR-11 are the first
 review. Rows DR-12 to DR-16 are the cases of a second reading of the plan,
-entered where the case held for the plan, and rows DR-17 and DR-18 come
-from the first bench and layout runs. Every row names the test or run that
+entered where the case held for the plan, rows DR-17 and DR-18 come
+from the first bench and layout runs, and row DR-19 from the bench work on
+the top's surviving mutants. Every row names the test or run that
 covers it, and the state of that coverage at the commit of this file.
 
 2. Findings
@@ -196,3 +197,14 @@ The findings, their fixes and their coverage are listed below.
        The headroom rule FIFO_DEPTH / 2 - 7 is stated in the specification.
      - Bench runs ``test=workload`` and ``test=full`` (no dropped group).
        Both pass.
+   * - DR-19
+     - moderate
+     - After a ``rst_n`` that spans fewer than two clk_tx edges while a lane
+       reads its TX FIFO, the TX port register loads until the synchronous
+       reset acts, and the port gate, which opens on the clock-free reset
+       output alone, sends that word from before the reset.
+     - Not fixed, because the RTL is frozen. Gating the TX ports with both
+       reset outputs, as the clk_core and clk_cfg ports are gated, meets
+       section 2.3 of the specification.
+     - Bench run ``test=reset_top`` with ``+reset_case=running_tx``. It
+       fails on the RTL of b5e307e and is not among the twelve runs.
