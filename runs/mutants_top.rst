@@ -209,7 +209,9 @@ The run's report gives these lines, with mutant 23's row of mutants.csv::
   23,all,caught,test=reset_top,"rtl/clock_reset.sv:188: '~cfg_rst_sync_n' inverted in ..."
 
 The simulator also passes ``test=reset_top`` on the RTL. The other eleven
-runs did not change and were not run there.
+runs did not change and were not run there. The lane's bench, which is the
+same bench, passed with ``signoff run signoff/lttpr_lane.toml --only bench``
+(17 of 17 items, the runs 45 s in all). The lane's mutants were not run.
 
 6 Misses and Limits
 -------------------
