@@ -822,11 +822,16 @@ signoff: $(LANE)/6_final.gds $(TOP)/6_final.gds
 	@failed=""; for part in $(SIGNOFF_PARTS); do $(MAKE) --no-print-directory $$part || failed="$$failed $$part"; done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: all parts passed"
 
+# A run after a change that moves the recorded figures gives
+# SIGNOFF_RECORD=--record and its runs/signoff.csv is committed; every
+# other run is held to that file.
+SIGNOFF_RECORD ?=
+
 signoff-lane-full: $(LANE)/6_final.gds $(LANE_ROUTED_VIEWS)
-	signoff run signoff/lttpr_lane.toml --out $(BUILD)/signoff/lttpr_lane
+	signoff run signoff/lttpr_lane.toml $(SIGNOFF_RECORD) --out $(BUILD)/signoff/lttpr_lane
 
 signoff-top-full: $(TOP)/6_final.gds
-	signoff run signoff/lttpr.toml --out $(BUILD)/signoff/lttpr
+	signoff run signoff/lttpr.toml $(SIGNOFF_RECORD) --out $(BUILD)/signoff/lttpr
 
 scan-shift-routed: $(LANE)/6_final.def $(TOP)/6_final.def
 	$(MAKE) --no-print-directory scan-shift-lane scan-shift-top SCAN_STAGE=6_final
