@@ -25,7 +25,12 @@ routing check's 1,188 markers against the lane's abstract (section 4 of
 route_04.rst). Row top_route_15 stopped at the final report with 36 router
 violations, and the sign-off of top_route_16 failed its clock slew check and
 was stopped before its mutants. Cell areas of the routed top from top_route_07 on are the
-flow's.
+flow's. Rows top_route_18 to 30 are trial runs on work trees of commit
+52face9 with the changes of runs/route_05.rst, given with the flow's own
+figures at the global route or after the ECO, since sign-off ran on none of
+them. Where a later trial reused a work tree, the cell area was not kept.
+Run 26 differs from 25 in the ECO's trim alone, and runs 29 and 30 in the
+lane's shift repair (section 5 of runs/route_05.rst).
 
 ==============  =======  =====  =========  ======  =========  =====  ========  =======  =========
 Run             Commit   Level  Stage      WNS     TNS        Hold   Overflow  DRC      Cell area
@@ -53,6 +58,18 @@ lane_route_05   0289b4c  lane   GDS        +76.5   0.0        +13.6  0         0
 top_route_15    0289b4c  top    GDS        not run not run    not run  436     36       not run
 top_route_16    2af44b0  top    GDS        +56.9   0.0        +5.7   448       0        1,858.6
 top_route_17    572372d  top    GDS        +56.8   0.0        +5.7   448       0        1,858.7
+top_route_18    52face9  top    glob. rte  +40.2   not run    +8.5   39        not run  not kept
+top_route_19    52face9  top    GDS        +29.3   0.0        +10.5  2         0        1,796.3
+top_route_20    52face9  top    tree step  not run not run    not run  not run  not run  not run
+top_route_21    52face9  top    GDS        +13.5   0.0        +10.2  1         0        not kept
+top_route_21b   52face9  top    GDS        +14.4   0.0        +10.7  1         0        not kept
+top_route_22    52face9  top    GDS        +41.9   0.0        +10.9  0         0        not kept
+top_route_23    52face9  top    glob. rte  +44.5   not run    +8.1   1         not run  not kept
+top_route_24    52face9  top    glob. rte  +44.5   not run    +8.1   1         not run  not kept
+top_route_25    52face9  top    GDS        +38.9   0.0        +11.8  0         0        not kept
+top_route_27    52face9  top    GDS        +31.8   0.0        +11.8  0         0        not kept
+top_route_28    52face9  top    GDS        +40.2   0.0        +11.8  0         0        1,817.3
+top_route_30    52face9  top    GDS        -18.7   -18.7      +12.2  0         0        not kept
 ==============  =======  =====  =========  ======  =========  =====  ========  =======  =========
 
 2 Records
@@ -95,6 +112,15 @@ top_route_17    572372d  top    GDS        +56.8   0.0        +5.7   448       0
   Top routes 07 to 17 and lane routes 04 and 05: the top's hold buffers,
   the bump sites and power grid, the ECO on the routed top, the lane's
   pin-skew budget in shift, and the sign-off of both levels.
+
+``route_05.rst``
+  Top routes 18 to 30: the band's height and SRAM gaps against the global
+  route's overflow, the test-clock pads and trim on the routed top, the
+  divider's tap, the SRAM clock buffers, and flat hold at D in shift.
+
+``mutants_top.rst``
+  The six surviving mutants of the top, the bench check that catches one,
+  the reasoning and proofs for the other five, and DR-19.
 
 3 RTL Freeze
 ------------

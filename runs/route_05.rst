@@ -65,9 +65,11 @@ them on M6 alone::
        60  .   .   .   .   .   .   .   6   94   .    .    .    .
 
 A taller band widens the gaps. At 30 um (run 18) 39 tracks were left, all
-in the SRAM column; at 33 and 35 um (runs 19 to 23) one or two, always in
-one gcell at the east edge of SRAM 1 in the gap between it and lane 1's
-band-side pins::
+in the SRAM column, and at 33 um (runs 19, 21 and 21b) one or two. At 35 um
+run 22 had none, but runs 23 and 24, whose tree step placed different
+numbers of delay and hold buffers in the band, had one again. Each of these
+lay in one gcell at the east edge of SRAM 1, in the gap between it and lane
+1's band-side pins::
 
     run 18 (band 30 um, 39 tracks in 30 gcells)
 
