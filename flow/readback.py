@@ -11,6 +11,9 @@ import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 MODES = ["func", "shift"]
+
+# Early and late derates of 5% apart, on the lane's insertion
+DERATE_SHARE = 0.10
 VIEWS = ["hier", "flat"]
 KINDS = ["setup", "hold"]
 SCOPES = ["all", "lane"]
@@ -128,10 +131,18 @@ def judge(hier, flat, group, margin, insertion, shifts):
     # only the flat view holds the lanes' registers.
     if group == "port" and shifts:
         shift = max(abs(flat_mean - hier_mean) for _, flat_mean, hier_mean in shifts)
+        reference = "budget reference: mean arrival of " + ", ".join(
+            f"{name} {flat_mean:.1f} ps flat, {hier_mean:.1f} ps hierarchical"
+            for name, flat_mean, hier_mean in shifts)
         if abs(difference) <= margin + shift:
-            return "explained", "budget reference: mean arrival of " + ", ".join(
-                f"{name} {flat_mean:.1f} ps flat, {hier_mean:.1f} ps hierarchical"
-                for name, flat_mean, hier_mean in shifts), difference
+            return "explained", reference, difference
+        # A lane's clock-to-output arc holds its clock insertion, which the
+        # 5% late derate raises as data where flat timing takes the lane's
+        # tree as clock with its early derate, so the view can only be the
+        # more pessimistic, by up to 10% of the lane's insertion.
+        if lane and -margin - shift - DERATE_SHARE * insertion <= difference < 0:
+            return "explained", (f"{reference}; the lane's insertion derated as data in its arcs, "
+                                 f"up to {DERATE_SHARE * insertion:.0f} ps more pessimistic"), difference
         return "FAIL", (f"{difference:+.1f} ps, over {margin:g} ps and the {shift:.1f} ps shift of "
                         f"the budget reference"), difference
 
