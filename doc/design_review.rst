@@ -9,13 +9,29 @@ Manakin-LTTPR Design Review Record
 1. Scope
 ========
 
-The plan was read against the requirements by reviewers who took no part in
-it, working concrete cases step by step. Rows DR-01 to DR-11 are the first
-review. Rows DR-12 to DR-16 are the cases of a second reading of the plan,
-entered where the case held for the plan, rows DR-17 and DR-18 come
-from the first bench and layout runs, and row DR-19 from the bench work on
-the top's surviving mutants. Every row names the test or run that
-covers it, and the state of that coverage at the commit of this file.
+The design plan was read against the requirements, working concrete cases
+step by step. Rows DR-01 to DR-11 are the first reading and rows DR-12 to
+DR-16 the cases of a second reading that held for the plan. Rows DR-17
+and DR-18 come from the first bench and layout runs, and row DR-19 from
+the bench work on the top's surviving mutants.
+
+Each row names what covers its failing case and the state of that cover
+at commit a86f513. Most of it is run signoff_01, the clean ``make
+NUM_CORES=8 SIGNOFF_RECORD=--record signoff`` of that commit from a fresh
+clone. It signs off both levels and runs the project's own checks on the
+routed results. Its bench runs are the twelve ``test=`` runs of sign-off's
+bench check, which its gate-level simulation repeats on the synthesized
+and final netlists of both levels. Both levels gave SIGNOFF PASS. Of the
+project's checks only the read-back of the hand-off views failed, on a
+lane's ``scan_out`` path at SS that no row names (the Integration Notes,
+section 9.2).
+
+The unit benches and the model tests are not part of ``make signoff``.
+They were run on commit a86f513 by ``tests/unit/run.sh``, with 12 unit
+benches and 49 receive and FIFO runs and no failure, and by
+``model/run_tests.sh``, with 104 tests passed and the three listed misses
+of the PRBS7 checker failing as expected. Row DR-19 is open, and its
+failing case is not among the runs of signoff_01.
 
 2. Findings
 ===========
@@ -38,34 +54,43 @@ The findings, their fixes and their coverage are listed below.
      - No FIFO side resets alone. The writer freezes, waits until the reader
        is in reset, clears, and leaves reset only after the reader's
        acknowledgement (specification section 5.4).
-     - Bench runs ``test=reset_top`` and ``test=reset_lane``. Unit benches
-       of the elastic buffer and TX FIFO with resets of 2 and 200 cycles at
-       varied pointers. Both pass.
+     - Bench runs ``test=reset_top`` and ``test=reset_lane`` of run
+       signoff_01 (commit a86f513), in sign-off's bench check and its
+       gate-level simulation: passed. The elastic buffer and TX FIFO unit
+       benches with resets of 2 and 200 cycles at varied pointers, run by
+       ``tests/unit/run.sh`` on a86f513 outside ``make signoff``: passed.
    * - DR-02
      - serious
      - ``rst_n`` stops clk_cfg, so synchronously reset outputs such as
        ``s_axi_awready`` and ``aux_tx_en`` stay high through the reset.
      - Every output port and handshake leaving a domain is forced inactive by
        the domain's reset, which asserts without a clock.
-     - Bench run ``test=reset_top`` (``rst_n`` during an AUX reply). The
-       four-state reset simulation from ``rst_n`` low (run reset_x_01).
-       Both pass.
+     - Bench run ``test=reset_top`` (``rst_n`` during an AUX reply) of run
+       signoff_01 (commit a86f513): passed. The four-state reset simulation
+       from ``rst_n`` low, ``make reset-x-check`` in signoff_01: passed, with
+       13 outputs known from 0.941 ns and low in both resets from one core
+       period on.
    * - DR-03
      - serious
      - K28.0 patterns across symbol boundaries in scrambled data cause false
        SR marks and slips when SR is searched at every offset.
      - Lock on K28.5 alone. SR is decoded at the locked offset with its
        disparity checked. Lock is lost on a count of code violations.
-     - Bench run ``test=false_sr`` with the generated stream in tests/cases,
-       and the model test of the same case. Both pass.
+     - Bench run ``test=false_sr`` of run signoff_01 (commit a86f513), with
+       the generated stream in tests/cases: passed. The model test of the same
+       case, run by ``model/run_tests.sh`` on a86f513 outside ``make
+       signoff``: passed.
    * - DR-04
      - serious
      - ``cfg_phase`` timed as an AXI signal on clk_cfg misses by about 720 ps.
      - ``cfg_phase`` is a clk_core output from a north-strip register sharing
        the divider's reset, with its own budget.
-     - A check of ``cfg_phase`` in every bench run, whose AXI master is
-       driven by it. Sign-off timing of ``cfg_phase`` and the AXI ports in
-       ``func`` at every corner (run top_route_16, setup met).
+     - The check of ``cfg_phase`` in all twelve bench runs of run signoff_01
+       (commit a86f513), whose AXI master is driven by it: passed. Sign-off's
+       timing check of signoff_01 in ``func`` at every corner: passed, with
+       ``cfg_phase`` at 67.8 ps setup slack at SS and 68.1 ps hold slack at
+       FF, the AXI inputs at 248.3 and 134.6 ps, and the AXI outputs at 594.3
+       and 51.6 ps.
    * - DR-05
      - serious
      - One upstream bit error leaves the TX disparity opposite to the
@@ -73,18 +98,20 @@ The findings, their fixes and their coverage are listed below.
        fail at the sink.
      - The parity update adds the encoded difference between the sent group
        and the rebuilt received group for every symbol in an FEC block.
-     - Bench run ``test=fec`` and the model tests of the flip, the opposite
-       starting disparity and the D10.2 to D3.0 rewrite. The bench checks
-       12 clean blocks a lane after each error, not 1,000, to keep the run
-       short.
+     - Bench run ``test=fec`` of run signoff_01 (commit a86f513): passed. It
+       checks 12 clean blocks a lane after each error, not 1,000, to keep the
+       run short. The model tests of the flip, the opposite starting disparity
+       and the D10.2 to D3.0 rewrite, run by ``model/run_tests.sh`` on a86f513
+       outside ``make signoff``: passed.
    * - DR-06
      - serious
      - The latency count left out the wait for the TX pair partner and the
        unpack stage, reaching 17 or 18 of 18 cycles.
      - The TX FIFO takes one group at a time into even and odd banks. The
        count includes the unpack stage: 14 of 18.
-     - Bench check of the port-to-port bound in ``test=workload`` and
-       ``test=full``. Both pass.
+     - The bench check of the port-to-port bound in ``test=workload`` and
+       ``test=full`` of run signoff_01 (commit a86f513): passed, with at most
+       83.6 ns against 94.8 ns and 76.1 ns against 77.2 ns.
    * - DR-07
      - serious
      - In ``shift`` the partition's clk_tx tree is far shallower than its
@@ -92,27 +119,34 @@ The findings, their fixes and their coverage are listed below.
      - Every register of a partition is balanced to one insertion target
        within 80 ps. Root-mux delays bring clk_test to every partition pin
        within 20 ps.
-     - Lane clock balance (run lane_route_05): every register within 26.3 ps
-       at SS and 16.8 ps at FF of one 300 ps target. Top test-clock delays
-       after the ECO on the routed top (run top_route_16): partition pins
-       within 21.3 ps at SS, which is open, and 15.6 ps at FF.
+     - ``make lane-clock-balance`` in run signoff_01 (commit a86f513):
+       passed, every lane register within 26.3 ps at SS and 16.8 ps at FF.
+       ``make top-clock-plan`` in signoff_01 on the ECO's last report of the
+       routed top: passed, clk_test at the twelve partition pins within 15.7 ps
+       at SS and 17.4 ps at FF.
    * - DR-08
      - moderate
      - Skew allowances added up to 130 ps on an ``sts_`` path, and TX start
        had no balancing rule.
      - Each level spreads at most 80 ps and the levels' mean arrivals agree
        within 20 ps, TX start included.
-     - Clock levels of the routed top (run top_route_16): lane pins within
-       1.7 ps (clk_core) and 5.5 ps (clk_tx), band means 9.2 ps (clk_core)
-       and 15.7 ps (clk_tx) ahead of the lanes' registers, band spread
-       26.3 ps at SS. The flat clock-window table of the same run.
+     - ``make top-clock-plan`` in run signoff_01 (commit a86f513) on the
+       final level report: passed. At SS the lane pins lie within 1.7 ps
+       (clk_core) and 1.5 ps (clk_tx), the band means 11.9 ps (clk_core)
+       and 17.1 ps (clk_tx) ahead of the lanes' registers, and the band
+       spreads 14.8 ps. ``make clock-targets`` in signoff_01: passed, with
+       clk_core spread 68.5 ps in one level and 92.3 ps over all levels at
+       SS.
    * - DR-09
      - moderate
      - At a depth of 24 a plain Gray pointer wraps with three bits changing.
      - Even depths only, pointers over the middle codes of a longer Gray
        sequence. An elaboration assertion rejects other depths.
-     - Elaboration assertion. FIFO unit bench at depth 24 with swept clock
-       phase and full data checking.
+     - The elaboration assertion, seen by ``tests/unit/run.sh`` on commit
+       a86f513 to reject depths 7, 15 and 34 and to accept 16, and the FIFO
+       unit benches at depth 24 with swept clock phase and full data checking
+       in the same run: passed. Neither is part of ``make signoff``, and run
+       signoff_01 elaborates depth 32 alone.
    * - DR-10
      - moderate
      - RX inputs at 80 ps minimum against capture registers 230 to 380 ps
@@ -120,15 +154,18 @@ The findings, their fixes and their coverage are listed below.
      - RX budgets count from the clock at the pin. Delay cells in the west
        strip, sized for hold at every corner, and a partition minimum input
        budget written from them.
-     - Partition-port class of the flat hold table (run top_route_17):
-       +59.8, +30.1 and +18.0 ps at SS, TT and FF in ``func``.
+     - Partition-port class of the flat hold table, ``make flat-timing`` in
+       run signoff_01 (commit a86f513): passed, +62.2, +34.0 and +18.9 ps at
+       SS, TT and FF in ``func``.
    * - DR-11
      - moderate
      - A 126 x 31.5 um partition gives 52.7% utilization and is not a whole
        number of rows.
      - Outline from placed cell area over 0.58, about 4:1, in whole rows.
-     - CI floorplan check on the placed partition, and the targets check on
-       the routed lane (57.9%, aspect 3.97, in run lane_route_05).
+     - ``make targets`` in run signoff_01 (commit a86f513) on the placed and
+       routed lane: passed, 57.9% utilization when placed and aspect 3.968. The CI
+       floorplan check on the placed partition belongs to ``make test`` and
+       was not run in signoff_01.
    * - DR-12
      - serious
      - A reset of one domain alone asserted between clock edges reaches
@@ -137,17 +174,21 @@ The findings, their fixes and their coverage are listed below.
        before they reach registers or handshakes sampled by running clk_core
        logic. Clock-free gating is kept for output ports.
      - Bench runs ``test=reset_top`` and ``test=reset_lane`` (``cfg_rst_n``
-       and ``rx<i>_rst_n`` alone with traffic running). RTL simulation cannot
-       show metastable sampling, so the cover rests on the structure: the
-       crossings check finds each reset only at its own synchronizers.
+       and ``rx<i>_rst_n`` alone with traffic running) of run signoff_01
+       (commit a86f513): passed. RTL simulation cannot show metastable
+       sampling, so the cover rests on the structure. Sign-off's crossings
+       check of signoff_01 passed the 14 reset crossings of the top's raw
+       resets and the 4 of ``rx_rst_n`` in the lane. The raw lane resets that
+       pass into the partitions are listed there with a reason and not
+       verified.
    * - DR-13
      - serious
      - Separate acknowledgements let the four TX FIFO writers leave reset in
        different core cycles, leaving one symbol of lasting skew.
      - The four readers' ready flags are combined in the top, synchronized
        once, and release every writer in the same core cycle.
-     - Bench run ``test=reset_top`` (same first symbol on every lane after
-       ``tx_rst_n``). Passes.
+     - Bench run ``test=reset_top`` of run signoff_01 (commit a86f513), with
+       the same first symbol on every lane after ``tx_rst_n``: passed.
    * - DR-14
      - serious
      - A lane that goes down drains its TX FIFO while the others stay full,
@@ -155,7 +196,8 @@ The findings, their fixes and their coverage are listed below.
        for a FIFO that never refills.
      - A down or disabled lane receives fill symbols in the same cycles as
        the others. Any underflow re-arms TX start for all lanes.
-     - Bench run ``test=lane_down``. Passes.
+     - Bench run ``test=lane_down`` of run signoff_01 (commit a86f513):
+       passed.
    * - DR-15
      - serious
      - The parity update can produce groups that are not valid 8b/10b, and
@@ -163,16 +205,20 @@ The findings, their fixes and their coverage are listed below.
      - Parity travels as raw 10-bit groups after the parity marker. The
        decoder treats the eight groups after a marker as parity: no
        violation, no disparity change.
-     - Bench run ``test=fec`` and the model test of a parity group of
-       0000000000. The wire format is this design's own, because the
-       DisplayPort standard is not among the project's documents.
+     - Bench run ``test=fec`` of run signoff_01 (commit a86f513): passed.
+       The model test of a parity group of 0000000000, run by
+       ``model/run_tests.sh`` on a86f513 outside ``make signoff``: passed. The
+       wire format is this design's own, because the DisplayPort standard is
+       not among the project's documents.
    * - DR-16
      - serious
      - Pointers with only FIFO_DEPTH codes make a full FIFO look empty.
      - Pointers run over 2 x FIFO_DEPTH Gray codes, so full differs from
        empty.
-     - Bench run ``test=tx_pause`` (clk_tx paused without reset) and the
-       FIFO unit benches. Both pass.
+     - Bench run ``test=tx_pause`` (clk_tx paused without reset) of run
+       signoff_01 (commit a86f513): passed. The FIFO unit benches at depths 16
+       and 24, run by ``tests/unit/run.sh`` on a86f513 outside ``make
+       signoff``: passed.
    * - DR-17
      - serious
      - A TX training pattern replaces only symbols that deskew delivers.
@@ -183,10 +229,11 @@ The findings, their fixes and their coverage are listed below.
        paced by one synchronized flag that is set while no TX FIFO holds
        ``TX_START_LEVEL`` words, and the pattern generators replace them.
        The four FIFOs stay at equal levels when forwarding resumes.
-     - Bench run ``test=cold_start`` at both levels: TPS1, TPS2 and TPS3
-       with no lane locked, every TX port in the same clk_tx cycles, then
-       alignment on TPS4. The first fill peaks at 27 of 32 words. The run
-       fails on the RTL before the fix (commit e49488d) and passes since.
+     - Bench run ``test=cold_start`` of run signoff_01 (commit a86f513), in
+       sign-off's bench check and its gate-level simulation: passed. It covers
+       TPS1, TPS2 and TPS3 with no lane locked, every TX port in the same
+       clk_tx cycles, then alignment on TPS4, and the first fill peaks at 28
+       of 32 words. The run failed on the RTL before the fix (commit e49488d).
    * - DR-18
      - moderate
      - The TX FIFO reader starts eight clk_tx edges after the FIFO reaches
@@ -195,8 +242,8 @@ The findings, their fixes and their coverage are listed below.
        overflowed at TX start in a probe of the workload run.
      - FIFO_DEPTH is 32 after the first synthesis, which leaves nine words.
        The headroom rule FIFO_DEPTH / 2 - 7 is stated in the specification.
-     - Bench runs ``test=workload`` and ``test=full`` (no dropped group).
-       Both pass.
+     - Bench runs ``test=workload`` and ``test=full`` of run signoff_01
+       (commit a86f513), with no dropped group: passed.
    * - DR-19
      - moderate
      - After a ``rst_n`` that spans fewer than two clk_tx edges while a lane
@@ -204,7 +251,13 @@ The findings, their fixes and their coverage are listed below.
        reset acts, and the port gate, which opens on the clock-free reset
        output alone, sends that word from before the reset.
      - Not fixed, because the RTL is frozen. Gating the TX ports with both
-       reset outputs, as the clk_core and clk_cfg ports are gated, meets
-       section 2.3 of the specification.
-     - Bench run ``test=reset_top`` with ``+reset_case=running_tx``. It
-       fails on the RTL of b5e307e and is not among the twelve runs.
+       reset outputs, as the clk_core and clk_cfg ports are gated, was
+       tried on the RTL and removes that word, but lane 0 then sent group
+       17c before its opening SR in trial 2, so no fix is known yet.
+     - Open. Bench run ``test=reset_top`` with ``+reset_case=running_tx``
+       fails in all six trials on the RTL of b5e307e, where lane 0 sends a
+       word from before a ``rst_n`` of 0.6 to 1.1 ns ahead of its opening
+       SR. The case is the row ``tx_port_gate_short_reset`` of the pending
+       list at commit a86f513, which sign-off leaves to the project, and it
+       is not among the twelve bench runs of signoff_01, where
+       ``test=reset_top`` without it passed.
