@@ -15,13 +15,15 @@ the band logic, routes signals on M1 to M7 and carries its own power mesh on
 M8 and M9. The chip reaches it through signal pins on the north, west and
 east edges and feeds it through bumps that land on its M9 supply straps.
 
-The figures in this document come from run top_route_17 (top, commit
-572372d) and run lane_route_05 (lane, commit 0289b4c), listed in the run
-table (Runs, section 1), and from the sign-off of each. Both levels gave
-SIGNOFF PASS on these layouts. Figures marked *est.* rest on the SRAM's
-typical-only view (fakeram_32x46) or on the lane's abstract and timing
-view, and are estimates. The corners are those of the kit, SS (0.63 V,
-100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
+The figures in this document come from run signoff_01, the clean ``make
+NUM_CORES=8 SIGNOFF_RECORD=--record signoff`` of commit a86f513 from a fresh
+clone. It built the lane and the top from the RTL to GDS, signed off both
+levels and ran the project's own checks on the routed results. Both levels
+gave SIGNOFF PASS. Of the project's checks only the read-back of the
+hand-off views failed (section 9.2). Figures marked *est.* rest on the
+SRAM's typical-only view (fakeram_32x46) or on the lane's abstract and
+timing view, and are estimates. The corners are those of the kit, SS
+(0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
 
 2. Outline and Pins
 ===================
@@ -32,24 +34,24 @@ view, and are estimates. The corners are those of the kit, SS (0.63 V,
 The die is a rectangle with the lanes stacked north to south between two
 side strips. Lanes 2 and 3 are mirrored about the x axis so that every
 lane's band-side pins face the band (the specification, section 11). The
-regions of run top_route_17, read from its routed DEF, are listed below.
+regions of run signoff_01, read from its routed DEF, are listed below.
 Coordinates are in um from the die's lower left corner.
 
 ============  ====================  =======  ===============================================
 Region        Extent (um)           Height   Contents
 ============  ====================  =======  ===============================================
-die           y 0 to 161.460        161.460  width 124.686 um, area 20,131.8 um2
-north strip   y 156.330 to 161.460  5.130    north port buffers, clk_core and clk_test entry
-lane 0        y 127.440 to 156.330  28.890   ``u_lane0``, R0
-channel       y 121.242 to 127.440  6.198    repeaters, clk_core trunk
-lane 1        y 92.352 to 121.242   28.890   ``u_lane1``, R0
-band          y 66.168 to 92.352    26.184   SRAMs, deskew, registers, clk_cfg divider
-lane 2        y 37.278 to 66.168    28.890   ``u_lane2``, MX
-channel       y 31.080 to 37.278    6.198    repeaters
+die           y 0 to 171.990        171.990  width 124.686 um, area 21,444.7 um2
+north strip   y 166.890 to 171.990  5.100    north port buffers, clk_core and clk_test entry
+lane 0        y 138.000 to 166.890  28.890   ``u_lane0``, R0
+channel       y 130.986 to 138.000  7.014    repeaters, clk_core trunk, ``cfg_phase`` register
+lane 1        y 102.096 to 130.986  28.890   ``u_lane1``, R0
+band          y 66.984 to 102.096   35.112   SRAMs, deskew, registers, clk_cfg divider and mux
+lane 2        y 38.094 to 66.984    28.890   ``u_lane2``, MX
+channel       y 31.080 to 38.094    7.014    repeaters
 lane 3        y 2.190 to 31.080     28.890   ``u_lane3``, MX
 south margin  y 0 to 2.190          2.190    none
-west strip    x 0 to 5.040          161.460  RX port buffers, RX delay cells, clk_rx muxes
-east strip    x 119.682 to 124.686  161.460  TX port buffers, clk_tx mux, ``cfg_phase`` register
+west strip    x 0 to 5.040          171.990  RX port buffers, RX delay cells, clk_rx muxes
+east strip    x 119.682 to 124.686  171.990  TX port buffers, clk_tx mux
 ============  ====================  =======  ===============================================
 
 Each lane partition is 114.642 x 28.890 um and starts at x = 5.040 um.
@@ -64,24 +66,27 @@ the same way.
 --------------------------
 
 The pin script fixes each pin group to an edge, and the pin placer sets the
-positions inside it. The positions below are those of run top_route_17 and
+positions inside it. The positions below are those of run signoff_01 and
 move with every new layout. Signal pins are 0.024 x 0.084 um. The bump
 sites are those of the sign-off configuration of the top.
 
 ========================================  =====  =====  ====================================================
 Pins or bumps                             Edge   Layer  Position (um)
 ========================================  =====  =====  ====================================================
-every pin not listed below                north  M5     201 pins along x 0.780 to 123.852, the AXI group at
-                                                        the east end (x 113 to 124), ``clk_core`` at 1.932,
-                                                        ``clk_test`` at 18.156, ``cfg_phase`` at 100.524
-``clk_rx0``, ``rx0_rst_n``, ``rx0_data``  west   M4     y 127.500 to 155.244
-``clk_rx1``, ``rx1_rst_n``, ``rx1_data``  west   M4     y 105.900 to 120.204
-``clk_rx2``, ``rx2_rst_n``, ``rx2_data``  west   M4     y 38.316 to 52.620
+every pin not listed below                north  M5     201 pins along x 0.780 to 123.852, ``clk_test`` at
+                                                        22.764, ``clk_core`` at 25.548, the scan ports at
+                                                        x 33.2 to 113.5, ``cfg_phase`` at 111.084
+AXI group                                 north  M5     x 113.004 to 123.852, but for the unread inputs
+                                                        (``s_axi_awprot``, ``s_axi_arprot`` and address
+                                                        bits 1 and 0) at x 0.780 to 1.644
+``clk_rx0``, ``rx0_rst_n``, ``rx0_data``  west   M4     y 138.060 to 165.804
+``clk_rx1``, ``rx1_rst_n``, ``rx1_data``  west   M4     y 115.596 to 129.900
+``clk_rx2``, ``rx2_rst_n``, ``rx2_data``  west   M4     y 39.084 to 53.388
 ``clk_rx3``, ``rx3_rst_n``, ``rx3_data``  west   M4     y 3.180 to 31.020
-``tx0_data``                              east   M4     y 149.388 to 155.436
-``tx1_data``                              east   M4     y 114.348 to 120.396
-``clk_tx``, ``tx_rst_n``                  east   M4     y 89.100 and 91.404
-``tx2_data``                              east   M4     y 38.028 to 44.172
+``tx0_data``                              east   M4     y 159.948 to 166.092
+``tx1_data``                              east   M4     y 124.044 to 130.188
+``clk_tx``, ``tx_rst_n``                  east   M4     y 81.708 and 100.908
+``tx2_data``                              east   M4     y 38.892 to 44.940
 ``tx3_data``                              east   M4     y 2.988 to 9.036
 ``VDD`` straps                            face   M9     20 straps 1.8 um wide over the full height, centred
                                                         at x = 4 + 6k (k = 0 to 19)
@@ -119,15 +124,16 @@ Sign-off analysed the static IR drop with ideal supplies, at the top at
 three points along every strap under each bump and in the lane at its M6
 supply pins. The drops of the two levels add up against the
 specification's 2% a rail, of which 1.5% is the top's and 0.5% the lane's.
+The drops of run signoff_01 are listed below.
 
-========  ======  ======================  ========================  =============
-Level     Rail    Drop                    Worst place               Run
-========  ======  ======================  ========================  =============
-top       VDD     1.22%, 8.54 mV *est.*   SRAM 2                    top_route_17
-top       VSS     1.38%, 9.67 mV *est.*   SRAM 1                    top_route_17
-lane      VDD     0.207%, 1.45 mV         clk_core leaf buffer      lane_route_05
-lane      VSS     0.188%, 1.32 mV         clk_core leaf buffer      lane_route_05
-========  ======  ======================  ========================  =============
+========  ======  ======================  ========================
+Level     Rail    Drop                    Worst place
+========  ======  ======================  ========================
+top       VDD     1.23%, 8.59 mV *est.*   SRAM 0
+top       VSS     1.37%, 9.57 mV *est.*   SRAM 3
+lane      VDD     0.211%, 1.48 mV         clk_core leaf buffer
+lane      VSS     0.191%, 1.34 mV         clk_core leaf buffer
+========  ======  ======================  ========================
 
 The top's figures are estimates, because the SRAM's power comes from its
 typical-only view and an allowance of 1.2 mW an SRAM.
@@ -172,41 +178,43 @@ and samples the AXI signals only at core edges that are clk_cfg edges. The
 AXI signals then have one clk_cfg period between those edges, of which the
 block leaves 940 ps outside it in each direction. During the assertion of
 ``rst_n`` the divider may make one more clk_cfg edge that ``cfg_phase``
-does not mark (the Interface Specification, section 2). In run
-top_route_17 the ``cfg_phase`` register sits in the east strip beside
-lane 0, not in the north strip as planned, and its output met its 670 ps
-budget with 73.1 ps of setup slack at SS.
+does not mark (the Interface Specification, section 2). In run signoff_01
+the ``cfg_phase`` register sits in the channel between lanes 0 and 1, near
+its east end (x = 115.1 um), not in the north strip as planned, and its
+output met its 670 ps budget with 67.8 ps of setup slack at SS.
 
 4.3 Insertion and Latencies
 ---------------------------
 
-The insertion from each clock port in run top_route_17 is listed below, as
+The insertion from each clock port in run signoff_01 is listed below, as
 the flow's final clock reports give it (midpoint of early and late arrival,
 in ps). The lane registers' figures add the lane view's insertion to the
-partition pin and are estimates. The clk_test row is from ``shift``, the
-others from ``func``.
+partition pin and are estimates. The clk_test row is from ``shift`` after
+the ECO, the others from ``func``.
 
-==========  ======  ===============  ===============  ===================  ===============
+==========  ======  ===============  ===============  ===================  ================
 Clock       Corner  Partition pins   Top registers    Lane registers       Top budget
-==========  ======  ===============  ===============  ===================  ===============
-clk_core    SS      224.4 to 226.1   494.4 to 520.7   512.6 to 514.3 est.  250 to pin
-clk_core    FF      125.5 to 127.2   264.9 to 275.5   276.8 to 278.5 est.  250 to pin
+==========  ======  ===============  ===============  ===================  ================
+clk_core    SS      200.3 to 201.9   469.7 to 484.5   488.5 to 490.1 est.  250 to pin
+clk_core    FF      108.7 to 110.3   245.8 to 261.8   260.0 to 261.6 est.  250 to pin
 clk_rx0..3  SS      30.9 to 62.0     none             312.2 to 343.3 est.  100 to pin
-clk_rx0..3  FF      15.4 to 31.7     none             162.7 to 178.9 est.  100 to pin
-clk_tx      SS      159.0 to 164.5   434.1 to 438.2   450.4 to 455.9 est.  250 to pin
-clk_tx      FF      82.0 to 86.2     225.9 to 227.1   234.9 to 239.0 est.  250 to pin
-clk_cfg     SS      none             516.1 to 528.0   none                 420 from buffer
-clk_cfg     FF      none             275.0 to 283.8   none                 420 from buffer
-clk_test    SS      413.7 to 435.0   680.2 to 717.9   694.9 to 719.1 est.  20 spread at pins
-clk_test    FF      218.0 to 233.5   363.9 to 376.7   365.2 to 386.3 est.  20 spread at pins
-==========  ======  ===============  ===============  ===================  ===============
+clk_rx0..3  FF      15.5 to 31.6     none             162.7 to 178.9 est.  100 to pin
+clk_tx      SS      159.7 to 161.2   434.1 to 435.3   451.1 to 452.6 est.  250 to pin
+clk_tx      FF      83.0 to 84.0     225.0 to 225.5   235.9 to 236.9 est.  250 to pin
+clk_cfg     SS      none             492.3 to 499.1   none                 420 from divider
+clk_cfg     FF      none             254.9 to 263.5   none                 420 from divider
+clk_test    SS      457.1 to 472.8   728.4 to 755.9   743.8 to 761.1 est.  20 spread at pins
+clk_test    FF      243.0 to 260.4   380.1 to 407.8   394.3 to 413.2 est.  20 spread at pins
+==========  ======  ===============  ===============  ===================  ================
 
-Sign-off's timing puts the output of the clk_cfg buffer 282 ps after the
-clk_core port at SS, so the clk_cfg registers lie about 240 ps behind it.
-Inside a lane the insertion of run lane_route_05 is 280.1 to 306.4 ps at SS
-and 144.7 to 161.5 ps at FF over all three clocks. In ``shift`` clk_test
-reaches the twelve partition clock pins within 21.3 ps at SS and 15.6 ps at
-FF, against the specification's 20 ps, which is open.
+Sign-off's timing puts the output of the clk_cfg buffer 282.0 ps after the
+clk_core port at SS, so the clk_cfg registers lie about 211 ps behind it.
+Timed flat by ``make clock-targets``, clk_cfg reaches its latest register
+281.0 ps after the divider at SS, against the specification's 420 ps.
+Inside a lane the insertion is 280.1 to 306.4 ps at SS and 144.7 to
+161.5 ps at FF over all three clocks (``make lane-clock-balance``). In
+``shift`` clk_test reaches the twelve partition clock pins within 15.7 ps
+at SS and 17.4 ps at FF, against the specification's 20 ps.
 
 The budgets of the AXI ports, ``irq``, ``aux_tx``, ``aux_tx_en``,
 ``cfg_phase`` and, in ``shift``, of every port are counted from the mean
@@ -214,14 +222,14 @@ clock arrival at the block's own registers, not from the clock pin. The
 chip's clock tree should therefore reach the AXI master's registers later
 than the block's ``clk_core`` pin by the latency below, or the chip must
 take the difference out of the 940 ps and 670 ps budgets. The latencies are
-sign-off's for run top_route_17.
+sign-off's for run signoff_01.
 
 ==========  ======  ============  ============  ============  =====================================
 Clock       Mode    SS (ps)       TT (ps)       FF (ps)       Reference for
 ==========  ======  ============  ============  ============  =====================================
-clk_core    func    506.2         358.3         272.4         ``cfg_phase``, scan ports in ``func``
-clk_cfg     func    519.2         368.1         280.2         AXI, ``irq``, ``aux_tx``, ``aux_tx_en``
-clk_test    shift   697.3         490.8         371.9         every port in ``shift``
+clk_core    func    475.7         334.2         254.3         ``cfg_phase``, scan ports in ``func``
+clk_cfg     func    493.4         344.3         259.1         AXI, ``irq``, ``aux_tx``, ``aux_tx_en``
+clk_test    shift   743.8         519.4         392.7         every port in ``shift``
 ==========  ======  ============  ============  ============  =====================================
 
 The RX and TX budgets count from clk_rx and clk_tx at the block's pins,
@@ -235,7 +243,7 @@ where the PHYs launch and sample, so no latency has to be matched for them.
 
 The port budgets of ``func`` (constraints ``lttpr.func.sdc``) are listed
 below with the worst slack that sign-off found on each group in run
-top_route_17, setup at SS and hold at FF. Inputs take the delay after the
+signoff_01, setup at SS and hold at FF. Inputs take the delay after the
 clock edge at which the chip launches them, outputs the delay that the chip
 needs before its capturing edge. Inputs are driven by BUFx2 (clocks by
 BUFx4) and outputs load 5 fF. Paths through the lanes' pins are timed on the
@@ -244,16 +252,16 @@ lane's view and are estimates.
 =====================  ================  ===============  ===============  =============  =============
 Ports                  Clock reference   Input min, max   Output min, max  Setup slack    Hold slack
 =====================  ================  ===============  ===============  =============  =============
-``rx<i>_data``         clk_rx<i> at pin  80, 900 ps       none             515.0 est.     298.7 est.
-``tx<i>_data``         clk_tx at pin     none             -100, 900 ps     419.4 est.     266.8 est.
-``s_axi_*`` inputs     clk_cfg, mean     0, 940 ps        none             393.6          81.2
-``s_axi_*`` outputs    clk_cfg, mean     none             0, 940 ps        539.7          56.7
-``irq``                clk_cfg, mean     none             0, 940 ps        490.9          100.0
-``aux_tx``, ``_en``    clk_cfg, mean     none             0, 940 ps        589.2          79.6
-``cfg_phase``          clk_core, mean    none             0, 670 ps        73.1           70.2
-``scan_in``            clk_core, mean    0, 94 ps         none             56.8           27.9
-``scan_out``           clk_core, mean    none             0, 94 ps         114.8 est.     69.8
-resets, ``aux_rx``     none              941 ps max       none             644.6          not timed
+``rx<i>_data``         clk_rx<i> at pin  80, 900 ps       none             509.5 est.     298.5 est.
+``tx<i>_data``         clk_tx at pin     none             -100, 900 ps     547.0 est.     231.0 est.
+``s_axi_*`` inputs     clk_cfg, mean     0, 940 ps        none             248.3          134.6
+``s_axi_*`` outputs    clk_cfg, mean     none             0, 940 ps        594.3          51.6
+``irq``                clk_cfg, mean     none             0, 940 ps        574.5          97.2
+``aux_tx``, ``_en``    clk_cfg, mean     none             0, 940 ps        576.4          88.8
+``cfg_phase``          clk_core, mean    none             0, 670 ps        67.8           68.1
+``scan_in``            clk_core, mean    0, 94 ps         none             42.7           52.4 est.
+``scan_out``           clk_core, mean    none             0, 94 ps         89.2 est.      68.9
+resets, ``aux_rx``     none              941 ps max       none             674.7          not timed
 ``test_mode``          static 0          none             none             not timed      not timed
 ``scan_en``            static 0          none             none             not timed      not timed
 =====================  ================  ===============  ===============  =============  =============
@@ -268,26 +276,27 @@ pin and no hold check.
 
 In ``shift`` (constraints ``lttpr.shift.sdc``) every port is timed on
 clk_test from its mean arrival, with the functional budgets kept for the
-functional ports. The budgets and the worst slacks of run top_route_17 are
+functional ports. The budgets and the worst slacks of run signoff_01 are
 listed below.
 
 =====================  ===============  ===============  =============  =============
 Ports                  Input min, max   Output min, max  Setup slack    Hold slack
 =====================  ===============  ===============  =============  =============
-``scan_in``            0, 2,500 ps      none             1,884.8 est.   14.1
-``scan_out``           none             0, 2,500 ps      1,985.0 est.   59.5
-``rx<i>_data``         80, 900 ps       none             2,645.2 est.   441.4 est.
-``tx<i>_data``         none             -100, 900 ps     3,418.6 est.   57.4 est.
-``s_axi_*`` inputs     0, 940 ps        none             3,425.1        54.8
-north outputs          none             0, 940 ps        645.6          52.6
-resets, ``aux_rx``     941 ps max       none             125.5          not timed
+``scan_in``            0, 2,500 ps      none             1,849.1 est.   41.6 est.
+``scan_out``           none             0, 2,500 ps      1,849.9 est.   64.2
+``rx<i>_data``         80, 900 ps       none             2,641.8 est.   423.4 est.
+``tx<i>_data``         none             -100, 900 ps     3,555.6 est.   32.5 est.
+``s_axi_*`` inputs     0, 940 ps        none             3,283.1        86.8
+north outputs          none             0, 940 ps        698.9          65.1
+resets, ``aux_rx``     941 ps max       none             27.0           not timed
 =====================  ===============  ===============  =============  =============
 
 The north outputs are the AXI outputs, ``irq``, ``aux_tx``, ``aux_tx_en``
 and ``cfg_phase``. In test mode the resets reach the output gates straight
 from their pins, so ``rst_n`` and ``cfg_rst_n`` are bounded to those outputs
 by 941 ps plus the 940 ps port budget. ``test_mode`` and ``scan_en`` are
-held at 1.
+held at 1. The least setup slack of ``shift``, 27.0 ps at SS, is on the
+941 ps bound from ``cfg_rst_n`` to an AXI register.
 
 6. Resets
 =========
@@ -319,6 +328,11 @@ The block is started as follows.
 
 The first transfer after each reset is given edge by edge in the Interface
 Specification, section 6.
+
+A ``rst_n`` that spans fewer than two clk_tx edges while the TX ports send
+can let lane 0 send one word from before the reset ahead of its opening SR.
+This is open (the Design Review Record, DR-19), so the chip should hold
+``rst_n`` over at least two rising edges of clk_tx.
 
 6.2 Reset of One Domain
 -----------------------
@@ -355,8 +369,8 @@ reset pins still during shift.
 The block has 39 scan chains, and chain k runs from ``scan_in[k]`` to
 ``scan_out[k]``. No chain crosses a clock domain or a level, and the
 longest holds 508 flops, which takes 2.54 us to load at 5 ns. The chains
-are listed below from the scan chain reports of runs lane_route_05 and
-top_route_17.
+are listed below from the scan chain reports of both levels in run
+signoff_01.
 
 ==============  ==================  ================  =================  ==================
 Bits            Level               Clock             Chains in group    Flops a chain
@@ -369,8 +383,11 @@ Bits            Level               Clock             Chains in group    Flops a
 38              top                 clk_tx            1                  18
 ==============  ==================  ================  =================  ==================
 
-In the scan flush of earlier routed netlists a chain of odd length returned
-its data inverted and a chain of even length returned it true.
+The scan flush of run signoff_01 (``make scan-shift-routed``) shifted every
+chain of the routed lane and of the routed top with its four lanes, without
+delays, and checked 4,256 bits on the lane and 21,957 on the top with none
+wrong. A chain of odd length returns its data inverted and a chain of even
+length returns it true.
 
 8. Power
 ========
@@ -381,9 +398,12 @@ netlist, its extracted TT parasitics and the TT corner of the kit, in mode
 (``+test=workload``), with all four lanes at HBR3 and FEC on, 762 symbols a
 lane per 1,000 core cycles, at the signed-off periods. Sign-off simulates
 the final netlist without cell delays over the whole run, 12,174 ns from
-time 0, and writes a toggle rate and a duty for every pin to its activity
-file (``activity/activity.tcl`` in the level's sign-off folder). Every pin
-was annotated, 44,004 at the top and 46,587 in the lane. The lane's figures
+time 0, and counts a toggle rate and a duty for every pin inside the
+bench's measuring window alone, from 748 to 12,040 ns, as the sign-off
+configuration of each level asks (``power.from_ns`` and ``power.to_ns``).
+Reset and alignment before the window are therefore left out, and every
+figure below is an average over the window's 11,292 ns. Every pin was
+annotated, 42,950 at the top and 46,587 in the lane. The lane's figures
 are those of ``u_lane0`` in the same run. The top's activity run logged the
 lines below, and the lane's run logged the same with ``u_lane0`` to
 ``u_lane3`` as its places::
@@ -399,30 +419,31 @@ lines below, and the lane's run logged the same with ``u_lane0`` to
 
 The power checks of the two levels reported::
 
-    total    3.015 mW on the run test=workload, mode func, corner TT     (lttpr_lane)
-    total    33.12 mW on the run test=workload, mode func, corner TT     (lttpr)
-    note     each lttpr_lane counts with the 3.015 mW of its own run
+    total    3.068 mW on the run test=workload, mode func, corner TT     (lttpr_lane)
+    total    33.11 mW on the run test=workload, mode func, corner TT     (lttpr)
+    note     activity is counted from 748 to 12040 ns of the run's 12174.2
+    note     each lttpr_lane counts with the 3.068 mW of its own run
     note     activity comes from a run without cell delays, so glitch power is left out
 
-The power of the lane in run lane_route_05 is listed below. Its source is
-the lane's sign-off, the lane's activity file of the workload run, and TT.
+The power of the lane in run signoff_01 is listed below. Its source is the
+lane's sign-off, the lane's activity over the workload's window, and TT.
 
 =================================  ===========  ============================================
 Figure                             Value (mW)   Source
 =================================  ===========  ============================================
-total                              3.015        lane_route_05, workload activity, TT
-internal                           2.014        lane_route_05, workload activity, TT
-switching                          0.998        lane_route_05, workload activity, TT
-leakage                            0.003        lane_route_05, workload activity, TT
-clock network                      0.722        lane_route_05, workload activity, TT
-sequential                         1.539        lane_route_05, workload activity, TT
-combinational                      0.753        lane_route_05, workload activity, TT
-macros                             0            lane_route_05, no macro in the lane
-energy over the run                36.70 nJ     lane_route_05, workload activity, TT
+total                              3.068        signoff_01, workload window, TT
+internal                           2.047        signoff_01, workload window, TT
+switching                          1.018        signoff_01, workload window, TT
+leakage                            0.003        signoff_01, workload window, TT
+clock network                      0.724        signoff_01, workload window, TT
+sequential                         1.567        signoff_01, workload window, TT
+combinational                      0.778        signoff_01, workload window, TT
+macros                             0            signoff_01, no macro in the lane
+energy over the window             34.65 nJ     signoff_01, workload window, TT
 =================================  ===========  ============================================
 
-The power of the top in run top_route_17 is listed below. The total counts
-each lane at the 3.015 mW of its own sign-off and each SRAM at its Liberty
+The power of the top in run signoff_01 is listed below. The total counts
+each lane at the 3.068 mW of its own sign-off and each SRAM at its Liberty
 power plus the allowance of 1.2 mW that the top's limits set. Internal,
 switching and leakage power cover the top's cells and the SRAMs' Liberty
 power, but not the lanes or the allowance. Every figure that includes the
@@ -431,45 +452,118 @@ SRAMs is an estimate.
 =================================  ===========  ============================================
 Figure                             Value (mW)   Source
 =================================  ===========  ============================================
-total                              33.12 est.   top_route_17, workload activity, TT
-internal                           14.41 est.   top_route_17, workload activity, TT
-switching                          1.332 est.   top_route_17, workload activity, TT
-leakage                            0.521 est.   top_route_17, workload activity, TT
-clock network, top cells           1.489        top_route_17, workload activity, TT
-sequential, top cells              1.937        top_route_17, workload activity, TT
-combinational, top cells           0.817        top_route_17, workload activity, TT
-macros                             28.88 est.   top_route_17, workload activity, TT
-of which four lanes                12.06        lane_route_05, 4 x 3.015
-of which four SRAMs                16.82 est.   top_route_17, 4 x (3.005 Liberty + 1.2)
-energy over the run                403.2 nJ     top_route_17, workload activity, TT
+total                              33.11 est.   signoff_01, workload window, TT
+internal                           14.31 est.   signoff_01, workload window, TT
+switching                          1.216 est.   signoff_01, workload window, TT
+leakage                            0.518 est.   signoff_01, workload window, TT
+clock network, top cells           1.341        signoff_01, workload window, TT
+sequential, top cells              1.951        signoff_01, workload window, TT
+combinational, top cells           0.738        signoff_01, workload window, TT
+macros                             29.09 est.   signoff_01, workload window, TT
+of which four lanes                12.27        signoff_01, 4 x 3.068
+of which four SRAMs                16.81 est.   signoff_01, 4 x (3.000 to 3.006 Liberty + 1.2)
+energy over the window             373.9 nJ     signoff_01, workload window, TT
 =================================  ===========  ============================================
 
-Sign-off averages over the whole run, including reset and the 748 ns
-before the bench's measuring window starts. Because no power is negative,
-the average over the window alone (748 to 12,040 ns) can exceed these
-figures by at most 7.8%. Glitch power is not counted.
+Glitch power is not counted.
 
-9. Hand-off Files
-=================
+9. Hand-off
+===========
 
-``make handoff`` collects the files below for each level. The table lists
-them as the chip team receives them.
+9.1 Folder
+----------
 
-==============================  =====  ====================================================
-File                            Level  Contents
-==============================  =====  ====================================================
-GDS                             both   routed layout, the top merged with the lane's GDS
-LEF                             both   abstract with pins and obstructions on M1 to M9
-Liberty SS, TT, FF              lane   timing view of the routed lane at each corner
-netlist                         both   final Verilog with scan and hold buffers
-SPEF per corner                 both   extracted parasitics at SS, TT and FF
-SDC ``func`` and ``shift``      both   constraints of both modes as signed off
-routed database                 both   OpenROAD database of the final layout
-hold-buffer share report        both   hold buffers as a share of standard-cell area
-hold table                      top    flat hold slack by class, corner and mode
-sign-off excerpts               both   verdict, figures and notes of each level's sign-off
-manifest                        both   every file with its size and SHA-256 checksum
-==============================  =====  ====================================================
+The routed lane ``lttpr_lane`` and the routed top ``lttpr`` are handed to
+chip integration as one folder, ``build/handoff``, which ``make handoff``
+writes. Its netlists, parasitics and reports come from the sign-off runs of
+both levels, from flat timing and from the read-back of section 9.2, so it
+is written after them. Each level has a folder of its own name, and every
+file in it is named after the level. ``RUN_NAME`` names the run in the
+reports and the manifest and defaults to the short commit.
+
+The files are listed below, with ``<level>`` for the level's name and
+``<corner>`` for SS, TT and FF.
+
+=================================  ===========================================  ====================================================
+File                               Contents                                     Made by
+=================================  ===========================================  ====================================================
+``<level>/<level>.gds``            layout, the top's with the lanes merged in   the flow's GDS step on the routed level
+``<level>/<level>.odb``            routed database, the top's after its ECO     the router's final step
+``<level>/<level>.lef``            abstract with pins and obstructions          ``flow/write_views.tcl`` on the routed database
+``<level>/<level>_<corner>.lib``   timing model in ``func``, without derate     ``flow/write_views.tcl``, one corner a session
+``<level>/<level>.v``              final netlist with scan and hold buffers     sign-off, from the routed DEF
+``<level>/<level>_<corner>.spef``  extracted parasitics of the corner           sign-off's extraction
+``<level>/<level>.func.sdc``       constraints of functional mode               copied from ``constraints/``
+``<level>/<level>.shift.sdc``      constraints of scan shift                    copied from ``constraints/``
+``reports/hold_share.rst``         hold-buffer area in standard-cell area       ``flow/handoff.py``, final summaries and flat timing
+``reports/hold_table.rst``         worst hold slack by corner, mode and class   ``flow/handoff.py``, flat timing tables
+``reports/signoff_excerpts.rst``   verdict, figures and checks of each level    ``flow/handoff.py``, each sign-off ``report.json``
+``reports/readback.rst``           top on the lane's views against flat timing  ``make handoff-readback`` (``flow/readback.py``)
+``manifest.tsv``                   size, SHA-256, run and commit of each file   ``flow/handoff.py``
+=================================  ===========================================  ====================================================
+
+The commit in the reports and the manifest is ``git rev-parse HEAD`` of the
+working tree, with ``-dirty`` appended if a tracked file differs from it.
+The hand-off fails if a sign-off run did not read the DEF and GDS that are
+handed off, if the hold-buffer shares of the final summaries and of flat
+timing differ by more than 0.1 points, or if any report input is missing.
+
+In run signoff_01 the folder held 28 files besides the manifest. Its
+``RUN_NAME`` was left at the default, so the reports name the run a86f513,
+and the commit reads a86f513 with ``-dirty``, because the sign-off runs
+with ``--record`` had rewritten ``runs/signoff.csv`` in the clone before
+the hand-off was written. The hold buffers take 7.22% of the lane's
+standard-cell area and 3.98% of the top's, by the final reports and by the
+flat timing session alike, against the specification's 8%.
+
+9.2 Read-back
+-------------
+
+Integration times the top with the lane as its Liberty view. ``make
+handoff-readback`` does the same at each corner on sign-off's top netlist
+and parasitics, and times the top and the four lanes flat as well. It
+compares worst setup and hold slack by capture clock and path class, over
+every path that both views hold and over the paths into or out of a lane.
+The two views must agree within 10 ps. The lane's Liberty views are
+characterized on the flow's parasitics rather than sign-off's, so a lane's
+share of a boundary path differs by a few ps between the views. The margin
+covers that and the interpolation in the views' tables.
+
+Two differences are known and are explained in the table rather than
+judged against the margin. Port budgets set with ``at_mean_arrival`` count
+from the clock's mean register arrival, which takes in the lanes' registers
+only in the flat view, so a difference up to the shift of that mean is
+accepted on port paths. A ``set_max_delay -ignore_clock_latency`` path into
+or out of a lane leaves out the lane's clock insertion when timed flat,
+while the lane's views hold it inside their arcs, so a difference up to the
+lane's 350 ps insertion limit is accepted on such paths. The lane's views
+carry no derate, and the top's 5% derate applies to their arcs.
+
+Only ``func`` is read back. The lane's views are written from its
+functional constraints, and a view of ``shift`` written the same way ties
+every arc to clk_core. Timed on it, the top loses the common-path credit of
+the separate clk_test branches, and a trial read-back of ``shift`` (run
+dev-readback-shift) read up to 124.9 ps worse than flat timing at SS.
+The read-back therefore leaves ``shift`` out, and ``make flat-timing``
+times its hold flat. The chip should time scan shift on the flat netlists
+and parasitics of the folder rather than on the lane's views.
+
+The read-back of run signoff_01 failed on one figure. On the paths from a
+lane to ``scan_out`` in ``func`` at SS, which are timed against clk_core's
+mean arrival, the lane's views gave 229.2 ps of setup slack and flat
+timing 255.9 ps. The difference of 26.7 ps exceeds the 10 ps margin and
+the 14.3 ps shift of the budget reference, and the views are the
+pessimistic side. The path runs from ``u_lane3`` to ``scan_out[26]``, which
+carries nothing in ``func``. Every other figure at SS, TT and FF agreed
+within 10 ps or was explained.
+
+The flat sessions of the same read-back show what the views hide on the
+``set_max_delay`` paths. The paths from ``scan_in`` into the lanes' clk_rx
+and clk_tx scan flops in ``func`` are over their 941 ps bound by up to
+183.8 ps at SS when timed flat, while the views, which hold the lane's
+clock insertion in their arcs, give them 99.5 ps of slack or more.
+``scan_in`` carries nothing in ``func``. ``make flat-timing`` checks hold
+alone, so no setup path of ``shift`` is timed flat.
 
 10. Not Checked
 ===============
@@ -477,26 +571,35 @@ manifest                        both   every file with its size and SHA-256 chec
 The items below were not checked, or were checked with the open results
 given.
 
-- Sign-off times the top on the lane's Liberty view, not flat. The project's
-  flat hold table of run top_route_17 misses hold in ``shift`` by 1.9 ps at
-  FF, from lane 3's elastic-buffer overflow bit to its clk_core
-  synchronizer. Every other class, corner and mode holds.
+- Sign-off times the top on the lane's Liberty views, not flat. ``make
+  flat-timing`` of run signoff_01 met hold in every class, corner and mode,
+  by 10.9 ps or more (a scan segment at FF). In ``shift`` it leaves out hold
+  at D of all 16,306 scan flops, whose SE the case analysis holds at 1,
+  because they take SI there and the kit's Liberty gives the checks at D no
+  condition. The domain crossings of ``shift`` therefore have no timed
+  path.
+- Setup is timed flat only in the read-back's ``func`` sessions, where the
+  ``scan_in`` paths into the lanes miss their 941 ps bound by up to
+  183.8 ps at SS (section 9.2). Setup in ``shift`` is timed on the lane's
+  views alone.
+- The read-back failed by 26.7 ps on one ``scan_out`` figure at SS
+  (section 9.2).
+- A short ``rst_n`` while the TX ports send can let lane 0 send a word from
+  before the reset (section 6.1). The case is open and is not among the
+  bench runs of sign-off.
 - The SRAM has a typical view only. Its timing, its power and the top's IR
-  drop are estimates, and SRAM 1's clock pin leads its input registers by
-  60.7 ps at SS and SRAM 2's by 27.7 ps at FF, against 30 to 60 ps.
-- 256 short M7 segments, 137 um in all, touch no lane outline, where the
-  specification allows top signals on M7 only over the partitions and
-  within 2 um of the band's edges.
+  drop are estimates. Its clock pins lead their input registers by 51.4 to
+  59.5 ps at SS and 30.5 to 34.3 ps at FF, within the 30 to 60 ps of the
+  clock plan, by the flow's reports on that view.
 - No capture or at-speed timing, no test patterns and no fault coverage.
-  The scan flush was not repeated on the netlists of runs top_route_17 and
-  lane_route_05, and the four-state reset check covers the RTL and
-  ``rst_n`` alone.
+  The scan flush has no delays, and the four-state reset check covers the
+  RTL and ``rst_n`` alone.
 - Only static IR drop from ideal feed points under the bumps. Dynamic drop,
   current density, the package and the bumps' own resistance are not
   modelled. The kit has no antenna rules.
 - One set of RC rules serves the slow and the fast corner.
-- Power is the TT figure of one workload, with no glitch power and no other
-  corner.
+- Power is the TT figure of one workload's window, with no glitch power and
+  no other corner.
 - The pattern sequences, the FEC framing and the AUX framing are this
   design's own definitions, because the DisplayPort standard is not among
   the project's documents (the specification, section 1).
