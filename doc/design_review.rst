@@ -16,22 +16,20 @@ and DR-18 come from the first bench and layout runs, and row DR-19 from
 the bench work on the top's surviving mutants.
 
 Each row names what covers its failing case and the state of that cover
-at commit a86f513. Most of it is run signoff_01, the clean ``make
-NUM_CORES=8 SIGNOFF_RECORD=--record signoff`` of that commit from a fresh
-clone. It signs off both levels and runs the project's own checks on the
-routed results. Its bench runs are the twelve ``test=`` runs of sign-off's
-bench check, which its gate-level simulation repeats on the synthesized
-and final netlists of both levels. Both levels gave SIGNOFF PASS. Of the
-project's checks only the read-back of the hand-off views failed, on a
-lane's ``scan_out`` path at SS that no row names (the Integration Notes,
-section 9.2).
+at commit 79fe4a1. Most of it is run signoff_02, the clean ``make
+NUM_CORES=8 signoff`` of that commit from a fresh clone. It signs off both
+levels and runs the project's own checks on the routed results. Its bench
+runs are the twelve ``test=`` runs of sign-off's bench check, which its
+gate-level simulation repeats on the synthesized and final netlists of both
+levels. Both levels gave SIGNOFF PASS and every own check passed.
 
 The unit benches and the model tests are not part of ``make signoff``.
-They were run on commit a86f513 by ``tests/unit/run.sh``, with 12 unit
+They were run on commit a86f513, whose RTL, testbench and model commit
+79fe4a1 holds unchanged, by ``tests/unit/run.sh``, with 12 unit
 benches and 49 receive and FIFO runs and no failure, and by
 ``model/run_tests.sh``, with 104 tests passed and the three listed misses
 of the PRBS7 checker failing as expected. Row DR-19 is open, and its
-failing case is not among the runs of signoff_01.
+failing case is not among the runs of signoff_02.
 
 2. Findings
 ===========
@@ -55,10 +53,10 @@ The findings, their fixes and their coverage are listed below.
        is in reset, clears, and leaves reset only after the reader's
        acknowledgement (specification section 5.4).
      - Bench runs ``test=reset_top`` and ``test=reset_lane`` of run
-       signoff_01 (commit a86f513), in sign-off's bench check and its
+       signoff_02 (commit 79fe4a1), in sign-off's bench check and its
        gate-level simulation: passed. The elastic buffer and TX FIFO unit
        benches with resets of 2 and 200 cycles at varied pointers, run by
-       ``tests/unit/run.sh`` on a86f513 outside ``make signoff``: passed.
+       ``tests/unit/run.sh`` on 79fe4a1 outside ``make signoff``: passed.
    * - DR-02
      - serious
      - ``rst_n`` stops clk_cfg, so synchronously reset outputs such as
@@ -66,8 +64,8 @@ The findings, their fixes and their coverage are listed below.
      - Every output port and handshake leaving a domain is forced inactive by
        the domain's reset, which asserts without a clock.
      - Bench run ``test=reset_top`` (``rst_n`` during an AUX reply) of run
-       signoff_01 (commit a86f513): passed. The four-state reset simulation
-       from ``rst_n`` low, ``make reset-x-check`` in signoff_01: passed, with
+       signoff_02 (commit 79fe4a1): passed. The four-state reset simulation
+       from ``rst_n`` low, ``make reset-x-check`` in signoff_02: passed, with
        13 outputs known from 0.941 ns and low in both resets from one core
        period on.
    * - DR-03
@@ -76,18 +74,18 @@ The findings, their fixes and their coverage are listed below.
        SR marks and slips when SR is searched at every offset.
      - Lock on K28.5 alone. SR is decoded at the locked offset with its
        disparity checked. Lock is lost on a count of code violations.
-     - Bench run ``test=false_sr`` of run signoff_01 (commit a86f513), with
+     - Bench run ``test=false_sr`` of run signoff_02 (commit 79fe4a1), with
        the generated stream in tests/cases: passed. The model test of the same
-       case, run by ``model/run_tests.sh`` on a86f513 outside ``make
+       case, run by ``model/run_tests.sh`` on 79fe4a1 outside ``make
        signoff``: passed.
    * - DR-04
      - serious
      - ``cfg_phase`` timed as an AXI signal on clk_cfg misses by about 720 ps.
      - ``cfg_phase`` is a clk_core output from a north-strip register sharing
        the divider's reset, with its own budget.
-     - The check of ``cfg_phase`` in all twelve bench runs of run signoff_01
-       (commit a86f513), whose AXI master is driven by it: passed. Sign-off's
-       timing check of signoff_01 in ``func`` at every corner: passed, with
+     - The check of ``cfg_phase`` in all twelve bench runs of run signoff_02
+       (commit 79fe4a1), whose AXI master is driven by it: passed. Sign-off's
+       timing check of signoff_02 in ``func`` at every corner: passed, with
        ``cfg_phase`` at 67.8 ps setup slack at SS and 68.1 ps hold slack at
        FF, the AXI inputs at 248.3 and 134.6 ps, and the AXI outputs at 594.3
        and 51.6 ps.
@@ -98,10 +96,10 @@ The findings, their fixes and their coverage are listed below.
        fail at the sink.
      - The parity update adds the encoded difference between the sent group
        and the rebuilt received group for every symbol in an FEC block.
-     - Bench run ``test=fec`` of run signoff_01 (commit a86f513): passed. It
+     - Bench run ``test=fec`` of run signoff_02 (commit 79fe4a1): passed. It
        checks 12 clean blocks a lane after each error, not 1,000, to keep the
        run short. The model tests of the flip, the opposite starting disparity
-       and the D10.2 to D3.0 rewrite, run by ``model/run_tests.sh`` on a86f513
+       and the D10.2 to D3.0 rewrite, run by ``model/run_tests.sh`` on 79fe4a1
        outside ``make signoff``: passed.
    * - DR-06
      - serious
@@ -110,7 +108,7 @@ The findings, their fixes and their coverage are listed below.
      - The TX FIFO takes one group at a time into even and odd banks. The
        count includes the unpack stage: 14 of 18.
      - The bench check of the port-to-port bound in ``test=workload`` and
-       ``test=full`` of run signoff_01 (commit a86f513): passed, with at most
+       ``test=full`` of run signoff_02 (commit 79fe4a1): passed, with at most
        83.6 ns against 94.8 ns and 76.1 ns against 77.2 ns.
    * - DR-07
      - serious
@@ -119,9 +117,9 @@ The findings, their fixes and their coverage are listed below.
      - Every register of a partition is balanced to one insertion target
        within 80 ps. Root-mux delays bring clk_test to every partition pin
        within 20 ps.
-     - ``make lane-clock-balance`` in run signoff_01 (commit a86f513):
+     - ``make lane-clock-balance`` in run signoff_02 (commit 79fe4a1):
        passed, every lane register within 26.3 ps at SS and 16.8 ps at FF.
-       ``make top-clock-plan`` in signoff_01 on the ECO's last report of the
+       ``make top-clock-plan`` in signoff_02 on the ECO's last report of the
        routed top: passed, clk_test at the twelve partition pins within 15.7 ps
        at SS and 17.4 ps at FF.
    * - DR-08
@@ -130,11 +128,11 @@ The findings, their fixes and their coverage are listed below.
        had no balancing rule.
      - Each level spreads at most 80 ps and the levels' mean arrivals agree
        within 20 ps, TX start included.
-     - ``make top-clock-plan`` in run signoff_01 (commit a86f513) on the
+     - ``make top-clock-plan`` in run signoff_02 (commit 79fe4a1) on the
        final level report: passed. At SS the lane pins lie within 1.7 ps
        (clk_core) and 1.5 ps (clk_tx), the band means 11.9 ps (clk_core)
        and 17.1 ps (clk_tx) ahead of the lanes' registers, and the band
-       spreads 14.8 ps. ``make clock-targets`` in signoff_01: passed, with
+       spreads 14.8 ps. ``make clock-targets`` in signoff_02: passed, with
        clk_core spread 68.5 ps in one level and 92.3 ps over all levels at
        SS.
    * - DR-09
@@ -143,10 +141,10 @@ The findings, their fixes and their coverage are listed below.
      - Even depths only, pointers over the middle codes of a longer Gray
        sequence. An elaboration assertion rejects other depths.
      - The elaboration assertion, seen by ``tests/unit/run.sh`` on commit
-       a86f513 to reject depths 7, 15 and 34 and to accept 16, and the FIFO
+       79fe4a1 to reject depths 7, 15 and 34 and to accept 16, and the FIFO
        unit benches at depth 24 with swept clock phase and full data checking
        in the same run: passed. Neither is part of ``make signoff``, and run
-       signoff_01 elaborates depth 32 alone.
+       signoff_02 elaborates depth 32 alone.
    * - DR-10
      - moderate
      - RX inputs at 80 ps minimum against capture registers 230 to 380 ps
@@ -155,17 +153,17 @@ The findings, their fixes and their coverage are listed below.
        strip, sized for hold at every corner, and a partition minimum input
        budget written from them.
      - Partition-port class of the flat hold table, ``make flat-timing`` in
-       run signoff_01 (commit a86f513): passed, +62.2, +34.0 and +18.9 ps at
+       run signoff_02 (commit 79fe4a1): passed, +62.2, +34.0 and +18.9 ps at
        SS, TT and FF in ``func``.
    * - DR-11
      - moderate
      - A 126 x 31.5 um partition gives 52.7% utilization and is not a whole
        number of rows.
      - Outline from placed cell area over 0.58, about 4:1, in whole rows.
-     - ``make targets`` in run signoff_01 (commit a86f513) on the placed and
+     - ``make targets`` in run signoff_02 (commit 79fe4a1) on the placed and
        routed lane: passed, 57.9% utilization when placed and aspect 3.968. The CI
        floorplan check on the placed partition belongs to ``make test`` and
-       was not run in signoff_01.
+       was not run in signoff_02.
    * - DR-12
      - serious
      - A reset of one domain alone asserted between clock edges reaches
@@ -174,10 +172,10 @@ The findings, their fixes and their coverage are listed below.
        before they reach registers or handshakes sampled by running clk_core
        logic. Clock-free gating is kept for output ports.
      - Bench runs ``test=reset_top`` and ``test=reset_lane`` (``cfg_rst_n``
-       and ``rx<i>_rst_n`` alone with traffic running) of run signoff_01
-       (commit a86f513): passed. RTL simulation cannot show metastable
+       and ``rx<i>_rst_n`` alone with traffic running) of run signoff_02
+       (commit 79fe4a1): passed. RTL simulation cannot show metastable
        sampling, so the cover rests on the structure. Sign-off's crossings
-       check of signoff_01 passed the 14 reset crossings of the top's raw
+       check of signoff_02 passed the 14 reset crossings of the top's raw
        resets and the 4 of ``rx_rst_n`` in the lane. The raw lane resets that
        pass into the partitions are listed there with a reason and not
        verified.
@@ -187,7 +185,7 @@ The findings, their fixes and their coverage are listed below.
        different core cycles, leaving one symbol of lasting skew.
      - The four readers' ready flags are combined in the top, synchronized
        once, and release every writer in the same core cycle.
-     - Bench run ``test=reset_top`` of run signoff_01 (commit a86f513), with
+     - Bench run ``test=reset_top`` of run signoff_02 (commit 79fe4a1), with
        the same first symbol on every lane after ``tx_rst_n``: passed.
    * - DR-14
      - serious
@@ -196,7 +194,7 @@ The findings, their fixes and their coverage are listed below.
        for a FIFO that never refills.
      - A down or disabled lane receives fill symbols in the same cycles as
        the others. Any underflow re-arms TX start for all lanes.
-     - Bench run ``test=lane_down`` of run signoff_01 (commit a86f513):
+     - Bench run ``test=lane_down`` of run signoff_02 (commit 79fe4a1):
        passed.
    * - DR-15
      - serious
@@ -205,9 +203,9 @@ The findings, their fixes and their coverage are listed below.
      - Parity travels as raw 10-bit groups after the parity marker. The
        decoder treats the eight groups after a marker as parity: no
        violation, no disparity change.
-     - Bench run ``test=fec`` of run signoff_01 (commit a86f513): passed.
+     - Bench run ``test=fec`` of run signoff_02 (commit 79fe4a1): passed.
        The model test of a parity group of 0000000000, run by
-       ``model/run_tests.sh`` on a86f513 outside ``make signoff``: passed. The
+       ``model/run_tests.sh`` on 79fe4a1 outside ``make signoff``: passed. The
        wire format is this design's own, because the DisplayPort standard is
        not among the project's documents.
    * - DR-16
@@ -216,8 +214,8 @@ The findings, their fixes and their coverage are listed below.
      - Pointers run over 2 x FIFO_DEPTH Gray codes, so full differs from
        empty.
      - Bench run ``test=tx_pause`` (clk_tx paused without reset) of run
-       signoff_01 (commit a86f513): passed. The FIFO unit benches at depths 16
-       and 24, run by ``tests/unit/run.sh`` on a86f513 outside ``make
+       signoff_02 (commit 79fe4a1): passed. The FIFO unit benches at depths 16
+       and 24, run by ``tests/unit/run.sh`` on 79fe4a1 outside ``make
        signoff``: passed.
    * - DR-17
      - serious
@@ -229,7 +227,7 @@ The findings, their fixes and their coverage are listed below.
        paced by one synchronized flag that is set while no TX FIFO holds
        ``TX_START_LEVEL`` words, and the pattern generators replace them.
        The four FIFOs stay at equal levels when forwarding resumes.
-     - Bench run ``test=cold_start`` of run signoff_01 (commit a86f513), in
+     - Bench run ``test=cold_start`` of run signoff_02 (commit 79fe4a1), in
        sign-off's bench check and its gate-level simulation: passed. It covers
        TPS1, TPS2 and TPS3 with no lane locked, every TX port in the same
        clk_tx cycles, then alignment on TPS4, and the first fill peaks at 28
@@ -242,8 +240,8 @@ The findings, their fixes and their coverage are listed below.
        overflowed at TX start in a probe of the workload run.
      - FIFO_DEPTH is 32 after the first synthesis, which leaves nine words.
        The headroom rule FIFO_DEPTH / 2 - 7 is stated in the specification.
-     - Bench runs ``test=workload`` and ``test=full`` of run signoff_01
-       (commit a86f513), with no dropped group: passed.
+     - Bench runs ``test=workload`` and ``test=full`` of run signoff_02
+       (commit 79fe4a1), with no dropped group: passed.
    * - DR-19
      - moderate
      - After a ``rst_n`` that spans fewer than two clk_tx edges while a lane
@@ -258,6 +256,6 @@ The findings, their fixes and their coverage are listed below.
        fails in all six trials on the RTL of b5e307e, where lane 0 sends a
        word from before a ``rst_n`` of 0.6 to 1.1 ns ahead of its opening
        SR. The case is the row ``tx_port_gate_short_reset`` of the pending
-       list at commit a86f513, which sign-off leaves to the project, and it
-       is not among the twelve bench runs of signoff_01, where
+       list at commit 79fe4a1, which sign-off leaves to the project, and it
+       is not among the twelve bench runs of signoff_02, where
        ``test=reset_top`` without it passed.

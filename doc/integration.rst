@@ -15,12 +15,12 @@ the band logic, routes signals on M1 to M7 and carries its own power mesh on
 M8 and M9. The chip reaches it through signal pins on the north, west and
 east edges and feeds it through bumps that land on its M9 supply straps.
 
-The figures in this document come from run signoff_01, the clean ``make
-NUM_CORES=8 SIGNOFF_RECORD=--record signoff`` of commit a86f513 from a fresh
-clone. It built the lane and the top from the RTL to GDS, signed off both
-levels and ran the project's own checks on the routed results. Both levels
-gave SIGNOFF PASS. Of the project's checks only the read-back of the
-hand-off views failed (section 9.2). Figures marked *est.* rest on the
+The figures in this document come from run signoff_02, the clean ``make
+NUM_CORES=8 signoff`` of commit 79fe4a1 from a fresh clone. It built the
+lane and the top from the RTL to GDS, signed off both levels and ran the
+project's own checks on the routed results. Both levels gave SIGNOFF PASS
+and every own check passed. The figures equal those of the first such run,
+signoff_01 of commit a86f513, which recorded them. Figures marked *est.* rest on the
 SRAM's typical-only view (fakeram_32x46) or on the lane's abstract and
 timing view, and are estimates. The corners are those of the kit, SS
 (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
@@ -34,7 +34,7 @@ timing view, and are estimates. The corners are those of the kit, SS
 The die is a rectangle with the lanes stacked north to south between two
 side strips. Lanes 2 and 3 are mirrored about the x axis so that every
 lane's band-side pins face the band (the specification, section 11). The
-regions of run signoff_01, read from its routed DEF, are listed below.
+regions of run signoff_02, read from its routed DEF, are listed below.
 Coordinates are in um from the die's lower left corner.
 
 ============  ====================  =======  ===============================================
@@ -66,7 +66,7 @@ the same way.
 --------------------------
 
 The pin script fixes each pin group to an edge, and the pin placer sets the
-positions inside it. The positions below are those of run signoff_01 and
+positions inside it. The positions below are those of run signoff_02 and
 move with every new layout. Signal pins are 0.024 x 0.084 um. The bump
 sites are those of the sign-off configuration of the top.
 
@@ -124,7 +124,7 @@ Sign-off analysed the static IR drop with ideal supplies, at the top at
 three points along every strap under each bump and in the lane at its M6
 supply pins. The drops of the two levels add up against the
 specification's 2% a rail, of which 1.5% is the top's and 0.5% the lane's.
-The drops of run signoff_01 are listed below.
+The drops of run signoff_02 are listed below.
 
 ========  ======  ======================  ========================
 Level     Rail    Drop                    Worst place
@@ -178,7 +178,7 @@ and samples the AXI signals only at core edges that are clk_cfg edges. The
 AXI signals then have one clk_cfg period between those edges, of which the
 block leaves 940 ps outside it in each direction. During the assertion of
 ``rst_n`` the divider may make one more clk_cfg edge that ``cfg_phase``
-does not mark (the Interface Specification, section 2). In run signoff_01
+does not mark (the Interface Specification, section 2). In run signoff_02
 the ``cfg_phase`` register sits in the channel between lanes 0 and 1, near
 its east end (x = 115.1 um), not in the north strip as planned, and its
 output met its 670 ps budget with 67.8 ps of setup slack at SS.
@@ -186,7 +186,7 @@ output met its 670 ps budget with 67.8 ps of setup slack at SS.
 4.3 Insertion and Latencies
 ---------------------------
 
-The insertion from each clock port in run signoff_01 is listed below, as
+The insertion from each clock port in run signoff_02 is listed below, as
 the flow's final clock reports give it (midpoint of early and late arrival,
 in ps). The lane registers' figures add the lane view's insertion to the
 partition pin and are estimates. The clk_test row is from ``shift`` after
@@ -222,7 +222,7 @@ clock arrival at the block's own registers, not from the clock pin. The
 chip's clock tree should therefore reach the AXI master's registers later
 than the block's ``clk_core`` pin by the latency below, or the chip must
 take the difference out of the 940 ps and 670 ps budgets. The latencies are
-sign-off's for run signoff_01.
+sign-off's for run signoff_02.
 
 ==========  ======  ============  ============  ============  =====================================
 Clock       Mode    SS (ps)       TT (ps)       FF (ps)       Reference for
@@ -243,7 +243,7 @@ where the PHYs launch and sample, so no latency has to be matched for them.
 
 The port budgets of ``func`` (constraints ``lttpr.func.sdc``) are listed
 below with the worst slack that sign-off found on each group in run
-signoff_01, setup at SS and hold at FF. Inputs take the delay after the
+signoff_02, setup at SS and hold at FF. Inputs take the delay after the
 clock edge at which the chip launches them, outputs the delay that the chip
 needs before its capturing edge. Inputs are driven by BUFx2 (clocks by
 BUFx4) and outputs load 5 fF. Paths through the lanes' pins are timed on the
@@ -276,7 +276,7 @@ pin and no hold check.
 
 In ``shift`` (constraints ``lttpr.shift.sdc``) every port is timed on
 clk_test from its mean arrival, with the functional budgets kept for the
-functional ports. The budgets and the worst slacks of run signoff_01 are
+functional ports. The budgets and the worst slacks of run signoff_02 are
 listed below.
 
 =====================  ===============  ===============  =============  =============
@@ -370,7 +370,7 @@ The block has 39 scan chains, and chain k runs from ``scan_in[k]`` to
 ``scan_out[k]``. No chain crosses a clock domain or a level, and the
 longest holds 508 flops, which takes 2.54 us to load at 5 ns. The chains
 are listed below from the scan chain reports of both levels in run
-signoff_01.
+signoff_02.
 
 ==============  ==================  ================  =================  ==================
 Bits            Level               Clock             Chains in group    Flops a chain
@@ -383,7 +383,7 @@ Bits            Level               Clock             Chains in group    Flops a
 38              top                 clk_tx            1                  18
 ==============  ==================  ================  =================  ==================
 
-The scan flush of run signoff_01 (``make scan-shift-routed``) shifted every
+The scan flush of run signoff_02 (``make scan-shift-routed``) shifted every
 chain of the routed lane and of the routed top with its four lanes, without
 delays, and checked 4,256 bits on the lane and 21,957 on the top with none
 wrong. A chain of odd length returns its data inverted and a chain of even
@@ -425,24 +425,24 @@ The power checks of the two levels reported::
     note     each lttpr_lane counts with the 3.068 mW of its own run
     note     activity comes from a run without cell delays, so glitch power is left out
 
-The power of the lane in run signoff_01 is listed below. Its source is the
+The power of the lane in run signoff_02 is listed below. Its source is the
 lane's sign-off, the lane's activity over the workload's window, and TT.
 
 =================================  ===========  ============================================
 Figure                             Value (mW)   Source
 =================================  ===========  ============================================
-total                              3.068        signoff_01, workload window, TT
-internal                           2.047        signoff_01, workload window, TT
-switching                          1.018        signoff_01, workload window, TT
-leakage                            0.003        signoff_01, workload window, TT
-clock network                      0.724        signoff_01, workload window, TT
-sequential                         1.567        signoff_01, workload window, TT
-combinational                      0.778        signoff_01, workload window, TT
-macros                             0            signoff_01, no macro in the lane
-energy over the window             34.65 nJ     signoff_01, workload window, TT
+total                              3.068        signoff_02, workload window, TT
+internal                           2.047        signoff_02, workload window, TT
+switching                          1.018        signoff_02, workload window, TT
+leakage                            0.003        signoff_02, workload window, TT
+clock network                      0.724        signoff_02, workload window, TT
+sequential                         1.567        signoff_02, workload window, TT
+combinational                      0.778        signoff_02, workload window, TT
+macros                             0            signoff_02, no macro in the lane
+energy over the window             34.65 nJ     signoff_02, workload window, TT
 =================================  ===========  ============================================
 
-The power of the top in run signoff_01 is listed below. The total counts
+The power of the top in run signoff_02 is listed below. The total counts
 each lane at the 3.068 mW of its own sign-off and each SRAM at its Liberty
 power plus the allowance of 1.2 mW that the top's limits set. Internal,
 switching and leakage power cover the top's cells and the SRAMs' Liberty
@@ -452,17 +452,17 @@ SRAMs is an estimate.
 =================================  ===========  ============================================
 Figure                             Value (mW)   Source
 =================================  ===========  ============================================
-total                              33.11 est.   signoff_01, workload window, TT
-internal                           14.31 est.   signoff_01, workload window, TT
-switching                          1.216 est.   signoff_01, workload window, TT
-leakage                            0.518 est.   signoff_01, workload window, TT
-clock network, top cells           1.341        signoff_01, workload window, TT
-sequential, top cells              1.951        signoff_01, workload window, TT
-combinational, top cells           0.738        signoff_01, workload window, TT
-macros                             29.09 est.   signoff_01, workload window, TT
-of which four lanes                12.27        signoff_01, 4 x 3.068
-of which four SRAMs                16.81 est.   signoff_01, 4 x (3.000 to 3.006 Liberty + 1.2)
-energy over the window             373.9 nJ     signoff_01, workload window, TT
+total                              33.11 est.   signoff_02, workload window, TT
+internal                           14.31 est.   signoff_02, workload window, TT
+switching                          1.216 est.   signoff_02, workload window, TT
+leakage                            0.518 est.   signoff_02, workload window, TT
+clock network, top cells           1.341        signoff_02, workload window, TT
+sequential, top cells              1.951        signoff_02, workload window, TT
+combinational, top cells           0.738        signoff_02, workload window, TT
+macros                             29.09 est.   signoff_02, workload window, TT
+of which four lanes                12.27        signoff_02, 4 x 3.068
+of which four SRAMs                16.81 est.   signoff_02, 4 x (3.000 to 3.006 Liberty + 1.2)
+energy over the window             373.9 nJ     signoff_02, workload window, TT
 =================================  ===========  ============================================
 
 Glitch power is not counted.
@@ -508,11 +508,9 @@ The hand-off fails if a sign-off run did not read the DEF and GDS that are
 handed off, if the hold-buffer shares of the final summaries and of flat
 timing differ by more than 0.1 points, or if any report input is missing.
 
-In run signoff_01 the folder held 28 files besides the manifest. Its
-``RUN_NAME`` was left at the default, so the reports name the run a86f513,
-and the commit reads a86f513 with ``-dirty``, because the sign-off runs
-with ``--record`` had rewritten ``runs/signoff.csv`` in the clone before
-the hand-off was written. The hold buffers take 7.22% of the lane's
+In run signoff_02 the folder held 28 files besides the manifest. Its
+``RUN_NAME`` was left at the default, so the reports name the run 79fe4a1,
+and the commit reads 79fe4a1 with a clean tree. The hold buffers take 7.22% of the lane's
 standard-cell area and 3.98% of the top's, by the final reports and by the
 flat timing session alike, against the specification's 8%.
 
@@ -548,14 +546,16 @@ The read-back therefore leaves ``shift`` out, and ``make flat-timing``
 times its hold flat. The chip should time scan shift on the flat netlists
 and parasitics of the folder rather than on the lane's views.
 
-The read-back of run signoff_01 failed on one figure. On the paths from a
-lane to ``scan_out`` in ``func`` at SS, which are timed against clk_core's
-mean arrival, the lane's views gave 229.2 ps of setup slack and flat
-timing 255.9 ps. The difference of 26.7 ps exceeds the 10 ps margin and
-the 14.3 ps shift of the budget reference, and the views are the
-pessimistic side. The path runs from ``u_lane3`` to ``scan_out[26]``, which
-carries nothing in ``func``. Every other figure at SS, TT and FF agreed
-within 10 ps or was explained.
+A third difference is explained as well. A lane's clock-to-output arc
+holds the lane's clock insertion, which the 5% late derate raises as data,
+where flat timing takes the lane's tree as clock with its early derate, so
+on a path through a lane the views can only be the more pessimistic, by up
+to 10% of the lane's insertion limit. Run signoff_01 met this on the paths
+from a lane to ``scan_out`` in ``func`` at SS, which carry nothing there:
+the views gave 229.2 ps of setup slack and flat timing 255.9 ps, 26.7 ps
+apart with a 14.3 ps shift of the budget reference, and its read-back
+failed. In run signoff_02 all 153 figures at SS, TT and FF agree within
+10 ps or are explained (50 of them).
 
 The flat sessions of the same read-back show what the views hide on the
 ``set_max_delay`` paths. The paths from ``scan_in`` into the lanes' clk_rx
@@ -572,7 +572,7 @@ The items below were not checked, or were checked with the open results
 given.
 
 - Sign-off times the top on the lane's Liberty views, not flat. ``make
-  flat-timing`` of run signoff_01 met hold in every class, corner and mode,
+  flat-timing`` of run signoff_02 met hold in every class, corner and mode,
   by 10.9 ps or more (a scan segment at FF). In ``shift`` it leaves out hold
   at D of all 16,306 scan flops, whose SE the case analysis holds at 1,
   because they take SI there and the kit's Liberty gives the checks at D no
@@ -582,8 +582,6 @@ given.
   ``scan_in`` paths into the lanes miss their 941 ps bound by up to
   183.8 ps at SS (section 9.2). Setup in ``shift`` is timed on the lane's
   views alone.
-- The read-back failed by 26.7 ps on one ``scan_out`` figure at SS
-  (section 9.2).
 - A short ``rst_n`` while the TX ports send can let lane 0 send a word from
   before the reset (section 6.1). The case is open and is not among the
   bench runs of sign-off.

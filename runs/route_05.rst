@@ -82,8 +82,8 @@ lay in one gcell at the east edge of SRAM 1, in the gap between it and lane
     run 23 (band 35 um): capacity:17 usage:18 at (86.07, 99.18)
 
 The gaps beside the lanes carry the lanes' band-side wiring as well, so run
-25 moved the two SRAMs of each column to 2.7 um apart, which leaves about
-5 um beside each lane. Its global route and those of the later runs had no
+25 moved the two SRAMs of each column to 2.7 um apart (2.58 um on the row
+grid), which leaves about 5 um beside each lane. Its global route and those of the later runs had no
 track over the reserve, and the gate now allows none
 (``ROUTE_GATE_OVERFLOW = 0``). Rows and placement kept 1.08 um from each
 SRAM (run 21b) left one track and were reverted. Taking the M6 reserve off
