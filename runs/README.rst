@@ -30,7 +30,9 @@ flow's. Rows top_route_18 to 30 are trial runs on work trees of commit
 figures at the global route or after the ECO, since sign-off ran on none of
 them. Where a later trial reused a work tree, the cell area was not kept.
 Run 26 differs from 25 in the ECO's trim alone, and runs 29 and 30 in the
-lane's shift repair (section 5 of runs/route_05.rst).
+lane's shift repair (section 5 of runs/route_05.rst). Rows signoff_01 and
+signoff_02 are the clean ``make signoff`` runs of both levels, with
+sign-off's figures.
 
 ==============  =======  =====  =========  ======  =========  =====  ========  =======  =========
 Run             Commit   Level  Stage      WNS     TNS        Hold   Overflow  DRC      Cell area
@@ -70,6 +72,10 @@ top_route_25    52face9  top    GDS        +38.9   0.0        +11.8  0         0
 top_route_27    52face9  top    GDS        +31.8   0.0        +11.8  0         0        not kept
 top_route_28    52face9  top    GDS        +40.2   0.0        +11.8  0         0        1,817.3
 top_route_30    52face9  top    GDS        -18.7   -18.7      +12.2  0         0        not kept
+signoff_01      a86f513  lane   GDS        +76.5   0.0        +13.6  0         0        2,113.7
+signoff_01      a86f513  top    GDS        +27.0   0.0        +10.9  0         0        1,818.1
+signoff_02      79fe4a1  lane   GDS        +76.5   0.0        +13.6  0         0        2,113.7
+signoff_02      79fe4a1  top    GDS        +27.0   0.0        +10.9  0         0        1,818.1
 ==============  =======  =====  =========  ======  =========  =====  ========  =======  =========
 
 2 Records
@@ -117,6 +123,10 @@ top_route_30    52face9  top    GDS        -18.7   -18.7      +12.2  0         0
   Top routes 18 to 30: the band's height and SRAM gaps against the global
   route's overflow, the test-clock pads and trim on the routed top, the
   divider's tap, the SRAM clock buffers, and flat hold at D in shift.
+
+``signoff_02.rst``
+  The clean ``make signoff`` runs signoff_01 and signoff_02: verdicts, own
+  checks, the flat hold table and the clock plan of the run of record.
 
 ``mutants_top.rst``
   The six surviving mutants of the top, the bench check that catches one,
