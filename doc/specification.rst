@@ -718,28 +718,31 @@ L_max is 14.81 + 20.70 + 59.26 = 94.77 ns.
 The die is a rectangle built from north to south as listed below. Lanes 2 and
 3 are the same macro as lanes 0 and 1, mirrored about the x axis (MX), so that
 every partition's band-side pins face the band. The heights are those of run
-top_place_02, in which the north strip, channels, band and south margin,
-planned at 5, 6, 26 and 2 um, are rounded up to whole rows of 0.27 um.
+signoff_02, in which the north strip, channels, band and south margin,
+planned at 5, 7, 35 and 2 um, are rounded to whole rows of 0.27 um and the
+macros to the tracks.
 
 ============  =========  ======================================================================================
 Region        Height     Contents
 ============  =========  ======================================================================================
-north strip   5.13 um    north port buffers, clk_core and clk_test entry, clk_core mux, ``cfg_phase`` register
-lane 0        28.62 um   partition, R0
-channel       6.21 um    repeaters for lane 0's band signals, clk_core trunk buffers
-lane 1        28.62 um   partition, R0
-band          26.19 um   four SRAMs, deskew, registers, training controller, divider
-lane 2        28.62 um   partition, MX
-channel       6.21 um    repeaters for lane 3's band signals
-lane 3        28.62 um   partition, MX
-south margin  2.16 um    none
+north strip   5.10 um    north port buffers, clk_core and clk_test entry, clk_core mux
+lane 0        28.89 um   partition, R0
+channel       7.01 um    repeaters for lane 0's band signals, clk_core trunk buffers, ``cfg_phase`` register
+lane 1        28.89 um   partition, R0
+band          35.11 um   four SRAMs, deskew, registers, training controller, divider
+lane 2        28.89 um   partition, MX
+channel       7.01 um    repeaters for lane 3's band signals
+lane 3        28.89 um   partition, MX
+south margin  2.19 um    none
 ============  =========  ======================================================================================
 
-West and east strips of 5.02 um run the full height. They hold the RX and TX
+West and east strips of 5.04 um run the full height. They hold the RX and TX
 port buffers, the RX data delay cells, the clk_rx muxes, the clk_tx mux and
-trunk, and the test-clock delay cells. With partitions of 114.750 um width,
-the die of run top_place_02 is 124.794 x 160.380 um. Channels stay at most
-12 um wide.
+trunk, and the test-clock delay cells. With partitions of 114.642 um width,
+the die of run signoff_02 is 124.686 x 171.990 um. Channels stay at most
+12 um wide. The ``cfg_phase`` register is placed by the placer, and in run
+signoff_02 stands in the channel below lane 0, 40 um from its north-edge
+port, where it meets its output budget with 67.8 ps at SS.
 
 A partition's outline is its placed cell area over 0.58, at about 4:1 width to
 height, in whole rows of 0.27 um. A partition has its RX pins on the west
@@ -748,13 +751,14 @@ the south edge, grouped at the middle.
 
 Each SRAM macro is 6.08 x 11.2 um with its pins on the left edge on M4. SRAMs
 0 and 1 stack in the north half of the band and SRAMs 2 and 3 in the south
-half. Two macro heights take 22.4 um of the band's height, and each column
-leaves three equal gaps above, between and below its SRAMs. The band's
-wiring between the deskew logic and the band's east and west ends passes the
-SRAM columns through these gaps and over the macros on M6. With the band
-planned at 26 um the gaps were about 1.3 um, and the global route beside
-SRAMs 1 and 3 ran 448 tracks over its reserve, so the band is planned at
-33 um. SRAMs 0 and 2 lie
+half. Two macro heights take 22.4 um of the band's height. The band's
+wiring between the deskew logic and the band's east and west ends passes
+each SRAM column above, between and below its SRAMs and over the macros on
+M6. With the band planned at 26 um these gaps were about 1.3 um, and the
+global route beside SRAMs 1 and 3 ran 448 tracks over its reserve. The
+band is therefore planned at 35 um. The two SRAMs of a column stand 2.7 um
+apart, and the gaps beside the lanes, which also carry the lanes'
+band-side wiring, take the rest, about 5 um each. SRAMs 0 and 2 lie
 west of the deskew logic, mirrored (MY), and SRAMs 1 and 3 lie east of it,
 unmirrored, so that every SRAM's pins face the deskew logic. The deskew logic
 sits at the middle of the band, under the lanes' band-side pins, and the AXI
