@@ -118,11 +118,26 @@ gate allows none::
 
     top_grt_gate: overflow 0 tracks, setup 28.7 ps, hold 8.2 ps
 
-4 Not checked
+4 Release runs
+--------------
+
+``signoff run signoff/lttpr_lane.toml --release`` and then the same for
+``signoff/lttpr.toml`` ran in the clone of run signoff_02, each with an
+output folder of its own, from 21:41:51 to 21:55:51 and to 22:12:00 UTC::
+
+    SIGNOFF PASS lttpr_lane: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS lttpr: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Both reports mark the release bars as met, and their figures equal those
+of signoff_02. Commit 79fe4a1 is release 1.0.
+
+5 Not checked
 -------------
 
 The bench case ``test=reset_top +reset_case=running_tx`` (design review
 DR-19) is not among the twelve runs that ``signoff`` makes, and fails on
 the RTL; it stays in signoff/pending. The lane's mutants of the control
 draw left one survivor (19 of 20). The top's timing views were written and
-handed off, but the read-back compares the functional mode only.
+handed off, but the read-back compares the functional mode only. The
+sign-off DRC deck ran on 47 of the top's 234 windows, which ``signoff``
+draws; other seeds were not run.
