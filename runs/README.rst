@@ -34,49 +34,49 @@ lane's shift repair (section 5 of runs/route_05.rst). Rows signoff_01 and
 signoff_02 are the clean ``make signoff`` runs of both levels, with
 sign-off's figures.
 
-==============  =======  =====  =========  ======  =========  =====  ========  =======  =========
-Run             Commit   Level  Stage      WNS     TNS        Hold   Overflow  DRC      Cell area
-==============  =======  =====  =========  ======  =========  =====  ========  =======  =========
-lane_place_01a  ca4a5bf  lane   placement  +112.2  0.0        -48.5  not run   not run  1,362.8
-lane_place_01b  7d6f1ca  lane   placement  +146.5  -7,885.3   -54.4  not run   not run  1,354.1
-top_place_01    7d6f1ca  top    placement  -54.3   -30,400.0  -46.4  not run   not run  1,679.7
-lane_place_02   5b446ab  lane   placement  +114.8  0.0        -47.2  not run   not run  1,905.1
-top_place_02    5b446ab  top    placement  +48.0   -6,647.2   -37.4  not run   not run  1,670.4
-lane_route_01   cab060b  lane   GDS        -58.0   -583.2     +13.3  0         0        2,051.7
-lane_route_02   726a418  lane   GDS        +105.3  0.0        +12.3  0         0        2,064.3
-top_route_01    f55c97e  top    GDS        +60.2   0.0        -7.6   897       0        1,970.7
-top_route_04    e25ea8c  top    GDS        +105.4  0.0        +4.3   831       0        1,955.6
-lane_route_03   1d5b977  lane   GDS        +106.3  0.0        +10.2  0         0        2,098.6
-top_route_06    1d5b977  top    GDS        +78.0   0.0        +10.3  831       0        1,955.0
-lane_route_04   e49488d  lane   GDS        +87.0   0.0        +9.4   0         0        2,098.0
-top_route_07    3b74ecc  top    GDS        +47.1   0.0        +13.4  806       0        2,037.8
-top_route_08    8496bd6  top    GDS        +99.8   0.0        -2.5   811       1,188    1,917.9
-top_route_10    f2697e5  top    GDS        +51.5   0.0        +7.5   851       0        1,984.5
-top_route_11    d20c487  top    GDS        +66.5   0.0        +8.8   800       0        1,871.2
-top_route_12    d4c7213  top    GDS        +82.4   0.0        -0.9   943       0        1,858.4
-top_route_13    0b28121  top    GDS        +82.4   0.0        +3.1   943       0        1,858.4
-top_route_14    ce0ebe2  top    GDS        +69.9   0.0        +1.1   833       0        1,860.3
-lane_route_05   0289b4c  lane   GDS        +76.5   0.0        +13.6  0         0        2,113.7
-top_route_15    0289b4c  top    GDS        not run not run    not run  436     36       not run
-top_route_16    2af44b0  top    GDS        +56.9   0.0        +5.7   448       0        1,858.6
-top_route_17    572372d  top    GDS        +56.8   0.0        +5.7   448       0        1,858.7
-top_route_18    52face9  top    glob. rte  +40.2   not run    +8.5   39        not run  not kept
-top_route_19    52face9  top    GDS        +29.3   0.0        +10.5  2         0        1,796.3
-top_route_20    52face9  top    tree step  not run not run    not run  not run  not run  not run
-top_route_21    52face9  top    GDS        +13.5   0.0        +10.2  1         0        not kept
-top_route_21b   52face9  top    GDS        +14.4   0.0        +10.7  1         0        not kept
-top_route_22    52face9  top    GDS        +41.9   0.0        +10.9  0         0        not kept
-top_route_23    52face9  top    glob. rte  +44.5   not run    +8.1   1         not run  not kept
-top_route_24    52face9  top    glob. rte  +44.5   not run    +8.1   1         not run  not kept
-top_route_25    52face9  top    GDS        +38.9   0.0        +11.8  0         0        not kept
-top_route_27    52face9  top    GDS        +31.8   0.0        +11.8  0         0        not kept
-top_route_28    52face9  top    GDS        +40.2   0.0        +11.8  0         0        1,817.3
-top_route_30    52face9  top    GDS        -18.7   -18.7      +12.2  0         0        not kept
-signoff_01      a86f513  lane   GDS        +76.5   0.0        +13.6  0         0        2,113.7
-signoff_01      a86f513  top    GDS        +27.0   0.0        +10.9  0         0        1,818.1
-signoff_02      79fe4a1  lane   GDS        +76.5   0.0        +13.6  0         0        2,113.7
-signoff_02      79fe4a1  top    GDS        +27.0   0.0        +10.9  0         0        1,818.1
-==============  =======  =====  =========  ======  =========  =====  ========  =======  =========
+==============  =======  =====  =========  =======  =========  =======  ========  =======  =========
+Run             Commit   Level  Stage      WNS      TNS        Hold     Overflow  DRC      Cell area
+==============  =======  =====  =========  =======  =========  =======  ========  =======  =========
+lane_place_01a  ca4a5bf  lane   placement  +112.2   0.0        -48.5    not run   not run  1,362.8
+lane_place_01b  7d6f1ca  lane   placement  +146.5   -7,885.3   -54.4    not run   not run  1,354.1
+top_place_01    7d6f1ca  top    placement  -54.3    -30,400.0  -46.4    not run   not run  1,679.7
+lane_place_02   5b446ab  lane   placement  +114.8   0.0        -47.2    not run   not run  1,905.1
+top_place_02    5b446ab  top    placement  +48.0    -6,647.2   -37.4    not run   not run  1,670.4
+lane_route_01   cab060b  lane   GDS        -58.0    -583.2     +13.3    0         0        2,051.7
+lane_route_02   726a418  lane   GDS        +105.3   0.0        +12.3    0         0        2,064.3
+top_route_01    f55c97e  top    GDS        +60.2    0.0        -7.6     897       0        1,970.7
+top_route_04    e25ea8c  top    GDS        +105.4   0.0        +4.3     831       0        1,955.6
+lane_route_03   1d5b977  lane   GDS        +106.3   0.0        +10.2    0         0        2,098.6
+top_route_06    1d5b977  top    GDS        +78.0    0.0        +10.3    831       0        1,955.0
+lane_route_04   e49488d  lane   GDS        +87.0    0.0        +9.4     0         0        2,098.0
+top_route_07    3b74ecc  top    GDS        +47.1    0.0        +13.4    806       0        2,037.8
+top_route_08    8496bd6  top    GDS        +99.8    0.0        -2.5     811       1,188    1,917.9
+top_route_10    f2697e5  top    GDS        +51.5    0.0        +7.5     851       0        1,984.5
+top_route_11    d20c487  top    GDS        +66.5    0.0        +8.8     800       0        1,871.2
+top_route_12    d4c7213  top    GDS        +82.4    0.0        -0.9     943       0        1,858.4
+top_route_13    0b28121  top    GDS        +82.4    0.0        +3.1     943       0        1,858.4
+top_route_14    ce0ebe2  top    GDS        +69.9    0.0        +1.1     833       0        1,860.3
+lane_route_05   0289b4c  lane   GDS        +76.5    0.0        +13.6    0         0        2,113.7
+top_route_15    0289b4c  top    GDS        not run  not run    not run  436       36       not run
+top_route_16    2af44b0  top    GDS        +56.9    0.0        +5.7     448       0        1,858.6
+top_route_17    572372d  top    GDS        +56.8    0.0        +5.7     448       0        1,858.7
+top_route_18    52face9  top    glob. rte  +40.2    not run    +8.5     39        not run  not kept
+top_route_19    52face9  top    GDS        +29.3    0.0        +10.5    2         0        1,796.3
+top_route_20    52face9  top    tree step  not run  not run    not run  not run   not run  not run
+top_route_21    52face9  top    GDS        +13.5    0.0        +10.2    1         0        not kept
+top_route_21b   52face9  top    GDS        +14.4    0.0        +10.7    1         0        not kept
+top_route_22    52face9  top    GDS        +41.9    0.0        +10.9    0         0        not kept
+top_route_23    52face9  top    glob. rte  +44.5    not run    +8.1     1         not run  not kept
+top_route_24    52face9  top    glob. rte  +44.5    not run    +8.1     1         not run  not kept
+top_route_25    52face9  top    GDS        +38.9    0.0        +11.8    0         0        not kept
+top_route_27    52face9  top    GDS        +31.8    0.0        +11.8    0         0        not kept
+top_route_28    52face9  top    GDS        +40.2    0.0        +11.8    0         0        1,817.3
+top_route_30    52face9  top    GDS        -18.7    -18.7      +12.2    0         0        not kept
+signoff_01      a86f513  lane   GDS        +76.5    0.0        +13.6    0         0        2,113.7
+signoff_01      a86f513  top    GDS        +27.0    0.0        +10.9    0         0        1,818.1
+signoff_02      79fe4a1  lane   GDS        +76.5    0.0        +13.6    0         0        2,113.7
+signoff_02      79fe4a1  top    GDS        +27.0    0.0        +10.9    0         0        1,818.1
+==============  =======  =====  =========  =======  =========  =======  ========  =======  =========
 
 2 Records
 ---------
