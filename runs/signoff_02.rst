@@ -62,7 +62,7 @@ Static IR drop, VDD / VSS   0.211% / 0.191%      1.227% / 1.368%
 Lines / branches covered    99.2% / 98.7%        98.2% / 96.9%
 Mutants, all / control      100% / 95%           90% / 90%
 Power at TT, window         3.07 mW              33.1 mW (estimate)
-Cells, synthesized / placed 8,633 / 11,725       7,425 / 12,746
+Cells, synthesized/placed   8,633 / 11,725       7,425 / 12,746
 Die area                    3,312.0 um2          21,444.7 um2
 ==========================  ===================  ===================
 
