@@ -731,7 +731,7 @@ readme-picture: $(TOP)/6_final.def
 # read, so the sign-off runs of both levels, flat timing and the read-back
 # must come first. The top's timing views are written one corner a session,
 # as the lane's, with the lane's and the SRAM's views of that corner loaded.
-HANDOFF  := $(BUILD)/handoff
+HANDOFF  := $(BUILD)/handoff-1.0
 RUN_NAME ?= $(shell git rev-parse --short HEAD)
 
 TOP_VIEWS := $(TOP)/routed/lttpr.lef $(foreach corner,SS TT FF,$(TOP)/routed/lttpr_$(corner).lib)
@@ -758,8 +758,8 @@ handoff_level = mkdir -p $(HANDOFF)/$(1) && \
   cp $(4)/$(1).lef $(foreach corner,SS TT FF,$(4)/$(1)_$(corner).lib) $(HANDOFF)/$(1)/ && \
   cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(HANDOFF)/$(1)/
 
-.PHONY: handoff
-handoff: $(LANE)/6_final.gds $(LANE_ROUTED_VIEWS) $(TOP)/6_final.gds $(TOP_VIEWS)
+.PHONY: handoff-release-1.0
+handoff-release-1.0: $(LANE)/6_final.gds $(LANE_ROUTED_VIEWS) $(TOP)/6_final.gds $(TOP_VIEWS)
 	rm -rf $(HANDOFF)
 	$(call handoff_level,lttpr_lane,$(LANE),$(LANE_RES),$(LANE)/routed)
 	$(call handoff_level,lttpr,$(TOP),$(TOP_ECO_RES),$(TOP)/routed)
@@ -811,16 +811,18 @@ test-handoff-readback:
 # ============================================================================
 # Full sign-off
 # ============================================================================
-# Every level from a clean build to GDS, the sign-off command on the lane and
-# then on the top, and the project's own checks on the routed results. Every
-# part runs, and the target fails if any part failed.
+# Release 1.0: every level from a clean build to GDS, the sign-off command
+# on the lane and then on the top, and the project's own checks on the
+# routed results. Every part runs, and the target fails if any part failed.
+# The sign-off of the current release is 'make signoff', at the end.
 SIGNOFF_PARTS := signoff-lane-full signoff-top-full scan-shift-routed reset-x-check lane-clock-balance \
-  top-clock-plan flat-timing clock-targets targets handoff-readback handoff
+  top-clock-plan flat-timing clock-targets targets handoff-readback handoff-release-1.0
 
-.PHONY: signoff signoff-lane-full signoff-top-full scan-shift-routed
-signoff: $(LANE)/6_final.gds $(TOP)/6_final.gds
+.PHONY: signoff-release-1.0 signoff-lane-full signoff-top-full scan-shift-routed
+signoff-release-1.0: $(LANE)/6_final.gds $(TOP)/6_final.gds
 	@failed=""; for part in $(SIGNOFF_PARTS); do $(MAKE) --no-print-directory $$part || failed="$$failed $$part"; done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: all parts passed"
+	if [ -n "$$failed" ]; then echo "signoff-release-1.0: failed:$$failed"; exit 1; fi; \
+	echo "signoff-release-1.0: all parts passed"
 
 # A run after a change that moves the recorded figures gives
 # SIGNOFF_RECORD=--record and its runs/signoff.csv is committed; every
@@ -835,3 +837,316 @@ signoff-top-full: $(TOP)/6_final.gds
 
 scan-shift-routed: $(LANE)/6_final.def $(TOP)/6_final.def
 	$(MAKE) --no-print-directory scan-shift-lane scan-shift-top SCAN_STAGE=6_final
+
+# ============================================================================
+# ECO of release 1.1: sources
+# ============================================================================
+# Release 1.0's RTL and bench stay as they are. The ECO's patches in eco/
+# apply in name order to a copy of rtl/ and tb/, which every ECO step reads.
+ECO         := $(BUILD)/eco
+ECO_SRC     := $(ECO)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_RTL     := $(addprefix $(ECO_SRC)/,$(RTL))
+
+$(ECO)/keys/src.key: FORCE
+	@$(call stage_key,$(RTL) $(sort $(wildcard tb/*.sv tb/models/*.sv)) $(ECO_PATCHES))
+
+$(ECO_SRC)/patched: $(ECO)/keys/src.key
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch; done
+	touch $@
+
+.PHONY: eco-src
+eco-src: $(ECO_SRC)/patched
+
+# ============================================================================
+# ECO: lane synthesis of the patched RTL
+# ============================================================================
+ECO_LANE := $(ECO)/lttpr_lane
+
+$(ECO_LANE)/keys/synth.key: $(ECO)/keys/src.key FORCE
+	@$(call stage_key,$< $(LANE_SDC) tools/synth.tcl "$(SS_LIBS)" "$(DONT_USE)")
+
+$(ECO_LANE)/1_synth.v: $(ECO_LANE)/keys/synth.key | $(ECO_SRC)/patched
+	@echo "synthesis: lttpr_lane ECO, log $(ECO_LANE)/synth.log"
+	@rm -rf $(ECO_LANE)/synth
+	@mkdir -p $(ECO_LANE)/synth
+	@SYNTH_TOP=lttpr_lane SYNTH_RTL="$(ECO_RTL)" SYNTH_SDC=$(LANE_SDC) SYNTH_SDC_DIR="$(SDC_HELPERS)" \
+	SYNTH_OUT=$(ECO_LANE)/synth SYNTH_LIBS="$(SS_LIBS)" SYNTH_MACRO_LIBS= SYNTH_DONT_USE="$(DONT_USE)" \
+	NUM_CORES=$(NUM_CORES) $(SYNTHESIZE) > $(ECO_LANE)/synth.log 2>&1
+	cp $(ECO_LANE)/synth/lttpr_lane.v $@
+
+.PHONY: eco-lane-synth
+eco-lane-synth: $(ECO_LANE)/1_synth.v
+
+# ============================================================================
+# ECO: lane layout
+# ============================================================================
+# The changed cones go into the released routed lane by eco_functional.tcl,
+# whose result is finished as the lane's flow in a folder of its own. Ports,
+# pins, outline, grid and clock tree are held, so the lane's LEF must equal
+# the released one.
+ECO_LANE_SDC   ?= $(LANE_SDC)
+ECO_LANE_ORFS  := $(ECO_LANE)/orfs
+ECO_LANE_RES   := $(call results,$(ECO_LANE_ORFS),lttpr_lane)
+ECO_LANE_REP   := $(call reports,$(ECO_LANE_ORFS),lttpr_lane)
+ECO_LANE_PORTS := tx_data[*]
+
+ECO_LANE_FLOW = $(call orfs,lttpr_lane,$(1),FLOW_SDC=$(abspath $(ECO_LANE_SDC)) \
+  SYNTH_NETLIST_FILES=$(abspath $(ECO_LANE)/1_synth.v) $(2))
+
+$(ECO_LANE)/keys/layout.key: $(ECO_LANE)/keys/synth.key $(LANE)/keys/route.key FORCE
+	@$(call stage_key,$^ $(ECO_LANE_SDC) flow/eco_cones.py flow/eco_functional.tcl \
+	  flow/lane_final_report.tcl "$(ECO_LANE_PORTS)")
+
+$(ECO_LANE)/6_final.def: $(ECO_LANE)/keys/layout.key | $(ECO_LANE)/1_synth.v $(LANE)/6_final.def
+	rm -rf $(ECO_LANE_ORFS)
+	mkdir -p $(ECO_LANE_RES)
+	cp $(LANE_RES)/5_route.sdc $(LANE_RES)/6_1_fill.sdc $(ECO_LANE_RES)/
+	python3 flow/eco_cones.py --new $(ECO_LANE)/1_synth.v --old $(LANE)/6_final.v \
+	  $(foreach lib,$(SS_LIBS),--lib $(lib)) --port '$(ECO_LANE_PORTS)' \
+	  --out $(ECO_LANE)/edits.tcl --report $(ECO_LANE)/edits.txt
+	$(call ECO_LANE_FLOW,$(ECO_LANE_ORFS),run RUN_SCRIPT=$(CURDIR)/flow/eco_functional.tcl \
+	  RUN_LOG_NAME_STEM=6_eco ECO_BASE=$(abspath $(LANE_RES)) ECO_EDITS=$(abspath $(ECO_LANE)/edits.tcl) \
+	  ECO_SDC=$(abspath $(ECO_LANE_SDC))) > /dev/null
+	$(call ECO_LANE_FLOW,$(ECO_LANE_ORFS),do-6_final.sdc do-6_report)
+	cp $(ECO_LANE_RES)/6_final.v $(ECO_LANE_RES)/6_final.spef $(ECO_LANE_REP)/6_final_timing.rpt \
+	  $(ECO_LANE_REP)/6_eco_functional.rpt $(ECO_LANE)/
+	cat $(ECO_LANE_REP)/6_eco_functional.rpt $(ECO_LANE_REP)/6_final_summary.txt
+	cp $(ECO_LANE_REP)/6_final_summary.txt $(ECO_LANE)/
+	cp $(ECO_LANE_RES)/6_final.def $@
+
+$(ECO_LANE)/6_final.gds: $(ECO_LANE)/6_final.def
+	$(call ECO_LANE_FLOW,$(ECO_LANE_ORFS),do-gds)
+	cp $(ECO_LANE_RES)/6_final.gds $@
+
+.PHONY: eco-lane eco-lane-gds
+eco-lane: $(ECO_LANE)/6_final.def
+eco-lane-gds: $(ECO_LANE)/6_final.gds
+
+# Views of the ECO lane, one corner a session as for the released lane. Its
+# abstract must equal the released one: the top's floorplan and routing
+# stand on it.
+ECO_LANE_VIEWS := $(ECO_LANE)/routed/lttpr_lane.lef $(foreach corner,SS TT FF,$(ECO_LANE)/routed/lttpr_lane_$(corner).lib)
+
+write_eco_lane_view = echo "views: ECO lttpr_lane $(1)" && VIEW_CORNER=$(1) VIEW_LIBS="$(2)" \
+  VIEW_DB=$(ECO_LANE_RES)/6_final.odb VIEW_SPEF=$(ECO_LANE_RES)/6_final.spef VIEW_SDC=$(LANE_SDC) \
+  VIEW_DIR=$(ECO_LANE)/routed VIEW_LEF=$(3) LTTPR_VIEWS=1 FLOW_HOME=$(FLOW_HOME) \
+  $(PNR_RUN) flow/write_views.tcl > $(ECO_LANE)/routed/views_$(1).log 2>&1
+
+$(ECO_LANE_VIEWS) &: $(ECO_LANE)/6_final.def flow/write_views.tcl | $(LANE_ROUTED_VIEWS)
+	@mkdir -p $(ECO_LANE)/routed
+	@$(call write_eco_lane_view,SS,$(SS_LIBS),$(ECO_LANE)/routed/lttpr_lane.lef)
+	@$(call write_eco_lane_view,TT,$(TT_LIBS),)
+	@$(call write_eco_lane_view,FF,$(FF_LIBS),)
+	cmp $(LANE)/routed/lttpr_lane.lef $(ECO_LANE)/routed/lttpr_lane.lef
+
+.PHONY: eco-lane-views
+eco-lane-views: $(ECO_LANE_VIEWS)
+
+# ============================================================================
+# ECO: top synthesis of the patched RTL
+# ============================================================================
+ECO_TOP := $(ECO)/lttpr
+
+$(ECO_TOP)/keys/synth.key: $(ECO)/keys/src.key FORCE
+	@$(call stage_key,$< $(TOP_SDC) tools/synth.tcl "$(SS_LIBS)" "$(DONT_USE)" $(LANE)/routed/lttpr_lane_SS.lib)
+
+$(ECO_TOP)/1_synth.v: $(ECO_TOP)/keys/synth.key | $(ECO_SRC)/patched $(LANE_ROUTED_VIEWS)
+	@echo "synthesis: lttpr ECO, log $(ECO_TOP)/synth.log"
+	@rm -rf $(ECO_TOP)/synth
+	@mkdir -p $(ECO_TOP)/synth
+	@SYNTH_TOP=lttpr SYNTH_RTL="$(ECO_RTL)" SYNTH_SDC=$(TOP_SDC) SYNTH_SDC_DIR="$(SDC_HELPERS)" \
+	SYNTH_OUT=$(ECO_TOP)/synth SYNTH_LIBS="$(SS_LIBS)" SYNTH_MACRO_LIBS="$(SRAM_LIB) $(LANE)/routed/lttpr_lane_SS.lib" \
+	SYNTH_DONT_USE="$(DONT_USE)" NUM_CORES=$(NUM_CORES) $(SYNTHESIZE) > $(ECO_TOP)/synth.log 2>&1
+	cp $(ECO_TOP)/synth/lttpr.v $@
+
+.PHONY: eco-top-synth
+eco-top-synth: $(ECO_TOP)/1_synth.v
+
+# ============================================================================
+# ECO: top layout
+# ============================================================================
+# The released top, after its own timing ECO, takes the changed cones of the
+# patched RTL as the lane does, over the ECO lane's views and GDS. The new
+# registers are clocked from the leaf net of lane 0's TX release register
+# and placed beside it.
+ECO_TOP_SDC   ?= $(TOP_SDC)
+ECO_TOP_ORFS  := $(ECO_TOP)/orfs
+ECO_TOP_RES   := $(call results,$(ECO_TOP_ORFS),lttpr)
+ECO_TOP_REP   := $(call reports,$(ECO_TOP_ORFS),lttpr)
+ECO_TOP_REGISTERS := g_band[*].u_band_ports.tx_release_q* tx_flush_q* aligned_q* u_tx_started_sync.*
+ECO_TOP_CLOCK     := g_band[0].u_band_ports.tx_release_q$$_SDFF_PP0_/CLK
+
+ECO_TOP_FLOW = $(call orfs,lttpr,$(1),FLOW_SDC=$(abspath $(ECO_TOP_SDC)) \
+  SYNTH_NETLIST_FILES=$(abspath $(ECO_TOP)/1_synth.v) LANE_VIEW_DIR=$(abspath $(ECO_TOP)/lane_routed) \
+  LANE_GDS=$(abspath $(ECO_LANE)/6_final.gds) $(2))
+
+$(ECO_TOP)/lane_routed/lttpr_lane.lef: $(ECO_LANE_VIEWS) $(ECO_LANE)/6_final.gds flow/clip_abstract.py
+	rm -rf $(@D)
+	mkdir -p $(@D) && python3 flow/clip_abstract.py $(ECO_LANE)/routed/lttpr_lane.lef $@
+	ln -sf $(foreach corner,SS TT FF,$(abspath $(ECO_LANE))/routed/lttpr_lane_$(corner).lib) \
+	  $(abspath $(ECO_LANE)/6_final.gds) $(@D)/
+	cmp $@ $(TOP)/lane_routed/lttpr_lane.lef
+
+$(ECO_TOP)/keys/layout.key: $(ECO_TOP)/keys/synth.key $(TOP)/keys/route.key $(ECO_LANE)/keys/layout.key FORCE
+	@$(call stage_key,$^ $(ECO_TOP_SDC) $(TOP_SHIFT_SDC) flow/eco_cones.py flow/eco_functional.tcl \
+	  flow/top_final_report.tcl flow/top_clock_levels.tcl "$(ECO_TOP_REGISTERS)" "$(ECO_TOP_CLOCK)")
+
+$(ECO_TOP)/6_final.def: $(ECO_TOP)/keys/layout.key | $(ECO_TOP)/1_synth.v $(TOP)/6_final.def \
+  $(ECO_TOP)/lane_routed/lttpr_lane.lef
+	rm -rf $(ECO_TOP_ORFS)
+	mkdir -p $(ECO_TOP_RES)
+	cp $(TOP_ECO_RES)/5_route.sdc $(TOP_ECO_RES)/6_1_fill.sdc $(ECO_TOP_RES)/
+	python3 flow/eco_cones.py --new $(ECO_TOP)/1_synth.v --old $(TOP)/6_final.v \
+	  $(foreach lib,$(SS_LIBS) $(SRAM_LIB) $(ECO_LANE)/routed/lttpr_lane_SS.lib,--lib $(lib)) \
+	  $(foreach register,$(ECO_TOP_REGISTERS),--register '$(register)') --clock '$(ECO_TOP_CLOCK)' \
+	  --out $(ECO_TOP)/edits.tcl --report $(ECO_TOP)/edits.txt
+	$(call ECO_TOP_FLOW,$(ECO_TOP_ORFS),run RUN_SCRIPT=$(CURDIR)/flow/eco_functional.tcl \
+	  RUN_LOG_NAME_STEM=6_eco ECO_BASE=$(abspath $(TOP_ECO_RES)) ECO_EDITS=$(abspath $(ECO_TOP)/edits.tcl) \
+	  ECO_SDC=$(abspath $(ECO_TOP_SDC)) ECO_LEVELS_SDC=$(abspath $(TOP_SHIFT_SDC))) > /dev/null
+	$(call ECO_TOP_FLOW,$(ECO_TOP_ORFS),do-6_final.sdc do-6_report)
+	cp $(ECO_TOP_RES)/6_final.v $(ECO_TOP_RES)/6_final.spef $(ECO_TOP_REP)/6_final_timing.rpt \
+	  $(ECO_TOP_REP)/6_final_levels.rpt $(ECO_TOP_REP)/6_eco_after.rpt $(ECO_TOP_REP)/6_eco_functional.rpt $(ECO_TOP)/
+	cat $(ECO_TOP_REP)/6_eco_functional.rpt $(ECO_TOP_REP)/6_final_summary.txt
+	cp $(ECO_TOP_REP)/6_final_summary.txt $(ECO_TOP)/
+	cp $(ECO_TOP_RES)/6_final.def $@
+
+$(ECO_TOP)/6_final.gds: $(ECO_TOP)/6_final.def
+	$(call ECO_TOP_FLOW,$(ECO_TOP_ORFS),do-gds)
+	cp $(ECO_TOP_RES)/6_final.gds $@
+
+.PHONY: eco-top eco-top-gds
+eco-top: $(ECO_TOP)/6_final.def
+eco-top-gds: $(ECO_TOP)/6_final.gds
+
+# ============================================================================
+# ECO: sign-off of release 1.1
+# ============================================================================
+# The sign-off command on the ECO lane and then on the ECO top, and the
+# project's own checks on the ECO layouts, as for release 1.0. Every part
+# runs, and the target fails if any part failed.
+ECO_SIGNOFF      := $(ECO)/signoff
+ECO_SIGNOFF_LANE := $(ECO_SIGNOFF)/lttpr_lane_eco
+ECO_SIGNOFF_TOP  := $(ECO_SIGNOFF)/lttpr_eco
+
+ECO_SIGNOFF_PARTS := eco-signoff-lane eco-signoff-top eco-scan-shift eco-reset-x eco-lane-clock-balance \
+  eco-top-clock-plan eco-flat-timing eco-clock-targets eco-targets eco-handoff-readback handoff
+
+.PHONY: signoff eco-signoff-lane eco-signoff-top
+signoff: $(ECO_LANE)/6_final.gds $(ECO_LANE_VIEWS) $(ECO_TOP)/6_final.gds
+	@failed=""; for part in $(ECO_SIGNOFF_PARTS); do $(MAKE) --no-print-directory $$part || failed="$$failed $$part"; done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: all parts passed"
+
+eco-signoff-lane: $(ECO_LANE)/6_final.gds $(ECO_LANE_VIEWS) $(LANE)/6_final.def
+	signoff run signoff/lttpr_lane_eco.toml $(SIGNOFF_RECORD) --out $(ECO_SIGNOFF_LANE)
+
+eco-signoff-top: $(ECO_TOP)/6_final.gds $(TOP)/6_final.def
+	signoff run signoff/lttpr_eco.toml $(SIGNOFF_RECORD) --out $(ECO_SIGNOFF_TOP)
+
+# ============================================================================
+# ECO: own checks on the ECO layouts
+# ============================================================================
+# The scan chains are those of release 1.0: the ECO adds no scan flop.
+.PHONY: eco-scan-shift eco-reset-x eco-lane-clock-balance eco-top-clock-plan eco-flat-timing \
+  eco-clock-targets eco-targets eco-handoff-readback
+eco-scan-shift: $(ECO_LANE)/6_final.def $(ECO_TOP)/6_final.def
+	cp $(LANE)/scan_chains.tsv $(ECO_LANE)/
+	cp $(TOP)/scan_chains.tsv $(ECO_TOP)/
+	BUILD=$(ECO) tests/scan/run_scan_shift.sh lane --stage 6_final
+	BUILD=$(ECO) tests/scan/run_scan_shift.sh top --stage 6_final
+
+# The four-state reset check on the patched RTL, and on a copy of it whose
+# TX port gate is taken out, which it must catch.
+ECO_RESET_X = BUILD=$(ECO) DESIGN_JSON=designs/lttpr_eco.json TX_GATE_ENABLE=port_enable tests/reset/run_reset_x.sh
+
+eco-reset-x: $(ECO_SRC)/patched
+	$(ECO_RESET_X)
+	$(ECO_RESET_X) --ungated tx
+
+eco-lane-clock-balance: $(ECO_LANE)/6_final.def
+	python3 flow/clock_balance.py --def $< --spef $(ECO_LANE)/6_final.spef --sdc $(LANE_SDC) \
+	  $(foreach lef,$(KIT_LEFS),--lef $(lef)) --corner "SS=$(SS_LIBS)" --corner "FF=$(FF_LIBS)" \
+	  --out $(ECO_LANE)/clock_latency.tsv --table $(ECO_LANE)/clock_balance.rst $(LANE_CLOCK_LIMITS)
+
+eco-top-clock-plan: $(ECO_TOP)/6_final.def
+	python3 flow/clock_plan.py $(ECO_TOP)/6_final_levels.rpt $(ECO_TOP)/6_eco_after.rpt
+
+eco-flat-timing:
+	python3 flow/flat_timing.py --top-netlist $(ECO_SIGNOFF_TOP)/layout/final.v \
+	  --top-spef '$(ECO_SIGNOFF_TOP)/parasitics/{corner}.spef' \
+	  --lane-netlist $(ECO_SIGNOFF_LANE)/layout/final.v --lane-spef '$(ECO_SIGNOFF_LANE)/parasitics/{corner}.spef' \
+	  --sdc func=$(ECO_TOP_SDC) --sdc shift=$(TOP_SHIFT_SDC) $(FLAT_CORNERS) \
+	  --out $(ECO_TOP)/flat --table $(ECO_TOP)/flat/hold_table.rst
+
+eco-clock-targets:
+	python3 flow/clock_targets.py --top-netlist $(ECO_SIGNOFF_TOP)/layout/final.v \
+	  --top-spef '$(ECO_SIGNOFF_TOP)/parasitics/{corner}.spef' \
+	  --lane-netlist $(ECO_SIGNOFF_LANE)/layout/final.v --lane-spef '$(ECO_SIGNOFF_LANE)/parasitics/{corner}.spef' \
+	  --sdc $(ECO_TOP_SDC) --corner "SS=$(SS_LIBS) $(SRAM_LIB)" --corner "FF=$(FF_LIBS) $(SRAM_LIB)" \
+	  $(CLOCK_LIMITS) --out $(ECO_TOP)/clocks --table $(ECO_TOP)/clocks/clock_targets.rst
+
+# The lane's floorplan figure is that of the released placement, which the
+# ECO keeps.
+eco-targets:
+	@mkdir -p $(ECO)/targets
+	python3 flow/check_targets.py --lane-def $(ECO_LANE)/6_final.def --lane-placed $(LANE)/3_place.def \
+	  --top-def $(ECO_TOP)/6_final.def --lane-lef $(ECO_TOP)/lane_routed/lttpr_lane.lef $(TARGETS_LEFS) \
+	  --settings flow/lttpr_lane.mk --lane-summary $(ECO_LANE)/6_final_summary.txt \
+	  --top-summary $(ECO_TOP)/6_final_summary.txt --lane-signoff $(ECO_SIGNOFF_LANE) \
+	  --top-signoff $(ECO_SIGNOFF_TOP) --table $(ECO)/targets/targets.rst
+
+ECO_READBACK := $(ECO_TOP)/readback
+
+eco-handoff-readback: $(ECO_LANE_VIEWS)
+	python3 flow/readback.py --top-netlist $(ECO_SIGNOFF_TOP)/layout/final.v \
+	  --top-spef '$(ECO_SIGNOFF_TOP)/parasitics/{corner}.spef' \
+	  --lane-netlist $(ECO_SIGNOFF_LANE)/layout/final.v --lane-spef '$(ECO_SIGNOFF_LANE)/parasitics/{corner}.spef' \
+	  --lane-lib '$(ECO_LANE)/routed/lttpr_lane_{corner}.lib' --modes func --sdc func=$(ECO_TOP_SDC) \
+	  $(FLAT_CORNERS) --margin $(READBACK_MARGIN) --max-insertion $(LANE_INSERTION) --jobs $(READBACK_JOBS) \
+	  --run $(RUN_NAME) --out $(ECO_READBACK) --table $(ECO_READBACK)/readback.rst
+
+# ============================================================================
+# ECO: hand-off views
+# ============================================================================
+# As for release 1.0, from the ECO layouts, their sign-off runs and the ECO
+# constraints, with the read-back's table and a manifest.
+ECO_HANDOFF   := $(BUILD)/handoff
+ECO_TOP_VIEWS := $(ECO_TOP)/routed/lttpr.lef $(foreach corner,SS TT FF,$(ECO_TOP)/routed/lttpr_$(corner).lib)
+
+write_eco_top_view = echo "views: ECO lttpr $(1)" && VIEW_CORNER=$(1) \
+  VIEW_LIBS="$(2) $(SRAM_LIB) $(ECO_LANE)/routed/lttpr_lane_$(1).lib" \
+  VIEW_DB=$(ECO_TOP_RES)/6_final.odb VIEW_SPEF=$(ECO_TOP_RES)/6_final.spef VIEW_SDC=$(ECO_TOP_SDC) \
+  VIEW_DIR=$(ECO_TOP)/routed VIEW_LEF=$(3) LTTPR_VIEWS=1 FLOW_HOME=$(FLOW_HOME) \
+  $(PNR_RUN) flow/write_views.tcl > $(ECO_TOP)/routed/views_$(1).log 2>&1
+
+$(ECO_TOP_VIEWS) &: $(ECO_TOP)/6_final.def $(ECO_LANE_VIEWS) flow/write_views.tcl
+	@mkdir -p $(ECO_TOP)/routed
+	@$(call write_eco_top_view,SS,$(SS_LIBS),$(ECO_TOP)/routed/lttpr.lef)
+	@$(call write_eco_top_view,TT,$(TT_LIBS),)
+	@$(call write_eco_top_view,FF,$(FF_LIBS),)
+
+# One level's files: its name, its ECO folder, its routed database folder,
+# its sign-off run and its functional SDC
+eco_handoff_level = mkdir -p $(ECO_HANDOFF)/$(1) && \
+  cp $(2)/6_final.gds $(ECO_HANDOFF)/$(1)/$(1).gds && \
+  cp $(3)/6_final.odb $(ECO_HANDOFF)/$(1)/$(1).odb && \
+  cp $(4)/layout/final.v $(ECO_HANDOFF)/$(1)/$(1).v && \
+  $(foreach corner,SS TT FF,cp $(4)/parasitics/$(corner).spef $(ECO_HANDOFF)/$(1)/$(1)_$(corner).spef &&) \
+  cp $(2)/routed/$(1).lef $(foreach corner,SS TT FF,$(2)/routed/$(1)_$(corner).lib) $(ECO_HANDOFF)/$(1)/ && \
+  cp $(5) $(ECO_HANDOFF)/$(1)/$(1).func.sdc && cp constraints/$(1).shift.sdc $(ECO_HANDOFF)/$(1)/
+
+.PHONY: handoff
+handoff: $(ECO_LANE)/6_final.gds $(ECO_LANE_VIEWS) $(ECO_TOP)/6_final.gds $(ECO_TOP_VIEWS)
+	rm -rf $(ECO_HANDOFF)
+	$(call eco_handoff_level,lttpr_lane,$(ECO_LANE),$(ECO_LANE_RES),$(ECO_SIGNOFF_LANE),$(ECO_LANE_SDC))
+	$(call eco_handoff_level,lttpr,$(ECO_TOP),$(ECO_TOP_RES),$(ECO_SIGNOFF_TOP),$(ECO_TOP_SDC))
+	python3 flow/handoff.py --run $(RUN_NAME) reports --out $(ECO_HANDOFF)/reports \
+	  --lane-summary $(ECO_LANE)/6_final_summary.txt --top-summary $(ECO_TOP)/6_final_summary.txt \
+	  --flat-results $(foreach corner,SS TT FF,$(foreach mode,func shift,$(ECO_TOP)/flat/flat_$(corner)_$(mode).tsv)) \
+	  --lane-signoff $(ECO_SIGNOFF_LANE) --top-signoff $(ECO_SIGNOFF_TOP) --lane-def $(ECO_LANE)/6_final.def \
+	  --lane-gds $(ECO_LANE)/6_final.gds --top-def $(ECO_TOP)/6_final.def --top-gds $(ECO_TOP)/6_final.gds
+	cp $(ECO_READBACK)/readback.rst $(ECO_HANDOFF)/reports/
+	python3 flow/handoff.py --run $(RUN_NAME) manifest --folder $(ECO_HANDOFF) --out $(ECO_HANDOFF)/manifest.tsv
+	ls -lR $(ECO_HANDOFF)

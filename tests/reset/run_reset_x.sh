@@ -8,7 +8,10 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 build=$(cd "$root" && realpath -m "${BUILD:-build}")/resetx
 
 # An ungated copy drops the reset gate of the AXI handshake outputs or of
-# the TX ports.
+# the TX ports. DESIGN_JSON names another design's file list, and
+# TX_GATE_ENABLE the TX port gate's enable in it.
+design_json=${DESIGN_JSON:-design.json}
+tx_gate_enable=${TX_GATE_ENABLE:-read_rst_async_n}
 variant=rtl
 case "${1:-} ${2:-axi}" in
   " axi") ;;
@@ -20,7 +23,7 @@ case "${1:-} ${2:-axi}" in
   "--ungated tx")
     variant=ungated-tx
     gate_file=tx_fifo.sv
-    gate_enable=read_rst_async_n
+    gate_enable=$tx_gate_enable
     gated_outputs='tx[0-3]_data' ;;
   *) echo "usage: run_reset_x.sh [--ungated axi|tx]" >&2; exit 2 ;;
 esac
@@ -39,8 +42,8 @@ fail() {
 # Sources
 # ============================================================================
 cd "$root"
-python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > "$work/rtl.f" \
-  || fail "no file list in design.json"
+python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design_json" \
+  > "$work/rtl.f" || fail "no file list in $design_json"
 
 if [[ $variant != rtl ]]; then
   mkdir -p "$work/rtl"
@@ -50,7 +53,7 @@ if [[ $variant != rtl ]]; then
   gate=$work/rtl/$gate_file
   [[ $(grep -c "\.rst_async_n ($gate_enable)" "$gate") == 1 ]] || fail "no single output gate in $gate_file"
   sed -i "s/\.rst_async_n ($gate_enable)/.rst_async_n (1'b1)/" "$gate"
-  sed -i "s|^rtl/|$work/rtl/|" "$work/rtl.f"
+  sed -i "s|^\(.*/\)\?\([^/]*\.sv\)$|$work/rtl/\2|" "$work/rtl.f"
 fi
 
 {
@@ -58,7 +61,7 @@ fi
   for cell in AO22x2 BUFx4 ICGx2 INVx2; do
     echo "$root/tests/unit/models/${cell}_ASAP7_75t_R.sv"
   done
-  sed "s|^rtl/|$root/rtl/|" "$work/rtl.f"
+  sed "s|^\([^/]\)|$root/\1|" "$work/rtl.f"
   echo "$root/tests/reset/reset_x_tb.sv"
 } > "$work/files.f"
 
