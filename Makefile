@@ -7,6 +7,7 @@ SHELL       := /usr/bin/env bash
 .SUFFIXES:
 
 NUM_CORES ?= 8
+PYTHON_EXE ?= python3
 BUILD     ?= build
 FLOW_HOME ?= /opt/orfs/flow
 
@@ -239,11 +240,15 @@ model-test:
 unit-test:
 	UNIT_BUILD=$(CURDIR)/$(BUILD)/unit UNIT_JOBS=4 bash tests/unit/run.sh
 
+# The sign-off groups that need no layout run on the ECO of release 1.1,
+# whose patched sources are made first.
 signoff-top:
-	signoff run signoff/lttpr.toml --only $(SIGNOFF_CI_ONLY) --out $(BUILD)/signoff/lttpr.ci
+	$(MAKE) --no-print-directory eco-src
+	signoff run signoff/lttpr_eco.toml --only $(SIGNOFF_CI_ONLY) --out $(BUILD)/signoff/lttpr_eco.ci
 
 signoff-lane:
-	signoff run signoff/lttpr_lane.toml --only $(SIGNOFF_CI_ONLY) --out $(BUILD)/signoff/lttpr_lane.ci
+	$(MAKE) --no-print-directory eco-src
+	signoff run signoff/lttpr_lane_eco.toml --only $(SIGNOFF_CI_ONLY) --out $(BUILD)/signoff/lttpr_lane_eco.ci
 
 # ============================================================================
 # Checker test
@@ -887,7 +892,7 @@ eco-lane-synth: $(ECO_LANE)/1_synth.v
 # whose result is finished as the lane's flow in a folder of its own. Ports,
 # pins, outline, grid and clock tree are held, so the lane's LEF must equal
 # the released one.
-ECO_LANE_SDC   ?= $(LANE_SDC)
+ECO_LANE_SDC   ?= constraints/eco/lttpr_lane.func.sdc
 ECO_LANE_ORFS  := $(ECO_LANE)/orfs
 ECO_LANE_RES   := $(call results,$(ECO_LANE_ORFS),lttpr_lane)
 ECO_LANE_REP   := $(call reports,$(ECO_LANE_ORFS),lttpr_lane)
@@ -972,7 +977,7 @@ eco-top-synth: $(ECO_TOP)/1_synth.v
 # patched RTL as the lane does, over the ECO lane's views and GDS. The new
 # registers are clocked from the leaf net of lane 0's TX release register
 # and placed beside it.
-ECO_TOP_SDC   ?= $(TOP_SDC)
+ECO_TOP_SDC   ?= constraints/eco/lttpr.func.sdc
 ECO_TOP_ORFS  := $(ECO_TOP)/orfs
 ECO_TOP_RES   := $(call results,$(ECO_TOP_ORFS),lttpr)
 ECO_TOP_REP   := $(call reports,$(ECO_TOP_ORFS),lttpr)
@@ -1150,3 +1155,14 @@ handoff: $(ECO_LANE)/6_final.gds $(ECO_LANE_VIEWS) $(ECO_TOP)/6_final.gds $(ECO_
 	cp $(ECO_READBACK)/readback.rst $(ECO_HANDOFF)/reports/
 	python3 flow/handoff.py --run $(RUN_NAME) manifest --folder $(ECO_HANDOFF) --out $(ECO_HANDOFF)/manifest.tsv
 	ls -lR $(ECO_HANDOFF)
+
+# ============================================================================
+# ECO: picture of the ECO lane
+# ============================================================================
+# doc/images/lttpr_lane_eco.png is generated here: the ECO lane's GDS with
+# the ECO's new cells marked.
+.PHONY: eco-picture
+eco-picture: $(ECO_LANE)/6_final.gds
+	$(PYTHON_EXE) flow/eco_picture.py --gds $< --def $(ECO_LANE)/6_final.def \
+	  $(foreach lef,$(filter-out %tech_1x_201209.lef,$(KIT_LEFS)),--lef $(lef)) --mark 'eco_*' \
+	  --png doc/images/lttpr_lane_eco.png

@@ -301,7 +301,13 @@ Underflow of one TX FIFO                           TX start clears for all four 
 ========================
 
 While a domain is in reset its outputs are forced inactive and its inputs are
-not accepted. The first transfer accepted after each reset ends is listed
+not accepted. A TX port is held at 0 from the assertion of ``rst_n`` or
+``tx_rst_n`` until the lane's synchronous clk_tx reset has both acted and
+released, so no word loaded before the reset is sent, whatever the reset's
+length and whether clk_tx runs across it (release 1.1). Words that an
+alignment left in the TX FIFOs before TX start are discarded when deskew
+returns to its search, so after ``rst_n`` the TX stream opens with the
+alignment that TX start serves: an up lane's first group is its SR. The first transfer accepted after each reset ends is listed
 below. Edge 1 of a clock is its first rising edge after the release reaches
 it. If the release falls within a synchronizer's resolution window, every
 figure moves one edge later.

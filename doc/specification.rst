@@ -92,7 +92,12 @@ It is used only to force output ports and outgoing handshakes inactive.
 ``rst_async_n``, and drives the domain's synchronous resets. Because assertion
 is also synchronized, a reset of one domain alone never changes a register or
 handshake that running clk_core logic samples between clock edges. Output
-gating opens only when both outputs have released. In ``test_mode`` both
+gating opens only when both outputs have released: a port register keeps
+loading until ``rst_sync_n`` has acted, on the edges of a reset that spans
+fewer than two clock edges or on the first edges of a clock that was stopped
+across the reset, so a gate on ``rst_async_n`` alone could open on a value
+from before the reset. This holds for the TX ports of every lane (release
+1.1) as for the clk_core and clk_cfg ports. In ``test_mode`` both
 outputs follow the port. This test-mode selection is built from instantiated
 cells of the ASAP7 library (an inverter and two AO22 gates), so that synthesis
 cannot merge it into the logic behind it and let the port reach the domain's
@@ -128,8 +133,8 @@ until the lanes have realigned. The other lanes' TX FIFOs then drain, an
 underflow stops all four readers, and TX start re-arms once all four FIFOs
 have refilled.
 
-During ``tx_rst_n`` alone, every TX port register is forced to 0 without a
-clock. The top synchronizes ``tx_rst_n`` into clk_core once and sends it to all
+During ``tx_rst_n`` alone, every TX port is forced to 0 without a clock, and
+stays 0 until the lane's clk_tx synchronous reset has acted. The top synchronizes ``tx_rst_n`` into clk_core once and sends it to all
 four lanes' TX FIFO writers in the same core cycle. The writers leave reset
 together on ``ctl_tx_release``, and TX start sets again when all four FIFOs
 hold ``TX_START_LEVEL`` words.
@@ -528,6 +533,16 @@ The TX start register (clk_tx) is set when all four ``sts_tx_fill`` are 1. Any
 ``sts_tx_underflow`` clears it, and it sets again once all four FIFOs have
 refilled, so that the four lanes always restart in the same cycle. The top's
 clk_tx reset clears it.
+
+Words that an alignment leaves in the TX FIFOs before TX start must not open
+the stream of a later alignment. The top therefore brings TX start into
+clk_core through a two-flop synchronizer, and when deskew leaves its aligned
+state while TX start is not seen there, it holds ``ctl_tx_release`` of all four
+lanes at 0 for one core cycle (release 1.1). The four TX FIFO writers then
+restart through the protocol of section 2.4, and the readers take the FIFOs
+empty, so the stream opens with the first SR of the alignment that TX start
+serves. After TX start a return to the search keeps the behaviour above: the
+FIFOs drain, an underflow stops the readers, and TX start re-arms on refill.
 
 6. FEC Framing and Parity Update
 ================================
