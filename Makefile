@@ -453,6 +453,21 @@ reset-x-ungated:
 	BUILD=$(BUILD) tests/reset/run_reset_x.sh --ungated tx
 
 # ============================================================================
+# Mutant proofs
+# ============================================================================
+# The split run holds one lane's TX FIFO in reset apart from the others in
+# a copy, and passes only when the proof fails on it.
+.PHONY: tx-ready-proof tx-ready-split
+tx-ready-proof:
+	BUILD=$(BUILD) tests/mutants/run_tx_ready.sh
+
+tx-ready-split:
+	mkdir -p $(BUILD)
+	! BUILD=$(BUILD) tests/mutants/run_tx_ready.sh --split-lane1 > $(BUILD)/tx_ready_split.log 2>&1
+	grep -q "not proved (split-lane1)" $(BUILD)/tx_ready_split.log
+	@echo "tx-ready-split: the proof fails when lane 1 restarts on its own"
+
+# ============================================================================
 # Lane: views of the routed lane
 # ============================================================================
 # As for the placed lane, one corner a session. The top takes the placed

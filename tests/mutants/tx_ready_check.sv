@@ -1,0 +1,100 @@
+// ----------------------------------------------------------------------------
+// tx_ready_check.sv : band ready AND against lane 1's ready flag
+// ----------------------------------------------------------------------------
+module tx_ready_check (
+  input  logic                   clk_core,
+  input  logic                   rst_n,
+  input  logic                   clk_test,
+  input  logic                   test_mode,
+  input  logic                   scan_en,
+  input  logic                   cfg_rst_n,
+  input  logic                   s_axi_awvalid,
+  input  logic [11:0]            s_axi_awaddr,
+  input  logic [2:0]             s_axi_awprot,
+  input  logic                   s_axi_wvalid,
+  input  logic [31:0]            s_axi_wdata,
+  input  logic [3:0]             s_axi_wstrb,
+  input  logic                   s_axi_bready,
+  input  logic                   s_axi_arvalid,
+  input  logic [11:0]            s_axi_araddr,
+  input  logic [2:0]             s_axi_arprot,
+  input  logic                   s_axi_rready,
+  input  logic                   aux_rx,
+  input  logic                   clk_rx0,
+  input  logic                   clk_rx1,
+  input  logic                   clk_rx2,
+  input  logic                   clk_rx3,
+  input  logic                   rx0_rst_n,
+  input  logic                   rx1_rst_n,
+  input  logic                   rx2_rst_n,
+  input  logic                   rx3_rst_n,
+  input  logic [19:0]            rx0_data,
+  input  logic [19:0]            rx1_data,
+  input  logic [19:0]            rx2_data,
+  input  logic [19:0]            rx3_data,
+  input  logic                   clk_tx,
+  input  logic                   tx_rst_n
+);
+
+  // Band input register of the four readers' ready flags, made a port of
+  // the flattened top before this module is read
+  logic [3:0] band_ready;
+
+  lttpr dut (
+    .clk_core      (clk_core),
+    .rst_n         (rst_n),
+    .clk_test      (clk_test),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       ('0),
+    .scan_out      (),
+    .cfg_phase     (),
+    .cfg_rst_n     (cfg_rst_n),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_awprot  (s_axi_awprot),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_bvalid  (),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_bresp   (),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_arprot  (s_axi_arprot),
+    .s_axi_rvalid  (),
+    .s_axi_rready  (s_axi_rready),
+    .s_axi_rdata   (),
+    .s_axi_rresp   (),
+    .irq           (),
+    .aux_rx        (aux_rx),
+    .aux_tx        (),
+    .aux_tx_en     (),
+    .clk_rx0       (clk_rx0),
+    .clk_rx1       (clk_rx1),
+    .clk_rx2       (clk_rx2),
+    .clk_rx3       (clk_rx3),
+    .rx0_rst_n     (rx0_rst_n),
+    .rx1_rst_n     (rx1_rst_n),
+    .rx2_rst_n     (rx2_rst_n),
+    .rx3_rst_n     (rx3_rst_n),
+    .rx0_data      (rx0_data),
+    .rx1_data      (rx1_data),
+    .rx2_data      (rx2_data),
+    .rx3_data      (rx3_data),
+    .clk_tx        (clk_tx),
+    .tx_rst_n      (tx_rst_n),
+    .tx0_data      (),
+    .tx1_data      (),
+    .tx2_data      (),
+    .tx3_data      (),
+    .band_ready    (band_ready)
+  );
+
+  // Lane 1's flag changes the AND in no reachable state
+  always @* assert ((&band_ready) == (&{band_ready[3:2], 1'b1, band_ready[0]}));
+
+endmodule
