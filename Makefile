@@ -923,7 +923,6 @@ $(ECO_LANE)/keys/layout.key: $(ECO_LANE)/keys/synth.key $(LANE)/keys/route.key F
 $(ECO_LANE)/6_final.def: $(ECO_LANE)/keys/layout.key | $(ECO_LANE)/1_synth.v $(LANE)/6_final.def
 	rm -rf $(ECO_LANE_ORFS)
 	mkdir -p $(ECO_LANE_RES)
-	cp $(LANE_RES)/5_route.sdc $(LANE_RES)/6_1_fill.sdc $(ECO_LANE_RES)/
 	python3 flow/eco_cones.py --new $(ECO_LANE)/1_synth.v --old $(LANE)/6_final.v \
 	  $(foreach lib,$(SS_LIBS),--lib $(lib)) --port '$(ECO_LANE_PORTS)' \
 	  --out $(ECO_LANE)/edits.tcl --report $(ECO_LANE)/edits.txt
@@ -990,14 +989,17 @@ eco-top-synth: $(ECO_TOP)/1_synth.v
 # ============================================================================
 # The released top, after its own timing ECO, takes the changed cones of the
 # patched RTL as the lane does, over the ECO lane's views and GDS. The new
-# registers are clocked from the leaf net of lane 0's TX release register
-# and placed beside it.
+# registers of TX start control are clocked from the leaf net of its TX
+# start register, and deskew's new one from that of its state register,
+# and each is placed beside that register.
 ECO_TOP_SDC   ?= constraints/eco/lttpr.func.sdc
 ECO_TOP_ORFS  := $(ECO_TOP)/orfs
 ECO_TOP_RES   := $(call results,$(ECO_TOP_ORFS),lttpr)
 ECO_TOP_REP   := $(call reports,$(ECO_TOP_ORFS),lttpr)
-ECO_TOP_REGISTERS := g_band[*].u_band_ports.tx_release_q* tx_flush_q* aligned_q* u_tx_started_sync.*
-ECO_TOP_CLOCK     := g_band[0].u_band_ports.tx_release_q$$_SDFF_PP0_/CLK
+ECO_TOP_REGISTERS := u_tx_start.ready_all_q* u_tx_start.tx_start_q* u_tx_start.aligned_q* \
+  u_tx_start.fill_seen_q* u_tx_start.u_aligned_sync.* deskew_aligned_q*
+ECO_TOP_CLOCKS    := u_tx_start.*=u_tx_start.tx_start_q$$_SDFF_PP0_/CLK \
+  deskew_aligned_q*=u_deskew_control.state_q[0]$$_SDFFE_PP0P_/CLK
 
 ECO_TOP_FLOW = $(call orfs,lttpr,$(1),FLOW_SDC=$(abspath $(ECO_TOP_SDC)) \
   SYNTH_NETLIST_FILES=$(abspath $(ECO_TOP)/1_synth.v) LANE_VIEW_DIR=$(abspath $(ECO_TOP)/lane_routed) \
@@ -1012,16 +1014,16 @@ $(ECO_TOP)/lane_routed/lttpr_lane.lef: $(ECO_LANE_VIEWS) $(ECO_LANE)/6_final.gds
 
 $(ECO_TOP)/keys/layout.key: $(ECO_TOP)/keys/synth.key $(TOP)/keys/route.key $(ECO_LANE)/keys/layout.key FORCE
 	@$(call stage_key,$^ $(ECO_TOP_SDC) $(TOP_SHIFT_SDC) flow/eco_cones.py flow/eco_functional.tcl \
-	  flow/top_final_report.tcl flow/top_clock_levels.tcl "$(ECO_TOP_REGISTERS)" "$(ECO_TOP_CLOCK)")
+	  flow/top_final_report.tcl flow/top_clock_levels.tcl "$(ECO_TOP_REGISTERS)" "$(ECO_TOP_CLOCKS)")
 
 $(ECO_TOP)/6_final.def: $(ECO_TOP)/keys/layout.key | $(ECO_TOP)/1_synth.v $(TOP)/6_final.def \
   $(ECO_TOP)/lane_routed/lttpr_lane.lef
 	rm -rf $(ECO_TOP_ORFS)
 	mkdir -p $(ECO_TOP_RES)
-	cp $(TOP_ECO_RES)/5_route.sdc $(TOP_ECO_RES)/6_1_fill.sdc $(ECO_TOP_RES)/
 	python3 flow/eco_cones.py --new $(ECO_TOP)/1_synth.v --old $(TOP)/6_final.v \
 	  $(foreach lib,$(SS_LIBS) $(SRAM_LIB) $(ECO_LANE)/routed/lttpr_lane_SS.lib,--lib $(lib)) \
-	  $(foreach register,$(ECO_TOP_REGISTERS),--register '$(register)') --clock '$(ECO_TOP_CLOCK)' \
+	  $(foreach register,$(ECO_TOP_REGISTERS),--register '$(register)') \
+	  $(foreach clock,$(ECO_TOP_CLOCKS),--clock '$(clock)') \
 	  --out $(ECO_TOP)/edits.tcl --report $(ECO_TOP)/edits.txt
 	$(call ECO_TOP_FLOW,$(ECO_TOP_ORFS),run RUN_SCRIPT=$(CURDIR)/flow/eco_functional.tcl \
 	  RUN_LOG_NAME_STEM=6_eco ECO_BASE=$(abspath $(TOP_ECO_RES)) ECO_EDITS=$(abspath $(ECO_TOP)/edits.tcl) \

@@ -248,14 +248,15 @@ The findings, their fixes and their coverage are listed below.
        reads its TX FIFO, the TX port register loads until the synchronous
        reset acts, and the port gate, which opens on the clock-free reset
        output alone, sends that word from before the reset.
-     - Not fixed, because the RTL is frozen. Gating the TX ports with both
-       reset outputs, as the clk_core and clk_cfg ports are gated, was
-       tried on the RTL and removes that word, but lane 0 then sent group
-       17c before its opening SR in trial 2, so no fix is known yet.
-     - Open. Bench run ``test=reset_top`` with ``+reset_case=running_tx``
-       fails in all six trials on the RTL of b5e307e, where lane 0 sends a
-       word from before a ``rst_n`` of 0.6 to 1.1 ns ahead of its opening
-       SR. The case is the row ``tx_port_gate_short_reset`` of the pending
-       list at commit 79fe4a1, which sign-off leaves to the project, and it
-       is not among the twelve bench runs of signoff_02, where
-       ``test=reset_top`` without it passed.
+     - Release 1.1, by a functional ECO on the released layouts
+       (runs/eco_01.rst). The TX port gate opens on both outputs of the
+       clk_tx reset synchronizer. A second fault was found behind the first:
+       words that a deskew alignment on some lanes left in the TX FIFOs
+       before TX start opened the stream of the next alignment (group 17c
+       ahead of the SR in trial 2). A return to the search before TX start
+       now restarts the four TX FIFOs.
+     - Closed by the bench run ``test=reset_top,reset_case=running_tx`` of
+       run signoff_03 (release 1.1), in RTL and on the synthesized and final
+       netlists of both levels: passed. The same run fails with either
+       change taken out, in RTL and with the released layout's netlist
+       (sign-off's faults check of signoff_03).

@@ -1,65 +1,37 @@
 ECO of release 1.1, review row DR-19
 
 lttpr_lane: the TX port gate opens on both outputs of the clk_tx reset
-synchronizer. lttpr: a return of deskew to its search before TX start
-restarts the four TX FIFOs.
+synchronizer. lttpr: a return of deskew to its search that the clk_tx edge
+of the TX start register sees before TX start restarts the four TX FIFOs,
+and TX start waits until every lane's fill flag has been seen at 0.
 
 --- a/rtl/lttpr.sv
 +++ b/rtl/lttpr.sv
-@@ -367,6 +367,7 @@
-   logic [LANES-1:0][15:0] disparity_errors;
-   logic [LANES-1:0][15:0] fec_errors;
-   logic                   deskew_aligned;
-+  logic                   band_tx_release;
-   logic                   deskew_error;
-   logic                   deskew_error_held;
-   logic                   tx_underflow_toggle;
-@@ -455,7 +456,7 @@
-       .clk_core             (clk_core_root),
-       .core_rst             (core_rst),
-       .tx_core_rst          (tx_core_rst),
--      .tx_release           (tx_release),
-+      .tx_release           (band_tx_release),
-       .cfg_hold             (cfg_hold),
-       .band_phase           (band_phase),
-       .lane_enable          (lane_enable[lane]),
-@@ -610,6 +611,36 @@
-     .aligned        (deskew_aligned)
-   );
- 
-+  // ==========================================================================
-+  // TX FIFO restart on a return to the search before TX start
-+  // ==========================================================================
-+  // Words that an alignment leaves in the TX FIFOs before TX start would
-+  // open the stream of the next alignment. A return of deskew to its search
-+  // while TX start is not seen in clk_core drops the writers' release for
-+  // one core cycle, so that the four TX FIFOs restart through their reset
-+  // protocol and the stream opens with the alignment that TX start serves.
-+  logic tx_started_core;
-+  logic aligned_q;
-+  logic tx_flush_q;
+@@ -503,6 +503,16 @@
+   // ==========================================================================
+   logic tx_fill_room;
+   logic fill_room;
++  logic deskew_aligned_q;
 +
-+  sync_bit u_tx_started_sync (
-+    .clk (clk_core_root),
-+    .d   (tx_start),
-+    .q   (tx_started_core)
-+  );
-+
++  // Deskew's aligned state, registered for its crossing into clk_tx
 +  always_ff @(posedge clk_core_root) begin
 +    if (core_rst) begin
-+      aligned_q  <= 1'b0;
-+      tx_flush_q <= 1'b0;
++      deskew_aligned_q <= 1'b0;
 +    end else begin
-+      aligned_q  <= deskew_aligned;
-+      tx_flush_q <= aligned_q & ~deskew_aligned & ~tx_started_core;
++      deskew_aligned_q <= deskew_aligned;
 +    end
 +  end
-+
-+  assign band_tx_release = tx_release & ~tx_flush_q;
-+
-   event_hold u_deskew_error_hold (
-     .clk_core    (clk_core_root),
-     .core_rst    (core_rst),
+ 
+   tx_start_control u_tx_start (
+     .clk_tx           (clk_tx_root),
+@@ -510,6 +520,7 @@
+     .sts_tx_ready     (sts_tx_ready),
+     .sts_tx_fill      (sts_tx_fill),
+     .sts_tx_underflow (sts_tx_underflow),
++    .deskew_aligned   (deskew_aligned_q),
+     .tx_start         (tx_start),
+     .ready_all        (tx_ready_all),
+     .underflow_toggle (tx_underflow_toggle),
 --- a/rtl/tx_fifo.sv
 +++ b/rtl/tx_fifo.sv
 @@ -201,8 +201,13 @@
@@ -92,3 +64,69 @@ restarts the four TX FIFOs.
      .data_out    (tx_data)
    );
  
+--- a/rtl/tx_start_control.sv
++++ b/rtl/tx_start_control.sv
+@@ -9,6 +9,7 @@
+   input  logic [3:0] sts_tx_ready,
+   input  logic [3:0] sts_tx_fill,
+   input  logic [3:0] sts_tx_underflow,
++  input  logic       deskew_aligned,
+   output logic       tx_start,
+ 
+   // To clk_core and clk_cfg through synchronizers
+@@ -37,6 +38,36 @@
+   end
+ 
+   // ==========================================================================
++  // Return to the search before TX start
++  // ==========================================================================
++  // Words that an alignment leaves in the TX FIFOs before TX start must not
++  // open the stream of the next one. When deskew leaves its aligned state
++  // and TX start is 0 at that clk_tx edge, the writers' release drops for
++  // one cycle, so that the four FIFOs restart through their reset protocol,
++  // and TX start waits until every lane's fill flag has been seen at 0
++  // since then. The decision and the start register share one edge.
++  logic       aligned_sync;
++  logic       aligned_q;
++  logic       restart;
++  logic [3:0] fill_seen_q;
++
++  sync_bit u_aligned_sync (
++    .clk (clk_tx),
++    .d   (deskew_aligned),
++    .q   (aligned_sync)
++  );
++
++  always_ff @(posedge clk_tx) begin
++    if (tx_rst) begin
++      aligned_q   <= 1'b0;
++      fill_seen_q <= '1;
++    end else begin
++      aligned_q   <= aligned_sync;
++      fill_seen_q <= restart ? 4'b0000 : fill_seen_q | ~fill_q;
++    end
++  end
++
++  // ==========================================================================
+   // Release and start
+   // ==========================================================================
+   // An underflow stops every lane's reader, and the start re-arms once all
+@@ -47,6 +78,7 @@
+   logic any_underflow;
+ 
+   assign any_underflow = |underflow_q;
++  assign restart       = aligned_q & ~aligned_sync & ~tx_start_q;
+ 
+   always_ff @(posedge clk_tx) begin
+     if (tx_rst) begin
+@@ -54,8 +86,8 @@
+       tx_start_q         <= 1'b0;
+       underflow_toggle_q <= 1'b0;
+     end else begin
+-      ready_all_q        <= &ready_q;
+-      tx_start_q         <= ~any_underflow & (tx_start_q | &fill_q);
++      ready_all_q        <= &ready_q & ~restart;
++      tx_start_q         <= ~any_underflow & (tx_start_q | (&fill_q & &fill_seen_q & ~restart));
+       underflow_toggle_q <= underflow_toggle_q ^ (tx_start_q & any_underflow);
+     end
+   end

@@ -105,8 +105,9 @@ def main():
     parser.add_argument("--lib", action="append", default=[])
     parser.add_argument("--port", action="append", default=[], help="changed output ports (glob)")
     parser.add_argument("--register", action="append", default=[], help="changed or new registers (glob)")
-    parser.add_argument("--clock", help="DB_INSTANCE/PIN: the clock of the new registers, taken from a "
-                        "register beside which they are placed")
+    parser.add_argument("--clock", action="append", default=[],
+                        help="GLOB=DB_INSTANCE/PIN: the clock of the new registers that match, taken from "
+                        "a register beside which they are placed")
     parser.add_argument("--prefix", default="eco")
     parser.add_argument("--out", required=True)
     parser.add_argument("--report", required=True)
@@ -188,13 +189,15 @@ def main():
     if args.register and not new_registers:
         sys.exit(f"eco_cones: no register matches {args.register}")
 
-    # New registers first, so that cones can end at them
+    # New registers first, so that cones can end at them. They keep the
+    # names that synthesis gave them, as registers must.
+    clocks = [item.split("=", 1) for item in args.clock]
     created_registers = {}
     for name in new_registers:
         if name in old.cells:
             continue
         cell, pins = new.cells[name]
-        inst = f"{args.prefix}_{name}"
+        inst = name
         created_registers[name] = inst
         lines.append(f"eco_cell {tcl(inst)} {cell}")
         report.append(f"register {inst} {cell} from {name}")
@@ -206,9 +209,10 @@ def main():
             if pin in outputs[cell]:
                 continue
             if pin == "CLK":
-                if not args.clock:
-                    sys.exit(f"eco_cones: new register {name} needs --clock")
-                db_inst, db_pin = args.clock.rsplit("/", 1)
+                sources = [source for pattern, source in clocks if matches(name, [pattern])]
+                if not sources:
+                    sys.exit(f"eco_cones: new register {name} matches no --clock")
+                db_inst, db_pin = sources[0].rsplit("/", 1)
                 if db_inst not in old.cells:
                     sys.exit(f"eco_cones: clock source {db_inst} is not in the database")
                 lines.append(f"eco_connect {tcl(inst)} {pin} {tcl(old.cells[db_inst][1][db_pin])}")

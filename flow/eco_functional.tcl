@@ -342,6 +342,11 @@ detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_functional_drc.rpt -verbose
 filler_placement $::env(FILL_CELLS)
 global_connect
 
+# The final report of the flow variant times the result against the ECO's
+# functional constraints, as they were read here.
+write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/5_route.sdc
+
 # The top's clock levels in shift, as the released top's ECO reports them
 if {[info exists ::env(ECO_LEVELS_SDC)]} {
   read_sdc $::env(ECO_LEVELS_SDC)

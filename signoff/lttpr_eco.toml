@@ -53,27 +53,31 @@ gds   = "$build/6_final.gds"
 # ============================================================================
 # The ECO starts from the released routed top. Its ports, pins, outline,
 # the lanes' and SRAMs' places, the clock tree and the place of every
-# released cell stay. The four new registers join the clk_core tree at
-# lane 0's TX release register, and the buffer that drove two of the
-# release registers is left without loads.
+# released cell stay. Eight new registers join the trees: deskew's
+# registered aligned state on clk_core, and TX start control's
+# synchronizer, aligned copy and four fill flags on clk_tx. Six gates of
+# the old TX start and release inputs are left without loads.
 [frozen]
 start  = "$released/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["eco_aligned_q$_SDFF_PP0_", "eco_tx_flush_q$_SDFF_PP0_", "eco_u_tx_started_sync.stage1_q$_DFF_P_",
-          "eco_u_tx_started_sync.stage2_q$_DFF_P_", "rebuffer2032"]
-reason = "new registers of the TX FIFO restart on the clk_core tree, and a release buffer that drives nothing after it"
+except = ["deskew_aligned_q$_SDFF_PP0_", "u_tx_start.aligned_q$_SDFF_PP0_", "u_tx_start.fill_seen_q[0]$_SDFF_PP1_",
+          "u_tx_start.fill_seen_q[1]$_SDFF_PP1_", "u_tx_start.fill_seen_q[2]$_SDFF_PP1_",
+          "u_tx_start.fill_seen_q[3]$_SDFF_PP1_", "u_tx_start.u_aligned_sync.stage1_q$_DFF_P_",
+          "u_tx_start.u_aligned_sync.stage2_q$_DFF_P_", "u_tx_start._53_", "u_tx_start._54_", "u_tx_start._55_",
+          "u_tx_start._57_", "u_tx_start._58_", "u_tx_start._59_"]
+reason = "new registers of the TX FIFO restart on the clock trees, and old input gates of TX start control that drive nothing after it"
 
-# Targets of the change, set from the patch before the sign-off run: four
-# registers and the 14 gates of their cones and of the release registers'
-# new input, at most four old drivers of the release registers, and the
-# nets of both with some wires that the router moves beside them.
+# Targets of the change, set from the patch before the sign-off run: eight
+# registers and the 31 gates of their cones and of the new inputs of the
+# TX start and release registers, the six gates that those inputs replace,
+# and their nets with some wires that the router moves beside them.
 [[goal]]
 figure = "cells_added"
-max    = 18
+max    = 39
 
 [[goal]]
 figure = "cells_removed"
-max    = 4
+max    = 6
 
 [[goal]]
 figure = "cells_moved"
@@ -85,7 +89,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 45
+max    = 80
 
 # ============================================================================
 # Macros
@@ -274,6 +278,11 @@ from   = ["u_tx_start.ready_all_q", "u_tx_start.tx_start_q", "u_tx_start.underfl
 reason = "TX start levels, the fill room flag and the underflow toggle, from clk_tx into clk_core and clk_cfg"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["deskew_aligned_q"]
+reason = "deskew's aligned state, a registered level, into TX start control's two-flop synchronizer in clk_tx"
+
+[[crossing]]
 scheme = "other"
 from   = ["rst_n", "rx*_rst_n", "tx_rst_n"]
 to     = ["u_lane*.rx_rst_n", "u_lane*.tx_rst_n"]
@@ -313,3 +322,20 @@ reason = "every access completes with OKAY, unmapped addresses included (Interfa
 what   = "unread_input"
 names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awprot", "s_axi_arprot"]
 reason = "registers are word-aligned and the protection attributes are ignored (Interface Specification, section 2)"
+
+# ============================================================================
+# Faults
+# ============================================================================
+# The bench case of DR-19 must fail on the behaviour of release 1.0, in RTL
+# and on the gates: once with the TX FIFO restart taken out of the patched
+# RTL, and once with the released top's layout in place of the ECO's.
+[[fault]]
+name  = "no_tx_fifo_restart"
+build = "sh tests/faults/top_no_tx_restart.sh"
+fails = "bench:run/test=reset_top,reset_case=running_tx"
+
+[[fault]]
+name  = "released_top_layout"
+build = "sh tests/faults/released_layout.sh lttpr"
+needs = ["build/lttpr/6_final.def"]
+fails = "gatesim:final/test=reset_top,reset_case=running_tx"

@@ -262,3 +262,21 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# ============================================================================
+# Faults
+# ============================================================================
+# The bench case of DR-19 must fail on the behaviour of release 1.0, in RTL
+# and on the gates: once with the TX port gate of 1.0 planted in the
+# patched RTL, and once with the released lane's layout in place of the
+# ECO's.
+[[fault]]
+name  = "tx_gate_of_release_1_0"
+build = "sh tests/faults/lane_tx_gate_release_1_0.sh"
+fails = "bench:run/test=reset_top,reset_case=running_tx"
+
+[[fault]]
+name  = "released_lane_layout"
+build = "sh tests/faults/released_layout.sh lttpr_lane"
+needs = ["build/lttpr_lane/6_final.def"]
+fails = "gatesim:final/test=reset_top,reset_case=running_tx"

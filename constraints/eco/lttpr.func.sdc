@@ -149,7 +149,8 @@ set_false_path -from [get_clocks {clk_core clk_cfg}] -to [get_ports scan_out*]
 # Clock-domain crossings
 # ============================================================================
 # clk_core and clk_cfg are synchronous 2:1 and timed together. TX start
-# (clk_tx) reaches clk_core and clk_cfg only through two-flop synchronizers.
+# (clk_tx) reaches clk_core and clk_cfg only through two-flop synchronizers,
+# and deskew's aligned state reaches clk_tx through one.
 # The lanes' clk_rx and clk_tx scan chains start at scan_in and end at
 # scan_out, which are timed on clk_core here. Bound: one period of the faster
 # clock of each pair (941 ps into clk_core, 1882 ps into clk_cfg), so each
@@ -174,6 +175,13 @@ set_false_path -hold -from [get_clocks clk_rx*] -to [get_clocks clk_core]
 set_max_delay $rx_period -ignore_clock_latency -from [get_ports scan_in*] -to [get_clocks {clk_rx* clk_tx}]
 # No hold check between asynchronous clocks
 set_false_path -hold -from [get_ports scan_in*] -to [get_clocks {clk_rx* clk_tx}]
+
+# Deskew's aligned level into TX start control's synchronizer in clk_tx,
+# within one clk_core period. The level holds for far longer: a return to
+# the aligned state needs new SRs on every up lane.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_tx]
+# No hold check between asynchronous clocks
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_tx]
 
 # TX start and underflow toggle into clk_cfg, within one clk_cfg period
 set_max_delay [expr {2 * $core_period}] -ignore_clock_latency \
