@@ -332,4 +332,7 @@ At partition level, the lane takes ``dsk_rd_`` symbols and ``ctl_`` values
 from the first clk_core cycle in which ``ctl_rst`` is 0, but its TX FIFO stores
 groups only once its writer runs, which is after ``ctl_tx_rst`` is 0 and
 ``ctl_tx_release`` has been seen at 0 and then 1. ``tx_start`` is taken from
-the first clk_tx cycle after the lane's clk_tx reset ends.
+the first clk_tx cycle after the lane's clk_tx reset ends. The top may drop
+``ctl_tx_release`` for one clk_tx cycle while every reader is ready, to
+restart the TX FIFOs before TX start (release 1.1); the writer treats that
+0 as any other and passes through the FIFO reset protocol.

@@ -129,9 +129,10 @@ clk_cfg reset is seen, and the snooped training state is lost.
 
 During ``rx<i>_rst_n`` alone, lane i drops ``dsk_wr_up``. Any change in the set
 of up lanes returns deskew to its search and stops the output of every lane
-until the lanes have realigned. The other lanes' TX FIFOs then drain, an
-underflow stops all four readers, and TX start re-arms once all four FIFOs
-have refilled.
+until the lanes have realigned. Once TX has started, the other lanes' TX
+FIFOs then drain, an underflow stops all four readers, and TX start re-arms
+once all four FIFOs have refilled. Before TX start the four TX FIFOs restart
+instead (section 5.5).
 
 During ``tx_rst_n`` alone, every TX port is forced to 0 without a clock, and
 stays 0 until the lane's clk_tx synchronous reset has acted. The top synchronizes ``tx_rst_n`` into clk_core once and sends it to all
@@ -179,7 +180,7 @@ The two FIFOs connect the protocol as listed below.
 FIFO                 Writer local reset      Reader local reset     Writer release
 ===================  ======================  =====================  ==========================================================
 ``elastic_buffer``   lane clk_rx reset       ``ctl_rst``            the reader's ``ready``, synchronized into clk_rx
-``tx_fifo``          ``ctl_tx_rst``          lane clk_tx reset      ``ctl_tx_release``: all four readers ready, synchronized once
+``tx_fifo``          ``ctl_tx_rst``          lane clk_tx reset      ``ctl_tx_release``: all four readers ready, synchronized once (5.5)
 ===================  ======================  =====================  ==========================================================
 
 Pointers are Gray coded over ``2 x FIFO_DEPTH`` codes of width
@@ -524,7 +525,9 @@ register is in the north strip, shares the divider's reset and is 0 in reset.
 ``rst_n`` AND ``tx_rst_n`` synchronized into clk_core, assertion included, and
 is sent to all four lanes in the same core cycle. Both are registered once more
 at the band ports. ``ctl_tx_release`` is the AND of the four readers'
-``sts_tx_ready``, registered in clk_tx and synchronized once into clk_core.
+``sts_tx_ready``, registered in clk_tx and synchronized once into clk_core,
+and is forced to 0 for one clk_tx cycle on a restart before TX start
+(section 5.5).
 
 5.5 TX Start
 ------------
@@ -535,14 +538,20 @@ refilled, so that the four lanes always restart in the same cycle. The top's
 clk_tx reset clears it.
 
 Words that an alignment leaves in the TX FIFOs before TX start must not open
-the stream of a later alignment. The top therefore brings TX start into
-clk_core through a two-flop synchronizer, and when deskew leaves its aligned
-state while TX start is not seen there, it holds ``ctl_tx_release`` of all four
-lanes at 0 for one core cycle (release 1.1). The four TX FIFO writers then
-restart through the protocol of section 2.4, and the readers take the FIFOs
-empty, so the stream opens with the first SR of the alignment that TX start
-serves. After TX start a return to the search keeps the behaviour above: the
-FIFOs drain, an underflow stops the readers, and TX start re-arms on refill.
+the stream of a later alignment (release 1.1). The top registers deskew's
+aligned state in clk_core and brings it into clk_tx through a two-flop
+synchronizer. At the clk_tx edge where it is seen to fall, the TX start
+register decides: if TX start is 0, the readers' ready AND (``ready_all``)
+is forced to 0 for that one clk_tx cycle, which reaches the writers as a 0
+of ``ctl_tx_release``, and TX start may not set again until every lane's
+``sts_tx_fill`` has been seen at 0 since that edge. The four TX FIFO writers
+restart through the protocol of section 2.4, no writer stores a word until
+its reader has been reset, and the stream that TX start later serves begins
+with the first SR of its alignment on every up lane. If TX start is 1 at
+that edge, the behaviour above holds: the FIFOs drain, an underflow stops
+the readers, and TX start re-arms on refill. The decision and the TX start
+register share one clk_tx edge, so a return to the search either precedes
+TX start or follows it; it is never acted on both ways.
 
 6. FEC Framing and Parity Update
 ================================
