@@ -260,3 +260,52 @@ The findings, their fixes and their coverage are listed below.
        netlists of both levels: passed. The same run fails with either
        change taken out, in RTL and with the released layout's netlist
        (sign-off's faults check of signoff_03).
+   * - DR-20
+     - moderate
+     - Review of the first form of the DR-19 restart, decided in clk_core on
+       TX start seen through a synchronizer: a return to the search in the
+       13 core cycles before TX start rises lets TX start set on FIFOs being
+       restarted. The readers then send up to two words of the abandoned
+       alignment, TX start stays set through the restart, and an underflow
+       interrupt follows.
+     - The restart is decided at the TX start register's clk_tx edge: only
+       if TX start is 0 there, with the readers' ready AND forced to 0 for
+       that cycle and TX start held until every fill flag has been seen at
+       0 (specification section 5.5).
+     - The reviewer's bench cases, run by hand on the final RTL
+       (runs/eco_01.rst, section 3): 18 runs of ``test=race`` and
+       ``test=race2`` pass, and ``test=race4`` shows the specified drain.
+       Not among sign-off's bench runs, whose twelve places are taken.
+   * - DR-21
+     - minor
+     - The specification still said that the TX FIFOs drain after any return
+       to the search, that ``ctl_tx_release`` is the readers' ready AND
+       alone, and nothing of the restart.
+     - Sections 2.3, 2.4, 5.4 and 5.5 of the specification and the partition
+       section of the Interface Specification state the restart.
+     - Read against the patched RTL; no run covers a document.
+   * - DR-22
+     - note
+     - Deskew paces fill symbols on ``tx_release``, assuming that a pair
+       starts only while the writers are released. The first form dropped
+       the writers' release without ``tx_release``.
+     - In the final form the drop is made in the readers' ready AND, which
+       is ``tx_release`` itself, so fill pacing sees it.
+     - The thirteen bench runs on the patched RTL, in sign-off's bench and
+       gate-level checks of signoff_03: passed. No run holds a pattern fill
+       across a restart.
+   * - DR-23
+     - note
+     - The bench reaches the restart once, in trial 2 of
+       ``reset_case=running_tx``. No run sweeps a return to the search
+       across TX start, holds a pattern around it, or raises a deskew error
+       before TX start.
+     - None in the bench; its twelve runs are taken.
+     - Open: the hand runs of DR-20 are the only other cover.
+   * - DR-24
+     - note
+     - In ``test_mode`` a reset pulse that spans no clk_tx edge resets
+       nothing, and the TX port shows the running stream again, before and
+       after the ECO, as the reset bypass implies.
+     - None: the bypass is specified (section 2.3).
+     - The reviewer's unit bench with ``test_mode`` set, not kept.

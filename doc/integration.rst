@@ -329,10 +329,12 @@ The block is started as follows.
 The first transfer after each reset is given edge by edge in the Interface
 Specification, section 6.
 
-A ``rst_n`` that spans fewer than two clk_tx edges while the TX ports send
-can let lane 0 send one word from before the reset ahead of its opening SR.
-This is open (the Design Review Record, DR-19), so the chip should hold
-``rst_n`` over at least two rising edges of clk_tx.
+In release 1.0 a ``rst_n`` that spanned fewer than two clk_tx edges while
+the TX ports sent could let lane 0 send one word from before the reset
+ahead of its opening SR (the Design Review Record, DR-19). Release 1.1
+gates the TX ports on both reset outputs and restarts the TX FIFOs when
+deskew leaves an alignment before TX start, so a reset of any length is
+safe; no minimum pulse is asked of the chip.
 
 6.2 Reset of One Domain
 -----------------------
@@ -557,13 +559,19 @@ apart with a 14.3 ps shift of the budget reference, and its read-back
 failed. In run signoff_02 all 153 figures at SS, TT and FF agree within
 10 ps or are explained (50 of them).
 
-The flat sessions of the same read-back show what the views hide on the
-``set_max_delay`` paths. The paths from ``scan_in`` into the lanes' clk_rx
-and clk_tx scan flops in ``func`` are over their 941 ps bound by up to
-183.8 ps at SS when timed flat, while the views, which hold the lane's
-clock insertion in their arcs, give them 99.5 ps of slack or more.
-``scan_in`` carries nothing in ``func``. ``make flat-timing`` checks hold
-alone, so no setup path of ``shift`` is timed flat.
+The flat sessions of the same read-back showed, in release 1.0, what the
+views hide on the ``set_max_delay`` paths: the paths from ``scan_in`` into
+the lanes' clk_rx and clk_tx scan flops in ``func`` were over their 941 ps
+bound by up to 183.8 ps at SS when timed flat, while the views gave them
+99.5 ps of slack or more. Release 1.1 states in its functional constraints
+(constraints/eco) that ``scan_in`` and ``scan_out`` carry no data while
+``scan_en`` is held at 0: false paths within clk_core and clk_cfg, which
+sign-off's equivalence check under ``scan_en = 0`` backs, since the RTL
+reads ``scan_in`` nowhere. The crossings from ``scan_in`` into the lanes'
+clk_rx and clk_tx chains keep a bound, because sign-off requires one on
+every crossing, now of one clk_rx period (2,469 ps), which flat timing
+meets. ``make flat-timing`` checks hold alone, so no setup path of
+``shift`` is timed flat.
 
 10. Not Checked
 ===============
@@ -578,13 +586,8 @@ given.
   because they take SI there and the kit's Liberty gives the checks at D no
   condition. The domain crossings of ``shift`` therefore have no timed
   path.
-- Setup is timed flat only in the read-back's ``func`` sessions, where the
-  ``scan_in`` paths into the lanes miss their 941 ps bound by up to
-  183.8 ps at SS (section 9.2). Setup in ``shift`` is timed on the lane's
-  views alone.
-- A short ``rst_n`` while the TX ports send can let lane 0 send a word from
-  before the reset (section 6.1). The case is open and is not among the
-  bench runs of sign-off.
+- Setup is timed flat only in the read-back's ``func`` sessions (section
+  9.2). Setup in ``shift`` is timed on the lane's views alone.
 - The SRAM has a typical view only. Its timing, its power and the top's IR
   drop are estimates. Its clock pins lead their input registers by 51.4 to
   59.5 ps at SS and 30.5 to 34.3 ps at FF, within the 30 to 60 ps of the

@@ -116,15 +116,14 @@ without mutants 6 and 8.
 **Mutant 6** makes lane 3's settle hold end two clk_tx cycles early (its
 count goes 0, 9, and then passes the settle level of 3). In lockstep the
 other three readers still hold the band's release, and lane 3 has nothing
-to read, so no port changes. The ECO's restart pulse is blocked only once
-TX start is seen in clk_core, so a return of deskew to its search in the
-two or three core cycles after TX start restarts the TX FIFOs with TX start
-set. The readers then leave their hold with an empty FIFO and report an
-underflow. With the mutant,
-lane 3 reports it two clk_tx cycles before the others, so the underflow
-interrupt rises 5.6 ns earlier. A scratch run that forced the restart pulse
-in the cycle of TX start gave the traces below, with the TX ports equal
-throughout.
+to read, so no port changes. The first form of the ECO's top change decided
+the restart in clk_core, so a return of deskew to its search in the two or
+three core cycles after TX start could restart the TX FIFOs with TX start
+set. The readers then left their hold with an empty FIFO and reported an
+underflow, lane 3 two clk_tx cycles before the others with the mutant, and
+the underflow interrupt rose 5.6 ns earlier. A scratch run that forced the
+restart pulse in the cycle of TX start gave the traces below, with the TX
+ports equal throughout.
 
 =========  ========================  ============================
 Run        ``irq`` rises             IRQ_STATUS after the restart
@@ -134,10 +133,11 @@ Mutant 6   773.561 ns                02h
 Mutant 8   779.207 ns                02h
 =========  ========================  ============================
 
-Only a check of the interrupt's timing to the clk_cfg cycle, in a restart
-placed within two core cycles of TX start from the ports, could catch
-it. Neither the specification nor the bench's model fixes that timing, so
-no check was added and the mutant stays a survivor.
+In the final form the restart is decided at the TX start register's edge
+and only while TX start is 0 (runs/eco_01.rst), so a restart no longer
+follows TX start, and the one way found here in which mutant 6 reached a
+port is closed. No other was found, and no proof of equivalence was made:
+the mutant stays a survivor.
 
 4 Checks Made
 -------------
@@ -177,7 +177,7 @@ ECO's RTL. The other runs were not made there.
 5 Misses and Limits
 -------------------
 
-Mutant 6 survives, for the reason given in section 3. The proof for mutant
+Mutant 6 survives, neither caught nor proved equivalent (section 3). The proof for mutant
 8 starts from equal lanes only, and covers the RTL, not sign-off's
 flattened netlist. The new phase of ``test=reset_lane`` catches mutant 107
 only while the writer's pointer does not wrap in the 10 to 16 edges before
