@@ -1183,3 +1183,10 @@ eco-picture: $(ECO_LANE)/6_final.gds
 	$(PYTHON_EXE) flow/eco_picture.py --gds $< --def $(ECO_LANE)/6_final.def \
 	  $(foreach lef,$(filter-out %tech_1x_201209.lef,$(KIT_LEFS)),--lef $(lef)) --mark 'eco_*' \
 	  --png doc/images/lttpr_lane_eco.png
+
+# The before-and-after table of runs/eco_01.rst, from the released and the
+# ECO sign-off runs of both levels
+.PHONY: eco-table
+eco-table:
+	python3 flow/eco_table.py --level lttpr_lane $(SIGNOFF_LANE)/report.json $(ECO_SIGNOFF_LANE)/report.json \
+	  --level lttpr $(SIGNOFF_TOP)/report.json $(ECO_SIGNOFF_TOP)/report.json
