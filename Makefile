@@ -917,7 +917,7 @@ ECO_LANE_FLOW = $(call orfs,lttpr_lane,$(1),FLOW_SDC=$(abspath $(ECO_LANE_SDC)) 
   SYNTH_NETLIST_FILES=$(abspath $(ECO_LANE)/1_synth.v) $(2))
 
 $(ECO_LANE)/keys/layout.key: $(ECO_LANE)/keys/synth.key $(LANE)/keys/route.key FORCE
-	@$(call stage_key,$^ $(ECO_LANE_SDC) flow/eco_cones.py flow/eco_functional.tcl \
+	@$(call stage_key,$^ $(ECO_LANE_SDC) flow/eco_cones.py flow/eco_functional.tcl flow/eco_write_sdc.tcl \
 	  flow/lane_final_report.tcl "$(ECO_LANE_PORTS)")
 
 $(ECO_LANE)/6_final.def: $(ECO_LANE)/keys/layout.key | $(ECO_LANE)/1_synth.v $(LANE)/6_final.def
@@ -929,6 +929,8 @@ $(ECO_LANE)/6_final.def: $(ECO_LANE)/keys/layout.key | $(ECO_LANE)/1_synth.v $(L
 	$(call ECO_LANE_FLOW,$(ECO_LANE_ORFS),run RUN_SCRIPT=$(CURDIR)/flow/eco_functional.tcl \
 	  RUN_LOG_NAME_STEM=6_eco ECO_BASE=$(abspath $(LANE_RES)) ECO_EDITS=$(abspath $(ECO_LANE)/edits.tcl) \
 	  ECO_SDC=$(abspath $(ECO_LANE_SDC))) > /dev/null
+	$(call ECO_LANE_FLOW,$(ECO_LANE_ORFS),run RUN_SCRIPT=$(CURDIR)/flow/eco_write_sdc.tcl \
+	  RUN_LOG_NAME_STEM=6_eco_sdc ECO_SDC=$(abspath $(ECO_LANE_SDC))) > /dev/null
 	$(call ECO_LANE_FLOW,$(ECO_LANE_ORFS),do-6_final.sdc do-6_report)
 	cp $(ECO_LANE_RES)/6_final.v $(ECO_LANE_RES)/6_final.spef $(ECO_LANE_REP)/6_final_timing.rpt \
 	  $(ECO_LANE_REP)/6_eco_functional.rpt $(ECO_LANE)/
@@ -1001,6 +1003,13 @@ ECO_TOP_REGISTERS := u_tx_start.ready_all_q* u_tx_start.tx_start_q* u_tx_start.a
 ECO_TOP_CLOCKS    := u_tx_start.*=u_tx_start.tx_start_q$$_SDFF_PP0_/CLK \
   deskew_aligned_q*=u_deskew_control.state_q[0]$$_SDFFE_PP0P_/CLK
 
+# The change's hold binds in shift, where clk_core and clk_tx are one clock:
+# the top's change is timed there, and an endpoint of it under the margin
+# (ps at FF) gets delay cells.
+ECO_HOLD_MARGIN := 15
+ECO_HOLD_CELL   := HB4xp67_ASAP7_75t_R
+ECO_HOLD_CELLS  := 6
+
 ECO_TOP_FLOW = $(call orfs,lttpr,$(1),FLOW_SDC=$(abspath $(ECO_TOP_SDC)) \
   SYNTH_NETLIST_FILES=$(abspath $(ECO_TOP)/1_synth.v) LANE_VIEW_DIR=$(abspath $(ECO_TOP)/lane_routed) \
   LANE_GDS=$(abspath $(ECO_LANE)/6_final.gds) $(2))
@@ -1014,6 +1023,7 @@ $(ECO_TOP)/lane_routed/lttpr_lane.lef: $(ECO_LANE_VIEWS) $(ECO_LANE)/6_final.gds
 
 $(ECO_TOP)/keys/layout.key: $(ECO_TOP)/keys/synth.key $(TOP)/keys/route.key $(ECO_LANE)/keys/layout.key FORCE
 	@$(call stage_key,$^ $(ECO_TOP_SDC) $(TOP_SHIFT_SDC) flow/eco_cones.py flow/eco_functional.tcl \
+	  flow/eco_write_sdc.tcl "$(ECO_HOLD_MARGIN) $(ECO_HOLD_CELL) $(ECO_HOLD_CELLS)" \
 	  flow/top_final_report.tcl flow/top_clock_levels.tcl "$(ECO_TOP_REGISTERS)" "$(ECO_TOP_CLOCKS)")
 
 $(ECO_TOP)/6_final.def: $(ECO_TOP)/keys/layout.key | $(ECO_TOP)/1_synth.v $(TOP)/6_final.def \
@@ -1027,7 +1037,11 @@ $(ECO_TOP)/6_final.def: $(ECO_TOP)/keys/layout.key | $(ECO_TOP)/1_synth.v $(TOP)
 	  --out $(ECO_TOP)/edits.tcl --report $(ECO_TOP)/edits.txt
 	$(call ECO_TOP_FLOW,$(ECO_TOP_ORFS),run RUN_SCRIPT=$(CURDIR)/flow/eco_functional.tcl \
 	  RUN_LOG_NAME_STEM=6_eco ECO_BASE=$(abspath $(TOP_ECO_RES)) ECO_EDITS=$(abspath $(ECO_TOP)/edits.tcl) \
-	  ECO_SDC=$(abspath $(ECO_TOP_SDC)) ECO_LEVELS_SDC=$(abspath $(TOP_SHIFT_SDC))) > /dev/null
+	  ECO_SDC=$(abspath $(ECO_TOP_SDC)) ECO_TIMING_SDC=$(abspath $(TOP_SHIFT_SDC)) \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_CELL=$(ECO_HOLD_CELL) ECO_HOLD_CELLS=$(ECO_HOLD_CELLS) \
+	  ECO_LEVELS_SDC=$(abspath $(TOP_SHIFT_SDC))) > /dev/null
+	$(call ECO_TOP_FLOW,$(ECO_TOP_ORFS),run RUN_SCRIPT=$(CURDIR)/flow/eco_write_sdc.tcl \
+	  RUN_LOG_NAME_STEM=6_eco_sdc ECO_SDC=$(abspath $(ECO_TOP_SDC))) > /dev/null
 	$(call ECO_TOP_FLOW,$(ECO_TOP_ORFS),do-6_final.sdc do-6_report)
 	cp $(ECO_TOP_RES)/6_final.v $(ECO_TOP_RES)/6_final.spef $(ECO_TOP_REP)/6_final_timing.rpt \
 	  $(ECO_TOP_REP)/6_final_levels.rpt $(ECO_TOP_REP)/6_eco_after.rpt $(ECO_TOP_REP)/6_eco_functional.rpt $(ECO_TOP)/

@@ -190,14 +190,15 @@ def main():
         sys.exit(f"eco_cones: no register matches {args.register}")
 
     # New registers first, so that cones can end at them. They keep the
-    # names that synthesis gave them, as registers must.
+    # names that synthesis gave them, as registers must, with the bus
+    # brackets escaped as the database writes them.
     clocks = [item.split("=", 1) for item in args.clock]
     created_registers = {}
     for name in new_registers:
         if name in old.cells:
             continue
         cell, pins = new.cells[name]
-        inst = name
+        inst = name.replace("[", "\\[").replace("]", "\\]")
         created_registers[name] = inst
         lines.append(f"eco_cell {tcl(inst)} {cell}")
         report.append(f"register {inst} {cell} from {name}")

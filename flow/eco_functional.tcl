@@ -16,7 +16,14 @@ foreach corner {slow fast} {
 }
 set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
+# The change is timed in one mode: ECO_TIMING_SDC where the change's hold
+# binds in another mode than ECO_SDC's.
+if {[info exists ::env(ECO_TIMING_SDC)]} {
+  set timing_sdc $::env(ECO_TIMING_SDC)
+} else {
+  set timing_sdc $::env(ECO_SDC)
+}
+read_sdc $timing_sdc
 set_propagated_clock [all_clocks]
 
 set db    [ord::get_db]
@@ -119,7 +126,8 @@ proc pin_name {iterm} {
 }
 
 proc sta_pin {iterm} {
-  get_pins [string map {[ \\[ ] \\]} [pin_name $iterm]]
+  set name [string map {\\[ [ \\] ]} [pin_name $iterm]]
+  get_pins [string map {[ \\[ ] \\]} $name]
 }
 
 proc net_driver {net} {
@@ -276,6 +284,102 @@ foreach inst [$block getInsts] {
 # ============================================================================
 # Hold on the endpoints of the change
 # ============================================================================
+# An endpoint of the change whose hold slack at the fast corner is under
+# ECO_HOLD_MARGIN gets delay cells ahead of its pin, one at a time and
+# legalized each time, up to ECO_HOLD_CELLS of them. No other endpoint is
+# repaired.
+proc change_endpoints {} {
+  set endpoints {}
+  foreach name $::new_cells {
+    foreach iterm [[find_inst $name] getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        foreach other [[$iterm getNet] getITerms] {
+          if {![$other isOutputSignal]} {
+            lappend endpoints $other
+          }
+        }
+      }
+    }
+  }
+  return $endpoints
+}
+
+proc hold_slack {iterm} {
+  set paths [find_timing_paths -to [sta_pin $iterm] -path_delay min -corner fast -group_path_count 1]
+  if {![llength $paths]} {
+    return ""
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+proc legalize {} {
+  foreach inst [$::block getInsts] {
+    if {[dict exists $::status_before [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::status_before $name]} {
+      $inst setPlacementStatus [dict get $::status_before $name]
+    }
+  }
+}
+
+set pads {}
+if {[info exists ::env(ECO_HOLD_MARGIN)]} {
+  set margin $::env(ECO_HOLD_MARGIN)
+  set pad_master [$db findMaster $::env(ECO_HOLD_CELL)]
+  if {$pad_master eq "NULL"} {
+    error "eco_functional: no master $::env(ECO_HOLD_CELL)"
+  }
+  for {set round 0} {$round < $::env(ECO_HOLD_CELLS)} {incr round} {
+    estimate_parasitics -placement
+    set padded 0
+    foreach iterm [change_endpoints] {
+      if {[[$iterm getInst] isBlock] || [[[$iterm getInst] getMaster] isBlock]} {
+        continue
+      }
+      set slack [hold_slack $iterm]
+      if {$slack eq "" || $slack >= $margin} {
+        continue
+      }
+      set name [format "eco_hold%d" [expr {[llength $pads] + 1}]]
+      set net [$iterm getNet]
+      set pad [odb::dbInst_create $block $pad_master $name]
+      set pad_net [odb::dbNet_create $block ${name}_net]
+      $iterm disconnect
+      $iterm connect $pad_net
+      [$pad findITerm A] connect $net
+      [$pad findITerm Y] connect $pad_net
+      set location [[$iterm getInst] getLocation]
+      $pad setLocation {*}$location
+      $pad setPlacementStatus PLACED
+      dict set touched [$net getName] 1
+      dict set touched ${name}_net 1
+      lappend new_cells $name
+      lappend pads [format "%s before %s, hold %.1f ps at fast" $name [pin_name $iterm] $slack]
+      incr padded
+    }
+    if {!$padded} {
+      break
+    }
+    legalize
+  }
+  estimate_parasitics -placement
+  foreach iterm [change_endpoints] {
+    set slack [hold_slack $iterm]
+    if {$slack ne "" && $slack < $margin} {
+      error "eco_functional: [pin_name $iterm] keeps a hold slack of $slack ps after $::env(ECO_HOLD_CELLS) rounds"
+    }
+  }
+}
+puts $report "delay cells for hold: [llength $pads]"
+foreach line $pads {
+  puts $report "  $line"
+}
+
 estimate_parasitics -placement
 set endpoints {}
 foreach name $new_cells {
@@ -292,6 +396,7 @@ foreach name $new_cells {
     }
   }
 }
+puts $report "timed in: $timing_sdc"
 puts $report "cells added: [llength $new_cells]"
 puts $report "cells removed: [llength $removed]"
 foreach line $removed {
@@ -341,11 +446,6 @@ detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_functional_drc.rpt -verbose
 
 filler_placement $::env(FILL_CELLS)
 global_connect
-
-# The final report of the flow variant times the result against the ECO's
-# functional constraints, as they were read here.
-write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/5_route.sdc
 
 # The top's clock levels in shift, as the released top's ECO reports them
 if {[info exists ::env(ECO_LEVELS_SDC)]} {

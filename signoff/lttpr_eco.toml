@@ -70,10 +70,12 @@ reason = "new registers of the TX FIFO restart on the clock trees, and old input
 # Targets of the change, set from the patch before the sign-off run: eight
 # registers and the 31 gates of their cones and of the new inputs of the
 # TX start and release registers, the six gates that those inputs replace,
-# and their nets with some wires that the router moves beside them.
+# and their nets with some wires that the router moves beside them. The
+# first run missed hold in shift on the synchronizer's input by up to 31 ps
+# at FF, so up to four delay cells were allowed there for the next.
 [[goal]]
 figure = "cells_added"
-max    = 39
+max    = 43
 
 [[goal]]
 figure = "cells_removed"
