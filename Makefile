@@ -999,7 +999,7 @@ ECO_TOP_ORFS  := $(ECO_TOP)/orfs
 ECO_TOP_RES   := $(call results,$(ECO_TOP_ORFS),lttpr)
 ECO_TOP_REP   := $(call reports,$(ECO_TOP_ORFS),lttpr)
 ECO_TOP_REGISTERS := u_tx_start.ready_all_q* u_tx_start.tx_start_q* u_tx_start.aligned_q* \
-  u_tx_start.fill_seen_q* u_tx_start.u_aligned_sync.* deskew_aligned_q*
+  u_tx_start.fill_seen_q* u_tx_start.blank_q* u_tx_start.u_aligned_sync.* deskew_aligned_q*
 ECO_TOP_CLOCKS    := u_tx_start.*=u_tx_start.tx_start_q$$_SDFF_PP0_/CLK \
   deskew_aligned_q*=u_deskew_control.state_q[0]$$_SDFFE_PP0P_/CLK
 

@@ -13,7 +13,9 @@ The design plan was read against the requirements, working concrete cases
 step by step. Rows DR-01 to DR-11 are the first reading and rows DR-12 to
 DR-16 the cases of a second reading that held for the plan. Rows DR-17
 and DR-18 come from the first bench and layout runs, and row DR-19 from
-the bench work on the top's surviving mutants.
+the bench work on the top's surviving mutants. Rows DR-20 to DR-29 come
+from two readings of the ECO of release 1.1 by a reader with no part in
+it, each given only the specification and the change.
 
 Each row names what covers its failing case and the state of that cover
 at commit 79fe4a1. Most of it is run signoff_02, the clean ``make
@@ -309,3 +311,47 @@ The findings, their fixes and their coverage are listed below.
        after the ECO, as the reset bypass implies.
      - None: the bypass is specified (section 2.3).
      - The reviewer's unit bench with ``test_mode`` set, not kept.
+   * - DR-25
+     - serious
+     - Second review, of the form decided at the TX start register's edge:
+       the fill flags were taken from the restart's next edge on, and a lane
+       just below its start level shows 0 there while old words still raise
+       it to 1. TX start then rose on FIFOs being restarted in 109 of 245
+       restarts swept at the specified clocks, with an underflow interrupt
+       and no word sent, and with clk_tx 5.6% fast one stale word went out.
+     - Fill flags are taken only from the eighth clk_tx edge after the
+       restart on, when the readers' reset has cleared them (specification
+       section 5.5).
+     - By hand on the final RTL: 40 runs of the reviewer's case
+       ``test=rr`` (4 clk_tx phases, 10 times of ``rx1_rst_n``), 34 with a
+       restart, no underflow after any restart and no failure
+       (runs/eco_01.rst, section 3). Not among sign-off's bench runs.
+   * - DR-26
+     - note
+     - The Interface Specification said that words of an alignment are
+       discarded when deskew returns to its search, where the TX start
+       register decides at its own edge, a few ns later.
+     - Section 6 of the Interface Specification now takes the decision as
+       the specification's section 5.5 states it.
+     - Read against the RTL; no run covers a document.
+   * - DR-27
+     - note
+     - The restart's 0 of ``ctl_tx_release`` was given in clk_tx cycles, on a
+       clk_core port.
+     - Given as two or three clk_core cycles in both documents.
+     - Read against the RTL; no run covers a document.
+   * - DR-28
+     - note
+     - The restart assumes that no new alignment delivers words within the
+       55 ns from the return to the search to the writers' release.
+     - Stated in section 5.5: a new alignment waits for the next SR on every
+       up lane, about 630 ns apart at HBR3.
+     - Read only.
+   * - DR-29
+     - note
+     - The TX port gate ANDs two registers that switch on one edge when
+       clk_tx was stopped across a reset, which allows a glitch on the TX
+       pins as wide as their skew, at that edge; the clk_core and clk_cfg
+       port gates are built the same way.
+     - None: a PHY samples on the clock edge.
+     - Read only; the gate's path to the TX pins is timed by sign-off.

@@ -305,9 +305,11 @@ not accepted. A TX port is held at 0 from the assertion of ``rst_n`` or
 ``tx_rst_n`` until the lane's synchronous clk_tx reset has both acted and
 released, so no word loaded before the reset is sent, whatever the reset's
 length and whether clk_tx runs across it (release 1.1). Words that an
-alignment left in the TX FIFOs before TX start are discarded when deskew
-returns to its search, so after ``rst_n`` the TX stream opens with the
-alignment that TX start serves: an up lane's first group is its SR. The first transfer accepted after each reset ends is listed
+alignment left in the TX FIFOs are discarded when the TX start register
+sees deskew's return to its search before TX start (specification, section
+5.5), so after ``rst_n`` the TX stream opens with the alignment that TX
+start serves: an up lane's first group is its SR. A return that the
+register sees after TX start drains the FIFOs instead. The first transfer accepted after each reset ends is listed
 below. Edge 1 of a clock is its first rising edge after the release reaches
 it. If the release falls within a synchronizer's resolution window, every
 figure moves one edge later.
@@ -333,6 +335,6 @@ from the first clk_core cycle in which ``ctl_rst`` is 0, but its TX FIFO stores
 groups only once its writer runs, which is after ``ctl_tx_rst`` is 0 and
 ``ctl_tx_release`` has been seen at 0 and then 1. ``tx_start`` is taken from
 the first clk_tx cycle after the lane's clk_tx reset ends. The top may drop
-``ctl_tx_release`` for one clk_tx cycle while every reader is ready, to
-restart the TX FIFOs before TX start (release 1.1); the writer treats that
-0 as any other and passes through the FIFO reset protocol.
+``ctl_tx_release`` for two or three clk_core cycles while every reader is
+ready, to restart the TX FIFOs before TX start (release 1.1); the writer
+treats that 0 as any other and passes through the FIFO reset protocol.

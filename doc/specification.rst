@@ -543,11 +543,17 @@ aligned state in clk_core and brings it into clk_tx through a two-flop
 synchronizer. At the clk_tx edge where it is seen to fall, the TX start
 register decides: if TX start is 0, the readers' ready AND (``ready_all``)
 is forced to 0 for that one clk_tx cycle, which reaches the writers as a 0
-of ``ctl_tx_release``, and TX start may not set again until every lane's
-``sts_tx_fill`` has been seen at 0 since that edge. The four TX FIFO writers
-restart through the protocol of section 2.4, no writer stores a word until
-its reader has been reset, and the stream that TX start later serves begins
-with the first SR of its alignment on every up lane. If TX start is 1 at
+of ``ctl_tx_release`` for two or three clk_core cycles, and TX start may
+not set again until every lane's ``sts_tx_fill`` has been seen at 0 from
+the eighth clk_tx edge after that edge on. By then the readers' reset has
+cleared their fill flags, whereas an earlier 0 may come from a FIFO just
+below its start level whose old words are still being counted. The four
+TX FIFO writers restart through the protocol of section 2.4, no writer
+stores a word until its reader has been reset, and the stream that TX
+start later serves begins with the first SR of its alignment on every up
+lane. The restart takes about 55 ns from deskew's return to the search to
+the writers' release, far less than the time to a new alignment, which
+waits for the next SR on every up lane (about 630 ns apart at HBR3). If TX start is 1 at
 that edge, the behaviour above holds: the FIFOs drain, an underflow stops
 the readers, and TX start re-arms on refill. The decision and the TX start
 register share one clk_tx edge, so a return to the search either precedes

@@ -3,7 +3,8 @@ ECO of release 1.1, review row DR-19
 lttpr_lane: the TX port gate opens on both outputs of the clk_tx reset
 synchronizer. lttpr: a return of deskew to its search that the clk_tx edge
 of the TX start register sees before TX start restarts the four TX FIFOs,
-and TX start waits until every lane's fill flag has been seen at 0.
+and TX start waits until every lane's fill flag has been seen at 0 from
+the eighth clk_tx edge after the restart on.
 
 --- a/rtl/lttpr.sv
 +++ b/rtl/lttpr.sv
@@ -74,7 +75,7 @@ and TX start waits until every lane's fill flag has been seen at 0.
    output logic       tx_start,
  
    // To clk_core and clk_cfg through synchronizers
-@@ -37,6 +38,36 @@
+@@ -37,6 +38,48 @@
    end
  
    // ==========================================================================
@@ -85,10 +86,16 @@ and TX start waits until every lane's fill flag has been seen at 0.
 +  // and TX start is 0 at that clk_tx edge, the writers' release drops for
 +  // one cycle, so that the four FIFOs restart through their reset protocol,
 +  // and TX start waits until every lane's fill flag has been seen at 0
-+  // since then. The decision and the start register share one edge.
++  // since then. The decision and the start register share one edge. Fill
++  // flags are taken only from the eighth edge after the restart on, when
++  // the readers' reset has cleared them: an earlier 0 may come from a FIFO
++  // just below its start level whose old words are still being counted.
++  localparam int BLANK_EDGES = 8;
++
 +  logic       aligned_sync;
 +  logic       aligned_q;
 +  logic       restart;
++  logic [3:0] blank_q;
 +  logic [3:0] fill_seen_q;
 +
 +  sync_bit u_aligned_sync (
@@ -100,10 +107,16 @@ and TX start waits until every lane's fill flag has been seen at 0.
 +  always_ff @(posedge clk_tx) begin
 +    if (tx_rst) begin
 +      aligned_q   <= 1'b0;
++      blank_q     <= '0;
 +      fill_seen_q <= '1;
 +    end else begin
 +      aligned_q   <= aligned_sync;
-+      fill_seen_q <= restart ? 4'b0000 : fill_seen_q | ~fill_q;
++      if (restart) begin
++        blank_q <= 4'(BLANK_EDGES);
++      end else if (blank_q != '0) begin
++        blank_q <= blank_q - 1'b1;
++      end
++      fill_seen_q <= restart ? 4'b0000 : fill_seen_q | (~fill_q & {4{blank_q == '0}});
 +    end
 +  end
 +
@@ -111,7 +124,7 @@ and TX start waits until every lane's fill flag has been seen at 0.
    // Release and start
    // ==========================================================================
    // An underflow stops every lane's reader, and the start re-arms once all
-@@ -47,6 +78,7 @@
+@@ -47,6 +90,7 @@
    logic any_underflow;
  
    assign any_underflow = |underflow_q;
@@ -119,7 +132,7 @@ and TX start waits until every lane's fill flag has been seen at 0.
  
    always_ff @(posedge clk_tx) begin
      if (tx_rst) begin
-@@ -54,8 +86,8 @@
+@@ -54,8 +98,8 @@
        tx_start_q         <= 1'b0;
        underflow_toggle_q <= 1'b0;
      end else begin

@@ -83,15 +83,18 @@ the locked RTL under build/eco/src.
   where it is seen to fall, if TX start is 0, the readers' ready AND is
   forced to 0 for that cycle, which reaches the four TX FIFO writers as a 0
   of ``ctl_tx_release``, and TX start may not set again until every lane's
-  fill flag has been seen at 0. The writers restart through the FIFO reset
-  protocol, and the next stream starts in empty FIFOs. Eight registers and
-  their gates.
+  fill flag has been seen at 0 from the eighth clk_tx edge after the
+  restart on. The writers restart through the FIFO reset protocol, and the
+  next stream starts in empty FIFOs. Twelve registers and their gates.
 
-A first form of the top change decided the restart in clk_core, on TX start
-brought in through a synchronizer, and dropped the band's release for one
-core cycle. The review of that form (section 3) showed that it raced with TX
-start; the form above, where the decision and the TX start register share
-one clk_tx edge, replaced it before any layout was signed off.
+The top change took three forms. The first decided the restart in clk_core,
+on TX start brought in through a synchronizer, and dropped the band's
+release for one core cycle; the first review (section 3) showed that it
+raced with TX start. The second made the decision at the TX start
+register's edge but took the fill flags from the next edge on; the second
+review showed that a stale 0 there still let TX start rise on FIFOs being
+restarted. The third, above, waits eight clk_tx edges before it takes them.
+None of the earlier forms was signed off.
 
 Verilator builds of the bench as sign-off makes it (``+period_ns=0.941``,
 seed 1), on the RTL of 1.0, with the gate alone, and with both changes in
@@ -143,6 +146,23 @@ probes renamed):
   specification states for a return after TX start. The reviewer's own
   check in this task, that lane 0 opens with an SR, does not hold for a lane
   that was down in the alignment TX start served, and fails there.
+
+The second reading, of the form that took the fill flags from the next
+edge on, added the case ``test=rr`` (``rx1_rst_n`` at a chosen time after
+lane 2 alone has aligned, with a chosen phase of clk_tx) and found DR-25:
+TX start rose on FIFOs being restarted in 109 of 245 restarts at the
+specified clocks, each followed by an underflow interrupt with no word
+sent. The same 40 points of that case were run on the second and the
+third form (``+tx_phase_ps`` 0, 800, 1,600 and 2,400, ``+rr_ns`` from 694
+to 714):
+
+==============================  ===========  ===========
+Form                            second       third
+==============================  ===========  ===========
+runs with a restart             see below    34
+underflows after a restart      see below    0
+runs failed                     see below    0
+==============================  ===========  ===========
 
 These hand runs are not part of ``make signoff``: the bench has twelve runs
 at most, all taken.

@@ -53,29 +53,32 @@ gds   = "$build/6_final.gds"
 # ============================================================================
 # The ECO starts from the released routed top. Its ports, pins, outline,
 # the lanes' and SRAMs' places, the clock tree and the place of every
-# released cell stay. Eight new registers join the trees: deskew's
+# released cell stay. Twelve new registers join the trees: deskew's
 # registered aligned state on clk_core, and TX start control's
-# synchronizer, aligned copy and four fill flags on clk_tx. Six gates of
-# the old TX start and release inputs are left without loads.
+# synchronizer, aligned copy, blanking count and four fill flags on clk_tx.
+# Six gates of the old TX start and release inputs are left without loads.
 [frozen]
 start  = "$released/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["deskew_aligned_q$_SDFF_PP0_", "u_tx_start.aligned_q$_SDFF_PP0_", "u_tx_start.fill_seen_q[0]$_SDFF_PP1_",
-          "u_tx_start.fill_seen_q[1]$_SDFF_PP1_", "u_tx_start.fill_seen_q[2]$_SDFF_PP1_",
-          "u_tx_start.fill_seen_q[3]$_SDFF_PP1_", "u_tx_start.u_aligned_sync.stage1_q$_DFF_P_",
-          "u_tx_start.u_aligned_sync.stage2_q$_DFF_P_", "u_tx_start._53_", "u_tx_start._54_", "u_tx_start._55_",
-          "u_tx_start._57_", "u_tx_start._58_", "u_tx_start._59_"]
+except = ["deskew_aligned_q$_SDFF_PP0_", "u_tx_start.aligned_q$_SDFF_PP0_",
+          "u_tx_start.blank_q[0]$_SDFFE_PP0P_", "u_tx_start.blank_q[1]$_SDFFE_PP0P_",
+          "u_tx_start.blank_q[2]$_SDFFE_PP0P_", "u_tx_start.blank_q[3]$_SDFFE_PP0P_",
+          "u_tx_start.fill_seen_q[0]$_SDFF_PP1_", "u_tx_start.fill_seen_q[1]$_SDFF_PP1_",
+          "u_tx_start.fill_seen_q[2]$_SDFF_PP1_", "u_tx_start.fill_seen_q[3]$_SDFF_PP1_",
+          "u_tx_start.u_aligned_sync.stage1_q$_DFF_P_", "u_tx_start.u_aligned_sync.stage2_q$_DFF_P_",
+          "u_tx_start._53_", "u_tx_start._54_", "u_tx_start._55_", "u_tx_start._57_", "u_tx_start._58_",
+          "u_tx_start._59_"]
 reason = "new registers of the TX FIFO restart on the clock trees, and old input gates of TX start control that drive nothing after it"
 
-# Targets of the change, set from the patch before the sign-off run: eight
-# registers and the 31 gates of their cones and of the new inputs of the
-# TX start and release registers, the six gates that those inputs replace,
-# and their nets with some wires that the router moves beside them. The
-# first run missed hold in shift on the synchronizer's input by up to 31 ps
-# at FF, so up to four delay cells were allowed there for the next.
+# Targets of the change, set from the patch before the sign-off run: twelve
+# registers and the 43 gates of their cones and of the new inputs of the TX
+# start and release registers, up to four delay cells for hold in shift on
+# the synchronizer's input (the first run of an earlier form missed there
+# by 31 ps at FF), the six gates that the new inputs replace, and the 80
+# nets of the change with some wires that the router moves beside them.
 [[goal]]
 figure = "cells_added"
-max    = 43
+max    = 59
 
 [[goal]]
 figure = "cells_removed"
@@ -91,7 +94,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 80
+max    = 110
 
 # ============================================================================
 # Macros
