@@ -226,7 +226,7 @@ SIGNOFF_CI_ONLY ?= lock,design,bench,coverage,mutants
 
 TEST_PARTS := model-test unit-test signoff-top signoff-lane ci top-check top-early \
   scan-shift-top scan-shift-broken reset-x-check reset-x-ungated test-targets test-clock-balance \
-  test-flat-timing test-clock-targets test-handoff-readback test-clock-plan
+  test-flat-timing test-clock-targets test-handoff-readback test-clock-plan tx-ready-proof tx-ready-split
 
 # Every part runs, and the command fails if any part failed.
 .PHONY: test model-test unit-test signoff-top signoff-lane
