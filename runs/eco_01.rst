@@ -159,10 +159,14 @@ to 714):
 ==============================  ===========  ===========
 Form                            second       third
 ==============================  ===========  ===========
-runs with a restart             see below    34
-underflows after a restart      see below    0
-runs failed                     see below    0
+runs with a restart             34           34
+runs with an underflow after    17           0
+runs failed                     0            0
 ==============================  ===========  ===========
+
+The bench's own checks passed in every one of these runs on both forms: the
+false TX start sends no word at the specified clocks, which is why only the
+underflow after the restart shows it.
 
 These hand runs are not part of ``make signoff``: the bench has twelve runs
 at most, all taken.
