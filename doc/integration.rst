@@ -15,12 +15,18 @@ the band logic, routes signals on M1 to M7 and carries its own power mesh on
 M8 and M9. The chip reaches it through signal pins on the north, west and
 east edges and feeds it through bumps that land on its M9 supply straps.
 
-The figures in this document come from run signoff_02, the clean ``make
-NUM_CORES=8 signoff`` of commit 79fe4a1 from a fresh clone. It built the
-lane and the top from the RTL to GDS, signed off both levels and ran the
-project's own checks on the routed results. Both levels gave SIGNOFF PASS
-and every own check passed. The figures equal those of the first such run,
-signoff_01 of commit a86f513, which recorded them. Figures marked *est.* rest on the
+The block is release 1.1: release 1.0's layouts with the functional ECO of
+the Design Review Record's row DR-19 (runs/eco_01.rst). The ECO keeps the
+lane's abstract, the top's outline, pins, floorplan, power grid and clock
+trees, and changes the TX port gate of each lane and the TX start control
+of the top. Figures that the ECO moved come from run signoff_03, the clean
+``make NUM_CORES=8 signoff`` of release 1.1 from a fresh clone, which built
+release 1.0 from the RTL to GDS, put the ECO into both routed levels,
+signed off both ECO levels and ran the project's own checks on the ECO
+layouts; both levels gave SIGNOFF PASS and every own check passed. The
+other figures, of the floorplan, pins, power and clocks, come from run
+signoff_02, the clean run of release 1.0 (commit 79fe4a1), and are
+unchanged by the ECO where this document does not say otherwise. Figures marked *est.* rest on the
 SRAM's typical-only view (fakeram_32x46) or on the lane's abstract and
 timing view, and are estimates. The corners are those of the kit, SS
 (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).

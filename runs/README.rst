@@ -132,6 +132,17 @@ signoff_02      79fe4a1  top    GDS        +27.0    0.0        +10.9    0       
   The six surviving mutants of the top, the bench check that catches one,
   the reasoning and proofs for the other five, and DR-19.
 
+``eco_01.rst``
+  The functional ECO of release 1.1: the cause of DR-19 worked cycle by
+  cycle, the three forms of the top change and the two reviews, the ECO
+  flow, the before-and-after table of both levels from the clean run
+  signoff_03, and what failed or went unchecked.
+
+``mutants_eco.rst``
+  The survivors answered for release 1.1: the bench check that catches the
+  lane's elastic-buffer mutant, the proof of the TX ready AND, and the
+  settle-hold mutant that stays.
+
 3 RTL Freeze
 ------------
 
