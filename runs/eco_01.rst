@@ -170,3 +170,109 @@ underflow after the restart shows it.
 
 These hand runs are not part of ``make signoff``: the bench has twelve runs
 at most, all taken.
+
+4 ECO Flow and Runs
+-------------------
+
+``make`` applies eco/*.patch to a copy of rtl/ and tb/ (build/eco/src) and
+synthesizes both levels from it, with the script and settings of release
+1.0. flow/eco_cones.py takes from that netlist the fan-in cones of the
+changed endpoints that the Makefile names, the TX ports ``tx_data`` of the
+lane and the TX start control registers and deskew's new register at the
+top, down to registers, named cells and ports, which it pairs with the
+released routed netlist by name. flow/eco_functional.tcl then edits the
+released routed database: new cells and nets of the cones, the endpoints
+moved onto them, and old drivers left without loads taken out; the new
+cells start beside the cells they connect to and are legalized with every
+other cell locked; only nets whose pins changed lose their wires and are
+routed again; the rows are filled again. At the top the change is timed in
+shift, where clk_core and clk_tx are one clock, and each endpoint of the
+change under 15 ps of hold at FF gets delay cells (two HB4 cells before the
+synchronizer's first stage, which missed by 53 ps before them). No other
+repair is run. The flow's final report and GDS merge finish each level, and
+the lane's views are written from the ECO database one corner a session;
+its abstract must equal release 1.0's (the rule fails otherwise).
+
+=============  =======  =====  =======================================================================
+Run            Commit   Level  Result
+=============  =======  =====  =======================================================================
+eco_lane_01    a1500b1  lane   SIGNOFF PASS, 29 checks, with the second form of the top's RTL in its bench
+eco_top_01     a1500b1  top    stopped: 9 nets with partial parasitics (new instances named with bare
+                               bus brackets) and hold in shift missed by up to 30.9 ps at FF on the
+                               synchronizer's input
+eco_top_02     3737085  top    stopped after the second review; slack and the layout checks passed
+signoff_03     b26195f  both   clean ``make signoff``: lane SIGNOFF PASS (28), top SIGNOFF PASS (30),
+                               every own check passed
+=============  =======  =====  =======================================================================
+
+Run signoff_03 cloned commit b26195f into a new folder with an empty build
+folder and ran ``make NUM_CORES=8 SIGNOFF_RECORD=--record signoff`` once,
+whole (started 02:23:32 UTC). It rebuilt release 1.0 from the RTL to GDS,
+put the ECO into both levels, signed off the ECO lane and then the ECO top,
+and ran the project's own checks on the ECO layouts. Its record check wrote
+the figures of both ECO levels to runs/signoff.csv, as the first run of the
+new configurations; the release runs compare against them. ``lock`` is not
+applicable in a clone outside the project's folder, as for signoff_02.
+
+Before and after, from sign-off's report.json of runs signoff_02 (release
+1.0) and signoff_03 (``make eco-table``):
+
+=============================  ==============  ==============  =========  =========
+Figure                         lttpr_lane 1.0  lttpr_lane 1.1  lttpr 1.0  lttpr 1.1
+=============================  ==============  ==============  =========  =========
+cells added                    -               44              -          57
+cells removed                  -               21              -          6
+cells resized                  -               0               -          0
+cells moved                    -               0               -          0
+nets rerouted                  -               87              -          91
+placed cells                   11,725          11,748          12,746     12,797
+cell area (um2)                2113.7          2115.1          1818.1     1824.8
+setup, func, SS (ps)           +76.5           +76.6           +42.7      +63.9
+setup, func, TT (ps)           +134.7          +135.2          +120.3     +109.9
+setup, func, FF (ps)           +166.4          +166.6          +147.2     +136.2
+setup, shift, SS (ps)          +470.7          +457.5          +27.0      +27.0
+hold, func, SS (ps)            +37.1           +37.1           +37.1      +37.1
+hold, func, TT (ps)            +23.4           +23.4           +23.2      +23.2
+hold, func, FF (ps)            +13.6           +13.6           +10.9      +10.9
+hold, shift, SS (ps)           +37.1           +37.1           +14.1      +14.1
+hold, shift, TT (ps)           +23.4           +23.4           +18.0      +18.0
+hold, shift, FF (ps)           +13.6           +13.6           +10.9      +10.9
+clock skew (ps)                27.0            27.0            347.4      347.3
+clock insertion (ps)           299.6           299.6           743.8      743.7
+static IR drop, worst net (%)  0.211           0.211           1.368      1.368
+power at TT (mW)               3.068           3.074           33.1       33.1
+mutants caught, all (%)        100             100             90         90
+mutants caught, control (%)    95              100             90         90
+verdict                        PASS            PASS            PASS       PASS
+=============================  ==============  ==============  =========  =========
+
+The top's setup in func at SS moved from +42.7 to +63.9 ps because the
+functional constraints of release 1.1 no longer time ``scan_in`` within
+clk_core (section 2 of doc/integration.rst, section 9.2); its worst path in
+func is now ``cfg_phase``. The lane's setup in shift moved from +470.7 to
++457.5 ps on its TX port outputs, through the new gate.
+
+Lines of the sign-off reports of run signoff_03::
+
+    SIGNOFF PASS lttpr_lane_eco: 28 passed; not applicable: lock, macros, antenna, rebuilt, levels, record
+    frozen     placement: 0 changes (21 removed cells listed in frozen.except)
+    goals      cells_added: 44 (at most 44); cells_moved: 0 (at most 0); nets_rerouted: 87 (at most 90)
+    faults     tx_gate_of_release_1_0: caught by bench:run/test=reset_top,reset_case=running_tx
+    faults     released_lane_layout: caught by gatesim:final/test=reset_top,reset_case=running_tx
+    mutants    control: 100 % (at least 70), 20 of 20 caught
+
+    SIGNOFF PASS lttpr_eco: 30 passed; not applicable: lock, antenna, rebuilt, record
+    slack      setup/shift/SS: 0.026983 ns, cfg_rst_n to u_axi_regs.aw_word_q[1]$_SDFF_PP0_/D
+    slack      hold/func/FF: 0.010896 ns, u_link_training.u_request.link_bw_set_q[0] to ...training_pattern_written_q/SI
+    goals      cells_added: 57 (at most 59); cells_removed: 6 (at most 6); nets_rerouted: 91 (at most 110)
+    faults     no_tx_fifo_restart: caught by bench:run/test=reset_top,reset_case=running_tx (trial 2, group 17c)
+    levels     lttpr_lane: build/eco/signoff/lttpr_lane_eco/report.json says PASS
+
+.. image:: ../doc/images/lttpr_lane_eco.png
+   :width: 640
+   :alt: the ECO lane with its 44 new cells marked in red at the TX port edge
+
+The picture (``make eco-picture``) shows the ECO lane's GDS with the 44 new
+cells marked; they lie beside the TX port buffers on the east edge.
+
+@OWNCHECKS@

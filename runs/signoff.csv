@@ -17,6 +17,24 @@ lttpr,setup_slack_ns,0.026983
 lttpr,synth_cells,7425
 lttpr,timed_endpoints,11640
 lttpr,wire_length_um,101758
+lttpr_eco,bench_cold_fifo_peak_words,28
+lttpr_eco,bench_full_symbols_per_kcycle,1000
+lttpr_eco,bench_symbols_per_kcycle,762
+lttpr_eco,bench_window_end_ns,12040
+lttpr_eco,bench_window_start_ns,748
+lttpr_eco,cell_area_um2,1824.83
+lttpr_eco,core_area_um2,21444.7
+lttpr_eco,die_area_um2,21444.7
+lttpr_eco,excepted_endpoints,4231
+lttpr_eco,exceptions,21
+lttpr_eco,hold_slack_ns,0.010896
+lttpr_eco,max_delays_ns,7.173
+lttpr_eco,period_ns,0.941
+lttpr_eco,power_mw,33.1462
+lttpr_eco,setup_slack_ns,0.026983
+lttpr_eco,synth_cells,7547
+lttpr_eco,timed_endpoints,11628
+lttpr_eco,wire_length_um,102081
 lttpr_lane,bench_cold_fifo_peak_words,28
 lttpr_lane,bench_full_symbols_per_kcycle,1000
 lttpr_lane,bench_symbols_per_kcycle,762
@@ -35,3 +53,21 @@ lttpr_lane,setup_slack_ns,0.076451
 lttpr_lane,synth_cells,8633
 lttpr_lane,timed_endpoints,14384
 lttpr_lane,wire_length_um,50135.8
+lttpr_lane_eco,bench_cold_fifo_peak_words,28
+lttpr_lane_eco,bench_full_symbols_per_kcycle,1000
+lttpr_lane_eco,bench_symbols_per_kcycle,762
+lttpr_lane_eco,bench_window_end_ns,12040
+lttpr_lane_eco,bench_window_start_ns,748
+lttpr_lane_eco,cell_area_um2,2115.11
+lttpr_lane_eco,core_area_um2,3312.01
+lttpr_lane_eco,die_area_um2,3312.01
+lttpr_lane_eco,excepted_endpoints,850
+lttpr_lane_eco,exceptions,19
+lttpr_lane_eco,hold_slack_ns,0.013577
+lttpr_lane_eco,max_delays_ns,3.082
+lttpr_lane_eco,period_ns,0.941
+lttpr_lane_eco,power_mw,3.07393
+lttpr_lane_eco,setup_slack_ns,0.076561
+lttpr_lane_eco,synth_cells,8698
+lttpr_lane_eco,timed_endpoints,14378
+lttpr_lane_eco,wire_length_um,50374.3
