@@ -32,7 +32,12 @@ them. Where a later trial reused a work tree, the cell area was not kept.
 Run 26 differs from 25 in the ECO's trim alone, and runs 29 and 30 in the
 lane's shift repair (section 5 of runs/route_05.rst). Rows signoff_01 and
 signoff_02 are the clean ``make signoff`` runs of both levels, with
-sign-off's figures.
+sign-off's figures. Rows marked ECO are the functional ECO of release 1.1
+on the routed databases of release 1.0 (runs/eco_01.rst): no global route
+is run there, so overflow is not measured, and row eco_top_01 gives the
+hold miss in shift of its first top run, which sign-off stopped with nine
+nets of partial parasitics. Row signoff_03 is the clean ``make signoff`` of
+release 1.1.
 
 ==============  =======  =====  =========  =======  =========  =======  ========  =======  =========
 Run             Commit   Level  Stage      WNS      TNS        Hold     Overflow  DRC      Cell area
@@ -76,6 +81,10 @@ signoff_01      a86f513  lane   GDS        +76.5    0.0        +13.6    0       
 signoff_01      a86f513  top    GDS        +27.0    0.0        +10.9    0         0        1,818.1
 signoff_02      79fe4a1  lane   GDS        +76.5    0.0        +13.6    0         0        2,113.7
 signoff_02      79fe4a1  top    GDS        +27.0    0.0        +10.9    0         0        1,818.1
+eco_lane_01     a1500b1  lane   ECO        +76.6    0.0        +13.6    not run   0        2,115.1
+eco_top_01      a1500b1  top    ECO        not run  not run    -30.9    not run   not run  not run
+signoff_03      b26195f  lane   ECO        +76.6    0.0        +13.6    not run   0        2,115.1
+signoff_03      b26195f  top    ECO        +27.0    0.0        +10.9    not run   0        1,824.8
 ==============  =======  =====  =========  =======  =========  =======  ========  =======  =========
 
 2 Records

@@ -248,8 +248,8 @@ verdict                        PASS            PASS            PASS       PASS
 
 The top's setup in func at SS moved from +42.7 to +63.9 ps because the
 functional constraints of release 1.1 no longer time ``scan_in`` within
-clk_core (section 2 of doc/integration.rst, section 9.2); its worst path in
-func is now ``cfg_phase``. The lane's setup in shift moved from +470.7 to
+clk_core (doc/integration.rst, section 9.2); its worst path in func is now
+``cfg_phase``. The lane's setup in shift moved from +470.7 to
 +457.5 ps on its TX port outputs, through the new gate.
 
 Lines of the sign-off reports of run signoff_03::
@@ -275,4 +275,61 @@ Lines of the sign-off reports of run signoff_03::
 The picture (``make eco-picture``) shows the ECO lane's GDS with the 44 new
 cells marked; they lie beside the TX port buffers on the east edge.
 
-@OWNCHECKS@
+5 Own Checks of signoff_03
+--------------------------
+
+Every part of ``make signoff`` after the two sign-off runs passed on the
+ECO layouts:
+
+- Scan flush (``make eco-scan-shift``): lane 8 chains and 4,256 bits, top
+  39 chains and 21,957 bits, no bit wrong. The chains are release 1.0's;
+  the ECO adds no scan flop.
+- Four-state reset check on the patched RTL (``make eco-reset-x``): passed,
+  and its copy with the TX port gate taken out failed, as it must.
+- Lane clock balance: every limit holds. Top clock plan: every rule met, on
+  the ECO's final report and its shift levels.
+- Flat hold (``make eco-flat-timing``): no miss in any class; the table is
+  below. The new crossing from deskew's aligned register into the
+  synchronizer is the shift-mode crossing row (49.4 ps at FF).
+- Clock targets, timed flat at SS and FF: every target met (clk_core
+  across levels 92.4 ps at SS against 100).
+- Targets that sign-off does not judge (``make eco-targets``): no target
+  missed; hold buffers 7.21% of the lane's cell area and 3.96% of the top's.
+- Read-back of the hand-off views in func: 147 figures, 46 explained, none
+  over 10 ps otherwise (153 and 50 in release 1.0, whose scan_in paths into
+  the lanes the ECO's constraints no longer time within clk_core).
+- Hand-off: 28 files with their manifest. The manifest names the commit
+  b26195f as dirty, because the run's record check had written
+  runs/signoff.csv before it.
+
+======  =====  ===============  ===============  ===============  ===============  ===============
+Corner  Mode   domain_crossing  sram_pin         scan_segment     partition_port   all
+======  =====  ===============  ===============  ===============  ===============  ===============
+SS      func   72.1             97.8             37.1             62.1             37.1
+SS      shift  159.8            97.8             37.1             100.3            37.1
+TT      func   37.6             50.4             23.2             34.0             23.2
+TT      shift  85.5             50.4             23.2             70.0             23.2
+FF      func   15.8             21.9             10.9             18.9             10.9
+FF      shift  49.4             21.9             10.9             32.7             10.9
+======  =====  ===============  ===============  ===============  ===============  ===============
+
+6 Failed or Unchecked
+---------------------
+
+- The first top run of the ECO (eco_top_01) failed twice: nine nets had
+  partial parasitics, because new registers were named with bare bus
+  brackets where the database escapes them, and hold in shift missed by up
+  to 30.9 ps at FF on the new synchronizer's input. Both were fixed in the
+  script (escaped names; delay cells on the change's endpoints).
+- The reviewers' sweep cases (``test=race``, ``race2``, ``race4``, ``rr``)
+  were run by hand and are not in the repository's bench, whose twelve runs
+  are taken; DR-23 keeps that open.
+- The twelve new registers at the top are not scan flops.
+- Top mutant 6 (the readers' settle hold) survives, neither caught nor
+  proved; mutant 10 of this draw (8 of release 1.0's) is proved equivalent
+  only from equal lane states (runs/mutants_eco.rst).
+- The simulator's failure of ``test=false_sr`` on the RTL of either release
+  is not explained (section 2).
+- Release 1.0's sign-off was not run again in signoff_03; its layouts were
+  rebuilt as the ECO's start and equal those of signoff_02 (the lane's DEF,
+  netlist and SPEF were compared byte for byte after an earlier rebuild).
