@@ -30,8 +30,19 @@ They were run on commit a86f513, whose RTL, testbench and model commit
 79fe4a1 holds unchanged, by ``tests/unit/run.sh``, with 12 unit
 benches and 49 receive and FIFO runs and no failure, and by
 ``model/run_tests.sh``, with 104 tests passed and the three listed misses
-of the PRBS7 checker failing as expected. Row DR-19 is open, and its
-failing case is not among the runs of signoff_02.
+of the PRBS7 checker failing as expected.
+
+Rows DR-19 to DR-29 concern release 1.1, the functional ECO on release
+1.0's layouts, and name run signoff_03, the clean ``make NUM_CORES=8
+signoff`` of commit b26195f, which signed off both ECO levels (SIGNOFF
+PASS) and ran every own check on the ECO layouts, all passing. Its bench is
+release 1.0's with the checks of eco/02_bench_mutants.patch, and its twelve
+runs take ``test=reset_top`` with ``+reset_case=running_tx``, which runs
+all of ``test=reset_top`` and then the short-``rst_n`` trials; they passed
+in RTL and on the synthesized and final netlists of both levels, so the
+covers of rows DR-01 to DR-18 hold for release 1.1 as well. The unit
+benches were run again on the patched RTL (``tests/unit/run.sh``, 12 unit benches and 49 receive and FIFO
+runs, no failure); the model tests do not read the RTL.
 
 2. Findings
 ===========

@@ -328,8 +328,8 @@ FF      shift  49.4             21.9             10.9             32.7          
 - Top mutant 6 (the readers' settle hold) survives, neither caught nor
   proved; mutant 10 of this draw (8 of release 1.0's) is proved equivalent
   only from equal lane states (runs/mutants_eco.rst).
-- The simulator's failure of ``test=false_sr`` on the RTL of either release
-  is not explained (section 2).
+- The simulator's failure of ``test=false_sr`` on the RTL of release 1.0 is
+  not explained, and the run was not tried there on release 1.1 (section 2).
 - Release 1.0's sign-off was not run again in signoff_03; its layouts were
   rebuilt as the ECO's start and equal those of signoff_02 (the lane's DEF,
   netlist and SPEF were compared byte for byte after an earlier rebuild).
