@@ -174,7 +174,7 @@ at most, all taken.
 4 ECO Flow and Runs
 -------------------
 
-``make`` applies eco/*.patch to a copy of rtl/ and tb/ (build/eco/src) and
+``make`` applies ``eco/*.patch`` to a copy of rtl/ and tb/ (build/eco/src) and
 synthesizes both levels from it, with the script and settings of release
 1.0. flow/eco_cones.py takes from that netlist the fan-in cones of the
 changed endpoints that the Makefile names, the TX ports ``tx_data`` of the
