@@ -19,9 +19,12 @@ include tools/tools.mk
 # Every RTL file, the package first: each level takes what its top uses.
 RTL := rtl/lttpr_pkg.sv $(filter-out rtl/lttpr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
+# A release built from patched sources names their folder in RTL_ROOT.
+RTL_ROOT    ?=
+RTL_SOURCES  = $(addprefix $(RTL_ROOT),$(RTL))
 
-LANE_SDC    := constraints/lttpr_lane.func.sdc
-TOP_SDC     := constraints/lttpr.func.sdc
+LANE_SDC    ?= constraints/lttpr_lane.func.sdc
+TOP_SDC     ?= constraints/lttpr.func.sdc
 SDC_HELPERS := /opt/signoff
 
 # ============================================================================
@@ -92,13 +95,13 @@ LANE_REP  := $(call reports,$(LANE_ORFS),lttpr_lane)
 LANE_LOG  := $(call logs,$(LANE_ORFS),lttpr_lane)
 
 $(LANE)/keys/synth.key: FORCE
-	@$(call stage_key,$(RTL) $(LANE_SDC) tools/synth.tcl "$(SS_LIBS)" "$(DONT_USE)")
+	@$(call stage_key,$(RTL_SOURCES) $(LANE_SDC) tools/synth.tcl "$(SS_LIBS)" "$(DONT_USE)")
 
 $(LANE)/1_synth.v: $(LANE)/keys/synth.key
 	@echo "synthesis: lttpr_lane, log $(LANE)/synth.log"
 	@rm -rf $(LANE)/synth
 	@mkdir -p $(LANE)/synth/rtl
-	@cp $(RTL) $(LANE)/synth/rtl/
+	@cp $(RTL_SOURCES) $(LANE)/synth/rtl/
 	@SYNTH_TOP=lttpr_lane SYNTH_RTL="$(addprefix $(LANE)/synth/,$(RTL))" SYNTH_SDC=$(LANE_SDC) SYNTH_SDC_DIR="$(SDC_HELPERS)" \
 	SYNTH_OUT=$(LANE)/synth SYNTH_LIBS="$(SS_LIBS)" SYNTH_MACRO_LIBS= SYNTH_DONT_USE="$(DONT_USE)" \
 	NUM_CORES=$(NUM_CORES) $(SYNTHESIZE) > $(LANE)/synth.log 2>&1
@@ -273,13 +276,13 @@ TOP_REP  := $(call reports,$(TOP_ORFS),lttpr)
 TOP_LOG  := $(call logs,$(TOP_ORFS),lttpr)
 
 $(TOP)/keys/synth.key: $(LANE)/keys/views.key FORCE
-	@$(call stage_key,$< $(RTL) $(TOP_SDC) tools/synth.tcl "$(SS_LIBS)" "$(DONT_USE)")
+	@$(call stage_key,$< $(RTL_SOURCES) $(TOP_SDC) tools/synth.tcl "$(SS_LIBS)" "$(DONT_USE)")
 
 $(TOP)/1_synth.v: $(TOP)/keys/synth.key | $(LANE_VIEWS)
 	@echo "synthesis: lttpr, log $(TOP)/synth.log"
 	@rm -rf $(TOP)/synth
 	@mkdir -p $(TOP)/synth/rtl
-	@cp $(RTL) $(TOP)/synth/rtl/
+	@cp $(RTL_SOURCES) $(TOP)/synth/rtl/
 	@SYNTH_TOP=lttpr SYNTH_RTL="$(addprefix $(TOP)/synth/,$(RTL))" SYNTH_SDC=$(TOP_SDC) SYNTH_SDC_DIR="$(SDC_HELPERS)" \
 	SYNTH_OUT=$(TOP)/synth SYNTH_LIBS="$(SS_LIBS)" SYNTH_MACRO_LIBS="$(SRAM_LIB) $(LANE)/lttpr_lane_SS.lib" \
 	SYNTH_DONT_USE="$(DONT_USE)" NUM_CORES=$(NUM_CORES) $(SYNTHESIZE) > $(TOP)/synth.log 2>&1
@@ -439,6 +442,9 @@ test-clock-balance:
 # only when the check fails on it.
 SCAN_STAGE ?= 3_place
 
+# RESET_X_ENV names another design's file list and TX port gate.
+RESET_X_ENV ?=
+
 .PHONY: scan-shift-lane scan-shift-top scan-shift-broken reset-x-check reset-x-ungated
 scan-shift-lane: $(LANE)/$(SCAN_STAGE).def
 	BUILD=$(BUILD) tests/scan/run_scan_shift.sh lane --stage $(SCAN_STAGE)
@@ -451,7 +457,7 @@ scan-shift-broken: $(LANE)/$(SCAN_STAGE).def $(TOP)/$(SCAN_STAGE).def
 	BUILD=$(BUILD) tests/scan/run_scan_shift.sh top --stage $(SCAN_STAGE) --break 34
 
 reset-x-check:
-	BUILD=$(BUILD) tests/reset/run_reset_x.sh
+	BUILD=$(BUILD) $(RESET_X_ENV) tests/reset/run_reset_x.sh
 
 reset-x-ungated:
 	BUILD=$(BUILD) tests/reset/run_reset_x.sh --ungated axi
@@ -751,7 +757,7 @@ readme-picture: $(TOP)/6_final.def
 # read, so the sign-off runs of both levels, flat timing and the read-back
 # must come first. The top's timing views are written one corner a session,
 # as the lane's, with the lane's and the SRAM's views of that corner loaded.
-HANDOFF  := $(BUILD)/handoff-1.0
+HANDOFF  ?= $(BUILD)/handoff-1.0
 RUN_NAME ?= $(shell git rev-parse --short HEAD)
 
 TOP_VIEWS := $(TOP)/routed/lttpr.lef $(foreach corner,SS TT FF,$(TOP)/routed/lttpr_$(corner).lib)
@@ -768,21 +774,24 @@ $(TOP_VIEWS) &: $(TOP)/6_final.def $(LANE_ROUTED_VIEWS) flow/write_views.tcl
 	@$(call write_top_view,TT,$(TT_LIBS),)
 	@$(call write_top_view,FF,$(FF_LIBS),)
 
-# One level's files: its name, its flow folder, its routed database and
-# its views folder
+# One level's files: its name, its flow folder, its routed database, its
+# views folder and its functional SDC
 handoff_level = mkdir -p $(HANDOFF)/$(1) && \
   cp $(2)/6_final.gds $(HANDOFF)/$(1)/$(1).gds && \
   cp $(3)/6_final.odb $(HANDOFF)/$(1)/$(1).odb && \
   cp $(BUILD)/signoff/$(1)/layout/final.v $(HANDOFF)/$(1)/$(1).v && \
   $(foreach corner,SS TT FF,cp $(BUILD)/signoff/$(1)/parasitics/$(corner).spef $(HANDOFF)/$(1)/$(1)_$(corner).spef &&) \
   cp $(4)/$(1).lef $(foreach corner,SS TT FF,$(4)/$(1)_$(corner).lib) $(HANDOFF)/$(1)/ && \
-  cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(HANDOFF)/$(1)/
+  cp $(5) $(HANDOFF)/$(1)/$(1).func.sdc && cp constraints/$(1).shift.sdc $(HANDOFF)/$(1)/
 
-.PHONY: handoff-release-1.0
-handoff-release-1.0: $(LANE)/6_final.gds $(LANE_ROUTED_VIEWS) $(TOP)/6_final.gds $(TOP_VIEWS)
+.PHONY: handoff-release-1.0 handoff-files
+handoff-release-1.0:
+	$(MAKE) --no-print-directory handoff-files
+
+handoff-files: $(LANE)/6_final.gds $(LANE_ROUTED_VIEWS) $(TOP)/6_final.gds $(TOP_VIEWS)
 	rm -rf $(HANDOFF)
-	$(call handoff_level,lttpr_lane,$(LANE),$(LANE_RES),$(LANE)/routed)
-	$(call handoff_level,lttpr,$(TOP),$(TOP_ECO_RES),$(TOP)/routed)
+	$(call handoff_level,lttpr_lane,$(LANE),$(LANE_RES),$(LANE)/routed,$(LANE_SDC))
+	$(call handoff_level,lttpr,$(TOP),$(TOP_ECO_RES),$(TOP)/routed,$(TOP_SDC))
 	python3 flow/handoff.py --run $(RUN_NAME) reports --out $(HANDOFF)/reports \
 	  --lane-summary $(LANE)/6_final_summary.txt --top-summary $(TOP)/6_final_summary.txt \
 	  --flat-results $(foreach corner,SS TT FF,$(foreach mode,func shift,$(TOP)/flat/flat_$(corner)_$(mode).tsv)) \
@@ -836,24 +845,30 @@ test-handoff-readback:
 # routed results. Every part runs, and the target fails if any part failed.
 # The sign-off of the current release is 'make signoff', at the end.
 SIGNOFF_PARTS := signoff-lane-full signoff-top-full scan-shift-routed reset-x-check lane-clock-balance \
-  top-clock-plan flat-timing clock-targets targets handoff-readback handoff-release-1.0
+  top-clock-plan flat-timing clock-targets targets handoff-readback handoff-files
 
-.PHONY: signoff-release-1.0 signoff-lane-full signoff-top-full scan-shift-routed
-signoff-release-1.0: $(LANE)/6_final.gds $(TOP)/6_final.gds
+.PHONY: signoff-release-1.0 signoff-parts signoff-lane-full signoff-top-full scan-shift-routed
+signoff-release-1.0:
+	$(MAKE) --no-print-directory signoff-parts
+
+signoff-parts: $(LANE)/6_final.gds $(TOP)/6_final.gds
 	@failed=""; for part in $(SIGNOFF_PARTS); do $(MAKE) --no-print-directory $$part || failed="$$failed $$part"; done; \
-	if [ -n "$$failed" ]; then echo "signoff-release-1.0: failed:$$failed"; exit 1; fi; \
-	echo "signoff-release-1.0: all parts passed"
+	if [ -n "$$failed" ]; then echo "signoff-parts: failed:$$failed"; exit 1; fi; \
+	echo "signoff-parts: all parts passed"
 
 # A run after a change that moves the recorded figures gives
 # SIGNOFF_RECORD=--record and its runs/signoff.csv is committed; every
 # other run is held to that file.
 SIGNOFF_RECORD ?=
 
+LANE_TOML ?= signoff/lttpr_lane.toml
+TOP_TOML  ?= signoff/lttpr.toml
+
 signoff-lane-full: $(LANE)/6_final.gds $(LANE_ROUTED_VIEWS)
-	signoff run signoff/lttpr_lane.toml $(SIGNOFF_RECORD) --out $(BUILD)/signoff/lttpr_lane
+	signoff run $(LANE_TOML) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/lttpr_lane
 
 signoff-top-full: $(TOP)/6_final.gds
-	signoff run signoff/lttpr.toml $(SIGNOFF_RECORD) --out $(BUILD)/signoff/lttpr
+	signoff run $(TOP_TOML) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/lttpr
 
 scan-shift-routed: $(LANE)/6_final.def $(TOP)/6_final.def
 	$(MAKE) --no-print-directory scan-shift-lane scan-shift-top SCAN_STAGE=6_final
@@ -1068,12 +1083,13 @@ ECO_SIGNOFF_LANE := $(ECO_SIGNOFF)/lttpr_lane_eco
 ECO_SIGNOFF_TOP  := $(ECO_SIGNOFF)/lttpr_eco
 
 ECO_SIGNOFF_PARTS := eco-signoff-lane eco-signoff-top eco-scan-shift eco-reset-x eco-lane-clock-balance \
-  eco-top-clock-plan eco-flat-timing eco-clock-targets eco-targets eco-handoff-readback handoff
+  eco-top-clock-plan eco-flat-timing eco-clock-targets eco-targets eco-handoff-readback handoff-release-1.1
 
-.PHONY: signoff eco-signoff-lane eco-signoff-top
-signoff: $(ECO_LANE)/6_final.gds $(ECO_LANE_VIEWS) $(ECO_TOP)/6_final.gds
+.PHONY: signoff-release-1.1 eco-signoff-lane eco-signoff-top
+signoff-release-1.1: $(ECO_LANE)/6_final.gds $(ECO_LANE_VIEWS) $(ECO_TOP)/6_final.gds
 	@failed=""; for part in $(ECO_SIGNOFF_PARTS); do $(MAKE) --no-print-directory $$part || failed="$$failed $$part"; done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: all parts passed"
+	if [ -n "$$failed" ]; then echo "signoff-release-1.1: failed:$$failed"; exit 1; fi; \
+	echo "signoff-release-1.1: all parts passed"
 
 eco-signoff-lane: $(ECO_LANE)/6_final.gds $(ECO_LANE_VIEWS) $(LANE)/6_final.def
 	signoff run signoff/lttpr_lane_eco.toml $(SIGNOFF_RECORD) --out $(ECO_SIGNOFF_LANE)
@@ -1148,7 +1164,7 @@ eco-handoff-readback: $(ECO_LANE_VIEWS)
 # ============================================================================
 # As for release 1.0, from the ECO layouts, their sign-off runs and the ECO
 # constraints, with the read-back's table and a manifest.
-ECO_HANDOFF   := $(BUILD)/handoff
+ECO_HANDOFF   := $(BUILD)/handoff-1.1
 ECO_TOP_VIEWS := $(ECO_TOP)/routed/lttpr.lef $(foreach corner,SS TT FF,$(ECO_TOP)/routed/lttpr_$(corner).lib)
 
 write_eco_top_view = echo "views: ECO lttpr $(1)" && VIEW_CORNER=$(1) \
@@ -1173,8 +1189,8 @@ eco_handoff_level = mkdir -p $(ECO_HANDOFF)/$(1) && \
   cp $(2)/routed/$(1).lef $(foreach corner,SS TT FF,$(2)/routed/$(1)_$(corner).lib) $(ECO_HANDOFF)/$(1)/ && \
   cp $(5) $(ECO_HANDOFF)/$(1)/$(1).func.sdc && cp constraints/$(1).shift.sdc $(ECO_HANDOFF)/$(1)/
 
-.PHONY: handoff
-handoff: $(ECO_LANE)/6_final.gds $(ECO_LANE_VIEWS) $(ECO_TOP)/6_final.gds $(ECO_TOP_VIEWS)
+.PHONY: handoff-release-1.1
+handoff-release-1.1: $(ECO_LANE)/6_final.gds $(ECO_LANE_VIEWS) $(ECO_TOP)/6_final.gds $(ECO_TOP_VIEWS)
 	rm -rf $(ECO_HANDOFF)
 	$(call eco_handoff_level,lttpr_lane,$(ECO_LANE),$(ECO_LANE_RES),$(ECO_SIGNOFF_LANE),$(ECO_LANE_SDC))
 	$(call eco_handoff_level,lttpr,$(ECO_TOP),$(ECO_TOP_RES),$(ECO_SIGNOFF_TOP),$(ECO_TOP_SDC))
@@ -1204,3 +1220,49 @@ eco-picture: $(ECO_LANE)/6_final.gds
 eco-table:
 	python3 flow/eco_table.py --level lttpr_lane $(SIGNOFF_LANE)/report.json $(ECO_SIGNOFF_LANE)/report.json \
 	  --level lttpr $(SIGNOFF_TOP)/report.json $(ECO_SIGNOFF_TOP)/report.json
+
+# ============================================================================
+# Release 1.2: sources
+# ============================================================================
+# Release 1.2 is release 1.1's RTL and bench with the clock gates of the
+# power work and the bench's additions. The patches in power/ apply in name
+# order after those of eco/, to a copy of rtl/ and tb/, and the whole flow
+# of release 1.0 runs on that copy in a build folder of its own: the layout
+# is new, not an ECO.
+POWER         := $(BUILD)/power
+POWER_SRC     := $(POWER)/src
+POWER_PATCHES := $(sort $(wildcard power/*.patch))
+
+$(POWER)/keys/src.key: FORCE
+	@$(call stage_key,$(RTL) $(sort $(wildcard tb/*.sv tb/models/*.sv)) $(ECO_PATCHES) $(POWER_PATCHES))
+
+$(POWER_SRC)/patched: $(POWER)/keys/src.key
+	rm -rf $(POWER_SRC) && mkdir -p $(POWER_SRC)
+	cp -r rtl tb $(POWER_SRC)/
+	for patch in $(ECO_PATCHES) $(POWER_PATCHES); do patch -s -p1 -d $(POWER_SRC) < $$patch; done
+	touch $@
+
+.PHONY: power-src
+power-src: $(POWER_SRC)/patched
+
+# ============================================================================
+# Release 1.2: layout and sign-off
+# ============================================================================
+# The flow's targets run in a second make on the patched copy, with release
+# 1.1's constraints and the sign-off configurations of release 1.2.
+POWER_MAKE = $(MAKE) --no-print-directory BUILD=$(POWER) RTL_ROOT=$(POWER_SRC)/ \
+  LANE_SDC=constraints/eco/lttpr_lane.func.sdc TOP_SDC=constraints/eco/lttpr.func.sdc \
+  LANE_TOML=signoff/lttpr_lane_power.toml TOP_TOML=signoff/lttpr_power.toml HANDOFF=$(BUILD)/handoff \
+  RESET_X_ENV="DESIGN_JSON=designs/lttpr_power.json TX_GATE_ENABLE=port_enable"
+
+.PHONY: signoff handoff power-%
+signoff: power-src
+	$(POWER_MAKE) signoff-parts
+	@echo "signoff: release 1.2, all parts passed"
+
+handoff: power-src
+	$(POWER_MAKE) handoff-files
+
+# Any flow target of release 1.2, such as power-lane-grt or power-top-route
+power-%: power-src
+	$(POWER_MAKE) $*

@@ -180,13 +180,17 @@ proc sram_leads {pin registers} {
 
 dict for {sram old_net} [dict get $::top_detached srams] {
   set pin  "$sram/clk"
+  set sink $pin
+  if {[dict exists $::top_detached gates $sram]} {
+    set sink "[dict get $::top_detached gates $sram]/CLK"
+  }
   set name [regsub -all {[^A-Za-z0-9]+} $sram _]
   set registers [input_registers [$block findInst $sram] clk]
   set before [lmap corner {slow fast} {mean_arrival $registers $corner}]
 
   set best ""
-  foreach net [nets_near $pin [dict get $core_tree free_nets] $::env(TOP_TAP_REACH)] {
-    set buffer [tap_buffer $pin $net $name $::env(CTS_PAD_BUFFER) sink]
+  foreach net [nets_near $sink [dict get $core_tree free_nets] $::env(TOP_TAP_REACH)] {
+    set buffer [tap_buffer $sink $net $name $::env(CTS_PAD_BUFFER) sink]
     lassign [sram_leads $pin $registers] slow fast
     set moved [tcl::mathfunc::max {*}[lmap corner {slow fast} old $before {
       expr {abs([mean_arrival $registers $corner] - $old)}
@@ -203,7 +207,7 @@ dict for {sram old_net} [dict get $::top_detached srams] {
     error "top_cts: no clock net near $pin"
   }
   set net [lindex $best 2]
-  set_dont_touch [get_full_name [tap_buffer $pin $net $name $::env(CTS_PAD_BUFFER) sink]]
+  set_dont_touch [get_full_name [tap_buffer $sink $net $name $::env(CTS_PAD_BUFFER) sink]]
   puts [format "top_cts: %s behind a buffer on %s, leads %.1f ps at SS and %.1f ps at FF" $pin [$net getName] \
     {*}[sram_leads $pin $registers]]
 }

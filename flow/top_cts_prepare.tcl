@@ -40,12 +40,23 @@ dict for {name mux} $::top_root_muxes {
 # ============================================================================
 # SRAM clock pins and the clk_cfg divider come off before the tree, which
 # would otherwise put them on a macro tree or balance them with the band.
-# They are hung on the tree afterwards.
+# They are hung on the tree afterwards. An SRAM behind its own clock gate
+# comes off with the gate, whose clock pin is then the sink.
 set ::top_detached {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] && [$master getName] ne "lttpr_lane"} {
     set term [$inst findITerm clk]
+    set gate ""
+    foreach other [[$term getNet] getITerms] {
+      if {[$other isOutputSignal] && [string match ICG* [[[$other getInst] getMaster] getName]]} {
+        set gate [$other getInst]
+      }
+    }
+    if {$gate ne ""} {
+      set term [$gate findITerm CLK]
+      dict set ::top_detached gates [$inst getName] [$gate getName]
+    }
     dict set ::top_detached srams [$inst getName] [[$term getNet] getName]
     $term disconnect
   }

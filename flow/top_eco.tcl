@@ -273,13 +273,22 @@ proc lead_margin {leads} {
 set resized {}
 set leads [open $::env(REPORTS_DIR)/6_eco_sram.rpt w]
 puts $leads [format "%-40s %-22s %8s %8s  %-22s %8s %8s" pin before ss_ps ff_ps after ss_ps ff_ps]
-dict for {pin registers} [sram_registers] {
-  set net [[sink_term $pin] getNet]
-  set driver ""
+proc net_driver {net} {
   foreach term [$net getITerms] {
     if {[$term isOutputSignal]} {
-      set driver [$term getInst]
+      return [$term getInst]
     }
+  }
+  return ""
+}
+
+dict for {pin registers} [sram_registers] {
+  set net [[sink_term $pin] getNet]
+  set driver [net_driver $net]
+  # Behind its clock gate, the SRAM's buffer is the one that drives the gate.
+  if {$driver ne "" && [string match ICG* [[$driver getMaster] getName]]} {
+    set net [[$driver findITerm CLK] getNet]
+    set driver [net_driver $net]
   }
   if {$driver eq "" || [llength [$net getITerms]] != 2} {
     error "top_eco: $pin has no buffer of its own"
