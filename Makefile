@@ -117,9 +117,12 @@ lane-synth: $(LANE)/1_synth.v
 LANE_FLOW = $(call orfs,lttpr_lane,$(1),FLOW_SDC=$(abspath $(LANE_SDC)) \
   SYNTH_NETLIST_FILES=$(abspath $(LANE)/1_synth.v) $(2))
 
+# LANE_OUTLINE keeps a released outline: sites and rows.
+LANE_OUTLINE ?=
+
 $(LANE)/keys/floorplan.key: $(LANE)/keys/synth.key FORCE
 	@$(call stage_key,$< flow/lttpr_lane.mk flow/common.mk flow/lane_outline.tcl \
-	  flow/scan_swap.tcl flow/lane_pdn.tcl tools/tools.mk)
+	  flow/scan_swap.tcl flow/lane_pdn.tcl tools/tools.mk "$(LANE_OUTLINE)")
 
 $(LANE)/floorplan.done: $(LANE)/keys/floorplan.key | $(LANE)/1_synth.v
 	rm -rf $(LANE_ORFS)
@@ -1249,8 +1252,10 @@ power-src: $(POWER_SRC)/patched
 # Release 1.2: layout and sign-off
 # ============================================================================
 # The flow's targets run in a second make on the patched copy, with release
-# 1.1's constraints and the sign-off configurations of release 1.2.
-POWER_MAKE = $(MAKE) --no-print-directory BUILD=$(POWER) RTL_ROOT=$(POWER_SRC)/ \
+# 1.1's constraints, the lane outline of releases 1.0 and 1.1 (2,123 sites
+# by 107 rows, 114.642 by 28.890 um) and the sign-off configurations of
+# release 1.2.
+POWER_MAKE = $(MAKE) --no-print-directory BUILD=$(POWER) RTL_ROOT=$(POWER_SRC)/ LANE_OUTLINE="2123 107" \
   LANE_SDC=constraints/eco/lttpr_lane.func.sdc TOP_SDC=constraints/eco/lttpr.func.sdc \
   LANE_TOML=signoff/lttpr_lane_power.toml TOP_TOML=signoff/lttpr_power.toml HANDOFF=$(BUILD)/handoff \
   RESET_X_ENV="DESIGN_JSON=designs/lttpr_power.json TX_GATE_ENABLE=port_enable"
@@ -1266,3 +1271,25 @@ handoff: power-src
 # Any flow target of release 1.2, such as power-lane-grt or power-top-route
 power-%: power-src
 	$(POWER_MAKE) $*
+
+# ============================================================================
+# Power tables
+# ============================================================================
+# Power by unit, kind and register group of a lane and a top sign-off run,
+# release 1.2's by default. runs/power_01.rst holds those of run signoff_03
+# (POWER_RUNS=build/eco/signoff POWER_RUN_SUFFIX=_eco).
+POWER_RUNS       ?= $(POWER)/signoff
+POWER_RUN_SUFFIX ?=
+POWER_GROUPS     ?= 20
+
+.PHONY: power-tables
+power-tables:
+	python3 flow/power_table.py --run $(POWER_RUNS)/lttpr_lane$(POWER_RUN_SUFFIX) \
+	  --netlist $(POWER_RUNS)/lttpr_lane$(POWER_RUN_SUFFIX)/layout/final.v \
+	  --clock clk_core --clock clk_rx --clock clk_tx --groups $(POWER_GROUPS) \
+	  --out $(POWER_RUNS)/power_lttpr_lane.rst
+	python3 flow/power_table.py --run $(POWER_RUNS)/lttpr$(POWER_RUN_SUFFIX) \
+	  --netlist $(POWER_RUNS)/lttpr$(POWER_RUN_SUFFIX)/layout/final.v \
+	  --clock clk_core --clock clk_tx $(foreach lane,0 1 2 3,--clock clk_rx$(lane)) \
+	  --generated 'clk_cfg=u_clock_reset\.divider_q' --groups $(POWER_GROUPS) \
+	  --out $(POWER_RUNS)/power_lttpr.rst

@@ -45,6 +45,13 @@ for {set pass 0} {$pass < 3} {incr pass} {
   set core_area [expr {($placed_area + $taps * $tap_area) / $target}]
 }
 
+# A later release keeps a released outline, given in whole sites and rows.
+if {[info exists ::env(LANE_OUTLINE)] && $::env(LANE_OUTLINE) ne ""} {
+  lassign $::env(LANE_OUTLINE) sites rows
+  set width  [expr {$sites * $site_width}]
+  set height [expr {$rows * $row_height}]
+}
+
 set outline [format "0 0 %.3f %.3f" $width $height]
 set ::env(DIE_AREA)  $outline
 set ::env(CORE_AREA) $outline

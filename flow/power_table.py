@@ -173,7 +173,7 @@ def kind_of(name, cell, network):
 def table(title, header, rows, out):
     widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
     rule = "  ".join("=" * width for width in widths)
-    print(title, file=out)
+    print(title if title.endswith(":") else f"{title}:", file=out)
     print(file=out)
     print(rule, file=out)
     print("  ".join(str(cell).ljust(width) for cell, width in zip(header, widths)).rstrip(), file=out)
@@ -273,8 +273,8 @@ def main():
         ranked = sorted(groups.items(), key=lambda item: -item[1]["power"])
         register_power = sum(group["power"] for group in groups.values())
         table(f"Register groups by power, the first {args.groups} of {len(groups)} "
-              f"({register_power * 1e3:.3f} mW in all). Clocked and changed are per cycle of the group's clock, "
-              "averaged over its bits.",
+              f"({register_power * 1e3:.3f} mW in all), clocked and changed per cycle of the group's clock and "
+              "averaged over its bits",
               ["Group", "Clock", "Bits", "Gated", "Enable", "Power (uW)", "Clocked", "Changed"],
               [[name, ",".join(sorted(group["root"])), group["count"], group["gated"],
                 ",".join(sorted(group["enable"])),
@@ -288,12 +288,13 @@ def main():
         idle.sort(key=lambda item: -item[1]["power"])
         idle_power = sum(group["power"] for _, group in idle)
         table(f"Registers clocked on over half the cycles that change on under 5% of them: {len(idle)} groups, "
-              f"{sum(group['count'] for _, group in idle)} bits, {idle_power * 1e3:.3f} mW",
+              f"{sum(group['count'] for _, group in idle)} bits, {idle_power * 1e3:.3f} mW, the first "
+              f"{min(args.groups, len(idle))} listed",
               ["Group", "Clock", "Bits", "Enable", "Power (uW)", "Clocked", "Changed"],
               [[name, ",".join(sorted(group["root"])), group["count"], ",".join(sorted(group["enable"])),
                 f"{group['power'] * 1e6:.1f}",
                 f"{100 * group['edges'] / group['count']:.1f}%", f"{100 * group['changes'] / group['count']:.2f}%"]
-               for name, group in idle], out)
+               for name, group in idle[:args.groups]], out)
     print(f"power_table: {len(rows)} instances, {total * 1e3:.3f} mW, {len(groups)} register groups, "
           f"written to {args.out}")
 
