@@ -33,6 +33,16 @@ set ::clock_tree_built 1
 read_sdc $::env(READBACK_SDC)
 set_propagated_clock [all_clocks]
 
+# In shift scan_en holds each clock gate's test enable at 1, through which
+# the timer passes no clock edge, so the gated registers would go untimed.
+# The test enable is held at 0 instead in both views and modes, which leaves
+# the gate's enable free and passes the clock with the same delays.
+set gate_enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "name == SE"]
+if {![llength $gate_enables]} {
+  error "readback: no clock gate found"
+}
+set_case_analysis 0 $gate_enables
+
 # The lane's views carry no derate, so the top's derates apply to their arcs
 # as to any cell's. With the lane's cells left at 1.0, the hierarchical view
 # was 14 ps optimistic on lane outputs in clk_tx at SS.

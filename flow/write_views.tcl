@@ -2,8 +2,8 @@
 # write_views.tcl : abstract and timing view of a block
 # ----------------------------------------------------------------------------
 # One corner a session: with several corners loaded, every view takes the
-# slow corner's clock-to-output. The SDC is read with LTTPR_VIEWS set, so
-# that no driving cell adds its delay to the arcs.
+# slow corner's clock-to-output. The SDC files are read in order with
+# LTTPR_VIEWS set, so that no driving cell adds its delay to the arcs.
 foreach lib $::env(VIEW_LIBS) {
   read_liberty $lib
 }
@@ -14,12 +14,25 @@ read_db $::env(VIEW_DB)
 if {[info exists ::env(VIEW_SPEF)]} {
   read_spef $::env(VIEW_SPEF)
   set ::clock_tree_built 1
-  read_sdc $::env(VIEW_SDC)
+  foreach sdc $::env(VIEW_SDC) {
+    read_sdc $sdc
+  }
   set_propagated_clock [all_clocks]
 } else {
-  read_sdc $::env(VIEW_SDC)
+  foreach sdc $::env(VIEW_SDC) {
+    read_sdc $sdc
+  }
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
   estimate_parasitics -placement
+}
+
+# In shift scan_en holds each clock gate's test enable at 1, through which
+# the timer passes no clock edge, so the view would lose every gated
+# register's arcs. The test enable is held at 0 instead, which passes the
+# clock with the same delays.
+set gate_enables [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "name == SE"]
+if {[llength $gate_enables]} {
+  set_case_analysis 0 $gate_enables
 }
 
 # The parent's tree gives the source latency.
