@@ -117,6 +117,10 @@ lane-synth: $(LANE)/1_synth.v
 LANE_FLOW = $(call orfs,lttpr_lane,$(1),FLOW_SDC=$(abspath $(LANE_SDC)) \
   SYNTH_NETLIST_FILES=$(abspath $(LANE)/1_synth.v) $(2))
 
+# Sign-off configurations of the release that the flow builds
+LANE_TOML ?= signoff/lttpr_lane.toml
+TOP_TOML  ?= signoff/lttpr.toml
+
 # LANE_OUTLINE keeps a released outline: sites and rows.
 LANE_OUTLINE ?=
 
@@ -130,9 +134,12 @@ $(LANE)/floorplan.done: $(LANE)/keys/floorplan.key | $(LANE)/1_synth.v
 	$(call check_sdc_log,$(LANE_LOG)/1_synth.log)
 	touch $@
 
+# PORT_BUFFER_CELL restores input buffers that placement took out.
+PORT_BUFFER_CELL ?=
+
 $(LANE)/keys/place.key: $(LANE)/keys/floorplan.key FORCE
 	@$(call stage_key,$< flow/scan_stitch.tcl flow/lane_pins.tcl flow/place_gate.tcl \
-	  flow/place_report.tcl)
+	  flow/place_report.tcl flow/port_buffers.tcl "$(PORT_BUFFER_CELL)")
 
 $(LANE)/3_place.def: $(LANE)/keys/place.key | $(LANE)/floorplan.done
 	$(call LANE_FLOW,$(LANE_ORFS),do-place)
@@ -154,17 +161,42 @@ lane-picture: $(LANE)/3_place.def
 # One corner a session, from the SDC without driving cells.
 LANE_VIEWS := $(LANE)/lttpr_lane.lef $(foreach corner,SS TT FF,$(LANE)/lttpr_lane_$(corner).lib)
 
+# With LANE_VIEW_MODES = "func shift" each corner's view joins a func and a
+# shift view, each written in a session of its own, with test_mode on the
+# arcs that differ, since the top takes one view a corner for both modes.
+# The shift view gives each clock pin a clk_test of its own.
+LANE_VIEW_MODES ?= func
+LANE_SHIFT_SDC  ?= constraints/lttpr_lane.shift.sdc
+VIEW_CLOCKS_SDC := constraints/lttpr_lane.view_clocks.sdc
+
 write_view = echo "views: lttpr_lane $(1)" && VIEW_CORNER=$(1) VIEW_LIBS="$(2)" VIEW_DB=$(LANE_RES)/3_place.odb \
   VIEW_SDC=$(LANE_SDC) VIEW_DIR=$(LANE) VIEW_LEF=$(3) LTTPR_VIEWS=1 FLOW_HOME=$(FLOW_HOME) \
   $(PNR_RUN) flow/write_views.tcl > $(LANE)/views_$(1).log 2>&1
 
+# One mode's view of a corner: corner, libraries, LEF, database, SPEF,
+# folder, mode and SDC files
+write_mode_view = echo "views: lttpr_lane $(1) $(7)" && mkdir -p $(6)/$(7) && VIEW_CORNER=$(1) VIEW_LIBS="$(2)" \
+  VIEW_DB=$(4) $(if $(5),VIEW_SPEF=$(5)) VIEW_SDC="$(8)" VIEW_DIR=$(6)/$(7) VIEW_LEF=$(3) LTTPR_VIEWS=1 \
+  FLOW_HOME=$(FLOW_HOME) $(PNR_RUN) flow/write_views.tcl > $(6)/$(7)/views_$(1).log 2>&1
+
+# Both modes' views of a corner, joined: corner, libraries, LEF, database,
+# SPEF and folder
+write_joined_view = $(call write_mode_view,$(1),$(2),$(3),$(4),$(5),$(6),func,$(LANE_SDC)) && \
+  $(call write_mode_view,$(1),$(2),,$(4),$(5),$(6),shift,$(LANE_SHIFT_SDC) $(VIEW_CLOCKS_SDC)) && \
+  python3 flow/merge_views.py --func $(6)/func/lttpr_lane_$(1).lib --shift $(6)/shift/lttpr_lane_$(1).lib \
+  --mode-pin test_mode --out $(6)/lttpr_lane_$(1).lib --report $(6)/mode_arcs_$(1).tsv
+
+lane_views = $(if $(filter shift,$(LANE_VIEW_MODES)),$(call write_joined_view,$(1),$(2),$(3),$(4),$(5),$(6)),\
+  $(call $(7),$(1),$(2),$(3)))
+
 $(LANE)/keys/views.key: $(LANE)/keys/place.key FORCE
-	@$(call stage_key,$< flow/write_views.tcl "$(SS_LIBS) $(TT_LIBS) $(FF_LIBS)")
+	@$(call stage_key,$< flow/write_views.tcl "$(SS_LIBS) $(TT_LIBS) $(FF_LIBS)" "$(LANE_VIEW_MODES)" \
+	  $(if $(filter shift,$(LANE_VIEW_MODES)),flow/merge_views.py $(LANE_SHIFT_SDC) $(VIEW_CLOCKS_SDC)))
 
 $(LANE_VIEWS) &: $(LANE)/keys/views.key | $(LANE)/3_place.def
-	@$(call write_view,SS,$(SS_LIBS),$(LANE)/lttpr_lane.lef)
-	@$(call write_view,TT,$(TT_LIBS),)
-	@$(call write_view,FF,$(FF_LIBS),)
+	@$(call lane_views,SS,$(SS_LIBS),$(LANE)/lttpr_lane.lef,$(LANE_RES)/3_place.odb,,$(LANE),write_view)
+	@$(call lane_views,TT,$(TT_LIBS),,$(LANE_RES)/3_place.odb,,$(LANE),write_view)
+	@$(call lane_views,FF,$(FF_LIBS),,$(LANE_RES)/3_place.odb,,$(LANE),write_view)
 
 .PHONY: lane-views
 lane-views: $(LANE_VIEWS)
@@ -199,7 +231,7 @@ CI_LOG  := $(call logs,$(CI)/orfs,lttpr_lane)
 $(CI)/keys/place.key: $(LANE)/keys/synth.key FORCE
 	@$(call stage_key,$< flow/lttpr_lane.mk flow/common.mk flow/lane_outline.tcl \
 	  flow/scan_swap.tcl flow/lane_pdn.tcl flow/scan_stitch.tcl flow/lane_pins.tcl \
-	  flow/place_gate.tcl tools/tools.mk)
+	  flow/place_gate.tcl flow/port_buffers.tcl tools/tools.mk "$(LANE_OUTLINE) $(PORT_BUFFER_CELL)")
 
 $(CI)/3_3_place_gp.def: $(CI)/keys/place.key | $(LANE)/1_synth.v
 	rm -rf $(CI)/orfs
@@ -217,7 +249,7 @@ ci-lane-equivalence: $(CI)/3_3_place_gp.def
 	$(LANE_EQUIV) --netlist $(CI)/3_3_place_gp.v --work $(CI)/equivalence
 
 ci-lane-early: $(CI)/3_3_place_gp.def
-	signoff run signoff/lttpr_lane.toml --early $< --out $(CI)/early
+	signoff run $(LANE_TOML) --early $< --out $(CI)/early
 
 ci-lane-check: $(CI)/3_3_place_gp.def
 	python3 flow/check_floorplan.py lane --def $< --settings flow/lttpr_lane.mk \
@@ -230,9 +262,10 @@ ci-lane-check: $(CI)/3_3_place_gp.def
 # with its checks, and the early sign-off of the top on its placed design.
 SIGNOFF_CI_ONLY ?= lock,design,bench,coverage,mutants
 
-TEST_PARTS := model-test unit-test signoff-top signoff-lane ci top-check top-early \
-  scan-shift-top scan-shift-broken reset-x-check reset-x-ungated test-targets test-clock-balance \
-  test-flat-timing test-clock-targets test-handoff-readback test-clock-plan tx-ready-proof tx-ready-split
+TEST_PARTS := model-test unit-test signoff-top signoff-lane power-ci power-top-check power-top-early \
+  power-scan-shift-top power-scan-shift-broken power-reset-x-check power-reset-x-ungated test-targets \
+  test-clock-balance test-flat-timing test-clock-targets test-handoff-readback test-clock-plan \
+  power-tx-ready-proof power-tx-ready-split
 
 # Every part runs, and the command fails if any part failed.
 .PHONY: test model-test unit-test signoff-top signoff-lane
@@ -246,15 +279,15 @@ model-test:
 unit-test:
 	UNIT_BUILD=$(CURDIR)/$(BUILD)/unit UNIT_JOBS=4 bash tests/unit/run.sh
 
-# The sign-off groups that need no layout run on the ECO of release 1.1,
-# whose patched sources are made first.
+# The sign-off groups that need no layout run on release 1.2, whose patched
+# sources are made first, and so do the flow's parts of the test (power-*).
 signoff-top:
-	$(MAKE) --no-print-directory eco-src
-	signoff run signoff/lttpr_eco.toml --only $(SIGNOFF_CI_ONLY) --out $(BUILD)/signoff/lttpr_eco.ci
+	$(MAKE) --no-print-directory power-src
+	signoff run signoff/lttpr_power.toml --only $(SIGNOFF_CI_ONLY) --out $(BUILD)/signoff/lttpr_power.ci
 
 signoff-lane:
-	$(MAKE) --no-print-directory eco-src
-	signoff run signoff/lttpr_lane_eco.toml --only $(SIGNOFF_CI_ONLY) --out $(BUILD)/signoff/lttpr_lane_eco.ci
+	$(MAKE) --no-print-directory power-src
+	signoff run signoff/lttpr_lane_power.toml --only $(SIGNOFF_CI_ONLY) --out $(BUILD)/signoff/lttpr_lane_power.ci
 
 # ============================================================================
 # Checker test
@@ -315,7 +348,7 @@ $(TOP)/floorplan.done: $(TOP)/keys/floorplan.key | $(TOP)/1_synth.v $(TOP)/lane_
 
 $(TOP)/keys/place.key: $(TOP)/keys/floorplan.key FORCE
 	@$(call stage_key,$< flow/scan_stitch.tcl flow/top_pins.tcl flow/place_gate.tcl \
-	  flow/place_report.tcl)
+	  flow/place_report.tcl flow/port_buffers.tcl "$(PORT_BUFFER_CELL)")
 
 $(TOP)/3_place.def: $(TOP)/keys/place.key | $(TOP)/floorplan.done
 	$(call TOP_FLOW,$(TOP_ORFS),do-place)
@@ -332,7 +365,7 @@ top-picture: $(TOP)/3_place.def
 	$(call picture,$<,$(SRAM_LEF) $(LANE)/lttpr_lane.lef,0.1)
 
 top-early: $(TOP)/3_place.def
-	signoff run signoff/lttpr.toml --early $< --out $(TOP)/early
+	signoff run $(TOP_TOML) --early $< --out $(TOP)/early
 
 top-check: $(TOP)/3_place.def
 	python3 flow/check_floorplan.py top --def $< --settings flow/lttpr.mk \
@@ -344,7 +377,6 @@ top-check: $(TOP)/3_place.def
 # ============================================================================
 # Timing is repaired in shift too, in a session with the shift constraints
 # between the tree step and its copy to the global route.
-LANE_SHIFT_SDC := constraints/lttpr_lane.shift.sdc
 
 $(LANE)/keys/cts.key: $(LANE)/keys/place.key FORCE
 	@$(call stage_key,$< $(LANE_SHIFT_SDC) flow/lane_cts_wires.tcl flow/lane_cts.tcl \
@@ -463,8 +495,8 @@ reset-x-check:
 	BUILD=$(BUILD) $(RESET_X_ENV) tests/reset/run_reset_x.sh
 
 reset-x-ungated:
-	BUILD=$(BUILD) tests/reset/run_reset_x.sh --ungated axi
-	BUILD=$(BUILD) tests/reset/run_reset_x.sh --ungated tx
+	BUILD=$(BUILD) $(RESET_X_ENV) tests/reset/run_reset_x.sh --ungated axi
+	BUILD=$(BUILD) $(RESET_X_ENV) tests/reset/run_reset_x.sh --ungated tx
 
 # ============================================================================
 # Mutant proofs
@@ -472,12 +504,14 @@ reset-x-ungated:
 # The split run holds one lane's TX FIFO in reset apart from the others in
 # a copy, and passes only when the proof fails on it.
 .PHONY: tx-ready-proof tx-ready-split
+TX_READY_ENV ?=
+
 tx-ready-proof:
-	BUILD=$(BUILD) tests/mutants/run_tx_ready.sh
+	BUILD=$(BUILD) $(TX_READY_ENV) tests/mutants/run_tx_ready.sh
 
 tx-ready-split:
 	mkdir -p $(BUILD)
-	! BUILD=$(BUILD) tests/mutants/run_tx_ready.sh --split-lane1 > $(BUILD)/tx_ready_split.log 2>&1
+	! BUILD=$(BUILD) $(TX_READY_ENV) tests/mutants/run_tx_ready.sh --split-lane1 > $(BUILD)/tx_ready_split.log 2>&1
 	grep -q "not proved (split-lane1)" $(BUILD)/tx_ready_split.log
 	@echo "tx-ready-split: the proof fails when lane 1 restarts on its own"
 
@@ -494,13 +528,14 @@ write_routed_view = echo "views: routed lttpr_lane $(1)" && VIEW_CORNER=$(1) VIE
   $(PNR_RUN) flow/write_views.tcl > $(LANE)/routed/views_$(1).log 2>&1
 
 $(LANE)/keys/routed_views.key: $(LANE)/keys/route.key FORCE
-	@$(call stage_key,$< flow/write_views.tcl "$(SS_LIBS) $(TT_LIBS) $(FF_LIBS)")
+	@$(call stage_key,$< flow/write_views.tcl "$(SS_LIBS) $(TT_LIBS) $(FF_LIBS)" "$(LANE_VIEW_MODES)" \
+	  $(if $(filter shift,$(LANE_VIEW_MODES)),flow/merge_views.py $(LANE_SHIFT_SDC) $(VIEW_CLOCKS_SDC)))
 
 $(LANE_ROUTED_VIEWS) &: $(LANE)/keys/routed_views.key | $(LANE)/6_final.def
 	@mkdir -p $(LANE)/routed
-	@$(call write_routed_view,SS,$(SS_LIBS),$(LANE)/routed/lttpr_lane.lef)
-	@$(call write_routed_view,TT,$(TT_LIBS),)
-	@$(call write_routed_view,FF,$(FF_LIBS),)
+	@$(call lane_views,SS,$(SS_LIBS),$(LANE)/routed/lttpr_lane.lef,$(LANE_RES)/6_final.odb,$(LANE_RES)/6_final.spef,$(LANE)/routed,write_routed_view)
+	@$(call lane_views,TT,$(TT_LIBS),,$(LANE_RES)/6_final.odb,$(LANE_RES)/6_final.spef,$(LANE)/routed,write_routed_view)
+	@$(call lane_views,FF,$(FF_LIBS),,$(LANE_RES)/6_final.odb,$(LANE_RES)/6_final.spef,$(LANE)/routed,write_routed_view)
 
 .PHONY: lane-views-routed
 lane-views-routed: $(LANE_ROUTED_VIEWS)
@@ -513,7 +548,7 @@ lane-views-routed: $(LANE_ROUTED_VIEWS)
 # one but for the threshold implant layers. The test-clock delays and the
 # repair in shift run in a session with the shift constraints, between the
 # tree step and its copy to the global route.
-TOP_SHIFT_SDC := constraints/lttpr.shift.sdc
+TOP_SHIFT_SDC ?= constraints/lttpr.shift.sdc
 
 TOP_ROUTE_FLOW = $(call orfs,lttpr,$(1),FLOW_SDC=$(abspath $(TOP_SDC)) \
   SYNTH_NETLIST_FILES=$(abspath $(TOP)/1_synth.v) LANE_VIEW_DIR=$(abspath $(TOP)/lane_routed) \
@@ -778,14 +813,14 @@ $(TOP_VIEWS) &: $(TOP)/6_final.def $(LANE_ROUTED_VIEWS) flow/write_views.tcl
 	@$(call write_top_view,FF,$(FF_LIBS),)
 
 # One level's files: its name, its flow folder, its routed database, its
-# views folder and its functional SDC
+# views folder, its functional SDC and its shift SDC
 handoff_level = mkdir -p $(HANDOFF)/$(1) && \
   cp $(2)/6_final.gds $(HANDOFF)/$(1)/$(1).gds && \
   cp $(3)/6_final.odb $(HANDOFF)/$(1)/$(1).odb && \
   cp $(BUILD)/signoff/$(1)/layout/final.v $(HANDOFF)/$(1)/$(1).v && \
   $(foreach corner,SS TT FF,cp $(BUILD)/signoff/$(1)/parasitics/$(corner).spef $(HANDOFF)/$(1)/$(1)_$(corner).spef &&) \
   cp $(4)/$(1).lef $(foreach corner,SS TT FF,$(4)/$(1)_$(corner).lib) $(HANDOFF)/$(1)/ && \
-  cp $(5) $(HANDOFF)/$(1)/$(1).func.sdc && cp constraints/$(1).shift.sdc $(HANDOFF)/$(1)/
+  cp $(5) $(HANDOFF)/$(1)/$(1).func.sdc && cp $(6) $(HANDOFF)/$(1)/$(1).shift.sdc
 
 .PHONY: handoff-release-1.0 handoff-files
 handoff-release-1.0:
@@ -793,8 +828,8 @@ handoff-release-1.0:
 
 handoff-files: $(LANE)/6_final.gds $(LANE_ROUTED_VIEWS) $(TOP)/6_final.gds $(TOP_VIEWS)
 	rm -rf $(HANDOFF)
-	$(call handoff_level,lttpr_lane,$(LANE),$(LANE_RES),$(LANE)/routed,$(LANE_SDC))
-	$(call handoff_level,lttpr,$(TOP),$(TOP_ECO_RES),$(TOP)/routed,$(TOP_SDC))
+	$(call handoff_level,lttpr_lane,$(LANE),$(LANE_RES),$(LANE)/routed,$(LANE_SDC),$(LANE_SHIFT_SDC))
+	$(call handoff_level,lttpr,$(TOP),$(TOP_ECO_RES),$(TOP)/routed,$(TOP_SDC),$(TOP_SHIFT_SDC))
 	python3 flow/handoff.py --run $(RUN_NAME) reports --out $(HANDOFF)/reports \
 	  --lane-summary $(LANE)/6_final_summary.txt --top-summary $(TOP)/6_final_summary.txt \
 	  --flat-results $(foreach corner,SS TT FF,$(foreach mode,func shift,$(TOP)/flat/flat_$(corner)_$(mode).tsv)) \
@@ -818,16 +853,18 @@ READBACK_MARGIN := 10
 LANE_INSERTION  := 350
 READBACK_JOBS   ?= 4
 
-# The lane's views are written from its functional constraints, and a view
-# of shift timed the same way ties every arc to clk_core and loses the
-# common-path credit of the clk_test branches, so that it read up to 125 ps
-# worse than flat timing at SS. Only func is compared; shift is timed flat.
+# Release 1.0's lane views hold func alone: a view of shift timed with one
+# clk_test on all clock pins tied every arc to clk_core and lost the
+# common-path credit of the clk_test branches, reading up to 125 ps worse
+# than flat timing at SS. Release 1.2's views join a shift view with a
+# clk_test on each clock pin, and both modes are compared.
 .PHONY: handoff-readback test-handoff-readback
 handoff-readback: $(LANE_ROUTED_VIEWS)
 	python3 flow/readback.py --top-netlist $(SIGNOFF_TOP)/layout/final.v \
 	  --top-spef '$(SIGNOFF_TOP)/parasitics/{corner}.spef' \
 	  --lane-netlist $(SIGNOFF_LANE)/layout/final.v --lane-spef '$(SIGNOFF_LANE)/parasitics/{corner}.spef' \
-	  --lane-lib '$(LANE)/routed/lttpr_lane_{corner}.lib' --modes func --sdc func=$(TOP_SDC) \
+	  --lane-lib '$(LANE)/routed/lttpr_lane_{corner}.lib' --modes "$(LANE_VIEW_MODES)" \
+	  --sdc func=$(TOP_SDC) --sdc shift=$(TOP_SHIFT_SDC) \
 	  $(FLAT_CORNERS) --margin $(READBACK_MARGIN) --max-insertion $(LANE_INSERTION) --jobs $(READBACK_JOBS) \
 	  --run $(RUN_NAME) --out $(READBACK) --table $(READBACK)/readback.rst
 
@@ -864,8 +901,6 @@ signoff-parts: $(LANE)/6_final.gds $(TOP)/6_final.gds
 # other run is held to that file.
 SIGNOFF_RECORD ?=
 
-LANE_TOML ?= signoff/lttpr_lane.toml
-TOP_TOML  ?= signoff/lttpr.toml
 
 signoff-lane-full: $(LANE)/6_final.gds $(LANE_ROUTED_VIEWS)
 	signoff run $(LANE_TOML) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/lttpr_lane
@@ -1256,9 +1291,11 @@ power-src: $(POWER_SRC)/patched
 # by 107 rows, 114.642 by 28.890 um) and the sign-off configurations of
 # release 1.2.
 POWER_MAKE = $(MAKE) --no-print-directory BUILD=$(POWER) RTL_ROOT=$(POWER_SRC)/ LANE_OUTLINE="2123 107" \
+  PORT_BUFFER_CELL=BUFx3_ASAP7_75t_SL LANE_VIEW_MODES="func shift" TOP_SHIFT_SDC=constraints/power/lttpr.shift.sdc \
   LANE_SDC=constraints/eco/lttpr_lane.func.sdc TOP_SDC=constraints/eco/lttpr.func.sdc \
   LANE_TOML=signoff/lttpr_lane_power.toml TOP_TOML=signoff/lttpr_power.toml HANDOFF=$(BUILD)/handoff \
-  RESET_X_ENV="DESIGN_JSON=designs/lttpr_power.json TX_GATE_ENABLE=port_enable"
+  RESET_X_ENV="DESIGN_JSON=designs/lttpr_power.json TX_GATE_ENABLE=port_enable" \
+  TX_READY_ENV="PATCH_DIRS='eco power'"
 
 .PHONY: signoff handoff power-%
 signoff: power-src

@@ -6,6 +6,11 @@ set dbu   [$block getDbUnitsPerMicron]
 set grid  [[[ord::get_db] getTech] getManufacturingGrid]
 set faults {}
 
+# Release 1.2 on restores input buffers that placement took out.
+if {[info exists ::env(PORT_BUFFER_CELL)] && $::env(PORT_BUFFER_CELL) ne ""} {
+  source [file join [file dirname [info script]] port_buffers.tcl]
+}
+
 # ============================================================================
 # Timing constraints
 # ============================================================================

@@ -89,7 +89,7 @@ sdc  = ["constraints/eco/lttpr.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/lttpr.shift.sdc"]
+sdc  = ["constraints/power/lttpr.shift.sdc"]
 
 # ============================================================================
 # Port budgets

@@ -31,12 +31,16 @@ for tool in yosys yosys-abc patch python3; do
 done
 
 # ============================================================================
-# Sources, with the ECO patches applied to a copy
+# Sources, with the patches applied to a copy
 # ============================================================================
+# PATCH_DIRS names the folders of patches in order: eco for release 1.1,
+# eco and power for release 1.2.
 cp -r "$root/rtl" "$root/tb" "$work/" || fail "no rtl or tb"
-for eco in "$root"/eco/*.patch; do
-  [[ -e $eco ]] || continue
-  patch -s -p1 -d "$work" < "$eco" >> "$work/patch.log" 2>&1 || fail "$(basename "$eco") does not apply"
+for dir in ${PATCH_DIRS:-eco}; do
+  for patch in "$root"/$dir/*.patch; do
+    [[ -e $patch ]] || fail "no patches in $dir"
+    patch -s -p1 -d "$work" < "$patch" >> "$work/patch.log" 2>&1 || fail "$(basename "$patch") does not apply"
+  done
 done
 
 if [[ $variant == split-lane1 ]]; then
