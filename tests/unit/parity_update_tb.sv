@@ -59,6 +59,7 @@ module parity_update_tb;
   tx_pattern_gen u_pattern (
     .clk                   (clk),
     .rst                   (rst),
+    .scan_en               (1'b0),
     .mode                  (3'd0),
     .custom                (80'd0),
     .scramble_en           (scramble_en),
@@ -78,6 +79,7 @@ module parity_update_tb;
   tx_scrambler u_scrambler (
     .clk                  (clk),
     .rst                  (rst),
+    .scan_en              (1'b0),
     .in_valid             (pattern_valid),
     .in_slot              (pattern_slot),
     .in_scramble          (pattern_scramble),
@@ -93,6 +95,7 @@ module parity_update_tb;
   tx_encoder u_encoder (
     .clk                (clk),
     .rst                (rst),
+    .scan_en            (1'b0),
     .in_valid           (scrambler_valid),
     .in_slot            (scrambler_slot),
     .in_received_slot   (scrambler_received_slot),

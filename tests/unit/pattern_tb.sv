@@ -31,6 +31,7 @@ module pattern_tb;
   tx_pattern_gen u_generator (
     .clk                   (clk),
     .rst                   (rst),
+    .scan_en               (1'b0),
     .mode                  (generate_mode),
     .custom                (custom),
     .scramble_en           (1'b1),
@@ -50,6 +51,7 @@ module pattern_tb;
   tx_scrambler u_scrambler (
     .clk                  (clk),
     .rst                  (rst),
+    .scan_en              (1'b0),
     .in_valid             (pattern_valid),
     .in_slot              (pattern_slot),
     .in_scramble          (pattern_scramble),
@@ -65,6 +67,7 @@ module pattern_tb;
   rx_descrambler u_descrambler (
     .clk               (clk),
     .rst               (rst),
+    .scan_en           (1'b0),
     .scramble_en       (1'b1),
     .in_valid          (line_valid),
     .in_slot           (line_slot ^ corrupt),

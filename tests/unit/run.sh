@@ -88,7 +88,8 @@ run_bench encoder_tb \
   rtl/encode_8b10b.sv tests/unit/encoder_tb.sv
 
 run_bench scrambler_tb \
-  rtl/lttpr_pkg.sv rtl/scrambler_lfsr.sv rtl/tx_scrambler.sv rtl/rx_descrambler.sv \
+  rtl/lttpr_pkg.sv rtl/clock_gate.sv tests/unit/models/ICGx2_ASAP7_75t_R.sv \
+  rtl/scrambler_lfsr.sv rtl/tx_scrambler.sv rtl/rx_descrambler.sv \
   tests/unit/scrambler_tb.sv
 
 run_bench fec_tracker_tb \

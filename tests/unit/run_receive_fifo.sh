@@ -20,7 +20,8 @@ package=rtl/lttpr_pkg.sv
 fifo_files="tests/unit/models/sync_bit.sv rtl/reset_sync.sv rtl/clock_gate.sv tests/unit/models/ICGx2_ASAP7_75t_R.sv
             tests/unit/models/AO22x2_ASAP7_75t_R.sv tests/unit/models/INVx2_ASAP7_75t_R.sv
             rtl/gray_counter.sv rtl/fifo_write_control.sv rtl/fifo_read_control.sv rtl/output_gate.sv"
-rx_files="tests/unit/code_8b10b_tb_pkg.sv rtl/decode_8b10b.sv rtl/rx_aligner.sv rtl/rx_decoder.sv"
+rx_files="tests/unit/code_8b10b_tb_pkg.sv rtl/clock_gate.sv tests/unit/models/ICGx2_ASAP7_75t_R.sv
+          rtl/decode_8b10b.sv rtl/rx_aligner.sv rtl/rx_decoder.sv"
 
 # Build: NAME TOP PARAMETERS FILES...
 build_bench() {

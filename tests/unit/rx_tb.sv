@@ -40,6 +40,7 @@ module rx_tb;
   rx_aligner u_aligner (
     .clk_rx        (clk_rx),
     .rst_n         (rst_n),
+    .scan_en       (1'b0),
     .rx_data       (rx_data),
     .violation     (violation),
     .aligned_data  (aligned_data),
@@ -50,6 +51,7 @@ module rx_tb;
   rx_decoder u_decoder (
     .clk_rx        (clk_rx),
     .rst_n         (rst_n),
+    .scan_en       (1'b0),
     .aligned_data  (aligned_data),
     .aligned_valid (aligned_valid),
     .symbol_pair   (symbol_pair),

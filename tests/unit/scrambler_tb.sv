@@ -31,6 +31,7 @@ module scrambler_tb;
   tx_scrambler u_scrambler (
     .clk                  (clk),
     .rst                  (rst),
+    .scan_en              (1'b0),
     .in_valid             (in_valid),
     .in_slot              (in_slot),
     .in_scramble          (scramble_en),
@@ -46,6 +47,7 @@ module scrambler_tb;
   rx_descrambler u_descrambler (
     .clk               (clk),
     .rst               (rst),
+    .scan_en           (1'b0),
     .scramble_en       (scramble_en),
     .in_valid          (line_valid),
     .in_slot           (line_slot),
