@@ -18,5 +18,8 @@ PNR_RUN       = $(PNR_EXE) -no_init -no_splash -threads $(NUM_CORES) -exit
 # Equivalence of a netlist with the RTL
 EQUIV_RUN = python3 tools/equivalence.py
 
+# Equivalence of a generic-gate netlist of one RTL with an older RTL
+POWER_EQUIV_RUN = python3 tools/power_equiv.py
+
 # Warnings of an SDC line that matches no object or does nothing
 SDC_UNMATCHED := STA-0(349|351|361|363|366|471|472)
