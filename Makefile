@@ -229,7 +229,8 @@ SIGNOFF_CI_ONLY ?= lock,design,bench,coverage,mutants
 
 TEST_PARTS := model-test unit-test signoff-top signoff-lane ci top-check top-early \
   scan-shift-top scan-shift-broken reset-x-check reset-x-ungated test-targets test-clock-balance \
-  test-flat-timing test-clock-targets test-handoff-readback test-clock-plan tx-ready-proof tx-ready-split
+  test-flat-timing test-clock-targets test-handoff-readback test-clock-plan tx-ready-proof tx-ready-split \
+  power-equiv power-equiv-planted
 
 # Every part runs, and the command fails if any part failed.
 .PHONY: test model-test unit-test signoff-top signoff-lane
@@ -1244,6 +1245,26 @@ $(POWER_SRC)/patched: $(POWER)/keys/src.key
 
 .PHONY: power-src
 power-src: $(POWER_SRC)/patched
+
+# ============================================================================
+# Release 1.2: equivalence with release 1.1
+# ============================================================================
+# Release 1.2's RTL is proved equal to release 1.1's, the lane and then the
+# top, with each register behind a clock gate that release 1.1 lacks taken
+# as an enabled register. The planted run drops the read condition from the
+# SRAM clock gates' enable in a copy, and passes only when the proof fails
+# on the top and on nothing else.
+POWER_EQUIV = BUILD=$(BUILD) LIBERTY="$(SS_LIBS)" PROOF_RUN="$(POWER_EQUIV_RUN)" tests/equivalence/run_power_equiv.sh
+
+.PHONY: power-equiv power-equiv-planted
+power-equiv:
+	$(POWER_EQUIV)
+
+power-equiv-planted:
+	mkdir -p $(BUILD)
+	! $(POWER_EQUIV) --planted > $(BUILD)/power_equiv_planted.log 2>&1
+	grep -q "not proved (planted): lttpr, see" $(BUILD)/power_equiv_planted.log
+	@echo "power-equiv-planted: the proof fails when the SRAM clock gates miss reads"
 
 # ============================================================================
 # Release 1.2: layout and sign-off
