@@ -14,12 +14,12 @@ EQUIV_EXE = "eqcheck"
 VERDICTS = {0: "equivalent", 1: "not equivalent", 2: "no answer"}
 
 
-def job_text(args, libs, claim):
+def job_text(args, libs, claim, netlist="in/net.v"):
     constants = ", ".join(f"{name}: {value}" for name, value in (item.split("=") for item in args.constant))
     clocks = ", ".join(f"'{clock}'" for clock in args.clock)
     return f"""input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
-  - ['in/net.v', 'in/ref.v.boxes']
+  - ['{netlist}', 'in/ref.v.boxes']
 verilog_design1_top: '{args.top}'
 verilog_design2_top: '{args.top}'
 liberty_files: [{libs}]
@@ -56,6 +56,7 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--golden-rtl", nargs="+", required=True)
     parser.add_argument("--candidate", required=True)
+    parser.add_argument("--gated-candidate", help="the same netlist with its clock gates left as cells")
     parser.add_argument("--work", required=True)
     parser.add_argument("--lib", action="append", default=[])
     parser.add_argument("--blackbox", action="append", default=[])
@@ -95,13 +96,26 @@ def main():
         if paired_code == 0:
             code, report, output, claim = paired_code, paired_report, paired_output, "paired"
 
+    # The netlist with its gates left as cells, each gate taken by the
+    # checker as the enable of its flip-flops, as a second opinion that must
+    # agree.
+    gated = "not run"
+    if code == 0 and args.gated_candidate:
+        shutil.copy(args.gated_candidate, f"{work}/in/gated.v")
+        gated_code, gated_report, gated_output = run_job(
+            work, "gates_as_enables", job_text(args, libs, "registers: paired\nclock_gates: as_enables", "in/gated.v"))
+        wall += gated_report.get("resources", {}).get("wall_s", 0)
+        gated = VERDICTS.get(gated_code, f"not run (exit {gated_code})")
+        if gated_code != 0:
+            code, report, output = gated_code, gated_report, gated_output
+
     verdict = VERDICTS.get(code, f"not run (exit {code})")
     counted = report.get("counted", {})
     points = report.get("designs", [{}, {}])[-1].get("compare_points", {})
     differences = report.get("comparison", {}).get("differences", [])
     stores = counted.get("stores", ["-", "-"])
     summary = {
-        "level": args.top, "verdict": verdict, "exit": code, "registers": claim,
+        "level": args.top, "verdict": verdict, "exit": code, "registers": claim, "gates_as_enables": gated,
         "golden_register_bits": stores[0], "candidate_register_bits": stores[1],
         "outputs": counted.get("outputs_compared", "-"), "box_pins": counted.get("box_pins_compared", "-"),
         "compare_points": points.get("collected", "-"), "open": points.get("open", "-"),
@@ -113,7 +127,8 @@ def main():
 
     print(f"equivalence: {args.top}: {verdict} (exit {code}), registers {claim}, "
           f"{stores[1]} register bits against {stores[0]}, {summary['outputs']} outputs, "
-          f"{summary['box_pins']} box pins, {summary['open']} points open, {summary['wall_s']} s")
+          f"{summary['box_pins']} box pins, {summary['open']} points open; gates as enables: {gated}; "
+          f"{summary['wall_s']} s")
     if code != 0:
         print("\n".join(line for line in output.splitlines() if "Verdict" in line or "difference" in line.lower())[-2000:])
         for difference in differences[:8]:
