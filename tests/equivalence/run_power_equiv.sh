@@ -86,7 +86,9 @@ done
 # The lane first, then the top with the lane as a box and the SRAM as its
 # model. Registers behind a gate that release 1.1 lacks become enabled
 # registers on the gate's input clock, enabled by the gate's enable OR its
-# test enable; gates that release 1.1 has stay cells on both sides.
+# test enable; gates that release 1.1 has stay cells on both sides. The
+# netlist without the rewrite, its gates taken as enables by the checker,
+# must pass as well.
 proof_level() {
   local level=$1 design=$2 boxes=$3
   local folder=$work/$level
@@ -123,19 +125,22 @@ YS
     --output "$folder/release_1.2_enabled.il" --report "$folder/gates.tsv" --keep-list "$folder/gates_release_1.1.txt" \
     || { grep "^refused" "$folder/gates.tsv"; fail "$level: gates not rewritten, see $folder/gates.tsv"; }
 
-  # Release 1.2 as a netlist of generic gates
-  cat > "$folder/write_netlist.ys" <<YS
-read_rtlil $folder/release_1.2_enabled.il
+  # Release 1.2 as netlists of generic gates, rewritten and as it stands
+  local netlist
+  for netlist in release_1.2_enabled release_1.2; do
+    cat > "$folder/write_$netlist.ys" <<YS
+read_rtlil $folder/$netlist.il
 hierarchy -top $level
 check -assert
 techmap
 setundef -zero
 opt_clean
-tee -q -o $folder/netlist_stat.txt stat
-write_verilog -noattr -noexpr $folder/release_1.2.v
+tee -q -o $folder/$netlist.stat stat
+write_verilog -noattr -noexpr $folder/$netlist.v
 YS
-  yosys -q -l "$folder/write_netlist.log" "$folder/write_netlist.ys" > /dev/null 2>&1 \
-    || fail "$level: no netlist of release 1.2, see $folder/write_netlist.log"
+    yosys -q -l "$folder/write_$netlist.log" "$folder/write_$netlist.ys" > /dev/null 2>&1 \
+      || fail "$level: no netlist $netlist, see $folder/write_$netlist.log"
+  done
 
   local options=""
   for lib in $LIBERTY; do
@@ -148,7 +153,7 @@ YS
     options="$options --blackbox $box"
   done
   $proof_run --top "$level" --golden-rtl $(rtl_files "$work/release_1.1") "$work/release_1.1/tb/models/fakeram_32x46.sv" \
-    --candidate "$folder/release_1.2.v" --work "$folder/check" --summary "$folder/summary.json" \
+    --candidate "$folder/release_1.2_enabled.v" --gated-candidate "$folder/release_1.2.v" --work "$folder/check" --summary "$folder/summary.json" \
     --constant scan_en=0 --threads "$threads" $options
 }
 
@@ -163,7 +168,7 @@ python3 - "$work" <<'PY'
 import json, os, sys
 work = sys.argv[1]
 print(f"{'Level':<11} {'Verdict':<15} {'Registers':<9} {'Gates':>5} {'Gated bits':>10} {'Register bits':>13} "
-      f"{'Outputs':>7} {'Box pins':>8} {'Open':>4} {'Time s':>6}")
+      f"{'Outputs':>7} {'Box pins':>8} {'Open':>4} {'As enables':<15} {'Time s':>6}")
 for level in ("lttpr_lane", "lttpr"):
     gates = bits = 0
     report = os.path.join(work, level, "gates.tsv")
@@ -180,7 +185,7 @@ for level in ("lttpr_lane", "lttpr"):
     s = json.load(open(path))["summary"]
     registers = f"{s['candidate_register_bits']}/{s['golden_register_bits']}"
     print(f"{level:<11} {s['verdict']:<15} {s['registers']:<9} {gates:>5} {bits:>10} {registers:>13} "
-          f"{s['outputs']:>7} {s['box_pins']:>8} {s['open']:>4} {s['wall_s']:>6}")
+          f"{s['outputs']:>7} {s['box_pins']:>8} {s['open']:>4} {s['gates_as_enables']:<15} {s['wall_s']:>6}")
 PY
 
 if [[ -n $failed ]]; then
