@@ -134,12 +134,15 @@ $(LANE)/floorplan.done: $(LANE)/keys/floorplan.key | $(LANE)/1_synth.v
 	$(call check_sdc_log,$(LANE_LOG)/1_synth.log)
 	touch $@
 
-# PORT_BUFFER_CELL restores input buffers that placement took out.
+# PORT_BUFFER_CELL restores input buffers that placement took out, and
+# LANE_PIN_PLACES and TOP_PIN_PLACES keep a released level's pins.
 PORT_BUFFER_CELL ?=
+LANE_PIN_PLACES  ?=
+TOP_PIN_PLACES   ?=
 
 $(LANE)/keys/place.key: $(LANE)/keys/floorplan.key FORCE
 	@$(call stage_key,$< flow/scan_stitch.tcl flow/lane_pins.tcl flow/place_gate.tcl \
-	  flow/place_report.tcl flow/port_buffers.tcl "$(PORT_BUFFER_CELL)")
+	  flow/place_report.tcl flow/port_buffers.tcl "$(PORT_BUFFER_CELL)" $(LANE_PIN_PLACES))
 
 $(LANE)/3_place.def: $(LANE)/keys/place.key | $(LANE)/floorplan.done
 	$(call LANE_FLOW,$(LANE_ORFS),do-place)
@@ -354,7 +357,7 @@ $(TOP)/floorplan.done: $(TOP)/keys/floorplan.key | $(TOP)/1_synth.v $(TOP)/lane_
 
 $(TOP)/keys/place.key: $(TOP)/keys/floorplan.key FORCE
 	@$(call stage_key,$< flow/scan_stitch.tcl flow/top_pins.tcl flow/place_gate.tcl \
-	  flow/place_report.tcl flow/port_buffers.tcl "$(PORT_BUFFER_CELL)")
+	  flow/place_report.tcl flow/port_buffers.tcl "$(PORT_BUFFER_CELL)" $(TOP_PIN_PLACES))
 
 $(TOP)/3_place.def: $(TOP)/keys/place.key | $(TOP)/floorplan.done
 	$(call TOP_FLOW,$(TOP_ORFS),do-place)
@@ -384,9 +387,11 @@ top-check: $(TOP)/3_place.def
 # Timing is repaired in shift too, in a session with the shift constraints
 # between the tree step and its copy to the global route.
 
+LANE_CTS_BUFFERS ?=
+
 $(LANE)/keys/cts.key: $(LANE)/keys/place.key FORCE
 	@$(call stage_key,$< $(LANE_SHIFT_SDC) flow/lane_cts_wires.tcl flow/lane_cts.tcl \
-	  flow/lane_shift_repair.tcl flow/stage_report.tcl)
+	  flow/lane_shift_repair.tcl flow/stage_report.tcl "$(LANE_CTS_BUFFERS)")
 
 $(LANE)/4_cts_summary.txt: $(LANE)/keys/cts.key | $(LANE)/3_place.def
 	$(call LANE_FLOW,$(LANE_ORFS),do-4_1_cts)
@@ -613,9 +618,11 @@ $(TOP)/5_1_grt_summary.txt: $(TOP)/keys/grt.key | $(TOP)/4_cts_summary.txt
 	cat $(TOP_REP)/5_1_grt_summary.txt
 	cp $(TOP_REP)/5_1_grt_summary.txt $@
 
+TOP_ECO_REROUTE_MOVED ?=
+
 $(TOP)/keys/route.key: $(TOP)/keys/grt.key FORCE
 	@$(call stage_key,$< flow/top_final_report.tcl flow/top_layer_rc.tcl flow/top_clock_levels.tcl \
-	  flow/stage_report.tcl flow/top_eco.tcl flow/top_hold_cells.tcl)
+	  flow/stage_report.tcl flow/top_eco.tcl flow/top_hold_cells.tcl "$(TOP_ECO_REROUTE_MOVED)")
 
 # The routed top goes through the ECO of flow/top_eco.tcl, whose result is
 # finished as the flow variant eco. Its final report, DEF, netlist, SPEF
@@ -1318,6 +1325,8 @@ power-equiv-planted:
 # release 1.2.
 POWER_MAKE = $(MAKE) --no-print-directory BUILD=$(POWER) RTL_ROOT=$(POWER_SRC)/ LANE_OUTLINE="2123 107" \
   PORT_BUFFER_CELL=BUFx3_ASAP7_75t_SL LANE_VIEW_MODES="func shift" TOP_SHIFT_SDC=constraints/power/lttpr.shift.sdc \
+  LANE_PIN_PLACES=$(CURDIR)/flow/pins/lttpr_lane.tcl \
+  TOP_PIN_PLACES=$(CURDIR)/flow/pins/lttpr.tcl TOP_ECO_REROUTE_MOVED=1 \
   LANE_SDC=constraints/eco/lttpr_lane.func.sdc TOP_SDC=constraints/eco/lttpr.func.sdc \
   LANE_TOML=signoff/lttpr_lane_power.toml TOP_TOML=signoff/lttpr_power.toml HANDOFF=$(BUILD)/handoff \
   RESET_X_ENV="DESIGN_JSON=designs/lttpr_power.json TX_GATE_ENABLE=port_enable" \
@@ -1356,3 +1365,13 @@ power-tables:
 	  --clock clk_core --clock clk_tx $(foreach lane,0 1 2 3,--clock clk_rx$(lane)) \
 	  --generated 'clk_cfg=u_clock_reset\.divider_q' --groups $(POWER_GROUPS) \
 	  --out $(POWER_RUNS)/power_lttpr.rst
+
+# ============================================================================
+# Pin places of release 1.1
+# ============================================================================
+# flow/pins/ holds the pins of release 1.1's routed levels, which release
+# 1.2 keeps. They are written here from that release's build.
+.PHONY: pin-places
+pin-places: $(ECO_LANE)/6_final.def $(ECO_TOP)/6_final.def
+	python3 flow/pin_places.py $(ECO_LANE)/6_final.def --release 1.1 --out flow/pins/lttpr_lane.tcl
+	python3 flow/pin_places.py $(ECO_TOP)/6_final.def --release 1.1 --out flow/pins/lttpr.tcl

@@ -40,3 +40,9 @@ set right  [expr {($width + $span) / 2.0}]
 set_io_pin_constraint -region left:*  -pin_names $west
 set_io_pin_constraint -region right:* -pin_names $east
 set_io_pin_constraint -region [format "bottom:%.3f-%.3f" $left $right] -pin_names $south
+
+# A later release keeps a released level's pins: they are placed here, and
+# the pin placer leaves them where they are.
+if {[info exists ::env(LANE_PIN_PLACES)] && $::env(LANE_PIN_PLACES) ne ""} {
+  source $::env(LANE_PIN_PLACES)
+}

@@ -147,6 +147,11 @@ export ECO_SRAM_CELL_LIST = BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_
                             BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L \
                             BUFx4f_ASAP7_75t_R BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_R BUFx5_ASAP7_75t_L \
                             BUFx6f_ASAP7_75t_R BUFx6f_ASAP7_75t_L
+# Clock gates tried for an SRAM whose buffer leaves its lead within this
+# margin (ps) of the window's ends
+export ECO_SRAM_GATE_MARGIN = 3
+export ECO_SRAM_GATE_LIST   = ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R \
+                              ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L
 export ECO_HOLD_MARGIN    = 10
 
 # A root's lane clock pins that arrive this much (ps) before the latest

@@ -44,10 +44,12 @@ export SOUTH_PIN_PITCH = 0.192
 # ============================================================================
 # Every register, whatever its clock, is balanced to one insertion target
 # (ps at SS) within the skew bound, and timing is repaired behind the tree
-# against the SDC read again there.
+# against the SDC read again there. LANE_CTS_BUFFERS, where given, names
+# the cells that the tree is built from.
 export PRE_CTS_TCL  = $(PROJECT_DIR)/flow/lane_cts_wires.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/lane_cts.tcl
-export CTS_ARGS     = -sink_clustering_enable -repair_clock_nets $(CTS_TOOL_ARGS)
+export CTS_ARGS     = -sink_clustering_enable -repair_clock_nets $(CTS_TOOL_ARGS) \
+  $(if $(LANE_CTS_BUFFERS),-buf_list {$(LANE_CTS_BUFFERS)})
 
 export CTS_MAX_SKEW         = 40
 export CTS_INSERTION_TARGET = 300

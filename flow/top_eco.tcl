@@ -25,6 +25,10 @@ set block [ord::get_db_block]
 set roots [root_muxes]
 clock_levels_report $::env(REPORTS_DIR)/6_eco_before.rpt {slow fast} {} 1
 set insts_before [lmap inst [$block getInsts] {$inst getName}]
+set places_before {}
+foreach inst [$block getInsts] {
+  dict set places_before [$inst getName] [$inst getLocation]
+}
 
 # ============================================================================
 # Test-clock trim
@@ -286,7 +290,9 @@ dict for {pin registers} [sram_registers] {
   set net [[sink_term $pin] getNet]
   set driver [net_driver $net]
   # Behind its clock gate, the SRAM's buffer is the one that drives the gate.
+  set gate ""
   if {$driver ne "" && [string match ICG* [[$driver getMaster] getName]]} {
+    set gate $driver
     set net [[$driver findITerm CLK] getNet]
     set driver [net_driver $net]
   }
@@ -308,11 +314,36 @@ dict for {pin registers} [sram_registers] {
       set best [list [lead_margin $trial] $cell $trial]
     }
   }
-  replace_cell [$driver getName] $original
   if {[lindex $best 1] ne $original} {
     dict set resized [$driver getName] [lindex $best 1]
   }
   puts $leads [format "%-40s %-22s %8.1f %8.1f  %-22s %8.1f %8.1f" $pin $original {*}$before [lindex $best 1] {*}[lindex $best 2]]
+
+  # The gate's own delay moves the lead by more at SS than at FF, so where
+  # no buffer brings both corners inside, the gate's size is tried too.
+  if {$gate ne "" && [lindex $best 0] < $::env(ECO_SRAM_GATE_MARGIN)} {
+    replace_cell [$driver getName] [lindex $best 1]
+    set gate_original [[$gate getMaster] getName]
+    set gate_best [list [lindex $best 0] $gate_original [lindex $best 2]]
+    foreach cell $::env(ECO_SRAM_GATE_LIST) {
+      if {$cell eq $gate_original} {
+        continue
+      }
+      replace_cell [$gate getName] $cell
+      set trial [sram_leads $pin $registers]
+      puts [format "top_eco: %s behind gate %s leads %.1f ps at SS and %.1f ps at FF" $pin $cell {*}$trial]
+      if {[lead_margin $trial] > [lindex $gate_best 0] + 0.5} {
+        set gate_best [list [lead_margin $trial] $cell $trial]
+      }
+    }
+    replace_cell [$gate getName] $gate_original
+    if {[lindex $gate_best 1] ne $gate_original} {
+      dict set resized [$gate getName] [lindex $gate_best 1]
+    }
+    puts $leads [format "%-40s %-22s %8.1f %8.1f  %-22s %8.1f %8.1f" "$pin gate" $gate_original {*}[lindex $best 2] \
+      [lindex $gate_best 1] {*}[lindex $gate_best 2]]
+    replace_cell [$driver getName] $original
+  }
 }
 close $leads
 
@@ -355,8 +386,14 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only -verb
 # ============================================================================
 detailed_placement
 set touched {}
+# New and resized cells have their nets routed again, and from release 1.2
+# on, cells that the legalizer moved too.
+set reroute_moved [expr {[info exists ::env(TOP_ECO_REROUTE_MOVED)] && $::env(TOP_ECO_REROUTE_MOVED)}]
 foreach inst [$block getInsts] {
-  if {[$inst getName] in $insts_before && ![dict exists $resized [$inst getName]]} {
+  set name [$inst getName]
+  set moved [expr {$reroute_moved && [dict exists $places_before $name]
+                   && [dict get $places_before $name] ne [$inst getLocation]}]
+  if {[dict exists $places_before $name] && ![dict exists $resized $name] && !$moved} {
     continue
   }
   foreach term [$inst getITerms] {

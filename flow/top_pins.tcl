@@ -51,3 +51,9 @@ foreach port [concat [all_inputs] [all_outputs]] {
   }
 }
 set_io_pin_constraint -region top:* -pin_names $north
+
+# A later release keeps a released level's pins: they are placed here, and
+# the pin placer leaves them where they are.
+if {[info exists ::env(TOP_PIN_PLACES)] && $::env(TOP_PIN_PLACES) ne ""} {
+  source $::env(TOP_PIN_PLACES)
+}
