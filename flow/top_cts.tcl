@@ -95,6 +95,11 @@ while {1} {
     replace_cell [$driver getName] $::env(TOP_DIVIDER_INVERTER)
   }
   set_dont_touch [$driver getName]
+  # From release 1.2 on the nets are held too: a repair buffer on the net
+  # into clk_cfg's buffer put 40 ps on clk_cfg (run record power_02).
+  if {[info exists ::env(TOP_CFG_NETS_HELD)] && $::env(TOP_CFG_NETS_HELD)} {
+    set_dont_touch [get_nets [$net getName]]
+  }
   foreach term [$driver getITerms] {
     if {[$term isInputSignal]} {
       set net [$term getNet]

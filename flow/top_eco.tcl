@@ -303,7 +303,13 @@ dict for {pin registers} [sram_registers] {
   set before [sram_leads $pin $registers]
   set best [list [lead_margin $before] $original $before]
   unset_dont_touch [$driver getName]
-  foreach cell $::env(ECO_SRAM_CELL_LIST) {
+  # Behind a clock gate the buffer drives the gate alone, so delay cells
+  # serve there too, from release 1.2 on.
+  set cells $::env(ECO_SRAM_CELL_LIST)
+  if {$gate ne "" && [info exists ::env(ECO_SRAM_DELAY_CELLS)]} {
+    lappend cells {*}$::env(ECO_SRAM_DELAY_CELLS)
+  }
+  foreach cell $cells {
     if {$cell eq $original} {
       continue
     }
