@@ -581,7 +581,7 @@ $(TOP)/lane_routed/lttpr_lane.lef: $(LANE)/routed/lttpr_lane.lef flow/clip_abstr
 	$(call lane_views_folder,$(@D),$(LANE)/routed)
 
 $(TOP)/keys/cts.key: $(TOP)/keys/place.key $(LANE)/keys/routed_views.key FORCE
-	@$(call stage_key,$< $(LANE)/keys/routed_views.key $(TOP_SHIFT_SDC) "$(TOP_CFG_NETS_HELD)" flow/top_clock_levels.tcl \
+	@$(call stage_key,$< $(LANE)/keys/routed_views.key $(TOP_SHIFT_SDC) "$(TOP_CFG_MUX_CENTRED) $(TOP_CFG_DATA_SPLIT)" flow/top_clock_levels.tcl \
 	  flow/top_cts_prepare.tcl flow/top_cts.tcl flow/top_hold_cells.tcl flow/top_rx_delay.tcl flow/top_test_clock.tcl \
 	  flow/stage_report.tcl)
 
@@ -619,7 +619,8 @@ $(TOP)/5_1_grt_summary.txt: $(TOP)/keys/grt.key | $(TOP)/4_cts_summary.txt
 	cp $(TOP_REP)/5_1_grt_summary.txt $@
 
 TOP_ECO_REROUTE_MOVED ?=
-TOP_CFG_NETS_HELD     ?=
+TOP_CFG_MUX_CENTRED   ?=
+TOP_CFG_DATA_SPLIT    ?=
 ECO_SRAM_DELAY_CELLS  ?=
 
 $(TOP)/keys/route.key: $(TOP)/keys/grt.key FORCE
@@ -1329,7 +1330,7 @@ power-equiv-planted:
 POWER_MAKE = $(MAKE) --no-print-directory BUILD=$(POWER) RTL_ROOT=$(POWER_SRC)/ LANE_OUTLINE="2123 107" \
   PORT_BUFFER_CELL=BUFx3_ASAP7_75t_SL LANE_VIEW_MODES="func shift" TOP_SHIFT_SDC=constraints/power/lttpr.shift.sdc \
   LANE_PIN_PLACES=$(CURDIR)/flow/pins/lttpr_lane.tcl \
-  TOP_PIN_PLACES=$(CURDIR)/flow/pins/lttpr.tcl TOP_ECO_REROUTE_MOVED=1 TOP_CFG_NETS_HELD=1 \
+  TOP_PIN_PLACES=$(CURDIR)/flow/pins/lttpr.tcl TOP_ECO_REROUTE_MOVED=1 TOP_CFG_MUX_CENTRED=1 TOP_CFG_DATA_SPLIT=1 \
   ECO_SRAM_DELAY_CELLS="HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R" \
   LANE_SDC=constraints/eco/lttpr_lane.func.sdc TOP_SDC=constraints/eco/lttpr.func.sdc \
   LANE_TOML=signoff/lttpr_lane_power.toml TOP_TOML=signoff/lttpr_power.toml HANDOFF=$(BUILD)/handoff \

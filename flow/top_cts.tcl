@@ -95,16 +95,43 @@ while {1} {
     replace_cell [$driver getName] $::env(TOP_DIVIDER_INVERTER)
   }
   set_dont_touch [$driver getName]
-  # From release 1.2 on the nets are held too: a repair buffer on the net
-  # into clk_cfg's buffer put 40 ps on clk_cfg (run record power_02).
-  if {[info exists ::env(TOP_CFG_NETS_HELD)] && $::env(TOP_CFG_NETS_HELD)} {
-    set_dont_touch [get_nets [$net getName]]
-  }
   foreach term [$driver getITerms] {
     if {[$term isInputSignal]} {
       set net [$term getNet]
     }
   }
+}
+
+# From release 1.2 on, the divider's logic loads leave the inverter ahead of
+# clk_cfg's buffer through a buffer of their own, and the inverter's net is
+# held, so that no repair buffer stands on clk_cfg's path: one put 40 ps on
+# clk_cfg (run record power_02).
+if {[info exists ::env(TOP_CFG_DATA_SPLIT)] && $::env(TOP_CFG_DATA_SPLIT)} {
+  set buffer_in [[[dict get $::top_root_muxes clk_cfg] findITerm B1] getNet]
+  set clock_buffer ""
+  foreach term [$buffer_in getITerms] {
+    if {[$term isOutputSignal]} {
+      set clock_buffer [$term getInst]
+    }
+  }
+  set clock_in ""
+  foreach term [$clock_buffer getITerms] {
+    if {[$term isInputSignal]} {
+      set clock_in [$term getNet]
+    }
+  }
+  set loads {}
+  foreach term [$clock_in getITerms] {
+    if {[$term isInputSignal] && [$term getInst] ne $clock_buffer} {
+      lappend loads "[[$term getInst] getName]/[[$term getMTerm] getName]"
+    }
+  }
+  if {[llength $loads]} {
+    insert_buffer -load_pins [get_pins $loads] -buffer_cell $::env(CTS_PAD_BUFFER) \
+      -buffer_name divider_data -net_name divider_data
+  }
+  set_dont_touch [get_nets [$clock_in getName]]
+  puts "top_cts: [llength $loads] logic loads of the divider behind their own buffer"
 }
 estimate_parasitics -placement
 

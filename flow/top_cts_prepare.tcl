@@ -27,6 +27,26 @@ dict for {name mux} $::top_root_muxes {
   set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$die yMin] + $dbu), [$die yMax] - 2 * $dbu)}]
   $mux setLocation $x $y
 }
+
+# From release 1.2 on, clk_cfg's mux stands at the centre of its registers:
+# where the placer left it at their south end, the tree took six levels
+# (run record power_02).
+if {[info exists ::env(TOP_CFG_MUX_CENTRED)] && $::env(TOP_CFG_MUX_CENTRED)} {
+  set mux [dict get $::top_root_muxes clk_cfg]
+  set xs {}
+  set ys {}
+  foreach term [[output_net $mux] getITerms] {
+    if {[$term isInputSignal]} {
+      lassign [[$term getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {![llength $xs]} {
+    error "top_cts_prepare: clk_cfg's mux drives nothing"
+  }
+  $mux setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+}
 detailed_placement
 dict for {name mux} $::top_root_muxes {
   $mux setPlacementStatus FIRM
