@@ -226,7 +226,8 @@ SIGNOFF_CI_ONLY ?= lock,design,bench,coverage,mutants
 
 TEST_PARTS := model-test unit-test signoff-top signoff-lane ci top-check top-early \
   scan-shift-top scan-shift-broken reset-x-check reset-x-ungated test-targets test-clock-balance \
-  test-flat-timing test-clock-targets test-handoff-readback test-clock-plan tx-ready-proof tx-ready-split
+  test-flat-timing test-clock-targets test-handoff-readback test-clock-plan tx-ready-proof tx-ready-split \
+  restart-sweep restart-sweep-second-form
 
 # Every part runs, and the command fails if any part failed.
 .PHONY: test model-test unit-test signoff-top signoff-lane
@@ -471,6 +472,21 @@ tx-ready-split:
 	! BUILD=$(BUILD) tests/mutants/run_tx_ready.sh --split-lane1 > $(BUILD)/tx_ready_split.log 2>&1
 	grep -q "not proved (split-lane1)" $(BUILD)/tx_ready_split.log
 	@echo "tx-ready-split: the proof fails when lane 1 restarts on its own"
+
+# ============================================================================
+# Sweeps of a return to the search across TX start
+# ============================================================================
+# Release 1.2's bench run restart_sweep, one point a run, outside sign-off's
+# twelve runs. The second form of the TX FIFO restart must fail it.
+.PHONY: restart-sweep restart-sweep-second-form
+restart-sweep:
+	BUILD=$(BUILD) tests/restart/run_sweeps.sh
+
+restart-sweep-second-form:
+	mkdir -p $(BUILD)
+	! BUILD=$(BUILD) tests/restart/run_sweeps.sh --second-form > $(BUILD)/restart_sweep_second_form.log 2>&1
+	grep -q "runs failed (second-form)" $(BUILD)/restart_sweep_second_form.log
+	@echo "restart-sweep-second-form: the sweep fails on the second form of the restart"
 
 # ============================================================================
 # Lane: views of the routed lane
