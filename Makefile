@@ -268,7 +268,8 @@ SIGNOFF_CI_ONLY ?= lock,design,bench,coverage,mutants
 TEST_PARTS := model-test unit-test signoff-top signoff-lane power-ci power-top-check power-top-early \
   power-scan-shift-top power-scan-shift-broken power-reset-x-check power-reset-x-ungated test-targets \
   test-clock-balance test-flat-timing test-clock-targets test-handoff-readback test-clock-plan \
-  power-tx-ready-proof power-tx-ready-split power-equiv power-equiv-planted
+  power-tx-ready-proof power-tx-ready-split power-equiv power-equiv-planted restart-sweep \
+  restart-sweep-second-form
 
 # Every part runs, and the command fails if any part failed.
 .PHONY: test model-test unit-test signoff-top signoff-lane
@@ -525,6 +526,21 @@ tx-ready-split:
 	! BUILD=$(BUILD) $(TX_READY_ENV) tests/mutants/run_tx_ready.sh --split-lane1 > $(BUILD)/tx_ready_split.log 2>&1
 	grep -q "not proved (split-lane1)" $(BUILD)/tx_ready_split.log
 	@echo "tx-ready-split: the proof fails when lane 1 restarts on its own"
+
+# ============================================================================
+# Sweeps of a return to the search across TX start
+# ============================================================================
+# Release 1.2's bench run restart_sweep, one point a run, outside sign-off's
+# twelve runs. The second form of the TX FIFO restart must fail it.
+.PHONY: restart-sweep restart-sweep-second-form
+restart-sweep:
+	BUILD=$(BUILD) tests/restart/run_sweeps.sh
+
+restart-sweep-second-form:
+	mkdir -p $(BUILD)
+	! BUILD=$(BUILD) tests/restart/run_sweeps.sh --second-form > $(BUILD)/restart_sweep_second_form.log 2>&1
+	grep -q "runs failed (second-form)" $(BUILD)/restart_sweep_second_form.log
+	@echo "restart-sweep-second-form: the sweep fails on the second form of the restart"
 
 # ============================================================================
 # Lane: views of the routed lane
