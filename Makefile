@@ -597,7 +597,8 @@ $(TOP)/lane_routed/lttpr_lane.lef: $(LANE)/routed/lttpr_lane.lef flow/clip_abstr
 	$(call lane_views_folder,$(@D),$(LANE)/routed)
 
 $(TOP)/keys/cts.key: $(TOP)/keys/place.key $(LANE)/keys/routed_views.key FORCE
-	@$(call stage_key,$< $(LANE)/keys/routed_views.key $(TOP_SHIFT_SDC) "$(TOP_CFG_MUX_CENTRED) $(TOP_CFG_DATA_SPLIT)" flow/top_clock_levels.tcl \
+	@$(call stage_key,$< $(LANE)/keys/routed_views.key $(TOP_SHIFT_SDC) "$(TOP_CFG_MUX_CENTRED) $(TOP_CFG_DATA_SPLIT) $(TOP_CFG_ROOT_PAD) $(TOP_ROOT_PAD_CELL) $(TOP_LANE_PAD_GAP)" \
+	  flow/top_clock_levels.tcl \
 	  flow/top_cts_prepare.tcl flow/top_cts.tcl flow/top_hold_cells.tcl flow/top_rx_delay.tcl flow/top_test_clock.tcl \
 	  flow/stage_report.tcl)
 
@@ -637,12 +638,16 @@ $(TOP)/5_1_grt_summary.txt: $(TOP)/keys/grt.key | $(TOP)/4_cts_summary.txt
 TOP_ECO_REROUTE_MOVED ?=
 TOP_CFG_MUX_CENTRED   ?=
 TOP_CFG_DATA_SPLIT    ?=
+TOP_CFG_ROOT_PAD      ?=
+TOP_ROOT_PAD_CELL     ?=
+TOP_LANE_PAD_GAP      ?=
 ECO_SRAM_DELAY_CELLS  ?=
+ECO_TRIM_EXTRA_CELLS  ?=
 
 $(TOP)/keys/route.key: $(TOP)/keys/grt.key FORCE
 	@$(call stage_key,$< flow/top_final_report.tcl flow/top_layer_rc.tcl flow/top_clock_levels.tcl \
 	  flow/stage_report.tcl flow/top_eco.tcl flow/top_hold_cells.tcl "$(TOP_ECO_REROUTE_MOVED)" \
-	  "$(ECO_SRAM_DELAY_CELLS)")
+	  "$(ECO_SRAM_DELAY_CELLS) $(ECO_TRIM_EXTRA_CELLS)")
 
 # The routed top goes through the ECO of flow/top_eco.tcl, whose result is
 # finished as the flow variant eco. Its final report, DEF, netlist, SPEF
@@ -1347,7 +1352,9 @@ POWER_MAKE = $(MAKE) --no-print-directory BUILD=$(POWER) RTL_ROOT=$(POWER_SRC)/ 
   PORT_BUFFER_CELL=BUFx3_ASAP7_75t_SL LANE_VIEW_MODES="func shift" TOP_SHIFT_SDC=constraints/power/lttpr.shift.sdc \
   LANE_PIN_PLACES=$(CURDIR)/flow/pins/lttpr_lane.tcl \
   TOP_PIN_PLACES=$(CURDIR)/flow/pins/lttpr.tcl TOP_ECO_REROUTE_MOVED=1 TOP_CFG_MUX_CENTRED=1 TOP_CFG_DATA_SPLIT=1 \
+  TOP_CFG_ROOT_PAD=1 TOP_ROOT_PAD_CELL=BUFx4_ASAP7_75t_SL TOP_LANE_PAD_GAP=5 \
   ECO_SRAM_DELAY_CELLS="HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R" \
+  ECO_TRIM_EXTRA_CELLS="HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_SL BUFx2_ASAP7_75t_SL" \
   LANE_SDC=constraints/eco/lttpr_lane.func.sdc TOP_SDC=constraints/eco/lttpr.func.sdc \
   LANE_TOML=signoff/lttpr_lane_power.toml TOP_TOML=signoff/lttpr_power.toml HANDOFF=$(BUILD)/handoff \
   RESET_X_ENV="DESIGN_JSON=designs/lttpr_power.json TX_GATE_ENABLE=port_enable" \

@@ -45,7 +45,8 @@ foreach root {clk_core clk_tx} {
   set inside [expr {[tcl::mathop::+ {*}[lmap pin $pins {dict get $views $pin slow}]] / [llength $pins]}]
   set gap [expr {[mean_arrival [dict get $kinds registers] slow] - [mean_arrival $pins slow] - $inside}]
   set count 0
-  if {$gap > 15.0} {
+  set pad_gap [expr {[info exists ::env(TOP_LANE_PAD_GAP)] ? $::env(TOP_LANE_PAD_GAP) : 15.0}]
+  if {$gap > $pad_gap} {
     set before [mean_arrival $pins slow]
     foreach pin $pins {
       pad_sink $pin 1 [regsub -all {[^A-Za-z0-9]+} $pin _]
@@ -80,6 +81,37 @@ set ::top_core_band $core_band
 # data as well. The divider stays free, so that hold repair can buffer the
 # scan path from its output.
 replace_cell [file dirname $divider] $::env(TOP_DIVIDER_CELL)
+
+# From release 1.2 on, repair buffers that placement put between the
+# divider and clk_cfg's own buffer come out (see the split below).
+if {[info exists ::env(TOP_CFG_DATA_SPLIT)] && $::env(TOP_CFG_DATA_SPLIT)} {
+  set extra {}
+  set net [[[dict get $::top_root_muxes clk_cfg] findITerm B1] getNet]
+  while {1} {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq "" || [[$driver getMaster] isSequential]} {
+      break
+    }
+    if {[string match BUF* [[$driver getMaster] getName]] && ![string match *u_cfg_buf* [$driver getName]]} {
+      lappend extra [$driver getName]
+    }
+    foreach term [$driver getITerms] {
+      if {[$term isInputSignal]} {
+        set net [$term getNet]
+      }
+    }
+  }
+  if {[llength $extra]} {
+    remove_buffers {*}$extra
+    puts "top_cts: repair buffers taken off clk_cfg's path: $extra"
+  }
+}
+
 set net [[[dict get $::top_root_muxes clk_cfg] findITerm B1] getNet]
 while {1} {
   set driver ""
@@ -188,6 +220,49 @@ if {$early > 15.0} {
 }
 puts [format "top_cts: divider behind a buffer on %s, clk_cfg band %.1f ps, clk_core band %.1f ps" \
   [$tap getName] [mean_arrival $cfg_registers slow] [mean_arrival $core_band slow]]
+
+# From release 1.2 on, where clk_cfg still reaches its registers after the
+# band's clk_core registers, every other load of the divider's net takes
+# pad buffers, so that the band, the lanes and the SRAMs move later
+# together and clk_cfg does not (run record power_02).
+if {[info exists ::env(TOP_CFG_ROOT_PAD)] && $::env(TOP_CFG_ROOT_PAD)} {
+  set tap_net [[[$block findInst [get_full_name [lindex [get_cells divider_tap*] 0]]] findITerm A] getNet]
+  proc root_loads {net} {
+    set loads {}
+    foreach term [$net getITerms] {
+      if {[$term isInputSignal] && ![string match divider_tap* [[$term getInst] getName]]} {
+        lappend loads "[[$term getInst] getName]/[[$term getMTerm] getName]"
+      }
+    }
+    return $loads
+  }
+  set late [expr {[mean_arrival $cfg_registers slow] - [mean_arrival $core_band slow]}]
+  set pads 0
+  if {$late > 25.0} {
+    set before [mean_arrival $core_band slow]
+    set buffer [insert_buffer -load_pins [get_pins [root_loads $tap_net]] -buffer_cell $::env(TOP_ROOT_PAD_CELL) \
+      -buffer_name root_pad -net_name root_pad]
+    set buffers [list [get_full_name $buffer]]
+    detailed_placement
+    estimate_parasitics -placement
+    set step [expr {[mean_arrival $core_band slow] - $before}]
+    set pads 1
+    # Routing brought clk_cfg about 10 ps nearer than the tree step's
+    # estimate, so the pads leave up to 25 ps of it.
+    for {} {$pads < ceil(($late - 25.0) / $step)} {incr pads} {
+      set buffer [insert_buffer -load_pins [get_pins [lindex $buffers end]/A] -buffer_cell $::env(TOP_ROOT_PAD_CELL) \
+        -buffer_name root_pad -net_name root_pad]
+      lappend buffers [get_full_name $buffer]
+      detailed_placement
+      estimate_parasitics -placement
+    }
+    foreach buffer $buffers {
+      set_dont_touch $buffer
+    }
+  }
+  puts [format "top_cts: clk_cfg band %.1f ps after clk_core's, %d pad buffers on the root; now %.1f and %.1f ps" \
+    $late $pads [mean_arrival $cfg_registers slow] [mean_arrival $core_band slow]]
+}
 
 # ============================================================================
 # SRAM clock pins

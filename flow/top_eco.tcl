@@ -110,7 +110,12 @@ set trials [dict create clk_core [dict create none [pin_arrivals clk_core]]]
 foreach name $trimmed {
   set mux [dict get $roots $name]
   dict set trials $name none [pin_arrivals $name]
-  foreach cell $::env(ECO_TRIM_CELL_LIST) {
+  # Release 1.2 adds cells whose delay grows less from FF to SS.
+  set trim_cells $::env(ECO_TRIM_CELL_LIST)
+  if {[info exists ::env(ECO_TRIM_EXTRA_CELLS)]} {
+    lappend trim_cells {*}$::env(ECO_TRIM_EXTRA_CELLS)
+  }
+  foreach cell $trim_cells {
     set buffer [add_delay $mux $cell]
     dict set trials $name $cell [pin_arrivals $name]
     drop_delay $buffer
