@@ -1403,3 +1403,19 @@ power-tables:
 pin-places: $(ECO_LANE)/6_final.def $(ECO_TOP)/6_final.def
 	python3 flow/pin_places.py $(ECO_LANE)/6_final.def --release 1.1 --out flow/pins/lttpr_lane.tcl
 	python3 flow/pin_places.py $(ECO_TOP)/6_final.def --release 1.1 --out flow/pins/lttpr.tcl
+
+# ============================================================================
+# Pictures of release 1.2
+# ============================================================================
+# doc/images/lttpr_power.png and lttpr_lane_power.png are generated here from
+# the routed levels of release 1.2.
+.PHONY: power-pictures
+power-pictures: power-src
+	$(POWER_MAKE) readme-picture-files
+	cp $(POWER)/lttpr/6_final.png doc/images/lttpr_power.png
+	cp $(POWER)/lttpr_lane/6_final.png doc/images/lttpr_lane_power.png
+
+.PHONY: readme-picture-files
+readme-picture-files: $(TOP)/6_final.def $(LANE)/6_final.def
+	$(call picture,$(TOP)/6_final.def,$(SRAM_LEF) $(LANE)/lttpr_lane.lef,0.25)
+	$(call picture,$(LANE)/6_final.def,,0.12)
