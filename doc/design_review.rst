@@ -285,10 +285,12 @@ The findings, their fixes and their coverage are listed below.
        if TX start is 0 there, with the readers' ready AND forced to 0 for
        that cycle and TX start held until every fill flag has been seen at
        0 (specification section 5.5).
-     - The reviewer's bench cases, run by hand on the final RTL
-       (runs/eco_01.rst, section 3): 18 runs of ``test=race`` and
-       ``test=race2`` pass, and ``test=race4`` shows the specified drain.
-       Not among sign-off's bench runs, whose twelve places are taken.
+     - The reviewer's cases as the bench run ``restart_sweep`` of release
+       1.2 (power/04_bench_sweeps.patch), one point a run, in ``make test``
+       (``make restart-sweep``): race at 13 times of ``rx1_rst_n``, race2
+       at 5 and race4 at 8, all passing with every burst drained into one
+       underflow interrupt. Not among sign-off's twelve runs, which already
+       take 35 to 48 s.
    * - DR-21
      - minor
      - The specification still said that the TX FIFOs drain after any return
@@ -313,8 +315,12 @@ The findings, their fixes and their coverage are listed below.
        ``reset_case=running_tx``. No run sweeps a return to the search
        across TX start, holds a pattern around it, or raises a deskew error
        before TX start.
-     - None in the bench; its twelve runs are taken.
-     - Open: the hand runs of DR-20 are the only other cover.
+     - Release 1.2's bench run ``restart_sweep`` sweeps the return to the
+       search across TX start (66 points, ``make restart-sweep``).
+     - ``make restart-sweep`` in ``make test``: 66 runs, 99 restarts, no
+       failure; the second form of the restart fails 19 of them
+       (``make restart-sweep-second-form``). A pattern held across the
+       restart and a deskew error before TX start are still not run.
    * - DR-24
      - note
      - In ``test_mode`` a reset pulse that spans no clk_tx edge resets
@@ -333,10 +339,10 @@ The findings, their fixes and their coverage are listed below.
      - Fill flags are taken only from the eighth clk_tx edge after the
        restart on, when the readers' reset has cleared them (specification
        section 5.5).
-     - By hand on the final RTL: 40 runs of the reviewer's case
-       ``test=rr`` (4 clk_tx phases, 10 times of ``rx1_rst_n``), 34 with a
-       restart, no underflow after any restart and no failure
-       (runs/eco_01.rst, section 3). Not among sign-off's bench runs.
+     - The reviewer's case ``rr`` (4 clk_tx phases, 10 times of
+       ``rx1_rst_n``) in release 1.2's run ``restart_sweep`` (``make
+       restart-sweep``): 40 runs, 38 with a restart, no failure. On the
+       second form it fails 17 of the 40, the points that the review found.
    * - DR-26
      - note
      - The Interface Specification said that words of an alignment are
