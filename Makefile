@@ -268,7 +268,8 @@ SIGNOFF_CI_ONLY ?= lock,design,bench,coverage,mutants
 TEST_PARTS := model-test unit-test signoff-top signoff-lane power-ci power-top-check power-top-early \
   power-scan-shift-top power-scan-shift-broken power-reset-x-check power-reset-x-ungated test-targets \
   test-clock-balance test-flat-timing test-clock-targets test-handoff-readback test-clock-plan \
-  power-tx-ready-proof power-tx-ready-split power-equiv power-equiv-planted
+  power-tx-ready-proof power-tx-ready-split power-equiv power-equiv-planted power-gate-checks \
+  power-gate-checks-planted
 
 # Every part runs, and the command fails if any part failed.
 .PHONY: test model-test unit-test signoff-top signoff-lane
@@ -1318,6 +1319,23 @@ power-equiv-planted:
 	! $(POWER_EQUIV) --planted > $(BUILD)/power_equiv_planted.log 2>&1
 	grep -q "not proved (planted): lttpr, see" $(BUILD)/power_equiv_planted.log
 	@echo "power-equiv-planted: the proof fails when the SRAM clock gates miss reads"
+
+# ============================================================================
+# Release 1.2: clock gate checks in the bench runs
+# ============================================================================
+# The checks are bound into the units, and sign-off takes no bench that
+# reaches inside the design, so they run here: the twelve runs of release
+# 1.2's bench with tb/power_checks.sv beside it. The planted run opens the
+# lane control's flag gate for good, which only these checks see.
+.PHONY: power-gate-checks power-gate-checks-planted
+power-gate-checks:
+	BUILD=$(BUILD) tests/power/run_gate_checks.sh
+
+power-gate-checks-planted:
+	mkdir -p $(BUILD)
+	! BUILD=$(BUILD) tests/power/run_gate_checks.sh --planted lane > $(BUILD)/gate_checks_planted.log 2>&1
+	grep -q "runs failed on a clock gate check" $(BUILD)/gate_checks_planted.log
+	@echo "power-gate-checks-planted: the runs fail when a lane clock gate stays open"
 
 # ============================================================================
 # Release 1.2: layout and sign-off
