@@ -874,6 +874,22 @@ sinks.
    SE is held at 1, and the checks at D, which the kit's Liberty gives no
    condition, are left out of flat timing there.
 
+6. From release 1.2 on, registers that the workload leaves unchanged on most
+   cycles are clocked through the project's clock gate (``clock_gate``, an
+   ICG whose test enable is ``scan_en``), so that every gate is open in
+   ``shift``. A gate opens on its registers' own load condition or when
+   their next value differs from the present one, so every register takes
+   the value of release 1.1 on every cycle. Each SRAM's clock passes a gate
+   enabled by its ``ce_in`` register, and its lead of rule 4 is measured at
+   the SRAM's pin, the gate's delay included: the gate hangs on the tree in
+   the SRAM pin's place, behind a buffer or delay cell of its own. A gate
+   drives at most 18 registers, or a bank of word gates, so that it needs
+   no tree of its own and the tree builder does not delay the other sinks
+   of its clock to match it. Where clk_cfg's registers still end later than
+   the band's clk_core registers after the divider's tap, pad buffers on
+   the clk_core root, after the tap, move the band, the lanes and the SRAMs
+   later together.
+
 The cross-level rule follows from rules 1 and 2. Each level spreads at most
 80 ps, which places a register within 40 ps of its level's mean arrival, and
 the mean arrivals of the levels agree within 20 ps. Any two clk_core
