@@ -15,7 +15,12 @@ DR-16 the cases of a second reading that held for the plan. Rows DR-17
 and DR-18 come from the first bench and layout runs, and row DR-19 from
 the bench work on the top's surviving mutants. Rows DR-20 to DR-29 come
 from two readings of the ECO of release 1.1 by a reader with no part in
-it, each given only the specification and the change.
+it, each given only the specification and the change. Rows DR-30 to DR-35
+concern release 1.2, the power release: DR-30 and DR-31 come from the
+four-state bench runs and the top's surviving mutant, DR-32 to DR-34 from
+a reading of the clock gates by a reader with no part in them, given the
+specification, the interface, the analysis record and the patch, and
+DR-35 from the trial layouts.
 
 Each row names what covers its failing case and the state of that cover
 at commit 79fe4a1. Most of it is run signoff_02, the clean ``make
@@ -43,6 +48,10 @@ in RTL and on the synthesized and final netlists of both levels, so the
 covers of rows DR-01 to DR-18 hold for release 1.1 as well. The unit
 benches were run again on the patched RTL (``tests/unit/run.sh``, 12 unit benches and 49 receive and FIFO
 runs, no failure); the model tests do not read the RTL.
+
+Rows DR-30 to DR-35 name release 1.2's runs: its clean ``make
+signoff`` (run signoff_04), ``make test``, and the four-state runs of the
+twelve bench runs on release 1.2's RTL (runs/power_02.rst).
 
 2. Findings
 ===========
@@ -372,3 +381,71 @@ The findings, their fixes and their coverage are listed below.
        port gates are built the same way.
      - None: a PHY samples on the clock edge.
      - Read only; the gate's path to the TX pins is timed by sign-off.
+   * - DR-30
+     - minor
+     - The four-state simulator failed ``test=false_sr`` on releases 1.0
+       and 1.1 with ten checks: the lane source filled its case words with
+       the end marker in an initial procedure, and the run loads its case
+       file at time 0 from another, in an order that the language leaves
+       open. Where the fill ran second, the sources sent zeros and no lane
+       locked. Verilator passed only through its order.
+     - The case words take the fill as their declaration's initial value
+       (power/02_bench_race.patch); no check changed.
+     - The twelve bench runs on release 1.2's RTL in the four-state
+       simulator (``+period_ns=0.941``): all pass. In Verilator they pass
+       in sign-off's bench check of signoff_04.
+   * - DR-31
+     - note
+     - Top mutant 6 (lane 3's TX FIFO reader ends its settle hold early)
+       survived: the escape of the readers' hold had no timed check.
+     - None in the design. ``test=cold_start`` restarts TX after the
+       readers' escape, with clk_core stopped across ``tx_rst_n``, and
+       bounds the restart by the cold-start bound plus six clk_tx edges
+       (power/03_bench_checks.patch).
+     - Sign-off's mutants check: mutant 6 fails ``test=cold_start`` (TX
+       restarts at 90.1 ns against 70.4 ns), in a run of the mutants group
+       on release 1.1's RTL with the patch and in signoff_04.
+   * - DR-32
+     - serious
+     - The bank gates ahead of the word gates of the TX FIFO and the
+       elastic buffer took a word's bank from its index's share of the
+       depth and opened it on the address's top bits, which agree only at
+       depths 8, 16 and 32. At depth 24 the elastic buffer's word 6 hung on
+       the bank of addresses 8 to 15 and never took a word; the unit
+       benches at depth 24 failed 20 of 49 runs.
+     - A word hangs on the bank of its address's top bits at every depth.
+       The design's depth of 32 synthesizes to the same netlist.
+     - ``make unit-test`` on release 1.2's RTL: 12 benches and 49 receive
+       and FIFO runs, no failure, depths 8 to 32 and the rejected 34.
+   * - DR-33
+     - moderate
+     - The lane's control and pattern port registers are gated on a
+       compare of the band-side pins with the registers. The pins arrive
+       at 70% of the period and the gate's clock about 100 ps before its
+       registers', so the compare has the least slack in the lane (an
+       earlier form with one 13-register gate missed by 7.0 ps), where
+       the specification and the interface said that nothing follows a
+       band-side pin but its register.
+     - Two gates of six registers, which sit later in the tree; the pins
+       still reach their registers' D directly. The interface's partition
+       section states the compare.
+     - Sign-off's slack group of the lane in signoff_04 (setup at SS on
+       these gates, section 2 of the README).
+   * - DR-34
+     - note
+     - The enables of the FIFO pointer copy gates, a read control's hold
+       gate and the lane's flag gate take synchronizer outputs, which
+       leaves a metastable capture less time to settle than a register's
+       D did.
+     - None: the second stage's output is a register, the enable's path
+       is timed, and the settling time lost is the gate's setup.
+     - Open: the mean time between failures was not computed.
+   * - DR-35
+     - note
+     - Band port gates of up to 80 registers each took a tree of their
+       own, and the tree builder delayed every other clk_core sink to
+       match: the band's registers, the lanes' clock pins and the SRAMs
+       came 130 ps later (trial run t2 of runs/power_02.rst).
+     - Gates of at most 18 registers, which drive them without a tree.
+     - The clock plan and the clock targets of signoff_04 (``make
+       signoff``).

@@ -78,7 +78,11 @@ the release of ``rst_n`` on, but not the last one during its assertion.
 
 The ports of ``lttpr_lane`` are listed below. Every band-side and PHY-side
 port is registered at the pin, with no logic between the register and the pin
-other than the reset gate of the clk_tx outputs.
+other than the reset gate of the clk_tx outputs. From release 1.2 on, the
+pins of ``ctl_rst``, ``ctl_tx_rst``, ``ctl_tx_release``, ``ctl_lane_en``,
+``ctl_scramble_en``, ``ctl_fec_en``, ``ctl_check_pattern`` and
+``ctl_tx_pattern`` also feed the compare that opens their registers' clock
+gates, which the partition's input budget covers.
 ``LANE_SCAN_CHAINS`` is 8.
 
 ========================  ===  ================  ========  ======================================================================

@@ -405,7 +405,9 @@ sees at least ``TX_START_LEVEL`` words.
 ----------------------
 
 Every band-side and PHY-side port of the partition is registered at the pin,
-with no logic between the register and the pin. The four error counters are
+with no logic between the register and the pin. From release 1.2 on, the
+control and pattern pins also open their registers' clock gates through a
+compare (section 12, rule 6). The four error counters are
 16 bits, saturate at 0xFFFF and clear on ``ctl_count_clear``, which wins over
 an increment in the same cycle.
 
