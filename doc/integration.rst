@@ -15,8 +15,15 @@ the band logic, routes signals on M1 to M7 and carries its own power mesh on
 M8 and M9. The chip reaches it through signal pins on the north, west and
 east edges and feeds it through bumps that land on its M9 supply straps.
 
-The block is release 1.1: release 1.0's layouts with the functional ECO of
-the Design Review Record's row DR-19 (runs/eco_01.rst). The ECO keeps the
+The block is release 1.2, the power release: release 1.1's RTL with clock
+gates (runs/power_01.rst, runs/power_02.rst), laid out anew at both levels
+from release 1.1's floorplan, lane outline, pin places, power grid and
+clock plan. Its figures come from run @@RUN@@, the clean ``make
+NUM_CORES=8 signoff`` of commit @@COMMIT@@, where this section and
+sections 4.3, 8 and 9 say so; the outline, pins, regions and power hookup
+are those of release 1.1, which this document describes below. Release
+1.1 was release 1.0's layouts with the functional ECO of the Design Review
+Record's row DR-19 (runs/eco_01.rst). The ECO keeps the
 lane's abstract, the top's outline, pins, floorplan, power grid and clock
 trees, and changes the TX port gate of each lane and the TX start control
 of the top. Figures that the ECO moved come from run signoff_03, the clean
@@ -71,9 +78,11 @@ the same way.
 2.2 Pin and Bump Placement
 --------------------------
 
-The pin script fixes each pin group to an edge, and the pin placer sets the
-positions inside it. The positions below are those of run signoff_02 and
-move with every new layout. Signal pins are 0.024 x 0.084 um. The bump
+The pin script fixes each pin group to an edge, and the pin placer set the
+positions inside it for release 1.0. Releases 1.1 and 1.2 keep them:
+release 1.2 places every pin where release 1.1's routed DEF has it
+(flow/pins, written by ``make pin-places``). The positions below are those
+of run signoff_02. Signal pins are 0.024 x 0.084 um. The bump
 sites are those of the sign-off configuration of the top.
 
 ========================================  =====  =====  ====================================================
@@ -545,14 +554,28 @@ while the lane's views hold it inside their arcs, so a difference up to the
 lane's 350 ps insertion limit is accepted on such paths. The lane's views
 carry no derate, and the top's 5% derate applies to their arcs.
 
-Only ``func`` is read back. The lane's views are written from its
-functional constraints, and a view of ``shift`` written the same way ties
-every arc to clk_core. Timed on it, the top loses the common-path credit of
-the separate clk_test branches, and a trial read-back of ``shift`` (run
-dev-readback-shift) read up to 124.9 ps worse than flat timing at SS.
-The read-back therefore leaves ``shift`` out, and ``make flat-timing``
-times its hold flat. The chip should time scan shift on the flat netlists
-and parasitics of the folder rather than on the lane's views.
+Release 1.2's lane views cover both modes, so the top alone times ``shift``
+through the lanes and both modes are read back. Each corner's view joins a
+view written from the lane's functional constraints and one written from
+its shift constraints, each in a session of its own
+(``flow/merge_views.py``). The shift view gives each clock pin a clk_test
+of its own (``constraints/lttpr_lane.view_clocks.sdc``), so that its arcs
+stay on their own pins, as in func; one clk_test on all three pins tied
+every arc to clk_core and read up to 124.9 ps worse than flat timing at SS
+in release 1.0. Arcs equal in both modes stay unconditional, and those
+that ``test_mode`` changes (the resets' recovery through the bypassed
+synchronizers, the TX ports' late clock-to-output, clk_core's minimum
+period, and the paths from ``tx_rst_n`` to ``tx_data`` that exist only in
+shift) carry ``when`` conditions on ``test_mode``, which the top's case
+analysis resolves. Where views are written and read back, each clock
+gate's test enable is held at 0, since the timer passes no clock edge
+through a gate whose test enable is held at 1; that passes the clock with
+the same delays. The views exposed the paths from ``rst_n`` and
+``tx_rst_n`` through each lane's TX port gate to the TX ports in shift,
+which the func views had no arc for; release 1.2's top shift constraints
+(constraints/power) bound them at 941 ps plus the TX output budget, as the
+lane's own shift constraints do. Releases 1.0 and 1.1 keep their func-only
+views.
 
 A third difference is explained as well. A lane's clock-to-output arc
 holds the lane's clock insertion, which the 5% late derate raises as data,
@@ -592,12 +615,13 @@ given.
   because they take SI there and the kit's Liberty gives the checks at D no
   condition. The domain crossings of ``shift`` therefore have no timed
   path.
-- Setup is timed flat only in the read-back's ``func`` sessions (section
-  9.2). Setup in ``shift`` is timed on the lane's views alone.
+- Setup is timed flat only in the read-back's sessions (section 9.2), in
+  both modes for release 1.2; ``make flat-timing`` judges hold alone.
 - The SRAM has a typical view only. Its timing, its power and the top's IR
-  drop are estimates. Its clock pins lead their input registers by 51.4 to
-  59.5 ps at SS and 30.5 to 34.3 ps at FF, within the 30 to 60 ps of the
-  clock plan, by the flow's reports on that view.
+  drop are estimates. Its clock pins, behind their clock gates, lead their
+  input registers by @@SRAM_LEADS@@, within the 30 to 60 ps of the clock
+  plan, by the flow's reports on that view. Most of release 1.2's power
+  saving rests on that view's clock energy (section 8).
 - No capture or at-speed timing, no test patterns and no fault coverage.
   The scan flush has no delays, and the four-state reset check covers the
   RTL and ``rst_n`` alone.
