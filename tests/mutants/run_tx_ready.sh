@@ -74,14 +74,38 @@ done
 # bench's Verilator runs do. An arbitrary start is not covered, because the
 # TX FIFO writers carry no reset and can then leave reset a few core
 # cycles apart.
-for start_value in zero one; do
-  cat > "$work/model_$start_value.ys" <<YS
+cat > "$work/read.ys" <<YS
 read_verilog -sv -lib $work/tb/models/fakeram_32x46.sv
-read_slang --top lttpr --single-unit --ignore-timing --ignore-assertions -I$work/rtl $cells $(for file in $files; do echo -n "$work/$file "; done)
+read_slang --top lttpr --single-unit --ignore-timing --ignore-assertions --blackboxed-module ICGx2_ASAP7_75t_R -I$work/rtl $cells $(for file in $files; do echo -n "$work/$file "; done)
 hierarchy -top lttpr
 proc
 flatten
-cutpoint -blackbox
+cutpoint t:fakeram_32x46
+memory -nomap
+memory_map
+opt_clean
+tee -q -o $work/gates.txt select -list t:ICGx2_ASAP7_75t_R
+write_rtlil $work/read.il
+YS
+yosys -q -l "$work/read.log" "$work/read.ys" > /dev/null 2>&1 || fail "top not read, see $work/read.log"
+
+# Each register behind a clock gate becomes an enabled register on the
+# gate's input clock, enabled by the gate's enable OR its test enable, which
+# is what the gate's latch passes at every rising edge of that clock. With
+# the latches left in, signal correspondence merged too few of release
+# 1.2's registers to reduce the property to a constant.
+python3 "$root/tests/equivalence/gates_to_enables.py" --top lttpr --input "$work/read.il" \
+  --output "$work/enabled.il" --report "$work/gates.tsv" > "$work/gates.log" 2>&1 \
+  || { grep "^refused" "$work/gates.tsv"; fail "gates not rewritten, see $work/gates.tsv"; }
+gates=$(grep -c . "$work/gates.txt")
+[[ $(grep -c "^enabled" "$work/gates.tsv") == "$gates" ]] || fail "not every gate rewritten, see $work/gates.tsv"
+echo "clock gates rewritten as enables: $gates"
+
+for start_value in zero one; do
+  cat > "$work/model_$start_value.ys" <<YS
+read_rtlil $work/enabled.il
+hierarchy -top lttpr
+select -assert-none t:ICGx2_ASAP7_75t_R t:fakeram_32x46
 cutpoint w:read_advance w:fill_advance w:deskew_aligned
 cd lttpr
 rename u_tx_start.ready_q band_ready
