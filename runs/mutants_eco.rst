@@ -97,11 +97,37 @@ such state is reachable. It flattens the patched top, cuts deskew's read
 step, fill step and aligned flag, and the four SRAMs, to free inputs, lets
 every clock, reset and input port run free (``scan_in``, which the RTL
 leaves unused, is tied to 0), and starts every register at 0 in one model
-and at 1 in the other. Induction then merges the four lanes'
-registers and the property reduces to a constant. Both proofs pass in
-under 30 s. As a check of the method, ``make tx-ready-split`` holds lane 1's TX
-FIFO in reset with ``rx1_rst_n`` as well in a copy, and the proof fails
-there in frame 3.
+and at 1 in the other. Each register behind a clock gate is modelled as an
+enabled register on the gate's input clock, enabled by the gate's enable
+OR its test enable, as in the equivalence proof of release 1.2. A gate
+that clocks anything else fails the run. Induction then merges the four
+lanes' registers and the property reduces to a constant. As a check of
+the method, ``make tx-ready-split`` holds lane 1's TX FIFO in reset with
+``rx1_rst_n`` as well in a copy, and the proof fails there in frame 3.
+
+The first form of the proof kept the gates' latches. On release 1.2
+(``PATCH_DIRS='eco power'``), which adds 196 gates to the 491 of release
+1.1, induction left 1,371 of the 1,698 registers from all zero, the
+property did not reduce to a constant, and the run failed with "not
+proved". No counterexample was found (none in 19 frames), and the lanes
+stayed equal: the older induction engine, run separately on the same model,
+merged every register from both start states. The failure was a limit of
+the engine on the latch model, not a difference between the lanes. The
+rewrite matches the latch at every rising edge of the input clock. It
+drops the latch's own start state, which counts only while a clock starts
+high.
+
+The runs of ``make tx-ready-proof`` and ``make tx-ready-split`` at the
+change gave the results below (times of the whole script).
+
+=======  =====  ===========================  =========  ========  ==========
+Release  Gates  Model registers (zero, one)  From zero  From one  Split copy
+=======  =====  ===========================  =========  ========  ==========
+1.1      491    777, 904                     proved     proved    frame 3
+1.2      687    1,584, 1,710                 proved     proved    frame 3
+=======  =====  ===========================  =========  ========  ==========
+
+The proofs take 15 to 18 s on release 1.1 and 21 to 26 s on release 1.2.
 
 The start states are a limit of the proof. The TX FIFO writers carry no
 reset and run through FREEZE, CLEAR and WAIT_LOW while their reset lasts,
