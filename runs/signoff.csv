@@ -71,3 +71,40 @@ lttpr_lane_eco,setup_slack_ns,0.076561
 lttpr_lane_eco,synth_cells,8698
 lttpr_lane_eco,timed_endpoints,14378
 lttpr_lane_eco,wire_length_um,50374.3
+lttpr_lane_power,bench_cold_fifo_peak_words,28
+lttpr_lane_power,bench_full_symbols_per_kcycle,1000
+lttpr_lane_power,bench_symbols_per_kcycle,762
+lttpr_lane_power,bench_window_end_ns,12040
+lttpr_lane_power,bench_window_start_ns,748
+lttpr_lane_power,cell_area_um2,2149.47
+lttpr_lane_power,core_area_um2,3312.01
+lttpr_lane_power,die_area_um2,3312.01
+lttpr_lane_power,excepted_endpoints,862
+lttpr_lane_power,exceptions,19
+lttpr_lane_power,hold_slack_ns,0.013376
+lttpr_lane_power,max_delays_ns,3.082
+lttpr_lane_power,period_ns,0.941
+lttpr_lane_power,power_mw,2.76426
+lttpr_lane_power,setup_slack_ns,0.010621
+lttpr_lane_power,synth_cells,9072
+lttpr_lane_power,timed_endpoints,14452
+lttpr_lane_power,wire_length_um,51738.9
+lttpr_power,bench_cold_fifo_peak_words,28
+lttpr_power,bench_full_symbols_per_kcycle,1000
+lttpr_power,bench_symbols_per_kcycle,762
+lttpr_power,bench_window_end_ns,12040
+lttpr_power,bench_window_start_ns,748
+lttpr_power,cell_area_um2,1991.67
+lttpr_power,core_area_um2,21444.7
+lttpr_power,die_area_um2,21444.7
+lttpr_power,excepted_endpoints,4511
+lttpr_power,exceptions,22
+lttpr_power,hold_slack_ns,0.003
+lttpr_power,max_delays_ns,9.014
+lttpr_power,own_cells_power_mw,2.94433
+lttpr_power,period_ns,0.941
+lttpr_power,power_mw,23.7383
+lttpr_power,setup_slack_ns,0.014364
+lttpr_power,synth_cells,8899
+lttpr_power,timed_endpoints,11756
+lttpr_power,wire_length_um,114539
