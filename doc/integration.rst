@@ -18,8 +18,8 @@ east edges and feeds it through bumps that land on its M9 supply straps.
 The block is release 1.2, the power release: release 1.1's RTL with clock
 gates (runs/power_01.rst, runs/power_02.rst), laid out anew at both levels
 from release 1.1's floorplan, lane outline, pin places, power grid and
-clock plan. Its figures come from run @@RUN@@, the clean ``make
-NUM_CORES=8 signoff`` of commit @@COMMIT@@, where this section and
+clock plan. Its figures come from run signoff_04, the clean ``make
+NUM_CORES=8 signoff`` of commit 8b9b44a, where this section and
 sections 4.3, 8 and 9 say so; the outline, pins, regions and power hookup
 are those of release 1.1, which this document describes below. Release
 1.1 was release 1.0's layouts with the functional ECO of the Design Review
@@ -619,7 +619,7 @@ given.
   both modes for release 1.2; ``make flat-timing`` judges hold alone.
 - The SRAM has a typical view only. Its timing, its power and the top's IR
   drop are estimates. Its clock pins, behind their clock gates, lead their
-  input registers by @@SRAM_LEADS@@, within the 30 to 60 ps of the clock
+  input registers by 48.2 to 50.9 ps at SS and 36.8 to 38.7 ps at FF, within the 30 to 60 ps of the clock
   plan, by the flow's reports on that view. Most of release 1.2's power
   saving rests on that view's clock energy (section 8).
 - No capture or at-speed timing, no test patterns and no fault coverage.

@@ -37,7 +37,10 @@ on the routed databases of release 1.0 (runs/eco_01.rst): no global route
 is run there, so overflow is not measured, and row eco_top_01 gives the
 hold miss in shift of its first top run, which sign-off stopped with nine
 nets of partial parasitics. Row signoff_03 is the clean ``make signoff`` of
-release 1.1.
+release 1.1. Rows power_t2 to power_t15 are trial runs of release 1.2 in
+the working build (runs/power_02.rst), given with the flow's own figures,
+and row signoff_04 is the clean ``make signoff`` of release 1.2, with
+sign-off's figures.
 
 ==============  =======  =====  =========  =======  =========  =======  ========  =======  =========
 Run             Commit   Level  Stage      WNS      TNS        Hold     Overflow  DRC      Cell area
@@ -85,6 +88,12 @@ eco_lane_01     a1500b1  lane   ECO        +76.6    0.0        +13.6    not run 
 eco_top_01      a1500b1  top    ECO        not run  not run    -30.9    not run   not run  not run
 signoff_03      b26195f  lane   ECO        +76.6    0.0        +13.6    not run   0        2,115.1
 signoff_03      b26195f  top    ECO        +27.0    0.0        +10.9    not run   0        1,824.8
+power_t2        3c68341  top    glob. rte  --       not run    --       1         not run  not kept
+power_t4        e0322fb  lane   GDS        -7.0     -7.0       +14.2    0         0        2,158.3
+power_t6        9923065  lane   GDS        +11.1    0.0        +13.9    0         0        2,149.2
+power_t15       fa28d2c  top    GDS        +45.0    0.0        +4.5     0         0        1,991.2
+signoff_04      8b9b44a  lane   GDS        +10.6    0.0        +13.4    0         0        2,149.5
+signoff_04      8b9b44a  top    GDS        +14.4    0.0        +3.0     0         0        1,991.7
 ==============  =======  =====  =========  =======  =========  =======  ========  =======  =========
 
 2 Records
@@ -151,6 +160,15 @@ signoff_03      b26195f  top    ECO        +27.0    0.0        +10.9    not run 
   The survivors answered for release 1.1: the bench check that catches the
   lane's elastic-buffer mutant, the proof of the TX ready AND, and the
   settle-hold mutant that stays.
+
+``power_01.rst``
+  Release 1.1's power by unit, kind and register group before the power
+  work, the changes chosen from it, and the SRAM Liberty view's share.
+
+``power_02.rst``
+  Release 1.2's clock gates, the trial layouts and what each showed, the
+  three attempts at the lane's goal, and the figures of the clean run
+  signoff_04 beside release 1.1's.
 
 3 RTL Freeze
 ------------

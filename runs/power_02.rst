@@ -112,5 +112,77 @@ buffer words), and in the tree to about 950 ungated registers.
 4 Results
 ---------
 
-The figures of this section come from the clean run signoff_04; see
-README.rst, section 2, for the targets.
+The figures of this section come from the clean run signoff_04 (commit
+8b9b44a, ``make NUM_CORES=8 signoff``, 69 min), whose every part passed,
+against release 1.1's run signoff_03. Both levels gave SIGNOFF PASS with
+the three power goals met. The tables were made by ``make power-tables``.
+
+==========================  ==============  ==============  ==============
+Figure (mW, TT, window)     Release 1.1     Release 1.2     Goal
+==========================  ==============  ==============  ==============
+top                         33.15 est.      23.74 est.      at most 26.5
+lane                        3.074           2.764           at most 2.77
+top's own cells             4.04            2.944           at most 3.65
+four SRAMs, Liberty         12.01 est.      4.94 est.       --
+four SRAMs, allowance       4.80            4.80            --
+==========================  ==============  ==============  ==============
+
+The lane by kind and unit, before and after:
+
+=================  ===========  ===========
+Lane (mW)          Release 1.1  Release 1.2
+=================  ===========  ===========
+clock buffers      0.681        0.571
+clock gates        0.043        0.051
+registers          1.566        1.342
+combinational      0.784        0.800
+u_eb               0.475        0.469
+u_tx_fifo          0.415        0.356
+u_parity_update    0.224        0.219
+u_fec_tracker      0.177        0.164
+u_pattern          0.118        0.111
+u_control          0.099        0.066
+u_checker          0.067        0.013
+=================  ===========  ===========
+
+The top's own cells and SRAMs by kind and unit, before and after:
+
+=================  ===========  ===========
+Top (mW)           Release 1.1  Release 1.2
+=================  ===========  ===========
+SRAMs, Liberty     12.013       4.937
+clock buffers      1.285        1.011
+clock gates        0.033        0.075
+registers          1.957        1.058
+combinational      0.762        0.801
+g_band[*]          0.922        0.039
+g_deskew[*], own   1.143        1.207
+=================  ===========  ===========
+
+The worst paths of sign-off, at SS for setup and FF for hold:
+
+=====  =====  ======  =======================================================================
+Level  Check  Slack   Path
+=====  =====  ======  =======================================================================
+lane   setup  +10.6   ``ctl_check_pattern[0]`` to ``u_control.u_pattern_gate.u_icg/ENA``
+lane   hold   +13.4   ``u_eb.g_word[11].word_q[38]`` to ``u_eb.g_word[13].word_q[38]/SI``
+top    setup  +14.4   shift: ``cfg_rst_n`` to ``u_axi_regs.ar_word_q[2]/D``
+top    hold   +3.0    ``u_axi_regs.substitute_q[14]`` to ``g_band[0]...substitute_value_q[5]/D``
+=====  =====  ======  =======================================================================
+
+The clock plan holds in both modes: the SRAMs lead their input registers by
+48.2 to 50.9 ps at SS and 36.8 to 38.7 ps at FF, clk_cfg's band lies
+-11.6 ps at SS and -15.2 ps at FF from clk_core's in func, and the twelve partition pins are within 14.5 ps
+at SS and 15.7 ps at FF in shift. The flat hold table's worst figure is the
+top's +3.0 ps at FF.
+
+5 Not Run or Open
+-----------------
+
+- The lane's setup margin (+10.6 ps) and the top's hold margin (+3.0 ps at
+  FF) are the smallest of the design; release 1.1 had +76.6 and +10.9 ps.
+- The lane meets its goal by 5.7 uW.
+- The estimates of runs/power_01.rst were 0.32 mW for the lane's first 26
+  gates; the layout gave 0.23 mW (section 3).
+- The SRAM figure rests on its Liberty view (runs/power_01.rst, section 3).
+- No power analysis was made at SS or FF, or with glitches.
