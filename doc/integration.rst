@@ -434,53 +434,58 @@ lines below, and the lane's run logged the same with ``u_lane0`` to
     SIGNOFF clock clk_core 0.941000 12936
     SIGNOFF clock clk_tx 2.469000 4930
 
-The power checks of the two levels reported::
+The power checks of the two levels in run signoff_04 reported::
 
-    total    3.068 mW on the run test=workload, mode func, corner TT     (lttpr_lane)
-    total    33.11 mW on the run test=workload, mode func, corner TT     (lttpr)
+    total    2.764 mW on the run test=workload, mode func, corner TT     (lttpr_lane)
+    total    23.74 mW on the run test=workload, mode func, corner TT     (lttpr)
     note     activity is counted from 748 to 12040 ns of the run's 12174.2
-    note     each lttpr_lane counts with the 3.068 mW of its own run
+    note     each lttpr_lane counts with the 2.764 mW of its own run
     note     activity comes from a run without cell delays, so glitch power is left out
 
-The power of the lane in run signoff_02 is listed below. Its source is the
-lane's sign-off, the lane's activity over the workload's window, and TT.
+The power of the lane in runs signoff_04 (release 1.2) and signoff_02
+(release 1.0, which release 1.1's ECO left within 0.01 mW) is listed
+below. Its source is the lane's sign-off, the lane's activity over the
+workload's window, and TT.
 
-=================================  ===========  ============================================
-Figure                             Value (mW)   Source
-=================================  ===========  ============================================
-total                              3.068        signoff_02, workload window, TT
-internal                           2.047        signoff_02, workload window, TT
-switching                          1.018        signoff_02, workload window, TT
-leakage                            0.003        signoff_02, workload window, TT
-clock network                      0.724        signoff_02, workload window, TT
-sequential                         1.567        signoff_02, workload window, TT
-combinational                      0.778        signoff_02, workload window, TT
-macros                             0            signoff_02, no macro in the lane
-energy over the window             34.65 nJ     signoff_02, workload window, TT
-=================================  ===========  ============================================
+=================================  ===========  ===========
+Figure (mW)                        Release 1.2  Release 1.0
+=================================  ===========  ===========
+total                              2.764        3.068
+internal                           1.811        2.047
+switching                          0.950        1.018
+leakage                            0.003        0.003
+clock network                      0.622        0.724
+sequential                         1.342        1.567
+combinational                      0.800        0.778
+energy over the window (nJ)        31.21        34.65
+=================================  ===========  ===========
 
-The power of the top in run signoff_02 is listed below. The total counts
-each lane at the 3.068 mW of its own sign-off and each SRAM at its Liberty
-power plus the allowance of 1.2 mW that the top's limits set. Internal,
+The power of the top in the same runs is listed below. The total counts
+each lane at its own sign-off's figure and each SRAM at its Liberty power
+plus the allowance of 1.2 mW that the top's limits set. Internal,
 switching and leakage power cover the top's cells and the SRAMs' Liberty
 power, but not the lanes or the allowance. Every figure that includes the
-SRAMs is an estimate.
+SRAMs is an estimate. The SRAMs' Liberty charges 1.345 pJ on each clock
+edge, enabled or not, so most of release 1.2's saving comes from the SRAM
+clock gates on that view; a real macro whose clock power follows its
+enable would save less.
 
-=================================  ===========  ============================================
-Figure                             Value (mW)   Source
-=================================  ===========  ============================================
-total                              33.11 est.   signoff_02, workload window, TT
-internal                           14.31 est.   signoff_02, workload window, TT
-switching                          1.216 est.   signoff_02, workload window, TT
-leakage                            0.518 est.   signoff_02, workload window, TT
-clock network, top cells           1.341        signoff_02, workload window, TT
-sequential, top cells              1.951        signoff_02, workload window, TT
-combinational, top cells           0.738        signoff_02, workload window, TT
-macros                             29.09 est.   signoff_02, workload window, TT
-of which four lanes                12.27        signoff_02, 4 x 3.068
-of which four SRAMs                16.81 est.   signoff_02, 4 x (3.000 to 3.006 Liberty + 1.2)
-energy over the window             373.9 nJ     signoff_02, workload window, TT
-=================================  ===========  ============================================
+=================================  ===========  ===========
+Figure (mW)                        Release 1.2  Release 1.0
+=================================  ===========  ===========
+total                              23.74 est.   33.11 est.
+internal                           6.31 est.    14.31 est.
+switching                          1.054 est.   1.216 est.
+leakage                            0.520 est.   0.518 est.
+clock network, top cells           1.114        1.341
+sequential, top cells              1.058        1.951
+combinational, top cells           0.772        0.738
+macros                             20.79 est.   29.09 est.
+of which four lanes                11.06        12.27
+of which four SRAMs                9.74 est.    16.81 est.
+top's own cells                    2.944        4.02
+energy over the window (nJ)        268.1        373.9
+=================================  ===========  ===========
 
 Glitch power is not counted.
 
