@@ -202,8 +202,10 @@ def main():
     # A gate may clock another: its flip-flops then take the enables of the
     # whole chain and the clock before the first gate.
     names = {gate.name: gate for gate in gates}
+    kept = {cell.name: cell for cell in cells if cell.kind == f"\\{args.gate_cell}" and cell.name in keep}
     parent = {}
     flops = {gate.name: [] for gate in gates}
+    inner = {gate.name: [] for gate in gates}
     refused = {}
     for gate in gates:
         for cell, port in readers[gate.name]:
@@ -211,12 +213,20 @@ def main():
                 refused.setdefault(gate.name, []).append(f"output port {port}")
             elif cell.name in names and port == "\\CLK":
                 parent[cell.name] = gate.name
+            elif cell.name in kept and port == "\\CLK":
+                inner[gate.name].append(cell)
             elif cell.kind not in ENABLED or port != "\\CLK":
                 refused.setdefault(gate.name, []).append(f"{cell.kind} {cell.name} pin {port}")
             elif cell.params.get("\\CLK_POLARITY", "1'1") not in ("1'1", "1"):
                 refused.setdefault(gate.name, []).append(f"{cell.kind} {cell.name} on the falling edge")
             else:
                 flops[gate.name].append(cell)
+
+    # A gate over kept gates only is folded into their enables. A gate that
+    # clocks kept gates and anything else stays refused.
+    for gate in gates:
+        if inner[gate.name] and (flops[gate.name] or gate.name in parent.values()):
+            refused.setdefault(gate.name, []).append("clocks kept gates and other cells")
 
     def chain(name):
         links = [name]
@@ -258,9 +268,41 @@ def main():
             edits[cell.name] = {"cell": cell, "kind": ENABLED[cell.kind], "clock": names[links[-1]].ports["\\CLK"],
                                 "enables": [enable_of[link] for link in links]}
 
-    # Each flip-flop gets its new type, clock and enable
     drop = set()
     replace = {}
+
+    # Each kept gate under a folded chain moves to the chain's input clock,
+    # with the chain's enables ANDed into both its enable and its test
+    # enable. Its own ENA OR SE then becomes (ENA OR SE) AND the chain's
+    # enable, the same at every scan_en.
+    for gate in done:
+        links = chain(gate.name)
+        for cell in inner[gate.name]:
+            pins = {}
+            for pin in ("\\ENA", "\\SE"):
+                enables = [enable_of[link] for link in links] + [cell.ports[pin]]
+                while len(enables) > 1:
+                    serial += 1
+                    joined = f"$gate_enable${serial}"
+                    wires.append(f"  wire {joined}")
+                    added += [f"  cell $and $gate_and${serial}",
+                              "    parameter \\A_SIGNED 0", "    parameter \\B_SIGNED 0",
+                              "    parameter \\A_WIDTH 1", "    parameter \\B_WIDTH 1", "    parameter \\Y_WIDTH 1",
+                              f"    connect \\A {enables.pop()}", f"    connect \\B {enables.pop()}",
+                              f"    connect \\Y {joined}", "  end"]
+                    enables.append(joined)
+                pins[pin] = enables[0]
+            pins["\\CLK"] = names[links[-1]].ports["\\CLK"]
+            body = [f"  cell {cell.kind} {cell.name}"]
+            for name, value in cell.params.items():
+                body.append(f"    parameter {name} {value}")
+            for port, text in cell.ports.items():
+                body.append(f"    connect {port} {pins.get(port, text)}")
+            body.append("  end")
+            replace[cell.start] = body
+            drop.update(range(cell.start, cell.end + 1))
+
+    # Each flip-flop gets its new type, clock and enable
     for edit in edits.values():
         cell = edit["cell"]
         enables = list(edit["enables"])
@@ -331,6 +373,9 @@ def main():
             name = gate.name.lstrip("\\")
             if gate.name in refused:
                 report.write(f"refused\t{name}\t{'; '.join(refused[gate.name])}\n")
+                continue
+            if inner[gate.name]:
+                report.write(f"folded\t{name}\tinto {len(inner[gate.name])} kept gates\n")
                 continue
             width = sum(int(cell.params.get("\\WIDTH", "1")) for cell in flops[gate.name])
             bits += width

@@ -86,9 +86,10 @@ done
 # The lane first, then the top with the lane as a box and the SRAM as its
 # model. Registers behind a gate that release 1.1 lacks become enabled
 # registers on the gate's input clock, enabled by the gate's enable OR its
-# test enable; gates that release 1.1 has stay cells on both sides. The
-# netlist without the rewrite, its gates taken as enables by the checker,
-# must pass as well.
+# test enable; gates that release 1.1 has stay cells on both sides. A new
+# gate that clocks only such kept gates is folded into their enables, and
+# they move to its input clock. The netlist without the rewrite, its gates
+# taken as enables by the checker, must pass as well.
 proof_level() {
   local level=$1 design=$2 boxes=$3
   local folder=$work/$level
@@ -178,6 +179,8 @@ for level in ("lttpr_lane", "lttpr"):
             if fields[0] == "enabled":
                 gates += 1
                 bits += int(fields[2].split()[2])
+            elif fields[0] == "folded":
+                gates += 1
     path = os.path.join(work, level, "summary.json")
     if not os.path.exists(path):
         print(f"{level:<11} {'not run':<15} {'':<9} {gates:>5} {bits:>10}")
