@@ -1377,17 +1377,68 @@ POWER_MAKE = $(MAKE) --no-print-directory BUILD=$(POWER) RTL_ROOT=$(POWER_SRC)/ 
   RESET_X_ENV="DESIGN_JSON=designs/lttpr_power.json TX_GATE_ENABLE=port_enable" \
   TX_READY_ENV="PATCH_DIRS='eco power'"
 
-.PHONY: signoff handoff power-%
-signoff: power-src
+.PHONY: signoff-release-1.2 handoff-release-1.2 power-%
+signoff-release-1.2: power-src
 	$(POWER_MAKE) signoff-parts
-	@echo "signoff: release 1.2, all parts passed"
+	@echo "signoff-release-1.2: release 1.2, all parts passed"
 
-handoff: power-src
+handoff-release-1.2: power-src
 	$(POWER_MAKE) handoff-files
 
 # Any flow target of release 1.2, such as power-lane-grt or power-top-route
 power-%: power-src
 	$(POWER_MAKE) $*
+
+# ============================================================================
+# Release 1.3: sources
+# ============================================================================
+# Release 1.3 keeps release 1.2's RTL and bench. The patches in spare/ add
+# bench checks only, and apply after those of eco/ and power/.
+SPARE         := $(BUILD)/spare
+SPARE_SRC     := $(SPARE)/src
+SPARE_PATCHES := $(sort $(wildcard spare/*.patch))
+
+$(SPARE)/keys/src.key: FORCE
+	@$(call stage_key,$(RTL) $(sort $(wildcard tb/*.sv tb/models/*.sv)) $(ECO_PATCHES) $(POWER_PATCHES) $(SPARE_PATCHES))
+
+$(SPARE_SRC)/patched: $(SPARE)/keys/src.key
+	rm -rf $(SPARE_SRC) && mkdir -p $(SPARE_SRC)
+	cp -r rtl tb $(SPARE_SRC)/
+	for patch in $(ECO_PATCHES) $(POWER_PATCHES) $(SPARE_PATCHES); do patch -s -p1 -d $(SPARE_SRC) < $$patch; done
+	touch $@
+
+.PHONY: spare-src
+spare-src: $(SPARE_SRC)/patched
+
+# ============================================================================
+# Release 1.3: layout and sign-off
+# ============================================================================
+# A new layout of both levels from release 1.2's floorplans, outline, pin
+# places and clock plan, with spare cells placed after global placement.
+# The lane's control and pattern pins take their own budget.
+SPARE_MAKE = $(MAKE) --no-print-directory BUILD=$(SPARE) RTL_ROOT=$(SPARE_SRC)/ LANE_OUTLINE="2123 107" \
+  PORT_BUFFER_CELL=BUFx3_ASAP7_75t_SL LANE_VIEW_MODES="func shift" TOP_SHIFT_SDC=constraints/power/lttpr.shift.sdc \
+  LANE_PIN_PLACES=$(CURDIR)/flow/pins/lttpr_lane.tcl \
+  TOP_PIN_PLACES=$(CURDIR)/flow/pins/lttpr.tcl TOP_ECO_REROUTE_MOVED=1 TOP_CFG_MUX_CENTRED=1 TOP_CFG_DATA_SPLIT=1 \
+  TOP_CFG_ROOT_PAD=1 TOP_ROOT_PAD_CELL=BUFx4_ASAP7_75t_SL TOP_LANE_PAD_GAP=5 \
+  ECO_SRAM_DELAY_CELLS="HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R" \
+  ECO_TRIM_EXTRA_CELLS="HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_SL BUFx2_ASAP7_75t_SL" \
+  LANE_SDC=constraints/spare/lttpr_lane.func.sdc TOP_SDC=constraints/eco/lttpr.func.sdc \
+  LANE_TOML=signoff/lttpr_lane_spare.toml TOP_TOML=signoff/lttpr_spare.toml HANDOFF=$(BUILD)/handoff \
+  RESET_X_ENV="DESIGN_JSON=designs/lttpr_spare.json TX_GATE_ENABLE=port_enable" \
+  TX_READY_ENV="PATCH_DIRS='eco power'" SPARE_CELLS=1 TOP_HOLD_MARGIN=13
+
+.PHONY: signoff handoff spare-%
+signoff: spare-src
+	$(SPARE_MAKE) signoff-parts
+	@echo "signoff: release 1.3, all parts passed"
+
+handoff: spare-src
+	$(SPARE_MAKE) handoff-files
+
+# Any flow target of release 1.3, such as spare-lane-grt or spare-top-route
+spare-%: spare-src
+	$(SPARE_MAKE) $*
 
 # ============================================================================
 # Power tables

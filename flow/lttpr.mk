@@ -82,10 +82,12 @@ export CTS_PAD_BUFFER  = BUFx4_ASAP7_75t_R
 
 # Most of the top's hold repair is on scan segments in the band, where
 # routing changes little, so the top keeps a smaller margin than the lane.
-# At 15 ps the hold buffers took 8.7 to 13.2% of the cell area.
+# At 15 ps the hold buffers took 8.7 to 13.2% of the cell area. At 8 ps a
+# clk_cfg to clk_core transfer ended at 3.0 ps after routing, so release
+# 1.3 sets TOP_HOLD_MARGIN.
 export SKIP_CTS_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN     = 0
-export HOLD_SLACK_MARGIN      = 8
+export HOLD_SLACK_MARGIN      = $(or $(TOP_HOLD_MARGIN),8)
 
 # Shift is repaired at the tree step on estimates, where it keeps wider
 # margins than the flow's, and its last hold misses by the ECO on the

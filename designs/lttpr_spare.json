@@ -1,0 +1,174 @@
+{
+  "top": "lttpr",
+  "files": [
+    "build/spare/src/rtl/lttpr_pkg.sv",
+    "build/spare/src/rtl/clock_gate.sv",
+    "build/spare/src/rtl/decode_8b10b.sv",
+    "build/spare/src/rtl/elastic_buffer.sv",
+    "build/spare/src/rtl/encode_8b10b.sv",
+    "build/spare/src/rtl/fec_parity_update.sv",
+    "build/spare/src/rtl/fec_tracker.sv",
+    "build/spare/src/rtl/fifo_read_control.sv",
+    "build/spare/src/rtl/fifo_write_control.sv",
+    "build/spare/src/rtl/gf_multiply_constant.sv",
+    "build/spare/src/rtl/gray_counter.sv",
+    "build/spare/src/rtl/lane_control.sv",
+    "build/spare/src/rtl/output_gate.sv",
+    "build/spare/src/rtl/pattern_checker.sv",
+    "build/spare/src/rtl/prbs7_byte.sv",
+    "build/spare/src/rtl/reset_sync.sv",
+    "build/spare/src/rtl/rx_aligner.sv",
+    "build/spare/src/rtl/rx_decoder.sv",
+    "build/spare/src/rtl/rx_descrambler.sv",
+    "build/spare/src/rtl/saturating_counter.sv",
+    "build/spare/src/rtl/scrambler_lfsr.sv",
+    "build/spare/src/rtl/sync_bit.sv",
+    "build/spare/src/rtl/tx_encoder.sv",
+    "build/spare/src/rtl/tx_fifo.sv",
+    "build/spare/src/rtl/tx_pattern_gen.sv",
+    "build/spare/src/rtl/tx_scrambler.sv",
+    "build/spare/src/rtl/lttpr_lane.sv",
+    "build/spare/src/rtl/aux_receiver.sv",
+    "build/spare/src/rtl/aux_request.sv",
+    "build/spare/src/rtl/aux_transmitter.sv",
+    "build/spare/src/rtl/axi_regs.sv",
+    "build/spare/src/rtl/band_ports.sv",
+    "build/spare/src/rtl/clock_buf.sv",
+    "build/spare/src/rtl/clock_mux.sv",
+    "build/spare/src/rtl/clock_reset.sv",
+    "build/spare/src/rtl/deskew_control.sv",
+    "build/spare/src/rtl/event_hold.sv",
+    "build/spare/src/rtl/lane_deskew.sv",
+    "build/spare/src/rtl/link_training.sv",
+    "build/spare/src/rtl/sram_32x46.sv",
+    "build/spare/src/rtl/tx_start_control.sv",
+    "build/spare/src/rtl/lttpr.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "clk_rx0",
+      "period_ns": 2.469,
+      "target_ns": 2.469
+    },
+    {
+      "port": "clk_rx1",
+      "period_ns": 2.469,
+      "target_ns": 2.469
+    },
+    {
+      "port": "clk_rx2",
+      "period_ns": 2.469,
+      "target_ns": 2.469
+    },
+    {
+      "port": "clk_rx3",
+      "period_ns": 2.469,
+      "target_ns": 2.469
+    },
+    {
+      "port": "clk_tx",
+      "period_ns": 2.469,
+      "target_ns": 2.469
+    },
+    {
+      "port": "clk_test",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx0_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx1_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx2_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx3_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "tx_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "lttpr_tb",
+    "files": [
+      "build/spare/src/tb/lttpr_tb_pkg.sv",
+      "build/spare/src/tb/lane_source.sv",
+      "build/spare/src/tb/lane_monitor.sv",
+      "build/spare/src/tb/axi_master.sv",
+      "build/spare/src/tb/aux_device.sv",
+      "build/spare/src/tb/lttpr_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=full",
+      "+test=skew",
+      "+test=reset_top +reset_case=running_tx",
+      "+test=reset_lane",
+      "+test=lane_down",
+      "+test=axi",
+      "+test=training",
+      "+test=fec",
+      "+test=false_sr",
+      "+test=tx_pause",
+      "+test=cold_start"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/",
+  "macros": [
+    "fakeram_32x46",
+    "lttpr_lane"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/lttpr.mk",
+    "sdc": [
+      "constraints/eco/lttpr.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_symbols_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
