@@ -82,7 +82,8 @@ other than the reset gate of the clk_tx outputs. From release 1.2 on, the
 pins of ``ctl_rst``, ``ctl_tx_rst``, ``ctl_tx_release``, ``ctl_lane_en``,
 ``ctl_scramble_en``, ``ctl_fec_en``, ``ctl_check_pattern`` and
 ``ctl_tx_pattern`` also feed the compare that opens their registers' clock
-gates, which the partition's input budget covers.
+gates. From release 1.3 on the partition keeps 45% of the clk_core period for
+these pins, and the top 55% (specification, section 13).
 ``LANE_SCAN_CHAINS`` is 8.
 
 ========================  ===  ================  ========  ======================================================================

@@ -1028,6 +1028,21 @@ its own 40 ps register offset. The minimum input delay is 40 ps of offset, 8 ps
 of uncertainty and 12 ps of hold, or 60 ps. The clk_tx band ports
 (``tx_start``, ``sts_tx_``) take the same 70% share of 2,469 ps.
 
+The control and pattern pins (``ctl_*``) are the exception to the rule that
+nothing but its register follows a band-side pin. From release 1.2 on they also
+feed the compare that opens their registers' two clock gates (rule 6 of
+section 12), because clocking those twelve registers every cycle would add
+about 15 uW a lane, more than the lane's power goal leaves. The compare and
+the gate's setup of 50 ps at SS must settle ahead of a gate clock that leads
+the registers by about 35 ps, so from release 1.3 on these pins take a budget
+of their own: the top keeps 55% of the period (518 ps) and the partition 45%
+(423 ps). The top drives the pins straight from its band port registers; in
+release 1.2's sign-off (run signoff_04) their worst setup slack through the
+lane's timing view was +411.6 ps at SS, with the data at the lane pin about
+225 ps after the lane's mean clock arrival. The top's 518 ps therefore still
+leaves it about 270 ps for hold buffers. Release 1.2 timed these pins on the
+common 70% share, where the compare had +10.6 ps.
+
 ``cfg_phase`` is a clk_core output with an output delay budget of 670 ps from
 the mean clk_core arrival. It is the period less 30 ps of uncertainty, 50 ps
 for the north-strip register's offset from the mean arrival (half the 100 ps
