@@ -274,7 +274,9 @@ TEST_PARTS := model-test unit-test signoff-top signoff-lane power-ci power-top-c
 # Every part runs, and the command fails if any part failed.
 .PHONY: test model-test unit-test signoff-top signoff-lane
 test:
-	@failed=""; for part in $(TEST_PARTS); do $(MAKE) --no-print-directory $$part || failed="$$failed $$part"; done; \
+	@failed=""; for part in $(TEST_PARTS); do start=$$(date +%s); \
+	  $(MAKE) --no-print-directory $$part || failed="$$failed $$part"; \
+	  echo "test: $$part took $$(( $$(date +%s) - start )) s"; done; \
 	if [ -n "$$failed" ]; then echo "test: failed:$$failed"; exit 1; fi; echo "test: all parts passed"
 
 model-test:
@@ -1426,7 +1428,8 @@ SPARE_MAKE = $(MAKE) --no-print-directory BUILD=$(SPARE) RTL_ROOT=$(SPARE_SRC)/ 
   LANE_SDC=constraints/spare/lttpr_lane.func.sdc TOP_SDC=constraints/eco/lttpr.func.sdc \
   LANE_TOML=signoff/lttpr_lane_spare.toml TOP_TOML=signoff/lttpr_spare.toml HANDOFF=$(BUILD)/handoff \
   RESET_X_ENV="DESIGN_JSON=designs/lttpr_spare.json TX_GATE_ENABLE=port_enable" \
-  TX_READY_ENV="PATCH_DIRS='eco power'" SPARE_CELLS=1 TOP_HOLD_MARGIN=13
+  TX_READY_ENV="PATCH_DIRS='eco power'" SPARE_CELLS=1 TOP_HOLD_MARGIN=13 \
+  SCAN_CHAIN_LAST="u_clock_reset.divider_q*"
 
 .PHONY: signoff handoff spare-%
 signoff: spare-src

@@ -161,6 +161,19 @@ dict for {domain count} $plan {
       error "scan_stitch: chain of $domain holds only synchronizer first stages"
     }
     set order [concat [lreplace $order $end $end] [list [lindex $order $end]]]
+
+    # From release 1.3 on, registers whose clock leads the tree, such as the
+    # clk_cfg divider, end their chain. Their successor's shift input
+    # otherwise needs about 370 ps of hold delay at SS, which repair left
+    # unmet in one run.
+    if {[info exists ::env(SCAN_CHAIN_LAST)]} {
+      foreach pattern $::env(SCAN_CHAIN_LAST) {
+        set index [lsearch -glob [lmap inst $order {$inst getName}] $pattern]
+        if {$index >= 0} {
+          set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
+        }
+      }
+    }
     lappend chains [list $domain $order]
   }
 }
