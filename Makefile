@@ -816,6 +816,48 @@ test-targets:
 	@echo "test-targets: the check rejects the lane and top of tests/cases"
 
 # ============================================================================
+# Spare cells
+# ============================================================================
+# Every register of a level must lie within 20 um of a spare cell, centre to
+# centre, in the routed DEF as it stands: nothing is rebuilt here. The
+# planted run takes out, in a copy, the group whose loss leaves a register
+# farthest from the others, and passes only when the check fails on it.
+SPARE_LEFS    := $(foreach lef,$(filter-out %tech_1x_201209.lef,$(KIT_LEFS)),--lef $(lef))
+SPARE_PLANTED := $(BUILD)/spare_planted
+
+spare_distance = python3 flow/spares.py --def $(2)/6_final.def $(SPARE_LEFS) --level $(1)
+spare_planted  = python3 tests/spare/spare_case.py drop --def $(2)/6_final.def $(SPARE_LEFS) \
+  --out $(SPARE_PLANTED)/$(1).def && \
+  ! python3 flow/spares.py --def $(SPARE_PLANTED)/$(1).def $(SPARE_LEFS) --level $(1) \
+  > $(SPARE_PLANTED)/$(1).log 2>&1 && \
+  grep -q '^spares: $(1): FAIL, [0-9,]* of [0-9,]* registers farther than 20 um' $(SPARE_PLANTED)/$(1).log
+
+.PHONY: spare-distance spare-distance-planted test-spare-distance
+spare-distance:
+	@failed=""; \
+	$(call spare_distance,lttpr_lane,$(LANE)) || failed="$$failed lttpr_lane"; \
+	$(call spare_distance,lttpr,$(TOP)) || failed="$$failed lttpr"; \
+	if [ -n "$$failed" ]; then echo "spare-distance: failed:$$failed"; exit 1; fi
+
+spare-distance-planted:
+	@mkdir -p $(SPARE_PLANTED)
+	$(call spare_planted,lttpr_lane,$(LANE))
+	$(call spare_planted,lttpr,$(TOP))
+	@echo "spare-distance-planted: the check fails on each level with one spare group taken out"
+
+# The check must reject tests/cases/spare_reach.def, whose register far_q
+# lies 25.35 um from the nearest spare gate, with a tie cell of another
+# group beside it. Its spare flop is not counted as a register.
+test-spare-distance:
+	@mkdir -p $(BUILD)
+	! python3 flow/spares.py --def tests/cases/spare_reach.def $(SPARE_LEFS) --level spare_reach \
+	  > $(BUILD)/test_spare_distance.log 2>&1
+	grep -q 'worst register far_q at (45.67, 10.39) um, 25.35 um from spare_g00_flop_0' \
+	  $(BUILD)/test_spare_distance.log
+	grep -q 'spare_reach: FAIL, 1 of 4 registers farther than 20 um' $(BUILD)/test_spare_distance.log
+	@echo "test-spare-distance: the check rejects tests/cases/spare_reach.def"
+
+# ============================================================================
 # README picture
 # ============================================================================
 # doc/images/lttpr.png is generated here from the routed top.
