@@ -858,6 +858,56 @@ test-spare-distance:
 	@echo "test-spare-distance: the check rejects tests/cases/spare_reach.def"
 
 # ============================================================================
+# Spare cells: test layouts
+# ============================================================================
+# Until layouts with spares exist, spare-case plants spare groups on a grid
+# into copies of the routed levels' DEFs and netlists, and test-spares runs
+# the spare targets on them. The scan flush must pass there and list each
+# spare flop. The unchained run adds, in a copy of each level's netlist, a
+# register on no chain and a flop with a spare name on a functional clock,
+# and passes only when the scan check fails on both.
+SPARE_CASE := $(BUILD)/spare_case
+
+spare_case = python3 tests/spare/spare_case.py plant --def $(2)/6_final.def $(SPARE_LEFS) $(4) \
+  --netlist $(2)/6_final.v --module $(1) --out-netlist $(SPARE_CASE)/$(1)/$(3).v
+
+scan_unchained = ! BUILD=$(SPARE_CASE) tests/scan/run_scan_shift.sh $(1) --stage 6_unchained \
+  > $(SPARE_CASE)/scan_unchained_$(1).log 2>&1 && \
+  grep -q '$(1) register planted_unchained_q (SDFHx1_ASAP7_75t_R) is on no chain' \
+  $(SPARE_CASE)/scan_unchained_$(1).log && \
+  grep -q '$(1) spare_g00_flop_9 (SDFHx1_ASAP7_75t_R) carries a spare name but is not a tied spare flop: CLK on' \
+  $(SPARE_CASE)/scan_unchained_$(1).log
+
+.PHONY: spare-case test-spares scan-shift-spares scan-shift-unchained
+spare-case:
+	rm -rf $(SPARE_CASE) && mkdir -p $(SPARE_CASE)/lttpr_lane $(SPARE_CASE)/lttpr
+	$(call spare_case,lttpr_lane,$(LANE),6_final,--out-def $(SPARE_CASE)/lttpr_lane/6_final.def)
+	$(call spare_case,lttpr,$(TOP),6_final,--out-def $(SPARE_CASE)/lttpr/6_final.def)
+	$(call spare_case,lttpr_lane,$(LANE),6_unchained,--unchained)
+	$(call spare_case,lttpr,$(TOP),6_unchained,--unchained)
+	cp $(LANE)/scan_chains.tsv $(SPARE_CASE)/lttpr_lane/
+	cp $(TOP)/scan_chains.tsv $(SPARE_CASE)/lttpr/
+	ln -s $(abspath $(LANE)/6_final.gds) $(SPARE_CASE)/lttpr_lane/6_final.gds
+	ln -s $(abspath $(TOP)/6_final.gds) $(SPARE_CASE)/lttpr/6_final.gds
+
+test-spares: spare-case
+	$(MAKE) --no-print-directory BUILD=$(SPARE_CASE) HANDOFF=$(SPARE_CASE)/handoff \
+	  spare-distance spare-distance-planted
+	$(MAKE) --no-print-directory scan-shift-spares scan-shift-unchained
+	@echo "test-spares: every spare target passed on the planted layouts in $(SPARE_CASE)"
+
+scan-shift-spares:
+	BUILD=$(SPARE_CASE) tests/scan/run_scan_shift.sh lane --stage 6_final | tee $(SPARE_CASE)/scan_lane.log
+	grep -q 'lane spare flop spare_g00_flop_0, off the chains: spare for metal-only fixes' $(SPARE_CASE)/scan_lane.log
+	BUILD=$(SPARE_CASE) tests/scan/run_scan_shift.sh top --stage 6_final | tee $(SPARE_CASE)/scan_top.log
+	grep -q 'top spare flop spare_g00_flop_0, off the chains: spare for metal-only fixes' $(SPARE_CASE)/scan_top.log
+
+scan-shift-unchained:
+	$(call scan_unchained,lane)
+	$(call scan_unchained,top)
+	@echo "scan-shift-unchained: the scan check fails on a register off the chains and an untied spare flop"
+
+# ============================================================================
 # README picture
 # ============================================================================
 # doc/images/lttpr.png is generated here from the routed top.

@@ -83,7 +83,7 @@ if [[ -n $broken ]]; then
 fi
 python3 "$root/tests/scan/scan_bench.py" "${arguments[@]}" > "$work/chains.log" 2>&1 \
   || { cat "$work/chains.log"; fail "chain trace"; }
-grep 'cut at' "$work/chains.log"
+grep -E 'cut at|off the chains|registers:' "$work/chains.log"
 
 {
   echo "$models"

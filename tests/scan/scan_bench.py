@@ -7,6 +7,9 @@ import re
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "flow"))
+from spares import FLOP, SPARE  # noqa: E402
+
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
 SCAN_FLOP = re.compile(r"^SDFH")
 PASS_CELL = re.compile(r"^(BUF|HB|INV|CKINV)")
@@ -235,6 +238,66 @@ def check_against_report(chain, traced, reported, path):
 
 
 # ============================================================================
+# Registers off the chains
+# ============================================================================
+# Every register of a netlist must be on a traced chain, but for two kinds,
+# which are listed by name: spare flops (spare_gNN_flop_I with every input
+# and the clock on a tie-low net) and flops with asynchronous set and reset,
+# which have no scan twin in the kit and stay as synthesis left them. A
+# register that carries a spare name but is not tied is a fault, as is any
+# other register off the chains.
+NO_SCAN_TWIN = re.compile(r"^DFFASR")
+SPARE_REASON = "spare for metal-only fixes, inputs and clock tied low, not a functional register"
+TWIN_REASON = "asynchronous set and reset, no scan twin in the kit"
+
+
+def low_nets(netlist):
+    nets = {"1'b0"}
+    for name, cell in netlist.cells.items():
+        if cell.startswith("TIELO"):
+            nets.update(netlist.resolve(net) for net in netlist.pins[name].get("L", []))
+    return nets
+
+
+def off_chains(netlist, chained, level):
+    """Spare flops and flops without a scan twin off the chains, and the faults."""
+    low = low_nets(netlist)
+    spares = []
+    untwinned = []
+    faults = []
+    for name, cell in sorted(netlist.cells.items()):
+        if not FLOP.match(cell):
+            continue
+        spare = SPARE.match(name)
+        if spare:
+            inputs = {pin: nets for pin, nets in netlist.pins[name].items() if is_input(cell, pin, {})}
+            loose = [f"{pin} on {netlist.resolve(nets[0]) if nets else 'no net'}"
+                     for pin, nets in sorted(inputs.items())
+                     if len(nets) != 1 or netlist.resolve(nets[0]) not in low]
+            if spare.group(2) != "flop" or not inputs or loose:
+                faults.append(f"{level} {name} ({cell}) carries a spare name but is not a tied spare flop: "
+                              f"{', '.join(loose) or 'kind ' + spare.group(2)}")
+            elif name in chained:
+                faults.append(f"{level} spare {name} is on a chain")
+            else:
+                spares.append(name)
+        elif name in chained:
+            continue
+        elif NO_SCAN_TWIN.match(cell):
+            untwinned.append(f"{name} ({cell})")
+        else:
+            faults.append(f"{level} register {name} ({cell}) is on no chain")
+    for name in spares:
+        print(f"scan_bench: {level} spare flop {name}, off the chains: {SPARE_REASON}")
+    for name in untwinned:
+        print(f"scan_bench: {level} register {name}, off the chains: {TWIN_REASON}")
+    registers = sum(1 for cell in netlist.cells.values() if FLOP.match(cell))
+    print(f"scan_bench: {level}, {registers} registers: {len(chained)} on chains, {len(spares)} spare flops, "
+          f"{len(untwinned)} without a scan twin, {len(faults)} off the chains in fault")
+    return faults
+
+
+# ============================================================================
 # Broken copy
 # ============================================================================
 # The scan input of the chain's middle flop is left open in a copy.
@@ -290,6 +353,8 @@ def main():
             raise ChainError(f"{args.lane_chains}: no chain {chain}")
         lane_chains[chain] = trace(lane, chain, {})
         check_against_report(chain, lane_chains[chain], lane_report[chain], args.lane_chains)
+    lane_chained = {flop for traced in lane_chains.values() for flop in traced["flops"]}
+    faults = off_chains(lane, lane_chained, "lane")
 
     netlists = {"lane": str(Path(args.lane_netlist).resolve())}
     rows = []
@@ -319,12 +384,17 @@ def main():
                 label = f"chain {chain} {owner} {lane_report[chain % lane_width]['clock']}"
             top_chains[chain] = traced
             rows.append(dict(traced, label=label))
+        top_chained = {flop for traced in top_chains.values() for flop in traced["flops"] if "/" not in flop}
+        faults += off_chains(top, top_chained, "top")
         netlists["top"] = str(Path(args.top_netlist).resolve())
         if args.break_chain is not None:
             if args.break_chain not in top_report:
                 raise ChainError(f"chain {args.break_chain} is not one of the top's own chains")
             netlists["top"] = str((out / "lttpr_broken.v").resolve())
             broken = break_chain(top, top_chains[args.break_chain], netlists["top"])
+
+    if faults:
+        raise ChainError("; ".join(faults))
 
     write_table(out / "scan_chains_pkg.sv", rows)
     (out / "netlists.f").write_text("\n".join(netlists.values()) + "\n")
