@@ -832,7 +832,7 @@ spare_planted  = python3 tests/spare/spare_case.py drop --def $(2)/6_final.def $
   > $(SPARE_PLANTED)/$(1).log 2>&1 && \
   grep -q '^spares: $(1): FAIL, [0-9,]* of [0-9,]* registers farther than 20 um' $(SPARE_PLANTED)/$(1).log
 
-.PHONY: spare-distance spare-distance-planted test-spare-distance
+.PHONY: spare-distance spare-distance-planted test-spare-distance spare-lists
 spare-distance:
 	@failed=""; \
 	$(call spare_distance,lttpr_lane,$(LANE)) || failed="$$failed lttpr_lane"; \
@@ -856,6 +856,18 @@ test-spare-distance:
 	  $(BUILD)/test_spare_distance.log
 	grep -q 'spare_reach: FAIL, 1 of 4 registers farther than 20 um' $(BUILD)/test_spare_distance.log
 	@echo "test-spare-distance: the check rejects tests/cases/spare_reach.def"
+
+# The spare-cell list of each level, in the hand-off folder when
+# HANDOFF_SPARES is set (release 1.3 on)
+HANDOFF_SPARES ?=
+
+spare_list = python3 flow/handoff.py --run $(RUN_NAME) spares --level $(1) --def $(2)/6_final.def $(SPARE_LEFS) \
+  --out $(HANDOFF)/$(1)/$(1)_spares.tsv
+
+spare-lists:
+	mkdir -p $(HANDOFF)/lttpr_lane $(HANDOFF)/lttpr
+	$(call spare_list,lttpr_lane,$(LANE))
+	$(call spare_list,lttpr,$(TOP))
 
 # ============================================================================
 # Spare cells: test layouts
@@ -892,7 +904,7 @@ spare-case:
 
 test-spares: spare-case
 	$(MAKE) --no-print-directory BUILD=$(SPARE_CASE) HANDOFF=$(SPARE_CASE)/handoff \
-	  spare-distance spare-distance-planted
+	  spare-distance spare-distance-planted spare-lists
 	$(MAKE) --no-print-directory scan-shift-spares scan-shift-unchained
 	@echo "test-spares: every spare target passed on the planted layouts in $(SPARE_CASE)"
 
@@ -966,6 +978,7 @@ handoff-files: $(LANE)/6_final.gds $(LANE_ROUTED_VIEWS) $(TOP)/6_final.gds $(TOP
 	  --lane-signoff $(SIGNOFF_LANE) --top-signoff $(SIGNOFF_TOP) --lane-def $(LANE)/6_final.def \
 	  --lane-gds $(LANE)/6_final.gds --top-def $(TOP)/6_final.def --top-gds $(TOP)/6_final.gds
 	cp $(READBACK)/readback.rst $(HANDOFF)/reports/
+	$(if $(HANDOFF_SPARES),$(call spare_list,lttpr_lane,$(LANE)) && $(call spare_list,lttpr,$(TOP)))
 	python3 flow/handoff.py --run $(RUN_NAME) manifest --folder $(HANDOFF) --out $(HANDOFF)/manifest.tsv
 	ls -lR $(HANDOFF)
 
