@@ -832,7 +832,7 @@ spare_planted  = python3 tests/spare/spare_case.py drop --def $(2)/6_final.def $
   > $(SPARE_PLANTED)/$(1).log 2>&1 && \
   grep -q '^spares: $(1): FAIL, [0-9,]* of [0-9,]* registers farther than 20 um' $(SPARE_PLANTED)/$(1).log
 
-.PHONY: spare-distance spare-distance-planted test-spare-distance spare-lists
+.PHONY: spare-distance spare-distance-planted test-spare-distance spare-pictures spare-lists
 spare-distance:
 	@failed=""; \
 	$(call spare_distance,lttpr_lane,$(LANE)) || failed="$$failed lttpr_lane"; \
@@ -856,6 +856,13 @@ test-spare-distance:
 	  $(BUILD)/test_spare_distance.log
 	grep -q 'spare_reach: FAIL, 1 of 4 registers farther than 20 um' $(BUILD)/test_spare_distance.log
 	@echo "test-spare-distance: the check rejects tests/cases/spare_reach.def"
+
+# Each level's routed layout with its spare cells marked, beside its DEF
+spare-pictures:
+	$(PYTHON_EXE) flow/eco_picture.py --gds $(LANE)/6_final.gds --def $(LANE)/6_final.def $(SPARE_LEFS) \
+	  --mark 'spare_*' --png $(LANE)/6_final_spares.png
+	$(PYTHON_EXE) flow/eco_picture.py --gds $(TOP)/6_final.gds --def $(TOP)/6_final.def $(SPARE_LEFS) \
+	  --mark 'spare_*' --png $(TOP)/6_final_spares.png --width 1600
 
 # The spare-cell list of each level, in the hand-off folder when
 # HANDOFF_SPARES is set (release 1.3 on)
@@ -904,7 +911,7 @@ spare-case:
 
 test-spares: spare-case
 	$(MAKE) --no-print-directory BUILD=$(SPARE_CASE) HANDOFF=$(SPARE_CASE)/handoff \
-	  spare-distance spare-distance-planted spare-lists
+	  spare-distance spare-distance-planted spare-lists spare-pictures
 	$(MAKE) --no-print-directory scan-shift-spares scan-shift-unchained
 	@echo "test-spares: every spare target passed on the planted layouts in $(SPARE_CASE)"
 

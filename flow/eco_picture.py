@@ -1,52 +1,37 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# eco_picture.py : layout picture of an ECO with its new cells marked
+# eco_picture.py : layout picture with chosen cells marked
 # ----------------------------------------------------------------------------
 # Runs in the Python that has KLayout. The GDS is drawn with its cell rows
 # and lower metals, and each cell of the DEF whose name matches the mark
-# gets a filled box on a layer of its own.
+# (the ECO's new cells, or the spare cells) gets a filled box on a layer of
+# its own.
 import argparse
 import fnmatch
-import re
 import sys
 
 import klayout.db as db
 import klayout.lay as lay
 
+import spares
+
 MARK_LAYER = (1000, 0)
 
 
-def lef_sizes(paths):
-    sizes = {}
-    for path in paths:
-        macro = None
-        for line in open(path):
-            match = re.match(r"\s*MACRO\s+(\S+)", line)
-            if match:
-                macro = match.group(1)
-                continue
-            match = re.match(r"\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", line)
-            if match and macro:
-                sizes[macro] = (float(match.group(1)), float(match.group(2)))
-    return sizes
-
-
 def marked_cells(def_path, pattern, sizes):
-    text = open(def_path).read()
-    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-    section = re.search(r"\nCOMPONENTS \d+ ;(.*?)\nEND COMPONENTS", text, re.S).group(1)
+    units, components = spares.read_components(def_path)
     boxes = []
-    for name, master, x, y, orient in re.findall(
-            r"-\s+(\S+)\s+(\S+)\s+\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", section):
-        name = name.replace("\\", "")
+    for name, (master, x, y, orientation) in components.items():
         if not fnmatch.fnmatchcase(name, pattern):
             continue
+        if x is None:
+            sys.exit(f"eco_picture: {name} is not placed")
         if master not in sizes:
             sys.exit(f"eco_picture: no LEF size for {master}")
         width, height = sizes[master]
-        if orient in ("E", "W", "FE", "FW"):
+        if orientation in ("E", "W", "FE", "FW"):
             width, height = height, width
-        left, bottom = int(x) / units, int(y) / units
+        left, bottom = x / units, y / units
         boxes.append((left, bottom, left + width, bottom + height))
     return boxes
 
@@ -61,7 +46,10 @@ def main():
     parser.add_argument("--width", type=int, default=2400)
     args = parser.parse_args()
 
-    boxes = marked_cells(args.def_path, args.mark, lef_sizes(args.lef))
+    try:
+        boxes = marked_cells(args.def_path, args.mark, spares.read_sizes(args.lef))
+    except (spares.Unreadable, OSError) as error:
+        sys.exit(f"eco_picture: {error}")
     if not boxes:
         sys.exit(f"eco_picture: no cell matches {args.mark}")
 
