@@ -983,7 +983,7 @@ handoff-files: $(LANE)/6_final.gds $(LANE_ROUTED_VIEWS) $(TOP)/6_final.gds $(TOP
 	  --lane-summary $(LANE)/6_final_summary.txt --top-summary $(TOP)/6_final_summary.txt \
 	  --flat-results $(foreach corner,SS TT FF,$(foreach mode,func shift,$(TOP)/flat/flat_$(corner)_$(mode).tsv)) \
 	  --lane-signoff $(SIGNOFF_LANE) --top-signoff $(SIGNOFF_TOP) --lane-def $(LANE)/6_final.def \
-	  --lane-gds $(LANE)/6_final.gds --top-def $(TOP)/6_final.def --top-gds $(TOP)/6_final.gds
+	  --lane-gds $(LANE)/6_final.gds --top-def $(TOP)/6_final.def --top-gds $(TOP)/6_final.gds $(SPARE_LEFS)
 	cp $(READBACK)/readback.rst $(HANDOFF)/reports/
 	$(if $(HANDOFF_SPARES),$(call spare_list,lttpr_lane,$(LANE)) && $(call spare_list,lttpr,$(TOP)))
 	python3 flow/handoff.py --run $(RUN_NAME) manifest --folder $(HANDOFF) --out $(HANDOFF)/manifest.tsv

@@ -9,6 +9,8 @@ import os
 import re
 import sys
 
+import spares
+
 ROW_HEIGHT = 0.27
 
 # Same bars as the floorplan check of the placed lane
@@ -219,8 +221,35 @@ def read_hold_line(path):
     raise Unreadable(f"{path} has no hold line")
 
 
-def read_summary(path):
-    return read_hold_line(path)[2]
+def read_cell_area(path):
+    for line in open(need(path)):
+        words = line.split()
+        if words[:1] == ["cell_area_um2"] and len(words) == 2:
+            return float(words[1])
+    raise Unreadable(f"{path} has no cell_area_um2 line")
+
+
+# The final summary counts spare cells among the logic. Their area, from the
+# routed DEF, is taken out of the cell area, so that the share is that of
+# the design's own cells and does not fall as spares are added.
+def spare_area(design, lefs):
+    area = 0.0
+    for name, component in design["components"].items():
+        if spares.SPARE.match(name):
+            if component["master"] not in lefs:
+                raise Unreadable(f"no LEF for {component['master']}")
+            width, height = lefs[component["master"]]["size"]
+            area += width * height
+    return area
+
+
+def hold_share(summary, design, lefs):
+    """Hold cells, their area in um2, their share of the cell area without spares, and the spare area."""
+    cells, area, share = read_hold_line(summary)
+    spare = spare_area(design, lefs)
+    if spare:
+        share = area / (read_cell_area(summary) - spare)
+    return cells, area, share, spare
 
 
 def read_ir(folder, def_path):
@@ -349,9 +378,15 @@ def channels(targets, top, boxes, lefs):
                         f"{gap:.2f} um over {MAX_CHANNEL:g} um" if gap > 0 else "the lanes overlap")
 
 
+# Spare cells are left out of the shares, which are those of the design's
+# own cells.
 def thresholds(targets, level, design, lefs):
     counts = {vt: 0 for vt in VT}
+    spare_cells = 0
     for name, lef in cells(design, lefs).items():
+        if spares.SPARE.match(name):
+            spare_cells += 1
+            continue
         suffix = re.search(r"_(SL|L|R)$", design["components"][name]["master"])
         if not suffix:
             raise Unreadable(f"{design['components'][name]['master']} has no threshold suffix")
@@ -366,6 +401,8 @@ def thresholds(targets, level, design, lefs):
                         share <= MAX_SLVT_SHARE)
         else:
             targets.add(level, f"{VT[vt]} share", f"{100 * share:.1f}%", "none")
+    if spare_cells:
+        targets.add(level, "spare cells, left out of the shares", f"{spare_cells}", "none")
 
 
 def layers(targets, level, design):
@@ -509,11 +546,12 @@ def main():
         ("top", "layers", "M1 to M7", lambda: layers(targets, "top", top)),
         ("top", "signal below M7 over a lane", "pin access only", lambda: over_lanes(targets, top, boxes, pins)),
     ]
-    for level, summary in (("lane", args.lane_summary), ("top", args.top_summary)):
-        def hold(level=level, summary=summary):
-            share = read_summary(summary)
+    for level, summary, design in (("lane", args.lane_summary, lane), ("top", args.top_summary, top)):
+        def hold(level=level, summary=summary, design=design):
+            _, _, share, spare = hold_share(summary, design, lefs)
             limit = f"under {100 * MAX_HOLD_SHARE:.0f}%"
-            targets.add(level, "hold-buffer share of cell area", f"{100 * share:.2f}%", limit,
+            figure = "hold-buffer share of cell area" + (f", {spare:.1f} um2 of spares left out" if spare else "")
+            targets.add(level, figure, f"{100 * share:.2f}%", limit,
                         share < MAX_HOLD_SHARE, f"{100 * share:.2f}% not {limit}")
         steps.append((level, "hold-buffer share", f"under {100 * MAX_HOLD_SHARE:.0f}%", hold))
     runs = (("lane", args.lane_signoff, args.lane_def), ("top", args.top_signoff, args.top_def))

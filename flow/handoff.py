@@ -67,18 +67,15 @@ def simple_table(header, rows):
 # ============================================================================
 # Hold-buffer share
 # ============================================================================
-def cell_area(path):
-    for line in open(path):
-        words = line.split()
-        if words[:1] == ["cell_area_um2"] and len(words) == 2:
-            return float(words[1])
-    raise Fault(f"{path} has no cell_area_um2 line")
-
-
 def hold_share(args, run, made):
     try:
-        summaries = {level: (check_targets.read_hold_line(path), cell_area(path))
-                     for level, path in (("lane", args.lane_summary), ("top", args.top_summary))}
+        lefs = check_targets.read_lef(args.lef)[0]
+        summaries = {}
+        for level, path, def_path in (("lane", args.lane_summary, args.lane_def),
+                                      ("top", args.top_summary, args.top_def)):
+            design = check_targets.read_def(def_path, {}, {}, wires=False)
+            cells, area, share, spare = check_targets.hold_share(path, design, lefs)
+            summaries[level] = ((cells, area, share), check_targets.read_cell_area(path) - spare, spare)
     except (check_targets.Unreadable, OSError, ValueError) as error:
         raise Fault(f"hold share: {error}")
 
@@ -87,7 +84,7 @@ def hold_share(args, run, made):
     flat = {row["name"]: row["value"] for row in flat_timing.read_results(args.flat_results[0])
             if row["kind"] == "area"}
     rows = []
-    for level, ((cells, area, share), total) in summaries.items():
+    for level, ((cells, area, share), total, _) in summaries.items():
         if level not in flat:
             raise Fault(f"hold share: {args.flat_results[0]} has no area row for the {level}")
         flat_share = flat[level][0] / flat[level][1]
@@ -107,6 +104,9 @@ def hold_share(args, run, made):
               "(flow/stage_report.tcl), which the target check also reads, and the flat",
               "timing session counts the same rule again on sign-off's netlists of all",
               "four lanes and the top.", ""]
+    if any(spare for _, _, spare in summaries.values()):
+        lines[-1:-1] = ["", "Spare cells (spare_gNN_*) are left out of the standard-cell area in both",
+                        "counts, so that the share is that of the design's own cells."]
     lines += simple_table(("Level", "Hold cells", "Hold (um2)", "Cells (um2)", "Share", "Flat session", "Target"),
                           rows)
     return lines
@@ -247,6 +247,7 @@ def main():
     reports.add_argument("--lane-gds", required=True)
     reports.add_argument("--top-def", required=True)
     reports.add_argument("--top-gds", required=True)
+    reports.add_argument("--lef", action="append", default=[], help="cell LEF, for the spare cells' area")
 
     spare_cells = commands.add_parser("spares")
     spare_cells.add_argument("--level", required=True)
