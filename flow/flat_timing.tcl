@@ -72,9 +72,15 @@ proc worst_hold {out corner mode class args} {
 # In shift scan_en holds each scan flop's SE at 1, so the flop takes SI and
 # never captures D, but the kit's Liberty gives the checks at D no
 # condition. Hold at D is left out flop by flop where case analysis holds SE
-# at 1. A flop whose SE is not held keeps its checks.
+# at 1. A flop whose SE is not held keeps its checks. Spare flops, whose
+# inputs are all tied low, are not counted.
 if {$mode eq "shift"} {
-  set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDF*"]
+  set scan_flops {}
+  foreach flop [get_cells -hierarchical -filter "ref_name =~ SDF*"] {
+    if {![string match spare_g* [get_name $flop]]} {
+      lappend scan_flops $flop
+    }
+  }
   if {![llength $scan_flops]} {
     error "flat_timing: no scan flop found"
   }
@@ -166,8 +172,8 @@ dict for {key values} $arrivals {
 # ============================================================================
 # Hold buffers by level
 # ============================================================================
-# Repair names its hold buffers hold*; macros and physical cells are left
-# out of the standard-cell area.
+# Repair names its hold buffers hold*; macros, physical cells and spare
+# cells (spare_g*) are left out of the standard-cell area.
 if {$mode eq "func"} {
   set area {}
   foreach cell [get_cells -hierarchical *] {
@@ -176,8 +182,12 @@ if {$mode eq "func"} {
       continue
     }
     set name  [get_full_name $cell]
+    set leaf  [lindex [split $name /] end]
+    if {[string match spare_g* $leaf]} {
+      continue
+    }
     set level [expr {[string match u_lane* $name] ? "lane" : "top"}]
-    set kind  [expr {[string match hold* [lindex [split $name /] end]] ? "hold" : "other"}]
+    set kind  [expr {[string match hold* $leaf] ? "hold" : "other"}]
     set before [expr {[dict exists $area $level $kind] ? [dict get $area $level $kind] : 0.0}]
     dict set area $level $kind [expr {$before + [get_property $lib_cell area]}]
   }
