@@ -6,12 +6,16 @@ import re
 import sys
 from collections import Counter
 
+from spares import SPARE
+
 INSTANCE = re.compile(r"^\s*([A-Za-z0-9_]+)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\(")
 FLOP = re.compile(r"^(DFF|SDF|DHL|DLL)")
 
 
 def unit_of(name):
     name = name.lstrip("\\")
+    if SPARE.match(name):
+        return "(spare)"
     if "." not in name:
         return "(top)"
     return re.sub(r"\[\d+\]$", "", name.split(".", 1)[0])

@@ -9,6 +9,8 @@ import re
 import sys
 from collections import defaultdict
 
+from spares import SPARE
+
 ROW_HEIGHT = 0.27
 UTILIZATION_TOLERANCE = 0.02
 ASPECT_TOLERANCE = 0.05
@@ -306,7 +308,7 @@ class Checker:
         scan_inputs = sorted((name for name in self.design["pins"] if name.startswith("scan_in[")),
                              key=lambda name: int(re.search(r"\d+", name).group()))
         flops = {name for name, component in self.design["components"].items()
-                 if component["master"].startswith("SDFH")}
+                 if component["master"].startswith("SDFH") and not SPARE.match(name)}
         limit = int(self.settings["SCAN_MAX_LENGTH"])
         no_end = self.settings["SCAN_NO_END"].split()
         chained = set()
