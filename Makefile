@@ -1288,14 +1288,16 @@ eco-signoff-top: $(ECO_TOP)/6_final.gds $(TOP)/6_final.def
 # ============================================================================
 # ECO: own checks on the ECO layouts
 # ============================================================================
-# The scan chains are those of release 1.0: the ECO adds no scan flop.
+# The scan chains are those of release 1.0: the ECO adds no scan flop, so
+# its twelve plain flops at the top stay off the chains and are listed.
 .PHONY: eco-scan-shift eco-reset-x eco-lane-clock-balance eco-top-clock-plan eco-flat-timing \
   eco-clock-targets eco-targets eco-handoff-readback
 eco-scan-shift: $(ECO_LANE)/6_final.def $(ECO_TOP)/6_final.def
 	cp $(LANE)/scan_chains.tsv $(ECO_LANE)/
 	cp $(TOP)/scan_chains.tsv $(ECO_TOP)/
 	BUILD=$(ECO) tests/scan/run_scan_shift.sh lane --stage 6_final
-	BUILD=$(ECO) tests/scan/run_scan_shift.sh top --stage 6_final
+	BUILD=$(ECO) tests/scan/run_scan_shift.sh top --stage 6_final \
+	  --plain-reason "plain flop added by the metal ECO of release 1.1, which kept release 1.0's chains"
 
 # The four-state reset check on the patched RTL, and on a copy of it whose
 # TX port gate is taken out, which it must catch.

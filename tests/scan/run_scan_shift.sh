@@ -11,7 +11,7 @@ flow_home=${FLOW_HOME:-/opt/orfs/flow}
 cells=$flow_home/platforms/asap7/verilog/stdcell
 
 usage() {
-  echo "usage: run_scan_shift.sh lane|top [--stage NAME] [--break CHAIN]" >&2
+  echo "usage: run_scan_shift.sh lane|top [--stage NAME] [--break CHAIN] [--plain-reason TEXT]" >&2
   exit 2
 }
 
@@ -20,10 +20,12 @@ level=${1:-}
 shift
 stage=3_place
 broken=
+plain_reason=
 while (($#)); do
   case $1 in
     --stage) stage=$2; shift 2 ;;
     --break) broken=$2; shift 2 ;;
+    --plain-reason) plain_reason=$2; shift 2 ;;
     *) usage ;;
   esac
 done
@@ -80,6 +82,9 @@ if [[ $level == top ]]; then
 fi
 if [[ -n $broken ]]; then
   arguments+=(--break-chain "$broken")
+fi
+if [[ -n $plain_reason ]]; then
+  arguments+=(--plain-reason "$plain_reason")
 fi
 python3 "$root/tests/scan/scan_bench.py" "${arguments[@]}" > "$work/chains.log" 2>&1 \
   || { cat "$work/chains.log"; fail "chain trace"; }

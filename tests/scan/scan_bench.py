@@ -245,7 +245,9 @@ def check_against_report(chain, traced, reported, path):
 # and the clock on a tie-low net) and flops with asynchronous set and reset,
 # which have no scan twin in the kit and stay as synthesis left them. A
 # register that carries a spare name but is not tied is a fault, as is any
-# other register off the chains.
+# other register off the chains. Plain flops without a scan input pass only
+# where the run gives the reason (release 1.1, whose metal ECO added twelve
+# to the top on release 1.0's chains).
 NO_SCAN_TWIN = re.compile(r"^DFFASR")
 SPARE_REASON = "spare for metal-only fixes, inputs and clock tied low, not a functional register"
 TWIN_REASON = "asynchronous set and reset, no scan twin in the kit"
@@ -259,11 +261,12 @@ def low_nets(netlist):
     return nets
 
 
-def off_chains(netlist, chained, level):
-    """Spare flops and flops without a scan twin off the chains, and the faults."""
+def off_chains(netlist, chained, level, plain_reason=None):
+    """Spare flops, flops without a scan twin and plain flops off the chains, and the faults."""
     low = low_nets(netlist)
     spares = []
     untwinned = []
+    plain = []
     faults = []
     for name, cell in sorted(netlist.cells.items()):
         if not FLOP.match(cell):
@@ -285,15 +288,20 @@ def off_chains(netlist, chained, level):
             continue
         elif NO_SCAN_TWIN.match(cell):
             untwinned.append(f"{name} ({cell})")
+        elif plain_reason and "SI" not in netlist.pins[name]:
+            plain.append(f"{name} ({cell})")
         else:
             faults.append(f"{level} register {name} ({cell}) is on no chain")
     for name in spares:
         print(f"scan_bench: {level} spare flop {name}, off the chains: {SPARE_REASON}")
     for name in untwinned:
         print(f"scan_bench: {level} register {name}, off the chains: {TWIN_REASON}")
+    for name in plain:
+        print(f"scan_bench: {level} register {name}, off the chains: {plain_reason}")
     registers = sum(1 for cell in netlist.cells.values() if FLOP.match(cell))
     print(f"scan_bench: {level}, {registers} registers: {len(chained)} on chains, {len(spares)} spare flops, "
-          f"{len(untwinned)} without a scan twin, {len(faults)} off the chains in fault")
+          f"{len(untwinned)} without a scan twin, " + (f"{len(plain)} plain flops, " if plain_reason else "")
+          + f"{len(faults)} off the chains in fault")
     return faults
 
 
@@ -337,6 +345,7 @@ def main():
     parser.add_argument("--top-netlist")
     parser.add_argument("--top-chains")
     parser.add_argument("--break-chain", type=int)
+    parser.add_argument("--plain-reason", help="why plain flops without a scan input may stay off the chains")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     out = Path(args.out)
@@ -354,7 +363,7 @@ def main():
         lane_chains[chain] = trace(lane, chain, {})
         check_against_report(chain, lane_chains[chain], lane_report[chain], args.lane_chains)
     lane_chained = {flop for traced in lane_chains.values() for flop in traced["flops"]}
-    faults = off_chains(lane, lane_chained, "lane")
+    faults = off_chains(lane, lane_chained, "lane", args.plain_reason)
 
     netlists = {"lane": str(Path(args.lane_netlist).resolve())}
     rows = []
@@ -385,7 +394,7 @@ def main():
             top_chains[chain] = traced
             rows.append(dict(traced, label=label))
         top_chained = {flop for traced in top_chains.values() for flop in traced["flops"] if "/" not in flop}
-        faults += off_chains(top, top_chained, "top")
+        faults += off_chains(top, top_chained, "top", args.plain_reason)
         netlists["top"] = str(Path(args.top_netlist).resolve())
         if args.break_chain is not None:
             if args.break_chain not in top_report:
