@@ -822,6 +822,8 @@ test-targets:
 # centre, in the routed DEF as it stands: nothing is rebuilt here. The
 # planted run takes out, in a copy, the group whose loss leaves a register
 # farthest from the others, and passes only when the check fails on it.
+# Where groups overlap so far that one loss leaves every register within
+# reach, the next such group is taken out too.
 SPARE_LEFS    := $(foreach lef,$(filter-out %tech_1x_201209.lef,$(KIT_LEFS)),--lef $(lef))
 SPARE_PLANTED := $(BUILD)/spare_planted
 

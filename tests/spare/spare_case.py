@@ -203,21 +203,30 @@ def plant(args):
 # Group taken out
 # ============================================================================
 # The group whose loss leaves a register farthest from the remaining spares
-# is taken out, with its cells' connections and its tie nets.
+# is taken out, with its cells' connections and its tie nets. Where groups
+# overlap so far that this leaves every register within the limit, the next
+# such group follows, until one does not.
 def drop(args):
     level = spares.Level(args.def_path, args.lef)
-    if len(level.groups) < 2:
-        raise CaseError(f"{args.def_path} holds {len(level.groups)} spare groups, and one must remain")
-    worst = None
-    for group in sorted(level.groups):
-        rest = [cell for cell in level.gates() if cell["group"] != group]
-        distance = max(spares.nearest(cell["centre"], rest)[0] for cell in level.registers.values())
-        if worst is None or distance > worst[0]:
-            worst = (distance, group)
-    distance, group = worst
+    gates = level.gates()
+    taken = []
+    distance = 0.0
+    while distance <= args.max_distance:
+        remaining = sorted(set(level.groups) - set(taken))
+        if len(remaining) < 2:
+            raise CaseError(f"{args.def_path}: {len(level.groups)} spare groups, and no loss that leaves one "
+                            f"puts a register beyond {args.max_distance:g} um")
+        worst = None
+        for group in remaining:
+            rest = [cell for cell in gates if cell["group"] not in taken and cell["group"] != group]
+            farthest = max(spares.nearest(cell["centre"], rest)[0] for cell in level.registers.values())
+            if worst is None or farthest > worst[0]:
+                worst = (farthest, group)
+        distance, group = worst
+        taken.append(group)
 
     text = open(args.def_path).read()
-    prefix = f"spare_g{group}_"
+    prefix = f"spare_g(?:{'|'.join(taken)})_"
     body = re.search(r"^COMPONENTS (\d+) ;\n(.*?)^END COMPONENTS", text, re.M | re.S)
     kept = []
     removed = 0
@@ -237,7 +246,7 @@ def drop(args):
                 + "".join(kept) + text[nets.end(2):])
     with open(args.out, "w") as out:
         out.write(text)
-    print(f"spare_case: group {group} ({removed} cells) taken out in {args.out}, "
+    print(f"spare_case: group{'s' if len(taken) > 1 else ''} {' '.join(taken)} ({removed} cells) taken out in {args.out}, "
           f"which leaves a register {distance:.2f} um from the nearest spare")
 
 
@@ -253,10 +262,11 @@ def main():
     planting.add_argument("--module", help="module of the level in the netlist")
     planting.add_argument("--out-netlist")
     planting.add_argument("--unchained", action="store_true", help="add two registers that are off the chains")
-    dropping = commands.add_parser("drop", help="take out the group whose loss hurts most")
+    dropping = commands.add_parser("drop", help="take out the groups whose loss hurts most")
     dropping.add_argument("--def", dest="def_path", required=True)
     dropping.add_argument("--lef", action="append", default=[])
     dropping.add_argument("--out", required=True)
+    dropping.add_argument("--max-distance", type=float, default=spares.MAX_DISTANCE, help="um, as the check")
     args = parser.parse_args()
     if args.command == "plant" and args.netlist and not (args.module and args.out_netlist):
         parser.error("--netlist needs --module and --out-netlist")
