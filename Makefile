@@ -845,7 +845,7 @@ spare-distance-planted:
 	@mkdir -p $(SPARE_PLANTED)
 	$(call spare_planted,lttpr_lane,$(LANE))
 	$(call spare_planted,lttpr,$(TOP))
-	@echo "spare-distance-planted: the check fails on each level with one spare group taken out"
+	@echo "spare-distance-planted: the check fails on each level with its most needed spare group taken out"
 
 # The check must reject tests/cases/spare_reach.def, whose register far_q
 # lies 25.35 um from the nearest spare gate, with a tie cell of another
