@@ -818,6 +818,119 @@ test-targets:
 	@echo "test-targets: the check rejects the lane and top of tests/cases"
 
 # ============================================================================
+# Spare cells
+# ============================================================================
+# Every register of a level must lie within 20 um of a spare cell, centre to
+# centre, in the routed DEF as it stands: nothing is rebuilt here. The
+# planted run takes out, in a copy, the group whose loss leaves a register
+# farthest from the others, and passes only when the check fails on it.
+# Where groups overlap so far that one loss leaves every register within
+# reach, the next such group is taken out too.
+SPARE_LEFS    := $(foreach lef,$(filter-out %tech_1x_201209.lef,$(KIT_LEFS)),--lef $(lef))
+SPARE_PLANTED := $(BUILD)/spare_planted
+
+spare_distance = python3 flow/spares.py --def $(2)/6_final.def $(SPARE_LEFS) --level $(1)
+spare_planted  = python3 tests/spare/spare_case.py drop --def $(2)/6_final.def $(SPARE_LEFS) \
+  --out $(SPARE_PLANTED)/$(1).def && \
+  ! python3 flow/spares.py --def $(SPARE_PLANTED)/$(1).def $(SPARE_LEFS) --level $(1) \
+  > $(SPARE_PLANTED)/$(1).log 2>&1 && \
+  grep -q '^spares: $(1): FAIL, [0-9,]* of [0-9,]* registers farther than 20 um' $(SPARE_PLANTED)/$(1).log
+
+.PHONY: spare-distance spare-distance-planted test-spare-distance spare-pictures spare-lists
+spare-distance:
+	@failed=""; \
+	$(call spare_distance,lttpr_lane,$(LANE)) || failed="$$failed lttpr_lane"; \
+	$(call spare_distance,lttpr,$(TOP)) || failed="$$failed lttpr"; \
+	if [ -n "$$failed" ]; then echo "spare-distance: failed:$$failed"; exit 1; fi
+
+spare-distance-planted:
+	@mkdir -p $(SPARE_PLANTED)
+	$(call spare_planted,lttpr_lane,$(LANE))
+	$(call spare_planted,lttpr,$(TOP))
+	@echo "spare-distance-planted: the check fails on each level with its most needed spare group taken out"
+
+# The check must reject tests/cases/spare_reach.def, whose register far_q
+# lies 25.35 um from the nearest spare gate, with a tie cell of another
+# group beside it. Its spare flop is not counted as a register.
+test-spare-distance:
+	@mkdir -p $(BUILD)
+	! python3 flow/spares.py --def tests/cases/spare_reach.def $(SPARE_LEFS) --level spare_reach \
+	  > $(BUILD)/test_spare_distance.log 2>&1
+	grep -q 'worst register far_q at (45.67, 10.39) um, 25.35 um from spare_g00_flop_0' \
+	  $(BUILD)/test_spare_distance.log
+	grep -q 'spare_reach: FAIL, 1 of 4 registers farther than 20 um' $(BUILD)/test_spare_distance.log
+	@echo "test-spare-distance: the check rejects tests/cases/spare_reach.def"
+
+# Each level's routed layout with its spare cells marked, beside its DEF
+spare-pictures:
+	$(PYTHON_EXE) flow/eco_picture.py --gds $(LANE)/6_final.gds --def $(LANE)/6_final.def $(SPARE_LEFS) \
+	  --mark 'spare_*' --png $(LANE)/6_final_spares.png
+	$(PYTHON_EXE) flow/eco_picture.py --gds $(TOP)/6_final.gds --def $(TOP)/6_final.def $(SPARE_LEFS) \
+	  --mark 'spare_*' --png $(TOP)/6_final_spares.png --width 1600
+
+# The spare-cell list of each level, in the hand-off folder when
+# HANDOFF_SPARES is set (release 1.3 on)
+HANDOFF_SPARES ?=
+
+spare_list = python3 flow/handoff.py --run $(RUN_NAME) spares --level $(1) --def $(2)/6_final.def $(SPARE_LEFS) \
+  --out $(HANDOFF)/$(1)/$(1)_spares.tsv
+
+spare-lists:
+	mkdir -p $(HANDOFF)/lttpr_lane $(HANDOFF)/lttpr
+	$(call spare_list,lttpr_lane,$(LANE))
+	$(call spare_list,lttpr,$(TOP))
+
+# ============================================================================
+# Spare cells: test layouts
+# ============================================================================
+# Until layouts with spares exist, spare-case plants spare groups on a grid
+# into copies of the routed levels' DEFs and netlists, and test-spares runs
+# the spare targets on them. The scan flush must pass there and list each
+# spare flop. The unchained run adds, in a copy of each level's netlist, a
+# register on no chain and a flop with a spare name on a functional clock,
+# and passes only when the scan check fails on both.
+SPARE_CASE := $(BUILD)/spare_case
+
+spare_case = python3 tests/spare/spare_case.py plant --def $(2)/6_final.def $(SPARE_LEFS) $(4) \
+  --netlist $(2)/6_final.v --module $(1) --out-netlist $(SPARE_CASE)/$(1)/$(3).v
+
+scan_unchained = ! BUILD=$(SPARE_CASE) tests/scan/run_scan_shift.sh $(1) --stage 6_unchained \
+  > $(SPARE_CASE)/scan_unchained_$(1).log 2>&1 && \
+  grep -q '$(1) register planted_unchained_q (SDFHx1_ASAP7_75t_R) is on no chain' \
+  $(SPARE_CASE)/scan_unchained_$(1).log && \
+  grep -q '$(1) spare_g00_flop_9 (SDFHx1_ASAP7_75t_R) carries a spare name but is not a tied spare flop: CLK on' \
+  $(SPARE_CASE)/scan_unchained_$(1).log
+
+.PHONY: spare-case test-spares scan-shift-spares scan-shift-unchained
+spare-case:
+	rm -rf $(SPARE_CASE) && mkdir -p $(SPARE_CASE)/lttpr_lane $(SPARE_CASE)/lttpr
+	$(call spare_case,lttpr_lane,$(LANE),6_final,--out-def $(SPARE_CASE)/lttpr_lane/6_final.def)
+	$(call spare_case,lttpr,$(TOP),6_final,--out-def $(SPARE_CASE)/lttpr/6_final.def)
+	$(call spare_case,lttpr_lane,$(LANE),6_unchained,--unchained)
+	$(call spare_case,lttpr,$(TOP),6_unchained,--unchained)
+	cp $(LANE)/scan_chains.tsv $(SPARE_CASE)/lttpr_lane/
+	cp $(TOP)/scan_chains.tsv $(SPARE_CASE)/lttpr/
+	ln -s $(abspath $(LANE)/6_final.gds) $(SPARE_CASE)/lttpr_lane/6_final.gds
+	ln -s $(abspath $(TOP)/6_final.gds) $(SPARE_CASE)/lttpr/6_final.gds
+
+test-spares: spare-case
+	$(MAKE) --no-print-directory BUILD=$(SPARE_CASE) HANDOFF=$(SPARE_CASE)/handoff \
+	  spare-distance spare-distance-planted spare-lists spare-pictures
+	$(MAKE) --no-print-directory scan-shift-spares scan-shift-unchained
+	@echo "test-spares: every spare target passed on the planted layouts in $(SPARE_CASE)"
+
+scan-shift-spares:
+	BUILD=$(SPARE_CASE) tests/scan/run_scan_shift.sh lane --stage 6_final | tee $(SPARE_CASE)/scan_lane.log
+	grep -q 'lane spare flop spare_g00_flop_0, off the chains: spare for metal-only fixes' $(SPARE_CASE)/scan_lane.log
+	BUILD=$(SPARE_CASE) tests/scan/run_scan_shift.sh top --stage 6_final | tee $(SPARE_CASE)/scan_top.log
+	grep -q 'top spare flop spare_g00_flop_0, off the chains: spare for metal-only fixes' $(SPARE_CASE)/scan_top.log
+
+scan-shift-unchained:
+	$(call scan_unchained,lane)
+	$(call scan_unchained,top)
+	@echo "scan-shift-unchained: the scan check fails on a register off the chains and an untied spare flop"
+
+# ============================================================================
 # README picture
 # ============================================================================
 # doc/images/lttpr.png is generated here from the routed top.
@@ -874,8 +987,9 @@ handoff-files: $(LANE)/6_final.gds $(LANE_ROUTED_VIEWS) $(TOP)/6_final.gds $(TOP
 	  --lane-summary $(LANE)/6_final_summary.txt --top-summary $(TOP)/6_final_summary.txt \
 	  --flat-results $(foreach corner,SS TT FF,$(foreach mode,func shift,$(TOP)/flat/flat_$(corner)_$(mode).tsv)) \
 	  --lane-signoff $(SIGNOFF_LANE) --top-signoff $(SIGNOFF_TOP) --lane-def $(LANE)/6_final.def \
-	  --lane-gds $(LANE)/6_final.gds --top-def $(TOP)/6_final.def --top-gds $(TOP)/6_final.gds
+	  --lane-gds $(LANE)/6_final.gds --top-def $(TOP)/6_final.def --top-gds $(TOP)/6_final.gds $(SPARE_LEFS)
 	cp $(READBACK)/readback.rst $(HANDOFF)/reports/
+	$(if $(HANDOFF_SPARES),$(call spare_list,lttpr_lane,$(LANE)) && $(call spare_list,lttpr,$(TOP)))
 	python3 flow/handoff.py --run $(RUN_NAME) manifest --folder $(HANDOFF) --out $(HANDOFF)/manifest.tsv
 	ls -lR $(HANDOFF)
 
@@ -1178,14 +1292,16 @@ eco-signoff-top: $(ECO_TOP)/6_final.gds $(TOP)/6_final.def
 # ============================================================================
 # ECO: own checks on the ECO layouts
 # ============================================================================
-# The scan chains are those of release 1.0: the ECO adds no scan flop.
+# The scan chains are those of release 1.0: the ECO adds no scan flop, so
+# its twelve plain flops at the top stay off the chains and are listed.
 .PHONY: eco-scan-shift eco-reset-x eco-lane-clock-balance eco-top-clock-plan eco-flat-timing \
   eco-clock-targets eco-targets eco-handoff-readback
 eco-scan-shift: $(ECO_LANE)/6_final.def $(ECO_TOP)/6_final.def
 	cp $(LANE)/scan_chains.tsv $(ECO_LANE)/
 	cp $(TOP)/scan_chains.tsv $(ECO_TOP)/
 	BUILD=$(ECO) tests/scan/run_scan_shift.sh lane --stage 6_final
-	BUILD=$(ECO) tests/scan/run_scan_shift.sh top --stage 6_final
+	BUILD=$(ECO) tests/scan/run_scan_shift.sh top --stage 6_final \
+	  --plain-reason "plain flop added by the metal ECO of release 1.1, which kept release 1.0's chains"
 
 # The four-state reset check on the patched RTL, and on a copy of it whose
 # TX port gate is taken out, which it must catch.
