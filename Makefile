@@ -1039,7 +1039,8 @@ test-handoff-readback:
 # routed results. Every part runs, and the target fails if any part failed.
 # The sign-off of the current release is 'make signoff', at the end.
 SIGNOFF_PARTS := signoff-lane-full signoff-top-full scan-shift-routed reset-x-check lane-clock-balance \
-  top-clock-plan flat-timing clock-targets targets handoff-readback handoff-files
+  top-clock-plan flat-timing clock-targets targets handoff-readback handoff-files \
+  $(if $(SPARE_CELLS),spare-distance spare-distance-planted)
 
 .PHONY: signoff-release-1.0 signoff-parts signoff-lane-full signoff-top-full scan-shift-routed
 signoff-release-1.0:
@@ -1545,7 +1546,7 @@ SPARE_MAKE = $(MAKE) --no-print-directory BUILD=$(SPARE) RTL_ROOT=$(SPARE_SRC)/ 
   LANE_TOML=signoff/lttpr_lane_spare.toml TOP_TOML=signoff/lttpr_spare.toml HANDOFF=$(BUILD)/handoff \
   RESET_X_ENV="DESIGN_JSON=designs/lttpr_spare.json TX_GATE_ENABLE=port_enable" \
   TX_READY_ENV="PATCH_DIRS='eco power'" SPARE_CELLS=1 TOP_HOLD_MARGIN=13 \
-  SCAN_CHAIN_LAST="u_clock_reset.divider_q*"
+  SCAN_CHAIN_LAST="u_clock_reset.divider_q*" HANDOFF_SPARES=1
 
 .PHONY: signoff handoff spare-%
 signoff: spare-src
