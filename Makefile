@@ -140,9 +140,13 @@ PORT_BUFFER_CELL ?=
 LANE_PIN_PLACES  ?=
 TOP_PIN_PLACES   ?=
 
+# SPARE_CELLS, where set, adds spare cell groups after global placement.
+export SPARE_CELLS ?=
+spare_key = $(if $(SPARE_CELLS),flow/spare_cells.tcl "SPARE_CELLS=$(SPARE_CELLS)")
+
 $(LANE)/keys/place.key: $(LANE)/keys/floorplan.key FORCE
 	@$(call stage_key,$< flow/scan_stitch.tcl flow/lane_pins.tcl flow/place_gate.tcl \
-	  flow/place_report.tcl flow/port_buffers.tcl "$(PORT_BUFFER_CELL)" $(LANE_PIN_PLACES))
+	  flow/place_report.tcl flow/port_buffers.tcl "$(PORT_BUFFER_CELL)" $(LANE_PIN_PLACES) $(spare_key))
 
 $(LANE)/3_place.def: $(LANE)/keys/place.key | $(LANE)/floorplan.done
 	$(call LANE_FLOW,$(LANE_ORFS),do-place)
@@ -358,7 +362,7 @@ $(TOP)/floorplan.done: $(TOP)/keys/floorplan.key | $(TOP)/1_synth.v $(TOP)/lane_
 
 $(TOP)/keys/place.key: $(TOP)/keys/floorplan.key FORCE
 	@$(call stage_key,$< flow/scan_stitch.tcl flow/top_pins.tcl flow/place_gate.tcl \
-	  flow/place_report.tcl flow/port_buffers.tcl "$(PORT_BUFFER_CELL)" $(TOP_PIN_PLACES))
+	  flow/place_report.tcl flow/port_buffers.tcl "$(PORT_BUFFER_CELL)" $(TOP_PIN_PLACES) $(spare_key))
 
 $(TOP)/3_place.def: $(TOP)/keys/place.key | $(TOP)/floorplan.done
 	$(call TOP_FLOW,$(TOP_ORFS),do-place)

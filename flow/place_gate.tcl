@@ -145,6 +145,14 @@ foreach net [$block getNets] {
 }
 
 # ============================================================================
+# Spare cells
+# ============================================================================
+# Added after the checks, since spare flops are unclocked on purpose
+if {[info exists ::env(SPARE_CELLS)] && $::env(SPARE_CELLS) ne ""} {
+  source [file join [file dirname [info script]] spare_cells.tcl]
+}
+
+# ============================================================================
 # Verdict
 # ============================================================================
 write_def     $::env(RESULTS_DIR)/3_3_place_gp.def
