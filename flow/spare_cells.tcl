@@ -51,8 +51,8 @@ set rule_radius  20.0
 # Cells of a group fill rows of this width (um) around its centre
 set cluster_width 3.0
 
-set base_kinds  [dict size $spare_kinds]
-set full_group  [expr {$base_kinds + [llength $spare_extras]}]
+set base_kinds  [dict keys $spare_kinds]
+set full_group  [expr {[llength $base_kinds] + [llength $spare_extras]}]
 set spare_kinds [dict merge $spare_kinds $spare_extra_kinds]
 foreach {kind cell} $spare_kinds {
   if {[$db findMaster $cell] eq "NULL"} {
@@ -206,7 +206,6 @@ proc nearest_group {x y groups} {
 
 # Each new group stands on the register that brings the most uncovered
 # registers within the planning radius.
-set stride [expr {max(1, [llength $register_x] / 3000)}]
 while 1 {
   set open_x {}
   set open_y {}
@@ -220,9 +219,7 @@ while 1 {
     break
   }
   set best_count 0
-  for {set i 0} {$i < [llength $register_x]} {incr i $stride} {
-    set cx [lindex $register_x $i]
-    set cy [lindex $register_y $i]
+  foreach cx $register_x cy $register_y {
     set count 0
     foreach x $open_x y $open_y {
       if {hypot($x - $cx, $y - $cy) <= $plan_radius} {
@@ -233,10 +230,6 @@ while 1 {
       set best_count $count
       set best [list $cx $cy]
     }
-  }
-  # A register that no sampled candidate reaches gets a group of its own
-  if {$best_count == 0} {
-    set best [list [lindex $open_x 0] [lindex $open_y 0]]
   }
   lappend groups [list cover {*}$best]
 }
@@ -277,13 +270,12 @@ while {[llength $groups] < $target_groups} {
 # extra cells, last added first, but keeps one cell of every base kind.
 set group_count [llength $groups]
 set group_size  [expr {round(double($target_spares) / $group_count)}]
-set group_size  [expr {min($full_group, max($base_kinds, $group_size))}]
+set group_size  [expr {min($full_group, max([llength $base_kinds], $group_size))}]
 set group_cells {}
 foreach {kind cell} $spare_kinds {
   dict set group_cells $kind 0
 }
-foreach kind [concat [dict keys [dict remove $spare_kinds {*}[dict keys $spare_extra_kinds]]] \
-                [lrange $spare_extras 0 [expr {$group_size - $base_kinds - 1}]]] {
+foreach kind [concat $base_kinds [lrange $spare_extras 0 [expr {$group_size - [llength $base_kinds] - 1}]]] {
   dict incr group_cells $kind
 }
 
