@@ -331,8 +331,8 @@ proc cluster_places {cx cy widths rows window} {
 # ============================================================================
 # Spare cells
 # ============================================================================
-set window     [expr {round($cluster_width * $dbu)}]
-set dont_touch {}
+set window      [expr {round($cluster_width * $dbu)}]
+set dont_touch  {}
 set tie_nets    {}
 set spare_insts {}
 set kind_totals {}
@@ -353,7 +353,8 @@ foreach group $groups {
   lappend dont_touch ${prefix}_tiehi_0 ${prefix}_tielo_0
   lappend tie_nets ${prefix}_one ${prefix}_zero
 
-  # Spares, inputs tied and outputs open
+  # Spares, inputs tied and outputs open. Clock pins take the tie-low net
+  # too, which keeps the flops and the clock gate off the tree.
   foreach {kind cell} $spare_kinds {
     set level [expr {$kind in $tied_high ? $one : $zero}]
     for {set i 0} {$i < [dict get $group_cells $kind]} {incr i} {
@@ -394,7 +395,10 @@ set_dont_touch $dont_touch
 set_dont_touch $tie_nets
 
 # Supplies of the new cells
-foreach inst $spare_insts {
+foreach inst [$block getInsts] {
+  if {![string match spare_g* [$inst getName]]} {
+    continue
+  }
   foreach iterm [$inst getITerms] {
     set type [[$iterm getMTerm] getSigType]
     if {$type in {POWER GROUND} && ([$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne $type)} {
