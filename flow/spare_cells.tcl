@@ -105,6 +105,59 @@ set target_spares  [expr {round($spare_share * $spare_growth * $own_cells)}]
 set target_groups  [expr {max(1, round(double($target_spares) / $full_group))}]
 
 # ============================================================================
+# Rows
+# ============================================================================
+set rows {}
+set row_lines {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend rows [list [$box xMin] [$box xMax] [$box yMin] [$box yMax] [$row getOrient] \
+    [[$row getSite] getWidth]]
+  dict lappend row_lines [$box yMin] [list [$box xMin] [$box xMax] [$box yMax]]
+}
+
+# Global placement leaves some registers over a macro. They are taken at
+# the nearest point of a row, where legalization will put them.
+proc on_rows {x y row_lines} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set x [expr {round($x * $dbu)}]
+  set y [expr {round($y * $dbu)}]
+  dict for {y_min segments} $row_lines {
+    foreach segment $segments {
+      lassign $segment x_min x_max y_max
+      if {$y >= $y_min && $y <= $y_max && $x >= $x_min && $x <= $x_max} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc row_point {x y rows} {
+  set dbu  [[ord::get_db_block] getDbUnitsPerMicron]
+  set best ""
+  foreach row $rows {
+    lassign $row x_min x_max y_min y_max
+    set row_x [expr {min(max($x, double($x_min) / $dbu), double($x_max) / $dbu)}]
+    set row_y [expr {($y_min + $y_max) / 2.0 / $dbu}]
+    set distance [expr {hypot($row_x - $x, $row_y - $y)}]
+    if {$best eq "" || $distance < $best} {
+      set best  $distance
+      set point [list $row_x $row_y]
+    }
+  }
+  return $point
+}
+
+set off_rows 0
+dict for {name centre} $registers {
+  if {![on_rows {*}$centre $row_lines]} {
+    dict set registers $name [row_point {*}$centre $rows]
+    incr off_rows
+  }
+}
+
+# ============================================================================
 # Anchor groups
 # ============================================================================
 # Lane: the registers at the band-side ports and at the TX data ports. Top:
@@ -280,15 +333,8 @@ foreach kind [concat $base_kinds [lrange $spare_extras 0 [expr {$group_size - [l
 }
 
 # ============================================================================
-# Rows
+# Clusters
 # ============================================================================
-set rows {}
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  lappend rows [list [$box xMin] [$box xMax] [$box yMin] [$box yMax] [$row getOrient] \
-    [[$row getSite] getWidth]]
-}
-
 # Cells fill the row segments nearest the centre, each over a window of
 # cluster_width on the site grid, or the whole segment where it is
 # narrower. They overlap the placed cells until the detailed placer
@@ -466,6 +512,7 @@ puts $report [format "%-28s %d" "tie cells" [expr {2 * $group_count}]]
 puts $report [format "%-28s %.3f" "utilization without spares" [expr {$cell_area / $free_area}]]
 puts $report [format "%-28s %.3f" "utilization with spares" [expr {($cell_area + $spare_area) / $free_area}]]
 puts $report [format "%-28s %d" "registers" [dict size $registers]]
+puts $report [format "%-28s %d" "registers off the rows" $off_rows]
 puts $report [format "%-28s %.2f" "mean distance (um)" [expr {$total / max(1, [dict size $registers])}]]
 puts $report [format "%-28s %.2f %s" "worst distance (um)" $worst $worst_name]
 puts $report [format "%-28s %d" "registers over $plan_radius um" $over_plan]
