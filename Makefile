@@ -1436,3 +1436,115 @@ power-pictures: power-src
 readme-picture-files: $(TOP)/6_final.def $(LANE)/6_final.def
 	$(call picture,$(TOP)/6_final.def,$(SRAM_LEF) $(LANE)/lttpr_lane.lef,0.25)
 	$(call picture,$(LANE)/6_final.def,,0.12)
+
+# ============================================================================
+# Metal-only ECO
+# ============================================================================
+# A change made from the spare cells of a routed level, in metal alone. The
+# change file names, for each spare used, its new input nets, its output
+# net and the pins that move to that net. Three stages each save a
+# database of the flow variant metal: the spares and ties reconnected, the
+# touched nets routed again globally, and their detailed routing, whose
+# result is finished by the flow's final report and GDS. METAL_BASE is the
+# folder of the release's routed level (6_final.odb, .def, .spef and
+# 6_1_fill.sdc), and METAL_LANE_VIEWS, for the top, that of the lane views
+# it was routed against.
+METAL_LEVEL      ?= lttpr_lane
+METAL_CHANGE     ?= tests/cases/metal_change_$(METAL_LEVEL).txt
+METAL_BASE       ?= $(if $(filter lttpr,$(METAL_LEVEL)),$(TOP_ECO_RES),$(LANE_RES))
+METAL_LANE_VIEWS ?= $(TOP)/lane_routed
+METAL            ?= $(BUILD)/metal/$(METAL_LEVEL)
+METAL_ORFS       := $(METAL)/orfs
+METAL_RES        := $(METAL_ORFS)/results/asap7/$(METAL_LEVEL)/metal
+METAL_REP        := $(METAL_ORFS)/reports/asap7/$(METAL_LEVEL)/metal
+
+metal_sdc = $(if $(filter lttpr,$(1)),$(TOP_SDC),$(LANE_SDC))
+metal_flow = $(call orfs,$(1),$(2),FLOW_SDC=$(abspath $(call metal_sdc,$(1))) \
+  $(if $(filter lttpr,$(1)),LANE_VIEW_DIR=$(abspath $(METAL_LANE_VIEWS)) \
+  LANE_GDS=$(abspath $(METAL_LANE_VIEWS))/6_final.gds) $(3))
+
+# ============================================================================
+# Metal-only ECO: spares in a copy of a level without them
+# ============================================================================
+# Development only: a routed level of a release that has no spares gets
+# spare groups at METAL_DEV_POINTS (um), as the variant spares of its own
+# flow folder. Its results folder then serves as METAL_BASE.
+METAL_DEV_SOURCE ?= $(METAL_BASE)
+METAL_DEV        ?= $(BUILD)/metal-dev/$(METAL_LEVEL)
+METAL_DEV_POINTS ?= 62.0 9.5 30.0 20.0
+METAL_DEV_RES    := $(METAL_DEV)/orfs/results/asap7/$(METAL_LEVEL)/spares
+
+.PHONY: metal-dev-base
+metal-dev-base:
+	rm -rf $(METAL_DEV)
+	mkdir -p $(METAL_DEV_RES)
+	cp $(METAL_DEV_SOURCE)/5_route.sdc $(METAL_DEV_SOURCE)/6_1_fill.sdc $(METAL_DEV_RES)/
+	$(call metal_flow,$(METAL_LEVEL),$(METAL_DEV)/orfs,FLOW_VARIANT=spares run \
+	  RUN_SCRIPT=$(CURDIR)/flow/metal_dev_spares.tcl RUN_LOG_NAME_STEM=6_spares \
+	  METAL_DEV_BASE=$(abspath $(METAL_DEV_SOURCE)) METAL_DEV_POINTS="$(METAL_DEV_POINTS)") > /dev/null
+	$(call metal_flow,$(METAL_LEVEL),$(METAL_DEV)/orfs,FLOW_VARIANT=spares do-6_final.sdc do-6_report)
+
+# ============================================================================
+# Metal-only ECO: stages
+# ============================================================================
+# The change is routed on METAL_ROUTING_LAYERS alone, and the sign-off
+# configuration signoff/LEVEL_metal.toml holds every layer above them. The
+# start of its frozen check is a copy of the release's routed DEF.
+METAL_ROUTING_LAYERS ?= M2-M3
+METAL_TOML           ?= signoff/$(METAL_LEVEL)_metal.toml
+
+metal_run = $(call metal_flow,$(METAL_LEVEL),$(METAL_ORFS),FLOW_VARIANT=metal run \
+  RUN_SCRIPT=$(CURDIR)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(2) $(3)) > /dev/null
+
+$(METAL)/keys/connect.key: FORCE
+	@$(call stage_key,$(METAL_CHANGE) flow/metal_connect.tcl flow/metal_wires.tcl flow/metal_timing.tcl "$(abspath $(METAL_BASE))")
+
+$(METAL)/keys/grt.key: $(METAL)/keys/connect.key FORCE
+	@$(call stage_key,$< flow/metal_grt.tcl "$(METAL_ROUTING_LAYERS)")
+
+$(METAL)/keys/route.key: $(METAL)/keys/grt.key FORCE
+	@$(call stage_key,$< flow/metal_route.tcl flow/metal_wires.tcl)
+
+# Spares and ties reconnected, and the release timed through the nets that
+# the change touches
+$(METAL_RES)/6_metal_1_connect.odb: $(METAL)/keys/connect.key
+	rm -rf $(METAL_ORFS) $(METAL)/start
+	mkdir -p $(METAL_RES) $(METAL)/start
+	cp $(METAL_BASE)/6_final.def $(METAL)/start/
+	cp $(METAL_BASE)/5_route.sdc $(METAL_BASE)/6_1_fill.sdc $(METAL_RES)/
+	$(call metal_run,metal_connect,6_metal_1_connect,METAL_BASE=$(abspath $(METAL_BASE)) \
+	  METAL_CHANGE=$(abspath $(METAL_CHANGE)))
+	$(call metal_run,metal_timing,6_metal_before,METAL_TIMING_DB=$(abspath $(METAL_BASE))/6_final.odb \
+	  METAL_TIMING_SPEF=$(abspath $(METAL_BASE))/6_final.spef METAL_TIMING_NAME=6_metal_before)
+	cat $(METAL_REP)/6_metal_connect.rpt $(METAL_REP)/6_metal_before.rpt
+
+# Global route of the touched nets, their old wires destroyed
+$(METAL_RES)/6_metal_2_grt.odb: $(METAL)/keys/grt.key $(METAL_RES)/6_metal_1_connect.odb
+	$(call metal_run,metal_grt,6_metal_2_grt,METAL_ROUTING_LAYERS=$(METAL_ROUTING_LAYERS))
+
+# Detailed route, then the flow's final report of the variant
+$(METAL)/6_final.def: $(METAL)/keys/route.key $(METAL_RES)/6_metal_2_grt.odb
+	$(call metal_run,metal_route,6_metal_3_route,METAL_ROUTING_LAYERS=$(METAL_ROUTING_LAYERS))
+	$(call metal_flow,$(METAL_LEVEL),$(METAL_ORFS),FLOW_VARIANT=metal do-6_final.sdc do-6_report)
+	$(call metal_run,metal_timing,6_metal_after,METAL_TIMING_DB=$(abspath $(METAL_RES))/6_final.odb \
+	  METAL_TIMING_SPEF=$(abspath $(METAL_RES))/6_final.spef METAL_TIMING_NAME=6_metal_after)
+	cp $(addprefix $(METAL_REP)/,6_metal_connect.rpt 6_metal_before.rpt 6_metal_route.rpt 6_metal_after.rpt \
+	  6_metal_drc.rpt 6_final_summary.txt 6_final_timing.rpt) $(METAL)/
+	cat $(METAL)/6_metal_route.rpt $(METAL)/6_metal_after.rpt
+	cp $(METAL_RES)/6_final.v $(METAL_RES)/6_final.spef $(METAL)/
+	cp $(METAL_RES)/6_final.def $@
+
+$(METAL)/6_final.gds: $(METAL)/6_final.def
+	$(call metal_flow,$(METAL_LEVEL),$(METAL_ORFS),FLOW_VARIANT=metal do-gds)
+	cp $(METAL_RES)/6_final.gds $@
+
+# The frozen check of the level's metal configuration, in a folder of its
+# own
+.PHONY: metal-connect metal-grt metal-route metal-gds metal-frozen
+metal-connect: $(METAL_RES)/6_metal_1_connect.odb
+metal-grt: $(METAL_RES)/6_metal_2_grt.odb
+metal-route: $(METAL)/6_final.def
+metal-gds: $(METAL)/6_final.gds
+
+metal-frozen: $(METAL)/6_final.def
+	signoff run $(METAL_TOML) --only frozen -D build=$(METAL) --out $(METAL)/frozen
