@@ -1547,4 +1547,18 @@ metal-route: $(METAL)/6_final.def
 metal-gds: $(METAL)/6_final.gds
 
 metal-frozen: $(METAL)/6_final.def
-	signoff run $(METAL_TOML) --only frozen -D build=$(METAL) --out $(METAL)/frozen
+	signoff run $(METAL_TOML) --only frozen -D build=$(METAL) \
+	  $(if $(filter lttpr,$(METAL_LEVEL)),-D lanes=$(METAL_LANE_VIEWS)) --out $(METAL)/frozen
+
+# The first stage must refuse tests/cases/metal_change_not_spare.txt, which
+# names a lane cell of the logic as a spare.
+METAL_REFUSED := $(BUILD)/metal/refused
+
+.PHONY: metal-change-refused
+metal-change-refused:
+	rm -rf $(METAL_REFUSED)
+	! $(MAKE) --no-print-directory metal-connect METAL_LEVEL=lttpr_lane METAL=$(METAL_REFUSED) \
+	  METAL_CHANGE=tests/cases/metal_change_not_spare.txt > $(BUILD)/metal_change_refused.log 2>&1
+	grep -q 'metal_connect: output179 is not a spare gate' \
+	  $(METAL_REFUSED)/orfs/logs/asap7/lttpr_lane/metal/6_metal_1_connect.log
+	@echo "metal-change-refused: the first stage refuses a cell of the logic as a spare"
