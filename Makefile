@@ -1487,10 +1487,12 @@ metal-dev-base:
 # ============================================================================
 # Metal-only ECO: stages
 # ============================================================================
-# The change is routed on METAL_ROUTING_LAYERS alone, and the sign-off
-# configuration signoff/LEVEL_metal.toml holds every layer above them. The
-# start of its frozen check is a copy of the release's routed DEF.
+# The change is routed on METAL_ROUTING_LAYERS alone, with the wires of all
+# other nets held unless METAL_HOLD is 0, and the sign-off configuration
+# signoff/LEVEL_metal.toml holds every layer above them. The start of its
+# frozen check is a copy of the release's routed DEF.
 METAL_ROUTING_LAYERS ?= M2-M3
+METAL_HOLD           ?= 1
 METAL_TOML           ?= signoff/$(METAL_LEVEL)_metal.toml
 
 metal_run = $(call metal_flow,$(METAL_LEVEL),$(METAL_ORFS),FLOW_VARIANT=metal run \
@@ -1503,7 +1505,7 @@ $(METAL)/keys/grt.key: $(METAL)/keys/connect.key FORCE
 	@$(call stage_key,$< flow/metal_grt.tcl "$(METAL_ROUTING_LAYERS)")
 
 $(METAL)/keys/route.key: $(METAL)/keys/grt.key FORCE
-	@$(call stage_key,$< flow/metal_route.tcl flow/metal_wires.tcl)
+	@$(call stage_key,$< flow/metal_route.tcl flow/metal_wires.tcl "$(METAL_HOLD)")
 
 # Spares and ties reconnected, and the release timed through the nets that
 # the change touches
@@ -1524,7 +1526,8 @@ $(METAL_RES)/6_metal_2_grt.odb: $(METAL)/keys/grt.key $(METAL_RES)/6_metal_1_con
 
 # Detailed route, then the flow's final report of the variant
 $(METAL)/6_final.def: $(METAL)/keys/route.key $(METAL_RES)/6_metal_2_grt.odb
-	$(call metal_run,metal_route,6_metal_3_route,METAL_ROUTING_LAYERS=$(METAL_ROUTING_LAYERS))
+	$(call metal_run,metal_route,6_metal_3_route,METAL_ROUTING_LAYERS=$(METAL_ROUTING_LAYERS) \
+	  METAL_HOLD=$(METAL_HOLD))
 	$(call metal_flow,$(METAL_LEVEL),$(METAL_ORFS),FLOW_VARIANT=metal do-6_final.sdc do-6_report)
 	$(call metal_run,metal_timing,6_metal_after,METAL_TIMING_DB=$(abspath $(METAL_RES))/6_final.odb \
 	  METAL_TIMING_SPEF=$(abspath $(METAL_RES))/6_final.spef METAL_TIMING_NAME=6_metal_after)

@@ -14,7 +14,27 @@ set file [open $::env(RESULTS_DIR)/6_metal_touched.txt]
 set touched [regexp -all -inline {\S+} [read $file]]
 close $file
 
+# Other nets held
+# With METAL_HOLD at 1 every untouched net's wire is FIXED while the router
+# runs, and gets its own type back after. The router moved a neighbour's
+# wire where a change crossed a crowded stretch of the lane, and
+# dont_touch on the nets did not stop it.
+set held {}
+if {$::env(METAL_HOLD)} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getName] in $touched || [$net getWire] eq "NULL"} {
+      continue
+    }
+    dict set held [$net getName] [$net getWireType]
+    $net setWireType FIXED
+  }
+}
+
 detailed_route -output_drc $::env(REPORTS_DIR)/6_metal_drc.rpt -verbose 1
+
+dict for {name type} $held {
+  [$block findNet $name] setWireType $type
+}
 
 # ============================================================================
 # Changed wires
@@ -47,6 +67,7 @@ set neighbours [lmap name [dict keys $changed] {expr {$name in $touched ? [conti
 
 set report [open $::env(REPORTS_DIR)/6_metal_route.rpt w]
 puts $report "routing layers of the change: $::env(METAL_ROUTING_LAYERS)"
+puts $report "other nets held as FIXED: [dict size $held]"
 set file [open $::env(REPORTS_DIR)/6_metal_drc.rpt]
 puts $report "violations after detailed routing: [regexp -all {violation type} [read $file]]"
 close $file
