@@ -292,9 +292,15 @@ puts $out "edits:"
 foreach line $report {
   puts $out "  $line"
 }
-puts $out "nets touched: [dict size $touched]"
+# An existing net's old wire is routed anew, so any layer that it used
+# will change where its new route differs.
+puts $out "nets touched: [dict size $touched], with the layers of their old wires"
 foreach name [lsort [dict keys $touched]] {
-  puts $out "  $name"
+  set layers {}
+  foreach shape [wire_shapes [$block findNet $name]] {
+    lappend layers {*}[split [lindex [split $shape :] 0] +]
+  }
+  puts $out [format "  %-40s %s" $name [join [lsort -unique $layers] { }]]
 }
 puts $out "nets left without loads: [llength $loose] [join $loose { }]"
 puts $out "instances: [dict size $state_after], none added, removed, moved or resized"
