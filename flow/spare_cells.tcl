@@ -51,6 +51,12 @@ set rule_radius  20.0
 # Cells of a group fill rows of this width (um) around its centre
 set cluster_width 3.0
 
+# No group stands within this distance (um) of an SRAM. The SRAMs block
+# M1 to M4 and take all their pins on M4, so the gcells along their edges
+# have few tracks left, and a group's tie nets there overflowed them.
+set ::sram_masters   fakeram_*
+set ::sram_clearance 3.0
+
 set base_kinds  [dict keys $spare_kinds]
 set full_group  [expr {[llength $base_kinds] + [llength $spare_extras]}]
 set spare_kinds [dict merge $spare_kinds $spare_extra_kinds]
@@ -78,6 +84,7 @@ proc spare_centre {inst} {
 set core       [$block getCoreArea]
 set core_area  [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set macro_area 0.0
+set ::macro_boxes {}
 set cell_area  0.0
 set own_cells  0
 set registers  {}
@@ -86,6 +93,11 @@ foreach inst [$block getInsts] {
   set area   [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
+    if {[string match $::sram_masters [$master getName]]} {
+      set box [$inst getBBox]
+      lappend ::macro_boxes [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+                                [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+    }
     continue
   }
   set cell_area [expr {$cell_area + $area}]
@@ -185,6 +197,18 @@ proc port_registers {patterns registers} {
   return [dict keys $found]
 }
 
+proc clear_of_srams {x y} {
+  foreach box $::macro_boxes {
+    lassign $box x_min y_min x_max y_max
+    set dx [expr {max(0.0, $x_min - $x, $x - $x_max)}]
+    set dy [expr {max(0.0, $y_min - $y, $y - $y_max)}]
+    if {hypot($dx, $dy) < $::sram_clearance} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc prefix_registers {prefix registers} {
   set found {}
   foreach name [dict keys $registers] {
@@ -227,11 +251,17 @@ foreach {origin names} $anchors {
   set best ""
   foreach name $names {
     lassign [dict get $registers $name] x y
+    if {![clear_of_srams $x $y]} {
+      continue
+    }
     set distance [expr {hypot($x - $mean_x, $y - $mean_y)}]
     if {$best eq "" || $distance < $best_distance} {
       set best $name
       set best_distance $distance
     }
+  }
+  if {$best eq ""} {
+    error "spare_cells: every register at anchor $origin lies next to an SRAM"
   }
   lappend groups [list $origin {*}[dict get $registers $best]]
 }
@@ -273,6 +303,9 @@ while 1 {
   }
   set best_count 0
   foreach cx $register_x cy $register_y {
+    if {![clear_of_srams $cx $cy]} {
+      continue
+    }
     set count 0
     foreach x $open_x y $open_y {
       if {hypot($x - $cx, $y - $cy) <= $plan_radius} {
@@ -283,6 +316,9 @@ while 1 {
       set best_count $count
       set best [list $cx $cy]
     }
+  }
+  if {$best_count == 0} {
+    error "spare_cells: no place clear of the SRAMs covers the remaining registers"
   }
   lappend groups [list cover {*}$best]
 }
@@ -307,6 +343,9 @@ set cover_groups [llength $groups]
 while {[llength $groups] < $target_groups} {
   set farthest -1
   foreach x $register_x y $register_y {
+    if {![clear_of_srams $x $y]} {
+      continue
+    }
     set distance [nearest_group $x $y $groups]
     if {$distance > $farthest} {
       set farthest $distance
