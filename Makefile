@@ -269,11 +269,11 @@ ci-lane-check: $(CI)/3_3_place_gp.def
 # with its checks, and the early sign-off of the top on its placed design.
 SIGNOFF_CI_ONLY ?= lock,design,bench,coverage,mutants
 
-TEST_PARTS := model-test unit-test signoff-top signoff-lane power-ci power-top-check power-top-early \
-  power-scan-shift-top power-scan-shift-broken power-reset-x-check power-reset-x-ungated test-targets \
+TEST_PARTS := model-test unit-test signoff-top signoff-lane spare-ci spare-top-check spare-top-early \
+  spare-scan-shift-top spare-scan-shift-broken spare-reset-x-check spare-reset-x-ungated test-targets \
   test-clock-balance test-flat-timing test-clock-targets test-handoff-readback test-clock-plan \
-  power-tx-ready-proof power-tx-ready-split power-equiv power-equiv-planted restart-sweep \
-  restart-sweep-second-form power-gate-checks power-gate-checks-planted
+  test-spare-distance power-tx-ready-proof power-tx-ready-split power-equiv power-equiv-planted \
+  restart-sweep restart-sweep-second-form power-gate-checks power-gate-checks-planted
 
 # Every part runs, and the command fails if any part failed.
 .PHONY: test model-test unit-test signoff-top signoff-lane
@@ -286,24 +286,24 @@ test:
 model-test:
 	bash model/run_tests.sh
 
-# The unit benches run on release 1.2's RTL, in a folder that holds its
+# The unit benches run on release 1.3's RTL, in a folder that holds its
 # copy of rtl/ beside the project's tests/.
-UNIT_ROOT = $(POWER)/unit-root
+UNIT_ROOT = $(SPARE)/unit-root
 
-unit-test: power-src
+unit-test: spare-src
 	rm -rf $(UNIT_ROOT) && mkdir -p $(UNIT_ROOT)
-	ln -s $(abspath $(POWER_SRC))/rtl $(abspath $(POWER_SRC))/tb $(CURDIR)/tests $(UNIT_ROOT)/
+	ln -s $(abspath $(SPARE_SRC))/rtl $(abspath $(SPARE_SRC))/tb $(CURDIR)/tests $(UNIT_ROOT)/
 	UNIT_BUILD=$(CURDIR)/$(BUILD)/unit UNIT_JOBS=4 bash $(UNIT_ROOT)/tests/unit/run.sh
 
-# The sign-off groups that need no layout run on release 1.2, whose patched
-# sources are made first, and so do the flow's parts of the test (power-*).
+# The sign-off groups that need no layout run on release 1.3, whose patched
+# sources are made first, and so do the flow's parts of the test (spare-*).
 signoff-top:
-	$(MAKE) --no-print-directory power-src
-	signoff run signoff/lttpr_power.toml --only $(SIGNOFF_CI_ONLY) --out $(BUILD)/signoff/lttpr_power.ci
+	$(MAKE) --no-print-directory spare-src
+	signoff run signoff/lttpr_spare.toml --only $(SIGNOFF_CI_ONLY) --out $(BUILD)/signoff/lttpr_spare.ci
 
 signoff-lane:
-	$(MAKE) --no-print-directory power-src
-	signoff run signoff/lttpr_lane_power.toml --only $(SIGNOFF_CI_ONLY) --out $(BUILD)/signoff/lttpr_lane_power.ci
+	$(MAKE) --no-print-directory spare-src
+	signoff run signoff/lttpr_lane_spare.toml --only $(SIGNOFF_CI_ONLY) --out $(BUILD)/signoff/lttpr_lane_spare.ci
 
 # ============================================================================
 # Checker test
