@@ -123,7 +123,7 @@
   "flow": {
     "config": "flow/lttpr_lane.mk",
     "sdc": [
-      "constraints/eco/lttpr_lane.func.sdc"
+      "constraints/spare/lttpr_lane.func.sdc"
     ]
   },
   "goal": {
