@@ -47,6 +47,19 @@ def   = "$build/6_final.def"
 gds   = "$build/6_final.gds"
 
 # ============================================================================
+# Margins of release 1.3
+# ============================================================================
+# The base keeps room for a metal-only fix: setup at SS at least 30 ps and
+# hold at every corner at least 5 ps, in both modes.
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.030
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.005
+
+# ============================================================================
 # Power goals of release 1.2, kept with the spares in
 # ============================================================================
 # Release 1.1 drew 33.15 mW at TT over the workload window (run signoff_03),
