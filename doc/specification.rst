@@ -1082,3 +1082,114 @@ routed lane of run lane_route_02 holds 1,520 hold buffers, 5.5% of its cell
 area, against 1,433 and 5.2% in run lane_route_01. The top has not been
 routed, and its share is not known. The registered partition boundary leaves
 the band-to-partition routes with about 380 ps of setup margin for them.
+
+14. Spare Cells
+===============
+
+From release 1.3 on, both levels carry spare cells in their base layers, so
+that a functional fix after tape-out can be made by changing metal alone.
+The integration notes, section 10, give the steps of such a fix and the
+layers that it may change.
+
+14.1 Fixes Served
+-----------------
+
+The mix follows the fixes that the design's own history and structure make
+likely. Release 1.1's fix (Design Review Record, DR-19) changed a port
+gate's enable and a start condition, which took gates and a few registers.
+Most control logic of this design is flag and compare logic around
+registers, clock-gate enables and port gates. The kinds and what each
+serves are listed below.
+
+==========  =====================  ====================================================
+Kind        Cell                   Typical use
+==========  =====================  ====================================================
+inv1, inv3  INVx1, INVx3           inverting a flag or an enable, driving a moved load
+buf2, buf4  BUFx2, BUFx4           repeating a rerouted net, a hold or slew repair
+nand2       NAND2x1                an extra term in an enable or a port gate
+nor2        NOR2x1                 the same in the other polarity
+nand3       NAND3x1                a three-term qualifier, such as lock, align and run
+nor3        NOR3x1                 the same in the other polarity
+aoi21       AOI21x1                a condition with an override, in one stage
+oai21       OAI21x1                the same in the other polarity
+aoi22       AOI22x1                two qualified terms combined (lane only)
+oai22       OAI22x1                the same in the other polarity (lane only)
+mux         AO22x1                 a 2:1 select, with one of the group's inverters on
+                                   the select, since the kit has no 2:1 mux
+xor2        XOR2x1                 a changed compare or a flipped parity bit
+xnor2       XNOR2x1                an equality term of a compare
+flop        SDFHx1                 a new register stage or a held flag, in the design's
+                                   own style: scan input, no asynchronous reset
+gate        ICGx1                  a new clock gate with its test enable, as in the
+                                   design's clock gates
+==========  =====================  ====================================================
+
+Every spare is an RVT cell. No SLVT cell is used, so that a spare adds no
+more leakage than its logic neighbours and a fix does not change the
+level's SLVT share.
+
+14.2 Ties and Groups
+--------------------
+
+Spares stand in groups. Each group has one TIEHIx1 and one TIELOx1 cell,
+whose nets (``spare_gNN_one`` and ``spare_gNN_zero``) tie every input of the
+group's spares. NAND inputs are tied high and all other inputs low, so that
+a fix which takes over one input finds the others non-controlling. The
+flop's D, SI, SE and CLK and the clock gate's ENA, SE and CLK are tied low,
+which keeps both off the clock tree. Outputs are left open. Instances are
+named ``spare_gNN_KIND_I``.
+
+The spare gates and the tie cells and nets are ``dont_touch``. The spare
+flops are not, because the tree builder stops on a ``dont_touch`` flop.
+Nothing else in the flow changes an unloaded flop with tied inputs, and the
+spare cell lists of the hand-off show every flop in place. Spare flops are
+not functional registers and sit on no scan chain. The scan flush lists
+them by name as spares and fails on any functional register off a chain.
+
+Groups are made after global placement and before the clock tree
+(flow/spare_cells.tcl). The first groups are anchored at fixed places, the
+others cover the remaining registers:
+
+- Lane: one group at the registers of the band-side ports and one at the TX
+  data port registers.
+- Top: one group at each band unit's port registers, one at the AXI
+  registers and one at link training.
+- Cover: each further group stands on the register that brings the most
+  uncovered registers within 16 um of a group, and groups that later ones
+  made redundant are dropped.
+- No group stands within 3 um of an SRAM. The SRAMs block M1 to M4 and take
+  all their pins on M4, so the gcells at their edges have few tracks left.
+  A group beside an SRAM left the top's global route one M4 track over in
+  the first trial (runs/spare_01.rst).
+
+Every register must have a spare cell within 20 um. The groups are planned
+at 16 um, which leaves room for legalization. ``make spare-distance``
+measures the distance on each routed DEF and fails when a register is
+farther, and ``make spare-distance-planted`` shows it failing on each level
+with its most needed group taken out.
+
+14.3 Count and Utilization
+--------------------------
+
+Spares are 2% of the cells that a level ends with. The count is set at
+global placement, from the cells there and the fifth that the clock tree
+and the repairs add later. A group has one cell of each kind and, in the
+lane, eight further cells of the kinds most often used. The figures of
+the routed levels of release 1.3 are listed below.
+
+===================================  ===========  ===========
+Figure                               Lane         Top
+===================================  ===========  ===========
+Groups                               10           19
+Spare cells                          230          285
+Spare flops                          20           19
+Tie cells                            20           38
+Spare area, ties included (um2)      32.7         42.1
+Spares, share of the level's cells   1.9%         2.0%
+Worst register distance (um)         14.76        15.37
+===================================  ===========  ===========
+
+The lane's outline stays 114.642 x 28.890 um. At global placement the lane
+fills 58.9% of its area without the spares and 59.9% with them, and the
+routed lane 65.5% without and 66.5% with them. The spares therefore keep
+the placed lane under 61%, and the count needs no further reason.
