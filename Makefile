@@ -142,7 +142,8 @@ TOP_PIN_PLACES   ?=
 
 # SPARE_CELLS, where set, adds spare cell groups after global placement.
 export SPARE_CELLS ?=
-spare_key = $(if $(SPARE_CELLS),flow/spare_cells.tcl "SPARE_CELLS=$(SPARE_CELLS)")
+spare_key = $(if $(SPARE_CELLS),flow/spare_cells.tcl "SPARE_CELLS=$(SPARE_CELLS)") \
+  $(if $(SCAN_CHAIN_LAST),"SCAN_CHAIN_LAST=$(SCAN_CHAIN_LAST)")
 
 $(LANE)/keys/place.key: $(LANE)/keys/floorplan.key FORCE
 	@$(call stage_key,$< flow/scan_stitch.tcl flow/lane_pins.tcl flow/place_gate.tcl \
@@ -238,7 +239,7 @@ CI_LOG  := $(call logs,$(CI)/orfs,lttpr_lane)
 $(CI)/keys/place.key: $(LANE)/keys/synth.key FORCE
 	@$(call stage_key,$< flow/lttpr_lane.mk flow/common.mk flow/lane_outline.tcl \
 	  flow/scan_swap.tcl flow/lane_pdn.tcl flow/scan_stitch.tcl flow/lane_pins.tcl \
-	  flow/place_gate.tcl flow/port_buffers.tcl tools/tools.mk "$(LANE_OUTLINE) $(PORT_BUFFER_CELL)")
+	  flow/place_gate.tcl flow/port_buffers.tcl tools/tools.mk "$(LANE_OUTLINE) $(PORT_BUFFER_CELL)" $(spare_key))
 
 $(CI)/3_3_place_gp.def: $(CI)/keys/place.key | $(LANE)/1_synth.v
 	rm -rf $(CI)/orfs
@@ -903,9 +904,11 @@ scan_unchained = ! BUILD=$(SPARE_CASE) tests/scan/run_scan_shift.sh $(1) --stage
   grep -q '$(1) register planted_unchained_q (SDFHx1_ASAP7_75t_R) is on no chain' \
   $(SPARE_CASE)/scan_unchained_$(1).log && \
   grep -q '$(1) spare_g00_flop_9 (SDFHx1_ASAP7_75t_R) carries a spare name but is not a tied spare flop: CLK on' \
+  $(SPARE_CASE)/scan_unchained_$(1).log && \
+  grep -q '$(1) spare_g00_flop_8 (SDFHx1_ASAP7_75t_R) carries a spare name but is not a tied spare flop: SI open' \
   $(SPARE_CASE)/scan_unchained_$(1).log
 
-.PHONY: spare-case test-spares scan-shift-spares scan-shift-unchained
+.PHONY: spare-case test-spares scan-shift-spares scan-shift-unchained scan-shift-planted
 spare-case:
 	rm -rf $(SPARE_CASE) && mkdir -p $(SPARE_CASE)/lttpr_lane $(SPARE_CASE)/lttpr
 	$(call spare_case,lttpr_lane,$(LANE),6_final,--out-def $(SPARE_CASE)/lttpr_lane/6_final.def)
@@ -929,10 +932,22 @@ scan-shift-spares:
 	BUILD=$(SPARE_CASE) tests/scan/run_scan_shift.sh top --stage 6_final | tee $(SPARE_CASE)/scan_top.log
 	grep -q 'top spare flop spare_g00_flop_0, off the chains: spare for metal-only fixes' $(SPARE_CASE)/scan_top.log
 
+# On a release laid out with spares, the unchained registers go into copies
+# of its own routed netlists, and the scan check must fail on them.
+scan-shift-planted:
+	rm -rf $(SPARE_CASE) && mkdir -p $(SPARE_CASE)/lttpr_lane $(SPARE_CASE)/lttpr
+	$(call spare_case,lttpr_lane,$(LANE),6_unchained,--unchained)
+	$(call spare_case,lttpr,$(TOP),6_unchained,--unchained)
+	cp $(LANE)/scan_chains.tsv $(SPARE_CASE)/lttpr_lane/
+	cp $(TOP)/scan_chains.tsv $(SPARE_CASE)/lttpr/
+	ln -s $(abspath $(LANE)/6_final.gds) $(SPARE_CASE)/lttpr_lane/6_final.gds
+	ln -s $(abspath $(TOP)/6_final.gds) $(SPARE_CASE)/lttpr/6_final.gds
+	$(MAKE) --no-print-directory scan-shift-unchained
+
 scan-shift-unchained:
 	$(call scan_unchained,lane)
 	$(call scan_unchained,top)
-	@echo "scan-shift-unchained: the scan check fails on a register off the chains and an untied spare flop"
+	@echo "scan-shift-unchained: the scan check fails on a register off the chains, an untied spare flop and one with an open input"
 
 # ============================================================================
 # README picture
@@ -1044,7 +1059,7 @@ test-handoff-readback:
 # The sign-off of the current release is 'make signoff', at the end.
 SIGNOFF_PARTS := signoff-lane-full signoff-top-full scan-shift-routed reset-x-check lane-clock-balance \
   top-clock-plan flat-timing clock-targets targets handoff-readback handoff-files \
-  $(if $(SPARE_CELLS),spare-distance spare-distance-planted)
+  $(if $(SPARE_CELLS),spare-distance spare-distance-planted scan-shift-planted)
 
 .PHONY: signoff-release-1.0 signoff-parts signoff-lane-full signoff-top-full scan-shift-routed
 signoff-release-1.0:
@@ -1550,7 +1565,7 @@ SPARE_MAKE = $(MAKE) --no-print-directory BUILD=$(SPARE) RTL_ROOT=$(SPARE_SRC)/ 
   LANE_TOML=signoff/lttpr_lane_spare.toml TOP_TOML=signoff/lttpr_spare.toml HANDOFF=$(BUILD)/handoff \
   RESET_X_ENV="DESIGN_JSON=designs/lttpr_spare.json TX_GATE_ENABLE=port_enable" \
   TX_READY_ENV="PATCH_DIRS='eco power'" SPARE_CELLS=1 TOP_HOLD_MARGIN=20 \
-  SCAN_CHAIN_LAST="u_clock_reset.divider_q*" HANDOFF_SPARES=1
+  SCAN_CHAIN_LAST="lttpr:u_clock_reset.divider_q*" HANDOFF_SPARES=1
 
 .PHONY: signoff handoff spare-%
 signoff: spare-src

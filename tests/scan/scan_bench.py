@@ -245,12 +245,14 @@ def check_against_report(chain, traced, reported, path):
 # and the clock on a tie-low net) and flops with asynchronous set and reset,
 # which have no scan twin in the kit and stay as synthesis left them. A
 # register that carries a spare name but is not tied is a fault, as is any
-# other register off the chains. Plain flops without a scan input pass only
+# other register off the chains. A spare flop that a fix has stitched into
+# a chain counts as a chained register. Plain flops without a scan input pass only
 # where the run gives the reason (release 1.1, whose metal ECO added twelve
 # to the top on release 1.0's chains).
 NO_SCAN_TWIN = re.compile(r"^DFFASR")
 SPARE_REASON = "spare for metal-only fixes, inputs and clock tied low, not a functional register"
 TWIN_REASON = "asynchronous set and reset, no scan twin in the kit"
+SPARE_FLOP_INPUTS = ("CLK", "D", "SE", "SI")
 
 
 def low_nets(netlist):
@@ -265,6 +267,7 @@ def off_chains(netlist, chained, level, plain_reason=None):
     """Spare flops, flops without a scan twin and plain flops off the chains, and the faults."""
     low = low_nets(netlist)
     spares = []
+    used = []
     untwinned = []
     plain = []
     faults = []
@@ -272,16 +275,17 @@ def off_chains(netlist, chained, level, plain_reason=None):
         if not FLOP.match(cell):
             continue
         spare = SPARE.match(name)
-        if spare:
+        if spare and name in chained:
+            used.append(name)
+        elif spare:
             inputs = {pin: nets for pin, nets in netlist.pins[name].items() if is_input(cell, pin, {})}
             loose = [f"{pin} on {netlist.resolve(nets[0]) if nets else 'no net'}"
                      for pin, nets in sorted(inputs.items())
                      if len(nets) != 1 or netlist.resolve(nets[0]) not in low]
+            loose += [f"{pin} open" for pin in SPARE_FLOP_INPUTS if cell.startswith("SDFH") and pin not in inputs]
             if spare.group(2) != "flop" or not inputs or loose:
                 faults.append(f"{level} {name} ({cell}) carries a spare name but is not a tied spare flop: "
                               f"{', '.join(loose) or 'kind ' + spare.group(2)}")
-            elif name in chained:
-                faults.append(f"{level} spare {name} is on a chain")
             else:
                 spares.append(name)
         elif name in chained:
@@ -294,6 +298,8 @@ def off_chains(netlist, chained, level, plain_reason=None):
             faults.append(f"{level} register {name} ({cell}) is on no chain")
     for name in spares:
         print(f"scan_bench: {level} spare flop {name}, off the chains: {SPARE_REASON}")
+    for name in used:
+        print(f"scan_bench: {level} spare flop {name} is on a chain, taken by a fix")
     for name in untwinned:
         print(f"scan_bench: {level} register {name}, off the chains: {TWIN_REASON}")
     for name in plain:

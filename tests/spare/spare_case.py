@@ -157,10 +157,11 @@ def plant_netlist(text, module, groups, pins, unchained):
 
 
 # Two registers that the scan check must reject: a copy of the first scan
-# flop's clock and data with no scan path, and a flop that carries a spare
-# name but takes that functional clock.
+# flop's clock and data with no scan path, a flop that carries a spare name
+# but takes that functional clock, and a spare flop whose SI is left open.
 def unchained_flops(text, number):
-    match = re.search(r"^\s*SDFHx\d\S*\s+(\S+)\s*\(([^;]*)\);", text, re.M)
+    flops = re.finditer(r"^\s*SDFHx\d\S*\s+(\S+)\s*\(([^;]*)\);", text, re.M)
+    match = next((flop for flop in flops if not flop.group(1).startswith("spare_g")), None)
     if not match:
         raise CaseError("no scan flop to copy")
     pins = dict(re.findall(r"\.(\w+)\(((?:\\\S+\s)|[^()]*)\)", match.group(2)))
@@ -171,16 +172,21 @@ def unchained_flops(text, number):
     return [f"  SDFHx1{SUFFIX} planted_unchained_q (.CLK({pins['CLK']}), .D({pins['D']}), .SE({pins['SE']}), "
             f".SI({zero}), .QN());",
             f"  SDFHx1{SUFFIX} spare_g{number}_flop_9 (.CLK({pins['CLK']}), .D({zero}), .SE({zero}), "
-            f".SI({zero}), .QN());"]
+            f".SI({zero}), .QN());",
+            f"  SDFHx1{SUFFIX} spare_g{number}_flop_8 (.CLK({zero}), .D({zero}), .SE({zero}), .QN());"]
 
 
 def plant(args):
     level = spares.Level(args.def_path, args.lef)
-    if level.spares:
+    if level.spares and args.out_def:
         raise CaseError(f"{args.def_path} already holds spare cells")
     sizes = spares.read_sizes(args.lef)
     points = group_points(list(level.registers.values()), args.pitch)
     groups = [group_cells(number, point, sizes) for number, point in enumerate(points)]
+
+    # A level laid out with spares gets the unchained registers alone
+    if level.spares:
+        groups = []
 
     pins = read_pins(args.lef)
     if args.out_def:
@@ -196,7 +202,7 @@ def plant(args):
         with open(args.out_netlist, "w") as out:
             out.write(plant_netlist(text, args.module, groups, pins, unchained))
         print(f"spare_case: {len(groups)} groups of {len(GROUP)} cells planted in {args.out_netlist}"
-              + (", with planted_unchained_q and spare_g00_flop_9 on a clock" if unchained else ""))
+              + (", with planted_unchained_q, spare_g00_flop_9 on a clock and spare_g00_flop_8 with SI open" if unchained else ""))
 
 
 # ============================================================================
