@@ -1564,7 +1564,7 @@ SPARE_MAKE = $(MAKE) --no-print-directory BUILD=$(SPARE) RTL_ROOT=$(SPARE_SRC)/ 
   LANE_SDC=constraints/spare/lttpr_lane.func.sdc TOP_SDC=constraints/eco/lttpr.func.sdc \
   LANE_TOML=signoff/lttpr_lane_spare.toml TOP_TOML=signoff/lttpr_spare.toml HANDOFF=$(BUILD)/handoff \
   RESET_X_ENV="DESIGN_JSON=designs/lttpr_spare.json TX_GATE_ENABLE=port_enable" \
-  TX_READY_ENV="PATCH_DIRS='eco power'" SPARE_CELLS=1 TOP_HOLD_MARGIN=20 \
+  TX_READY_ENV="PATCH_DIRS='eco power'" SPARE_CELLS=1 TOP_HOLD_MARGIN=16 \
   SCAN_CHAIN_LAST="lttpr:u_clock_reset.divider_q*" HANDOFF_SPARES=1
 
 .PHONY: signoff handoff spare-%
