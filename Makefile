@@ -834,7 +834,11 @@ test-targets:
 SPARE_LEFS    := $(foreach lef,$(filter-out %tech_1x_201209.lef,$(KIT_LEFS)),--lef $(lef))
 SPARE_PLANTED := $(BUILD)/spare_planted
 
-spare_distance = python3 flow/spares.py --def $(2)/6_final.def $(SPARE_LEFS) --level $(1)
+# The routed spares are compared with the placement's plan, but in the
+# planted layouts of test-spares, which have none (SPARE_PLAN empty).
+SPARE_PLAN ?= 1
+spare_distance = python3 flow/spares.py --def $(2)/6_final.def $(SPARE_LEFS) --level $(1) \
+  $(if $(SPARE_PLAN),--plan $(3)/spare_cells.rpt)
 spare_planted  = python3 tests/spare/spare_case.py drop --def $(2)/6_final.def $(SPARE_LEFS) \
   --out $(SPARE_PLANTED)/$(1).def && \
   ! python3 flow/spares.py --def $(SPARE_PLANTED)/$(1).def $(SPARE_LEFS) --level $(1) \
@@ -844,8 +848,8 @@ spare_planted  = python3 tests/spare/spare_case.py drop --def $(2)/6_final.def $
 .PHONY: spare-distance spare-distance-planted test-spare-distance spare-pictures spare-lists
 spare-distance:
 	@failed=""; \
-	$(call spare_distance,lttpr_lane,$(LANE)) || failed="$$failed lttpr_lane"; \
-	$(call spare_distance,lttpr,$(TOP)) || failed="$$failed lttpr"; \
+	$(call spare_distance,lttpr_lane,$(LANE),$(LANE_REP)) || failed="$$failed lttpr_lane"; \
+	$(call spare_distance,lttpr,$(TOP),$(TOP_REP)) || failed="$$failed lttpr"; \
 	if [ -n "$$failed" ]; then echo "spare-distance: failed:$$failed"; exit 1; fi
 
 spare-distance-planted:
@@ -864,7 +868,10 @@ test-spare-distance:
 	grep -q 'worst register far_q at (45.67, 10.39) um, 25.35 um from spare_g00_flop_0' \
 	  $(BUILD)/test_spare_distance.log
 	grep -q 'spare_reach: FAIL, 1 of 4 registers farther than 20 um' $(BUILD)/test_spare_distance.log
-	@echo "test-spare-distance: the check rejects tests/cases/spare_reach.def"
+	! python3 flow/spares.py --def tests/cases/spare_reach.def $(SPARE_LEFS) --level spare_reach \
+	  --plan tests/cases/spare_reach_plan.rpt > $(BUILD)/test_spare_plan.log 2>&1
+	grep -q 'spare_reach: plan: 1 nand2 cells against 2 planned' $(BUILD)/test_spare_plan.log
+	@echo "test-spare-distance: the check rejects tests/cases/spare_reach.def, and its spares against a plan with one NAND2 more"
 
 # Each level's routed layout with its spare cells marked, beside its DEF
 spare-pictures:
@@ -921,7 +928,7 @@ spare-case:
 	ln -s $(abspath $(TOP)/6_final.gds) $(SPARE_CASE)/lttpr/6_final.gds
 
 test-spares: spare-case
-	$(MAKE) --no-print-directory BUILD=$(SPARE_CASE) HANDOFF=$(SPARE_CASE)/handoff \
+	$(MAKE) --no-print-directory BUILD=$(SPARE_CASE) HANDOFF=$(SPARE_CASE)/handoff SPARE_PLAN= \
 	  spare-distance spare-distance-planted spare-lists spare-pictures
 	$(MAKE) --no-print-directory scan-shift-spares scan-shift-unchained
 	@echo "test-spares: every spare target passed on the planted layouts in $(SPARE_CASE)"

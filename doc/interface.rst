@@ -83,7 +83,9 @@ pins of ``ctl_rst``, ``ctl_tx_rst``, ``ctl_tx_release``, ``ctl_lane_en``,
 ``ctl_scramble_en``, ``ctl_fec_en``, ``ctl_check_pattern`` and
 ``ctl_tx_pattern`` also feed the compare that opens their registers' clock
 gates. From release 1.3 on the partition keeps 45% of the clk_core period for
-these pins, and the top 55% (specification, section 13).
+every ``ctl_*`` pin, these and the other control pins alike, and the top 55%
+(specification, section 13). In ``shift`` the ``ctl_*`` pins keep 70% of the
+clk_test period, where the share does not bind.
 ``LANE_SCAN_CHAINS`` is 8.
 
 ========================  ===  ================  ========  ======================================================================

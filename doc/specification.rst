@@ -919,8 +919,9 @@ FF      all         3,479      149.4      160.2      18.3
 ======  ==========  =========  =========  =========  ===========
 
 Sign-off of the same run gave 30.3 ps of clock skew and 21.1 ps of skew
-between the port registers. The top's trunks and the band's trees have not
-been built, so rules 2 to 5 are not yet checked.
+between the port registers. Rules 2 to 5 are checked on each release's
+routed top by the clock plan and clock targets of ``make signoff``, whose
+figures the README gives.
 
 13. Sizes and Margins
 =====================
@@ -1008,7 +1009,7 @@ was +26.4 ps in ``func`` and +21.5 ps in ``shift``. In run top_place_02
 clk_cfg met setup with +356.0 ps. Its negative TNS lies on clk_rx and clk_tx,
 whose worst paths (-487.5 and -429.3 ps) start at the lane scan inputs, which
 the top's functional constraints then timed on clk_core. Those inputs have
-since been bounded in the constraints, and the top has not been placed again.
+since been bounded in the constraints. Later runs are recorded in runs/.
 The top's figures rest on the SRAM's typical-only view and are estimates.
 
 The SRAM read path runs from the macro's output straight into the read word
@@ -1036,7 +1037,10 @@ about 15 uW a lane, more than the lane's power goal leaves. The compare and
 the gate's setup of 50 ps at SS must settle ahead of a gate clock that leads
 the registers by about 35 ps, so from release 1.3 on these pins take a budget
 of their own: the top keeps 55% of the period (518 ps) and the partition 45%
-(423 ps). The top drives the pins straight from its band port registers; in
+(423 ps). Every ``ctl_*`` pin takes it, the compare's and the other control
+pins alike, because all of them leave the same band port registers. In
+``shift`` they keep the common 70% of the 5 ns clk_test period, where the
+share does not bind. The top drives the pins straight from its band port registers; in
 release 1.2's sign-off (run signoff_04) their worst setup slack through the
 lane's timing view was +411.6 ps at SS, with the data at the lane pin about
 225 ps after the lane's mean clock arrival. The top's 518 ps therefore still
@@ -1058,8 +1062,8 @@ HB4xp67 delay cells in the west strip. The partition's minimum input delay is
 80 + 361 (chain at FF, 5% early) + 14 (buffer at FF) - 105 (clk_rx from the
 top pin to the partition pin, at most 100 ps, 5% late) = 350 ps, which holds
 against a capture insertion of up to about 320 ps at FF. The maximum is
-900 + 1,119 (chain at SS, 5% late) + 30 (buffer) + 10 (wire) = 2,060 ps with
-no clock credit. The TX outputs keep the PHY's 900 ps and 100 ps hold at the
+900 + 1,119 (chain at SS, 5% late) + 30 (buffer) + 10 (wire) = 2,059 ps, taken
+as 2,060 ps with no clock credit. The TX outputs keep the PHY's 900 ps and 100 ps hold at the
 top pin. At the partition pin the maximum output delay is
 900 + 250 (top clk_tx insertion ahead of the pin) + 50 (east-strip buffer and
 wire at SS) = 1,200 ps, and the minimum stays at -100 ps.
@@ -1133,18 +1137,29 @@ level's SLVT share.
 
 Spares stand in groups. Each group has one TIEHIx1 and one TIELOx1 cell,
 whose nets (``spare_gNN_one`` and ``spare_gNN_zero``) tie every input of the
-group's spares. NAND inputs are tied high and all other inputs low, so that
-a fix which takes over one input finds the others non-controlling. The
-flop's D, SI, SE and CLK and the clock gate's ENA, SE and CLK are tied low,
-which keeps both off the clock tree. Outputs are left open. Instances are
-named ``spare_gNN_KIND_I``.
+group's spares. NAND inputs are tied high and all other inputs low. For
+the inverters, buffers, NAND, NOR, XOR and XNOR cells the inputs left on
+their ties are then non-controlling, so a fix may take over any one input
+alone. In the AOI, OAI and AO22 cells a low partner input can control the
+output: an AOI21 whose A1 is taken keeps A2 low, which holds its AND term
+at 0. A fix that takes an input of these cells must move the partner
+inputs of the same term to the group's ``spare_gNN_one`` net, or take the
+whole term. The flop's D, SI, SE and CLK and the clock gate's ENA, SE and
+CLK are tied low, which keeps both off the clock tree. Outputs are left
+open. Instances are named ``spare_gNN_KIND_I``.
 
 The spare gates and the tie cells and nets are ``dont_touch``. The spare
-flops are not, because the tree builder stops on a ``dont_touch`` flop.
-Nothing else in the flow changes an unloaded flop with tied inputs, and the
-spare cell lists of the hand-off show every flop in place. Spare flops are
-not functional registers and sit on no scan chain. The scan flush lists
-them by name as spares and fails on any functional register off a chain.
+flops are not, following the tool notes of the sign-off guide, which record
+that a ``dont_touch`` flop stopped the tree builder (a probe on a small
+block built its tree with one, so the reason rests on the guide). Nothing
+else in the flow changes an unloaded flop with tied inputs. The spare
+distance check counts the flops of each level (20 in the lane, 19 at the
+top), and the hand-off lists them. Spare flops are not functional
+registers and sit on no scan chain. The scan flush lists them by name as
+spares and fails on any functional register off a chain, on a spare flop
+with an input that is not tied low or left open, and on a flop with a
+spare name on a functional clock. A spare flop that a fix stitches into a
+chain counts as a chained register.
 
 Groups are made after global placement and before the clock tree
 (flow/spare_cells.tcl). The first groups are anchored at fixed places, the
@@ -1152,12 +1167,12 @@ others cover the remaining registers:
 
 - Lane: one group at the registers of the band-side ports and one at the TX
   data port registers.
-- Top: one group at each band unit's port registers, one at the AXI
-  registers and one at link training.
+- Top: one group at the registers of each band unit (``g_band``), one at
+  the AXI registers and one at link training.
 - Cover: each further group stands on the register that brings the most
   uncovered registers within 16 um of a group, and groups that later ones
   made redundant are dropped.
-- No group stands within 3 um of an SRAM. The SRAMs block M1 to M4 and take
+- No group centre stands within 3 um of an SRAM. The SRAMs block M1 to M4 and take
   all their pins on M4, so the gcells at their edges have few tracks left.
   A group beside an SRAM left the top's global route one M4 track over in
   the first trial (runs/spare_01.rst).
@@ -1173,8 +1188,11 @@ with its most needed group taken out.
 
 Spares are 2% of the cells that a level ends with. The count is set at
 global placement, from the cells there and the fifth that the clock tree
-and the repairs add later. A group has one cell of each kind and, in the
-lane, eight further cells of the kinds most often used. The figures of
+and the repairs add later. A group has one cell of each of the fifteen
+base kinds. Where the cover needs fewer groups than the count allows, each
+group takes further cells in this order: AOI22, OAI22, two more INVx1,
+NAND2, NOR2, AO22, SDFHx1 and INVx3. A lane group holds 23 cells, the
+fifteen and the first eight further ones, and a top group the fifteen. The figures of
 the routed levels of release 1.3 are listed below.
 
 ===================================  ===========  ===========

@@ -159,6 +159,15 @@ def check(args):
         listed = " ".join(f"{kind} {count}" for kind, count in sorted(kinds.items()))
         print(f"spares: group {group} at ({x:.2f}, {y:.2f}) um, {len(cells)} cells: {listed}")
 
+    if args.plan:
+        faults = plan_faults(level, args.plan)
+        for fault in faults:
+            print(f"spares: {name}: plan: {fault}")
+        if faults:
+            print(f"spares: {name}: FAIL, the routed spares differ from the plan in {args.plan}")
+            return 1
+        print(f"spares: {name}: every planned spare stands with its cell ({args.plan})")
+
     ranked = reach(level)
     distance, register, spare = ranked[0]
     print(f"spares: worst register {register['name']} at ({register['centre'][0]:.2f}, "
@@ -175,6 +184,47 @@ def check(args):
     return 0
 
 
+# ============================================================================
+# Plan
+# ============================================================================
+# The placement's spare report gives each kind's cell and count. Every
+# planned spare must still stand in the routed level with its cell.
+def read_plan(path):
+    groups = None
+    kinds = {}
+    in_table = False
+    for line in open(path):
+        words = line.split()
+        if words[:1] == ["groups"] and len(words) == 2:
+            groups = int(words[1])
+        elif words == ["kind", "cell", "spares"]:
+            in_table = True
+        elif in_table and len(words) == 3 and words[2].isdigit():
+            kinds[words[0]] = (words[1], int(words[2]))
+        elif in_table:
+            break
+    if groups is None or not kinds:
+        raise Unreadable(f"{path}: no group count or kind table")
+    return groups, kinds
+
+
+def plan_faults(level, plan_path):
+    groups, kinds = read_plan(plan_path)
+    faults = []
+    if len(level.groups) != groups:
+        faults.append(f"{len(level.groups)} groups against {groups} planned")
+    for kind, (master, count) in sorted(kinds.items()):
+        cells = [cell for cell in level.spares.values() if cell["kind"] == kind]
+        if len(cells) != count:
+            faults.append(f"{len(cells)} {kind} cells against {count} planned")
+        faults += [f"{cell['name']} is a {cell['master']}, planned {master}"
+                   for cell in cells if cell["master"] != master]
+    for cell in level.gates():
+        if cell["kind"] not in kinds:
+            faults.append(f"{cell['name']} is of no planned kind")
+    return faults
+
+
 def main():
     parser = argparse.ArgumentParser(description="Distance from every register to its nearest spare cell.")
     parser.add_argument("--def", dest="def_path", required=True, help="routed DEF of the level")
@@ -182,6 +232,7 @@ def main():
     parser.add_argument("--level", help="name in the messages")
     parser.add_argument("--max-distance", type=float, default=MAX_DISTANCE, help="um, centre to centre")
     parser.add_argument("--show", type=int, default=10, help="far registers listed")
+    parser.add_argument("--plan", help="spare report of the placement, to compare kinds, cells and counts")
     args = parser.parse_args()
     try:
         status = check(args)

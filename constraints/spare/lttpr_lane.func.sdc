@@ -62,7 +62,7 @@ source /opt/signoff/sdc.tcl
 # early) + 14 (buffer at FF) - 105 (clk_rx from top pin to partition pin, at
 # most 100 ps, 5% late) = 350 ps. It holds against capture insertion up to
 # about 320 ps at FF. Maximum: 900 + 1119 (chain at SS, 5% late) + 30
-# (buffer) + 10 (wire) with no clock credit = 2060 ps.
+# (buffer) + 10 (wire) with no clock credit = 2059 ps, taken as 2060 ps.
 set_input_delay -clock clk_rx -min 350  [get_ports rx_data*]
 set_input_delay -clock clk_rx -max 2060 [get_ports rx_data*]
 
@@ -83,16 +83,17 @@ set_output_delay -clock clk_tx -min -100           [get_ports tx_data*]
 # ============================================================================
 # Registered at both ends. The top keeps 70% of the period (659 ps): about
 # 130 ps for 90 um of wire with two repeaters at SS, 55 ps for the band input
-# buffer and setup, and 60 ps of register offset between levels, which
-# leaves about 410 ps for hold buffers. The partition keeps 30% (282 ps),
-# less 30 ps of uncertainty, for clock-to-output or setup (about 120 ps at
+# buffer and setup, 60 ps of register offset between levels and 30 ps of
+# uncertainty, which leaves about 380 ps for hold buffers. The partition
+# keeps 30% (282 ps) for clock-to-output or setup (about 120 ps at
 # SS) and its own 40 ps register offset. Minimum input: 40 ps offset + 8 ps
 # uncertainty + 12 ps hold = 60 ps.
 #
 # The control and pattern pins feed the compare of their registers' clock
 # gates, which must settle a gate's setup (50 ps at SS) ahead of a gate
-# clock that leads the registers by about 35 ps. The top keeps 55% (518 ps)
-# of the period for them, which still leaves it about 270 ps for hold
+# clock that leads the registers by about 35 ps. Every ctl_* pin comes from
+# the top's band port registers, so all take one budget: the top keeps 55%
+# (518 ps) of the period, which still leaves it about 270 ps for hold
 # buffers, and the partition 45%.
 set band_share    0.70
 set control_share 0.55
