@@ -1,0 +1,73 @@
+.. ---------------------------------------------------------------------------
+.. spare_01.rst : spare cells and margins of release 1.3, trial layouts
+.. ---------------------------------------------------------------------------
+
+Spare 01: Spare Cells and Margins (Release 1.3)
+===============================================
+
+1 Change
+--------
+
+Release 1.3 lays both levels out anew from release 1.2's RTL, floorplans,
+lane outline, pin places and clock plan, with spare cell groups made after
+global placement (flow/spare_cells.tcl, specification section 14). Three
+further changes serve the margins:
+
+- The lane's ``ctl_*`` pins take a budget of their own, 55% of the clk_core
+  period at the top and 45% in the partition (specification, section 13.2),
+  in constraints/spare/lttpr_lane.func.sdc. The RTL is unchanged.
+- The clk_cfg divider ends its scan chain (SCAN_CHAIN_LAST). In a trial
+  before the spares, its early clock left its successor's shift input
+  372 ps short of hold at SS after the tree (RSZ-0064), and global route
+  then overflowed by 58 tracks.
+- The top's hold repair keeps 16 ps of margin in place of 8 ps.
+
+2 Trial Runs
+------------
+
+The runs below were made in the working build with 8 threads (6 for the
+top from t4 on), and judged on the flow's reports and on sign-off's slack,
+electrical and power groups run alone. Times are in ps.
+
+====  =====================================================  =================================================
+Run   Change                                                 Result
+====  =====================================================  =================================================
+t1    lane with spares and the ``ctl_*`` budget              10 groups, 230 spares, worst register 14.76 um
+                                                             from a spare; sign-off setup +52.4 (SS, func,
+                                                             ``ctl_check_pattern[1]`` to the pattern gate's
+                                                             ENA), hold +13.2 (FF); power 2.7641 mW
+t2    top with spares, hold margin 13                        global route one M4 track over at (83.2, 74.1)
+                                                             um, at the edge of lane 3's SRAM beside band 2's
+                                                             group; stopped by the route gate
+t3    no group within 3 um of an SRAM                        19 groups, 285 spares, no overflow; sign-off
+                                                             setup +114.6 (func), +51.5 (shift), hold +6.4
+                                                             (FF, func, ``u_axi_regs.custom0_q[6]`` on clk_cfg
+                                                             to band 1's ``custom_q[6]`` on clk_core)
+t4    hold margin 20                                         hold +15.0; shift setup -0.1 from ``cfg_rst_n``
+                                                             to ``u_axi_regs.w_data_q[10]``
+t5    hold margin 16                                         setup +111.6 (func), +53.7 (shift), hold +13.1
+                                                             (FF, func); hold cells 3.9% of the cell area
+====  =====================================================  =================================================
+
+In t2 the tightest gcells lay over the right edge of the SRAM of
+``g_deskew[3]``, whose M4 pins and M1 to M4 blockage leave few tracks
+there, and band 2's group stood 3 um to its right. With groups kept 3 um
+from every SRAM, band 2's group moved into the band, and the hotspot, still
+112 to 116% of what detailed routing can fill, routed without overflow.
+
+The weakest hold of t3 is the transfer that release 1.2 ended at +3.0 ps. The
+flow times the top with both corners loaded, where clk_cfg takes the slow
+corner's latency up to its divider at FF too, so it sees more hold on
+clk_cfg launches than sign-off does (+8.9 against +6.4 ps). A larger margin
+covers that, but the same error makes the flow pad the D inputs of the AXI
+write registers for hold that sign-off does not see (at least +99 ps there
+in every mode and corner in t4). At 20 ps a fourth HB3 cell went onto those
+inputs, which the shift-mode reset path from ``cfg_rst_n`` shares, and that
+path missed by 0.1 ps. At 16 ps both hold.
+
+3 Not Checked
+-------------
+
+The trial runs were not signed off as a whole, and their power at the top
+was not measured. The clean run of the release gives the figures of the
+README.
