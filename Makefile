@@ -273,7 +273,8 @@ TEST_PARTS := model-test unit-test signoff-top signoff-lane power-ci power-top-c
   power-scan-shift-top power-scan-shift-broken power-reset-x-check power-reset-x-ungated test-targets \
   test-clock-balance test-flat-timing test-clock-targets test-handoff-readback test-clock-plan \
   power-tx-ready-proof power-tx-ready-split power-equiv power-equiv-planted restart-sweep \
-  restart-sweep-second-form power-gate-checks power-gate-checks-planted
+  restart-sweep-second-form restart-pattern restart-deskew-error restart-pattern-planted \
+  restart-deskew-error-planted power-gate-checks power-gate-checks-planted
 
 # Every part runs, and the command fails if any part failed.
 .PHONY: test model-test unit-test signoff-top signoff-lane
@@ -536,9 +537,12 @@ tx-ready-split:
 # ============================================================================
 # Sweeps of a return to the search across TX start
 # ============================================================================
-# Release 1.2's bench run restart_sweep, one point a run, outside sign-off's
-# twelve runs. The second form of the TX FIFO restart must fail it.
-.PHONY: restart-sweep restart-sweep-second-form
+# Release 1.2's bench run restart_sweep and release 1.3's runs of the
+# restart under TPS3 and after a deskew error, one point a run, outside
+# sign-off's twelve runs, on release 1.3's bench. The second form of the TX
+# FIFO restart must fail the sweep, and the restart taken out the other two.
+.PHONY: restart-sweep restart-sweep-second-form restart-pattern restart-pattern-planted \
+  restart-deskew-error restart-deskew-error-planted
 restart-sweep:
 	BUILD=$(BUILD) tests/restart/run_sweeps.sh
 
@@ -547,6 +551,15 @@ restart-sweep-second-form:
 	! BUILD=$(BUILD) tests/restart/run_sweeps.sh --second-form > $(BUILD)/restart_sweep_second_form.log 2>&1
 	grep -q "runs failed (second-form)" $(BUILD)/restart_sweep_second_form.log
 	@echo "restart-sweep-second-form: the sweep fails on the second form of the restart"
+
+restart-pattern restart-deskew-error:
+	BUILD=$(BUILD) tests/restart/run_sweeps.sh --$(@:restart-%=%)
+
+restart-pattern-planted restart-deskew-error-planted:
+	mkdir -p $(BUILD)
+	! BUILD=$(BUILD) tests/restart/run_sweeps.sh --$(@:restart-%=%) > $(BUILD)/$@.log 2>&1
+	grep -q "runs failed ($(@:restart-%=%))" $(BUILD)/$@.log
+	@echo "$@: the runs fail with the TX FIFO restart taken out"
 
 # ============================================================================
 # Lane: views of the routed lane

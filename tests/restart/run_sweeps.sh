@@ -8,18 +8,32 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 build=$(cd "$root" && realpath -m "${BUILD:-build}")/restart_sweep
 jobs=${SWEEP_JOBS:-4}
 
-# The second form of the TX FIFO restart takes the fill flags from the
-# restart's next edge on, and the sweep must fail on it.
+# Three sets of points: release 1.2's sweeps, TPS3 held across the restart
+# (pattern) and a deskew error before TX start (deskew-error). Each set also
+# runs on a planted copy of the RTL, on which it must fail: the sweeps on the
+# second form of the TX FIFO restart, which takes the fill flags from the
+# restart's next edge on, and the other two sets with the restart taken out.
+set_name=sweep
+bench=rtl
+plant=""
 variant=rtl
 case "${1:-}" in
   "") ;;
-  --second-form) variant=second-form ;;
-  *) echo "usage: run_sweeps.sh [--second-form]" >&2; exit 2 ;;
+  --second-form) bench=planted; plant=+plant_second_form; variant=second-form ;;
+  --pattern) set_name=pattern; variant=pattern ;;
+  --pattern-planted) set_name=pattern; bench=planted; plant=+plant_no_restart; variant=pattern-planted ;;
+  --deskew-error) set_name=deskew-error; variant=deskew-error ;;
+  --deskew-error-planted) set_name=deskew-error; bench=planted; plant=+plant_no_restart; variant=deskew-error-planted ;;
+  *)
+    echo "usage: run_sweeps.sh [--second-form | --pattern[-planted] | --deskew-error[-planted]]" >&2
+    exit 2
+    ;;
 esac
 
+bench_dir=$build/bench-$bench
 work=$build/$variant
 rm -rf "$work"
-mkdir -p "$work/src" "$work/runs"
+mkdir -p "$work/runs"
 start=$SECONDS
 
 fail() {
@@ -27,91 +41,145 @@ fail() {
   exit 1
 }
 
-for tool in verilator make patch python3 timeout; do
+for tool in verilator make patch python3 timeout sha256sum; do
   command -v $tool > /dev/null || fail "$tool not found"
 done
 
 # ============================================================================
-# Sources: release 1.1's patches, then release 1.2's
+# Sources: release 1.3's bench, the patches of eco/, power/ and spare/
 # ============================================================================
+mkdir -p "$work/src"
 cp -r "$root/rtl" "$root/tb" "$work/src/" || fail "no rtl or tb"
-patches=$(ls "$root"/eco/*.patch "$root"/power/*.patch 2> /dev/null)
+patches=$(ls "$root"/eco/*.patch "$root"/power/*.patch "$root"/spare/*.patch 2> /dev/null)
 [[ -n $patches ]] || fail "no patches"
 for patch_file in $patches; do
   patch -s -p1 -d "$work/src" < "$patch_file" >> "$work/patch.log" 2>&1 \
     || fail "$(basename "$patch_file") does not apply, see $work/patch.log"
 done
 grep -q "run_restart_sweep" "$work/src/tb/lttpr_tb.sv" || fail "the bench has no restart_sweep run"
+[[ -f $work/src/tb/restart_checks.sv ]] || fail "the bench has no restart_checks.sv"
 
-if [[ $variant == second-form ]]; then
-  python3 - "$work/src/rtl/tx_start_control.sv" <<'PY' || fail "no BLANK_EDGES to plant the second form"
+# Each fault of the planted copy acts only under its plusarg
+if [[ $bench == planted ]]; then
+  python3 - "$work/src/rtl/tx_start_control.sv" <<'PY' || fail "no BLANK_EDGES or restart to plant"
 import sys
 path = sys.argv[1]
 text = open(path).read()
-line = "localparam int BLANK_EDGES = 8;"
-if text.count(line) != 1:
-    sys.exit(1)
-open(path, "w").write(text.replace(line, "localparam int BLANK_EDGES = 0;"))
+edits = [
+    ("  localparam int BLANK_EDGES = 8;\n",
+     "  logic plant_no_restart;\n"
+     "  int   BLANK_EDGES;\n"
+     "  initial begin\n"
+     "    plant_no_restart = $test$plusargs(\"plant_no_restart\");\n"
+     "    BLANK_EDGES = $test$plusargs(\"plant_second_form\") ? 0 : 8;\n"
+     "  end\n"),
+    ("assign restart       = aligned_q & ~aligned_sync & ~tx_start_q;",
+     "assign restart       = aligned_q & ~aligned_sync & ~tx_start_q & ~plant_no_restart;"),
+]
+for old, new in edits:
+    if text.count(old) != 1:
+        sys.exit(1)
+    text = text.replace(old, new)
+open(path, "w").write(text)
 PY
 fi
 
 # ============================================================================
-# Bench, built as sign-off builds it, with the restart counter beside it
+# Bench, built as sign-off builds it, with the second tops beside it
 # ============================================================================
-read -r rtl_files bench_files < <(cd "$root" && python3 - "$work/src" <<'PY'
+# One build serves every set of its copy, while the sources, the models and
+# this script stay the same.
+models=("$root"/tests/unit/models/{AO22x2,BUFx4,ICGx2,INVx2}_ASAP7_75t_R.sv)
+key=$( (cd "$work/src" && find rtl tb -type f | sort | xargs sha256sum; \
+        cd "$root" && sha256sum "${models[@]}" tests/restart/restart_probe.sv tests/restart/run_sweeps.sh \
+        designs/lttpr_spare.json; verilator --version; echo "$bench") | sha256sum | cut -d' ' -f1)
+
+if [[ -x $bench_dir/obj/bench && -f $bench_dir/key && $(cat "$bench_dir/key") == "$key" ]]; then
+  echo "restart sweep: bench of $bench_dir reused"
+else
+  build_start=$SECONDS
+  rm -rf "$bench_dir"
+  mkdir -p "$bench_dir"
+  cp -r "$work/src" "$bench_dir/src"
+  read -r rtl_files bench_files < <(cd "$root" && python3 - "$bench_dir/src" <<'PY'
 import json, sys
-design = json.load(open("designs/lttpr_eco.json"))
-moved = lambda files: ",".join(f.replace("build/eco/src", sys.argv[1]) for f in files)
+design = json.load(open("designs/lttpr_spare.json"))
+moved = lambda files: ",".join(f.replace("build/spare/src", sys.argv[1]) for f in files)
 print(moved(design["files"]), moved(design["bench"]["files"]))
 PY
-) || fail "no file list in designs/lttpr_eco.json"
+  ) || fail "no file list in designs/lttpr_spare.json"
 
-cat > "$work/models.sv" <<SV
+  cat > "$bench_dir/models.sv" <<SV
 \`timescale 1ns/1ps
-\`include "$work/src/tb/models/fakeram_32x46.sv"
+\`include "$bench_dir/src/tb/models/fakeram_32x46.sv"
 SV
-for cell in AO22x2 BUFx4 ICGx2 INVx2; do
-  cat "$root/tests/unit/models/${cell}_ASAP7_75t_R.sv" >> "$work/models.sv"
-done
+  cat "${models[@]}" >> "$bench_dir/models.sv"
 
-(cd "$root" && verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-MULTITOP --Mdir "$work/obj" --cc --main --exe \
-  --prefix Vbench -o bench --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 \
-  -I"$work/src/tb" -I"$work/src/rtl" "$work/models.sv" ${rtl_files//,/ } \
-  "$root/tests/restart/restart_probe.sv" ${bench_files//,/ }) > "$work/build.log" 2>&1 \
-  && make -s -C "$work/obj" -f Vbench.mk -j "$jobs" OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= >> "$work/build.log" 2>&1 \
-  || fail "bench build, see $work/build.log"
+  (cd "$root" && verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+    -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-MULTITOP --Mdir "$bench_dir/obj" --cc --main --exe \
+    --prefix Vbench -o bench --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 \
+    -I"$bench_dir/src/tb" -I"$bench_dir/src/rtl" "$bench_dir/models.sv" ${rtl_files//,/ } \
+    "$root/tests/restart/restart_probe.sv" "$bench_dir/src/tb/restart_checks.sv" ${bench_files//,/ }) \
+    > "$bench_dir/build.log" 2>&1 \
+    && make -s -C "$bench_dir/obj" -f Vbench.mk -j "$jobs" OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= >> "$bench_dir/build.log" 2>&1 \
+    || fail "bench build, see $bench_dir/build.log"
+  echo "$key" > "$bench_dir/key"
+  echo "restart sweep: bench of $bench_dir built in $((SECONDS - build_start)) s"
+fi
 
 # ============================================================================
 # Points
 # ============================================================================
+# The points of pattern and deskew-error must each reach the restart, or
+# they test nothing of it.
 points=()
-for at in 698 701 704 707 710 713 716 719 722 725 728 731 734; do points+=("race $at 800"); done
-for at in 1480 1500 1520 1540 1560; do points+=("race2 $at 800"); done
-for at in 560 564 568 572 576 580 584 588; do points+=("race4 $at 800"); done
-for phase in 0 800 1600 2400; do
-  for at in 694 697 700 701 703 704 706 709 712 714; do points+=("rr $at $phase"); done
-done
+case $set_name in
+  sweep)
+    for at in 698 701 704 707 710 713 716 719 722 725 728 731 734; do points+=("race $at 800"); done
+    for at in 1480 1500 1520 1540 1560; do points+=("race2 $at 800"); done
+    for at in 560 564 568 572 576 580 584 588; do points+=("race4 $at 800"); done
+    for phase in 0 800 1600 2400; do
+      for at in 694 697 700 701 703 704 706 709 712 714; do points+=("rr $at $phase"); done
+    done
+    ;;
+  pattern)
+    for phase in 800 2000; do
+      for at in 0 10 20 30 40 50 60; do points+=("pattern $at $phase"); done
+    done
+    ;;
+  deskew-error)
+    for phase in 800 2000; do
+      for at in 660 665 670 675 680 685 690 695; do points+=("deskew $at $phase"); done
+    done
+    ;;
+esac
 
 run_point() {
   local sweep=$1 at=$2 phase=$3
   local log=$work/runs/${sweep}_${at}_${phase}.log
   local begin=$(date +%s.%N)
-  (cd "$root" && timeout 300 "$work/obj/bench" +verilator+seed+1 +verilator+rand+reset+1 +test=restart_sweep \
-    +sweep=$sweep +at_ns=$at +tx_phase_ps=$phase +period_ns=0.941) > "$log" 2>&1
+  local args=(+test=restart_sweep +sweep=$sweep)
+  local summary=sweep
+  [[ $sweep == pattern ]] && args=(+test=restart_pattern) && summary=pattern
+  [[ $sweep == deskew ]] && args=(+test=restart_deskew_error) && summary=deskew_error
+  (cd "$root" && timeout 300 "$bench_dir/obj/bench" +verilator+seed+1 +verilator+rand+reset+1 "${args[@]}" \
+    +at_ns=$at +tx_phase_ps=$phase +period_ns=0.941 $plant) > "$log" 2>&1
   local status=$?
   local seconds=$(python3 -c "import time; print(f'{time.time() - $begin:.2f}')")
   local verdict=fail
   if [[ $status == 0 ]] && grep -q "^BENCH PASS" "$log" && ! grep -q "BENCH FAIL" "$log" \
-     && grep -q "^sweep: " "$log" && grep -q "^FIGURE restarts" "$log"; then
+     && grep -q "^$summary: " "$log" && grep -q "^FIGURE restarts" "$log"; then
     verdict=pass
   fi
   local restarts=$(sed -n 's/^FIGURE restarts //p' "$log")
-  local underflows=$(sed -n 's/^sweep: .*, \([0-9]*\) underflow interrupts$/\1/p' "$log")
+  if [[ $verdict == pass && $sweep =~ ^(pattern|deskew)$ && ${restarts:-0} == 0 ]]; then
+    verdict=no-restart
+  fi
+  local underflows=$(sed -n 's/^\(sweep\|deskew_error\): .*, \([0-9]*\) underflow interrupts$/\2/p' "$log")
   echo "$sweep $at $phase $verdict ${restarts:--} ${underflows:--} $seconds"
 }
 export -f run_point
-export work root
+export work root bench_dir plant
 
 sweep_start=$SECONDS
 printf '%s\n' "${points[@]}" | xargs -P "$jobs" -L 1 bash -c 'run_point "$@"' _ | sort -k1,1 -k3,3n -k2,2n \
@@ -125,17 +193,17 @@ sweep_seconds=$((SECONDS - sweep_start))
 python3 - "$work/points.txt" "$sweep_seconds" <<'PY'
 import sys
 rows = [line.split() for line in open(sys.argv[1])]
-print(f"{'case':6} {'runs':>5} {'failed':>7} {'restarted':>10} {'restarts':>9} {'underflows':>11} {'run s':>7}")
-for case in ("race", "race2", "race4", "rr"):
+print(f"{'case':7} {'runs':>5} {'failed':>7} {'restarted':>10} {'restarts':>9} {'underflows':>11} {'run s':>7}")
+for case in sorted({r[0] for r in rows}, key=["race", "race2", "race4", "rr", "pattern", "deskew"].index):
     part = [r for r in rows if r[0] == case]
     count = lambda pick: sum(int(r[pick]) for r in part if r[pick] != "-")
-    print(f"{case:6} {len(part):5} {sum(r[3] != 'pass' for r in part):7} "
+    print(f"{case:7} {len(part):5} {sum(r[3] != 'pass' for r in part):7} "
           f"{sum(r[4] not in ('-', '0') for r in part):10} {count(4):9} {count(5):11} "
           f"{sum(float(r[6]) for r in part):7.1f}")
 print(f"{len(rows)} runs in {sys.argv[2]} s on the sweep's jobs")
 for r in rows:
     if r[3] != "pass":
-        print("failed:", " ".join(r[:3]))
+        print(f"{r[3]}:", " ".join(r[:3]))
 PY
 
 failed=$(awk '$4 != "pass"' "$work/points.txt" | wc -l)
