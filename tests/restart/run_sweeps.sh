@@ -88,11 +88,15 @@ fi
 # Bench, built as sign-off builds it, with the second tops beside it
 # ============================================================================
 # One build serves every set of its copy, while the sources, the models and
-# this script stay the same.
+# the build's options stay the same.
 models=("$root"/tests/unit/models/{AO22x2,BUFx4,ICGx2,INVx2}_ASAP7_75t_R.sv)
+verilator_options=(--timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP
+  -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-MULTITOP --cc --main --exe --prefix Vbench -o bench --x-initial unique
+  --x-assign unique --output-groups 4 --output-split-cfuncs 1000)
+make_options=(OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE=)
 key=$( (cd "$work/src" && find rtl tb -type f | sort | xargs sha256sum; \
-        cd "$root" && sha256sum "${models[@]}" tests/restart/restart_probe.sv tests/restart/run_sweeps.sh \
-        designs/lttpr_spare.json; verilator --version; echo "$bench") | sha256sum | cut -d' ' -f1)
+        cd "$root" && sha256sum "${models[@]}" tests/restart/restart_probe.sv designs/lttpr_spare.json; \
+        verilator --version; echo "$bench ${verilator_options[*]} ${make_options[*]}") | sha256sum | cut -d' ' -f1)
 
 if [[ -x $bench_dir/obj/bench && -f $bench_dir/key && $(cat "$bench_dir/key") == "$key" ]]; then
   echo "restart sweep: bench of $bench_dir reused"
@@ -115,13 +119,10 @@ PY
 SV
   cat "${models[@]}" >> "$bench_dir/models.sv"
 
-  (cd "$root" && verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-    -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-MULTITOP --Mdir "$bench_dir/obj" --cc --main --exe \
-    --prefix Vbench -o bench --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 \
-    -I"$bench_dir/src/tb" -I"$bench_dir/src/rtl" "$bench_dir/models.sv" ${rtl_files//,/ } \
-    "$root/tests/restart/restart_probe.sv" "$bench_dir/src/tb/restart_checks.sv" ${bench_files//,/ }) \
-    > "$bench_dir/build.log" 2>&1 \
-    && make -s -C "$bench_dir/obj" -f Vbench.mk -j "$jobs" OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= >> "$bench_dir/build.log" 2>&1 \
+  (cd "$root" && verilator "${verilator_options[@]}" --Mdir "$bench_dir/obj" -I"$bench_dir/src/tb" \
+    -I"$bench_dir/src/rtl" "$bench_dir/models.sv" ${rtl_files//,/ } "$root/tests/restart/restart_probe.sv" \
+    "$bench_dir/src/tb/restart_checks.sv" ${bench_files//,/ }) > "$bench_dir/build.log" 2>&1 \
+    && make -s -C "$bench_dir/obj" -f Vbench.mk -j "$jobs" "${make_options[@]}" >> "$bench_dir/build.log" 2>&1 \
     || fail "bench build, see $bench_dir/build.log"
   echo "$key" > "$bench_dir/key"
   echo "restart sweep: bench of $bench_dir built in $((SECONDS - build_start)) s"
@@ -175,7 +176,7 @@ run_point() {
   if [[ $verdict == pass && $sweep =~ ^(pattern|deskew)$ && ${restarts:-0} == 0 ]]; then
     verdict=no-restart
   fi
-  local underflows=$(sed -n 's/^\(sweep\|deskew_error\): .*, \([0-9]*\) underflow interrupts$/\2/p' "$log")
+  local underflows=$(sed -n "s/^$summary: .*, \([0-9]*\) underflow interrupts\$/\1/p" "$log")
   echo "$sweep $at $phase $verdict ${restarts:--} ${underflows:--} $seconds"
 }
 export -f run_point
