@@ -131,8 +131,8 @@ fi
 # ============================================================================
 # Points
 # ============================================================================
-# The points of pattern and deskew-error must each reach the restart, or
-# they test nothing of it.
+# On the RTL the points of pattern and deskew-error must each reach the
+# restart, or they test nothing of it. The planted copy has none to reach.
 points=()
 case $set_name in
   sweep)
@@ -173,14 +173,14 @@ run_point() {
     verdict=pass
   fi
   local restarts=$(sed -n 's/^FIGURE restarts //p' "$log")
-  if [[ $verdict == pass && $sweep =~ ^(pattern|deskew)$ && ${restarts:-0} == 0 ]]; then
+  if [[ $verdict == pass && $bench == rtl && $sweep =~ ^(pattern|deskew)$ && ${restarts:-0} == 0 ]]; then
     verdict=no-restart
   fi
   local underflows=$(sed -n "s/^$summary: .*, \([0-9]*\) underflow interrupts\$/\1/p" "$log")
   echo "$sweep $at $phase $verdict ${restarts:--} ${underflows:--} $seconds"
 }
 export -f run_point
-export work root bench_dir plant
+export work root bench bench_dir plant
 
 sweep_start=$SECONDS
 printf '%s\n' "${points[@]}" | xargs -P "$jobs" -L 1 bash -c 'run_point "$@"' _ | sort -k1,1 -k3,3n -k2,2n \
