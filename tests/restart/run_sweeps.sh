@@ -161,8 +161,8 @@ run_point() {
   local begin=$(date +%s.%N)
   local args=(+test=restart_sweep +sweep=$sweep)
   local summary=sweep
-  [[ $sweep == pattern ]] && args=(+test=restart_pattern) && summary=pattern
-  [[ $sweep == deskew ]] && args=(+test=restart_deskew_error) && summary=deskew_error
+  [[ $sweep == pattern ]] && args=(+test=restart_pattern) && summary=restart
+  [[ $sweep == deskew ]] && args=(+test=restart_deskew_error) && summary=restart
   (cd "$root" && timeout 300 "$bench_dir/obj/bench" +verilator+seed+1 +verilator+rand+reset+1 "${args[@]}" \
     +at_ns=$at +tx_phase_ps=$phase +period_ns=0.941 $plant) > "$log" 2>&1
   local status=$?
