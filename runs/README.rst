@@ -170,6 +170,12 @@ signoff_04      8b9b44a  top    GDS        +14.4    0.0        +3.0     0       
   three attempts at the lane's goal, and the figures of the clean run
   signoff_04 beside release 1.1's.
 
+``restart_13.rst``
+  Release 1.3's runs of the TX FIFO restart with TPS3 held across it and
+  after a deskew error before TX start, their planted failures, the
+  corrected restart count of the sweeps, and a TPS3 break found past TX
+  start.
+
 3 RTL Freeze
 ------------
 
