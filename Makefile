@@ -142,7 +142,8 @@ TOP_PIN_PLACES   ?=
 
 # SPARE_CELLS, where set, adds spare cell groups after global placement.
 export SPARE_CELLS ?=
-spare_key = $(if $(SPARE_CELLS),flow/spare_cells.tcl "SPARE_CELLS=$(SPARE_CELLS)")
+spare_key = $(if $(SPARE_CELLS),flow/spare_cells.tcl "SPARE_CELLS=$(SPARE_CELLS)") \
+  $(if $(SCAN_CHAIN_LAST),"SCAN_CHAIN_LAST=$(SCAN_CHAIN_LAST)")
 
 $(LANE)/keys/place.key: $(LANE)/keys/floorplan.key FORCE
 	@$(call stage_key,$< flow/scan_stitch.tcl flow/lane_pins.tcl flow/place_gate.tcl \
@@ -238,7 +239,7 @@ CI_LOG  := $(call logs,$(CI)/orfs,lttpr_lane)
 $(CI)/keys/place.key: $(LANE)/keys/synth.key FORCE
 	@$(call stage_key,$< flow/lttpr_lane.mk flow/common.mk flow/lane_outline.tcl \
 	  flow/scan_swap.tcl flow/lane_pdn.tcl flow/scan_stitch.tcl flow/lane_pins.tcl \
-	  flow/place_gate.tcl flow/port_buffers.tcl tools/tools.mk "$(LANE_OUTLINE) $(PORT_BUFFER_CELL)")
+	  flow/place_gate.tcl flow/port_buffers.tcl tools/tools.mk "$(LANE_OUTLINE) $(PORT_BUFFER_CELL)" $(spare_key))
 
 $(CI)/3_3_place_gp.def: $(CI)/keys/place.key | $(LANE)/1_synth.v
 	rm -rf $(CI)/orfs
@@ -269,11 +270,11 @@ ci-lane-check: $(CI)/3_3_place_gp.def
 # with its checks, and the early sign-off of the top on its placed design.
 SIGNOFF_CI_ONLY ?= lock,design,bench,coverage,mutants
 
-TEST_PARTS := model-test unit-test signoff-top signoff-lane power-ci power-top-check power-top-early \
-  power-scan-shift-top power-scan-shift-broken power-reset-x-check power-reset-x-ungated test-targets \
+TEST_PARTS := model-test unit-test signoff-top signoff-lane spare-ci spare-top-check spare-top-early \
+  spare-scan-shift-top spare-scan-shift-broken spare-reset-x-check spare-reset-x-ungated test-targets \
   test-clock-balance test-flat-timing test-clock-targets test-handoff-readback test-clock-plan \
-  power-tx-ready-proof power-tx-ready-split power-equiv power-equiv-planted restart-sweep \
-  restart-sweep-second-form restart-pattern restart-deskew-error restart-pattern-planted \
+  test-spare-distance power-tx-ready-proof power-tx-ready-split power-equiv power-equiv-planted \
+  restart-sweep restart-sweep-second-form restart-pattern restart-deskew-error restart-pattern-planted \
   restart-deskew-error-planted power-gate-checks power-gate-checks-planted
 
 # Every part runs, and the command fails if any part failed.
@@ -287,24 +288,24 @@ test:
 model-test:
 	bash model/run_tests.sh
 
-# The unit benches run on release 1.2's RTL, in a folder that holds its
+# The unit benches run on release 1.3's RTL, in a folder that holds its
 # copy of rtl/ beside the project's tests/.
-UNIT_ROOT = $(POWER)/unit-root
+UNIT_ROOT = $(SPARE)/unit-root
 
-unit-test: power-src
+unit-test: spare-src
 	rm -rf $(UNIT_ROOT) && mkdir -p $(UNIT_ROOT)
-	ln -s $(abspath $(POWER_SRC))/rtl $(abspath $(POWER_SRC))/tb $(CURDIR)/tests $(UNIT_ROOT)/
+	ln -s $(abspath $(SPARE_SRC))/rtl $(abspath $(SPARE_SRC))/tb $(CURDIR)/tests $(UNIT_ROOT)/
 	UNIT_BUILD=$(CURDIR)/$(BUILD)/unit UNIT_JOBS=4 bash $(UNIT_ROOT)/tests/unit/run.sh
 
-# The sign-off groups that need no layout run on release 1.2, whose patched
-# sources are made first, and so do the flow's parts of the test (power-*).
+# The sign-off groups that need no layout run on release 1.3, whose patched
+# sources are made first, and so do the flow's parts of the test (spare-*).
 signoff-top:
-	$(MAKE) --no-print-directory power-src
-	signoff run signoff/lttpr_power.toml --only $(SIGNOFF_CI_ONLY) --out $(BUILD)/signoff/lttpr_power.ci
+	$(MAKE) --no-print-directory spare-src
+	signoff run signoff/lttpr_spare.toml --only $(SIGNOFF_CI_ONLY) --out $(BUILD)/signoff/lttpr_spare.ci
 
 signoff-lane:
-	$(MAKE) --no-print-directory power-src
-	signoff run signoff/lttpr_lane_power.toml --only $(SIGNOFF_CI_ONLY) --out $(BUILD)/signoff/lttpr_lane_power.ci
+	$(MAKE) --no-print-directory spare-src
+	signoff run signoff/lttpr_lane_spare.toml --only $(SIGNOFF_CI_ONLY) --out $(BUILD)/signoff/lttpr_lane_spare.ci
 
 # ============================================================================
 # Checker test
@@ -616,7 +617,7 @@ $(TOP)/lane_routed/lttpr_lane.lef: $(LANE)/routed/lttpr_lane.lef flow/clip_abstr
 	$(call lane_views_folder,$(@D),$(LANE)/routed)
 
 $(TOP)/keys/cts.key: $(TOP)/keys/place.key $(LANE)/keys/routed_views.key FORCE
-	@$(call stage_key,$< $(LANE)/keys/routed_views.key $(TOP_SHIFT_SDC) "$(TOP_CFG_MUX_CENTRED) $(TOP_CFG_DATA_SPLIT) $(TOP_CFG_ROOT_PAD) $(TOP_ROOT_PAD_CELL) $(TOP_LANE_PAD_GAP)" \
+	@$(call stage_key,$< $(LANE)/keys/routed_views.key $(TOP_SHIFT_SDC) "$(TOP_CFG_MUX_CENTRED) $(TOP_CFG_DATA_SPLIT) $(TOP_CFG_ROOT_PAD) $(TOP_ROOT_PAD_CELL) $(TOP_LANE_PAD_GAP) $(TOP_HOLD_MARGIN)" \
 	  flow/top_clock_levels.tcl \
 	  flow/top_cts_prepare.tcl flow/top_cts.tcl flow/top_hold_cells.tcl flow/top_rx_delay.tcl flow/top_test_clock.tcl \
 	  flow/stage_report.tcl)
@@ -846,7 +847,11 @@ test-targets:
 SPARE_LEFS    := $(foreach lef,$(filter-out %tech_1x_201209.lef,$(KIT_LEFS)),--lef $(lef))
 SPARE_PLANTED := $(BUILD)/spare_planted
 
-spare_distance = python3 flow/spares.py --def $(2)/6_final.def $(SPARE_LEFS) --level $(1)
+# The routed spares are compared with the placement's plan, but in the
+# planted layouts of test-spares, which have none (SPARE_PLAN empty).
+SPARE_PLAN ?= 1
+spare_distance = python3 flow/spares.py --def $(2)/6_final.def $(SPARE_LEFS) --level $(1) \
+  $(if $(SPARE_PLAN),--plan $(3)/spare_cells.rpt)
 spare_planted  = python3 tests/spare/spare_case.py drop --def $(2)/6_final.def $(SPARE_LEFS) \
   --out $(SPARE_PLANTED)/$(1).def && \
   ! python3 flow/spares.py --def $(SPARE_PLANTED)/$(1).def $(SPARE_LEFS) --level $(1) \
@@ -856,8 +861,8 @@ spare_planted  = python3 tests/spare/spare_case.py drop --def $(2)/6_final.def $
 .PHONY: spare-distance spare-distance-planted test-spare-distance spare-pictures spare-lists
 spare-distance:
 	@failed=""; \
-	$(call spare_distance,lttpr_lane,$(LANE)) || failed="$$failed lttpr_lane"; \
-	$(call spare_distance,lttpr,$(TOP)) || failed="$$failed lttpr"; \
+	$(call spare_distance,lttpr_lane,$(LANE),$(LANE_REP)) || failed="$$failed lttpr_lane"; \
+	$(call spare_distance,lttpr,$(TOP),$(TOP_REP)) || failed="$$failed lttpr"; \
 	if [ -n "$$failed" ]; then echo "spare-distance: failed:$$failed"; exit 1; fi
 
 spare-distance-planted:
@@ -876,7 +881,10 @@ test-spare-distance:
 	grep -q 'worst register far_q at (45.67, 10.39) um, 25.35 um from spare_g00_flop_0' \
 	  $(BUILD)/test_spare_distance.log
 	grep -q 'spare_reach: FAIL, 1 of 4 registers farther than 20 um' $(BUILD)/test_spare_distance.log
-	@echo "test-spare-distance: the check rejects tests/cases/spare_reach.def"
+	! python3 flow/spares.py --def tests/cases/spare_reach.def $(SPARE_LEFS) --level spare_reach \
+	  --plan tests/cases/spare_reach_plan.rpt > $(BUILD)/test_spare_plan.log 2>&1
+	grep -q 'spare_reach: plan: 1 nand2 cells against 2 planned' $(BUILD)/test_spare_plan.log
+	@echo "test-spare-distance: the check rejects tests/cases/spare_reach.def, and its spares against a plan with one NAND2 more"
 
 # Each level's routed layout with its spare cells marked, beside its DEF
 spare-pictures:
@@ -916,9 +924,11 @@ scan_unchained = ! BUILD=$(SPARE_CASE) tests/scan/run_scan_shift.sh $(1) --stage
   grep -q '$(1) register planted_unchained_q (SDFHx1_ASAP7_75t_R) is on no chain' \
   $(SPARE_CASE)/scan_unchained_$(1).log && \
   grep -q '$(1) spare_g00_flop_9 (SDFHx1_ASAP7_75t_R) carries a spare name but is not a tied spare flop: CLK on' \
+  $(SPARE_CASE)/scan_unchained_$(1).log && \
+  grep -q '$(1) spare_g00_flop_8 (SDFHx1_ASAP7_75t_R) carries a spare name but is not a tied spare flop: SI open' \
   $(SPARE_CASE)/scan_unchained_$(1).log
 
-.PHONY: spare-case test-spares scan-shift-spares scan-shift-unchained
+.PHONY: spare-case test-spares scan-shift-spares scan-shift-unchained scan-shift-planted
 spare-case:
 	rm -rf $(SPARE_CASE) && mkdir -p $(SPARE_CASE)/lttpr_lane $(SPARE_CASE)/lttpr
 	$(call spare_case,lttpr_lane,$(LANE),6_final,--out-def $(SPARE_CASE)/lttpr_lane/6_final.def)
@@ -931,7 +941,7 @@ spare-case:
 	ln -s $(abspath $(TOP)/6_final.gds) $(SPARE_CASE)/lttpr/6_final.gds
 
 test-spares: spare-case
-	$(MAKE) --no-print-directory BUILD=$(SPARE_CASE) HANDOFF=$(SPARE_CASE)/handoff \
+	$(MAKE) --no-print-directory BUILD=$(SPARE_CASE) HANDOFF=$(SPARE_CASE)/handoff SPARE_PLAN= \
 	  spare-distance spare-distance-planted spare-lists spare-pictures
 	$(MAKE) --no-print-directory scan-shift-spares scan-shift-unchained
 	@echo "test-spares: every spare target passed on the planted layouts in $(SPARE_CASE)"
@@ -942,10 +952,22 @@ scan-shift-spares:
 	BUILD=$(SPARE_CASE) tests/scan/run_scan_shift.sh top --stage 6_final | tee $(SPARE_CASE)/scan_top.log
 	grep -q 'top spare flop spare_g00_flop_0, off the chains: spare for metal-only fixes' $(SPARE_CASE)/scan_top.log
 
+# On a release laid out with spares, the unchained registers go into copies
+# of its own routed netlists, and the scan check must fail on them.
+scan-shift-planted:
+	rm -rf $(SPARE_CASE) && mkdir -p $(SPARE_CASE)/lttpr_lane $(SPARE_CASE)/lttpr
+	$(call spare_case,lttpr_lane,$(LANE),6_unchained,--unchained)
+	$(call spare_case,lttpr,$(TOP),6_unchained,--unchained)
+	cp $(LANE)/scan_chains.tsv $(SPARE_CASE)/lttpr_lane/
+	cp $(TOP)/scan_chains.tsv $(SPARE_CASE)/lttpr/
+	ln -s $(abspath $(LANE)/6_final.gds) $(SPARE_CASE)/lttpr_lane/6_final.gds
+	ln -s $(abspath $(TOP)/6_final.gds) $(SPARE_CASE)/lttpr/6_final.gds
+	$(MAKE) --no-print-directory scan-shift-unchained
+
 scan-shift-unchained:
 	$(call scan_unchained,lane)
 	$(call scan_unchained,top)
-	@echo "scan-shift-unchained: the scan check fails on a register off the chains and an untied spare flop"
+	@echo "scan-shift-unchained: the scan check fails on a register off the chains, an untied spare flop and one with an open input"
 
 # ============================================================================
 # README picture
@@ -1057,7 +1079,7 @@ test-handoff-readback:
 # The sign-off of the current release is 'make signoff', at the end.
 SIGNOFF_PARTS := signoff-lane-full signoff-top-full scan-shift-routed reset-x-check lane-clock-balance \
   top-clock-plan flat-timing clock-targets targets handoff-readback handoff-files \
-  $(if $(SPARE_CELLS),spare-distance spare-distance-planted)
+  $(if $(SPARE_CELLS),spare-distance spare-distance-planted scan-shift-planted)
 
 .PHONY: signoff-release-1.0 signoff-parts signoff-lane-full signoff-top-full scan-shift-routed
 signoff-release-1.0:
@@ -1562,8 +1584,8 @@ SPARE_MAKE = $(MAKE) --no-print-directory BUILD=$(SPARE) RTL_ROOT=$(SPARE_SRC)/ 
   LANE_SDC=constraints/spare/lttpr_lane.func.sdc TOP_SDC=constraints/eco/lttpr.func.sdc \
   LANE_TOML=signoff/lttpr_lane_spare.toml TOP_TOML=signoff/lttpr_spare.toml HANDOFF=$(BUILD)/handoff \
   RESET_X_ENV="DESIGN_JSON=designs/lttpr_spare.json TX_GATE_ENABLE=port_enable" \
-  TX_READY_ENV="PATCH_DIRS='eco power'" SPARE_CELLS=1 TOP_HOLD_MARGIN=13 \
-  SCAN_CHAIN_LAST="u_clock_reset.divider_q*" HANDOFF_SPARES=1
+  TX_READY_ENV="PATCH_DIRS='eco power'" SPARE_CELLS=1 TOP_HOLD_MARGIN=16 \
+  SCAN_CHAIN_LAST="lttpr:u_clock_reset.divider_q*" HANDOFF_SPARES=1
 
 .PHONY: signoff handoff spare-%
 signoff: spare-src

@@ -919,8 +919,9 @@ FF      all         3,479      149.4      160.2      18.3
 ======  ==========  =========  =========  =========  ===========
 
 Sign-off of the same run gave 30.3 ps of clock skew and 21.1 ps of skew
-between the port registers. The top's trunks and the band's trees have not
-been built, so rules 2 to 5 are not yet checked.
+between the port registers. Rules 2 to 5 are checked on each release's
+routed top by the clock plan and clock targets of ``make signoff``, whose
+figures the README gives.
 
 13. Sizes and Margins
 =====================
@@ -1008,7 +1009,7 @@ was +26.4 ps in ``func`` and +21.5 ps in ``shift``. In run top_place_02
 clk_cfg met setup with +356.0 ps. Its negative TNS lies on clk_rx and clk_tx,
 whose worst paths (-487.5 and -429.3 ps) start at the lane scan inputs, which
 the top's functional constraints then timed on clk_core. Those inputs have
-since been bounded in the constraints, and the top has not been placed again.
+since been bounded in the constraints. Later runs are recorded in runs/.
 The top's figures rest on the SRAM's typical-only view and are estimates.
 
 The SRAM read path runs from the macro's output straight into the read word
@@ -1036,7 +1037,10 @@ about 15 uW a lane, more than the lane's power goal leaves. The compare and
 the gate's setup of 50 ps at SS must settle ahead of a gate clock that leads
 the registers by about 35 ps, so from release 1.3 on these pins take a budget
 of their own: the top keeps 55% of the period (518 ps) and the partition 45%
-(423 ps). The top drives the pins straight from its band port registers; in
+(423 ps). Every ``ctl_*`` pin takes it, the compare's and the other control
+pins alike, because all of them leave the same band port registers. In
+``shift`` they keep the common 70% of the 5 ns clk_test period, where the
+share does not bind. The top drives the pins straight from its band port registers; in
 release 1.2's sign-off (run signoff_04) their worst setup slack through the
 lane's timing view was +411.6 ps at SS, with the data at the lane pin about
 225 ps after the lane's mean clock arrival. The top's 518 ps therefore still
@@ -1058,8 +1062,8 @@ HB4xp67 delay cells in the west strip. The partition's minimum input delay is
 80 + 361 (chain at FF, 5% early) + 14 (buffer at FF) - 105 (clk_rx from the
 top pin to the partition pin, at most 100 ps, 5% late) = 350 ps, which holds
 against a capture insertion of up to about 320 ps at FF. The maximum is
-900 + 1,119 (chain at SS, 5% late) + 30 (buffer) + 10 (wire) = 2,060 ps with
-no clock credit. The TX outputs keep the PHY's 900 ps and 100 ps hold at the
+900 + 1,119 (chain at SS, 5% late) + 30 (buffer) + 10 (wire) = 2,059 ps, taken
+as 2,060 ps with no clock credit. The TX outputs keep the PHY's 900 ps and 100 ps hold at the
 top pin. At the partition pin the maximum output delay is
 900 + 250 (top clk_tx insertion ahead of the pin) + 50 (east-strip buffer and
 wire at SS) = 1,200 ps, and the minimum stays at -100 ps.
@@ -1082,3 +1086,128 @@ routed lane of run lane_route_02 holds 1,520 hold buffers, 5.5% of its cell
 area, against 1,433 and 5.2% in run lane_route_01. The top has not been
 routed, and its share is not known. The registered partition boundary leaves
 the band-to-partition routes with about 380 ps of setup margin for them.
+
+14. Spare Cells
+===============
+
+From release 1.3 on, both levels carry spare cells in their base layers, so
+that a functional fix after tape-out can be made by changing metal alone.
+The integration notes, section 10, give the steps of such a fix and the
+layers that it may change.
+
+14.1 Fixes Served
+-----------------
+
+The mix follows the fixes that the design's own history and structure make
+likely. Release 1.1's fix (Design Review Record, DR-19) changed a port
+gate's enable and a start condition, which took gates and a few registers.
+Most control logic of this design is flag and compare logic around
+registers, clock-gate enables and port gates. The kinds and what each
+serves are listed below.
+
+==========  =====================  ====================================================
+Kind        Cell                   Typical use
+==========  =====================  ====================================================
+inv1, inv3  INVx1, INVx3           inverting a flag or an enable, driving a moved load
+buf2, buf4  BUFx2, BUFx4           repeating a rerouted net, a hold or slew repair
+nand2       NAND2x1                an extra term in an enable or a port gate
+nor2        NOR2x1                 the same in the other polarity
+nand3       NAND3x1                a three-term qualifier, such as lock, align and run
+nor3        NOR3x1                 the same in the other polarity
+aoi21       AOI21x1                a condition with an override, in one stage
+oai21       OAI21x1                the same in the other polarity
+aoi22       AOI22x1                two qualified terms combined (lane only)
+oai22       OAI22x1                the same in the other polarity (lane only)
+mux         AO22x1                 a 2:1 select, with one of the group's inverters on
+                                   the select, since the kit has no 2:1 mux
+xor2        XOR2x1                 a changed compare or a flipped parity bit
+xnor2       XNOR2x1                an equality term of a compare
+flop        SDFHx1                 a new register stage or a held flag, in the design's
+                                   own style: scan input, no asynchronous reset
+gate        ICGx1                  a new clock gate with its test enable, as in the
+                                   design's clock gates
+==========  =====================  ====================================================
+
+Every spare is an RVT cell. No SLVT cell is used, so that a spare adds no
+more leakage than its logic neighbours and a fix does not change the
+level's SLVT share.
+
+14.2 Ties and Groups
+--------------------
+
+Spares stand in groups. Each group has one TIEHIx1 and one TIELOx1 cell,
+whose nets (``spare_gNN_one`` and ``spare_gNN_zero``) tie every input of the
+group's spares. NAND inputs are tied high and all other inputs low. For
+the inverters, buffers, NAND, NOR, XOR and XNOR cells the inputs left on
+their ties are then non-controlling, so a fix may take over any one input
+alone. In the AOI, OAI and AO22 cells a low partner input can control the
+output: an AOI21 whose A1 is taken keeps A2 low, which holds its AND term
+at 0. A fix that takes an input of these cells must move the partner
+inputs of the same term to the group's ``spare_gNN_one`` net, or take the
+whole term. The flop's D, SI, SE and CLK and the clock gate's ENA, SE and
+CLK are tied low, which keeps both off the clock tree. Outputs are left
+open. Instances are named ``spare_gNN_KIND_I``.
+
+The spare gates and the tie cells and nets are ``dont_touch``. The spare
+flops are not, following the tool notes of the sign-off guide, which record
+that a ``dont_touch`` flop stopped the tree builder (a probe on a small
+block built its tree with one, so the reason rests on the guide). Nothing
+else in the flow changes an unloaded flop with tied inputs. The spare
+distance check counts the flops of each level (20 in the lane, 19 at the
+top), and the hand-off lists them. Spare flops are not functional
+registers and sit on no scan chain. The scan flush lists them by name as
+spares and fails on any functional register off a chain, on a spare flop
+with an input that is not tied low or left open, and on a flop with a
+spare name on a functional clock. A spare flop that a fix stitches into a
+chain counts as a chained register.
+
+Groups are made after global placement and before the clock tree
+(flow/spare_cells.tcl). The first groups are anchored at fixed places, the
+others cover the remaining registers:
+
+- Lane: one group at the registers of the band-side ports and one at the TX
+  data port registers.
+- Top: one group at the registers of each band unit (``g_band``), one at
+  the AXI registers and one at link training.
+- Cover: each further group stands on the register that brings the most
+  uncovered registers within 16 um of a group, and groups that later ones
+  made redundant are dropped.
+- No group centre stands within 3 um of an SRAM. The SRAMs block M1 to M4 and take
+  all their pins on M4, so the gcells at their edges have few tracks left.
+  A group beside an SRAM left the top's global route one M4 track over in
+  the first trial (runs/spare_01.rst).
+
+Every register must have a spare cell within 20 um. The groups are planned
+at 16 um, which leaves room for legalization. ``make spare-distance``
+measures the distance on each routed DEF and fails when a register is
+farther, and ``make spare-distance-planted`` shows it failing on each level
+with its most needed group taken out.
+
+14.3 Count and Utilization
+--------------------------
+
+Spares are 2% of the cells that a level ends with. The count is set at
+global placement, from the cells there and the fifth that the clock tree
+and the repairs add later. A group has one cell of each of the fifteen
+base kinds. Where the cover needs fewer groups than the count allows, each
+group takes further cells in this order: AOI22, OAI22, two more INVx1,
+NAND2, NOR2, AO22, SDFHx1 and INVx3. A lane group holds 23 cells, the
+fifteen and the first eight further ones, and a top group the fifteen. The figures of
+the routed levels of release 1.3 are listed below.
+
+===================================  ===========  ===========
+Figure                               Lane         Top
+===================================  ===========  ===========
+Groups                               10           19
+Spare cells                          230          285
+Spare flops                          20           19
+Tie cells                            20           38
+Spare area, ties included (um2)      32.7         42.1
+Spares, share of the level's cells   1.9%         2.0%
+Worst register distance (um)         14.76        15.37
+===================================  ===========  ===========
+
+The lane's outline stays 114.642 x 28.890 um. At global placement the lane
+fills 58.9% of its area without the spares and 59.9% with them, and the
+routed lane 65.5% without and 66.5% with them. The spares therefore keep
+the placed lane under 61%, and the count needs no further reason.
