@@ -561,6 +561,12 @@ the readers, and TX start re-arms on refill. The decision and the TX start
 register share one clk_tx edge, so a return to the search either precedes
 TX start or follows it; it is never acted on both ways.
 
+A TX pattern (``ctl_tx_pattern``) is not kept unbroken across a return to
+the search after TX start. Where the aligned stream stopped on an even
+group, that group waits more than 32 core cycles for its partner and is
+discarded (section 4.3), so a sink that checks the pattern counts one error
+there. Across a restart before TX start the pattern stays unbroken.
+
 6. FEC Framing and Parity Update
 ================================
 
