@@ -126,7 +126,7 @@ LANE_OUTLINE ?=
 
 $(LANE)/keys/floorplan.key: $(LANE)/keys/synth.key FORCE
 	@$(call stage_key,$< flow/lttpr_lane.mk flow/common.mk flow/lane_outline.tcl \
-	  flow/scan_swap.tcl flow/lane_pdn.tcl tools/tools.mk "$(LANE_OUTLINE)")
+	  flow/scan_swap.tcl flow/lane_pdn.tcl tools/tools.mk "$(LANE_OUTLINE)" $(sync_key))
 
 $(LANE)/floorplan.done: $(LANE)/keys/floorplan.key | $(LANE)/1_synth.v
 	rm -rf $(LANE_ORFS)
@@ -142,8 +142,11 @@ TOP_PIN_PLACES   ?=
 
 # SPARE_CELLS, where set, adds spare cell groups after global placement.
 export SPARE_CELLS ?=
-spare_key = $(if $(SPARE_CELLS),flow/spare_cells.tcl "SPARE_CELLS=$(SPARE_CELLS)") \
-  $(if $(SCAN_CHAIN_LAST),"SCAN_CHAIN_LAST=$(SCAN_CHAIN_LAST)")
+spare_key = $(if $(SPARE_CELLS),flow/spare_cells.tcl "SPARE_CELLS=$(SPARE_CELLS)")
+
+# SYNC_SLVT, where set, makes every synchronizer's first stage an SLVT flop.
+export SYNC_SLVT ?=
+sync_key = $(if $(SYNC_SLVT),flow/sync_flops.tcl "SYNC_SLVT=$(SYNC_SLVT)")
 
 $(LANE)/keys/place.key: $(LANE)/keys/floorplan.key FORCE
 	@$(call stage_key,$< flow/scan_stitch.tcl flow/lane_pins.tcl flow/place_gate.tcl \
@@ -239,7 +242,7 @@ CI_LOG  := $(call logs,$(CI)/orfs,lttpr_lane)
 $(CI)/keys/place.key: $(LANE)/keys/synth.key FORCE
 	@$(call stage_key,$< flow/lttpr_lane.mk flow/common.mk flow/lane_outline.tcl \
 	  flow/scan_swap.tcl flow/lane_pdn.tcl flow/scan_stitch.tcl flow/lane_pins.tcl \
-	  flow/place_gate.tcl flow/port_buffers.tcl tools/tools.mk "$(LANE_OUTLINE) $(PORT_BUFFER_CELL)" $(spare_key))
+	  flow/place_gate.tcl flow/port_buffers.tcl tools/tools.mk "$(LANE_OUTLINE) $(PORT_BUFFER_CELL)" $(spare_key) $(sync_key))
 
 $(CI)/3_3_place_gp.def: $(CI)/keys/place.key | $(LANE)/1_synth.v
 	rm -rf $(CI)/orfs
@@ -356,7 +359,7 @@ TOP_FLOW = $(call orfs,lttpr,$(1),FLOW_SDC=$(abspath $(TOP_SDC)) \
 
 $(TOP)/keys/floorplan.key: $(TOP)/keys/synth.key FORCE
 	@$(call stage_key,$< flow/lttpr.mk flow/common.mk flow/top_outline.tcl flow/top_macros.tcl \
-	  flow/scan_swap.tcl flow/top_pdn.tcl flow/clip_abstract.py tools/tools.mk)
+	  flow/scan_swap.tcl flow/top_pdn.tcl flow/clip_abstract.py tools/tools.mk $(sync_key))
 
 $(TOP)/floorplan.done: $(TOP)/keys/floorplan.key | $(TOP)/1_synth.v $(TOP)/lane_placed/lttpr_lane.lef
 	rm -rf $(TOP_ORFS)
@@ -1584,8 +1587,8 @@ SPARE_MAKE = $(MAKE) --no-print-directory BUILD=$(SPARE) RTL_ROOT=$(SPARE_SRC)/ 
   LANE_SDC=constraints/spare/lttpr_lane.func.sdc TOP_SDC=constraints/eco/lttpr.func.sdc \
   LANE_TOML=signoff/lttpr_lane_spare.toml TOP_TOML=signoff/lttpr_spare.toml HANDOFF=$(BUILD)/handoff \
   RESET_X_ENV="DESIGN_JSON=designs/lttpr_spare.json TX_GATE_ENABLE=port_enable" \
-  TX_READY_ENV="PATCH_DIRS='eco power'" SPARE_CELLS=1 TOP_HOLD_MARGIN=16 \
-  SCAN_CHAIN_LAST="lttpr:u_clock_reset.divider_q*" HANDOFF_SPARES=1
+  TX_READY_ENV="PATCH_DIRS='eco power'" SPARE_CELLS=1 SYNC_SLVT=1 TOP_HOLD_MARGIN=16 \
+  HANDOFF_SPARES=1
 
 .PHONY: signoff handoff spare-%
 signoff: spare-src

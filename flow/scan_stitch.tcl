@@ -137,7 +137,6 @@ proc ends_on_first_stage {inst} {
 }
 
 set chains {}
-set last_found {}
 dict for {domain count} $plan {
   set keyed {}
   foreach inst [dict get $domains $domain] {
@@ -162,33 +161,7 @@ dict for {domain count} $plan {
       error "scan_stitch: chain of $domain holds only synchronizer first stages"
     }
     set order [concat [lreplace $order $end $end] [list [lindex $order $end]]]
-
-    # From release 1.3 on, registers whose clock leads the tree, such as the
-    # clk_cfg divider, end their chain (SCAN_CHAIN_LAST, entries of
-    # DESIGN:PATTERN). Their successor's shift input otherwise needs about
-    # 370 ps of hold delay at SS, which repair left unmet in one run.
-    if {[info exists ::env(SCAN_CHAIN_LAST)]} {
-      foreach entry $::env(SCAN_CHAIN_LAST) {
-        lassign [split $entry :] design pattern
-        if {$design ne $::env(DESIGN_NAME)} {
-          continue
-        }
-        set index [lsearch -glob [lmap inst $order {$inst getName}] $pattern]
-        if {$index >= 0} {
-          puts "scan_stitch: [[lindex $order $index] getName] ends the chain of $domain"
-          set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
-          dict set last_found $entry 1
-        }
-      }
-    }
     lappend chains [list $domain $order]
-  }
-}
-if {[info exists ::env(SCAN_CHAIN_LAST)]} {
-  foreach entry $::env(SCAN_CHAIN_LAST) {
-    if {[lindex [split $entry :] 0] eq $::env(DESIGN_NAME) && ![dict exists $last_found $entry]} {
-      error "scan_stitch: no flop matches $entry"
-    }
   }
 }
 

@@ -13,11 +13,29 @@ if {$scan_enable eq "NULL"} {
   error "scan_swap: port scan_en has no net"
 }
 
+# From release 1.3 on (SYNC_SLVT), the first stage of every synchronizer
+# is an SLVT flop. At SS and 100 C the RVT flop resolves with a time
+# constant of about 22 ps, which left synchronizers into clk_core with a
+# mean time between failures of a few years (runs/mtbf_01.rst); the SLVT
+# flop resolves in about 10 ps.
+source [file join [file dirname [info script]] sync_flops.tcl]
+set sync_names {}
+if {[info exists ::env(SYNC_SLVT)] && $::env(SYNC_SLVT)} {
+  foreach inst [sync_first_stages $block] {
+    dict set sync_names [$inst getName] 1
+  }
+}
+
 set swapped 0
+set sync_swapped 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {![regexp {^DFFHQN(x[0-9]+_ASAP7_75t_.*)$} $master_name -> suffix]} {
     continue
+  }
+  if {[dict exists $sync_names [$inst getName]]} {
+    regsub {_[A-Z]+$} $suffix _SL suffix
+    incr sync_swapped
   }
   set twin [$db findMaster SDFH$suffix]
   if {$twin eq "NULL"} {
@@ -41,4 +59,7 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
-puts "scan_swap: $swapped flops replaced by scan flops"
+puts "scan_swap: $swapped flops replaced by scan flops, $sync_swapped synchronizer first stages among them as SLVT"
+if {[dict size $sync_names] != $sync_swapped} {
+  error "scan_swap: [dict size $sync_names] synchronizer first stages, but $sync_swapped swapped to SLVT"
+}

@@ -333,6 +333,15 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
 source [file join [file dirname [info script]] top_hold_cells.tcl]
+# From release 1.3 on, repair keeps the synchronizers' SLVT first stages.
+# They are held only once the tree stands, because the tree builder stops
+# on a held flop.
+if {[info exists ::env(SYNC_SLVT)] && $::env(SYNC_SLVT)} {
+  source [file join [file dirname [info script]] sync_flops.tcl]
+  foreach inst [sync_first_stages [ord::get_db_block]] {
+    $inst setDoNotTouch 1
+  }
+}
 repair_timing_helper
 detailed_placement
 check_placement -verbose
