@@ -1740,3 +1740,33 @@ metal-change-refused:
 	grep -q 'metal_connect: output179 is not a spare gate' \
 	  $(METAL_REFUSED)/orfs/logs/asap7/lttpr_lane/metal/6_metal_1_connect.log
 	@echo "metal-change-refused: the first stage refuses a cell of the logic as a spare"
+
+# ============================================================================
+# Synchronizer MTBF
+# ============================================================================
+# The synchronizers of the synthesized lane and top, with their flop cell
+# simulated at SS, 0.63 V and 100 C. The run fails when a synchronizer is
+# below the target, and the planted run when the flop is taken out of the
+# simulator's deck.
+PDK_ROOT     ?= /opt/pdk
+MTBF_OUT     ?= $(BUILD)/mtbf
+MTBF_PLANTED ?=
+MTBF_COMPARE ?= SDFHx1_ASAP7_75t_SL
+
+.PHONY: mtbf mtbf-planted mtbf-figures
+mtbf-figures: $(LANE)/1_synth.v $(TOP)/1_synth.v | $(LANE_VIEWS)
+	python3 tests/mtbf/mtbf.py --lane-netlist $(LANE)/1_synth.v --lane-sdc $(LANE_SDC) \
+	  --top-netlist $(TOP)/1_synth.v --top-sdc $(TOP_SDC) \
+	  --macro-lib $(SRAM_LIB) --macro-lib $(LANE)/lttpr_lane_SS.lib \
+	  --kit-lib $(KIT_LIB) --model $(PDK_ROOT)/asap7/models/ngspice/7nm_SS.pm \
+	  $(foreach cell,$(MTBF_COMPARE),--compare $(cell)) $(if $(MTBF_PLANTED),--planted $(MTBF_PLANTED)) \
+	  --threads $(NUM_CORES) --out $(MTBF_OUT)
+
+mtbf: spare-src
+	$(SPARE_MAKE) mtbf-figures MTBF_OUT=$(CURDIR)/$(BUILD)/mtbf
+
+mtbf-planted: spare-src
+	! $(SPARE_MAKE) mtbf-figures MTBF_OUT=$(CURDIR)/$(BUILD)/mtbf_planted MTBF_PLANTED=no-flop MTBF_COMPARE= \
+	  > $(BUILD)/mtbf_planted.log 2>&1
+	grep -q "mtbf: .*/SDFHx1_ASAP7_75t_R/rise_0001.sp: output at 0.000 V before the edge" $(BUILD)/mtbf_planted.log
+	@echo "mtbf-planted: the run fails when the flop is missing from the deck"
