@@ -219,7 +219,7 @@ def characterize(bench, rising, log):
 
     # Each round tries three offsets side by side and keeps a quarter.
     good, bad = 200 * PS, -200 * PS
-    while good - bad > 1e-22:
+    while good - bad > 1e-23:
         points = [bad + (good - bad) * k / 4 for k in (1, 2, 3)]
         results = bench.run_many([(point, rising) for point in points])
         for point, result in zip(points, results):
@@ -231,7 +231,7 @@ def characterize(bench, rising, log):
     log(f"{bench.cell}, D {direction}: nominal clock to QN {nominal / PS:.2f} ps, "
         f"critical offset {critical / PS:.6f} ps")
 
-    distances = numpy.logspace(-18, -11, 22)
+    distances = numpy.logspace(-18, -11, 29)
     delays = bench.run_many([(critical + distance, rising) for distance in distances])
     if any(delay is None for delay in delays):
         raise SimulationError(f"{bench.cell}, D {direction}: no output change above the critical offset")

@@ -46,8 +46,10 @@ RATES = [
      "TX started and underflow toggle, bound one change per clk_tx cycle"),
     (r"u_line_sync$", 2e6,
      "AUX line at 1 Mb/s Manchester, at most two changes per bit"),
-    (r"u_\w*reset$", RESET_RATE,
-     "reset port assertion or release, bound 1 MHz"),
+    (r"u_\w*reset\.hold$", RESET_RATE,
+     "assertion of the reset port, bound 1 MHz"),
+    (r"u_\w*reset\.release$", RESET_RATE,
+     "release of the reset port, bound 1 MHz"),
 ]
 
 
@@ -190,11 +192,11 @@ def characterize_cells(cells, args, log):
 # ============================================================================
 
 def mtbf_seconds(settle_ps, fits, f_clock, f_data):
-    """The lower of the two data directions' figures."""
-    worst = math.inf
+    """The lower of the two data directions' figures, and its fit."""
+    worst = (math.inf, None)
     for fit in fits:
         rate = fit["t0_ps"] * PS * f_clock * f_data * math.exp(-settle_ps / fit["tau_ps"])
-        worst = min(worst, 1 / rate)
+        worst = min(worst, (1 / rate, fit), key=lambda pair: pair[0])
     return worst
 
 
@@ -244,9 +246,8 @@ def group_rows(syncs, level_name, fits_of):
             **worst,
         }
         if fits:
-            row["tau_ps"] = max(fit["tau_ps"] for fit in fits)
-            row["t0_ps"] = max(fit["t0_ps"] for fit in fits)
-            row["mtbf_s"] = mtbf_seconds(worst["settle"], fits, f_clock, f_data)
+            row["mtbf_s"], fit = mtbf_seconds(worst["settle"], fits, f_clock, f_data)
+            row["tau_ps"], row["t0_ps"], row["fit_data"] = fit["tau_ps"], fit["t0_ps"], fit["data"]
         rows.append(row)
     return rows
 
@@ -255,7 +256,8 @@ def source_clocks(netlist, sync):
     clocks = set()
     for kind, name in sync["sources"]:
         if kind == "port":
-            clocks.add(f"port {name}")
+            if name not in ("test_mode", "scan_en"):
+                clocks.add(f"port {name}")
             continue
         roots = netlist_trace.clock_roots(netlist, name)
         clocks.update(clock_name(root) for root in roots)
@@ -280,7 +282,10 @@ def write_report(rows, fits_of, target_s, count, args):
                          f"tau {fit['tau_ps']:7.3f} ps  T0 {fit['t0_ps']:9.4g} ps  "
                          f"rms {fit['residual_ps']:.3f} ps  r {fit['r']:.6f}  {fit['points']} points")
     lines.append("")
+    copies = {"lane": 4, "top": 1}
+    chip_rate = sum(copies[row["level"]] / row["mtbf_s"] for row in rows if row.get("mtbf_s"))
     lines.append(f"Synchronizers in the chip (lanes counted four times): {count}")
+    lines.append(f"Chip MTBF of the synchronizers computed: {years(1 / chip_rate):.3g} years")
     lines.append(f"Target per synchronizer: {years(target_s):.3g} years ({target_s / HOUR:.3g} h)")
     lines.append("")
     header = (f"{'level':<6} {'synchronizer':<44} {'bits':>4} {'source':<18} {'capture':<9} "
@@ -386,7 +391,7 @@ def main():
     for cell in args.compare:
         for row in rows:
             if row["gates"] and "mtbf_s" in row:
-                mtbf = mtbf_seconds(row["settle"], fits_of[cell], row["f_clock"], row["f_data"])
+                mtbf, _ = mtbf_seconds(row["settle"], fits_of[cell], row["f_clock"], row["f_data"])
                 log(f"with {cell}: {row['level']} {row['group']}: {years(mtbf):.3g} years")
 
     below = [row for row in rows if row.get("mtbf_s") is not None and row["mtbf_s"] < target_s]

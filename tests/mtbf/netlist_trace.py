@@ -47,7 +47,8 @@ def read_liberty_cells(paths, macro_paths=()):
 # Netlist
 # ============================================================================
 
-INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
+INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.S | re.M)
+HEADER = re.compile(r"^\s*\w+\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(\s*$", re.M)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(.*?)\s*\)\s*(?:,|$)", re.S)
 
 
@@ -83,10 +84,16 @@ class Netlist:
                 direction = cells[cell]["pins"].get(pin)
                 if direction is None:
                     raise TraceError(f"{path}: {name} ({cell}) has no pin {pin} in its liberty")
-                if direction == "output":
-                    self.drivers[net] = (name, pin)
-                else:
-                    self.loads[net].append((name, pin))
+                # A bus pin of a macro takes a concatenation of bit nets
+                bits = [clean(bit) for bit in net.strip("{} ").split(",")] if net.startswith("{") else [net]
+                for bit in bits:
+                    if direction == "output":
+                        self.drivers[bit] = (name, pin)
+                    else:
+                        self.loads[bit].append((name, pin))
+        headers = len(HEADER.findall(body))
+        if headers != len(self.instances):
+            raise TraceError(f"{path}: {len(self.instances)} instances read of {headers}")
 
     def cell(self, name):
         return self.instances[name][0]
@@ -184,8 +191,10 @@ def synchronizers(netlist):
 
 
 def group_name(name):
-    """A synchronizer's module path without its register and bit."""
-    return re.sub(r"\.(stage1_q|release1_q|hold1_q)(\[\d+\])?\$.*$", "", name)
+    """A synchronizer's module path without its register and bit. The two
+    pairs of a reset synchronizer are told apart by their registers."""
+    name = re.sub(r"\.stage1_q(\[\d+\])?\$.*$", "", name)
+    return re.sub(r"\.(release|hold)1_q\$.*$", r".\1", name)
 
 
 def clock_roots(netlist, name, pin="CLK"):
