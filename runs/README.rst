@@ -170,6 +170,10 @@ signoff_04      8b9b44a  top    GDS        +14.4    0.0        +3.0     0       
   three attempts at the lane's goal, and the figures of the clean run
   signoff_04 beside release 1.1's.
 
+``mtbf_01.rst``
+  The mean time between failures of every synchronizer at SS, the flop's
+  tau and T0 from simulation, and the synchronizers below the target.
+
 3 RTL Freeze
 ------------
 

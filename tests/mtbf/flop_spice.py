@@ -77,13 +77,14 @@ def cell_netlist(cell):
             words = line.split()
             if not words:
                 continue
-            # OSDI devices take names from N and know no W; a fin device's
-            # width follows from nfin.
+            # OSDI devices take names from N and know no W, since a fin
+            # device's width follows from nfin.
             if words[0][:1] in "Mm":
                 words[0] = "N" + words[0]
                 words = [word for word in words if not word.lower().startswith("w=")]
-            # Shorts of 10 uOhm in the extracted nets stall the time step,
-            # so they are raised to 1 Ohm, which moves no delay by a femtosecond.
+            # Resistances below 1 Ohm, shorts of 10 uOhm among them, stall the
+            # time step. They are raised to 1 Ohm, whose time constant with
+            # the nets' femtofarads stays under 1e-15 s.
             elif words[0][:1] in "Rr" and len(words) >= 4 and float(words[3]) < 1.0:
                 words[3] = "1"
             text.append(" ".join(words))
@@ -179,7 +180,7 @@ VD d 0 {data}
         with open(path[:-3] + ".log", "w") as handle:
             handle.write(log)
         # A clock-to-Q measure finds no crossing where the flop kept its old
-        # value; every other error fails the run.
+        # value. Every other error fails the run.
         errors = [line for line in log.splitlines()
                   if re.match(r"\s*Error", line) and "measure" not in line and "out of interval" not in line]
         if result.returncode != 0 or errors:
@@ -238,7 +239,7 @@ def characterize(bench, rising, log):
     delays = numpy.array(delays)
 
     # The straight part lies where the delay exceeds the nominal one by
-    # more than 100 ps; nearer the nominal delay the curve bends.
+    # more than 100 ps. Nearer the nominal delay the curve bends.
     deep = delays > nominal + 100 * PS
     if deep.sum() < 6:
         raise SimulationError(f"{bench.cell}, D {direction}: only {deep.sum()} points deep in metastability")
@@ -251,7 +252,7 @@ def characterize(bench, rising, log):
         raise SimulationError(f"{bench.cell}, D {direction}: fit failed, tau {tau / PS:.3f} ps, r {correlation:.5f}")
 
     # Offsets within w of the critical one on either side leave more than
-    # t of settling past the nominal delay: w = T0 exp(-t / tau).
+    # t of settling past the nominal delay, with w = T0 exp(-t / tau).
     window = 2 * math.exp((intercept - nominal) / tau)
     for distance, delay in zip(distances, delays):
         log(f"  {distance:10.3e} s  {delay / PS:9.3f} ps{'' if delay > nominal + 100 * PS else '  (not fitted)'}")

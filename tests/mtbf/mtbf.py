@@ -19,7 +19,7 @@ PS = 1e-12
 YEAR = 365.25 * 24 * 3600
 HOUR = 3600
 
-# Specified clocks (specification, section 2.1)
+# Clock periods
 PERIODS_PS = {"clk_core": 941.0, "clk_cfg": 1882.0, "clk_rx": 2469.0, "clk_tx": 2469.0}
 WORD_RATE = 1 / (2469.0 * PS)
 
@@ -29,17 +29,17 @@ CHIP_FAILURES_PER_HOUR = 1e-9
 # ============================================================================
 # Data rates
 # ============================================================================
-# Each synchronizer's group path, its source clock and the highest rate of
-# change of its D (all bits together) that the design allows. A group that
+# A row holds a synchronizer's group path, the highest rate of change of its
+# D (all bits together) that the design allows, and the reason. A group that
 # matches no row fails the run, so that a new synchronizer gets a reason.
 RESET_RATE = 1e6
 RATES = [
     (r"\.u_write_sync$|\.u_read_sync$", WORD_RATE,
      "Gray pointer at full throughput: one bit changes per word, one word per 2.469 ns"),
     (r"\.u_rx_status_sync$", WORD_RATE,
-     "drop toggle changes once per dropped word, at most one a word time; lock changes only on a lock or loss"),
+     "drop toggle changes once per dropped word, at most once a word time, and lock only on a lock or loss"),
     (r"\.u_request_sync$|\.u_ready_sync$|u_release_sync$|u_aligned_sync$", RESET_RATE,
-     "changes twice per FIFO restart, which follows a reset or a return to the deskew search; bound 1 MHz"),
+     "changes twice per FIFO restart, which follows a reset or a return to the deskew search, bound 1 MHz"),
     (r"u_fill_room_sync$", WORD_RATE,
      "fill flag of the TX start control, bound one change per clk_tx cycle"),
     (r"u_axi_regs\.u_tx_sync$", WORD_RATE,
@@ -174,7 +174,7 @@ def characterize_cells(cells, args, log):
         if len(liberty) != 1:
             raise SystemExit(f"mtbf: no single SS sequential liberty for {cell}")
         pins = ["clk", "se", "d", "si", "qn"] if cell.startswith("SDFH") else ["clk", "d", "qn"]
-        # Load: the next stage's D pin and 0.5 fF of wire
+        # Load of the next stage's D pin and 0.5 fF of wire
         load = flop_spice.pin_capacitance(liberty[0], cell, "D") + 0.5e-15
         bench = flop_spice.FlopBench(cell, os.path.join(args.out, "spice", cell), args.supply, args.temperature,
                                      args.model, load, pins=pins, threads=args.threads,
@@ -217,8 +217,8 @@ def group_rows(syncs, level_name, fits_of):
         f_data, reason = data_rate(group)
         f_clock = 1 / (period_of(capture) * PS)
 
-        # Least settling time of the bits: stage-2 setup slack, less the
-        # gate's setup where the second stage reaches a gate enable.
+        # Least settling time of the bits, the stage-2 setup slack less the
+        # gate's setup where the second stage reaches a gate enable
         worst = None
         for member in members:
             stage = member["timing"]["stage"]
@@ -376,7 +376,6 @@ def main():
     for level in levels:
         rows.extend(group_rows(found[level["name"]], level["name"], fits_of))
 
-    # Recovery of the asynchronous-reset flops is not simulated.
     count = sum(level["copies"] for level in levels for row in rows if row["level"] == level["name"])
     target_s = count / CHIP_FAILURES_PER_HOUR * HOUR
     report = write_report(rows, fits_of, target_s, count, args)
