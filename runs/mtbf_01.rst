@@ -8,10 +8,11 @@ MTBF 01
 1 Run
 -----
 
-``make NUM_CORES=4 mtbf`` ran on commit 326f09a, on the synthesized lane
-and top of release 1.3 (``spare-lane-synth`` and ``spare-top-synth``, the
-patched sources of ``spare-src``). It took 21 minutes, nearly all of it in
-the simulator. The script ``tests/mtbf/mtbf.py`` does four things.
+``make NUM_CORES=4 mtbf`` ran in a clean work tree of commit 29a195a, on
+the synthesized lane and top of release 1.3 (``spare-lane-synth`` and
+``spare-top-synth``, on the patched sources of ``spare-src``). It took
+313 s, nearly all of it in the simulator, and gave the same figures as two
+earlier runs of the same method. The script ``tests/mtbf/mtbf.py`` does four things.
 
 1. It finds every synchronizer in both netlists: each ``stage1_q`` of a
    ``sync_bit`` and the two flop pairs of each ``reset_sync``
