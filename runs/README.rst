@@ -176,6 +176,14 @@ signoff_04      8b9b44a  top    GDS        +14.4    0.0        +3.0     0       
   corrected restart count of the sweeps, and a TPS3 break found past TX
   start.
 
+``mtbf_01.rst``
+  The mean time between failures of every synchronizer at SS, the flop's
+  tau and T0 from simulation, and the synchronizers below the target.
+
+``spare_01.rst``
+  Release 1.3's trial layouts: spare groups, the SRAM clearance, the
+  top's hold margin and the divider's place in its chain.
+
 3 RTL Freeze
 ------------
 
