@@ -1662,13 +1662,18 @@ metal-dev-base:
 # ============================================================================
 # Metal-only ECO: stages
 # ============================================================================
-# The change is routed on METAL_ROUTING_LAYERS alone, with the wires of all
-# other nets held unless METAL_HOLD is 0, and the sign-off configuration
-# signoff/LEVEL_metal.toml holds every layer above them. The start of its
-# frozen check is a copy of the release's routed DEF.
+# Nets that gain a pin are routed anew on METAL_ROUTING_LAYERS alone, in a
+# scratch copy from DEF where every other wire is held as special wiring,
+# and their wiring is spliced back. Nets that only lose pins, the spare
+# ties above all, keep their wire cut back from those pins. The sign-off
+# configuration signoff/LEVEL_metal.toml holds every layer above the
+# change's. The start of its frozen check is a copy of the release's
+# routed DEF, and METAL_RELEASE the release's level folder, which holds
+# its synthesized netlist.
 METAL_ROUTING_LAYERS ?= M2-M3
-METAL_HOLD           ?= 1
 METAL_TOML           ?= signoff/$(METAL_LEVEL)_metal.toml
+METAL_RELEASE        ?= $(abspath $(METAL_BASE)/../../../../..)
+METAL_TECH_LEF       := $(firstword $(KIT_LEFS))
 
 metal_run = $(call metal_flow,$(METAL_LEVEL),$(METAL_ORFS),FLOW_VARIANT=metal run \
   RUN_SCRIPT=$(CURDIR)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(2) $(3)) > /dev/null
@@ -1677,10 +1682,10 @@ $(METAL)/keys/connect.key: FORCE
 	@$(call stage_key,$(METAL_CHANGE) flow/metal_connect.tcl flow/metal_wires.tcl flow/metal_timing.tcl "$(abspath $(METAL_BASE))")
 
 $(METAL)/keys/grt.key: $(METAL)/keys/connect.key FORCE
-	@$(call stage_key,$< flow/metal_grt.tcl "$(METAL_ROUTING_LAYERS)")
+	@$(call stage_key,$< flow/metal_grt.tcl flow/metal_wires.tcl "$(METAL_ROUTING_LAYERS)")
 
 $(METAL)/keys/route.key: $(METAL)/keys/grt.key FORCE
-	@$(call stage_key,$< flow/metal_route.tcl flow/metal_wires.tcl "$(METAL_HOLD)")
+	@$(call stage_key,$< flow/metal_def.py flow/metal_route.tcl flow/metal_finish.tcl flow/metal_wires.tcl)
 
 # Spares and ties reconnected, and the release timed through the nets that
 # the change touches
@@ -1695,20 +1700,25 @@ $(METAL_RES)/6_metal_1_connect.odb: $(METAL)/keys/connect.key
 	  METAL_TIMING_SPEF=$(abspath $(METAL_BASE))/6_final.spef METAL_TIMING_NAME=6_metal_before)
 	cat $(METAL_REP)/6_metal_connect.rpt $(METAL_REP)/6_metal_before.rpt
 
-# Global route of the touched nets, their old wires destroyed
+# Global route of the nets that gained pins, their old wires destroyed
 $(METAL_RES)/6_metal_2_grt.odb: $(METAL)/keys/grt.key $(METAL_RES)/6_metal_1_connect.odb
 	$(call metal_run,metal_grt,6_metal_2_grt,METAL_ROUTING_LAYERS=$(METAL_ROUTING_LAYERS))
 
-# Detailed route, then the flow's final report of the variant
+# Cut nets, detailed route in the scratch copy, splice, the database read
+# back as the filled one, then the flow's final report of the variant
 $(METAL)/6_final.def: $(METAL)/keys/route.key $(METAL_RES)/6_metal_2_grt.odb
-	$(call metal_run,metal_route,6_metal_3_route,METAL_ROUTING_LAYERS=$(METAL_ROUTING_LAYERS) \
-	  METAL_HOLD=$(METAL_HOLD))
+	python3 flow/metal_def.py trim --def $(METAL_RES)/6_metal_2_grt.def --lef $(METAL_TECH_LEF) \
+	  --trim $(METAL_RES)/6_metal_trim.txt --out $(METAL_RES)/6_metal_2_trim.def --report $(METAL_REP)/6_metal_trim.rpt
+	$(call metal_run,metal_route,6_metal_3_route,METAL_ROUTING_LAYERS=$(METAL_ROUTING_LAYERS))
+	python3 flow/metal_def.py splice --def $(METAL_RES)/6_metal_2_trim.def --routed $(METAL_RES)/6_metal_3_scratch.def \
+	  --nets $(METAL_RES)/6_metal_reroute.txt --out $(METAL_RES)/6_metal_3_route.def
+	$(call metal_run,metal_finish,6_metal_4_finish,METAL_ROUTING_LAYERS=$(METAL_ROUTING_LAYERS))
 	$(call metal_flow,$(METAL_LEVEL),$(METAL_ORFS),FLOW_VARIANT=metal do-6_final.sdc do-6_report)
 	$(call metal_run,metal_timing,6_metal_after,METAL_TIMING_DB=$(abspath $(METAL_RES))/6_final.odb \
 	  METAL_TIMING_SPEF=$(abspath $(METAL_RES))/6_final.spef METAL_TIMING_NAME=6_metal_after)
-	cp $(addprefix $(METAL_REP)/,6_metal_connect.rpt 6_metal_before.rpt 6_metal_route.rpt 6_metal_after.rpt \
-	  6_metal_drc.rpt 6_final_summary.txt 6_final_timing.rpt) $(METAL)/
-	cat $(METAL)/6_metal_route.rpt $(METAL)/6_metal_after.rpt
+	cp $(addprefix $(METAL_REP)/,6_metal_connect.rpt 6_metal_before.rpt 6_metal_trim.rpt 6_metal_route.rpt \
+	  6_metal_after.rpt 6_metal_drc.rpt 6_final_summary.txt 6_final_timing.rpt) $(METAL)/
+	cat $(METAL)/6_metal_trim.rpt $(METAL)/6_metal_route.rpt $(METAL)/6_metal_after.rpt
 	cp $(METAL_RES)/6_final.v $(METAL_RES)/6_final.spef $(METAL)/
 	cp $(METAL_RES)/6_final.def $@
 
@@ -1725,7 +1735,7 @@ metal-route: $(METAL)/6_final.def
 metal-gds: $(METAL)/6_final.gds
 
 metal-frozen: $(METAL)/6_final.def
-	signoff run $(METAL_TOML) --only frozen -D build=$(METAL) \
+	signoff run $(METAL_TOML) --only frozen -D build=$(METAL) -D release=$(METAL_RELEASE) \
 	  $(if $(filter lttpr,$(METAL_LEVEL)),-D lanes=$(METAL_LANE_VIEWS)) --out $(METAL)/frozen
 
 # The first stage must refuse tests/cases/metal_change_not_spare.txt, which

@@ -45,11 +45,37 @@ proc net_driver {net} {
   return "NULL"
 }
 
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Pins that leave or join each net, with the pin's box, for the route
+# stage to cut or route the net
+proc pin_box {iterm} {
+  set box [$iterm getBBox]
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc pin_layer {iterm} {
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[$box getTechLayer] ne "NULL"} {
+        return [[$box getTechLayer] getName]
+      }
+    }
+  }
+  fail "[pin_name $iterm] has no pin shape"
+}
+
 # Spare gates and some nets are dont_touch: each edit frees its instance
 # and nets for the moment and holds them again after it.
 proc reconnect {iterm net} {
   set inst [$iterm getInst]
   set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    dict lappend ::pins_lost [$old getName] [list [pin_name $iterm] [pin_layer $iterm] {*}[pin_box $iterm]]
+  }
+  dict lappend ::pins_gained [$net getName] [pin_name $iterm]
   set held {}
   foreach object [list $inst $old $net] {
     if {$object ne "NULL" && [$object isDoNotTouch]} {
@@ -137,6 +163,8 @@ proc instance_state {} {
 
 set state_before [instance_state]
 set touched {}
+set pins_lost {}
+set pins_gained {}
 set report {}
 
 proc touch {net} {
@@ -282,6 +310,42 @@ set out [open $::env(RESULTS_DIR)/6_metal_touched.txt w]
 puts $out [join [lsort [dict keys $touched]] \n]
 close $out
 
+# Nets that only lose pins keep their wire, cut back from those pins by the
+# route stage, since a tie net's wire reaches M4 across its group. Every
+# other touched net is routed anew.
+set reroute {}
+set trim {}
+foreach name [lsort [dict keys $touched]] {
+  if {[dict exists $pins_gained $name]} {
+    lappend reroute $name
+  } else {
+    lappend trim $name
+  }
+}
+set out [open $::env(RESULTS_DIR)/6_metal_reroute.txt w]
+puts $out [join $reroute \n]
+close $out
+
+set out [open $::env(RESULTS_DIR)/6_metal_trim.txt w]
+foreach name $trim {
+  set net [$block findNet $name]
+  puts $out "net $name"
+  foreach iterm [$net getITerms] {
+    puts $out "keep [pin_name $iterm] [pin_layer $iterm] [pin_box $iterm]"
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        puts $out "keep [$bterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+      }
+    }
+  }
+  foreach lost [dict get $pins_lost $name] {
+    puts $out "drop $lost"
+  }
+}
+close $out
+
 set out [open $::env(REPORTS_DIR)/6_metal_connect.rpt w]
 puts $out "change file: $::env(METAL_CHANGE)"
 puts $out "spares and ties used: [dict size $blocks]"
@@ -302,7 +366,23 @@ foreach name [lsort [dict keys $touched]] {
   }
   puts $out [format "  %-40s %s" $name [join [lsort -unique $layers] { }]]
 }
+puts $out "nets routed anew: [llength $reroute] [join $reroute { }]"
+puts $out "nets cut back from the pins they lost: [llength $trim] [join $trim { }]"
 puts $out "nets left without loads: [llength $loose] [join $loose { }]"
 puts $out "instances: [dict size $state_after], none added, removed, moved or resized"
+close $out
+# The route stage rebuilds the database from DEF, which holds no
+# dont_touch: the flags are listed here and set again there.
+set out [open $::env(RESULTS_DIR)/6_metal_dont_touch.txt w]
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    puts $out "inst [$inst getName]"
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    puts $out "net [$net getName]"
+  }
+}
 close $out
 write_db $::env(RESULTS_DIR)/6_metal_1_connect.odb

@@ -1,85 +1,95 @@
 # ----------------------------------------------------------------------------
-# metal_route.tcl : detailed route of the touched nets
+# metal_route.tcl : detailed route of the rewired nets, all others held
 # ----------------------------------------------------------------------------
-# Every net's wire is compared with the release's after routing, so that the
-# report names each net that the router changed, the touched ones and any
-# neighbour, and the layers of the changed shapes.
+# This session is a scratch copy read from DEF, and only the wiring of the
+# rerouted nets leaves it. The router moves the wires of neighbours and
+# clock trunks whatever their wire type or dont_touch, so every other net
+# with a wire is made special here, its wire turned into special shapes
+# that the router must route around.
 source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-source [file join [file dirname [info script]] metal_wires.tcl]
-read_db $::env(RESULTS_DIR)/6_metal_2_grt.odb
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+if {[env_var_exists_and_non_empty ADDITIONAL_LEFS]} {
+  foreach lef $::env(ADDITIONAL_LEFS) {
+    read_lef $lef
+  }
+}
+read_def $::env(RESULTS_DIR)/6_metal_2_trim.def
 
 set block [ord::get_db_block]
-set file [open $::env(RESULTS_DIR)/6_metal_touched.txt]
-set touched [regexp -all -inline {\S+} [read $file]]
+set file [open $::env(RESULTS_DIR)/6_metal_reroute.txt]
+set reroute [regexp -all -inline {\S+} [read $file]]
 close $file
 
-# Other nets held
-# With METAL_HOLD at 1 every untouched net's wire is FIXED while the router
-# runs, and gets its own type back after. The router moved a neighbour's
-# wire where a change crossed a crowded stretch of the lane, and
-# dont_touch on the nets did not stop it.
-set held {}
-if {$::env(METAL_HOLD)} {
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getName] in $touched || [$net getWire] eq "NULL"} {
-      continue
-    }
-    dict set held [$net getName] [$net getWireType]
-    $net setWireType FIXED
-  }
-}
-
-detailed_route -output_drc $::env(REPORTS_DIR)/6_metal_drc.rpt -verbose 1
-
-dict for {name type} $held {
-  [$block findNet $name] setWireType $type
-}
-
 # ============================================================================
-# Changed wires
+# Held nets
 # ============================================================================
-set start [read_wire_shapes $::env(RESULTS_DIR)/6_metal_wires_start.txt]
-set layers {}
-set changed {}
+set held 0
 foreach net [$block getNets] {
-  if {[$net isSpecial]} {
+  set wire [$net getWire]
+  if {[$net isSpecial] || [$net getName] in $reroute || $wire eq "NULL"} {
     continue
   }
-  set name [$net getName]
-  set before [expr {[dict exists $start $name] ? [dict get $start $name] : {}}]
-  set after [wire_shapes $net]
-  if {$before eq $after} {
-    continue
-  }
-  set gone [lmap shape $before {expr {$shape in $after ? [continue] : $shape}}]
-  set new  [lmap shape $after {expr {$shape in $before ? [continue] : $shape}}]
-  set net_layers {}
-  foreach shape [concat $gone $new] {
-    foreach layer [split [lindex [split $shape :] 0] +] {
-      dict incr net_layers $layer
-      dict incr layers $layer
+  set swire [odb::dbSWire_create $net ROUTED]
+  set iterator [odb::dbWireShapeItr]
+  $iterator begin $wire
+  set shape [odb::dbShape]
+  while {[$iterator next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      set box [$via getBBox]
+      odb::dbSBox_create $swire $via [expr {[$shape xMin] - [$box xMin]}] \
+        [expr {[$shape yMin] - [$box yMin]}] NONE
+    } else {
+      odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
+        [$shape xMax] [$shape yMax] NONE
     }
   }
-  dict set changed $name [list [llength $gone] [llength $new] [lsort [dict keys $net_layers]]]
+  odb::dbWire_destroy $wire
+  $net setSpecial
+  incr held
 }
-set neighbours [lmap name [dict keys $changed] {expr {$name in $touched ? [continue] : $name}}]
+puts "metal_route: $held nets held as special wires, [llength $reroute] to route"
 
-set report [open $::env(REPORTS_DIR)/6_metal_route.rpt w]
-puts $report "routing layers of the change: $::env(METAL_ROUTING_LAYERS)"
-puts $report "other nets held as FIXED: [dict size $held]"
-set file [open $::env(REPORTS_DIR)/6_metal_drc.rpt]
-puts $report "violations after detailed routing: [regexp -all {violation type} [read $file]]"
+# ============================================================================
+# Guides of the rerouted nets
+# ============================================================================
+set file [open $::env(RESULTS_DIR)/6_metal_2_grt.guide]
+set guides [split [read $file] \n]
 close $file
-puts $report "nets touched by the change: [llength $touched]"
-puts $report "nets rerouted: [dict size $changed], of which neighbours: [llength $neighbours]"
-puts $report [format "%-40s %6s %6s  %s" net gone new layers]
-dict for {name figures} $changed {
-  puts $report [format "%-40s %6d %6d  %s" $name {*}[lrange $figures 0 1] [join [lindex $figures 2] { }]]
+set out [open $::env(RESULTS_DIR)/6_metal_3_route.guide w]
+set keep 0
+set depth 0
+foreach line $guides {
+  set text [string trim $line]
+  if {$depth == 0 && $text ne "" && $text ne "("} {
+    set keep [expr {$text in $reroute}]
+  }
+  if {$text eq "("} {
+    incr depth
+  } elseif {$text eq ")"} {
+    incr depth -1
+  }
+  if {$keep && $text ne ""} {
+    puts $out $text
+  }
 }
-puts $report "shapes changed by layer:"
-foreach layer [lsort [dict keys $layers]] {
-  puts $report [format "  %-6s %6d" $layer [dict get $layers $layer]]
+close $out
+read_guides $::env(RESULTS_DIR)/6_metal_3_route.guide
+
+# ============================================================================
+# Detailed route
+# ============================================================================
+lassign [split $::env(METAL_ROUTING_LAYERS) -] bottom top
+detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
+  -output_drc $::env(REPORTS_DIR)/6_metal_drc.rpt -verbose 1
+
+foreach name $reroute {
+  if {[[$block findNet $name] getWire] eq "NULL"} {
+    error "metal_route: $name has no wire after detailed routing"
+  }
 }
-close $report
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_def $::env(RESULTS_DIR)/6_metal_3_scratch.def
