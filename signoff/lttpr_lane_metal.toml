@@ -1,19 +1,19 @@
 # ----------------------------------------------------------------------------
 # lttpr_lane_metal.toml : sign-off configuration of a metal-only lane ECO
 # ----------------------------------------------------------------------------
-# A lane ECO made from the spare cells of a routed release, in the metal
+# A lane ECO made from the spare cells of routed release 1.3, in the metal
 # layers that a change may take. The release's routed lane is copied to
 # $build/start by the first stage, so the start stays as it was. "release"
 # is the release's level folder, which holds its synthesized netlist.
 include = "signoff/lttpr_lane.limits.toml"
-design  = "designs/lttpr_lane_power.json"
+design  = "designs/lttpr_lane_spare.json"
 
 power.from_ns = "window_start_ns"
 power.to_ns   = "window_end_ns"
 
 [vars]
-build   = "build/metal/lttpr_lane"
-release = "build/power/lttpr_lane"
+build   = "build/spare/metal/lttpr_lane"
+release = "build/spare/lttpr_lane"
 
 [files]
 synth = "$release/1_synth.v"
@@ -24,9 +24,11 @@ gds   = "$build/6_final.gds"
 # Metal-only change
 # ============================================================================
 # Cells, fill, pins and outline stay as in the release. Only M1, V1, M2, V2
-# and M3 may change: each is a single EUV exposure, one mask a layer, while
-# M4 to M7 are SADP and V4 to V7 LELE, two masks or more a layer. M1 is
-# among them because every via onto a cell pin draws its M1 enclosure.
+# and M3 may change, five single-exposure EUV masks. V3 is one more such
+# mask but reaches only M4, which is self-aligned double patterning like
+# M5 to M7, with V4 to V7 in litho-etch litho-etch, two masks or more a
+# layer. M1 is among them because every via onto a cell pin draws its M1
+# enclosure.
 [frozen]
 start  = "$build/start/6_final.def"
 keep   = ["base_layers", "pins", "outline"]
@@ -60,7 +62,7 @@ model = ["tb/models/fakeram_32x46.sv"]
 # ============================================================================
 [[mode]]
 name = "func"
-sdc  = ["constraints/eco/lttpr_lane.func.sdc"]
+sdc  = ["constraints/spare/lttpr_lane.func.sdc"]
 
 [[mode]]
 name = "shift"
@@ -71,7 +73,8 @@ sdc  = ["constraints/lttpr_lane.shift.sdc"]
 # ============================================================================
 # RX and TX count from the clock at the partition pin, the band side from the
 # mean clock arrival. The band side leaves 30% of the period to the
-# partition. Drivers stand for the top's buffers.
+# partition, and 45% to the control and pattern pins, whose compare feeds
+# their registers' clock gates. Drivers stand for the top's buffers.
 [[timing.port]]
 name   = "clk_*"
 modes  = ["func", "shift"]
@@ -94,7 +97,7 @@ load_ff   = 4
 [[timing.port]]
 name     = "ctl_*"
 modes    = ["func"]
-input_ns = [0.060, 0.658]
+input_ns = [0.060, 0.518]
 driver   = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
