@@ -1750,3 +1750,16 @@ metal-change-refused:
 	grep -q 'metal_connect: output179 is not a spare gate' \
 	  $(METAL_REFUSED)/orfs/logs/asap7/lttpr_lane/metal/6_metal_1_connect.log
 	@echo "metal-change-refused: the first stage refuses a cell of the logic as a spare"
+
+# The global route must refuse tests/cases/metal_change_high_wire.txt, whose
+# rewired net has an old wire up to M5.
+METAL_HIGH_WIRE := $(BUILD)/metal/high_wire
+
+.PHONY: metal-change-high-wire
+metal-change-high-wire:
+	rm -rf $(METAL_HIGH_WIRE)
+	! $(MAKE) --no-print-directory metal-grt METAL_LEVEL=lttpr_lane METAL=$(METAL_HIGH_WIRE) \
+	  METAL_CHANGE=tests/cases/metal_change_high_wire.txt > $(BUILD)/metal_change_high_wire.log 2>&1
+	grep -q 'metal_grt: the old wire of net2654 uses M4, outside the change' \
+	  $(METAL_HIGH_WIRE)/orfs/logs/asap7/lttpr_lane/metal/6_metal_2_grt.log
+	@echo "metal-change-high-wire: the global route refuses a rewired net with wires above the change's layers"
