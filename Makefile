@@ -1623,7 +1623,8 @@ readme-picture-files: $(TOP)/6_final.def $(LANE)/6_final.def
 # result is finished by the flow's final report and GDS. METAL_BASE is the
 # folder of the release's routed level (6_final.odb, .def, .spef and
 # 6_1_fill.sdc), and METAL_LANE_VIEWS, for the top, that of the lane views
-# it was routed against.
+# it was routed against. Release 1.3's are the defaults of the targets
+# with the prefix spare-, such as spare-metal-route.
 METAL_LEVEL      ?= lttpr_lane
 METAL_CHANGE     ?= tests/cases/metal_change_$(METAL_LEVEL).txt
 METAL_BASE       ?= $(if $(filter lttpr,$(METAL_LEVEL)),$(TOP_ECO_RES),$(LANE_RES))
