@@ -1736,7 +1736,7 @@ metal-route: $(METAL)/6_final.def
 metal-gds: $(METAL)/6_final.gds
 
 metal-frozen: $(METAL)/6_final.def
-	signoff run $(METAL_TOML) --only frozen -D build=$(METAL) -D release=$(METAL_RELEASE) \
+	signoff run $(METAL_TOML) --only frozen -j $(NUM_CORES) -D build=$(METAL) -D release=$(METAL_RELEASE) \
 	  $(if $(filter lttpr,$(METAL_LEVEL)),-D lanes=$(METAL_LANE_VIEWS)) --out $(METAL)/frozen
 
 # The first stage must refuse tests/cases/metal_change_not_spare.txt, which
