@@ -1,13 +1,14 @@
 # ----------------------------------------------------------------------------
 # lttpr_metal.toml : sign-off configuration of a metal-only top ECO
 # ----------------------------------------------------------------------------
-# A top ECO made from the spare cells of a routed release, in the metal
+# A top ECO made from the spare cells of routed release 1.3, in the metal
 # layers that a change may take, over the release's lane views. The
 # release's routed top is copied to $build/start by the first stage, so the
 # start stays as it was. "release" is the release's level folder, which
-# holds its synthesized netlist.
+# holds its synthesized netlist, and "lanes" the folder of the lane views
+# that it was routed against.
 include = "signoff/lttpr.limits.toml"
-design  = "designs/lttpr_power.json"
+design  = "designs/lttpr_spare.json"
 
 # Bump sites as in the specification, section 11: a checkerboard of VDD and
 # VSS bumps, 43.2 um apart in x and 40 um in y. Each 16 um pad lands on the
@@ -40,9 +41,9 @@ power.to_ns   = "window_end_ns"
 related_clocks = [["clk_core", "clk_cfg"]]
 
 [vars]
-build   = "build/metal/lttpr"
-release = "build/power/lttpr"
-lanes   = "build/power/lttpr/lane_routed"
+build   = "build/spare/metal/lttpr"
+release = "build/spare/lttpr"
+lanes   = "build/spare/lttpr/lane_routed"
 
 [files]
 synth = "$release/1_synth.v"
@@ -53,9 +54,11 @@ gds   = "$build/6_final.gds"
 # Metal-only change
 # ============================================================================
 # Cells, fill, pins and outline stay as in the release. Only M1, V1, M2, V2
-# and M3 may change: each is a single EUV exposure, one mask a layer, while
-# M4 to M7 are SADP and V4 to V7 LELE, two masks or more a layer. M1 is
-# among them because every via onto a cell pin draws its M1 enclosure.
+# and M3 may change, five single-exposure EUV masks. V3 is one more such
+# mask but reaches only M4, which is self-aligned double patterning like
+# M5 to M7, with V4 to V7 in litho-etch litho-etch, two masks or more a
+# layer. M1 is among them because every via onto a cell pin draws its M1
+# enclosure.
 [frozen]
 start  = "$build/start/6_final.def"
 keep   = ["base_layers", "pins", "outline"]
@@ -85,7 +88,7 @@ name  = "fakeram_32x46"
 model = ["tb/models/fakeram_32x46.sv"]
 
 # The lane views that the release's top was routed against, in one folder:
-# the clipped abstract, the Liberty views and the GDS.
+# the clipped abstract, the Liberty views and the lane's GDS.
 [[macro]]
 name = "lttpr_lane"
 lef  = "$lanes/lttpr_lane.lef"
