@@ -1,0 +1,172 @@
+.. ----------------------------------------------------------------------------
+.. metal_eco_01.rst : metal-only ECO trials on release 1.3
+.. ----------------------------------------------------------------------------
+
+Metal ECO 01: Spare-Cell Changes on the Routed Release 1.3
+==========================================================
+
+1 Trials
+--------
+
+Two planted changes were made from the spare cells of release 1.3's routed
+levels, in metal alone, and are not part of the design. Both ran through
+``make spare-metal-gds`` and ``make spare-metal-frozen`` with 4 threads, on
+copies of the routed lane and of the routed top with the lane views that it
+was routed against, with METAL_BASE and METAL_LANE_VIEWS pointing at the
+copies. The lane ran the flow of commit c803f67 with the change file of
+0b91448, and the top the flow of 736598d.
+
+The table below lists the changes.
+
+=========  ===========================================  ====================================  ==================
+Level      Change                                       Spares used                           Group place (um)
+=========  ===========================================  ====================================  ==================
+lane       inverter pair between the TX fill flag       ``spare_g07_inv1_0``,                 94.9, 1.4
+           (net246) and the port buffer of              ``spare_g07_inv1_1`` (INVx1)
+           ``sts_tx_fill``
+top        ``irq`` held low while ``aux_tx_en`` is      ``spare_g13_nand2_0`` (NAND2x1),      121.8, 168.3
+           high: NAND2 of net193 and net191, then an    ``spare_g13_inv1_0`` (INVx1)
+           inverter ahead of the port buffer of
+           ``irq``
+=========  ===========================================  ====================================  ==================
+
+2 Flow
+------
+
+The first stage reconnects the spares and ties and sorts the touched nets.
+A net that gains a pin is routed anew: its old wire is destroyed and the
+incremental global route gives its guides on M2 and M3. A net that only
+loses pins keeps its wire, cut back in the DEF from the pins that left it,
+first the vias onto those pins and then every element that no longer leads
+to a remaining pin. The detailed route runs in a scratch copy read from
+DEF, in which every other net is special and its wire special wiring, on
+M2 and M3 (``-top_routing_layer M3``). The wiring of the rerouted nets is
+then spliced into the cut DEF, which is read back as the variant's filled
+database. The flow's final report, the SPEF and the GDS follow as in the
+release. No cell is added, moved or resized, so the release's filler cells
+stand.
+
+3 Results
+---------
+
+The figures below come from the flow's reports of each trial
+(6_metal_connect.rpt, 6_metal_trim.rpt, 6_metal_route.rpt and
+6_metal_before.rpt against 6_metal_after.rpt) and from the frozen check. A
+via counts once on each of its three layers. Slack is in ps, setup at SS
+and hold at FF and SS, with the func SDC of each level.
+
+========================================  ===========================  ===========================
+Figure                                    lane                         top
+========================================  ===========================  ===========================
+nets touched                              4                            6
+nets routed anew                          3                            4
+tie nets cut back (elements removed)      spare_g07_zero (2 of 154)    spare_g13_one (4 of 21),
+                                                                       spare_g13_zero (1 of 97)
+neighbours changed                        0                            0
+router violations                         0                            0
+shapes changed on M1, M2, M3              10, 26, 12                   12, 37, 20
+shapes changed on V1, V2                  10, 8                        12, 13
+setup, worst overall                      +44.0 / +44.0                +42.3 / +42.3
+hold FF, worst overall                    +13.6 / +13.6                +14.5 / +14.5
+hold SS, worst overall                    +28.0 / +28.0                +46.0 / +46.0
+setup, worst through the change           +464.4 / +437.6              +550.5 / +499.1
+hold FF, worst through the change         +71.0 / +80.9                +78.7 / +83.2
+hold SS, worst through the change         +155.0 / +175.7              +165.8 / +174.7
+frozen check                              PASS, 17 of 17               PASS, 17 of 17
+frozen figure nets_rerouted               4                            6
+========================================  ===========================  ===========================
+
+Slack pairs are before / after. The worst setup path through the lane
+change runs from ``u_tx_fifo.fill_q`` to ``sts_tx_fill``, and through the
+top change from ``u_axi_regs.irq_q`` to ``irq``. The worst hold paths
+through the top change end at ``aux_tx_en``, whose net now also feeds the
+NAND2. Every overall figure of 6_final_summary.txt is the release's, but
+for the lane's clk_tx setup (457.1 before, 437.6 after), which is the
+changed path.
+
+The frozen check printed these lines on both levels:
+
+::
+
+    PASS  frozen       17 of 17 items passed, 59 s      (lane)
+    PASS  frozen       17 of 17 items passed, 65 s      (top)
+
+Each of its items (base_layers, pins, outline, and V3 to Pad) read
+"0 changes". On the lane, ``signoff run --only drc,slack`` was run as well:
+slack passed 36 of 36 items with 52.4 ps of setup and 13.2 ps of hold, as
+for the release, and drc passed 3 of 3 items (16,733 markers in 13 rules
+that stock blocks break too, not judged).
+
+4 What Failed on the Way
+------------------------
+
+The stages as first written (commit 338c50e) routed every touched net anew,
+the spare tie nets included, and held the other wires as FIXED. Nine of the
+ten lane groups and nine of the nineteen top groups have a tie-low net
+whose wire reaches M4 across the group, so taking any spare input but a
+NAND's off it destroyed M4 and V3 shapes. The detailed route also had
+no top layer and put M4 back in other places (11 M4 and 6 V3 shapes changed
+on the lane). The frozen check failed on the same changes:
+
+::
+
+    FAIL  frozen       15 of 17 items passed, 56 s
+            fail layer/V3: 1 changes: spare_g07_zero (VIA34 gone from 94.149 0.972)
+            fail layer/M4: 1 changes: spare_g07_zero (VIA34 gone from 94.149 0.972)
+
+    FAIL  frozen       15 of 17 items passed, 63 s
+            fail layer/V3: 1 changes: spare_g13_zero (VIA34 gone from 121.581 167.82)
+            fail layer/M4: 1 changes: spare_g13_zero (VIA34 gone from 121.581 167.82)
+
+The fix is the flow of section 2: nets that only lose pins are cut back,
+not rerouted, and the detailed route is limited to M3. The held wires are
+special wiring in a scratch copy, as the known router trap requires (the
+router moves neighbours and clock trunks whatever their wire type). In
+these two trials no neighbour moved under the FIXED hold either, so that
+trap was not reproduced here.
+
+The global route stage now refuses a net that must be routed anew while
+its old wire uses a layer above M3. ``make spare-metal-change-high-wire``
+plants such a change (the hold buffer of ``sts_code_errors[1]``, whose
+input net runs up to M5) and passed by seeing it refused:
+``metal_grt: the old wire of net2654 uses M4, outside the change's layers
+M1 V1 M2 V2 M3``. ``make spare-metal-change-refused`` still sees the first
+stage refuse ``output179``, the lane's port buffer of ``sts_check_lock``.
+
+5 Layers and Masks
+------------------
+
+The design rule manual of the kit (section 2.3, Back-End-of-Line Layer
+Information) patterns M1 to M3 and V1 to V3 by single EUV exposure, one mask
+a layer. M4 to M7 are 193i self-aligned double patterning, at least a
+mandrel and a cut mask a layer, and V4 to V7 are 193i litho-etch
+litho-etch, two masks a layer. M8, M9, V8, V9 and the pad layer are 193i
+single exposure.
+
+Every spare pin and tie pin is on M1, and the M1 and M2 supply rails run
+along each row. The lane's partition pins are on M4 and M5 and its supply
+pins on M6. The top's ports are on M4 and M5, its straps on M5 to M9 and
+its supply pins on M9. A change reconnects cell pins that lie close
+together (every register within 20 um of a group), so M1 (pin landing and
+via enclosures), V1, M2, V2 and M3 carry it in five EUV masks. Port buffers
+stand at the pins, so a change at a port needs no partition pin.
+
+A change that must climb to M4, for a long connection or a net with an old
+wire up there, adds V3 and M4, three more masks (eight). Reaching M5, where
+the lane's south pins and the first straps lie, adds V4 and M5, four more
+(twelve), and every further SADP level adds four. V3 alone would add one
+mask but could only join an M3 wire to an existing M4 wire of its own net.
+The choice stays M1 to M3 with V3 up frozen.
+
+6 Not Checked
+-------------
+
+- Function: no equivalence check or bench run of the changed netlists,
+  which differ from the RTL on purpose, and no gate-level simulation.
+- LVS, antennas (the kit has none) and IR drop were not run. drc and slack
+  were run on the lane only, and slack on the top: see the table.
+- The flow's slack is the func mode alone, with one SPEF read for both
+  corners. The top is timed on the lane's Liberty views, not flat.
+- The cut-back reads each pin as its bounding box, which holds for the
+  kit's cells. A wire that still covers a pin that left its net stops the
+  stage, but that error was not planted.
