@@ -273,7 +273,7 @@ TEST_PARTS := model-test unit-test signoff-top signoff-lane spare-ci spare-top-c
   spare-scan-shift-top spare-scan-shift-broken spare-reset-x-check spare-reset-x-ungated test-targets \
   test-clock-balance test-flat-timing test-clock-targets test-handoff-readback test-clock-plan \
   test-spare-distance power-tx-ready-proof power-tx-ready-split power-equiv power-equiv-planted \
-  restart-sweep restart-sweep-second-form power-gate-checks power-gate-checks-planted
+  restart-sweep restart-sweep-second-form power-gate-checks power-gate-checks-planted test-metal-def
 
 # Every part runs, and the command fails if any part failed.
 .PHONY: test model-test unit-test signoff-top signoff-lane
@@ -1751,6 +1751,28 @@ metal-change-refused:
 	grep -q 'metal_connect: output179 is not a spare gate' \
 	  $(METAL_REFUSED)/orfs/logs/asap7/lttpr_lane/metal/6_metal_1_connect.log
 	@echo "metal-change-refused: the first stage refuses a cell of the logic as a spare"
+
+# The DEF edits on planted nets: the cut keeps the wire to the remaining
+# pins alone, a wire that still covers a pin that left its net stops the
+# cut, and a routed net whose pins differ stops the splice.
+METAL_DEF_TEST := $(BUILD)/metal_def_test
+metal_def = python3 flow/metal_def.py $(1) > $(METAL_DEF_TEST)/$(2).log 2>&1
+
+.PHONY: test-metal-def
+test-metal-def:
+	rm -rf $(METAL_DEF_TEST) && mkdir -p $(METAL_DEF_TEST)
+	$(call metal_def,trim --def tests/cases/metal_trim.def --lef $(METAL_TECH_LEF) --trim tests/cases/metal_trim_cut.txt \
+	  --out $(METAL_DEF_TEST)/cut.def --report $(METAL_DEF_TEST)/cut.rpt,cut)
+	grep -q '^tie  *6  *3  M1:1 M2:3 V1:1$$' $(METAL_DEF_TEST)/cut.rpt
+	! grep -q '3500 1000\|( 2000 1000 ) ( 3000' $(METAL_DEF_TEST)/cut.def
+	! $(call metal_def,trim --def tests/cases/metal_trim.def --lef $(METAL_TECH_LEF) \
+	  --trim tests/cases/metal_trim_covered.txt --out $(METAL_DEF_TEST)/covered.def --report $(METAL_DEF_TEST)/covered.rpt,covered)
+	grep -q 'tie: a wire that reaches a remaining pin also covers a pin that left the net' $(METAL_DEF_TEST)/covered.log
+	echo other > $(METAL_DEF_TEST)/nets.txt
+	! $(call metal_def,splice --def $(METAL_DEF_TEST)/cut.def --routed tests/cases/metal_splice_moved.def \
+	  --nets $(METAL_DEF_TEST)/nets.txt --out $(METAL_DEF_TEST)/moved.def,moved)
+	grep -q 'other has other pins in tests/cases/metal_splice_moved.def' $(METAL_DEF_TEST)/moved.log
+	@echo "test-metal-def: the cut keeps the remaining pins' wire, and both planted faults stop their stage"
 
 # The global route must refuse tests/cases/metal_change_high_wire.txt, whose
 # rewired net has an old wire up to M5.

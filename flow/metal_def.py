@@ -197,12 +197,29 @@ def trim_net(name, elements, pins, units, widths, vias):
              for shapes, anchor in zip(boxes, anchored)]
     neighbours = [[other for other in range(len(boxes)) if other != index
                    and meets(boxes[index], boxes[other])] for index in range(len(boxes))]
+    # Only the branches that led to those pins are cut, from the pins back:
+    # an element that touches a cut one goes when its neighbours stay joined
+    # without it, as a stub's neighbours all meet at the one end that it
+    # shares with them. End extensions and patches elsewhere on the net look
+    # alike but keep the wire within the rules, so they are left.
+    def joined(index, near):
+        seen = {near[0]}
+        stack = [near[0]]
+        while stack:
+            for other in neighbours[stack.pop()]:
+                if alive[other] and other != index and other not in seen:
+                    seen.add(other)
+                    stack.append(other)
+        return all(other in seen for other in near)
+
     changed = True
     while changed:
         changed = False
         for index in range(len(boxes)):
-            if alive[index] and not anchored[index]:
-                if sum(alive[other] for other in neighbours[index]) <= 1:
+            if alive[index] and not anchored[index] and \
+                    not all(alive[other] for other in neighbours[index]):
+                near = [other for other in neighbours[index] if alive[other]]
+                if len(near) <= 1 or joined(index, near):
                     alive[index] = False
                     changed = True
     left = [shapes for shapes, keep in zip(boxes, alive) if keep]
