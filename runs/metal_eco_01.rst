@@ -13,8 +13,9 @@ levels, in metal alone, and are not part of the design. Both ran through
 ``make spare-metal-gds`` and ``make spare-metal-frozen`` with 4 threads, on
 copies of the routed lane and of the routed top with the lane views that it
 was routed against, with METAL_BASE and METAL_LANE_VIEWS pointing at the
-copies. The lane ran the flow of commit c803f67 with the change file of
-0b91448, and the top the flow of 736598d.
+copies. The top ran the flow of commit 3bc191d. The lane ran that of
+c803f67 with the change file of 0b91448, and the cut of 3bc191d gives the
+same cut DEF for it, byte for byte.
 
 The table below lists the changes.
 
@@ -60,7 +61,7 @@ Figure                                    lane                         top
 ========================================  ===========================  ===========================
 nets touched                              4                            6
 nets routed anew                          3                            4
-tie nets cut back (elements removed)      spare_g07_zero (2 of 154)    spare_g13_one (4 of 21),
+tie nets cut back (elements removed)      spare_g07_zero (2 of 154)    spare_g13_one (5 of 21),
                                                                        spare_g13_zero (1 of 97)
 neighbours changed                        0                            0
 router violations                         0                            0
@@ -89,7 +90,7 @@ The frozen check printed these lines on both levels:
 ::
 
     PASS  frozen       17 of 17 items passed, 59 s      (lane)
-    PASS  frozen       17 of 17 items passed, 65 s      (top)
+    PASS  frozen       17 of 17 items passed, 73 s      (top)
 
 Each of its items (base_layers, pins, outline, and V3 to Pad) read
 "0 changes". On the lane, ``signoff run --only drc,slack`` was run as well:
@@ -124,6 +125,18 @@ special wiring in a scratch copy, as the known router trap requires (the
 router moves neighbours and clock trunks whatever their wire type). In
 these two trials no neighbour moved under the FIXED hold either, so that
 trap was not reproduced here.
+
+The first cut-back removed an element when at most one neighbour was left
+to it. Where DRT had drawn a branch as short overlapping pieces it left a
+dangling stub (the M3 piece of spare_g13_one under its removed V2 via, and
+the planted stub of ``make test-metal-def``). A test of whether the
+neighbours stay joined without the element removed those, but applied to
+the whole net it also took end extensions and patches far from the pins
+(ten elements of spare_g07_zero, six of them M3 ends). The cut now follows
+each branch from the lost pins back to where it joins the rest of the net,
+and ``make test-metal-def`` checks it on planted nets, together with a
+wire left over a lost pin, which stops the cut, and a routed net with other
+pins, which stops the splice.
 
 The global route stage now refuses a net that must be routed anew while
 its old wire uses a layer above M3. ``make spare-metal-change-high-wire``
@@ -168,5 +181,6 @@ The choice stays M1 to M3 with V3 up frozen.
 - The flow's slack is the func mode alone, with one SPEF read for both
   corners. The top is timed on the lane's Liberty views, not flat.
 - The cut-back reads each pin as its bounding box, which holds for the
-  kit's cells. A wire that still covers a pin that left its net stops the
-  stage, but that error was not planted.
+  kit's cells. A piece of a trunk where a cut branch joined it can go with
+  the branch if its neighbours meet without it. The router does not check
+  the held wires, so a rule broken by a cut shows only in sign-off's drc.
