@@ -49,8 +49,6 @@ proc pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
-# Pins that leave or join each net, with the pin's box, for the route
-# stage to cut or route the net
 proc pin_box {iterm} {
   set box [$iterm getBBox]
   return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
@@ -68,7 +66,9 @@ proc pin_layer {iterm} {
 }
 
 # Spare gates and some nets are dont_touch: each edit frees its instance
-# and nets for the moment and holds them again after it.
+# and nets for the moment and holds them again after it. The pins that
+# leave or join each net are noted, so that the route stage can cut back
+# or route it.
 proc reconnect {iterm net} {
   set inst [$iterm getInst]
   set old [$iterm getNet]
@@ -371,6 +371,7 @@ puts $out "nets cut back from the pins they lost: [llength $trim] [join $trim { 
 puts $out "nets left without loads: [llength $loose] [join $loose { }]"
 puts $out "instances: [dict size $state_after], none added, removed, moved or resized"
 close $out
+
 # The route stage rebuilds the database from DEF, which holds no
 # dont_touch: the flags are listed here and set again there.
 set out [open $::env(RESULTS_DIR)/6_metal_dont_touch.txt w]
