@@ -25,10 +25,9 @@ Level      Change                                       Spares used             
 lane       inverter pair between the TX fill flag       ``spare_g07_inv1_0``,                 94.9, 1.4
            (net246) and the port buffer of              ``spare_g07_inv1_1`` (INVx1)
            ``sts_tx_fill``
-top        ``irq`` held low while ``aux_tx_en`` is      ``spare_g13_nand2_0`` (NAND2x1),      121.8, 168.3
-           high: NAND2 of net193 and net191, then an    ``spare_g13_inv1_0`` (INVx1)
-           inverter ahead of the port buffer of
-           ``irq``
+top        ``irq`` gated by ``aux_tx_en``: NAND2 of     ``spare_g13_nand2_0`` (NAND2x1),      121.8, 168.3
+           net193 and net191, then an inverter ahead    ``spare_g13_inv1_0`` (INVx1)
+           of the port buffer of ``irq``
 =========  ===========================================  ====================================  ==================
 
 2 Flow
