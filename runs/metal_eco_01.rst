@@ -92,10 +92,23 @@ The frozen check printed these lines on both levels:
     PASS  frozen       17 of 17 items passed, 73 s      (top)
 
 Each of its items (base_layers, pins, outline, and V3 to Pad) read
-"0 changes". On the lane, ``signoff run --only drc,slack`` was run as well:
-slack passed 36 of 36 items with 52.4 ps of setup and 13.2 ps of hold, as
-for the release, and drc passed 3 of 3 items (16,733 markers in 13 rules
-that stock blocks break too, not judged).
+"0 changes". ``signoff run --only slack,drc`` was run on both results as
+well, with a folder of its own. The table below gives its lines. The
+release's slack checks, read from the logs that came with the copied
+levels, gave 52.4 and 13.2 ps on the lane and 53.7 and 13.1 ps on the top.
+
+=====  ===============================  ==============  ===================================================
+Level  slack                            Setup / hold    drc
+=====  ===============================  ==============  ===================================================
+lane   PASS, 36 of 36 items, 200 s      52.4 / 13.2 ps  PASS, 3 of 3 items, 877 s (16,733 markers in 13
+                                                        rules that stock blocks break too, not judged)
+top    PASS, 42 of 42 items, 230 s      53.6 / 13.1 ps  PASS, 3 of 3 items, 1687 s, on 47 of the die's 234
+                                                        windows (71,552 markers in 16 rules that stock
+                                                        blocks break too, not judged)
+=====  ===============================  ==============  ===================================================
+
+The top's drc drew its windows at random, and nothing shows that one of
+them held the change at 120 to 123 um, 167 to 171 um.
 
 4 What Failed on the Way
 ------------------------
@@ -175,8 +188,8 @@ The choice stays M1 to M3 with V3 up frozen.
 
 - Function: no equivalence check or bench run of the changed netlists,
   which differ from the RTL on purpose, and no gate-level simulation.
-- LVS, antennas (the kit has none) and IR drop were not run. drc and slack
-  were run on the lane only, and slack on the top: see the table.
+- LVS, antennas (the kit has none) and IR drop were not run. The top's drc
+  covered a random fifth of the die, maybe not the change.
 - The flow's slack is the func mode alone, with one SPEF read for both
   corners. The top is timed on the lane's Liberty views, not flat.
 - The cut-back reads each pin as its bounding box, which holds for the
