@@ -108,7 +108,10 @@ top    PASS, 42 of 42 items, 230 s      53.6 / 13.1 ps  PASS, 3 of 3 items, 1687
 =====  ===============================  ==============  ===================================================
 
 The top's drc drew its windows at random, and nothing shows that one of
-them held the change at 120 to 123 um, 167 to 171 um.
+them held the change at 120 to 123 um, 167 to 171 um. ``--only lvs`` passed
+7 of 7 items on both levels (29 s and 217 s). The kit has no LVS deck, so
+sign-off traced the GDS's metal and vias to the cells' pins and extracted
+no device, and at the top the lanes were traced to their pins alone.
 
 4 What Failed on the Way
 ------------------------
@@ -188,7 +191,7 @@ The choice stays M1 to M3 with V3 up frozen.
 
 - Function: no equivalence check or bench run of the changed netlists,
   which differ from the RTL on purpose, and no gate-level simulation.
-- LVS, antennas (the kit has none) and IR drop were not run. The top's drc
+- Antennas (the kit has none) and IR drop were not run. The top's drc
   covered a random fifth of the die, maybe not the change.
 - The flow's slack is the func mode alone, with one SPEF read for both
   corners. The top is timed on the lane's Liberty views, not flat.
