@@ -142,7 +142,7 @@ these two trials no neighbour moved under the FIXED hold either, so that
 trap was not reproduced here.
 
 The first cut-back removed an element when at most one neighbour was left
-to it. Where DRT had drawn a branch as short overlapping pieces it left a
+to it. Where the router had drawn a branch as short overlapping pieces it left a
 dangling stub (the M3 piece of spare_g13_one under its removed V2 via, and
 the planted stub of ``make test-metal-def``). A test of whether the
 neighbours stay joined without the element removed those, but applied to
@@ -191,11 +191,13 @@ The choice stays M1 to M3 with V3 up frozen.
 
 - Function: no equivalence check or bench run of the changed netlists,
   which differ from the RTL on purpose, and no gate-level simulation.
-- Antennas (the kit has none) and IR drop were not run. The top's drc
-  covered a random fifth of the die, maybe not the change.
+- Antennas were not judged, since the kit has no antenna rules, and IR
+  drop was not run. The top's drc covered a random fifth of the die, maybe
+  not the change.
 - The flow's slack is the func mode alone, with one SPEF read for both
   corners. The top is timed on the lane's Liberty views, not flat.
 - The cut-back reads each pin as its bounding box, which holds for the
   kit's cells. A piece of a trunk where a cut branch joined it can go with
-  the branch if its neighbours meet without it. The router does not check
-  the held wires, so a rule broken by a cut shows only in sign-off's drc.
+  the branch if its neighbours meet without it. The router judges its own
+  wiring against the held wires, not the held wires among themselves, so a
+  rule that a cut breaks shows only in sign-off's drc.
