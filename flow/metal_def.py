@@ -2,17 +2,7 @@
 # ----------------------------------------------------------------------------
 # metal_def.py : nets cut back and wiring spliced in a routed DEF
 # ----------------------------------------------------------------------------
-"""Edits of the metal-only ECO on DEF text.
-
-trim: each net listed in the trim file keeps its wire, less the elements
-that reach the pins it lost. Those elements go first, then every element
-that no longer leads to a remaining pin, until none is left.
-
-splice: the wiring of the rerouted nets is taken from the scratch DEF of
-the detailed route into the trimmed DEF.
-
-Every other statement is copied byte for byte.
-"""
+"""Metal-only ECO edits on DEF text: nets cut back, wiring spliced."""
 
 import argparse
 import re
@@ -116,9 +106,6 @@ def pins_of(head):
 # ============================================================================
 # Geometry of a routing element
 # ============================================================================
-CUT_LAYERS = {}
-
-
 def element_boxes(element, units, widths, vias):
     words = element.replace("(", " ( ").replace(")", " ) ").split()
     layer = words[0]
@@ -243,6 +230,8 @@ def write_statement(head, elements):
     return lines
 
 
+# Each net of the trim file keeps its wire less the branches to the pins
+# that it lost. Every other statement is copied byte for byte.
 def trim(arguments):
     widths, vias = read_tech(arguments.lef)
     units, before, statements, after = read_def(arguments.def_file)
@@ -280,6 +269,8 @@ def trim(arguments):
 # ============================================================================
 # Splice
 # ============================================================================
+# The rerouted nets take their statements from the scratch DEF of the
+# detailed route, whose pins must be the same.
 def splice(arguments):
     with open(arguments.nets) as file:
         names = set(file.read().split())
@@ -307,7 +298,7 @@ def splice(arguments):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
     command = commands.add_parser("trim")
     command.add_argument("--def", dest="def_file", required=True)
