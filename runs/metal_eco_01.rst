@@ -15,7 +15,9 @@ copies of the routed lane and of the routed top with the lane views that it
 was routed against, with METAL_BASE and METAL_LANE_VIEWS pointing at the
 copies. The top ran the flow of commit 3bc191d. The lane ran that of
 c803f67 with the change file of 0b91448, and the cut of 3bc191d gives the
-same cut DEF for it, byte for byte.
+same cut DEF for it, byte for byte. Both were run again from the start at
+commit ea40dcd, into other folders, and gave the same final DEFs and reports,
+with the frozen check passed again.
 
 The table below lists the changes.
 
