@@ -278,7 +278,7 @@ TEST_PARTS := model-test unit-test signoff-top signoff-lane spare-ci spare-top-c
   test-clock-balance test-flat-timing test-clock-targets test-handoff-readback test-clock-plan \
   test-spare-distance power-tx-ready-proof power-tx-ready-split power-equiv power-equiv-planted \
   restart-sweep restart-sweep-second-form restart-pattern restart-deskew-error restart-pattern-planted \
-  restart-deskew-error-planted power-gate-checks power-gate-checks-planted
+  restart-deskew-error-planted power-gate-checks power-gate-checks-planted test-metal-def
 
 # Every part runs, and the command fails if any part failed.
 .PHONY: test model-test unit-test signoff-top signoff-lane
@@ -1661,7 +1661,8 @@ readme-picture-files: $(TOP)/6_final.def $(LANE)/6_final.def
 # result is finished by the flow's final report and GDS. METAL_BASE is the
 # folder of the release's routed level (6_final.odb, .def, .spef and
 # 6_1_fill.sdc), and METAL_LANE_VIEWS, for the top, that of the lane views
-# it was routed against.
+# it was routed against. Release 1.3's are the defaults of the targets
+# with the prefix spare-, such as spare-metal-route.
 METAL_LEVEL      ?= lttpr_lane
 METAL_CHANGE     ?= tests/cases/metal_change_$(METAL_LEVEL).txt
 METAL_BASE       ?= $(if $(filter lttpr,$(METAL_LEVEL)),$(TOP_ECO_RES),$(LANE_RES))
@@ -1700,13 +1701,18 @@ metal-dev-base:
 # ============================================================================
 # Metal-only ECO: stages
 # ============================================================================
-# The change is routed on METAL_ROUTING_LAYERS alone, with the wires of all
-# other nets held unless METAL_HOLD is 0, and the sign-off configuration
-# signoff/LEVEL_metal.toml holds every layer above them. The start of its
-# frozen check is a copy of the release's routed DEF.
+# Nets that gain a pin are routed anew on METAL_ROUTING_LAYERS alone, in a
+# scratch copy from DEF where every other wire is held as special wiring,
+# and their wiring is spliced back. Nets that only lose pins, the spare
+# ties above all, keep their wire cut back from those pins. The sign-off
+# configuration signoff/LEVEL_metal.toml holds every layer above the
+# change's. The start of its frozen check is a copy of the release's
+# routed DEF, and METAL_RELEASE the release's level folder, which holds
+# its synthesized netlist.
 METAL_ROUTING_LAYERS ?= M2-M3
-METAL_HOLD           ?= 1
 METAL_TOML           ?= signoff/$(METAL_LEVEL)_metal.toml
+METAL_RELEASE        ?= $(abspath $(METAL_BASE)/../../../../..)
+METAL_TECH_LEF       := $(firstword $(KIT_LEFS))
 
 metal_run = $(call metal_flow,$(METAL_LEVEL),$(METAL_ORFS),FLOW_VARIANT=metal run \
   RUN_SCRIPT=$(CURDIR)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(2) $(3)) > /dev/null
@@ -1715,10 +1721,10 @@ $(METAL)/keys/connect.key: FORCE
 	@$(call stage_key,$(METAL_CHANGE) flow/metal_connect.tcl flow/metal_wires.tcl flow/metal_timing.tcl "$(abspath $(METAL_BASE))")
 
 $(METAL)/keys/grt.key: $(METAL)/keys/connect.key FORCE
-	@$(call stage_key,$< flow/metal_grt.tcl "$(METAL_ROUTING_LAYERS)")
+	@$(call stage_key,$< flow/metal_grt.tcl flow/metal_wires.tcl "$(METAL_ROUTING_LAYERS)")
 
 $(METAL)/keys/route.key: $(METAL)/keys/grt.key FORCE
-	@$(call stage_key,$< flow/metal_route.tcl flow/metal_wires.tcl "$(METAL_HOLD)")
+	@$(call stage_key,$< flow/metal_def.py flow/metal_route.tcl flow/metal_finish.tcl flow/metal_wires.tcl)
 
 # Spares and ties reconnected, and the release timed through the nets that
 # the change touches
@@ -1733,20 +1739,25 @@ $(METAL_RES)/6_metal_1_connect.odb: $(METAL)/keys/connect.key
 	  METAL_TIMING_SPEF=$(abspath $(METAL_BASE))/6_final.spef METAL_TIMING_NAME=6_metal_before)
 	cat $(METAL_REP)/6_metal_connect.rpt $(METAL_REP)/6_metal_before.rpt
 
-# Global route of the touched nets, their old wires destroyed
+# Global route of the nets that gained pins, their old wires destroyed
 $(METAL_RES)/6_metal_2_grt.odb: $(METAL)/keys/grt.key $(METAL_RES)/6_metal_1_connect.odb
 	$(call metal_run,metal_grt,6_metal_2_grt,METAL_ROUTING_LAYERS=$(METAL_ROUTING_LAYERS))
 
-# Detailed route, then the flow's final report of the variant
+# Cut nets, detailed route in the scratch copy, splice, the database read
+# back as the filled one, then the flow's final report of the variant
 $(METAL)/6_final.def: $(METAL)/keys/route.key $(METAL_RES)/6_metal_2_grt.odb
-	$(call metal_run,metal_route,6_metal_3_route,METAL_ROUTING_LAYERS=$(METAL_ROUTING_LAYERS) \
-	  METAL_HOLD=$(METAL_HOLD))
+	python3 flow/metal_def.py trim --def $(METAL_RES)/6_metal_2_grt.def --lef $(METAL_TECH_LEF) \
+	  --trim $(METAL_RES)/6_metal_trim.txt --out $(METAL_RES)/6_metal_2_trim.def --report $(METAL_REP)/6_metal_trim.rpt
+	$(call metal_run,metal_route,6_metal_3_route,METAL_ROUTING_LAYERS=$(METAL_ROUTING_LAYERS))
+	python3 flow/metal_def.py splice --def $(METAL_RES)/6_metal_2_trim.def --routed $(METAL_RES)/6_metal_3_scratch.def \
+	  --nets $(METAL_RES)/6_metal_reroute.txt --out $(METAL_RES)/6_metal_3_route.def
+	$(call metal_run,metal_finish,6_metal_4_finish,METAL_ROUTING_LAYERS=$(METAL_ROUTING_LAYERS))
 	$(call metal_flow,$(METAL_LEVEL),$(METAL_ORFS),FLOW_VARIANT=metal do-6_final.sdc do-6_report)
 	$(call metal_run,metal_timing,6_metal_after,METAL_TIMING_DB=$(abspath $(METAL_RES))/6_final.odb \
 	  METAL_TIMING_SPEF=$(abspath $(METAL_RES))/6_final.spef METAL_TIMING_NAME=6_metal_after)
-	cp $(addprefix $(METAL_REP)/,6_metal_connect.rpt 6_metal_before.rpt 6_metal_route.rpt 6_metal_after.rpt \
-	  6_metal_drc.rpt 6_final_summary.txt 6_final_timing.rpt) $(METAL)/
-	cat $(METAL)/6_metal_route.rpt $(METAL)/6_metal_after.rpt
+	cp $(addprefix $(METAL_REP)/,6_metal_connect.rpt 6_metal_before.rpt 6_metal_trim.rpt 6_metal_route.rpt \
+	  6_metal_after.rpt 6_metal_drc.rpt 6_final_summary.txt 6_final_timing.rpt) $(METAL)/
+	cat $(METAL)/6_metal_trim.rpt $(METAL)/6_metal_route.rpt $(METAL)/6_metal_after.rpt
 	cp $(METAL_RES)/6_final.v $(METAL_RES)/6_final.spef $(METAL)/
 	cp $(METAL_RES)/6_final.def $@
 
@@ -1763,7 +1774,7 @@ metal-route: $(METAL)/6_final.def
 metal-gds: $(METAL)/6_final.gds
 
 metal-frozen: $(METAL)/6_final.def
-	signoff run $(METAL_TOML) --only frozen -D build=$(METAL) \
+	signoff run $(METAL_TOML) --only frozen -j $(NUM_CORES) -D build=$(METAL) -D release=$(METAL_RELEASE) \
 	  $(if $(filter lttpr,$(METAL_LEVEL)),-D lanes=$(METAL_LANE_VIEWS)) --out $(METAL)/frozen
 
 # The first stage must refuse tests/cases/metal_change_not_spare.txt, which
@@ -1779,7 +1790,7 @@ metal-change-refused:
 	  $(METAL_REFUSED)/orfs/logs/asap7/lttpr_lane/metal/6_metal_1_connect.log
 	@echo "metal-change-refused: the first stage refuses a cell of the logic as a spare"
 
-# ============================================================================
+# =====================================================================
 # Synchronizer MTBF
 # ============================================================================
 # The synchronizers of the synthesized lane and top, with their flop cell
@@ -1808,3 +1819,38 @@ mtbf-planted: spare-src
 	  > $(BUILD)/mtbf_planted.log 2>&1
 	grep -q "mtbf: .*/SDFHx1_ASAP7_75t_R/rise_0001.sp: output at 0.000 V before the edge" $(BUILD)/mtbf_planted.log
 	@echo "mtbf-planted: the run fails when the flop is missing from the deck"
+=======
+# The DEF edits on planted nets: the cut keeps the wire to the remaining
+# pins alone, a wire that still covers a pin that left its net stops the
+# cut, and a routed net whose pins differ stops the splice.
+METAL_DEF_TEST := $(BUILD)/metal_def_test
+metal_def = python3 flow/metal_def.py $(1) > $(METAL_DEF_TEST)/$(2).log 2>&1
+
+.PHONY: test-metal-def
+test-metal-def:
+	rm -rf $(METAL_DEF_TEST) && mkdir -p $(METAL_DEF_TEST)
+	$(call metal_def,trim --def tests/cases/metal_trim.def --lef $(METAL_TECH_LEF) --trim tests/cases/metal_trim_cut.txt \
+	  --out $(METAL_DEF_TEST)/cut.def --report $(METAL_DEF_TEST)/cut.rpt,cut)
+	grep -q '^tie  *6  *3  M1:1 M2:3 V1:1$$' $(METAL_DEF_TEST)/cut.rpt
+	! grep -q '3500 1000\|( 2000 1000 ) ( 3000' $(METAL_DEF_TEST)/cut.def
+	! $(call metal_def,trim --def tests/cases/metal_trim.def --lef $(METAL_TECH_LEF) \
+	  --trim tests/cases/metal_trim_covered.txt --out $(METAL_DEF_TEST)/covered.def --report $(METAL_DEF_TEST)/covered.rpt,covered)
+	grep -q 'tie: a wire that reaches a remaining pin also covers a pin that left the net' $(METAL_DEF_TEST)/covered.log
+	echo other > $(METAL_DEF_TEST)/nets.txt
+	! $(call metal_def,splice --def $(METAL_DEF_TEST)/cut.def --routed tests/cases/metal_splice_moved.def \
+	  --nets $(METAL_DEF_TEST)/nets.txt --out $(METAL_DEF_TEST)/moved.def,moved)
+	grep -q 'other has other pins in tests/cases/metal_splice_moved.def' $(METAL_DEF_TEST)/moved.log
+	@echo "test-metal-def: the cut keeps the remaining pins' wire, and both planted faults stop their stage"
+
+# The global route must refuse tests/cases/metal_change_high_wire.txt, whose
+# rewired net has an old wire up to M5.
+METAL_HIGH_WIRE := $(BUILD)/metal/high_wire
+
+.PHONY: metal-change-high-wire
+metal-change-high-wire:
+	rm -rf $(METAL_HIGH_WIRE)
+	! $(MAKE) --no-print-directory metal-grt METAL_LEVEL=lttpr_lane METAL=$(METAL_HIGH_WIRE) \
+	  METAL_CHANGE=tests/cases/metal_change_high_wire.txt > $(BUILD)/metal_change_high_wire.log 2>&1
+	grep -q 'metal_grt: the old wire of net2654 uses M4, outside the change' \
+	  $(METAL_HIGH_WIRE)/orfs/logs/asap7/lttpr_lane/metal/6_metal_2_grt.log
+	@echo "metal-change-high-wire: the global route refuses a rewired net with wires above the change's layers"
