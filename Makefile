@@ -1790,7 +1790,7 @@ metal-change-refused:
 	  $(METAL_REFUSED)/orfs/logs/asap7/lttpr_lane/metal/6_metal_1_connect.log
 	@echo "metal-change-refused: the first stage refuses a cell of the logic as a spare"
 
-# =====================================================================
+# ============================================================================
 # Synchronizer MTBF
 # ============================================================================
 # The synchronizers of the synthesized lane and top, with their flop cell
@@ -1819,7 +1819,7 @@ mtbf-planted: spare-src
 	  > $(BUILD)/mtbf_planted.log 2>&1
 	grep -q "mtbf: .*/SDFHx1_ASAP7_75t_R/rise_0001.sp: output at 0.000 V before the edge" $(BUILD)/mtbf_planted.log
 	@echo "mtbf-planted: the run fails when the flop is missing from the deck"
-=======
+
 # The DEF edits on planted nets: the cut keeps the wire to the remaining
 # pins alone, a wire that still covers a pin that left its net stops the
 # cut, and a routed net whose pins differ stops the splice.
