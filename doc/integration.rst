@@ -521,6 +521,8 @@ File                               Contents                                     
 ``reports/hold_table.rst``         worst hold slack by corner, mode and class   ``flow/handoff.py``, flat timing tables
 ``reports/signoff_excerpts.rst``   verdict, figures and checks of each level    ``flow/handoff.py``, each sign-off ``report.json``
 ``reports/readback.rst``           top on the lane's views against flat timing  ``make handoff-readback`` (``flow/readback.py``)
+``<level>/<level>_spares.tsv``     spare cells: instance, cell, group, kind,    ``flow/handoff.py spares``, from the routed DEF
+                                   place and orientation (release 1.3 on)
 ``manifest.tsv``                   size, SHA-256, run and commit of each file   ``flow/handoff.py``
 =================================  ===========================================  ====================================================
 
@@ -607,7 +609,80 @@ every crossing, now of one clk_rx period (2,469 ps), which flat timing
 meets. ``make flat-timing`` checks hold alone, so no setup path of
 ``shift`` is timed flat.
 
-10. Not Checked
+10. Metal-Only Fixes
+====================
+
+From release 1.3 on, both levels carry spare cells for fixes that change
+metal alone (the specification, section 14). The lane holds 10 groups and
+the top 19, each named ``spare_gNN`` and tied through its own TIEHIx1 and
+TIELOx1 on the nets ``spare_gNN_one`` and ``spare_gNN_zero``. Every
+register lies within 20 um of a spare. The spare lists of the hand-off give
+each spare's group, kind and place.
+
+10.1 Taking a Spare
+-------------------
+
+A fix is written as a change file, one block for each spare or tie that it
+uses (tests/cases/metal_change_lttpr_lane.txt is an example):
+
+- ``spare NAME`` or ``tie NAME`` opens a block.
+- ``input PIN NET`` moves a spare input off its tie net onto NET.
+- ``output PIN NET`` makes the spare drive NET, which is made if it is new.
+- ``move INSTANCE/PIN`` moves an input of any cell onto the block's output
+  net.
+
+Only spare gates and tie cells may be named, and no cell is added, removed,
+moved or resized. Inputs of an inverter, buffer, NAND, NOR, XOR or XNOR
+that stay on their ties do not control the output. In an AOI, OAI or the
+AO22 that stands in for a 2:1 mux, a partner input left on the tie-low net
+can hold the term it belongs to, so the change file must move the partner
+inputs of a used term to ``spare_gNN_one`` or use the whole term. A spare
+flop that a fix uses must also be stitched into a scan chain (SI from the
+chain, SE on ``scan_en``), or the scan flush fails on it.
+
+The stages run on the release's routed level, with METAL_LEVEL
+(``lttpr_lane`` or ``lttpr``) and METAL_CHANGE naming the level and the
+change file: ``make spare-metal-connect``, ``spare-metal-grt``,
+``spare-metal-route`` and ``spare-metal-gds``.
+
+1. The spares and ties are reconnected as the file says, and the release is
+   timed through the nets that the change touches.
+2. Nets that gain a pin are routed again globally with their old wires
+   destroyed. Their old wire must lie on M1 to M3, or the stage stops.
+3. Those nets are routed in detail on M2 and M3 in a scratch copy in which
+   every other net's wire is held. Nets that only lose pins, most often a
+   tie net, keep their wire, cut back from the pins that left. The new
+   wiring is spliced into the routed level, and the flow variant ``metal``
+   writes the final report, parasitics and GDS, with the touched nets, the
+   wire changes by layer and the slack before and after.
+
+``make spare-metal-frozen`` then runs sign-off's frozen check of
+signoff/lttpr_lane_metal.toml or signoff/lttpr_metal.toml against a copy of
+the release's routed DEF: cells and fill, pins, outline and every layer
+from V3 up must be unchanged. The check does not judge the fix's function,
+which its own bench and a sign-off of the changed level must show.
+
+10.2 Layers
+-----------
+
+A fix may change M1, V1, M2, V2 and M3 alone. The kit's design rule manual
+(section 2.3, Back-End-of-Line Layer Information) makes M1 to M3 and V1 to
+V3 single-exposure EUV layers, one mask each, whereas M4 to M7 use 193i
+self-aligned double patterning and V4 to V7 litho-etch litho-etch, two or
+more masks a layer. The spare and tie pins are on M1, the partition pins on
+M4 and M5, and the supply straps on M5 and above. A fix in M1 to M3 thus
+costs five masks, one that must reach M4 about eight, and one that reaches
+M5 about twelve, and none of them can disturb a pin or the power grid. A
+net whose old wire runs above M3 cannot be taken by such a fix.
+
+The flow was tried once at each level on a small change made of spares
+alone, on the routed layouts of trial run t5 (runs/metal_eco_01.rst): an
+inverter pair ahead of a lane status port, and a NAND2 with an inverter
+that joins two top outputs. Both passed the frozen check with no
+neighbouring wire moved and no router violation, and the worst slack of
+each level did not change. The trial is not part of the release.
+
+11. Not Checked
 ===============
 
 The items below were not checked, or were checked with the open results

@@ -9,7 +9,9 @@ Metal ECO 01: Spare-Cell Changes on the Routed Release 1.3
 --------
 
 Two planted changes were made from the spare cells of release 1.3's routed
-levels, in metal alone, and are not part of the design. Both ran through
+levels, in metal alone, and are not part of the design. The levels were
+those of trial run t5 of runs/spare_01.rst, with the spare groups and hold
+margin of the release but before its synchronizers took SLVT first stages. Both ran through
 ``make spare-metal-gds`` and ``make spare-metal-frozen`` with 4 threads, on
 copies of the routed lane and of the routed top with the lane views that it
 was routed against, with METAL_BASE and METAL_LANE_VIEWS pointing at the
