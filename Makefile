@@ -273,7 +273,7 @@ TEST_PARTS := model-test unit-test signoff-top signoff-lane power-ci power-top-c
   power-scan-shift-top power-scan-shift-broken power-reset-x-check power-reset-x-ungated test-targets \
   test-clock-balance test-flat-timing test-clock-targets test-handoff-readback test-clock-plan \
   power-tx-ready-proof power-tx-ready-split power-equiv power-equiv-planted restart-sweep \
-  restart-sweep-second-form power-gate-checks power-gate-checks-planted
+  restart-sweep-second-form power-gate-checks power-gate-checks-planted mutant-proofs mutant-proofs-planted
 
 # Every part runs, and the command fails if any part failed.
 .PHONY: test model-test unit-test signoff-top signoff-lane
@@ -532,6 +532,19 @@ tx-ready-split:
 	! BUILD=$(BUILD) $(TX_READY_ENV) tests/mutants/run_tx_ready.sh --split-lane1 > $(BUILD)/tx_ready_split.log 2>&1
 	grep -q "not proved (split-lane1)" $(BUILD)/tx_ready_split.log
 	@echo "tx-ready-split: the proof fails when lane 1 restarts on its own"
+
+# Surviving mutants of release 1.3 proved equal to their module, and the
+# planted run, which passes only when every proof fails on its planted
+# difference.
+.PHONY: mutant-proofs mutant-proofs-planted
+mutant-proofs:
+	BUILD=$(BUILD) tests/mutants/run_mutant_proofs.sh
+
+mutant-proofs-planted:
+	mkdir -p $(BUILD)
+	! BUILD=$(BUILD) tests/mutants/run_mutant_proofs.sh --planted > $(BUILD)/mutant_proofs_planted.log 2>&1
+	grep -q "not proved (planted): top91/zero top91/one" $(BUILD)/mutant_proofs_planted.log
+	@echo "mutant-proofs-planted: every proof fails on its planted difference"
 
 # ============================================================================
 # Sweeps of a return to the search across TX start
