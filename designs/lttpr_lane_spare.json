@@ -94,7 +94,9 @@
       "build/spare/src/tb/aux_device.sv",
       "build/spare/src/tb/lttpr_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "build/spare/src/tb"
+    ],
     "data": [
       "tests/cases"
     ],
