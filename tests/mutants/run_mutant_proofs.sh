@@ -51,8 +51,8 @@ done
 # Top 91: the input of wait_count_q[1] inverted after the reset mux, so the
 # count loads 2 in reset and outside WAIT and runs 2, 1, 0, 3 in WAIT. It
 # still reaches 3 on the fourth WAIT cycle, which is the only value read.
-# The planted copy starts the count at 3 (2'd1 before the inversion), which
-# ends WAIT two cycles early.
+# The planted copy loads 3 outside WAIT (2'd1 before the inversion), which
+# ends WAIT three cycles early.
 mutants="top91"
 
 top91_module=deskew_control
