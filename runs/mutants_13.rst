@@ -172,8 +172,12 @@ is written beside a stale even group, unless the 32-cycle partner wait
 clears the flags first. A deskew return to the search before TX start
 stops the data before the release drops, and the new stream's SR comes
 more than 32 cycles after the restart, so only fill pairs of a TX pattern
-could follow soon enough. No such case was built or traced. The mutant is
-not equivalent and stays a survivor.
+could follow soon enough. No such case was built or traced. The 66 points
+of the restart sweep, which return deskew to its search around TX start
+with no TX pattern, all pass with the mutant on, in the scratch build of
+the lane's mutated netlist. The mutant is not equivalent and stays a
+survivor; a check would need a TX pattern over such a return, which the
+twelve runs do not have.
 
 5 Figures
 ---------
