@@ -49,12 +49,11 @@ gds   = "$build/6_final.gds"
 # ============================================================================
 # Margins of release 1.3
 # ============================================================================
-# The base keeps room for a metal-only fix: setup at SS at least 30 ps and
-# hold at every corner at least 5 ps, in both modes.
-[[goal]]
-figure = "setup_slack_ns"
-min    = 0.030
-
+# The base keeps room for a metal-only fix: hold at every corner at least
+# 5 ps, in both modes. The top's setup at SS must keep 30 ps in func and
+# stay positive in shift; the run's setup figure is the worse of the two
+# modes, so the func margin is read from the slack check's item
+# setup/func/SS (README, section 2).
 [[goal]]
 figure = "hold_slack_ns"
 min    = 0.005
