@@ -20,7 +20,11 @@ concern release 1.2, the power release: DR-30 and DR-31 come from the
 four-state bench runs and the top's surviving mutant, DR-32 to DR-34 from
 a reading of the clock gates by a reader with no part in them, given the
 specification, the interface, the analysis record and the patch, and
-DR-35 from the trial layouts.
+DR-35 from the trial layouts. Rows DR-36 to DR-46 concern release 1.3,
+from a reading of the spare-cell plan, the metal-only flow and the margin
+changes by a reader with no part in them, given the specification, the
+interface and the scripts; they name the clean ``make signoff`` of
+release 1.3, run signoff_05.
 
 Each row names what covers its failing case and the state of that cover
 at commit 79fe4a1. Most of it is run signoff_02, the clean ``make
@@ -316,8 +320,9 @@ The findings, their fixes and their coverage are listed below.
      - In the final form the drop is made in the readers' ready AND, which
        is ``tx_release`` itself, so fill pacing sees it.
      - The thirteen bench runs on the patched RTL, in sign-off's bench and
-       gate-level checks of signoff_03: passed. No run holds a pattern fill
-       across a restart.
+       gate-level checks of signoff_03: passed. From release 1.3 on, ``make
+       restart-pattern`` holds TPS3 fill across the restart (14 runs,
+       passing; runs/restart_13.rst).
    * - DR-23
      - note
      - The bench reaches the restart once, in trial 2 of
@@ -325,11 +330,21 @@ The findings, their fixes and their coverage are listed below.
        across TX start, holds a pattern around it, or raises a deskew error
        before TX start.
      - Release 1.2's bench run ``restart_sweep`` sweeps the return to the
-       search across TX start (66 points, ``make restart-sweep``).
-     - ``make restart-sweep`` in ``make test``: 66 runs, 99 restarts, no
-       failure; the second form of the restart fails 19 of them
-       (``make restart-sweep-second-form``). A pattern held across the
-       restart and a deskew error before TX start are still not run.
+       search across TX start (66 points, ``make restart-sweep``). Release
+       1.3's runs ``restart_pattern`` and ``restart_deskew_error``
+       (spare/02_restart_checks.patch) hold TPS3 across the restart and
+       raise a deskew error, a lane's buffer overflow, before TX start.
+     - ``make test`` on release 1.3's bench (runs/restart_13.rst):
+       ``make restart-sweep``, 66 runs and 43 restarts counted from the
+       reset release, no failure, its second form failing 19 of them;
+       ``make restart-pattern``, 14 runs, each reaching the restart, no
+       failure; ``make restart-deskew-error``, 16 runs, each reaching the
+       restart, no failure. With the restart taken out of a planted copy
+       they fail 6 of 14 and 16 of 16 (``make restart-pattern-planted``,
+       ``restart-deskew-error-planted``). Not run: a word-bit mismatch as
+       the deskew error's cause. A return to the search after TX start
+       under a pattern drops one group at the TX ports, which the
+       specification (section 5.5) now states.
    * - DR-24
      - note
      - In ``test_mode`` a reset pulse that spans no clk_tx edge resets
@@ -428,9 +443,14 @@ The findings, their fixes and their coverage are listed below.
        band-side pin but its register.
      - Two gates of six registers, which sit later in the tree; the pins
        still reach their registers' D directly. The interface's partition
-       section states the compare.
-     - Sign-off's slack group of the lane in signoff_04 (setup at SS on
-       these gates, section 2 of the README).
+       section states the compare. From release 1.3 on every ``ctl_*`` pin
+       takes a budget of its own, 55% of the period at the top and 45% in
+       the partition (specification, section 13.2), since the top drives
+       them straight from its band registers with about 400 ps to spare.
+       The RTL is unchanged.
+     - Sign-off's slack check of the lane in signoff_04 (+10.6 ps at SS on
+       these gates) and in signoff_05 (release 1.3, section 2 of the
+       README), and the top's slack check through the lane's views.
    * - DR-34
      - note
      - The enables of the FIFO pointer copy gates, a read control's hold
@@ -449,3 +469,101 @@ The findings, their fixes and their coverage are listed below.
      - Gates of at most 18 registers, which drive them without a tree.
      - The clock plan and the clock targets of signoff_04 (``make
        signoff``).
+   * - DR-36
+     - moderate
+     - The specification said that a fix which takes one input of any spare
+       finds the others non-controlling. In the AOI, OAI and AO22 spares a
+       partner input left on the tie-low net holds its term: an AOI21 whose
+       A1 is taken keeps A2 at 0, so its output stays at 1. The first
+       stage of the metal-only flow accepts such a change.
+     - Section 14.2 of the specification and section 10.1 of the
+       integration notes state which kinds are safe and that a fix moves
+       the partner inputs of a used term to ``spare_gNN_one``.
+     - Read in both documents. The flow still accepts a change that leaves
+       a partner input tied low: open.
+   * - DR-37
+     - moderate
+     - A spare flop that a fix stitches into a chain failed the scan flush
+       as an untied spare, and a spare flop with an input pin left out of
+       the netlist passed as tied.
+     - The flush counts a spare flop on a traced chain as a chained
+       register, and fails a spare flop with an open input.
+     - ``make scan-shift-planted`` on the routed levels of signoff_05:
+       the flush fails on the planted register off the chains, the spare
+       flop on a functional clock and the one with SI open, at both levels.
+       The chained case has no planted run.
+   * - DR-38
+     - moderate
+     - No check compared the routed spares with the plan: a spare removed
+       or resized by a later stage would pass the distance check.
+     - ``make spare-distance`` compares each level's routed spares, by
+       group count, kind, cell and count, with the placement's spare
+       report.
+     - ``make spare-distance`` in signoff_05, and ``make
+       test-spare-distance``, which must and does fail on
+       tests/cases/spare_reach_plan.rpt.
+   * - DR-39
+     - moderate
+     - The CI lane's placement key left out the spare script, so a change
+       to it did not place CI's lane again.
+     - The key holds the spare and synchronizer settings and scripts.
+     - Read in the Makefile.
+   * - DR-40
+     - note
+     - The specification kept groups 3 um from the SRAMs, where the script
+       keeps only the group's centre there.
+     - The specification says the group's centre.
+     - Read in both.
+   * - DR-41
+     - note
+     - The planted test layouts of ``make test-spares`` hold groups with
+       no mux or clock gate and tie every input low, so checks tried on
+       them never met a spare clock gate or a high tie.
+     - None yet. The release's own layouts carry every kind and both ties,
+       and the distance, plan and scan checks run on them in signoff_05.
+     - Open for the planted layouts.
+   * - DR-42
+     - moderate
+     - The metal-only flow checks no function: it accepted an inverter
+       that drives its own input, a spare output on a supply net and the
+       stuck AOI21 of DR-36.
+     - None in the flow. The integration notes (section 10.1) say that a
+       fix's function must be shown by its own bench and a sign-off of
+       the changed level.
+     - Open.
+   * - DR-43
+     - moderate
+     - Both metal-only sign-off configurations named release 1.2's design
+       files, build and SDC, and the lane's ``ctl_*`` budget of 70%.
+     - They name release 1.3's design files, SDC and routed levels.
+     - The frozen checks of the trials in runs/metal_eco_01.rst: passed at
+       both levels.
+   * - DR-44
+     - note
+     - Every touched net was routed again whole, tie nets included; most
+       tie-low nets reach M4, so freeing a spare input removed a frozen
+       via. The first trials failed the frozen check at both levels on a
+       VIA34 of a tie net.
+     - Nets that only lose pins keep their wire, cut back from the lost
+       pins, and nets that gain a pin are routed in a copy with every
+       other wire held.
+     - The trials of runs/metal_eco_01.rst (frozen check passed, no
+       neighbour moved) and ``make test-metal-def``, which must and does
+       fail on its planted cut and splice cases.
+   * - DR-45
+     - note
+     - The interface gave the 55% share to eight named control pins, the
+       constraints to every ``ctl_*`` pin. The RX budget summed to 2,059
+       ps, not 2,060, and one comment left the uncertainty out of the
+       band budget.
+     - The interface and the specification (section 13.2) name every
+       ``ctl_*`` pin and the shift share, and the sums are corrected.
+     - Read in both documents and the constraints.
+   * - DR-46
+     - note
+     - The specification still said that the top had not been routed and
+       that clock rules 2 to 5 were unchecked, and the top's flow settings
+       gave an old hold margin.
+     - Sections 12 and 13 and the settings' comments are brought up to
+       date.
+     - Read.
