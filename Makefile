@@ -404,7 +404,7 @@ LANE_CTS_BUFFERS ?=
 
 $(LANE)/keys/cts.key: $(LANE)/keys/place.key FORCE
 	@$(call stage_key,$< $(LANE_SHIFT_SDC) flow/lane_cts_wires.tcl flow/lane_cts.tcl \
-	  flow/lane_shift_repair.tcl flow/stage_report.tcl "$(LANE_CTS_BUFFERS)")
+	  flow/lane_shift_repair.tcl flow/stage_report.tcl "$(LANE_CTS_BUFFERS) $(LANE_HOLD_MARGIN)")
 
 $(LANE)/4_cts_summary.txt: $(LANE)/keys/cts.key | $(LANE)/3_place.def
 	$(call LANE_FLOW,$(LANE_ORFS),do-4_1_cts)
@@ -1601,7 +1601,7 @@ SPARE_MAKE = $(MAKE) --no-print-directory BUILD=$(SPARE) RTL_ROOT=$(SPARE_SRC)/ 
   LANE_SDC=constraints/spare/lttpr_lane.func.sdc TOP_SDC=constraints/eco/lttpr.func.sdc \
   LANE_TOML=signoff/lttpr_lane_spare.toml TOP_TOML=signoff/lttpr_spare.toml HANDOFF=$(BUILD)/handoff \
   RESET_X_ENV="DESIGN_JSON=designs/lttpr_spare.json TX_GATE_ENABLE=port_enable" \
-  TX_READY_ENV="PATCH_DIRS='eco power'" SPARE_CELLS=1 SYNC_SLVT=1 TOP_HOLD_MARGIN=16 \
+  TX_READY_ENV="PATCH_DIRS='eco power'" SPARE_CELLS=1 SYNC_SLVT=1 TOP_HOLD_MARGIN=16 LANE_HOLD_MARGIN=13 \
   HANDOFF_SPARES=1
 
 .PHONY: signoff handoff spare-%

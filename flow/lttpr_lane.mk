@@ -55,9 +55,13 @@ export CTS_MAX_SKEW         = 40
 export CTS_INSERTION_TARGET = 300
 export CTS_PAD_BUFFER       = BUFx4_ASAP7_75t_R
 
+# Most of the lane's hold buffers sit on the chains' shift inputs. With
+# spare groups among the registers, 15 ps put them at 8.2% of the cell area
+# in release 1.3, against the specification's 8%, so release 1.3 sets
+# LANE_HOLD_MARGIN.
 export SKIP_CTS_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN     = 0
-export HOLD_SLACK_MARGIN      = 15
+export HOLD_SLACK_MARGIN      = $(or $(LANE_HOLD_MARGIN),15)
 
 # ============================================================================
 # Routing
