@@ -46,7 +46,22 @@ t3    no group within 3 um of an SRAM                        19 groups, 285 spar
 t4    hold margin 20                                         hold +15.0; shift setup -0.1 from ``cfg_rst_n``
                                                              to ``u_axi_regs.w_data_q[10]``
 t5    hold margin 16                                         setup +111.6 (func), +53.7 (shift), hold +13.1
-                                                             (FF, func); hold cells 3.9% of the cell area
+                                                             (FF, func); hold cells 3.9% of the cell area;
+                                                             the whole sign-off of the top failed one check,
+                                                             port skew in shift: the divider, now a chain's
+                                                             last register, is a port register 395 ps ahead
+                                                             of the mean at SS
+t6    divider back in its place in the chain                 global route 4 tracks over (M2 and M4) at
+                                                             (80.9, 102.6) um, at lane 1's band-side edge;
+                                                             the flow showed the divider's successor 377 ps
+                                                             short of hold at FF, where sign-off's timing at
+                                                             SS alone found it met by 179 ps
+t7    t6 with SLVT first stages in every synchronizer        no overflow; lane setup +61.9, hold +13.9;
+      (runs/mtbf_01.rst)                                     top setup +81.3 (func), +25.6 (shift), hold
+                                                             +8.0 (FF, an SRAM write-data pin); flat hold at
+                                                             FF +8.0; lane hold cells 8.2% of its cell area
+                                                             without the spares, over the 8% limit
+t8    lane hold margin 13                                    lane hold cells 6.6%; see section 3
 ====  =====================================================  =================================================
 
 In t2 the tightest gcells lay over the right edge of the SRAM of
@@ -64,6 +79,19 @@ write registers for hold that sign-off does not see (at least +99 ps there
 in every mode and corner in t4). At 20 ps a fourth HB3 cell went onto those
 inputs, which the shift-mode reset path from ``cfg_rst_n`` shares, and that
 path missed by 0.1 ps. At 16 ps both hold.
+
+The divider cannot end a chain, and in the middle of one the flow times
+its successor with both corners loaded and asks for hold that sign-off
+does not see, so it stays where release 1.2 had it. Between t5, t6 and t7
+the top's global route moved between 0 and 4 tracks of overflow, at
+gcells that were already filled to 112 to 116% in every run. The route
+has that little headroom, and a small change of the netlist, such as one
+flop's place in a chain, moves it.
+
+In t7 the lane's hold cells, nearly all on the chains' shift inputs, grew
+from 2,170 to 2,339 between layouts that differ only in the synchronizers'
+cells, and reached 8.2% of the cell area without the spares. A hold
+margin of 13 ps in place of 15 took them to 1,877.
 
 3 Not Checked
 -------------
