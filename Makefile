@@ -1804,6 +1804,19 @@ metal-change-refused:
 	  $(METAL_REFUSED)/orfs/logs/asap7/lttpr_lane/metal/6_metal_1_connect.log
 	@echo "metal-change-refused: the first stage refuses a cell of the logic as a spare"
 
+# The first stage must refuse tests/cases/metal_change_stuck.txt, whose
+# AOI21 input is held by its partner on the tie-low net.
+METAL_STUCK := $(BUILD)/metal/stuck
+
+.PHONY: metal-change-stuck
+metal-change-stuck:
+	rm -rf $(METAL_STUCK)
+	! $(MAKE) --no-print-directory metal-connect METAL_LEVEL=lttpr_lane METAL=$(METAL_STUCK) \
+	  METAL_CHANGE=tests/cases/metal_change_stuck.txt > $(BUILD)/metal_change_stuck.log 2>&1
+	grep -q 'metal_connect: spare_g00_aoi21_0/A1 cannot change the output of its aoi21' \
+	  $(METAL_STUCK)/orfs/logs/asap7/lttpr_lane/metal/6_metal_1_connect.log
+	@echo "metal-change-stuck: the first stage refuses a spare input that a tied partner holds"
+
 # ============================================================================
 # Synchronizer MTBF
 # ============================================================================

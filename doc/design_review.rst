@@ -479,8 +479,12 @@ The findings, their fixes and their coverage are listed below.
      - Section 14.2 of the specification and section 10.1 of the
        integration notes state which kinds are safe and that a fix moves
        the partner inputs of a used term to ``spare_gNN_one``.
-     - Read in both documents. The flow still accepts a change that leaves
-       a partner input tied low: open.
+     - Read in both documents. The first stage of the metal-only flow
+       refuses a change in which an input that it takes cannot change the
+       spare's output: ``make spare-metal-change-stuck`` must and does fail
+       on tests/cases/metal_change_stuck.txt, on the routed lane of the
+       working build, and the same change with A2 moved to
+       ``spare_g00_one`` passes that stage.
    * - DR-37
      - moderate
      - A spare flop that a fix stitches into a chain failed the scan flush
@@ -527,10 +531,13 @@ The findings, their fixes and their coverage are listed below.
      - The metal-only flow checks no function: it accepted an inverter
        that drives its own input, a spare output on a supply net and the
        stuck AOI21 of DR-36.
-     - None in the flow. The integration notes (section 10.1) say that a
-       fix's function must be shown by its own bench and a sign-off of
-       the changed level.
-     - Open.
+     - The first stage refuses a spare output on a supply net, a spare
+       that drives its own input and an input held by its tied partner
+       (DR-36). The integration notes (section 10.1) say that a fix's
+       function must be shown by its own bench and a sign-off of the
+       changed level.
+     - Longer loops and the function of the change as a whole are not
+       checked by the flow: open.
    * - DR-43
      - moderate
      - Both metal-only sign-off configurations named release 1.2's design

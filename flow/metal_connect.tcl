@@ -211,6 +211,9 @@ dict for {name entry} $blocks {
       fail "$name/$pin is connected already, to [[$iterm getNet] getName]"
     }
     set net [net_or_new $net_name]
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      fail "net $net_name is a supply net"
+    }
     if {[net_driver $net] ne "NULL"} {
       fail "net $net_name has a driver already"
     }
@@ -277,6 +280,85 @@ dict for {name entry} $blocks {
     reconnect $iterm $target
     touch $target
     lappend report "$inst_name/$pin from [expr {$old eq "NULL" ? "no net" : [$old getName]}] to [$target getName]"
+  }
+}
+
+# ============================================================================
+# Function of each used spare
+# ============================================================================
+# Inputs left on a tie are constants. Every input that the change takes
+# must still be able to change the spare's output: a partner input left low
+# in an AOI, OAI or AO22 term would hold that term.
+set spare_functions {
+  inv1  {!$A}  inv3  {!$A}  buf2  {$A}  buf4  {$A}
+  nand2 {!($A && $B)}  nor2 {!($A || $B)}
+  nand3 {!($A && $B && $C)}  nor3 {!($A || $B || $C)}
+  aoi21 {!(($A1 && $A2) || $B)}  oai21 {!(($A1 || $A2) && $B)}
+  aoi22 {!(($A1 && $A2) || ($B1 && $B2))}  oai22 {!(($A1 || $A2) && ($B1 || $B2))}
+  mux   {($A1 && $A2) || ($B1 && $B2)}
+  xor2  {$A != $B}  xnor2 {$A == $B}
+}
+
+proc spare_output {function values} {
+  dict with values {}
+  return [expr [subst -nocommands $function] ? 1 : 0]
+}
+
+dict for {name entry} $blocks {
+  if {[dict get $entry kind] ne "spare" || ![regexp {^spare_g[0-9]+_([a-z0-9]+)_[0-9]+$} $name -> kind]} {
+    continue
+  }
+  if {![dict exists $spare_functions $kind]} {
+    continue
+  }
+  set inst [find_inst $name]
+  set constants {}
+  set free {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      fail "$name/$pin is left open"
+    }
+    if {[regexp {^spare_g[0-9]+_one$} [$net getName]]} {
+      dict set constants $pin 1
+    } elseif {[regexp {^spare_g[0-9]+_zero$} [$net getName]]} {
+      dict set constants $pin 0
+    } else {
+      lappend free $pin
+    }
+  }
+  set function [dict get $spare_functions $kind]
+  foreach pin $free {
+    set others [lsearch -all -inline -not -exact $free $pin]
+    set matters 0
+    for {set code 0} {$code < (1 << [llength $others])} {incr code} {
+      set values $constants
+      foreach other $others bit [lrange [split [format %08b $code] ""] end-[expr {[llength $others] - 1}] end] {
+        if {$other ne ""} {
+          dict set values $other $bit
+        }
+      }
+      dict set values $pin 0
+      set low [spare_output $function $values]
+      dict set values $pin 1
+      if {[spare_output $function $values] != $low} {
+        set matters 1
+        break
+      }
+    }
+    if {!$matters} {
+      fail "$name/$pin cannot change the output of its $kind with the other inputs on their ties"
+    }
+  }
+  set output [$block findNet [lindex [dict get $entry output] 1]]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] eq $output} {
+      fail "$name drives its own input [[$iterm getMTerm] getName]"
+    }
   }
 }
 
