@@ -680,11 +680,13 @@ TOP_ROOT_PAD_CELL     ?=
 TOP_LANE_PAD_GAP      ?=
 ECO_SRAM_DELAY_CELLS  ?=
 ECO_TRIM_EXTRA_CELLS  ?=
+TOP_ECO_SHIFT_SETUP   ?=
+TOP_ECO_SHIFT_SETUP_MARGIN ?= 10
 
 $(TOP)/keys/route.key: $(TOP)/keys/grt.key FORCE
 	@$(call stage_key,$< flow/top_final_report.tcl flow/top_layer_rc.tcl flow/top_clock_levels.tcl \
 	  flow/stage_report.tcl flow/top_eco.tcl flow/top_hold_cells.tcl "$(TOP_ECO_REROUTE_MOVED)" \
-	  "$(ECO_SRAM_DELAY_CELLS) $(ECO_TRIM_EXTRA_CELLS)")
+	  "$(ECO_SRAM_DELAY_CELLS) $(ECO_TRIM_EXTRA_CELLS) $(TOP_ECO_SHIFT_SETUP)")
 
 # The routed top goes through the ECO of flow/top_eco.tcl, whose result is
 # finished as the flow variant eco. Its final report, DEF, netlist, SPEF
@@ -703,7 +705,8 @@ $(TOP)/6_final.def: $(TOP)/keys/route.key | $(TOP)/5_1_grt_summary.txt
 	mkdir -p $(TOP_ECO_RES)
 	cp $(TOP_RES)/5_route.sdc $(TOP_RES)/6_1_fill.sdc $(TOP_ECO_RES)/
 	$(call TOP_ROUTE_FLOW,$(TOP_ORFS),FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/top_eco.tcl \
-	  RUN_LOG_NAME_STEM=6_eco ECO_BASE=$(abspath $(TOP_RES)) SHIFT_SDC=$(abspath $(TOP_SHIFT_SDC))) > /dev/null
+	  RUN_LOG_NAME_STEM=6_eco ECO_BASE=$(abspath $(TOP_RES)) SHIFT_SDC=$(abspath $(TOP_SHIFT_SDC)) \
+	  TOP_ECO_SHIFT_SETUP=$(TOP_ECO_SHIFT_SETUP) TOP_ECO_SHIFT_SETUP_MARGIN=$(TOP_ECO_SHIFT_SETUP_MARGIN)) > /dev/null
 	$(call TOP_ROUTE_FLOW,$(TOP_ORFS),FLOW_VARIANT=eco do-6_final.sdc do-6_report)
 	cp $(TOP_ECO_RES)/6_final.v $(TOP_ECO_RES)/6_final.spef $(TOP_ECO_REP)/6_final_timing.rpt \
 	  $(TOP_ECO_REP)/6_final_levels.rpt $(addprefix $(TOP_ECO_REP)/6_eco_,trim.rpt sram.rpt before.rpt after.rpt drc.rpt) $(TOP)/
@@ -1601,7 +1604,7 @@ SPARE_MAKE = $(MAKE) --no-print-directory BUILD=$(SPARE) RTL_ROOT=$(SPARE_SRC)/ 
   LANE_SDC=constraints/spare/lttpr_lane.func.sdc TOP_SDC=constraints/eco/lttpr.func.sdc \
   LANE_TOML=signoff/lttpr_lane_spare.toml TOP_TOML=signoff/lttpr_spare.toml HANDOFF=$(BUILD)/handoff \
   RESET_X_ENV="DESIGN_JSON=designs/lttpr_spare.json TX_GATE_ENABLE=port_enable" \
-  TX_READY_ENV="PATCH_DIRS='eco power'" SPARE_CELLS=1 SYNC_SLVT=1 TOP_HOLD_MARGIN=16 LANE_HOLD_MARGIN=13 \
+  TX_READY_ENV="PATCH_DIRS='eco power'" SPARE_CELLS=1 SYNC_SLVT=1 TOP_HOLD_MARGIN=16 LANE_HOLD_MARGIN=13 TOP_ECO_SHIFT_SETUP=1 \
   HANDOFF_SPARES=1
 
 .PHONY: signoff handoff spare-%
@@ -1658,6 +1661,14 @@ power-pictures: power-src
 	$(POWER_MAKE) readme-picture-files
 	cp $(POWER)/lttpr/6_final.png doc/images/lttpr_power.png
 	cp $(POWER)/lttpr_lane/6_final.png doc/images/lttpr_lane_power.png
+
+# doc/images/lttpr_spare.png and lttpr_lane_spare.png are the routed levels
+# of release 1.3 with their spare cells marked.
+.PHONY: spare-readme-pictures
+spare-readme-pictures: spare-src
+	$(SPARE_MAKE) spare-pictures
+	cp $(SPARE)/lttpr/6_final_spares.png doc/images/lttpr_spare.png
+	cp $(SPARE)/lttpr_lane/6_final_spares.png doc/images/lttpr_lane_spare.png
 
 .PHONY: readme-picture-files
 readme-picture-files: $(TOP)/6_final.def $(LANE)/6_final.def

@@ -26,8 +26,18 @@ set roots [root_muxes]
 clock_levels_report $::env(REPORTS_DIR)/6_eco_before.rpt {slow fast} {} 1
 set insts_before [lmap inst [$block getInsts] {$inst getName}]
 set places_before {}
+set masters_before {}
+set nets_before {}
 foreach inst [$block getInsts] {
   dict set places_before [$inst getName] [$inst getLocation]
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+  set nets {}
+  foreach term [$inst getITerms] {
+    if {[$term getNet] ne "NULL" && ![[$term getNet] isSpecial]} {
+      lappend nets [[$term getNet] getName]
+    }
+  }
+  dict set nets_before [$inst getName] $nets
 }
 
 # ============================================================================
@@ -387,6 +397,22 @@ foreach name [concat $trimmed clk_cfg] {
 }
 
 # ============================================================================
+# Setup in shift
+# ============================================================================
+# From release 1.3 on (TOP_ECO_SHIFT_SETUP), setup misses in shift are
+# repaired here, in shift alone. The flow repairs with both corners loaded,
+# where clk_cfg takes the slow corner's latency at FF too, and pads the D
+# inputs of AXI registers for hold that sign-off does not see. Those inputs
+# share the reset path from rst_n and cfg_rst_n, which shift bounds by one
+# clk_core period, and in one layout 35 of them missed it. Setup repair may
+# take such pads out again; hold in shift is repaired after it, and
+# sign-off times hold in func.
+if {[info exists ::env(TOP_ECO_SHIFT_SETUP)] && $::env(TOP_ECO_SHIFT_SETUP)} {
+  repair_timing -setup -setup_margin $::env(TOP_ECO_SHIFT_SETUP_MARGIN) -sequence unbuffer,size \
+    -skip_last_gasp -verbose
+}
+
+# ============================================================================
 # Hold in shift
 # ============================================================================
 source [file join [file dirname [info script]] top_hold_cells.tcl]
@@ -404,13 +430,28 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   set moved [expr {$reroute_moved && [dict exists $places_before $name]
                    && [dict get $places_before $name] ne [$inst getLocation]}]
-  if {[dict exists $places_before $name] && ![dict exists $resized $name] && !$moved} {
+  set sized [expr {[dict exists $masters_before $name]
+                   && [dict get $masters_before $name] ne [[$inst getMaster] getName]}]
+  if {[dict exists $places_before $name] && ![dict exists $resized $name] && !$moved && !$sized} {
     continue
   }
   foreach term [$inst getITerms] {
     set net [$term getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
       dict set touched [$net getName] $net
+    }
+  }
+}
+# The nets that a removed cell joined keep their old wires, which end at
+# its pins, so they are routed again too.
+dict for {name nets} $nets_before {
+  if {[$block findInst $name] ne "NULL"} {
+    continue
+  }
+  foreach net_name $nets {
+    set net [$block findNet $net_name]
+    if {$net ne "NULL"} {
+      dict set touched $net_name $net
     }
   }
 }
