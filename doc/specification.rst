@@ -1089,9 +1089,13 @@ at 16. A group pair that meets a full FIFO is dropped (section 4.3).
 
 Hold buffers must stay under 8% of standard-cell area at each level. The
 routed lane of run lane_route_02 holds 1,520 hold buffers, 5.5% of its cell
-area, against 1,433 and 5.2% in run lane_route_01. The top has not been
-routed, and its share is not known. The registered partition boundary leaves
-the band-to-partition routes with about 380 ps of setup margin for them.
+area, against 1,433 and 5.2% in run lane_route_01. The registered partition
+boundary leaves the band-to-partition routes with about 380 ps of setup
+margin for them. Most of the lane's hold buffers stand on the scan chains'
+shift inputs. In release 1.3, with spare groups among the registers, a hold
+margin of 15 ps took them to 8.2% of the lane's cell area without the
+spares, so the lane's repairs keep 13 ps (runs/spare_01.rst); the README
+gives the shares of each release.
 
 14. Spare Cells
 ===============
@@ -1204,16 +1208,17 @@ the routed levels of release 1.3 are listed below.
 ===================================  ===========  ===========
 Figure                               Lane         Top
 ===================================  ===========  ===========
-Groups                               10           19
-Spare cells                          230          285
-Spare flops                          20           19
-Tie cells                            20           38
-Spare area, ties included (um2)      32.7         42.1
+Groups                               10           18
+Spare cells                          230          288
+Spare flops                          20           18
+Tie cells                            20           36
+Spare area, ties included (um2)      32.7         42.5
 Spares, share of the level's cells   1.9%         2.0%
-Worst register distance (um)         14.76        15.37
+Worst register distance (um)         15.17        16.46
 ===================================  ===========  ===========
 
 The lane's outline stays 114.642 x 28.890 um. At global placement the lane
 fills 58.9% of its area without the spares and 59.9% with them, and the
-routed lane 65.5% without and 66.5% with them. The spares therefore keep
-the placed lane under 61%, and the count needs no further reason.
+routed lane 64.7% without and 65.7% with them. The spares therefore keep
+the placed lane under 61%, and the count needs no further reason. The
+figures are those of the clean run of release 1.3 (signoff_05).
