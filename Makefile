@@ -1782,21 +1782,36 @@ metal-change-refused:
 # ============================================================================
 # Synchronizer MTBF
 # ============================================================================
-# The synchronizers of the synthesized lane and top, with their flop cell
-# simulated at SS, 0.63 V and 100 C. The run fails when a synchronizer is
-# below the target, and the planted run when the flop is taken out of the
-# simulator's deck.
-PDK_ROOT     ?= /opt/pdk
-MTBF_OUT     ?= $(BUILD)/mtbf
-MTBF_PLANTED ?=
-MTBF_COMPARE ?= SDFHx1_ASAP7_75t_SL
+# The synchronizers of the routed lane and top, timed at SS with their
+# parasitics and clock trees, with the first stages' flop simulated at SS,
+# 0.63 V and 100 C. The routed levels come from spare-lane-route and
+# spare-top-route, and are read where they lie. A synthesized pair of
+# netlists can stand in with empty MTBF_*_SPEF, timed with ideal clocks and
+# the flow's scan swap applied to the text (SLVT first stages with
+# MTBF_SYNC_SLVT=1). The run fails when a synchronizer is below the target
+# or a first stage is not MTBF_FIRST_CELL, and the planted runs when the
+# flop is taken out of the simulator's deck and when the expected cell is
+# the RVT flop.
+PDK_ROOT          ?= /opt/pdk
+MTBF_OUT          ?= $(BUILD)/mtbf
+MTBF_PLANTED      ?=
+MTBF_LANE_NETLIST ?= $(LANE)/6_final.v
+MTBF_LANE_SPEF    ?= $(LANE)/6_final.spef
+MTBF_TOP_NETLIST  ?= $(TOP)/6_final.v
+MTBF_TOP_SPEF     ?= $(TOP)/6_final.spef
+MTBF_LANE_LIB     ?= $(TOP)/lane_routed/lttpr_lane_SS.lib
+MTBF_FIRST_CELL   ?= SDFHx1_ASAP7_75t_SL
+MTBF_COMPARE      ?= SDFHx1_ASAP7_75t_R
+MTBF_SYNC_SLVT    ?=
 
 .PHONY: mtbf mtbf-planted mtbf-figures
-mtbf-figures: $(LANE)/1_synth.v $(TOP)/1_synth.v | $(LANE_VIEWS)
-	python3 tests/mtbf/mtbf.py --lane-netlist $(LANE)/1_synth.v --lane-sdc $(LANE_SDC) \
-	  --top-netlist $(TOP)/1_synth.v --top-sdc $(TOP_SDC) \
-	  --macro-lib $(SRAM_LIB) --macro-lib $(LANE)/lttpr_lane_SS.lib \
+mtbf-figures:
+	python3 tests/mtbf/mtbf.py --lane-netlist $(MTBF_LANE_NETLIST) --lane-sdc $(LANE_SDC) \
+	  --top-netlist $(MTBF_TOP_NETLIST) --top-sdc $(TOP_SDC) \
+	  $(if $(MTBF_LANE_SPEF),--lane-spef $(MTBF_LANE_SPEF)) $(if $(MTBF_TOP_SPEF),--top-spef $(MTBF_TOP_SPEF)) \
+	  --macro-lib $(SRAM_LIB) --macro-lib $(MTBF_LANE_LIB) \
 	  --kit-lib $(KIT_LIB) --model $(PDK_ROOT)/asap7/models/ngspice/7nm_SS.pm \
+	  --first-cell $(MTBF_FIRST_CELL) $(if $(MTBF_SYNC_SLVT),--sync-slvt) \
 	  $(foreach cell,$(MTBF_COMPARE),--compare $(cell)) $(if $(MTBF_PLANTED),--planted $(MTBF_PLANTED)) \
 	  --threads $(NUM_CORES) --out $(MTBF_OUT)
 
@@ -1804,7 +1819,11 @@ mtbf: spare-src
 	$(SPARE_MAKE) mtbf-figures MTBF_OUT=$(CURDIR)/$(BUILD)/mtbf
 
 mtbf-planted: spare-src
+	! $(SPARE_MAKE) mtbf-figures MTBF_OUT=$(CURDIR)/$(BUILD)/mtbf_planted_cell \
+	  MTBF_FIRST_CELL=SDFHx1_ASAP7_75t_R MTBF_COMPARE= > $(BUILD)/mtbf_planted_cell.log 2>&1
+	grep -q "mtbf: [0-9]* first stages are not SDFHx1_ASAP7_75t_R" $(BUILD)/mtbf_planted_cell.log
+	@echo "mtbf-planted: the run fails when a first stage is not the cell that was simulated"
 	! $(SPARE_MAKE) mtbf-figures MTBF_OUT=$(CURDIR)/$(BUILD)/mtbf_planted MTBF_PLANTED=no-flop MTBF_COMPARE= \
 	  > $(BUILD)/mtbf_planted.log 2>&1
-	grep -q "mtbf: .*/SDFHx1_ASAP7_75t_R/rise_0001.sp: output at 0.000 V before the edge" $(BUILD)/mtbf_planted.log
+	grep -q "mtbf: .*/$(MTBF_FIRST_CELL)/rise_0001.sp: output at 0.000 V before the edge" $(BUILD)/mtbf_planted.log
 	@echo "mtbf-planted: the run fails when the flop is missing from the deck"

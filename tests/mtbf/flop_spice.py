@@ -172,8 +172,9 @@ VD d 0 {data}
         with open(path, "w") as handle:
             handle.write(self.deck(offset, rising))
         try:
+            # One thread for each simulation, since the benches already run side by side
             result = subprocess.run(["ngspice", "-b", name], cwd=self.folder, capture_output=True,
-                                    text=True, timeout=SIM_SECONDS)
+                                    text=True, timeout=SIM_SECONDS, env={**os.environ, "OMP_NUM_THREADS": "1"})
         except subprocess.TimeoutExpired:
             raise SimulationError(f"{path}: no end after {SIM_SECONDS} s")
         log = result.stdout + result.stderr

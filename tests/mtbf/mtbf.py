@@ -26,6 +26,10 @@ WORD_RATE = 1 / (2469.0 * PS)
 # The chip's synchronizer failures together take at most 1 FIT.
 CHIP_FAILURES_PER_HOUR = 1e-9
 
+# First stages that the flow makes SLVT under SYNC_SLVT (flow/sync_flops.tcl).
+# The release pairs of the reset synchronizers have no scan twin.
+FIRST_STAGE = re.compile(r"stage1_q|hold1_q")
+
 # ============================================================================
 # Data rates
 # ============================================================================
@@ -82,6 +86,7 @@ foreach lib {{{libs}}} {{ read_liberty $lib }}
 read_verilog {netlist}
 link_design {top}
 read_sdc {sdc}
+{parasitics}
 puts "MTBF_SWAPPED {swaps} [llength [get_cells -hierarchical -filter "ref_name =~ SDFH*"]]"
 proc path_figures {{tag from to}} {{
   set ends [find_timing_paths -from [get_pins $from] -to [get_pins $to] -path_delay max]
@@ -97,40 +102,73 @@ puts "MTBF_DONE"
 """
 
 
-def scan_twin(cell):
-    match = re.match(r"^DFFHQN(x\d+_ASAP7_75t_\w+)$", cell)
-    return f"SDFH{match.group(1)}" if match else cell
+# Where the routed netlist is read with its parasitics, the clocks are
+# those of the tree, and the drivers that the extraction left out are listed.
+PARASITICS = """\
+set_propagated_clock [all_clocks]
+read_spef {spef}
+puts "MTBF_ANNOTATION"
+report_parasitic_annotation -report_unannotated
+puts "MTBF_ANNOTATION_END"
+"""
+
+
+def scan_twin(cell, slvt=False):
+    """The cell that the flow's scan swap puts in place of a plain flop, with
+    the SLVT twin for a synchronizer's first stage under SYNC_SLVT."""
+    match = re.match(r"^DFFHQN(x\d+_ASAP7_75t_)(\w+)$", cell)
+    if not match:
+        return cell
+    return f"SDFH{match.group(1)}{'SL' if slvt else match.group(2)}"
+
+
+def swap_synthesized(level, syncs, text, slvt):
+    """The synthesized netlist with the scan twins of both stages, as the
+    flow's scan swap makes them after the floorplan."""
+    swapped = 0
+    for sync in syncs:
+        for stage, cell_key in (("first", "cell"), ("second", "second_cell")):
+            cell = sync[cell_key]
+            twin = scan_twin(cell, slvt and stage == "first" and FIRST_STAGE.search(sync["first"]))
+            if twin == cell:
+                continue
+            escaped = "\\" + sync[stage]
+            pattern = re.compile(r"^(\s*)" + re.escape(cell) + r"(\s+)" + re.escape(escaped) + r"(\s*\()", re.M)
+            text, hits = pattern.subn(lambda match: f"{match.group(1)}{twin}{match.group(2)}{escaped}"
+                                      f"{match.group(3)} .SE(scan_en),", text)
+            if hits != 1:
+                raise SystemExit(f"mtbf: {sync[stage]} not found once in {level['netlist']}")
+            sync[cell_key] = twin
+            swapped += 1
+    return text, swapped
 
 
 def run_timing(level, syncs, libs, out):
     """Setup figures of stage 1 to stage 2 and of stage 2 to each gate enable,
-    with the flow's scan twins in place of the plain flops."""
+    on the routed netlist with its parasitics and tree, or on the synthesized
+    one with ideal clocks."""
     with open(level["netlist"]) as handle:
         text = handle.read()
-    swapped = 0
+    swapped = level.get("swapped")
     paths = []
     for index, sync in enumerate(syncs):
-        for stage, cell in (("first", sync["cell"]), ("second", sync["second_cell"])):
-            if scan_twin(cell) == cell:
-                continue
-            escaped = "\\" + sync[stage]
-            pattern = re.compile(r"^(\s*)" + re.escape(cell) + r"(\s+)" + re.escape(escaped) + r"(\s*\()", re.M)
-            text, hits = pattern.subn(lambda match: f"{match.group(1)}{scan_twin(cell)}{match.group(2)}{escaped}"
-                                      f"{match.group(3)} .SE(scan_en),", text)
-            if hits != 1:
-                raise SystemExit(f"mtbf: {sync[stage]} not found once in {level['netlist']}")
-            swapped += 1
         paths.append(f"path_figures {index}:stage {{{sync['first']}/CLK}} {{{sync['second']}/D}}")
         for gate in sync["gates"]:
             paths.append(f"path_figures {index}:{gate} {{{sync['second']}/CLK}} {{{gate}/ENA}}")
-    netlist = os.path.join(out, f"{level['top']}_scan.v")
-    with open(netlist, "w") as handle:
-        handle.write(text)
+    if level["spef"]:
+        netlist = os.path.abspath(level["netlist"])
+        parasitics = PARASITICS.format(spef=os.path.abspath(level["spef"]))
+    else:
+        netlist = os.path.join(out, f"{level['top']}_scan.v")
+        with open(netlist, "w") as handle:
+            handle.write(level["swapped_text"])
+        parasitics = ""
     script = os.path.join(out, f"timing_{level['top']}.tcl")
     with open(script, "w") as handle:
         handle.write(STA_SCRIPT.format(libs=" ".join(libs + level["macro_libs"]), netlist=netlist,
-                                       top=level["top"], sdc=os.path.abspath(level["sdc"]), swaps=swapped,
-                                       paths="\n".join(paths)))
+                                       top=level["top"], sdc=os.path.abspath(level["sdc"]),
+                                       swaps="routed" if swapped is None else swapped,
+                                       parasitics=parasitics, paths="\n".join(paths)))
     result = subprocess.run(["sta", "-no_splash", "-exit", script], capture_output=True, text=True, timeout=1800)
     log = os.path.join(out, f"timing_{level['top']}.log")
     with open(log, "w") as handle:
@@ -138,9 +176,28 @@ def run_timing(level, syncs, libs, out):
     if result.returncode != 0 or "MTBF_DONE" not in result.stdout or re.search(r"^Error", result.stdout, re.M):
         raise SystemExit(f"mtbf: timing of {level['top']} failed, see {log}")
 
-    swap_line = re.search(r"^MTBF_SWAPPED (\d+) (\d+)$", result.stdout, re.M)
-    if not swap_line or swap_line.group(1) != swap_line.group(2):
+    swap_line = re.search(r"^MTBF_SWAPPED (\w+) (\d+)$", result.stdout, re.M)
+    if not swap_line or (swapped is not None and swap_line.group(1) != swap_line.group(2)):
         raise SystemExit(f"mtbf: the scan twins of {level['top']} were not all read, see {log}")
+
+    # Every net from a first stage to its second, hold buffers included,
+    # must carry extracted parasitics.
+    if level["spef"]:
+        annotation = re.search(r"^MTBF_ANNOTATION\n(.*?)^MTBF_ANNOTATION_END$", result.stdout, re.M | re.S)
+        counts = re.findall(r"^Found (\d+) (?:partially )?unannotated drivers\.$",
+                            annotation.group(1) if annotation else "", re.M)
+        if len(counts) != 2:
+            raise SystemExit(f"mtbf: no parasitic annotation report for {level['top']}, see {log}")
+        unannotated = {line.strip() for line in annotation.group(1).splitlines()
+                       if line.startswith(" ") and line.strip()}
+        if len(unannotated) != sum(int(count) for count in counts):
+            raise SystemExit(f"mtbf: parasitic annotation report of {level['top']} not read, see {log}")
+        for sync in syncs:
+            missing = sorted(unannotated & set(sync["path_drivers"]))
+            if missing:
+                raise SystemExit(f"mtbf: {sync['first']} to its second stage without parasitics at "
+                                 + ", ".join(missing))
+        level["unannotated"] = len(unannotated)
 
     figures = {}
     for line in result.stdout.splitlines():
@@ -225,12 +282,17 @@ def group_rows(syncs, level_name, fits_of):
             gate_setup = max((member["timing"][gate]["setup"] for gate in member["gates"]), default=0.0)
             settle = stage["slack"] - gate_setup
             gate_slack = min((member["timing"][gate]["slack"] for gate in member["gates"]), default=None)
+            between = [f"{instance} ({cell})" for instance, cell in sorted(member["path_cells"].items())
+                       if instance != member["first"]]
             figures = {"settle": settle, "stage_slack": stage["slack"], "arrival": stage["arrival"],
-                       "setup": stage["setup"], "gate_setup": gate_setup, "gate_slack": gate_slack}
+                       "setup": stage["setup"], "gate_setup": gate_setup, "gate_slack": gate_slack,
+                       "worst_bit": member["first"], "between": between}
             if worst is None or settle < worst["settle"]:
                 worst = figures
-        cell = scan_twin(first["cell"])
-        fits = fits_of.get(cell)
+        cell = first["cell"]
+        if len({member["cell"] for member in members}) != 1:
+            raise SystemExit(f"mtbf: the bits of {group} are of several cells")
+        fits = fits_of.get(cell) if FIRST_STAGE.search(first["first"]) else None
         row = {
             "level": level_name,
             "group": group,
@@ -287,6 +349,7 @@ def write_report(rows, fits_of, target_s, count, args):
     lines.append(f"Synchronizers in the chip (lanes counted four times): {count}")
     lines.append(f"Chip MTBF of the synchronizers computed: {years(1 / chip_rate):.3g} years")
     lines.append(f"Target per synchronizer: {years(target_s):.3g} years ({target_s / HOUR:.3g} h)")
+    lines.append(f"First stages: {args.first_cell}")
     lines.append("")
     header = (f"{'level':<6} {'synchronizer':<44} {'bits':>4} {'source':<18} {'capture':<9} "
               f"{'f_clk MHz':>9} {'f_data MHz':>10} {'t_r ps':>7} {'tau ps':>7} {'T0 ps':>7} "
@@ -300,6 +363,12 @@ def write_report(rows, fits_of, target_s, count, args):
                      f"{row['capture']:<9} {row['f_clock'] / 1e6:9.1f} {row['f_data'] / 1e6:10.1f} "
                      f"{row['settle']:7.1f} {row.get('tau_ps', math.nan):7.2f} {row.get('t0_ps', math.nan):7.2f} "
                      f"{years(mtbf) if mtbf else math.nan:11.3g} {len(row['gates']):>5}  {verdict}")
+    lines.append("")
+    for row in rows:
+        lines.append(f"{row['level']} {row['group']}: {row['cell']}, least bit {row['worst_bit']}, "
+                     f"stage-2 arrival {row['arrival']:.1f} ps, setup {row['setup']:.1f} ps, "
+                     f"slack {row['stage_slack']:.1f} ps, between the stages: "
+                     + (", ".join(row["between"]) or "nothing"))
     lines.append("")
     for row in rows:
         if row["gates"]:
@@ -319,6 +388,12 @@ def main():
     parser.add_argument("--lane-sdc", required=True)
     parser.add_argument("--top-netlist", required=True)
     parser.add_argument("--top-sdc", required=True)
+    parser.add_argument("--lane-spef", help="parasitics of the routed lane")
+    parser.add_argument("--top-spef", help="parasitics of the routed top")
+    parser.add_argument("--first-cell", required=True,
+                        help="the cell that every first stage must be, and whose constants are used")
+    parser.add_argument("--sync-slvt", action="store_true",
+                        help="on a synthesized netlist, swap the first stages to SLVT as the flow does")
     parser.add_argument("--macro-lib", action="append", default=[])
     parser.add_argument("--kit-lib", required=True)
     parser.add_argument("--model", required=True)
@@ -348,11 +423,17 @@ def main():
 
     # Synchronizers and the gates they reach
     levels = [
-        {"name": "lane", "top": "lttpr_lane", "netlist": args.lane_netlist, "sdc": args.lane_sdc, "macro_libs": [],
-         "copies": 4},
+        {"name": "lane", "top": "lttpr_lane", "netlist": args.lane_netlist, "sdc": args.lane_sdc,
+         "spef": args.lane_spef, "macro_libs": [], "copies": 4},
         {"name": "top", "top": "lttpr", "netlist": args.top_netlist, "sdc": args.top_sdc,
-         "macro_libs": args.macro_lib, "copies": 1},
+         "spef": args.top_spef, "macro_libs": args.macro_lib, "copies": 1},
     ]
+    for level in levels:
+        for path in (level["netlist"], level["sdc"], level["spef"], *level["macro_libs"]):
+            if path is not None and not os.path.isfile(path):
+                raise SystemExit(f"mtbf: {path} of the {level['name']} does not exist")
+        log(f"{level['name']}: {level['netlist']}, "
+            + (f"parasitics {level['spef']}" if level["spef"] else "synthesized, ideal clocks"))
     rows = []
     found = {}
     try:
@@ -361,17 +442,30 @@ def main():
             syncs = netlist_trace.synchronizers(netlist)
             for sync in syncs:
                 sync["source_clocks"] = source_clocks(netlist, sync)
+            if not level["spef"]:
+                with open(level["netlist"]) as handle:
+                    level["swapped_text"], level["swapped"] = swap_synthesized(level, syncs, handle.read(),
+                                                                               args.sync_slvt)
             log(f"{level['name']}: {len(syncs)} synchronizer bits")
             found[level["name"]] = syncs
     except netlist_trace.TraceError as error:
         raise SystemExit(f"mtbf: {error}")
 
+    # Every first stage must be the cell whose constants are used.
+    strangers = [(level["name"], sync["first"], sync["cell"]) for level in levels for sync in found[level["name"]]
+                 if FIRST_STAGE.search(sync["first"]) and sync["cell"] != args.first_cell]
+    for name, first, cell in strangers:
+        log(f"first stage not {args.first_cell}: {name} {first} is {cell}")
+    if strangers:
+        raise SystemExit(f"mtbf: {len(strangers)} first stages are not {args.first_cell}")
+    log(f"first stages: all {sum(1 for syncs in found.values() for sync in syncs if FIRST_STAGE.search(sync['first']))}"
+        f" are {args.first_cell}")
+
+    fits_of = characterize_cells([args.first_cell] + [cell for cell in args.compare if cell != args.first_cell],
+                                 args, log)
+
     for level in levels:
         run_timing(level, found[level["name"]], libs, args.out)
-
-    used = sorted({scan_twin(sync["cell"]) for syncs in found.values() for sync in syncs
-                   if sync["cell"].startswith("DFFHQN")})
-    fits_of = characterize_cells(used + [cell for cell in args.compare if cell not in used], args, log)
 
     for level in levels:
         rows.extend(group_rows(found[level["name"]], level["name"], fits_of))
@@ -389,7 +483,7 @@ def main():
     # Comparison cells under the same settling times
     for cell in args.compare:
         for row in rows:
-            if row["gates"] and "mtbf_s" in row:
+            if "mtbf_s" in row:
                 mtbf, _ = mtbf_seconds(row["settle"], fits_of[cell], row["f_clock"], row["f_data"])
                 log(f"with {cell}: {row['level']} {row['group']}: {years(mtbf):.3g} years")
 

@@ -48,7 +48,10 @@ def read_liberty_cells(paths, macro_paths=()):
 # ============================================================================
 
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.S | re.M)
-HEADER = re.compile(r"^\s*\w+\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(\s*$", re.M)
+# The synthesized netlist opens an instance's pins on the next line, the
+# routed one on the same line.
+HEADER = re.compile(r"^\s*\w+\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(\s*(?:$|\.|\);)", re.M)
+ASSIGN = re.compile(r"^\s*assign\s+(\\\S+|[\w$\[\]]+)\s*=\s*(\\\S+|[\w$\[\]]+)\s*;", re.M)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(.*?)\s*\)\s*(?:,|$)", re.S)
 
 
@@ -61,8 +64,6 @@ class Netlist:
     def __init__(self, path, cells):
         with open(path) as handle:
             text = handle.read()
-        if re.search(r"^\s*assign\s", text, re.M):
-            raise TraceError(f"{path}: assign statements are not read")
         self.path = path
         self.cells = cells
         self.instances = {}
@@ -95,6 +96,18 @@ class Netlist:
         if headers != len(self.instances):
             raise TraceError(f"{path}: {len(self.instances)} instances read of {headers}")
 
+        # A net assigned from another is read as that net.
+        self.aliases = {}
+        for left, right in ASSIGN.findall(body):
+            left, right = clean(left), clean(right)
+            if left in self.drivers:
+                raise TraceError(f"{path}: {left} is assigned and driven")
+            self.aliases[left] = right
+            self.loads[right].extend(self.loads.pop(left, []))
+        assigns = len(re.findall(r"^\s*assign\s", body, re.M))
+        if assigns != len(self.aliases):
+            raise TraceError(f"{path}: {len(self.aliases)} assign statements read of {assigns}")
+
     def cell(self, name):
         return self.instances[name][0]
 
@@ -112,11 +125,11 @@ class Netlist:
         cell, pins = self.instances[name]
         return [(pin, net) for pin, net in pins.items() if self.cells[cell]["pins"].get(pin) != "output"]
 
-    def fanout_endpoints(self, name):
+    def fanout_endpoints(self, name, nets=None):
         """Sequential input pins reached from a register's outputs through
-        logic alone."""
+        logic alone, and the nets passed on the way."""
         endpoints = set()
-        seen = set()
+        seen = set() if nets is None else nets
         queue = deque(self.outputs(name))
         while queue:
             net = queue.popleft()
@@ -124,6 +137,9 @@ class Netlist:
                 continue
             seen.add(net)
             for load, pin in self.loads.get(net, []):
+                # A scan input carries nothing while scan_en is held at 0.
+                if pin == "SI" and self.cell(load).startswith("SDF"):
+                    continue
                 if self.is_sequential(load):
                     endpoints.add((load, pin))
                 else:
@@ -141,7 +157,9 @@ class Netlist:
                 continue
             seen.add(net)
             driver = self.drivers.get(net)
-            if driver is None:
+            if driver is None and net in self.aliases:
+                queue.append(self.aliases[net])
+            elif driver is None:
                 sources.add(("port", net))
             elif self.is_sequential(driver[0]):
                 sources.add(("register", driver[0]))
@@ -163,17 +181,20 @@ def synchronizers(netlist):
     found = []
     for name in sorted(netlist.instances):
         for first, second in STAGE_PAIRS:
-            if f".{first}" not in name:
+            # The router names tie cells after the register they serve.
+            if f".{first}" not in name or not netlist.is_sequential(name):
                 continue
             partner = name.replace(f".{first}", f".{second}")
             if partner not in netlist.instances:
                 raise TraceError(f"{netlist.path}: no second stage {partner} for {name}")
-            endpoints = netlist.fanout_endpoints(name)
+            path_nets = set()
+            endpoints = netlist.fanout_endpoints(name, path_nets)
             if {load for load, _ in endpoints} != {partner}:
                 raise TraceError(f"{netlist.path}: {name} reaches more than its second stage: "
                                  f"{sorted(endpoints)}")
             gates = sorted(load for load, pin in netlist.fanout_endpoints(partner)
                            if netlist.cells[netlist.cell(load)]["gate"] and pin == "ENA")
+            drivers = {netlist.drivers.get(net) for net in path_nets}
             data_pin = "D"
             if first == "release1_q":
                 data_pin = "RESETN"
@@ -184,6 +205,8 @@ def synchronizers(netlist):
                 "second_cell": netlist.cell(partner),
                 "sources": sorted(netlist.fanin_sources(name, data_pin)),
                 "gates": gates,
+                "path_drivers": sorted(f"{instance}/{pin}" for instance, pin in drivers - {None}),
+                "path_cells": {instance: netlist.cell(instance) for instance, _ in drivers - {None}},
             })
     if not found:
         raise TraceError(f"{netlist.path}: no synchronizer found")
@@ -209,6 +232,9 @@ def clock_roots(netlist, name, pin="CLK"):
             continue
         seen.add(net)
         driver = netlist.drivers.get(net)
+        if driver is None and net in netlist.aliases:
+            queue.append(netlist.aliases[net])
+            continue
         if driver is None:
             roots.add(net)
             continue
