@@ -130,7 +130,9 @@ class FlopBench:
         with open(os.path.join(folder, f"{cell}.sp"), "w") as handle:
             handle.write(cell_netlist(cell))
         with open(os.path.join(folder, ".spiceinit"), "w") as handle:
-            handle.write(f"osdi {OSDI}\n")
+            # The simulator evaluates the models on two threads unless told
+            # otherwise, and the benches already run side by side.
+            handle.write(f"osdi {OSDI}\nset num_threads=1\n")
 
     def deck(self, offset, rising):
         vdd = self.supply
@@ -172,9 +174,8 @@ VD d 0 {data}
         with open(path, "w") as handle:
             handle.write(self.deck(offset, rising))
         try:
-            # One thread for each simulation, since the benches already run side by side
             result = subprocess.run(["ngspice", "-b", name], cwd=self.folder, capture_output=True,
-                                    text=True, timeout=SIM_SECONDS, env={**os.environ, "OMP_NUM_THREADS": "1"})
+                                    text=True, timeout=SIM_SECONDS)
         except subprocess.TimeoutExpired:
             raise SimulationError(f"{path}: no end after {SIM_SECONDS} s")
         log = result.stdout + result.stderr
