@@ -177,8 +177,10 @@ signoff_04      8b9b44a  top    GDS        +14.4    0.0        +3.0     0       
   start.
 
 ``mtbf_01.rst``
-  The mean time between failures of every synchronizer at SS, the flop's
-  tau and T0 from simulation, and the synchronizers below the target.
+  The mean time between failures of every synchronizer at SS, the flops'
+  tau and T0 from simulation, the synchronizers below the target on the
+  RVT flop (mtbf_01), and release 1.3's routed levels with SLVT first
+  stages (mtbf_02).
 
 ``spare_01.rst``
   Release 1.3's trial layouts: spare groups, the SRAM clearance, the
