@@ -147,8 +147,6 @@ def run_timing(level, syncs, libs, out):
     """Setup figures of stage 1 to stage 2 and of stage 2 to each gate enable,
     on the routed netlist with its parasitics and tree, or on the synthesized
     one with ideal clocks."""
-    with open(level["netlist"]) as handle:
-        text = handle.read()
     swapped = level.get("swapped")
     paths = []
     for index, sync in enumerate(syncs):
