@@ -16,7 +16,7 @@ differ in the netlists, the timing and the first stages' cell.
 Run      Commit   Netlists                                          Clocks      First stages             Time
 =======  =======  ================================================  ==========  =======================  =====
 mtbf_01  29a195a  release 1.3, synthesized, scan twins in the text  ideal       ``SDFHx1_ASAP7_75t_R``   313 s
-mtbf_02  1d14c97  release 1.3, routed, with SPEF                    propagated  ``SDFHx1_ASAP7_75t_SL``  370 s
+mtbf_02  74b42a4  release 1.3, routed, with SPEF                    propagated  ``SDFHx1_ASAP7_75t_SL``  403 s
 =======  =======  ================================================  ==========  =======================  =====
 
 Run mtbf_01 read the synthesized lane and top (``spare-lane-synth`` and
