@@ -130,7 +130,9 @@ class FlopBench:
         with open(os.path.join(folder, f"{cell}.sp"), "w") as handle:
             handle.write(cell_netlist(cell))
         with open(os.path.join(folder, ".spiceinit"), "w") as handle:
-            handle.write(f"osdi {OSDI}\n")
+            # The simulator evaluates the models on two threads unless told
+            # otherwise, and the benches already run side by side.
+            handle.write(f"osdi {OSDI}\nset num_threads=1\n")
 
     def deck(self, offset, rising):
         vdd = self.supply
