@@ -452,14 +452,26 @@ The findings, their fixes and their coverage are listed below.
        these gates) and in signoff_05 (release 1.3, section 2 of the
        README), and the top's slack check through the lane's views.
    * - DR-34
-     - note
+     - serious
      - The enables of the FIFO pointer copy gates, a read control's hold
        gate and the lane's flag gate take synchronizer outputs, which
-       leaves a metastable capture less time to settle than a register's
-       D did.
-     - None: the second stage's output is a register, the enable's path
-       is timed, and the settling time lost is the gate's setup.
-     - Open: the mean time between failures was not computed.
+       leaves a metastable capture less time to settle than a register's D
+       did. Computed on the synthesized netlists with the RVT flop (run
+       mtbf_01), every synchronizer into clk_core was below the 1 FIT
+       target of the specification's section 13.5, gated or not: the
+       pointer copies and the lane status reached 3.42 years, and the chip
+       0.28 years at SS and 100 C. The gate's setup (55 to 71 ps) accounts
+       for a factor of about 12.
+     - The first stage of every synchronizer is the SLVT scan flop (tau
+       10.7 ps against 21.8 ps), from release 1.3 on (``SYNC_SLVT`` in the
+       flow). The gate enables stay, and their setup is taken off the
+       settling time.
+     - ``make mtbf`` on release 1.3's routed levels with their SPEF (run
+       mtbf_02): every synchronizer meets the target, the least into
+       clk_core the lane status at 1.16e14 years. The check fails on a
+       first stage that is not the SLVT flop, and ``make mtbf-planted``
+       fails on both of its planted inputs. The reset release pairs have
+       no figure.
    * - DR-35
      - note
      - Band port gates of up to 80 registers each took a tree of their

@@ -1097,6 +1097,95 @@ margin of 15 ps took them to 8.2% of the lane's cell area without the
 spares, so the lane's repairs keep 13 ps (runs/spare_01.rst); the README
 gives the shares of each release.
 
+13.5 Synchronizer Failure Rate
+------------------------------
+
+Every crossing between clk_rx, clk_core, clk_tx and clk_cfg, and every
+asynchronous input, passes a two-flop synchronizer (``sync_bit``) or the
+hold pair of a reset synchronizer (``reset_sync``). From release 1.3 on the
+first stage of each is the SLVT scan flop SDFHx1_ASAP7_75t_SL. The second
+stages are the RVT scan flop SDFHx1_ASAP7_75t_R, but for one that repair
+resized.
+
+The synchronizers of the chip together must fail no more than once in
+1e9 device hours (1 FIT) at SS, 0.63 V and 100 C. A failure can corrupt a
+FIFO pointer, a restart handshake or a reset release and so break the link
+without any error count, so its share is held far below the device's other
+failure rates. The target is shared equally among the chip's 65
+synchronizers (13 in each lane and 13 in the top), so each must reach
+6.5e10 h, or 7.42e6 years.
+
+The mean time between failures of a synchronizer is
+
+``MTBF = exp(t_r / tau) / (T0 f_clk f_data)``
+
+with ``f_clk`` the receiving clock and ``f_data`` the highest rate of change
+of its input that the design allows, all bits of a bus together: 405 MHz
+for the Gray pointers, the status toggles and the TX fill and status flags
+(one change per word), 1 MHz for the restart handshakes and the resets,
+and 2 MHz for the AUX line. The settling time ``t_r`` is the setup slack at
+SS from the first stage to the second on the routed level, with its
+parasitics and clock tree, so that the hold buffers and the skew between
+the stages count. Where the second stage reaches a clock gate's enable,
+the largest setup among those gates is taken off as well (Design Review
+Record, DR-34). A bus takes its bit with the least ``t_r``. Tau and T0 come
+from transient simulation of the kit's cell netlist at SS, 0.63 V and
+100 C: clock to QN is measured against the data offset from the critical
+one and fitted where it is more than 100 ps above the nominal delay, and
+the data direction with the lower MTBF is used.
+
+The constants of the first-stage flop and of the RVT flop that it replaced
+are listed below (run mtbf_02).
+
+=====================  ========  ===========  ========  =======
+Cell                   D         Clock to QN  tau       T0
+=====================  ========  ===========  ========  =======
+SDFHx1_ASAP7_75t_SL    rising    48.02 ps     10.69 ps  1.54 ps
+SDFHx1_ASAP7_75t_SL    falling   49.69 ps     9.02 ps   6.82 ps
+SDFHx1_ASAP7_75t_R     rising    85.69 ps     21.79 ps  6.33 ps
+SDFHx1_ASAP7_75t_R     falling   82.78 ps     21.36 ps  3.25 ps
+=====================  ========  ===========  ========  =======
+
+With the RVT flop every synchronizer into clk_core was below the target
+(run mtbf_01), because a pointer that changes every word needs about
+1,044 ps of settling, more than the 941 ps period. With the SLVT flop it
+needs 497 ps. The synchronizers into clk_core of release 1.3's routed
+levels are listed below (run mtbf_02). The lane's stand once for each of
+``u_lane0`` to ``u_lane3``, and Gates counts the clock-gate enables that the
+second stage reaches.
+
+=====================================================  ===============  ======  ======  =====  ===========
+Synchronizer                                           From             f_data  t_r     Gates  MTBF
+                                                                        (MHz)   (ps)           (years)
+=====================================================  ===============  ======  ======  =====  ===========
+``u_lane<i>.u_control.u_rx_status_sync``               clk_rx<i>        405     674.2   1      1.16e14
+``u_lane<i>.u_eb.u_read_control.u_request_sync``       clk_rx<i>        1       661.6   5      1.46e16
+``u_lane<i>.u_eb.u_read_control.u_write_sync``         clk_rx<i>        405     757.6   1      2.83e17
+``u_lane<i>.u_tx_fifo.u_ready_sync``                   clk_tx           1       681.4   1      9.28e16
+``u_lane<i>.u_tx_fifo.u_write_control.u_read_sync``    clk_tx           405     705.3   1      2.14e15
+``u_clock_reset.u_core_reset.hold``                    rst_n            1       748.1   48     4.75e19
+``u_clock_reset.u_release_sync``                       clk_tx           1       808.8   0      1.39e22
+``u_clock_reset.u_tx_core_reset.hold``                 rst_n, tx_rst_n  1       811.9   0      1.84e22
+``u_fill_room_sync``                                   clk_tx           405     719.0   0      7.67e15
+=====================================================  ===============  ======  ======  =====  ===========
+
+The synchronizers into clk_rx, clk_tx and clk_cfg have at least 1,660 ps
+of settling and reach 3.4e54 years or more. All that were computed give
+the chip an MTBF of 2.73e13 years at SS and 100 C, about 4e-9 FIT. ``make
+mtbf`` computes these figures from the routed levels and fails when a
+synchronizer is below the target or a first stage is not the SLVT flop.
+
+Some failure paths are left out. The release pairs of the six reset
+synchronizers (DFFASRHQNx1_ASAP7_75t_R, twelve flops in the chip) take the
+reset's release through the flop's asynchronous reset pin, whose recovery
+window was not simulated; they reach no clock gate and change at most once
+per reset, and they are counted among the 65 without a figure. Only the SS
+corner and the functional mode were computed, a second stage that
+resolves late is not credited, and the rates of the handshakes and resets
+are bounds, not derived from the design. The simulated load is the cell's
+own D pin and 0.5 fF of wire, and T0 takes the window as equal on both
+sides of the critical offset.
+
 14. Spare Cells
 ===============
 
