@@ -281,6 +281,9 @@ TEST_PARTS := model-test unit-test signoff-top signoff-lane spare-ci spare-top-c
   restart-deskew-error-planted power-gate-checks power-gate-checks-planted test-metal-def \
   mutant-proofs mutant-proofs-planted
 
+# Simulator builds and runs of the test parts take this many jobs
+TEST_JOBS ?= 8
+
 # Every part runs, and the command fails if any part failed.
 .PHONY: test model-test unit-test signoff-top signoff-lane
 test:
@@ -299,7 +302,7 @@ UNIT_ROOT = $(SPARE)/unit-root
 unit-test: spare-src
 	rm -rf $(UNIT_ROOT) && mkdir -p $(UNIT_ROOT)
 	ln -s $(abspath $(SPARE_SRC))/rtl $(abspath $(SPARE_SRC))/tb $(CURDIR)/tests $(UNIT_ROOT)/
-	UNIT_BUILD=$(CURDIR)/$(BUILD)/unit UNIT_JOBS=4 bash $(UNIT_ROOT)/tests/unit/run.sh
+	UNIT_BUILD=$(CURDIR)/$(BUILD)/unit UNIT_JOBS=$(TEST_JOBS) bash $(UNIT_ROOT)/tests/unit/run.sh
 
 # The sign-off groups that need no layout run on release 1.3, whose patched
 # sources are made first, and so do the flow's parts of the test (spare-*).
@@ -562,20 +565,20 @@ mutant-proofs-planted:
 .PHONY: restart-sweep restart-sweep-second-form restart-pattern restart-pattern-planted \
   restart-deskew-error restart-deskew-error-planted
 restart-sweep:
-	BUILD=$(BUILD) tests/restart/run_sweeps.sh
+	BUILD=$(BUILD) SWEEP_JOBS=$(TEST_JOBS) tests/restart/run_sweeps.sh
 
 restart-sweep-second-form:
 	mkdir -p $(BUILD)
-	! BUILD=$(BUILD) tests/restart/run_sweeps.sh --second-form > $(BUILD)/restart_sweep_second_form.log 2>&1
+	! BUILD=$(BUILD) SWEEP_JOBS=$(TEST_JOBS) tests/restart/run_sweeps.sh --second-form > $(BUILD)/restart_sweep_second_form.log 2>&1
 	grep -q "runs failed (second-form)" $(BUILD)/restart_sweep_second_form.log
 	@echo "restart-sweep-second-form: the sweep fails on the second form of the restart"
 
 restart-pattern restart-deskew-error:
-	BUILD=$(BUILD) tests/restart/run_sweeps.sh --$(@:restart-%=%)
+	BUILD=$(BUILD) SWEEP_JOBS=$(TEST_JOBS) tests/restart/run_sweeps.sh --$(@:restart-%=%)
 
 restart-pattern-planted restart-deskew-error-planted:
 	mkdir -p $(BUILD)
-	! BUILD=$(BUILD) tests/restart/run_sweeps.sh --$(@:restart-%=%) > $(BUILD)/$@.log 2>&1
+	! BUILD=$(BUILD) SWEEP_JOBS=$(TEST_JOBS) tests/restart/run_sweeps.sh --$(@:restart-%=%) > $(BUILD)/$@.log 2>&1
 	grep -q "runs failed ($(@:restart-%=%))" $(BUILD)/$@.log
 	@echo "$@: the runs fail with the TX FIFO restart taken out"
 
@@ -1528,11 +1531,11 @@ power-equiv-planted:
 # lane control's flag gate for good, which only these checks see.
 .PHONY: power-gate-checks power-gate-checks-planted
 power-gate-checks:
-	BUILD=$(BUILD) tests/power/run_gate_checks.sh
+	BUILD=$(BUILD) GATE_CHECK_JOBS=$(TEST_JOBS) tests/power/run_gate_checks.sh
 
 power-gate-checks-planted:
 	mkdir -p $(BUILD)
-	! BUILD=$(BUILD) tests/power/run_gate_checks.sh --planted lane > $(BUILD)/gate_checks_planted.log 2>&1
+	! BUILD=$(BUILD) GATE_CHECK_JOBS=$(TEST_JOBS) tests/power/run_gate_checks.sh --planted lane > $(BUILD)/gate_checks_planted.log 2>&1
 	grep -q "runs failed on a clock gate check" $(BUILD)/gate_checks_planted.log
 	@echo "power-gate-checks-planted: the runs fail when a lane clock gate stays open"
 

@@ -101,7 +101,7 @@ done
 
 (cd "$root" && verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
   -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --Mdir "$work/obj" --cc --main --exe \
-  --prefix Vbench -o bench --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 \
+  --prefix Vbench -o bench --x-initial unique --x-assign unique --output-groups 8 --output-split-cfuncs 1000 \
   -I"$work/src/tb" -I"$work/src/rtl" "$work/models.sv" $rtl_files $bench_files "$work/src/tb/power_checks.sv" \
   --top-module lttpr_tb) > "$work/build.log" 2>&1 || fail "the bench does not build, see $work/build.log"
 make -s -C "$work/obj" -f Vbench.mk -j "$jobs" OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= >> "$work/build.log" 2>&1 \

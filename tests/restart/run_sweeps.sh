@@ -92,7 +92,7 @@ fi
 models=("$root"/tests/unit/models/{AO22x2,BUFx4,ICGx2,INVx2}_ASAP7_75t_R.sv)
 verilator_options=(--timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP
   -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-MULTITOP --cc --main --exe --prefix Vbench -o bench --x-initial unique
-  --x-assign unique --output-groups 4 --output-split-cfuncs 1000)
+  --x-assign unique --output-groups 8 --output-split-cfuncs 1000)
 make_options=(OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE=)
 key=$( (cd "$work/src" && find rtl tb -type f | sort | xargs sha256sum; \
         cd "$root" && sha256sum "${models[@]}" tests/restart/restart_probe.sv designs/lttpr_spare.json; \
