@@ -636,7 +636,8 @@ moved or resized. Inputs of an inverter, buffer, NAND, NOR, XOR or XNOR
 that stay on their ties do not control the output. In an AOI, OAI or the
 AO22 that stands in for a 2:1 mux, a partner input left on the tie-low net
 can hold the term it belongs to, so the change file must move the partner
-inputs of a used term to ``spare_gNN_one`` or use the whole term. A spare
+inputs of a used term to ``spare_gNN_one`` or use the whole term; the
+first stage refuses a change that leaves a taken input held. A spare
 flop that a fix uses must also be stitched into a scan chain (SI from the
 chain, SE on ``scan_en``), or the scan flush fails on it.
 
@@ -675,12 +676,16 @@ costs five masks, one that must reach M4 about eight, and one that reaches
 M5 about twelve, and none of them can disturb a pin or the power grid. A
 net whose old wire runs above M3 cannot be taken by such a fix.
 
-The flow was tried once at each level on a small change made of spares
-alone, on the routed layouts of trial run t5 (runs/metal_eco_01.rst): an
-inverter pair ahead of a lane status port, and a NAND2 with an inverter
-that joins two top outputs. Both passed the frozen check with no
-neighbouring wire moved and no router violation, and the worst slack of
-each level did not change. The trial is not part of the release.
+The flow was tried at each level on small changes made of spares alone,
+first on the routed layouts of trial run t5 and then on release 1.3's own
+(runs/metal_eco_01.rst): an inverter pair ahead of a lane status port and
+ahead of the top's ``irq``, and on t5 a NAND2 with an inverter at the top.
+Each passed the frozen check with no neighbouring wire moved and no router
+violation, and the worst slack of each level did not change. On the
+release's top a NAND2 and an AOI21 of the chosen group stopped in the flow:
+a held tie wire shut in one pin, and the cut could not split a tie wire
+that covered both a kept and a lost pin. A fix that meets either must take
+another spare of the kind. The trials are not part of the release.
 
 11. Not Checked
 ===============

@@ -165,6 +165,39 @@ input net runs up to M5) and passed by seeing it refused:
 M1 V1 M2 V2 M3``. ``make spare-metal-change-refused`` still sees the first
 stage refuse ``output179``, the lane's port buffer of ``sts_check_lock``.
 
+4a Trials on the Released Layouts
+----------------------------------
+
+The flow was run again with 4 threads on the routed levels of release 1.3
+as built at commit 63fc88a in the working build, whose DEFs the clean run
+signoff_05 reproduces, with the change files of tests/cases rewritten for
+their nets and spares. The results are listed below (slack in ps, from the
+flow's reports, before and after).
+
+==========================================  =========================  =========================
+Figure                                      lane                       top
+==========================================  =========================  =========================
+Change                                      ``spare_g09_inv1_0`` and   ``spare_g12_inv1_0`` and
+                                            ``_inv1_1`` ahead of       ``spare_g12_inv3_0`` ahead
+                                            ``sts_tx_fill``            of ``irq``
+Nets rerouted (cut)                         3 (1)                      3 (1)
+Neighbours changed, router violations       0, 0                       0, 0
+Shapes changed M1/M2/M3/V1/V2               8/24/11/8/7                10/38/22/10/15
+Setup SS, worst overall                     35.9 / 35.9                37.0 / 37.0
+Hold FF, worst overall                      11.5 / 11.5                12.9 / 12.9
+Setup SS through the change                 436.2 / 410.7              487.6 / 552.1
+Hold FF through the change                  85.8 / 95.3                110.4 / 87.3
+Frozen check                                PASS, 17 of 17 items       PASS, 17 of 17 items
+==========================================  =========================  =========================
+
+Two earlier changes at the top stopped in the flow. The group's NAND2,
+taking the interrupt and the AUX transmit enable, had no access point on
+its B pin once every other wire was held (DRT-0073), and the group's
+AOI21 in its place stopped at the cut: the tie-low wire that reaches the
+kept B pin also covers A1 and A2, which left the net. Both are limits of
+the flow as written: a held tie wire can shut in a pin, and a cut cannot
+split a wire that covers a kept pin and a lost one.
+
 5 Layers and Masks
 ------------------
 
