@@ -637,7 +637,7 @@ $(TOP)/lane_routed/lttpr_lane.lef: $(LANE)/routed/lttpr_lane.lef flow/clip_abstr
 	$(call lane_views_folder,$(@D),$(LANE)/routed)
 
 $(TOP)/keys/cts.key: $(TOP)/keys/place.key $(LANE)/keys/routed_views.key FORCE
-	@$(call stage_key,$< $(LANE)/keys/routed_views.key $(TOP_SHIFT_SDC) "$(TOP_CFG_MUX_CENTRED) $(TOP_CFG_DATA_SPLIT) $(TOP_CFG_ROOT_PAD) $(TOP_ROOT_PAD_CELL) $(TOP_LANE_PAD_GAP) $(TOP_HOLD_MARGIN)" \
+	@$(call stage_key,$< $(LANE)/keys/routed_views.key $(TOP_SHIFT_SDC) "$(TOP_CFG_MUX_CENTRED) $(TOP_CFG_DATA_SPLIT) $(TOP_CFG_ROOT_PAD) $(TOP_ROOT_PAD_CELL) $(TOP_LANE_PAD_GAP) $(TOP_HOLD_MARGIN) $(TOP_LANE_PAD_ROUND)" \
 	  flow/top_clock_levels.tcl \
 	  flow/top_cts_prepare.tcl flow/top_cts.tcl flow/top_hold_cells.tcl flow/top_rx_delay.tcl flow/top_test_clock.tcl \
 	  flow/stage_report.tcl)
@@ -1607,7 +1607,7 @@ SPARE_MAKE = $(MAKE) --no-print-directory BUILD=$(SPARE) RTL_ROOT=$(SPARE_SRC)/ 
   LANE_SDC=constraints/spare/lttpr_lane.func.sdc TOP_SDC=constraints/eco/lttpr.func.sdc \
   LANE_TOML=signoff/lttpr_lane_spare.toml TOP_TOML=signoff/lttpr_spare.toml HANDOFF=$(BUILD)/handoff \
   RESET_X_ENV="DESIGN_JSON=designs/lttpr_spare.json TX_GATE_ENABLE=port_enable" \
-  TX_READY_ENV="PATCH_DIRS='eco power'" SPARE_CELLS=1 SYNC_SLVT=1 TOP_HOLD_MARGIN=16 LANE_HOLD_MARGIN=13 TOP_ECO_SHIFT_SETUP=1 \
+  TX_READY_ENV="PATCH_DIRS='eco power'" SPARE_CELLS=1 SYNC_SLVT=1 TOP_HOLD_MARGIN=16 LANE_HOLD_MARGIN=13 TOP_ECO_SHIFT_SETUP=1 TOP_LANE_PAD_ROUND=1 \
   HANDOFF_SPARES=1
 
 .PHONY: signoff handoff spare-%

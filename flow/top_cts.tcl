@@ -22,13 +22,16 @@ proc mean_arrival {pins corner} {
 }
 
 proc pad_sink {sink count name} {
+  set buffers {}
   for {set i 0} {$i < $count} {incr i} {
     set buffer [insert_buffer -load_pins [get_pins $sink] -buffer_cell $::env(CTS_PAD_BUFFER) \
       -buffer_name ${name}_pad -net_name ${name}_pad]
     set_dont_touch [get_full_name $buffer]
+    lappend buffers [get_full_name $buffer]
   }
   detailed_placement
   estimate_parasitics -placement
+  return $buffers
 }
 
 # ============================================================================
@@ -48,13 +51,31 @@ foreach root {clk_core clk_tx} {
   set pad_gap [expr {[info exists ::env(TOP_LANE_PAD_GAP)] ? $::env(TOP_LANE_PAD_GAP) : 15.0}]
   if {$gap > $pad_gap} {
     set before [mean_arrival $pins slow]
+    set trial {}
     foreach pin $pins {
-      pad_sink $pin 1 [regsub -all {[^A-Za-z0-9]+} $pin _]
+      lappend trial {*}[pad_sink $pin 1 [regsub -all {[^A-Za-z0-9]+} $pin _]]
     }
     set step [expr {[mean_arrival $pins slow] - $before}]
     set count [expr {max(1, round($gap / $step))}]
+
+    # From release 1.3 on (TOP_LANE_PAD_ROUND), the trial pads come out
+    # again where one pad a pin would take the band further from the lanes'
+    # registers than it stands: clk_tx's band, 16.2 ps behind, ended 23.3 ps
+    # ahead of them after routing with one.
+    if {[info exists ::env(TOP_LANE_PAD_ROUND)] && $::env(TOP_LANE_PAD_ROUND)
+        && round($gap / $step) == 0 && [llength $trial]} {
+      foreach buffer $trial {
+        unset_dont_touch $buffer
+      }
+      remove_buffers {*}$trial
+      detailed_placement
+      estimate_parasitics -placement
+      set count 0
+    }
     foreach pin $pins {
-      pad_sink $pin [expr {$count - 1}] [regsub -all {[^A-Za-z0-9]+} $pin _]
+      if {$count > 1} {
+        pad_sink $pin [expr {$count - 1}] [regsub -all {[^A-Za-z0-9]+} $pin _]
+      }
     }
   }
   puts [format "top_cts: %s band %.1f ps behind the lanes' registers, %d buffers at each lane pin" $root $gap $count]
