@@ -145,6 +145,8 @@ def clock_roots(instances, inputs, clocks):
 
 
 def unit_of(name, kind):
+    if name.startswith("spare_g"):
+        return "(spares)"
     if "." not in name:
         return "(clock tree)" if kind == "clock buffers" else "(flow's buffers)"
     head = name.split(".")[0]
@@ -236,7 +238,8 @@ def main():
         by_kind[kind] += power
         by_unit[unit_of(name, kind)][kind] += power
         total += power
-        if kind == "registers":
+        # Spare flops have their clocks tied low and belong to no group
+        if kind == "registers" and not name.startswith("spare_g"):
             root = roots.get(name)
             if root is None:
                 untraced.append(name)
