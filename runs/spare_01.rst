@@ -61,7 +61,14 @@ t7    t6 with SLVT first stages in every synchronizer        no overflow; lane s
                                                              +8.0 (FF, an SRAM write-data pin); flat hold at
                                                              FF +8.0; lane hold cells 8.2% of its cell area
                                                              without the spares, over the 8% limit
-t8    lane hold margin 13                                    lane hold cells 6.6%; see section 3
+t8    lane hold margin 13                                    lane hold cells 6.6%, setup +62.5, hold +11.1;
+                                                             top shift setup -83.7 at 35 ends, from rst_n
+                                                             and cfg_rst_n to AXI write registers
+t9    the top's ECO repairs setup in shift before its        top setup +110.4 (func), +20.1 (shift), hold
+      shift hold repair                                      +11.8; the clock plan failed: clk_tx's band
+                                                             23.3 ps ahead of the lanes' registers at SS
+t10   the tree step's trial pads at the lane clock pins      clock plan met; top setup +69.5 (func), +32.1
+      come out where one pad overshoots                      (shift), hold +13.2; the release
 ====  =====================================================  =================================================
 
 In t2 the tightest gcells lay over the right edge of the SRAM of
@@ -92,6 +99,21 @@ In t7 the lane's hold cells, nearly all on the chains' shift inputs, grew
 from 2,170 to 2,339 between layouts that differ only in the synchronizers'
 cells, and reached 8.2% of the cell area without the spares. A hold
 margin of 13 ps in place of 15 took them to 1,877.
+
+In t8 the flow padded the D inputs of AXI write registers for the hold
+that its two-corner view asks for, and the reset paths from ``rst_n`` and
+``cfg_rst_n``, which enter the same D inputs and which shift bounds by one
+clk_core period, missed that bound. The top's ECO on the routed database
+now repairs setup in shift alone before its shift hold repair; it took out
+the pads that the miss needed, and sign-off's hold in func stayed above
++11 ps.
+
+In t9 the tree step had found clk_tx's band 16.2 ps behind the lanes'
+registers and put one pad buffer at each lane clock pin, which moved the
+lanes by about 33 ps; after routing the band stood 23.3 ps ahead of them,
+outside the clock plan's 20 ps. The pads now come out again where one pad
+would take the band further from the lanes than it stands. clk_core's band,
+17.2 ps behind, keeps its pad.
 
 3 Not Checked
 -------------
