@@ -15,13 +15,17 @@ the band logic, routes signals on M1 to M7 and carries its own power mesh on
 M8 and M9. The chip reaches it through signal pins on the north, west and
 east edges and feeds it through bumps that land on its M9 supply straps.
 
-The block is release 1.2, the power release: release 1.1's RTL with clock
-gates (runs/power_01.rst, runs/power_02.rst), laid out anew at both levels
-from release 1.1's floorplan, lane outline, pin places, power grid and
-clock plan. Its figures come from run signoff_04, the clean ``make
-NUM_CORES=8 signoff`` of commit 8b9b44a, where this section and
-sections 4.3, 8 and 9 say so; the outline, pins, regions and power hookup
-are those of release 1.1, which this document describes below. Release
+The block is release 1.3: release 1.2's RTL, laid out anew at both levels
+from release 1.2's floorplan, lane outline, pin places, power grid and
+clock plan, with spare cells for metal-only fixes (section 10) and SLVT
+first stages in its synchronizers (runs/spare_01.rst). The outline, pins,
+regions and power hookup are those of release 1.1, which this document
+describes below, and its ports and their budgets are release 1.2's.
+Release 1.2, the
+power release, was release 1.1's RTL with clock gates (runs/power_01.rst,
+runs/power_02.rst). Figures of release 1.2 come from run signoff_04, the
+clean ``make NUM_CORES=8 signoff`` of commit 8b9b44a, where this section
+and sections 4.3, 8 and 9 say so; release 1.3's own run is signoff_05. Release
 1.1 was release 1.0's layouts with the functional ECO of the Design Review
 Record's row DR-19 (runs/eco_01.rst). The ECO keeps the
 lane's abstract, the top's outline, pins, floorplan, power grid and clock
