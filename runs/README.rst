@@ -40,7 +40,13 @@ nets of partial parasitics. Row signoff_03 is the clean ``make signoff`` of
 release 1.1. Rows power_t2 to power_t15 are trial runs of release 1.2 in
 the working build (runs/power_02.rst), given with the flow's own figures,
 and row signoff_04 is the clean ``make signoff`` of release 1.2, with
-sign-off's figures.
+sign-off's figures. Rows spare_t1 to spare_t9 are the trial layouts of
+release 1.3 in the working build (runs/spare_01.rst), with sign-off's
+slack and hold from its slack check alone, the flow's cell area, and
+router violations for DRC; rows spare_t2 and spare_t6 stopped at the
+top's route gate. Row spare_t6 ran on a work tree of 5fbdefb with the
+divider back in its place in the chain. Row signoff_05 is the clean ``make signoff`` of release
+1.3, with sign-off's figures.
 
 ==============  =======  =====  =========  =======  =========  =======  ========  =======  =========
 Run             Commit   Level  Stage      WNS      TNS        Hold     Overflow  DRC      Cell area
@@ -94,6 +100,19 @@ power_t6        9923065  lane   GDS        +11.1    0.0        +13.9    0       
 power_t15       fa28d2c  top    GDS        +45.0    0.0        +4.5     0         0        1,991.2
 signoff_04      8b9b44a  lane   GDS        +10.6    0.0        +13.4    0         0        2,149.5
 signoff_04      8b9b44a  top    GDS        +14.4    0.0        +3.0     0         0        1,991.7
+spare_t1        2837772  lane   GDS        +52.4    0.0        +13.2    0         0        2,201.9
+spare_t2        2837772  top    glob. rte  not run  not run    not run  1         not run  not kept
+spare_t3        47117a2  top    GDS        +51.5    0.0        +6.4     0         0        2,044.9
+spare_t4        021f616  top    GDS        -0.1     -0.1       +15.0    0         0        2,081.8
+spare_t5        5fbdefb  top    GDS        +53.7    0.0        +13.1    0         0        not kept
+spare_t6        5fbdefb  top    glob. rte  not run  not run    not run  4         not run  not kept
+spare_t7        6c4ae3a  lane   GDS        +61.9    0.0        +13.9    0         0        2,212.4
+spare_t7        6c4ae3a  top    GDS        +25.6    0.0        +8.0     0         0        not kept
+spare_t8        e367957  lane   GDS        +62.5    0.0        +11.1    0         0        2,175.8
+spare_t8        e367957  top    GDS        -83.7    -1,165.0   +11.1    0         0        not kept
+spare_t9        63fc88a  top    GDS        +20.1    0.0        +11.8    0         0        2,060.0
+signoff_05      b398afb  lane   GDS        +62.5    0.0        +11.1    0         0        2,177.0
+signoff_05      b398afb  top    GDS        +32.1    0.0        +13.2    0         0        2,067.1
 ==============  =======  =====  =========  =======  =========  =======  ========  =======  =========
 
 2 Records
