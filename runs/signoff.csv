@@ -89,6 +89,24 @@ lttpr_lane_power,setup_slack_ns,0.010621
 lttpr_lane_power,synth_cells,9072
 lttpr_lane_power,timed_endpoints,14452
 lttpr_lane_power,wire_length_um,51738.9
+lttpr_lane_spare,bench_cold_fifo_peak_words,28
+lttpr_lane_spare,bench_full_symbols_per_kcycle,1000
+lttpr_lane_spare,bench_symbols_per_kcycle,762
+lttpr_lane_spare,bench_window_end_ns,12040
+lttpr_lane_spare,bench_window_start_ns,748
+lttpr_lane_spare,cell_area_um2,2176.97
+lttpr_lane_spare,core_area_um2,3312.01
+lttpr_lane_spare,die_area_um2,3312.01
+lttpr_lane_spare,excepted_endpoints,862
+lttpr_lane_spare,exceptions,19
+lttpr_lane_spare,hold_slack_ns,0.011105
+lttpr_lane_spare,max_delays_ns,3.082
+lttpr_lane_spare,period_ns,0.941
+lttpr_lane_spare,power_mw,2.73852
+lttpr_lane_spare,setup_slack_ns,0.062464
+lttpr_lane_spare,synth_cells,8908
+lttpr_lane_spare,timed_endpoints,14452
+lttpr_lane_spare,wire_length_um,52471.5
 lttpr_power,bench_cold_fifo_peak_words,28
 lttpr_power,bench_full_symbols_per_kcycle,1000
 lttpr_power,bench_symbols_per_kcycle,762
@@ -108,3 +126,22 @@ lttpr_power,setup_slack_ns,0.014364
 lttpr_power,synth_cells,8899
 lttpr_power,timed_endpoints,11756
 lttpr_power,wire_length_um,114539
+lttpr_spare,bench_cold_fifo_peak_words,28
+lttpr_spare,bench_full_symbols_per_kcycle,1000
+lttpr_spare,bench_symbols_per_kcycle,762
+lttpr_spare,bench_window_end_ns,12040
+lttpr_spare,bench_window_start_ns,748
+lttpr_spare,cell_area_um2,2067.08
+lttpr_spare,core_area_um2,21444.7
+lttpr_spare,die_area_um2,21444.7
+lttpr_spare,excepted_endpoints,4511
+lttpr_spare,exceptions,22
+lttpr_spare,hold_slack_ns,0.013186
+lttpr_spare,max_delays_ns,9.014
+lttpr_spare,own_cells_power_mw,3.20017
+lttpr_spare,period_ns,0.941
+lttpr_spare,power_mw,23.8908
+lttpr_spare,setup_slack_ns,0.03209
+lttpr_spare,synth_cells,8867
+lttpr_spare,timed_endpoints,11756
+lttpr_spare,wire_length_um,110006
