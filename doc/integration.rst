@@ -618,7 +618,7 @@ meets. ``make flat-timing`` checks hold alone, so no setup path of
 
 From release 1.3 on, both levels carry spare cells for fixes that change
 metal alone (the specification, section 14). The lane holds 10 groups and
-the top 19, each named ``spare_gNN`` and tied through its own TIEHIx1 and
+the top 18, each named ``spare_gNN`` and tied through its own TIEHIx1 and
 TIELOx1 on the nets ``spare_gNN_one`` and ``spare_gNN_zero``. Every
 register lies within 20 um of a spare. The spare lists of the hand-off give
 each spare's group, kind and place.

@@ -1252,7 +1252,7 @@ flops are not, following the tool notes of the sign-off guide, which record
 that a ``dont_touch`` flop stopped the tree builder (a probe on a small
 block built its tree with one, so the reason rests on the guide). Nothing
 else in the flow changes an unloaded flop with tied inputs. The spare
-distance check counts the flops of each level (20 in the lane, 19 at the
+distance check counts the flops of each level (20 in the lane, 18 at the
 top), and the hand-off lists them. Spare flops are not functional
 registers and sit on no scan chain. The scan flush lists them by name as
 spares and fails on any functional register off a chain, on a spare flop
