@@ -115,9 +115,90 @@ outside the clock plan's 20 ps. The pads now come out again where one pad
 would take the band further from the lanes than it stands. clk_core's band,
 17.2 ps behind, keeps its pad.
 
-3 Not Checked
+3 Results
+---------
+
+The figures of this section come from the clean run signoff_05 (commit
+b398afb, ``make NUM_CORES=8 signoff``, 60 min), whose every part passed,
+against release 1.2's run signoff_04. Both levels gave SIGNOFF PASS with
+the power and margin goals met. The power tables were made by
+``flow/power_table.py`` on the sign-off runs, as ``make power-tables``
+does.
+
+======================================  ===========  ===========
+Figure                                  Lane         Top
+======================================  ===========  ===========
+Spare groups, cells, flops, ties        10, 230,     18, 288,
+                                        20, 20       18, 36
+Worst register distance (um)            15.17        16.46
+Utilization, placed, with spares        59.9%        --
+Utilization, placed, without spares     58.9%        --
+Utilization, routed, with spares        66.1%        --
+Hold buffers, share without spares      6.74%        4.11%
+======================================  ===========  ===========
+
+The power at TT over the workload window, before and after:
+
+==========================  ==============  ==============  ==============
+Figure (mW, TT, window)     Release 1.2     Release 1.3     Goal
+==========================  ==============  ==============  ==============
+top                         23.74 est.      23.89 est.      at most 26.5
+lane                        2.764           2.739           at most 2.77
+top's own cells             2.944           3.200           at most 3.65
+==========================  ==============  ==============  ==============
+
+The lane by kind and unit, before and after:
+
+=================  ===========  ===========
+Lane (mW)          Release 1.2  Release 1.3
+=================  ===========  ===========
+clock buffers      0.571        0.538
+clock gates        0.051        0.051
+registers          1.342        1.346
+combinational      0.800        0.804
+u_eb               0.469        0.462
+u_tx_fifo          0.356        0.369
+u_parity_update    0.219        0.219
+u_fec_tracker      0.164        0.162
+u_pattern          0.111        0.112
+u_control          0.066        0.066
+u_checker          0.013        0.014
+=================  ===========  ===========
+
+The top's own cells and SRAMs by kind and unit, before and after:
+
+=================  ===========  ===========
+Top (mW)           Release 1.2  Release 1.3
+=================  ===========  ===========
+SRAMs, Liberty     4.937        4.937
+clock buffers      1.011        1.272
+clock gates        0.075        0.074
+registers          1.058        1.066
+combinational      0.801        0.788
+g_band[*]          0.039        0.039
+g_deskew[*], own   1.207        1.195
+=================  ===========  ===========
+
+The spares draw under 0.5 uW at either level, below the tables' last
+digit. The top's own cells draw 0.256 mW more than in release 1.2, nearly
+all in its clock buffers (1.272 against 1.011 mW). That rise was not
+traced to single nets.
+
+The worst paths of sign-off, at SS for setup and FF for hold:
+
+=====  ===========  ======  =======================================================================
+Level  Check        Slack   Path
+=====  ===========  ======  =======================================================================
+lane   setup        +62.5   ``ctl_rst`` to ``u_control.u_control_gate.u_icg/ENA``
+lane   hold         +11.1   ``u_eb.g_word[29].word_q[43]`` to ``u_eb.g_word[27].word_q[43]/SI``
+top    setup, func  +69.5   ``g_deskew[3]...read_pointer_q[5]`` to ``...read_symbol_q[8]/D``
+top    setup, shift +32.1   ``cfg_rst_n`` to ``u_axi_regs.aw_word_q[1]/D``
+top    hold         +13.2   ``u_axi_regs.custom1_q[10]`` to ``g_band[1]...custom_q[10]/D``
+=====  ===========  ======  =======================================================================
+
+4 Not Checked
 -------------
 
-The trial runs were not signed off as a whole, and their power at the top
-was not measured. The clean run of the release gives the figures of the
-README.
+The trial runs were not signed off as a whole but for t5, and their power
+at the top was not measured. The clock buffers' share of the top's added
+power was read from the tables, not traced to single nets.
