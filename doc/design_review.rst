@@ -466,8 +466,9 @@ The findings, their fixes and their coverage are listed below.
        10.7 ps against 21.8 ps), from release 1.3 on (``SYNC_SLVT`` in the
        flow). The gate enables stay, and their setup is taken off the
        settling time.
-     - ``make mtbf`` on release 1.3's routed levels with their SPEF (run
-       mtbf_02): every synchronizer meets the target, the least into
+     - ``make mtbf`` on release 1.3's routed levels with their SPEF (runs
+       mtbf_02 and mtbf_03, the latter on the levels of signoff_05): every
+       synchronizer meets the target, the least into
        clk_core the lane status at 1.16e14 years. The check fails on a
        first stage that is not the SLVT flop, and ``make mtbf-planted``
        fails on both of its planted inputs. The reset release pairs have

@@ -1150,7 +1150,8 @@ With the RVT flop every synchronizer into clk_core was below the target
 (run mtbf_01), because a pointer that changes every word needs about
 1,044 ps of settling, more than the 941 ps period. With the SLVT flop it
 needs 497 ps. The synchronizers into clk_core of release 1.3's routed
-levels are listed below (run mtbf_02). The lane's stand once for each of
+levels are listed below (run mtbf_03, on the levels of the clean run
+signoff_05). The lane's stand once for each of
 ``u_lane0`` to ``u_lane3``, and Gates counts the clock-gate enables that the
 second stage reaches.
 
@@ -1163,10 +1164,10 @@ Synchronizer                                           From             f_data  
 ``u_lane<i>.u_eb.u_read_control.u_write_sync``         clk_rx<i>        405     757.6   1      2.83e17
 ``u_lane<i>.u_tx_fifo.u_ready_sync``                   clk_tx           1       681.4   1      9.28e16
 ``u_lane<i>.u_tx_fifo.u_write_control.u_read_sync``    clk_tx           405     705.3   1      2.14e15
-``u_clock_reset.u_core_reset.hold``                    rst_n            1       748.1   48     4.75e19
-``u_clock_reset.u_release_sync``                       clk_tx           1       808.8   0      1.39e22
-``u_clock_reset.u_tx_core_reset.hold``                 rst_n, tx_rst_n  1       811.9   0      1.84e22
-``u_fill_room_sync``                                   clk_tx           405     719.0   0      7.67e15
+``u_clock_reset.u_core_reset.hold``                    rst_n            1       746.9   48     4.23e19
+``u_clock_reset.u_release_sync``                       clk_tx           1       807.3   0      1.20e22
+``u_clock_reset.u_tx_core_reset.hold``                 rst_n, tx_rst_n  1       812.3   0      1.92e22
+``u_fill_room_sync``                                   clk_tx           405     721.0   0      9.29e15
 =====================================================  ===============  ======  ======  =====  ===========
 
 The synchronizers into clk_rx, clk_tx and clk_cfg have at least 1,660 ps

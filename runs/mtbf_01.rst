@@ -296,3 +296,17 @@ in either run, because their metastability comes through the reset pin's
 recovery, which was not simulated. The RVT column of mtbf_02 keeps the
 SLVT flop's shorter clock to Q in ``t_r``, so it flatters the RVT flop by
 about 38 ps.
+
+Run mtbf_03
+-----------
+
+``make mtbf NUM_CORES=4`` was run once more in the working build on the
+routed levels that the clean run signoff_05 (commit b398afb) reproduces
+byte for byte. All 42 first stages are SDFHx1_ASAP7_75t_SL, no
+synchronizer is below the target, and six reset release pairs are not
+computed. The lane's figures equal mtbf_02's. At the top, whose tree
+changed after mtbf_02, the core reset's hold pair reaches 4.23e19 years,
+the release synchronizer 1.20e22, the TX core reset's hold pair 1.92e22
+and ``u_fill_room_sync`` 9.29e15 years; the chip's figure stays 2.73e13
+years.
+
