@@ -1292,7 +1292,8 @@ and the repairs add later. A group has one cell of each of the fifteen
 base kinds. Where the cover needs fewer groups than the count allows, each
 group takes further cells in this order: AOI22, OAI22, two more INVx1,
 NAND2, NOR2, AO22, SDFHx1 and INVx3. A lane group holds 23 cells, the
-fifteen and the first eight further ones, and a top group the fifteen. The figures of
+fifteen and the first eight further ones, and a top group the fifteen and
+the AOI22. The figures of
 the routed levels of release 1.3 are listed below.
 
 ===================================  ===========  ===========
