@@ -1216,7 +1216,7 @@ nand3       NAND3x1                a three-term qualifier, such as lock, align a
 nor3        NOR3x1                 the same in the other polarity
 aoi21       AOI21x1                a condition with an override, in one stage
 oai21       OAI21x1                the same in the other polarity
-aoi22       AOI22x1                two qualified terms combined (lane only)
+aoi22       AOI22x1                two qualified terms combined
 oai22       OAI22x1                the same in the other polarity (lane only)
 mux         AO22x1                 a 2:1 select, with one of the group's inverters on
                                    the select, since the kit has no 2:1 mux
