@@ -43,8 +43,9 @@ class FecTracker:
     """Frames on PM and checks both codewords of every following block.
 
     Framing is acquired at the first PM.  The block that ends at that PM was
-    not seen whole and is not checked.  A block whose PM comes after a data
-    count other than 500 counts both codewords as failed.
+    not seen whole and is not checked.  A PM among the data restarts the
+    framing, and that block is not checked.  A group other than PM after the
+    500th data group returns the tracker to the hunt for a PM.
     """
 
     def __init__(self):
@@ -65,7 +66,6 @@ class FecTracker:
         if pm and self.parity_index is None:
             self.checking = self.framed and self.data_count == DATA_GROUPS
             if self.framed and not self.checking:
-                self._count(2)
                 self.block_results.append(None)
             self.framed = True
             self.parity_index = 0
@@ -87,7 +87,12 @@ class FecTracker:
                 self.start_pending = True
             return starts
 
-        if self.framed:
+        if self.framed and self.data_count == DATA_GROUPS:
+            self.framed = False
+            self.block_results.append(None)
+            for unit in self.units:
+                unit.clear()
+        elif self.framed:
             self.units[self.data_count % INTERLEAVES].step(code)
             self.data_count += 1
         return starts

@@ -15,6 +15,7 @@ TPS4_FRAME = 512
 COUNTER_MAX = 0xFFFF
 PRBS7_SEED = 0x7F
 LOCK_MATCHES = 10
+PRBS7_CONFIRM = 3
 
 # Fixed sequences as (k, byte)
 BS = (1, K28_5)
@@ -99,12 +100,13 @@ class PatternChecker:
       and a miss keeps it, so the expected phase slips by one symbol against
       the stream.  A false phase of a pattern that repeats part of itself
       cannot reach ten matches.
-    * TPS2 and TPS3: K28.5 followed by D11.6.  That is either pair of the
-      pattern; a D11.6 before the K28.5 marks the second pair.
+    * TPS2 and TPS3: the second K28.5 of K28.5, D11.6, K28.5, which occurs
+      only at the start of the pattern.
     * TPS4: SR, at frame position 0.
-    * PRBS7: the first data byte seeds the history with its bits [6:0].  A
-      byte with bits [6:0] = 0 seeds the all-zero state, which the
-      polynomial never leaves.
+    * PRBS7: a data byte whose bits [6:0] are not all 0 seeds the history
+      with those bits, and the three symbols after it must match the
+      sequence predicted from it.  A symbol that does not match seeds again
+      if it qualifies, and otherwise the checker waits for one that does.
 
     The symbol that completes the lock is not checked.  Once locked, every
     symbol that differs from the expected one counts, a raw slot included.
@@ -119,6 +121,7 @@ class PatternChecker:
         self.history = 0
         self.errors = 0
         self.recent = [None, None]
+        self.seeded = False
 
     def push(self, raw, k, byte):
         if not active(self.mode):
@@ -148,9 +151,9 @@ class PatternChecker:
 
     def _acquire(self, symbol, older, previous):
         if self.mode in (TPS2, TPS3):
-            if previous == BS and symbol == (0, D11_6):
+            if older == BS and previous == (0, D11_6) and symbol == BS:
                 self.locked = True
-                self.phase = 4 if older == (0, D11_6) else 2
+                self.phase = 3
             return
 
         if self.mode == TPS4:
@@ -160,9 +163,17 @@ class PatternChecker:
             return
 
         if self.mode == PRBS7:
-            if symbol is not None and symbol[0] == 0:
-                self.locked = True
+            if self.seeded and symbol == self._expected():
+                self._advance()
+                self.run += 1
+                self.locked = self.run == PRBS7_CONFIRM
+            elif symbol is not None and symbol[0] == 0 and symbol[1] & 0x7F:
+                self.seeded = True
                 self.history = symbol[1] & 0x7F
+                self.run = 0
+            else:
+                self.seeded = False
+                self.run = 0
             return
 
         if symbol == self.sequence[self.phase]:

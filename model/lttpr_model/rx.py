@@ -12,10 +12,11 @@ offset o mod 10, so the lock offset is always in 0..9.
 
 Lock rules:
 
-* Searching: a word with K28.5 at the candidate offset adds the number of
-  such groups to a count.  A word with K28.5 only at other offsets makes
-  the lowest of them the candidate, with its own count.  A count of 3
-  locks, and the decoded symbols are emitted from the next word on.
+* Searching: hits are counted per offset mod 10.  A word whose commas
+  all lie at the candidate offset adds one hit, a word whose commas all lie
+  at one other offset makes it the candidate with one hit, and a word with
+  commas at more than one offset clears the hits.  Three hits lock, and the
+  decoded symbols are emitted from the next word on.
 * Locked: the offset is held whatever commas arrive.  Code violations
   (parity excluded) add to a violation count.  128 words (256 symbols) in a
   row without a violation clear the count.  A count of 4 drops lock after
@@ -27,8 +28,8 @@ Lock rules:
 
 Flags and slot:
 
-* A decoded K28.6 is a PM even with a disparity error.  A decoded K28.0 is
-  flagged as SR only without a disparity error.
+* A decoded K28.6 or K28.0 is flagged as PM or SR only without a
+  disparity error, that is legal at the current disparity.
 * The RD bit of a decoded slot is the RD at which the group is legal.
   After a disparity error it differs from the running RD, so that every
   decoded slot re-encodes to the group exactly as received.
@@ -86,7 +87,7 @@ class GroupDecoder:
         result = decode(group, self.rd)
         self.rd = result.rd_next
         control = result.k and not result.cv
-        pm = control and result.byte == K28_6
+        pm = control and result.byte == K28_6 and not result.de
         sr = control and result.byte == K28_0 and not result.de
         if pm:
             self.parity_left = PARITY_GROUPS
@@ -144,13 +145,15 @@ class RxAligner:
 
     # Searching: count commas per offset
     def _search(self, window):
-        hits = [position % 10 for position in range(20)
-                if (window >> position) & 0x3FF in COMMA_GROUPS]
-        if self.offset in hits:
-            self.count += hits.count(self.offset)
+        hits = {position % 10 for position in range(20)
+                if (window >> position) & 0x3FF in COMMA_GROUPS}
+        if len(hits) > 1:
+            self.count = 0
+        elif self.offset in hits and self.count:
+            self.count += 1
         elif hits:
-            self.offset = min(hits)
-            self.count = hits.count(self.offset)
+            self.offset = hits.pop()
+            self.count = 1
         if self.count >= ACQUIRE_COUNT:
             self.locked = True
             self.violations = 0

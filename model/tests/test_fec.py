@@ -83,7 +83,7 @@ def test_zero_parity_group_is_legal():
     hop = run_lane(result.tx_words(0), PLAIN).receive[0]
     assert [event[1] for event in hop.events] == ["lock"]
     assert hop.code_errors == 0 and hop.disparity_errors == 0
-    assert hop.fec_errors == 0 and len(hop.fec_blocks) == 3
+    assert hop.fec_errors == 0 and hop.fec_blocks == [[False, False]] * 2
 
 
 def test_scrambled_pass_through_without_sr_after_alignment():
@@ -123,14 +123,14 @@ def test_scrambled_alignment_in_mid_block():
                               [False, False], [False, False]]
 
 
-def test_tracker_counts_short_block():
+def test_tracker_skips_short_block():
     stream = fec_stream(flip=False, first_rd=None)
     words = list(stream.words)
-    # Drop one word in block B: both of its codewords fail and framing recovers
+    # Drop one word in block B: its PM comes among the data, the block is not checked and framing recovers
     start, _ = stream.notes["blocks"]["B"]
     drop = (10 * (start + 100) + stream.skip_bits) // 20
     del words[drop]
     receive = run_lane(words, PLAIN).receive[0]
     assert receive.fec_blocks[2] is None
-    assert receive.fec_errors == 2
+    assert receive.fec_errors == 0
     assert all(block == [False, False] for block in receive.fec_blocks[3:])

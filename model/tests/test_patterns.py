@@ -85,9 +85,9 @@ def lock_index(checker, symbols):
 # ----------------------------------------------------------------------------
 @pytest.mark.parametrize("mode, sequence", [(patterns.TPS2, patterns.TPS2_SEQUENCE),
                                             (patterns.TPS3, patterns.TPS3_SEQUENCE)])
-@pytest.mark.parametrize("entry, symbols", [(1, 3), (3, 9), (5, 7)])
-def test_tps2_tps3_lock_on_either_pair(mode, sequence, entry, symbols):
-    # Entered at D11.6 of the first pair, the second pair locks; entered later, the first
+@pytest.mark.parametrize("entry, symbols", [(1, 12), (3, 10), (5, 8)])
+def test_tps2_tps3_lock_on_second_k28_5(mode, sequence, entry, symbols):
+    # Entered after the pattern start, the checker locks on the next start's second K28.5
     checker = patterns.PatternChecker(mode)
     stream = sequence[entry:] + sequence * 40
     assert lock_index(checker, stream) == symbols
@@ -176,17 +176,22 @@ def test_prbs7_never_gives_seven_zero_bits():
     assert all(byte & 0x7F and byte & 0xFE for _, byte in prbs7_symbols(127))
 
 
-def test_prbs7_seeds_from_first_data_byte():
+def test_prbs7_locks_on_seed_and_three_matches():
     checker = patterns.PatternChecker(patterns.PRBS7)
     checker.push(False, 1, patterns.BS[1])
-    assert not checker.locked
     checker.push(False, 0, 0x80)
-    assert checker.locked and checker.history == 0
+    # 0x80 has bits [6:0] at 0 and seeds nothing; the seed and three matches lock
+    symbols = prbs7_symbols(104)
+    for symbol in symbols[:3]:
+        checker.push(False, *symbol)
+        assert not checker.locked
+    checker.push(False, *symbols[3])
+    assert checker.locked
+    for symbol in symbols[4:]:
+        checker.push(False, *symbol)
+    assert checker.errors == 0
 
 
-@pytest.mark.xfail(strict=True, reason="design weakness: the checker seeds from the first data byte "
-                   "even when its bits [6:0] are zero, and the all-zero PRBS7 state never leaves zero, "
-                   "so every later pattern byte counts as an error until the mode changes")
 @pytest.mark.parametrize("stray", [0x00, 0x80])
 def test_prbs7_stray_zero_byte_before_pattern(stray):
     checker = patterns.PatternChecker(patterns.PRBS7)
@@ -195,9 +200,6 @@ def test_prbs7_stray_zero_byte_before_pattern(stray):
     assert checker.errors == 0
 
 
-@pytest.mark.xfail(strict=True, reason="design weakness: the checker seeds once from the first data "
-                   "byte and never seeds again, so any data byte ahead of the pattern leaves it out of "
-                   "step with the pattern until the mode changes")
 def test_prbs7_stray_byte_before_pattern():
     checker = patterns.PatternChecker(patterns.PRBS7)
     for symbol in [(0, 0x35)] + prbs7_symbols(300):

@@ -12,7 +12,11 @@ jobs=${SWEEP_JOBS:-4}
 # (pattern) and a deskew error before TX start (deskew-error). Each set also
 # runs on a planted copy of the RTL, on which it must fail: the sweeps on the
 # second form of the TX FIFO restart, which takes the fill flags from the
-# restart's next edge on, and the other two sets with the restart taken out.
+# restart's next edge on, the pattern set with the first group of an
+# alignment opening a new word under a TX pattern too, and the deskew-error
+# set with the restart taken out. From release 1.4 on a TX pattern runs on
+# across the restart whether or not the FIFOs restart, since their old
+# words are pattern words too, so the pattern set plants the pairing fault.
 set_name=sweep
 bench=rtl
 plant=""
@@ -21,7 +25,7 @@ case "${1:-}" in
   "") ;;
   --second-form) bench=planted; plant=+plant_second_form; variant=second-form ;;
   --pattern) set_name=pattern; variant=pattern ;;
-  --pattern-planted) set_name=pattern; bench=planted; plant=+plant_no_restart; variant=pattern-planted ;;
+  --pattern-planted) set_name=pattern; bench=planted; plant=+plant_pattern_first; variant=pattern-planted ;;
   --deskew-error) set_name=deskew-error; variant=deskew-error ;;
   --deskew-error-planted) set_name=deskew-error; bench=planted; plant=+plant_no_restart; variant=deskew-error-planted ;;
   *)
@@ -46,16 +50,22 @@ for tool in verilator make patch python3 timeout sha256sum; do
 done
 
 # ============================================================================
-# Sources: release 1.3's bench, the patches of eco/, power/ and spare/
+# Sources: release 1.4, the patches of eco/, power/, spare/ and repair/
 # ============================================================================
+# SWEEP_SOURCES names a patched copy to take instead, such as a sign-off
+# fault's.
 mkdir -p "$work/src"
-cp -r "$root/rtl" "$root/tb" "$work/src/" || fail "no rtl or tb"
-patches=$(ls "$root"/eco/*.patch "$root"/power/*.patch "$root"/spare/*.patch 2> /dev/null)
-[[ -n $patches ]] || fail "no patches"
-for patch_file in $patches; do
-  patch -s -p1 -d "$work/src" < "$patch_file" >> "$work/patch.log" 2>&1 \
-    || fail "$(basename "$patch_file") does not apply, see $work/patch.log"
-done
+if [[ -n ${SWEEP_SOURCES:-} ]]; then
+  cp -r "$SWEEP_SOURCES/rtl" "$SWEEP_SOURCES/tb" "$work/src/" || fail "no rtl or tb in $SWEEP_SOURCES"
+else
+  cp -r "$root/rtl" "$root/tb" "$work/src/" || fail "no rtl or tb"
+  patches=$(for folder in eco power spare repair; do ls "$root/$folder"/*.patch 2> /dev/null; done)
+  [[ -n $patches ]] || fail "no patches"
+  for patch_file in $patches; do
+    patch -s -p1 -d "$work/src" < "$patch_file" >> "$work/patch.log" 2>&1 \
+      || fail "$(basename "$patch_file") does not apply, see $work/patch.log"
+  done
+fi
 grep -q "run_restart_sweep" "$work/src/tb/lttpr_tb.sv" || fail "the bench has no restart_sweep run"
 [[ -f $work/src/tb/restart_checks.sv ]] || fail "the bench has no restart_checks.sv"
 
@@ -73,13 +83,26 @@ edits = [
      "    plant_no_restart = $test$plusargs(\"plant_no_restart\");\n"
      "    BLANK_EDGES = $test$plusargs(\"plant_second_form\") ? 0 : 8;\n"
      "  end\n"),
-    ("assign restart       = aligned_q & ~aligned_sync & ~tx_start_q;",
-     "assign restart       = aligned_q & ~aligned_sync & ~tx_start_q & ~plant_no_restart;"),
+    ("assign restart         = (aligned_q & ~aligned_sync & ~tx_start_q) | split_underflow;",
+     "assign restart         = (aligned_q & ~aligned_sync & ~tx_start_q & ~plant_no_restart) | split_underflow;"),
 ]
 for old, new in edits:
     if text.count(old) != 1:
         sys.exit(1)
     text = text.replace(old, new)
+open(path, "w").write(text)
+PY
+  python3 - "$work/src/rtl/lttpr_lane.sv" <<'PY' || fail "no write_first to plant"
+import sys
+path = sys.argv[1]
+text = open(path).read()
+old = "    .write_first      (first_delay_q[3] && !pattern_sent),\n"
+new = "    .write_first      (first_delay_q[3] && (!pattern_sent || plant_pattern_first)),\n"
+anchor = "  logic pattern_sent;\n"
+if text.count(old) != 1 or text.count(anchor) != 1:
+    sys.exit(1)
+text = text.replace(old, new).replace(anchor, anchor + "  logic plant_pattern_first;\n"
+                                      "  initial plant_pattern_first = $test$plusargs(\"plant_pattern_first\");\n")
 open(path, "w").write(text)
 PY
 fi
@@ -95,7 +118,7 @@ verilator_options=(--timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style 
   --x-assign unique --output-groups 8 --output-split-cfuncs 1000)
 make_options=(OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE=)
 key=$( (cd "$work/src" && find rtl tb -type f | sort | xargs sha256sum; \
-        cd "$root" && sha256sum "${models[@]}" tests/restart/restart_probe.sv designs/lttpr_spare.json; \
+        cd "$root" && sha256sum "${models[@]}" tests/restart/restart_probe.sv designs/lttpr_repair.json; \
         verilator --version; echo "$bench ${verilator_options[*]} ${make_options[*]}") | sha256sum | cut -d' ' -f1)
 
 if [[ -x $bench_dir/obj/bench && -f $bench_dir/key && $(cat "$bench_dir/key") == "$key" ]]; then
@@ -107,11 +130,11 @@ else
   cp -r "$work/src" "$bench_dir/src"
   read -r rtl_files bench_files < <(cd "$root" && python3 - "$bench_dir/src" <<'PY'
 import json, sys
-design = json.load(open("designs/lttpr_spare.json"))
-moved = lambda files: ",".join(f.replace("build/spare/src", sys.argv[1]) for f in files)
+design = json.load(open("designs/lttpr_repair.json"))
+moved = lambda files: ",".join(f.replace("build/repair/src", sys.argv[1]) for f in files)
 print(moved(design["files"]), moved(design["bench"]["files"]))
 PY
-  ) || fail "no file list in designs/lttpr_spare.json"
+  ) || fail "no file list in designs/lttpr_repair.json"
 
   cat > "$bench_dir/models.sv" <<SV
 \`timescale 1ns/1ps
@@ -133,6 +156,10 @@ fi
 # ============================================================================
 # On the RTL the points of pattern and deskew-error must each reach the
 # restart, or they test nothing of it. The planted copy has none to reach.
+# Release 1.4 sets TX start sooner after tx_rst_n, and a lane reset 60 ns
+# after it came after TX start at both clk_tx phases: the pattern points
+# end at 48. A lane stalled at 695 ns gave its deskew error after TX start
+# at both phases, so the deskew-error points end at 690.
 points=()
 case $set_name in
   sweep)
@@ -145,12 +172,12 @@ case $set_name in
     ;;
   pattern)
     for phase in 800 2000; do
-      for at in 0 10 20 30 40 50 60; do points+=("pattern $at $phase"); done
+      for at in 0 8 16 24 32 40 48; do points+=("pattern $at $phase"); done
     done
     ;;
   deskew-error)
     for phase in 800 2000; do
-      for at in 660 665 670 675 680 685 690 695; do points+=("deskew $at $phase"); done
+      for at in 660 665 670 675 680 685 690; do points+=("deskew $at $phase"); done
     done
     ;;
 esac

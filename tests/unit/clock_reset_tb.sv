@@ -5,8 +5,9 @@
 
 module clock_reset_tb;
 
-  localparam int CORE_PS = 941;
-  localparam int TX_PS   = 2469;
+  localparam int CORE_PS      = 941;
+  localparam int TX_PS        = 2469;
+  localparam int START_GROUPS = 2 * lttpr_pkg::TX_START_LEVEL - 2;
 
   logic clk_core  = 1'b0;
   logic clk_tx    = 1'b0;
@@ -34,7 +35,7 @@ module clock_reset_tb;
   logic       cfg_port_enable;
   logic       tx_rst;
   logic       ready_all;
-  logic       underflow_toggle;
+  logic       underflow_level;
   logic       tx_start;
 
   clock_reset u_clock_reset (
@@ -65,6 +66,8 @@ module clock_reset_tb;
   logic [3:0] sts_tx_ready     = '0;
   logic [3:0] sts_tx_fill      = '0;
   logic [3:0] sts_tx_underflow = '0;
+  logic [6:0] sent_gray;
+  logic [2:0] fill_credit;
 
   tx_start_control u_tx_start (
     .clk_tx           (clk_tx_root),
@@ -72,9 +75,33 @@ module clock_reset_tb;
     .sts_tx_ready     (sts_tx_ready),
     .sts_tx_fill      (sts_tx_fill),
     .sts_tx_underflow (sts_tx_underflow),
+    .deskew_aligned   (1'b0),
+    .sent_gray        (sent_gray),
     .tx_start         (tx_start),
     .ready_all        (ready_all),
-    .underflow_toggle (underflow_toggle)
+    .underflow_toggle (underflow_level),
+    .fill_credit      (fill_credit)
+  );
+
+  // Groups sent, counted in clk_core and crossing in Gray code as in the top
+  int         groups_to_send = 0;
+  logic [6:0] sent_count     = '0;
+  logic [6:0] sent_gray_core = '0;
+
+  always @(posedge clk_core_root) begin
+    if (groups_to_send > 0) begin
+      groups_to_send--;
+      sent_count     <= sent_count + 7'd1;
+      sent_gray_core <= (sent_count + 7'd1) ^ ((sent_count + 7'd1) >> 1);
+    end
+  end
+
+  sync_bit #(
+    .WIDTH (7)
+  ) u_sent_sync (
+    .clk (clk_tx_root),
+    .d   (sent_gray_core),
+    .q   (sent_gray)
   );
 
   // clk_cfg side of the lane controls
@@ -242,6 +269,41 @@ module clock_reset_tb;
     if (deskew_error_held) held_seen++;
   end
 
+  // TX start monitors, sampled on falling clock edges
+  int         underflow_events   = 0;
+  int         ready_low_cycles   = 0;
+  int         release_low_cycles = 0;
+  logic       level_before       = 1'b0;
+  logic       tx_rst_before      = 1'b1;
+  logic [2:0] credit_before      = '0;
+
+  function automatic logic [2:0] gray_to_binary(input logic [2:0] gray);
+    return gray ^ (gray >> 1) ^ (gray >> 2);
+  endfunction
+
+  always @(negedge clk_tx_root) begin
+    if (underflow_level && !level_before) underflow_events++;
+    if (!ready_all) ready_low_cycles++;
+    level_before = underflow_level;
+  end
+
+  always @(negedge clk_core_root) begin
+    if (ctl_tx_release == '0) release_low_cycles++;
+  end
+
+  // One fill credit every clk_tx cycle, one Gray bit at a time
+  always @(negedge clk_tx_root) begin
+    if (tx_rst && tx_rst_before) begin
+      check(fill_credit == '0, "fill credit not cleared in clk_tx reset");
+    end else if (!tx_rst_before) begin
+      check(gray_to_binary(fill_credit) == gray_to_binary(credit_before) + 3'd1 &&
+            $countones(fill_credit ^ credit_before) == 1,
+            $sformatf("fill credit stepped %b to %b in one clk_tx cycle", credit_before, fill_credit));
+    end
+    credit_before = fill_credit;
+    tx_rst_before = tx_rst;
+  end
+
   // ==========================================================================
   // Reset sequences
   // ==========================================================================
@@ -278,6 +340,25 @@ module clock_reset_tb;
     repeat (12) @(posedge clk_core);
   endtask
 
+  task automatic tx_edges(input int count);
+    repeat (count) @(negedge clk_tx_root);
+  endtask
+
+  task automatic send_groups(input int count);
+    groups_to_send = count;
+    wait (groups_to_send == 0);
+    @(negedge clk_tx_root);
+  endtask
+
+  task automatic underflow_pulses(input logic [3:0] first, input logic [3:0] second);
+    @(negedge clk_tx_root);
+    sts_tx_underflow = first;
+    @(negedge clk_tx_root);
+    sts_tx_underflow = second;
+    @(negedge clk_tx_root);
+    sts_tx_underflow = 4'b0000;
+  endtask
+
   initial begin
     // Power-up reset
     repeat (5) @(posedge clk_core);
@@ -311,26 +392,82 @@ module clock_reset_tb;
     repeat (4) @(posedge clk_tx);
     check(ctl_tx_release == '1, "TX not released");
 
-    // TX start: all four fills, cleared by any underflow, re-armed
+    // TX start on the groups sent past the base. With every fill flag at 0
+    // the base trails the count by eight clk_tx edges, fewer groups than
+    // a start needs, and groups sent just before a flag rises still count.
+    send_groups(200);
+    tx_edges(12);
+    check(!tx_start, "start with every FIFO empty");
+    send_groups(10);
+    sts_tx_fill = 4'b0001;
+    send_groups(START_GROUPS - 11);
+    tx_edges(10);
+    check(!tx_start, "start before 2 x TX_START_LEVEL - 2 groups past the base");
+    send_groups(1);
+    tx_edges(4);
+    check(tx_start, "no start 2 x TX_START_LEVEL - 2 groups past the base");
+    sts_tx_fill = 4'b1111;
+    tx_edges(4);
+
+    // Underflow of every lane: no restart, and with no FIFO seen empty the
+    // fill flags restart TX. Flags sampled from the sixth edge after TX
+    // start fell count, so TX start sets again at the seventh.
+    begin
+      int edges;
+
+      ready_low_cycles = 0;
+      underflow_pulses(4'b1111, 4'b0000);
+      check(!tx_start, "start kept after an underflow");
+      edges = 0;
+      while (!tx_start && edges < 20) begin
+        tx_edges(1);
+        edges++;
+      end
+      check(edges == 7, $sformatf("start on four fill flags %0d edges after the underflow, expected 7", edges));
+      check(ready_low_cycles == 0, "restart on an underflow of every lane");
+      check(underflow_events == 1, $sformatf("%0d underflow events for one underflow", underflow_events));
+      tx_edges(2);
+      check(!underflow_level, "underflow level held after TX start set");
+    end
+
+    // Two lanes' pulses in successive cycles: one event, one restart
+    ready_low_cycles   = 0;
+    release_low_cycles = 0;
+    sts_tx_fill        = 4'b1101;
+    underflow_pulses(4'b0100, 4'b0010);
+    tx_edges(12);
+    check(!tx_start, "start kept after an underflow");
+    check(underflow_level, "underflow level cleared before TX start set");
+    check(underflow_events == 2, "one underflow event for two lanes' pulses");
+    // A split underflow restarts the FIFOs as a return to the search before
+    // TX start: ready_all is 0 from the restart edge until the eighth clk_tx
+    // edge after it, nine clk_tx cycles, which reach the writers' release as
+    // 23 or 24 core cycles.
+    check(ready_low_cycles == 9, $sformatf("ready_all low %0d cycles on a split underflow, expected 9",
+                                           ready_low_cycles));
+    check(release_low_cycles inside {[23:24]},
+          $sformatf("release low %0d core cycles on a split underflow, expected 23 or 24", release_low_cycles));
+    sts_tx_fill = 4'b1111;
+    tx_edges(20);
+    check(!tx_start, "start after a split underflow before every FIFO was seen empty");
+    sts_tx_fill = 4'b0000;
+    tx_edges(12);
+    sts_tx_fill = 4'b1111;
+    tx_edges(12);
+    check(!tx_start, "start on four fill flags with a base taken");
+    send_groups(START_GROUPS);
+    tx_edges(4);
+    check(tx_start, "start not re-armed after refill");
+
+    // Underflow with one FIFO short of a word
     sts_tx_fill = 4'b1011;
-    repeat (6) @(posedge clk_tx);
+    underflow_pulses(4'b1111, 4'b0000);
+    tx_edges(14);
     check(!tx_start, "start with one FIFO short");
     sts_tx_fill = 4'b1111;
-    repeat (3) @(posedge clk_tx);
-    check(tx_start, "no start with all FIFOs filled");
-    @(posedge clk_tx);
-    sts_tx_underflow = 4'b0100;
-    @(posedge clk_tx);
-    sts_tx_underflow = 4'b0010;
-    sts_tx_fill      = 4'b1101;
-    @(posedge clk_tx);
-    sts_tx_underflow = 4'b0000;
-    repeat (3) @(posedge clk_tx);
-    check(!tx_start, "start kept after an underflow");
-    check(underflow_toggle == 1'b1, "one underflow event for two lanes' pulses");
-    sts_tx_fill = 4'b1111;
-    repeat (3) @(posedge clk_tx);
-    check(tx_start, "start not re-armed after refill");
+    tx_edges(2);
+    check(tx_start, "no start on four fill flags after an underflow");
+    check(underflow_events == 3, $sformatf("%0d underflow events for three underflows", underflow_events));
 
     // tx_rst_n: synchronous in clk_core, all lanes together
     @(posedge clk_tx);

@@ -235,6 +235,7 @@ module rx_tb;
       result.pm    = result.k && result.value == 8'hDC;
     end else if (legal_table[!receiver_rd][code]) begin
       result.de    = 1'b1;
+      result.rd    = !receiver_rd;
       result.value = symbol_table[!receiver_rd][code][7:0];
       result.k     = symbol_table[!receiver_rd][code][8];
     end else begin

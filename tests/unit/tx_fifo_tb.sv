@@ -7,8 +7,6 @@ module tx_fifo_tb #(
   parameter int FIFO_DEPTH = 16
 );
 
-  localparam int START_LEVEL = FIFO_DEPTH / 2;
-
   // ==========================================================================
   // Settings
   // ==========================================================================
@@ -79,6 +77,7 @@ module tx_fifo_tb #(
 
   logic        write_valid;
   logic [9:0]  write_group;
+  logic        write_first;
   logic        tx_start;
   logic [19:0] tx_data;
   logic        read_ready;
@@ -87,14 +86,14 @@ module tx_fifo_tb #(
   logic [1:0]  release_sync_q;
 
   tx_fifo #(
-    .FIFO_DEPTH  (FIFO_DEPTH),
-    .START_LEVEL (START_LEVEL)
+    .FIFO_DEPTH (FIFO_DEPTH)
   ) dut (
     .clk_core         (clk_core),
     .write_rst        (ctl_tx_rst),
     .writer_release   (release_sync_q[1]),
     .write_valid      (write_valid),
     .write_group      (write_group),
+    .write_first      (write_first),
     .clk_tx           (clk_tx),
     .read_rst_n       (tx_rst_sync_n),
     .read_rst_async_n (tx_rst_async_n),
@@ -110,7 +109,8 @@ module tx_fifo_tb #(
     release_sync_q <= {release_sync_q[0], read_ready};
   end
 
-  // Start control: set on fill, cleared by underflow and by the reset
+  // Start control: set on fill, cleared by underflow and by the reset, or
+  // held at 1 across an underflow
   bit start_allowed;
   bit start_forced;
 
@@ -140,8 +140,11 @@ module tx_fifo_tb #(
   int  drops;
   int  direct_groups;
 
-  // Listed groups go out in order whatever bank they meet; an entry of -1
-  // is a cycle without a group.
+  // Listed groups go out in order whatever bank they meet. An entry of -1
+  // is a cycle without a group, and FIRST_FLAG marks the first group of an
+  // alignment.
+  localparam int FIRST_FLAG = 'h400;
+
   int  listed_groups[$];
   bit  listed_valid;
   int  listed_group;
@@ -157,6 +160,7 @@ module tx_fifo_tb #(
     listed_valid = 1'b0;
     listed_group = 0;
     write_valid  = 1'b0;
+    write_first  = 1'b0;
   end
 
   assign write_group = listed_valid ? 10'(listed_group) :
@@ -190,16 +194,19 @@ module tx_fifo_tb #(
     odd_after = (write_valid && dut.running) ? !dut.odd_group_q : dut.odd_group_q;
     if (listed_groups.size() > 0) begin
       entry = listed_groups.pop_front();
-      listed_group <= entry;
+      listed_group <= entry & 'h3FF;
       listed_valid <= entry >= 0;
       write_valid  <= entry >= 0;
+      write_first  <= entry >= 0 && (entry & FIRST_FLAG) != 0;
     end else if (direct_groups > 0) begin
       direct_groups = direct_groups - 1;
       listed_valid <= 1'b0;
       write_valid  <= 1'b1;
+      write_first  <= 1'b0;
     end else begin
       listed_valid <= 1'b0;
       write_valid  <= traffic_on && offer && !(stopping && !odd_after);
+      write_first  <= 1'b0;
     end
   end
 
@@ -419,24 +426,25 @@ module tx_fifo_tb #(
 
   // Three words in groups, with a stop after an odd number of groups. A stop
   // of 32 cycles or more discards the group before it, here a stray group,
-  // and the restart begins a new word; a shorter stop pairs across it.
-  task automatic pair_wait(int stop_cycles);
+  // and the restart begins a new word. So does a restart on the first group
+  // of an alignment, after a stop of any length. A shorter stop without it
+  // pairs across the stop.
+  task automatic pair_wait(int stop_cycles, bit restart_first);
     int  first;
     bit  discard;
     int  stray;
 
     first   = pairs_stored + 1;
-    discard = stop_cycles >= 32;
+    discard = stop_cycles >= 32 || restart_first;
     stray   = ~(first + 1) & 'h3FF;
     recorded_words.delete();
-    recording    = 1'b1;
-    start_forced = 1'b1;
+    recording = 1'b1;
     listed_groups.push_back(low_group(first));
     listed_groups.push_back(high_group(first));
     listed_groups.push_back(discard ? stray : low_group(first + 1));
     repeat (stop_cycles) listed_groups.push_back(-1);
     if (discard) begin
-      listed_groups.push_back(low_group(first + 1));
+      listed_groups.push_back(low_group(first + 1) | (restart_first ? FIRST_FLAG : 0));
     end
     listed_groups.push_back(high_group(first + 1));
     listed_groups.push_back(low_group(first + 2));
@@ -446,10 +454,10 @@ module tx_fifo_tb #(
     end
     core_cycles(2);
     tx_cycles(FIFO_DEPTH + 10);
-    start_forced = 1'b0;
-    recording    = 1'b0;
+    recording = 1'b0;
     if (recorded_words.size() != 3 || recorded_words[0] != first || recorded_words[1] != first + 1 || recorded_words[2] != first + 2) begin
-      $display("ERROR stop of %0d cycles: words %p sent, expected %0d to %0d", stop_cycles, recorded_words, first, first + 2);
+      $display("ERROR stop of %0d cycles, first flag %0b: words %p sent, expected %0d to %0d", stop_cycles,
+               restart_first, recorded_words, first, first + 2);
       errors = errors + 1;
     end
   endtask
@@ -458,9 +466,7 @@ module tx_fifo_tb #(
     traffic_on = 1'b1;
     core_cycles(40);
     stop_traffic();
-    start_forced = 1'b1;
     tx_cycles(3 * FIFO_DEPTH + 20);
-    start_forced = 1'b0;
     if (expected_number != pairs_stored + 1) begin
       $display("ERROR %s: %0d words stored, last word sent %0d", name, pairs_stored, expected_number - 1);
       errors = errors + 1;
@@ -481,23 +487,22 @@ module tx_fifo_tb #(
 
     // Fill flag and underflow on an empty FIFO
     start_allowed = 1'b0;
-    tx_cycles(4);
-    write_pairs(START_LEVEL - 1);
     tx_cycles(8);
-    if (fill || pairs_stored != START_LEVEL - 1) begin
-      $display("ERROR fill %0b with %0d words stored", fill, pairs_stored);
+    if (fill) begin
+      $display("ERROR fill high on an empty FIFO");
       errors = errors + 1;
     end
     write_pairs(1);
     tx_cycles(8);
-    if (!fill) begin
-      $display("ERROR fill low with %0d words stored", pairs_stored);
+    if (!fill || pairs_stored != 1) begin
+      $display("ERROR fill %0b with %0d words stored", fill, pairs_stored);
       errors = errors + 1;
     end
+    write_pairs(FIFO_DEPTH / 2 - 1);
     start_allowed = 1'b1;
-    tx_cycles(START_LEVEL + 10);
-    if (underflows != 1) begin
-      $display("ERROR %0d underflow pulses on an emptied FIFO", underflows);
+    tx_cycles(FIFO_DEPTH / 2 + 10);
+    if (underflows != 1 || fill) begin
+      $display("ERROR %0d underflow pulses, fill %0b on an emptied FIFO", underflows, fill);
       errors = errors + 1;
     end
 
@@ -505,6 +510,34 @@ module tx_fifo_tb #(
     traffic_on = 1'b1;
     core_cycles(8 * FIFO_DEPTH + 400);
     drain_check("traffic");
+
+    // A reader halts at its underflow and sends nothing more until tx_start
+    // has fallen, though words arrive
+    begin
+      int words_before;
+      int underflows_before;
+
+      words_before      = words_read;
+      underflows_before = underflows;
+      start_forced      = 1'b1;
+      tx_cycles(8);
+      write_pairs(4);
+      tx_cycles(3 * FIFO_DEPTH);
+      if (words_read != words_before || underflows != underflows_before + 1 || !fill) begin
+        $display("ERROR halted reader sent %0d words, %0d underflow pulses, fill %0b",
+                 words_read - words_before, underflows - underflows_before, fill);
+        errors = errors + 1;
+      end
+      start_forced  = 1'b0;
+      start_allowed = 1'b0;
+      tx_cycles(2);
+      start_allowed = 1'b1;
+      tx_cycles(20);
+      if (words_read != words_before + 4) begin
+        $display("ERROR %0d words sent after tx_start fell, expected 4", words_read - words_before);
+        errors = errors + 1;
+      end
+    end
 
     // Resets of one side alone in mid-traffic
     for (int episode = 0; episode < episodes; episode++) begin
@@ -518,9 +551,7 @@ module tx_fifo_tb #(
       // Some resets meet an empty FIFO
       if (episode % 5 == 4) begin
         stop_traffic();
-        start_forced = 1'b1;
         tx_cycles(2 * FIFO_DEPTH);
-        start_forced = 1'b0;
       end
       if (episode % 2 == 0) begin
         reset_writer(length);
@@ -536,8 +567,7 @@ module tx_fifo_tb #(
     // A reader whose clock stops must see a full FIFO, not an empty one. The
     // FIFO is empty when the clock stops, so every word sent afterwards was
     // written while it stood.
-    start_forced = 1'b0;
-    tx_clock_on  = 1'b0;
+    tx_clock_on = 1'b0;
     core_cycles(4);
     traffic_on = 1'b1;
     burst_mode = 1'b1;
@@ -557,7 +587,6 @@ module tx_fifo_tb #(
       errors = errors + 1;
     end
     start_allowed = 1'b1;
-    start_forced  = 1'b1;
     tx_cycles(2 * FIFO_DEPTH);
     stall_words = words_read - stall_words;
     if (longest_run != FIFO_DEPTH || stall_words != FIFO_DEPTH) begin
@@ -568,8 +597,10 @@ module tx_fifo_tb #(
 
     // Stop after an odd number of groups
     foreach (stop_lengths[index]) begin
-      pair_wait(stop_lengths[index]);
+      pair_wait(stop_lengths[index], 1'b0);
     end
+    pair_wait(0, 1'b1);
+    pair_wait(13, 1'b1);
     drain_check("pair wait");
 
     $display("depth %0d core %0d ps tx %0d ps phase %0d ps: %0d words stored, %0d sent, %0d pairs dropped, %0d underflows, %0d Gray steps, %0d reset addresses, longest run %0d",
