@@ -273,8 +273,9 @@ ci-lane-check: $(CI)/3_3_place_gp.def
 # with its checks, and the early sign-off of the top on its placed design.
 SIGNOFF_CI_ONLY ?= lock,design,bench,coverage,mutants
 
-TEST_PARTS := model-test unit-test signoff-top signoff-lane spare-ci spare-top-check spare-top-early \
-  spare-scan-shift-top spare-scan-shift-broken spare-reset-x-check spare-reset-x-ungated test-targets \
+TEST_PARTS := model-test unit-test repair-tests repair-tests-on-1.3 signoff-top signoff-lane repair-ci \
+  repair-top-check repair-top-early repair-scan-shift-top repair-scan-shift-broken repair-reset-x-check \
+  repair-reset-x-ungated test-targets \
   test-clock-balance test-flat-timing test-clock-targets test-handoff-readback test-clock-plan \
   test-spare-distance power-tx-ready-proof power-tx-ready-split power-equiv power-equiv-planted \
   restart-sweep restart-sweep-second-form restart-pattern restart-deskew-error restart-pattern-planted \
@@ -295,24 +296,24 @@ test:
 model-test:
 	bash model/run_tests.sh
 
-# The unit benches run on release 1.3's RTL, in a folder that holds its
+# The unit benches run on release 1.4's RTL, in a folder that holds its
 # copy of rtl/ beside the project's tests/.
-UNIT_ROOT = $(SPARE)/unit-root
+UNIT_ROOT = $(REPAIR)/unit-root
 
-unit-test: spare-src
+unit-test: repair-src
 	rm -rf $(UNIT_ROOT) && mkdir -p $(UNIT_ROOT)
-	ln -s $(abspath $(SPARE_SRC))/rtl $(abspath $(SPARE_SRC))/tb $(CURDIR)/tests $(UNIT_ROOT)/
+	ln -s $(abspath $(REPAIR_SRC))/rtl $(abspath $(REPAIR_SRC))/tb $(CURDIR)/tests $(UNIT_ROOT)/
 	UNIT_BUILD=$(CURDIR)/$(BUILD)/unit UNIT_JOBS=$(TEST_JOBS) bash $(UNIT_ROOT)/tests/unit/run.sh
 
-# The sign-off groups that need no layout run on release 1.3, whose patched
-# sources are made first, and so do the flow's parts of the test (spare-*).
+# The sign-off groups that need no layout run on release 1.4, whose patched
+# sources are made first, and so do the flow's parts of the test (repair-*).
 signoff-top:
-	$(MAKE) --no-print-directory spare-src
-	signoff run signoff/lttpr_spare.toml --only $(SIGNOFF_CI_ONLY) --out $(BUILD)/signoff/lttpr_spare.ci
+	$(MAKE) --no-print-directory repair-src
+	signoff run signoff/lttpr_repair.toml --only $(SIGNOFF_CI_ONLY) --out $(BUILD)/signoff/lttpr_repair.ci
 
 signoff-lane:
-	$(MAKE) --no-print-directory spare-src
-	signoff run signoff/lttpr_lane_spare.toml --only $(SIGNOFF_CI_ONLY) --out $(BUILD)/signoff/lttpr_lane_spare.ci
+	$(MAKE) --no-print-directory repair-src
+	signoff run signoff/lttpr_lane_repair.toml --only $(SIGNOFF_CI_ONLY) --out $(BUILD)/signoff/lttpr_lane_repair.ci
 
 # ============================================================================
 # Checker test
@@ -363,7 +364,7 @@ TOP_FLOW = $(call orfs,lttpr,$(1),FLOW_SDC=$(abspath $(TOP_SDC)) \
 
 $(TOP)/keys/floorplan.key: $(TOP)/keys/synth.key FORCE
 	@$(call stage_key,$< flow/lttpr.mk flow/common.mk flow/top_outline.tcl flow/top_macros.tcl \
-	  flow/scan_swap.tcl flow/top_pdn.tcl flow/clip_abstract.py tools/tools.mk $(sync_key))
+	  flow/scan_swap.tcl flow/top_pdn.tcl flow/clip_abstract.py tools/tools.mk $(sync_key) "$(TOP_SRAM_COLUMN_BLOCK)")
 
 $(TOP)/floorplan.done: $(TOP)/keys/floorplan.key | $(TOP)/1_synth.v $(TOP)/lane_placed/lttpr_lane.lef
 	rm -rf $(TOP_ORFS)
@@ -580,7 +581,7 @@ restart-pattern-planted restart-deskew-error-planted:
 	mkdir -p $(BUILD)
 	! BUILD=$(BUILD) SWEEP_JOBS=$(TEST_JOBS) tests/restart/run_sweeps.sh --$(@:restart-%=%) > $(BUILD)/$@.log 2>&1
 	grep -q "runs failed ($(@:restart-%=%))" $(BUILD)/$@.log
-	@echo "$@: the runs fail with the TX FIFO restart taken out"
+	@echo "$@: the runs fail on the planted copy"
 
 # ============================================================================
 # Lane: views of the routed lane
@@ -681,6 +682,7 @@ TOP_CFG_DATA_SPLIT    ?=
 TOP_CFG_ROOT_PAD      ?=
 TOP_ROOT_PAD_CELL     ?=
 TOP_LANE_PAD_GAP      ?=
+TOP_SRAM_COLUMN_BLOCK ?=
 ECO_SRAM_DELAY_CELLS  ?=
 ECO_TRIM_EXTRA_CELLS  ?=
 TOP_ECO_SHIFT_SETUP   ?=
@@ -831,6 +833,7 @@ targets:
 # signal on M7, whose lanes 0 and 1 stand 15 um apart, whose top routes a
 # signal on M8 and has signal wires and a via below M7 over lanes 0 and 2,
 # whose top summary gives a 9% hold share, and which have no sign-off run.
+# A second top's summary leaves out one of its RX delay cells.
 # It must pass the rest, the top's M7 outside the lanes and its two wires
 # into lane pins included.
 TARGETS_TEST_LOG := $(BUILD)/targets/test_targets.log
@@ -856,6 +859,14 @@ test-targets:
 	grep -q 'FAIL top hold-buffer share of cell area: 9.00% not under 8%' $(TARGETS_TEST_LOG)
 	grep -q 'FAIL lane static IR drop: no sign-off run in tests/cases/no_signoff_run' $(TARGETS_TEST_LOG)
 	grep -q 'FAIL, 8 targets missed or not measured' $(TARGETS_TEST_LOG)
+	! python3 flow/check_targets.py --lane-def tests/cases/targets_lane.def \
+	  --lane-placed tests/cases/targets_lane.def --top-def tests/cases/targets_top_uncounted.def \
+	  --lane-lef tests/cases/targets_lane.lef $(TARGETS_LEFS) --settings flow/lttpr_lane.mk \
+	  --lane-summary tests/cases/targets_lane_summary.txt --top-summary tests/cases/targets_top_uncounted_summary.txt \
+	  --lane-signoff tests/cases/no_signoff_run --top-signoff tests/cases/no_signoff_run \
+	  > $(TARGETS_TEST_LOG:.log=_uncounted.log) 2>&1
+	grep -q 'FAIL top hold-buffer share: .* counts 1 hold cells, the routed DEF holds 2 (hold\* and rx_delay_\*)' \
+	  $(TARGETS_TEST_LOG:.log=_uncounted.log)
 	@echo "test-targets: the check rejects the lane and top of tests/cases"
 
 # ============================================================================
@@ -1610,17 +1621,83 @@ SPARE_MAKE = $(MAKE) --no-print-directory BUILD=$(SPARE) RTL_ROOT=$(SPARE_SRC)/ 
   TX_READY_ENV="PATCH_DIRS='eco power'" SPARE_CELLS=1 SYNC_SLVT=1 TOP_HOLD_MARGIN=16 LANE_HOLD_MARGIN=13 TOP_ECO_SHIFT_SETUP=1 TOP_LANE_PAD_ROUND=1 \
   HANDOFF_SPARES=1
 
-.PHONY: signoff handoff spare-%
-signoff: spare-src
+.PHONY: signoff-release-1.3 handoff-release-1.3 spare-%
+signoff-release-1.3: spare-src
 	$(SPARE_MAKE) signoff-parts
-	@echo "signoff: release 1.3, all parts passed"
+	@echo "signoff-release-1.3: release 1.3, all parts passed"
 
-handoff: spare-src
+handoff-release-1.3: spare-src
 	$(SPARE_MAKE) handoff-files
 
 # Any flow target of release 1.3, such as spare-lane-grt or spare-top-route
 spare-%: spare-src
 	$(SPARE_MAKE) $*
+
+# ============================================================================
+# Release 1.4: sources
+# ============================================================================
+# Release 1.4 mends release 1.3's RTL. The patches in repair/ apply after
+# those of eco/, power/ and spare/.
+REPAIR         := $(BUILD)/repair
+REPAIR_SRC     := $(REPAIR)/src
+REPAIR_PATCHES := $(sort $(wildcard repair/*.patch))
+
+$(REPAIR)/keys/src.key: FORCE
+	@$(call stage_key,$(RTL) $(sort $(wildcard tb/*.sv tb/models/*.sv)) $(ECO_PATCHES) $(POWER_PATCHES) \
+	  $(SPARE_PATCHES) $(REPAIR_PATCHES))
+
+$(REPAIR_SRC)/patched: $(REPAIR)/keys/src.key
+	rm -rf $(REPAIR_SRC) && mkdir -p $(REPAIR_SRC)
+	cp -r rtl tb $(REPAIR_SRC)/
+	for patch in $(ECO_PATCHES) $(POWER_PATCHES) $(SPARE_PATCHES) $(REPAIR_PATCHES); do \
+	  patch -s -p1 -d $(REPAIR_SRC) < $$patch; done
+	touch $@
+
+.PHONY: repair-src
+repair-src: $(REPAIR_SRC)/patched
+
+# ============================================================================
+# Release 1.4: layout and sign-off
+# ============================================================================
+# A new layout of both levels from release 1.3's floorplans, outline, pin
+# places, clock plan, spares and margins, but the top's hold margin of 12 ps
+# (flow/lttpr.mk).
+REPAIR_MAKE = $(MAKE) --no-print-directory BUILD=$(REPAIR) RTL_ROOT=$(REPAIR_SRC)/ LANE_OUTLINE="2123 107" \
+  PORT_BUFFER_CELL=BUFx3_ASAP7_75t_SL LANE_VIEW_MODES="func shift" TOP_SHIFT_SDC=constraints/power/lttpr.shift.sdc \
+  LANE_PIN_PLACES=$(CURDIR)/flow/pins/lttpr_lane.tcl \
+  TOP_PIN_PLACES=$(CURDIR)/flow/pins/lttpr.tcl TOP_ECO_REROUTE_MOVED=1 TOP_CFG_MUX_CENTRED=1 TOP_CFG_DATA_SPLIT=1 \
+  TOP_CFG_ROOT_PAD=1 TOP_ROOT_PAD_CELL=BUFx4_ASAP7_75t_SL TOP_LANE_PAD_GAP=5 \
+  ECO_SRAM_DELAY_CELLS="HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R" \
+  ECO_TRIM_EXTRA_CELLS="HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_SL BUFx2_ASAP7_75t_SL" \
+  LANE_SDC=constraints/spare/lttpr_lane.func.sdc TOP_SDC=constraints/eco/lttpr.func.sdc \
+  LANE_TOML=signoff/lttpr_lane_repair.toml TOP_TOML=signoff/lttpr_repair.toml HANDOFF=$(BUILD)/handoff \
+  RESET_X_ENV="DESIGN_JSON=designs/lttpr_repair.json TX_GATE_ENABLE=port_enable" \
+  TX_READY_ENV="PATCH_DIRS='eco power spare repair'" SPARE_CELLS=1 SYNC_SLVT=1 TOP_HOLD_MARGIN=12 LANE_HOLD_MARGIN=13 \
+  TOP_ECO_SHIFT_SETUP=1 TOP_LANE_PAD_ROUND=1 HANDOFF_SPARES=1 TOP_SRAM_COLUMN_BLOCK=1
+
+.PHONY: signoff handoff repair-%
+signoff: repair-src
+	$(REPAIR_MAKE) signoff-parts
+	@echo "signoff: release 1.4, all parts passed"
+
+handoff: repair-src
+	$(REPAIR_MAKE) handoff-files
+
+# Any flow target of release 1.4, such as repair-lane-grt or repair-top-route
+repair-%: repair-src
+	$(REPAIR_MAKE) $*
+
+# ============================================================================
+# Release 1.4: repair benches
+# ============================================================================
+# Each bench of tests/repair checks one mend at the ports. It must pass on
+# release 1.4 and fail, with its own verdict, on release 1.3.
+.PHONY: repair-tests repair-tests-on-1.3
+repair-tests: repair-src
+	BUILD=$(BUILD) REPAIR_JOBS=$(TEST_JOBS) tests/repair/run.sh $(REPAIR_SRC)
+
+repair-tests-on-1.3: spare-src
+	BUILD=$(BUILD) REPAIR_JOBS=$(TEST_JOBS) tests/repair/run.sh $(SPARE_SRC) --expect-fail
 
 # ============================================================================
 # Power tables
@@ -1664,6 +1741,14 @@ power-pictures: power-src
 	$(POWER_MAKE) readme-picture-files
 	cp $(POWER)/lttpr/6_final.png doc/images/lttpr_power.png
 	cp $(POWER)/lttpr_lane/6_final.png doc/images/lttpr_lane_power.png
+
+# doc/images/lttpr_repair.png and lttpr_lane_repair.png are the routed
+# levels of release 1.4 with their spare cells marked.
+.PHONY: repair-readme-pictures
+repair-readme-pictures: repair-src
+	$(REPAIR_MAKE) spare-pictures
+	cp $(REPAIR)/lttpr/6_final_spares.png doc/images/lttpr_repair.png
+	cp $(REPAIR)/lttpr_lane/6_final_spares.png doc/images/lttpr_lane_repair.png
 
 # doc/images/lttpr_spare.png and lttpr_lane_spare.png are the routed levels
 # of release 1.3 with their spare cells marked.
@@ -1836,8 +1921,8 @@ metal-change-stuck:
 # ============================================================================
 # The synchronizers of the routed lane and top, timed at SS with their
 # parasitics and clock trees, with the first stages' flop simulated at SS,
-# 0.63 V and 100 C. The routed levels come from spare-lane-route and
-# spare-top-route, and are read where they lie. A synthesized pair of
+# 0.63 V and 100 C. The routed levels come from repair-lane-route and
+# repair-top-route, and are read where they lie. A synthesized pair of
 # netlists can stand in with empty MTBF_*_SPEF, timed with ideal clocks and
 # the flow's scan swap applied to the text (SLVT first stages with
 # MTBF_SYNC_SLVT=1). The run fails when a synchronizer is below the target
@@ -1867,15 +1952,15 @@ mtbf-figures:
 	  $(foreach cell,$(MTBF_COMPARE),--compare $(cell)) $(if $(MTBF_PLANTED),--planted $(MTBF_PLANTED)) \
 	  --threads $(NUM_CORES) --out $(MTBF_OUT)
 
-mtbf: spare-src
-	$(SPARE_MAKE) mtbf-figures MTBF_OUT=$(CURDIR)/$(BUILD)/mtbf
+mtbf: repair-src
+	$(REPAIR_MAKE) mtbf-figures MTBF_OUT=$(CURDIR)/$(BUILD)/mtbf
 
-mtbf-planted: spare-src
-	! $(SPARE_MAKE) mtbf-figures MTBF_OUT=$(CURDIR)/$(BUILD)/mtbf_planted_cell \
+mtbf-planted: repair-src
+	! $(REPAIR_MAKE) mtbf-figures MTBF_OUT=$(CURDIR)/$(BUILD)/mtbf_planted_cell \
 	  MTBF_FIRST_CELL=SDFHx1_ASAP7_75t_R MTBF_COMPARE= > $(BUILD)/mtbf_planted_cell.log 2>&1
 	grep -q "mtbf: [0-9]* first stages are not SDFHx1_ASAP7_75t_R" $(BUILD)/mtbf_planted_cell.log
 	@echo "mtbf-planted: the run fails when a first stage is not the cell that was simulated"
-	! $(SPARE_MAKE) mtbf-figures MTBF_OUT=$(CURDIR)/$(BUILD)/mtbf_planted MTBF_PLANTED=no-flop MTBF_COMPARE= \
+	! $(REPAIR_MAKE) mtbf-figures MTBF_OUT=$(CURDIR)/$(BUILD)/mtbf_planted MTBF_PLANTED=no-flop MTBF_COMPARE= \
 	  > $(BUILD)/mtbf_planted.log 2>&1
 	grep -q "mtbf: .*/$(MTBF_FIRST_CELL)/rise_0001.sp: output at 0.000 V before the edge" $(BUILD)/mtbf_planted.log
 	@echo "mtbf-planted: the run fails when the flop is missing from the deck"

@@ -243,9 +243,18 @@ def spare_area(design, lefs):
     return area
 
 
+# Hold cells are repair's hold* buffers and the top's RX delay chains
+# (rx_delay_*). The summary must count at least every such cell of the
+# routed DEF, or its share leaves some out.
+HOLD_CELL = re.compile(r"^(hold|rx_delay_)")
+
+
 def hold_share(summary, design, lefs):
     """Hold cells, their area in um2, their share of the cell area without spares, and the spare area."""
     cells, area, share = read_hold_line(summary)
+    routed = sum(1 for name in design["components"] if HOLD_CELL.match(name))
+    if routed > cells:
+        raise Unreadable(f"{summary} counts {cells} hold cells, the routed DEF holds {routed} (hold* and rx_delay_*)")
     spare = spare_area(design, lefs)
     if spare:
         share = area / (read_cell_area(summary) - spare)

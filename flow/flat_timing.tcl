@@ -172,8 +172,9 @@ dict for {key values} $arrivals {
 # ============================================================================
 # Hold buffers by level
 # ============================================================================
-# Repair names its hold buffers hold*; macros, physical cells and spare
-# cells (spare_g*) are left out of the standard-cell area.
+# Repair names its hold buffers hold*, and the top's RX delay chains
+# (rx_delay_*) serve hold too, as in the final summaries; macros, physical
+# cells and spare cells (spare_g*) are left out of the standard-cell area.
 if {$mode eq "func"} {
   set area {}
   foreach cell [get_cells -hierarchical *] {
@@ -187,7 +188,7 @@ if {$mode eq "func"} {
       continue
     }
     set level [expr {[string match u_lane* $name] ? "lane" : "top"}]
-    set kind  [expr {[string match hold* $leaf] ? "hold" : "other"}]
+    set kind  [expr {[string match hold* $leaf] || [string match rx_delay_* $leaf] ? "hold" : "other"}]
     set before [expr {[dict exists $area $level $kind] ? [dict get $area $level $kind] : 0.0}]
     dict set area $level $kind [expr {$before + [get_property $lib_cell area]}]
   }

@@ -96,7 +96,8 @@ def hold_share(args, run, made):
 
     lines = title("Hold-buffer share", run, made)
     lines += ["A hold buffer is a standard cell whose instance name begins with hold,",
-              "the name that the router's repair gives every buffer it adds for hold.",
+              "the name that the router's repair gives every buffer it adds for hold,",
+              "or with rx_delay_, the top's RX delay chains, which serve hold too.",
               "Clock-tree cells (clkbuf*, clkload* and the *_pad* balance chains) and",
               "logic make up the rest of the standard-cell area. Only cells of class",
               "CORE count, so the lanes, the SRAMs and fill, tap and decap cells are left",

@@ -85,7 +85,9 @@ export CTS_PAD_BUFFER  = BUFx4_ASAP7_75t_R
 # In release 1.0's trials 15 ps gave hold buffers 8.7 to 13.2% of the cell
 # area. At 8 ps a clk_cfg to clk_core transfer ended at 3.0 ps after routing
 # in release 1.2, so release 1.3 sets TOP_HOLD_MARGIN to 16 ps, where its
-# hold buffers took 3.9% of the cell area.
+# hold buffers took 3.9% of the cell area. Counted with the RX delay chains,
+# that margin gave 7.9% in release 1.4's trial t1 (runs/repair_01.rst), so
+# release 1.4 sets 12 ps (7.6% in trial t2).
 export SKIP_CTS_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN     = 0
 export HOLD_SLACK_MARGIN      = $(or $(TOP_HOLD_MARGIN),8)

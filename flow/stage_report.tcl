@@ -31,7 +31,8 @@ foreach clock [all_clocks] {
 }
 
 # Cells by kind: repair names its hold buffers hold*, the tree its cells
-# clkbuf* and clkload*, and the insertion balance its chains *_pad*.
+# clkbuf* and clkload*, and the insertion balance its chains *_pad*. The
+# top's RX delay chains (rx_delay_*) serve hold and count as hold cells.
 set area {}
 set count {}
 set vt_count {}
@@ -43,7 +44,7 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   set name [$inst getName]
-  if {[string match hold* $name]} {
+  if {[string match hold* $name] || [string match rx_delay_* $name]} {
     set kind hold
   } elseif {[string match clkbuf* $name] || [string match clkload* $name] || [string match *_pad* $name]} {
     set kind clock

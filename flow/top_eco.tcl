@@ -335,6 +335,7 @@ dict for {pin registers} [sram_registers] {
       set best [list [lead_margin $trial] $cell $trial]
     }
   }
+  replace_cell [$driver getName] $original
   if {[lindex $best 1] ne $original} {
     dict set resized [$driver getName] [lindex $best 1]
   }

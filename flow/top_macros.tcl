@@ -102,6 +102,20 @@ dict for {index inst} $srams {
     set y [expr {ceil(($band_low + $sram_gap) / 0.27 - 1e-6) * 0.27}]
   }
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  dict set columns [expr {$index % 2}] [list $x [expr {$x + $width}]]
+}
+
+# The band's east-west wiring passes each SRAM column above, between and
+# below its SRAMs. With TOP_SRAM_COLUMN_BLOCK set, a soft blockage keeps
+# the placer's cells out of the column's free rows, so that their pins do
+# not take those tracks (release 1.4, runs/repair_01.rst).
+if {[info exists ::env(TOP_SRAM_COLUMN_BLOCK)] && $::env(TOP_SRAM_COLUMN_BLOCK) ne ""} {
+  dict for {side span} $columns {
+    lassign $span left right
+    set blockage [odb::dbBlockage_create $block [expr {round($left * $dbu)}] [expr {round($band_low * $dbu)}] \
+      [expr {round($right * $dbu)}] [expr {round($band_high * $dbu)}]]
+    $blockage setSoft
+  }
 }
 
 puts [format "top_macros: band %.2f to %.2f um, lanes at %s" $band_low $band_high $lane_bottom]

@@ -22,6 +22,7 @@ HOUR = 3600
 # Clock periods
 PERIODS_PS = {"clk_core": 941.0, "clk_cfg": 1882.0, "clk_rx": 2469.0, "clk_tx": 2469.0}
 WORD_RATE = 1 / (2469.0 * PS)
+CORE_RATE = 1 / (941.0 * PS)
 
 # The chip's synchronizer failures together take at most 1 FIT.
 CHIP_FAILURES_PER_HOUR = 1e-9
@@ -44,10 +45,12 @@ RATES = [
      "drop toggle changes once per dropped word, at most once a word time, and lock only on a lock or loss"),
     (r"\.u_request_sync$|\.u_ready_sync$|u_release_sync$|u_aligned_sync$", RESET_RATE,
      "changes twice per FIFO restart, which follows a reset or a return to the deskew search, bound 1 MHz"),
-    (r"u_fill_room_sync$", WORD_RATE,
-     "fill flag of the TX start control, bound one change per clk_tx cycle"),
+    (r"u_fill_credit_sync$", WORD_RATE,
+     "fill credit count in Gray code, one change per clk_tx cycle"),
+    (r"u_sent_sync$", CORE_RATE,
+     "count of groups sent to the lanes in Gray code, at most one change per core cycle"),
     (r"u_axi_regs\.u_tx_sync$", WORD_RATE,
-     "TX started and underflow toggle, bound one change per clk_tx cycle"),
+     "TX started and underflow level, bound one change per clk_tx cycle"),
     (r"u_line_sync$", 2e6,
      "AUX line at 1 Mb/s Manchester, at most two changes per bit"),
     (r"u_\w*reset\.hold$", RESET_RATE,
