@@ -24,7 +24,10 @@ DR-35 from the trial layouts. Rows DR-36 to DR-46 concern release 1.3,
 from a reading of the spare-cell plan, the metal-only flow and the margin
 changes by a reader with no part in them, given the specification, the
 interface and the scripts; they name the clean ``make signoff`` of
-release 1.3, run signoff_05.
+release 1.3, run signoff_05. Rows DR-47 to DR-55 concern release 1.4, the
+repair release, from cases run on release 1.3 at its ports; each names a
+bench of tests/repair that ``make repair-tests`` runs on release 1.4 and
+``make repair-tests-on-1.3`` on release 1.3.
 
 Each row names what covers its failing case and the state of that cover
 at commit 79fe4a1. Most of it is run signoff_02, the clean ``make
@@ -587,3 +590,87 @@ The findings, their fixes and their coverage are listed below.
      - Sections 12 and 13 and the settings' comments are brought up to
        date.
      - Read.
+   * - DR-47
+     - serious
+     - An underflow stopped the TX readers only four clk_tx cycles later,
+       when TX start had gone round through the top, so words of a new
+       alignment that reached the FIFOs as they drained were sent, and the
+       stream later resumed without its SR.
+     - Each reader halts at its own starved cycle until ``tx_start`` falls,
+       an underflow that only some lanes report restarts the four FIFOs,
+       and the first group of an alignment opens a new TX FIFO word.
+     - Bench ``tx_underflow_stop_tb`` (tests/repair), a sweep of CONTROL
+       lane changes and ``rx3_rst_n`` across the drain: passes on release
+       1.4 and fails on release 1.3.
+   * - DR-48
+     - serious
+     - At FIFO_DEPTH 8 the TX FIFOs overflowed at every TX start, because
+       the start reached the readers about seven words after the start
+       level, and the fill requests of clock recovery underflowed every
+       52 ns, because their round trip outlasted the FIFO.
+     - TX start is taken from the top's count of groups sent, and fill
+       pairs are paced by clk_tx credits (specification, sections 5.1,
+       5.5 and 13.3). Depths 24 and 32 keep every group; at 8 and 16
+       pairs can still be dropped after a clk_core pause and at the
+       hand-over from fill to aligned data, which stays open.
+     - Benches ``tx_depth8_start_tb`` and ``tx_depth8_fill_tb`` at depth 8:
+       pass on release 1.4 and fail on release 1.3. The full bench's
+       ``cold_start`` and ``tx_pause`` runs at depth 8 still fail.
+   * - DR-49
+     - serious
+     - The decoder stored the running disparity as the RD of a disparity
+       error, so the parity update rebuilt the other form of the group
+       and turned one upstream disparity flip into several symbol errors
+       at the sink.
+     - A symbol carries the RD at which its group is legal.
+     - Bench ``fec_disparity_flip_tb`` and the unit bench ``rx_tb``: pass on
+       release 1.4 and fail on release 1.3.
+   * - DR-50
+     - serious
+     - A change of ``ctl_fec_en`` while aligned, with the lanes skewed,
+       gave one lane's FEC-start word bit a block before another's, and
+       deskew restarted with an error.
+     - The FEC-start bit is not compared for 40 words after a change.
+     - Bench ``fec_enable_change_tb``, forty changes: passes on release 1.4
+       and fails on release 1.3.
+   * - DR-51
+     - serious
+     - A frame broken after a good SYNC_END went back to idle without
+       ending, so the sink's reply that followed was answered as a
+       request.
+     - Such a frame ends as a malformed frame, not answered or snooped.
+     - Bench ``aux_malformed_tb``, six breakages and two bursts without a
+       good SYNC_END: passes on release 1.4 and fails on release 1.3.
+   * - DR-52
+     - serious
+     - The parity update kept its framing, parity run and LFSRs across a
+       stop of the deskewed stream, so a new alignment opened with parity
+       coefficients on data groups, or with the parity of the wrong groups.
+     - The first symbol of each alignment (``dsk_rd_first``) restarts it.
+     - Bench ``fec_realign_parity_tb``, 48 new alignments: passes on release
+       1.4 and fails on release 1.3.
+   * - DR-53
+     - serious
+     - An ``rx<i>_rst_n`` as the PM passed left the FEC tracker in its
+       parity run, and it counted two codewords of the groups after relock.
+     - The tracker hunts again while the elastic buffer's reader is reset.
+     - Bench ``fec_lane_reset_tb``, twelve resets: passes on release 1.4
+       and fails on release 1.3.
+   * - DR-54
+     - serious
+     - A reset of ``cfg_rst_n`` or ``tx_rst_n`` alone set IRQ_STATUS bit 1,
+       and ``cfg_rst_n`` with a sticky lane overflow set bit 3.
+     - The underflow event crosses as a level, and the register file's
+       copies follow their inputs through its own reset.
+     - Bench ``irq_reset_tb``: passes on release 1.4 and fails on release
+       1.3.
+   * - DR-55
+     - moderate
+     - The hold-buffer share left out the top's RX delay chains, which
+       serve hold, so release 1.3's top read 4.11% where its hold cells,
+       chains included, filled 7.74% (its layout rebuilt here).
+     - The chains count as hold cells, the targets check fails where a
+       summary counts fewer than the routed DEF holds, and the top's hold
+       margin is 12 ps.
+     - ``make test-targets`` with its planted top, and the targets of the
+       clean ``make signoff`` of release 1.4.

@@ -328,6 +328,10 @@ through a synchronizer in every domain that it reaches (the specification,
 section 2.3). The outputs of a domain are forced inactive without a clock as
 soon as its reset is asserted. Its registers are reset synchronously two
 edges of its clock later, so each clock must run while its reset is held.
+clk_tx and the clk_rx clocks may stop outside their resets only within the
+limits of the specification, section 2.3: ``tx_rst_n`` must follow a clk_tx
+pause, and ``rx<i>_rst_n`` must be asserted before a stopped clk_rx runs
+again and held for eight of its edges after that.
 
 The block is started as follows.
 
@@ -341,7 +345,9 @@ The block is started as follows.
 4. Five clk_core edges after ``rst_n`` rises, the clk_core logic runs, and
    clk_cfg makes its first rising edge at the sixth.
    AXI requests are accepted from clk_cfg edge 6 on, which is clk_core
-   edge 16 after the release.
+   edge 16 after the release, or one marked edge earlier after an ``rst_n``
+   pulse that holds fewer than two clk_core edges (Interface Specification,
+   sections 2 and 6).
 5. The TX ports send 0 until every lane is locked and aligned and all four
    TX FIFOs have filled, and then start together.
 

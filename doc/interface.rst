@@ -71,7 +71,11 @@ budget on clk_core (Specification, section 13.2). The AXI master runs on
 clk_core and treats the core edge at the end of a ``cfg_phase`` cycle as the
 clk_cfg edge. After ``rst_n`` is asserted, clk_cfg can make one more rising
 edge before the divider stops, so ``cfg_phase`` marks every clk_cfg edge from
-the release of ``rst_n`` on, but not the last one during its assertion.
+the release of ``rst_n`` on, but not the last one during its assertion. An
+``rst_n`` pulse that holds fewer than two clk_core edges is the exception:
+the clk_core reset then asserts only at the second core edge, so the divider
+can make one more clk_cfg edge after the release. ``cfg_phase`` does not mark
+that edge, and the clk_cfg reset synchronizer counts it (section 6).
 
 3. Lane Partition Ports
 =======================
@@ -122,6 +126,7 @@ Port                      Dir  Width             Clock     Description
 ``dsk_wr_up``             out  1                 clk_core  lane locked, enabled and its EB reader running
 ``dsk_rd_valid``          in   1                 clk_core  a deskewed symbol this cycle
 ``dsk_rd_slot``           in   11                clk_core  slot
+``dsk_rd_first``          in   1                 clk_core  the symbol is the first of an alignment
 ``sts_lock``              out  1                 clk_core  aligner locked
 ``sts_check_lock``        out  1                 clk_core  pattern checker phase-locked
 ``sts_symbol_errors``     out  16                clk_core  pattern mismatches, saturating
@@ -130,7 +135,7 @@ Port                      Dir  Width             Clock     Description
 ``sts_fec_errors``        out  16                clk_core  codewords with a nonzero syndrome, saturating
 ``sts_eb_overflow``       out  1                 clk_core  the elastic buffer dropped a word, held until ``ctl_count_clear`` (Specification, 4.4)
 ``sts_tx_ready``          out  1                 clk_tx    TX FIFO reader out of reset, 0 without a clock in the lane's clk_tx reset
-``sts_tx_fill``           out  1                 clk_tx    TX FIFO holds at least ``TX_START_LEVEL`` words, 0 in that reset
+``sts_tx_fill``           out  1                 clk_tx    the TX FIFO reader sees at least one word, 0 in that reset
 ``sts_tx_underflow``      out  1                 clk_tx    one-cycle pulse at the start of an empty run while started, 0 in that reset
 ``tx_start``              in   1                 clk_tx    readers take one word a clk_tx cycle while 1
 ========================  ===  ================  ========  ======================================================================
@@ -150,10 +155,11 @@ independent. AW and W are accepted in either order. ``s_axi_awready`` and
 ``s_axi_wready`` are 1 while the slave is idle and each falls after its
 handshake. The edge of the later of the two handshakes completes the write.
 The register takes the new value at the next clk_cfg edge, and
-``s_axi_bvalid`` rises at that edge. Both readies return after B has been
-accepted. At the clk_cfg edge after an AR handshake, ``s_axi_rdata`` is loaded
-with the value that the register holds before that edge, and
-``s_axi_rvalid`` rises. ``s_axi_arready`` returns after R has been accepted.
+``s_axi_bvalid`` rises at that edge. Both readies are 1 again from the
+clk_cfg edge that completes the B handshake. At the clk_cfg edge after an AR
+handshake, ``s_axi_rdata`` is loaded with the value that the register holds
+before that edge, and ``s_axi_rvalid`` rises. ``s_axi_arready`` is 1 again
+from the clk_cfg edge that completes the R handshake.
 
 4.2 Register Map
 ----------------
@@ -225,7 +231,9 @@ Bits     Field                Function
 The fields of IRQ_STATUS (0x00C, W1C) are listed below. Each bit is set by its
 event and cleared by writing 1 to it with ``s_axi_wstrb[0]`` set. IRQ_ENABLE
 (0x010, RW, reset 0) has the same layout. ``irq`` is the registered OR of
-IRQ_STATUS AND IRQ_ENABLE, one clk_cfg cycle after the bit.
+IRQ_STATUS AND IRQ_ENABLE, one clk_cfg cycle after the bit. A reset of one
+domain alone sets no bit, and an event that falls within such a reset can be
+lost.
 
 =====  =================  ==================================================================
 Bit    Field              Event
@@ -293,14 +301,15 @@ Counter clear and a dropped word seen, same cycle  ``sts_eb_overflow`` is set
 Counter at 0xFFFF and an increment                 the counter stays at 0xFFFF
 SRAM write and read, same cycle                    cannot happen: the single port gives writes priority and no read is issued in a write cycle
 AXI write of CONTROL and a snooped AUX write       both take effect, the controls in force follow both from the next cycle, the order is free
+Change of the controls in force                    reaches every stage of a lane in the same core cycle, symbols in flight can mix old and new controls (specification, section 8)
 AUX request during training                        handled as at any other time
 AUX request during a reply                         the line is ignored from the end of an answered request to the end of its reply
-AXI write of AUX_HALF_BIT during an AUX frame      takes effect at the next clk_cfg cycle, also for the frame in progress
+AXI write of AUX_HALF_BIT during an AUX frame      takes effect at the next clk_cfg cycle, also for the frame in progress, each edge judged by the period in force when it comes
 Pattern mode change while checking                 the checker restarts its phase lock and keeps its count
 Pattern mode change while generating               the generator restarts from the first symbol of the new pattern
 Markers of several lanes in one cycle              recorded together, the order is free
 Change in the set of up lanes while aligned        every lane stops output in that cycle, deskew searches again, no error
-``ctl_fec_en`` change while aligned                deskew stays aligned, FEC tracker and parity update reframe on the next PM
+``ctl_fec_en`` change while aligned                deskew stays aligned, FEC tracker and parity update reframe on the next PM, FEC-block start bits not compared for 40 words
 Underflow of one TX FIFO                           TX start clears for all four lanes and sets again when all four have refilled
 =================================================  ==========================================================================================
 
@@ -325,16 +334,16 @@ figure moves one edge later.
 Reset released         Port                        First transfer
 =====================  ==========================  ===============================================================================================
 ``rst_n``              ``cfg_phase``               first 1 after clk_core edge 5, for the first clk_cfg rising edge at clk_core edge 6
-``rst_n``              AXI AW, W, AR               readies rise after clk_cfg edge 5, and a request held from the first ``cfg_phase`` cycle is taken at edge 6 (clk_core edge 16)
-``rst_n``              ``aux_rx``                  a frame is received if its SYNC_END starts after clk_cfg edge 5, earlier frames are ignored
+``rst_n``              AXI AW, W, AR               readies rise after clk_cfg edge 5, and a request held from the first ``cfg_phase`` cycle is taken at edge 6 (clk_core edge 16), after an ``rst_n`` pulse that holds fewer than two clk_core edges one marked edge earlier (edge 5, clk_core edge 14)
+``rst_n``              ``aux_rx``                  a frame is received if its SYNC_END starts after clk_cfg edge 5, earlier frames are ignored, after an ``rst_n`` pulse that holds fewer than two clk_core edges one marked edge earlier
 ``rst_n``              ``rx<i>_data``              sampled on every edge, the comma search counts from clk_rx edge 5, lane up after lock and EB handshake
-``rst_n``              ``tx<i>_data``              0 until TX start, which follows the FIFO handshake and a refill to ``TX_START_LEVEL`` words
+``rst_n``              ``tx<i>_data``              0 until TX start, which follows the FIFO handshake and a refill (specification, section 5.5)
 ``cfg_rst_n``          AXI AW, W, AR               readies rise after clk_cfg edge 5, a request held from the first cycle is taken at edge 6
 ``cfg_rst_n``          ``aux_rx``                  a frame is received if its SYNC_END starts after clk_cfg edge 5
 ``cfg_rst_n``          datapath ports              unaffected, traffic continues with the lane controls at their reset values
 ``rx<i>_rst_n``        ``rx<i>_data``              sampled on every edge, the comma search counts from clk_rx edge 5, lane up after lock and EB handshake
 ``rx<i>_rst_n``        every ``tx<i>_data``        every lane sends 0 after its FIFO drains, until deskew realigns and all FIFOs refill
-``tx_rst_n``           ``tx<i>_data``              0 until TX start, which follows the FIFO handshake and a refill to ``TX_START_LEVEL`` words
+``tx_rst_n``           ``tx<i>_data``              0 until TX start, which follows the FIFO handshake and a refill (specification, section 5.5)
 =====================  ==========================  ===============================================================================================
 
 At partition level, the lane takes ``dsk_rd_`` symbols and ``ctl_`` values
@@ -342,6 +351,6 @@ from the first clk_core cycle in which ``ctl_rst`` is 0, but its TX FIFO stores
 groups only once its writer runs, which is after ``ctl_tx_rst`` is 0 and
 ``ctl_tx_release`` has been seen at 0 and then 1. ``tx_start`` is taken from
 the first clk_tx cycle after the lane's clk_tx reset ends. The top may drop
-``ctl_tx_release`` for two or three clk_core cycles while every reader is
+``ctl_tx_release`` for about eight clk_tx cycles while every reader is
 ready, to restart the TX FIFOs before TX start (release 1.1); the writer
 treats that 0 as any other and passes through the FIFO reset protocol.

@@ -43,8 +43,9 @@ partition  ``lttpr_lane``  ``u_lane0`` to ``3``  19,000 each
 The sizing parameter is ``FIFO_DEPTH`` in package ``lttpr_pkg``, the depth in
 words of the elastic buffer and of the TX FIFO. It was planned at 16 and is set
 to 32 after the first synthesis. It may be any even value from 8 to 32, and any
-other value fails elaboration. It is a package constant, because a hardened
-partition is instantiated without parameter overrides. ``TX_START_LEVEL`` is
+other value fails elaboration, but below 24 the TX FIFO can drop pairs
+(section 13.3). It is a package constant, because a hardened partition is
+instantiated without parameter overrides. ``TX_START_LEVEL`` is
 ``FIFO_DEPTH / 2`` words, 16 at the set depth.
 
 2. Clocks, Modes and Resets
@@ -135,14 +136,24 @@ once all four FIFOs have refilled. Before TX start the four TX FIFOs restart
 instead (section 5.5).
 
 During ``tx_rst_n`` alone, every TX port is forced to 0 without a clock, and
-stays 0 until the lane's clk_tx synchronous reset has acted. The top synchronizes ``tx_rst_n`` into clk_core once and sends it to all
-four lanes' TX FIFO writers in the same core cycle. The writers leave reset
-together on ``ctl_tx_release``, and TX start sets again when all four FIFOs
-hold ``TX_START_LEVEL`` words.
+stays 0 until the lane's clk_tx synchronous reset has acted. The top
+synchronizes ``tx_rst_n`` into clk_core once and sends it to all four lanes'
+TX FIFO writers in the same core cycle. The writers leave reset together on
+``ctl_tx_release``, and TX start sets again when the FIFOs have refilled
+(section 5.5).
 
 No port accepts a transfer while the logic behind it is in reset. The first
 transfer accepted after each reset is given in the Interface Specification,
 section 6.
+
+clk_tx and the clk_rx clocks may stop only within these limits. After a
+clk_tx pause, ``tx_rst_n`` must be asserted: the TX FIFOs hold their words
+through the pause and then run full, so the latency exceeds the bound of
+section 10 and pairs are dropped until the reset or an underflow. When a
+lane's clk_rx stops, ``rx<i>_rst_n`` must be asserted before the clock runs
+again and held for eight clk_rx edges after that: the words left in the
+lane's receive stages would otherwise come out first, and an SR among them
+can align the lane one SR period off.
 
 2.4 FIFO Reset Protocol and Pointers
 ------------------------------------
@@ -216,7 +227,7 @@ stored in the SRAM. Its two forms are listed below.
 ==========  =========  =====================================================
 slot[10]    Bits       Contents
 ==========  =========  =====================================================
-0           [9]        RD before the symbol, as received
+0           [9]        RD at which the group as received is legal
 0           [8]        K flag
 0           [7:0]      byte
 1           [9:0]      raw code group as received (FEC parity or code violation)
@@ -247,7 +258,7 @@ Bits       Field
 [9:0]      code group as received
 [17:10]    decoded byte
 [18]       K flag
-[19]       RD before the symbol
+[19]       RD at which the group is legal: the running disparity, or its opposite for a disparity error
 [20]       code violation (never set on a parity group)
 [21]       disparity error (never set on a parity group)
 [22]       SR: K28.0, legal at the current disparity
@@ -263,9 +274,10 @@ Bits       Field
 
 ``rx_aligner`` registers the PHY word at the pin and forms a 40-bit window of
 the current and previous words. It searches both forms of K28.5 at all 20
-offsets. A word with exactly one comma at the candidate offset adds one hit,
-a word with exactly one comma elsewhere makes that offset the candidate with
-one hit, and a word with more than one comma clears the hits. Three hits lock
+offsets, compared modulo 10. A word whose commas all lie at the candidate
+offset (one or two groups) adds one hit, a word whose commas all lie at one
+other offset makes it the candidate with one hit, and a word with commas at
+two offsets clears the hits. Three hits lock
 the offset, and aligned words flow from the next word on. Lock is held on
 K28.5 alone, because K28.0 is not a comma and its pattern occurs across symbol
 boundaries in ordinary data. Once locked, the offset is held whatever commas
@@ -278,7 +290,10 @@ disparity chain follows in a second stage. Until a group after lock has set
 the disparity, each group is taken at the disparity for which it is legal, so
 a fresh lock counts no disparity error. A group that is legal at neither
 disparity is a code violation. A group legal only at the other disparity is a
-disparity error. SR and PM are recognized only as K28.0 and K28.6 legal at the
+disparity error, and its symbol carries the RD at which it is legal, so
+that the group rebuilt from the symbol is the group received. The running
+disparity after a code violation or a disparity error follows the group's
+sub-blocks as received, as after any group. SR and PM are recognized only as K28.0 and K28.6 legal at the
 current disparity, at the locked offset. The eight groups after every PM are
 parity. They are raw, never a code violation or a disparity error, and leave
 the running disparity unchanged. The PM itself is an ordinary K symbol.
@@ -348,7 +363,9 @@ by at most two. The first data group after the eighth parity group is the
 FEC-block start, signalled on ``dsk_wr_fec_start`` in step with the descrambler
 output. Deskew carries it as a word bit and compares it across the lanes
 (section 5.1). The tracker works on the raw code groups from the elastic
-buffer.
+buffer. While the elastic buffer's reader is in reset, as it is from every
+``rx<i>_rst_n`` on, the tracker returns to the hunt, so the block cut by the
+reset is not checked.
 
 4.3 Transmit Path
 -----------------
@@ -379,7 +396,10 @@ slot.
 
 ``fec_parity_update`` is active while ``ctl_fec_en`` is set and no TX pattern
 is in force. It adds the encoded difference between the group sent and the
-received group to the received parity (section 6). The feedback loop of each
+received group to the received parity (section 6). The first symbol of each
+alignment, which deskew flags on ``dsk_rd_first``, clears its framing, its
+parity run and both LFSRs, so that a new alignment opens with its SR and the
+received symbols, and framing starts again at the next PM. The feedback loop of each
 interleave closes in one core cycle: a 10-bit XOR, a constant GF(2^10)
 multiply and an XOR, held by a clock gate.
 
@@ -390,16 +410,23 @@ becomes readable after its odd group. The bank select toggles on each valid
 group, whether stored or not, and a pair that meets a full FIFO is dropped
 whole. All four lanes therefore pair the same groups into words. An even group
 whose odd partner has not come in the 32 core cycles after it is discarded, and
-the next group starts a new word. A stream restarted after a stop (a deskew
-restart) thus begins a new word instead of pairing its first group with the
-last group of the old stream. In traffic the partner comes within about 13 core
-cycles, even at the lowest link rate, and no group of a running stream is
-discarded. The reader registers ``tx_start`` at the pin. While it is 1 and the
+the next group starts a new word. While no TX pattern is in force, the first
+group of each alignment, flagged on ``dsk_rd_first``, also starts a new word,
+and an even group still waiting for its partner is discarded, so a stream
+restarted after a stop (a deskew restart) begins with its SR in the even bank
+of every lane. A TX pattern keeps its pairing across a new alignment, so it
+runs on unbroken. In traffic the
+partner comes within about 13 core cycles, even at the lowest link rate, and
+no group of a running stream is discarded. The reader registers ``tx_start``
+at the pin and compares its read pointer with the write pointer straight from
+its synchronizer, with no copy register. While ``tx_start`` is 1 and the
 FIFO is not empty, one word a clk_tx cycle goes into the TX port register.
-While it is 0 the port register holds 0 and nothing is read. If it is 1 and the
-FIFO is empty, the port register takes 0 and ``sts_tx_underflow`` pulses for
-one cycle at the start of the empty run. ``sts_tx_fill`` is 1 while the reader
-sees at least ``TX_START_LEVEL`` words.
+While it is 0 the port register holds 0 and nothing is read. If it is 1 and
+the FIFO is empty, the port register takes 0, ``sts_tx_underflow`` pulses for
+one cycle and the reader halts. It reads nothing more until ``tx_start`` has
+fallen, so no word written after the underflow goes out before TX start has
+cleared and set again for all four lanes. ``sts_tx_fill`` is 1 while the
+reader sees at least one word.
 
 4.4 Control and Status
 ----------------------
@@ -478,16 +505,22 @@ overflow (128 unread symbols and another arriving) raises the deskew error
 and restarts the search. So does a mismatch between up lanes of the two word
 bits (SR and FEC-block start, section 3), which are compared as each word is
 read out. A change of ``ctl_fec_en`` while aligned does not restart the
-search. Markers are not checked once aligned.
+search. It reaches every lane's tracker in the same core cycle, while the
+lanes stand up to 64 symbols apart, so the FEC-block start bit is not
+compared for the 40 words read after the change, which covers a lane's
+128 buffered symbols and a parity run. Markers are not checked once
+aligned. The first symbol delivered after each alignment, on every lane,
+is flagged on ``dsk_rd_first``.
 
 While deskew is not aligned and a TX pattern (code 1 to 6) is in force, every
-lane outputs the fill symbol in each core cycle in which no TX FIFO has
-reached ``TX_START_LEVEL`` words and the TX FIFO writers are released, and
-always in pairs of consecutive cycles, so that no TX FIFO waits on an odd
-group across a pause.
-``tx_start_control`` registers that condition in clk_tx and the top
-synchronizes it into clk_core, so all four lanes receive the same cycles and
-their TX FIFOs stay at equal levels. The lanes' pattern
+lane outputs the fill symbol in pairs of consecutive cycles while the TX FIFO
+writers are released, one pair for each credit, so that no TX FIFO waits on
+an odd group across a pause. ``tx_start_control`` grants one credit in every
+clk_tx cycle and sends their count into clk_core as a 3-bit Gray code, so
+fill words arrive as fast as the readers take words, all four lanes receive
+the same cycles and their TX FIFOs stay at equal levels. Credits granted
+while no pair may start are dropped, and so is a backlog of more than three,
+which a clk_core pause can leave. The lanes' pattern
 generators replace these symbols, so a training pattern is sent during clock
 recovery, before any lane is up. Once aligned, output follows the received
 symbols as above.
@@ -528,28 +561,47 @@ register is in the north strip, shares the divider's reset and is 0 in reset.
 is sent to all four lanes in the same core cycle. Both are registered once more
 at the band ports. ``ctl_tx_release`` is the AND of the four readers'
 ``sts_tx_ready``, registered in clk_tx and synchronized once into clk_core,
-and is forced to 0 for one clk_tx cycle on a restart before TX start
+and is forced to 0 for eight clk_tx cycles on a restart before TX start
 (section 5.5).
 
 5.5 TX Start
 ------------
 
-The TX start register (clk_tx) is set when all four ``sts_tx_fill`` are 1. Any
-``sts_tx_underflow`` clears it, and it sets again once all four FIFOs have
-refilled, so that the four lanes always restart in the same cycle. The top's
-clk_tx reset clears it.
+The TX start register (clk_tx) is set from the count of groups that deskew
+has sent to the lanes while their TX FIFO writers are released, which every
+lane stores alike. The top counts them in clk_core and sends the count into
+clk_tx as a 7-bit Gray code, which changes at most one bit a core cycle. A
+fill flag shows a group only about seven clk_tx cycles after deskew sent it,
+too late for a small FIFO, so while every lane's ``sts_tx_fill`` is 0 a base
+follows the count of eight clk_tx edges earlier. TX start sets once the count
+has reached the base plus ``2 x TX_START_LEVEL - 2`` groups, which is about
+two clk_tx cycles after the FIFO write of the last of them. Where the four
+fill flags have not been seen at 0 together since TX start cleared, because
+new words were already in the FIFOs when they ran empty, TX start sets
+instead on all four ``sts_tx_fill`` at 1, sampled from the sixth clk_tx edge
+after the underflow on.
+
+Any ``sts_tx_underflow`` clears TX start, and it sets again once all four
+FIFOs have refilled, so that the four lanes always restart in the same cycle.
+The lanes' write pointers cross on synchronizers of their own, so a word that
+arrives just as the FIFOs run empty can be seen by one lane a clk_tx cycle
+before another. An underflow that some lanes report and others not in the
+same cycle therefore restarts the four FIFOs as a return to the search
+before TX start does (below). The words they hold are lost and the stream
+resumes without an SR in front. The top's clk_tx reset clears TX start.
 
 Words that an alignment leaves in the TX FIFOs before TX start must not open
 the stream of a later alignment (release 1.1). The top registers deskew's
 aligned state in clk_core and brings it into clk_tx through a two-flop
 synchronizer. At the clk_tx edge where it is seen to fall, the TX start
 register decides: if TX start is 0, the readers' ready AND (``ready_all``)
-is forced to 0 for that one clk_tx cycle, which reaches the writers as a 0
-of ``ctl_tx_release`` for two or three clk_core cycles, and TX start may
-not set again until every lane's ``sts_tx_fill`` has been seen at 0 from
-the eighth clk_tx edge after that edge on. By then the readers' reset has
-cleared their fill flags, whereas an earlier 0 may come from a FIFO just
-below its start level whose old words are still being counted. The four
+is forced to 0 from that edge until the eighth clk_tx edge after it, which
+reaches the writers as a 0 of ``ctl_tx_release``, and TX start may not set
+again until every lane's ``sts_tx_fill`` has been seen at 0 from that eighth
+edge on. A writer that already waited for its release with an empty FIFO
+then takes no fill word before the flags are taken. By then the readers' reset has
+cleared their fill flags, whereas an earlier 0 may come from a reader whose
+old words have not yet passed its pointer synchronizer. The four
 TX FIFO writers restart through the protocol of section 2.4, no writer
 stores a word until its reader has been reset, and the stream that TX
 start later serves begins with the first SR of its alignment on every up
@@ -563,9 +615,8 @@ TX start or follows it; it is never acted on both ways.
 
 A TX pattern (``ctl_tx_pattern``) is not kept unbroken across a return to
 the search after TX start. Where the aligned stream stopped on an even
-group, that group waits more than 32 core cycles for its partner and is
-discarded (section 4.3), so a sink that checks the pattern counts one error
-there. Across a restart before TX start the pattern stays unbroken.
+group, that group is discarded (section 4.3), so a sink that checks the
+pattern counts one error there. Across a restart before TX start the pattern stays unbroken.
 
 6. FEC Framing and Parity Update
 ================================
@@ -634,15 +685,24 @@ end of an answered request until the end of its reply. The line code is
 Manchester-II with a half-bit period H of ``AUX_HALF_BIT`` clk_cfg cycles
 (266, or 1 Mbit/s at 531.25 MHz). A 1 is high then low and a 0 is low then
 high. The idle line is 0. The receiver accepts an edge within H/2 of its
-nominal time and does not count the SYNC zeros. A new ``AUX_HALF_BIT`` takes
-effect one clk_cfg cycle after the write.
+nominal time, counted from the previous edge, and does not count the SYNC
+zeros. Its count restarts at every accepted edge, so a sender whose rate is
+off by less than that per bit is accepted too. A new ``AUX_HALF_BIT`` takes
+effect one clk_cfg cycle after the write. An edge is judged by the half-bit
+period in force when it comes, whatever period its interval began under.
 
 A frame is SYNC (16 zeros), SYNC_END (high for two bit periods, then low for
 two), the payload MSB first, and STOP (high for two bit periods, then low for
 two). A request payload is COMM[3:0], ADDR[19:0], LEN[7:0] (bytes minus one,
 at most 15) and, for writes, LEN + 1 data bytes. COMM 1000 is a native write and
-1001 a native read. An I2C-over-AUX request, a malformed frame and a LEN above
-15 are treated as requests that are not answered, and are not snooped.
+1001 a native read. A frame begins with a good SYNC_END, whose high half
+lasts 4 H and whose low half at least 4 H, each within H/2. Line activity
+without one is no frame and is ignored, while a frame broken after its
+SYNC_END (a mid-bit transition missing, a STOP half of the wrong length or an
+edge inside STOP) is a malformed frame. It ends once the line has been low
+for 4.5 H or high for 5.5 H. An I2C-over-AUX request, a malformed frame and
+a LEN above 15 are treated as requests that are not answered, and are not
+snooped.
 
 Native requests to this hop's own range, F0000h to F02FFh, are answered with
 ACK, also when a burst that starts in the range runs past its end. The reply
@@ -670,6 +730,15 @@ sink's reply and is ignored. A reply missing for 1024 half-bit periods returns
 the receiver to expecting a request. A request during training is handled as
 at any other time. A write to TRAINING_PATTERN_SET changes the patterns in
 force at the end of the request frame and sets IRQ_STATUS bit 5.
+
+A change of the controls in force, by a CONTROL write or a snooped AUX
+write, reaches every stage of a lane in the same core cycle, not the symbols
+one by one. The symbols then between the lane's descrambler and its parity
+update, ten register stages plus the lane's deskew wait (section 10), can go
+out with a mix of the old and the new controls. A change of the patterns or
+of FEC alone acts from the pattern mux on, so it can garble the symbols of
+the four stages up to the parity update, two TX words of each lane. The FEC
+block cut by a pattern coming into force is not corrected.
 
 While CONTROL.override is 0, the controls in force are derived as listed below.
 While it is 1, every control comes from CONTROL.
@@ -741,9 +810,10 @@ Term                        Stages
                             and one more word for a symbol in the later part of the window
 4 T_core                    EB write pointer synchronizer (two stages), pointer copy, one period of clock phase
 18 T_core                   EB read to TX FIFO write, as budgeted above
-(TX_START_LEVEL - 1) T_tx   words ahead of the symbol's word in the TX FIFO, which runs at the level it started at
-8 T_tx                      fill status after 4 edges (synchronizer, copy, fill register), band input, TX start,
-                            start port register, TX port register
+(TX_START_LEVEL + 3) T_tx   words ahead of the symbol's word in the TX FIFO, which runs at ``TX_START_LEVEL + 1`` to
+                            ``TX_START_LEVEL + 3`` words from a start on the count of groups sent (section 5.5)
+4 T_tx                      reader's write pointer synchronizer (two stages), TX port register, and one T_tx kept
+                            from the bound of release 1.3, whose start path was four stages longer
 1 T_tx                      clock phase between the FIFO write and the first clk_tx edge
 ==========================  ========================================================================================
 
@@ -1067,7 +1137,9 @@ and about 300 ps inside the partition. Each RX data bit therefore passes an inpu
 HB4xp67 delay cells in the west strip. The partition's minimum input delay is
 80 + 361 (chain at FF, 5% early) + 14 (buffer at FF) - 105 (clk_rx from the
 top pin to the partition pin, at most 100 ps, 5% late) = 350 ps, which holds
-against a capture insertion of up to about 320 ps at FF. The maximum is
+against a capture insertion of up to about 320 ps at FF. The flow sizes the
+chains to that 350 ps at the partition pin, which nine cells a bit met in
+releases 1.3 and 1.4. The maximum is
 900 + 1,119 (chain at SS, 5% late) + 30 (buffer) + 10 (wire) = 2,059 ps, taken
 as 2,060 ps with no clock credit. The TX outputs keep the PHY's 900 ps and 100 ps hold at the
 top pin. At the partition pin the maximum output delay is
@@ -1077,12 +1149,22 @@ wire at SS) = 1,200 ps, and the minimum stays at -100 ps.
 13.3 TX FIFO Headroom
 ---------------------
 
-The first word leaves a FIFO eight clk_tx edges after the write that brings
-it to ``TX_START_LEVEL`` words (section 10), and about one word arrives in
-every clk_tx cycle. A FIFO therefore holds about ``TX_START_LEVEL + 7``
-words when its first word is read and runs at that level afterwards. The
-headroom is ``FIFO_DEPTH / 2 - 7`` words, nine at the set depth of 32 and one
-at 16. A group pair that meets a full FIFO is dropped (section 4.3).
+TX start is taken from the count of groups that deskew sent (section 5.5),
+about two clk_tx cycles after the FIFO write of the start count's last group,
+and about one word arrives in every clk_tx cycle. A FIFO then runs at about
+``TX_START_LEVEL + 1`` to ``TX_START_LEVEL + 3`` words, 17 to 19 at the set
+depth of 32. The reader sees a write about two clk_tx cycles late and the
+writer sees a read about 1.5 words late, so the level must stay between about
+3 words and ``FIFO_DEPTH - 1.5``. Deskew's catch-up after an alignment adds
+about 2.5 words for a while, and the start about one word of quantization.
+A group pair that meets a full FIFO is dropped (section 4.3).
+
+Every group of a running stream is kept at depths 24 and 32 in the bench's
+runs. At 16, a pair can be dropped in the fill of clock recovery across a
+clk_core pause. At 8, the catch-up of deskew after a clk_core pause and at
+the hand-over from fill symbols to aligned data meets a FIFO at its running
+level and drops pairs. Depths below 24 therefore do not yet meet section 4.3,
+although they elaborate.
 
 13.4 Hold Buffers
 -----------------
@@ -1176,8 +1258,9 @@ the chip an MTBF of 2.73e13 years at SS and 100 C, about 4e-9 FIT. ``make
 mtbf`` computes these figures from the routed levels and fails when a
 synchronizer is below the target or a first stage is not the SLVT flop.
 
-Some failure paths are left out. The release pairs of the six reset
-synchronizers (DFFASRHQNx1_ASAP7_75t_R, twelve flops in the chip) take the
+Some failure paths are left out. The release pairs of the twelve reset
+synchronizers (four at the top and two in each lane, DFFASRHQNx1_ASAP7_75t_R,
+24 release flops in the chip) take the
 reset's release through the flop's asynchronous reset pin, whose recovery
 window was not simulated; they reach no clock gate and change at most once
 per reset, and they are counted among the 65 without a figure. Only the SS

@@ -46,7 +46,11 @@ slack and hold from its slack check alone, the flow's cell area, and
 router violations for DRC; rows spare_t2 and spare_t6 stopped at the
 top's route gate. Row spare_t6 ran on a work tree of 5fbdefb with the
 divider back in its place in the chain. Row signoff_05 is the clean ``make signoff`` of release
-1.3, with sign-off's figures.
+1.3, with sign-off's figures. The trial layouts of release 1.4 are given
+in runs/repair_01.rst with the flow's own figures, and row signoff_09 is
+the ``make signoff`` of release 1.4 on layouts built in a build folder
+that started empty (runs/repair_01.rst, section 2), with sign-off's
+figures.
 
 ==============  =======  =====  =========  =======  =========  =======  ========  =======  =========
 Run             Commit   Level  Stage      WNS      TNS        Hold     Overflow  DRC      Cell area
@@ -113,6 +117,8 @@ spare_t8        e367957  top    GDS        -83.7    -1,165.0   +11.1    0       
 spare_t9        63fc88a  top    GDS        +20.1    0.0        +11.8    0         0        2,060.0
 signoff_05      b398afb  lane   GDS        +62.5    0.0        +11.1    0         0        2,177.0
 signoff_05      b398afb  top    GDS        +32.1    0.0        +13.2    0         0        2,067.1
+signoff_09      4a8281c  lane   GDS        +56.3    0.0        +11.8    0         0        2,177.0
+signoff_09      4a8281c  top    GDS        +84.0    0.0        +10.3    0         0        2,135.6
 ==============  =======  =====  =========  =======  =========  =======  ========  =======  =========
 
 2 Records

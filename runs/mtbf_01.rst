@@ -310,3 +310,20 @@ the release synchronizer 1.20e22, the TX core reset's hold pair 1.92e22
 and ``u_fill_room_sync`` 9.29e15 years; the chip's figure stays 2.73e13
 years.
 
+
+Run mtbf_04
+-----------
+
+``make mtbf NUM_CORES=4`` on release 1.4's routed levels of run signoff_09
+(commit e894102, working build). Release 1.4 adds two synchronizers at
+the top, ``u_sent_sync`` (the Gray count of groups sent, clk_core into
+clk_tx) and ``u_fill_credit_sync`` (the fill credits, clk_tx into
+clk_core), which replaces ``u_fill_room_sync``; 27 synchronizers are
+listed, 66 in the chip with the lanes counted four times. No synchronizer
+is below the target, all 51 first stages are SDFHx1_ASAP7_75t_SL, and the
+six reset release pairs are not computed, as before. The least figure is
+5.55e16 years, the lane's TX FIFO read-pointer synchronizer into
+clk_core; ``u_fill_credit_sync`` reaches 1.31e17 years and ``u_sent_sync``
+6.64e78. The chip's figure of the synchronizers computed is 7.38e15 years.
+With the RVT flop the least would be 6.55 years, the same pointer
+synchronizer.
