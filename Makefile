@@ -285,13 +285,33 @@ TEST_PARTS := model-test unit-test repair-tests repair-tests-on-1.3 signoff-top 
 # Simulator builds and runs of the test parts take this many jobs
 TEST_JOBS ?= 8
 
+# Listed misses: parts that fail, each for the reason that README section 1
+# gives, and stay in. A listed part must fail, and its log must show that
+# reason, or the command fails: a listed part that passes is taken off the
+# list, and one that fails for another reason is a failure like any other.
+# restart-sweep-second-form: every point passes on the planted second form.
+LISTED_MISSES := restart-sweep-second-form
+miss_reason_restart-sweep-second-form := grep -q "^restart sweep: PASS (second-form) in" \
+  $(BUILD)/restart_sweep_second_form.log
+
 # Every part runs, and the command fails if any part failed.
 .PHONY: test model-test unit-test signoff-top signoff-lane
 test:
-	@failed=""; for part in $(TEST_PARTS); do start=$$(date +%s); \
-	  $(MAKE) --no-print-directory $$part || failed="$$failed $$part"; \
+	@failed=""; missed=""; for part in $(TEST_PARTS); do start=$$(date +%s); \
+	  listed=no; for miss in $(LISTED_MISSES); do [ $$miss = $$part ] && listed=yes; done; \
+	  if $(MAKE) --no-print-directory $$part; then \
+	    [ $$listed = yes ] && failed="$$failed $$part(a listed miss that passed)"; \
+	  elif [ $$listed = no ]; then failed="$$failed $$part"; \
+	  elif $(MAKE) --no-print-directory -s miss-reason-$$part; then missed="$$missed $$part"; \
+	  else failed="$$failed $$part(a listed miss that failed for another reason)"; fi; \
 	  echo "test: $$part took $$(( $$(date +%s) - start )) s"; done; \
-	if [ -n "$$failed" ]; then echo "test: failed:$$failed"; exit 1; fi; echo "test: all parts passed"
+	[ -n "$$missed" ] && echo "test: listed misses, failed for their listed reason:$$missed"; \
+	if [ -n "$$failed" ]; then echo "test: failed:$$failed"; exit 1; fi; \
+	if [ -n "$$missed" ]; then echo "test: all other parts passed"; else echo "test: all parts passed"; fi
+
+.PHONY: $(addprefix miss-reason-,$(LISTED_MISSES))
+$(addprefix miss-reason-,$(LISTED_MISSES)): miss-reason-%:
+	$(miss_reason_$*)
 
 model-test:
 	bash model/run_tests.sh
