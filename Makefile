@@ -580,10 +580,9 @@ mutant-proofs-planted:
 # Sweeps of a return to the search across TX start
 # ============================================================================
 # Release 1.2's bench run restart_sweep and release 1.3's runs of the
-# restart under TPS3 and after a deskew error, one point a run, on release
-# 1.4's bench, beside sign-off's runs. The second form of the TX FIFO
-# restart must fail the sweep, and the restart taken out or the pairing
-# fault the other two.
+# restart under TPS3 and after a deskew error, one point a run, outside
+# sign-off's twelve runs, on release 1.3's bench. The second form of the TX
+# FIFO restart must fail the sweep, and the restart taken out the other two.
 .PHONY: restart-sweep restart-sweep-second-form restart-pattern restart-pattern-planted \
   restart-deskew-error restart-deskew-error-planted
 restart-sweep:
@@ -1682,12 +1681,8 @@ repair-src: $(REPAIR_SRC)/patched
 # ============================================================================
 # A new layout of both levels from release 1.3's floorplans, outline, pin
 # places, clock plan, spares and margins, but the top's hold margin of 12 ps
-# (flow/lttpr.mk). The top's global route leaves two gcell edges beside
-# lane 3's deskew two tracks over the router's reserve, with free tracks
-# left, so its gate allows 4 and the detailed route and sign-off judge the
-# wires (runs/repair_01.rst).
+# (flow/lttpr.mk).
 REPAIR_MAKE = $(MAKE) --no-print-directory BUILD=$(REPAIR) RTL_ROOT=$(REPAIR_SRC)/ LANE_OUTLINE="2123 107" \
-  ROUTE_GATE_OVERFLOW=4 \
   PORT_BUFFER_CELL=BUFx3_ASAP7_75t_SL LANE_VIEW_MODES="func shift" TOP_SHIFT_SDC=constraints/power/lttpr.shift.sdc \
   LANE_PIN_PLACES=$(CURDIR)/flow/pins/lttpr_lane.tcl \
   TOP_PIN_PLACES=$(CURDIR)/flow/pins/lttpr.tcl TOP_ECO_REROUTE_MOVED=1 TOP_CFG_MUX_CENTRED=1 TOP_CFG_DATA_SPLIT=1 \

@@ -609,17 +609,13 @@ The findings, their fixes and their coverage are listed below.
        level, and the fill requests of clock recovery underflowed every
        52 ns, because their round trip outlasted the FIFO.
      - TX start is taken from the top's count of groups sent, and fill
-       pairs are paced by clk_tx credits, under a TX pattern also once
-       aligned, so that deskew's catch-up after an alignment is not
-       written (specification, sections 5.1, 5.5 and 13.3). Depths 24
-       and 32 keep every group; at 8 pairs can still be dropped in the
-       catch-up after a clk_core pause, which stays open.
-     - Benches ``tx_depth8_start_tb``, ``tx_depth8_fill_tb`` and
-       ``tx_depth8_align_tb`` at depth 8: pass on release 1.4 and fail on
-       release 1.3; the last also fails on release 1.4 without
-       repair/06_pattern_fill_aligned.patch. The full bench's ``tx_pause``
-       run still fails at depth 8, and ``cold_start`` stops there at its
-       bound on the first fill (README, section 1).
+       pairs are paced by clk_tx credits (specification, sections 5.1,
+       5.5 and 13.3). Depths 24 and 32 keep every group; at 8 and 16
+       pairs can still be dropped after a clk_core pause and at the
+       hand-over from fill to aligned data, which stays open.
+     - Benches ``tx_depth8_start_tb`` and ``tx_depth8_fill_tb`` at depth 8:
+       pass on release 1.4 and fail on release 1.3. The full bench's
+       ``cold_start`` and ``tx_pause`` runs at depth 8 still fail.
    * - DR-49
      - serious
      - The decoder stored the running disparity as the RD of a disparity

@@ -512,8 +512,8 @@ compared for the 40 words read after the change, which covers a lane's
 aligned. The first symbol delivered after each alignment, on every lane,
 is flagged on ``dsk_rd_first``.
 
-While a TX pattern (code 1 to 6) is in force, aligned or not, every lane
-outputs the fill symbol in pairs of consecutive cycles while the TX FIFO
+While deskew is not aligned and a TX pattern (code 1 to 6) is in force, every
+lane outputs the fill symbol in pairs of consecutive cycles while the TX FIFO
 writers are released, one pair for each credit, so that no TX FIFO waits on
 an odd group across a pause. ``tx_start_control`` grants one credit in every
 clk_tx cycle and sends their count into clk_core as a 3-bit Gray code, so
@@ -522,11 +522,8 @@ the same cycles and their TX FIFOs stay at equal levels. Credits granted
 while no pair may start are dropped, and so is a backlog of more than three,
 which a clk_core pause can leave. The lanes' pattern
 generators replace these symbols, so a training pattern is sent during clock
-recovery, before any lane is up. Deskew's aligned reads go on under a
-pattern but are not output, and no symbol is flagged on ``dsk_rd_first``,
-because their catch-up after an alignment writes faster than the TX readers
-take words and would overrun a small TX FIFO. Without a pattern, output
-follows the received symbols as above.
+recovery, before any lane is up. Once aligned, output follows the received
+symbols as above.
 
 5.2 Register File
 -----------------
@@ -1160,15 +1157,14 @@ depth of 32. The reader sees a write about two clk_tx cycles late and the
 writer sees a read about 1.5 words late, so the level must stay between about
 3 words and ``FIFO_DEPTH - 1.5``. Deskew's catch-up after an alignment adds
 about 2.5 words for a while, and the start about one word of quantization.
-Under a TX pattern the catch-up is not written (section 5.1), so a pattern
-runs across an alignment at the level of its fill. A group pair that meets
-a full FIFO is dropped (section 4.3).
+A group pair that meets a full FIFO is dropped (section 4.3).
 
 Every group of a running stream is kept at depths 24 and 32 in the bench's
-runs. At 8 and 16 the catch-up of deskew after a clk_core pause, which
-holds the elastic buffers' backlog, still meets a FIFO at its running
-level, and at 8 it drops pairs. Depths below 24 therefore do not yet meet
-section 4.3 after a clk_core pause, although they elaborate.
+runs. At 16, a pair can be dropped in the fill of clock recovery across a
+clk_core pause. At 8, the catch-up of deskew after a clk_core pause and at
+the hand-over from fill symbols to aligned data meets a FIFO at its running
+level and drops pairs. Depths below 24 therefore do not yet meet section 4.3,
+although they elaborate.
 
 13.4 Hold Buffers
 -----------------

@@ -12,12 +12,11 @@ jobs=${SWEEP_JOBS:-4}
 # (pattern) and a deskew error before TX start (deskew-error). Each set also
 # runs on a planted copy of the RTL, on which it must fail: the sweeps on the
 # second form of the TX FIFO restart, which takes the fill flags from the
-# restart's next edge on, the pattern set with deskew's aligned reads sent
-# under a TX pattern and the first group of an alignment opening a new word
-# there too, and the deskew-error set with the restart taken out. From
-# release 1.4 on a TX pattern runs on across the restart whether or not the
-# FIFOs restart, since their old words are pattern words too, so the
-# pattern set plants the pairing fault.
+# restart's next edge on, the pattern set with the first group of an
+# alignment opening a new word under a TX pattern too, and the deskew-error
+# set with the restart taken out. From release 1.4 on a TX pattern runs on
+# across the restart whether or not the FIFOs restart, since their old
+# words are pattern words too, so the pattern set plants the pairing fault.
 set_name=sweep
 bench=rtl
 plant=""
@@ -104,28 +103,6 @@ if text.count(old) != 1 or text.count(anchor) != 1:
     sys.exit(1)
 text = text.replace(old, new).replace(anchor, anchor + "  logic plant_pattern_first;\n"
                                       "  initial plant_pattern_first = $test$plusargs(\"plant_pattern_first\");\n")
-open(path, "w").write(text)
-PY
-  # The pairing fault needs deskew's reads under a pattern, as before
-  # release 1.4 sent them once aligned: the planted copy sends them again.
-  python3 - "$work/src/rtl/deskew_control.sv" <<'PY' || fail "no pattern reads to plant"
-import sys
-path = sys.argv[1]
-text = open(path).read()
-edits = [
-    ("  assign read_send    = read_advance & ~pattern_active;\n",
-     "  logic plant_pattern_first;\n"
-     "  initial plant_pattern_first = $test$plusargs(\"plant_pattern_first\");\n"
-     "  assign read_send    = read_advance & (~pattern_active | plant_pattern_first);\n"),
-    ("  assign fill_open  = pattern_active & tx_release;\n",
-     "  assign fill_open  = (~plant_pattern_first | (state_q != ALIGNED)) & pattern_active & tx_release;\n"),
-    ("  assign fill_advance = fill_start | (pattern_active & fill_second_q);\n",
-     "  assign fill_advance = fill_start | ((~plant_pattern_first | (state_q != ALIGNED)) & pattern_active & fill_second_q);\n"),
-]
-for old, new in edits:
-    if text.count(old) != 1:
-        sys.exit(1)
-    text = text.replace(old, new)
 open(path, "w").write(text)
 PY
 fi

@@ -45,7 +45,6 @@ module deskew_tb;
   logic                  marker_clear;
   logic                  read_load;
   logic                  read_advance;
-  logic                  read_send;
   logic                  deskew_error;
   logic                  aligned;
 
@@ -77,7 +76,6 @@ module deskew_tb;
       .marker_clear      (marker_clear),
       .read_load         (read_load),
       .read_advance      (read_advance),
-      .read_send         (read_send),
       .sram_enable       (sram_enable),
       .sram_write_enable (sram_write_enable),
       .sram_address      (sram_address),
@@ -110,7 +108,6 @@ module deskew_tb;
     .marker_clear   (marker_clear),
     .read_load      (read_load),
     .read_advance   (read_advance),
-    .read_send      (read_send),
     .deskew_error   (deskew_error),
     .aligned        (aligned)
   );
