@@ -273,7 +273,7 @@ ci-lane-check: $(CI)/3_3_place_gp.def
 # with its checks, and the early sign-off of the top on its placed design.
 SIGNOFF_CI_ONLY ?= lock,design,bench,coverage,mutants
 
-TEST_PARTS := model-test unit-test repair-tests repair-tests-on-1.3 signoff-top signoff-lane repair-ci \
+TEST_PARTS := model-test unit-test repair-tests repair-tests-open repair-tests-on-1.3 signoff-top signoff-lane repair-ci \
   repair-top-check repair-top-early repair-scan-shift-top repair-scan-shift-broken repair-reset-x-check \
   repair-reset-x-ungated test-targets \
   test-clock-balance test-flat-timing test-clock-targets test-handoff-readback test-clock-plan \
@@ -290,12 +290,16 @@ TEST_JOBS ?= 8
 # reason, or the command fails: a listed part that passes is taken off the
 # list, and one that fails for another reason is a failure like any other.
 # restart-sweep-second-form: every point passes on the planted second form.
-LISTED_MISSES := restart-sweep-second-form
+# repair-tests-open: tx_depth8_align_tb's TPS3 breaks at the alignment.
+LISTED_MISSES := restart-sweep-second-form repair-tests-open
 miss_reason_restart-sweep-second-form := grep -q "^restart sweep: PASS (second-form) in" \
   $(BUILD)/restart_sweep_second_form.log
+miss_reason_repair-tests-open := grep -q "^FAIL tx_depth8_align_tb (status 1," $(BUILD)/repair_tests_open.log \
+  && grep -q "^BENCH FAIL at .* TX sends .* of TPS3" \
+  $(BUILD)/repair_tests/repair-src-pass-open/tx_depth8_align_tb/run.log
 
 # Every part runs, and the command fails if any part failed.
-.PHONY: test model-test unit-test signoff-top signoff-lane
+.PHONY: test model-test unit-test signoff-top signoff-lane repair-tests-open
 test:
 	@failed=""; missed=""; for part in $(TEST_PARTS); do start=$$(date +%s); \
 	  listed=no; for miss in $(LISTED_MISSES); do [ $$miss = $$part ] && listed=yes; done; \
@@ -1715,6 +1719,13 @@ repair-%: repair-src
 .PHONY: repair-tests repair-tests-on-1.3
 repair-tests: repair-src
 	BUILD=$(BUILD) REPAIR_JOBS=$(TEST_JOBS) tests/repair/run.sh $(REPAIR_SRC)
+
+# Benches of open items, which fail on release 1.4: a listed miss of the
+# test command
+repair-tests-open: repair-src
+	mkdir -p $(BUILD)
+	BUILD=$(BUILD) REPAIR_JOBS=$(TEST_JOBS) REPAIR_TABLE=tests/repair/open.tsv tests/repair/run.sh $(REPAIR_SRC) \
+	  > $(BUILD)/repair_tests_open.log 2>&1; status=$$?; cat $(BUILD)/repair_tests_open.log; exit $$status
 
 repair-tests-on-1.3: spare-src
 	BUILD=$(BUILD) REPAIR_JOBS=$(TEST_JOBS) tests/repair/run.sh $(SPARE_SRC) --expect-fail

@@ -4,9 +4,10 @@
 # ----------------------------------------------------------------------------
 # usage: run.sh SOURCES [--expect-fail] [BENCH ...]
 #
-# SOURCES holds rtl/ and tb/ of a release. Each bench of benches.tsv (or of
-# the names given) is built in Verilator with every RTL file of SOURCES and
-# the bench's parts, at the FIFO depth its row names, and run. A bench
+# SOURCES holds rtl/ and tb/ of a release. Each bench of benches.tsv, or of
+# the table that REPAIR_TABLE names (or the names given), is built in
+# Verilator with every RTL file of SOURCES and the bench's parts, at the
+# FIFO depth its row names, and run. A bench
 # passes on exit status 0 and its own "PASS name" line. With --expect-fail
 # every bench must instead end with its own "FAIL name" line: a build fault,
 # a time-out or a missing verdict counts against both forms.
@@ -31,7 +32,7 @@ for tool in verilator timeout realpath sed; do
   command -v $tool > /dev/null || { echo "repair tests: FAIL, $tool not found"; exit 2; }
 done
 
-table=$root/tests/repair/benches.tsv
+table=${REPAIR_TABLE:-$root/tests/repair/benches.tsv}
 [[ -f $table ]] || { echo "repair tests: FAIL, no $table"; exit 2; }
 
 # Bench rows: name, FIFO depth and plusargs
@@ -54,7 +55,7 @@ if [[ $# -gt 0 ]]; then
   names=("$@")
 fi
 
-variant=$(basename "$(dirname "$sources")")-$(basename "$sources")-$expect
+variant=$(basename "$(dirname "$sources")")-$(basename "$sources")-$expect-$(basename "$table" .tsv)
 work=$build/$variant
 rm -rf "$work"
 mkdir -p "$work"
