@@ -615,7 +615,9 @@ The findings, their fixes and their coverage are listed below.
        hand-over from fill to aligned data, which stays open.
      - Benches ``tx_depth8_start_tb`` and ``tx_depth8_fill_tb`` at depth 8:
        pass on release 1.4 and fail on release 1.3. The full bench's
-       ``cold_start`` and ``tx_pause`` runs at depth 8 still fail.
+       ``cold_start`` and ``tx_pause`` runs at depth 8 still fail, and so
+       does ``tx_depth8_align_tb`` (tests/repair/open.tsv), a listed miss
+       (runs/repair_01.rst, sections 3 and 4).
    * - DR-49
      - serious
      - The decoder stored the running disparity as the RD of a disparity

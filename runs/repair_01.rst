@@ -98,3 +98,89 @@ lane, TPS3 set by CONTROL after a reset of every domain broke at 300 to
 to 150 or 1200 to 2400 ps. repair/04_bench_pattern_align.patch runs the
 case at three phases a third of a period apart, and the draw then caught
 26 of 30.
+
+3. Depth 8: the TX pattern across an alignment (run signoff_10)
+---------------------------------------------------------------
+
+At FIFO_DEPTH 8, ``test=cold_start`` breaks TPS3 when deskew aligns while
+the pattern runs. A probe on lane 0 of a copy of release 1.4 at depth 8
+showed the cause. After the alignment deskew read about one group a core
+cycle for some 25 cycles, its catch-up, while the readers took 0.81 groups
+a nanosecond. The reader's level rose from 2 to 5 words, and the writer,
+which sees reads through its pointer synchronizer about 3.5 words late,
+found the FIFO full and dropped a pair::
+
+    11418.334 ALIGNED pattern_active=1 tx_start=1
+    11436.726 TX st=1 lvl0=4 rd=1
+    11441.859 DROP lane0 first=0 odd=0
+    BENCH FAIL at 11460.181 ns: cold start: TX group 17c at symbol 6836 is a code or disparity error
+
+The mend of commit ba845c9 (repair/06_pattern_fill_aligned.patch there)
+kept the credit-paced fill pairs while a pattern is in force, aligned or
+not, and sent no deskew read to the lanes under a pattern (``read_send``
+in deskew_control, lane_deskew and lttpr). The new bench
+tx_depth8_align_tb failed on release 1.3 and on release 1.4 without the
+mend, and passed with it. At depth 8 ``cold_start`` then passed but for
+its bound on the first fill, and a probe counted no dropped pair; at depth
+32 the twelve runs, the repair and unit benches and the sweeps passed.
+With no first group reaching a lane under a pattern, the lanes'
+``pattern_sent`` mask could no longer act, its top mutant 14 survived and
+the draw fell to 25 of 30. A new leg of ``cold_start``, now
+repair/06_bench_cold_deskew_error.patch, answered it by catching mutant 6.
+
+The top's global route then left two gcell edges below SRAM 3 (x 86.1 um,
+y 70.1 to 72.4 um) 2 tracks over the router's reserve, with free tracks,
+and the route gate stopped the run. With the gate at 4 tracks (commit
+87c0975), run signoff_10 (``make NUM_CORES=8 signoff
+SIGNOFF_RECORD=--record``) gave SIGNOFF PASS on both levels, but three of
+the project's own checks failed on the top::
+
+    clock_plan: FAIL build/repair/lttpr/6_final_levels.rpt: slow clk_cfg: band mean -56.8 ps from clk_core's
+    clock_plan: FAIL build/repair/lttpr/6_final_levels.rpt: fast clk_cfg: band mean -41.4 ps from clk_core's
+    FAIL SS top port to partition pin, clk_core: 270.4 ps over 250 ps, u_lane0/clk_core_pad772/A
+    check_targets: FAIL top hold-buffer share of cell area, 44.3 um2 of spares left out: 8.13% not under 8%
+
+The top's figures are compared below. The lane's layout was unchanged.
+
+==================================  ===============  ===============
+Top                                 signoff_09       signoff_10
+==================================  ===============  ===============
+Setup at SS, func                   +84.0 ps         +61.2 ps
+Setup at SS, shift                  +90.4 ps         +64.9 ps
+Hold at FF                          +10.3 ps         +10.0 ps
+Power at TT, own cells              3.115 mW         3.313 mW
+Hold-buffer share                   6.85%            8.13%
+clk_core, top port to lane pin      231.6 ps         270.4 ps
+Global route over the reserve       0 tracks         4 tracks
+Mutants, all and control            26/30, 19/20     26/30, 18/20
+==================================  ===============  ===============
+
+The clock tree's change was not traced to its cause. Release 1.4 keeps
+the RTL and layout of signoff_09: commit 12dbb75 takes the mend, its
+planted sweep copy and the route gate out again, and tx_depth8_align_tb
+stays in as a listed miss of the test command (``make
+repair-tests-open``). The bench leg stays.
+
+4. Depth 8: the catch-up after a clk_core pause (not mended)
+------------------------------------------------------------
+
+At depth 8 ``test=tx_pause`` fails after its clk_core pause: "lane 0
+resumes at index 11776 after the clk_core pause, 11215 was next". A trace
+of a depth-8 copy showed two faults. After the pause the elastic buffers
+hold a clean run of 27 to 35 symbols, which deskew sends at one group a
+core cycle into TX FIFOs that refill from empty. TX start, counted from
+the groups sent, reaches the readers with 6 words stored, and the writers
+drop groups 11231 to 11233 and 11241 on all four lanes; the lanes' gaps
+then put SR 11264 in different words, deskew leaves its alignment on the
+word mismatch and realigns at SR 11776. This breaks specification 4.3 at
+depth 8. A deeper TX FIFO below depth 24 passed the run, but it changes
+the sizing that FIFO_DEPTH sets, and flow control from the readers into
+deskew would need new logic across the clock domains; neither was made.
+
+The bench's check is also too strict at depth 8: ``wait_running`` needs
+about 40 clean symbols to sync, and at depth 8 only 27 to 35 come before
+the elastic buffers' gap, so the run reads the later realignment even with
+no group dropped. A check that judges the first resync after the pause up
+to twice FIFO_DEPTH symbols passed at depths 8, 16 and 32 with the deeper
+TX FIFO and still failed at depth 8 without it. It was not added to the
+bench. These runs were made on copies of the sources outside make.
