@@ -50,7 +50,11 @@ divider back in its place in the chain. Row signoff_05 is the clean ``make signo
 in runs/repair_01.rst with the flow's own figures, and row signoff_09 is
 the ``make signoff`` of release 1.4 on layouts built in a build folder
 that started empty (runs/repair_01.rst, section 2), with sign-off's
-figures.
+figures. Row signoff_10 signed off a mend of the TX pattern at small
+depths whose top missed three of the project's own clock and hold targets
+and which was taken out again (runs/repair_01.rst, section 3); row
+signoff_11 is the ``make signoff`` of the final release 1.4, on layouts
+rebuilt from signoff_09's RTL, with the same figures.
 
 ==============  =======  =====  =========  =======  =========  =======  ========  =======  =========
 Run             Commit   Level  Stage      WNS      TNS        Hold     Overflow  DRC      Cell area
@@ -119,6 +123,10 @@ signoff_05      b398afb  lane   GDS        +62.5    0.0        +11.1    0       
 signoff_05      b398afb  top    GDS        +32.1    0.0        +13.2    0         0        2,067.1
 signoff_09      4a8281c  lane   GDS        +56.3    0.0        +11.8    0         0        2,177.0
 signoff_09      4a8281c  top    GDS        +84.0    0.0        +10.3    0         0        2,135.6
+signoff_10      87c0975  lane   GDS        +56.3    0.0        +11.8    0         0        2,177.0
+signoff_10      87c0975  top    GDS        +61.2    0.0        +10.0    4         0        2,170.2
+signoff_11      5d74fc8  lane   GDS        +56.3    0.0        +11.8    0         0        2,177.0
+signoff_11      5d74fc8  top    GDS        +84.0    0.0        +10.3    0         0        2,135.6
 ==============  =======  =====  =========  =======  =========  =======  ========  =======  =========
 
 2 Records

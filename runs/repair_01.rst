@@ -184,3 +184,19 @@ no group dropped. A check that judges the first resync after the pause up
 to twice FIFO_DEPTH symbols passed at depths 8, 16 and 32 with the deeper
 TX FIFO and still failed at depth 8 without it. It was not added to the
 bench. These runs were made on copies of the sources outside make.
+
+5. Run signoff_11
+-----------------
+
+With the mend taken out, ``make NUM_CORES=8 repair-lane-gds
+repair-lane-views-routed repair-top-gds`` rebuilt both levels from
+signoff_09's RTL in 8 min, with no track over the route gate's reserve,
+and ``make NUM_CORES=8 signoff SIGNOFF_RECORD=--record`` (run signoff_11,
+commit 5d74fc8, 51 min) gave SIGNOFF PASS on both levels with every own
+check passed. Its recorded figures equal signoff_09's in runs/signoff.csv.
+The bench's new leg raised the top's draw from 26 to 27 of 30; its
+survivors are mutants 12, 21 and 23 and control 92. The bench check
+measured 52.5 s (lane) and 55.1 s (top) for the twelve runs beside the
+gate-level runs and mutants, and 43.1 s and 40.5 s in ``signoff run
+--only bench`` on an otherwise idle machine, against the requirement's
+40 s; signoff_09 had measured 37.5 s and 36.1 s.
