@@ -608,16 +608,18 @@ The findings, their fixes and their coverage are listed below.
        the start reached the readers about seven words after the start
        level, and the fill requests of clock recovery underflowed every
        52 ns, because their round trip outlasted the FIFO.
-     - TX start is taken from the top's count of groups sent, and fill
-       pairs are paced by clk_tx credits (specification, sections 5.1,
-       5.5 and 13.3). Depths 24 and 32 keep every group; at 8 and 16
-       pairs can still be dropped after a clk_core pause and at the
-       hand-over from fill to aligned data, which stays open.
-     - Benches ``tx_depth8_start_tb`` and ``tx_depth8_fill_tb`` at depth 8:
-       pass on release 1.4 and fail on release 1.3. The full bench's
-       ``cold_start`` and ``tx_pause`` runs at depth 8 still fail, and so
-       does ``tx_depth8_align_tb`` (tests/repair/open.tsv), a listed miss
-       (runs/repair_01.rst, sections 3 and 4).
+     - TX start is taken from the top's count of groups sent, fill pairs
+       are paced by clk_tx credits, and a window on the words the TX FIFO
+       readers take holds deskew's catch-up once the readers run
+       (specification, sections 5.1, 5.5 and 13.3). Depths 24 and 32 keep
+       every group; at 8 and 16 pairs can still be dropped in the refill
+       after a clk_core pause, which stays open.
+     - Benches ``tx_depth8_start_tb``, ``tx_depth8_fill_tb`` and
+       ``tx_depth8_align_tb`` at depth 8: pass on release 1.4 and fail on
+       release 1.3. The full bench's ``tx_pause`` run at depth 8 still
+       drops pairs after its clk_core pause, and ``cold_start`` stops at
+       its first-fill bound below depth 24 (runs/repair_01.rst, sections
+       3, 4 and 6).
    * - DR-49
      - serious
      - The decoder stored the running disparity as the RD of a disparity

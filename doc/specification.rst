@@ -497,9 +497,9 @@ raises the error, depending on where the markers fall in the lanes' 20-bit
 words. In either case no misaligned data is sent, because no lane forwards
 received symbols before alignment.
 
-While aligned, in every cycle in which every up lane has a symbol available,
-every lane outputs one symbol, down or disabled lanes outputting the fill
-symbol. Otherwise no lane outputs. A change in the set of up lanes returns to
+While aligned, in every cycle in which every up lane has a symbol available
+and the TX FIFO window below is open, every lane outputs one symbol, down or
+disabled lanes outputting the fill symbol. Otherwise no lane outputs. A change in the set of up lanes returns to
 the search without an error and stops output in the cycle it is seen. A lane
 overflow (128 unread symbols and another arriving) raises the deskew error
 and restarts the search. So does a mismatch between up lanes of the two word
@@ -524,6 +524,24 @@ which a clk_core pause can leave. The lanes' pattern
 generators replace these symbols, so a training pattern is sent during clock
 recovery, before any lane is up. Once aligned, output follows the received
 symbols as above.
+
+The TX FIFO window keeps deskew's catch-up from overrunning TX FIFOs that
+are being read. After an alignment the deskew buffers hold a backlog that
+deskew would send at one symbol a core cycle, while the TX FIFO readers take
+0.81 symbols a nanosecond at HBR3. ``tx_start_control``
+counts the words that the readers take, from a copy of their TX start port
+register, and sends the count into clk_core as a 6-bit Gray code. The count
+runs two clk_tx edges behind the readers and leaves out an underflow's
+cycle and every later one until TX start has fallen, so that it never
+counts a word that was not read. Deskew keeps the number of groups sent to
+the lanes while their writers are released, less two for each word read.
+The first read seen after 16 core cycles without one sets a base at that
+number. While reads are seen, deskew sends no group that would take the
+number more than two over the base, so the FIFOs keep about the level at
+which they started and the backlog waits in the deskew buffers, at every
+depth and link rate. While no read is seen, before TX start and after an
+underflow, the window is open. The number and its base restart while the
+writers are held.
 
 5.2 Register File
 -----------------
@@ -1159,12 +1177,18 @@ writer sees a read about 1.5 words late, so the level must stay between about
 about 2.5 words for a while, and the start about one word of quantization.
 A group pair that meets a full FIFO is dropped (section 4.3).
 
-Every group of a running stream is kept at depths 24 and 32 in the bench's
-runs. At 16, a pair can be dropped in the fill of clock recovery across a
-clk_core pause. At 8, the catch-up of deskew after a clk_core pause and at
-the hand-over from fill symbols to aligned data meets a FIFO at its running
-level and drops pairs. Depths below 24 therefore do not yet meet section 4.3,
-although they elaborate.
+Once the readers run, the TX FIFO window of section 5.1 holds deskew's
+catch-up after an alignment at the level of the start, so that it adds
+nothing to the level, and a TX pattern in force across the alignment keeps
+its level too. Every group of a running stream is kept at depths 24 and 32
+in the bench's runs, the clk_tx pause aside (section 2.3). Two cases drop
+pairs at smaller depths, because the FIFOs have run empty and no read
+limits their refill. At 16, a pair can be dropped in the fill of clock
+recovery across a clk_core pause. At 8, the elastic buffers' backlog after
+a clk_core pause drops pairs as well, and the groups that the pause held in
+the lane pipeline arrive before those that count towards TX start. Depths
+below 24 therefore do not yet meet section 4.3 after a clk_core pause,
+although they elaborate and keep every group in the bench's other runs.
 
 13.4 Hold Buffers
 -----------------

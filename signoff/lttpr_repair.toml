@@ -257,8 +257,8 @@ reason = "AUX line from the PHY, asynchronous, into a two-flop synchronizer in c
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_tx_start.ready_all_q", "u_tx_start.tx_start_q", "u_tx_start.underflow_toggle_q",
-          "u_tx_start.credit_gray_q"]
-reason = "TX start levels, the underflow level and the fill credit count in Gray code, from clk_tx into clk_core and clk_cfg"
+          "u_tx_start.credit_gray_q", "u_tx_start.read_gray_q"]
+reason = "TX start levels, the underflow level, and the fill credit and read counts in Gray code, from clk_tx into clk_core and clk_cfg"
 
 [[crossing]]
 scheme = "synchroniser"
