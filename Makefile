@@ -388,7 +388,8 @@ TOP_FLOW = $(call orfs,lttpr,$(1),FLOW_SDC=$(abspath $(TOP_SDC)) \
 
 $(TOP)/keys/floorplan.key: $(TOP)/keys/synth.key FORCE
 	@$(call stage_key,$< flow/lttpr.mk flow/common.mk flow/top_outline.tcl flow/top_macros.tcl \
-	  flow/scan_swap.tcl flow/top_pdn.tcl flow/clip_abstract.py tools/tools.mk $(sync_key) "$(TOP_SRAM_COLUMN_BLOCK)")
+	  flow/scan_swap.tcl flow/top_pdn.tcl flow/clip_abstract.py tools/tools.mk $(sync_key) "$(TOP_SRAM_COLUMN_BLOCK)" \
+	  $(if $(TOP_TX_START_EAST),"$(TOP_TX_START_EAST)"))
 
 $(TOP)/floorplan.done: $(TOP)/keys/floorplan.key | $(TOP)/1_synth.v $(TOP)/lane_placed/lttpr_lane.lef
 	rm -rf $(TOP_ORFS)
@@ -707,15 +708,18 @@ TOP_CFG_ROOT_PAD      ?=
 TOP_ROOT_PAD_CELL     ?=
 TOP_LANE_PAD_GAP      ?=
 TOP_SRAM_COLUMN_BLOCK ?=
+TOP_TX_START_EAST     ?=
 ECO_SRAM_DELAY_CELLS  ?=
 ECO_TRIM_EXTRA_CELLS  ?=
 TOP_ECO_SHIFT_SETUP   ?=
 TOP_ECO_SHIFT_SETUP_MARGIN ?= 10
+TOP_ECO_CFG_FUNC           ?=
 
 $(TOP)/keys/route.key: $(TOP)/keys/grt.key FORCE
 	@$(call stage_key,$< flow/top_final_report.tcl flow/top_layer_rc.tcl flow/top_clock_levels.tcl \
 	  flow/stage_report.tcl flow/top_eco.tcl flow/top_hold_cells.tcl "$(TOP_ECO_REROUTE_MOVED)" \
-	  "$(ECO_SRAM_DELAY_CELLS) $(ECO_TRIM_EXTRA_CELLS) $(TOP_ECO_SHIFT_SETUP)")
+	  "$(ECO_SRAM_DELAY_CELLS) $(ECO_TRIM_EXTRA_CELLS) $(TOP_ECO_SHIFT_SETUP)" \
+	  $(if $(TOP_ECO_CFG_FUNC),flow/top_eco_cfg.tcl "$(TOP_ECO_CFG_FUNC)"))
 
 # The routed top goes through the ECO of flow/top_eco.tcl, whose result is
 # finished as the flow variant eco. Its final report, DEF, netlist, SPEF
@@ -733,12 +737,16 @@ $(TOP)/6_final.def: $(TOP)/keys/route.key | $(TOP)/5_1_grt_summary.txt
 	rm -rf $(TOP_ECO_RES) $(TOP_ECO_REP) $(TOP_ORFS)/logs/asap7/lttpr/eco
 	mkdir -p $(TOP_ECO_RES)
 	cp $(TOP_RES)/5_route.sdc $(TOP_RES)/6_1_fill.sdc $(TOP_ECO_RES)/
+	$(if $(TOP_ECO_CFG_FUNC),$(call TOP_ROUTE_FLOW,$(TOP_ORFS),FLOW_VARIANT=eco run \
+	  RUN_SCRIPT=$(CURDIR)/flow/top_eco_cfg.tcl RUN_LOG_NAME_STEM=6_eco_cfg ECO_BASE=$(abspath $(TOP_RES))) > /dev/null)
 	$(call TOP_ROUTE_FLOW,$(TOP_ORFS),FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/top_eco.tcl \
 	  RUN_LOG_NAME_STEM=6_eco ECO_BASE=$(abspath $(TOP_RES)) SHIFT_SDC=$(abspath $(TOP_SHIFT_SDC)) \
-	  TOP_ECO_SHIFT_SETUP=$(TOP_ECO_SHIFT_SETUP) TOP_ECO_SHIFT_SETUP_MARGIN=$(TOP_ECO_SHIFT_SETUP_MARGIN)) > /dev/null
+	  TOP_ECO_SHIFT_SETUP=$(TOP_ECO_SHIFT_SETUP) TOP_ECO_SHIFT_SETUP_MARGIN=$(TOP_ECO_SHIFT_SETUP_MARGIN) \
+	  TOP_ECO_CFG_FUNC=$(TOP_ECO_CFG_FUNC)) > /dev/null
 	$(call TOP_ROUTE_FLOW,$(TOP_ORFS),FLOW_VARIANT=eco do-6_final.sdc do-6_report)
 	cp $(TOP_ECO_RES)/6_final.v $(TOP_ECO_RES)/6_final.spef $(TOP_ECO_REP)/6_final_timing.rpt \
-	  $(TOP_ECO_REP)/6_final_levels.rpt $(addprefix $(TOP_ECO_REP)/6_eco_,trim.rpt sram.rpt before.rpt after.rpt drc.rpt) $(TOP)/
+	  $(TOP_ECO_REP)/6_final_levels.rpt $(addprefix $(TOP_ECO_REP)/6_eco_,trim.rpt sram.rpt before.rpt after.rpt drc.rpt \
+	  $(if $(TOP_ECO_CFG_FUNC),cfg.rpt)) $(TOP)/
 	cat $(TOP_ECO_REP)/6_final_summary.txt $(TOP)/6_eco_trim.rpt $(TOP)/6_eco_sram.rpt $(TOP)/6_final_levels.rpt
 	cp $(TOP_ECO_REP)/6_final_summary.txt $(TOP)/
 	cp $(TOP_ECO_RES)/6_final.def $@
@@ -1697,7 +1705,8 @@ REPAIR_MAKE = $(MAKE) --no-print-directory BUILD=$(REPAIR) RTL_ROOT=$(REPAIR_SRC
   LANE_TOML=signoff/lttpr_lane_repair.toml TOP_TOML=signoff/lttpr_repair.toml HANDOFF=$(BUILD)/handoff \
   RESET_X_ENV="DESIGN_JSON=designs/lttpr_repair.json TX_GATE_ENABLE=port_enable" \
   TX_READY_ENV="PATCH_DIRS='eco power spare repair'" SPARE_CELLS=1 SYNC_SLVT=1 TOP_HOLD_MARGIN=12 LANE_HOLD_MARGIN=13 \
-  TOP_ECO_SHIFT_SETUP=1 TOP_LANE_PAD_ROUND=1 HANDOFF_SPARES=1 TOP_SRAM_COLUMN_BLOCK=1
+  TOP_ECO_SHIFT_SETUP=1 TOP_LANE_PAD_ROUND=1 HANDOFF_SPARES=1 TOP_SRAM_COLUMN_BLOCK=1 TOP_TX_START_EAST=1 \
+  TOP_ECO_CFG_FUNC=1
 
 .PHONY: signoff handoff repair-%
 signoff: repair-src

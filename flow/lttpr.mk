@@ -41,6 +41,7 @@ export TOP_SIDE_STRIP   = 5.0
 # Band: deskew logic in the middle between the SRAM columns
 export TOP_DESKEW_WIDTH = 36.0
 export TOP_SRAM_GAP     = 2.7
+export TOP_TX_START_GAP = 10.0
 export SRAM_HALO        = 1.0
 
 # Rows stop this far from every macro, and the placer keeps the same halo
@@ -148,6 +149,13 @@ export ADDITIONAL_GDS        = $(LANE_GDS)
 # extraction read up to 6 ps lower than the flow's.
 export ECO_TRIM_CELL_LIST = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R \
                             BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R
+# Cells tried ahead of clk_cfg's functional input, and the offset from the
+# band's clk_core registers (ps) within which the routed tree is kept
+export ECO_CFG_CELL_LIST  = $(ECO_TRIM_CELL_LIST)
+export ECO_CFG_KEEP       = 12
+# Latest clk_core lane pin at SS that a clk_cfg trim may leave (ps): the
+# plan's 250 ps from the top's port, less 5 ps for the ECO's routing
+export ECO_CFG_PIN_LIMIT  = 245
 export ECO_SRAM_CELL_LIST = BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_R \
                             BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L \
                             BUFx4f_ASAP7_75t_R BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_R BUFx5_ASAP7_75t_L \

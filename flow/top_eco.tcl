@@ -41,6 +41,37 @@ foreach inst [$block getInsts] {
 }
 
 # ============================================================================
+# Functional clk_cfg trim
+# ============================================================================
+# The cell that flow/top_eco_cfg.tcl chose in func goes ahead of the
+# functional input of clk_cfg's root mux. In shift the mux passes clk_test,
+# which this cell does not reach.
+if {[info exists ::env(TOP_ECO_CFG_FUNC)] && $::env(TOP_ECO_CFG_FUNC) ne ""} {
+  set choice [open $::env(REPORTS_DIR)/6_eco_cfg.rpt]
+  set cfg_func_cell ""
+  foreach line [split [read $choice] \n] {
+    regexp {^choice (\S+) (\d) (\S+)} $line -> cfg_func_cell cfg_pads_off cfg_pad
+  }
+  close $choice
+  if {$cfg_func_cell eq ""} {
+    error "top_eco: no clk_cfg choice in $::env(REPORTS_DIR)/6_eco_cfg.rpt"
+  }
+  if {$cfg_pads_off} {
+    unset_dont_touch $cfg_pad
+    remove_buffers $cfg_pad
+    puts "top_eco: root pad $cfg_pad taken out"
+  }
+  if {$cfg_func_cell ne "none"} {
+    set cfg_mux [dict get $roots clk_cfg]
+    unset_dont_touch [$cfg_mux getName]
+    unset_dont_touch [get_nets [[[$cfg_mux findITerm B1] getNet] getName]]
+    insert_buffer -load_pins [get_pins [$cfg_mux getName]/B1] -buffer_cell $cfg_func_cell \
+      -buffer_name cfg_func_trim -net_name cfg_func_trim
+    puts "top_eco: $cfg_func_cell ahead of clk_cfg's functional input"
+  }
+}
+
+# ============================================================================
 # Test-clock trim
 # ============================================================================
 # In shift the twelve lane clock pins must arrive within 20 ps at SS and at

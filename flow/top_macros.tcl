@@ -118,4 +118,35 @@ if {[info exists ::env(TOP_SRAM_COLUMN_BLOCK)] && $::env(TOP_SRAM_COLUMN_BLOCK) 
   }
 }
 
+# ============================================================================
+# TX start control
+# ============================================================================
+# TX start control takes every lane's TX status and drives TX start to all
+# four lanes. With TOP_TX_START_EAST set, a region keeps it and the clk_tx
+# side of the sent-count synchronizer in the band's east end, beside the
+# clk_tx port, so that the band's clk_tx registers stay within the clock
+# plan's 20 ps of the lanes' TX registers. Without it, the read count that
+# deskew's TX FIFO window takes drew them to the deskew logic, and their
+# clk_tx branch arrived 41 ps later at FF (release 1.4, runs/repair_01.rst).
+if {[info exists ::env(TOP_TX_START_EAST)] && $::env(TOP_TX_START_EAST) ne ""} {
+  set east_left [expr {[lindex [dict get $columns 1] 1] + $::env(TOP_TX_START_GAP)}]
+  set east_right [expr {$die_width - $side}]
+  set region [odb::dbRegion_create $block tx_start_east]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round($east_left * $dbu)}] [expr {round(($band_low - $channel) * $dbu)}] \
+    [expr {round($east_right * $dbu)}] [expr {round($band_high * $dbu)}]
+  set group [odb::dbGroup_create $region tx_start_east]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[string match {u_tx_start.*} [$inst getName]] || [string match {u_sent_sync.*} [$inst getName]]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  if {$members == 0} {
+    error "top_macros: no TX start cells for the east region"
+  }
+  puts [format "top_macros: %d TX start cells kept east of %.2f um" $members $east_left]
+}
+
 puts [format "top_macros: band %.2f to %.2f um, lanes at %s" $band_low $band_high $lane_bottom]
