@@ -102,7 +102,7 @@ lttpr_lane_repair,exceptions,19
 lttpr_lane_repair,hold_slack_ns,0.01176
 lttpr_lane_repair,max_delays_ns,3.082
 lttpr_lane_repair,period_ns,0.941
-lttpr_lane_repair,power_mw,2.75374
+lttpr_lane_repair,power_mw,2.75973
 lttpr_lane_repair,setup_slack_ns,0.056258
 lttpr_lane_repair,synth_cells,8979
 lttpr_lane_repair,timed_endpoints,14454
@@ -149,20 +149,20 @@ lttpr_repair,bench_full_symbols_per_kcycle,1000
 lttpr_repair,bench_symbols_per_kcycle,762
 lttpr_repair,bench_window_end_ns,12026
 lttpr_repair,bench_window_start_ns,735
-lttpr_repair,cell_area_um2,2135.59
+lttpr_repair,cell_area_um2,2245.87
 lttpr_repair,core_area_um2,21444.7
 lttpr_repair,die_area_um2,21444.7
-lttpr_repair,excepted_endpoints,4725
+lttpr_repair,excepted_endpoints,4813
 lttpr_repair,exceptions,22
-lttpr_repair,hold_slack_ns,0.010282
+lttpr_repair,hold_slack_ns,0.011071
 lttpr_repair,max_delays_ns,9.014
-lttpr_repair,own_cells_power_mw,3.11527
+lttpr_repair,own_cells_power_mw,3.55774
 lttpr_repair,period_ns,0.941
-lttpr_repair,power_mw,23.8691
-lttpr_repair,setup_slack_ns,0.083964
-lttpr_repair,synth_cells,9284
-lttpr_repair,timed_endpoints,12294
-lttpr_repair,wire_length_um,119391
+lttpr_repair,power_mw,24.3431
+lttpr_repair,setup_slack_ns,0.039513
+lttpr_repair,synth_cells,9555
+lttpr_repair,timed_endpoints,12518
+lttpr_repair,wire_length_um,129803
 lttpr_spare,bench_cold_fifo_peak_words,28
 lttpr_spare,bench_full_symbols_per_kcycle,1000
 lttpr_spare,bench_symbols_per_kcycle,762
