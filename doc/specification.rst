@@ -536,10 +536,11 @@ cycle and every later one until TX start has fallen, so that it never
 counts a word that was not read. Deskew keeps the number of groups sent to
 the lanes while their writers are released, less two for each word read.
 The first read seen after 16 core cycles without one sets a base at that
-number. While reads are seen, deskew sends no group that would take the
-number more than two over the base, so the FIFOs keep about the level at
-which they started and the backlog waits in the deskew buffers, at every
-depth and link rate. While no read is seen, before TX start and after an
+number. While reads are seen, no aligned group goes out that would take
+the number more than two over the base, so the FIFOs keep about the level
+at which they started and the backlog waits in the deskew buffers, at
+every depth and link rate. Fill pairs keep their credit pacing and count
+in the number too. While no read is seen, before TX start and after an
 underflow, the window is open. The number and its base restart while the
 writers are held.
 

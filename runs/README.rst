@@ -53,8 +53,10 @@ that started empty (runs/repair_01.rst, section 2), with sign-off's
 figures. Row signoff_10 signed off a mend of the TX pattern at small
 depths whose top missed three of the project's own clock and hold targets
 and which was taken out again (runs/repair_01.rst, section 3); row
-signoff_11 is the ``make signoff`` of the final release 1.4, on layouts
-rebuilt from signoff_09's RTL, with the same figures.
+signoff_11 is the ``make signoff`` of release 1.4 on layouts rebuilt
+from signoff_09's RTL, with the same figures. Row signoff_12 is the
+``make signoff`` of the final release 1.4, with the TX FIFO window of
+repair/07 and a new top (runs/repair_01.rst, section 6).
 
 ==============  =======  =====  =========  =======  =========  =======  ========  =======  =========
 Run             Commit   Level  Stage      WNS      TNS        Hold     Overflow  DRC      Cell area
@@ -127,6 +129,8 @@ signoff_10      87c0975  lane   GDS        +56.3    0.0        +11.8    0       
 signoff_10      87c0975  top    GDS        +61.2    0.0        +10.0    4         0        2,170.2
 signoff_11      5d74fc8  lane   GDS        +56.3    0.0        +11.8    0         0        2,177.0
 signoff_11      5d74fc8  top    GDS        +84.0    0.0        +10.3    0         0        2,135.6
+signoff_12      da5bddf  lane   GDS        +56.3    0.0        +11.8    0         0        2,177.0
+signoff_12      da5bddf  top    GDS        +39.5    0.0        +11.1    0         0        2,245.9
 ==============  =======  =====  =========  =======  =========  =======  ========  =======  =========
 
 2 Records

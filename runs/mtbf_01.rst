@@ -327,3 +327,20 @@ clk_core; ``u_fill_credit_sync`` reaches 1.31e17 years and ``u_sent_sync``
 6.64e78. The chip's figure of the synchronizers computed is 7.38e15 years.
 With the RVT flop the least would be 6.55 years, the same pointer
 synchronizer.
+
+
+Run mtbf_05
+-----------
+
+``make mtbf`` on release 1.4's routed levels of run signoff_12 (commit
+5928bca, working build, 4 threads). repair/07 adds ``u_read_sync`` at the
+top, the Gray count of the words that the TX FIFO readers take, clk_tx
+into clk_core. The run first stopped on it, since tests/mtbf/mtbf.py held
+no data rate for it; the rate is one change a clk_tx cycle, as for the
+fill credits. 28 synchronizers are listed, 67 in the chip with the lanes
+counted four times, and none is below the target. The six reset release
+pairs are not computed, as before. The least figure is again 5.55e16
+years, the lane's TX FIFO read-pointer synchronizer into clk_core;
+``u_read_sync`` reaches 2.17e17 years, ``u_fill_credit_sync`` 1.88e17
+and ``u_sent_sync`` 5.48e79. The chip's figure of the synchronizers
+computed is 7.26e15 years.

@@ -200,3 +200,118 @@ measured 52.5 s (lane) and 55.1 s (top) for the twelve runs beside the
 gate-level runs and mutants, and 43.1 s and 40.5 s in ``signoff run
 --only bench`` on an otherwise idle machine, against the requirement's
 40 s; signoff_09 had measured 37.5 s and 36.1 s.
+
+6. Depth 8: the TX FIFO window (run signoff_12)
+-----------------------------------------------
+
+The mend of commit 1bf5773 (repair/07_tx_window.patch) gives deskew a
+window on the groups sent to the lanes and not yet read from the TX FIFOs
+(specification, section 5.1). The readers' word count comes from
+tx_start_control as a 6-bit Gray code, two clk_tx edges behind a copy of
+the lanes' start register, and leaves out an underflow's cycle and the
+ones after it. The first read seen after none sets a base, and while reads
+run deskew sends nothing more than two groups over it. Three other forms
+were tried first, on copies of the sources at depths 8, 16 and 32 with the
+sign-off bench and a probe that counted the pairs each writer dropped. A
+fixed window of 2 x FIFO_DEPTH groups throttled the running stream at
+depth 8, where about ten groups are in flight in the lane pipeline, and
+the readers ran empty. A cap while no read is seen, at 2 x FIFO_DEPTH - 2
+groups, broke every restart at depth 8 (the FIFOs started too low), and at
+2 x FIFO_DEPTH + 8 it no longer stopped the refill after a clk_core pause.
+Pacing every aligned word by the fill credits let TX start set before the
+first group reached the FIFOs, and broke trial 3 of ``reset_top`` at depth
+8. The window of the patch passes the twelve runs at depths 16 and 32 and
+at 8, but for ``cold_start``'s first-fill bound (depths 8 and 16) and
+``tx_pause`` at depth 8. With that bound taken out of a copy of the
+bench, ``cold_start`` drops one pair at depth 16 in its clk_core pause and
+none at depth 8, and at both depths it stops at its last leg, whose deskew
+error comes after TX start there. Release 1.4 without the window had dropped two pairs a
+lane in ``training`` at depth 8, which the bench did not see.
+
+The top was laid out again; the lane's netlist did not change. The trials
+below ran in the working build with 8 threads; their figures are the
+flow's, the clock plan's rules from the final report and the ECO's last
+report.
+
+=====  =========================================  ========  ======  ==============================================
+Trial  Change                                     Overflow  Cells   Result
+=====  =========================================  ========  ======  ==============================================
+w1     first form (7-bit count, idle cap, word    88        16,235  stopped at the route gate, x 86.1 um at the
+       parity)                                                      east edge of SRAMs 1 and 3, y 66 to 100 um
+w2     the patch's form                           0         16,288  TX start control drawn to the deskew logic:
+                                                                    clk_tx band 20.7 ps after the lanes' TX
+                                                                    registers at FF
+w3     w2, TX start kept east                     0         16,288  clk_tx band 13.1 ps; clk_cfg band -19.8 ps
+                                                                    (SS) and -23.2 ps (FF), lane pins 257.1 ps
+w4     w3, functional clk_cfg trim                0         16,288  BUFx2 ahead of clk_cfg: +6.6 and -9.8 ps,
+                                                                    lane pins still 257.1 ps
+w5     w4, the trim may take a root pad out       0         16,288  pad out: +0.7 and -10.0 ps, lane pins at most
+                                                                    236.7 ps, every rule of the clock plan met
+=====  =========================================  ========  ======  ==============================================
+
+In w1 the placement held 447 cells more than release 1.4's, and it moved
+the band: TX start control went from the east end (x 104 to 124 um) to
+the deskew logic, and lane deskew 1 and 3 spilled across the SRAM column.
+The patch's form, with a narrower count and no idle cap, routed with no
+track over the reserve. In w2 and later TX start
+control stood at x 33 to 60 um unless kept east; its clk_tx registers
+then arrived 41 ps later at FF. Commit da5bddf keeps it, with the clk_tx
+side of the sent-count synchronizer, in a region east of the SRAM columns
+(``TOP_TX_START_EAST``).
+
+The clk_cfg offset from the band's clk_core registers moved by 16 ps from
+the tree step's estimate to the routed result, and the ECO trimmed only
+the test-clock side of clk_cfg's mux: release 1.4 had met the rule by
+margin alone (+17.1 ps at SS before its ECO). The new layout's tree also
+took a third root pad, which put the clk_core lane pins 257.1 ps from the
+port at SS against the plan's 250 ps (flow/clock_targets.py). The ECO now
+reads the routed top in func first (flow/top_eco_cfg.tcl) and chooses a
+delay cell ahead of clk_cfg's functional input, with the root pads as
+they are and with one fewer; here it took one pad out. Its estimate, +1.6
+and -9.5 ps, came within 1 ps of the routed result.
+
+The refill after a clk_core pause at depth 8 stays open: the FIFOs have
+run empty, no read limits the refill, and the groups that the pause held
+in the lane pipeline arrive before those that TX start counts. The bench
+tx_depth8_pause_tb (tests/repair/open.tsv) shows it at the ports with six
+pauses of 7.5 to 8.4 ns, which the elastic buffers hold at depth 8: the
+first pause after the TX start of the alignment loses groups 9558 to 9561
+on lane 0, on release 1.4 with and without the window, and the bench
+passes at depth 32. Its probes also found at depth 32 that a clk_core
+pause of 54 ns on release 1.4 without the window dropped one pair, and
+that one of 60 ns gave a deskew error and a skip of 582 groups with no
+elastic-buffer overflow flagged; the specification gives no bound on a
+clk_core pause, and neither was looked into further.
+
+Run signoff_12 (``make NUM_CORES=8 signoff SIGNOFF_RECORD=--record`` at
+commit da5bddf, 50 min) gave SIGNOFF PASS on both levels, and every part
+of the project's own checks passed. The top's worst func setup path is
+now the window's, from the fill-credit synchronizer to the window's open
+register::
+
+    slack      setup/func/SS: 0.039513 ns (at least 0), u_fill_credit_sync.stage2_q[1]$_DFF_P_/QN to u_deskew_control.window_open_q$_SDFF_PP1_/D
+    goals      own_cells_power_mw: 3.5577 (at most 3.65)
+
+The top's figures are compared below. The lane's layout was unchanged; its
+power moved with the bench's new activity.
+
+==================================  ===============  ===============
+Top                                 signoff_11       signoff_12
+==================================  ===============  ===============
+Setup at SS, func                   +84.0 ps         +39.5 ps
+Setup at SS, shift                  +90.4 ps         +138.3 ps
+Hold at FF                          +10.3 ps         +11.1 ps
+Power at TT, top                    23.87 mW         24.34 mW
+Power at TT, own cells              3.115 mW         3.558 mW
+Lane power at TT                    2.754 mW         2.760 mW
+Cell area (sign-off)                2,135.6 um2      2,245.9 um2
+Hold-buffer share                   6.85%            6.48%
+clk_core, top port to lane pin      231.6 ps         236.5 ps
+clk_cfg band from clk_core, SS/FF   +16.1/-6.1 ps    +0.7/-10.0 ps
+Bench runs' time, top and lane      55.1 s, 52.5 s   38.1 s, 46.0 s
+Mutants, all and control            27/30, 19/20     27/30, 19/20
+==================================  ===============  ===============
+
+The top's own cells drew 0.44 mW more, within 0.09 mW of their goal, and
+its func setup lost 44.5 ps, 9.5 ps over the margin goal of 30 ps. Neither
+was worked on.

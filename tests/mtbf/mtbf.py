@@ -47,6 +47,8 @@ RATES = [
      "changes twice per FIFO restart, which follows a reset or a return to the deskew search, bound 1 MHz"),
     (r"u_fill_credit_sync$", WORD_RATE,
      "fill credit count in Gray code, one change per clk_tx cycle"),
+    (r"^u_read_sync$", WORD_RATE,
+     "count of words the TX FIFO readers took, in Gray code, at most one change per clk_tx cycle"),
     (r"u_sent_sync$", CORE_RATE,
      "count of groups sent to the lanes in Gray code, at most one change per core cycle"),
     (r"u_axi_regs\.u_tx_sync$", WORD_RATE,
