@@ -1189,7 +1189,10 @@ recovery across a clk_core pause. At 8, the elastic buffers' backlog after
 a clk_core pause drops pairs as well, and the groups that the pause held in
 the lane pipeline arrive before those that count towards TX start. Depths
 below 24 therefore do not yet meet section 4.3 after a clk_core pause,
-although they elaborate and keep every group in the bench's other runs.
+although they elaborate and keep every group in the bench's other runs. At
+32, a clk_core pause of 60 ns, which the elastic buffers hold, can fill a
+lane's deskew buffer at some clk_tx phases, which raises the deskew error
+and realigns the lanes; no bench runs such a pause.
 
 13.4 Hold Buffers
 -----------------

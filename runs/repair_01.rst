@@ -277,11 +277,14 @@ tx_depth8_pause_tb (tests/repair/open.tsv) shows it at the ports with six
 pauses of 7.5 to 8.4 ns, which the elastic buffers hold at depth 8: the
 first pause after the TX start of the alignment loses groups 9558 to 9561
 on lane 0, on release 1.4 with and without the window, and the bench
-passes at depth 32. Its probes also found at depth 32 that a clk_core
-pause of 54 ns on release 1.4 without the window dropped one pair, and
-that one of 60 ns gave a deskew error and a skip of 582 groups with no
-elastic-buffer overflow flagged; the specification gives no bound on a
-clk_core pause, and neither was looked into further.
+passes at depth 32. A copy of it with six pauses of 51 to 60 ns, run at
+depth 32 on both forms after signoff_12, showed that release 1.4 without
+the window dropped pairs in the refill after a 54 ns pause, while with
+the window the 54 ns pauses pass and a 60 ns pause at one clk_tx phase
+overflows lane 0's deskew buffer (a probe saw deskew_control's lane
+overflow), which raises the deskew error and realigns 582 groups later.
+The specification gives no bound on a clk_core pause, and the overflow's
+cause was not traced.
 
 Run signoff_12 (``make NUM_CORES=8 signoff SIGNOFF_RECORD=--record`` at
 commit da5bddf, 50 min) gave SIGNOFF PASS on both levels, and every part
