@@ -1189,10 +1189,12 @@ recovery across a clk_core pause. At 8, the elastic buffers' backlog after
 a clk_core pause drops pairs as well, and the groups that the pause held in
 the lane pipeline arrive before those that count towards TX start. Depths
 below 24 therefore do not yet meet section 4.3 after a clk_core pause,
-although they elaborate and keep every group in the bench's other runs. At
-32, a clk_core pause of 60 ns, which the elastic buffers hold, can fill a
-lane's deskew buffer at some clk_tx phases, which raises the deskew error
-and realigns the lanes; no bench runs such a pause.
+although they elaborate and keep every group in the bench's other runs. Each
+clk_core pause that empties the TX FIFOs adds its gap to the latency for
+good, because the RX and TX rates are equal, and the window keeps that
+backlog in the deskew buffers. At 32, four pauses of 51 to 60 ns filled a
+lane's deskew buffer, which raises the deskew error and realigns the
+lanes; no bench runs such a sequence.
 
 13.4 Hold Buffers
 -----------------

@@ -280,11 +280,15 @@ on lane 0, on release 1.4 with and without the window, and the bench
 passes at depth 32. A copy of it with six pauses of 51 to 60 ns, run at
 depth 32 on both forms after signoff_12, showed that release 1.4 without
 the window dropped pairs in the refill after a 54 ns pause, while with
-the window the 54 ns pauses pass and a 60 ns pause at one clk_tx phase
-overflows lane 0's deskew buffer (a probe saw deskew_control's lane
-overflow), which raises the deskew error and realigns 582 groups later.
-The specification gives no bound on a clk_core pause, and the overflow's
-cause was not traced.
+the window the first three pauses pass and the fourth, of 60 ns,
+overflows lane 0's deskew buffer, which raises the deskew error and
+realigns 582 groups later. A probe traced it: each pause that empties
+the TX FIFOs adds its gap to the latency for good, as the RX and TX rates
+are equal, and the window keeps that backlog in the deskew buffers,
+which held 103 to 115 symbols before the fourth pause and 128 on lane 0
+106 ns after it. Before the window the backlog went into the TX FIFOs,
+whose refill dropped pairs at the first pause. The specification gives
+no bound on a clk_core pause.
 
 Run signoff_12 (``make NUM_CORES=8 signoff SIGNOFF_RECORD=--record`` at
 commit da5bddf, 50 min) gave SIGNOFF PASS on both levels, and every part
