@@ -47,6 +47,30 @@ if {[info exists ::env(TOP_CFG_MUX_CENTRED)] && $::env(TOP_CFG_MUX_CENTRED)} {
   }
   $mux setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
 }
+
+# The divider hangs on an early tap of clk_core's trunk, which enters the
+# band from the north-west, under clk_core's mux. With TOP_DIVIDER_AT_TRUNK
+# set, the divider stands there, in the band's top row at that mux's x.
+# The placer left it anywhere between x 20 and 110 um, and clk_cfg reached
+# its band from 9 ps before to 172 ps after clk_core, the later the further
+# east. Each 25 ps late took a pad buffer on clk_core's root, and 11 of them
+# moved the lanes' clk_core pins 413 ps from the port (release 1.5,
+# runs/repair_02.rst).
+if {[info exists ::env(TOP_DIVIDER_AT_TRUNK)] && $::env(TOP_DIVIDER_AT_TRUNK)} {
+  set divider_pins [input_registers [dict get $::top_root_muxes clk_cfg] ""]
+  if {[llength $divider_pins] != 1} {
+    error "top_cts_prepare: clk_cfg's mux has [llength $divider_pins] registers at its inputs"
+  }
+  set divider [$block findInst [lindex [split [lindex $divider_pins 0] /] 0]]
+  set lane [$block findInst u_lane1]
+  if {$lane eq "NULL"} {
+    error "top_cts_prepare: no u_lane1"
+  }
+  lassign [[dict get $::top_root_muxes clk_core] getLocation] trunk_x -
+  $divider setLocation $trunk_x [expr {[[$lane getBBox] yMin] - [[$divider getMaster] getHeight]}]
+  puts [format "top_cts_prepare: divider %s at %.2f um, under clk_core's mux" [$divider getName] \
+    [expr {double($trunk_x) / $dbu}]]
+}
 detailed_placement
 dict for {name mux} $::top_root_muxes {
   $mux setPlacementStatus FIRM

@@ -120,15 +120,16 @@ foreach trial $trials {
     set best [list $score {*}$trial]
   }
 }
-if {$best eq ""} {
-  error "top_eco_cfg: no choice keeps the clk_core lane pins within $::env(ECO_CFG_PIN_LIMIT) ps"
-}
-
 set record [open $::env(REPORTS_DIR)/6_eco_cfg.rpt w]
 puts $record [format "before %.1f %.1f" {*}$before]
 puts $record "last root pad [expr {$last_pad eq {} ? {none} : $last_pad}]"
 foreach trial $trials {
   puts $record [format "trial pads_off %d %-22s pins %7.1f offsets %8.1f %8.1f" {*}$trial]
+}
+if {$best eq ""} {
+  puts $record "choice none"
+  close $record
+  error "top_eco_cfg: no choice keeps the clk_core lane pins within $::env(ECO_CFG_PIN_LIMIT) ps"
 }
 lassign $best - pads_off cell latest slow fast
 puts $record [format "choice %s %d %s %.1f %.1f %.1f" $cell $pads_off [expr {$pads_off ? $last_pad : {none}}] $latest $slow $fast]
