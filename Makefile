@@ -273,7 +273,7 @@ ci-lane-check: $(CI)/3_3_place_gp.def
 # with its checks, and the early sign-off of the top on its placed design.
 SIGNOFF_CI_ONLY ?= lock,design,bench,coverage,mutants
 
-TEST_PARTS := model-test unit-test repair-tests repair-tests-open repair-tests-on-1.3 signoff-top signoff-lane repair-ci \
+TEST_PARTS := model-test unit-test repair-tests repair-tests-open repair-tests-on-1.3 repair-tests-on-1.4 signoff-top signoff-lane repair-ci \
   repair-top-check repair-top-early repair-scan-shift-top repair-scan-shift-broken repair-reset-x-check \
   repair-reset-x-ungated test-targets \
   test-clock-balance test-flat-timing test-clock-targets test-handoff-readback test-clock-plan \
@@ -320,7 +320,7 @@ $(addprefix miss-reason-,$(LISTED_MISSES)): miss-reason-%:
 model-test:
 	bash model/run_tests.sh
 
-# The unit benches run on release 1.4's RTL, in a folder that holds its
+# The unit benches run on release 1.5's RTL, in a folder that holds its
 # copy of rtl/ beside the project's tests/.
 UNIT_ROOT = $(REPAIR)/unit-root
 
@@ -329,7 +329,7 @@ unit-test: repair-src
 	ln -s $(abspath $(REPAIR_SRC))/rtl $(abspath $(REPAIR_SRC))/tb $(CURDIR)/tests $(UNIT_ROOT)/
 	UNIT_BUILD=$(CURDIR)/$(BUILD)/unit UNIT_JOBS=$(TEST_JOBS) bash $(UNIT_ROOT)/tests/unit/run.sh
 
-# The sign-off groups that need no layout run on release 1.4, whose patched
+# The sign-off groups that need no layout run on release 1.5, whose patched
 # sources are made first, and so do the flow's parts of the test (repair-*).
 signoff-top:
 	$(MAKE) --no-print-directory repair-src
@@ -664,6 +664,7 @@ $(TOP)/lane_routed/lttpr_lane.lef: $(LANE)/routed/lttpr_lane.lef flow/clip_abstr
 
 $(TOP)/keys/cts.key: $(TOP)/keys/place.key $(LANE)/keys/routed_views.key FORCE
 	@$(call stage_key,$< $(LANE)/keys/routed_views.key $(TOP_SHIFT_SDC) "$(TOP_CFG_MUX_CENTRED) $(TOP_CFG_DATA_SPLIT) $(TOP_CFG_ROOT_PAD) $(TOP_ROOT_PAD_CELL) $(TOP_LANE_PAD_GAP) $(TOP_HOLD_MARGIN) $(TOP_LANE_PAD_ROUND)" \
+	  $(if $(TOP_DIVIDER_AT_TRUNK),"$(TOP_DIVIDER_AT_TRUNK)") \
 	  flow/top_clock_levels.tcl \
 	  flow/top_cts_prepare.tcl flow/top_cts.tcl flow/top_hold_cells.tcl flow/top_rx_delay.tcl flow/top_test_clock.tcl \
 	  flow/stage_report.tcl)
@@ -703,6 +704,7 @@ $(TOP)/5_1_grt_summary.txt: $(TOP)/keys/grt.key | $(TOP)/4_cts_summary.txt
 
 TOP_ECO_REROUTE_MOVED ?=
 TOP_CFG_MUX_CENTRED   ?=
+TOP_DIVIDER_AT_TRUNK  ?=
 TOP_CFG_DATA_SPLIT    ?=
 TOP_CFG_ROOT_PAD      ?=
 TOP_ROOT_PAD_CELL     ?=
@@ -1666,10 +1668,11 @@ spare-%: spare-src
 	$(SPARE_MAKE) $*
 
 # ============================================================================
-# Release 1.4: sources
+# Releases 1.4 and 1.5: sources
 # ============================================================================
-# Release 1.4 mends release 1.3's RTL. The patches in repair/ apply after
-# those of eco/, power/ and spare/.
+# Releases 1.4 and 1.5 mend release 1.3's RTL. The patches in repair/ apply
+# after those of eco/, power/ and spare/: 01 to 07 make release 1.4, and 08
+# to 10 release 1.5.
 REPAIR         := $(BUILD)/repair
 REPAIR_SRC     := $(REPAIR)/src
 REPAIR_PATCHES := $(sort $(wildcard repair/*.patch))
@@ -1688,8 +1691,27 @@ $(REPAIR_SRC)/patched: $(REPAIR)/keys/src.key
 .PHONY: repair-src
 repair-src: $(REPAIR_SRC)/patched
 
+# Release 1.4 alone, for the benches of release 1.5's mends
+REPAIR14         := $(BUILD)/repair14
+REPAIR14_SRC     := $(REPAIR14)/src
+REPAIR14_PATCHES := $(sort $(wildcard repair/0[1-7]_*.patch))
+
+$(REPAIR14)/keys/src.key: FORCE
+	@$(call stage_key,$(RTL) $(sort $(wildcard tb/*.sv tb/models/*.sv)) $(ECO_PATCHES) $(POWER_PATCHES) \
+	  $(SPARE_PATCHES) $(REPAIR14_PATCHES))
+
+$(REPAIR14_SRC)/patched: $(REPAIR14)/keys/src.key
+	rm -rf $(REPAIR14_SRC) && mkdir -p $(REPAIR14_SRC)
+	cp -r rtl tb $(REPAIR14_SRC)/
+	for patch in $(ECO_PATCHES) $(POWER_PATCHES) $(SPARE_PATCHES) $(REPAIR14_PATCHES); do \
+	  patch -s -p1 -d $(REPAIR14_SRC) < $$patch; done
+	touch $@
+
+.PHONY: repair14-src
+repair14-src: $(REPAIR14_SRC)/patched
+
 # ============================================================================
-# Release 1.4: layout and sign-off
+# Release 1.5: layout and sign-off
 # ============================================================================
 # A new layout of both levels from release 1.3's floorplans, outline, pin
 # places, clock plan, spares and margins, but the top's hold margin of 12 ps
@@ -1706,30 +1728,33 @@ REPAIR_MAKE = $(MAKE) --no-print-directory BUILD=$(REPAIR) RTL_ROOT=$(REPAIR_SRC
   RESET_X_ENV="DESIGN_JSON=designs/lttpr_repair.json TX_GATE_ENABLE=port_enable" \
   TX_READY_ENV="PATCH_DIRS='eco power spare repair'" SPARE_CELLS=1 SYNC_SLVT=1 TOP_HOLD_MARGIN=12 LANE_HOLD_MARGIN=13 \
   TOP_ECO_SHIFT_SETUP=1 TOP_LANE_PAD_ROUND=1 HANDOFF_SPARES=1 TOP_SRAM_COLUMN_BLOCK=1 TOP_TX_START_EAST=1 \
-  TOP_ECO_CFG_FUNC=1
+  TOP_ECO_CFG_FUNC=1 TOP_DIVIDER_AT_TRUNK=1
 
 .PHONY: signoff handoff repair-%
 signoff: repair-src
 	$(REPAIR_MAKE) signoff-parts
-	@echo "signoff: release 1.4, all parts passed"
+	@echo "signoff: release 1.5, all parts passed"
 
 handoff: repair-src
 	$(REPAIR_MAKE) handoff-files
 
-# Any flow target of release 1.4, such as repair-lane-grt or repair-top-route
+# Any flow target of release 1.5, such as repair-lane-grt or repair-top-route
 repair-%: repair-src
 	$(REPAIR_MAKE) $*
 
 # ============================================================================
-# Release 1.4: repair benches
+# Releases 1.4 and 1.5: repair benches
 # ============================================================================
 # Each bench of tests/repair checks one mend at the ports. It must pass on
-# release 1.4 and fail, with its own verdict, on release 1.3.
-.PHONY: repair-tests repair-tests-on-1.3
+# release 1.5 and fail, with its own verdict, on the release before its
+# mend: those of benches.tsv on release 1.3, those of release15.tsv on
+# release 1.4.
+.PHONY: repair-tests repair-tests-on-1.3 repair-tests-on-1.4
 repair-tests: repair-src
 	BUILD=$(BUILD) REPAIR_JOBS=$(TEST_JOBS) tests/repair/run.sh $(REPAIR_SRC)
+	BUILD=$(BUILD) REPAIR_JOBS=$(TEST_JOBS) REPAIR_TABLE=tests/repair/release15.tsv tests/repair/run.sh $(REPAIR_SRC)
 
-# Benches of open items, which fail on release 1.4: a listed miss of the
+# Benches of open items, which fail on release 1.5: a listed miss of the
 # test command
 repair-tests-open: repair-src
 	mkdir -p $(BUILD)
@@ -1738,6 +1763,10 @@ repair-tests-open: repair-src
 
 repair-tests-on-1.3: spare-src
 	BUILD=$(BUILD) REPAIR_JOBS=$(TEST_JOBS) tests/repair/run.sh $(SPARE_SRC) --expect-fail
+
+repair-tests-on-1.4: repair14-src
+	BUILD=$(BUILD) REPAIR_JOBS=$(TEST_JOBS) REPAIR_TABLE=tests/repair/release15.tsv tests/repair/run.sh $(REPAIR14_SRC) \
+	  --expect-fail
 
 # ============================================================================
 # Power tables
@@ -1783,7 +1812,7 @@ power-pictures: power-src
 	cp $(POWER)/lttpr_lane/6_final.png doc/images/lttpr_lane_power.png
 
 # doc/images/lttpr_repair.png and lttpr_lane_repair.png are the routed
-# levels of release 1.4 with their spare cells marked.
+# levels of release 1.5 with their spare cells marked.
 .PHONY: repair-readme-pictures
 repair-readme-pictures: repair-src
 	$(REPAIR_MAKE) spare-pictures
