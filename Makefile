@@ -290,13 +290,17 @@ TEST_JOBS ?= 8
 # reason, or the command fails: a listed part that passes is taken off the
 # list, and one that fails for another reason is a failure like any other.
 # restart-sweep-second-form: every point passes on the planted second form.
-# repair-tests-open: tx_depth8_pause_tb loses groups in the refill after a clk_core pause.
+# repair-tests-open: tx_depth8_pause_tb loses groups in the refill after a clk_core pause,
+# and tx_depth8_drain_tb in the refill after an underflow that a new alignment follows.
 LISTED_MISSES := restart-sweep-second-form repair-tests-open
 miss_reason_restart-sweep-second-form := grep -q "^restart sweep: PASS (second-form) in" \
   $(BUILD)/restart_sweep_second_form.log
 miss_reason_repair-tests-open := grep -q "^FAIL tx_depth8_pause_tb (status 1," $(BUILD)/repair_tests_open.log \
   && grep -q "^FAIL tx_depth8_pause_tb: lane [0-3] trial [0-9]*: groups [0-9]* to [0-9]* skipped" \
-  $(BUILD)/repair_tests/repair-src-pass-open/tx_depth8_pause_tb/run.log
+  $(BUILD)/repair_tests/repair-src-pass-open/tx_depth8_pause_tb/run.log \
+  && grep -q "^FAIL tx_depth8_drain_tb (status 1," $(BUILD)/repair_tests_open.log \
+  && grep -q "^FAIL tx_depth8_drain_tb: rx0_rst_n .* ns from an SR of lane [0-3]: lane [0-3] TX sends symbols .* groups skipped" \
+  $(BUILD)/repair_tests/repair-src-pass-open/tx_depth8_drain_tb/run.log
 
 # Every part runs, and the command fails if any part failed.
 .PHONY: test model-test unit-test signoff-top signoff-lane repair-tests-open

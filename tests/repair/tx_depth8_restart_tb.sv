@@ -1,0 +1,816 @@
+// ----------------------------------------------------------------------------
+// tx_depth8_restart_tb.sv : TX start after a restart before TX start
+// ----------------------------------------------------------------------------
+`timescale 1ns / 1ps
+
+module tx_depth8_restart_tb;
+  import lttpr_tb_pkg::*;
+
+  localparam string BENCH = "tx_depth8_restart_tb";
+
+  localparam logic [11:0] REG_CONTROL    = 12'h004;
+  localparam logic [11:0] REG_STATUS     = 12'h008;
+  localparam logic [11:0] REG_IRQ_STATUS = 12'h00C;
+
+  localparam logic [31:0] CONTROL_ALL_LANES = 32'h0000_011F;
+  localparam logic [31:0] CONTROL_NO_LANE3  = 32'h0000_0117;
+
+  localparam int  STATUS_TX_STARTED = 9;
+  localparam int  IRQ_UNDERFLOW     = 1;
+  localparam int  RUNNING_WORDS     = 200;
+  localparam real RUN_NS            = 2500.0;
+
+  // Moments of the CONTROL write that enables lane 3 again, counted from
+  // the TX start that the three-lane alignment would give
+  localparam int  TRIALS          = 60;
+  localparam real ENABLE_FIRST_NS = -40.0;
+  localparam real ENABLE_STEP_NS  = 0.3;
+
+  // ==========================================================================
+  // Clocks, resets and ports
+  // ==========================================================================
+  int         core_period_ps = 941;
+  int         tx_period_ps   = 2469;
+  int         tx_phase_ps    = 285;
+  logic       clocks_on      = 1'b0;
+
+  logic       clk_core  = 1'b0;
+  logic       clk_tx    = 1'b0;
+  logic       clk_test  = 1'b0;
+  logic       rst_n     = 1'b1;
+  logic       cfg_rst_n = 1'b1;
+  logic       tx_rst_n  = 1'b1;
+  logic [3:0] rx_rst_n  = 4'hF;
+  logic [lttpr_pkg::SCAN_CHAINS-1:0] scan_in = '0;
+  wire  [lttpr_pkg::SCAN_CHAINS-1:0] scan_out;
+
+  wire        s_axi_awvalid;
+  wire        s_axi_awready;
+  wire [11:0] s_axi_awaddr;
+  wire [2:0]  s_axi_awprot;
+  wire        s_axi_wvalid;
+  wire        s_axi_wready;
+  wire [31:0] s_axi_wdata;
+  wire [3:0]  s_axi_wstrb;
+  wire        s_axi_bvalid;
+  wire        s_axi_bready;
+  wire [1:0]  s_axi_bresp;
+  wire        s_axi_arvalid;
+  wire        s_axi_arready;
+  wire [11:0] s_axi_araddr;
+  wire [2:0]  s_axi_arprot;
+  wire        s_axi_rvalid;
+  wire        s_axi_rready;
+  wire [31:0] s_axi_rdata;
+  wire [1:0]  s_axi_rresp;
+  wire        irq;
+  wire        cfg_phase;
+  wire        aux_tx;
+  wire        aux_tx_en;
+
+  wire        clk_rx0;
+  wire        clk_rx1;
+  wire        clk_rx2;
+  wire        clk_rx3;
+  wire [19:0] rx0_data;
+  wire [19:0] rx1_data;
+  wire [19:0] rx2_data;
+  wire [19:0] rx3_data;
+  wire [19:0] tx0_data;
+  wire [19:0] tx1_data;
+  wire [19:0] tx2_data;
+  wire [19:0] tx3_data;
+
+  initial begin
+    #0.001;
+    wait (clocks_on);
+    forever begin
+      clk_core = 1'b1;
+      #(real'(core_period_ps / 2) / 1000.0);
+      clk_core = 1'b0;
+      #(real'(core_period_ps - core_period_ps / 2) / 1000.0);
+    end
+  end
+
+  initial begin
+    #0.001;
+    wait (clocks_on);
+    #(real'(tx_phase_ps) / 1000.0);
+    forever begin
+      clk_tx = 1'b1;
+      #(real'(tx_period_ps / 2) / 1000.0);
+      clk_tx = 1'b0;
+      #(real'(tx_period_ps - tx_period_ps / 2) / 1000.0);
+    end
+  end
+
+  always #2.5 clk_test = ~clk_test;
+
+  // ==========================================================================
+  // Design and models
+  // ==========================================================================
+  lttpr dut (
+    .clk_core      (clk_core),
+    .rst_n         (rst_n),
+    .clk_test      (clk_test),
+    .test_mode     (1'b0),
+    .scan_en       (1'b0),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .cfg_rst_n     (cfg_rst_n),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_awprot  (s_axi_awprot),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_arprot  (s_axi_arprot),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp),
+    .irq           (irq),
+    .cfg_phase     (cfg_phase),
+    .aux_rx        (1'b0),
+    .aux_tx        (aux_tx),
+    .aux_tx_en     (aux_tx_en),
+    .clk_rx0       (clk_rx0),
+    .clk_rx1       (clk_rx1),
+    .clk_rx2       (clk_rx2),
+    .clk_rx3       (clk_rx3),
+    .rx0_rst_n     (rx_rst_n[0]),
+    .rx1_rst_n     (rx_rst_n[1]),
+    .rx2_rst_n     (rx_rst_n[2]),
+    .rx3_rst_n     (rx_rst_n[3]),
+    .rx0_data      (rx0_data),
+    .rx1_data      (rx1_data),
+    .rx2_data      (rx2_data),
+    .rx3_data      (rx3_data),
+    .clk_tx        (clk_tx),
+    .tx_rst_n      (tx_rst_n),
+    .tx0_data      (tx0_data),
+    .tx1_data      (tx1_data),
+    .tx2_data      (tx2_data),
+    .tx3_data      (tx3_data)
+  );
+
+  lane_source #(.LANE(0)) u_source0 (.clk_rx(clk_rx0), .rx_data(rx0_data));
+  lane_source #(.LANE(1)) u_source1 (.clk_rx(clk_rx1), .rx_data(rx1_data));
+  lane_source #(.LANE(2)) u_source2 (.clk_rx(clk_rx2), .rx_data(rx2_data));
+  lane_source #(.LANE(3)) u_source3 (.clk_rx(clk_rx3), .rx_data(rx3_data));
+
+  axi_master u_axi (
+    .clk_core  (clk_core),
+    .cfg_phase (cfg_phase),
+    .rst_n     (rst_n),
+    .cfg_rst_n (cfg_rst_n),
+    .awvalid   (s_axi_awvalid),
+    .awready   (s_axi_awready),
+    .awaddr    (s_axi_awaddr),
+    .awprot    (s_axi_awprot),
+    .wvalid    (s_axi_wvalid),
+    .wready    (s_axi_wready),
+    .wdata     (s_axi_wdata),
+    .wstrb     (s_axi_wstrb),
+    .bvalid    (s_axi_bvalid),
+    .bready    (s_axi_bready),
+    .bresp     (s_axi_bresp),
+    .arvalid   (s_axi_arvalid),
+    .arready   (s_axi_arready),
+    .araddr    (s_axi_araddr),
+    .arprot    (s_axi_arprot),
+    .rvalid    (s_axi_rvalid),
+    .rready    (s_axi_rready),
+    .rdata     (s_axi_rdata),
+    .rresp     (s_axi_rresp)
+  );
+
+  // ==========================================================================
+  // Verdict
+  // ==========================================================================
+  string first_failure = "";
+
+  function automatic void check(input logic condition, input string message);
+    if (condition) return;
+    if (first_failure == "") first_failure = message;
+    fail(message);
+  endfunction
+
+  task automatic finish_bench();
+    if (failures == 0) begin
+      $display("PASS %s", BENCH);
+      $finish;
+      wait (1'b0);
+    end
+    if (first_failure == "") first_failure = $sformatf("%0d checks of the bench parts failed", failures);
+    $display("FAIL %s: %s", BENCH, first_failure);
+    $fatal(1, "%s failed", BENCH);
+  endtask
+
+  // ==========================================================================
+  // TX stream followers
+  // ==========================================================================
+  // Each lane's TX groups are followed against the RX history. A stream
+  // opens at an SR, at the latest place in the history that its first
+  // groups follow, and must then go on one group after the other. It may
+  // move on to a new alignment only at that alignment's SR, never to an
+  // earlier place, and a down or disabled lane may send its fill. Where idle
+  // words are allowed, the stream resumes at its next group or at an SR.
+  // FEC parity groups are rebuilt by the parity update, so any group is
+  // taken in a parity slot, and they leave the TX running disparity alone.
+  // A group out of place is reported with the place the stream went on
+  // from, and the stream is followed on from there.
+  typedef enum int {FOLLOW_IDLE, FOLLOW_OPENING, FOLLOW_FORWARD, FOLLOW_SPLICE, FOLLOW_FILL, FOLLOW_LOST} follow_t;
+
+  localparam int OPENING_GROUPS = 8;
+  localparam int SPLICE_GROUPS  = 8;
+  localparam int SPLICE_REACH   = 1024;
+  localparam int SEARCH_DEPTH   = 4096;
+
+  string      case_name   = "";
+  logic       follow_on   = 1'b0;
+  logic       gap_allowed = 1'b0;
+  longint     tx_cycle    = 0;
+  follow_t    follow_state [LANES];
+  longint     next_index [LANES];
+  longint     stream_end [LANES];
+  logic [9:0] pending [LANES][$];
+  longint     continue_at [LANES];
+  logic       port_rd [LANES];
+  logic       port_rd_known [LANES];
+  logic       may_fill [LANES];
+  logic       sending [LANES];
+  logic       ever_sent   = 1'b0;
+  int         tx_starts   = 0;
+  int         gaps        = 0;
+  int         resumes     = 0;
+  int         stream_faults = 0;
+  real        start_ns    = 0.0;
+  logic       step_failed = 1'b0;
+
+  function automatic string where_now(input int lane);
+    return $sformatf("%s: lane %0d", case_name, lane);
+  endfunction
+
+  function automatic string when_now();
+    if (tx_starts == 0) return $sformatf("cycle %0d, before TX start", tx_cycle);
+    return $sformatf("cycle %0d, %0.1f ns after TX start", tx_cycle, $realtime - start_ns);
+  endfunction
+
+  function automatic void stream_fault(input string message);
+    stream_faults++;
+    check(1'b0, message);
+  endfunction
+
+  function automatic logic parity_slot(input history_t entry);
+    return entry.raw && int'(entry.position) > FEC_DATA;
+  endfunction
+
+  function automatic logic fits(input int lane, input longint index, input logic [9:0] group);
+    history_t    entry;
+    logic [10:0] want;
+    logic [9:0]  seen;
+    if (index < 0 || index >= history_head[lane] || index <= history_head[lane] - HISTORY_DEPTH) return 1'b0;
+    entry = history[lane][index % HISTORY_DEPTH];
+    if (!entry.used) return 1'b0;
+    if (parity_slot(entry)) return 1'b1;
+    want = expected_symbol(entry);
+    if (want[10]) return group == want[9:0];
+    seen = decode_any(group);
+    return seen[9] && seen[8:0] == want[8:0];
+  endfunction
+
+  function automatic logic is_symbol(input logic [9:0] group, input logic [8:0] symbol);
+    return decode_any(group) == {1'b1, symbol};
+  endfunction
+
+  function automatic logic run_fits(input int lane, input longint index, input int length);
+    for (int i = 0; i < length; i++) if (!fits(lane, index + i, pending[lane][i])) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic void port_disparity(input int lane, input longint index, input logic [9:0] group);
+    logic [11:0] result;
+    int          required;
+    if (index >= 0 && parity_slot(history[lane][index % HISTORY_DEPTH])) return;
+    required = required_rd(group);
+    check(required != 3, $sformatf("%s TX sends code violation %03h (%s)", where_now(lane), group, when_now()));
+    if (required == 3) return;
+    if (!port_rd_known[lane]) begin
+      if (required == 2) return;
+      port_rd[lane] = 1'(required);
+      port_rd_known[lane] = 1'b1;
+    end
+    result = decode(group, port_rd[lane]);
+    check(!result[9], $sformatf("%s TX disparity error, group %03h (%s)", where_now(lane), group, when_now()));
+    port_rd[lane] = result[11];
+  endfunction
+
+  function automatic void take_run(input int lane, input longint index);
+    foreach (pending[lane][i]) port_disparity(lane, index + i, pending[lane][i]);
+    next_index[lane] = index + pending[lane].size();
+    if (next_index[lane] > stream_end[lane]) stream_end[lane] = next_index[lane];
+    pending[lane].delete();
+    follow_state[lane] = FOLLOW_FORWARD;
+  endfunction
+
+  function automatic logic sr_slot(input int lane, input longint index);
+    history_t entry;
+    entry = history[lane][index % HISTORY_DEPTH];
+    return entry.used && !entry.raw && entry.k && entry.value == SYM_SR[7:0];
+  endfunction
+
+  // The stream opens at the latest SR in the history that the opening
+  // groups follow. A parity group can look like an SR, so failing that the
+  // stream goes on where it was.
+  function automatic void open_stream(input int lane);
+    longint first;
+    first = history_head[lane] - SEARCH_DEPTH;
+    if (first < 0) first = 0;
+    for (longint index = history_head[lane] - longint'(pending[lane].size()); index >= first; index--) begin
+      if (sr_slot(lane, index) && run_fits(lane, index, pending[lane].size())) begin
+        if (index != continue_at[lane]) port_rd_known[lane] = 1'b0;
+        if (index < stream_end[lane]) begin
+          stream_fault($sformatf("%s TX opens at symbol %0d, %0d groups before the end of its last stream (%s)",
+                                 where_now(lane), index, stream_end[lane] - index, when_now()));
+        end
+        take_run(lane, index);
+        return;
+      end
+    end
+    if (continue_at[lane] >= 0 && run_fits(lane, continue_at[lane], pending[lane].size())) begin
+      take_run(lane, continue_at[lane]);
+      return;
+    end
+    stream_fault($sformatf("%s TX opens at an SR with groups that follow no received stream (%s)", where_now(lane),
+                           when_now()));
+    pending[lane].delete();
+    follow_state[lane] = FOLLOW_LOST;
+  endfunction
+
+  // Place nearest to the due group where the pending groups follow. A short
+  // run is searched only close by, where it cannot match by chance.
+  function automatic longint nearest_run(input int lane, input longint due, input int length, input int reach);
+    for (longint distance = 1; distance <= reach; distance++) begin
+      if (run_fits(lane, due + distance, length)) return due + distance;
+      if (run_fits(lane, due - distance, length)) return due - distance;
+    end
+    return -1;
+  endfunction
+
+  // Leading BS groups, then at most an SR that opens a new alignment
+  function automatic int fill_length(input int lane);
+    int length;
+    if (!may_fill[lane]) return 0;
+    length = 0;
+    while (length < pending[lane].size() && is_symbol(pending[lane][length], SYM_BS)) length++;
+    if (length < pending[lane].size() && !is_symbol(pending[lane][length], SYM_SR)) return 0;
+    return length;
+  endfunction
+
+  function automatic void resolve_splice(input int lane);
+    longint     due;
+    longint     found;
+    int         length;
+    string      what;
+    string      sent;
+    logic [9:0] rest [$];
+    due = next_index[lane];
+
+    // A fill that began at a BS or a parity slot of the stream
+    length = fill_length(lane);
+    if (length > 0) begin
+      port_rd_known[lane] = 1'b0;
+      rest = pending[lane];
+      pending[lane].delete();
+      follow_state[lane] = FOLLOW_FILL;
+      foreach (rest[i]) follow_group(lane, rest[i]);
+      return;
+    end
+
+    // The stream went on after all
+    if (run_fits(lane, due, pending[lane].size())) begin
+      take_run(lane, due);
+      return;
+    end
+
+    found = -1;
+    for (length = pending[lane].size(); length >= 2 && found < 0; length--) begin
+      found = nearest_run(lane, due, length, length >= SPLICE_GROUPS ? SPLICE_REACH : 64);
+    end
+    if (found > due) what = $sformatf("%0d groups skipped", found - due);
+    else if (found >= 0) what = $sformatf("%0d groups repeated", due - found);
+    if (found >= 0) begin
+      sent = pending[lane].size() > 1 ? $sformatf("symbols %0d/%0d where %0d/%0d were due", found, found + 1, due, due + 1)
+                                      : $sformatf("symbol %0d where %0d was due", found, due);
+      stream_fault($sformatf("%s TX sends %s, %s (%s)", where_now(lane), sent, what, when_now()));
+    end else begin
+      stream_fault($sformatf("%s TX sends group %03h where symbol %0d was due, then groups that follow no received stream (%s)",
+                             where_now(lane), pending[lane][0], due, when_now()));
+    end
+
+    port_rd_known[lane] = 1'b0;
+    rest = pending[lane];
+    pending[lane].delete();
+    if (found < 0) begin
+      follow_state[lane] = FOLLOW_LOST;
+      return;
+    end
+    next_index[lane] = found;
+    follow_state[lane] = FOLLOW_FORWARD;
+    foreach (rest[i]) follow_group(lane, rest[i]);
+  endfunction
+
+  function automatic void start_pending(input int lane, input logic [9:0] group, input follow_t state);
+    if (follow_state[lane] != FOLLOW_FORWARD) continue_at[lane] = -1;
+    pending[lane].delete();
+    pending[lane].push_back(group);
+    follow_state[lane] = state;
+  endfunction
+
+  function automatic void follow_group(input int lane, input logic [9:0] group);
+    case (follow_state[lane])
+      FOLLOW_IDLE, FOLLOW_LOST: begin
+        if (is_symbol(group, SYM_SR)) begin
+          port_rd_known[lane] = 1'b0;
+          start_pending(lane, group, FOLLOW_OPENING);
+        end else if (may_fill[lane] && is_symbol(group, SYM_BS)) begin
+          port_rd_known[lane] = 1'b0;
+          follow_state[lane] = FOLLOW_FILL;
+          port_disparity(lane, -1, group);
+        end else if (follow_state[lane] == FOLLOW_IDLE) begin
+          stream_fault($sformatf("%s TX opens with group %03h, not an SR (%s)", where_now(lane), group, when_now()));
+          follow_state[lane] = FOLLOW_LOST;
+        end
+      end
+      FOLLOW_OPENING: begin
+        pending[lane].push_back(group);
+        if (pending[lane].size() >= OPENING_GROUPS) open_stream(lane);
+      end
+      FOLLOW_FORWARD: begin
+        if (is_symbol(group, SYM_SR)) begin
+          continue_at[lane] = next_index[lane];
+          start_pending(lane, group, FOLLOW_OPENING);
+        end else if (may_fill[lane] && is_symbol(group, SYM_BS) && fits(lane, next_index[lane], group)) begin
+          start_pending(lane, group, FOLLOW_SPLICE);
+        end else if (fits(lane, next_index[lane], group)) begin
+          port_disparity(lane, next_index[lane], group);
+          next_index[lane]++;
+          if (next_index[lane] > stream_end[lane]) stream_end[lane] = next_index[lane];
+        end else begin
+          start_pending(lane, group, FOLLOW_SPLICE);
+        end
+      end
+      FOLLOW_SPLICE: begin
+        pending[lane].push_back(group);
+        if (pending[lane].size() >= SPLICE_GROUPS) resolve_splice(lane);
+      end
+      FOLLOW_FILL: begin
+        if (is_symbol(group, SYM_BS)) begin
+          port_disparity(lane, -1, group);
+        end else if (is_symbol(group, SYM_SR)) begin
+          port_rd_known[lane] = 1'b0;
+          start_pending(lane, group, FOLLOW_OPENING);
+        end else begin
+          stream_fault($sformatf("%s TX sends %03h in its fill (%s)", where_now(lane), group, when_now()));
+          follow_state[lane] = FOLLOW_LOST;
+        end
+      end
+      default: ;
+    endcase
+  endfunction
+
+  // A splice can hand its last groups on to a new opening
+  function automatic void end_burst(input int lane);
+    for (int pass = 0; pass < 3; pass++) begin
+      if (follow_state[lane] == FOLLOW_SPLICE) resolve_splice(lane);
+      if (follow_state[lane] == FOLLOW_OPENING) open_stream(lane);
+    end
+  endfunction
+
+  // Idle words end a burst on every lane in the same cycle. A burst after
+  // the first is a TX start of its own.
+  always @(negedge clk_tx) begin
+    logic [19:0] words [LANES];
+    logic        any_sending;
+    logic        all_sending;
+    logic        was_sending;
+    longint      reference;
+    words = '{tx0_data, tx1_data, tx2_data, tx3_data};
+    tx_cycle++;
+    if (follow_on) begin
+      was_sending = sending[0] | sending[1] | sending[2] | sending[3];
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (words[lane] == 20'h0) begin
+          if (sending[lane]) end_burst(lane);
+          sending[lane] = 1'b0;
+        end else begin
+          if (!sending[lane] && follow_state[lane] == FOLLOW_FORWARD && fits(lane, next_index[lane], words[lane][9:0])) begin
+            resumes++;
+          end
+          sending[lane] = 1'b1;
+        end
+      end
+      any_sending = sending[0] | sending[1] | sending[2] | sending[3];
+      all_sending = sending[0] & sending[1] & sending[2] & sending[3];
+      if (any_sending && !was_sending) begin
+        tx_starts++;
+        start_ns = $realtime;
+      end
+      if (ever_sent && was_sending && !any_sending) begin
+        gaps++;
+        check(gap_allowed, $sformatf("%s: TX sends idle words after its stream opened (%s)", case_name, when_now()));
+      end
+      if (any_sending) ever_sent = 1'b1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (sending[lane]) for (int half = 0; half < 2; half++) follow_group(lane, words[lane][half * 10 +: 10]);
+      end
+
+      // Every lane sends in the same cycles, and its stream at the same place
+      if (!step_failed && any_sending != all_sending) begin
+        step_failed = 1'b1;
+        check(1'b0, $sformatf("%s: TX lanes sending %b%b%b%b in one cycle (%s)", case_name, sending[3], sending[2],
+                              sending[1], sending[0], when_now()));
+      end
+      reference = -1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (follow_state[lane] != FOLLOW_FORWARD) continue;
+        if (reference < 0) reference = next_index[lane];
+        else if (!step_failed && next_index[lane] != reference) begin
+          step_failed = 1'b1;
+          check(1'b0, $sformatf("%s: TX lanes out of step, symbols %0d %0d %0d %0d due (%s)", case_name, next_index[0],
+                                next_index[1], next_index[2], next_index[3], when_now()));
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Sequence helpers
+  // ==========================================================================
+  function automatic void step(input string name);
+    $display("%0.3f ns: %s", $realtime, name);
+  endfunction
+
+  task automatic wait_until(input real time_ns);
+    if (time_ns > $realtime) #(time_ns - $realtime);
+  endtask
+
+  function automatic void follow_reset();
+    for (int lane = 0; lane < LANES; lane++) begin
+      follow_state[lane] = FOLLOW_IDLE;
+      pending[lane].delete();
+      continue_at[lane] = -1;
+      port_rd_known[lane] = 1'b0;
+      sending[lane] = 1'b0;
+    end
+    ever_sent = 1'b0;
+    tx_starts = 0;
+    step_failed = 1'b0;
+  endfunction
+
+  function automatic void follow_init();
+    for (int lane = 0; lane < LANES; lane++) begin
+      next_index[lane] = 0;
+      stream_end[lane] = 0;
+      port_rd[lane] = 1'b0;
+      may_fill[lane] = 1'b0;
+    end
+    follow_reset();
+  endfunction
+
+  // The frame offset moves every lane's SR against the moment of power-up
+  task automatic power_up(input int frame_offset);
+    for (int lane = 0; lane < LANES; lane++) history_head[lane] = longint'(8192 - source_skew[lane] - frame_offset);
+    #0.5;
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    tx_rst_n = 1'b0;
+    rx_rst_n = 4'h0;
+    #0.5;
+    clocks_on = 1'b1;
+    u_source0.started = 1'b1;
+    u_source1.started = 1'b1;
+    u_source2.started = 1'b1;
+    u_source3.started = 1'b1;
+    #40.0;
+    @(negedge clk_core);
+    rx_rst_n = 4'hF;
+    tx_rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    rst_n = 1'b1;
+  endtask
+
+  // Every reset input low for 40 ns with the clocks running
+  task automatic reset_all();
+    @(negedge clk_core);
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    tx_rst_n = 1'b0;
+    rx_rst_n = 4'h0;
+    @(negedge clk_tx);
+    follow_reset();
+    #40.0;
+    @(negedge clk_core);
+    rx_rst_n = 4'hF;
+    tx_rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    rst_n = 1'b1;
+  endtask
+
+  // Every lane follows its stream or its fill, in step, for RUNNING_WORDS
+  // words
+  task automatic wait_running(input real timeout_ns, input string what);
+    real  limit;
+    int   stable;
+    logic good;
+    limit = $realtime + timeout_ns;
+    stable = 0;
+    while (stable < RUNNING_WORDS) begin
+      @(posedge clk_tx);
+      if ($realtime > limit) begin
+        check(1'b0, $sformatf("%s: TX not running in step within %0.0f ns", what, timeout_ns));
+        finish_bench();
+      end
+      good = 1'b1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (!sending[lane] || !(follow_state[lane] inside {FOLLOW_FORWARD, FOLLOW_FILL})) good = 1'b0;
+        if (follow_state[lane] == FOLLOW_FILL && !may_fill[lane]) good = 1'b0;
+      end
+      stable = good ? stable + 1 : 0;
+    end
+    step($sformatf("running in step: %s", what));
+  endtask
+
+  // STATUS polled until the time given, with tx_started held at 1
+  task automatic hold_started(input real until_ns, input string what);
+    logic [31:0] value;
+    while ($realtime < until_ns) begin
+      u_axi.read(REG_STATUS, value);
+      if (value[STATUS_TX_STARTED] !== 1'b1) begin
+        check(1'b0, $sformatf("%s: STATUS %08h, tx_started fell (%s)", what, value, when_now()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic expect_no_underflow(input string what);
+    logic [31:0] value;
+    u_axi.read(REG_IRQ_STATUS, value);
+    check(value[IRQ_UNDERFLOW] === 1'b0, $sformatf("%s: IRQ_STATUS %08h, TX underflow", what, value));
+  endtask
+
+  task automatic clear_irq();
+    u_axi.write(REG_IRQ_STATUS, 32'h0000_003F);
+  endtask
+
+  // ==========================================================================
+  // Alignment timing
+  // ==========================================================================
+  longint opened_at = -1;
+
+  always @(negedge clk_tx) begin
+    if (follow_on && opened_at < 0 && follow_state[0] == FOLLOW_FORWARD) opened_at = stream_end[0] - longint'(OPENING_GROUPS);
+  end
+
+  // Index of the next SR that has reached the RX pins of every lane
+  task automatic sr_passed(output longint index);
+    longint latest;
+    latest = 0;
+    for (int lane = 0; lane < LANES; lane++) if (history_head[lane] > latest) latest = history_head[lane];
+    index = (latest + FRAME - 1) / FRAME * FRAME;
+    for (int lane = 0; lane < LANES; lane++) wait (history_head[lane] > index && history_time[lane][index % HISTORY_DEPTH] != 0);
+    wait_until(latest_capture(index, 4'hF));
+  endtask
+
+  function automatic real latest_capture(input longint index, input logic [3:0] lanes);
+    real latest;
+    latest = 0.0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lanes[lane] && real'(history_time[lane][index % HISTORY_DEPTH]) / 1000.0 > latest) begin
+        latest = real'(history_time[lane][index % HISTORY_DEPTH]) / 1000.0;
+      end
+    end
+    return latest;
+  endfunction
+
+  task automatic wait_lanes_up(input string what);
+    logic [31:0] value;
+    real         limit;
+    limit = $realtime + 5000.0;
+    value = '0;
+    while (value[7:4] != 4'hF && $realtime < limit) u_axi.read(REG_STATUS, value);
+    if (value[7:4] != 4'hF) begin
+      check(1'b0, $sformatf("%s: lanes not up within 5000 ns, STATUS %08h", what, value));
+      finish_bench();
+    end
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+  // After each reset, lane 3 is disabled just after an SR has passed every
+  // lane, so that three lanes align on a later SR. A first run measures
+  // when that alignment's TX start comes. In the trials lane 3 is enabled
+  // again shortly before it, so that deskew returns to its search before
+  // TX start and aligns all four lanes on the next SR. From that TX start
+  // on, no idle word, no underflow and no group out of place.
+  // The skews and clock phases are one set at which the four-lane TX start
+  // at a depth of 8 leaves the writers at the full level in some trials.
+  // The clk_tx phase matters to within about 40 ps.
+  initial begin
+    longint sr_index;
+    longint sr_steps;
+    real    sr_ns;
+    real    delay_ns;
+    real    enable_ns;
+    int     faults_before;
+    int     hit_trials;
+    init_8b10b();
+    init_gf();
+    init_state();
+    follow_init();
+    source_rx_phase_ps = '{1622, 1961, 634, 369};
+    source_skew = '{3, 4, 1, 11};
+    hit_trials = 0;
+    $display("FIFO_DEPTH %0d, TX_START_LEVEL %0d", lttpr_pkg::FIFO_DEPTH, lttpr_pkg::TX_START_LEVEL);
+
+    fork
+      begin
+        #400000.0;
+        check(1'b0, "watchdog: the bench is still running after 400 us");
+        finish_bench();
+      end
+    join_none
+
+    // Three-lane TX start, measured
+    case_name = "three lanes after power-up";
+    power_up(0);
+    follow_on = 1'b1;
+    may_fill[3] = 1'b1;
+    u_axi.write(REG_CONTROL, CONTROL_ALL_LANES);
+    wait_lanes_up(case_name);
+    sr_passed(sr_index);
+    u_axi.write(REG_CONTROL, CONTROL_NO_LANE3);
+    wait (tx_starts > 0);
+    wait (opened_at >= 0);
+    sr_steps = (opened_at - sr_index) / FRAME;
+    delay_ns = start_ns - latest_capture(opened_at, 4'h7);
+    step($sformatf("TX start on the SR %0d frames after the one awaited, %0.1f ns after it passed lanes 0 to 2",
+                   sr_steps, delay_ns));
+    check(opened_at > sr_index && (opened_at - sr_index) % FRAME == 0,
+          $sformatf("%s: stream opens at symbol %0d, not at an SR after symbol %0d", case_name, opened_at, sr_index));
+    wait_running(5000.0, case_name);
+
+    for (int trial = 0; trial < TRIALS; trial++) begin
+      enable_ns = ENABLE_FIRST_NS + real'(trial) * ENABLE_STEP_NS;
+      case_name = $sformatf("lane 3 enabled %0.1f ns before TX start", -enable_ns);
+      faults_before = stream_faults;
+      follow_on = 1'b0;
+      may_fill[3] = 1'b1;
+      reset_all();
+      opened_at = -1;
+      gaps = 0;
+      follow_on = 1'b1;
+      u_axi.write(REG_CONTROL, CONTROL_ALL_LANES);
+      wait_lanes_up(case_name);
+      sr_passed(sr_index);
+      u_axi.write(REG_CONTROL, CONTROL_NO_LANE3);
+      for (int lane = 0; lane < 3; lane++) begin
+        wait (history_head[lane] > sr_index + sr_steps * FRAME &&
+              history_time[lane][(sr_index + sr_steps * FRAME) % HISTORY_DEPTH] != 0);
+      end
+      sr_ns = latest_capture(sr_index + sr_steps * FRAME, 4'h7);
+      wait_until(sr_ns + delay_ns + enable_ns);
+      u_axi.write(REG_CONTROL, CONTROL_ALL_LANES);
+      if (tx_starts > 0) begin
+        check(1'b0, $sformatf("%s: TX started before lane 3 was enabled again, so the case did not run", case_name));
+        finish_bench();
+      end
+
+      wait (tx_starts > 0);
+      step($sformatf("trial %0d: TX start %0.1f ns after the SR that three lanes would have aligned on", trial,
+                     start_ns - sr_ns));
+      wait (follow_state[3] == FOLLOW_FORWARD);
+      may_fill[3] = 1'b0;
+      hold_started(start_ns + RUN_NS, case_name);
+      wait_running(1000.0, case_name);
+      expect_no_underflow(case_name);
+      check(tx_starts == 1 && gaps == 0, $sformatf("%s: %0d TX starts and %0d idle runs seen", case_name, tx_starts, gaps));
+      if (stream_faults != faults_before) hit_trials++;
+      step($sformatf("trial %0d, %s: %0d stream faults", trial, case_name, stream_faults - faults_before));
+    end
+
+    $display("%0d of %0d trials with stream faults", hit_trials, TRIALS);
+    finish_bench();
+  end
+
+endmodule
