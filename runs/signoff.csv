@@ -147,22 +147,22 @@ lttpr_power,wire_length_um,114539
 lttpr_repair,bench_cold_fifo_peak_words,24
 lttpr_repair,bench_full_symbols_per_kcycle,1000
 lttpr_repair,bench_symbols_per_kcycle,762
-lttpr_repair,bench_window_end_ns,12026
-lttpr_repair,bench_window_start_ns,735
-lttpr_repair,cell_area_um2,2245.87
+lttpr_repair,bench_window_end_ns,12028
+lttpr_repair,bench_window_start_ns,737
+lttpr_repair,cell_area_um2,2276.58
 lttpr_repair,core_area_um2,21444.7
 lttpr_repair,die_area_um2,21444.7
-lttpr_repair,excepted_endpoints,4813
+lttpr_repair,excepted_endpoints,4829
 lttpr_repair,exceptions,22
-lttpr_repair,hold_slack_ns,0.011071
+lttpr_repair,hold_slack_ns,0.011606
 lttpr_repair,max_delays_ns,9.014
-lttpr_repair,own_cells_power_mw,3.55774
+lttpr_repair,own_cells_power_mw,3.62093
 lttpr_repair,period_ns,0.941
-lttpr_repair,power_mw,24.3431
-lttpr_repair,setup_slack_ns,0.039513
-lttpr_repair,synth_cells,9555
-lttpr_repair,timed_endpoints,12518
-lttpr_repair,wire_length_um,129803
+lttpr_repair,power_mw,24.4051
+lttpr_repair,setup_slack_ns,0.02551
+lttpr_repair,synth_cells,9698
+lttpr_repair,timed_endpoints,12610
+lttpr_repair,wire_length_um,132105
 lttpr_spare,bench_cold_fifo_peak_words,28
 lttpr_spare,bench_full_symbols_per_kcycle,1000
 lttpr_spare,bench_symbols_per_kcycle,762
