@@ -26,8 +26,10 @@ changes by a reader with no part in them, given the specification, the
 interface and the scripts; they name the clean ``make signoff`` of
 release 1.3, run signoff_05. Rows DR-47 to DR-55 concern release 1.4, the
 repair release, from cases run on release 1.3 at its ports; each names a
-bench of tests/repair that ``make repair-tests`` runs on release 1.4 and
-``make repair-tests-on-1.3`` on release 1.3.
+bench of tests/repair that ``make repair-tests`` runs on release 1.5 and
+``make repair-tests-on-1.3`` on release 1.3. Rows DR-56 to DR-58 concern
+release 1.5, from cases run on release 1.4 at its ports; their benches run
+on release 1.4 in ``make repair-tests-on-1.4``.
 
 Each row names what covers its failing case and the state of that cover
 at commit 79fe4a1. Most of it is run signoff_02, the clean ``make
@@ -678,3 +680,34 @@ The findings, their fixes and their coverage are listed below.
        margin is 12 ps.
      - ``make test-targets`` with its planted top, and the targets of the
        clean ``make signoff`` of release 1.4.
+   * - DR-56
+     - serious
+     - At FIFO_DEPTH 8, with every clock running, the TX FIFOs of release
+       1.4 still dropped pairs after a TX start: while no read was seen,
+       deskew's backlog went out at one group a core cycle, so the readers
+       started at five words and the writers saw eight.
+     - While no read is seen, aligned groups go out one pair per fill
+       credit, at the readers' rate (specification, sections 5.1 and 13.3).
+     - Benches ``tx_depth8_cold_tb`` and ``tx_depth8_restart_tb``: pass on
+       release 1.5 and fail on release 1.4. ``tx_depth8_drain_tb``, a new
+       alignment as the FIFOs drain, fails on both and stays open, and so
+       does ``tx_depth8_pause_tb`` at depths 8 and 10 (runs/repair_02.rst).
+   * - DR-57
+     - moderate
+     - A frame whose first payload bit, a 0, lacked its mid-bit transition
+       left the line low past 5.5 H, and the receiver returned to its idle
+       state without ending a frame, so the sink's reply after it was
+       answered.
+     - With the line low at 5.5 H the receiver waits 2.5 H more, and an
+       edge in that time makes the frame malformed.
+     - Bench ``aux_first_bit_tb``: passes on release 1.5 and fails on
+       release 1.4.
+   * - DR-58
+     - moderate
+     - An ``rst_n`` shorter than two clk_core edges set IRQ_STATUS.lock_lost,
+       because a lane's lock fell a few clk_rx edges after the register
+       file had left its reset.
+     - The band keeps a lane's lock copy at 0 from the core reset until the
+       lane's lock has been seen at 0 (specification, section 2.3).
+     - Bench ``irq_short_reset_tb``, 36 pulse lengths and phases: passes on
+       release 1.5 and fails on release 1.4.

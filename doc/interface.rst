@@ -232,8 +232,8 @@ The fields of IRQ_STATUS (0x00C, W1C) are listed below. Each bit is set by its
 event and cleared by writing 1 to it with ``s_axi_wstrb[0]`` set. IRQ_ENABLE
 (0x010, RW, reset 0) has the same layout. ``irq`` is the registered OR of
 IRQ_STATUS AND IRQ_ENABLE, one clk_cfg cycle after the bit. A reset of one
-domain alone sets no bit, and an event that falls within such a reset can be
-lost.
+domain alone sets no bit, nor does ``rst_n`` of any length, and an event that
+falls within such a reset can be lost.
 
 =====  =================  ==================================================================
 Bit    Field              Event

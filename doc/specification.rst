@@ -43,8 +43,9 @@ partition  ``lttpr_lane``  ``u_lane0`` to ``3``  19,000 each
 The sizing parameter is ``FIFO_DEPTH`` in package ``lttpr_pkg``, the depth in
 words of the elastic buffer and of the TX FIFO. It was planned at 16 and is set
 to 32 after the first synthesis. It may be any even value from 8 to 32, and any
-other value fails elaboration, but below 24 the TX FIFO can drop pairs
-(section 13.3). It is a package constant, because a hardened partition is
+other value fails elaboration, but at 8 and 10 the TX FIFO can drop a pair in
+the refill after a clk_core pause (section 13.3). It is a package constant,
+because a hardened partition is
 instantiated without parameter overrides. ``TX_START_LEVEL`` is
 ``FIFO_DEPTH / 2`` words, 16 at the set depth.
 
@@ -103,6 +104,14 @@ outputs follow the port. This test-mode selection is built from instantiated
 cells of the ASAP7 library (an inverter and two AO22 gates), so that synthesis
 cannot merge it into the logic behind it and let the port reach the domain's
 registers in ``func``.
+
+An ``rst_n`` shorter than two clk_core edges resets clk_core for two cycles
+only, while a lane's lock comes from clk_rx and falls a few clk_rx edges
+later, after the register file has left its own reset. The top therefore
+keeps each lane's lock copy at 0 from the clk_core reset until that lane's
+lock has been seen at 0 outside the lane's status reset, so that the lock
+falls once, within the reset, and IRQ_STATUS.lock_lost is not set by a
+reset of any length.
 
 The effect of each reset port alone is listed below.
 
@@ -539,10 +548,13 @@ The first read seen after 16 core cycles without one sets a base at that
 number. While reads are seen, no aligned group goes out that would take
 the number more than two over the base, so the FIFOs keep about the level
 at which they started and the backlog waits in the deskew buffers, at
-every depth and link rate. Fill pairs keep their credit pacing and count
-in the number too. While no read is seen, before TX start and after an
-underflow, the window is open. The number and its base restart while the
-writers are held.
+every depth and link rate. While no read is seen, before TX start and
+after an underflow, aligned groups go out one pair per fill credit, at the
+readers' rate, as fill pairs do before alignment. A backlog therefore
+cannot fill the FIFOs in the time that TX start and the first reads take
+to reach clk_core, about eight clk_tx cycles. Fill pairs keep their credit
+pacing and count in the number too. The number and its base restart while
+the writers are held.
 
 5.2 Register File
 -----------------
@@ -719,7 +731,10 @@ lasts 4 H and whose low half at least 4 H, each within H/2. Line activity
 without one is no frame and is ignored, while a frame broken after its
 SYNC_END (a mid-bit transition missing, a STOP half of the wrong length or an
 edge inside STOP) is a malformed frame. It ends once the line has been low
-for 4.5 H or high for 5.5 H. An I2C-over-AUX request, a malformed frame and
+for 4.5 H or high for 5.5 H. A first payload bit without its mid-bit
+transition leaves the line high, or low until 6 H or 7 H after the fall of
+SYNC_END. A line that stays low for 8 H looks the same as the tail of a
+burst that ended with its STOP, and is no frame. An I2C-over-AUX request, a malformed frame and
 a LEN above 15 are treated as requests that are not answered, and are not
 snooped.
 
@@ -829,8 +844,8 @@ Term                        Stages
                             and one more word for a symbol in the later part of the window
 4 T_core                    EB write pointer synchronizer (two stages), pointer copy, one period of clock phase
 18 T_core                   EB read to TX FIFO write, as budgeted above
-(TX_START_LEVEL + 3) T_tx   words ahead of the symbol's word in the TX FIFO, which runs at ``TX_START_LEVEL + 1`` to
-                            ``TX_START_LEVEL + 3`` words from a start on the count of groups sent (section 5.5)
+(TX_START_LEVEL + 3) T_tx   words ahead of the symbol's word in the TX FIFO, which runs at about ``TX_START_LEVEL``
+                            to ``TX_START_LEVEL + 1`` words (section 13.3), and two words to spare
 4 T_tx                      reader's write pointer synchronizer (two stages), TX port register, and one T_tx kept
                             from the bound of release 1.3, whose start path was four stages longer
 1 T_tx                      clock phase between the FIFO write and the first clk_tx edge
@@ -1168,33 +1183,45 @@ wire at SS) = 1,200 ps, and the minimum stays at -100 ps.
 13.3 TX FIFO Headroom
 ---------------------
 
-TX start is taken from the count of groups that deskew sent (section 5.5),
-about two clk_tx cycles after the FIFO write of the start count's last group,
-and about one word arrives in every clk_tx cycle. A FIFO then runs at about
-``TX_START_LEVEL + 1`` to ``TX_START_LEVEL + 3`` words, 17 to 19 at the set
-depth of 32. The reader sees a write about two clk_tx cycles late and the
-writer sees a read about 1.5 words late, so the level must stay between about
-3 words and ``FIFO_DEPTH - 1.5``. Deskew's catch-up after an alignment adds
-about 2.5 words for a while, and the start about one word of quantization.
-A group pair that meets a full FIFO is dropped (section 4.3).
+The reader sees a write about two clk_tx cycles late and the writer sees a
+read about 1.5 words late, so a FIFO's level must stay between about 3
+words and ``FIFO_DEPTH - 1.5``, 3 to 6.5 words at the smallest depth. A
+group pair that meets a full FIFO is dropped (section 4.3).
 
-Once the readers run, the TX FIFO window of section 5.1 holds deskew's
-catch-up after an alignment at the level of the start, so that it adds
-nothing to the level, and a TX pattern in force across the alignment keeps
-its level too. Every group of a running stream is kept at depths 24 and 32
-in the bench's runs, the clk_tx pause aside (section 2.3). Two cases drop
-pairs at smaller depths, because the FIFOs have run empty and no read
-limits their refill. At 16, a pair can be dropped in the fill of clock
-recovery across a clk_core pause. At 8, the elastic buffers' backlog after
-a clk_core pause drops pairs as well, and the groups that the pause held in
-the lane pipeline arrive before those that count towards TX start. Depths
-below 24 therefore do not yet meet section 4.3 after a clk_core pause,
-although they elaborate and keep every group in the bench's other runs. Each
-clk_core pause that empties the TX FIFOs adds its gap to the latency for
-good, because the RX and TX rates are equal, and the window keeps that
-backlog in the deskew buffers. At 32, four pauses of 51 to 60 ns filled a
-lane's deskew buffer, which raises the deskew error and realigns the
-lanes; no bench runs such a sequence.
+Until reads are seen in clk_core, about eight clk_tx cycles after TX start
+sets, deskew sends at the readers' rate (section 5.1), so the level at
+which the readers start does not grow by a backlog. TX start sets from the
+count of groups sent (section 5.5), and once the readers run, the TX FIFO
+window holds the level at which they started. The readers then see about
+``TX_START_LEVEL - 2`` to ``TX_START_LEVEL - 1`` words and the writers
+about three words more. The table below gives the levels that the bench's
+TX start, alignment, clock recovery and cold-start runs showed, sampled on
+lane 0 at every clk_tx edge while reading (reader) and at every core edge
+while the writer runs (writer), with the most frequent values first and
+single samples at a restart left out (tests/repair/levels.sh,
+runs/repair_02.rst).
+
+==========  =====================  =====================
+Depth       Reader sees (words)    Writer sees (words)
+==========  =====================  =====================
+8           2 to 3, up to 4        5 to 6, up to 7
+10          3 to 4, up to 5        5 to 7, up to 8
+12          4 to 5, up to 6        6 to 7, up to 8
+16          6 to 7, up to 8        8 to 9, up to 11
+24          10 to 11, up to 12     12 to 13, up to 15
+32          14 to 15, up to 16     16 to 17, up to 19
+==========  =====================  =====================
+
+No group of a running stream is lost in these runs at the depths of the table with every
+clock running. A clk_core pause stops deskew while the readers go on, and
+the groups that the pause held in the lane pipeline arrive while the
+writers still see the reads from before it. At 8 and 10 words the refill
+after a 7.5 to 8.4 ns pause then drops a pair, and depths 12 to 32 keep
+every group. Each clk_core pause that empties the TX FIFOs adds its gap to
+the latency for good, because the RX and TX rates are equal, and the
+window keeps that backlog in the deskew buffers. At 32, four pauses of 51
+to 60 ns filled a lane's deskew buffer, which raises the deskew error and
+realigns the lanes; no bench runs such a sequence.
 
 13.4 Hold Buffers
 -----------------

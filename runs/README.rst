@@ -56,7 +56,10 @@ and which was taken out again (runs/repair_01.rst, section 3); row
 signoff_11 is the ``make signoff`` of release 1.4 on layouts rebuilt
 from signoff_09's RTL, with the same figures. Row signoff_12 is the
 ``make signoff`` of the final release 1.4, with the TX FIFO window of
-repair/07 and a new top (runs/repair_01.rst, section 6).
+repair/07 and a new top (runs/repair_01.rst, section 6). Row signoff_13 is the
+``make signoff`` of release 1.5 (runs/repair_02.rst), whose top passed
+every check but the record, and row signoff_13r the top's sign-off
+repeated with ``--record`` on the same layout.
 
 ==============  =======  =====  =========  =======  =========  =======  ========  =======  =========
 Run             Commit   Level  Stage      WNS      TNS        Hold     Overflow  DRC      Cell area
@@ -131,6 +134,8 @@ signoff_11      5d74fc8  lane   GDS        +56.3    0.0        +11.8    0       
 signoff_11      5d74fc8  top    GDS        +84.0    0.0        +10.3    0         0        2,135.6
 signoff_12      da5bddf  lane   GDS        +56.3    0.0        +11.8    0         0        2,177.0
 signoff_12      da5bddf  top    GDS        +39.5    0.0        +11.1    0         0        2,245.9
+signoff_13      50eb2c6  lane   GDS        +56.3    0.0        +11.8    0         0        2,177.0
+signoff_13r     50eb2c6  top    GDS        +25.5    0.0        +11.6    0         0        2,276.6
 ==============  =======  =====  =========  =======  =========  =======  ========  =======  =========
 
 2 Records
@@ -222,6 +227,11 @@ signoff_12      da5bddf  top    GDS        +39.5    0.0        +11.1    0       
 ``spare_01.rst``
   Release 1.3's trial layouts: spare groups, the SRAM clearance, the
   top's hold margin and the divider's place in its chain.
+
+``repair_02.rst``
+  Release 1.5's mends: the TX FIFO levels at depth 8 before and after the
+  paced fill, the drain case that stays open, the AUX and reset mends, and
+  the top's trial layouts to the global route with the divider's place.
 
 3 RTL Freeze
 ------------
