@@ -718,7 +718,7 @@ Manchester-II with a half-bit period H of ``AUX_HALF_BIT`` clk_cfg cycles
 high. The idle line is 0. The receiver accepts an edge within H/2 of its
 nominal time, counted from the previous edge, and does not count the SYNC
 zeros. Its count restarts at every accepted edge, so a sender whose rate is
-off by less than that per bit is accepted too. A new ``AUX_HALF_BIT`` takes
+off by less than a tenth is accepted too. A new ``AUX_HALF_BIT`` takes
 effect one clk_cfg cycle after the write. An edge is judged by the half-bit
 period in force when it comes, whatever period its interval began under.
 
