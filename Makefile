@@ -291,7 +291,8 @@ TEST_JOBS ?= 8
 # list, and one that fails for another reason is a failure like any other.
 # restart-sweep-second-form: every point passes on the planted second form.
 # repair-tests-open: tx_depth8_pause_tb loses groups in the refill after a clk_core pause,
-# and tx_depth8_drain_tb in the refill after an underflow that a new alignment follows.
+# and tx_depth8_drain_tb, with no group lost, breaks lane 0's running disparity after
+# the lane's RX reset.
 LISTED_MISSES := restart-sweep-second-form repair-tests-open
 miss_reason_restart-sweep-second-form := grep -q "^restart sweep: PASS (second-form) in" \
   $(BUILD)/restart_sweep_second_form.log
@@ -299,8 +300,9 @@ miss_reason_repair-tests-open := grep -q "^FAIL tx_depth8_pause_tb (status 1," $
   && grep -q "^FAIL tx_depth8_pause_tb: lane [0-3] trial [0-9]*: groups [0-9]* to [0-9]* skipped" \
   $(BUILD)/repair_tests/repair-src-pass-open/tx_depth8_pause_tb/run.log \
   && grep -q "^FAIL tx_depth8_drain_tb (status 1," $(BUILD)/repair_tests_open.log \
-  && grep -q "^FAIL tx_depth8_drain_tb: rx0_rst_n .* ns from an SR of lane [0-3]: lane [0-3] TX sends symbols .* groups skipped" \
-  $(BUILD)/repair_tests/repair-src-pass-open/tx_depth8_drain_tb/run.log
+  && grep -q "^FAIL tx_depth8_drain_tb: rx0_rst_n .* ns from an SR of lane [0-3]: lane 0 TX disparity error" \
+  $(BUILD)/repair_tests/repair-src-pass-open/tx_depth8_drain_tb/run.log \
+  && grep -q "^0 of 41 trials with stream faults" $(BUILD)/repair_tests/repair-src-pass-open/tx_depth8_drain_tb/run.log
 
 # Every part runs, and the command fails if any part failed.
 .PHONY: test model-test unit-test signoff-top signoff-lane repair-tests-open
@@ -1676,7 +1678,7 @@ spare-%: spare-src
 # ============================================================================
 # Releases 1.4 and 1.5 mend release 1.3's RTL. The patches in repair/ apply
 # after those of eco/, power/ and spare/: 01 to 07 make release 1.4, and 08
-# to 10 release 1.5.
+# to 11 release 1.5.
 REPAIR         := $(BUILD)/repair
 REPAIR_SRC     := $(REPAIR)/src
 REPAIR_PATCHES := $(sort $(wildcard repair/*.patch))
