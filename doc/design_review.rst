@@ -27,9 +27,10 @@ interface and the scripts; they name the clean ``make signoff`` of
 release 1.3, run signoff_05. Rows DR-47 to DR-55 concern release 1.4, the
 repair release, from cases run on release 1.3 at its ports; each names a
 bench of tests/repair that ``make repair-tests`` runs on release 1.5 and
-``make repair-tests-on-1.3`` on release 1.3. Rows DR-56 to DR-58 concern
+``make repair-tests-on-1.3`` on release 1.3. Rows DR-56 to DR-59 concern
 release 1.5, from cases run on release 1.4 at its ports; their benches run
-on release 1.4 in ``make repair-tests-on-1.4``.
+on release 1.4 in ``make repair-tests-on-1.4``. Row DR-60 comes from a
+trace of a bench run on release 1.5 and is open.
 
 Each row names what covers its failing case and the state of that cover
 at commit 79fe4a1. Most of it is run signoff_02, the clean ``make
@@ -689,9 +690,9 @@ The findings, their fixes and their coverage are listed below.
      - While no read is seen, aligned groups go out one pair per fill
        credit, at the readers' rate (specification, sections 5.1 and 13.3).
      - Benches ``tx_depth8_cold_tb`` and ``tx_depth8_restart_tb``: pass on
-       release 1.5 and fail on release 1.4. ``tx_depth8_drain_tb``, a new
-       alignment as the FIFOs drain, fails on both and stays open, and so
-       does ``tx_depth8_pause_tb`` at depths 8 and 10 (runs/repair_02.rst).
+       release 1.5 and fail on release 1.4. ``tx_depth8_pause_tb``, clk_core
+       pauses at depths 8 and 10, fails on both and stays open
+       (runs/repair_02.rst).
    * - DR-57
      - moderate
      - A frame whose first payload bit, a 0, lacked its mid-bit transition
@@ -711,3 +712,29 @@ The findings, their fixes and their coverage are listed below.
        lane's lock has been seen at 0 (specification, section 2.3).
      - Bench ``irq_short_reset_tb``, 36 pulse lengths and phases: passes on
        release 1.5 and fails on release 1.4.
+   * - DR-59
+     - serious
+     - At FIFO_DEPTH 8, a new alignment that met the old stream as the TX
+       FIFOs drained (``rx0_rst_n`` for 100 ns with FEC on) went out at one
+       group a core cycle while the readers stopped on the underflow. TX
+       start set again one clk_tx cycle after it had cleared, and every
+       writer then saw eight words and dropped pairs.
+     - At depth 8 a new alignment waits until the readers have stopped on
+       the old stream, then fills the empty FIFOs paced, as at a first TX
+       start (specification, sections 5.1 and 13.3). Depths 10 to 32 keep
+       the behaviour of release 1.4.
+     - Bench ``tx_depth8_drain_lanes_tb``, which follows lanes 1 to 3 in
+       41 trials: passes on release 1.5 and fails on release 1.4.
+   * - DR-60
+     - moderate
+     - After ``rx<i>_rst_n`` asserts, lane i's elastic buffer passes stale
+       words to deskew for about nine core cycles before the lane leaves
+       the up set, and they go out at the end of the TX stream. Where the
+       stream then ends inside a group pair, the TX FIFO drops the lone
+       group, and the reset lane's running disparity breaks at the next
+       stream.
+     - Open. No mend was made.
+     - Bench ``tx_depth8_drain_tb``, which follows lane 0 as well: fails
+       on release 1.5 in one of 41 trials with a disparity error on lane 0
+       and no group lost. At depths 10, 12 and 16, where the mend of DR-59
+       does not act, it fails on lane 0 alone as well (runs/repair_02.rst).

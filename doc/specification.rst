@@ -556,6 +556,14 @@ to reach clk_core, about eight clk_tx cycles. Fill pairs keep their credit
 pacing and count in the number too. The number and its base restart while
 the writers are held.
 
+At a ``FIFO_DEPTH`` of 8, a new alignment that follows an aligned stream
+sends nothing while reads of the old stream are still seen. Once the
+readers have stopped on its underflow, it fills the empty FIFOs one pair
+per fill credit, as at a first TX start, and TX start sets from the count
+of groups sent (section 5.5). At the other depths a new alignment joins
+the old stream at once and, if the FIFOs run empty first, refills them
+within the window (section 13.3).
+
 5.2 Register File
 -----------------
 
@@ -1213,7 +1221,11 @@ Depth       Reader sees (words)    Writer sees (words)
 ==========  =====================  =====================
 
 No group of a running stream is lost in these runs at the depths of the table with every
-clock running. A clk_core pause stops deskew while the readers go on, and
+clock running. A new alignment that meets the old stream as the FIFOs
+drain goes on filling them while the readers stop on the underflow and TX
+start clears and sets again, and a writer then sees up to
+``TX_START_LEVEL + 4`` words. At 8 that is the whole FIFO, so at that
+depth a new alignment waits for the readers to stop (section 5.1). A clk_core pause stops deskew while the readers go on, and
 the groups that the pause held in the lane pipeline arrive while the
 writers still see the reads from before it. At 8 and 10 words the refill
 after a 7.5 to 8.4 ns pause then drops a pair, and depths 12 to 32 keep

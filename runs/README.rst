@@ -59,7 +59,12 @@ from signoff_09's RTL, with the same figures. Row signoff_12 is the
 repair/07 and a new top (runs/repair_01.rst, section 6). Row signoff_13 is the
 ``make signoff`` of release 1.5 (runs/repair_02.rst), whose top passed
 every check but the record, and row signoff_13r the top's sign-off
-repeated with ``--record`` on the same layout.
+repeated with ``--record`` on the same layout. Rows signoff_14 to
+signoff_16 are ``make signoff`` runs on a new machine: release 1.5 before
+repair/11 from an empty build folder, the first form of repair/11, whose
+new top failed its record and the shift clock plan, and the final
+release 1.5, whose layouts are those of signoff_13 (runs/repair_02.rst,
+section 4).
 
 ==============  =======  =====  =========  =======  =========  =======  ========  =======  =========
 Run             Commit   Level  Stage      WNS      TNS        Hold     Overflow  DRC      Cell area
@@ -136,6 +141,12 @@ signoff_12      da5bddf  lane   GDS        +56.3    0.0        +11.8    0       
 signoff_12      da5bddf  top    GDS        +39.5    0.0        +11.1    0         0        2,245.9
 signoff_13      50eb2c6  lane   GDS        +56.3    0.0        +11.8    0         0        2,177.0
 signoff_13r     50eb2c6  top    GDS        +25.5    0.0        +11.6    0         0        2,276.6
+signoff_14      bc9fbba  lane   GDS        +56.3    0.0        +11.8    0         0        2,177.0
+signoff_14      bc9fbba  top    GDS        +25.5    0.0        +11.6    0         0        2,276.6
+signoff_15      e69637a  lane   GDS        +56.3    0.0        +11.8    0         0        2,177.0
+signoff_15      e69637a  top    GDS        +29.2    0.0        +12.4    0         0        2,231.4
+signoff_16      3e6c60b  lane   GDS        +56.3    0.0        +11.8    0         0        2,177.0
+signoff_16      3e6c60b  top    GDS        +25.5    0.0        +11.6    0         0        2,276.6
 ==============  =======  =====  =========  =======  =========  =======  ========  =======  =========
 
 2 Records

@@ -66,13 +66,50 @@ before TX start, 6 of 60 trials) drops a pair on every lane on release 1.4
 and keeps every group on release 1.5. The drain bench (``rx0_rst_n`` for
 100 ns at 41 offsets around lane 1's SR, lanes 1 to 3 within two symbols
 of each other) drops pairs in 13 trials on release 1.4 and in 9 on release
-1.5. After the underflow TX start sets again within two clk_tx cycles,
-reads are still seen, and the window keeps the base of the stream before,
-so the refill runs past full. A trial that ends the reading at the fall
-of TX start (a synchronizer of TX start into clk_core) still dropped pairs,
-because the readers resume several clk_tx cycles after TX start while the
-paced fill goes on; it was not taken. The drain bench stays open
-(tests/repair/open.tsv).
+1.5 before repair/11.
+
+A trace of trial 24 shows the cause. Deskew leaves its aligned state on
+lane 0's reset, realigns lanes 1 to 3 13 core cycles later and then sends
+at one group a core cycle, because the window's count has fallen while the
+FIFOs drained. Two clk_tx cycles after the new groups start to arrive the
+readers, which see a write two cycles late, find the FIFOs empty and stop.
+TX start clears and sets again one clk_tx cycle later from the count of
+groups sent, while the catch-up goes on, and the writers reach eight
+words. With level_monitor.svh in the drain bench (its failure verdict
+turned into a plain finish so that the monitor prints), lane 0's writer
+reaches ``TX_START_LEVEL + 4`` words at every depth of the sweep::
+
+    depth 8 (before repair/11)  writer up to 8, 15 pairs dropped
+    depth 10                    writer up to 9, none dropped
+    depth 12                    writer up to 10, none dropped
+    depth 8 (repair/11)         writer up to 6, none dropped
+
+Two trials were not taken. Stopping the window on two fill credits
+without a read, instead of 16 core cycles, left trial 24 failing as
+before, since the catch-up had filled the FIFOs before the readers
+stopped. Taking the window's base anew at each alignment kept every pair
+but let the steady level drift up to seven words in the writer's view.
+Release 1.5 (repair/11_new_alignment_hold.patch) holds a new alignment at
+depth 8 until the readers have stopped on the old stream, and then fills
+the empty FIFOs paced, as at a first TX start. At the other depths the
+hold is off and the logic is that of release 1.4's window.
+
+The drain bench then keeps every group in all 41 trials, but fails in
+trial 6.0 (``rx0_rst_n`` 6.0 ns from lane 1's SR) with a running-disparity
+error on lane 0 at the new stream's first group. The trace shows lane 0's
+elastic buffer passing stale words to deskew for nine core cycles after
+``rx0_rst_n`` falls, before the lane leaves the up set, and the stream
+ending inside a pair, whose lone group the TX FIFO drops. Release 1.5
+before repair/11 fails the same bench at depths 10, 12 and 16 on lane 0
+alone in the same way (design review DR-60), so it is not caused by the
+hold. A trial that completes the pair when lanes go down sent the stale
+words in full, and lane 0 then skipped 21 groups in six trials. The drain bench stays
+open (tests/repair/open.tsv), and tx_depth8_drain_lanes_tb, the same
+trials with lanes 1 to 3 followed, fails on release 1.4 and passes on
+release 1.5.
+
+The sign-off bench's twelve runs at depth 8 give the same verdicts with
+and without repair/11, and at the set depth of 32 the hold is off.
 
 2. AUX Frame Broken in Its First Bit and lock_lost after a Short rst_n
 ---------------------------------------------------------------------
@@ -161,3 +198,30 @@ top's record check, which reported::
 The top's sign-off was repeated with ``--record`` (signoff_13r).
 The figures stand in the README, section 2, with release 1.4's beside
 them.
+
+Three more runs of ``make signoff`` followed on a new machine, the first
+from an empty build folder and each later one in the folder before it,
+where the changed sources reran both levels from synthesis.
+
+- signoff_14, commit bc9fbba (release 1.5 before repair/11): every part
+  passed, the top with 31 checks, its record check within tolerance of
+  signoff_13r's figures. The flow repeats its layouts from committed
+  files.
+- signoff_15, the tree of commit e69637a, the first form of repair/11: the hold's
+  flop, reset at every cycle at depth 32, stayed in the netlist as a scan
+  flop tied to 0, so the top was laid out anew. Two parts failed::
+
+      FAIL  record       19 of 21 items passed, 0 s
+              fail own_cells_power_mw: 3.2894, recorded as 3.6209 (within 0.0724)
+              fail wire_length_um: 1.288e+05, recorded as 1.321e+05 (within 2.64e+03)
+      clock_plan: FAIL build/repair/lttpr/6_eco_after.rpt: fast: partition pins of all roots spread 22.3 ps
+
+  The shift trim reached 19.1 ps at SS and 21.8 ps at FF, because
+  clk_core's pins came latest at SS and earliest at FF. The hold was then
+  put in a generate branch that exists at depth 8 alone.
+- signoff_16, commit 3e6c60b: every part passed, the lane with 29 checks
+  and the top with 31. The synthesized top holds no trace of the hold,
+  and every figure of the record check lies within its tolerance of
+  signoff_13r's; the shift trim gave 11.6 ps at SS and 6.8 ps at FF, as in
+  signoff_13. The bench runs took 38.5 s (top) and 52.4 s (lane, beside
+  the top's flow).
