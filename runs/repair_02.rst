@@ -112,7 +112,7 @@ The sign-off bench's twelve runs at depth 8 give the same verdicts with
 and without repair/11, and at the set depth of 32 the hold is off.
 
 2. AUX Frame Broken in Its First Bit and lock_lost after a Short rst_n
----------------------------------------------------------------------
+----------------------------------------------------------------------
 
 A first payload bit of 0 without its mid-bit transition leaves the line low
 past the 5.5 H at which the receiver expects the first edge after SYNC_END,
@@ -155,7 +155,7 @@ e15e       patches 08 and 10                             0         +41.1   +12.8
 e15f       patch 09 with a 7.5 H register alone          0         +36.5   +12.7  101.1     6     -
 e15g       08, 10 and 09 with the timer restart          0         -19.8   +12.4  172.1     11    413.6, none
                                                                                                   taken
-e15h       e15g, lock copy set from the band's reset     stopped at the tree step
+e15h       e15g, lock copy set from the band's reset     stopped   -       -      -         -     -
 e15i       e15g, divider beside clk_cfg's mux            0         +14.8   +12.1  108.9     7     331.0, none
                                                                                                   taken
 e15j       e15i, mux moved to the north strip            0         -       -      170.7     11    414.0, none
