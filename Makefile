@@ -273,7 +273,8 @@ ci-lane-check: $(CI)/3_3_place_gp.def
 # with its checks, and the early sign-off of the top on its placed design.
 SIGNOFF_CI_ONLY ?= lock,design,bench,coverage,mutants
 
-TEST_PARTS := model-test unit-test repair-tests repair-tests-open repair-tests-on-1.3 repair-tests-on-1.4 signoff-top signoff-lane repair-ci \
+TEST_PARTS := model-test unit-test repair-tests repair-tests-open repair-tests-on-1.3 repair-tests-on-1.4 \
+  repair-tests-on-1.5 signoff-top signoff-lane repair-ci \
   repair-top-check repair-top-early repair-scan-shift-top repair-scan-shift-broken repair-reset-x-check \
   repair-reset-x-ungated test-targets \
   test-clock-balance test-flat-timing test-clock-targets test-handoff-readback test-clock-plan \
@@ -290,19 +291,13 @@ TEST_JOBS ?= 8
 # reason, or the command fails: a listed part that passes is taken off the
 # list, and one that fails for another reason is a failure like any other.
 # restart-sweep-second-form: every point passes on the planted second form.
-# repair-tests-open: tx_depth8_pause_tb loses groups in the refill after a clk_core pause,
-# and tx_depth8_drain_tb, with no group lost, breaks lane 0's running disparity after
-# the lane's RX reset.
+# repair-tests-open: tx_depth8_pause_tb loses groups in the refill after a clk_core pause.
 LISTED_MISSES := restart-sweep-second-form repair-tests-open
 miss_reason_restart-sweep-second-form := grep -q "^restart sweep: PASS (second-form) in" \
   $(BUILD)/restart_sweep_second_form.log
 miss_reason_repair-tests-open := grep -q "^FAIL tx_depth8_pause_tb (status 1," $(BUILD)/repair_tests_open.log \
   && grep -q "^FAIL tx_depth8_pause_tb: lane [0-3] trial [0-9]*: groups [0-9]* to [0-9]* skipped" \
-  $(BUILD)/repair_tests/repair-src-pass-open/tx_depth8_pause_tb/run.log \
-  && grep -q "^FAIL tx_depth8_drain_tb (status 1," $(BUILD)/repair_tests_open.log \
-  && grep -q "^FAIL tx_depth8_drain_tb: rx0_rst_n .* ns from an SR of lane [0-3]: lane 0 TX disparity error" \
-  $(BUILD)/repair_tests/repair-src-pass-open/tx_depth8_drain_tb/run.log \
-  && grep -q "^0 of 41 trials with stream faults" $(BUILD)/repair_tests/repair-src-pass-open/tx_depth8_drain_tb/run.log
+  $(BUILD)/repair_tests/repair-src-pass-open/tx_depth8_pause_tb/run.log
 
 # Every part runs, and the command fails if any part failed.
 .PHONY: test model-test unit-test signoff-top signoff-lane repair-tests-open
@@ -326,7 +321,7 @@ $(addprefix miss-reason-,$(LISTED_MISSES)): miss-reason-%:
 model-test:
 	bash model/run_tests.sh
 
-# The unit benches run on release 1.5's RTL, in a folder that holds its
+# The unit benches run on release 1.6's RTL, in a folder that holds its
 # copy of rtl/ beside the project's tests/.
 UNIT_ROOT = $(REPAIR)/unit-root
 
@@ -335,7 +330,7 @@ unit-test: repair-src
 	ln -s $(abspath $(REPAIR_SRC))/rtl $(abspath $(REPAIR_SRC))/tb $(CURDIR)/tests $(UNIT_ROOT)/
 	UNIT_BUILD=$(CURDIR)/$(BUILD)/unit UNIT_JOBS=$(TEST_JOBS) bash $(UNIT_ROOT)/tests/unit/run.sh
 
-# The sign-off groups that need no layout run on release 1.5, whose patched
+# The sign-off groups that need no layout run on release 1.6, whose patched
 # sources are made first, and so do the flow's parts of the test (repair-*).
 signoff-top:
 	$(MAKE) --no-print-directory repair-src
@@ -1674,11 +1669,11 @@ spare-%: spare-src
 	$(SPARE_MAKE) $*
 
 # ============================================================================
-# Releases 1.4 and 1.5: sources
+# Releases 1.4 to 1.6: sources
 # ============================================================================
-# Releases 1.4 and 1.5 mend release 1.3's RTL. The patches in repair/ apply
-# after those of eco/, power/ and spare/: 01 to 07 make release 1.4, and 08
-# to 11 release 1.5.
+# Releases 1.4 to 1.6 mend release 1.3's RTL. The patches in repair/ apply
+# after those of eco/, power/ and spare/: 01 to 07 make release 1.4, 08 to
+# 11 release 1.5 and 12 release 1.6.
 REPAIR         := $(BUILD)/repair
 REPAIR_SRC     := $(REPAIR)/src
 REPAIR_PATCHES := $(sort $(wildcard repair/*.patch))
@@ -1697,7 +1692,7 @@ $(REPAIR_SRC)/patched: $(REPAIR)/keys/src.key
 .PHONY: repair-src
 repair-src: $(REPAIR_SRC)/patched
 
-# Release 1.4 alone, for the benches of release 1.5's mends
+# Releases 1.4 and 1.5 alone, for the benches of the later releases' mends
 REPAIR14         := $(BUILD)/repair14
 REPAIR14_SRC     := $(REPAIR14)/src
 REPAIR14_PATCHES := $(sort $(wildcard repair/0[1-7]_*.patch))
@@ -1716,8 +1711,26 @@ $(REPAIR14_SRC)/patched: $(REPAIR14)/keys/src.key
 .PHONY: repair14-src
 repair14-src: $(REPAIR14_SRC)/patched
 
+REPAIR15         := $(BUILD)/repair15
+REPAIR15_SRC     := $(REPAIR15)/src
+REPAIR15_PATCHES := $(sort $(wildcard repair/0[1-9]_*.patch repair/1[01]_*.patch))
+
+$(REPAIR15)/keys/src.key: FORCE
+	@$(call stage_key,$(RTL) $(sort $(wildcard tb/*.sv tb/models/*.sv)) $(ECO_PATCHES) $(POWER_PATCHES) \
+	  $(SPARE_PATCHES) $(REPAIR15_PATCHES))
+
+$(REPAIR15_SRC)/patched: $(REPAIR15)/keys/src.key
+	rm -rf $(REPAIR15_SRC) && mkdir -p $(REPAIR15_SRC)
+	cp -r rtl tb $(REPAIR15_SRC)/
+	for patch in $(ECO_PATCHES) $(POWER_PATCHES) $(SPARE_PATCHES) $(REPAIR15_PATCHES); do \
+	  patch -s -p1 -d $(REPAIR15_SRC) < $$patch; done
+	touch $@
+
+.PHONY: repair15-src
+repair15-src: $(REPAIR15_SRC)/patched
+
 # ============================================================================
-# Release 1.5: layout and sign-off
+# Release 1.6: layout and sign-off
 # ============================================================================
 # A new layout of both levels from release 1.3's floorplans, outline, pin
 # places, clock plan, spares and margins, but the top's hold margin of 12 ps
@@ -1739,28 +1752,29 @@ REPAIR_MAKE = $(MAKE) --no-print-directory BUILD=$(REPAIR) RTL_ROOT=$(REPAIR_SRC
 .PHONY: signoff handoff repair-%
 signoff: repair-src
 	$(REPAIR_MAKE) signoff-parts
-	@echo "signoff: release 1.5, all parts passed"
+	@echo "signoff: release 1.6, all parts passed"
 
 handoff: repair-src
 	$(REPAIR_MAKE) handoff-files
 
-# Any flow target of release 1.5, such as repair-lane-grt or repair-top-route
+# Any flow target of release 1.6, such as repair-lane-grt or repair-top-route
 repair-%: repair-src
 	$(REPAIR_MAKE) $*
 
 # ============================================================================
-# Releases 1.4 and 1.5: repair benches
+# Releases 1.4 to 1.6: repair benches
 # ============================================================================
 # Each bench of tests/repair checks one mend at the ports. It must pass on
-# release 1.5 and fail, with its own verdict, on the release before its
+# release 1.6 and fail, with its own verdict, on the release before its
 # mend: those of benches.tsv on release 1.3, those of release15.tsv on
-# release 1.4.
-.PHONY: repair-tests repair-tests-on-1.3 repair-tests-on-1.4
+# release 1.4 and those of release16.tsv on release 1.5.
+.PHONY: repair-tests repair-tests-on-1.3 repair-tests-on-1.4 repair-tests-on-1.5
 repair-tests: repair-src
 	BUILD=$(BUILD) REPAIR_JOBS=$(TEST_JOBS) tests/repair/run.sh $(REPAIR_SRC)
 	BUILD=$(BUILD) REPAIR_JOBS=$(TEST_JOBS) REPAIR_TABLE=tests/repair/release15.tsv tests/repair/run.sh $(REPAIR_SRC)
+	BUILD=$(BUILD) REPAIR_JOBS=$(TEST_JOBS) REPAIR_TABLE=tests/repair/release16.tsv tests/repair/run.sh $(REPAIR_SRC)
 
-# Benches of open items, which fail on release 1.5: a listed miss of the
+# Benches of open items, which fail on release 1.6: a listed miss of the
 # test command
 repair-tests-open: repair-src
 	mkdir -p $(BUILD)
@@ -1772,6 +1786,10 @@ repair-tests-on-1.3: spare-src
 
 repair-tests-on-1.4: repair14-src
 	BUILD=$(BUILD) REPAIR_JOBS=$(TEST_JOBS) REPAIR_TABLE=tests/repair/release15.tsv tests/repair/run.sh $(REPAIR14_SRC) \
+	  --expect-fail
+
+repair-tests-on-1.5: repair15-src
+	BUILD=$(BUILD) REPAIR_JOBS=$(TEST_JOBS) REPAIR_TABLE=tests/repair/release16.tsv tests/repair/run.sh $(REPAIR15_SRC) \
 	  --expect-fail
 
 # ============================================================================
@@ -1818,7 +1836,7 @@ power-pictures: power-src
 	cp $(POWER)/lttpr_lane/6_final.png doc/images/lttpr_lane_power.png
 
 # doc/images/lttpr_repair.png and lttpr_lane_repair.png are the routed
-# levels of release 1.5 with their spare cells marked.
+# levels of release 1.6 with their spare cells marked.
 .PHONY: repair-readme-pictures
 repair-readme-pictures: repair-src
 	$(REPAIR_MAKE) spare-pictures
