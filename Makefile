@@ -434,7 +434,7 @@ LANE_CTS_BUFFERS ?=
 
 $(LANE)/keys/cts.key: $(LANE)/keys/place.key FORCE
 	@$(call stage_key,$< $(LANE_SHIFT_SDC) flow/lane_cts_wires.tcl flow/lane_cts.tcl \
-	  flow/lane_shift_repair.tcl flow/stage_report.tcl "$(LANE_CTS_BUFFERS) $(LANE_HOLD_MARGIN)")
+	  flow/lane_shift_repair.tcl flow/stage_report.tcl "$(LANE_CTS_BUFFERS) $(LANE_HOLD_MARGIN) $(LANE_SETUP_MARGIN)")
 
 $(LANE)/4_cts_summary.txt: $(LANE)/keys/cts.key | $(LANE)/3_place.def
 	$(call LANE_FLOW,$(LANE_ORFS),do-4_1_cts)
@@ -1745,7 +1745,7 @@ REPAIR_MAKE = $(MAKE) --no-print-directory BUILD=$(REPAIR) RTL_ROOT=$(REPAIR_SRC
   LANE_SDC=constraints/spare/lttpr_lane.func.sdc TOP_SDC=constraints/eco/lttpr.func.sdc \
   LANE_TOML=signoff/lttpr_lane_repair.toml TOP_TOML=signoff/lttpr_repair.toml HANDOFF=$(BUILD)/handoff \
   RESET_X_ENV="DESIGN_JSON=designs/lttpr_repair.json TX_GATE_ENABLE=port_enable" \
-  TX_READY_ENV="PATCH_DIRS='eco power spare repair'" SPARE_CELLS=1 SYNC_SLVT=1 TOP_HOLD_MARGIN=12 LANE_HOLD_MARGIN=13 \
+  TX_READY_ENV="PATCH_DIRS='eco power spare repair'" SPARE_CELLS=1 SYNC_SLVT=1 TOP_HOLD_MARGIN=12 LANE_HOLD_MARGIN=13 LANE_SETUP_MARGIN=30 \
   TOP_ECO_SHIFT_SETUP=1 TOP_LANE_PAD_ROUND=1 HANDOFF_SPARES=1 TOP_SRAM_COLUMN_BLOCK=1 TOP_TX_START_EAST=1 \
   TOP_ECO_CFG_FUNC=1 TOP_DIVIDER_AT_TRUNK=1
 

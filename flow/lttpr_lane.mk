@@ -58,9 +58,11 @@ export CTS_PAD_BUFFER       = BUFx4_ASAP7_75t_R
 # Most of the lane's hold buffers sit on the chains' shift inputs. With
 # spare groups among the registers, 15 ps put them at 8.2% of the cell area
 # in release 1.3, against the specification's 8%, so release 1.3 sets
-# LANE_HOLD_MARGIN.
+# LANE_HOLD_MARGIN. Repair aims at no margin for setup unless
+# LANE_SETUP_MARGIN gives one; release 1.6 gives the sign-off goal of 30 ps,
+# because its status outputs took hold buffers and landed under it.
 export SKIP_CTS_REPAIR_TIMING = 1
-export SETUP_SLACK_MARGIN     = 0
+export SETUP_SLACK_MARGIN     = $(or $(LANE_SETUP_MARGIN),0)
 export HOLD_SLACK_MARGIN      = $(or $(LANE_HOLD_MARGIN),15)
 
 # ============================================================================
