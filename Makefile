@@ -390,7 +390,7 @@ TOP_FLOW = $(call orfs,lttpr,$(1),FLOW_SDC=$(abspath $(TOP_SDC)) \
 $(TOP)/keys/floorplan.key: $(TOP)/keys/synth.key FORCE
 	@$(call stage_key,$< flow/lttpr.mk flow/common.mk flow/top_outline.tcl flow/top_macros.tcl \
 	  flow/scan_swap.tcl flow/top_pdn.tcl flow/clip_abstract.py tools/tools.mk $(sync_key) "$(TOP_SRAM_COLUMN_BLOCK)" \
-	  $(if $(TOP_TX_START_EAST),"$(TOP_TX_START_EAST)"))
+	  $(if $(TOP_TX_START_EAST),"$(TOP_TX_START_EAST)") $(if $(TOP_CHANNEL_BLOCK),"$(TOP_CHANNEL_BLOCK)"))
 
 $(TOP)/floorplan.done: $(TOP)/keys/floorplan.key | $(TOP)/1_synth.v $(TOP)/lane_placed/lttpr_lane.lef
 	rm -rf $(TOP_ORFS)
@@ -712,6 +712,7 @@ TOP_ROOT_PAD_CELL     ?=
 TOP_LANE_PAD_GAP      ?=
 TOP_SRAM_COLUMN_BLOCK ?=
 TOP_TX_START_EAST     ?=
+TOP_CHANNEL_BLOCK     ?=
 ECO_SRAM_DELAY_CELLS  ?=
 ECO_TRIM_EXTRA_CELLS  ?=
 TOP_ECO_SHIFT_SETUP   ?=
@@ -1747,7 +1748,7 @@ REPAIR_MAKE = $(MAKE) --no-print-directory BUILD=$(REPAIR) RTL_ROOT=$(REPAIR_SRC
   RESET_X_ENV="DESIGN_JSON=designs/lttpr_repair.json TX_GATE_ENABLE=port_enable" \
   TX_READY_ENV="PATCH_DIRS='eco power spare repair'" SPARE_CELLS=1 SYNC_SLVT=1 TOP_HOLD_MARGIN=12 LANE_HOLD_MARGIN=13 LANE_SETUP_MARGIN=30 \
   TOP_ECO_SHIFT_SETUP=1 TOP_LANE_PAD_ROUND=1 HANDOFF_SPARES=1 TOP_SRAM_COLUMN_BLOCK=1 TOP_TX_START_EAST=1 \
-  TOP_ECO_CFG_FUNC=1 TOP_DIVIDER_AT_TRUNK=1
+  TOP_ECO_CFG_FUNC=1 TOP_DIVIDER_AT_TRUNK=1 TOP_CHANNEL_BLOCK="96 104"
 
 .PHONY: signoff handoff repair-%
 signoff: repair-src

@@ -118,6 +118,18 @@ if {[info exists ::env(TOP_SRAM_COLUMN_BLOCK)] && $::env(TOP_SRAM_COLUMN_BLOCK) 
   }
 }
 
+# The channel between lanes 0 and 1 carries lane 0's band-side wiring east
+# to west, and its horizontal tracks run short where the register file's
+# cells gather. With TOP_CHANNEL_BLOCK set to two x values in um, a soft
+# blockage keeps the placer's cells out of that stretch of the channel.
+if {[info exists ::env(TOP_CHANNEL_BLOCK)] && $::env(TOP_CHANNEL_BLOCK) ne ""} {
+  lassign $::env(TOP_CHANNEL_BLOCK) block_left block_right
+  set channel_low [expr {[dict get $lane_bottom 1] + $lane_height}]
+  set blockage [odb::dbBlockage_create $block [expr {round($block_left * $dbu)}] [expr {round($channel_low * $dbu)}] \
+    [expr {round($block_right * $dbu)}] [expr {round([dict get $lane_bottom 0] * $dbu)}]]
+  $blockage setSoft
+}
+
 # ============================================================================
 # TX start control
 # ============================================================================
