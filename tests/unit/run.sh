@@ -87,6 +87,10 @@ run_bench lttpr_top_tb \
 run_bench encoder_tb \
   rtl/encode_8b10b.sv tests/unit/encoder_tb.sv
 
+run_bench tx_pairing_tb \
+  rtl/lttpr_pkg.sv rtl/clock_gate.sv tests/unit/models/ICGx2_ASAP7_75t_R.sv rtl/encode_8b10b.sv \
+  rtl/tx_encoder.sv tests/unit/code_8b10b_tb_pkg.sv tests/unit/tx_pairing_tb.sv
+
 run_bench scrambler_tb \
   rtl/lttpr_pkg.sv rtl/clock_gate.sv tests/unit/models/ICGx2_ASAP7_75t_R.sv \
   rtl/scrambler_lfsr.sv rtl/tx_scrambler.sv rtl/rx_descrambler.sv \
