@@ -26,11 +26,12 @@ changes by a reader with no part in them, given the specification, the
 interface and the scripts; they name the clean ``make signoff`` of
 release 1.3, run signoff_05. Rows DR-47 to DR-55 concern release 1.4, the
 repair release, from cases run on release 1.3 at its ports; each names a
-bench of tests/repair that ``make repair-tests`` runs on release 1.5 and
-``make repair-tests-on-1.3`` on release 1.3. Rows DR-56 to DR-59 concern
-release 1.5, from cases run on release 1.4 at its ports; their benches run
-on release 1.4 in ``make repair-tests-on-1.4``. Row DR-60 comes from a
-trace of a bench run on release 1.5 and is open.
+bench of tests/repair that ``make repair-tests`` runs on the current
+release and ``make repair-tests-on-1.3`` on release 1.3. Rows DR-56 to
+DR-59 concern release 1.5, from cases run on release 1.4 at its ports;
+their benches run on release 1.4 in ``make repair-tests-on-1.4``. Row
+DR-60 concerns release 1.6, from a trace of a bench run on release 1.5;
+its bench runs on release 1.5 in ``make repair-tests-on-1.5``.
 
 Each row names what covers its failing case and the state of that cover
 at commit 79fe4a1. Most of it is run signoff_02, the clean ``make
@@ -727,14 +728,14 @@ The findings, their fixes and their coverage are listed below.
        41 trials: passes on release 1.5 and fails on release 1.4.
    * - DR-60
      - moderate
-     - After ``rx<i>_rst_n`` asserts, lane i's elastic buffer passes stale
-       words to deskew for about nine core cycles before the lane leaves
-       the up set, and they go out at the end of the TX stream. Where the
-       stream then ends inside a group pair, the TX FIFO drops the lone
-       group, and the reset lane's running disparity breaks at the next
-       stream.
-     - Open. No mend was made.
-     - Bench ``tx_depth8_drain_tb``, which follows lane 0 as well: fails
-       on release 1.5 in one of 41 trials with a disparity error on lane 0
-       and no group lost. At depths 10, 12 and 16, where the mend of DR-59
-       does not act, it fails on lane 0 alone as well (runs/repair_02.rst).
+     - Where a TX stream ended inside a group pair, as when
+       ``rx<i>_rst_n`` takes lane i out of the up set and deskew realigns
+       the other lanes, the TX FIFO discarded the lone even group, but the
+       encoder had already taken its disparity change. The reset lane's
+       running disparity then broke at its next group, the first of its
+       fill.
+     - ``tx_encoder`` keeps the TX FIFO's word pairing two stages ahead and
+       takes back the disparity change of a group that the FIFO discards
+       (specification, section 4.3).
+     - Bench ``tx_depth8_drain_tb``, which follows lane 0 as well: passes on
+       release 1.6 and fails on release 1.5 (one of 41 trials).

@@ -399,9 +399,13 @@ the received byte again with the same mask, so that the received group can be
 rebuilt for the parity update.
 
 ``tx_encoder`` encodes decoded slots with the TX running disparity and passes
-raw slots unchanged without changing that disparity. A second encoder rebuilds
-the received group from the received byte, K flag and the RD stored in the
-slot.
+raw slots unchanged without changing that disparity. It keeps the pairing of
+the TX FIFO's words (below) two stages ahead of the FIFO, by the same rules.
+Where the FIFO will discard an even group, at the next alignment's first
+group or after the partner wait, the encoder takes back that group's
+disparity change, so that the running disparity at the TX port goes on
+unbroken from the last group sent. A second encoder rebuilds the received
+group from the received byte, K flag and the RD stored in the slot.
 
 ``fec_parity_update`` is active while ``ctl_fec_en`` is set and no TX pattern
 is in force. It adds the encoded difference between the group sent and the
