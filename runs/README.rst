@@ -64,7 +64,12 @@ signoff_16 are ``make signoff`` runs on a new machine: release 1.5 before
 repair/11 from an empty build folder, the first form of repair/11, whose
 new top failed its record and the shift clock plan, and the final
 release 1.5, whose layouts are those of signoff_13 (runs/repair_02.rst,
-section 4).
+section 4). Rows signoff_17 to signoff_19 are the ``make signoff`` runs
+of release 1.6 with ``SIGNOFF_RECORD=--record`` (runs/repair_03.rst): the
+patch's first form, whose lane missed its power goal (2.8106 mW), the
+second form, whose top stopped at its global-route gate (row signoff_18
+gives the gate's own figures), and the release, whose sign-off passed at
+both levels while two project checks of ``make signoff`` failed.
 
 ==============  =======  =====  =========  =======  =========  =======  ========  =======  =========
 Run             Commit   Level  Stage      WNS      TNS        Hold     Overflow  DRC      Cell area
@@ -147,6 +152,11 @@ signoff_15      e69637a  lane   GDS        +56.3    0.0        +11.8    0       
 signoff_15      e69637a  top    GDS        +29.2    0.0        +12.4    0         0        2,231.4
 signoff_16      3e6c60b  lane   GDS        +56.3    0.0        +11.8    0         0        2,177.0
 signoff_16      3e6c60b  top    GDS        +25.5    0.0        +11.6    0         0        2,276.6
+signoff_17      63fda15  lane   GDS        +84.6    0.0        +11.3    0         0        2,161.1
+signoff_17      63fda15  top    GDS        +55.9    0.0        +11.7    0         0        2,250.5
+signoff_18      73a8337  top    route      -25.9    not run    +12.7    23        not run  not kept
+signoff_19      bfce5c2  lane   GDS        +58.0    0.0        +11.3    0         0        2,175.1
+signoff_19      bfce5c2  top    GDS        +26.5    0.0        +12.8    0         0        2,254.4
 ==============  =======  =====  =========  =======  =========  =======  ========  =======  =========
 
 2 Records
@@ -243,6 +253,12 @@ signoff_16      3e6c60b  top    GDS        +25.5    0.0        +11.6    0       
   Release 1.5's mends: the TX FIFO levels at depth 8 before and after the
   paced fill, the drain case that stays open, the AUX and reset mends, and
   the top's trial layouts to the global route with the divider's place.
+
+``repair_03.rst``
+  Release 1.6's mend of the running disparity at a stream end, the lane's
+  power and setup trials, the top's channel blockage trials, the readings
+  of release 1.5's drain trace and of the depth-8 ``reset_top`` run that
+  were corrected, and the refill after a clk_core pause that stays open.
 
 3 RTL Freeze
 ------------

@@ -97,9 +97,12 @@ hold is off and the logic is that of release 1.4's window.
 The drain bench then keeps every group in all 41 trials, but fails in
 trial 6.0 (``rx0_rst_n`` 6.0 ns from lane 1's SR) with a running-disparity
 error on lane 0 at the new stream's first group. The trace shows lane 0's
-elastic buffer passing stale words to deskew for nine core cycles after
+elastic buffer passing words to deskew for nine core cycles after
 ``rx0_rst_n`` falls, before the lane leaves the up set, and the stream
-ending inside a pair, whose lone group the TX FIFO drops. Release 1.5
+ending inside a pair, whose lone group the TX FIFO drops. (The words were
+read here as stale; runs/repair_03.rst, section 3, shows them to be the
+lane's last received symbols, and the 21 skipped groups below to be most
+likely the bench follower's misreading.) Release 1.5
 before repair/11 fails the same bench at depths 10, 12 and 16 on lane 0
 alone in the same way (design review DR-60), so it is not caused by the
 hold. A trial that completes the pair when lanes go down sent the stale
