@@ -1735,7 +1735,8 @@ repair15-src: $(REPAIR15_SRC)/patched
 # ============================================================================
 # A new layout of both levels from release 1.3's floorplans, outline, pin
 # places, clock plan, spares and margins, but the top's hold margin of 12 ps
-# (flow/lttpr.mk).
+# (flow/lttpr.mk), the lane's setup margin of 30 ps (flow/lttpr_lane.mk)
+# and the top's soft blockage between lanes 0 and 1 (flow/top_macros.tcl).
 REPAIR_MAKE = $(MAKE) --no-print-directory BUILD=$(REPAIR) RTL_ROOT=$(REPAIR_SRC)/ LANE_OUTLINE="2123 107" \
   PORT_BUFFER_CELL=BUFx3_ASAP7_75t_SL LANE_VIEW_MODES="func shift" TOP_SHIFT_SDC=constraints/power/lttpr.shift.sdc \
   LANE_PIN_PLACES=$(CURDIR)/flow/pins/lttpr_lane.tcl \
