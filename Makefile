@@ -292,12 +292,21 @@ TEST_JOBS ?= 8
 # list, and one that fails for another reason is a failure like any other.
 # restart-sweep-second-form: every point passes on the planted second form.
 # repair-tests-open: tx_depth8_pause_tb loses groups in the refill after a clk_core pause.
-LISTED_MISSES := restart-sweep-second-form repair-tests-open
+# repair-ci: the lane's placed utilization, 0.601, is over the floorplan check's
+# 0.58 +/- 0.02; the other parts of the CI flow must pass.
+LISTED_MISSES := restart-sweep-second-form repair-tests-open repair-ci
 miss_reason_restart-sweep-second-form := grep -q "^restart sweep: PASS (second-form) in" \
   $(BUILD)/restart_sweep_second_form.log
 miss_reason_repair-tests-open := grep -q "^FAIL tx_depth8_pause_tb (status 1," $(BUILD)/repair_tests_open.log \
   && grep -q "^FAIL tx_depth8_pause_tb: lane [0-3] trial [0-9]*: groups [0-9]* to [0-9]* skipped" \
   $(BUILD)/repair_tests/repair-src-pass-open/tx_depth8_pause_tb/run.log
+miss_reason_repair-ci := grep -q "^check_floorplan: FAIL utilization 0.60[0-9] is not within 0.02 of 0.58" \
+  $(BUILD)/repair_ci.log && grep -q "^check_floorplan: lane FAIL, 1 faults" $(BUILD)/repair_ci.log \
+  && grep -q "^equivalence: lttpr_lane: equivalent (exit 0)" $(BUILD)/repair_ci.log \
+  && grep -q "^test-checker: the checker rejects" $(BUILD)/repair_ci.log \
+  && grep -qE "^SIGNOFF PARTIAL lttpr_lane_repair \(not signed off\): [0-9]+ passed; (not applicable: lock; )?not run: design," \
+  $(BUILD)/repair_ci.log && [ "$$(grep -c '\*\*\* \[.*\] Error' $(BUILD)/repair_ci.log)" = 1 ] \
+  && grep -q '\*\*\* \[.*ci-lane-check\] Error 1' $(BUILD)/repair_ci.log
 
 # Every part runs, and the command fails if any part failed.
 .PHONY: test model-test unit-test signoff-top signoff-lane repair-tests-open
@@ -1758,6 +1767,13 @@ signoff: repair-src
 
 handoff: repair-src
 	$(REPAIR_MAKE) handoff-files
+
+# The CI flow of release 1.6 runs every part, with its log for the listed
+# miss of the test command.
+.PHONY: repair-ci
+repair-ci: repair-src
+	mkdir -p $(BUILD)
+	$(REPAIR_MAKE) -k ci > $(BUILD)/repair_ci.log 2>&1; status=$$?; cat $(BUILD)/repair_ci.log; exit $$status
 
 # Any flow target of release 1.6, such as repair-lane-grt or repair-top-route
 repair-%: repair-src
