@@ -35,24 +35,42 @@ done
 table=${REPAIR_TABLE:-$root/tests/repair/benches.tsv}
 [[ -f $table ]] || { echo "repair tests: FAIL, no $table"; exit 2; }
 
-# Bench rows: name, FIFO depth and plusargs
+# Bench rows: name, FIFO depth and plusargs. A row with several depths,
+# separated by commas, runs the bench at each as name@depth.
 declare -a names=()
 declare -A depth=()
 declare -A plusargs=()
 while IFS=$'\t' read -r name fifo_depth args; do
   [[ -z $name || $name == \#* ]] && continue
   [[ -f $root/tests/repair/$name.sv ]] || { echo "repair tests: FAIL, no tests/repair/$name.sv"; exit 2; }
-  names+=("$name")
-  depth[$name]=$fifo_depth
-  plusargs[$name]=${args:-}
+  [[ $fifo_depth =~ ^[0-9]+(,[0-9]+)*$ ]] || { echo "repair tests: FAIL, bad depth '$fifo_depth' for $name"; exit 2; }
+  if [[ $fifo_depth == *,* ]]; then
+    for value in ${fifo_depth//,/ }; do
+      names+=("$name@$value")
+      depth[$name@$value]=$value
+      plusargs[$name@$value]=${args:-}
+    done
+  else
+    names+=("$name")
+    depth[$name]=$fifo_depth
+    plusargs[$name]=${args:-}
+  fi
 done < "$table"
 [[ ${#names[@]} -gt 0 ]] || { echo "repair tests: FAIL, no bench in $table"; exit 2; }
 
 if [[ $# -gt 0 ]]; then
+  declare -a chosen=()
   for name in "$@"; do
-    [[ -n ${depth[$name]:-} ]] || { echo "repair tests: FAIL, $name is not in $table"; exit 2; }
+    found=no
+    for entry in "${names[@]}"; do
+      if [[ $entry == "$name" || ${entry%@*} == "$name" ]]; then
+        chosen+=("$entry")
+        found=yes
+      fi
+    done
+    [[ $found == yes ]] || { echo "repair tests: FAIL, $name is not in $table"; exit 2; }
   done
-  names=("$@")
+  names=("${chosen[@]}")
 fi
 
 variant=$(basename "$(dirname "$sources")")-$(basename "$sources")-$expect-$(basename "$table" .tsv)
@@ -82,6 +100,7 @@ tree_for_depth() {
 # ============================================================================
 failures=0
 for name in "${names[@]}"; do
+  bench=${name%@*}
   tree=$(tree_for_depth "${depth[$name]}") || exit 2
   folder=$work/$name
   mkdir -p "$folder"
@@ -91,30 +110,30 @@ for name in "${names[@]}"; do
   done
   if ! verilator --binary --timing -j "$jobs" -Wno-fatal --timescale 1ns/1ps \
        -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
-       --top-module "$name" -Mdir "$folder" -o "$name" -I"$tree/tb" \
+       --top-module "$bench" -Mdir "$folder" -o "$bench" -I"$tree/tb" \
        "${rtl_files[@]}" \
        "$root"/tests/unit/models/{ICGx2,AO22x2,INVx2,BUFx4}_ASAP7_75t_R.sv \
        "$tree/tb/models/fakeram_32x46.sv" \
        "$tree/tb/lttpr_tb_pkg.sv" "$tree/tb/lane_source.sv" "$tree/tb/lane_monitor.sv" \
        "$tree/tb/axi_master.sv" "$tree/tb/aux_device.sv" \
-       "$root/tests/repair/$name.sv" > "$folder/build.log" 2>&1; then
+       "$root/tests/repair/$bench.sv" > "$folder/build.log" 2>&1; then
     echo "FAIL $name (build, see $folder/build.log)"
     failures=$((failures + 1))
     continue
   fi
   # shellcheck disable=SC2086
-  (cd "$folder" && timeout "$time_limit" "./$name" ${plusargs[$name]} +cases=$root/tests/cases > run.log 2>&1)
+  (cd "$folder" && timeout "$time_limit" "./$bench" ${plusargs[$name]} +cases=$root/tests/cases > run.log 2>&1)
   status=$?
   if [[ $expect == pass ]]; then
-    if [[ $status -eq 0 ]] && grep -q "^PASS $name" "$folder/run.log"; then
+    if [[ $status -eq 0 ]] && grep -q "^PASS $bench" "$folder/run.log"; then
       echo "PASS $name"
     else
       echo "FAIL $name (status $status, see $folder/run.log)"
       failures=$((failures + 1))
     fi
   else
-    if [[ $status -ne 124 ]] && grep -q "^FAIL $name" "$folder/run.log" && ! grep -q "^PASS $name" "$folder/run.log"; then
-      echo "FAILS AS EXPECTED $name: $(grep -m1 "^FAIL $name" "$folder/run.log")"
+    if [[ $status -ne 124 ]] && grep -q "^FAIL $bench" "$folder/run.log" && ! grep -q "^PASS $bench" "$folder/run.log"; then
+      echo "FAILS AS EXPECTED $name: $(grep -m1 "^FAIL $bench" "$folder/run.log")"
     else
       echo "FAIL $name (expected its own FAIL line; status $status, see $folder/run.log)"
       failures=$((failures + 1))
