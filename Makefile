@@ -274,7 +274,7 @@ ci-lane-check: $(CI)/3_3_place_gp.def
 SIGNOFF_CI_ONLY ?= lock,design,bench,coverage,mutants
 
 TEST_PARTS := model-test unit-test repair-tests repair-tests-open repair-tests-on-1.3 repair-tests-on-1.4 \
-  repair-tests-on-1.5 signoff-top signoff-lane repair-ci \
+  repair-tests-on-1.5 repair-tests-on-1.6 signoff-top signoff-lane repair-ci \
   repair-top-check repair-top-early repair-scan-shift-top repair-scan-shift-broken repair-reset-x-check \
   repair-reset-x-ungated test-targets \
   test-clock-balance test-flat-timing test-clock-targets test-handoff-readback test-clock-plan \
@@ -1679,11 +1679,11 @@ spare-%: spare-src
 	$(SPARE_MAKE) $*
 
 # ============================================================================
-# Releases 1.4 to 1.6: sources
+# Releases 1.4 to 1.7: sources
 # ============================================================================
-# Releases 1.4 to 1.6 mend release 1.3's RTL. The patches in repair/ apply
+# Releases 1.4 to 1.7 mend release 1.3's RTL. The patches in repair/ apply
 # after those of eco/, power/ and spare/: 01 to 07 make release 1.4, 08 to
-# 11 release 1.5 and 12 release 1.6.
+# 11 release 1.5, 12 release 1.6 and 13 to 15 release 1.7.
 REPAIR         := $(BUILD)/repair
 REPAIR_SRC     := $(REPAIR)/src
 REPAIR_PATCHES := $(sort $(wildcard repair/*.patch))
@@ -1702,7 +1702,7 @@ $(REPAIR_SRC)/patched: $(REPAIR)/keys/src.key
 .PHONY: repair-src
 repair-src: $(REPAIR_SRC)/patched
 
-# Releases 1.4 and 1.5 alone, for the benches of the later releases' mends
+# Releases 1.4 to 1.6 alone, for the benches of the later releases' mends
 REPAIR14         := $(BUILD)/repair14
 REPAIR14_SRC     := $(REPAIR14)/src
 REPAIR14_PATCHES := $(sort $(wildcard repair/0[1-7]_*.patch))
@@ -1738,6 +1738,24 @@ $(REPAIR15_SRC)/patched: $(REPAIR15)/keys/src.key
 
 .PHONY: repair15-src
 repair15-src: $(REPAIR15_SRC)/patched
+
+REPAIR16         := $(BUILD)/repair16
+REPAIR16_SRC     := $(REPAIR16)/src
+REPAIR16_PATCHES := $(sort $(wildcard repair/0[1-9]_*.patch repair/1[0-2]_*.patch))
+
+$(REPAIR16)/keys/src.key: FORCE
+	@$(call stage_key,$(RTL) $(sort $(wildcard tb/*.sv tb/models/*.sv)) $(ECO_PATCHES) $(POWER_PATCHES) \
+	  $(SPARE_PATCHES) $(REPAIR16_PATCHES))
+
+$(REPAIR16_SRC)/patched: $(REPAIR16)/keys/src.key
+	rm -rf $(REPAIR16_SRC) && mkdir -p $(REPAIR16_SRC)
+	cp -r rtl tb $(REPAIR16_SRC)/
+	for patch in $(ECO_PATCHES) $(POWER_PATCHES) $(SPARE_PATCHES) $(REPAIR16_PATCHES); do \
+	  patch -s -p1 -d $(REPAIR16_SRC) < $$patch; done
+	touch $@
+
+.PHONY: repair16-src
+repair16-src: $(REPAIR16_SRC)/patched
 
 # ============================================================================
 # Release 1.6: layout and sign-off
@@ -1780,19 +1798,21 @@ repair-%: repair-src
 	$(REPAIR_MAKE) $*
 
 # ============================================================================
-# Releases 1.4 to 1.6: repair benches
+# Releases 1.4 to 1.7: repair benches
 # ============================================================================
 # Each bench of tests/repair checks one mend at the ports. It must pass on
-# release 1.6 and fail, with its own verdict, on the release before its
+# release 1.7 and fail, with its own verdict, on the release before its
 # mend: those of benches.tsv on release 1.3, those of release15.tsv on
-# release 1.4 and those of release16.tsv on release 1.5.
-.PHONY: repair-tests repair-tests-on-1.3 repair-tests-on-1.4 repair-tests-on-1.5
+# release 1.4, those of release16.tsv on release 1.5 and those of
+# release17.tsv on release 1.6.
+.PHONY: repair-tests repair-tests-on-1.3 repair-tests-on-1.4 repair-tests-on-1.5 repair-tests-on-1.6
 repair-tests: repair-src
 	BUILD=$(BUILD) REPAIR_JOBS=$(TEST_JOBS) tests/repair/run.sh $(REPAIR_SRC)
 	BUILD=$(BUILD) REPAIR_JOBS=$(TEST_JOBS) REPAIR_TABLE=tests/repair/release15.tsv tests/repair/run.sh $(REPAIR_SRC)
 	BUILD=$(BUILD) REPAIR_JOBS=$(TEST_JOBS) REPAIR_TABLE=tests/repair/release16.tsv tests/repair/run.sh $(REPAIR_SRC)
+	BUILD=$(BUILD) REPAIR_JOBS=$(TEST_JOBS) REPAIR_TABLE=tests/repair/release17.tsv tests/repair/run.sh $(REPAIR_SRC)
 
-# Benches of open items, which fail on release 1.6: a listed miss of the
+# Benches of open items, which fail on release 1.7: a listed miss of the
 # test command
 repair-tests-open: repair-src
 	mkdir -p $(BUILD)
@@ -1808,6 +1828,10 @@ repair-tests-on-1.4: repair14-src
 
 repair-tests-on-1.5: repair15-src
 	BUILD=$(BUILD) REPAIR_JOBS=$(TEST_JOBS) REPAIR_TABLE=tests/repair/release16.tsv tests/repair/run.sh $(REPAIR15_SRC) \
+	  --expect-fail
+
+repair-tests-on-1.6: repair16-src
+	BUILD=$(BUILD) REPAIR_JOBS=$(TEST_JOBS) REPAIR_TABLE=tests/repair/release17.tsv tests/repair/run.sh $(REPAIR16_SRC) \
 	  --expect-fail
 
 # ============================================================================
