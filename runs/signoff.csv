@@ -94,19 +94,19 @@ lttpr_lane_repair,bench_full_symbols_per_kcycle,1000
 lttpr_lane_repair,bench_symbols_per_kcycle,762
 lttpr_lane_repair,bench_window_end_ns,12028
 lttpr_lane_repair,bench_window_start_ns,737
-lttpr_lane_repair,cell_area_um2,2175.12
+lttpr_lane_repair,cell_area_um2,2196.39
 lttpr_lane_repair,core_area_um2,3312.01
 lttpr_lane_repair,die_area_um2,3312.01
 lttpr_lane_repair,excepted_endpoints,852
 lttpr_lane_repair,exceptions,19
-lttpr_lane_repair,hold_slack_ns,0.011311
+lttpr_lane_repair,hold_slack_ns,0.011965
 lttpr_lane_repair,max_delays_ns,3.082
 lttpr_lane_repair,period_ns,0.941
-lttpr_lane_repair,power_mw,2.67139
-lttpr_lane_repair,setup_slack_ns,0.058024
-lttpr_lane_repair,synth_cells,9029
+lttpr_lane_repair,power_mw,2.75659
+lttpr_lane_repair,setup_slack_ns,0.0858
+lttpr_lane_repair,synth_cells,9032
 lttpr_lane_repair,timed_endpoints,14486
-lttpr_lane_repair,wire_length_um,51750.5
+lttpr_lane_repair,wire_length_um,52624.2
 lttpr_lane_spare,bench_cold_fifo_peak_words,28
 lttpr_lane_spare,bench_full_symbols_per_kcycle,1000
 lttpr_lane_spare,bench_symbols_per_kcycle,762
@@ -149,20 +149,20 @@ lttpr_repair,bench_full_symbols_per_kcycle,1000
 lttpr_repair,bench_symbols_per_kcycle,762
 lttpr_repair,bench_window_end_ns,12028
 lttpr_repair,bench_window_start_ns,737
-lttpr_repair,cell_area_um2,2254.45
+lttpr_repair,cell_area_um2,2240.35
 lttpr_repair,core_area_um2,21444.7
 lttpr_repair,die_area_um2,21444.7
-lttpr_repair,excepted_endpoints,4829
+lttpr_repair,excepted_endpoints,4839
 lttpr_repair,exceptions,22
-lttpr_repair,hold_slack_ns,0.012848
+lttpr_repair,hold_slack_ns,0.011896
 lttpr_repair,max_delays_ns,9.014
-lttpr_repair,own_cells_power_mw,3.44518
+lttpr_repair,own_cells_power_mw,3.45016
 lttpr_repair,period_ns,0.941
-lttpr_repair,power_mw,23.8809
-lttpr_repair,setup_slack_ns,0.026537
-lttpr_repair,synth_cells,9692
-lttpr_repair,timed_endpoints,12610
-lttpr_repair,wire_length_um,133681
+lttpr_repair,power_mw,24.2226
+lttpr_repair,setup_slack_ns,0.062589
+lttpr_repair,synth_cells,9677
+lttpr_repair,timed_endpoints,12630
+lttpr_repair,wire_length_um,132611
 lttpr_spare,bench_cold_fifo_peak_words,28
 lttpr_spare,bench_full_symbols_per_kcycle,1000
 lttpr_spare,bench_symbols_per_kcycle,762
