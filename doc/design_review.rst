@@ -31,7 +31,9 @@ release and ``make repair-tests-on-1.3`` on release 1.3. Rows DR-56 to
 DR-59 concern release 1.5, from cases run on release 1.4 at its ports;
 their benches run on release 1.4 in ``make repair-tests-on-1.4``. Row
 DR-60 concerns release 1.6, from a trace of a bench run on release 1.5;
-its bench runs on release 1.5 in ``make repair-tests-on-1.5``.
+its bench runs on release 1.5 in ``make repair-tests-on-1.5``. Rows
+DR-61 to DR-63 concern release 1.7, from cases run on release 1.6 at its
+ports; their benches run on release 1.6 in ``make repair-tests-on-1.6``.
 
 Each row names what covers its failing case and the state of that cover
 at commit 79fe4a1. Most of it is run signoff_02, the clean ``make
@@ -739,3 +741,44 @@ The findings, their fixes and their coverage are listed below.
        (specification, section 4.3).
      - Bench ``tx_depth8_drain_tb``, which follows lane 0 as well: passes on
        release 1.6 and fails on release 1.5 (one of 41 trials).
+   * - DR-61
+     - serious
+     - While clk_tx was stopped, no fill credit reached deskew and the TX
+       FIFO window, following the pace count while no read was seen,
+       closed. The received symbols collected in the deskew buffers, and
+       after the ``tx_rst_n`` that follows a pause the window held deskew
+       to the readers' rate, so every later symbol stayed late by the
+       pause (107.6 ns against 94.77 ns at depth 32). A clk_tx stopped
+       for 1.2 us, or through a 300 ns ``tx_rst_n``, overflowed the deskew
+       buffers and set IRQ_STATUS bit 0.
+     - Deskew takes clk_tx as stopped after 16 core cycles without a fill
+       credit and keeps the window open (specification, sections 2.3 and
+       5.1).
+     - Bench ``tx_clock_pause_tb``, eleven pauses at depths 32, 24 and 8:
+       passes on release 1.7 and fails on release 1.6 at each depth.
+   * - DR-62
+     - moderate
+     - After ``tx_rst_n`` the encoder's pairing ran one group behind the
+       TX FIFO's, since its pair hold came from the lane's registered
+       copies of the writer's reset and release. At the next stream end
+       it took back the disparity of a group that the FIFO sent, and the
+       new alignment opened with a disparity error.
+     - The encoder's pair hold comes from ``ctl_tx_rst`` and
+       ``ctl_tx_release`` at the lane's ports (specification, section
+       4.3).
+     - Bench ``tx_reset_pairing_tb``, 13 trials at depths 32 and 24:
+       passes on release 1.7 and fails on release 1.6 in 12 of 13 trials
+       at each depth.
+   * - DR-63
+     - moderate
+     - At depth 8 a new alignment that met the draining TX FIFOs waited
+       until 16 core cycles after the last read seen, which put its first
+       symbols up to 72.9 ns after their capture against L_max of
+       65.14 ns. At depth 10, where no hold applied, the same case brought
+       a writer to ten words and lost pairs.
+     - The hold ends once TX start, synchronized into clk_core, is seen at
+       0, and applies at depths 8 and 10 (specification, sections 5.1 and
+       13.3).
+     - Bench ``tx_depth8_realign_tb``, 47 positions of a 40 ps
+       ``rx0_rst_n``: passes on release 1.7 at depths 8 and 10 and fails
+       on release 1.6 at both.

@@ -158,7 +158,9 @@ section 6.
 clk_tx and the clk_rx clocks may stop only within these limits. After a
 clk_tx pause, ``tx_rst_n`` must be asserted: the TX FIFOs hold their words
 through the pause and then run full, so the latency exceeds the bound of
-section 10 and pairs are dropped until the reset or an underflow. When a
+section 10 and pairs are dropped until the reset or an underflow. Deskew
+goes on through the pause (section 5.1), so after the reset every symbol
+is again within the bound. When a
 lane's clk_rx stops, ``rx<i>_rst_n`` must be asserted before the clock runs
 again and held for eight clk_rx edges after that: the words left in the
 lane's receive stages would otherwise come out first, and an SR among them
@@ -401,6 +403,9 @@ rebuilt for the parity update.
 ``tx_encoder`` encodes decoded slots with the TX running disparity and passes
 raw slots unchanged without changing that disparity. It keeps the pairing of
 the TX FIFO's words (below) two stages ahead of the FIFO, by the same rules.
+It takes the writer's reset and release from the lane's control ports
+(``ctl_tx_rst``, ``ctl_tx_release``), two cycles before the writer acts on
+them, so that its first even group after ``tx_rst_n`` is the FIFO's.
 Where the FIFO will discard an even group, at the next alignment's first
 group or after the partner wait, the encoder takes back that group's
 disparity change, so that the running disparity at the TX port goes on
@@ -560,13 +565,24 @@ to reach clk_core, about eight clk_tx cycles. Fill pairs keep their credit
 pacing and count in the number too. The number and its base restart while
 the writers are held.
 
-At a ``FIFO_DEPTH`` of 8, a new alignment that follows an aligned stream
-sends nothing while reads of the old stream are still seen. Once the
-readers have stopped on its underflow, it fills the empty FIFOs one pair
+When no fill credit has arrived for 16 core cycles, clk_tx is taken as
+stopped and the window stays open. Deskew then goes on at the received
+rate, and the groups of the pause fill the TX FIFOs or are dropped there
+as a full FIFO drops a pair (section 4.3), instead of waiting in the
+deskew buffers. So the latency after the ``tx_rst_n`` that must follow a
+pause (section 2.3) is that of a first TX start, and the deskew buffers
+cannot overflow while clk_tx is stopped.
+
+At a ``FIFO_DEPTH`` of 8 or 10, a new alignment that follows an aligned
+stream sends nothing while the readers of the old stream still run. They are
+taken as stopped once TX start, synchronized into clk_core, is seen at 0
+after the underflow. The new alignment then fills the empty FIFOs one pair
 per fill credit, as at a first TX start, and TX start sets from the count
-of groups sent (section 5.5). At the other depths a new alignment joins
-the old stream at once and, if the FIFOs run empty first, refills them
-within the window (section 13.3).
+of groups sent (section 5.5). At those depths TX start at 0 also ends the
+read hold at once, so that a refill after any underflow is paced from the
+first cycle. At the other depths a new alignment joins the old stream at
+once and, if the FIFOs run empty first, refills them within the window
+(section 13.3).
 
 5.2 Register File
 -----------------
@@ -1228,8 +1244,8 @@ No group of a running stream is lost in these runs at the depths of the table wi
 clock running. A new alignment that meets the old stream as the FIFOs
 drain goes on filling them while the readers stop on the underflow and TX
 start clears and sets again, and a writer then sees up to
-``TX_START_LEVEL + 4`` words. At 8 that is the whole FIFO, so at that
-depth a new alignment waits for the readers to stop (section 5.1). A clk_core pause stops deskew while the readers go on, and
+``TX_START_LEVEL + 5`` words. At 8 and 10 that is the whole FIFO, so at
+those depths a new alignment waits for the readers to stop (section 5.1). A clk_core pause stops deskew while the readers go on, and
 the groups that the pause held in the lane pipeline arrive while the
 writers still see the reads from before it. At 8 and 10 words the refill
 after a 7.5 to 8.4 ns pause then drops a pair, and depths 12 to 32 keep
