@@ -292,7 +292,7 @@ TEST_JOBS ?= 8
 # list, and one that fails for another reason is a failure like any other.
 # restart-sweep-second-form: every point passes on the planted second form.
 # repair-tests-open: tx_depth8_pause_tb loses groups in the refill after a clk_core pause.
-# repair-ci: the lane's placed utilization, 0.601, is over the floorplan check's
+# repair-ci: the lane's placed utilization, 0.60, is over the floorplan check's
 # 0.58 +/- 0.02; the other parts of the CI flow must pass.
 LISTED_MISSES := restart-sweep-second-form repair-tests-open repair-ci
 miss_reason_restart-sweep-second-form := grep -q "^restart sweep: PASS (second-form) in" \
@@ -330,7 +330,7 @@ $(addprefix miss-reason-,$(LISTED_MISSES)): miss-reason-%:
 model-test:
 	bash model/run_tests.sh
 
-# The unit benches run on release 1.6's RTL, in a folder that holds its
+# The unit benches run on release 1.7's RTL, in a folder that holds its
 # copy of rtl/ beside the project's tests/.
 UNIT_ROOT = $(REPAIR)/unit-root
 
@@ -339,7 +339,7 @@ unit-test: repair-src
 	ln -s $(abspath $(REPAIR_SRC))/rtl $(abspath $(REPAIR_SRC))/tb $(CURDIR)/tests $(UNIT_ROOT)/
 	UNIT_BUILD=$(CURDIR)/$(BUILD)/unit UNIT_JOBS=$(TEST_JOBS) bash $(UNIT_ROOT)/tests/unit/run.sh
 
-# The sign-off groups that need no layout run on release 1.6, whose patched
+# The sign-off groups that need no layout run on release 1.7, whose patched
 # sources are made first, and so do the flow's parts of the test (repair-*).
 signoff-top:
 	$(MAKE) --no-print-directory repair-src
@@ -1758,12 +1758,13 @@ $(REPAIR16_SRC)/patched: $(REPAIR16)/keys/src.key
 repair16-src: $(REPAIR16_SRC)/patched
 
 # ============================================================================
-# Release 1.6: layout and sign-off
+# Release 1.7: layout and sign-off
 # ============================================================================
 # A new layout of both levels from release 1.3's floorplans, outline, pin
 # places, clock plan, spares and margins, but the top's hold margin of 12 ps
 # (flow/lttpr.mk), the lane's setup margin of 30 ps (flow/lttpr_lane.mk)
-# and the top's soft blockage between lanes 0 and 1 (flow/top_macros.tcl).
+# and the top's soft blockage between lanes 0 and 1 (flow/top_macros.tcl),
+# as in release 1.6.
 REPAIR_MAKE = $(MAKE) --no-print-directory BUILD=$(REPAIR) RTL_ROOT=$(REPAIR_SRC)/ LANE_OUTLINE="2123 107" \
   PORT_BUFFER_CELL=BUFx3_ASAP7_75t_SL LANE_VIEW_MODES="func shift" TOP_SHIFT_SDC=constraints/power/lttpr.shift.sdc \
   LANE_PIN_PLACES=$(CURDIR)/flow/pins/lttpr_lane.tcl \
@@ -1781,19 +1782,19 @@ REPAIR_MAKE = $(MAKE) --no-print-directory BUILD=$(REPAIR) RTL_ROOT=$(REPAIR_SRC
 .PHONY: signoff handoff repair-%
 signoff: repair-src
 	$(REPAIR_MAKE) signoff-parts
-	@echo "signoff: release 1.6, all parts passed"
+	@echo "signoff: release 1.7, all parts passed"
 
 handoff: repair-src
 	$(REPAIR_MAKE) handoff-files
 
-# The CI flow of release 1.6 runs every part, with its log for the listed
+# The CI flow of release 1.7 runs every part, with its log for the listed
 # miss of the test command.
 .PHONY: repair-ci
 repair-ci: repair-src
 	mkdir -p $(BUILD)
 	$(REPAIR_MAKE) -k ci > $(BUILD)/repair_ci.log 2>&1; status=$$?; cat $(BUILD)/repair_ci.log; exit $$status
 
-# Any flow target of release 1.6, such as repair-lane-grt or repair-top-route
+# Any flow target of release 1.7, such as repair-lane-grt or repair-top-route
 repair-%: repair-src
 	$(REPAIR_MAKE) $*
 

@@ -69,7 +69,11 @@ of release 1.6 with ``SIGNOFF_RECORD=--record`` (runs/repair_03.rst): the
 patch's first form, whose lane missed its power goal (2.8106 mW), the
 second form, whose top stopped at its global-route gate (row signoff_18
 gives the gate's own figures), and the release, whose sign-off passed at
-both levels while two project checks of ``make signoff`` failed.
+both levels while two project checks of ``make signoff`` failed. Row
+signoff_20 is the ``make signoff`` of release 1.7 with
+``SIGNOFF_RECORD=--record``, from an empty build folder on a new machine
+(runs/repair_04.rst), whose sign-off passed at both levels while three
+project checks failed.
 
 ==============  =======  =====  =========  =======  =========  =======  ========  =======  =========
 Run             Commit   Level  Stage      WNS      TNS        Hold     Overflow  DRC      Cell area
@@ -157,6 +161,8 @@ signoff_17      63fda15  top    GDS        +55.9    0.0        +11.7    0       
 signoff_18      73a8337  top    route      -25.9    not run    +12.7    23        not run  not kept
 signoff_19      bfce5c2  lane   GDS        +58.0    0.0        +11.3    0         0        2,175.1
 signoff_19      bfce5c2  top    GDS        +26.5    0.0        +12.8    0         0        2,254.4
+signoff_20      87ddb08  lane   GDS        +85.8    0.0        +12.0    0         0        2,195.3
+signoff_20      87ddb08  top    GDS        +62.6    0.0        +11.9    0         0        2,237.7
 ==============  =======  =====  =========  =======  =========  =======  ========  =======  =========
 
 2 Records
@@ -253,6 +259,12 @@ signoff_19      bfce5c2  top    GDS        +26.5    0.0        +12.8    0       
   Release 1.5's mends: the TX FIFO levels at depth 8 before and after the
   paced fill, the drain case that stays open, the AUX and reset mends, and
   the top's trial layouts to the global route with the divider's place.
+
+``repair_04.rst``
+  Release 1.7's mends of the deskew stop during a clk_tx pause, the
+  encoder's pairing after ``tx_rst_n`` and the new-alignment hold at
+  depths 8 and 10, their benches, the sign-off of the new layout, the
+  bench time and mtbf_06.
 
 ``repair_03.rst``
   Release 1.6's mend of the running disparity at a stream end, the lane's
