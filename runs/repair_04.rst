@@ -164,7 +164,7 @@ The twelve bench runs took 47.6 s (top) and 39.1 s (lane) in
 signoff_20's bench check. The top's bench check alone on an idle machine
 gave 61 s. Built once and run one after the other on an idle machine,
 the same twelve runs took 31.8 s on release 1.6's sources and 31.0 s on
-release 1.7's, so the figure follows the machine's load and not the
+release 1.7's, so the figure varies with the run and not with the
 release.
 
 ``make NUM_CORES=4 mtbf`` (run mtbf_06) read signoff_20's routed levels:
