@@ -172,9 +172,23 @@ release.
 4.71e15 years. The TX start synchronizer of repair/15 is not among them,
 since at the set depth of 32 nothing reads it and synthesis removes it.
 
-5. Not Run
+5. The Sign-off Bench at Depth 8
+--------------------------------
+
+The sign-off bench's twelve runs were built at FIFO_DEPTH 8 from the
+sources of releases 1.6 and 1.7, outside any make target, and run one
+after the other. Both give the same verdicts: nine runs pass, and three
+fail on checks that cannot judge small depths (README, section 1)::
+
+    test=cold_start   cold start: the TX FIFO may have reached 12 words
+    test=reset_top    rst_n of 0.9 ns over stale controls with TX running, trial 3:
+                      lane 0 sends group 17c at 22811.656 ns before its opening SR
+    test=tx_pause     lane 0 resumes at index 11776 after the clk_core pause,
+                      11185 was next (release 1.6), 11215 (release 1.7)
+
+6. Not Run
 ----------
 
-The sign-off bench was not run at depth 8 on release 1.7. The older
-releases' sign-off targets were not run. No new layout was made for the
-clk_cfg window, the spare distance or the lane's utilization.
+The older releases' sign-off targets were not run. No new layout was
+made for the clk_cfg window, the spare distance or the lane's
+utilization.
